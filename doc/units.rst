@@ -1,0 +1,154 @@
+KANUN-FDE units
+===============
+
+The RTL is one module per file under ``rtl/``. Units in the FFT's pipeline
+run on gated copies of the core clock: the top instantiates one
+``fde_clock_gate`` for each pipeline group, all with the enable ``pipe_en``
+from the scheduler and ``test_mode`` on the test enable, and hands the gated
+clock to the unit as its ``clk``. Those units hold no enable logic of their
+own, since a closed gate freezes them.
+
+Two rules keep the gated and free parts apart. A pulse from a free-running
+unit into a gated one is issued only in a cycle with ``pipe_en`` high. A
+request or pulse from a gated unit into a free-running one is taken only in a
+cycle with ``pipe_en`` high, since the gated register holds its value while
+the gate is closed.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Made by
+     - Meaning
+   * - clk_core_g
+     - fde_clkrst
+     - core clock after its test mux and stop gate
+   * - clk_axi_m, clk_chip_m, clk_sym_m
+     - fde_clkrst
+     - the other clocks after their test muxes
+   * - rst_core_n, rst_axi_n, rst_chip_n, rst_sym_n
+     - fde_clkrst
+     - domain resets, asserted asynchronously, released on the domain clock
+   * - rst_regs_n
+     - fde_clkrst
+     - the register file's reset (por_n and the AXI soft reset)
+   * - rst_chip_por_n
+     - fde_clkrst
+     - por_n alone, released on clk_chip: write address, group count,
+       descriptors
+   * - rst_bist_n
+     - fde_clkrst
+     - por_n alone, released on clk_core: the BIST port
+   * - pipe_en
+     - fde_sched
+     - pipeline enable for every gated group
+
+In ``test_mode`` every reset comes straight from por_n through the bypass mux
+in ``fde_reset_sync``.
+
+FFT stream
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - in_valid
+     - 1
+     - a sample of a pass
+   * - in_pass
+     - 2
+     - 1 pilot, 2 received, 3 inverse (0 with no sample)
+   * - in_index
+     - 9
+     - position in the pass, 0 to 511, contiguous
+   * - in_data
+     - 32
+     - sample
+   * - out_valid, out_pass, out_tag, out_data
+     - 1, 2, 9, 32
+     - result for bin (or chip) ``out_tag``
+
+The FFT has a fixed latency and accepts a new pass directly after the last
+sample of the previous one or after any gap.
+
+Memory wrappers
+---------------
+
+Each wrapper registers every input at the macro's pins and registers ``DOUT``
+(``rdata``), so a read request in cycle ``t`` gives ``rdata`` in cycle
+``t + 3`` and holds it until the next read. ``A_DLY`` and ``B_DLY`` are tied
+high and ``MEN`` is low in ``test_mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Signals
+   * - functional, each port
+     - ``req``, ``we``, ``addr``, ``wdata``, ``wmask`` (1 writes the bit),
+       ``rdata``
+   * - BIST (port B of a two-port macro)
+     - ``bist_en``, ``bist_we``, ``bist_re``, ``bist_addr``, ``bist_wdata``,
+       ``bist_rdata``
+
+Modules: ``fde_sram_1p_512x32``, ``fde_sram_1p_64x64``, ``fde_sram_2p_512x32``,
+``fde_sram_2p_256x32``, all instantiated in ``fde`` as ``u_chip_buf``,
+``u_fft_dl256``, ``u_fft_dl128``, ``u_fft_dl64``, ``u_pilot_mem``,
+``u_weight_mem``, ``u_eq_mem`` and ``u_chest_mem``, each holding its macro as
+``u_macro``.
+
+Scrambling generators
+---------------------
+
+``fde_scramble`` holds the jump unit, the pilot generator (gated clock) and
+the despreader's generator with its two-entry queue (free clock).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - jump_start, jump_code[8:0], jump_busy
+     - in, in, out
+     - compute the state for code index ``jump_code`` from ``SEED``
+   * - pilot_load
+     - in (gated)
+     - load the computed state into the pilot generator
+   * - pilot_step
+     - in (gated)
+     - advance one code chip
+   * - pilot_neg_i, pilot_neg_q
+     - out
+     - current code chip: 1 means -1 on that part
+   * - queue_push
+     - in
+     - copy the computed state into the despreader's queue (at the start of
+       the received pass)
+   * - dsp_load, dsp_step
+     - in
+     - pop and load the queue head; advance two code chips
+   * - dsp_neg_i[1:0], dsp_neg_q[1:0]
+     - out
+     - the current two code chips, index 0 first
+
+Equalized-spectrum memory
+-------------------------
+
+``fde_eqmem_arb`` takes four requesters and drives ``u_eq_mem``: the
+equalizer's spectrum writes and the inverse pass's chip writes (from
+``fde_eq``), the inverse pass's reads (from ``fde_feed``) and the
+despreader's reads. Gated requesters are taken only with ``pipe_en`` high. An
+assertion fails on two requests in one cycle.
+
+Owners of the remaining signals are the units themselves: ``fde_sched``
+(pass starts, window flags, ``pipe_en``), ``fde_feed`` (FFT input),
+``fde_est``, ``fde_weight``, ``fde_eq``, ``fde_despread`` with ``fde_corr``,
+``fde_sym_fifo``, ``fde_chip_in``, ``fde_regs``, ``fde_clkrst`` and
+``fde_bist``.
