@@ -1,0 +1,141 @@
+# KANUN-FDE: synthesis, layout, hand-off views and sign-off
+
+include tools/flow.mk
+
+FLOW_THREADS ?= 8
+SIGNOFF_CONFIG ?= signoff/fde.toml
+BUILD        := build/flow
+PDK_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# RTL; a list of other sources may be given for trials
+RTL_LIST     ?= rtl/files.f
+RTL_FILES     = $(shell grep -v -e '^\s*$$' -e '^\s*\#' -e '^\s*//' $(RTL_LIST))
+
+MACROS       := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+                RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+export FLOW_THREADS PLATFORM_DIR SDC_HELPER_DIR
+export FLOW_BUILD := $(BUILD)
+# Views as sign-off reads them: the platform's, else the kit's
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2) $(PDK_REF)/$(3)/$(1)/$(2)))
+export TECH_LEF        := $(call view,lef,sg13g2_tech.lef,sg13g2_stdcell)
+export CELL_LEF        := $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
+export MACRO_LEFS      := $(foreach m,$(MACROS),$(call view,lef,$(m).lef,sg13g2_sram))
+export SLOW_LIB        := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell)
+export FAST_LIB        := $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell)
+export TYP_LIB         := $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell)
+export MACRO_SLOW_LIBS := $(foreach m,$(MACROS),$(call view,lib,$(m)_slow_1p08V_125C.lib,sg13g2_sram))
+export MACRO_FAST_LIBS := $(foreach m,$(MACROS),$(call view,lib,$(m)_fast_1p32V_m55C.lib,sg13g2_sram))
+export MACRO_TYP_LIBS  := $(foreach m,$(MACROS),$(call view,lib,$(m)_typ_1p20V_25C.lib,sg13g2_sram))
+export CELL_GDS        := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
+export MACRO_GDS       := $(foreach m,$(MACROS),$(call view,gds,$(m).gds,sg13g2_sram))
+
+# Scan cells, lockup latches and the clock gates are placed by the flow or the
+# RTL alone; a second drive of the reset flip-flop gains nothing here.
+export DONT_USE := sg13g2_sdf* sg13g2_dllr* sg13g2_dlhr* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export FLOW_SDC := constraints/fde_func.sdc
+export NETLIST  := $(BUILD)/1_synth.v
+export PNR_HOOKS ?= $(PNR_HOOKS_FILE)
+
+LAYOUT_INPUTS := $(FLOW_SDC) $(wildcard flow/*.tcl) tools/flow.mk tools/hooks.tcl
+STAGE_LOG     = $(BUILD)/logs/$@.log
+
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan place cts route finish views signoff ci-flow eqcheck early check-floorplan clean FORCE
+all: finish views
+
+# Content stamps: a stage reruns when the content of its inputs changes, never
+# on their dates alone
+define stamp
+$(BUILD)/$(1).sum: FORCE $(3) | $(BUILD)/logs
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(BUILD)/logs:
+	mkdir -p $@
+
+$(eval $(call stamp,synth,$(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/flow.mk $(SLOW_LIB) $(MACRO_SLOW_LIBS)))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(LAYOUT_INPUTS),$(BUILD)/1_synth.v))
+$(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(LAYOUT_INPUTS),$(BUILD)/2_floorplan.odb))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(LAYOUT_INPUTS),$(BUILD)/3_place.odb))
+$(eval $(call stamp,route,$(BUILD)/4_cts.odb $(LAYOUT_INPUTS),$(BUILD)/4_cts.odb))
+$(eval $(call stamp,finish,$(BUILD)/5_route.odb $(LAYOUT_INPUTS),$(BUILD)/5_route.odb))
+
+# Synthesis
+synth: $(BUILD)/1_synth.v
+$(BUILD)/1_synth.v: $(BUILD)/synth.sum
+	rm -rf $(BUILD)/synth_stages
+	$(SYNTH_RUN) $@ $(BUILD)/synth_stages $(FLOW_SDC) $(RTL_LIST) > $(BUILD)/logs/synth.log 2>&1 \
+	    || (tail -20 $(BUILD)/logs/synth.log; exit 1)
+	@grep -E '^ +[0-9]+ +[0-9.]+ cells' $(BUILD)/logs/synth.log || true
+
+# Layout
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sum
+	$(PNR_RUN) flow/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 || (tail -30 $(BUILD)/logs/floorplan.log; exit 1)
+	@grep '^floorplan:' $(BUILD)/logs/floorplan.log
+
+place: $(BUILD)/3_place.odb
+$(BUILD)/3_place.odb: $(BUILD)/place.sum
+	$(PNR_RUN) flow/place.tcl > $(BUILD)/logs/place.log 2>&1 || (tail -30 $(BUILD)/logs/place.log; exit 1)
+	@grep -E '^(scan|place|check):' $(BUILD)/logs/place.log
+
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_cts.odb: $(BUILD)/cts.sum
+	$(PNR_RUN) flow/cts.tcl > $(BUILD)/logs/cts.log 2>&1 || (tail -30 $(BUILD)/logs/cts.log; exit 1)
+	@grep -E '^cts' $(BUILD)/logs/cts.log
+
+route: $(BUILD)/5_route.odb
+$(BUILD)/5_route.odb: $(BUILD)/route.sum
+	$(PNR_RUN) flow/route.tcl > $(BUILD)/logs/route.log 2>&1 || (tail -30 $(BUILD)/logs/route.log; exit 1)
+	@grep -E '^route' $(BUILD)/logs/route.log
+
+finish: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/finish.sum
+	$(PNR_RUN) flow/finish.tcl > $(BUILD)/logs/finish.log 2>&1 || (tail -30 $(BUILD)/logs/finish.log; exit 1)
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $@ $(CELL_GDS) $(MACRO_GDS)
+
+# Hand-off views
+# One session for each corner, so that no view takes another corner's delays
+views: $(BUILD)/6_final.gds
+	VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_slow.log 2>&1
+	VIEW_CORNER=typ SLOW_LIB=$(TYP_LIB) MACRO_SLOW_LIBS="$(MACRO_TYP_LIBS)" \
+	    $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_typ.log 2>&1
+	VIEW_CORNER=fast SLOW_LIB=$(FAST_LIB) MACRO_SLOW_LIBS="$(MACRO_FAST_LIBS)" \
+	    $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_fast.log 2>&1
+	cp $(BUILD)/6_final.gds $(BUILD)/views/fde.gds
+	cp constraints/fde_func.sdc constraints/fde_shift.sdc $(BUILD)/views/
+
+# Sign-off, from a clean build
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) finish views
+	signoff run $(SIGNOFF_CONFIG)
+
+# Continuous integration: synthesis through global placement, then the
+# equivalence proof, the early sign-off and the floorplan check
+ci-flow:
+	@$(MAKE) --no-print-directory place
+	@! grep -E '$(LOG_FAILURES)' $(BUILD)/logs/synth.log $(BUILD)/logs/floorplan.log $(BUILD)/logs/place.log
+	@$(MAKE) --no-print-directory eqcheck
+	@$(MAKE) --no-print-directory early
+	@$(MAKE) --no-print-directory check-floorplan
+
+eqcheck: $(BUILD)/3_place.odb
+	$(EQUIV_PREPARE)
+	$(EQUIV_RUN_ALL)
+
+early: $(BUILD)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
+
+$(BUILD)/3_place.def: $(BUILD)/3_place.odb
+
+check-floorplan: $(BUILD)/3_place.odb
+	$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
+	    grep -E '^(check|fail)' $(BUILD)/logs/check_floorplan.log; exit $$status
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,198 @@
+Floorplan
+=========
+
+The block is an L: a 1.6:1 rectangle less a north-east notch of 40% of its
+width by 35% of its height, which the chip gives to the front end. Chips enter
+at the notch, are written to the chip buffer just below it and read by the FFT
+in the east leg. The FFT's output flows west through the estimator, weight
+unit and equalizer, whose memories fill the north-west, and the despreader
+sends symbols out at the west edge. The south band along the whole width holds
+the register file, the clock and reset controller and the BIST port, beside
+their pins.
+
+The die is a rectilinear polygon in the database and in the DEF, so the notch
+is outside the block for every tool that reads it: rows, placement, routing
+and the abstract all follow the L, and the notch edges are real block edges
+that carry pins. A rectangular die with the notch blocked would have left
+the front end's area inside our abstract.
+
+Outline
+-------
+
+The outline is sized at 52% utilization of the L-shaped core, cells and macros
+together, for the layout as routed. The flow takes the synthesized cell area
+``A`` and adds the scan swap exactly (the area difference of each flip-flop
+and its scan twin, 14.5 um2 for ``sg13g2_dfrbpq_1``) and then 18% for the
+clock tree, timing repair and hold cells. With ``M`` the macro area, the core
+must hold::
+
+    core = ((A + scan) * 1.18 + M) / 0.52
+
+The core is the die less margins of 15.36 um (32 sites) at the sides and
+15.12 um (4 rows) at the top and bottom, and the notch is the same in both.
+For a die of height ``h`` and width ``1.6 h`` the L-shaped core is::
+
+    core = (1.6 h - 30.72)(h - 30.24) - 0.4 * 0.35 * 1.6 h^2
+
+which the floorplan script solves for ``h`` and then rounds to whole rows and
+sites. The macros total 0.738 mm2. For example, 0.75 mm2 of synthesized cells
+with 2,330 flip-flops gives 0.784 mm2 after the scan swap and 0.925 mm2 as
+routed, so the core is 3.20 mm2 and the die 2,485.9 x 1,553.6 um with a notch
+of 994.6 x 544.3 um. The outline is fixed at RTL freeze from the measured
+area. The floorplan check in CI recomputes the utilization from the placed
+cells and fails outside 52% plus or minus 2 points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - utilization of the L-shaped core
+     - 52%
+   * - growth after the scan swap (tree, repair, hold)
+     - 18%
+   * - core margin, x and y
+     - 15.36 um, 15.12 um
+   * - macro halo
+     - 40 um
+   * - south band without macros
+     - 200 um
+
+Macros
+------
+
+Every SRAM has its pins on the bottom edge in R0, and is turned so that this
+edge faces the logic that uses it. Each macro is found by its wrapper's
+instance name and placed from the core edges and the other macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+     - Pins face
+   * - u_chest_mem
+     - north-west corner, flush with the north and west edges
+     - R0
+     - estimator and weight unit, south
+   * - u_pilot_mem
+     - north edge, one halo east of the channel estimates
+     - R0
+     - estimator and FFT output, south
+   * - u_weight_mem
+     - west edge, 160 um of estimator rows below u_chest_mem
+     - R0
+     - equalizer, south
+   * - u_eq_mem
+     - midway between the west memories and the delay lines, 160 um below
+       u_weight_mem
+     - R0
+     - FFT output, FFT input and despreader, south
+   * - u_chip_buf
+     - east edge, flush with the notch's south edge
+     - R0
+     - chip domain and FFT input, south
+   * - u_fft_dl256
+     - east edge, 120 um of FFT input rows below the chip buffer
+     - MX
+     - FFT input stages, north
+   * - u_fft_dl128
+     - east edge, back to back with u_fft_dl256
+     - R0
+     - FFT stage 2, south
+   * - u_fft_dl64
+     - east edge, 100 um of FFT stage rows below u_fft_dl128
+     - MX
+     - FFT stage 3, north
+
+Each macro has a 40 um halo with no rows and a placement blockage. Stacked
+SRAMs with narrower channels failed global routing on this kit, and the halo
+leaves room for the input registers and hold cells at the pins. The floorplan
+script stops if a macro would reach into the south band. The CI check holds
+each macro to its orientation by the centre of the cells that connect to its
+pins, which must lie on the side its pins face.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+   * - chip_i, chip_q, chip_valid, clk_chip
+     - notch, south-facing edge of the notch west of the chip buffer, 10 um
+       apart, clk_chip among them
+     - Metal2
+   * - sym_*, clk_sym
+     - west, north half
+     - Metal3
+   * - scan_in, scan_out, scan_en, test_mode, clk_scan
+     - west, south half
+     - Metal3
+   * - axi_*, stop_req, stop_ack, irq
+     - south, west of the middle, under the register file
+     - Metal2
+   * - clk_core, clk_axi, por_n
+     - south, middle, under the clock and reset controller
+     - Metal2
+   * - bist_*
+     - south, east of the middle, under the BIST port
+     - Metal2
+   * - VDD, VSS
+     - TopMetal1 straps over the whole block
+     - TopMetal1
+
+The south edge carries 256 signal pins, about one every 9 um. Pins keep 40 um
+from the die's corners.
+
+Power grid
+----------
+
+Metal1 rails run under every row and join the TopMetal1 straps (2.2 um wide,
+75.6 um pitch, VDD and VSS in turn) by via stacks. The TopMetal1 straps are
+the block's supply pins, and the chip's TopMetal2 straps cross them. Over each
+SRAM a macro grid of horizontal Metal5 straps crosses the SRAM's Metal4 supply
+pins and joins the TopMetal1 straps above. Over the 512-word and 256-word
+memories these straps are 2.2 um wide at a 20 um pitch. The 64x64 memories
+get straps placed on each instance from its pins: VDDARRAY! covers only the top
+18.9 um of their 64.4 um height (the bottom in MX), so one VDD strap runs
+along that band, one VDD and one VSS strap along the VDD! band, and one VSS
+strap in the gap between.
+
+Metal5 straps across the standard-cell rows were tried and dropped. Running
+along the rails, they blocked the rails' via stacks to TopMetal1 in the rows
+beside them, whether placed over a rail of their own net or between rails, and
+the grid builder could not repair those channels. The core therefore uses
+Metal1 and TopMetal1 alone, and Metal5 stays free for signals outside the
+SRAMs.
+
+Signals and clocks route on Metal2 to Metal5. TopMetal2 belongs to the chip.
+
+Clock structure
+---------------
+
+Each clock port feeds a test mux (``fde_clock_mux``) that selects clk_scan
+when test_mode is high. clk_core then passes the stop gate
+(``fde_clock_gate``, test enable on test_mode), and the FFT's pipeline gates
+sit below it. The muxes and the stop gate are the root gates and stand near
+the clock pins in the middle of the south edge. The tree builder works below
+them with leaves of at most 8 sinks and a skew bound of 0.4 ns, inside the
+0.6 ns allowed per domain and between clk_core and clk_axi. In shift mode
+every mux selects clk_scan, and the gates are held open by their test enable.
+
+Scan
+----
+
+After the floorplan every flip-flop is swapped for its scan twin
+(``sg13g2_sdfrbpq_1`` for ``sg13g2_dfrbpq_1``), with its scan enable on
+scan_en. After a first global placement the flip-flops are stitched by
+location into 16 chains. Chains are shared out among the clock domains by
+their flip-flop counts, so a chain stays in one domain. A domain with fewer
+flip-flops than half a chain joins the next smallest, and a lockup latch
+(``sg13g2_dllrq_1``, clocked by the earlier domain's clock, reset tied high)
+sits at the change. Within a domain the chain runs up and down columns of
+50 um. No chain ends on a synchronizer's first stage, since that stage may
+drive nothing but the second one.

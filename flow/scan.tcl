@@ -1,0 +1,281 @@
+# Scan insertion by odb: flip-flops swapped for their scan twins after the
+# floorplan, then stitched by location into chains after the first placement
+
+set ::scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+proc scan_twin {master} {
+    if {[dict exists $::scan_twins $master]} {
+        return [dict get $::scan_twins $master]
+    }
+    return ""
+}
+
+proc port_net {name} {
+    set port [[block] findBTerm $name]
+    if {$port eq "NULL"} {
+        error "scan: no port $name"
+    }
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [block] $name]
+        $port connect $net
+    }
+    return $net
+}
+
+# Swap
+# odb cannot change a master for one with more pins, so each flip-flop is
+# rebuilt under its own name with the same connections.
+proc swap_scan_cells {} {
+    set scan_enable [port_net scan_en]
+    set swapped 0
+    foreach inst [[block] getInsts] {
+        set twin [scan_twin [[$inst getMaster] getName]]
+        if {$twin eq ""} continue
+        set name [$inst getName]
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                lappend pins [[$iterm getMTerm] getName] $net
+            }
+        }
+        set location [$inst getLocation]
+        set orient [$inst getOrient]
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create [block] [[ord::get_db] findMaster $twin] $name]
+        foreach {pin net} $pins {
+            [$scan findITerm $pin] connect $net
+        }
+        [$scan findITerm SCE] connect $scan_enable
+        incr swapped
+    }
+    puts "scan: $swapped flip-flops swapped for scan flip-flops"
+}
+
+# Clock port that a clock pin's net comes from, through buffers, gates and the test muxes
+proc clock_source {net} {
+    while {1} {
+        foreach port [$net getBTerms] {
+            return [$port getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        switch -glob $master {
+            sg13g2_mux2* { set input A0 }
+            sg13g2_slgcp* - sg13g2_lgcp* { set input CLK }
+            default { set input A }
+        }
+        set iterm [$inst findITerm $input]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$iterm getNet]
+    }
+}
+
+proc is_scan_cell {inst} {
+    return [expr {[[$inst getMaster] getName] in [dict values $::scan_twins]}]
+}
+
+# A synchronizer's first stage: its D comes from a flip-flop of another domain
+proc is_first_stage {inst domain} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [is_scan_cell [$iterm getInst]]} {
+            set source [clock_source [[[$iterm getInst] findITerm CLK] getNet]]
+            return [expr {$source ne $domain}]
+        }
+    }
+    return 0
+}
+
+proc location_order {cells} {
+    set keyed {}
+    foreach inst $cells {
+        lassign [$inst getLocation] x y
+        lappend keyed [list $x $y $inst]
+    }
+    return $keyed
+}
+
+# Serpentine order over one strip: columns of 50 um, up and down in turn
+proc strip_order {keyed} {
+    set column [dbu 50.0]
+    set ordered {}
+    foreach item [lsort -integer -index 0 $keyed] {
+        lassign $item x y inst
+        set index [expr {$x / $column}]
+        set direction [expr {$index % 2 ? -1 : 1}]
+        lappend ordered [list $index [expr {$direction * $y}] $inst]
+    }
+    set result {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
+        lappend result [lindex $item 2]
+    }
+    return $result
+}
+
+proc lockup_latch {from_net name} {
+    set latch [odb::dbInst_create [block] [[ord::get_db] findMaster $::fde(lockup_cell)] $name]
+    set tie [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_tiehi] ${name}_tie]
+    set high [odb::dbNet_create [block] ${name}_high]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm GATE_N] connect $from_net
+    return $latch
+}
+
+# Stitch
+# Chains are shared out among the domains by their flip-flop counts. A domain
+# too small for a chain of its own joins the next one behind a lockup latch.
+proc stitch_scan_chains {} {
+    set domains {}
+    foreach inst [[block] getInsts] {
+        if {![is_scan_cell $inst]} continue
+        set domain [clock_source [[$inst findITerm CLK] getNet]]
+        if {$domain eq ""} {
+            error "scan: no clock port found for [$inst getName]"
+        }
+        dict lappend domains $domain $inst
+    }
+    set total 0
+    dict for {domain cells} $domains {
+        incr total [llength $cells]
+        puts "scan: $domain [llength $cells] flip-flops"
+    }
+    set chains $::fde(scan_chains)
+    set mean [expr {double($total) / $chains}]
+
+    # Groups of domains, smallest first, each large enough for one chain
+    set groups {}
+    set group {}
+    set size 0
+    foreach domain [lsort -command {apply {{a b} {
+            upvar domains domains
+            expr {[llength [dict get $domains $a]] - [llength [dict get $domains $b]]}}}} [dict keys $domains]] {
+        lappend group $domain
+        incr size [llength [dict get $domains $domain]]
+        if {$size >= $mean / 2.0} {
+            lappend groups [list $group $size]
+            set group {}
+            set size 0
+        }
+    }
+    if {[llength $group]} {
+        lassign [lindex $groups end] last_group last_size
+        set groups [lreplace $groups end end [list [concat $last_group $group] [expr {$last_size + $size}]]]
+    }
+
+    # Chains per group, by share of the flip-flops
+    set shares {}
+    set left $chains
+    foreach item $groups {
+        lassign $item group size
+        set share [expr {max(1, round($size / $mean))}]
+        lappend shares $share
+        incr left -$share
+    }
+    set largest [lsearch -exact $shares [tcl::mathfunc::max {*}$shares]]
+    lset shares $largest [expr {[lindex $shares $largest] + $left}]
+
+    set chain 0
+    set scan_enable [port_net scan_en]
+    foreach item $groups share $shares {
+        lassign $item group size
+        # Each domain of the group gets its own strips; domains follow one another
+        set segments {}
+        foreach domain $group {
+            lappend segments $domain [location_order [dict get $domains $domain]]
+        }
+        set per_chain [expr {int(ceil(double($size) / $share))}]
+        set sequence {}
+        foreach {domain keyed} $segments {
+            foreach inst [strip_order [lsort -integer -index 1 $keyed]] {
+                lappend sequence [list $domain $inst]
+            }
+        }
+        for {set part 0} {$part < $share} {incr part} {
+            set members [lrange $sequence [expr {$part * $per_chain}] [expr {($part + 1) * $per_chain - 1}]]
+            stitch_chain $chain $members
+            incr chain
+        }
+    }
+    puts "scan: $chain chains stitched"
+}
+
+proc stitch_chain {chain members} {
+    # Never end on a synchronizer's first stage
+    set last [expr {[llength $members] - 1}]
+    for {set index $last} {$index > 0} {incr index -1} {
+        lassign [lindex $members $index] domain inst
+        if {![is_first_stage $inst $domain]} break
+    }
+    if {$index != $last} {
+        set tail [lindex $members $index]
+        set members [concat [lreplace $members $index $index] [list $tail]]
+    }
+
+    set previous [port_net scan_in\[$chain\]]
+    set previous_domain ""
+    set previous_clock ""
+    set latches 0
+    foreach item $members {
+        lassign $item domain inst
+        if {$previous_domain ne "" && $domain ne $previous_domain} {
+            set latch [lockup_latch $previous_clock scan_lockup_${chain}_$latches]
+            [$latch findITerm D] connect $previous
+            set previous [odb::dbNet_create [block] scan_lockup_${chain}_${latches}_q]
+            [$latch findITerm Q] connect $previous
+            incr latches
+        }
+        [$inst findITerm SCD] connect $previous
+        set previous [[$inst findITerm Q] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create [block] [$inst getName]_scan_q]
+            [$inst findITerm Q] connect $previous
+        }
+        set previous_domain $domain
+        set previous_clock [[$inst findITerm CLK] getNet]
+    }
+
+    # The scan output's port buffer takes the chain's last flip-flop
+    set out [[[block] findBTerm scan_out\[$chain\]] getNet]
+    set driver ""
+    foreach iterm [$out getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+        error "scan: scan_out\[$chain\] has no port buffer"
+    }
+    set input [$driver findITerm A]
+    set tie [$input getNet]
+    $input disconnect
+    $input connect $previous
+    if {[llength [$tie getITerms]] == 1} {
+        set tie_cell [[lindex [$tie getITerms] 0] getInst]
+        odb::dbInst_destroy $tie_cell
+        odb::dbNet_destroy $tie
+    }
+    puts "scan: chain $chain [llength $members] flip-flops, $latches lockup latches"
+}
