@@ -22,10 +22,12 @@ the quadrature part in bits 15:0, both signed two's complement. A chip is a
 word: chip ``2k`` in bits 15:0 and chip ``2k+1`` in bits 31:16.
 
 "Round" means round half up: ``round_shift(x, s) = (x + 2**(s-1)) >> s`` with
-an arithmetic shift, and ``x`` unchanged for ``s = 0``. "Saturate to b bits"
-clamps to ``-(2**(b-1))`` and ``2**(b-1) - 1``. Every named shift and width
-below is a constant in ``rtl/fde_pkg.sv`` and in the reference model, and the
-values given here are the ones in force.
+an arithmetic shift, ``x`` unchanged for ``s = 0`` and ``x << -s`` for a
+negative ``s``. "Saturate to b bits" (``sat_b``) clamps to ``-(2**(b-1))`` and
+``2**(b-1) - 1``. Sums and products are formed exactly, at whatever width they
+need, and are only rounded or saturated where this page says so. Every named
+shift and width below is a constant in ``rtl/fde_pkg.sv`` and in the reference
+model (``model/``), and the values in `Constants in force`_ are the ones used.
 
 Windows and code
 ----------------
@@ -65,6 +67,34 @@ despreader use the 384 code chips starting at
 is the sequence's one-step matrix over GF(2), so one constant matrix product a
 cycle and at most 511 cycles a window.
 
+A state holds 18 bits, bit ``k`` being ``x(i + k)`` (or ``y(i + k)``) for the
+state at step ``i``. The generator's current code chip is then
+``neg_i = bit 0 of x xor bit 0 of y`` and ``neg_q = bit 1 of x xor bit 1 of
+y``, and one code chip advances both states by two steps. The constant
+matrices are given as 18 rows, row ``r`` (bit ``r`` of the new state) first:
+the new bit is the parity of the row ANDed with the old state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Matrix
+     - Rows 0 to 17 (hex)
+   * - x, ``A^768``
+     - 3C1FF 3837F 3067F 20C7F 0187F 030FE 061FC 0C3F8 187F0 30FE0 21F41
+       03E03 07C06 0F80C 1F018 3E030 3C0E1 38143
+   * - x, ``A^512``
+     - 14140 28280 10581 20B02 01685 02D0A 05A14 0B428 16850 2D0A0 1A1C1
+       34382 28785 10F8B 21F16 03EAD 07D5A 0FAB4
+   * - y, ``A^768``
+     - 2503C 0A4D9 149B2 29364 12269 244D2 08D05 11A0A 23414 06C89 0D912
+       1B224 36448 2CC31 19CC3 33986 277AD 0EBFB
+   * - y, ``A^512``
+     - 39712 32A85 251AB 0A7F7 14FEE 29FDC 13B19 27632 0E8C5 1D18A 3A314
+       34289 281B3 107C7 20F8E 01BBD 0377A 06EF4
+
+The reference model checks the jump against stepping the sequences directly
+for every ``m``.
+
 ``SEED`` is read when the jump unit starts a window's state. A write takes
 effect for the first window whose state is computed after it. The one or two
 windows already prepared keep the old seed, and which window is first with
@@ -95,45 +125,84 @@ Received pass (forward)
 
 Inverse pass
   Input is the equalized spectrum ``E[k]``, ``k = 0..511`` in natural order.
-  Output position ``c`` becomes equalized chip ``c``, rounded by
-  ``CHIP_OUT_SHIFT`` and saturated to 8 bits on each part.
+  Output position ``c`` becomes equalized chip ``c``, that is
+  ``sat_8(round_shift(x, CHIP_OUT_SHIFT))`` on each part.
 
 FFT
 ~~~
 
-Radix-2 decimation in frequency, nine stages, in R2²SDF form: stages in pairs
-with the trivial factor ``-j`` inside each pair and a twiddle multiplier after
-stages 2, 4, 6 and 8 (the last one uses only the eighth roots of unity).
-Stage ``s`` (1 to 9) has a delay of ``2**(9 - s)`` samples. The forward pass
-computes ``X[k] = sum_i x[i] exp(-2 pi j i k / 512)`` scaled, the inverse uses
-the conjugate twiddles.
+The FFT is radix-2 decimation in frequency with nine stages in R2²SDF form.
+Stage ``s`` (1 to 9) has a delay of ``2**(9 - s)`` samples. Stages go in
+pairs (1 and 2, 3 and 4, 5 and 6, 7 and 8) with the trivial factor ``-j``
+inside each pair and a twiddle multiplier after stages 2, 4, 6 and 8. Stage 9
+is a lone butterfly.
 
-Each butterfly output is ``round_shift(a ± b, FWD_SHIFT[s])`` or
-``INV_SHIFT[s]`` for stage ``s``, saturated to 16 bits. Twiddles are
-``W = round(TW_ONE * exp(∓2 pi j k / N))`` on each part, with
-``TW_ONE = 16384``; a product is ``round_shift(re, 14)`` and
-``round_shift(im, 14)`` of the exact complex product, saturated to 16 bits.
-The multiplication by ``-j`` is exact.
+We describe a pass by the position ``p`` of each sample, which is its index in
+the pass's input order (0 to 511), with ``p[b]`` for bit ``b`` of ``p``. A
+delay-line stage keeps every value at its position, so the formulas below say
+what the hardware computes whatever its timing.
 
-Outputs come in bit-reversed order, each with its 9-bit bin index as a tag.
-Every consumer uses the tag as its memory address. A pass is 512 contiguous
-input samples; passes may follow one another directly or with gaps of any
-length, and the latency ``L`` from a sample's input to the output of the same
-bin position is a constant.
+Butterfly of stage ``s``
+  The stage combines the two positions that differ only in bit ``9 - s``:
+  ``a`` at the one with the bit clear and ``b`` at the one with it set. The
+  first gets ``sat_16(round_shift(a + b, sh))`` and the second
+  ``sat_16(round_shift(a - b, sh))``, where ``sh`` is bit ``s - 1`` of
+  ``FWD_SHIFT`` or ``INV_SHIFT``.
+
+Trivial factor
+  In stages 2, 4, 6 and 8, ``b`` is first multiplied by ``-j`` (forward) or
+  ``+j`` (inverse) when bit ``10 - s`` of its position is 1, that is when the
+  previous stage gave that position its difference. ``-j (x + jy) = y - jx``
+  and ``+j (x + jy) = -y + jx``. The result is exact, so a part can reach
+  32768 and the butterfly's sum is 17 bits wide before rounding.
+
+Twiddle after stage ``2t`` (``t`` = 1 to 4)
+  The sample at position ``p`` is multiplied by ``W(e)`` with the exponent
+
+  ``e = 4**(t - 1) * (p mod 2**(9 - 2t)) * (p[10 - 2t] + 2 p[9 - 2t])``
+
+  that is ``(p mod 128) * (p[8] + 2 p[7])`` after stage 2,
+  ``4 (p mod 32) * (p[6] + 2 p[5])`` after stage 4,
+  ``16 (p mod 8) * (p[4] + 2 p[3])`` after stage 6 and
+  ``64 (p mod 2) * (p[2] + 2 p[1])`` after stage 8, where only eighth roots
+  of unity remain. For example, position 300 gets ``e = 44`` after stage 2 and
+  ``e = 96`` after stage 4. ``e`` never exceeds 381.
+
+  ``W(e) = (C(e), S(e))`` with ``C(e) = round(TW_ONE cos(2 pi e / 512))`` and
+  ``S(e) = round(-TW_ONE sin(2 pi e / 512))``, ``TW_ONE = 16384``, rounded to
+  the nearest integer with a half rounded up (no exact half occurs). Both are
+  16-bit signed and lie in -16384 to 16384. The inverse direction uses the
+  conjugate ``(C(e), -S(e))`` of the same values. The product of ``(x, y)``
+  is ``sat_16(round_shift(x C - y S, TW_SHIFT))`` and
+  ``sat_16(round_shift(x S + y C, TW_SHIFT))`` with ``TW_SHIFT = 14``. For
+  ``e = 0`` the product returns the sample unchanged.
+
+Position ``p`` of the output holds bin ``k = bit_reverse_9(p)``, which travels
+with it as its tag. Every consumer uses the tag as its memory address. Up to
+rounding, a forward pass computes
+``X[k] = 2**-S sum_i x[i] exp(-2 pi j i k / 512)`` and an inverse pass
+``x[c] = 2**-S sum_k X[k] exp(+2 pi j c k / 512)``, where ``S`` is the sum of
+the pass's nine shifts. A pass is 512 contiguous input samples; passes may
+follow one another directly or with gaps of any length, and the latency ``L``
+from a sample's input to the output of the same position is a constant.
 
 Estimator
 ~~~~~~~~~
 
-For each bin ``k`` of the received pass of window ``n``:
+For each bin ``k`` of the received pass of window ``n``, with ``s`` the
+``EST_SHIFT`` register (0 to 15):
 
-* ``Z = round_shift(Y * conj(P), Z_SHIFT)``, saturated to 16 bits a part;
-* ``D = Z - H_old`` (17 bits a part);
-* ``H_new = H_old + round_shift(D, s)``, saturated to 16 bits a part, where
-  ``s`` is ``EST_SHIFT``;
-* ``acc += (D_i**2 + D_q**2)`` over the 512 bins.
+* ``Z = Y * conj(P)``, that is ``sat_16(round_shift(Y_i P_i + Y_q P_q,
+  Z_SHIFT))`` and ``sat_16(round_shift(Y_q P_i - Y_i P_q, Z_SHIFT))``;
+* ``D = Z - H_old``, 17 bits a part;
+* ``H_new = sat_16(H_old + round_shift(D, s))`` on each part;
+* ``acc += D_i**2 + D_q**2``, 43 bits unsigned, cleared at the start of the
+  pass.
 
-At the end of the pass ``meas = acc >> 9`` (saturated to 32 bits) and the
-noise power becomes ``N_new = N_old + round_shift(meas - N_old, s)``.
+At the end of the pass ``meas = min(acc >> 9, 2**32 - 1)`` and the noise
+power, 32 bits unsigned, becomes ``N_new = N_old + round_shift(meas - N_old,
+s)``. The result lies between ``N_old`` and ``meas``, so it needs no
+saturation. ``N`` is the ``NOISE`` register.
 
 Estimator restart: in the first window processed after a core reset (por_n,
 the core soft reset or BIST) and in the first window processed after a
@@ -145,40 +214,54 @@ Weights
 ~~~~~~~
 
 After the received pass of window ``n`` the weight sweep computes for every
-bin
+bin, from ``H_new`` and ``N_new``, the weight
 
-``W = conj(H) * WEIGHT_SCALE / (|H|^2 + N)``
+``W = conj(H) * 2**(16 - W_SHIFT_BASE) / (|H|^2 + N / 2**NOISE_SHIFT)``
 
-as follows. ``den = H_i**2 + H_q**2 + N`` (33 bits unsigned; 0 is taken as
-1). ``e`` is the index of its leading one. The mantissa
-``mant`` is the 16 bits from the leading one down (zero-filled on the right).
-``r = floor(2**31 / mant)`` (17 bits). Then
-``W_i = sat16(round_shift(H_i * r, e + W_SHIFT_BASE))`` and
-``W_q = sat16(round_shift(-H_q * r, e + W_SHIFT_BASE))``, with a shift below
-zero taken as a left shift. The weights of window ``n`` equalize window
+as follows:
+
+#. ``den = H_i**2 + H_q**2 + (N >> NOISE_SHIFT)``, 32 bits unsigned. A
+   ``den`` of 0 is taken as 1.
+#. ``e`` is the index of the leading one of ``den`` (0 to 31).
+#. ``mant`` is the 16 bits from the leading one down, zero-filled on the right
+   when ``e < 15``: ``den >> (e - 15)`` or ``den << (15 - e)``, so
+   ``2**15 <= mant < 2**16``.
+#. ``r = floor(2**31 / mant)``, 17 bits unsigned (``2**15 < r <= 2**16``).
+#. With ``sh = e + W_SHIFT_BASE`` (-8 to 23),
+   ``W_i = sat_16(round_shift(H_i * r, sh))`` and
+   ``W_q = sat_16(round_shift(-H_q * r, sh))``. A negative ``sh`` shifts the
+   exact product left before the saturation.
+
+For example ``H = (1000, -500)`` and ``N = 2,000,000`` give
+``den = 1,750,000``, ``e = 20``, ``mant = 54,687``, ``r = 39,268``, ``sh = 12``
+and ``W = (9587, 4793)``. The weights of window ``n`` equalize window
 ``n + 1``.
 
 Equalizer
 ~~~~~~~~~
 
-``E[k] = sat16(round_shift(Y[k] * W[k], E_SHIFT))`` with the complex product.
-In an estimator restart window, the weights are not valid yet and ``E[k] = 0``
-for every ``k``, so that window's symbols are delivered as zeros.
+``E[k] = Y[k] * W[k]``, that is ``sat_16(round_shift(Y_i W_i - Y_q W_q,
+E_SHIFT))`` and ``sat_16(round_shift(Y_i W_q + Y_q W_i, E_SHIFT))``, where
+``W`` holds the weights of the previous processed window. In an estimator
+restart window the weights are not valid yet and ``E[k] = 0`` for every
+``k``, so that window's symbols are delivered as zeros.
 
 Despreader
 ~~~~~~~~~~
 
 Equalized chips ``e[c]``, ``c = 128..511``, are descrambled with
-``d = e * conj(c(u0 + c - 128))`` (sign changes and sums only) and split into
-six symbol periods of 64 chips. For each enabled correlator ``j`` with Walsh
-code number ``w`` (``CODE_SEL``), the soft symbol of period ``p`` is
-``sum_{t=0}^{63} d[128 + 64p + t] * h_w(t)`` with
-``h_w(t) = (-1)^popcount(w & t)``, rounded by ``SYM_SHIFT`` and saturated to 6
-bits a part.
+``d = e * conj(c(u0 + c - 128))``, that is ``d_i = e_i c_i + e_q c_q`` and
+``d_q = e_q c_i - e_i c_q`` with code parts of ±1, and split into six symbol
+periods of 64 chips. For each enabled correlator ``j`` with Walsh code number
+``w`` (``CODE_SEL``), the soft symbol of period ``p`` is
+``sat_6(round_shift(sum_{t=0}^{63} d[128 + 64p + t] * h_w(t), SYM_SHIFT))``
+on each part, with ``h_w(t) = (-1)^popcount(w & t)``. The sums need 15 bits.
 
 Symbols leave in the order: period 0 of every enabled correlator in ascending
 correlator number, then period 1, and so on. ``sym_code`` carries the Walsh
-code number and ``sym_first`` marks the first symbol of each window.
+code number and ``sym_first`` marks the first symbol of each window. Symbol
+period ``p`` of window ``g`` covers line chips ``384g - 128 + 64p`` to
+``384g - 65 + 64p``.
 
 Constants in force
 ~~~~~~~~~~~~~~~~~~
@@ -193,29 +276,38 @@ Constants in force
      - 7
      - chip to FFT input
    * - PILOT_AMP
-     - 8192
+     - 4096
      - pilot reference amplitude a part
    * - FWD_SHIFT[1..9]
-     - 1 1 1 1 1 1 1 1 1
-     - butterfly shifts, forward
+     - 1 0 1 0 1 0 1 1 1
+     - butterfly shifts, forward (``S`` = 6)
    * - INV_SHIFT[1..9]
      - 1 1 1 1 1 1 1 1 1
-     - butterfly shifts, inverse
+     - butterfly shifts, inverse (``S`` = 9)
+   * - TW_ONE, TW_SHIFT
+     - 16384, 14
+     - twiddle unit and product shift
    * - Z_SHIFT
-     - 4
+     - 11
      - correlation product
+   * - NOISE_SHIFT
+     - 2
+     - noise term of the weight's denominator
    * - W_SHIFT_BASE
-     - 0
+     - -8
      - weight normalisation
    * - E_SHIFT
-     - 14
+     - 13
      - equalizer product
    * - CHIP_OUT_SHIFT
-     - 0
+     - 2
      - inverse output to 8-bit chips
 
-The values above are first settings; the reference model's calibration run
-fixes them and this table, the package and the model always agree.
+In the package, bit ``s - 1`` of ``FWD_SHIFT`` and ``INV_SHIFT`` is the shift
+of stage ``s``. The reference model's calibration sets these values and the
+reset values of ``EST_SHIFT`` (3), ``NOISE_INIT`` (0x0020_0000) and
+``SYM_SHIFT`` (5). It is described with its levels and margins in
+:doc:`model`.
 
 Chip input
 ----------

@@ -12,13 +12,22 @@ package fde_pkg;
 
   // numeric constants (doc/specification.rst, Constants in force)
   localparam int CHIP_IN_SHIFT = 7;
-  localparam int PILOT_AMP = 8192;
-  localparam logic [8:0] FWD_SHIFT = 9'b111111111;
+  localparam int PILOT_AMP = 4096;
+  // bit s-1 holds the shift of butterfly stage s
+  localparam logic [8:0] FWD_SHIFT = 9'b111010101;
   localparam logic [8:0] INV_SHIFT = 9'b111111111;
-  localparam int Z_SHIFT = 4;
-  localparam int W_SHIFT_BASE = 0;
-  localparam int E_SHIFT = 14;
-  localparam int CHIP_OUT_SHIFT = 0;
+  localparam int TW_ONE = 16384;
+  localparam int TW_SHIFT = 14;
+  localparam int Z_SHIFT = 11;
+  localparam int NOISE_SHIFT = 2;
+  localparam int W_SHIFT_BASE = -8;
+  localparam int E_SHIFT = 13;
+  localparam int CHIP_OUT_SHIFT = 2;
+
+  // register reset values of the numeric settings
+  localparam logic [3:0] EST_SHIFT_RESET = 4'd3;
+  localparam logic [31:0] NOISE_INIT_RESET = 32'h0020_0000;
+  localparam logic [3:0] SYM_SHIFT_RESET = 4'd5;
 
   // scheduling
   localparam int LATE_WORDS = 60;

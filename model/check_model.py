@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+"""Self-check of the reference model; exits non-zero on any failure."""
+
+import os
+import re
+import sys
+
+import numpy as np
+
+import fde_code
+import fde_params as prm
+import gen_cases
+from fde_channel import Link, make_line
+from fde_fft import fft_natural, reference_fft
+from fde_model import run_line
+
+# First window counted and error-rate bound of the data symbols, in percent
+ERROR_BOUND = {"workload": (10, 4.0), "echo": (10, 6.0), "clean": (6, 5.0)}
+
+failures = []
+
+
+def check(condition, message):
+    print("%-4s %s" % ("ok" if condition else "FAIL", message))
+    if not condition:
+        failures.append(message)
+
+
+def package_constants():
+    path = os.path.join(gen_cases.ROOT, "rtl", "fde_pkg.sv")
+    values = {}
+    for line in open(path):
+        match = re.match(r"\s*localparam\s+(?:int|logic\s*\[[^\]]*\])\s+(\w+)\s*=\s*([^;]+);", line)
+        if not match:
+            continue
+        text = match.group(2).strip().replace("_", "")
+        based = re.match(r"\d*'([bdh])([0-9a-fA-F]+)", text)
+        if based:
+            values[match.group(1)] = int(based.group(2), {"b": 2, "d": 10, "h": 16}[based.group(1)])
+        else:
+            values[match.group(1)] = int(text)
+    return values
+
+
+def shift_bits(shifts):
+    return sum(bit << stage for stage, bit in enumerate(shifts))
+
+
+def check_package():
+    pkg = package_constants()
+    expected = {
+        "NUM_CODES": prm.NUM_CODES, "CHIP_IN_SHIFT": prm.CHIP_IN_SHIFT, "PILOT_AMP": prm.PILOT_AMP,
+        "FWD_SHIFT": shift_bits(prm.FWD_SHIFT), "INV_SHIFT": shift_bits(prm.INV_SHIFT), "TW_ONE": prm.TW_ONE,
+        "TW_SHIFT": prm.TW_SHIFT, "Z_SHIFT": prm.Z_SHIFT, "NOISE_SHIFT": prm.NOISE_SHIFT,
+        "W_SHIFT_BASE": prm.W_SHIFT_BASE, "E_SHIFT": prm.E_SHIFT, "CHIP_OUT_SHIFT": prm.CHIP_OUT_SHIFT,
+        "EST_SHIFT_RESET": prm.EST_SHIFT_RESET, "NOISE_INIT_RESET": prm.NOISE_INIT_RESET,
+        "SYM_SHIFT_RESET": prm.SYM_SHIFT_RESET,
+    }
+    for name, value in expected.items():
+        check(pkg.get(name) == value, "package %s = %s, model %s" % (name, pkg.get(name), value))
+
+
+def snr_db(reference, error):
+    return 10 * np.log10(np.mean(np.abs(reference) ** 2) / max(np.mean(np.abs(error) ** 2), 1e-30))
+
+
+def check_fft():
+    rng = np.random.default_rng(41)
+    passes = []
+    for trial in range(4):
+        chips_i = rng.integers(-100, 101, prm.FFT_SIZE) << prm.CHIP_IN_SHIFT
+        chips_q = rng.integers(-100, 101, prm.FFT_SIZE) << prm.CHIP_IN_SHIFT
+        passes.append(("forward random %d" % trial, False, chips_i, chips_q))
+        spectrum_re = np.round(rng.normal(0, 3000, prm.FFT_SIZE)).astype(np.int64)
+        spectrum_im = np.round(rng.normal(0, 3000, prm.FFT_SIZE)).astype(np.int64)
+        passes.append(("inverse random %d" % trial, True, spectrum_re, spectrum_im))
+    for name, inverse, in_re, in_im in passes:
+        out_re, out_im = fft_natural(in_re, in_im, inverse)
+        reference = reference_fft(in_re, in_im, inverse)
+        error = out_re + 1j * out_im - reference
+        quality = snr_db(reference, error)
+        worst = np.max(np.abs(error))
+        check(quality > 40.0 and worst < 8.0, "FFT %s against numpy: %.1f dB, worst error %.2f" % (name, quality, worst))
+
+
+def check_jump():
+    for seed in (1, 0x2A5F3):
+        x = fde_code.run_sequence(fde_code.x_initial(seed), fde_code.X_TAPS, fde_code.STEPS + fde_code.STATE_BITS)
+        y = fde_code.run_sequence(fde_code.Y_INITIAL, fde_code.Y_TAPS, fde_code.STEPS + fde_code.STATE_BITS)
+        weights = 1 << np.arange(fde_code.STATE_BITS)
+        wrong = 0
+        for m in range(prm.CODE_GROUPS):
+            step = 2 * fde_code.window_code_start(m)
+            direct_x = int(np.dot(x[step:step + fde_code.STATE_BITS].astype(np.int64), weights))
+            direct_y = int(np.dot(y[step:step + fde_code.STATE_BITS].astype(np.int64), weights))
+            wrong += fde_code.jump_state(fde_code.x_initial(seed), fde_code.X_TAPS, m) != direct_x
+            wrong += fde_code.jump_state(fde_code.Y_INITIAL, fde_code.Y_TAPS, m) != direct_y
+        check(wrong == 0, "jump unit against direct stepping, seed 0x%05X, 512 code indices: %d wrong" % (seed, wrong))
+
+
+def check_fft_vectors():
+    folder = os.path.join(gen_cases.CASES, "fft")
+    for name, inverse, in_re, in_im in gen_cases.fft_vectors():
+        tags, out_re, out_im = gen_cases.fft_pass(in_re, in_im, inverse)
+        words = (tags.astype(object) << 32) | gen_cases.pack(out_re, out_im).astype(object)
+        path = os.path.join(folder, name + "_out.hex")
+        stored = open(path).read() if os.path.exists(path) else None
+        check(stored == gen_cases.hex_lines(words, 11), "fft/%s_out.hex matches the model" % name)
+
+
+def check_case(case):
+    files, line, symbols, traces, stats = gen_cases.case_files(case)
+    folder = os.path.join(gen_cases.CASES, case.name)
+    for name, text in files.items():
+        path = os.path.join(folder, name)
+        stored = open(path).read() if os.path.exists(path) else None
+        check(stored == text, "%s/%s matches the model" % (case.name, name))
+
+    restart = [s for s in symbols if s.window == 1]
+    check(len(restart) > 0 and all(s.i == 0 and s.q == 0 for s in restart), "%s restart window delivers zeros" % case.name)
+
+    saturated = {key: count for key, count in stats.items() if count and key != "sym_pilot"}
+    check(not saturated and line.clipped == 0, "%s no saturation outside the pilot symbol: %s, %d chips clipped"
+          % (case.name, saturated, line.clipped))
+
+    first, bound = ERROR_BOUND[case.name]
+    errors, margins = gen_cases.hard_decisions(case, line, symbols, first)
+    rate = 100.0 * errors / max(len(margins), 1)
+    check(len(margins) > 0 and rate <= bound, "%s data symbol errors from window %d: %d of %d (%.2f%%), margin %.1f rms %.1f"
+          % (case.name, first, errors, len(margins), rate, margins.mean(), margins.std()))
+
+
+def check_steady_state():
+    """A long single-path run must give no wrong hard decision once the estimate has settled."""
+    case = gen_cases.Case("steady", "", Link(groups=41, random_seed=14))
+    line = make_line(case.link)
+    symbols, _ = run_line(line.chip_i, line.chip_q, case.regs)
+    errors, margins = gen_cases.hard_decisions(case, line, symbols, 20)
+    check(errors == 0, "single path, windows 20 to 40: %d errors in %d decisions, margin min %d"
+          % (errors, len(margins), margins.min()))
+
+
+def main():
+    check_package()
+    check_fft()
+    check_jump()
+    check_fft_vectors()
+    for case in gen_cases.case_list():
+        check_case(case)
+    check_steady_state()
+    if failures:
+        print("%d checks failed" % len(failures))
+        return 1
+    print("all checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

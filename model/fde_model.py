@@ -1,0 +1,260 @@
+"""Bit-exact model of the equalizer and despreader from chip input to symbols.
+
+The model takes line chips from por_n with no interruption and processes every
+window in order, as the hardware does when no window is skipped. Group 0 has
+continuity 0, so window 0 is dropped and window 1 restarts the estimator.
+"""
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+import fde_code
+import fde_params as prm
+from fde_fft import fft_natural, round_shift, saturate
+
+N = prm.FFT_SIZE
+WORD_MASK = (1 << 32) - 1
+
+
+@dataclass
+class Registers:
+    seed: int = prm.SEED_RESET
+    est_shift: int = prm.EST_SHIFT_RESET
+    noise_init: int = prm.NOISE_INIT_RESET
+    sym_shift: int = prm.SYM_SHIFT_RESET
+    code_enable: int = prm.CODE_ENABLE_RESET
+    code_sel: list = field(default_factory=lambda: list(range(prm.NUM_CODES)))
+    code_phase: int = prm.CODE_PHASE_RESET
+
+    def config_words(self):
+        """Register values in the order of a case's config.hex."""
+        return [self.seed, self.est_shift, self.noise_init, self.sym_shift, self.code_enable] + list(self.code_sel) + [self.code_phase]
+
+
+@dataclass
+class Symbol:
+    window: int
+    period: int
+    correlator: int
+    code: int
+    first: int
+    i: int
+    q: int
+
+    def word(self):
+        return (self.first << 18) | ((self.code & 0x3F) << 12) | ((self.i & 0x3F) << 6) | (self.q & 0x3F)
+
+
+def complex_multiply(a_re, a_im, b_re, b_im):
+    return a_re * b_re - a_im * b_im, a_re * b_im + a_im * b_re
+
+
+def walsh(code):
+    t = np.arange(64)
+    parity = np.array([bin(code & k).count("1") & 1 for k in t], dtype=np.int64)
+    return 1 - 2 * parity
+
+
+# Passes
+
+def pilot_input(seed, code_index):
+    u0 = fde_code.window_code_start(code_index)
+    code_re, code_im = fde_code.code_values(seed, u0, prm.GROUP_CHIPS)
+    in_re = np.zeros(N, dtype=np.int64)
+    in_im = np.zeros(N, dtype=np.int64)
+    in_re[prm.OVERLAP_CHIPS:] = code_re * prm.PILOT_AMP
+    in_im[prm.OVERLAP_CHIPS:] = code_im * prm.PILOT_AMP
+    return in_re, in_im
+
+
+def received_input(chip_i, chip_q, window):
+    start = prm.GROUP_CHIPS * window - prm.OVERLAP_CHIPS
+    seg_i = np.asarray(chip_i[start:start + N], dtype=np.int64)
+    seg_q = np.asarray(chip_q[start:start + N], dtype=np.int64)
+    return seg_i << prm.CHIP_IN_SHIFT, seg_q << prm.CHIP_IN_SHIFT
+
+
+# Estimator
+
+def estimator(y_re, y_im, p_re, p_im, h_re, h_im, noise, regs, phase, stats=None):
+    """One received pass. phase 0 is the restart window, 1 the second, 2 any later one."""
+    prod_re = y_re * p_re + y_im * p_im
+    prod_im = y_im * p_re - y_re * p_im
+    z_re = saturate(round_shift(prod_re, prm.Z_SHIFT), 16, stats, "z")
+    z_im = saturate(round_shift(prod_im, prm.Z_SHIFT), 16, stats, "z")
+
+    d_re = z_re - h_re
+    d_im = z_im - h_im
+    acc = int(np.sum(d_re * d_re + d_im * d_im))
+    meas = min(acc >> 9, WORD_MASK)
+
+    est_shift = regs.est_shift
+    if phase == 0:
+        new_re, new_im = z_re.copy(), z_im.copy()
+        new_noise = regs.noise_init
+    else:
+        new_re = saturate(h_re + round_shift(d_re, est_shift), 16, stats, "h")
+        new_im = saturate(h_im + round_shift(d_im, est_shift), 16, stats, "h")
+        if phase == 1:
+            new_noise = meas
+        else:
+            new_noise = noise + int(round_shift(meas - noise, est_shift))
+    return z_re, z_im, new_re, new_im, meas, new_noise
+
+
+# Weights
+
+def weights(h_re, h_im, noise, stats=None):
+    h_re = np.asarray(h_re, dtype=np.int64)
+    h_im = np.asarray(h_im, dtype=np.int64)
+    w_re = np.zeros(N, dtype=np.int64)
+    w_im = np.zeros(N, dtype=np.int64)
+    for k in range(N):
+        hr = int(h_re[k])
+        hi = int(h_im[k])
+        den = hr * hr + hi * hi + (noise >> prm.NOISE_SHIFT)
+        if den == 0:
+            den = 1
+        lead = den.bit_length() - 1
+        if lead >= 15:
+            mant = den >> (lead - 15)
+        else:
+            mant = den << (15 - lead)
+        recip = (1 << 31) // mant
+        shift = lead + prm.W_SHIFT_BASE
+        w_re[k] = round_shift(hr * recip, shift)
+        w_im[k] = round_shift(-hi * recip, shift)
+    w_re = saturate(w_re, 16, stats, "w")
+    w_im = saturate(w_im, 16, stats, "w")
+    return w_re, w_im
+
+
+# Equalizer
+
+def equalize(y_re, y_im, w_re, w_im, stats=None):
+    prod_re, prod_im = complex_multiply(y_re, y_im, w_re, w_im)
+    e_re = saturate(round_shift(prod_re, prm.E_SHIFT), 16, stats, "e")
+    e_im = saturate(round_shift(prod_im, prm.E_SHIFT), 16, stats, "e")
+    return e_re, e_im
+
+
+def chips_out(x_re, x_im, stats=None):
+    c_re = saturate(round_shift(x_re, prm.CHIP_OUT_SHIFT), 8, stats, "chip")
+    c_im = saturate(round_shift(x_im, prm.CHIP_OUT_SHIFT), 8, stats, "chip")
+    return c_re, c_im
+
+
+# Despreader
+
+def despread(eq_re, eq_im, seed, code_index, regs, stats=None):
+    """Soft symbols of one window, in delivery order."""
+    u0 = fde_code.window_code_start(code_index)
+    code_re, code_im = fde_code.code_values(seed, u0, prm.GROUP_CHIPS)
+    kept_re = eq_re[prm.OVERLAP_CHIPS:]
+    kept_im = eq_im[prm.OVERLAP_CHIPS:]
+    d_re = kept_re * code_re + kept_im * code_im
+    d_im = kept_im * code_re - kept_re * code_im
+    result = []
+    for period in range(prm.GROUP_CHIPS // 64):
+        seg_re = d_re[64 * period:64 * period + 64]
+        seg_im = d_im[64 * period:64 * period + 64]
+        for correlator in range(prm.NUM_CODES):
+            if not (regs.code_enable >> correlator) & 1:
+                continue
+            code = regs.code_sel[correlator] & 0x3F
+            h = walsh(code)
+            sum_re = int(np.sum(seg_re * h))
+            sum_im = int(np.sum(seg_im * h))
+            # code 0 carries the pilot, which is meant to be far stronger than a data code
+            key = "sym_pilot" if code == 0 else "sym"
+            sym_i = int(saturate(round_shift(sum_re, regs.sym_shift), 6, stats, key))
+            sym_q = int(saturate(round_shift(sum_im, regs.sym_shift), 6, stats, key))
+            result.append(Symbol(0, period, correlator, code, 0, sym_i, sym_q))
+    if result:
+        result[0].first = 1
+    return result
+
+
+# Whole line
+
+@dataclass
+class WindowTrace:
+    window: int
+    code_index: int
+    phase: int
+    p_re: np.ndarray = None
+    p_im: np.ndarray = None
+    y_re: np.ndarray = None
+    y_im: np.ndarray = None
+    h_old_re: np.ndarray = None
+    h_old_im: np.ndarray = None
+    z_re: np.ndarray = None
+    z_im: np.ndarray = None
+    h_re: np.ndarray = None
+    h_im: np.ndarray = None
+    noise_old: int = 0
+    meas: int = 0
+    noise: int = 0
+    w_old_re: np.ndarray = None
+    w_old_im: np.ndarray = None
+    w_re: np.ndarray = None
+    w_im: np.ndarray = None
+    e_re: np.ndarray = None
+    e_im: np.ndarray = None
+    chip_re: np.ndarray = None
+    chip_im: np.ndarray = None
+    symbols: list = None
+
+
+def run_line(chip_i, chip_q, regs, stats=None, trace=False):
+    """Process every complete window of a line of chips from por_n.
+
+    Returns the symbols in delivery order and, with trace, one WindowTrace a window.
+    """
+    groups = len(chip_i) // prm.GROUP_CHIPS
+    h_re = np.zeros(N, dtype=np.int64)
+    h_im = np.zeros(N, dtype=np.int64)
+    w_re = np.zeros(N, dtype=np.int64)
+    w_im = np.zeros(N, dtype=np.int64)
+    noise = 0
+    processed = 0
+    symbols = []
+    traces = []
+    for window in range(groups):
+        continuity = 0 if window == 0 else 1
+        if not continuity:
+            processed = 0
+            continue
+        code_index = (regs.code_phase + window) % prm.CODE_GROUPS
+        phase = min(processed, 2)
+
+        p_re, p_im = fft_natural(*pilot_input(regs.seed, code_index), False, None, stats)
+        y_re, y_im = fft_natural(*received_input(chip_i, chip_q, window), False, None, stats)
+
+        if phase == 0:
+            e_re = np.zeros(N, dtype=np.int64)
+            e_im = np.zeros(N, dtype=np.int64)
+        else:
+            e_re, e_im = equalize(y_re, y_im, w_re, w_im, stats)
+
+        z_re, z_im, new_h_re, new_h_im, meas, new_noise = estimator(
+            y_re, y_im, p_re, p_im, h_re, h_im, noise, regs, phase, stats)
+        new_w_re, new_w_im = weights(new_h_re, new_h_im, new_noise, stats)
+
+        x_re, x_im = fft_natural(e_re, e_im, True, None, stats)
+        c_re, c_im = chips_out(x_re, x_im, stats)
+        window_symbols = despread(c_re, c_im, regs.seed, code_index, regs, stats)
+        for s in window_symbols:
+            s.window = window
+        symbols.extend(window_symbols)
+
+        if trace:
+            traces.append(WindowTrace(
+                window, code_index, phase, p_re, p_im, y_re, y_im, h_re, h_im, z_re, z_im, new_h_re, new_h_im,
+                noise, meas, new_noise, w_re, w_im, new_w_re, new_w_im, e_re, e_im, c_re, c_im, window_symbols))
+
+        h_re, h_im, noise = new_h_re, new_h_im, new_noise
+        w_re, w_im = new_w_re, new_w_im
+        processed += 1
+    return symbols, traces
