@@ -1,0 +1,236 @@
+// 512-point FFT, forward or inverse per pass, as a nine-stage R2^2SDF pipeline.
+// Every stage runs each cycle. Its control (valid, pass, position) is the input
+// control replayed after the stage's fixed delay, so cycles between passes
+// flow through as invalid samples and push the last results out. Stages 1 to 3
+// keep their delay lines in memories outside the unit, stages 4 to 9 in
+// flip-flops. Results leave in bit-reversed order, tagged with their bin.
+module fde_fft #(
+  parameter logic [8:0] FORWARD_SHIFT = fde_pkg::FWD_SHIFT,
+  parameter logic [8:0] INVERSE_SHIFT = fde_pkg::INV_SHIFT
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        in_valid,
+  input  logic [1:0]  in_pass,
+  input  logic [8:0]  in_index,
+  input  logic [31:0] in_data,
+
+  output logic        out_valid,
+  output logic [1:0]  out_pass,
+  output logic [8:0]  out_tag,
+  output logic [31:0] out_data,
+
+  output logic        dl256_wr_req,
+  output logic [7:0]  dl256_wr_addr,
+  output logic [31:0] dl256_wr_data,
+  output logic        dl256_rd_req,
+  output logic [7:0]  dl256_rd_addr,
+  input  logic [31:0] dl256_rd_data,
+
+  output logic        dl128_req,
+  output logic        dl128_we,
+  output logic [5:0]  dl128_addr,
+  output logic [63:0] dl128_wdata,
+  input  logic [63:0] dl128_rdata,
+
+  output logic        dl64_req,
+  output logic        dl64_we,
+  output logic [5:0]  dl64_addr,
+  output logic [63:0] dl64_wdata,
+  input  logic [63:0] dl64_rdata
+);
+
+  // input register
+  logic        head_valid;
+  logic [1:0]  head_pass;
+  logic [8:0]  head_pos;
+  logic [31:0] head_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_pass <= fde_pkg::PASS_NONE;
+      head_pos <= '0;
+      head_data <= '0;
+    end else begin
+      head_valid <= in_valid;
+      head_pass <= in_valid ? in_pass : fde_pkg::PASS_NONE;
+      head_pos <= in_index;
+      head_data <= in_data;
+    end
+  end
+
+  // Stage s sees its input control in valid[s], pass[s] and pos[s]. The
+  // control of the next stage follows after the stage's line, its output
+  // register and, after stages 2, 4, 6 and 8, the two cycles of the twiddle.
+  // Those stages take it in two steps through a tap that the twiddle reads.
+  logic        valid [1:10];
+  logic [1:0]  pass [1:10];
+  logic [8:0]  pos [1:10];
+  logic [31:0] data [1:10];
+  logic [31:0] line_in [1:9];
+  logic [31:0] line_out [1:9];
+  logic [31:0] stage_out [1:9];
+
+  assign valid[1] = head_valid;
+  assign pass[1] = head_pass;
+  assign pos[1] = head_pos;
+  assign data[1] = head_data;
+
+  for (genvar s = 1; s <= 9; s++) begin : g_stage
+    localparam int BIT = 9 - s;
+
+    logic combine;
+    logic rotate;
+    logic inverse;
+
+    assign combine = valid[s] && pos[s][BIT];
+    assign rotate = (s % 2 == 0) && pos[s][BIT+1];
+    assign inverse = pass[s] == fde_pkg::PASS_INV;
+
+    fde_fft_bf #(
+      .STAGE        (s),
+      .FORWARD_SHIFT(FORWARD_SHIFT),
+      .INVERSE_SHIFT(INVERSE_SHIFT)
+    ) u_bf (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .combine (combine),
+      .rotate  (rotate),
+      .inverse (inverse),
+      .in_data (data[s]),
+      .line_out(line_out[s]),
+      .line_in (line_in[s]),
+      .out_data(stage_out[s])
+    );
+
+    if (s % 2 == 1) begin : g_ctrl
+      fde_fft_ctrl #(.DELAY((1 << BIT) + 1)) u_ctrl (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .in_valid (valid[s]),
+        .in_pass  (pass[s]),
+        .in_pos   (pos[s]),
+        .out_valid(valid[s+1]),
+        .out_pass (pass[s+1]),
+        .out_pos  (pos[s+1])
+      );
+    end
+
+    // delay lines
+    if (s == 1) begin : g_line
+      fde_fft_delay_2p u_line (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .in_data (line_in[s]),
+        .out_data(line_out[s]),
+        .wr_req  (dl256_wr_req),
+        .wr_addr (dl256_wr_addr),
+        .wr_data (dl256_wr_data),
+        .rd_req  (dl256_rd_req),
+        .rd_addr (dl256_rd_addr),
+        .rd_data (dl256_rd_data)
+      );
+    end else if (s == 2) begin : g_line
+      fde_fft_delay_1p #(.WORDS(64)) u_line (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .in_data  (line_in[s]),
+        .out_data (line_out[s]),
+        .mem_req  (dl128_req),
+        .mem_we   (dl128_we),
+        .mem_addr (dl128_addr),
+        .mem_wdata(dl128_wdata),
+        .mem_rdata(dl128_rdata)
+      );
+    end else if (s == 3) begin : g_line
+      fde_fft_delay_1p #(.WORDS(32)) u_line (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .in_data  (line_in[s]),
+        .out_data (line_out[s]),
+        .mem_req  (dl64_req),
+        .mem_we   (dl64_we),
+        .mem_addr (dl64_addr),
+        .mem_wdata(dl64_wdata),
+        .mem_rdata(dl64_rdata)
+      );
+    end else begin : g_line
+      fde_fft_delay #(.DEPTH(1 << BIT)) u_line (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .in_data (line_in[s]),
+        .out_data(line_out[s])
+      );
+    end
+
+    // twiddles
+    if (s % 2 == 0) begin : g_twiddle
+      localparam int TAP = (s == 8) ? 3 : (1 << BIT) - 1;
+
+      logic       tap_valid;
+      logic [1:0] tap_pass;
+      logic [8:0] tap_pos;
+
+      fde_fft_ctrl #(.DELAY(TAP)) u_tap (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .in_valid (valid[s]),
+        .in_pass  (pass[s]),
+        .in_pos   (pos[s]),
+        .out_valid(tap_valid),
+        .out_pass (tap_pass),
+        .out_pos  (tap_pos)
+      );
+
+      fde_fft_ctrl #(.DELAY((1 << BIT) + 3 - TAP)) u_ctrl (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .in_valid (tap_valid),
+        .in_pass  (tap_pass),
+        .in_pos   (tap_pos),
+        .out_valid(valid[s+1]),
+        .out_pass (pass[s+1]),
+        .out_pos  (pos[s+1])
+      );
+
+      // the eighth roots take the tap with the stage output, the table two cycles ahead of it
+      if (s == 8) begin : g_eighth
+        logic [5:0] unused_pos;
+
+        assign unused_pos = tap_pos[8:3];
+
+        fde_fft_eighth u_eighth (
+          .clk     (clk),
+          .rst_n   (rst_n),
+          .pos     (tap_pos[2:0]),
+          .inverse (tap_pass == fde_pkg::PASS_INV),
+          .in_data (stage_out[s]),
+          .out_data(data[s+1])
+        );
+      end else begin : g_table
+        fde_fft_twiddle #(.PAIR(s / 2)) u_twiddle (
+          .clk         (clk),
+          .rst_n       (rst_n),
+          .lead_pos    (tap_pos),
+          .lead_inverse(tap_pass == fde_pkg::PASS_INV),
+          .in_data     (stage_out[s]),
+          .out_data    (data[s+1])
+        );
+      end
+    end else begin : g_twiddle
+      assign data[s+1] = stage_out[s];
+    end
+  end
+
+  // results, bit-reversed
+  assign out_valid = valid[10];
+  assign out_pass = pass[10];
+  assign out_data = data[10];
+
+  for (genvar b = 0; b < 9; b++) begin : g_tag
+    assign out_tag[b] = pos[10][8-b];
+  end
+
+endmodule
