@@ -8,7 +8,10 @@ windows, the scrambling code with its jump unit, the three FFT passes in the
 R2²SDF order, the estimator with its restart rules, the weight sweep, the
 equalizer and the despreader with its symbol order. Group 0 has continuity 0,
 so window 0 is dropped, window 1 restarts the estimator and delivers zeros,
-and every later window is processed in turn. The model does not cover
+and every later window is processed in turn. A chip restart is modelled by
+giving each group its code index and continuity, so the window that spans it
+is dropped while the estimate, the noise power and the weights carry over. A
+skipped window looks the same to the estimator. The model does not cover
 scheduling, stops, resets after por_n, the FIFO or the registers' bus timing.
 
 .. list-table::
@@ -69,6 +72,10 @@ rewrites exactly the committed files. ``--fft``, ``--units`` and
      - 8
      - single path, no noise
      - 0 to 15, data on 1 to 15
+   * - restart
+     - 24
+     - echoes at 45 and 110 chips, 20 dB SNR, EST_SHIFT 2
+     - 0 to 3, data on 1 to 3
 
 Each case folder has a README with its formats and the mapping of symbols to
 line periods. ``tests/cases/fft/`` holds single FFT passes and
@@ -124,53 +131,122 @@ million in the clean case, so ``NOISE_INIT`` is 0x0020_0000. ``SYM_SHIFT`` is 5,
 which puts a data symbol at a mean of 5 to 7. The pilot's own symbol on
 code 0 is larger than 31 and saturates, which is expected.
 
-``python3 model/check_model.py`` gave these hard-decision results for the data
-codes (a decision of 0 counts as wrong):
+Symbol quality
+--------------
+
+``python3 model/check_model.py`` applies the symbol-quality rule of
+:doc:`specification` to every case from its first good window. It gave:
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - From window
-     - Wrong decisions
-     - Mean margin
-     - Saturations
+     - First good window
+     - Right decisions
+     - Worst window
    * - workload
      - 10
-     - 87 of 3,780 (2.3%)
-     - 6.3
-     - none
+     - 3,693 of 3,780 (97.7%)
+     - 168 of 180
    * - echo
      - 10
-     - 46 of 1,176 (3.9%)
-     - 5.7
-     - none
+     - 1,130 of 1,176 (96.1%)
+     - 157 of 168
    * - clean
      - 6
-     - 13 of 540 (2.4%)
-     - 4.8
-     - none
-   * - single path, 40 windows
-     - 20
-     - 0 of 3,780
-     - 8.1
-     - none
+     - 527 of 540 (97.6%)
+     - 172 of 180
+   * - restart
+     - 3
+     - 790 of 792 (99.7%)
+     - 35 of 36
 
-The errors come from the channel estimate, not from the noise (the figures do
-not change between 20 dB SNR and no noise). ``Z = Y * conj(P)`` carries the
-random spectrum ``|P[k]|^2`` of each window's code and the data codes, so a
-single window's estimate has an error about as large as the channel itself,
-and the filter needs some ``2**(s+1)`` windows to average it out. The weights
-of the restart window therefore give poor symbols in window 2, and the clean
-case is free of errors only from window 8. With echoes a residual error rate
-of 1 to 4% stays, because the measured noise also holds that estimation error
-and pulls the weights toward a matched filter. ``NOISE_SHIFT`` scales it down
-by 4 for that reason.
+The 90% share of the rule comes from the workload channel in steady state.
+Over windows 140 to 200 of a 201-group line with EST_SHIFT 3, 1.3% of the
+decisions were wrong and 3.3% in the worst window, so a window has about three
+times that error to spare. The restart case was also run with a chip restart
+at every even group from 2 to 18 and with three pairs of restarts, each
+losing two or three groups of the line. Every window from the third processed
+one on was good, the first one after each restart included, and the
+estimator restarted only in window 1. With the old rule, which restarted the
+estimator after every dropped window, the same runs had one or two bad
+windows after each restart, the first of them delivering zeros.
+
+The errors come from the channel estimate. ``Z = Y * conj(P)`` is taken per
+bin over 512 bins, while the channel occupies 129 lags and the pilot fills 384
+of the 512 positions. The pilot's own correlation sidelobes and the data codes
+give a single window's estimate an error about 4 dB above the channel's power.
+The filter divides that error by ``2**(s+1) - 1``, so the estimate's error is
+-0.6, -4.3, -7.6, -10.8 and -13.9 dB for ``s`` from 1 to 5, as measured. A
+restarted estimate starts from one window's ``Z`` with a weight of
+``(1 - 2**-s)**(n-1)`` in window ``n``, which is why full load needs about ten
+windows. Fewer data codes shrink the error, which is how the restart case is
+good from its third window.
+
+To tell this limit from a numeric loss or a fault, we ran the workload and
+echo channels through the model's functions with parts of the chain replaced,
+on a 61-group line counted from window 20 and a 201-group line counted from
+window 140. The script was a scratch driver around ``fde_model.py`` and is not
+kept. Wrong decisions on the workload channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Line
+     - Wrong
+     - Estimate error
+   * - none, EST_SHIFT 3
+     - 61
+     - 1.40%
+     - -7.5 dB
+   * - floating point from the FFT outputs on
+     - 61
+     - 1.46%
+     - -7.5 dB
+   * - true channel spectrum for H, scaled as Z
+     - 61
+     - 0.49%
+     - 0
+   * - true noise for N
+     - 61
+     - 1.60%
+     - -7.5 dB
+   * - true H and true N
+     - 61
+     - 0.34%
+     - 0
+   * - no noise, or 30 dB SNR
+     - 61
+     - 1.25%, 1.31%
+     - -7.6 dB
+   * - pilot 2 or 8 times a data code
+     - 61
+     - 1.91%, 6.56%
+     - -3.7, -9.5 dB
+   * - EST_SHIFT 2, 3, 4, 5
+     - 201
+     - 3.15%, 1.28%, 0.75%, 0.63%
+     - -4.3 to -13.9 dB
+
+The floating-point chain gives the same rates, so no shift loses precision,
+and the true spectrum removes most errors, so the estimate and not the
+arithmetic sets the floor. The measured noise power regularizes the weights
+better than the true noise, because it also holds the estimate's error, and
+``NOISE_SHIFT`` 2 needs no change. A larger pilot at the same chip level makes
+the data symbols smaller against ``SYM_SHIFT``, and a smaller one makes the
+estimate worse. EST_SHIFT 4 or 5 lowers the floor at the cost of 32 to 64
+windows of convergence. What stays with the true H and N (0.34% here, 0.91%
+on the echo channel) was not traced further. The 16-bit saturation of the
+weights limits their gain in deep notches and helps there, since the
+floating-point chain with the true H and N gives 0.93% and 4.6%. We found no
+fault in the model.
 
 The self-check also compares the FFT with numpy's transform at the same total
 scaling (above 45 dB and within 4 LSB on random passes), the jump unit with
 direct stepping of both sequences for every code index and two seeds, every
 committed vector with a fresh run, and the model's constants with
 ``rtl/fde_pkg.sv``. It was seen to fail on a twiddle exponent off by one
-position, on a changed line of ``symbols.hex`` and on symbols compared one
-line period off.
+position, on a changed line of ``symbols.hex``, on symbols compared one line
+period off and on a model that restarted the estimator after a dropped
+window.

@@ -205,10 +205,15 @@ s)``. The result lies between ``N_old`` and ``meas``, so it needs no
 saturation. ``N`` is the ``NOISE`` register.
 
 Estimator restart: in the first window processed after a core reset (por_n,
-the core soft reset or BIST) and in the first window processed after a
-dropped window, ``H_new = Z`` and ``N_new = NOISE_INIT``. In the second
-processed window ``N_new = meas`` (coefficient 1) and ``H`` uses ``s``. From
-the third on both use ``s``.
+the core soft reset or BIST), ``H_new = Z`` and ``N_new = NOISE_INIT``. In the
+second processed window ``N_new = meas`` (coefficient 1) and ``H`` uses ``s``.
+From the third on both use ``s``.
+
+A window that is dropped at a chip restart or skipped leaves ``H``, ``N`` and
+the weights as they are, and the next processed window goes on with them as
+if it followed directly. The front end is expected to come back on the same
+carrier, so the old estimate is still the best one available. After a retune
+to another carrier the filter converges in about ``2**(s+1)`` windows.
 
 Weights
 ~~~~~~~
@@ -262,6 +267,27 @@ correlator number, then period 1, and so on. ``sym_code`` carries the Walsh
 code number and ``sym_first`` marks the first symbol of each window. Symbol
 period ``p`` of window ``g`` covers line chips ``384g - 128 + 64p`` to
 ``384g - 65 + 64p``.
+
+Symbol quality
+~~~~~~~~~~~~~~
+
+Where symbols can't be compared bit for bit with the reference model, as in a
+run with stops and restarts, the testbench checks each window's symbols
+against the transmitted bits of the case (``data.hex``). The hard decision of
+a symbol part is its sign, and a part of 0 counts as wrong. A window is good
+when at least 90% of the hard decisions of its data codes equal the
+transmitted bits. The data codes are every served code except code 0, which
+carries the pilot.
+
+Every window from the case's first good window on must be good, including the
+first window processed after a chip restart, a skip or a symbol-domain
+restart. The first good window is given in each case's README and counts
+processed windows from the core reset, window 1 being the estimator restart.
+A restarted estimate starts from a single window's correlation, whose error
+under full load is larger than the channel itself, so the workload case is
+good only from window 10 (see :doc:`model`). The restart case carries three
+data codes and is good from window 3. A clock restart keeps the estimate, so
+it costs no more than the dropped or skipped windows.
 
 Constants in force
 ~~~~~~~~~~~~~~~~~~
@@ -339,8 +365,8 @@ returned. ``CODE_PHASE`` is read by the chip domain only at its release and
 must be static while the chip domain is in reset.
 
 Window ``g`` is processed when the descriptor of group ``g`` has continuity
-1; otherwise it spans a restart, is dropped (``WINDOWS_DROPPED``) and the
-estimator restarts on the next processed window.
+1. Otherwise it spans a restart and is dropped (``WINDOWS_DROPPED``), and the
+estimator keeps its state for the next processed window (see `Estimator`_).
 
 Scheduling
 ----------

@@ -14,8 +14,8 @@ from fde_channel import Link, make_line
 from fde_fft import fft_natural, reference_fft
 from fde_model import run_line
 
-# First window counted and error-rate bound of the data symbols, in percent
-ERROR_BOUND = {"workload": (10, 4.0), "echo": (10, 6.0), "clean": (6, 5.0)}
+# chip restarts of the restart case, group of the restart to line group resumed
+RESTARTS = [{group: group + 2} for group in range(2, 20, 2)] + [{2: 4, 4: 7}, {3: 5, 6: 9}, {8: 11, 14: 17}]
 
 failures = []
 
@@ -123,11 +123,41 @@ def check_case(case):
     check(not saturated and line.clipped == 0, "%s no saturation outside the pilot symbol: %s, %d chips clipped"
           % (case.name, saturated, line.clipped))
 
-    first, bound = ERROR_BOUND[case.name]
-    errors, margins = gen_cases.hard_decisions(case, line, symbols, first)
-    rate = 100.0 * errors / max(len(margins), 1)
-    check(len(margins) > 0 and rate <= bound, "%s data symbol errors from window %d: %d of %d (%.2f%%), margin %.1f rms %.1f"
-          % (case.name, first, errors, len(margins), rate, margins.mean(), margins.std()))
+    shares = gen_cases.window_shares(symbols, line.bits)
+    check_quality(case, shares, "%s uninterrupted" % case.name)
+
+
+def check_quality(case, shares, label, line_groups=None):
+    """Every window from the case's first good window on must meet the symbol-quality rule."""
+    windows = sorted(shares)[case.first_good - 1:]
+    bad = [w for w in windows if not gen_cases.good_window(shares[w])]
+    worst = min(windows, key=lambda w: shares[w][0] / shares[w][1]) if windows else None
+    right = sum(shares[w][0] for w in windows)
+    total = sum(shares[w][1] for w in windows)
+    check(len(windows) > 0 and not bad,
+          "%s, windows from processed %d: %d of %d right (%.2f%%), worst %d of %d, bad %s"
+          % (label, case.first_good, right, total, 100.0 * right / max(total, 1),
+             shares[worst][0] if worst is not None else 0, shares[worst][1] if worst is not None else 0,
+             [w if line_groups is None else line_groups[w] for w in bad]))
+
+
+def check_restarts(case):
+    """A chip restart drops one window and keeps H, N and W; symbols stay good after it."""
+    line = make_line(case.link)
+    for resumes in RESTARTS:
+        chip_i, chip_q, descriptors, line_groups = gen_cases.restarted_line(line, resumes)
+        symbols, traces = run_line(chip_i, chip_q, case.regs, descriptors=descriptors, trace=True)
+        phases = [t.phase for t in traces]
+        kept = all(np.array_equal(later.h_old_re, earlier.h_re) and np.array_equal(later.h_old_im, earlier.h_im)
+                   and later.noise_old == earlier.noise and np.array_equal(later.w_old_re, earlier.w_re)
+                   and np.array_equal(later.w_old_im, earlier.w_im)
+                   for earlier, later in zip(traces, traces[1:]))
+        dropped = [g for g, (_, continuity) in enumerate(descriptors) if not continuity]
+        check(phases[:3] == [0, 1, 2] and set(phases[2:]) == {2} and kept and not {t.window for t in traces} & set(dropped),
+              "%s restarts %s: estimator restarted only after por_n, H, N and W kept over groups %s"
+              % (case.name, resumes, dropped))
+        shares = gen_cases.window_shares(symbols, line.bits, line_groups)
+        check_quality(case, shares, "%s restarts %s" % (case.name, resumes), line_groups)
 
 
 def check_steady_state():
@@ -147,6 +177,8 @@ def main():
     check_fft_vectors()
     for case in gen_cases.case_list():
         check_case(case)
+        if case.name == "restart":
+            check_restarts(case)
     check_steady_state()
     if failures:
         print("%d checks failed" % len(failures))

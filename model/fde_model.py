@@ -1,8 +1,9 @@
 """Bit-exact model of the equalizer and despreader from chip input to symbols.
 
-The model takes line chips from por_n with no interruption and processes every
-window in order, as the hardware does when no window is skipped. Group 0 has
-continuity 0, so window 0 is dropped and window 1 restarts the estimator.
+The model takes the chips that the chip domain writes from por_n and processes
+every window in order. A group with continuity 0 drops its window, as group 0
+does after por_n. Only the first processed window restarts the estimator, and a
+dropped window keeps the channel estimate, the noise power and the weights.
 """
 
 from dataclasses import dataclass, field
@@ -207,12 +208,16 @@ class WindowTrace:
     symbols: list = None
 
 
-def run_line(chip_i, chip_q, regs, stats=None, trace=False):
-    """Process every complete window of a line of chips from por_n.
+def run_line(chip_i, chip_q, regs, stats=None, trace=False, descriptors=None):
+    """Process every complete window of the chips written from por_n.
 
-    Returns the symbols in delivery order and, with trace, one WindowTrace a window.
+    descriptors gives (code index, continuity) for each group, by default
+    CODE_PHASE + g and continuity 0 for group 0 alone. Returns the symbols in
+    delivery order and, with trace, one WindowTrace a processed window.
     """
     groups = len(chip_i) // prm.GROUP_CHIPS
+    if descriptors is None:
+        descriptors = [((regs.code_phase + g) % prm.CODE_GROUPS, int(g > 0)) for g in range(groups)]
     h_re = np.zeros(N, dtype=np.int64)
     h_im = np.zeros(N, dtype=np.int64)
     w_re = np.zeros(N, dtype=np.int64)
@@ -222,11 +227,9 @@ def run_line(chip_i, chip_q, regs, stats=None, trace=False):
     symbols = []
     traces = []
     for window in range(groups):
-        continuity = 0 if window == 0 else 1
+        code_index, continuity = descriptors[window]
         if not continuity:
-            processed = 0
             continue
-        code_index = (regs.code_phase + window) % prm.CODE_GROUPS
         phase = min(processed, 2)
 
         p_re, p_im = fft_natural(*pilot_input(regs.seed, code_index), False, None, stats)
