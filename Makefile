@@ -4,7 +4,7 @@ include tools/flow.mk
 
 FLOW_THREADS ?= 8
 SIGNOFF_CONFIG ?= signoff/fde.toml
-BUILD        := build/flow
+BUILD        ?= build/flow
 PDK_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -35,15 +35,22 @@ export MACRO_GDS       := $(foreach m,$(MACROS),$(call view,gds,$(m).gds,sg13g2_
 # RTL alone; a second drive of the reset flip-flop gains nothing here.
 export DONT_USE := sg13g2_sdf* sg13g2_dllr* sg13g2_dlhr* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 export FLOW_SDC := constraints/fde_func.sdc
+export SHIFT_SDC := constraints/fde_shift.sdc
 export NETLIST  := $(BUILD)/1_synth.v
 export PNR_HOOKS ?= $(PNR_HOOKS_FILE)
 
-LAYOUT_INPUTS := $(FLOW_SDC) $(wildcard flow/*.tcl) tools/flow.mk tools/hooks.tcl
+# Inputs of every layout stage, and each stage's own scripts
+LAYOUT_INPUTS := $(FLOW_SDC) $(SHIFT_SDC) flow/setup.tcl flow/settings.tcl tools/flow.mk tools/hooks.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
+PLACE_SCRIPTS     := flow/place.tcl flow/scan.tcl flow/checks.tcl
+CTS_SCRIPTS       := flow/cts.tcl flow/scan_clock.tcl flow/clocks.tcl
+ROUTE_SCRIPTS     := flow/route.tcl
+FINISH_SCRIPTS    := flow/finish.tcl flow/merge_gds.py
 STAGE_LOG     = $(BUILD)/logs/$@.log
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts route finish views signoff ci-flow eqcheck early check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route finish views picture signoff checks eco ci-flow eqcheck early check-floorplan clean FORCE
 all: finish views
 
 # Content stamps: a stage reruns when the content of its inputs changes, never
@@ -58,11 +65,11 @@ $(BUILD)/logs:
 	mkdir -p $@
 
 $(eval $(call stamp,synth,$(RTL_LIST) $(RTL_FILES) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/flow.mk $(SLOW_LIB) $(MACRO_SLOW_LIBS)))
-$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(LAYOUT_INPUTS),$(BUILD)/1_synth.v))
-$(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(LAYOUT_INPUTS),$(BUILD)/2_floorplan.odb))
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(LAYOUT_INPUTS),$(BUILD)/3_place.odb))
-$(eval $(call stamp,route,$(BUILD)/4_cts.odb $(LAYOUT_INPUTS),$(BUILD)/4_cts.odb))
-$(eval $(call stamp,finish,$(BUILD)/5_route.odb $(LAYOUT_INPUTS),$(BUILD)/5_route.odb))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(LAYOUT_INPUTS) $(FLOORPLAN_SCRIPTS),$(BUILD)/1_synth.v))
+$(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(LAYOUT_INPUTS) $(PLACE_SCRIPTS),$(BUILD)/2_floorplan.odb))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(LAYOUT_INPUTS) $(CTS_SCRIPTS),$(BUILD)/3_place.odb))
+$(eval $(call stamp,route,$(BUILD)/4_cts.odb $(LAYOUT_INPUTS) $(ROUTE_SCRIPTS),$(BUILD)/4_cts.odb))
+$(eval $(call stamp,finish,$(BUILD)/5_route.odb $(LAYOUT_INPUTS) $(FINISH_SCRIPTS),$(BUILD)/5_route.odb))
 
 # Synthesis
 synth: $(BUILD)/1_synth.v
@@ -86,7 +93,8 @@ $(BUILD)/3_place.odb: $(BUILD)/place.sum
 cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sum
 	$(PNR_RUN) flow/cts.tcl > $(BUILD)/logs/cts.log 2>&1 || (tail -30 $(BUILD)/logs/cts.log; exit 1)
-	@grep -E '^cts' $(BUILD)/logs/cts.log
+	$(PNR_RUN) flow/scan_clock.tcl > $(BUILD)/logs/scan_clock.log 2>&1 || (tail -30 $(BUILD)/logs/scan_clock.log; exit 1)
+	@grep -E '^(cts|scan clock|scan_clock)' $(BUILD)/logs/cts.log $(BUILD)/logs/scan_clock.log
 
 route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(BUILD)/route.sum
@@ -101,19 +109,49 @@ $(BUILD)/6_final.gds: $(BUILD)/finish.sum
 # Hand-off views
 # One session for each corner, so that no view takes another corner's delays
 views: $(BUILD)/6_final.gds
-	VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_slow.log 2>&1
-	VIEW_CORNER=typ SLOW_LIB=$(TYP_LIB) MACRO_SLOW_LIBS="$(MACRO_TYP_LIBS)" \
-	    $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_typ.log 2>&1
-	VIEW_CORNER=fast SLOW_LIB=$(FAST_LIB) MACRO_SLOW_LIBS="$(MACRO_FAST_LIBS)" \
-	    $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_fast.log 2>&1
+	for corner in slow typ fast; do \
+	    VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	done
 	cp $(BUILD)/6_final.gds $(BUILD)/views/fde.gds
 	cp constraints/fde_func.sdc constraints/fde_shift.sdc $(BUILD)/views/
 
-# Sign-off, from a clean build
+# ECO round on the routed database; FLOW_ECO names the script of edits
+FLOW_ECO ?= flow/eco_timing.tcl
+eco: $(BUILD)/6_final.gds
+	FLOW_ECO=$(FLOW_ECO) $(PNR_RUN) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || (tail -30 $(BUILD)/logs/eco.log; exit 1)
+	@grep -E '^eco' $(BUILD)/logs/eco.log
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_eco.def $(BUILD)/6_eco.gds $(CELL_GDS) $(MACRO_GDS)
+
+# Layout picture of the latest routed design, else the placed one
+PICTURE_DEF ?= $(firstword $(wildcard $(BUILD)/6_final.def $(BUILD)/3_place.def))
+picture:
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=6.0 QT_QPA_PLATFORM=offscreen \
+	    $(VIEWER) -no_init -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# Sign-off, from a clean build: the sign-off command, then our own checks of
+# what it does not measure
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) finish views
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) checks || status=1; exit $$status
+
+# Own checks on the final layout: clock trees in both modes at both corners,
+# Gray counts at both corners, utilization of the L-shaped core
+GRAY_COUNTS ?= 4
+CHECK_LOG    = $(BUILD)/checks
+checks: $(BUILD)/6_final.gds
+	@rm -rf $(CHECK_LOG) && mkdir -p $(CHECK_LOG); status=0; \
+	for corner in slow fast; do \
+	    for mode in func shift; do \
+	        CHECK_MODE=$$mode CHECK_CORNER=$$corner $(PNR_RUN) scripts/check_clocks.tcl \
+	            > $(CHECK_LOG)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
+	    done; \
+	    GRAY_COUNTS=$(GRAY_COUNTS) CHECK_CORNER=$$corner $(PNR_RUN) scripts/check_gray.tcl \
+	        > $(CHECK_LOG)/gray_$$corner.log 2>&1 || status=1; \
+	done; \
+	$(PNR_RUN) scripts/check_utilization.tcl > $(CHECK_LOG)/utilization.log 2>&1 || status=1; \
+	grep -h -E '^(check|fail):|^Error' $(CHECK_LOG)/*.log; exit $$status
 
 # Continuous integration: synthesis through global placement, then the
 # equivalence proof, the early sign-off and the floorplan check

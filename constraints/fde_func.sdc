@@ -64,6 +64,9 @@ set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports {bist_rdata[*
 # por_n is asynchronous and only reaches the reset synchronizers in this mode. The bound keeps its
 # release inside a quarter of a core cycle, and recovery stays timed at every clear behind them.
 set_max_delay 2.0 -from [get_ports por_n]
+# The recovery check at the chip domain's synchronizer is charged clk_chip's setup uncertainty of
+# 1.83 ns as well, so its bound is 2 ns more. Its release is then still within a fifteenth of a chip cycle.
+set_max_delay 3.8 -from [get_ports por_n] -to [get_clocks clk_chip]
 # Asynchronous assertion has no hold relation to any clock.
 set_false_path -hold -from [get_ports por_n]
 

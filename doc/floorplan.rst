@@ -102,7 +102,7 @@ instance name and placed from the core edges and the other macros.
      - R0
      - FFT stage 2, south
    * - u_fft_dl64
-     - east edge, 100 um of FFT stage rows below u_fft_dl128
+     - east edge, 140 um of FFT stage rows below u_fft_dl128
      - MX
      - FFT stage 3, north
 
@@ -169,7 +169,8 @@ the grid builder could not repair those channels. The core therefore uses
 Metal1 and TopMetal1 alone, and Metal5 stays free for signals outside the
 SRAMs.
 
-Signals and clocks route on Metal2 to Metal5. TopMetal2 belongs to the chip.
+Signals route on Metal1 to Metal5 and clocks on Metal2 to Metal5. TopMetal2
+belongs to the chip.
 
 Clock structure
 ---------------
@@ -178,10 +179,52 @@ Each clock port feeds a test mux (``fde_clock_mux``) that selects clk_scan
 when test_mode is high. clk_core then passes the stop gate
 (``fde_clock_gate``, test enable on test_mode), and the FFT's pipeline gates
 sit below it. The muxes and the stop gate are the root gates and stand near
-the clock pins in the middle of the south edge. The tree builder works below
-them with leaves of at most 8 sinks and a skew bound of 0.4 ns, inside the
-0.6 ns allowed per domain and between clk_core and clk_axi. In shift mode
-every mux selects clk_scan, and the gates are held open by their test enable.
+the clock pins. The tree builder works below them with leaves of at most 8
+sinks and a skew bound of 0.3 ns. That leaves the other half of the 0.6 ns
+allowed per domain to the SRAM clock pins, which run ahead of their registers.
+
+The SRAM clock pins are taken off their nets before the trees are built, so
+that the builder balances the registers alone. Each macro port is then hung
+back on the tree through a buffer of its own, placed at its clock pin. The
+script finds the leaf that clocks most of the port's registers (those at its
+inputs, through one gate at most, and those that take its outputs), climbs the
+tree from there, and takes the first level and buffer size that set the pin
+0.2 to 0.3 ns ahead of the mean of those registers at the slow corner. A net
+that already drives 8 loads is passed over. For example, a 512x32 memory whose
+registers sit on a leaf two levels below a ``sg13g2_buf_8`` is hung on the
+net above that buffer through a ``sg13g2_buf_4``.
+
+clk_axi is timed together with clk_core, so its tree is delayed at its root,
+below the mux, by delay cells until its mean insertion is within 0.1 ns of
+that of clk_core. clk_chip and clk_sym are delayed the same way, because in
+shift mode clk_scan reaches every register through all four trees at once.
+The wire from the clk_scan pin to the four muxes is then buffered in a session
+with the shift constraints, each mux input is delayed to the latest tree, and
+hold is repaired on the chains there. The functional constraints hold scan_en
+low, so the chains get no hold repair otherwise.
+
+The constraints are read again once the trees stand, since the port budgets
+count from the mean clock arrival at the registers. Hold is then repaired at
+the slow and the fast corner with a margin of 0.1 ns, which the SRAM inputs
+need after extraction. Our own checks read the skew, the insertion and each
+SRAM port's lead from the final layout at both corners.
+
+Routing
+-------
+
+Global routing uses Metal1 to Metal5 with the tracks above and the
+adjustments of the settings (0.9 on Metal1, whose rails fill it under every
+row, 0.65 on Metal2, 0.5 on Metal3 and 0.15 above). Clocks route on Metal2 to
+Metal5. Antennas are repaired on the global routes with ``sg13g2_antennanp``
+diodes and a ratio margin of 30%. Fill cells go in before detailed routing,
+and the kit's decap cells are left out, since they break Metal1 spacing
+(M1.b). The router counts the notch as an obstruction, so the notch pins stand
+0.21 um (the Metal2 spacing) back from the notch edge.
+
+The channel between u_fft_dl128 and u_fft_dl64 was 100 um. Both memories turn
+their 64 data pins into it, and after the two halos only 20 um of rows were
+left, so global routing overflowed at both ends of the channel. At 140 um it
+routes without overflow.
 
 Scan
 ----

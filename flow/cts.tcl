@@ -1,5 +1,7 @@
-# Clock tree stage: design repair, legal placement, the trees, then timing repair against the built tree
+# Clock tree stage: design repair, the trees, the SRAM clock pins and the
+# other trees built to clk_core, then timing repair against the built trees
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
 
 load_stage 3_place
 set_routing_layers -signal $::fde(signal_layers) -clock $::fde(clock_layers)
@@ -13,18 +15,30 @@ repair_design
 detailed_placement
 
 # Trees
-# Leaves drive at most 8 sinks, the library's fanout limit, and the skew bound
-# keeps the builder from spending skew on timing.
-clock_tree_synthesis -root_buf $::fde(cts_root_buffer) -buf_list [list $::fde(cts_buffer) sg13g2_buf_4 sg13g2_buf_2] \
-    -sink_clustering_size $::fde(cts_cluster) -sink_clustering_max_diameter 60 -max_skew $::fde(cts_max_skew)
+# The SRAM clock pins are taken off before the build, since the builder would
+# balance them with the registers, and hung back on early afterwards.
+set macro_ports [detach_macro_clocks]
+clock_tree_synthesis -root_buf $::fde(cts_root_buffer) -buf_list $::fde(cts_buffers) \
+    -sink_clustering_size $::fde(cts_cluster) -sink_clustering_max_diameter $::fde(cts_cluster_diameter) \
+    -max_skew $::fde(cts_max_skew)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+attach_macro_clocks $macro_ports
+
+# clk_axi is built to the insertion of clk_core, since the two are timed
+# together. clk_chip and clk_sym follow as well, because in shift mode clk_scan
+# reaches every register through the four trees at once.
+foreach clock {clk_axi clk_chip clk_sym} {
+    balance_clock $clock clk_core
+}
 detailed_placement
 
-# Port budgets follow the tree, so the constraints are read again
+# Port budgets count from the tree's mean arrival, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Timing repair at both corners
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $::fde(hold_margin)
@@ -34,4 +48,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew
 report_clock_slack cts
-save_stage 4_cts
+save_stage 4_1_cts

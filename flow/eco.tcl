@@ -17,5 +17,6 @@ detailed_route
 filler_placement $::fde(fill_cells)
 global_connect
 
+report_clock_slack eco
 save_stage 6_eco
 save_def 6_eco

@@ -80,7 +80,7 @@ proc place_fde_macros {} {
     # Delay lines: 256 turned up towards the FFT input, 128 back to back with
     # it facing down, 64 turned up towards the later stages
     set input_rows 120.0
-    set stage_rows 100.0
+    set stage_rows 140.0
     lassign [macro_size $line256] width height
     lassign [put_macro $line256 [expr {$x1 - $width}] [expr {$buffer_y - $input_rows - $height}] MX] line256_x line256_y
     lassign [macro_size $line128] width height

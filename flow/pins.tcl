@@ -23,11 +23,13 @@ proc port_names {patterns} {
 }
 
 # Fixed pin on a horizontal edge at height y, reaching into the die below it
-# (or above it, at the south edge)
-proc put_pin_on_row {name x y inward} {
+# (or above it, at the south edge). The router takes the notch for an
+# obstruction and a pin that touches it for a short, so notch pins stand back
+# from the edge by the given inset.
+proc put_pin_on_row {name x y inward {inset 0.0}} {
     set length 1.0
     set x [expr {round($x / 0.48) * 0.48}]
-    set centre [expr {$y + $inward * $length / 2.0}]
+    set centre [expr {$y + $inward * ($inset + $length / 2.0)}]
     place_pin -pin_name $name -layer $::fde(pin_layer_v) -location [list $x $centre] -pin_size [list 0.28 $length]
 }
 
@@ -48,13 +50,13 @@ proc place_fde_pins {} {
     set step [expr {min(10.0, ($buffer_x - $::fde(macro_halo) - $first) / [llength $chip])}]
     set x $first
     foreach name [lrange $chip 0 8] {
-        put_pin_on_row $name $x $notch_y -1
+        put_pin_on_row $name $x $notch_y -1 $::fde(notch_pin_inset)
         set x [expr {$x + $step}]
     }
-    put_pin_on_row clk_chip $x $notch_y -1
+    put_pin_on_row clk_chip $x $notch_y -1 $::fde(notch_pin_inset)
     set x [expr {$x + $step}]
     foreach name [lrange $chip 9 end] {
-        put_pin_on_row $name $x $notch_y -1
+        put_pin_on_row $name $x $notch_y -1 $::fde(notch_pin_inset)
         set x [expr {$x + $step}]
     }
 

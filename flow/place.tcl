@@ -16,8 +16,16 @@ global_placement -density $::fde(place_density)
 stitch_scan_chains
 global_connect
 
-# Port buffers, then placement with timing
+# Port buffers, then placement with timing. The scan inputs are held by case
+# analysis in the functional constraints, which buffer_ports passes over.
 buffer_ports -inputs -outputs
+foreach port [[block] getBTerms] {
+    set name [$port getName]
+    if {![string match scan_in* $name]} continue
+    set base [regsub -all {[^A-Za-z0-9]} $name _]
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $::fde(port_buffer) \
+        -buffer_name ${base}_buffer -net_name ${base}_buffered
+}
 global_placement -density $::fde(place_density) -timing_driven -routability_driven -incremental
 
 # Global placement lets cells drift into the macros' halos; legal rows are cut

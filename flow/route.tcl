@@ -1,4 +1,4 @@
-# Routing stage: global route, repair on its parasitics, antennas, detailed route
+# Routing stage: global route, repair on its parasitics, antennas, fill and detailed route
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 4_cts
@@ -10,22 +10,34 @@ foreach {layer adjustment} $::fde(layer_adjust) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_report_file $::build/congestion.rpt
+# Global route
+file delete -force $::build/congestion.rpt
+global_route -verbose -congestion_report_file $::build/congestion.rpt
 estimate_parasitics -global_routing
+report_clock_slack global_route
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $::fde(hold_margin)
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
 
-repair_antennas -ratio_margin 30
+# Antennas
+global_route -start_incremental
+repair_antennas $::fde(antenna_cell) -ratio_margin $::fde(antenna_margin)
 detailed_placement
+global_route -end_incremental
 check_placement -verbose
+estimate_parasitics -global_routing
+report_clock_slack repaired
 
-# Fill before detailed routing; decap cells break Metal1 spacing here
+# Fill goes in before detailed routing, so that the router sees it
 filler_placement $::fde(fill_cells)
 global_connect
 
 detailed_route -output_drc $::build/route_drc.rpt -droute_end_iter 64
 report_clock_slack route
 save_stage 5_route
+save_def 5_route

@@ -20,6 +20,7 @@ set ::fde(south_band)      200.0
 set ::fde(pin_layer_h)     Metal3
 set ::fde(pin_layer_v)     Metal2
 set ::fde(pin_corner_gap)  40.0
+set ::fde(notch_pin_inset) 0.21
 
 # Power grid
 set ::fde(rail_width)      0.44
@@ -35,16 +36,34 @@ set ::fde(lockup_cell)     sg13g2_dllrq_1
 
 # Placement
 set ::fde(place_density)   0.62
-set ::fde(layer_adjust)    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set ::fde(port_buffer)     sg13g2_buf_4
+set ::fde(layer_adjust)    {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Clock tree
-set ::fde(cts_buffer)      sg13g2_buf_8
-set ::fde(cts_root_buffer) sg13g2_buf_16
-set ::fde(cts_cluster)     8
-set ::fde(cts_max_skew)    0.4
-set ::fde(hold_margin)     0.1
+set ::fde(cts_buffers)          {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set ::fde(cts_root_buffer)      sg13g2_buf_16
+set ::fde(cts_cluster)          8
+set ::fde(max_fanout)           8
+set ::fde(cts_cluster_diameter) 60
+# The SRAM pins lead their registers by up to 0.3 ns inside the 0.6 ns that a
+# domain may spread, so the registers themselves get half of it
+set ::fde(cts_max_skew)         0.3
+# SRAM clock pins lead their registers by this much at the slow corner, which
+# pays the macro read from the input setup and cuts the input hold repair
+set ::fde(sram_clock_lead)      {0.2 0.3}
+set ::fde(sram_clock_cells)     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+set ::fde(balance_cells)        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set ::fde(balance_tolerance)    0.1
+# The SRAM inputs need about 1 ns of hold at the slow corner, and 0.1 ns of
+# margin covers the difference between the flow's parasitics and sign-off's
+set ::fde(hold_margin)          0.1
 
 # Routing
-set ::fde(signal_layers)   Metal2-Metal5
+# Metal1 takes signals at the cells' pins alone, since its rails fill it under
+# every row. A strong adjustment keeps the global routes off it.
+set ::fde(signal_layers)   Metal1-Metal5
 set ::fde(clock_layers)    Metal2-Metal5
+set ::fde(antenna_cell)    sg13g2_antennanp
+set ::fde(antenna_margin)  30
+# Fill cells alone, since the kit's decap cells break Metal1 spacing (M1.b)
 set ::fde(fill_cells)      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -4,15 +4,27 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set ::build $::env(FLOW_BUILD)
 
-proc read_libraries {} {
+# Libraries of the timing corners: slow for setup, fast for hold; a view's session takes one corner alone
+set ::corner_libraries {
+    slow {SLOW_LIB MACRO_SLOW_LIBS}
+    fast {FAST_LIB MACRO_FAST_LIBS}
+    typ  {TYP_LIB MACRO_TYP_LIBS}
+}
+
+proc read_libraries {{corners {slow fast}}} {
     read_lef $::env(TECH_LEF)
     read_lef $::env(CELL_LEF)
     foreach lef $::env(MACRO_LEFS) {
         read_lef $lef
     }
-    read_liberty $::env(SLOW_LIB)
-    foreach lib $::env(MACRO_SLOW_LIBS) {
-        read_liberty $lib
+    define_corners {*}$corners
+    set ::corners $corners
+    foreach corner $corners {
+        foreach variable [dict get $::corner_libraries $corner] {
+            foreach lib $::env($variable) {
+                read_liberty -corner $corner $lib
+            }
+        }
     }
 }
 
@@ -58,17 +70,26 @@ proc dbu {microns} {
     return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
 }
 
-# Worst setup slack of each clock, as the run table keeps it
+# Worst setup slack of each clock at the slow corner and worst hold at each
+# corner, as the run table keeps them
 proc report_clock_slack {stage} {
     report_design_area
     foreach clock [all_clocks] {
         set name [get_name $clock]
-        set paths [find_timing_paths -path_group $name -path_delay max -group_path_count 1]
+        set paths [find_timing_paths -path_group $name -path_delay max -group_path_count 1 -corner slow]
         set slack "none"
         if {[llength $paths]} {
             set slack [format %.3f [get_property [lindex $paths 0] slack]]
         }
         puts "$stage: setup slack $name $slack"
+    }
+    foreach corner $::corners {
+        set paths [find_timing_paths -path_delay min -group_path_count 1 -corner $corner]
+        set slack "none"
+        if {[llength $paths]} {
+            set slack [format %.3f [get_property [lindex $paths 0] slack]]
+        }
+        puts "$stage: hold slack $corner $slack"
     }
     report_tns
     report_wns

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 file mkdir $::build/views
-read_libraries
+read_libraries $::env(VIEW_CORNER)
 read_db $::build/6_final.odb
 write_abstract_lef -bloat_occupied_layers $::build/views/fde.lef
 write_verilog $::build/views/fde.v

@@ -43,3 +43,7 @@ reason = "scan flip-flops are swapped in and stitched into chains after the floo
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock domains"
+
+# The kit's extra rules take over an hour on this die; the release run keeps them
+[decks]
+extra_rules = false
