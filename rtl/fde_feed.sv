@@ -1,0 +1,155 @@
+// FFT input. A pass is 512 contiguous samples: received chips from the chip
+// buffer, the pilot reference (128 zeros, then code chips), or the equalized
+// spectrum for the inverse pass. Memory reads go out at the position counter
+// and the sample leaves four cycles later, so every pass has the same latency.
+module fde_feed (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // scheduler
+  input  logic        pass_start,
+  input  logic [1:0]  pass_type,
+  input  logic [2:0]  pass_window,
+  output logic        feed_busy,
+  output logic        feed_last,
+
+  // chip buffer, port B
+  output logic        buf_req,
+  output logic [8:0]  buf_addr,
+  input  logic [31:0] buf_rdata,
+
+  // equalized-spectrum reads
+  output logic        eq_req,
+  output logic [8:0]  eq_addr,
+  input  logic [31:0] eq_rdata,
+
+  // pilot generator
+  output logic        pilot_load,
+  output logic        pilot_step,
+  input  logic        pilot_neg_i,
+  input  logic        pilot_neg_q,
+
+  // FFT input
+  output logic        in_valid,
+  output logic [1:0]  in_pass,
+  output logic [8:0]  in_index,
+  output logic [31:0] in_data
+);
+
+  localparam logic [15:0] PILOT_PLUS = 16'(fde_pkg::PILOT_AMP);
+  localparam logic [15:0] PILOT_MINUS = 16'(-fde_pkg::PILOT_AMP);
+
+  // position counter
+  logic active;
+  logic [1:0] pass;
+  logic [8:0] position;
+  logic [8:0] window_base;
+  logic [2:0] base_high;
+
+  // Window n starts at word 192n - 64 modulo 512, which is a multiple of 64
+  assign base_high = 3'(pass_window * 3'd3 - 3'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      pass <= fde_pkg::PASS_NONE;
+      position <= '0;
+      window_base <= '0;
+    end else if (pass_start) begin
+      active <= 1'b1;
+      pass <= pass_type;
+      position <= '0;
+      window_base <= {base_high, 6'd0};
+    end else if (active) begin
+      position <= position + 9'd1;
+      if (position == 9'd511) begin
+        active <= 1'b0;
+        pass <= fde_pkg::PASS_NONE;
+      end
+    end
+  end
+
+  assign feed_busy = active;
+  assign feed_last = active && (position == 9'd511);
+
+  // memory reads, two chips a word for the received pass
+  assign buf_req = active && (pass == fde_pkg::PASS_RX) && !position[0];
+  assign buf_addr = window_base + {1'b0, position[8:1]};
+  assign eq_req = active && (pass == fde_pkg::PASS_INV);
+  assign eq_addr = position;
+
+  // read latency
+  logic [1:0] pass_q [1:3];
+  logic [8:0] index_q [1:3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage <= 3; stage++) begin
+        pass_q[stage] <= fde_pkg::PASS_NONE;
+        index_q[stage] <= '0;
+      end
+    end else begin
+      pass_q[1] <= pass;
+      index_q[1] <= position;
+      for (int stage = 2; stage <= 3; stage++) begin
+        pass_q[stage] <= pass_q[stage-1];
+        index_q[stage] <= index_q[stage-1];
+      end
+    end
+  end
+
+  // pilot code, loaded at the first sample and stepped per code chip
+  logic pilot_pass;
+  logic code_position;
+
+  assign pilot_pass = (pass_q[3] == fde_pkg::PASS_PILOT);
+  assign code_position = (index_q[3] >= 9'd128);
+  assign pilot_load = pilot_pass && (index_q[3] == 9'd0);
+  assign pilot_step = pilot_pass && code_position;
+
+  // sample
+  logic [15:0] chip;
+  logic [15:0] chip_i;
+  logic [15:0] chip_q;
+  logic [31:0] sample;
+
+  assign chip = index_q[3][0] ? buf_rdata[31:16] : buf_rdata[15:0];
+  assign chip_i = 16'($signed(chip[15:8])) << fde_pkg::CHIP_IN_SHIFT;
+  assign chip_q = 16'($signed(chip[7:0])) << fde_pkg::CHIP_IN_SHIFT;
+
+  always_comb begin
+    case (pass_q[3])
+      fde_pkg::PASS_RX: begin
+        sample = {chip_i, chip_q};
+      end
+      fde_pkg::PASS_PILOT: begin
+        if (code_position) begin
+          sample = {pilot_neg_i ? PILOT_MINUS : PILOT_PLUS, pilot_neg_q ? PILOT_MINUS : PILOT_PLUS};
+        end else begin
+          sample = '0;
+        end
+      end
+      fde_pkg::PASS_INV: begin
+        sample = eq_rdata;
+      end
+      default: begin
+        sample = '0;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_pass <= fde_pkg::PASS_NONE;
+      in_index <= '0;
+      in_data <= '0;
+    end else begin
+      in_valid <= (pass_q[3] != fde_pkg::PASS_NONE);
+      in_pass <= pass_q[3];
+      in_index <= index_q[3];
+      in_data <= sample;
+    end
+  end
+
+endmodule
