@@ -1,0 +1,234 @@
+Test plan
+=========
+
+The top-level testbench drives ``fde`` from its ports as a board would and
+judges only what leaves the ports. It was written from the specification and
+the interface description, never from the RTL. One run is chosen with
+``+test=NAME``, and each run ends with ``BENCH PASS`` or with one
+``BENCH FAIL`` line per fault and a count.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Role
+   * - fde_tb
+     - clocks, por_n, the stop handshake, the runs and the window accounting
+   * - fde_tb_line
+     - the front end: clk_chip and the line of chips from a case's ``chips.hex``
+   * - fde_tb_decoder
+     - the decoder: clk_sym, sym_ready patterns, symbol checks
+   * - fde_tb_axi
+     - AXI4-Lite manager and monitor of the register port
+   * - fde_tb_bist
+     - BIST port driver
+
+clk_core (8.333 ns, or ``+period_ns``) and clk_axi (twice that, rising edges
+aligned) come from one generator. clk_chip runs at 61.035 ns and clk_sym at
+20.833 ns, both free of the others, and clk_scan toggles at 40 ns with
+test_mode and scan_en low. Inputs change 1 ns after their clock's rising edge
+(2 ns for the chips) and outputs are sampled 0.2 ns before it. Every input and
+every variable of the testbench is set before use, so the runs also hold from
+a random or all-ones start. No output is judged before por_n has acted.
+
+The line keeps its own time: line chip ``t`` is due at tick ``t`` of the
+front-end clock, and the ticks go on while clk_chip is stopped. After any
+chip-domain restart the front end follows the rule of the specification,
+section Chip input: it picks the first group it can still reach, writes that
+group's code index to ``CODE_PHASE`` before the release, waits for
+``STATUS.chip_run`` and presents chips from the group's first chip. A retune
+therefore resumes at a later group of the line.
+
+Cases
+-----
+
+Every run takes its chips, expected symbols, transmitted bits and register
+values from a case folder under ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Used by
+     - Why
+   * - workload
+     - workload, backpressure
+     - four paths and noise at full load, compared bit for bit
+   * - echo
+     - echo
+     - echoes at 127 and 128 chips, another seed and code set, bit for bit
+   * - restart
+     - every other run
+     - three data codes, so that windows are good from the third after a core
+       reset
+
+Each case's README gives its first good window after a core reset: 10 for
+workload and echo, 3 for restart. Before it a restarted channel estimate is
+too poor for the quality rule.
+
+Judging windows
+---------------
+
+Uninterrupted runs compare every symbol with ``symbols.hex`` in order, which
+also catches a lost or repeated symbol.
+
+Runs with stops and resets cannot be compared with the model, whose line is
+never interrupted. The decoder collects each window (from ``sym_first`` to
+its last symbol, in the order of correlators and periods) and places it on the
+line by its hard decisions against ``data.hex``, following the symbol-quality
+rule of the specification (section Symbol quality): every served code but code 0
+is decided, a part of 0 is wrong, and a window is good with at least 90% of
+its decisions right. A window is placed where at most a quarter of its
+decisions are wrong. A window compared with the wrong bits has about half
+wrong, and a window of zeros all.
+
+At the end of the run every window of the line is accounted for:
+
+* a window whose 512 chips came in one chip-domain run must be delivered good,
+  exactly once and in order;
+* a window spanning a chip restart must not be delivered, and the first window
+  after it must be good, since a chip restart keeps the channel estimate;
+* a window may be missing or bad only where a disturbance excuses it: a core
+  reset, por_n or BIST excuses the windows it cuts and the windows before the
+  case's first good window after it, a symbol-clock stop or symbol reset the
+  windows due at the port while the symbol domain was down (missing only),
+  and a stop past the lossless bound the windows completed during the stop
+  (missing only);
+* a window cut short cannot be placed, so it needs such an excuse like any
+  other unplaced window, and every symbol must follow a ``sym_first``;
+* after every disturbance the run lasts until the first window that is not
+  excused has been judged;
+* a window not delivered 6,000 core cycles after its last chip is lost.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Checks
+     - Findings
+     - Requirements
+   * - ``+test=workload``
+     - line rate from por_n, registers from the case, every symbol equal to
+       the model; three core stops of 2,600 to 3,000 cycles from a caught-up
+       core; counters read in a stop (WINDOWS_DONE equal to the windows
+       delivered, one dropped, none skipped or discarded); the two figures
+     - DR-01, DR-02, DR-13, DR-14
+     - Function; Edges and budgets (block rate and latency)
+   * - ``+test=stop_restart +seed=1``, ``+seed=2``
+     - in one run under 50,000 core cycles: a core stop with a symbol-clock
+       stop inside, a core stop with a chip retune inside, a retune alone and
+       a symbol-clock stop alone, with random lengths and phases; no
+       unknown control output; window accounting; no skipped window
+     - DR-05, DR-06, DR-07, DR-08
+     - Clocks and modes; stop/restart test
+   * - ``+test=resets``
+     - in mid-traffic: the AXI soft reset during a core stop (B response,
+       stop_ack held, a read held from the first cycle and accepted 16 to 24
+       cycles after the B handshake, reset values); the symbol soft reset in
+       a window (no symbol moves in its 16 cycles, sym_ready high
+       throughout); the core soft reset alone, and during a stop (stop_ack
+       falls, then the held stop_req is taken again); the chip soft reset
+       with chips offered in every cycle across its end, then with chips
+       offered only inside it; por_n for 300 ns with a read from the first
+       cycle after it; window accounting
+     - DR-06, DR-07, DR-09
+     - Resets
+   * - ``+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7``
+     - from a random start, por_n for exactly 250 ns and a read in the first
+       cycle; each soft reset alone and all four together at their length
+       (run bits seen low, register port back 16 to 24 cycles after the B
+       handshake); por_n started in each half cycle of a register write and a
+       read; the AXI soft reset started in each cycle of a read of the
+       register it clears (old value before, reset value after, never
+       accepted inside); the symbol soft reset started at six successive
+       clk_sym cycles of a window's transfer
+     - DR-09
+     - Resets
+   * - ``+test=registers``
+     - reset values after por_n; every read-write field with all ones and
+       zeros; writes to read-only, W1 and W1C registers; byte strobes;
+       unmapped addresses; a write and a read of CODE_PHASE in the same cycle
+       with late bready and rready (old or new value); SEED written in the
+       middle of a window (one or two windows started after the write keep
+       the old seed, then none); a stop of 9,000 cycles with the skip
+       interrupt, its enable and W1C clear; whole windows only
+     - DR-04, DR-05
+     - Function (registers)
+   * - ``+test=backpressure``
+     - sym_ready high (a run of at least 16 symbols on successive clk_sym
+       edges); random sym_ready at 60% and 85%; holds of 1,200 and 2,400
+       cycles in a window (at least 32 symbols back to back after each);
+       every symbol equal to the model; counters as in the workload
+     - DR-14
+     - Function (symbol FIFO)
+   * - ``+test=bist``
+     - BIST with chips still arriving on a running clk_chip: STATUS.chip_run
+       low; every word of every macro written and read back one a cycle,
+       twice with inverted patterns, data exactly four edges after the
+       request and held until the next read; traffic afterwards, good from the
+       case's first good window after the core reset that BIST implies
+     - DR-11
+     - Function (BIST)
+   * - ``+test=echo``
+     - echoes at 127 and 128 chips with another seed, code set and a disabled
+       correlator, every symbol equal to the model
+     - DR-03
+     - Function
+   * - ``+test=review +seed=3``
+     - a stop of 12,000 cycles (windows skipped whole, the first window
+       processed after it good); a retune 300 cycles into the catch-up after a stop of
+       3,000 cycles (every window complete before the retune delivered); a
+       core soft reset alone
+     - DR-04, DR-05, DR-06, DR-07, DR-10
+     - Clocks and modes; Resets
+
+Each run has a watchdog of 1 ms of simulated time, and every handshake the
+testbench waits on has its own limit. The ten runs take about 7 s in
+Verilator together.
+
+Figures
+-------
+
+``block_latency_cycles`` is the largest count of core cycles from a window's
+last chip at the chip port to its last symbol at the symbol port, over the
+windows of the workload run before the first stop, at line rate and with
+sym_ready high.
+
+``block_cycles`` is measured in the catch-up after each stop of the workload
+run, where windows wait in the chip buffer. From outside, the start of a
+received pass is its window's first symbol less a fixed delay. That delay is
+taken as the shortest time from last chip to first symbol at line rate, when
+a pass starts as soon as its window is complete. A pair of successive windows
+counts when both passes started after the stop's release and before the next
+stop, and the second window's last chip came at least 20 cycles before its
+pass started, so that its start was paced by the core and not by the line.
+The figure is the mean spacing of the counted pairs, and the run fails with
+fewer than two.
+
+Not covered
+-----------
+
+* A core stop long enough for the complete-window count to pass half its
+  range (512 groups, about 12 ms). The specification does not say how
+  ``(C - n) mod 1024`` from 512 to 1,023 is treated, and the run would take
+  far longer than the testbench's time.
+* The exact end of a soft reset. The testbench checks that no transfer is
+  accepted during its minimum length and that the port is back within 8
+  cycles after it.
+* A chip accepted in the very first cycle after a chip-domain reset ends, at
+  a group boundary. The release cannot be seen to the cycle from outside, so
+  the first-cycle case is run with chips offered in every cycle and then
+  cleaned up by a second reset.
+* ``STATUS.core_idle``, whose meaning the interface does not define. The
+  testbench reads it but does not judge it.
+* Register bits outside a field are expected to read 0, which the interface
+  does not state.
+* Unknown values are seen only in a four-state simulator. Verilator holds two
+  states, so there the checks of unknown outputs cannot fail.
+* Scan shift, test_mode and the scan chains, which have their own simulation.

@@ -1,0 +1,1587 @@
+`timescale 1ns/1ps
+// Top-level testbench of fde; +test=NAME picks the run
+
+module fde_tb;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_SOFT_RESET = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] REG_EST_SHIFT = 12'h014;
+  localparam logic [11:0] REG_NOISE_INIT = 12'h018;
+  localparam logic [11:0] REG_SYM_SHIFT = 12'h01C;
+  localparam logic [11:0] REG_SEED = 12'h020;
+  localparam logic [11:0] REG_CODE_PHASE = 12'h024;
+  localparam logic [11:0] REG_CODE_ENABLE = 12'h028;
+  localparam logic [11:0] REG_CODE_SEL = 12'h040;
+  localparam logic [11:0] REG_WINDOWS_DONE = 12'h100;
+  localparam logic [11:0] REG_WINDOWS_SKIPPED = 12'h104;
+  localparam logic [11:0] REG_WINDOWS_DROPPED = 12'h108;
+  localparam logic [11:0] REG_SYMBOLS_DISCARDED = 12'h10C;
+  localparam logic [11:0] REG_NOISE = 12'h110;
+
+  localparam logic [31:0] ID_VALUE = 32'h4644_0100;
+  localparam logic [31:0] NOISE_INIT_RESET = 32'h0000_1000;
+  localparam logic [31:0] SYM_SHIFT_RESET = 32'h6;
+
+  localparam int RESET_CORE = 0;
+  localparam int RESET_CHIP = 1;
+  localparam int RESET_SYMBOL = 2;
+  localparam int RESET_AXI = 3;
+
+  localparam int STATUS_STOP_ACK = 0;
+  localparam int STATUS_CORE_RUN = 1;
+  localparam int STATUS_CHIP_RUN = 2;
+  localparam int STATUS_SYM_RUN = 3;
+  localparam int STATUS_CHIP_SEEN = 4;
+  localparam int STATUS_SYM_SEEN = 5;
+  localparam int STATUS_IDLE = 6;
+
+  localparam int IRQ_SKIPPED = 0;
+  localparam int IRQ_DROPPED = 1;
+  localparam int IRQ_CHIP_RESTART = 2;
+  localparam int IRQ_DISCARDED = 3;
+
+  // limits from the specification
+  localparam real POR_MIN_NS = 250.0;
+  localparam int SOFT_RESET_MIN_AXI = 16;
+  localparam int GROUP_CHIPS = 384;
+  localparam int LOSSLESS_HOLD = 3400;
+
+  // window bookkeeping: symbols of a window are judged this many core cycles after its last chip
+  localparam longint unsigned DEADLINE = 6000;
+  localparam longint unsigned LOOK_BACK = 4000;
+
+  // Clocks and board signals
+
+  logic clk_core;
+  logic clk_axi;
+  logic clk_scan;
+  logic core_sample;
+  logic axi_sample;
+  logic por_n;
+  logic stop_req;
+  logic check_x;
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  longint unsigned core_cycle;
+  longint unsigned axi_cycle;
+  real core_period_ns;
+
+  logic clk_chip;
+  logic [7:0] chip_i;
+  logic [7:0] chip_q;
+  logic chip_valid;
+  logic clk_sym;
+  logic [5:0] sym_i;
+  logic [5:0] sym_q;
+  logic [5:0] sym_code;
+  logic sym_first;
+  logic sym_valid;
+  logic sym_ready;
+  logic [11:0] axi_awaddr;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [1:0] axi_bresp;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [11:0] axi_araddr;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic stop_ack;
+  logic irq;
+  logic bist_en;
+  logic [3:0] bist_sel;
+  logic [8:0] bist_addr;
+  logic [63:0] bist_wdata;
+  logic bist_we;
+  logic bist_re;
+  logic [63:0] bist_rdata;
+  logic [15:0] scan_out;
+
+  fde dut (
+    .clk_core(clk_core),
+    .clk_axi(clk_axi),
+    .clk_chip(clk_chip),
+    .clk_sym(clk_sym),
+    .clk_scan(clk_scan),
+    .por_n(por_n),
+    .chip_i(chip_i),
+    .chip_q(chip_q),
+    .chip_valid(chip_valid),
+    .sym_i(sym_i),
+    .sym_q(sym_q),
+    .sym_code(sym_code),
+    .sym_first(sym_first),
+    .sym_valid(sym_valid),
+    .sym_ready(sym_ready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_bresp(axi_bresp),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_araddr(axi_araddr),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .stop_req(stop_req),
+    .stop_ack(stop_ack),
+    .irq(irq),
+    .bist_en(bist_en),
+    .bist_sel(bist_sel),
+    .bist_addr(bist_addr),
+    .bist_wdata(bist_wdata),
+    .bist_we(bist_we),
+    .bist_re(bist_re),
+    .bist_rdata(bist_rdata),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  fde_tb_axi u_axi (
+    .clk_axi(clk_axi),
+    .sample(axi_sample),
+    .por_n(por_n),
+    .check_x(check_x),
+    .axi_awaddr(axi_awaddr),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_bresp(axi_bresp),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_araddr(axi_araddr),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready)
+  );
+
+  fde_tb_line u_line (
+    .core_cycle(core_cycle),
+    .clk_chip(clk_chip),
+    .chip_i(chip_i),
+    .chip_q(chip_q),
+    .chip_valid(chip_valid)
+  );
+
+  fde_tb_decoder u_decoder (
+    .core_cycle(core_cycle),
+    .check_x(check_x),
+    .clk_sym(clk_sym),
+    .sym_ready(sym_ready),
+    .sym_i(sym_i),
+    .sym_q(sym_q),
+    .sym_code(sym_code),
+    .sym_first(sym_first),
+    .sym_valid(sym_valid)
+  );
+
+  fde_tb_bist u_bist (
+    .clk_core(clk_core),
+    .sample(core_sample),
+    .check_x(check_x),
+    .bist_en(bist_en),
+    .bist_sel(bist_sel),
+    .bist_addr(bist_addr),
+    .bist_wdata(bist_wdata),
+    .bist_we(bist_we),
+    .bist_re(bist_re),
+    .bist_rdata(bist_rdata)
+  );
+
+  // PLL: clk_core and clk_axi at 2:1 with rising edges aligned, and the strobes
+  // that sample outputs just before each rising edge
+  initial begin
+    real high_ns;
+    real low_ns;
+    real lead_ns;
+    bit axi_rise;
+
+    core_period_ns = 8.333;
+    if ($value$plusargs("period_ns=%f", core_period_ns))
+      ;
+    high_ns = real'(longint'(core_period_ns * 500.0)) / 1000.0;
+    low_ns = core_period_ns - high_ns;
+    lead_ns = 0.2;
+    clk_core = 0;
+    clk_axi = 0;
+    core_sample = 0;
+    axi_sample = 0;
+    core_cycle = 0;
+    axi_cycle = 0;
+    axi_rise = 1;
+    #(3.0);
+    forever begin
+      clk_core = 1;
+      clk_axi = axi_rise;
+      core_sample = 0;
+      axi_sample = 0;
+      core_cycle++;
+      if (axi_rise)
+        axi_cycle++;
+      #(high_ns);
+      clk_core = 0;
+      #(low_ns - lead_ns);
+      axi_rise = !axi_rise;
+      core_sample = 1;
+      axi_sample = axi_rise;
+      #(lead_ns);
+    end
+  end
+
+  initial begin
+    clk_scan = 0;
+    forever #(20.0) clk_scan = !clk_scan;
+  end
+
+  // Run state
+
+  string test;
+  string case_name;
+  string cases_folder;
+  int seed;
+  int unsigned random_state;
+  int errors;
+  logic [31:0] config_words [32];
+  int code_select [16];
+
+  // allowances for windows that may be missing or bad, by the cycle of their last chip
+  int excuse_count;
+  longint unsigned excuse_from [128];
+  longint unsigned excuse_to [128];
+  bit excuse_bad [128];
+  int next_count;
+  longint unsigned next_after [128];
+  int first_good;
+  int event_count;
+  longint unsigned event_end [128];
+  string event_name [128];
+
+  initial begin
+    por_n = 0;
+    stop_req = 0;
+    check_x = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    errors = 0;
+    excuse_count = 0;
+    next_count = 0;
+    event_count = 0;
+    first_good = 3;
+    seed = 1;
+    random_state = 1;
+    for (int k = 0; k < 32; k++)
+      config_words[k] = 0;
+    for (int j = 0; j < 16; j++)
+      code_select[j] = j;
+  end
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 30)
+      $display("BENCH FAIL @%0t cycle %0d: %s", $time, core_cycle, text);
+  endtask
+
+  function automatic int unsigned next_random();
+    random_state = random_state * 1664525 + 1013904223;
+    return random_state >> 8;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  task automatic wait_cycles(input longint cycles);
+    repeat (cycles)
+      @(posedge clk_core);
+  endtask
+
+  task automatic axi_drive_point();
+    @(posedge clk_axi);
+    #(1.0);
+  endtask
+
+  // windows the decoder may place a delivered window among
+  always @(posedge clk_axi)
+    u_decoder.window_limit = int'(u_line.group_now()) - 1;
+
+  // Watch the control outputs just before each clk_axi edge
+  int por_low_samples;
+  bit stop_req_seen;
+  initial begin
+    por_low_samples = 0;
+    stop_req_seen = 0;
+  end
+
+  always @(posedge axi_sample) begin
+    if (check_x && $isunknown({stop_ack, irq, sym_valid, sym_first}))
+      fail("unknown stop_ack, irq, sym_valid or sym_first");
+    if (!por_n)
+      por_low_samples++;
+    else
+      por_low_samples = 0;
+    if (por_low_samples >= 2 && (stop_ack || irq || sym_valid))
+      fail("stop_ack, irq or sym_valid high while por_n is low");
+    if (por_n && stop_ack && !stop_req && !stop_req_seen)
+      fail("stop_ack rose without stop_req");
+    stop_req_seen = stop_req || (stop_req_seen && stop_ack);
+  end
+
+  // Case files: chips.hex, symbols.hex, data.hex, config.hex
+
+  task automatic load_case(input string name);
+    string path;
+    int words;
+    path = {cases_folder, name, "/"};
+    case_name = name;
+    u_line.load({path, "chips.hex"});
+    u_decoder.load({path, "symbols.hex"}, {path, "data.hex"});
+    for (int k = 0; k < 32; k++)
+      config_words[k] = 32'hDEAD_BEEF;
+    $readmemh({path, "config.hex"}, config_words);
+    words = 0;
+    while (words < 32 && config_words[words] != 32'hDEAD_BEEF)
+      words++;
+    if (words != 22)
+      fail($sformatf("%sconfig.hex holds %0d words, expected 22", path, words));
+    for (int j = 0; j < 16; j++)
+      code_select[j] = int'(config_words[5 + j]);
+  endtask
+
+  function automatic logic [8:0] case_phase();
+    return config_words[21][8:0];
+  endfunction
+
+  function automatic bit config_is_reset();
+    bit same;
+    same = config_words[0] == 1 && config_words[1] == 3 && config_words[2] == NOISE_INIT_RESET &&
+           config_words[3] == SYM_SHIFT_RESET && config_words[4] == 32'hFFFF && config_words[21] == 0;
+    for (int j = 0; j < 16; j++)
+      if (config_words[5 + j] != j)
+        same = 0;
+    return same;
+  endfunction
+
+  // Power-on reset and set-up
+
+  task automatic power_on_reset(input real low_ns);
+    por_n = 0;
+    #(low_ns);
+    por_n = 1;
+    check_x = 1;
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      u_axi.read(REG_STATUS, data);
+      if ((data & mask) == value)
+        return;
+    end
+    fail($sformatf("STATUS never showed %s (last 0x%02x)", what, data));
+  endtask
+
+  task automatic configure();
+    u_axi.write(REG_SEED, config_words[0]);
+    u_axi.write(REG_EST_SHIFT, config_words[1]);
+    u_axi.write(REG_NOISE_INIT, config_words[2]);
+    u_axi.write(REG_SYM_SHIFT, config_words[3]);
+    u_axi.write(REG_CODE_ENABLE, config_words[4]);
+    for (int j = 0; j < 16; j++)
+      u_axi.write(REG_CODE_SEL + 12'(4 * j), config_words[5 + j]);
+    u_decoder.set_codes(config_words[4], code_select);
+  endtask
+
+  task automatic soft_reset(input int which);
+    u_axi.write(REG_SOFT_RESET, 32'(1 << which));
+  endtask
+
+  localparam logic [31:0] RUNNING = (1 << STATUS_CHIP_RUN) | (1 << STATUS_SYM_RUN) |
+                                    (1 << STATUS_CHIP_SEEN) | (1 << STATUS_SYM_SEEN);
+
+  // After por_n: registers from the case, and the line from chip 0
+  task automatic start_traffic();
+    wait_status(RUNNING, RUNNING, "every domain running");
+    configure();
+    if (case_phase() != 0) begin
+      u_axi.write(REG_CODE_PHASE, 32'(case_phase()));
+      soft_reset(RESET_CHIP);
+      wait_status(1 << STATUS_CHIP_RUN, 1 << STATUS_CHIP_RUN, "chip_run");
+    end
+    u_line.start_line();
+    excuse_next(0);
+  endtask
+
+  // The front end's restart: the first group that can start after the release, its code
+  // index written before the release, and chips from its first chip once chip_run reads 1
+  function automatic longint resume_group(input longint lead_ticks);
+    longint group;
+    group = u_line.group_now() + 1;
+    while (u_line.ticks_to_group(group) < lead_ticks)
+      group++;
+    return group;
+  endfunction
+
+  task automatic write_code_phase(input longint group);
+    u_axi.write(REG_CODE_PHASE, 32'((longint'(case_phase()) + group) % 512));
+  endtask
+
+  task automatic finish_resume(input longint group, input string what);
+    wait_status(1 << STATUS_CHIP_RUN, 1 << STATUS_CHIP_RUN, "chip_run");
+    if (u_line.ticks_to_group(group) < 2)
+      fail($sformatf("%s: chip_run came after group %0d had started", what, group));
+    u_line.resume_at_group(group);
+    add_event(core_cycle, what);
+  endtask
+
+  // Retune: the chip clock stops for some ticks. With align, the stop is placed so that
+  // the front end can resume at the first group boundary after the restart.
+  localparam int RESUME_LEAD = 40;
+
+  task automatic chip_retune(input int off_ticks, input bit align, output longint group);
+    if (align) begin
+      longint target;
+      target = u_line.group_now() + 1;
+      while (u_line.ticks_to_group(target) < off_ticks + RESUME_LEAD + 20)
+        target++;
+      while (u_line.ticks_to_group(target) > off_ticks + RESUME_LEAD + 20)
+        @(posedge clk_axi);
+    end
+    u_line.clock_stop();
+    #(off_ticks * 61.035);
+    group = resume_group(RESUME_LEAD);
+    write_code_phase(group);
+    u_line.clock_start();
+  endtask
+
+  // Bookkeeping of disturbances
+
+  task automatic excuse(input longint unsigned from_cycle, input longint unsigned to_cycle, input bit bad);
+    if (excuse_count < 128) begin
+      excuse_from[excuse_count] = from_cycle;
+      excuse_to[excuse_count] = to_cycle;
+      excuse_bad[excuse_count] = bad;
+      excuse_count++;
+    end
+  endtask
+
+  // after a core reset the estimator restarts, and windows are good from the case's
+  // first good window on
+  task automatic excuse_next(input longint unsigned after_cycle);
+    if (next_count < 128) begin
+      next_after[next_count] = after_cycle;
+      next_count++;
+    end
+  endtask
+
+  task automatic add_event(input longint unsigned end_cycle, input string name);
+    if (u_decoder.verbose)
+      $display("%s at cycle %0d, line group %0d", name, end_cycle, u_line.group_now());
+    if (event_count < 128) begin
+      event_end[event_count] = end_cycle;
+      event_name[event_count] = name;
+      event_count++;
+    end
+  endtask
+
+  function automatic longint unsigned back(input longint unsigned cycle, input longint unsigned amount);
+    return cycle > amount ? cycle - amount : 0;
+  endfunction
+
+  // Core stop through the handshake; returns the cycles of stop_ack's rise and of the release
+  task automatic core_stop(input int hold, output longint unsigned ack_cycle, output longint unsigned release_cycle);
+    int waited;
+    axi_drive_point();
+    stop_req = 1;
+    waited = 0;
+    do begin
+      @(posedge axi_sample);
+      waited++;
+    end while (!stop_ack && waited < 20000);
+    if (!stop_ack)
+      fail("stop_ack did not rise");
+    ack_cycle = core_cycle;
+    wait_cycles(hold);
+    axi_drive_point();
+    stop_req = 0;
+    release_cycle = core_cycle;
+    waited = 0;
+    do begin
+      @(posedge axi_sample);
+      waited++;
+    end while (stop_ack && waited < 200);
+    if (stop_ack)
+      fail("stop_ack did not fall after stop_req");
+  endtask
+
+  // Wait for delivered windows, with a limit in core cycles
+  task automatic wait_windows(input int count, input longint cycles);
+    longint unsigned limit;
+    limit = core_cycle + cycles;
+    while (u_decoder.bursts < count && core_cycle < limit)
+      @(posedge clk_core);
+    if (u_decoder.bursts < count)
+      fail($sformatf("only %0d of %0d windows delivered", u_decoder.bursts, count));
+  endtask
+
+  task automatic wait_good_window(input longint cycles);
+    longint unsigned limit;
+    int start;
+    bit found;
+    limit = core_cycle + cycles;
+    start = u_decoder.bursts;
+    found = 0;
+    while (!found && core_cycle < limit) begin
+      @(posedge clk_core);
+      for (int b = start; b < u_decoder.bursts; b++)
+        if (u_decoder.good(b))
+          found = 1;
+    end
+    if (!found)
+      fail("no good window delivered");
+  endtask
+
+  task automatic wait_window(input int group, input longint cycles);
+    longint unsigned limit;
+    limit = core_cycle + cycles;
+    while (u_decoder.last_window < group && core_cycle < limit)
+      @(posedge clk_core);
+    if (u_decoder.last_window < group)
+      fail($sformatf("window %0d was not delivered", group));
+  endtask
+
+  // Window accounting for runs judged by hard decisions
+
+  function automatic bit processable(input int group);
+    if (group < 1)
+      return 0;
+    return u_line.group_run[group] >= 0 && u_line.group_run[group - 1] == u_line.group_run[group];
+  endfunction
+
+  function automatic bit excused(input int group, input bit for_bad);
+    longint unsigned last;
+    last = u_line.group_last_cycle[group];
+    for (int k = 0; k < excuse_count; k++)
+      if (last >= excuse_from[k] && last <= excuse_to[k] && (excuse_bad[k] || !for_bad))
+        return 1;
+    for (int k = 0; k < next_count; k++) begin
+      int first;
+      first = first_window_after(next_after[k]);
+      if (first >= 0 && group >= first && group < first + first_good - 1)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic int first_window_after(input longint unsigned cycle);
+    int last_group;
+    last_group = int'(u_line.group_now()) - 1;
+    for (int g = 1; g <= last_group; g++)
+      if (processable(g) && u_line.group_last_cycle[g] > cycle)
+        return g;
+    return -1;
+  endfunction
+
+  task automatic check_windows();
+    longint unsigned end_cycle;
+    int last_group;
+    int previous;
+    int pending;
+    int delivered [1024];
+    int state_good [1024];
+
+    end_cycle = core_cycle;
+    last_group = int'(u_line.group_now()) - 1;
+    if (last_group > 1023)
+      last_group = 1023;
+    for (int g = 0; g < 1024; g++) begin
+      delivered[g] = 0;
+      state_good[g] = 0;
+    end
+
+    previous = 0;
+    pending = 0;
+    for (int b = 0; b < u_decoder.bursts; b++) begin
+      int g;
+      g = u_decoder.burst_window[b];
+      if (g < 0 || g > last_group) begin
+        pending++;
+        continue;
+      end
+      delivered[g]++;
+      if (u_decoder.good(b))
+        state_good[g] = 1;
+      else if (!excused(g, 1))
+        fail($sformatf("window %0d delivered with %0d of %0d hard decisions wrong", g, u_decoder.burst_mismatches[b],
+                       u_decoder.burst_decisions[b]));
+      if (!processable(g))
+        fail($sformatf("window %0d spans a chip restart but was delivered", g));
+      check_gap(previous, g, pending, end_cycle, 0);
+      previous = g;
+      pending = 0;
+    end
+    check_gap(previous, last_group + 1, pending, end_cycle, 1);
+
+    for (int g = 1; g <= last_group; g++)
+      if (delivered[g] > 1)
+        fail($sformatf("window %0d delivered %0d times", g, delivered[g]));
+
+    // after every disturbance the first window that is not excused must be out and good
+    for (int k = 0; k < event_count; k++)
+      for (int g = 1; g <= last_group; g++)
+        if (processable(g) && u_line.group_last_cycle[g] > event_end[k] && !excused(g, 0)) begin
+          if (state_good[g] == 0 && g > u_decoder.last_window && u_line.group_last_cycle[g] + DEADLINE > end_cycle)
+            fail($sformatf("%s at cycle %0d: run ends before window %0d can be judged", event_name[k],
+                           event_end[k], g));
+          break;
+        end
+  endtask
+
+  // windows strictly between two delivered ones were either allowed to go missing or are
+  // the unidentified windows delivered in between
+  task automatic check_gap(input int from_group, input int to_group, input int pending, input longint unsigned end_cycle,
+                           input bit tail);
+    int slots;
+    slots = 0;
+    for (int g = from_group + 1; g < to_group; g++) begin
+      if (!processable(g))
+        continue;
+      if (excused(g, 0)) begin
+        slots++;
+      end else if (!tail || u_line.group_last_cycle[g] + DEADLINE <= end_cycle) begin
+        fail($sformatf("window %0d (last chip at cycle %0d) was not delivered", g, u_line.group_last_cycle[g]));
+      end else begin
+        slots++;
+      end
+    end
+    if (pending > slots)
+      fail($sformatf("%0d windows delivered between windows %0d and %0d that the bench cannot place", pending,
+                     from_group, to_group));
+  endtask
+
+  // Verdict
+
+  task automatic finish();
+    int total;
+    if (u_line.ran_out)
+      fail("the case has too few chips for this run");
+    total = errors + u_axi.errors + u_line.errors + u_decoder.errors + u_bist.errors;
+    $display("run %s: %0d core cycles, %0d windows, %0d symbols, %0d BIST words", test, core_cycle,
+             u_decoder.bursts, u_decoder.symbol_count, u_bist.words_checked);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", total);
+    $finish;
+  endtask
+
+  initial begin
+    real limit_us;
+    limit_us = 1000.0;
+    if ($value$plusargs("watchdog_us=%f", limit_us))
+      ;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run still going after %0.0f us", limit_us));
+    finish();
+  end
+
+  // Stop handshake in two halves, for disturbances nested inside a stop
+
+  task automatic request_stop(output longint unsigned ack_cycle);
+    int waited;
+    axi_drive_point();
+    stop_req = 1;
+    waited = 0;
+    do begin
+      @(posedge axi_sample);
+      waited++;
+    end while (!stop_ack && waited < 20000);
+    if (!stop_ack)
+      fail("stop_ack did not rise");
+    ack_cycle = core_cycle;
+  endtask
+
+  task automatic release_stop(output longint unsigned release_cycle);
+    int waited;
+    axi_drive_point();
+    stop_req = 0;
+    release_cycle = core_cycle;
+    waited = 0;
+    do begin
+      @(posedge axi_sample);
+      waited++;
+    end while (stop_ack && waited < 200);
+    if (stop_ack)
+      fail("stop_ack did not fall after stop_req");
+  endtask
+
+  task automatic symbol_outage(input int off_cycles);
+    longint unsigned stop_cycle;
+    u_decoder.clock_stop();
+    stop_cycle = core_cycle;
+    wait_cycles(off_cycles);
+    u_decoder.clock_start(real'(random_range(0, 20833)) / 1000.0);
+    excuse(back(stop_cycle, LOOK_BACK), core_cycle + 300, 0);
+    add_event(core_cycle, "symbol clock restart");
+  endtask
+
+  // Soft reset of the core, with its lost and restarted windows allowed for
+  task automatic core_soft_reset(input string what);
+    longint unsigned start_cycle;
+    start_cycle = core_cycle;
+    soft_reset(RESET_CORE);
+    wait_cycles(2 * SOFT_RESET_MIN_AXI + 8);
+    excuse(back(start_cycle, LOOK_BACK), core_cycle, 1);
+    excuse_next(core_cycle);
+    add_event(core_cycle, what);
+  endtask
+
+  // windows of the line that completed long enough ago to be judged
+  function automatic int judged_windows();
+    int count;
+    count = 0;
+    for (int g = 1; g < int'(u_line.group_now()); g++)
+      if (u_line.group_last_cycle[g] + DEADLINE <= core_cycle)
+        count = g;
+    return count;
+  endfunction
+
+  task automatic check_counters_stopped(input int expect_dropped);
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    logic [31:0] done;
+    logic [31:0] skipped;
+    logic [31:0] dropped;
+    logic [31:0] discarded;
+    request_stop(ack_cycle);
+    wait_cycles(600);
+    u_axi.read(REG_WINDOWS_DONE, done);
+    u_axi.read(REG_WINDOWS_SKIPPED, skipped);
+    u_axi.read(REG_WINDOWS_DROPPED, dropped);
+    u_axi.read(REG_SYMBOLS_DISCARDED, discarded);
+    if (done != u_decoder.bursts)
+      fail($sformatf("WINDOWS_DONE reads %0d, %0d windows were delivered", done, u_decoder.bursts));
+    if (skipped != 0)
+      fail($sformatf("WINDOWS_SKIPPED reads %0d", skipped));
+    if (expect_dropped >= 0 && dropped != expect_dropped)
+      fail($sformatf("WINDOWS_DROPPED reads %0d, expected %0d", dropped, expect_dropped));
+    if (discarded != 0)
+      fail($sformatf("SYMBOLS_DISCARDED reads %0d", discarded));
+    release_stop(release_cycle);
+  endtask
+
+  // 1. Sustained workload at line rate, then core stops that leave windows waiting
+
+  task automatic run_workload();
+    int stops;
+    longint unsigned ack_cycle [4];
+    longint unsigned release_cycle [4];
+    longint unsigned request_cycle [4];
+    longint unsigned first_request;
+    longint unsigned latency;
+    longint unsigned first_delay;
+    longint unsigned interval_sum;
+    int interval_count;
+    int windows;
+
+    u_decoder.compare_stream = 1;
+    wait_windows(8, 40000);
+
+    // stops at three phases of the line, each from a caught-up core
+    stops = 3;
+    first_request = core_cycle;
+    for (int stop = 0; stop < stops; stop++) begin
+      wait_cycles(500 + 900 * stop);
+      request_cycle[stop] = core_cycle;
+      core_stop(3000 - 200 * stop, ack_cycle[stop], release_cycle[stop]);
+      wait_cycles(3 * 2812 + 600);
+    end
+    request_cycle[stops] = core_cycle;
+    check_counters_stopped(1);
+
+    windows = judged_windows();
+    if (u_decoder.bursts < windows)
+      fail($sformatf("%0d windows delivered, %0d expected", u_decoder.bursts, windows));
+    if (u_decoder.stream_pos > u_decoder.stream_count)
+      fail("more symbols than the reference holds");
+
+    // latency at line rate: window b + 1 is burst b (window 0 is dropped)
+    latency = 0;
+    first_delay = 64'hFFFF_FFFF;
+    for (int b = 0; b < u_decoder.bursts; b++) begin
+      longint unsigned last_chip;
+      last_chip = u_line.group_last_cycle[b + 1];
+      if (last_chip + 3000 < first_request) begin
+        if (u_decoder.burst_last_cycle[b] - last_chip > latency)
+          latency = u_decoder.burst_last_cycle[b] - last_chip;
+        if (u_decoder.burst_first_cycle[b] - last_chip < first_delay)
+          first_delay = u_decoder.burst_first_cycle[b] - last_chip;
+      end
+    end
+
+    // back-to-back passes: window b + 2 had all its chips before its received pass could start
+    interval_sum = 0;
+    interval_count = 0;
+    for (int stop = 0; stop < stops; stop++)
+      for (int b = 0; b + 1 < u_decoder.bursts; b++) begin
+        longint unsigned start_this;
+        longint unsigned start_next;
+        start_this = u_decoder.burst_first_cycle[b] - first_delay;
+        start_next = u_decoder.burst_first_cycle[b + 1] - first_delay;
+        if (start_this >= release_cycle[stop] && start_next < request_cycle[stop + 1] &&
+            u_line.group_last_cycle[b + 2] + 20 <= start_next) begin
+          interval_sum += start_next - start_this;
+          interval_count++;
+          $display("back-to-back passes after stop %0d: windows %0d and %0d, %0d cycles apart", stop, b + 1,
+                   b + 2, start_next - start_this);
+        end
+      end
+    if (interval_count < 2)
+      fail($sformatf("only %0d back-to-back passes seen after the stops", interval_count));
+    else
+      $display("FIGURE block_cycles %0d", (interval_sum + interval_count / 2) / interval_count);
+    $display("FIGURE block_latency_cycles %0d", latency);
+  endtask
+
+  // 2. Stop and restart of every clock, twice each, in one run under 50,000 core cycles
+
+  task automatic run_stop_restart();
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    longint group;
+    int hold;
+    int offset;
+    logic [31:0] skipped;
+
+    while (u_line.group_now() < 3)
+      @(posedge clk_core);
+
+    // core stop with a symbol-clock stop inside
+    wait_cycles(random_range(0, 800));
+    hold = random_range(1200, LOSSLESS_HOLD);
+    request_stop(ack_cycle);
+    offset = random_range(50, hold / 3);
+    wait_cycles(offset);
+    symbol_outage(random_range(200, hold - offset - 200));
+    while (core_cycle < ack_cycle + hold)
+      @(posedge clk_core);
+    release_stop(release_cycle);
+    add_event(release_cycle, "core restart");
+
+    // core stop with a chip retune inside
+    wait_cycles(random_range(300, 800));
+    request_stop(ack_cycle);
+    chip_retune(random_range(16, 80), 1, group);
+    release_stop(release_cycle);
+    add_event(release_cycle, "core restart");
+    if (release_cycle - ack_cycle > 3700)
+      $display("note: core stop around the retune lasted %0d cycles", release_cycle - ack_cycle);
+    finish_resume(group, "chip clock restart in a core stop");
+
+    // retune alone, once the window after the last restart is complete
+    while (u_line.group_now() < group + 2)
+      @(posedge clk_core);
+    chip_retune(random_range(16, 120), 1, group);
+    finish_resume(group, "chip clock restart");
+
+    // symbol clock stop alone
+    wait_cycles(random_range(200, 1500));
+    symbol_outage(random_range(100, 1500));
+
+    // until the second window after the last restart is out
+    wait_window(int'(group) + 2, 4 * 2812 + DEADLINE);
+    wait_cycles(100);
+    if (core_cycle >= 50000)
+      fail($sformatf("the stop/restart test took %0d core cycles", core_cycle));
+    u_axi.read(REG_WINDOWS_SKIPPED, skipped);
+    if (skipped != 0)
+      fail($sformatf("WINDOWS_SKIPPED reads %0d after lossless stops", skipped));
+  endtask
+
+  // 3. Each reset alone in mid-traffic, with an access in the first cycle after it
+
+  task automatic wait_mid_window(input int symbols);
+    int start;
+    longint unsigned limit;
+    start = u_decoder.bursts;
+    limit = core_cycle + 12000;
+    while (!(u_decoder.burst_open && u_decoder.burst_pos >= symbols) && core_cycle < limit)
+      @(posedge clk_core);
+    if (core_cycle >= limit)
+      fail("no window in progress at the symbol port");
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit ok;
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    longint unsigned start_cycle;
+    longint unsigned count_before;
+    longint unsigned b_cycle;
+    longint group;
+    int waited;
+
+    wait_good_window(15000);
+
+    // AXI soft reset with a core stop in progress
+    u_axi.write(REG_IRQ_ENABLE, 32'hF);
+    request_stop(ack_cycle);
+    soft_reset(RESET_AXI);
+    b_cycle = u_axi.b_cycle;
+    fork
+      u_axi.read_full(REG_IRQ_ENABLE, data, response, ok);
+      while (u_axi.ar_cycle <= b_cycle) begin
+        @(posedge axi_sample);
+        if (!stop_ack)
+          fail("stop_ack fell during the AXI soft reset");
+      end
+    join
+    if (!ok || response != 0)
+      fail("read after the AXI soft reset failed");
+    if (u_axi.ar_cycle < b_cycle + SOFT_RESET_MIN_AXI)
+      fail($sformatf("register port accepted a read %0d cycles into the AXI soft reset", u_axi.ar_cycle - b_cycle));
+    if (u_axi.ar_cycle > b_cycle + SOFT_RESET_MIN_AXI + 8)
+      fail($sformatf("register port came back %0d cycles after the AXI soft reset", u_axi.ar_cycle - b_cycle));
+    if (data != 0)
+      fail($sformatf("IRQ_ENABLE reads 0x%x after the AXI soft reset", data));
+    release_stop(release_cycle);
+    if (!config_is_reset()) begin
+      start_cycle = core_cycle;
+      configure();
+      excuse(back(start_cycle, LOOK_BACK), core_cycle + 2 * 2812, 1);
+      add_event(core_cycle, "configuration after the AXI soft reset");
+    end
+
+    // symbol soft reset while a window is leaving
+    wait_mid_window(u_decoder.window_symbols() * 20 / 96);
+    u_decoder.hold_check = 0;
+    start_cycle = core_cycle;
+    soft_reset(RESET_SYMBOL);
+    b_cycle = u_axi.b_cycle;
+    while (u_axi.cycle < b_cycle + 2)
+      @(posedge clk_axi);
+    @(posedge axi_sample);
+    count_before = u_decoder.symbol_count;
+    while (u_axi.cycle < b_cycle + SOFT_RESET_MIN_AXI)
+      @(posedge clk_axi);
+    @(posedge axi_sample);
+    if (u_decoder.symbol_count != count_before)
+      fail($sformatf("%0d symbols moved during the symbol soft reset", u_decoder.symbol_count - count_before));
+    wait_cycles(40);
+    u_decoder.hold_check = 1;
+    excuse(back(start_cycle, LOOK_BACK), core_cycle + 300, 0);
+    add_event(core_cycle, "symbol soft reset");
+    wait_good_window(12000);
+
+    // core soft reset in mid-traffic
+    wait_mid_window(u_decoder.window_symbols() * 40 / 96);
+    core_soft_reset("core soft reset");
+    wait_good_window(15000);
+
+    // core soft reset during a stop: stop_ack clears, then the stop is taken again
+    request_stop(ack_cycle);
+    start_cycle = core_cycle;
+    soft_reset(RESET_CORE);
+    waited = 0;
+    while (stop_ack && waited < 2 * SOFT_RESET_MIN_AXI) begin
+      @(posedge axi_sample);
+      waited++;
+    end
+    if (stop_ack)
+      fail("stop_ack did not clear in the core soft reset");
+    waited = 0;
+    while (!stop_ack && waited < 20000) begin
+      @(posedge axi_sample);
+      waited++;
+    end
+    if (!stop_ack)
+      fail("the stop was not taken again after the core soft reset");
+    release_stop(release_cycle);
+    excuse(back(start_cycle, LOOK_BACK), core_cycle, 1);
+    excuse_next(core_cycle);
+    add_event(core_cycle, "core soft reset in a stop");
+    wait_good_window(15000);
+
+    // chip soft reset with chips offered in every cycle across its end; the group it
+    // leaves half written is taken again by the second reset
+    u_line.pause();
+    u_line.new_run();
+    u_line.set_junk(1);
+    soft_reset(RESET_CHIP);
+    b_cycle = u_axi.b_cycle;
+    while (u_axi.cycle < b_cycle + 3 * SOFT_RESET_MIN_AXI)
+      @(posedge clk_axi);
+    u_line.set_junk(0);
+
+    // chip soft reset with chips offered only inside it
+    group = resume_group(RESUME_LEAD + 40);
+    write_code_phase(group);
+    soft_reset(RESET_CHIP);
+    b_cycle = u_axi.b_cycle;
+    u_line.set_junk(1);
+    while (u_axi.cycle < b_cycle + SOFT_RESET_MIN_AXI - 2)
+      @(posedge clk_axi);
+    u_line.set_junk(0);
+    finish_resume(group, "chip soft reset");
+    wait_window(int'(group) + 1, 3 * 2812 + 3000);
+
+    // por_n alone, with a register read from the first cycle after it
+    wait_mid_window(u_decoder.window_symbols() * 30 / 96);
+    start_cycle = core_cycle;
+    u_line.new_run();
+    u_decoder.hold_check = 0;
+    por_n = 0;
+    #(300.0);
+    por_n = 1;
+    u_axi.read_full(REG_ID, data, response, ok);
+    if (!ok || data != ID_VALUE)
+      fail($sformatf("ID reads 0x%08x in the first access after por_n", data));
+    u_decoder.hold_check = 1;
+    configure();
+    group = resume_group(RESUME_LEAD + 40);
+    u_line.pause();
+    write_code_phase(group);
+    soft_reset(RESET_CHIP);
+    excuse(back(start_cycle, LOOK_BACK), core_cycle, 1);
+    excuse_next(core_cycle);
+    finish_resume(group, "por_n");
+    wait_window(int'(group) + first_good, (first_good + 2) * 2812 + 3000);
+    wait_cycles(100);
+  endtask
+
+  // 4. Resets at their minimum length, alone and together, and swept over transfers
+
+  task automatic expect_port_back(input longint unsigned b_cycle, input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit ok;
+    u_axi.read_full(REG_ID, data, response, ok);
+    if (!ok || data != ID_VALUE)
+      fail($sformatf("%s: ID read 0x%08x", what, data));
+    if (u_axi.ar_cycle < b_cycle + SOFT_RESET_MIN_AXI)
+      fail($sformatf("%s: read accepted %0d cycles into the reset", what, u_axi.ar_cycle - b_cycle));
+    if (u_axi.ar_cycle > b_cycle + SOFT_RESET_MIN_AXI + 8)
+      fail($sformatf("%s: read accepted %0d cycles after the write", what, u_axi.ar_cycle - b_cycle));
+  endtask
+
+  task automatic run_reset_sweep();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit ok;
+    longint unsigned b_cycle;
+    longint unsigned start_cycle;
+    int which;
+    bit seen_chip;
+    bit seen_symbol;
+
+    // por_n held for exactly its minimum from a random state, every clock already running
+    u_axi.read_full(REG_ID, data, response, ok);
+    if (!ok || data != ID_VALUE)
+      fail($sformatf("ID reads 0x%08x in the first access after por_n", data));
+    u_axi.expect_read(REG_IRQ_ENABLE, 0, "reset value after por_n");
+    u_axi.expect_read(REG_EST_SHIFT, 3, "reset value after por_n");
+    wait_status(RUNNING, RUNNING, "every domain running");
+
+    // each soft reset alone, then all four together
+    for (which = 0; which < 5; which++) begin
+      logic [31:0] request;
+      request = which < 4 ? 32'(1 << which) : 32'hF;
+      u_axi.write(REG_IRQ_ENABLE, 32'h5);
+      u_axi.write(REG_SOFT_RESET, request);
+      b_cycle = u_axi.b_cycle;
+      if (request[RESET_AXI]) begin
+        expect_port_back(b_cycle, $sformatf("soft reset 0x%x", request));
+        u_axi.expect_read(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after the AXI soft reset");
+      end else begin
+        // the run bits pass a synchronizer, so they are polled through the reset
+        seen_chip = 0;
+        seen_symbol = 0;
+        while (u_axi.cycle < b_cycle + SOFT_RESET_MIN_AXI) begin
+          u_axi.read(REG_STATUS, data);
+          seen_chip |= !data[STATUS_CHIP_RUN];
+          seen_symbol |= !data[STATUS_SYM_RUN];
+        end
+        if (request[RESET_CHIP] && !seen_chip)
+          fail("STATUS.chip_run never read 0 in the chip soft reset");
+        if (request[RESET_SYMBOL] && !seen_symbol)
+          fail("STATUS.sym_run never read 0 in the symbol soft reset");
+        u_axi.expect_read(REG_IRQ_ENABLE, 5, "IRQ_ENABLE after a soft reset of another domain");
+      end
+      wait_status(RUNNING, RUNNING, "every domain running after a soft reset");
+    end
+
+    // por_n at its minimum, started in each cycle of a register write and of a read
+    for (int step = 0; step < 12; step++) begin
+      fork
+        begin
+          if (step < 6)
+            u_axi.write_full(REG_IRQ_ENABLE, 32'hF, 4'hF, response, ok);
+          else
+            u_axi.read_full(REG_ID, data, response, ok);
+        end
+        begin
+          axi_drive_point();
+          #((step % 6) * 16.666 / 2.0 + 0.5);
+          power_on_reset(POR_MIN_NS);
+        end
+      join
+      u_axi.read_full(REG_ID, data, response, ok);
+      if (!ok || data != ID_VALUE)
+        fail($sformatf("ID reads 0x%08x after por_n in step %0d", data, step));
+      u_axi.expect_read(REG_IRQ_ENABLE, 0, $sformatf("IRQ_ENABLE after por_n in step %0d", step));
+    end
+
+    // AXI soft reset started in each cycle of a read of the register it clears
+    for (int step = 0; step < 10; step++) begin
+      logic [31:0] read_data;
+      longint unsigned ar_cycle;
+      u_axi.write(REG_IRQ_ENABLE, 32'hF);
+      fork
+        soft_reset(RESET_AXI);
+        begin
+          repeat (step)
+            axi_drive_point();
+          u_axi.read_full(REG_IRQ_ENABLE, read_data, response, ok);
+        end
+      join
+      b_cycle = u_axi.b_cycle;
+      ar_cycle = u_axi.ar_cycle;
+      if (!ok)
+        fail($sformatf("read in step %0d of the AXI soft reset sweep failed", step));
+      else if (ar_cycle > b_cycle && ar_cycle < b_cycle + SOFT_RESET_MIN_AXI)
+        fail($sformatf("read accepted %0d cycles into the AXI soft reset", ar_cycle - b_cycle));
+      else if (ar_cycle + 1 < b_cycle && read_data != 32'hF)
+        fail($sformatf("read before the AXI soft reset returned 0x%x", read_data));
+      else if (ar_cycle > b_cycle && read_data != 0)
+        fail($sformatf("read after the AXI soft reset returned 0x%x", read_data));
+      wait_cycles(2 * SOFT_RESET_MIN_AXI + 4);
+    end
+
+    // symbol soft reset started at each clk_sym cycle of a window's transfer
+    start_traffic();
+    for (int step = 0; step < 6; step++) begin
+      wait_mid_window(1);
+      repeat (step)
+        @(posedge clk_sym);
+      u_decoder.hold_check = 0;
+      start_cycle = core_cycle;
+      soft_reset(RESET_SYMBOL);
+      wait_cycles(2 * SOFT_RESET_MIN_AXI + 40);
+      u_decoder.hold_check = 1;
+      excuse(back(start_cycle, LOOK_BACK), core_cycle + 300, 0);
+      add_event(core_cycle, "symbol soft reset");
+    end
+    while (u_decoder.bursts < 2 || u_decoder.burst_first_cycle[u_decoder.bursts - 1] < core_cycle - 3000)
+      @(posedge clk_core);
+    wait_cycles(DEADLINE);
+  endtask
+
+  // 5. Registers and the interrupt
+
+  task automatic check_field(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] reset,
+                             input string name);
+    u_axi.expect_read(address, reset, {name, " reset value"});
+    u_axi.write(address, 32'hFFFF_FFFF);
+    u_axi.expect_read(address, mask, {name, " all ones"});
+    u_axi.write(address, 32'h0);
+    u_axi.expect_read(address, 32'h0, {name, " zero"});
+    u_axi.write(address, reset);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    bit ok;
+    bit read_ok;
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    longint unsigned seed_cycle;
+    int first_burst;
+    int good_after;
+    int bad_after;
+    bit order_bad;
+    logic [11:0] unmapped [8];
+
+
+    // values after por_n, before any window
+    u_axi.expect_read(REG_IRQ_STATUS, 0, "IRQ_STATUS after por_n");
+    u_axi.expect_read(REG_ID, ID_VALUE, "ID");
+    u_axi.expect_read(REG_SOFT_RESET, 0, "SOFT_RESET");
+    u_axi.expect_read(REG_IRQ_ENABLE, 0, "IRQ_ENABLE");
+    u_axi.expect_read(REG_WINDOWS_DONE, 0, "WINDOWS_DONE");
+    u_axi.expect_read(REG_WINDOWS_SKIPPED, 0, "WINDOWS_SKIPPED");
+    u_axi.expect_read(REG_WINDOWS_DROPPED, 0, "WINDOWS_DROPPED");
+    u_axi.expect_read(REG_SYMBOLS_DISCARDED, 0, "SYMBOLS_DISCARDED");
+    u_axi.expect_read(REG_NOISE, 0, "NOISE");
+    wait_status(RUNNING, RUNNING, "every domain running");
+    u_axi.read(REG_STATUS, data);
+    if (data[5:0] != 6'b11_1110)
+      fail($sformatf("STATUS reads 0x%02x after por_n", data));
+    if (irq)
+      fail("irq high after por_n");
+
+    // read-write fields
+    for (int field = 0; field < 23; field++) begin
+      logic [11:0] address;
+      logic [31:0] mask;
+      logic [31:0] reset;
+      case (field)
+        0: {address, mask, reset} = {REG_IRQ_ENABLE, 32'hF, 32'h0};
+        1: {address, mask, reset} = {REG_EST_SHIFT, 32'hF, 32'h3};
+        2: {address, mask, reset} = {REG_NOISE_INIT, 32'hFFFF_FFFF, NOISE_INIT_RESET};
+        3: {address, mask, reset} = {REG_SYM_SHIFT, 32'hF, SYM_SHIFT_RESET};
+        4: {address, mask, reset} = {REG_SEED, 32'h3_FFFF, 32'h1};
+        5: {address, mask, reset} = {REG_CODE_PHASE, 32'h1FF, 32'h0};
+        6: {address, mask, reset} = {REG_CODE_ENABLE, 32'hFFFF, 32'hFFFF};
+        default: {address, mask, reset} = {REG_CODE_SEL + 12'(4 * (field - 7)), 32'h3F, 32'(field - 7)};
+      endcase
+      check_field(address, mask, reset, $sformatf("register 0x%03x", address));
+    end
+
+    // read-only, write-one and write-one-to-clear registers ignore other writes
+    u_axi.write(REG_ID, 32'h0);
+    u_axi.expect_read(REG_ID, ID_VALUE, "ID after a write");
+    u_axi.write(REG_WINDOWS_DONE, 32'hFFFF_FFFF);
+    u_axi.expect_read(REG_WINDOWS_DONE, 0, "WINDOWS_DONE after a write");
+    u_axi.write(REG_NOISE, 32'hFFFF_FFFF);
+    u_axi.expect_read(REG_NOISE, 0, "NOISE after a write");
+    u_axi.write(REG_SOFT_RESET, 32'h0);
+    u_axi.expect_read(REG_SOFT_RESET, 0, "SOFT_RESET after writing 0");
+    u_axi.write(REG_IRQ_STATUS, 32'hF);
+    u_axi.expect_read(REG_IRQ_STATUS, 0, "IRQ_STATUS after clearing nothing");
+
+    // byte strobes
+    u_axi.write(REG_NOISE_INIT, 32'h1122_3344);
+    u_axi.write_full(REG_NOISE_INIT, 32'hAABB_CCDD, 4'b0101, response, ok);
+    u_axi.expect_read(REG_NOISE_INIT, 32'h11BB_33DD, "NOISE_INIT after strobes 0101");
+    u_axi.write_full(REG_NOISE_INIT, 32'hEEFF_0099, 4'b1010, response, ok);
+    u_axi.expect_read(REG_NOISE_INIT, 32'hEEBB_00DD, "NOISE_INIT after strobes 1010");
+    u_axi.write_full(REG_NOISE_INIT, 32'h0, 4'b0000, response, ok);
+    u_axi.expect_read(REG_NOISE_INIT, 32'hEEBB_00DD, "NOISE_INIT after strobes 0000");
+    u_axi.write(REG_NOISE_INIT, 32'h1000);
+
+    // unmapped addresses read 0 and take writes with OKAY
+    unmapped = '{12'h02C, 12'h030, 12'h03C, 12'h080, 12'h0FC, 12'h114, 12'h800, 12'hFFC};
+    foreach (unmapped[k]) begin
+      u_axi.write(unmapped[k], 32'hFFFF_FFFF);
+      u_axi.expect_read(unmapped[k], 0, "unmapped address");
+    end
+    u_axi.expect_read(REG_CODE_SEL + 12'h3C, 32'hF, "CODE_SEL[15] beside unmapped writes");
+
+    // a write and a read of one register in the same cycle, with late ready on both channels
+    u_axi.bready_delay_max = 3;
+    u_axi.rready_delay_max = 3;
+    u_axi.write(REG_CODE_PHASE, 32'h0AA);
+    fork
+      u_axi.write_full(REG_CODE_PHASE, 32'h155, 4'hF, response, ok);
+      u_axi.read_full(REG_CODE_PHASE, read_data, read_response, read_ok);
+    join
+    if (!ok || !read_ok || response != 0 || read_response != 0)
+      fail("write and read in the same cycle did not both complete with OKAY");
+    else if (read_data != 32'h0AA && read_data != 32'h155)
+      fail($sformatf("read beside a write of the same register returned 0x%x", read_data));
+    else
+      $display("read beside a write of CODE_PHASE returned the %s value", read_data == 32'h155 ? "new" : "old");
+    u_axi.expect_read(REG_CODE_PHASE, 32'h155, "CODE_PHASE after the same-cycle write");
+    u_axi.write(REG_CODE_PHASE, 32'h0);
+    u_axi.bready_delay_max = 0;
+    u_axi.rready_delay_max = 0;
+
+    // traffic
+    start_traffic();
+    wait_good_window(15000);
+
+    // seed written in the middle of a window: at most the windows already prepared keep the old one
+    wait_mid_window(u_decoder.window_symbols() * 30 / 96);
+    u_axi.write(REG_SEED, config_words[0] ^ 32'h2A5);
+    seed_cycle = core_cycle;
+    first_burst = u_decoder.bursts + (u_decoder.burst_open ? 1 : 0);
+    wait_cycles(5 * 2812);
+    good_after = 0;
+    bad_after = 0;
+    order_bad = 0;
+    for (int b = first_burst; b < u_decoder.bursts; b++) begin
+      if (!u_decoder.burst_complete[b])
+        continue;
+      if (u_decoder.good(b)) begin
+        good_after++;
+        if (bad_after > 0)
+          order_bad = 1;
+      end else begin
+        bad_after++;
+      end
+    end
+    if (good_after < 1 || good_after > 2 || bad_after == 0 || order_bad)
+      fail($sformatf("windows started after the seed write: %0d good, then %0d bad%s (one or two good expected)",
+                     good_after, bad_after, order_bad ? ", a good one after a bad one" : ""));
+    u_axi.write(REG_SEED, config_words[0]);
+    core_soft_reset("core soft reset after the seed test");
+    excuse(back(seed_cycle, LOOK_BACK), core_cycle, 1);
+    wait_good_window(15000);
+
+    // window-skip interrupt after a long stop
+    u_axi.write(REG_IRQ_STATUS, 32'hF);
+    u_axi.write(REG_IRQ_ENABLE, 32'h1);
+    u_axi.expect_read(REG_IRQ_STATUS, 0, "IRQ_STATUS before the long stop");
+    @(posedge axi_sample);
+    if (irq)
+      fail("irq high with nothing pending");
+    first_burst = u_decoder.bursts;
+    core_stop(9000, ack_cycle, release_cycle);
+    excuse(ack_cycle, release_cycle, 0);
+    add_event(release_cycle, "core restart after a long stop");
+    wait_cycles(800);
+    @(posedge axi_sample);
+    if (!irq)
+      fail("irq low after windows were skipped");
+    u_axi.read(REG_IRQ_STATUS, data);
+    if (!data[IRQ_SKIPPED])
+      fail($sformatf("IRQ_STATUS reads 0x%x after windows were skipped", data));
+    u_axi.read(REG_WINDOWS_SKIPPED, data);
+    if (data == 0)
+      fail("WINDOWS_SKIPPED reads 0 after a stop of 9,000 cycles");
+    u_axi.write(REG_IRQ_ENABLE, 32'h0);
+    @(posedge axi_sample);
+    @(posedge axi_sample);
+    if (irq)
+      fail("irq high with its enable cleared");
+    u_axi.write(REG_IRQ_ENABLE, 32'h1);
+    @(posedge axi_sample);
+    @(posedge axi_sample);
+    if (!irq)
+      fail("irq low with a pending skip enabled again");
+    u_axi.write(REG_IRQ_STATUS, 32'hE);
+    u_axi.read(REG_IRQ_STATUS, data);
+    if (!data[IRQ_SKIPPED])
+      fail("IRQ_STATUS skip bit cleared by writing 0 to it");
+    u_axi.write(REG_IRQ_STATUS, 32'h1);
+    u_axi.read(REG_IRQ_STATUS, data);
+    if (data[IRQ_SKIPPED])
+      fail("IRQ_STATUS skip bit not cleared by writing 1");
+    @(posedge axi_sample);
+    @(posedge axi_sample);
+    if (irq)
+      fail("irq still high after the skip bit was cleared");
+    wait_good_window(15000);
+    for (int b = first_burst; b < u_decoder.bursts; b++)
+      if (!u_decoder.burst_complete[b])
+        fail("a window was cut short around the long stop");
+    wait_cycles(DEADLINE);
+  endtask
+
+  // 6. Back-pressure from the decoder
+
+  task automatic run_backpressure();
+    longint unsigned hold_start;
+    int run_before;
+
+    u_decoder.compare_stream = 1;
+
+    // sym_ready held high: a symbol on every clk_sym edge
+    wait_windows(4, 25000);
+    if (u_decoder.longest_run < 16)
+      fail($sformatf("with sym_ready high the longest run of consecutive symbols is %0d",
+                     u_decoder.longest_run));
+
+    // random sym_ready
+    u_decoder.ready_mode = u_decoder.READY_RANDOM;
+    u_decoder.ready_percent = 60;
+    wait_windows(u_decoder.bursts + 2, 12000);
+    u_decoder.ready_percent = 85;
+    wait_windows(u_decoder.bursts + 1, 6000);
+
+    // long holds in the middle of a window fill the FIFO
+    for (int hold = 0; hold < 2; hold++) begin
+      u_decoder.ready_mode = u_decoder.READY_HIGH;
+      wait_mid_window(u_decoder.window_symbols() * 8 / 96);
+      u_decoder.ready_mode = u_decoder.READY_LOW;
+      hold_start = core_cycle;
+      wait_cycles(hold == 0 ? 1200 : 2400);
+      run_before = u_decoder.longest_run;
+      u_decoder.longest_run = 0;
+      u_decoder.ready_mode = u_decoder.READY_HIGH;
+      wait_cycles(200);
+      if (u_decoder.longest_run < 32)
+        fail($sformatf("after a hold of %0d cycles only %0d symbols followed back to back",
+                       core_cycle - hold_start - 200, u_decoder.longest_run));
+      if (run_before > u_decoder.longest_run)
+        u_decoder.longest_run = run_before;
+    end
+    wait_windows(u_decoder.bursts + 2, 9000);
+    wait_cycles(2812);
+    check_counters_stopped(1);
+    if (u_decoder.bursts < judged_windows())
+      fail($sformatf("%0d windows delivered, %0d expected", u_decoder.bursts, judged_windows()));
+  endtask
+
+  // 7. BIST with the chip clock and chips running, then traffic again
+
+  task automatic run_bist();
+    logic [31:0] data;
+    longint unsigned start_cycle;
+    longint group;
+
+    wait_good_window(15000);
+
+    start_cycle = core_cycle;
+    u_line.new_run();
+    u_bist.enter();
+    u_axi.read(REG_STATUS, data);
+    if (data[STATUS_CHIP_RUN])
+      fail("STATUS.chip_run reads 1 in BIST");
+    u_bist.test_all();
+    if (u_bist.words_checked != 2 * (5 * 512 + 256 + 2 * 64))
+      fail($sformatf("%0d BIST words checked", u_bist.words_checked));
+
+    group = resume_group(RESUME_LEAD + 40);
+    u_line.pause();
+    write_code_phase(group);
+    u_bist.leave();
+    excuse(back(start_cycle, LOOK_BACK), core_cycle, 1);
+    excuse_next(core_cycle);
+    finish_resume(group, "end of BIST");
+    while (u_line.group_now() < group + 3)
+      @(posedge clk_core);
+    wait_cycles(DEADLINE);
+  endtask
+
+  // 8. Echoes at 1, 64, 100, 127 and 128 chips, bit-exact
+
+  task automatic run_echo();
+    u_decoder.compare_stream = 1;
+    wait_windows(9, 36000);
+    wait_cycles(DEADLINE);
+    if (u_decoder.bursts < judged_windows() || u_decoder.bursts >= u_line.group_now())
+      fail($sformatf("%0d windows delivered, %0d expected", u_decoder.bursts, judged_windows()));
+  endtask
+
+  // 9. Review cases: stop past the lossless bound, retune during catch-up, core soft reset
+
+  task automatic run_review();
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    logic [31:0] skipped;
+    longint group;
+    int first_burst;
+
+    wait_good_window(15000);
+
+    // long stop: whole windows skipped, good symbols from the second window after
+    first_burst = u_decoder.bursts;
+    core_stop(12000, ack_cycle, release_cycle);
+    excuse(ack_cycle, release_cycle, 0);
+    add_event(release_cycle, "core restart after a long stop");
+    wait_good_window(9000);
+    u_axi.read(REG_WINDOWS_SKIPPED, skipped);
+    if (skipped == 0)
+      fail("WINDOWS_SKIPPED reads 0 after a stop of 12,000 cycles");
+    for (int b = first_burst; b < u_decoder.bursts; b++)
+      if (!u_decoder.burst_complete[b])
+        fail("a window was cut short around the long stop");
+    wait_cycles(3000);
+
+    // retune while the core catches up after a stop: every complete window is delivered
+    core_stop(3000, ack_cycle, release_cycle);
+    add_event(release_cycle, "core restart");
+    wait_cycles(300);
+    chip_retune(random_range(30, 60), 0, group);
+    finish_resume(group, "chip clock restart during catch-up");
+    while (u_line.group_now() < group + 2)
+      @(posedge clk_core);
+    wait_good_window(6000);
+
+    // core soft reset alone
+    wait_mid_window(u_decoder.window_symbols() * 50 / 96);
+    core_soft_reset("core soft reset");
+    wait_good_window(15000);
+    wait_cycles(DEADLINE);
+  endtask
+
+  // The run starts after every block's own initial values are set
+  initial begin
+    #(1.0);
+    test = "workload";
+    if ($value$plusargs("test=%s", test))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    random_state = 32'(seed) * 32'h9E37_79B9 + 1;
+    case_name = "";
+    if ($value$plusargs("case=%s", case_name))
+      ;
+    cases_folder = "tests/cases/";
+    if ($value$plusargs("cases=%s", cases_folder))
+      ;
+
+    // every run but reset_sweep starts from por_n with traffic from the case
+    if (case_name == "")
+      case (test)
+        "workload", "backpressure": case_name = "workload";
+        "echo": case_name = "echo";
+        default: case_name = "restart";
+      endcase
+    load_case(case_name);
+    case (case_name)
+      "workload", "echo": first_good = 10;
+      "clean": first_good = 6;
+      default: first_good = 3;
+    endcase
+    if (test == "reset_sweep") begin
+      #(20.0);
+      power_on_reset(POR_MIN_NS);
+    end else begin
+      power_on_reset(320.0);
+    end
+    if (test != "reset_sweep" && test != "registers")
+      start_traffic();
+
+    case (test)
+      "workload": run_workload();
+      "stop_restart": run_stop_restart();
+      "resets": run_resets();
+      "reset_sweep": run_reset_sweep();
+      "registers": run_registers();
+      "backpressure": run_backpressure();
+      "bist": run_bist();
+      "echo": run_echo();
+      "review": run_review();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    if (test != "workload" && test != "backpressure" && test != "echo")
+      check_windows();
+    finish();
+  end
+
+endmodule

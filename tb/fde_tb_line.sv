@@ -1,0 +1,195 @@
+`timescale 1ns/1ps
+// Front end: the line of chips and its clock
+
+module fde_tb_line #(
+  parameter int MAX_CHIPS = 1 << 17,
+  parameter int MAX_GROUPS = 1024
+) (
+  input  longint unsigned core_cycle,
+  output logic            clk_chip,
+  output logic [7:0]      chip_i,
+  output logic [7:0]      chip_q,
+  output logic            chip_valid
+);
+
+  localparam int GROUP = 384;
+  localparam real DRIVE_NS = 2.0;
+
+  // chip t of the line is sampled at tick t; ticks go on while the clock is stopped
+  real period_ns;
+  logic [16:0] chips [MAX_CHIPS];
+  int chip_count;
+  bit started;
+  longint tick;
+  longint present_from;
+  bit presenting;
+  bit junk;
+  bit clock_on;
+  int unsigned junk_state;
+  int errors;
+  bit ran_out;
+
+  // per line group: chip run that presented it in full, and the cycle of its last chip
+  int run_id;
+  int group_run [MAX_GROUPS];
+  int group_first_run [MAX_GROUPS];
+  int group_chips [MAX_GROUPS];
+  longint unsigned group_last_cycle [MAX_GROUPS];
+  longint driven_index;
+  bit driven_valid;
+
+  initial begin
+    period_ns = 61.035;
+    chip_count = 0;
+    started = 0;
+    tick = -1;
+    present_from = 0;
+    presenting = 0;
+    junk = 0;
+    clock_on = 1;
+    junk_state = 32'h0bad_cafe;
+    errors = 0;
+    ran_out = 0;
+    run_id = 0;
+    driven_index = -1;
+    driven_valid = 0;
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      group_run[g] = -1;
+      group_first_run[g] = -1;
+      group_chips[g] = 0;
+      group_last_cycle[g] = 0;
+    end
+    clk_chip = 0;
+    chip_i = 0;
+    chip_q = 0;
+    chip_valid = 0;
+  end
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 20)
+      $display("BENCH FAIL line @%0t: %s", $time, text);
+  endtask
+
+  task automatic load(input string path);
+    for (int t = 0; t < MAX_CHIPS; t++)
+      chips[t] = 17'h10000;
+    $readmemh(path, chips);
+    chip_count = 0;
+    while (chip_count < MAX_CHIPS && chips[chip_count][16] == 1'b0)
+      chip_count++;
+    if (chip_count < 4 * GROUP)
+      fail($sformatf("%s holds %0d chips", path, chip_count));
+  endtask
+
+  // Clock and chips. The clock can stop only while low, so no edge is cut short.
+  initial begin
+    #(13.7);
+    forever begin
+      if (clock_on)
+        clk_chip = 1;
+      if (started)
+        tick++;
+
+      // bookkeeping of the chip sampled at this edge
+      if (clock_on && driven_valid && driven_index >= 0 && driven_index < longint'(GROUP) * MAX_GROUPS) begin
+        int group;
+        group = int'(driven_index / GROUP);
+        if (driven_index % GROUP == 0) begin
+          group_chips[group] = 0;
+          group_first_run[group] = run_id;
+        end
+        group_chips[group]++;
+        if (driven_index % GROUP == GROUP - 1) begin
+          group_last_cycle[group] = core_cycle;
+          if (group_chips[group] == GROUP && group_first_run[group] == run_id)
+            group_run[group] = run_id;
+        end
+      end
+
+      #(DRIVE_NS);
+      drive_next();
+      #(period_ns / 2.0 - DRIVE_NS);
+      clk_chip = 0;
+      #(period_ns - period_ns / 2.0);
+    end
+  end
+
+  task automatic drive_next();
+    longint next;
+    next = tick + 1;
+    driven_index = -1;
+    driven_valid = 0;
+    if (junk) begin
+      junk_state = junk_state * 1664525 + 1013904223;
+      chip_valid = 1;
+      chip_i = junk_state[31:24];
+      chip_q = junk_state[23:16];
+    end else if (started && presenting && next >= present_from) begin
+      if (next >= chip_count) begin
+        if (!ran_out)
+          fail($sformatf("the case ends at chip %0d", chip_count));
+        ran_out = 1;
+        chip_valid = 0;
+      end else begin
+        chip_valid = 1;
+        chip_i = chips[next][15:8];
+        chip_q = chips[next][7:0];
+        driven_index = next;
+        driven_valid = 1;
+      end
+    end else begin
+      chip_valid = 0;
+    end
+  endtask
+
+  // Line control
+
+  // The line starts with chip 0 at the second tick from now.
+  task automatic start_line();
+    tick = -2;
+    started = 1;
+    present_from = 0;
+    presenting = 1;
+  endtask
+
+  function automatic longint group_now();
+    return (tick + 1) / GROUP;
+  endfunction
+
+  // New chip-domain run: chips from line group g on, after a restart
+  task automatic resume_at_group(input longint group);
+    run_id++;
+    present_from = group * GROUP;
+    presenting = 1;
+  endtask
+
+  task automatic pause();
+    presenting = 0;
+  endtask
+
+  // the chip domain was reset: chips before this belong to an older run
+  task automatic new_run();
+    run_id++;
+  endtask
+
+  task automatic set_junk(input bit on);
+    junk = on;
+  endtask
+
+  task automatic clock_stop();
+    presenting = 0;
+    clock_on = 0;
+    run_id++;
+  endtask
+
+  task automatic clock_start();
+    clock_on = 1;
+  endtask
+
+  // ticks from now until group g starts
+  function automatic longint ticks_to_group(input longint group);
+    return group * GROUP - (tick + 1);
+  endfunction
+
+endmodule
