@@ -155,6 +155,20 @@ checks: $(BUILD)/6_final.gds
 
 # Continuous integration: synthesis through global placement, then the
 # equivalence proof, the early sign-off and the floorplan check
+# Continuous integration: model self-check, sign-off of the RTL and bench,
+# the flow through global placement with its gates, equivalence and early
+# sign-off, and the floorplan check
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci model-check function
+ci: model-check function ci-flow
+
+model-check:
+	python3 model/check_model.py
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci/function
+
 ci-flow:
 	@$(MAKE) --no-print-directory place
 	@! grep -E '$(LOG_FAILURES)' $(BUILD)/logs/synth.log $(BUILD)/logs/floorplan.log $(BUILD)/logs/place.log

@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by reviewers who had no part in it and worked concrete cases through it. A
+second reading of the plan added the cases R2-1 to R2-3. Every finding below
+has its failing case, the fix that the specification now carries, and the
+test or run that covers it. Bench runs are named as in the test plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 30 20
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - DR-01
+     - serious
+     - The single-port equalized-spectrum memory was read and written in one
+       cycle (received writes against inverse reads, inverse writes against
+       despreader reads), and serialising them cost the interval.
+     - Accesses serialised; chips written two to a word with half-word masks;
+       the despreader reads two chips a cycle.
+     - Arbiter assertion on two requests in one cycle; FIGURE block_cycles
+       and block_latency_cycles in the workload run.
+   * - DR-02
+     - serious
+     - One scrambling generator had no code source for the despreader of the
+       previous window.
+     - Two generators loaded by a jump unit from the code index, with a
+       two-entry queue.
+     - Bit-exact symbols in the workload run, including back-to-back windows
+       after a core stop.
+   * - DR-03
+     - serious
+     - With the pilot aligned to the window, conj(H) was anticausal and
+       echoes wrapped into the kept chips.
+     - Pilot pass of 128 zeros and code delayed by 128 chips (see R2-1).
+     - Echo case (1, 64, 100, 127 and 128 chips) in the model check and the
+       bench.
+   * - DR-04
+     - serious
+     - After a skipped window the pilot memory held the wrong window.
+     - The scheduler records the pilot memory's window and runs the resumed
+       window's pilot pass first.
+     - Review-cases run: core stop past the lossless bound, symbols good
+       from the second window after it.
+   * - DR-05
+     - minor
+     - The lossless stop was given as 4,000 cycles; it is about 3,700.
+     - A stop is acknowledged only with no backlog; bound stated as about
+       3,700 cycles.
+     - Stop/restart run draws core stops up to the bound; review-cases run
+       checks skips past it.
+   * - DR-06
+     - serious
+     - FIFO pointers cleared one side at a time made the reader see a full
+       FIFO and resend 32 symbols.
+     - A side leaving reset loads its pointer from the other side's
+       synchronized pointer; only por_n clears both.
+     - Stop/restart run with a symbol-clock stop inside a core stop; resets
+       run with a core soft reset alone in mid-traffic.
+   * - DR-07
+     - serious
+     - A word-count wrap and a retune or core reset lost the code phase.
+     - Code phase follows the group's code index in its descriptor; restart
+       alignment by CODE_PHASE (see R2-2).
+     - Stop/restart run (retune inside a core stop); review-cases run (long
+       core stop, core soft reset alone).
+   * - DR-08
+     - serious
+     - Noise taken from an unknown or stale H after a restart.
+     - The restart window writes H = Z and loads NOISE_INIT; its own
+       spectrum is written as zeros, so no unknown weight is used.
+     - Four-state simulation from power-up; retune cases of the stop/restart
+       run.
+   * - DR-09
+     - serious
+     - The AXI soft reset cleared the response of the write that set it.
+     - Handshake, soft-reset register, stop controller and monitors are
+       outside it; it starts after the B handshake and is held by a counter.
+     - Resets run: soft reset write, response, access in the first cycle
+       after it, with a core stop in progress.
+   * - DR-10
+     - serious
+     - A retune during catch-up dropped complete windows.
+     - Write address, group count and descriptors survive every reset but
+       por_n; only the group being filled is rewritten.
+     - Review-cases run: retune during catch-up, every complete window
+       delivered.
+   * - DR-11
+     - minor
+     - BIST during traffic gave false failures and corrupted P, W and H.
+     - Core and chip domains held in reset during BIST; leaving BIST is a
+       chip restart and a core reset.
+     - BIST run with the chip clock running, then good symbols.
+   * - DR-12
+     - minor
+     - Toggle flip-flops cleared by raw por_n could not meet recovery and
+       removal.
+     - Each toggle has its own synchronizer fed by por_n alone.
+     - Sign-off recovery and removal in every mode.
+   * - DR-13
+     - minor
+     - The noise was 512 times too large.
+     - Sum divided by 512.
+     - Bit-exact model comparison in the workload run.
+   * - DR-14
+     - minor
+     - Registered valid and ready without a skid buffer halved the symbol
+       rate.
+     - Two-entry skid buffer at the symbol port.
+     - Back-pressure run with sym_ready high, one symbol every clk_sym cycle;
+       FIGURE block_latency_cycles.
+   * - DR-15
+     - serious
+     - The unit estimate could not reach 32,000 cells.
+     - Units re-estimated; the first synthesis decides NUM_CODES and the
+       planned size is corrected if needed.
+     - First-synthesis cell count per unit in the run records.
+   * - DR-16
+     - serious
+     - A 2P 512x32 read with a late macro clock had negative slack.
+     - Macro clock pins in their registers' leaf cluster and 0.2 to 0.3 ns
+       early.
+     - Sign-off setup at the slow corner; own script listing each macro's
+       clock offset.
+   * - DR-17
+     - serious
+     - SRAM input hold needed up to 2,800 delay cells.
+     - Early macro clock, every macro input registered at its pins, about
+       1,000 hold cells budgeted.
+     - Sign-off hold at the fast corner; hold-cell count in the run records.
+   * - DR-18
+     - minor
+     - The write-to-read gap of an equalized chip was 467 cycles, not 339.
+     - Moot after DR-01.
+     - The arbiter assertion.
+   * - DR-19
+     - minor
+     - The 64x64 macros' VDDARRAY! pins can be missed by a uniform strap
+       pitch.
+     - Straps placed per macro.
+     - Sign-off macros and grid checks; IR drop.
+   * - DR-20
+     - minor
+     - Macros faced away from their users.
+     - Users column and revised sketch.
+     - CI floorplan check of macro orientation.
+   * - R2-1
+     - serious
+     - Position i of window g holds line chip 384g - 128 + i and the pilot
+       put code chip 384g at position 128, so the reference was aligned, not
+       late. An echo at delay 100 then wrapped into equalized chips 412 to
+       511, spoiling the last two symbols of every window, and a model
+       written from the plan had the same error.
+     - The pilot feeds 128 zeros and then code chips 384m - 128 to
+       384m + 255 of the group's code index m; the despreader descrambles
+       equalized chips 128 to 511 from code chip 384m - 128, so each window
+       delivers line chips 384g - 128 to 384g + 255. The generators restart
+       inside the window whose code index is 0.
+     - Echo case at 100, 127 and 128 chips in the model check and the bench.
+   * - R2-2
+     - serious
+     - After a retune nothing aligned the code with the received chips, and
+       the chip domain dropped a clock-phase-dependent number of chips while
+       leaving reset.
+     - STATUS.chip_run, a first chip on a group boundary once it reads 1,
+       and CODE_PHASE giving that group's code index.
+     - Stop/restart run (two chip-clock restarts), review-cases run.
+   * - R2-3
+     - serious
+     - In catch-up with the decoder holding back, the first equalizer write
+       of the next window could fall on a word that the despreader had not
+       read, or in the same cycle as its read.
+     - The pipeline enable is held low before any received-pass write while
+       the despreader still owes reads of the previous window, whatever the
+       address.
+     - Arbiter assertion; back-pressure run with long sym_ready holds during
+       catch-up.
