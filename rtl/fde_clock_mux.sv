@@ -1,0 +1,16 @@
+// Clock mux on a kit cell, clk1 when sel is high
+module fde_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic sel,
+  output logic clk_out
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0(clk0),
+    .A1(clk1),
+    .S(sel),
+    .X(clk_out)
+  );
+
+endmodule
