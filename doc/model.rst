@@ -41,7 +41,7 @@ The transmitter puts the pilot on Walsh code 0 and one QPSK symbol (one bit on
 I and one on Q) a line period on each data code, with
 ``h_w(t) = (-1)^popcount(w & t)``, and scrambles with the long code from line
 chip 0 (group 0 has code index 0). The pilot's amplitude is four times a data
-code's, so it carries about half of the power with 15 data codes. The channel
+code's, so it carries about 70% of the power with seven data codes. The channel
 adds the echoes and complex white noise, and the front end scales the signal
 to 20 rms a part and rounds it to 8 bits. Every random draw has a fixed seed,
 so
@@ -51,7 +51,13 @@ so
    python3 model/gen_cases.py --all
 
 rewrites exactly the committed files. ``--fft``, ``--units`` and
-``--case NAME`` write one set. The cases are:
+``--case NAME`` write one set, and ``--levels`` prints the levels quoted under
+Calibration below.
+
+The block has ``NUM_CODES`` = 8 correlators, and every case enables all of them
+(``CODE_ENABLE`` 0xFF), so each correlator delivers symbols in every case. A
+case's ``config.hex`` still holds 16 ``CODE_SEL`` lines, of which the model and
+the testbench use the first eight. The cases are:
 
 .. list-table::
    :header-rows: 1
@@ -63,19 +69,19 @@ rewrites exactly the committed files. ``--fft``, ``--units`` and
    * - workload
      - 30
      - echoes at 1, 64 and 100 chips, 20 dB SNR
-     - 0 to 15, data on 1 to 15
+     - 0 to 7, data on 1 to 7
    * - echo
      - 16
      - echoes at 127 and 128 chips, 20 dB SNR, SEED 0x2A5F3
-     - 0 to 7, 17, 23, 31, 32, 47, 55 and 63 (correlator 12, code 40, disabled)
+     - 47, 17, 63, 0, 23, 40, 55 and 32 (pilot on correlator 3)
    * - clean
      - 8
      - single path, no noise
-     - 0 to 15, data on 1 to 15
+     - 0 to 7, data on 1 to 7
    * - restart
      - 24
      - echoes at 45 and 110 chips, 20 dB SNR, EST_SHIFT 2
-     - 0 to 3, data on 1 to 3
+     - 0, 1, 2, 3, 3, 2, 1 and 0, data on 1 to 3
 
 Each case folder has a README with its formats and the mapping of symbols to
 line periods. ``tests/cases/fft/`` holds single FFT passes and
@@ -88,7 +94,8 @@ Calibration
 The shifts were chosen so that a stage never saturates in these cases and
 keeps at least 6 dB to full scale at its peak, while the chip input can reach
 rms 58 a part (uniform over -100 to 100) before the forward FFT saturates. The
-table gives the levels of the last window of the workload case.
+table gives the levels of the last window of the workload case, as printed by
+``python3 model/gen_cases.py --levels``.
 
 .. list-table::
    :header-rows: 1
@@ -98,38 +105,39 @@ table gives the levels of the last window of the workload case.
      - peak
      - full scale
    * - received spectrum Y
-     - 900
-     - 3,202
+     - 901
+     - 3,388
      - 32,767
    * - pilot spectrum P
      - 1,254
      - 4,044
      - 32,767
    * - correlation Z
-     - 920
-     - 6,430
+     - 954
+     - 6,631
      - 32,767
    * - channel estimate H
-     - 527
-     - 1,902
+     - 602
+     - 2,113
      - 32,767
    * - weight W
-     - 8,878
-     - 14,391
+     - 8,905
+     - 14,559
      - 32,767
    * - equalized spectrum E
-     - 1,396
-     - 6,111
+     - 1,364
+     - 4,876
      - 32,767
    * - equalized chip
-     - 15.4
-     - 50
+     - 15.1
+     - 42
      - 127
 
-The noise power settles at about 1.4 million in the workload case and 2.2
+The noise power settles at about 1.3 million in the workload case and 2.2
 million in the clean case, so ``NOISE_INIT`` is 0x0020_0000. ``SYM_SHIFT`` is 5,
-which puts a data symbol at a mean of 5 to 7. The pilot's own symbol on
-code 0 is larger than 31 and saturates, which is expected.
+which puts a data symbol at a mean magnitude of 6 to 8 in the four cases. The
+pilot's own symbol on code 0 is larger than 31 and saturates, which is
+expected.
 
 Symbol quality
 --------------
@@ -146,25 +154,30 @@ Symbol quality
      - Worst window
    * - workload
      - 10
-     - 3,693 of 3,780 (97.7%)
-     - 168 of 180
+     - 1,754 of 1,764 (99.4%)
+     - 82 of 84
    * - echo
      - 10
-     - 1,130 of 1,176 (96.1%)
-     - 157 of 168
+     - 584 of 588 (99.3%)
+     - 82 of 84
    * - clean
      - 6
-     - 527 of 540 (97.6%)
-     - 172 of 180
+     - 252 of 252 (100%)
+     - 84 of 84
    * - restart
      - 3
-     - 790 of 792 (99.7%)
-     - 35 of 36
+     - 1,580 of 1,584 (99.7%)
+     - 70 of 72
 
 The 90% share of the rule comes from the workload channel in steady state.
-Over windows 140 to 200 of a 201-group line with EST_SHIFT 3, 1.3% of the
-decisions were wrong and 3.3% in the worst window, so a window has about three
-times that error to spare. The restart case was also run with a chip restart
+It was set when the block had 16 correlators and the workload carried data on
+15 codes. Over windows 140 to 200 of a 201-group line with EST_SHIFT 3, 1.3% of
+the decisions were wrong then and 3.3% in the worst window, so a window had
+about three times that error to spare. With the seven data codes of the present
+cases the same line gives 0.45% and 2.4% (2 of 84 in the worst window), as
+``--levels`` prints. The workload case is now good from its fourth processed
+window on, and its stated first good window stays at 10, the figure of
+:doc:`specification`. The restart case was also run with a chip restart
 at every even group from 2 to 18 and with three pairs of restarts, each
 losing two or three groups of the line. Every window from the third processed
 one on was good, the first one after each restart included, and the
@@ -187,7 +200,8 @@ To tell this limit from a numeric loss or a fault, we ran the workload and
 echo channels through the model's functions with parts of the chain replaced,
 on a 61-group line counted from window 20 and a 201-group line counted from
 window 140. The script was a scratch driver around ``fde_model.py`` and is not
-kept. Wrong decisions on the workload channel:
+kept. These runs were made with data on 15 codes, before the correlator count
+was set to 8, and were not repeated. Wrong decisions on the workload channel:
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +259,9 @@ fault in the model.
 The self-check also compares the FFT with numpy's transform at the same total
 scaling (above 45 dB and within 4 LSB on random passes), the jump unit with
 direct stepping of both sequences for every code index and two seeds, every
-committed vector with a fresh run, and the model's constants with
-``rtl/fde_pkg.sv``. It was seen to fail on a twiddle exponent off by one
-position, on a changed line of ``symbols.hex``, on symbols compared one line
-period off and on a model that restarted the estimator after a dropped
-window.
+committed vector with a fresh run, the model's constants with
+``rtl/fde_pkg.sv``, and that every correlator delivers symbols in every case.
+It was seen to fail on a twiddle exponent off by one position, on a changed
+line of ``symbols.hex``, on symbols compared one line period off, on a model
+that restarted the estimator after a dropped window and on a case with one
+correlator disabled.

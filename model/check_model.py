@@ -116,6 +116,11 @@ def check_case(case):
         stored = open(path).read() if os.path.exists(path) else None
         check(stored == text, "%s/%s matches the model" % (case.name, name))
 
+    every = (1 << prm.NUM_CODES) - 1
+    used = {s.correlator for s in symbols}
+    check(case.regs.code_enable & every == every and used == set(range(prm.NUM_CODES)),
+          "%s every correlator of %d delivers symbols" % (case.name, prm.NUM_CODES))
+
     restart = [s for s in symbols if s.window == 1]
     check(len(restart) > 0 and all(s.i == 0 and s.q == 0 for s in restart), "%s restart window delivers zeros" % case.name)
 

@@ -16,7 +16,7 @@ WALSH_CODES = 64
 class Link:
     groups: int
     seed: int = prm.SEED_RESET
-    data_codes: tuple = tuple(range(1, 16))
+    data_codes: tuple = tuple(range(1, prm.NUM_CODES))
     pilot_gain: float = 4.0
     paths: tuple = ((0, 1.0),)
     snr_db: float = None

@@ -30,7 +30,9 @@ class Registers:
 
     def config_words(self):
         """Register values in the order of a case's config.hex."""
-        return [self.seed, self.est_shift, self.noise_init, self.sym_shift, self.code_enable] + list(self.code_sel) + [self.code_phase]
+        code_sel = list(self.code_sel[:prm.NUM_CODES])
+        code_sel += list(range(len(code_sel), prm.CONFIG_CODE_SEL_LINES))
+        return [self.seed, self.est_shift, self.noise_init, self.sym_shift, self.code_enable] + code_sel + [self.code_phase]
 
 
 @dataclass

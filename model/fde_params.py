@@ -1,6 +1,6 @@
 """Numeric constants of the datapath, kept equal to rtl/fde_pkg.sv."""
 
-NUM_CODES = 16
+NUM_CODES = 8
 FFT_SIZE = 512
 GROUP_CHIPS = 384
 OVERLAP_CHIPS = 128
@@ -25,4 +25,7 @@ NOISE_INIT_RESET = 0x0020_0000
 SYM_SHIFT_RESET = 5
 SEED_RESET = 1
 CODE_PHASE_RESET = 0
-CODE_ENABLE_RESET = 0xFFFF
+CODE_ENABLE_RESET = (1 << NUM_CODES) - 1
+
+# config.hex keeps a line for each of 16 CODE_SEL registers; the lines from NUM_CODES on are unused
+CONFIG_CODE_SEL_LINES = 16

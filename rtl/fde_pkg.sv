@@ -2,7 +2,7 @@
 package fde_pkg;
 
   // correlators
-  localparam int NUM_CODES = 16;
+  localparam int NUM_CODES = 8;
 
   // pass codes on the FFT stream
   localparam logic [1:0] PASS_NONE = 2'd0;
