@@ -109,7 +109,7 @@ Ports
      - out
      - 2 each
      - clk_axi
-     - OKAY (0) or SLVERR (2)
+     - always OKAY (0)
    * - stop_req
      - in
      - 1
@@ -196,13 +196,13 @@ selects bytes. Reset values are given after por_n or the AXI soft reset.
      - RO
      -
      - bit 0 stop_ack, 1 core_run, 2 chip_run, 3 sym_run, 4 chip clock seen,
-       5 symbol clock seen, 6 core idle
+       5 symbol clock seen, 6 core_idle (see `Status`_)
    * - 0x00C
      - IRQ_STATUS
      - W1C
      - 0
      - bit 0 window skipped, 1 window dropped, 2 chip restart, 3 symbols
-       discarded
+       discarded (see `Interrupts`_)
    * - 0x010
      - IRQ_ENABLE
      - RW
@@ -216,12 +216,12 @@ selects bytes. Reset values are given after por_n or the AXI soft reset.
    * - 0x018
      - NOISE_INIT
      - RW
-     - 0x0000_1000
+     - 0x0020_0000
      - noise power used on an estimator restart
    * - 0x01C
      - SYM_SHIFT
      - RW
-     - 6
+     - 5
      - bits 3:0, soft-symbol shift
    * - 0x020
      - SEED
@@ -236,13 +236,14 @@ selects bytes. Reset values are given after por_n or the AXI soft reset.
    * - 0x028
      - CODE_ENABLE
      - RW
-     - 0x0000_FFFF
-     - one bit a correlator
+     - 0x0000_00FF
+     - bits 7:0, one bit a correlator
    * - 0x040 + 4j
      - CODE_SEL[j]
      - RW
      - j
-     - bits 5:0, Walsh code number of correlator j
+     - bits 5:0, Walsh code number of correlator j (0 to 7, so 0x040 to
+       0x05C)
    * - 0x100
      - WINDOWS_DONE
      - RO
@@ -272,3 +273,111 @@ selects bytes. Reset values are given after por_n or the AXI soft reset.
 Counters are 32 bits, count in the core domain, stop at their maximum and are
 cleared by a core reset. Status and counters read from the core domain reflect
 the value held while the core is stopped.
+Bits outside a field read 0 and ignore writes. The correlator count is
+``NUM_CODES`` = 8, so ``CODE_ENABLE`` and ``CODE_SEL`` have eight entries.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - stop_ack
+     - the ``stop_ack`` output
+   * - core_run, chip_run, sym_run
+     - the domain is out of reset. ``core_run`` is the core reset registered
+       on clk_axi, the other two pass a two-stage synchronizer.
+   * - chip clock seen, symbol clock seen
+     - the clock has toggled within the last 8 clk_axi cycles
+   * - core_idle
+     - the scheduler has drained for a stop request and starts nothing
+
+``core_idle`` rises while ``stop_req`` is high, once every window in
+progress has its last symbol in the FIFO, no ready window waits and, if the
+next window's group has started, that window's pilot pass is done. It stays
+high through the stop, because the scheduler's clock is gated, and falls in
+the first core cycle after the controller has seen ``stop_req`` low, or with
+a core reset. It does not rise when the core merely has nothing to do.
+
+Interrupts
+----------
+
+A bit of ``IRQ_STATUS`` is set by its event and cleared by writing 1 to it.
+``irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, registered, so it
+follows a change of either one clk_axi cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Event
+   * - 0 window skipped
+     - ``WINDOWS_SKIPPED`` counts up
+   * - 1 window dropped
+     - ``WINDOWS_DROPPED`` counts up
+   * - 2 chip restart
+     - the chip domain leaves reset (``STATUS.chip_run`` rises)
+   * - 3 symbols discarded
+     - ``SYMBOLS_DISCARDED`` counts up
+
+A counter cleared by a core reset raises no event. The chip domain's first
+release after por_n is its start, not a restart, and does not set bit 2.
+
+Soft resets
+-----------
+
+A write to ``SOFT_RESET`` with byte 0 enabled requests the resets whose bits
+are 1. Each starts in the cycle after the write's B handshake and is held by
+its own counter for 16 clk_axi cycles. The chip and symbol domains then also
+wait for their clocks, and every domain leaves reset through its own
+synchronizer (see the specification, section Resets). Bits requested in one
+write start together.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Access during the AXI soft reset
+     - The write that requests it gets its B response. From the cycle after
+       that write is performed, ``axi_awready``, ``axi_wready`` and
+       ``axi_arready`` stay low until the register file is out of reset, and
+       transfers offered meanwhile wait. The first one is accepted at the
+       22nd clk_axi edge after the B handshake. A read accepted before the
+       write was performed completes normally.
+   * - Interrupt event and a W1C write of its bit in one cycle
+     - The event wins and the bit stays set.
+   * - Event during the AXI soft reset
+     - Not recorded, since ``IRQ_STATUS`` is held clear.
+   * - ``SOFT_RESET`` write while a reset counter runs
+     - The counter restarts at 16, so the domain stays in reset and leaves
+       it as if only the later request had been made. The AXI bit cannot
+       meet its own reset, because the port accepts nothing then.
+   * - ``stop_req`` falls as the gate closes
+     - The controller registers ``stop_req`` and raises ``stop_ack`` at the
+       clk_axi edge after it saw the request high with ``core_idle`` high.
+       If ``stop_req`` fell during that cycle, ``stop_ack`` still rises,
+       stays high for exactly one clk_axi cycle, then falls, and the core
+       continues as after any stop. If it fell a cycle earlier, no stop
+       takes place. ``stop_ack`` never falls before ``stop_req``.
+   * - Core reset during a stop
+     - The gate opens and ``stop_ack`` falls. A ``stop_req`` still high when
+       the reset ends is taken as a new request.
+   * - Read and write in flight together
+     - A write is performed in the cycle after both its address and data
+       are held, a read in the cycle after its address is held. A read that
+       falls in the same cycle as a write waits one cycle and returns the
+       written value. Otherwise each returns the value at the cycle it is
+       performed.
+   * - Write to ``CODE_ENABLE``, ``CODE_SEL``, ``SYM_SHIFT`` or ``SEED``
+       during traffic
+     - Taken at the next window start of the despreader or the jump unit
+       (see the specification, sections Scheduling and Scrambling code).
+   * - Write to ``CODE_PHASE`` while the chip domain is in reset
+     - Not allowed. The register is read at the chip domain's release.
+

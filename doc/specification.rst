@@ -343,47 +343,113 @@ The chip domain (``clk_chip``) accepts a chip on each rising edge with
 written to the chip buffer, port A, at word ``(192g + k) mod 512`` for word
 ``k`` of group ``g``. It keeps:
 
-* the group number ``g`` and word count, by which the write address follows;
-* a Gray count of complete groups (10 bits) and a Gray copy of the write word
-  address (9 bits), both sent to the core through two-stage synchronizers;
+* the group number ``g`` and the write address;
+* a Gray count of complete groups (10 bits) and a Gray copy of the write
+  address (9 bits), each sent to the core through its own two-stage
+  synchronizer;
 * a descriptor for each group, four slots indexed by ``g mod 4``: the code
-  index ``m`` and a continuity bit. It is written when the group's first word
-  is written and stays until the slot's next group starts.
+  index ``m`` and a continuity bit. It is written together with the group's
+  first word and stays until the slot's next group starts.
 
 These registers are cleared by por_n alone. A reset of the chip domain (the
-chip soft reset or the loss of ``clk_chip``) clears everything else; on
+chip soft reset, the loss of ``clk_chip`` or BIST) clears everything else. On
 release the domain writes again from the first word of the group it was
 filling, with code index ``CODE_PHASE`` and continuity 0 in that group's
 descriptor. Groups that follow carry ``m + 1`` modulo 512 and continuity 1.
-After por_n the first group is group 0 with code index ``CODE_PHASE`` and
-continuity 0.
 
-The front end must present its first chip after a chip-domain release on a
-group boundary of its line, once ``STATUS.chip_run`` reads 1, and software
-must have written the group's code index to ``CODE_PHASE`` before the clock
-returned. ``CODE_PHASE`` is read by the chip domain only at its release and
-must be static while the chip domain is in reset.
+After por_n the first group is group 0. It takes the value that
+``CODE_PHASE`` holds when the chip domain leaves reset, which is the reset
+value 0, because the chip domain leaves reset long before software can write
+the register. To start the code elsewhere, software writes ``CODE_PHASE``,
+gives a chip soft reset and waits for ``STATUS.chip_run``, and the front end
+then starts at a group boundary.
+
+The same rule holds after every chip-domain release. The front end presents
+its first chip on a group boundary of its line once ``STATUS.chip_run``
+reads 1, and software must have written that group's code index to
+``CODE_PHASE`` before the release. ``CODE_PHASE`` is read only at the release
+and must be static while the chip domain is in reset.
 
 Window ``g`` is processed when the descriptor of group ``g`` has continuity
 1. Otherwise it spans a restart and is dropped (``WINDOWS_DROPPED``), and the
 estimator keeps its state for the next processed window (see `Estimator`_).
 
+Write-address copy
+~~~~~~~~~~~~~~~~~~
+
+After a chip-domain reset the Gray copy of the write address holds its value
+until the rewound writer reaches it again, and then follows the writer. The
+copy therefore never steps back, and while it holds it shows the highest
+word written in the group rather than the writer's true place. The core
+takes the copy as the writer's position in its lateness and start tests
+(see `Scheduling`_). That can only make a window look later than it is, never
+earlier.
+
+For example, a retune 100 words into group ``n + 2`` while the core is
+stopped leaves the copy at word 100 of that group. When the core resumes it
+skips window ``n``, which is right, because the writer had already
+overwritten the window's first word (word 64 of the group) before the
+retune. After a retune at word 40 the copy stays at 40 until the writer has
+rewritten 40 words, and window ``n`` stays ready throughout.
+
 Scheduling
 ----------
 
-The core keeps the index ``n`` of the next window to process. Window ``n`` is
-ready when the synchronized complete count ``C`` gives ``(C - n) mod 1024``
-equal to 1, or equal to 2 with the write address less than 60 words into
-group ``n + 2``. When ``(C - n) mod 1024`` is 2 with the writer at or beyond
-word 60, or 3 to 511, window ``n`` is skipped (``WINDOWS_SKIPPED``,
-interrupt), since its first word may be overwritten before the received pass
-reads it. The FFT's input takes, in order of preference:
+The core keeps the index ``n`` of the next window to process. After a core
+reset (por_n, the core soft reset or BIST) it waits 7 cycles for its
+synchronizers and then sets ``n`` to ``C``, the window being filled, where
+``C`` is the synchronized count of complete groups. Complete windows that
+are still in the buffer at that time are not processed, because their
+symbols may have left before the reset and would then be delivered twice.
+
+The status of window ``n`` follows from ``d = (C - n) mod 1024`` and from
+``w``, the write address's offset in words from the first word of group
+``n + 2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``d``
+     - Write address
+     - Window ``n``
+   * - 0
+     - any
+     - not complete. Its group has started once the address is past the
+       group's first word, and its descriptor is then valid.
+   * - 1
+     - any
+     - ready
+   * - 2
+     - ``w`` below 60
+     - ready
+   * - 2
+     - ``w`` of 60 or more
+     - late
+   * - 3 to 1023
+     - any
+     - late
+
+A late window is skipped (``WINDOWS_SKIPPED``, interrupt), because the
+writer overwrites its first word when it reaches word 64 of group ``n + 2``.
+A ready window whose group has continuity 0 is dropped. The lateness test is
+applied in every cycle until the received pass of window ``n`` starts. The
+four words between 60 and 64 (58 core cycles) cover the synchronizers, the
+status register and the pass start, which together take less than 10 cycles
+from the writer's move to the pass's first read.
+
+The count and the address pass separate synchronizers, so for one cycle the
+core can see the new count beside the address of the previous group's last
+word. An offset of 448 to 511 words, just short of a group's first word, is
+therefore read as 0. That view gives neither a false skip nor a false start.
+
+The FFT's input takes, in order of preference:
 
 #. the inverse pass of the window whose equalized spectrum is complete;
 #. the received pass of window ``n`` once it is ready, its pilot spectrum is
    in the pilot memory, the previous window's weight sweep is done and no
    inverse pass is waiting;
-#. the pilot pass of the next window to process, once its group has started.
+#. the pilot pass of the next window to process, once its group has started
+   and the jump unit has its code state.
 
 The scheduler records which window the pilot memory holds. After a skip or
 a drop the resumed window's pilot pass runs first, which costs 512 cycles.
@@ -392,11 +458,22 @@ All processing fed by the FFT, and the FFT itself, advances on one enable
 (``pipe_en``) through clock gates on each pipeline group. The enable is low
 while a received-pass sample is at the equalizer's write stage and the
 despreader has not made its last read of the previous window. The
-equalized-spectrum memory then never sees two accesses in one cycle; the
-arbiter asserts it.
+equalized-spectrum memory then never sees two accesses in one cycle, which
+the arbiter asserts.
 
-Steady state, with ``L`` about 550 and 16 codes, cycles from the start of
-received pass ``n``:
+The despreader starts each symbol period only when the symbol FIFO has room
+for all of that period's symbols. With the FIFO full it waits and its reads
+stop, so the next received pass stalls at its first equalizer write and the
+whole pipeline with it. No sample or symbol is lost, and the core takes up
+again as soon as the decoder has taken enough symbols.
+
+The despreader samples ``CODE_ENABLE``, ``CODE_SEL`` and ``SYM_SHIFT`` when
+it starts a window and holds them for all of that window's symbols. A write
+to them takes effect from the next window that the despreader starts.
+``SEED`` is sampled when the jump unit starts (see `Scrambling code`_).
+
+Steady state, with ``L`` about 550 and the decoder ready, cycles from the
+start of received pass ``n``:
 
 .. list-table::
    :header-rows: 1
@@ -431,14 +508,38 @@ Stop and restart
 
 ``stop_req`` (clk_axi) asks the core to stop at a window boundary. The
 scheduler finishes the windows in progress and every ready window, up to
-their symbols in the FIFO, starts nothing else, and reports idle. The
-controller then drops the core gate's enable and raises ``stop_ack``. When
-``stop_req`` falls the gate opens and ``stop_ack`` falls. A core reset opens
-the gate and clears ``stop_ack``; if ``stop_req`` is still high when the
-reset ends, the stop proceeds as a new request.
+their last symbols in the FIFO. If the group of the next window has
+already started, it also runs that window's jump and pilot pass, so that the
+received pass can follow the stop directly. It then starts nothing else and
+reports idle (``STATUS.core_idle``). The controller drops the core gate's
+enable and raises ``stop_ack``. When ``stop_req`` falls the gate opens,
+``stop_ack`` falls, and the scheduler waits 5 cycles for its synchronizers
+before it acts on the window status again. A core reset opens the gate and
+clears ``stop_ack``. If ``stop_req`` is still high when the reset ends, the
+stop proceeds as a new request.
 
-From a core without backlog, a stop of up to about 3,700 core cycles loses
-nothing. A longer stop skips whole windows.
+The stop is acknowledged only once the despreader has written the last
+symbol into the FIFO. While the decoder holds ``sym_ready`` low with the
+FIFO full, the acknowledgement therefore waits until it has taken enough
+symbols. Up to 32 symbols in the FIFO and two in the port's registers can
+still be waiting at ``stop_ack``, and the decoder can take them during the
+stop.
+
+From a core without backlog, a stop of up to 3,675 core cycles, counted from
+the rise of ``stop_ack`` to the fall of ``stop_req``, loses nothing. We get
+the bound from the worst case, a stop acknowledged just before group ``n``
+is complete, with the pilot pass of window ``n`` already done. Window ``n``
+turns late when the writer reaches word 60 of group ``n + 2``, which is 252
+words or 504 chips later: 504 x 61.035 ns = 30.76 us, or 3,691 core cycles.
+Up to 4 of them pass between the scheduler's idle and ``stop_ack``, and
+about 11 between the fall of ``stop_req`` and the received pass's start
+(the ``stop_req`` register, ``stop_ack``, the gate, the 5 settling cycles
+and the pass start). A stop acknowledged before the group started needs the
+jump and pilot pass afterwards (up to about 1,030 cycles), but the window is
+then a whole group further from late, so its bound is larger.
+
+A longer stop skips whole windows, each counted in ``WINDOWS_SKIPPED``, and
+the core resumes with the first window that is not late, pilot pass first.
 
 Resets
 ------
@@ -478,16 +579,34 @@ Symbol FIFO
 
 32 entries of 19 bits (``sym_i``, ``sym_q``, ``sym_code``, ``sym_first``),
 written on clk_core and read on clk_sym, with 6-bit Gray pointers and
-two-stage synchronizers. A side leaving its own reset loads its pointer from
-the other side's synchronized pointer, so the FIFO restarts empty, and the
-other side ignores that pointer until it has seen the release through a
-synchronizer. Only por_n clears both pointers together.
+two-stage synchronizers. The write pointer and the words are cleared by
+por_n alone, so a core reset alone loses no symbol that was already written,
+and the read side never sees the write pointer jump. The read side leaving
+its own reset waits two clk_sym cycles for its synchronizer, loads its
+pointer from the synchronized write pointer and so restarts empty. Two
+cycles later it raises its run flag.
 
-While the symbol domain is in reset, the core discards its symbols and counts
-them in ``SYMBOLS_DISCARDED``; once it has seen the release it delivers again
-from the first symbol of the next window. The port registers ``sym_valid``
-and ``sym_ready`` at the pins and keeps a two-entry skid buffer, so one symbol
-can move each clk_sym cycle.
+The core sees the run flag through a synchronizer. From the moment it sees
+the flag low until it has seen it high for two cycles, it gives the
+despreader room for every symbol, discards the symbols and counts them in
+``SYMBOLS_DISCARDED``. It then delivers again from the first symbol of the
+next window. After a core reset the write side offers no room for its first
+4 cycles, while its synchronizers refill, and it too delivers from the first
+symbol of the next window.
+
+The symbols that the FIFO and the port's two registers hold when the symbol
+domain's reset starts, at most 34, are lost with the read side's state. They
+are not counted in ``SYMBOLS_DISCARDED``, which counts only symbols that the
+core did not write.
+
+The port drives ``sym_valid``, ``sym_i``, ``sym_q``, ``sym_code`` and
+``sym_first`` straight from flip-flops. ``sym_ready`` is not registered. It
+steers the output register and the spare register of a two-entry skid
+buffer through one multiplexer level, and the FIFO sees only the spare
+register. A flip-flop alone on ``sym_ready`` would tell the port about a
+taken symbol a cycle late, and with ordinary valid and ready it could then
+move only one symbol every two cycles. With the skid buffer one symbol moves
+in every clk_sym cycle in which ``sym_ready`` is high.
 
 BIST
 ----
@@ -500,4 +619,9 @@ While ``bist_en`` is high the core and chip domains are held in reset and
 applied through the macro's own BIST pins; read data appear on
 ``bist_rdata`` four rising edges after the request was sampled and stay until
 the next read. Words narrower than 64 bits use the low bits; the rest read 0.
-Leaving BIST counts as a chip restart and a core reset.
+
+Leaving BIST counts as a chip restart and a core reset. The chip domain
+writes again from the first word of the group it was filling, and the core
+takes that group's window as its next window ``n`` (see `Scheduling`_).
+That window spans the restart and is dropped. The window after it is the
+estimator's restart window, and its symbols are delivered as zeros.

@@ -138,6 +138,38 @@ the despreader's generator with its two-entry queue (free clock).
      - out
      - the current two code chips, index 0 first
 
+Chip input and scheduler
+------------------------
+
+``fde_chip_in`` runs on clk_chip and ``fde_sched`` on the gated core clock.
+The scheduler takes the two Gray counts through its own synchronizers and
+reads the descriptors as data that those counts qualify, so they need none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - groups_gray
+     - 10
+     - Gray count of complete groups, cleared by por_n alone
+   * - waddr_gray
+     - 9
+     - Gray copy of the write address. After a chip-domain reset it holds
+       until the writer reaches it again.
+   * - descriptors
+     - 40
+     - four slots of 10 bits, slot ``g mod 4`` holding group ``g``'s code
+       index (bits 9:1) and continuity (bit 0)
+   * - stop_hold
+     - 1
+     - ``stop_req`` registered on clk_axi, from ``fde_clkrst``
+   * - core_idle
+     - 1
+     - the scheduler has drained for the stop, to ``fde_clkrst`` and
+       ``STATUS``
+
 Equalized-spectrum memory
 -------------------------
 

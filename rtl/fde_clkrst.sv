@@ -231,18 +231,22 @@ module fde_clkrst (
   assign chip_clock_seen = clock_seen[0];
   assign sym_clock_seen = clock_seen[1];
 
-  // chip restart event
+  // Chip restart event. The first release after por_n is the start, not a
+  // restart, so it raises no interrupt.
   logic chip_run_last;
+  logic chip_started;
 
   always_ff @(posedge clk_axi_m or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
       chip_run_last <= 1'b0;
+      chip_started <= 1'b0;
     end else begin
       chip_run_last <= chip_run;
+      chip_started <= chip_started | chip_run_last;
     end
   end
 
-  assign chip_restart = chip_run & ~chip_run_last;
+  assign chip_restart = chip_run & ~chip_run_last & chip_started;
 
   // soft-reset counters, index 0 core, 1 chip, 2 symbol, 3 AXI
   logic [4:0] soft_count [4];

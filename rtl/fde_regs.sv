@@ -237,9 +237,9 @@ module fde_regs
       irq_status <= '0;
       irq_enable <= '0;
       irq <= 1'b0;
-      est_shift <= 4'd3;
-      noise_init <= 32'h0000_1000;
-      sym_shift <= 4'd6;
+      est_shift <= fde_pkg::EST_SHIFT_RESET;
+      noise_init <= fde_pkg::NOISE_INIT_RESET;
+      sym_shift <= fde_pkg::SYM_SHIFT_RESET;
       seed <= 18'd1;
       code_phase <= '0;
       code_enable <= '1;

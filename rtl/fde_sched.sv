@@ -108,6 +108,8 @@ module fde_sched (
   logic [9:0] window;
   logic window_moved;
   logic [9:0] distance;
+  logic [8:0] own_raw;
+  logic [8:0] late_raw;
   logic [8:0] own_offset;
   logic [8:0] late_offset;
   logic [2:0] own_base;
@@ -117,15 +119,21 @@ module fde_sched (
   assign distance = groups - window;
   assign own_base = 3'(window[2:0] * 3'd3);
   assign late_base = 3'((window[2:0] + 3'd2) * 3'd3);
-  assign own_offset = waddr - {own_base, 6'd0};
-  assign late_offset = waddr - {late_base, 6'd0};
+  assign own_raw = waddr - {own_base, 6'd0};
+  assign late_raw = waddr - {late_base, 6'd0};
   assign descriptor = descriptors[10*window[1:0] +: 10];
+
+  // The count and the address cross in separate synchronizers, so for a cycle
+  // the new count can meet the old address, just short of the group's first
+  // word. Offsets of 448 to 511 are read as 0, so that view gives neither a
+  // false skip nor a false start.
+  assign own_offset = (own_raw[8:6] == 3'b111) ? 9'd0 : own_raw;
+  assign late_offset = (late_raw[8:6] == 3'b111) ? 9'd0 : late_raw;
 
   logic status_complete;
   logic status_ready;
   logic status_late;
   logic status_started;
-  logic status_near;
   logic status_continuous;
   logic [8:0] status_code;
 
@@ -135,7 +143,6 @@ module fde_sched (
       status_ready <= 1'b0;
       status_late <= 1'b0;
       status_started <= 1'b0;
-      status_near <= 1'b0;
       status_continuous <= 1'b0;
       status_code <= '0;
     end else begin
@@ -143,7 +150,6 @@ module fde_sched (
       status_ready <= (distance == 10'd1) || (distance == 10'd2 && late_offset < 9'(fde_pkg::LATE_WORDS));
       status_late <= (distance == 10'd2 && late_offset >= 9'(fde_pkg::LATE_WORDS)) || (distance > 10'd2);
       status_started <= (distance != 10'd0) || (own_offset != 9'd0);
-      status_near <= (distance < 10'd4);
       status_continuous <= descriptor[0];
       status_code <= descriptor[9:1];
     end
@@ -308,13 +314,9 @@ module fde_sched (
     end
   end
 
-  // Estimator restart flags, changed only at the start of a received pass. A
-  // late window whose descriptor still shows a restart also restarts the
-  // estimator, although it counts as skipped.
-  logic restart_seen;
-
-  assign restart_seen = drop_now || (skip_now && status_near && !status_continuous);
-
+  // Estimator restart flags, changed only at the start of a received pass.
+  // Only a core reset restarts the estimator. A dropped or skipped window
+  // leaves H, the noise power and the weights to the next processed window.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_pending <= 1'b1;
@@ -326,9 +328,6 @@ module fde_sched (
       rx_second <= second_pending;
       restart_pending <= 1'b0;
       second_pending <= restart_pending;
-    end else if (restart_seen) begin
-      restart_pending <= 1'b1;
-      second_pending <= 1'b0;
     end
   end
 
