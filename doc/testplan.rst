@@ -59,7 +59,8 @@ values from a case folder under ``tests/cases/``.
      - four paths and noise at full load, compared bit for bit
    * - echo
      - echo
-     - echoes at 127 and 128 chips, another seed and code set, bit for bit
+     - echoes at 127 and 128 chips, another seed and code set with the pilot
+       on correlator 3, bit for bit
    * - restart
      - every other run
      - three data codes, so that windows are good from the third after a core
@@ -67,7 +68,9 @@ values from a case folder under ``tests/cases/``.
 
 Each case's README gives its first good window after a core reset: 10 for
 workload and echo, 3 for restart. Before it a restarted channel estimate is
-too poor for the quality rule.
+too poor for the quality rule. Every case enables all ``NUM_CODES`` correlators,
+and the testbench takes ``NUM_CODES`` from the package, so it writes and checks
+exactly that many ``CODE_SEL`` registers and ``CODE_ENABLE`` bits.
 
 Judging windows
 ---------------
@@ -153,7 +156,8 @@ Runs
    * - ``+test=registers``
      - reset values after por_n; every read-write field with all ones and
        zeros; writes to read-only, W1 and W1C registers; byte strobes;
-       unmapped addresses; a write and a read of CODE_PHASE in the same cycle
+       unmapped addresses, the word after the last ``CODE_SEL`` and the old
+       ``CODE_SEL[15]`` among them; a write and a read of CODE_PHASE in the same cycle
        with late bready and rready (old or new value); SEED written in the
        middle of a window (one or two windows started after the write keep
        the old seed, then none); a stop of 9,000 cycles with the skip
@@ -161,8 +165,8 @@ Runs
      - DR-04, DR-05
      - Function (registers)
    * - ``+test=backpressure``
-     - sym_ready high (a run of at least 16 symbols on successive clk_sym
-       edges); random sym_ready at 60% and 85%; holds of 1,200 and 2,400
+     - sym_ready high (a run of at least one symbol period's symbols, one for
+       each enabled correlator, on successive clk_sym edges); random sym_ready at 60% and 85%; holds of 1,200 and 2,400
        cycles in a window (at least 32 symbols back to back after each);
        every symbol equal to the model; counters as in the workload
      - DR-14
@@ -176,8 +180,8 @@ Runs
      - DR-11
      - Function (BIST)
    * - ``+test=echo``
-     - echoes at 127 and 128 chips with another seed, code set and a disabled
-       correlator, every symbol equal to the model
+     - echoes at 127 and 128 chips with another seed and a code set out of
+       order, every symbol equal to the model
      - DR-03
      - Function
    * - ``+test=review +seed=3``

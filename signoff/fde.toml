@@ -1,5 +1,7 @@
 include = "signoff/fde.limits.toml"
 design = "design.json"
+# The whole run on this die takes about an hour; tools get twice their own time
+patience = 2
 
 [files]
 synth = "build/flow/1_synth.v"

@@ -3,6 +3,8 @@
 
 module fde_tb;
 
+  import fde_pkg::NUM_CODES;
+
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_SOFT_RESET = 12'h004;
@@ -23,8 +25,12 @@ module fde_tb;
   localparam logic [11:0] REG_NOISE = 12'h110;
 
   localparam logic [31:0] ID_VALUE = 32'h4644_0100;
-  localparam logic [31:0] NOISE_INIT_RESET = 32'h0000_1000;
-  localparam logic [31:0] SYM_SHIFT_RESET = 32'h6;
+  localparam logic [31:0] NOISE_INIT_RESET = 32'h0020_0000;
+  localparam logic [31:0] SYM_SHIFT_RESET = 32'h5;
+  localparam logic [31:0] CODE_ENABLE_MASK = 32'((64'd1 << NUM_CODES) - 1);
+
+  // config.hex has a CODE_SEL line for 16 correlators; the block has NUM_CODES of them
+  localparam int CONFIG_CODE_LINES = 16;
 
   localparam int RESET_CORE = 0;
   localparam int RESET_CHIP = 1;
@@ -270,7 +276,7 @@ module fde_tb;
   int unsigned random_state;
   int errors;
   logic [31:0] config_words [32];
-  int code_select [16];
+  int code_select [CONFIG_CODE_LINES];
 
   // allowances for windows that may be missing or bad, by the cycle of their last chip
   int excuse_count;
@@ -300,7 +306,7 @@ module fde_tb;
     random_state = 1;
     for (int k = 0; k < 32; k++)
       config_words[k] = 0;
-    for (int j = 0; j < 16; j++)
+    for (int j = 0; j < CONFIG_CODE_LINES; j++)
       code_select[j] = j;
   end
 
@@ -372,7 +378,7 @@ module fde_tb;
       words++;
     if (words != 22)
       fail($sformatf("%sconfig.hex holds %0d words, expected 22", path, words));
-    for (int j = 0; j < 16; j++)
+    for (int j = 0; j < CONFIG_CODE_LINES; j++)
       code_select[j] = int'(config_words[5 + j]);
   endtask
 
@@ -383,8 +389,8 @@ module fde_tb;
   function automatic bit config_is_reset();
     bit same;
     same = config_words[0] == 1 && config_words[1] == 3 && config_words[2] == NOISE_INIT_RESET &&
-           config_words[3] == SYM_SHIFT_RESET && config_words[4] == 32'hFFFF && config_words[21] == 0;
-    for (int j = 0; j < 16; j++)
+           config_words[3] == SYM_SHIFT_RESET && config_words[4] == CODE_ENABLE_MASK && config_words[21] == 0;
+    for (int j = 0; j < NUM_CODES; j++)
       if (config_words[5 + j] != j)
         same = 0;
     return same;
@@ -415,7 +421,7 @@ module fde_tb;
     u_axi.write(REG_NOISE_INIT, config_words[2]);
     u_axi.write(REG_SYM_SHIFT, config_words[3]);
     u_axi.write(REG_CODE_ENABLE, config_words[4]);
-    for (int j = 0; j < 16; j++)
+    for (int j = 0; j < NUM_CODES; j++)
       u_axi.write(REG_CODE_SEL + 12'(4 * j), config_words[5 + j]);
     u_decoder.set_codes(config_words[4], code_select);
   endtask
@@ -1232,7 +1238,8 @@ module fde_tb;
     int good_after;
     int bad_after;
     bit order_bad;
-    logic [11:0] unmapped [8];
+    logic [11:0] unmapped [10];
+    logic [11:0] last_code_sel;
 
 
     // values after por_n, before any window
@@ -1253,7 +1260,7 @@ module fde_tb;
       fail("irq high after por_n");
 
     // read-write fields
-    for (int field = 0; field < 23; field++) begin
+    for (int field = 0; field < 7 + NUM_CODES; field++) begin
       logic [11:0] address;
       logic [31:0] mask;
       logic [31:0] reset;
@@ -1264,7 +1271,7 @@ module fde_tb;
         3: {address, mask, reset} = {REG_SYM_SHIFT, 32'hF, SYM_SHIFT_RESET};
         4: {address, mask, reset} = {REG_SEED, 32'h3_FFFF, 32'h1};
         5: {address, mask, reset} = {REG_CODE_PHASE, 32'h1FF, 32'h0};
-        6: {address, mask, reset} = {REG_CODE_ENABLE, 32'hFFFF, 32'hFFFF};
+        6: {address, mask, reset} = {REG_CODE_ENABLE, CODE_ENABLE_MASK, CODE_ENABLE_MASK};
         default: {address, mask, reset} = {REG_CODE_SEL + 12'(4 * (field - 7)), 32'h3F, 32'(field - 7)};
       endcase
       check_field(address, mask, reset, $sformatf("register 0x%03x", address));
@@ -1292,13 +1299,15 @@ module fde_tb;
     u_axi.expect_read(REG_NOISE_INIT, 32'hEEBB_00DD, "NOISE_INIT after strobes 0000");
     u_axi.write(REG_NOISE_INIT, 32'h1000);
 
-    // unmapped addresses read 0 and take writes with OKAY
-    unmapped = '{12'h02C, 12'h030, 12'h03C, 12'h080, 12'h0FC, 12'h114, 12'h800, 12'hFFC};
+    // unmapped addresses read 0 and take writes with OKAY, the words past the last CODE_SEL included
+    last_code_sel = REG_CODE_SEL + 12'(4 * (NUM_CODES - 1));
+    unmapped = '{12'h02C, 12'h030, 12'h03C, last_code_sel + 12'h4, 12'h07C, 12'h080, 12'h0FC, 12'h114, 12'h800,
+                 12'hFFC};
     foreach (unmapped[k]) begin
       u_axi.write(unmapped[k], 32'hFFFF_FFFF);
       u_axi.expect_read(unmapped[k], 0, "unmapped address");
     end
-    u_axi.expect_read(REG_CODE_SEL + 12'h3C, 32'hF, "CODE_SEL[15] beside unmapped writes");
+    u_axi.expect_read(last_code_sel, 32'(NUM_CODES - 1), "last CODE_SEL beside unmapped writes");
 
     // a write and a read of one register in the same cycle, with late ready on both channels
     u_axi.bready_delay_max = 3;
@@ -1409,9 +1418,9 @@ module fde_tb;
 
     u_decoder.compare_stream = 1;
 
-    // sym_ready held high: a symbol on every clk_sym edge
+    // sym_ready held high: a symbol on every clk_sym edge, at least the symbols of one period
     wait_windows(4, 25000);
-    if (u_decoder.longest_run < 16)
+    if (u_decoder.longest_run < u_decoder.codes_enabled)
       fail($sformatf("with sym_ready high the longest run of consecutive symbols is %0d",
                      u_decoder.longest_run));
 

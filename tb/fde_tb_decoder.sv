@@ -133,7 +133,7 @@ module fde_tb_decoder #(
 
   task automatic set_codes(input logic [31:0] enable, input int select [16]);
     codes_enabled = 0;
-    for (int j = 0; j < 16; j++)
+    for (int j = 0; j < fde_pkg::NUM_CODES; j++)
       if (enable[j]) begin
         code_of[codes_enabled] = select[j];
         codes_enabled++;
