@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by reviewers who had no part in it and worked concrete cases through it. A
-second reading of the plan added the cases R2-1 to R2-3. Every finding below
+second reading of the plan added the cases R2-1 to R2-3. The changed plan
+(the specification, with the pilot delay, group descriptors, the estimator
+kept across chip restarts and the gated pipeline) was reviewed again in the
+same way, which gave R3-1 to R3-14. Every finding below
 has its failing case, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in the test plan.
 
@@ -180,3 +183,73 @@ test or run that covers it. Bench runs are named as in the test plan.
        address.
      - Arbiter assertion; back-pressure run with long sym_ready holds during
        catch-up.
+   * - R3-1
+     - serious
+     - Core reset alone with k symbols waiting: the read side saw the release before the reloaded write pointer and delivered 63 stale symbols; a core and symbol soft reset in one write left the FIFO looking 64 - k full.
+     - The write pointer and the FIFO words are cleared by por_n alone, so a core reset never moves the write pointer; only the read side reloads, from the synchronized write pointer.
+     - FIFO unit tests (core reset alone, both resets together); resets run.
+   * - R3-2
+     - serious
+     - The estimator restarted after a dropped window, so after a retune the first window was zeros and the next one poor.
+     - A chip restart drops only the window spanning it and keeps H, N and the weights. Equalizing the restart window with its own estimate was not taken, because after a core reset the requirement on two blocks does not apply and the channel's phase is kept across a retune to the same carrier.
+     - Stop/restart run, two seeds; review-cases run.
+   * - R3-3
+     - serious
+     - The window index after a core reset was undefined while the chip domain kept its group count (spurious skips or a long silence).
+     - The core takes the window being filled; any gap of 3 to 1,023 groups is late. A stop of more than 1,024 groups wraps the count and undercounts skips, which stays open.
+     - Scheduler unit test; resets run. Open: wrap after about 24 ms of stop.
+   * - R3-4
+     - serious
+     - A stop of 3,200 cycles skipped a window because the next window's pilot pass had not run.
+     - The drain runs the next window's jump and pilot pass once its group has started; the lateness test applies until the received pass starts. Bound restated as 3,675 cycles.
+     - Stop/restart run draws stops up to the bound; a directed run at the worst phase was lossless to 3,681 cycles.
+   * - R3-5
+     - serious
+     - The write address rewound at a chip restart is a multi-bit Gray step.
+     - The Gray copy holds until the writer passes it again, so the core only sees a window as later than it is.
+     - Chip-input unit test (one bit per edge); stop/restart run.
+   * - R3-6
+     - serious
+     - Reset values of NOISE_INIT and SYM_SHIFT differed between the documents.
+     - Both documents and the RTL take them from the package.
+     - Registers run.
+   * - R3-7
+     - minor
+     - The new group count beside the old write address gives an offset of 511 and a false skip.
+     - Offsets of 448 to 511 words read as 0.
+     - Scheduler unit test, seen to fail without the rule.
+   * - R3-8
+     - minor
+     - The code restart at code index 0 had no carrier through the queue.
+     - Each queued state carries its seed and restart flag.
+     - Scrambler unit test at code indices 0 and 511.
+   * - R3-9
+     - minor
+     - A domain cannot leave reset two of its edges after its clock returns, since the monitor runs on clk_axi.
+     - Latency stated as measured: 3rd or 4th clk_chip edge, 5th or 6th clk_sym edge.
+     - Clock-and-reset unit bench.
+   * - R3-10
+     - minor
+     - The interface left open the AXI port during its own soft reset, an interrupt event against a W1C clear, a soft-reset write during a running count and stop_req falling as the gate closes.
+     - Each outcome stated in the interface document.
+     - Registers and resets runs.
+   * - R3-11
+     - minor
+     - FIFO-full behaviour was unstated.
+     - The despreader waits, the pipeline stalls before the next spectrum write, and a stop is acknowledged only once the decoder has drained.
+     - Back-pressure run.
+   * - R3-12
+     - minor
+     - The chip soft reset and BIST assert the chip domain's reset asynchronously while clk_chip runs; a kept group count can capture a partial increment.
+     - Open: the assertion should pass through a clk_chip synchronizer while the clock runs.
+     - None yet.
+   * - R3-13
+     - minor
+     - Symbols flushed by a symbol-domain reset were not counted.
+     - Stated: up to the FIFO and skid contents are lost uncounted.
+     - Resets run.
+   * - R3-14
+     - minor
+     - After por_n the first group always takes code index 0.
+     - Start-up procedure stated: write CODE_PHASE, chip soft reset, wait for chip_run, start at a group boundary.
+     - Stop/restart run uses the same sequence after each retune.

@@ -558,7 +558,7 @@ on its own clock. The minimum lengths:
      - everything
    * - core soft reset
      - 16 clk_axi cycles, held by a counter
-     - the core domain, its FIFO write side
+     - the core domain; the FIFO's write pointer and words are kept
    * - chip soft reset
      - 16 clk_axi cycles, held by a counter
      - the chip domain but its write address, group count and descriptors
@@ -571,8 +571,11 @@ on its own clock. The minimum lengths:
 
 A soft reset starts in the cycle after the B handshake of the write that
 requests it. The chip and symbol domains are also held in reset while their
-clock is seen stopped (no toggle for 8 clk_axi cycles) and leave reset two
-of their own edges after the clock returns.
+clock is seen stopped (no toggle for 8 clk_axi cycles, so 8 to 11 cycles
+after the last edge). The monitor sees a returning clock 3 to 4 clk_axi
+cycles after its first edge, and the domain leaves reset two of its own
+edges later: at the 3rd or 4th clk_chip edge, or the 5th or 6th clk_sym
+edge, after the clock returns.
 
 Symbol FIFO
 -----------
