@@ -16,6 +16,10 @@ PNR_HOOKS_FILE := tools/hooks.tcl
 
 EQUIV_RUN     = $(EQUIV) --config
 
+# Four-state simulation without cell delays; the bench's top module follows
+SIM_THREADS  ?= 2
+SIM_RUN       = $(SIM) sim --threads $(SIM_THREADS) -nospecify --top
+
 # signoff's port-budget helper, which the SDC sources
 SDC_HELPER_DIR ?= /opt/signoff
 
