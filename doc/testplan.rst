@@ -215,6 +215,126 @@ pass started, so that its start was paced by the core and not by the line.
 The figure is the mean spacing of the counted pairs, and the run fails with
 fewer than two.
 
+Own simulation checks
+---------------------
+
+Two short simulations cover what the testbench in Verilator cannot see. Both
+run in the four-state simulator, take a few seconds, and belong to
+``make checks``, which ``make signoff`` runs after the sign-off command. A
+check passes only when its simulation finishes and prints its pass line, so a
+missing netlist, report, model or simulator fails it.
+
+Four-state check
+~~~~~~~~~~~~~~~~
+
+``make xcheck`` runs the RTL of ``rtl/files.f`` in a small harness
+(``scripts/xcheck_tb.sv``) with the kit's cell models and the kit's functional
+SRAM models. Every register and every SRAM word starts unknown. por_n is low
+for 250 ns from power-up with every clock running. After that the harness:
+
+#. reads ``STATUS`` until all four domains run, enables every interrupt and
+   reads ``ID``;
+#. sends random chips in every clk_chip cycle and raises sym_ready in about
+   three clk_sym cycles of four;
+#. stops the core for 100 clk_axi cycles after the first window;
+#. after the third window stops clk_sym for 3 us, then clk_chip for 3 us, and
+   then gives a core soft reset;
+#. ends 200 clk_sym cycles after the first symbol of the fifth window.
+
+From the release of por_n on, each output is sampled before every rising edge
+of its clock and must be known as the table says. We start at the release of
+por_n and not at each domain's own release, because the asynchronous reset
+already sets every output to its reset value. The run also fails when fewer
+than five windows reach the symbol port within 400 us, so that the symbol
+check is never empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Sampled on
+     - Known
+   * - sym_valid, sym_first
+     - clk_sym
+     - always
+   * - sym_i, sym_q, sym_code
+     - clk_sym
+     - while sym_valid is high
+   * - axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, stop_ack,
+       irq
+     - clk_axi
+     - always
+   * - axi_bresp
+     - clk_axi
+     - while axi_bvalid is high
+   * - axi_rdata, axi_rresp
+     - clk_axi
+     - while axi_rvalid is high
+   * - bist_rdata, scan_out
+     - clk_core
+     - always
+
+Scan shift
+~~~~~~~~~~
+
+``make scan-sim`` runs the final netlist of the flow (``6_final.v``) in
+``scripts/scan_shift_tb.sv`` with the kit's cell and SRAM models and no cell
+delays. test_mode, scan_en and por_n are high and the functional clocks are
+held low, so clk_scan (40 ns) reaches every flip-flop through the test muxes,
+and the clock gates are held open by their test enable. Each chain gets a
+pseudo-random pattern of its own on its scan_in, which changes at the falling
+edge.
+
+The expected length of chain ``i`` is the flip-flop count that the stitch
+prints in the placement log (``scan: chain i N flip-flops``), and the log must
+list as many chains as it reports stitched. A lockup latch adds no cycle.
+Since no flip-flop is reset, scan_out[i] sampled after ``k`` rising edges must
+be unknown for ``k < N`` and equal to bit ``k - N`` of the chain's pattern from
+then on, up to 64 edges past the longest chain. A chain that is broken,
+shorter or longer than reported, or joined to another chain's input
+therefore fails.
+
+Results
+~~~~~~~
+
+Each check was also run once on a faulty copy, made in ``build/simchk/`` only,
+to see it fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Result
+     - Time
+   * - xcheck
+     - ``rtl/files.f``
+     - pass, 5 windows and 193 symbols, nothing unknown
+     - 1 s
+   * - xcheck
+     - the RTL with the reset of ``irq_status`` removed from ``fde_regs``
+     - fail, irq unknown from 1,136 ns (once ``IRQ_ENABLE`` is written) to the
+       end, 1,411 samples
+     - 1 s
+   * - scan-sim
+     - final netlist, routed before the ECO stage was added
+     - pass, 16 chains of 571 to 578 flip-flops, each first known after
+       exactly its length
+     - 1 s
+   * - scan-sim
+     - the netlist with the SCD pin of one flip-flop of chain 13 left open
+     - fail, scan_out[13] still unknown after 578 edges
+     - 1 s
+   * - scan-sim
+     - the netlist with one flip-flop of chain 13 bypassed
+     - fail, scan_out[13] known after 577 edges
+     - 1 s
+
+The scan shift runs without delays, so hold on the chains is left to the
+timing of the shift mode, and capture cycles are not simulated. The
+four-state check runs the RTL alone. Sign-off runs the testbench on the
+netlists from random and all-ones starts.
+
 Not covered
 -----------
 
