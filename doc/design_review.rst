@@ -241,8 +241,8 @@ test or run that covers it. Bench runs are named as in the test plan.
    * - R3-12
      - minor
      - The chip soft reset and BIST assert the chip domain's reset asynchronously while clk_chip runs; a kept group count can capture a partial increment.
-     - Open: the assertion should pass through a clk_chip synchronizer while the clock runs.
-     - None yet.
+     - The chip soft reset and BIST pass a two-stage clk_chip synchronizer before the chip domain's reset synchronizer, so the reset asserts just after a clk_chip edge; only the clock-loss flag clears the domain directly, once the clock has stopped. Latencies restated in the specification.
+     - Clock-and-reset unit bench: the request at every clk_chip phase against two copies of the chip input that see the reset 1 ns apart, and soft resets across a clock return; seen to fail on the former controller. Resets, reset sweep and BIST runs.
    * - R3-13
      - minor
      - Symbols flushed by a symbol-domain reset were not counted.

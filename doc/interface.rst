@@ -330,10 +330,11 @@ Soft resets
 
 A write to ``SOFT_RESET`` with byte 0 enabled requests the resets whose bits
 are 1. Each starts in the cycle after the write's B handshake and is held by
-its own counter for 16 clk_axi cycles. The chip and symbol domains then also
-wait for their clocks, and every domain leaves reset through its own
-synchronizer (see the specification, section Resets). Bits requested in one
-write start together.
+its own counter for 16 clk_axi cycles. Bits requested in one write start
+together, except that the chip domain takes its request through a clk_chip
+synchronizer and enters reset up to three clk_chip cycles later. The chip and
+symbol domains also wait for their clocks, and every domain leaves reset
+through its own synchronizer (see the specification, section Resets).
 
 Requests that meet
 ------------------

@@ -577,6 +577,29 @@ cycles after its first edge, and the domain leaves reset two of its own
 edges later: at the 3rd or 4th clk_chip edge, or the 5th or 6th clk_sym
 edge, after the clock returns.
 
+The chip soft reset and BIST reach the chip domain through a two-stage
+synchronizer on clk_chip, so its reset asserts just after a clk_chip edge and
+never close to the edge at which the kept write address and group count
+advance. Apart from por_n, only the loss of clk_chip clears the domain
+directly, and that happens once the clock has stopped. The request is taken
+on clk_axi at the first edge of the soft reset, or at the first clk_axi edge
+after the BIST port samples ``bist_en`` high. The chip domain's reset then
+asserts at the 2nd or 3rd clk_chip edge, at most 184 ns later, and
+``STATUS.chip_run`` reads 0 from at most 3 clk_axi cycles after that. BIST
+must hold ``bist_en`` for at least two clk_chip cycles and must not address
+the chip buffer before then. The domain leaves reset at the 4th or 5th
+clk_chip edge after the request ends. A soft reset of 16 clk_axi cycles
+(267 ns) spans more than four clk_chip cycles, so the synchronizer always
+takes it and the chip domain stays in reset for at least five of its cycles.
+
+A request made while clk_chip is stopped waits in the synchronizer. When the
+clock returns, the domain leaves reset at the later of the two points above,
+so a soft reset that spans the clock's return holds the domain until it
+ends. A request that reaches the domain at the very edge that would release
+it from an earlier one cancels that release. ``rst_chip_n`` can then rise and
+fall within a few gate delays with no clk_chip edge in between, so no
+flip-flop leaves reset.
+
 Symbol FIFO
 -----------
 

@@ -31,7 +31,9 @@ Clocks and resets
      - the other clocks after their test muxes
    * - rst_core_n, rst_axi_n, rst_chip_n, rst_sym_n
      - fde_clkrst
-     - domain resets, asserted asynchronously, released on the domain clock
+     - domain resets, released on the domain clock; asserted asynchronously,
+       except a chip soft reset or BIST while clk_chip runs, which asserts
+       after a clk_chip synchronizer
    * - rst_regs_n
      - fde_clkrst
      - the register file's reset (por_n and the AXI soft reset)

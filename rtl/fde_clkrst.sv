@@ -1,9 +1,10 @@
 // Clock and reset controller. Every root clock passes a test mux, and the core
 // clock also the stop gate, whose enable the stop handshake drives on clk_axi.
-// Each domain reset is asserted asynchronously and released by a synchronizer
-// on its own clock once its request flag on clk_axi lets go. The flags combine
-// the soft-reset counters, BIST and, for the chip and symbol domains, a clock
-// monitor that holds the domain in reset while its clock is seen stopped.
+// Each domain reset is released by a synchronizer on its own clock once its
+// request flags on clk_axi let go: the soft-reset counters, BIST and, for the
+// chip and symbol domains, a clock monitor that holds the domain in reset while
+// its clock is seen stopped. Resets assert asynchronously, except that the chip
+// soft reset and BIST reach the chip domain through a clk_chip synchronizer.
 module fde_clkrst (
   input  logic       clk_core,
   input  logic       clk_axi,
@@ -122,8 +123,11 @@ module fde_clkrst (
   // rst_axi_n, so por_n reaches every domain asynchronously through it.
   logic core_release;
   logic chip_release;
+  logic chip_request_n;
   logic sym_release;
   logic regs_release;
+  logic chip_request_sync_n;
+  logic chip_clear_n;
 
   fde_reset_sync u_core_reset (
     .clk(clk_core_m),
@@ -133,9 +137,27 @@ module fde_clkrst (
     .rst_n(rst_core_n)
   );
 
+  // The chip soft reset and BIST pass a clk_chip synchronizer, so the reset
+  // asserts just after a clk_chip edge and never near the edge that updates
+  // the counts kept through it. The clock monitor's flag, which falls only once
+  // the clock has stopped, still clears the domain directly. A request value
+  // left in the synchronizer by a stop cannot release the domain, because the
+  // flag rises only after the clock's first edge back and the reset
+  // synchronizer then needs two more, by which the request has been retaken.
+  fde_sync #(
+    .WIDTH(1)
+  ) u_chip_request_sync (
+    .clk(clk_chip_m),
+    .rst_n(rst_chip_por_n),
+    .d(chip_request_n),
+    .q(chip_request_sync_n)
+  );
+
+  assign chip_clear_n = chip_release & chip_request_sync_n;
+
   fde_reset_sync u_chip_reset (
     .clk(clk_chip_m),
-    .arst_n(chip_release),
+    .arst_n(chip_clear_n),
     .test_mode(test_mode),
     .por_n(por_n),
     .rst_n(rst_chip_n)
@@ -279,11 +301,13 @@ module fde_clkrst (
     if (!rst_axi_n) begin
       core_release <= 1'b0;
       chip_release <= 1'b0;
+      chip_request_n <= 1'b0;
       sym_release <= 1'b0;
       regs_release <= 1'b0;
     end else begin
       core_release <= soft_done[0] & ~bist_en;
-      chip_release <= soft_done[1] & ~bist_en & clock_seen[0];
+      chip_release <= clock_seen[0];
+      chip_request_n <= soft_done[1] & ~bist_en;
       sym_release <= soft_done[2] & clock_seen[1];
       regs_release <= soft_done[3];
     end

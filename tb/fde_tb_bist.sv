@@ -71,7 +71,7 @@ module fde_tb_bist (
   task automatic enter();
     drive_point();
     bist_en = 1;
-    repeat (8)
+    repeat (32)
       drive_point();
   endtask
 
