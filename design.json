@@ -101,7 +101,8 @@
       "+test=backpressure",
       "+test=bist",
       "+test=echo",
-      "+test=review +seed=3"
+      "+test=review +seed=3",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/specification.rst",

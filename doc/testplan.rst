@@ -29,8 +29,13 @@ Testbench
 clk_core (8.333 ns, or ``+period_ns``) and clk_axi (twice that, rising edges
 aligned) come from one generator. clk_chip runs at 61.035 ns and clk_sym at
 20.833 ns, both free of the others, and clk_scan toggles at 40 ns with
-test_mode and scan_en low. Inputs change 1 ns after their clock's rising edge
-(2 ns for the chips) and outputs are sampled 0.2 ns before it. Every input and
+scan_en low. test_mode is low in every run but ``scan_mode``, where it is high
+from the start and the register manager runs on clk_scan. Inputs change 1 ns
+after their clock's rising edge (2 ns for the chips) and outputs are sampled
+0.2 ns before it. The register port, stop_ack and irq are also sampled 0.2 ns
+before the falling edge of their clock, and a change between the two samples
+fails, since every output leaves a register on the rising edge. A cycle in
+which por_n falls is not judged. Every input and
 every variable of the testbench is set before use, so the runs also hold from
 a random or all-ones start. No output is judged before por_n has acted.
 
@@ -126,7 +131,8 @@ Runs
    * - ``+test=stop_restart +seed=1``, ``+seed=2``
      - in one run under 50,000 core cycles: a core stop with a symbol-clock
        stop inside, a core stop with a chip retune inside, a retune alone and
-       a symbol-clock stop alone, with random lengths and phases; no
+       a symbol-clock stop alone, with random lengths and phases; the clock's
+       seen and run bits of ``STATUS`` read 0 while it is stopped; no
        unknown control output; window accounting; no skipped window
      - DR-05, DR-06, DR-07, DR-08
      - Clocks and modes; stop/restart test
@@ -185,15 +191,23 @@ Runs
      - DR-03
      - Function
    * - ``+test=review +seed=3``
-     - a stop of 12,000 cycles (windows skipped whole, the first window
-       processed after it good); a retune 300 cycles into the catch-up after a stop of
-       3,000 cycles (every window complete before the retune delivered); a
-       core soft reset alone
+     - ``SEED`` written 0 in traffic, which must act as the case's seed of 1
+       (every window good); a stop of 12,000 cycles (windows skipped whole,
+       the first window processed after it good); a retune 300 cycles into
+       the catch-up after a stop of 3,000 cycles (every window complete
+       before the retune delivered); a core soft reset alone
      - DR-04, DR-05, DR-06, DR-07, DR-10
      - Clocks and modes; Resets
+   * - ``+test=scan_mode``
+     - test_mode high from por_n on: the ID, reset values and every bit of
+       several read-write fields, all ``CODE_SEL`` registers, and writes and
+       reads with late ready, through the register port on clk_scan; outputs
+       only after clk_scan's rising edge
+     -
+     - Clocks and modes (test mode)
 
 Each run has a watchdog of 1 ms of simulated time, and every handshake the
-testbench waits on has its own limit. The ten runs take about 7 s in
+testbench waits on has its own limit. The eleven runs take about 8 s in
 Verilator together.
 
 Figures
@@ -214,6 +228,73 @@ stop, and the second window's last chip came at least 20 cycles before its
 pass started, so that its start was paced by the core and not by the line.
 The figure is the mean spacing of the counted pairs, and the run fails with
 fewer than two.
+
+Mutants and coverage
+--------------------
+
+Sign-off runs every run of the testbench against mutants of the RTL and
+measures its coverage (``signoff run signoff/fde.toml --only mutants``, and
+``--only coverage``). Three checks were added for mutants that had survived: a
+``SEED`` of 0 in the review run, the ``STATUS`` bits of a stopped clock, and the
+``scan_mode`` run with the test of outputs in the second half of a cycle. The
+first column was measured before them, on the RTL of that time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+     - Bar
+   * - mutants caught, all modules
+     - 24 of 30 (80%)
+     - 26 of 30 (86.7%)
+     - 85%
+   * - mutants caught, control logic
+     - 16 of 20 (80%)
+     - 17 of 20 (85%)
+     - 70%
+   * - lines covered
+     - 99.49% (1,559 of 1,567)
+     - 99.49% (1,563 of 1,571)
+     - 90%
+   * - branches covered
+     - 99.18% (608 of 613)
+     - 99.18% (608 of 613)
+     - 90%
+
+The mutants that still survive change nothing that the ports can show in a
+run of this testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - MEN of the 64x64 delay-line memory left on in test mode
+     - the interface disables the SRAMs in test mode and defines no result
+       that depends on them
+   * - pilot generator stepped outside pilot passes
+     - the generator is loaded at the start of every pilot pass, before its
+       first step
+   * - reciprocal of the weight unit, bit 0 of one remainder inverted
+     - moves a weight by a few LSBs in a few bins, far below one step of a
+       6-bit symbol
+   * - pointer of the stage 3 delay line not reset
+     - the line delays by its length whatever the pointer's start
+   * - write enable of the 256-word delay line's read port inverted
+     - that port's write mask is 0, so the write changes no bit
+   * - scheduler settle count after a stop two cycles shorter
+     - acts only where the stale status of those two cycles would change a
+       decision, which no stop of the runs met
+   * - equalized-memory request held high
+     - adds reads whose data nobody takes
+
+Not covered by any run: the saturation of the estimator's ``meas``, which
+needs a mean squared difference above 2**32 and so larger spectra than 16
+bits hold; a despreader queue push and pop in the same cycle, which the
+scheduler's timing never produced; and the symbol FIFO's guard against more
+than 32 entries.
 
 Own simulation checks
 ---------------------
@@ -335,6 +416,219 @@ timing of the shift mode, and capture cycles are not simulated. The
 four-state check runs the RTL alone. Sign-off runs the testbench on the
 netlists from random and all-ones starts.
 
+Unit testbenches
+----------------
+
+Each unit was tested on its own while its RTL was written, and those
+testbenches are kept in ``tb/unit/``, one folder a unit. They are
+self-checking, run in Verilator and end with their own pass line.
+``make unit`` (or ``scripts/unit_tests.sh``) builds and runs them all in
+``build/unit/``, with at most three threads. A run passes only when the
+simulation exits cleanly, prints its pass line and prints no failure, so a
+missing vector file or a failed build fails it. ``UNIT_FLAGS=--full`` adds
+more seeds and clock ratios, the mutants and the older RTL versions. Names can
+be given to run some benches alone (``scripts/unit_tests.sh fft rdc``).
+
+The memories are the project's wrappers around the kit's functional SRAM
+models, and the clock gates and muxes are the kit's cell models, both read
+from ``$PDK_ROOT`` with ``FUNCTIONAL`` defined. Where a bench preloads a
+memory, it writes the kit model's array directly. The kit's 2P model does not
+flag a write and a read of one word in the same cycle, so the FFT and
+spectral benches watch the macro pins for that themselves.
+
+Vectors come from the committed cases or from the reference model at run
+time: the FFT stimulus (``make_vectors.py``, ``case_vectors.py``), the
+inverse-pass chips of the spectral bench (``make_chips.py``), the scrambler's
+code chips and the despreader's windows (``make_vectors.py``,
+``make_windows.py``).
+
+Benches
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 10 14 16
+
+   * - Bench
+     - Checks
+     - Time
+     - Findings
+     - Result
+   * - fft (``tb_fft``)
+     - 26 passes from the model (every input class, gaps of 0 to 1,000
+       cycles, forward and inverse back to back) and the committed FFT cases,
+       every output bit for bit with its pass code and tag, a fixed latency
+       (529 cycles), no unknown output, no 2P collision in the 256-word delay
+       line; ``--full`` adds two other shift schedules
+     - 7 s
+     - DR-03, R2-1 (pilot pass)
+     - pass
+   * - spectral (``tb_spectral``)
+     - fde_est, fde_weight and fde_eq on the unit vectors with a gated clock
+       (20% of cycles stopped) and gaps in the stream: Z, H, the noise sums,
+       every weight of 356 sweeps, E and the inverse-pass chips with their
+       half-word masks; the restart window writes zeros; fixed latencies;
+       two scheduling violations must fire an RTL assertion
+     - 7 s
+     - DR-08, DR-13, R3-2
+     - pass
+   * - despread (``tb_scramble``)
+     - jump length, pilot and despreader code chips of 14 seeds and code
+       indices (0, 1, 255, 256, 510 and 511 among them) against the model,
+       with the gate closed in a quarter of the cycles and a push and pop in
+       one cycle
+     - 3 s
+     - DR-02, R3-8
+     - pass
+   * - despread (``tb_despread``)
+     - the scrambler, despreader, arbiter, equalized-spectrum memory and
+       symbol FIFO on the echo case's windows and 12 random ones (every
+       shift, odd enable masks, code indices 0 and 511), every symbol at the
+       port bit for bit, 192 reads and one ``dsp_done`` a window, at
+       sym_ready 100% and 10% and two symbol clocks; ``--full`` adds 60% and
+       a 60 ns symbol clock
+     - 30 s
+     - R2-1, DR-14
+     - pass
+   * - despread (``tb_fifo``)
+     - random clock ratios: full rate (a run of at least 300 symbols back
+       to back where clk_core is the faster clock), back
+       pressure, a core soft reset alone in traffic (nothing lost), a symbol
+       reset alone, a symbol-clock stop inside a core stop, both resets
+       together, then por_n; the discard counter; 20 seeds (300 with
+       ``--full``)
+     - 8 s
+     - DR-06, R3-1, DR-14
+     - pass
+   * - infra (``tb_sram``)
+     - the four wrappers with their macros: random traffic on both ports
+       against a model, the edge at which a write lands, test_mode blocking
+       every access with the read data held, the BIST pins, BIST data read
+       back through the functional port
+     - 5 s
+     - DR-11
+     - pass
+   * - infra (``tb_bist``)
+     - the BIST port with all eight wrappers: words of every macro written
+       and read back, each read due exactly four edges after it is sampled,
+       back-to-back reads across macros, empty selects reading 0, requests
+       ignored with bist_en low or in reset
+     - 5 s
+     - DR-11
+     - pass
+   * - infra (``tb_sys``)
+     - fde_clkrst with fde_regs: releases on their own clock edges, soft
+       resets, the stop handshake, clock monitors, BIST hold, every register;
+       a second run from a random start state
+     - 40 s
+     - R3-9, DR-09, R3-10
+     - fail, see below
+   * - core (``tb_chip_in``)
+     - chip pairing, buffer addresses and masks, Gray counts changing one
+       bit an edge, descriptors and the restart rule with CODE_PHASE
+     - 1 s
+     - R3-5, R2-2
+     - pass
+   * - core (``tb_sched``)
+     - fde_chip_in, fde_sched, fde_feed and fde_eqmem_arb with the real chip
+       buffer and equalized-spectrum memory: line rate, lossless and long
+       stops, the late rule, a chip restart, a retune in catch-up, a core
+       reset alone, with a slow decoder as a second run
+     - 6 s
+     - DR-01, DR-04, DR-05, DR-10, R2-3
+     - fail, see below
+   * - sched (``tb_sched``)
+     - fde_sched alone: the window taken after a core reset, the old
+       address beside the new count, lateness at 60 words and at a gap of 3,
+       the started test, and the estimator restarting only after a core reset
+     - 4 s
+     - R3-2, R3-3, R3-4, R3-7
+     - pass
+   * - rdc (``tb_rdc``)
+     - the chip soft reset and BIST at 244 phases of clk_chip, against two
+       copies of fde_chip_in that see the reset 1 ns apart; clock stops,
+       soft resets across the clock's return, por_n; 400 back-to-back soft
+       resets
+     - 12 s
+     - R3-12
+     - pass
+
+Times are for a build and run from a clean ``build/unit/`` on three
+threads. The short run takes about two minutes in all and ``--full`` about
+fifteen, most of it in building the mutants.
+
+In the ``core`` bench the FFT, estimator, equalizer, weight unit, scrambler,
+despreader and symbol FIFO are stand-ins. Each writes the window number into
+its data, so the bench can tell from every word which window the scheduler
+chose, which the real units cannot show. Each of those units has its own
+bench above.
+
+Faulty inputs
+~~~~~~~~~~~~~
+
+Every check below is part of the runs and must fail. A run that passes on a
+faulty input fails the suite.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Faulty input
+     - Seen
+   * - fft
+     - one expected output with a bit flipped
+     - output 3999 reported
+   * - spectral
+     - one bit flipped in each of the estimator, sums, weight, equalizer
+       and chip expectations
+     - all five runs fail
+   * - spectral
+     - inverse chips right behind received bins, a sweep inside a received
+       pass
+     - assertions in fde_eq and fde_est
+   * - despread
+     - a flipped code chip, a flipped symbol, a corrupted FIFO word
+     - each reported
+   * - core
+     - a corrupted chip of window 3; a despreader read forced onto a
+       spectrum write
+     - chip reported; arbiter assertion
+   * - infra (``--full``)
+     - 37 mutants of the wrappers, BIST port, controller and register block
+     - run only when the bench passes on the unchanged RTL
+   * - core (``--full``)
+     - 8 mutants of fde_chip_in and fde_sched
+     - run only when the bench passes on the unchanged RTL
+   * - sched (``--full``)
+     - fde_sched as it was before the estimator was kept across chip
+       restarts
+     - 7 errors
+   * - rdc (``--full``)
+     - fde_clkrst as it was before the clk_chip synchronizer
+     - kept counts split 4 times, 244 assertions away from a clk_chip edge
+
+Open failures
+~~~~~~~~~~~~~
+
+Two benches fail on the current RTL. Both were written against an earlier
+version of the interface or the specification and have not been brought up
+to date, so they stay in the suite as failures until that is done.
+
+``tb_sys`` expects the old reset values of NOISE_INIT (0x1000) and SYM_SHIFT
+(6), where the interface now gives 0x0020_0000 and 5. It expects
+IRQ_STATUS bit 2 set after power-up, which the interface (section Interrupts)
+now rules out. Its chip-domain checks assume the controller before the
+clk_chip synchronizer: it sees ``rst_chip_n`` released three clk_chip edges
+after the clock flag instead of two, finds a domain still in reset when it
+reads STATUS after por_n, and then times out at 2 ms. The mutants of the
+controller and register block therefore do not run.
+
+The ``core`` scheduler bench still expects the estimator to restart after a
+dropped window. Since R3-2 only a core reset restarts it, so the bench
+reports the flags of windows 48, 49, 52 and 53, the first two windows after
+each chip restart (``flags restart 0 second 0, want 1 0``). Every other check
+of that bench passes.
+
 Not covered
 -----------
 
@@ -355,4 +649,5 @@ Not covered
   does not state.
 * Unknown values are seen only in a four-state simulator. Verilator holds two
   states, so there the checks of unknown outputs cannot fail.
-* Scan shift, test_mode and the scan chains, which have their own simulation.
+* Scan shift and the scan chains, which have their own simulation, and the
+  datapath in test mode, where the interface disables the SRAMs.

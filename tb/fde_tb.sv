@@ -67,6 +67,12 @@ module fde_tb;
   logic clk_scan;
   logic core_sample;
   logic axi_sample;
+  logic axi_mid_sample;
+  logic scan_sample;
+  logic scan_mid_sample;
+  logic manager_clock;
+  logic manager_sample;
+  logic manager_mid_sample;
   logic por_n;
   logic stop_req;
   logic check_x;
@@ -165,9 +171,15 @@ module fde_tb;
     .scan_out(scan_out)
   );
 
+  // in test mode every domain runs on clk_scan, the register port included
+  assign manager_clock = test_mode ? clk_scan : clk_axi;
+  assign manager_sample = test_mode ? scan_sample : axi_sample;
+  assign manager_mid_sample = test_mode ? scan_mid_sample : axi_mid_sample;
+
   fde_tb_axi u_axi (
-    .clk_axi(clk_axi),
-    .sample(axi_sample),
+    .clk_axi(manager_clock),
+    .sample(manager_sample),
+    .mid_sample(manager_mid_sample),
     .por_n(por_n),
     .check_x(check_x),
     .axi_awaddr(axi_awaddr),
@@ -240,6 +252,7 @@ module fde_tb;
     clk_axi = 0;
     core_sample = 0;
     axi_sample = 0;
+    axi_mid_sample = 0;
     core_cycle = 0;
     axi_cycle = 0;
     axi_rise = 1;
@@ -249,6 +262,7 @@ module fde_tb;
       clk_axi = axi_rise;
       core_sample = 0;
       axi_sample = 0;
+      axi_mid_sample = 0;
       core_cycle++;
       if (axi_rise)
         axi_cycle++;
@@ -258,13 +272,27 @@ module fde_tb;
       axi_rise = !axi_rise;
       core_sample = 1;
       axi_sample = axi_rise;
+      axi_mid_sample = !axi_rise;
       #(lead_ns);
     end
   end
 
   initial begin
     clk_scan = 0;
-    forever #(20.0) clk_scan = !clk_scan;
+    scan_sample = 0;
+    scan_mid_sample = 0;
+    forever begin
+      #(19.8);
+      scan_sample = 1;
+      #(0.2);
+      clk_scan = 1;
+      scan_sample = 0;
+      #(19.8);
+      scan_mid_sample = 1;
+      #(0.2);
+      clk_scan = 0;
+      scan_mid_sample = 0;
+    end
   end
 
   // Run state
@@ -294,7 +322,7 @@ module fde_tb;
     por_n = 0;
     stop_req = 0;
     check_x = 0;
-    test_mode = 0;
+    test_mode = $test$plusargs("test=scan_mode");
     scan_en = 0;
     scan_in = 0;
     errors = 0;
@@ -345,6 +373,27 @@ module fde_tb;
   initial begin
     por_low_samples = 0;
     stop_req_seen = 0;
+  end
+
+  logic [1:0] control_mid;
+  bit control_mid_valid;
+  initial begin
+    control_mid = 0;
+    control_mid_valid = 0;
+  end
+
+  always @(posedge manager_mid_sample) begin
+    control_mid = {stop_ack, irq};
+    control_mid_valid = por_n && check_x;
+  end
+
+  always @(negedge por_n)
+    control_mid_valid = 0;
+
+  always @(posedge manager_sample) begin
+    if (control_mid_valid && por_n && {stop_ack, irq} !== control_mid)
+      fail("stop_ack or irq moved in the second half of a cycle");
+    control_mid_valid = 0;
   end
 
   always @(posedge axi_sample) begin
@@ -472,6 +521,17 @@ module fde_tb;
   // the front end can resume at the first group boundary after the restart.
   localparam int RESUME_LEAD = 40;
 
+  // a stopped clock is seen after 8 clk_axi cycles without a toggle, and the run bit follows
+  // through a synchronizer, so both read 0 well within this many core cycles
+  localparam int STOP_SEEN_CYCLES = 60;
+
+  task automatic expect_stopped(input int seen_bit, input int run_bit, input string what);
+    logic [31:0] data;
+    u_axi.read(REG_STATUS, data);
+    if (data[seen_bit] || data[run_bit])
+      fail($sformatf("STATUS reads 0x%02x with the %s clock stopped", data, what));
+  endtask
+
   task automatic chip_retune(input int off_ticks, input bit align, output longint group);
     if (align) begin
       longint target;
@@ -482,7 +542,13 @@ module fde_tb;
         @(posedge clk_axi);
     end
     u_line.clock_stop();
-    #(off_ticks * 61.035);
+    fork
+      #(off_ticks * 61.035);
+      begin
+        wait_cycles(STOP_SEEN_CYCLES);
+        expect_stopped(STATUS_CHIP_SEEN, STATUS_CHIP_RUN, "chip");
+      end
+    join
     group = resume_group(RESUME_LEAD);
     write_code_phase(group);
     u_line.clock_start();
@@ -753,7 +819,13 @@ module fde_tb;
     longint unsigned stop_cycle;
     u_decoder.clock_stop();
     stop_cycle = core_cycle;
-    wait_cycles(off_cycles);
+    fork
+      wait_cycles(off_cycles);
+      begin
+        wait_cycles(STOP_SEEN_CYCLES);
+        expect_stopped(STATUS_SYM_SEEN, STATUS_SYM_RUN, "symbol");
+      end
+    join
     u_decoder.clock_start(real'(random_range(0, 20833)) / 1000.0);
     excuse(back(stop_cycle, LOOK_BACK), core_cycle + 300, 0);
     add_event(core_cycle, "symbol clock restart");
@@ -1505,6 +1577,11 @@ module fde_tb;
     longint group;
     int first_burst;
 
+    // a seed of 0 is used as 1, so with the case's seed of 1 every window stays good
+    if (config_words[0] != 1)
+      fail("the review run needs a case with SEED 1");
+    u_axi.write(REG_SEED, 32'h0);
+    u_axi.expect_read(REG_SEED, 32'h0, "SEED after writing 0");
     wait_good_window(15000);
 
     // long stop: whole windows skipped, good symbols from the second window after
@@ -1536,6 +1613,31 @@ module fde_tb;
     core_soft_reset("core soft reset");
     wait_good_window(15000);
     wait_cycles(DEADLINE);
+  endtask
+
+  // 10. Register port in test mode, where every domain runs on clk_scan
+
+  task automatic run_scan_mode();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit ok;
+    u_axi.read_full(REG_ID, data, response, ok);
+    if (!ok || response != 0 || data != ID_VALUE)
+      fail($sformatf("ID reads 0x%08x in test mode", data));
+    check_field(REG_IRQ_ENABLE, 32'hF, 32'h0, "IRQ_ENABLE in test mode");
+    check_field(REG_EST_SHIFT, 32'hF, 32'h3, "EST_SHIFT in test mode");
+    check_field(REG_NOISE_INIT, 32'hFFFF_FFFF, NOISE_INIT_RESET, "NOISE_INIT in test mode");
+    check_field(REG_SEED, 32'h3_FFFF, 32'h1, "SEED in test mode");
+    for (int j = 0; j < NUM_CODES; j++)
+      check_field(REG_CODE_SEL + 12'(4 * j), 32'h3F, 32'(j), $sformatf("CODE_SEL[%0d] in test mode", j));
+    u_axi.bready_delay_max = 3;
+    u_axi.rready_delay_max = 3;
+    for (int k = 0; k < 8; k++) begin
+      u_axi.write(REG_NOISE_INIT, 32'h0101_0101 * k);
+      u_axi.expect_read(REG_NOISE_INIT, 32'h0101_0101 * k, "NOISE_INIT with late ready in test mode");
+    end
+    u_axi.bready_delay_max = 0;
+    u_axi.rready_delay_max = 0;
   endtask
 
   // The run starts after every block's own initial values are set
@@ -1573,7 +1675,7 @@ module fde_tb;
     end else begin
       power_on_reset(320.0);
     end
-    if (test != "reset_sweep" && test != "registers")
+    if (test != "reset_sweep" && test != "registers" && test != "scan_mode")
       start_traffic();
 
     case (test)
@@ -1586,9 +1688,10 @@ module fde_tb;
       "bist": run_bist();
       "echo": run_echo();
       "review": run_review();
+      "scan_mode": run_scan_mode();
       default: fail($sformatf("unknown test %s", test));
     endcase
-    if (test != "workload" && test != "backpressure" && test != "echo")
+    if (test != "workload" && test != "backpressure" && test != "echo" && test != "scan_mode")
       check_windows();
     finish();
   end

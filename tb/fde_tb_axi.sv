@@ -4,6 +4,7 @@
 module fde_tb_axi (
   input  logic        clk_axi,
   input  logic        sample,
+  input  logic        mid_sample,
   input  logic        por_n,
   input  logic        check_x,
   output logic [11:0] axi_awaddr,
@@ -44,6 +45,8 @@ module fde_tb_axi (
   int bready_delay_max;
   int rready_delay_max;
   int unsigned delay_state;
+  logic [40:0] mid_outputs;
+  bit mid_valid;
 
   initial begin
     errors = 0;
@@ -63,6 +66,8 @@ module fde_tb_axi (
     bready_delay_max = 0;
     rready_delay_max = 0;
     delay_state = 32'h1234_5678;
+    mid_outputs = '0;
+    mid_valid = 0;
     axi_awaddr = 0;
     axi_awvalid = 0;
     axi_wdata = 0;
@@ -97,9 +102,27 @@ module fde_tb_axi (
   always @(posedge clk_axi)
     cycle <= cycle + 1;
 
+  function automatic logic [40:0] port_outputs();
+    return {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp};
+  endfunction
+
+  // Outputs leave registers on the rising edge, so none may move in the second half
+  // of a cycle. por_n clears them at any time, so a cycle that it cuts is not judged.
+  always @(posedge mid_sample) begin
+    mid_outputs = port_outputs();
+    mid_valid = por_n && check_x;
+  end
+
+  always @(negedge por_n)
+    mid_valid = 0;
+
   always @(posedge sample) begin
     if (check_x && $isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
       fail("unknown valid or ready output");
+    if (mid_valid && por_n && port_outputs() !== mid_outputs)
+      fail($sformatf("register port outputs moved in the second half of a cycle, %011x to %011x", mid_outputs,
+                     port_outputs()));
+    mid_valid = 0;
 
     if (!por_n)
       por_low_samples++;
