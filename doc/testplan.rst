@@ -460,7 +460,7 @@ Benches
        every output bit for bit with its pass code and tag, a fixed latency
        (529 cycles), no unknown output, no 2P collision in the 256-word delay
        line; ``--full`` adds two other shift schedules
-     - 7 s
+     - 6 s
      - DR-03, R2-1 (pilot pass)
      - pass
    * - spectral (``tb_spectral``)
@@ -469,7 +469,7 @@ Benches
        every weight of 356 sweeps, E and the inverse-pass chips with their
        half-word masks; the restart window writes zeros; fixed latencies;
        two scheduling violations must fire an RTL assertion
-     - 7 s
+     - 10 s
      - DR-08, DR-13, R3-2
      - pass
    * - despread (``tb_scramble``)
@@ -477,7 +477,7 @@ Benches
        indices (0, 1, 255, 256, 510 and 511 among them) against the model,
        with the gate closed in a quarter of the cycles and a push and pop in
        one cycle
-     - 3 s
+     - 5 s
      - DR-02, R3-8
      - pass
    * - despread (``tb_despread``)
@@ -487,7 +487,7 @@ Benches
        port bit for bit, 192 reads and one ``dsp_done`` a window, at
        sym_ready 100% and 10% and two symbol clocks; ``--full`` adds 60% and
        a 60 ns symbol clock
-     - 30 s
+     - 25 s
      - R2-1, DR-14
      - pass
    * - despread (``tb_fifo``)
@@ -497,7 +497,7 @@ Benches
        reset alone, a symbol-clock stop inside a core stop, both resets
        together, then por_n; the discard counter; 20 seeds (300 with
        ``--full``)
-     - 8 s
+     - 20 s
      - DR-06, R3-1, DR-14
      - pass
    * - infra (``tb_sram``)
@@ -520,13 +520,13 @@ Benches
      - fde_clkrst with fde_regs: releases on their own clock edges, soft
        resets, the stop handshake, clock monitors, BIST hold, every register;
        a second run from a random start state
-     - 40 s
+     - 45 s
      - R3-9, DR-09, R3-10
      - fail, see below
    * - core (``tb_chip_in``)
      - chip pairing, buffer addresses and masks, Gray counts changing one
        bit an edge, descriptors and the restart rule with CODE_PHASE
-     - 1 s
+     - 2 s
      - R3-5, R2-2
      - pass
    * - core (``tb_sched``)
@@ -534,14 +534,14 @@ Benches
        buffer and equalized-spectrum memory: line rate, lossless and long
        stops, the late rule, a chip restart, a retune in catch-up, a core
        reset alone, with a slow decoder as a second run
-     - 6 s
+     - 11 s
      - DR-01, DR-04, DR-05, DR-10, R2-3
      - fail, see below
    * - sched (``tb_sched``)
      - fde_sched alone: the window taken after a core reset, the old
        address beside the new count, lateness at 60 words and at a gap of 3,
        the started test, and the estimator restarting only after a core reset
-     - 4 s
+     - 5 s
      - R3-2, R3-3, R3-4, R3-7
      - pass
    * - rdc (``tb_rdc``)
@@ -549,13 +549,14 @@ Benches
        copies of fde_chip_in that see the reset 1 ns apart; clock stops,
        soft resets across the clock's return, por_n; 400 back-to-back soft
        resets
-     - 12 s
+     - 8 s
      - R3-12
      - pass
 
 Times are for a build and run from a clean ``build/unit/`` on three
-threads. The short run takes about two minutes in all and ``--full`` about
-fifteen, most of it in building the mutants.
+threads, and most of each is the build. The short run takes about two and a
+half minutes in all, and ``--full`` about seven, most of it in building the
+mutants.
 
 In the ``core`` bench the FFT, estimator, equalizer, weight unit, scrambler,
 despreader and symbol FIFO are stand-ins. Each writes the window number into
@@ -566,8 +567,8 @@ bench above.
 Faulty inputs
 ~~~~~~~~~~~~~
 
-Every check below is part of the runs and must fail. A run that passes on a
-faulty input fails the suite.
+The suite runs each faulty input below, the last four only with ``--full``,
+and a run that passes on one fails the suite.
 
 .. list-table::
    :header-rows: 1
@@ -594,11 +595,15 @@ faulty input fails the suite.
        spectrum write
      - chip reported; arbiter assertion
    * - infra (``--full``)
-     - 37 mutants of the wrappers, BIST port, controller and register block
-     - run only when the bench passes on the unchanged RTL
+     - 13 mutants of the wrappers and the BIST port, 24 of the controller
+       and register block, run only when their bench passes on the
+       unchanged RTL
+     - 13 of 13 caught, the other 24 not run
    * - core (``--full``)
-     - 8 mutants of fde_chip_in and fde_sched
-     - run only when the bench passes on the unchanged RTL
+     - one mutant of fde_chip_in (the address copy no longer held), seven of
+       fde_sched
+     - all caught, but the fde_sched ones prove nothing while the bench
+       fails on the unchanged RTL
    * - sched (``--full``)
      - fde_sched as it was before the estimator was kept across chip
        restarts
@@ -620,13 +625,15 @@ IRQ_STATUS bit 2 set after power-up, which the interface (section Interrupts)
 now rules out. Its chip-domain checks assume the controller before the
 clk_chip synchronizer: it sees ``rst_chip_n`` released three clk_chip edges
 after the clock flag instead of two, finds a domain still in reset when it
-reads STATUS after por_n, and then times out at 2 ms. The mutants of the
-controller and register block therefore do not run.
+reads STATUS after por_n, and then times out at 2 ms. The former controller
+fails the same bench on the first two counts as well. The mutants of the
+controller and register block do not run while this bench fails.
 
 The ``core`` scheduler bench still expects the estimator to restart after a
 dropped window. Since R3-2 only a core reset restarts it, so the bench
 reports the flags of windows 48, 49, 52 and 53, the first two windows after
-each chip restart (``flags restart 0 second 0, want 1 0``). Every other check
+each chip restart (window 48 gives ``flags restart 0 second 0, want 1 0``).
+Every other check
 of that bench passes.
 
 Not covered
