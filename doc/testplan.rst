@@ -518,11 +518,14 @@ Benches
      - pass
    * - infra (``tb_sys``)
      - fde_clkrst with fde_regs: releases on their own clock edges, soft
-       resets, the stop handshake, clock monitors, BIST hold, every register;
-       a second run from a random start state
+       resets, the chip domain's reset asserted on a clk_chip edge and its
+       assertion and release latencies, releases after a clock stop at the
+       stated edges, the stop handshake, clock monitors, BIST hold, every
+       register with its reset value, no chip restart event after por_n; a
+       second run from a random start state
      - 45 s
-     - R3-9, DR-09, R3-10
-     - fail, see below
+     - R3-9, DR-09, R3-10, R3-12
+     - pass
    * - core (``tb_chip_in``)
      - chip pairing, buffer addresses and masks, Gray counts changing one
        bit an edge, descriptors and the restart rule with CODE_PHASE
@@ -533,10 +536,11 @@ Benches
      - fde_chip_in, fde_sched, fde_feed and fde_eqmem_arb with the real chip
        buffer and equalized-spectrum memory: line rate, lossless and long
        stops, the late rule, a chip restart, a retune in catch-up, a core
-       reset alone, with a slow decoder as a second run
+       reset alone, the estimator flags of every received pass (a restart
+       only after a core reset), with a slow decoder as a second run
      - 11 s
-     - DR-01, DR-04, DR-05, DR-10, R2-3
-     - fail, see below
+     - DR-01, DR-04, DR-05, DR-10, R2-3, R3-2
+     - pass
    * - sched (``tb_sched``)
      - fde_sched alone: the window taken after a core reset, the old
        address beside the new count, lateness at 60 words and at a gap of 3,
@@ -595,15 +599,15 @@ and a run that passes on one fails the suite.
        spectrum write
      - chip reported; arbiter assertion
    * - infra (``--full``)
-     - 13 mutants of the wrappers and the BIST port, 24 of the controller
+     - 13 mutants of the wrappers and the BIST port, 27 of the controller
        and register block, run only when their bench passes on the
        unchanged RTL
-     - 13 of 13 caught, the other 24 not run
+     - all caught
    * - core (``--full``)
-     - one mutant of fde_chip_in (the address copy no longer held), seven of
-       fde_sched
-     - all caught, but the fde_sched ones prove nothing while the bench
-       fails on the unchanged RTL
+     - one mutant of fde_chip_in (the address copy no longer held), eight of
+       fde_sched, among them an estimator restart after a drop and a status
+       acted on before the 5 settling cycles after a stop
+     - all caught
    * - sched (``--full``)
      - fde_sched as it was before the estimator was kept across chip
        restarts
@@ -615,26 +619,11 @@ and a run that passes on one fails the suite.
 Open failures
 ~~~~~~~~~~~~~
 
-Two benches fail on the current RTL. Both were written against an earlier
-version of the interface or the specification and have not been brought up
-to date, so they stay in the suite as failures until that is done.
-
-``tb_sys`` expects the old reset values of NOISE_INIT (0x1000) and SYM_SHIFT
-(6), where the interface now gives 0x0020_0000 and 5. It expects
-IRQ_STATUS bit 2 set after power-up, which the interface (section Interrupts)
-now rules out. Its chip-domain checks assume the controller before the
-clk_chip synchronizer: it sees ``rst_chip_n`` released three clk_chip edges
-after the clock flag instead of two, finds a domain still in reset when it
-reads STATUS after por_n, and then times out at 2 ms. The former controller
-fails the same bench on the first two counts as well. The mutants of the
-controller and register block do not run while this bench fails.
-
-The ``core`` scheduler bench still expects the estimator to restart after a
-dropped window. Since R3-2 only a core reset restarts it, so the bench
-reports the flags of windows 48, 49, 52 and 53, the first two windows after
-each chip restart (window 48 gives ``flags restart 0 second 0, want 1 0``).
-Every other check
-of that bench passes.
+No bench fails on the current RTL. ``tb_sys`` and the ``core`` scheduler
+bench now follow the current interface and specification: the reset values of
+NOISE_INIT and SYM_SHIFT, no chip restart event after por_n, the chip domain's
+synchronized reset latencies, and an estimator that restarts only after a core
+reset.
 
 Not covered
 -----------

@@ -77,6 +77,14 @@ mutate no_restart_flag tb_sched fde_sched.sv "restart_pending <= 1'b1;
       rx_restart" "restart_pending <= 1'b0;
       second_pending <= 1'b0;
       rx_restart"
+mutate restart_on_drop tb_sched fde_sched.sv "      second_pending <= restart_pending;
+    end
+  end" "      second_pending <= restart_pending;
+    end else if (drop_now) begin
+      restart_pending <= 1'b1;
+      second_pending <= 1'b0;
+    end
+  end"
 mutate oldest_start tb_sched fde_sched.sv "        window <= groups;" "        window <= groups - 10'd1;"
 mutate early_release tb_sched fde_sched.sv "      if (dsp_done) begin
         despread_owed" "      if (dsp_go) begin

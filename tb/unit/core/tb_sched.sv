@@ -493,6 +493,23 @@ module tb_sched;
     force_read <= (double_at != 0) && ($realtime > double_at) && eqw_req && eqw_is_rx && pipe_en;
   end
 
+  // after a stop the scheduler leaves the window status alone for 5 cycles
+  int resume_edges = 5;
+  int resumes_seen = 0;
+  always @(posedge core_en) begin
+    resume_edges = 0;
+    resumes_seen++;
+  end
+  always @(posedge clk_core_g) begin
+    if (resume_edges < 5) begin
+      resume_edges++;
+      if (window_skipped || window_dropped || jump_start || (pass_start && pipe_en && pass_type != PASS_INV)) begin
+        $display("ERROR: %0t window %0d acted on %0d cycles after the stop", $time, sched_window, resume_edges);
+        errors++;
+      end
+    end
+  end
+
   // stop controller stand-in
   task automatic core_stop(input int cycles);
     @(posedge clk_core);
@@ -547,14 +564,18 @@ module tb_sched;
 
   int late_stops [4] = '{4300, 4700, 5100, 5500};
 
-  // estimator restart flags expected at each received pass
+  // Estimator restart flags expected at each received pass. Only a core reset
+  // restarts the estimator, and a dropped or skipped window leaves them alone.
   bit expect_restart = 1;
   bit expect_second = 0;
+  bit dropped_since_pass = 0;
+  int passes_after_drop = 0;
   logic rx_started_q = 0;
   always @(posedge clk_core_g or negedge rst_core_n) begin
     if (!rst_core_n) begin
       expect_restart = 1;
       expect_second = 0;
+      dropped_since_pass = 0;
       rx_started_q <= 0;
     end else begin
       rx_started_q <= pass_start && pipe_en && pass_type == PASS_RX;
@@ -563,13 +584,12 @@ module tb_sched;
           $display("ERROR: %0t window %0d flags restart %b second %b, want %b %b", $time, rx_windows[$], rx_restart, rx_second, expect_restart, expect_second);
           errors++;
         end
+        if (dropped_since_pass && !expect_restart && !expect_second) passes_after_drop++;
+        dropped_since_pass = 0;
         expect_second = expect_restart;
         expect_restart = 0;
       end
-      if (window_dropped) begin
-        expect_restart = 1;
-        expect_second = 0;
-      end
+      if (window_dropped) dropped_since_pass = 1;
     end
   end
 
@@ -630,8 +650,8 @@ module tb_sched;
     end
     $display("late-rule stops: %0d skipped in total", windows_skipped);
 
-    // chip restart in the middle of a group: that window is dropped, the
-    // estimator restarts on the next one
+    // chip restart in the middle of a group: that window is dropped and the
+    // estimator goes on with its state
     dropped_before = windows_dropped;
     repeat (100) @(posedge clk_chip);
     chip_restart(6);
@@ -684,12 +704,20 @@ module tb_sched;
       errors++;
     end
 
+    if (resumes_seen < 7) begin
+      $display("ERROR: only %0d stops seen", resumes_seen);
+      errors++;
+    end
+    if (passes_after_drop < 2) begin
+      $display("ERROR: only %0d received passes checked right after a dropped window", passes_after_drop);
+      errors++;
+    end
     if (pilot_zero_errors != 0) begin
       $display("ERROR: pilot pass without its 128 zeros");
       errors++;
     end
-    $display("passes: %0d pilot, %0d received, %0d inverse; %0d stalled cycles",
-             pass_count[PASS_PILOT], pass_count[PASS_RX], pass_count[PASS_INV], stall_cycles);
+    $display("passes: %0d pilot, %0d received (%0d right after a drop), %0d inverse; %0d stalled cycles",
+             pass_count[PASS_PILOT], pass_count[PASS_RX], passes_after_drop, pass_count[PASS_INV], stall_cycles);
     if (stall_test && stall_cycles == 0) begin
       $display("ERROR: slow decoder but the pipeline never stalled");
       errors++;

@@ -42,8 +42,14 @@ module tb_sys;
 
   fde_regs u_regs (.clk(clk_axi_m), .*);
 
+  localparam logic [31:0] NOISE_INIT_VALUE = 32'h0020_0000;
   int errors = 0;
   `define CHECK(cond, msg) if (!(cond)) begin errors++; $display("ERROR %0t: %s", $time, msg); end
+
+  // The simulator applies a level reset to a flip-flop only at an edge, so a
+  // random start state may show until the first clk_axi edge in reset.
+  bit checks_on = 0;
+  initial #20 checks_on = 1;
 
   // ---------------------------------------------------------------- reset releases on their own clocks
   realtime edge_core, edge_axi, edge_chip, edge_sym;
@@ -60,7 +66,7 @@ module tb_sys;
   always @(posedge rst_chip_por_n) if (!test_mode) begin releases["chip_por"]++; `CHECK($realtime == edge_chip, "rst_chip_por_n released off clk_chip") end
   always @(posedge rst_sym_n) if (!test_mode) begin releases["sym"]++; `CHECK($realtime == edge_sym, "rst_sym_n released off clk_sym") end
 
-  // a domain leaves reset on the second edge of its own clock after its release flag rises
+  // the core leaves reset on the second clk_core edge after its release flag rises
   always @(posedge u_clkrst.core_release) if (!test_mode) begin
     int e;
     e = 0;
@@ -71,15 +77,46 @@ module tb_sys;
     disable fork;
     `CHECK(e == 2, $sformatf("rst_core_n released %0d clk_core edges after its flag", e))
   end
-  always @(posedge u_clkrst.chip_release) if (!test_mode) begin
+
+  // The chip domain leaves reset two clk_chip edges after its clock flag rises
+  // and at the 4th or 5th edge after its soft reset or BIST request ends,
+  // whichever comes later.
+  int chip_edges = 0, chip_flag_edge = 0, chip_request_edge = 0;
+  always @(posedge clk_chip_m) chip_edges++;
+  always @(posedge u_clkrst.chip_release) chip_flag_edge = chip_edges;
+  always @(posedge u_clkrst.chip_request_n) chip_request_edge = chip_edges;
+  always @(posedge rst_chip_n) if (!test_mode) begin
+    int after_flag, after_request;
+    after_flag = chip_edges - chip_flag_edge;
+    after_request = chip_edges - chip_request_edge;
+    `CHECK(after_flag >= 2 && after_request >= 4 && (after_flag == 2 || after_request <= 5),
+           $sformatf("rst_chip_n released %0d clk_chip edges after its flag and %0d after its request", after_flag, after_request))
+  end
+
+  // chip soft reset and BIST while clk_chip runs: reset on the 2nd or 3rd
+  // clk_chip edge after the request is taken, then chip_run low within 3 clk_axi cycles
+  int chip_requests_timed = 0;
+  always @(negedge u_clkrst.chip_request_n) if (!test_mode && checks_on && rst_axi_n && rst_chip_n && chip_clock_seen) begin
+    realtime taken;
     int e;
+    chip_requests_timed++;
+    taken = $realtime;
     e = 0;
     fork
       forever begin @(posedge clk_chip_m); e++; end
-      @(posedge rst_chip_n);
+      @(negedge rst_chip_n);
     join_any
     disable fork;
-    `CHECK(e == 2, $sformatf("rst_chip_n released %0d clk_chip edges after its flag", e))
+    `CHECK((e == 2 || e == 3) && $realtime == edge_chip && $realtime - taken <= 184.0,
+           $sformatf("rst_chip_n asserted %0.3f ns after the request, at clk_chip edge %0d, %0.3f ns after the edge",
+                     $realtime - taken, e, $realtime - edge_chip))
+    e = 0;
+    fork
+      forever begin @(posedge clk_axi_m); e++; end
+      wait (!chip_run);
+    join_any
+    disable fork;
+    `CHECK(e <= 3, $sformatf("chip_run low %0d clk_axi edges after the chip reset", e))
   end
 
   // ---------------------------------------------------------------- core model on the gated clock
@@ -109,10 +146,6 @@ module tb_sys;
   // ---------------------------------------------------------------- AXI port checks
   logic [31:0] rdata_hold;
   logic bvalid_last = 0, rvalid_last = 0, bready_last = 0, rready_last = 0;
-  // The simulator applies a level reset to a flip-flop only at an edge, so a
-  // random start state may show until the first clk_axi edge in reset.
-  bit checks_on = 0;
-  initial #20 checks_on = 1;
   always @(posedge clk_axi) if (checks_on) begin
     if (!rst_regs_n || !rst_axi_n) begin
       `CHECK(!axi_awready && !axi_wready && !axi_arready, "ready high while the register block is in reset")
@@ -217,7 +250,7 @@ module tb_sys;
       begin
         case (bit_index)
           0: @(negedge u_clkrst.core_release);
-          1: @(negedge u_clkrst.chip_release);
+          1: @(negedge u_clkrst.chip_request_n);
           2: @(negedge u_clkrst.sym_release);
           3: @(negedge u_clkrst.regs_release);
         endcase
@@ -225,7 +258,7 @@ module tb_sys;
         `CHECK(t_assert > b_handshake, {name, " soft reset started before the B handshake"})
         case (bit_index)
           0: @(posedge u_clkrst.core_release);
-          1: @(posedge u_clkrst.chip_release);
+          1: @(posedge u_clkrst.chip_request_n);
           2: @(posedge u_clkrst.sym_release);
           3: @(posedge u_clkrst.regs_release);
         endcase
@@ -240,7 +273,7 @@ module tb_sys;
       2: `CHECK(!rst_sym_n, "rst_sym_n not asserted by the symbol soft reset")
       3: `CHECK(!rst_regs_n, "rst_regs_n not asserted by the AXI soft reset")
     endcase
-    wait_axi(12);
+    wait_axi(bit_index == 1 ? 20 : 12);
     `CHECK(rst_core_n && rst_chip_n && rst_sym_n && rst_regs_n, {name, " soft reset: a domain still in reset"})
     `CHECK(releases["core"] == other_core + (bit_index == 0), {name, " soft reset: core reset count"})
     `CHECK(releases["chip"] == other_chip + (bit_index == 1), {name, " soft reset: chip reset count"})
@@ -255,8 +288,8 @@ module tb_sys;
     // register table
     rw_regs.push_back('{12'h010, 32'h0000_000F, 32'h0});
     rw_regs.push_back('{12'h014, 32'h0000_000F, 32'h3});
-    rw_regs.push_back('{12'h018, 32'hFFFF_FFFF, 32'h1000});
-    rw_regs.push_back('{12'h01C, 32'h0000_000F, 32'h6});
+    rw_regs.push_back('{12'h018, 32'hFFFF_FFFF, NOISE_INIT_VALUE});
+    rw_regs.push_back('{12'h01C, 32'h0000_000F, 32'h5});
     rw_regs.push_back('{12'h020, 32'h0003_FFFF, 32'h1});
     rw_regs.push_back('{12'h024, 32'h0000_01FF, 32'h0});
     rw_regs.push_back('{12'h028, 32'((64'(1) << NUM_CODES) - 1), 32'((64'(1) << NUM_CODES) - 1)});
@@ -266,7 +299,11 @@ module tb_sys;
     // power-on reset, 250 ns with every clock running
     #250;
     por_n = 1;
-    wait_axi(20);
+
+    // The chip domain is last, at most six clk_chip edges after por_n (its
+    // por synchronizer, then the monitor or the request synchronizer), and
+    // chip_run follows two clk_axi edges later.
+    wait_axi(25);
     `CHECK(rst_core_n && rst_axi_n && rst_chip_n && rst_sym_n && rst_regs_n && rst_chip_por_n && rst_bist_n, "a domain still in reset after por_n")
     `CHECK(chip_clock_seen && sym_clock_seen && core_run && chip_run && sym_run, "status after por_n")
     `CHECK(!irq && stop_ack == 0, "irq or stop_ack after reset")
@@ -280,9 +317,7 @@ module tb_sys;
     // reset values, ID, unmapped, STATUS
     expect_read(12'h000, 32'h4644_0100, "ID");
     expect_read(12'h004, 32'h0, "SOFT_RESET reads 0");
-    expect_read(12'h00C, 32'h4, "IRQ_STATUS has the chip restart of power-up");
-    axi_write(12'h00C, 32'h4);
-    expect_read(12'h00C, 32'h0, "IRQ_STATUS cleared");
+    expect_read(12'h00C, 32'h0, "IRQ_STATUS after power-up, the chip domain's start is no restart");
     check_all("reset values");
     for (int i = 0; i < 6; i++) begin
       logic [11:0] a;
@@ -446,7 +481,7 @@ module tb_sys;
           axi_write(12'h014, 32'h9);
           begin axi_read(12'h018, d); end
         join
-        `CHECK(d == 32'h1000, $sformatf("NOISE_INIT after the AXI soft reset reads %h", d))
+        `CHECK(d == NOISE_INIT_VALUE, $sformatf("NOISE_INIT after the AXI soft reset reads %h", d))
       end
     join
     model_reset();
@@ -519,7 +554,7 @@ module tb_sys;
       join_any
       disable fork;
       $display("chip domain left reset on the clk_chip edge %0d after the clock returned", n);
-      `CHECK(n >= 3 && n <= 5, "chip release edge count")
+      `CHECK(n == 3 || n == 4, "chip release edge count")
       wait_axi(4);
       expect_read(12'h008, 32'h3E, "STATUS after the chip clock returned");
       expect_read(12'h00C, 32'h4, "chip restart event");
@@ -542,7 +577,7 @@ module tb_sys;
       join_any
       disable fork;
       $display("symbol domain left reset on the clk_sym edge %0d after the clock returned", n);
-      `CHECK(n >= 3 && n <= 9, "symbol release edge count")
+      `CHECK(n == 5 || n == 6, "symbol release edge count")
       wait_axi(4);
       expect_read(12'h008, 32'h3E, "STATUS after the symbol clock returned");
       expect_read(12'h00C, 32'h0, "no chip restart from the symbol clock");
@@ -551,8 +586,9 @@ module tb_sys;
     // BIST holds the core and chip domains in reset; leaving it is a chip restart
     @(posedge clk_core); #0.5; bist_en = 1;
     wait_axi(3);
-    `CHECK(!rst_core_n && !rst_chip_n && rst_sym_n && rst_regs_n && rst_bist_n, "BIST reset hold")
+    `CHECK(!rst_core_n && rst_sym_n && rst_regs_n && rst_bist_n, "BIST reset hold")
     wait_axi(100);
+    `CHECK(!rst_core_n && !rst_chip_n, "BIST reset hold of the core and chip domains")
     @(posedge clk_core); #0.5; bist_en = 0;
     wait (rst_core_n && rst_chip_n);
     wait_axi(4);
@@ -564,12 +600,12 @@ module tb_sys;
       axi_write(12'h004, 32'hF);
       begin
         @(negedge u_clkrst.regs_release);
-        `CHECK(!u_clkrst.core_release && !u_clkrst.chip_release && !u_clkrst.sym_release, "soft resets not together")
+        `CHECK(!u_clkrst.core_release && !u_clkrst.chip_request_n && !u_clkrst.sym_release, "soft resets not together")
       end
     join
     wait (rst_regs_n && rst_core_n && rst_chip_n && rst_sym_n);
     #1;
-    expect_read(12'h018, 32'h1000, "NOISE_INIT after all soft resets");
+    expect_read(12'h018, NOISE_INIT_VALUE, "NOISE_INIT after all soft resets");
     axi_write(12'h00C, 32'hF);
 
     // por_n in mid-transfer: a read waits for rready when por_n falls
@@ -587,6 +623,8 @@ module tb_sys;
     #1;
     expect_read(12'h000, 32'h4644_0100, "ID in the first cycle after por_n");
     wait (rst_core_n && rst_chip_n && rst_sym_n);
+    wait_axi(4);
+    expect_read(12'h00C, 32'h0, "IRQ_STATUS after the second por_n");
 
     // test mode: scan clock on every root, resets from por_n
     wait_axi(5);
@@ -605,8 +643,10 @@ module tb_sys;
     `CHECK(rst_core_n && rst_axi_n && rst_chip_n && rst_sym_n && rst_regs_n && rst_chip_por_n && rst_bist_n, "test-mode resets follow por_n high")
 
     `CHECK(releases["core"] >= 5 && releases["chip"] >= 4 && releases["sym"] >= 3 && releases["regs"] >= 2, "too few reset releases seen")
-    $display("releases: core %0d chip %0d sym %0d regs %0d axi %0d bist %0d chip_por %0d", releases["core"], releases["chip"],
-             releases["sym"], releases["regs"], releases["axi"], releases["bist"], releases["chip_por"]);
+    `CHECK(chip_requests_timed >= 3, $sformatf("only %0d chip requests timed", chip_requests_timed))
+    $display("releases: core %0d chip %0d sym %0d regs %0d axi %0d bist %0d chip_por %0d; chip requests timed %0d",
+             releases["core"], releases["chip"], releases["sym"], releases["regs"], releases["axi"], releases["bist"],
+             releases["chip_por"], chip_requests_timed);
     if (errors == 0) $display("tb_sys PASS");
     else $error("tb_sys FAIL %0d errors", errors);
     $finish;
