@@ -45,6 +45,8 @@ FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.
 PLACE_SCRIPTS     := flow/place.tcl flow/scan.tcl flow/checks.tcl
 CTS_SCRIPTS       := flow/cts.tcl flow/scan_clock.tcl flow/clocks.tcl
 ROUTE_SCRIPTS     := flow/route.tcl
+FLOW_ECO          ?= flow/eco_timing.tcl
+ECO_SCRIPTS       := flow/extract.tcl flow/eco.tcl flow/clocks.tcl $(FLOW_ECO) flow/eco_shift.tcl
 FINISH_SCRIPTS    := flow/finish.tcl flow/merge_gds.py
 STAGE_LOG     = $(BUILD)/logs/$@.log
 
@@ -69,7 +71,8 @@ $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(LAYOUT_INPUTS) $(FLOORPLAN_SC
 $(eval $(call stamp,place,$(BUILD)/2_floorplan.odb $(LAYOUT_INPUTS) $(PLACE_SCRIPTS),$(BUILD)/2_floorplan.odb))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb $(LAYOUT_INPUTS) $(CTS_SCRIPTS),$(BUILD)/3_place.odb))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb $(LAYOUT_INPUTS) $(ROUTE_SCRIPTS),$(BUILD)/4_cts.odb))
-$(eval $(call stamp,finish,$(BUILD)/5_route.odb $(LAYOUT_INPUTS) $(FINISH_SCRIPTS),$(BUILD)/5_route.odb))
+$(eval $(call stamp,eco,$(BUILD)/5_route.odb $(LAYOUT_INPUTS) $(ECO_SCRIPTS),$(BUILD)/5_route.odb))
+$(eval $(call stamp,finish,$(BUILD)/5_eco.odb $(LAYOUT_INPUTS) $(FINISH_SCRIPTS),$(BUILD)/5_eco.odb))
 
 # Synthesis
 synth: $(BUILD)/1_synth.v
@@ -101,6 +104,18 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sum
 	$(PNR_RUN) flow/route.tcl > $(BUILD)/logs/route.log 2>&1 || (tail -30 $(BUILD)/logs/route.log; exit 1)
 	@grep -E '^route' $(BUILD)/logs/route.log
 
+# ECO stage on the routed database: a round in each mode, each timed on the
+# extraction of the round before
+eco: $(BUILD)/5_eco.odb
+$(BUILD)/5_eco.odb: $(BUILD)/eco.sum
+	ECO_FROM=5_route $(PNR_RUN) flow/extract.tcl > $(BUILD)/logs/eco_extract.log 2>&1 || (tail -30 $(BUILD)/logs/eco_extract.log; exit 1)
+	ECO_FROM=5_route ECO_TO=5_1_eco ECO_SDC=$(FLOW_SDC) FLOW_ECO=$(FLOW_ECO) \
+	    $(PNR_RUN) flow/eco.tcl > $(BUILD)/logs/eco_func.log 2>&1 || (tail -30 $(BUILD)/logs/eco_func.log; exit 1)
+	ECO_FROM=5_1_eco $(PNR_RUN) flow/extract.tcl > $(BUILD)/logs/eco_extract_shift.log 2>&1 || (tail -30 $(BUILD)/logs/eco_extract_shift.log; exit 1)
+	ECO_FROM=5_1_eco ECO_TO=5_eco ECO_SDC=$(SHIFT_SDC) FLOW_ECO=flow/eco_shift.tcl \
+	    $(PNR_RUN) flow/eco.tcl > $(BUILD)/logs/eco_shift.log 2>&1 || (tail -30 $(BUILD)/logs/eco_shift.log; exit 1)
+	@grep -hE '^eco' $(BUILD)/logs/eco_func.log $(BUILD)/logs/eco_shift.log
+
 finish: $(BUILD)/6_final.gds
 $(BUILD)/6_final.gds: $(BUILD)/finish.sum
 	$(PNR_RUN) flow/finish.tcl > $(BUILD)/logs/finish.log 2>&1 || (tail -30 $(BUILD)/logs/finish.log; exit 1)
@@ -115,13 +130,6 @@ views: $(BUILD)/6_final.gds
 	done
 	cp $(BUILD)/6_final.gds $(BUILD)/views/fde.gds
 	cp constraints/fde_func.sdc constraints/fde_shift.sdc $(BUILD)/views/
-
-# ECO round on the routed database; FLOW_ECO names the script of edits
-FLOW_ECO ?= flow/eco_timing.tcl
-eco: $(BUILD)/6_final.gds
-	FLOW_ECO=$(FLOW_ECO) $(PNR_RUN) flow/eco.tcl > $(BUILD)/logs/eco.log 2>&1 || (tail -30 $(BUILD)/logs/eco.log; exit 1)
-	@grep -E '^eco' $(BUILD)/logs/eco.log
-	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_eco.def $(BUILD)/6_eco.gds $(CELL_GDS) $(MACRO_GDS)
 
 # Layout picture of the latest routed design, else the placed one
 PICTURE_DEF ?= $(firstword $(wildcard $(BUILD)/6_final.def $(BUILD)/3_place.def))
@@ -140,7 +148,7 @@ signoff:
 # Gray counts at both corners, utilization of the L-shaped core
 GRAY_COUNTS ?= 4
 CHECK_LOG    = $(BUILD)/checks
-checks: $(BUILD)/6_final.gds
+checks: $(BUILD)/6_final.gds xcheck scan-sim
 	@rm -rf $(CHECK_LOG) && mkdir -p $(CHECK_LOG); status=0; \
 	for corner in slow fast; do \
 	    for mode in func shift; do \
@@ -153,12 +161,34 @@ checks: $(BUILD)/6_final.gds
 	$(PNR_RUN) scripts/check_utilization.tcl > $(CHECK_LOG)/utilization.log 2>&1 || status=1; \
 	grep -h -E '^(check|fail):|^Error' $(CHECK_LOG)/*.log; exit $$status
 
+# Own simulations: the RTL in four states from power-up, and a shift through
+# every scan chain of the final netlist with the lengths that the stitch reported
+SIMCHK       := build/simchk
+SCAN_NETLIST ?= $(BUILD)/6_final.v
+SCAN_REPORT  ?= $(BUILD)/logs/place.log
+SIM_MODELS    = $(addprefix $(PDK_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
+                $(addprefix $(PDK_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(addsuffix .v,$(MACROS)))
+
+.PHONY: xcheck scan-sim
+xcheck:
+	SIM_RUN="$(SIM_RUN)" SIM_MODELS="$(SIM_MODELS)" scripts/xcheck.sh $(RTL_LIST) $(SIMCHK)/xcheck
+
+scan-sim: $(BUILD)/6_final.gds
+	SIM_RUN="$(SIM_RUN)" SIM_MODELS="$(SIM_MODELS)" scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(SIMCHK)/scan_shift
+
+# Unit testbenches in Verilator; UNIT_FLAGS=--full adds the long runs and mutants
+UNIT_FLAGS ?=
+.PHONY: unit
+unit:
+	scripts/unit_tests.sh $(UNIT_FLAGS)
+
 # Continuous integration: synthesis through global placement, then the
 # equivalence proof, the early sign-off and the floorplan check
 # Continuous integration: model self-check, sign-off of the RTL and bench,
 # the flow through global placement with its gates, equivalence and early
 # sign-off, and the floorplan check
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check function
 ci: model-check function ci-flow

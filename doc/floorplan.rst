@@ -22,11 +22,11 @@ Outline
 The outline is sized at 52% utilization of the L-shaped core, cells and macros
 together, for the layout as routed. The flow takes the synthesized cell area
 ``A`` and adds the scan swap exactly (the area difference of each flip-flop
-and its scan twin, 14.5 um2 for ``sg13g2_dfrbpq_1``) and then 18% for the
-clock tree, timing repair and hold cells. With ``M`` the macro area, the core
-must hold::
+and its scan twin, 14.5 um2 for ``sg13g2_dfrbpq_1``) and then the growth ``g``
+that the clock trees, timing repair and hold repair in both modes add to the
+scan netlist. With ``M`` the macro area, the core must hold::
 
-    core = ((A + scan) * 1.18 + M) / 0.52
+    core = ((A + scan) * (1 + g) + M) / 0.52
 
 The core is the die less margins of 15.36 um (32 sites) at the sides and
 15.12 um (4 rows) at the top and bottom, and the notch is the same in both.
@@ -35,12 +35,35 @@ For a die of height ``h`` and width ``1.6 h`` the L-shaped core is::
     core = (1.6 h - 30.72)(h - 30.24) - 0.4 * 0.35 * 1.6 h^2
 
 which the floorplan script solves for ``h`` and then rounds to whole rows and
-sites. The macros total 0.738 mm2. For example, 0.75 mm2 of synthesized cells
-with 2,330 flip-flops gives 0.784 mm2 after the scan swap and 0.925 mm2 as
-routed, so the core is 3.20 mm2 and the die 2,485.9 x 1,553.6 um with a notch
-of 994.6 x 544.3 um. The outline is fixed at RTL freeze from the measured
-area. The floorplan check in CI recomputes the utilization from the placed
-cells and fails outside 52% plus or minus 2 points.
+sites.
+
+The growth was measured on the routed design. With NUM_CODES = 8, synthesis
+gives ``A`` = 906,238 um2 with 9,242 flip-flops, and the scan swap adds
+134,150 um2, so the scan netlist holds 1,040,388 um2. The routed layout held
+1,181,777 um2 of cells, 13.6% more, of which the ECO round's shift-mode hold
+repair is about a third. We therefore take ``g`` = 0.13. With ``M`` = 737,705
+um2 the core must hold 3,679,507 um2, and the rounded outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die, width x height
+     - 2,661.12 x 1,663.20 um
+   * - notch, width x height
+     - 1,064.64 x 582.12 um (40.0% and 35.0%)
+   * - die area
+     - 3,806,227 um2
+   * - L-shaped core
+     - 3,675,590 um2
+   * - utilization as routed
+     - 52.2% (71,940 cells, 1,181,777 um2, and the macros)
+
+A first guess of 18% left the routed layout at 49.7%, and 11% at 52.6%. The
+outline is fixed at RTL freeze from the measured area. The floorplan check
+in CI recomputes the utilization from the placed cells and fails outside 52%
+plus or minus 2 points.
 
 .. list-table::
    :header-rows: 1
@@ -50,11 +73,13 @@ cells and fails outside 52% plus or minus 2 points.
    * - utilization of the L-shaped core
      - 52%
    * - growth after the scan swap (tree, repair, hold)
-     - 18%
+     - 13%
    * - core margin, x and y
      - 15.36 um, 15.12 um
    * - macro halo
      - 40 um
+   * - routing channel east of the delay lines
+     - 60 um
    * - south band without macros
      - 200 um
 
@@ -94,15 +119,16 @@ instance name and placed from the core edges and the other macros.
      - R0
      - chip domain and FFT input, south
    * - u_fft_dl256
-     - east edge, 120 um of FFT input rows below the chip buffer
+     - 60 um from the east edge, 120 um of FFT input rows below the chip
+       buffer
      - MX
      - FFT input stages, north
    * - u_fft_dl128
-     - east edge, back to back with u_fft_dl256
+     - 60 um from the east edge, back to back with u_fft_dl256
      - R0
      - FFT stage 2, south
    * - u_fft_dl64
-     - east edge, 140 um of FFT stage rows below u_fft_dl128
+     - 60 um from the east edge, 140 um of FFT stage rows below u_fft_dl128
      - MX
      - FFT stage 3, north
 
@@ -147,6 +173,19 @@ Pins
 
 The south edge carries 256 signal pins, about one every 9 um. Pins keep 40 um
 from the die's corners.
+
+Synchronizers
+-------------
+
+After the timing-driven placement every synchronizer's first stage is moved
+onto the register that it samples and legalized beside it, so that the bits
+of one Gray count leave their domain together. That covers 35 first stages:
+the two chip-domain counts (10 and 9 bits), the two FIFO pointers (6 bits
+each), the two clock monitor toggles, the symbol side's run flag and the chip
+domain's reset request. Registers between clk_axi and clk_core are no
+synchronizers, since the two come from one PLL. The second stage stays with
+the logic that reads it, and the path between the stages is timed in the
+destination domain.
 
 Power grid
 ----------
@@ -194,14 +233,26 @@ that already drives 8 loads is passed over. For example, a 512x32 memory whose
 registers sit on a leaf two levels below a ``sg13g2_buf_8`` is hung on the
 net above that buffer through a ``sg13g2_buf_4``.
 
-clk_axi is timed together with clk_core, so its tree is delayed at its root,
-below the mux, by delay cells until its mean insertion is within 0.1 ns of
-that of clk_core. clk_chip and clk_sym are delayed the same way, because in
-shift mode clk_scan reaches every register through all four trees at once.
-The wire from the clk_scan pin to the four muxes is then buffered in a session
-with the shift constraints, each mux input is delayed to the latest tree, and
-hold is repaired on the chains there. The functional constraints hold scan_en
-low, so the chains get no hold repair otherwise.
+The pipeline gates of the FFT, estimator, weight unit, equalizer, feed,
+scrambler and symbol FIFO hang below the stop gate. The tree builder treats
+each gate as one sink and balances the registers behind it only coarsely. On
+one placement it hung the FFT gate on the root net 550 um away, with 0.62 ns
+of slew at its clock pin, and its 4,061 registers came 0.5 ns after the free
+ones. After the build the script therefore compares the mean arrival behind
+each gate with that of the free registers. A late gate gets a driver of its
+own, on the net, at the place and in the size that bring it nearest, and an
+early gate gets delay cells at its clock pin.
+
+clk_axi is timed together with clk_core, so it is delayed by delay cells at
+the functional input (A0) of its test mux until its mean insertion is within
+0.1 ns of that of clk_core. clk_chip and clk_sym are delayed the same way,
+because in shift mode clk_scan reaches every register through all four trees
+at once. The tree builder copies a test mux where its loads lie far apart (up
+to six copies of the clk_axi mux), so each copy is delayed for its own
+registers. The wire from the clk_scan pin to the muxes is then buffered in a
+session with the shift constraints, each mux input (A1) is delayed to the
+latest tree, and hold is repaired on the chains there. The functional
+constraints hold scan_en low, so the chains get no hold repair otherwise.
 
 The constraints are read again once the trees stand, since the port budgets
 count from the mean clock arrival at the registers. Hold is then repaired at
@@ -209,12 +260,38 @@ the slow and the fast corner with a margin of 0.1 ns, which the SRAM inputs
 need after extraction. Our own checks read the skew, the insertion and each
 SRAM port's lead from the final layout at both corners.
 
+The tree stage aims each SRAM lead at 0.28 ns, above the middle of its range,
+since the routed leads came out 0.03 to 0.05 ns under the placement estimates
+on every port.
+
+ECO stage
+---------
+
+The routed design is extracted in a session of its own (extraction drops the
+router's patches from the database it reads) and then gets one ECO round in
+each mode, each on the extraction of the round before. The functional round
+gives every SRAM clock buffer whose lead lies within 0.025 ns of either end of
+its range the size that brings the lead nearest the middle, and repairs slew,
+setup and hold. Hanging such a buffer on another net of the tree was tried as
+well, and was dropped, because the added load moved the branch that clocks
+other ports' registers by up to 0.2 ns. The
+shift round delays the test mux inputs (A1) again on the extracted wires and
+repairs hold, which covers the scan chains, the functional paths between the
+domains that shift mode times on one clock, and removal at the reset
+synchronizers that por_n clears directly. Each round ends with incremental
+global and detailed routing and new fill. The final stage extracts the result
+and writes the database, DEF, netlist and GDS.
+
+The GDS is streamed with the platform's layer map and reader settings, so that
+routing, pins and labels land on the kit's layer numbers, and every cell and
+macro takes its own GDS in place of its LEF abstract.
+
 Routing
 -------
 
 Global routing uses Metal1 to Metal5 with the tracks above and the
 adjustments of the settings (0.9 on Metal1, whose rails fill it under every
-row, 0.65 on Metal2, 0.5 on Metal3 and 0.15 above). Clocks route on Metal2 to
+row, 0.6 on Metal2, 0.5 on Metal3 and 0.15 above). Clocks route on Metal2 to
 Metal5. Antennas are repaired on the global routes with ``sg13g2_antennanp``
 diodes and a ratio margin of 30%. Fill cells go in before detailed routing,
 and the kit's decap cells are left out, since they break Metal1 spacing
@@ -225,6 +302,15 @@ The channel between u_fft_dl128 and u_fft_dl64 was 100 um. Both memories turn
 their 64 data pins into it, and after the two halos only 20 um of rows were
 left, so global routing overflowed at both ends of the channel. At 140 um it
 routes without overflow.
+
+The BIST write data and the wires from the south band into that channel have
+no way past the delay lines but round their ends. With the delay lines flush
+with the east edge, the 15 um margin beside u_fft_dl64 was their only way, and
+the first global route ended 130 tracks over there. At 40 um back from the
+east edge, with Metal2 adjusted by 0.6 in place of 0.65, the first global
+route still ended 10 to 20 tracks over in the margin on some placements, since
+the BIST data and the masks of u_fft_dl64 come up that side. At 60 um it ends
+without overflow.
 
 Scan
 ----
@@ -239,3 +325,7 @@ flip-flops than half a chain joins the next smallest, and a lockup latch
 sits at the change. Within a domain the chain runs up and down columns of
 50 um. No chain ends on a synchronizer's first stage, since that stage may
 drive nothing but the second one.
+
+The scan inputs get their port buffers after the timing-driven placement,
+which had taken out buffers put in before it, and dont_touch keeps them
+through the later repairs.

@@ -139,9 +139,7 @@ proc clock_pin {inst pin} {
 # clocks most of its registers, and picks the level and cell that set the pin
 # nearest the planned lead on those registers.
 proc attach_macro_clocks {ports} {
-    set offset_low [lindex $::fde(sram_clock_lead) 0]
-    set offset_high [lindex $::fde(sram_clock_lead) 1]
-    set target [expr {($offset_low + $offset_high) / 2.0}]
+    set target $::fde(sram_lead_aim)
     foreach item $ports {
         lassign $item inst port pins registers
         set leaves {}
@@ -151,16 +149,13 @@ proc attach_macro_clocks {ports} {
             lappend register_pins [clock_pin $register CLK]
         }
         set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-        set ancestors {}
         set net [[block] findNet $leaf]
+        set ancestors [list $net]
         while {1} {
             set driver [driver_of $net]
             if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} break
             set net [[[$driver getInst] findITerm A] getNet]
             lappend ancestors $net
-        }
-        if {![llength $ancestors]} {
-            error "clocks: leaf $leaf of [$inst getName] has no buffer above it"
         }
         set name [regsub -all {[^A-Za-z0-9]} "[$inst getName]_${port}" _]
         set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $::fde(sram_clock_cells) 0]] ${name}_clock_buffer]
@@ -178,69 +173,42 @@ proc attach_macro_clocks {ports} {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-        # Climb from the leaf until some cell gives the lead, then take the
-        # cell nearest the middle of the range. A net at the fanout limit is
-        # passed over.
+        # Climb from the leaf until some cell gives the lead, and take the
+        # level and cell nearest the middle of the range. A net at the fanout
+        # limit is passed over.
         set choice ""
+        set best_error 1e9
         foreach parent $ancestors {
             if {[llength [$parent getITerms]] - 1 >= $::fde(max_fanout)} continue
             [$buffer findITerm A] connect $parent
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            estimate_parasitics -placement
-            set best ""
-            set best_error 1e9
+            refresh_parasitics
             foreach cell $::fde(sram_clock_cells) {
                 $buffer swapMaster [[ord::get_db] findMaster $cell]
                 set offset [expr {[mean_arrival $register_pins] - [mean_arrival [list $macro_pin]]}]
                 set error [expr {abs($offset - $target)}]
                 if {$error < $best_error} {
-                    set best $cell
+                    set choice [list $parent $cell]
                     set best_error $error
                 }
             }
-            set choice [list $parent $best]
-            if {$best_error <= ($offset_high - $offset_low) / 2.0} break
             [$buffer findITerm A] disconnect
+            if {$best_error <= $::fde(lead_guard)} break
         }
         if {$choice eq ""} {
             error "clocks: no net above $leaf of [$inst getName] has room for its clock"
         }
         lassign $choice parent best
-        if {[[$buffer findITerm A] getNet] eq "NULL"} {
-            [$buffer findITerm A] connect $parent
-        }
+        [$buffer findITerm A] connect $parent
         $buffer swapMaster [[ord::get_db] findMaster $best]
-        estimate_parasitics -placement
+        refresh_parasitics
         set offset [expr {[mean_arrival $register_pins] - [mean_arrival [list $macro_pin]]}]
         set parent [[$buffer findITerm A] getNet]
         puts [format "cts: %s port %s on %s under %s (fanout %d), %d registers, lead %.3f ns" \
             [$inst getName] $port $best [$parent getName] [expr {[llength [$parent getITerms]] - 1}] \
             [llength $registers] $offset]
     }
-}
-
-# Clock root net below a port's test mux; the builder may have buffered the
-# wire from the port to the mux
-proc root_net {port} {
-    set net [[[block] findBTerm $port] getNet]
-    for {set depth 0} {$depth < 4} {incr depth} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match sg13g2_mux2* $master]} {
-                return [[$inst findITerm X] getNet]
-            }
-            if {[string match sg13g2_buf* $master]} {
-                set next [[$inst findITerm X] getNet]
-            }
-        }
-        if {$next eq ""} break
-        set net $next
-    }
-    error "clocks: no test mux on $port"
 }
 
 # Register and SRAM clock pins of a clock; the clock gates are part of the tree
@@ -255,25 +223,44 @@ proc clock_sinks {clock} {
     return $pins
 }
 
-# Delays the root of a clock, below its test mux, until its mean insertion is
-# within the tolerance of another clock's
-proc balance_clock {clock reference} {
-    set goal [mean_arrival [clock_sinks $reference]]
-    set sinks [clock_sinks $clock]
-    set root [root_net $clock]
-    set loads {}
-    foreach iterm [$root getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
+# Test muxes that a clock port reaches on one input (A0 functional, A1 scan),
+# through the buffers on its wire; the tree builder may have copied a mux
+proc port_muxes {port pin} {
+    set muxes {}
+    set nets [list [[[block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+                if {[[$iterm getMTerm] getName] eq $pin} {
+                    lappend muxes $inst
+                }
+            } elseif {[is_buffer $inst]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
         }
     }
-    if {[llength $loads] != 1} {
-        error "clocks: the root of $clock has [llength $loads] loads, not one buffer"
+    if {![llength $muxes]} {
+        error "clocks: no test mux on $port"
     }
-    set load [lindex $loads 0]
-    set added [delay_clock_pin [$load getInst] [[$load getMTerm] getName] $sinks $goal]
-    puts [format "cts: %s mean insertion %.3f ns against %s %.3f ns, %d delay cells" \
-        $clock [mean_arrival $sinks] $reference $goal $added]
+    return $muxes
+}
+
+# Delays a clock at the functional input of each of its test muxes until the
+# mean insertion behind that mux is within the tolerance of another clock's.
+# The delay stands ahead of the mux, so shift mode does not see it.
+proc balance_clock {clock reference} {
+    set goal [mean_arrival [clock_sinks $reference]]
+    foreach mux [port_muxes $clock A0] {
+        set sinks [tree_sinks [[$mux findITerm X] getNet]]
+        if {![llength $sinks]} continue
+        set added [delay_clock_pin $mux A0 $sinks $goal]
+        puts [format "cts: %s at %s, %d sinks, mean insertion %.3f ns against %s %.3f ns, %d delay cells" \
+            $clock [$mux getName] [llength $sinks] [mean_arrival $sinks] $reference $goal $added]
+    }
 }
 
 # Register and SRAM clock pins in the tree below a net
@@ -311,7 +298,7 @@ proc delay_clock_pin {inst pin sinks goal} {
         set buffer [insert_buffer -load_pins [list "[$inst getName]/$pin"] -buffer_cell [lindex $::fde(balance_cells) 0] \
             -buffer_name [$inst getName]_${pin}_delay -net_name [$inst getName]_${pin}_delayed]
         set cell [[block] findInst [get_full_name $buffer]]
-        estimate_parasitics -placement
+        refresh_parasitics
         set best ""
         set best_gap $gap
         foreach master $::fde(balance_cells) {
@@ -333,4 +320,191 @@ proc delay_clock_pin {inst pin sinks goal} {
         set pin A
     }
     return $added
+}
+
+# Clock gate of the root (the stop gate) or a pipeline gate below it
+proc gate_parent {inst} {
+    return [source_behind [[$inst findITerm CLK] getNet]]
+}
+
+# Nets from a clock pin's own net up through the tree's buffers to the gate or
+# mux that drives them
+proc tree_ancestors {net} {
+    set nets [list $net]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Takes away buffers of the tree that a move has left without loads
+proc prune_tree_net {net} {
+    while {[llength [$net getITerms]] == 1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_buffer [$driver getInst]]} return
+        set inst [$driver getInst]
+        set above [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $above
+    }
+}
+
+# Pipeline gates
+# The builder treats each pipeline gate as one sink of the tree above it and
+# balances the registers below it only coarsely against the free registers, so
+# a large gated unit came out 0.5 ns late. Each gate whose registers are late
+# gets a driver of its own, on the net, at the place (by the gate or by that
+# net's driver) and in the size that bring their mean arrival nearest the free
+# registers'. Gates that are early are delayed at their clock pin.
+proc balance_gates {clock} {
+    set gates {}
+    set free {}
+    foreach pin [clock_sinks $clock] {
+        set inst [[block] findInst [get_full_name [get_property $pin instance]]]
+        set name [lindex [split [get_full_name $pin] /] end]
+        set gate [source_behind [[$inst findITerm $name] getNet]]
+        if {$gate ne "" && [is_clock_gate $gate] && [gate_parent $gate] ne "" && [is_clock_gate [gate_parent $gate]]} {
+            dict set gates [$gate getName] $gate
+        } else {
+            lappend free $pin
+        }
+    }
+    if {![llength $free] || ![dict size $gates]} {
+        return
+    }
+    set goal [mean_arrival $free]
+    puts [format "cts: %s free registers %d, mean insertion %.3f ns" $clock [llength $free] $goal]
+
+    dict for {name gate} $gates {
+        set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+        set start [mean_arrival $sinks]
+        if {$start < $goal - $::fde(balance_tolerance)} {
+            set added [delay_clock_pin $gate CLK $sinks $goal]
+            puts [format "cts: %s %d sinks, mean insertion %.3f to %.3f ns, %d delay cells" \
+                $name [llength $sinks] $start [mean_arrival $sinks] $added]
+            continue
+        }
+        if {$start < $goal + $::fde(balance_tolerance)} continue
+
+        set old [[$gate findITerm CLK] getNet]
+        set ancestors [tree_ancestors $old]
+        set base [regsub -all {[^A-Za-z0-9]} $name _]
+        set driver [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $::fde(cts_buffers) 0]] ${base}_clock_driver]
+        set net [odb::dbNet_create [block] ${base}_clock]
+        $net setSigType CLOCK
+        [$gate findITerm CLK] disconnect
+        [$driver findITerm X] connect $net
+        [$gate findITerm CLK] connect $net
+        lassign [$gate getLocation] gate_x gate_y
+
+        set best ""
+        set best_error [expr {abs($start - $goal)}]
+        foreach parent $ancestors {
+            if {[llength [$parent getITerms]] - 1 >= $::fde(max_fanout)} continue
+            set places [list [list $gate_x $gate_y]]
+            set source [driver_of $parent]
+            if {$source ne ""} {
+                lappend places [[$source getInst] getLocation]
+            }
+            [$driver findITerm A] connect $parent
+            foreach place $places {
+                $driver setLocation {*}$place
+                $driver setPlacementStatus PLACED
+                foreach cell [concat $::fde(cts_root_buffer) $::fde(cts_buffers)] {
+                    $driver swapMaster [[ord::get_db] findMaster $cell]
+                    refresh_parasitics
+                    set error [expr {abs([mean_arrival $sinks] - $goal)}]
+                    if {$error < $best_error} {
+                        set best [list $parent $place $cell]
+                        set best_error $error
+                    }
+                }
+            }
+            [$driver findITerm A] disconnect
+        }
+
+        if {$best eq ""} {
+            [$gate findITerm CLK] disconnect
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            [$gate findITerm CLK] connect $old
+            puts [format "cts: %s %d sinks, mean insertion %.3f ns, no earlier net" $name [llength $sinks] $start]
+            continue
+        }
+        lassign $best parent place cell
+        [$driver findITerm A] connect $parent
+        $driver setLocation {*}$place
+        $driver swapMaster [[ord::get_db] findMaster $cell]
+        prune_tree_net $old
+        refresh_parasitics
+        puts [format "cts: %s %d sinks, mean insertion %.3f to %.3f ns, driven by %s under %s" \
+            $name [llength $sinks] $start [mean_arrival $sinks] $cell [$parent getName]]
+    }
+}
+
+# SRAM clock leads on the routed design
+# The leads are set on placement estimates, and legalization, the repairs and
+# the routed wires move them by a few tens of ps. Each port within the guard
+# of either end of its range gets the cell of the list that brings it nearest
+# the middle, timed on the extracted wires. Hanging a port on another net was
+# tried too, and moved the branch that feeds other ports' registers.
+proc trim_macro_clocks {} {
+    lassign $::fde(sram_clock_lead) low high
+    set target [expr {($low + $high) / 2.0}]
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach port {A B} {
+            set clock [$inst findITerm ${port}_CLK]
+            if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+            set driver [driver_of [$clock getNet]]
+            if {$driver eq ""} continue
+            set buffer [$driver getInst]
+            set register_pins {}
+            foreach register [macro_port_registers $inst $port] {
+                lappend register_pins [clock_pin $register CLK]
+            }
+            set macro_pin [clock_pin $inst ${port}_CLK]
+            set start [expr {[mean_arrival $register_pins] - [mean_arrival [list $macro_pin]]}]
+            if {$start >= $low + $::fde(lead_guard) && $start <= $high - $::fde(lead_guard)} continue
+            set best [[$buffer getMaster] getName]
+            set best_error [expr {abs($start - $target)}]
+            foreach cell $::fde(sram_clock_cells) {
+                $buffer swapMaster [[ord::get_db] findMaster $cell]
+                set lead [expr {[mean_arrival $register_pins] - [mean_arrival [list $macro_pin]]}]
+                if {abs($lead - $target) < $best_error} {
+                    set best $cell
+                    set best_error [expr {abs($lead - $target)}]
+                }
+            }
+            $buffer swapMaster [[ord::get_db] findMaster $best]
+            set lead [expr {[mean_arrival $register_pins] - [mean_arrival [list $macro_pin]]}]
+            puts [format "eco: %s port %s lead %.3f to %.3f ns on %s" [$inst getName] $port $start $lead $best]
+        }
+    }
+}
+
+# Shift mode: clk_scan reaches every register through the test muxes, so each
+# mux input is delayed to the latest tree behind them
+proc balance_scan_muxes {} {
+    set goal 0.0
+    set trees {}
+    foreach mux [port_muxes clk_scan A1] {
+        set sinks [tree_sinks [[$mux findITerm X] getNet]]
+        if {![llength $sinks]} continue
+        dict set trees [$mux getName] [list $mux $sinks]
+        set goal [expr {max($goal, [mean_arrival $sinks])}]
+    }
+    if {[dict size $trees] < 4} {
+        error "clocks: clk_scan reaches [dict size $trees] test muxes, fewer than 4"
+    }
+    dict for {name tree} $trees {
+        lassign $tree mux sinks
+        set added [delay_clock_pin $mux A1 $sinks $goal]
+        puts [format "scan clock: %s, %d sinks, mean insertion %.3f ns against %.3f ns, %d delay cells" \
+            $name [llength $sinks] [mean_arrival $sinks] $goal $added]
+    }
 }

@@ -23,6 +23,7 @@ clock_tree_synthesis -root_buf $::fde(cts_root_buffer) -buf_list $::fde(cts_buff
     -max_skew $::fde(cts_max_skew)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+balance_gates clk_core
 attach_macro_clocks $macro_ports
 
 # clk_axi is built to the insertion of clk_core, since the two are timed

@@ -1,7 +1,7 @@
 # Final stage: extracted timing, the final database, DEF and netlist
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 5_route
+load_stage 5_eco
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -78,15 +78,18 @@ proc place_fde_macros {} {
     lassign [put_macro $chip_buffer [expr {$x1 - $width}] [expr {$notch_y - $height}] R0] buffer_x buffer_y
 
     # Delay lines: 256 turned up towards the FFT input, 128 back to back with
-    # it facing down, 64 turned up towards the later stages
+    # it facing down, 64 turned up towards the later stages. They stand back
+    # from the east edge by a routing channel, since the wires from the south
+    # band to their channel overflowed the margin beside them.
     set input_rows 120.0
     set stage_rows 140.0
+    set east [expr {$x1 - $::fde(east_channel)}]
     lassign [macro_size $line256] width height
-    lassign [put_macro $line256 [expr {$x1 - $width}] [expr {$buffer_y - $input_rows - $height}] MX] line256_x line256_y
+    lassign [put_macro $line256 [expr {$east - $width}] [expr {$buffer_y - $input_rows - $height}] MX] line256_x line256_y
     lassign [macro_size $line128] width height
-    lassign [put_macro $line128 [expr {$x1 - $width}] [expr {$line256_y - $height}] R0] line128_x line128_y
+    lassign [put_macro $line128 [expr {$east - $width}] [expr {$line256_y - $height}] R0] line128_x line128_y
     lassign [macro_size $line64] width height
-    lassign [put_macro $line64 [expr {$x1 - $width}] [expr {$line128_y - $stage_rows - $height}] MX] line64_x line64_y
+    lassign [put_macro $line64 [expr {$east - $width}] [expr {$line128_y - $stage_rows - $height}] MX] line64_x line64_y
 
     # Equalized spectrum between the west memories and the FFT, pins down to
     # the FFT output and the despreader

@@ -74,7 +74,9 @@ proc place_fde_pins {} {
     # West edge: symbols north, test south
     set half [expr {$height / 2.0}]
     set_io_pin_constraint -pin_names [port_names {sym_* clk_sym}] -region left:$half-[expr {$height - $gap}]
-    set_io_pin_constraint -pin_names [port_names {scan_* test_mode clk_scan}] -region left:$gap-$half
+    # The test pins stop short of the middle, since the pin placer puts the
+    # last pin of a region on its end, which the floorplan check counts as north
+    set_io_pin_constraint -pin_names [port_names {scan_* test_mode clk_scan}] -region left:$gap-[expr {$half - 5.0}]
 
     place_pins -hor_layers $::fde(pin_layer_h) -ver_layers $::fde(pin_layer_v) -corner_avoidance $gap -min_distance 2 -min_distance_in_tracks
 }

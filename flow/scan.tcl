@@ -93,19 +93,46 @@ proc is_scan_cell {inst} {
     return [expr {[[$inst getMaster] getName] in [dict values $::scan_twins]}]
 }
 
-# A synchronizer's first stage: its D comes from a flip-flop of another domain
+# A synchronizer's first stage: its D comes from a flip-flop of another
+# domain, or from a tie cell in a reset synchronizer
 proc is_first_stage {inst domain} {
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL"} {
         return 0
     }
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [is_scan_cell [$iterm getInst]]} {
-            set source [clock_source [[[$iterm getInst] findITerm CLK] getNet]]
-            return [expr {$source ne $domain}]
+        if {![$iterm isOutputSignal]} continue
+        set source [$iterm getInst]
+        if {[string match sg13g2_tie* [[$source getMaster] getName]]} {
+            return 1
+        }
+        if {[is_scan_cell $source]} {
+            return [expr {[clock_source [[$source findITerm CLK] getNet]] ne $domain}]
         }
     }
     return 0
+}
+
+# Second stage of a synchronizer: the one flip-flop whose D the first stage's
+# Q drives, or nothing where Q goes elsewhere too
+proc second_stage {inst domain} {
+    if {![is_first_stage $inst $domain]} {
+        return ""
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1} {
+        return ""
+    }
+    set load [lindex $loads 0]
+    if {![is_scan_cell [$load getInst]] || [[$load getMTerm] getName] ne "D"} {
+        return ""
+    }
+    return [$load getInst]
 }
 
 proc location_order {cells} {
@@ -213,11 +240,48 @@ proc stitch_scan_chains {} {
                 lappend sequence [list $domain $inst]
             }
         }
-        for {set part 0} {$part < $share} {incr part} {
-            set members [lrange $sequence [expr {$part * $per_chain}] [expr {($part + 1) * $per_chain - 1}]]
-            stitch_chain $chain $members
-            incr chain
+
+        # Each synchronizer's first stage is followed in its chain by its own
+        # second stage, so that the first stage drives that flip-flop alone
+        set names {}
+        foreach item $sequence {
+            dict set names [[lindex $item 1] getName] 1
         }
+        set seconds {}
+        set taken {}
+        foreach item $sequence {
+            lassign $item domain inst
+            set second [second_stage $inst $domain]
+            if {$second ne "" && [dict exists $names [$second getName]]} {
+                dict set seconds [$inst getName] [list $domain $second]
+                dict set taken [$second getName] 1
+            }
+        }
+        puts "scan: [dict size $seconds] synchronizers kept in one piece in the chains of [join $group {, }]"
+        set units {}
+        foreach item $sequence {
+            set name [[lindex $item 1] getName]
+            if {[dict exists $taken $name]} continue
+            if {[dict exists $seconds $name]} {
+                lappend units [list $item [dict get $seconds $name]]
+            } else {
+                lappend units [list $item]
+            }
+        }
+
+        set members {}
+        set part 0
+        foreach unit $units {
+            lappend members {*}$unit
+            if {[llength $members] >= $per_chain && $part < $share - 1} {
+                stitch_chain $chain $members
+                incr chain
+                incr part
+                set members {}
+            }
+        }
+        stitch_chain $chain $members
+        incr chain
     }
     puts "scan: $chain chains stitched"
 }

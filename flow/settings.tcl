@@ -8,13 +8,15 @@ set ::fde(notch_height)    0.35
 set ::fde(core_margin_x)   15.36
 set ::fde(core_margin_y)   15.12
 set ::fde(site)            CoreSite
-# Expected growth from the synthesized netlist to the routed one, beside the
-# exact scan swap: clock tree, timing and hold repair.
-set ::fde(repair_growth)   0.18
+# Growth from the scan netlist to the routed one (clock tree, timing and hold
+# repair in both modes), as measured on the routed design
+set ::fde(repair_growth)   0.13
 
 # Macros
 set ::fde(macro_halo)      40.0
 set ::fde(south_band)      200.0
+# Vertical wires past the delay lines have no other way than the east edge
+set ::fde(east_channel)    60.0
 
 # Pins
 set ::fde(pin_layer_h)     Metal3
@@ -37,7 +39,9 @@ set ::fde(lockup_cell)     sg13g2_dllrq_1
 # Placement
 set ::fde(place_density)   0.62
 set ::fde(port_buffer)     sg13g2_buf_4
-set ::fde(layer_adjust)    {Metal1 0.9 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 at 0.6, not 0.65: the wires that pass the delay lines at the east
+# edge were one track over on Metal2 at 0.65
+set ::fde(layer_adjust)    {Metal1 0.9 Metal2 0.6 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Clock tree
 set ::fde(cts_buffers)          {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
@@ -51,7 +55,13 @@ set ::fde(cts_max_skew)         0.3
 # SRAM clock pins lead their registers by this much at the slow corner, which
 # pays the macro read from the input setup and cuts the input hold repair
 set ::fde(sram_clock_lead)      {0.2 0.3}
-set ::fde(sram_clock_cells)     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+# The tree stage aims above the middle, because the routed leads came out 0.03
+# to 0.05 ns under the placement estimates on every port
+set ::fde(sram_lead_aim)        0.28
+# The ECO round trims a lead that lies this near either end, since the hold
+# repair after it and the final extraction still moved leads by up to 0.01 ns
+set ::fde(lead_guard)           0.025
+set ::fde(sram_clock_cells)     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set ::fde(balance_cells)        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set ::fde(balance_tolerance)    0.1
 # The SRAM inputs need about 1 ns of hold at the slow corner, and 0.1 ns of

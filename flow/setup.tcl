@@ -58,6 +58,14 @@ proc run_hook {stage} {
     }
 }
 
+# Parasitics after an edit: placement estimates, except in a session that has
+# read extracted ones, where the few short new wires go without
+proc refresh_parasitics {} {
+    if {![info exists ::extracted]} {
+        estimate_parasitics -placement
+    }
+}
+
 proc block {} {
     return [ord::get_db_block]
 }

@@ -59,6 +59,66 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - 0
      - 1,964,185
 
-Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``
-and ``real_1.rst``. The layout picture ``doc/layout.png`` was made from the
-final DEF of real-1 (``make picture``).
+   * - real-2
+     - 510bc38 with the RTL of the working tree (NUM_CODES = 8), flow as
+       committed there
+     - finish, views, own checks, sign-off
+     - 0.836
+     - 0
+     - 0.235
+     - 130 tracks on 22 edges
+     - 0
+     - 1,906,770
+   * - dev-1
+     - as real-2, delay lines 20 um off the east edge, growth 12%, gate
+       balancing, scan_in buffers after placement, ECO stage
+     - finish, own checks (build/flow2)
+     - 0.795
+     - 0
+     - 0.212
+     - 227 tracks on 62 edges
+     - 0
+     - 1,893,752
+   * - dev-2
+     - as dev-1, channel 40 um, growth 11%
+     - finish, own checks (build/flow2)
+     - 0.819
+     - 0
+     - 0.188
+     - 12 tracks on 12 edges
+     - 0
+     - 1,912,992
+   * - real-3
+     - 1fd40a3 and later, Metal2 adjustment 0.6, test mux copies delayed
+       each, kit layer map in the GDS merge
+     - finish, own checks, sign-off stopped after timing
+     - 0.819
+     - 0
+     - 0.188
+     - 0
+     - 0
+     - 1,917,698
+   * - real-4
+     - 303d060 (RTL clean), growth 13%, test pins short of the middle
+     - finish, views, own checks, sign-off
+     - 0.763
+     - 0
+     - 0.197
+     - 0
+     - 0
+     - 1,918,943
+   * - real-5
+     - a91d645 (RTL clean), delay lines 60 um off the east edge, first
+       stages beside their sources, synchronizers whole in the chains
+     - finish, views, own checks, sign-off
+     - 0.789
+     - 0
+     - 0.183
+     - 0
+     - 0
+     - 1,919,482
+
+Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
+``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2) and ``real_4.rst``
+(real-3 to real-5). The layout picture ``doc/layout.png`` was made from the
+final DEF of real-5 (``make picture``).

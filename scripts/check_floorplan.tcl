@@ -155,8 +155,8 @@ foreach port [[block] getBTerms] {
 }
 
 # Routing layers of the flow
-if {$::fde(signal_layers) ne "Metal2-Metal5" || $::fde(clock_layers) ne "Metal2-Metal5"} {
-    fail "signals and clocks must route on Metal2 to Metal5"
+if {$::fde(signal_layers) ne "Metal1-Metal5" || $::fde(clock_layers) ne "Metal2-Metal5"} {
+    fail "signals must route on Metal1 to Metal5 and clocks on Metal2 to Metal5"
 }
 foreach net [[block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
