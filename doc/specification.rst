@@ -651,3 +651,13 @@ writes again from the first word of the group it was filling, and the core
 takes that group's window as its next window ``n`` (see `Scheduling`_).
 That window spans the restart and is dropped. The window after it is the
 estimator's restart window, and its symbols are delivered as zeros.
+
+Size
+----
+
+The block has eight correlators (``NUM_CODES = 8``), the smallest count that
+the requirements accept, since every count from 8 to 24 synthesized far above
+the estimated 32,000 cells. The planned size is corrected to the measured one:
+about 57,000 cells (0.91 mm2 of standard cells before scan) and eight SRAMs
+of 0.738 mm2 together. Up to eight of the 64 Walsh codes are served at once,
+selected by ``CODE_SEL``.
