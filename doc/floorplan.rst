@@ -192,7 +192,9 @@ Power grid
 
 Metal1 rails run under every row and join the TopMetal1 straps (2.2 um wide,
 75.6 um pitch, VDD and VSS in turn) by via stacks. The TopMetal1 straps are
-the block's supply pins, and the chip's TopMetal2 straps cross them. Over each
+the block's supply pins, and the chip's TopMetal2 straps cross them. The
+integration notes plan those as 10 um straps, VDD and VSS in turn every
+100 um, and sign-off feeds the grid only where they cross. Over each
 SRAM a macro grid of horizontal Metal5 straps crosses the SRAM's Metal4 supply
 pins and joins the TopMetal1 straps above. Over the 512-word and 256-word
 memories these straps are 2.2 um wide at a 20 um pitch. The 64x64 memories

@@ -117,8 +117,17 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - 0
      - 0
      - 1,919,482
+   * - ir-1
+     - real-5 layout, sign-off fed at planned TopMetal2 crossings
+     - power and IR sign-off only (build/ir/run1)
+     - as real-5
+     - as real-5
+     - as real-5
+     - as real-5
+     - as real-5
+     - as real-5
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
-``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2) and ``real_4.rst``
-(real-3 to real-5). The layout picture ``doc/layout.png`` was made from the
-final DEF of real-5 (``make picture``).
+``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
+(real-3 to real-5) and ``ir_crossings.rst`` (ir-1). The layout picture
+``doc/layout.png`` was made from the final DEF of real-5 (``make picture``).
