@@ -264,7 +264,8 @@ SRAM port's lead from the final layout at both corners.
 
 The tree stage aims each SRAM lead at 0.28 ns, above the middle of its range,
 since the routed leads came out 0.03 to 0.05 ns under the placement estimates
-on every port.
+on every port. A port that still ends short after routing is mended in the
+ECO stage by delaying its registers.
 
 ECO stage
 ---------
@@ -274,10 +275,33 @@ router's patches from the database it reads) and then gets one ECO round in
 each mode, each on the extraction of the round before. The functional round
 gives every SRAM clock buffer whose lead lies within 0.025 ns of either end of
 its range the size that brings the lead nearest the middle, and repairs slew,
-setup and hold. Hanging such a buffer on another net of the tree was tried as
-well, and was dropped, because the added load moved the branch that clocks
-other ports' registers by up to 0.2 ns. The
-shift round delays the test mux inputs (A1) again on the extracted wires and
+setup and hold. The leads are read without the derates, as our own checks read
+them, and the constraints are read again before the repairs.
+
+Sizing alone left two ports short, u_pilot_mem port A (0.174 ns) and
+u_chest_mem port B (0.187 ns). Their buffers were already ``sg13g2_buf_16``,
+and the levels above them drive 8 loads each. Hanging such a buffer on another
+net of the tree was tried, and was dropped, because the added load moved the
+branch that clocks other ports' registers by up to 0.2 ns. A port under 0.2 ns
+is therefore mended from the register side. The round puts a small cell
+(``sg13g2_buf_1``, ``sg13g2_buf_2`` or ``sg13g2_dlygate4sd1_1``) ahead of a
+tree buffer below the port's registers, one net at a time and the net with
+the most of them first, until the lead is 0.025 ns inside the range. Nets
+above the macro's own clock buffer are never taken, since the pin would move
+with the registers. A net may also clock another port's registers, as long as
+that port's lead stays 0.025 ns inside its range. One cell adds at most
+0.15 ns, because in shift mode these registers sit 0.2 ns under the latest
+clk_scan arrival that the 0.6 ns skew limit allows.
+
+For example, 66 of the 144 registers of u_pilot_mem port A hang below two
+level-5 nets of the core tree that clock nothing else. A ``sg13g2_buf_1``
+ahead of each delays them by 0.125 ns and raises the lead of the final layout
+from 0.174 to 0.235 ns. For u_chest_mem port B the nets that clock its
+registers alone hold only 15 of its 150, so the round takes two level-5 nets
+that clock 18 port A registers as well. Port B then leads by 0.229 ns and
+port A by 0.268 ns in place of 0.260 ns.
+
+The shift round delays the test mux inputs (A1) again on the extracted wires and
 repairs hold, which covers the scan chains, the functional paths between the
 domains that shift mode times on one clock, and removal at the reset
 synchronizers that por_n clears directly. Each round ends with incremental

@@ -487,6 +487,140 @@ proc trim_macro_clocks {} {
     }
 }
 
+# Lead of one SRAM port on its registers
+proc port_lead {inst port register_pins} {
+    return [expr {[mean_arrival $register_pins] - [mean_arrival [list [clock_pin $inst ${port}_CLK]]]}]
+}
+
+# Short SRAM leads on the routed design
+# A port that the buffer sizes leave under its range is mended from the other
+# side, by delaying its registers. Each delay cell stands ahead of a tree net
+# below the branch of the macro's own clock buffer, nets with the most of the
+# port's registers first. A net may clock registers of another port too, as
+# long as that port's lead stays inside the guard of its range.
+proc delay_port_registers {} {
+    lassign $::fde(sram_clock_lead) low high
+    set target [expr {($low + $high) / 2.0}]
+
+    set ports {}
+    set owners {}
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach port {A B} {
+            set clock [$inst findITerm ${port}_CLK]
+            if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+            set registers [macro_port_registers $inst $port]
+            set pins [lmap register $registers {clock_pin $register CLK}]
+            dict set ports "[$inst getName] $port" [list $inst $port $registers $pins]
+            foreach pin $pins {
+                dict lappend owners [get_full_name $pin] "[$inst getName] $port"
+            }
+        }
+    }
+
+    dict for {key item} $ports {
+        lassign $item inst port registers register_pins
+        set start [port_lead $inst $port $register_pins]
+        if {$start >= $low} continue
+
+        # Nets below the branch of the macro pin, with the ports whose
+        # registers they clock
+        set macro_nets {}
+        foreach net [tree_ancestors [[$inst findITerm ${port}_CLK] getNet]] {
+            dict set macro_nets [$net getName] 1
+        }
+        set counts {}
+        foreach register $registers {
+            foreach net [tree_ancestors [[$register findITerm CLK] getNet]] {
+                if {[dict exists $macro_nets [$net getName]]} break
+                dict incr counts [$net getName]
+            }
+        }
+        set candidates {}
+        foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+            set net [[block] findNet $name]
+            set driver [driver_of $net]
+            if {$driver eq "" || ![is_buffer [$driver getInst]]} continue
+            set sinks [tree_sinks $net]
+            set others {}
+            set macro 0
+            foreach sink $sinks {
+                set pin [get_full_name $sink]
+                if {[string match *_CLK $pin]} {
+                    set macro 1
+                }
+                if {[dict exists $owners $pin]} {
+                    foreach owner [dict get $owners $pin] {
+                        if {$owner ne $key} {
+                            dict set others $owner 1
+                        }
+                    }
+                }
+            }
+            if {!$macro} {
+                lappend candidates [list $net [$driver getInst] $sinks [dict keys $others]]
+            }
+        }
+
+        set lead $start
+        set delayed {}
+        set added 0
+        foreach candidate $candidates {
+            if {$lead >= $low + $::fde(lead_guard)} break
+            lassign $candidate net driver sinks others
+            set names [lmap sink $sinks {get_full_name $sink}]
+            set overlap 0
+            foreach name $names {
+                if {[dict exists $delayed $name]} {
+                    set overlap 1
+                    break
+                }
+            }
+            if {$overlap} continue
+
+            set before [mean_arrival $sinks]
+            set base [regsub -all {[^A-Za-z0-9]} [$net getName] _]
+            set buffer [insert_buffer -load_pins [list "[$driver getName]/A"] -buffer_cell [lindex $::fde(register_delay_cells) 0] \
+                -buffer_name ${base}_lead_delay -net_name ${base}_lead_delayed]
+            set cell [[block] findInst [get_full_name $buffer]]
+            refresh_parasitics
+            set best ""
+            set best_error [expr {abs($lead - $target)}]
+            foreach master $::fde(register_delay_cells) {
+                $cell swapMaster [[ord::get_db] findMaster $master]
+                if {[mean_arrival $sinks] - $before > $::fde(sram_register_delay)} continue
+                set fits 1
+                foreach other $others {
+                    lassign [dict get $ports $other] other_inst other_port - other_pins
+                    set other_lead [port_lead $other_inst $other_port $other_pins]
+                    if {$other_lead < $low + $::fde(lead_guard) || $other_lead > $high - $::fde(lead_guard)} {
+                        set fits 0
+                    }
+                }
+                set trial [port_lead $inst $port $register_pins]
+                if {$fits && abs($trial - $target) < $best_error} {
+                    set best $master
+                    set best_error [expr {abs($trial - $target)}]
+                }
+            }
+            if {$best eq ""} {
+                remove_buffers [$cell getName]
+                continue
+            }
+            $cell swapMaster [[ord::get_db] findMaster $best]
+            set lead [port_lead $inst $port $register_pins]
+            foreach name $names {
+                dict set delayed $name 1
+            }
+            incr added
+            puts [format "eco: %s port %s %s ahead of %s, %d sinks %.3f ns later, other ports %s" \
+                [$inst getName] $port $best [$net getName] [llength $sinks] [expr {[mean_arrival $sinks] - $before}] \
+                [expr {[llength $others] ? [join $others ", "] : "none"}]]
+        }
+        puts [format "eco: %s port %s lead %.3f to %.3f ns, %d register delay cells" [$inst getName] $port $start $lead $added]
+    }
+}
+
 # Shift mode: clk_scan reaches every register through the test muxes, so each
 # mux input is delayed to the latest tree behind them
 proc balance_scan_muxes {} {

@@ -58,10 +58,16 @@ set ::fde(sram_clock_lead)      {0.2 0.3}
 # The tree stage aims above the middle, because the routed leads came out 0.03
 # to 0.05 ns under the placement estimates on every port
 set ::fde(sram_lead_aim)        0.28
-# The ECO round trims a lead that lies this near either end, since the hold
+# The ECO round trims a lead that lies this near either end, and delays the
+# registers of a short port until its lead is this far inside, since the hold
 # repair after it and the final extraction still moved leads by up to 0.01 ns
 set ::fde(lead_guard)           0.025
 set ::fde(sram_clock_cells)     {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Delay cells that the ECO round puts ahead of the registers of a short SRAM
+# port. One cell adds 0.15 ns at most, because in shift mode those registers
+# sit 0.2 ns under the latest clk_scan arrival that the skew limit allows.
+set ::fde(register_delay_cells) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
+set ::fde(sram_register_delay)  0.15
 set ::fde(balance_cells)        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set ::fde(balance_tolerance)    0.1
 # The SRAM inputs need about 1 ns of hold at the slow corner, and 0.1 ns of

@@ -117,6 +117,17 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - 0
      - 0
      - 1,919,482
+   * - dev-3
+     - real-5 layout, registers of short SRAM ports delayed in the ECO
+       round, leads read without derates
+     - finish, views, own checks, sign-off slack, clocks and electrical
+       (build/flow4)
+     - 0.802
+     - 0
+     - 0.183
+     - 0
+     - 0
+     - 1,918,665
    * - ir-1
      - real-5 layout, sign-off fed at planned TopMetal2 crossings
      - power and IR sign-off only (build/ir/run1)
@@ -129,5 +140,5 @@ is the router's count at the end of detailed routing. Area is cells and macros.
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
-(real-3 to real-5) and ``ir_crossings.rst`` (ir-1). The layout picture
+(real-3 to real-5), ``sram_leads.rst`` (dev-3) and ``ir_crossings.rst`` (ir-1). The layout picture
 ``doc/layout.png`` was made from the final DEF of real-5 (``make picture``).
