@@ -137,8 +137,19 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - as real-5
      - as real-5
      - as real-5
+   * - real-6
+     - 549dd2c, clean build folder, ``make signoff``; layout byte-identical
+       to dev-3
+     - finish, views, full sign-off (recorded), own checks
+     - 0.802
+     - 0
+     - 0.183
+     - 0
+     - 0
+     - 1,918,665
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
-(real-3 to real-5), ``sram_leads.rst`` (dev-3) and ``ir_crossings.rst`` (ir-1). The layout picture
-``doc/layout.png`` was made from the final DEF of real-5 (``make picture``).
+(real-3 to real-5), ``sram_leads.rst`` (dev-3), ``ir_crossings.rst`` (ir-1) and ``real_6.rst``
+(real-6). The layout picture ``doc/layout.png`` was made from the final DEF
+of real-6 (``make picture``).
