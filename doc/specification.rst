@@ -501,7 +501,10 @@ start of received pass ``n``:
      - first E write after 2,336
 
 That is a window every 1,780 cycles or so against 2,000 required and 2,812
-delivered by the line.
+delivered by the line. The FFT's latency came out at 529 cycles, and with
+eight correlators the testbench's workload run measures 1,756 cycles between
+received passes in a backlog and at most 2,350 cycles from a window's last
+chip to its last symbol.
 
 Stop and restart
 ----------------
