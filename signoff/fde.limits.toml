@@ -96,3 +96,11 @@ max = 2000
 [[goal]]
 figure = "bench_block_latency_cycles"
 max = 2800
+
+# outline at RTL freeze: 1.6:1 rectangle of 2,661.12 x 1,663.20 um less the
+# north-east notch, sized for 52% utilization of the L-shaped core; the
+# figure is the die's bounding box
+[[goal]]
+figure = "die_area_um2"
+min = 4425000
+max = 4426000
