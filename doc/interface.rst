@@ -369,6 +369,10 @@ Requests that meet
    * - Core reset during a stop
      - The gate opens and ``stop_ack`` falls. A ``stop_req`` still high when
        the reset ends is taken as a new request.
+   * - ``stop_req`` raised again as soon as ``stop_ack`` falls
+     - The scheduler waits its 5 settling cycles after the gate opens before
+       it can report idle, so ``stop_ack`` rises again at the 4th clk_axi edge
+       after its fall at the earliest.
    * - Read and write in flight together
      - A write is performed in the cycle after both its address and data
        are held, a read in the cycle after its address is held. A read that

@@ -648,6 +648,9 @@ While ``bist_en`` is high the core and chip domains are held in reset and
 applied through the macro's own BIST pins; read data appear on
 ``bist_rdata`` four rising edges after the request was sampled and stay until
 the next read. Words narrower than 64 bits use the low bits; the rest read 0.
+In test mode every macro is disabled on both its own and its BIST pins, so
+its words stay as they were and BIST reads them back once ``test_mode`` is
+low again.
 
 Leaving BIST counts as a chip restart and a core reset. The chip domain
 writes again from the first word of the group it was filling, and the core

@@ -30,7 +30,8 @@ clk_core (8.333 ns, or ``+period_ns``) and clk_axi (twice that, rising edges
 aligned) come from one generator. clk_chip runs at 61.035 ns and clk_sym at
 20.833 ns, both free of the others, and clk_scan toggles at 40 ns with
 scan_en low. test_mode is low in every run but ``scan_mode``, where it is high
-from the start and the register manager runs on clk_scan. Inputs change 1 ns
+from the start and the register manager runs on clk_scan, and ``bist``, which
+holds it high for 200 clk_scan cycles between two por_n pulses. Inputs change 1 ns
 after their clock's rising edge (2 ns for the chips) and outputs are sampled
 0.2 ns before it. The register port, stop_ack and irq are also sampled 0.2 ns
 before the falling edge of their clock, and a change between the two samples
@@ -164,12 +165,17 @@ Runs
        zeros; writes to read-only, W1 and W1C registers; byte strobes;
        unmapped addresses, the word after the last ``CODE_SEL`` and the old
        ``CODE_SEL[15]`` among them; a write and a read of CODE_PHASE in the same cycle
-       with late bready and rready (old or new value); SEED written in the
-       middle of a window (one or two windows started after the write keep
-       the old seed, then none); a stop of 9,000 cycles with the skip
-       interrupt, its enable and W1C clear; whole windows only
+       with late bready and rready (old or new value); before any traffic, a
+       stop asked for again as soon as ``stop_ack`` falls (``stop_ack`` low
+       for at least 4 clk_axi cycles), and two equal episodes from a core
+       soft reset with a few chips of group 0 in the buffer (equal words in
+       the 128-sample delay line, read through BIST 1,100 cycles after each
+       reset); SEED written in the middle of a window (one or two windows
+       started after the write keep the old seed, then none); a stop of
+       9,000 cycles with the skip interrupt, its enable and W1C clear; whole
+       windows only
      - DR-04, DR-05
-     - Function (registers)
+     - Function (registers); Clocks and modes (stop)
    * - ``+test=backpressure``
      - sym_ready high (a run of at least one symbol period's symbols, one for
        each enabled correlator, on successive clk_sym edges); random sym_ready at 60% and 85%; holds of 1,200 and 2,400
@@ -178,11 +184,16 @@ Runs
      - DR-14
      - Function (symbol FIFO)
    * - ``+test=bist``
-     - BIST with chips still arriving on a running clk_chip: STATUS.chip_run
-       low; every word of every macro written and read back one a cycle,
-       twice with inverted patterns, data exactly four edges after the
-       request and held until the next read; traffic afterwards, good from the
-       case's first good window after the core reset that BIST implies
+     - BIST entered after the first window, with chips still arriving on a
+       running clk_chip: STATUS.chip_run low; every weight equal to the
+       specification's sweep of the channel-estimate memory and ``NOISE``,
+       with ``NOISE_INIT`` set for that window as described below; every word
+       of every macro written and read back one a cycle, twice with inverted
+       patterns, data exactly four edges after the request and held until
+       the next read; 200 clk_scan cycles in test mode between two por_n
+       pulses with ``bist_en`` high, after which every word reads back
+       unchanged; traffic afterwards, good from the case's first good window
+       after the core reset that BIST implies
      - DR-11
      - Function (BIST)
    * - ``+test=echo``
@@ -205,6 +216,20 @@ Runs
        only after clk_scan's rising edge
      -
      - Clocks and modes (test mode)
+
+Three checks look at SRAM words through BIST. In ``bist`` the testbench
+computes each bin's weight from its channel-estimate word and ``NOISE``, as
+the specification's weight sweep does, and reads both memories after the
+first window's sweep and before the second window's received pass writes H.
+The test-mode stay in the same run keeps ``bist_en`` high with no macro
+selected, so that every macro is on its own port while test mode should keep
+it disabled, and the core stays in reset once ``test_mode`` is low again.
+The two episodes in ``registers`` rely on a core reset clearing every
+register of the core, so that two equal sequences from it leave equal words
+in the delay lines. The line is paused after 40 chips, so both episodes see
+the same chip-domain state, and BIST is entered with no macro selected,
+because a selected macro leaves its own port at once while the core stops a
+few cycles later.
 
 Each run has a watchdog of 1 ms of simulated time, and every handshake the
 testbench waits on has its own limit. The eleven runs take about 8 s in
@@ -234,28 +259,27 @@ Mutants and coverage
 
 Sign-off runs every run of the testbench against mutants of the RTL and
 measures its coverage (``signoff run signoff/fde.toml --only mutants``, and
-``--only coverage``). Three checks were added for mutants that had survived: a
-``SEED`` of 0 in the review run, the ``STATUS`` bits of a stopped clock, and the
-``scan_mode`` run with the test of outputs in the second half of a cycle. The
-first column was measured before them, on the RTL of that time.
+``--only coverage``). The first column is the sign-off run of real-6. Four
+checks were added since for the seven mutants that survived there, and the
+second column is the same draw with them.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Before
-     - After
+     - real-6
+     - Now
      - Bar
    * - mutants caught, all modules
-     - 24 of 30 (80%)
      - 26 of 30 (86.7%)
+     - 29 of 30 (96.7%)
      - 85%
    * - mutants caught, control logic
-     - 16 of 20 (80%)
      - 17 of 20 (85%)
+     - 18 of 20 (90%)
      - 70%
    * - lines covered
-     - 99.49% (1,559 of 1,567)
+     - 99.49% (1,563 of 1,571)
      - 99.49% (1,563 of 1,571)
      - 90%
    * - branches covered
@@ -263,32 +287,68 @@ first column was measured before them, on the RTL of that time.
      - 99.18% (608 of 613)
      - 90%
 
-The mutants that still survive change nothing that the ports can show in a
-run of this testbench:
+Each of the seven is answered below, by the run that now catches it or by
+the reason why no input can make an output differ.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 70
 
    * - Mutant
-     - Why no run catches it
-   * - MEN of the 64x64 delay-line memory left on in test mode
-     - the interface disables the SRAMs in test mode and defines no result
-       that depends on them
-   * - pilot generator stepped outside pilot passes
-     - the generator is loaded at the start of every pilot pass, before its
-       first step
-   * - reciprocal of the weight unit, bit 0 of one remainder inverted
-     - moves a weight by a few LSBs in a few bins, far below one step of a
-       6-bit symbol
-   * - pointer of the stage 3 delay line not reset
-     - the line delays by its length whatever the pointer's start
-   * - write enable of the 256-word delay line's read port inverted
-     - that port's write mask is 0, so the write changes no bit
-   * - scheduler settle count after a stop two cycles shorter
-     - acts only where the stale status of those two cycles would change a
-       decision, which no stop of the runs met
-   * - equalized-memory request held high
-     - adds reads whose data nobody takes
+     - Answer
+   * - ``fde_sram_1p_64x64.sv:83``, ``~test_mode`` stuck at 1 in the MEN
+       pin of the 128-sample delay line
+     - Caught by ``bist``. The delay line runs in test mode, and with MEN
+       left on it overwrites all 64 words that BIST wrote before.
+   * - ``fde_recip.sv:45``, bit 0 of the remainder inverted in the third
+       step of the third stage of the weight unit's reciprocal
+     - Caught by ``bist``. The remainder is then one too high or too low,
+       which changes ``floor(2**31 / mant)`` by one for only 14 of the
+       32,768 mantissas, those whose quotient lies within 0.001 of an
+       integer. The run sets ``NOISE_INIT`` to 1,910,360 for the first
+       window, which puts bins 124, 407 and 471 of the restart case on such
+       mantissas, and their weights come out one LSB off.
+   * - ``fde_fft_delay_1p.sv:28``, the pointer ``count`` of the 128-sample
+       delay line never reset
+     - Caught by ``registers``. The line still delays by its length, but
+       the word that holds a sample now depends on how long the counter has
+       run since power-up rather than on the last core reset, so the two
+       equal episodes differ in 63 of 64 words.
+   * - ``fde_sched.sv:167``, bit 1 of the decremented settle count stuck at
+       0, so the count after a stop runs 5, 4, 1, 0
+     - Caught by ``registers``. The scheduler reads the status two cycles
+       early, and a stop asked for again at once is acknowledged after 3
+       clk_axi cycles instead of 4.
+   * - ``fde_feed.sv:108``, ``pilot_pass`` stuck at 1 in ``pilot_step``
+     - Equivalent. The pilot generator also steps at positions 128 to 511
+       of received and inverse passes. Its state reaches only the pilot
+       samples, which the feed uses in pilot passes alone. Every pilot pass
+       starts at position 0, where the generator is loaded, and a load wins
+       over a step. Feed and generator share the reset and the pipeline
+       enable, so no step can fall between a pass's start and its load.
+       Within a pilot pass the step condition is unchanged.
+   * - ``fde_sram_2p_256x32.sv:70``, ``b_wen`` of the 256-word delay line
+       inverted
+     - Equivalent. Port B only reads, with its write mask tied to 0, so
+       WEN high makes each access a write of the stored word onto itself,
+       and the macro returns that word as read data. Only a port-A write to
+       the same word at the same edge could change the result, and the line
+       reads 4 words ahead of where it writes, both addresses registered
+       from one counter at one edge. In BIST port B uses its BIST pins, and
+       in test mode MEN is low.
+   * - ``fde_eqmem_arb.sv:53``, ``chip_take`` stuck at 1 in ``mem_req`` of
+       the equalized-spectrum memory
+     - Equivalent. The memory port then reads word 0 in every cycle that
+       has no access, core reset included. A read changes no word, only the
+       macro's output, and every reader takes its data three edges after
+       its own request. A read requested in a later cycle reaches the
+       output after that edge, just as the back-to-back reads of an inverse
+       pass do, and the inverse pass never has a read in flight while
+       ``pipe_en`` is low (an assertion in the arbiter). In BIST the
+       selected macro ignores its own pins, and in test mode MEN is low.
+
+Sign-off still lists the last three as survivors, because its proof on the
+whole block does not finish within its time.
 
 Not covered by any run: the saturation of the estimator's ``meas``, which
 needs a mean squared difference above 2**32 and so larger spectra than 16

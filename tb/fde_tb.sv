@@ -1296,6 +1296,80 @@ module fde_tb;
     u_axi.write(address, reset);
   endtask
 
+  // A stop asked for again as soon as stop_ack falls. The scheduler waits its 5 settling cycles
+  // after the gate opens before it can report idle, so stop_ack rises again at the 4th clk_axi
+  // edge after its fall at the earliest. With no chips yet the core is idle at once.
+  localparam int STOP_AGAIN_LOW_MIN = 4;
+
+  task automatic check_stop_again();
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    int low_samples;
+    request_stop(ack_cycle);
+    wait_cycles(40);
+    release_stop(release_cycle);
+    low_samples = 1;
+    axi_drive_point();
+    stop_req = 1;
+    while (low_samples < 100) begin
+      @(posedge axi_sample);
+      if (stop_ack)
+        break;
+      low_samples++;
+    end
+    if (!stop_ack)
+      fail("stop_ack did not rise for a stop asked for again");
+    else if (low_samples < STOP_AGAIN_LOW_MIN)
+      fail($sformatf("stop_ack rose again %0d clk_axi cycles after its fall", low_samples));
+    wait_cycles(40);
+    release_stop(release_cycle);
+  endtask
+
+  // Two identical episodes after a core soft reset must leave identical words in the FFT's
+  // 128-sample delay line, as read through BIST. The line holds a few chips of group 0, so after
+  // each reset the core runs the jump to code index 0 (511 cycles) and the pilot pass. BIST is
+  // entered while that pass still fills the line, 1,100 cycles after the reset's B handshake, with
+  // no macro selected, since a selected macro loses its own port at once and the core stops later.
+  localparam int REPEAT_BIST_CYCLES = 1100;
+
+  task automatic check_delay_line_repeat();
+    logic [63:0] words [2][512];
+    longint unsigned start_cycle;
+    int changes;
+    int differ;
+
+    u_line.start_line();
+    while (u_line.tick < 40)
+      @(posedge clk_core);
+    u_line.pause();
+    wait_cycles(3000);
+
+    for (int episode = 0; episode < 2; episode++) begin
+      soft_reset(RESET_CORE);
+      start_cycle = core_cycle;
+      while (core_cycle < start_cycle + REPEAT_BIST_CYCLES)
+        @(posedge clk_core);
+      u_bist.park();
+      u_bist.enter();
+      u_bist.read_macro(2, words[episode]);
+      u_bist.leave();
+      wait_cycles(3000);
+    end
+
+    changes = 0;
+    differ = 0;
+    for (int address = 0; address < 64; address++) begin
+      if (address > 0 && words[0][address] != words[0][address - 1])
+        changes++;
+      if (words[1][address] !== words[0][address])
+        differ++;
+    end
+    if (changes < 16)
+      fail($sformatf("the 128-sample delay line held no pilot data at BIST (%0d changes)", changes));
+    if (differ > 0)
+      fail($sformatf("%0d words of the 128-sample delay line differ between two equal episodes", differ));
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] read_data;
@@ -1399,6 +1473,9 @@ module fde_tb;
     u_axi.write(REG_CODE_PHASE, 32'h0);
     u_axi.bready_delay_max = 0;
     u_axi.rready_delay_max = 0;
+
+    check_stop_again();
+    check_delay_line_repeat();
 
     // traffic
     start_traffic();
@@ -1529,12 +1606,105 @@ module fde_tb;
 
   // 7. BIST with the chip clock and chips running, then traffic again
 
+  // Weight of one bin from H and N, as the specification's weight sweep computes it
+  function automatic logic [31:0] expected_weight(input logic [31:0] estimate, input logic [31:0] noise);
+    longint h_i;
+    longint h_q;
+    longint den;
+    longint mant;
+    longint r;
+    longint part [2];
+    int e;
+    int sh;
+    logic [31:0] weight;
+
+    h_i = longint'($signed(estimate[31:16]));
+    h_q = longint'($signed(estimate[15:0]));
+    den = h_i * h_i + h_q * h_q + longint'(noise >> fde_pkg::NOISE_SHIFT);
+    if (den == 0)
+      den = 1;
+    e = 0;
+    for (int position = 0; position < 32; position++)
+      if (den[position])
+        e = position;
+    mant = e >= 15 ? den >>> (e - 15) : den <<< (15 - e);
+    r = (longint'(1) <<< 31) / mant;
+    sh = e + fde_pkg::W_SHIFT_BASE;
+
+    part[0] = h_i * r;
+    part[1] = -h_q * r;
+    for (int k = 0; k < 2; k++) begin
+      if (sh > 0)
+        part[k] = (part[k] + (longint'(1) <<< (sh - 1))) >>> sh;
+      else
+        part[k] = part[k] <<< (-sh);
+      if (part[k] > 32767)
+        part[k] = 32767;
+      if (part[k] < -32768)
+        part[k] = -32768;
+    end
+    weight = {16'(part[0]), 16'(part[1])};
+    return weight;
+  endfunction
+
+  // Weight memory against the channel-estimate memory and NOISE, read in BIST after a
+  // sweep and before the next received pass writes H
+  task automatic check_weights(input logic [31:0] noise);
+    logic [63:0] estimates [512];
+    logic [63:0] weights [512];
+    int wrong;
+    u_bist.read_macro(7, estimates);
+    u_bist.read_macro(5, weights);
+    wrong = 0;
+    for (int bin = 0; bin < 512; bin++)
+      if (weights[bin][31:0] !== expected_weight(estimates[bin][31:0], noise)) begin
+        wrong++;
+        if (wrong <= 3)
+          fail($sformatf("weight %0d is %08x, expected %08x from H %08x and N %0d", bin, weights[bin][31:0],
+                         expected_weight(estimates[bin][31:0], noise), estimates[bin][31:0], noise));
+      end
+    if (wrong > 3)
+      fail($sformatf("%0d of 512 weights differ from H and N", wrong));
+  endtask
+
+  // Test mode disables every SRAM, so a stay in test mode leaves their words as BIST wrote them.
+  // bist_en stays high, so the core stays in reset once test_mode is low again.
+  localparam int TEST_MODE_SCAN_CYCLES = 200;
+
+  task automatic check_test_mode_keeps_memories();
+    u_line.pause();
+    u_bist.park();
+    por_n = 0;
+    #(100.0);
+    test_mode = 1;
+    #(220.0);
+    por_n = 1;
+    repeat (TEST_MODE_SCAN_CYCLES)
+      @(posedge clk_scan);
+    por_n = 0;
+    #(100.0);
+    test_mode = 0;
+    #(220.0);
+    por_n = 1;
+    wait_cycles(40);
+    u_bist.check_kept(1, "after test mode");
+    configure();
+  endtask
+
+  // The first sweep after por_n takes NOISE_INIT as N. With this value, bins 124, 407 and 471 of the
+  // restart case's first window get a mantissa whose 2**31 / mant lies within 0.001 of an integer,
+  // where a divider with one wrong remainder bit lands on the next integer.
+  localparam logic [31:0] WEIGHT_NOISE_INIT = 32'd1910360;
+
   task automatic run_bist();
     logic [31:0] data;
+    logic [31:0] noise;
     longint unsigned start_cycle;
     longint group;
 
-    wait_good_window(15000);
+    u_axi.write(REG_NOISE_INIT, WEIGHT_NOISE_INIT);
+    wait_windows(1, 12000);
+    u_axi.read(REG_NOISE, noise);
 
     start_cycle = core_cycle;
     u_line.new_run();
@@ -1542,9 +1712,11 @@ module fde_tb;
     u_axi.read(REG_STATUS, data);
     if (data[STATUS_CHIP_RUN])
       fail("STATUS.chip_run reads 1 in BIST");
+    check_weights(noise);
     u_bist.test_all();
     if (u_bist.words_checked != 2 * (5 * 512 + 256 + 2 * 64))
       fail($sformatf("%0d BIST words checked", u_bist.words_checked));
+    check_test_mode_keeps_memories();
 
     group = resume_group(RESUME_LEAD + 40);
     u_line.pause();

@@ -150,4 +150,67 @@ module fde_tb_bist (
         test_macro(select, pass);
   endtask
 
+  // select no macro, so that every macro's own port is in use while bist_en stays high
+  task automatic park();
+    drive_point();
+    bist_sel = 4'hF;
+    bist_we = 0;
+    bist_re = 0;
+  endtask
+
+  // Reads every word of one macro, one a cycle, at the same latency as test_macro
+  task automatic read_macro(input int select, output logic [63:0] data [512]);
+    int words;
+    words = depth(select);
+    for (int address = 0; address < 512; address++)
+      data[address] = '0;
+
+    drive_point();
+    bist_sel = 4'(select);
+    bist_we = 0;
+    bist_re = 0;
+    repeat (2)
+      drive_point();
+
+    fork
+      begin
+        for (int address = 0; address < words; address++) begin
+          bist_addr = 9'(address);
+          bist_re = 1;
+          drive_point();
+        end
+        bist_re = 0;
+      end
+      begin
+        @(posedge sample);
+        for (int step = 1; step <= words + LATENCY; step++) begin
+          int read;
+          @(posedge sample);
+          read = step - LATENCY - 1;
+          if (read >= 0)
+            data[read] = bist_rdata;
+        end
+      end
+    join
+  endtask
+
+  // every word still holds the pattern of the last test_all pass
+  task automatic check_kept(input int pass, input string what);
+    logic [63:0] data [512];
+    int wrong;
+    for (int select = 0; select < 8; select++) begin
+      read_macro(select, data);
+      wrong = 0;
+      for (int address = 0; address < depth(select); address++)
+        if (data[address] !== (pattern(select, address, pass) & width_mask(select))) begin
+          wrong++;
+          if (wrong <= 2)
+            fail($sformatf("%s: macro %0d word %0d reads %016x, expected %016x", what, select, address,
+                           data[address], pattern(select, address, pass) & width_mask(select)));
+        end
+      if (wrong > 2)
+        fail($sformatf("%s: macro %0d has %0d words changed", what, select, wrong));
+    end
+  endtask
+
 endmodule
