@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by reviewers who had no part in it and worked concrete cases through it. A
-second reading of the plan added the cases R2-1 to R2-3. The changed plan
+second reading of the plan added the cases R2-1 to R2-3, and a review of the
+signed-off design added R2-4 to R2-6. The changed plan
 (the specification, with the pilot delay, group descriptors, the estimator
 kept across chip restarts and the gated pipeline) was reviewed again in the
 same way, which gave R3-1 to R3-14. Every finding below
@@ -183,6 +184,40 @@ test or run that covers it. Bench runs are named as in the test plan.
        address.
      - Arbiter assertion; back-pressure run with long sym_ready holds during
        catch-up.
+   * - R2-4
+     - serious
+     - A retune relocks the front end with a new carrier phase, so the whole
+       channel turns by one angle. The kept H equalizes every later window
+       turned by that angle, and at full load the windows after a retune fail
+       the 90% rule until the filter has converged, about 2**(s+1) windows.
+     - A correction of the estimate's common phase after a chip restart, made
+       in the RTL separately. The stop/restart run now runs at the workload's
+       full load and turns the line by a random phase at every retune.
+     - Stop/restart run, two seeds: fails on the current RTL (windows after
+       each retune 20 to 84 of 84 wrong), and its plan does not fit 50,000
+       cycles while the first good window after a core reset is 10.
+   * - R2-5
+     - serious
+     - Symbols written just after a symbol-domain release, around the read
+       side's pointer load, could be skipped or sent twice.
+     - None needed. The core writes nothing into the FIFO from seeing the
+       read side's run flag low until it has seen it high for two cycles,
+       which is after the load, and then starts at a window's first symbol.
+     - Reset sweep run: 19 symbol-clock releases against the first write of
+       a window, writes from 3 cycles before to 15 after the release. Windows
+       discarded whole up to 10, delivered whole from 14, none skipped or
+       sent twice.
+   * - R2-6
+     - serious
+     - A retune during a core stop with two windows buffered could drop a
+       window that came in one chip-domain run, or start from the window
+       spanning the retune.
+     - None needed. The rewound writer leaves complete groups and their
+       descriptors alone, and the address copy never steps back.
+     - Backpressure run: the retune before, inside and after the buffered
+       pair. Every window complete in one run delivered good, the spanning
+       one never delivered, WINDOWS_DROPPED up by one and WINDOWS_SKIPPED by
+       none each time.
    * - R3-1
      - serious
      - Core reset alone with k symbols waiting: the read side saw the release before the reloaded write pointer and delivered 63 stale symbols; a core and symbol soft reset in one write left the FIFO looking 64 - k full.

@@ -61,7 +61,7 @@ values from a case folder under ``tests/cases/``.
      - Used by
      - Why
    * - workload
-     - workload, backpressure
+     - workload, backpressure, stop_restart
      - four paths and noise at full load, compared bit for bit
    * - echo
      - echo
@@ -74,7 +74,10 @@ values from a case folder under ``tests/cases/``.
 
 Each case's README gives its first good window after a core reset: 10 for
 workload and echo, 3 for restart. Before it a restarted channel estimate is
-too poor for the quality rule. Every case enables all ``NUM_CODES`` correlators,
+too poor for the quality rule. The testbench reads the figure from the
+README's table when the run starts (``+first_good=N`` overrides it for
+diagnosis), so a change of the estimator's start-up needs no change of the
+testbench. Every case enables all ``NUM_CODES`` correlators,
 and the testbench takes ``NUM_CODES`` from the package, so it writes and checks
 exactly that many ``CODE_SEL`` registers and ``CODE_ENABLE`` bits.
 
@@ -99,7 +102,11 @@ At the end of the run every window of the line is accounted for:
 * a window whose 512 chips came in one chip-domain run must be delivered good,
   exactly once and in order;
 * a window spanning a chip restart must not be delivered, and the first window
-  after it must be good, since a chip restart keeps the channel estimate;
+  after it must be good, since a chip restart keeps the channel estimate. The
+  stop/restart run holds the requirement instead (good symbols within two
+  windows of each restart): there the first complete window after a chip
+  restart must be delivered exactly once but may be bad, and the second and
+  every later one must be good;
 * a window may be missing or bad only where a disturbance excuses it: a core
   reset, por_n or BIST excuses the windows it cuts and the windows before the
   case's first good window after it, a symbol-clock stop or symbol reset the
@@ -130,12 +137,19 @@ Runs
      - DR-01, DR-02, DR-13, DR-14
      - Function; Edges and budgets (block rate and latency)
    * - ``+test=stop_restart +seed=1``, ``+seed=2``
-     - in one run under 50,000 core cycles: a core stop with a symbol-clock
-       stop inside, a core stop with a chip retune inside, a retune alone and
-       a symbol-clock stop alone, with random lengths and phases; the clock's
-       seen and run bits of ``STATUS`` read 0 while it is stopped; no
-       unknown control output; window accounting; no skipped window
-     - DR-05, DR-06, DR-07, DR-08
+     - at the workload's full load (its line and registers, every correlator
+       on its own code, EST_SHIFT 3), core, chip and symbol clocks each
+       stopped and restarted twice at random in one run under 50,000 core
+       cycles: a core stop with a symbol-clock stop inside, a symbol-clock
+       stop alone, a core stop with a retune inside and a retune alone. Every
+       retune turns each chip the line presents after it by a phase drawn
+       from the seed. Both retunes come after the case's first good window
+       has been delivered. The bar: the second complete window after each
+       chip restart and every later one good, nothing lost or repeated (the
+       counters must account for every window and symbol), no unknown
+       control output, the clock's seen and run bits of ``STATUS`` read 0
+       while it is stopped. The run prints its timeline.
+     - DR-05, DR-06, DR-07, DR-08, R2-4
      - Clocks and modes; stop/restart test
    * - ``+test=resets``
      - in mid-traffic: the AXI soft reset during a core stop (B response,
@@ -157,8 +171,9 @@ Runs
        read; the AXI soft reset started in each cycle of a read of the
        register it clears (old value before, reset value after, never
        accepted inside); the symbol soft reset started at six successive
-       clk_sym cycles of a window's transfer
-     - DR-09
+       clk_sym cycles of a window's transfer; the symbol clock's release swept
+       against the core's first write of a window (see `Directed cases`_)
+     - DR-09, R2-5
      - Resets
    * - ``+test=registers``
      - reset values after por_n; every read-write field with all ones and
@@ -180,20 +195,24 @@ Runs
      - sym_ready high (a run of at least one symbol period's symbols, one for
        each enabled correlator, on successive clk_sym edges); random sym_ready at 60% and 85%; holds of 1,200 and 2,400
        cycles in a window (at least 32 symbols back to back after each);
-       every symbol equal to the model; counters as in the workload
-     - DR-14
-     - Function (symbol FIFO)
+       every symbol equal to the model; counters as in the workload; then a
+       retune in a core stop at three places around two buffered windows,
+       judged by hard decisions (see `Directed cases`_)
+     - DR-14, R2-6
+     - Function (symbol FIFO); Clocks and modes
    * - ``+test=bist``
      - BIST entered after the first window, with chips still arriving on a
-       running clk_chip: STATUS.chip_run low; every weight equal to the
-       specification's sweep of the channel-estimate memory and ``NOISE``,
-       with ``NOISE_INIT`` set for that window as described below; every word
-       of every macro written and read back one a cycle, twice with inverted
-       patterns, data exactly four edges after the request and held until
-       the next read; 200 clk_scan cycles in test mode between two por_n
-       pulses with ``bist_en`` high, after which every word reads back
-       unchanged; traffic afterwards, good from the case's first good window
-       after the core reset that BIST implies
+       running clk_chip and ``CODE_PHASE`` written before BIST starts, since
+       it must stay static while the chip domain is held: STATUS.chip_run
+       low; every weight equal to the specification's sweep of the
+       channel-estimate memory and ``NOISE``, with ``NOISE_INIT`` set for
+       that window as described below; every word of every macro written and
+       read back one a cycle, twice with inverted patterns, data exactly four
+       edges after the request and held until the next read; 200 clk_scan
+       cycles in test mode between two por_n pulses with ``bist_en`` high,
+       after which every word reads back unchanged; traffic afterwards, good
+       from the case's first good window after the core reset that BIST
+       implies
      - DR-11
      - Function (BIST)
    * - ``+test=echo``
@@ -235,6 +254,13 @@ Each run has a watchdog of 1 ms of simulated time, and every handshake the
 testbench waits on has its own limit. The eleven runs take about 8 s in
 Verilator together.
 
+A few plusargs exist for diagnosis only and are never in ``design.json``:
+``+phase_zero`` keeps every retune of the stop/restart run at phase 0,
+``+cycle_limit=N`` moves its limit of 50,000 cycles, ``+first_good=N``
+replaces the case's first good window, ``+break_code_phase`` writes
+``CODE_PHASE`` inside a chip soft reset of the resets run, against the rule,
+and ``+verbose`` prints every window at the port.
+
 Figures
 -------
 
@@ -253,6 +279,231 @@ stop, and the second window's last chip came at least 20 cycles before its
 pass started, so that its start was paced by the core and not by the line.
 The figure is the mean spacing of the counted pairs, and the run fails with
 fewer than two.
+
+Stop/restart run
+----------------
+
+The run takes the workload case, so every correlator serves its own code and
+the estimate carries the full load. It plans its events from the case's first
+good window ``F``. The first retune cuts a group from ``F + 1`` on, so that
+window ``F`` has been delivered good before it, and the second retune cuts a
+group at least four later, so that the two windows after the first restart
+are complete before the second one. The latest group for the second retune
+is the last one whose second complete window can still reach the port,
+2,800 cycles after its last chip, inside 50,000 cycles. Within these ranges
+every group, tick, length and phase is drawn from the seed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Drawn
+   * - core stop with a symbol-clock stop inside
+     - start 300 to 2,500 cycles after the line starts, 1,200 to 3,400
+       cycles long, the symbol clock off for 200 cycles up to the rest of
+       the stop
+   * - symbol-clock stop alone
+     - before the second core stop, 100 to 1,500 cycles
+   * - core stop with the first retune inside
+     - requested 70 to 400 cycles before the cut group starts, the chip
+       clock off for 16 to 80 ticks at a tick of that group that keeps the
+       stop under 3,400 cycles and lets the line resume at the next group
+   * - retune alone
+     - 16 to 120 ticks at any tick that lets the line resume at the next
+       group
+   * - phase of each retune
+     - 0 to 359.99 degrees
+
+The line turns every chip that it presents after a retune by the retune's
+phase, rounds each part half up and saturates it to 8 bits, which is the
+front end relocking on the same carrier. The run ends 2,900 cycles after the
+last chip of the second complete window after the second retune, then reads
+the counters in a stop. ``WINDOWS_DROPPED`` must read 3 (the first group
+after por_n and one a retune), ``WINDOWS_SKIPPED`` 0, and ``WINDOWS_DONE``
+times the window's 48 symbols must equal the symbols delivered plus
+``SYMBOLS_DISCARDED``, up to the 34 that each symbol-domain restart may take
+from the FIFO and port. The log holds a timeline with every event's cycle
+and a line for each window of the line with its verdict.
+
+With the workload's first good window of 10 the plan cannot fit. Window 10
+comes out at about cycle 33,000, the retunes then cut groups 11 and 15, and
+the run ends at cycle 56,541, so both seeds fail the limit of 50,000 cycles
+whatever the RTL does. The plan fits once the first good window is 7 or
+less.
+
+Directed cases
+--------------
+
+Symbol-domain release (R2-5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of the reset sweep run the symbol clock is stopped for 400 ns
+before each of 19 successive windows, and comes back so that the window's
+first symbol write falls 1 core cycle before to 17 after the release, one
+core cycle further each time. The release is taken as the 5th clk_sym edge
+after the clock returns, and the write as the window's last chip plus the
+shortest chip-to-port delay of three earlier windows, less two clk_sym
+cycles. The FIFO is empty at each stop, so each window must be delivered
+whole or discarded whole (``SYMBOLS_DISCARDED`` up by exactly 48), and a
+window may never be discarded after one with an earlier write was delivered.
+
+A look inside the RTL during development (not part of the testbench) showed
+the read side's pointer load 7 to 8 core cycles after the release (its third
+clk_sym edge) and the core's trust in the read side again at 13. The writes
+landed 1 to 4 cycles before the intended offsets, so the 19 windows met the
+release at offsets from -3 to 15 cycles, which covers the load and the
+return of delivery but not each single cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write after the release
+     - Windows
+     - Outcome
+   * - -3 to 10 core cycles
+     - 3 to 18 (16 windows)
+     - discarded whole, 48 symbols each
+   * - 14 and 15 core cycles
+     - 19 to 21
+     - delivered whole, placed and good
+
+No symbol was skipped or sent twice.
+
+Retune in a stop with two windows buffered (R2-6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of the backpressure run, once the estimate has converged, the
+core is stopped three times late in a group ``n``, after window ``n - 1``,
+and released early in group ``n + 2``, so that without a retune windows
+``n`` and ``n + 1`` would wait in the buffer. Each time the chip clock stops
+once, in group ``n`` (before the pair), ``n + 1`` (inside it) or ``n + 2``
+(after it). The windows complete in one chip-domain run must come out good,
+the window spanning the restart must not come out, and the counters must
+show exactly one more dropped window and no skipped one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Retune
+     - Core stop
+     - Chip clock off
+     - Windows out
+     - Counters
+   * - before the pair
+     - group 14, 2,819 cycles
+     - tick 383 of group 14, 22 ticks, resumed at 16
+     - 13, then 17 (0 of 84 wrong)
+     - dropped +1, skipped +0
+   * - inside the pair
+     - group 17, 3,253 cycles
+     - tick 143 of group 18, 32 ticks, resumed at 19
+     - 17 (0 wrong), then 20
+     - dropped +1, skipped +0
+   * - after the pair
+     - group 20, 3,199 cycles
+     - tick 10 of group 22, 23 ticks, resumed at 23
+     - 20 and 21 (0 wrong each), then 24
+     - dropped +1, skipped +0
+
+The core processed every window that came in one chip-domain run, dropped
+only the one spanning the retune and never delivered it.
+
+Crossing assertions
+-------------------
+
+Sign-off takes two crossings on trust, so the RTL states their rules as
+assertions, which run in every bench run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Where
+     - Rule
+   * - ``code_phase_static``
+     - fde_chip_in
+     - ``CODE_PHASE`` does not change between two clk_chip edges that both
+       load it, that is while the chip domain is in reset and at its
+       release (specification, section Chip input)
+   * - ``code_index_counts_when_running``
+     - fde_chip_in
+     - while the chip domain runs, the code index only holds or steps by
+       one, so ``CODE_PHASE`` reaches it only in reset
+   * - ``descriptor_settled_at_use``
+     - fde
+     - the descriptor slot of the scheduler's window holds still from three
+       cycles before the status register samples it until a jump start or a
+       received-pass start acts on it
+   * - ``descriptor_settled_at_drop``
+     - fde
+     - the same for a drop, seen one cycle later in ``WINDOWS_DROPPED``
+
+Each was seen to fire once on a forced violation. The edits of the RTL were
+made in a copy outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Forced violation
+     - Message
+   * - ``code_phase_static``
+     - ``+test=resets +break_code_phase``
+     - at 280,352 ns, ``Assertion failed in
+       fde_tb.dut.u_chip_in.code_phase_static``
+   * - ``code_index_counts_when_running``
+     - fde_chip_in loading ``CODE_PHASE`` at the first word of every group,
+       workload run
+     - at 25,344 ns, ``...u_chip_in.code_index_counts_when_running``
+   * - ``descriptor_settled_at_use``
+     - bit 9 of slot 0 turned at every falling clk_chip edge, workload run
+     - at 1,945 ns, ``...g_descriptor_rule[0].descriptor_settled_at_use``
+   * - ``descriptor_settled_at_drop``
+     - the same, with ``descriptor_settled_at_use`` taken out
+     - at 25,269 ns, ``...g_descriptor_rule[0].descriptor_settled_at_drop``
+
+A slot written one word late, or toggled at every rising clk_chip edge, did
+not fire the descriptor rule. The scheduler acts about 12 core cycles after
+the chip-domain edge that moves the write address, which is well outside the
+four cycles that the rule watches, so those edits give wrong symbols instead.
+
+The first full run with the assertions tripped ``code_phase_static`` in the
+BIST run, because the testbench wrote ``CODE_PHASE`` while BIST held the chip
+domain in reset with clk_chip running. The BIST run now writes it before BIST
+starts, and no run of ``design.json`` trips an assertion.
+
+Open failures
+-------------
+
+Both stop/restart runs fail on the current RTL, which is expected until the
+estimate follows the carrier phase after a retune:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Phases
+     - Windows after the first retune
+     - Windows after the second retune
+   * - 1
+     - 248.44, 159.40 degrees
+     - 13 and 14: 45 and 44 of 84 wrong
+     - 17 to 19: 83, 82 and 75 of 84 wrong
+   * - 2
+     - 181.50, 292.32 degrees
+     - 13 and 14: 84 and 84 of 84 wrong
+     - 17 to 19: 39, 27 and 20 of 84 wrong
+
+Each run also ends at cycle 56,541, over the limit of 50,000 (see
+`Stop/restart run`_). With ``+phase_zero`` and ``+cycle_limit=70000`` both
+seeds pass, every window after each restart good, so the testbench and its
+accounting hold when the channel's phase does not move.
+
+Sign-off's coverage check does not measure while a run fails. With the two
+stop/restart entries given ``+phase_zero +cycle_limit=70000`` in a copy of
+``design.json`` outside the repository, it measured 99.49% of lines (1,563 of
+1,571) and 99.18% of branches (608 of 613), the same as before. Mutants were
+not run.
 
 Mutants and coverage
 --------------------

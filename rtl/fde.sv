@@ -832,4 +832,22 @@ module fde (
     .sym_ready        (sym_ready)
   );
 
+  // Crossing rule for the descriptor slots, which the scheduler samples on the core clock
+  // as data qualified by the synchronized counts. The slot it acts on must have held still
+  // for the sampling cycle and the three cycles before it, and until the decision: a jump
+  // start takes the code index, a received-pass start or a drop the continuity bit. A drop
+  // shows one cycle later in WINDOWS_DROPPED.
+  /* verilator lint_off SYNCASYNCNET */
+  for (genvar k = 0; k < 4; k++) begin : g_descriptor_rule
+    descriptor_settled_at_use: assert property (@(posedge clk_core_g) disable iff (!rst_core_n)
+      ((jump_start || (pass_start && pass_type == fde_pkg::PASS_RX)) && pass_window[1:0] == 2'(k))
+      |-> $stable(descriptors[10*k +: 10]) && $past($stable(descriptors[10*k +: 10]), 1)
+       && $past($stable(descriptors[10*k +: 10]), 2) && $past($stable(descriptors[10*k +: 10]), 3));
+    descriptor_settled_at_drop: assert property (@(posedge clk_core_g) disable iff (!rst_core_n)
+      (windows_dropped != $past(windows_dropped) && $past(pass_window[1:0]) == 2'(k))
+      |-> $past($stable(descriptors[10*k +: 10]), 1) && $past($stable(descriptors[10*k +: 10]), 2)
+       && $past($stable(descriptors[10*k +: 10]), 3) && $past($stable(descriptors[10*k +: 10]), 4));
+  end
+  /* verilator lint_on SYNCASYNCNET */
+
 endmodule

@@ -163,4 +163,14 @@ module fde_chip_in (
     end
   end
 
+  // Crossing rules for CODE_PHASE, which comes from clk_axi without a synchronizer. The
+  // code index takes it only at edges with the domain held, up to the release edge, and
+  // software must not change it between two such edges.
+  /* verilator lint_off SYNCASYNCNET */
+  code_phase_static: assert property (@(posedge clk) disable iff (!rst_por_n)
+    (!running && $past(!running)) |-> $stable(code_phase));
+  code_index_counts_when_running: assert property (@(posedge clk) disable iff (!rst_por_n)
+    $past(running) |-> (code_index == $past(code_index)) || (code_index == $past(code_index) + 9'd1));
+  /* verilator lint_on SYNCASYNCNET */
+
 endmodule

@@ -318,6 +318,11 @@ module fde_tb;
   longint unsigned event_end [128];
   string event_name [128];
 
+  // first complete window after a chip restart: may be bad, but must be delivered
+  int correction_count;
+  int correction_group [16];
+  bit timeline;
+
   initial begin
     por_n = 0;
     stop_req = 0;
@@ -329,6 +334,8 @@ module fde_tb;
     excuse_count = 0;
     next_count = 0;
     event_count = 0;
+    correction_count = 0;
+    timeline = 0;
     first_good = 3;
     seed = 1;
     random_state = 1;
@@ -430,6 +437,36 @@ module fde_tb;
     for (int j = 0; j < CONFIG_CODE_LINES; j++)
       code_select[j] = int'(config_words[5 + j]);
   endtask
+
+  // The case's README gives the first good window in its table, on the line after the item
+  // name: "- processed window N after the core reset".
+  function automatic int read_first_good(input string path);
+    int file;
+    int value;
+    bit item;
+    string text;
+    value = -1;
+    item = 0;
+    file = $fopen(path, "r");
+    if (file == 0)
+      return -1;
+    while (value < 0 && $fgets(text, file) != 0) begin
+      if (item) begin
+        for (int k = 0; k + 17 <= text.len(); k++)
+          if (text.substr(k, k + 16) == "processed window ") begin
+            if ($sscanf(text.substr(k + 17, text.len() - 1), "%d", value) != 1)
+              value = -1;
+            break;
+          end
+        item = 0;
+      end
+      for (int k = 0; k + 17 <= text.len(); k++)
+        if (text.substr(k, k + 16) == "first good window")
+          item = 1;
+    end
+    $fclose(file);
+    return value;
+  endfunction
 
   function automatic logic [8:0] case_phase();
     return config_words[21][8:0];
@@ -575,8 +612,8 @@ module fde_tb;
   endtask
 
   task automatic add_event(input longint unsigned end_cycle, input string name);
-    if (u_decoder.verbose)
-      $display("%s at cycle %0d, line group %0d", name, end_cycle, u_line.group_now());
+    if (u_decoder.verbose || timeline)
+      $display("timeline: %s at cycle %0d, line group %0d", name, end_cycle, u_line.group_now());
     if (event_count < 128) begin
       event_end[event_count] = end_cycle;
       event_name[event_count] = name;
@@ -673,6 +710,13 @@ module fde_tb;
     return 0;
   endfunction
 
+  function automatic bit correction(input int group);
+    for (int k = 0; k < correction_count; k++)
+      if (group == correction_group[k])
+        return 1;
+    return 0;
+  endfunction
+
   function automatic int first_window_after(input longint unsigned cycle);
     int last_group;
     last_group = int'(u_line.group_now()) - 1;
@@ -699,6 +743,7 @@ module fde_tb;
       state_good[g] = 0;
     end
 
+    map_windows(last_group);
     previous = 0;
     pending = 0;
     for (int b = 0; b < u_decoder.bursts; b++) begin
@@ -711,7 +756,7 @@ module fde_tb;
       delivered[g]++;
       if (u_decoder.good(b))
         state_good[g] = 1;
-      else if (!excused(g, 1))
+      else if (!excused(g, 1) && !correction(g))
         fail($sformatf("window %0d delivered with %0d of %0d hard decisions wrong", g, u_decoder.burst_mismatches[b],
                        u_decoder.burst_decisions[b]));
       if (!processable(g))
@@ -729,12 +774,79 @@ module fde_tb;
     // after every disturbance the first window that is not excused must be out and good
     for (int k = 0; k < event_count; k++)
       for (int g = 1; g <= last_group; g++)
-        if (processable(g) && u_line.group_last_cycle[g] > event_end[k] && !excused(g, 0)) begin
-          if (state_good[g] == 0 && g > u_decoder.last_window && u_line.group_last_cycle[g] + DEADLINE > end_cycle)
+        if (processable(g) && u_line.group_last_cycle[g] > event_end[k] && !excused(g, 0) && !correction(g)) begin
+          if (window_burst[g] < 0 && u_line.group_last_cycle[g] + DEADLINE > end_cycle)
             fail($sformatf("%s at cycle %0d: run ends before window %0d can be judged", event_name[k],
                            event_end[k], g));
           break;
         end
+  endtask
+
+  // Which delivered window each line window came out as. A placed window is known by its
+  // hard decisions. An unplaced one is matched, in order, to the next complete window of the
+  // line that no placed window claims.
+  int window_burst [1024];
+
+  task automatic map_windows(input int last_group);
+    int previous;
+    for (int g = 0; g < 1024; g++)
+      window_burst[g] = -1;
+    for (int b = 0; b < u_decoder.bursts; b++)
+      if (u_decoder.burst_window[b] >= 0 && u_decoder.burst_window[b] <= last_group)
+        window_burst[u_decoder.burst_window[b]] = b;
+    previous = 0;
+    for (int b = 0; b < u_decoder.bursts; b++) begin
+      if (u_decoder.burst_window[b] >= 0) begin
+        previous = u_decoder.burst_window[b];
+        continue;
+      end
+      if (!u_decoder.burst_complete[b])
+        continue;
+      for (int g = previous + 1; g <= last_group; g++)
+        if (processable(g) && window_burst[g] < 0 && u_line.group_last_cycle[g] < u_decoder.burst_first_cycle[b]) begin
+          window_burst[g] = b;
+          previous = g;
+          break;
+        end
+    end
+  endtask
+
+  // one line a window for the run's timeline
+  task automatic print_windows();
+    int last_group;
+    last_group = int'(u_line.group_now()) - 1;
+    if (last_group > 1023)
+      last_group = 1023;
+    map_windows(last_group);
+
+    for (int g = 1; g <= last_group; g++) begin
+      string state;
+      string note;
+      if (u_line.group_run[g] < 0)
+        state = "group cut by a chip restart";
+      else if (!processable(g))
+        state = "spans a chip restart";
+      else if (window_burst[g] < 0)
+        state = "not delivered";
+      else begin
+        int wrong;
+        int b;
+        b = window_burst[g];
+        wrong = u_decoder.kept_mismatches(b, g);
+        state = $sformatf("delivered from cycle %0d, %0d of %0d wrong", u_decoder.burst_first_cycle[b], wrong,
+                          u_decoder.burst_decisions[b]);
+        if (10 * wrong <= u_decoder.burst_decisions[b])
+          state = {state, ", good"};
+        else
+          state = {state, ", bad"};
+      end
+      note = "";
+      if (correction(g))
+        note = " (first complete window after a chip restart)";
+      else if (processable(g) && excused(g, 1))
+        note = " (excused)";
+      $display("timeline: window %0d, last chip at cycle %0d: %s%s", g, u_line.group_last_cycle[g], state, note);
+    end
   endtask
 
   // windows strictly between two delivered ones were either allowed to go missing or are
@@ -742,21 +854,38 @@ module fde_tb;
   task automatic check_gap(input int from_group, input int to_group, input int pending, input longint unsigned end_cycle,
                            input bit tail);
     int slots;
+    int owed;
     slots = 0;
+    owed = 0;
     for (int g = from_group + 1; g < to_group; g++) begin
       if (!processable(g))
         continue;
       if (excused(g, 0)) begin
         slots++;
+      end else if (correction(g)) begin
+        if (!tail || u_line.group_last_cycle[g] + DEADLINE <= end_cycle)
+          owed++;
+        else
+          slots++;
+      end else if (window_burst[g] >= 0) begin
+        fail($sformatf("window %0d delivered with %0d of %0d hard decisions wrong", g,
+                       u_decoder.kept_mismatches(window_burst[g], g), u_decoder.burst_decisions[window_burst[g]]));
+        slots++;
       end else if (!tail || u_line.group_last_cycle[g] + DEADLINE <= end_cycle) begin
-        fail($sformatf("window %0d (last chip at cycle %0d) was not delivered", g, u_line.group_last_cycle[g]));
+        if (pending > 0)
+          fail($sformatf("window %0d (last chip at cycle %0d) was not delivered good", g, u_line.group_last_cycle[g]));
+        else
+          fail($sformatf("window %0d (last chip at cycle %0d) was not delivered", g, u_line.group_last_cycle[g]));
       end else begin
         slots++;
       end
     end
-    if (pending > slots)
+    if (pending > slots + owed)
       fail($sformatf("%0d windows delivered between windows %0d and %0d that the bench cannot place", pending,
                      from_group, to_group));
+    if (pending < owed)
+      fail($sformatf("%0d of the first windows after a chip restart between windows %0d and %0d were not delivered",
+                     owed - pending, from_group, to_group));
   endtask
 
   // Verdict
@@ -949,59 +1078,169 @@ module fde_tb;
     $display("FIGURE block_latency_cycles %0d", latency);
   endtask
 
-  // 2. Stop and restart of every clock, twice each, in one run under 50,000 core cycles
+  // 2. Stop and restart of every clock, twice each, in one run under 50,000 core cycles, at
+  // the workload's full load. Each retune relocks the front end with a new carrier phase.
+
+  localparam longint unsigned RUN_LIMIT = 50000;
+  localparam int LAST_CHIP_TO_SYMBOL = 2800;
+
+  function automatic longint unsigned cycles_to_group(input longint group);
+    longint ticks;
+    ticks = u_line.ticks_to_group(group);
+    return ticks > 0 ? longint'(real'(ticks) * 61.035 / core_period_ns) : 0;
+  endfunction
+
+  task automatic wait_line_tick(input longint group, input int position);
+    while (u_line.ticks_to_group(group) > -position)
+      @(posedge clk_core);
+  endtask
+
+  // Retune with the chip clock stopped at a given tick of a group. The front end comes back
+  // at the next group it can reach, turned by a new phase, and that group's window spans
+  // the restart. The first complete window after it may be bad.
+  task automatic phase_retune(input longint lost_group, input int position, input int off_ticks, input string what,
+                              output longint group);
+    real degrees;
+    wait_line_tick(lost_group, position);
+    u_line.clock_stop();
+    add_event(core_cycle, $sformatf("%s: chip clock stopped at tick %0d of group %0d for %0d ticks", what, position,
+                                    lost_group, off_ticks));
+    fork
+      #(off_ticks * 61.035);
+      begin
+        wait_cycles(STOP_SEEN_CYCLES);
+        expect_stopped(STATUS_CHIP_SEEN, STATUS_CHIP_RUN, "chip");
+      end
+    join
+    group = resume_group(RESUME_LEAD);
+    write_code_phase(group);
+    degrees = $test$plusargs("phase_zero") ? 0.0 : real'(random_range(0, 35999)) / 100.0;
+    u_line.set_phase(degrees * 3.14159265358979 / 180.0);
+    u_line.clock_start();
+    if (correction_count < 16) begin
+      correction_group[correction_count] = int'(group) + 1;
+      correction_count++;
+    end
+    add_event(core_cycle, $sformatf("%s: chip clock back, line resumes at group %0d turned by %0.2f degrees", what,
+                                    group, degrees));
+  endtask
 
   task automatic run_stop_restart();
     longint unsigned ack_cycle;
     longint unsigned release_cycle;
+    longint unsigned limit;
     longint group;
+    longint lost_first;
+    longint lost_second;
+    longint latest;
     int hold;
     int offset;
+    int off_ticks;
+    int position;
+    int most;
+    logic [31:0] done;
     logic [31:0] skipped;
+    logic [31:0] dropped;
+    logic [31:0] discarded;
+    longint unsigned accounted;
 
-    while (u_line.group_now() < 3)
-      @(posedge clk_core);
+    timeline = 1;
+    limit = RUN_LIMIT;
+    if ($value$plusargs("cycle_limit=%d", limit))
+      ;
 
-    // core stop with a symbol-clock stop inside
-    wait_cycles(random_range(0, 800));
+    // Plan. The second complete window after the second retune must be out by the limit,
+    // and the first retune comes once the case's first good window has been delivered.
+    latest = u_line.group_now();
+    while (core_cycle + cycles_to_group(latest + 5) + LAST_CHIP_TO_SYMBOL + 200 < limit)
+      latest++;
+    lost_first = first_good + 1;
+    if (lost_first + 4 > latest) begin
+      $display("timeline: note: with the first good window at %0d the two retunes need lost groups %0d and %0d, but only groups up to %0d fit in %0d cycles",
+               first_good, lost_first, lost_first + 4, latest, limit);
+      lost_second = lost_first + 4;
+    end else begin
+      lost_first = random_range(int'(lost_first), int'(latest) - 4);
+      lost_second = random_range(int'(lost_first) + 4, int'(latest));
+    end
+    $display("timeline: first good window %0d, retunes cut groups %0d and %0d, windows judged up to %0d",
+             first_good, lost_first, lost_second, lost_second + 3);
+
+    // core stop early in the line, with a symbol-clock stop inside
+    wait_cycles(random_range(300, 2500));
     hold = random_range(1200, LOSSLESS_HOLD);
     request_stop(ack_cycle);
+    add_event(ack_cycle, "core stopped");
     offset = random_range(50, hold / 3);
     wait_cycles(offset);
     symbol_outage(random_range(200, hold - offset - 200));
     while (core_cycle < ack_cycle + hold)
       @(posedge clk_core);
     release_stop(release_cycle);
-    add_event(release_cycle, "core restart");
+    add_event(release_cycle, $sformatf("core restart after %0d cycles", release_cycle - ack_cycle));
 
-    // core stop with a chip retune inside
-    wait_cycles(random_range(300, 800));
-    request_stop(ack_cycle);
-    chip_retune(random_range(16, 80), 1, group);
-    release_stop(release_cycle);
-    add_event(release_cycle, "core restart");
-    if (release_cycle - ack_cycle > 3700)
-      $display("note: core stop around the retune lasted %0d cycles", release_cycle - ack_cycle);
-    finish_resume(group, "chip clock restart in a core stop");
-
-    // retune alone, once the window after the last restart is complete
-    while (u_line.group_now() < group + 2)
-      @(posedge clk_core);
-    chip_retune(random_range(16, 120), 1, group);
-    finish_resume(group, "chip clock restart");
-
-    // symbol clock stop alone
-    wait_cycles(random_range(200, 1500));
+    // symbol clock stop alone, before the core stop that holds the first retune
+    most = int'(cycles_to_group(lost_first)) - 2500;
+    wait_cycles(most > 400 ? random_range(200, most - 1800 > 200 ? most - 1800 : 200) : 100);
     symbol_outage(random_range(100, 1500));
 
-    // until the second window after the last restart is out
-    wait_window(int'(group) + 2, 4 * 2812 + DEADLINE);
-    wait_cycles(100);
-    if (core_cycle >= 50000)
+    // core stop with the first retune inside, from just before the group it cuts. The
+    // stop stays within the lossless bound, with the retune at a random tick.
+    while (cycles_to_group(lost_first) > 400)
+      @(posedge clk_core);
+    wait_cycles(random_range(0, 330));
+    request_stop(ack_cycle);
+    add_event(ack_cycle, "core stopped");
+    off_ticks = random_range(16, 80);
+    position = int'((real'(LOSSLESS_HOLD - 300 - int'(core_cycle - ack_cycle) - int'(cycles_to_group(lost_first))) *
+                     core_period_ns / 61.035)) - off_ticks;
+    if (position > GROUP_CHIPS - off_ticks - RESUME_LEAD - 20)
+      position = GROUP_CHIPS - off_ticks - RESUME_LEAD - 20;
+    position = random_range(0, position > 0 ? position : 0);
+    phase_retune(lost_first, position, off_ticks, "retune in a core stop", group);
+    wait_cycles(random_range(0, 200));
+    release_stop(release_cycle);
+    add_event(release_cycle, $sformatf("core restart after %0d cycles", release_cycle - ack_cycle));
+    if (release_cycle - ack_cycle > LOSSLESS_HOLD + 200)
+      fail($sformatf("the core stop around the retune lasted %0d cycles", release_cycle - ack_cycle));
+    finish_resume(group, "chip clock restart in a core stop");
+
+    // retune alone
+    while (u_line.group_now() < lost_second)
+      @(posedge clk_core);
+    off_ticks = random_range(16, 120);
+    position = random_range(0, GROUP_CHIPS - off_ticks - RESUME_LEAD - 20);
+    phase_retune(lost_second, position, off_ticks, "retune alone", group);
+    finish_resume(group, "chip clock restart");
+
+    // until the second complete window after the last restart is due at the port
+    while (u_line.group_now() < group + 3)
+      @(posedge clk_core);
+    wait_cycles(LAST_CHIP_TO_SYMBOL + 100);
+    $display("timeline: end of the stop/restart test at cycle %0d", core_cycle);
+    if (core_cycle >= limit)
       fail($sformatf("the stop/restart test took %0d core cycles", core_cycle));
+
+    // every window the core took in is despread, dropped or skipped, and its symbols are
+    // delivered or discarded, up to the FIFO contents lost at each symbol restart
+    request_stop(ack_cycle);
+    wait_cycles(200);
+    u_axi.read(REG_WINDOWS_DONE, done);
     u_axi.read(REG_WINDOWS_SKIPPED, skipped);
+    u_axi.read(REG_WINDOWS_DROPPED, dropped);
+    u_axi.read(REG_SYMBOLS_DISCARDED, discarded);
+    release_stop(release_cycle);
+    $display("timeline: WINDOWS_DONE %0d, WINDOWS_DROPPED %0d, WINDOWS_SKIPPED %0d, SYMBOLS_DISCARDED %0d, %0d symbols delivered",
+             done, dropped, skipped, discarded, u_decoder.symbol_count);
     if (skipped != 0)
       fail($sformatf("WINDOWS_SKIPPED reads %0d after lossless stops", skipped));
+    if (dropped != 3)
+      fail($sformatf("WINDOWS_DROPPED reads %0d, expected 3 (the first group after por_n and one a retune)", dropped));
+    accounted = u_decoder.symbol_count + longint'(discarded);
+    if (longint'(done) * u_decoder.window_symbols() < accounted ||
+        longint'(done) * u_decoder.window_symbols() > accounted + 2 * 34)
+      fail($sformatf("%0d windows despread, but %0d symbols delivered or discarded", done, accounted));
+    print_windows();
   endtask
 
   // 3. Each reset alone in mid-traffic, with an access in the first cycle after it
@@ -1126,6 +1365,12 @@ module fde_tb;
     write_code_phase(group);
     soft_reset(RESET_CHIP);
     b_cycle = u_axi.b_cycle;
+
+    // for diagnosis only: CODE_PHASE written while the chip domain is held, against the rule
+    if ($test$plusargs("break_code_phase")) begin
+      wait_status(1 << STATUS_CHIP_RUN, 0, "chip_run low");
+      u_axi.write(REG_CODE_PHASE, 32'((longint'(case_phase()) + group + 1) % 512));
+    end
     u_line.set_junk(1);
     while (u_axi.cycle < b_cycle + SOFT_RESET_MIN_AXI - 2)
       @(posedge clk_axi);
@@ -1279,9 +1524,82 @@ module fde_tb;
       excuse(back(start_cycle, LOOK_BACK), core_cycle + 300, 0);
       add_event(core_cycle, "symbol soft reset");
     end
-    while (u_decoder.bursts < 2 || u_decoder.burst_first_cycle[u_decoder.bursts - 1] < core_cycle - 3000)
-      @(posedge clk_core);
-    wait_cycles(DEADLINE);
+    symbol_release_sweep();
+    wait_window(int'(u_line.group_now()), 2 * 2812 + 3000);
+    wait_cycles(100);
+  endtask
+
+  // Symbols written just after a symbol-domain release. The symbol clock returns so that the
+  // core's first symbol write of a window falls in each core cycle from just before the
+  // release, through the read side's pointer load, to past the point where the core
+  // delivers again. Each window must be delivered whole or discarded whole, and a later
+  // write may never fare worse than an earlier one.
+  localparam real SYMBOL_RELEASE_NS = 4 * 20.833 + 0.2;
+  localparam real PORT_LATENCY_NS = 2 * 20.833;
+  localparam int SWEEP_STEPS = 19;
+  localparam int SWEEP_FIRST = -1;
+
+  task automatic symbol_release_sweep();
+    realtime write_delay;
+    realtime write_time;
+    longint unsigned stop_cycle;
+    logic [31:0] discarded_before;
+    logic [31:0] discarded_after;
+    int bursts_before;
+    int group;
+    int delivered [SWEEP_STEPS];
+    bit seen_delivered;
+
+    // The core's first write of a window, from the last chip's clk_chip edge. The port shows
+    // it one to two clk_sym cycles later, so the shortest delay over a few windows is taken.
+    wait_window(u_decoder.last_window + 3, 4 * 2812);
+    write_delay = 1.0e9;
+    for (int b = u_decoder.bursts - 3; b < u_decoder.bursts; b++)
+      if (u_decoder.burst_window[b] > 0 &&
+          u_decoder.burst_first_time[b] - u_line.group_last_time[u_decoder.burst_window[b]] < write_delay)
+        write_delay = u_decoder.burst_first_time[b] - u_line.group_last_time[u_decoder.burst_window[b]];
+    write_delay -= PORT_LATENCY_NS;
+
+    group = int'(u_line.group_now()) - 1;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      group++;
+      while (u_line.group_now() <= group)
+        @(posedge clk_core);
+      write_time = u_line.group_last_time[group] + write_delay;
+      u_axi.read(REG_SYMBOLS_DISCARDED, discarded_before);
+      bursts_before = u_decoder.bursts;
+
+      // clock off for 400 ns, back so that the release comes the given number of core
+      // cycles before the write
+      #(write_time - $realtime - SYMBOL_RELEASE_NS - real'(SWEEP_FIRST + step) * core_period_ns - 400.0);
+      u_decoder.clock_stop();
+      stop_cycle = core_cycle;
+      #(400.0);
+      u_decoder.clock_start(0.0);
+      excuse(back(stop_cycle, LOOK_BACK), core_cycle + 300, 0);
+
+      #(write_time - $realtime + 500.0 * core_period_ns);
+      u_axi.read(REG_SYMBOLS_DISCARDED, discarded_after);
+      delivered[step] = u_decoder.bursts > bursts_before;
+      if (discarded_after - discarded_before == 0 && u_decoder.bursts == bursts_before + 1 &&
+          u_decoder.burst_complete[bursts_before] && u_decoder.burst_window[bursts_before] == group)
+        $display("release sweep: write %0d core cycles after the release, window %0d delivered whole",
+                 SWEEP_FIRST + step, group);
+      else if (discarded_after - discarded_before == u_decoder.window_symbols() && u_decoder.bursts == bursts_before)
+        $display("release sweep: write %0d core cycles after the release, window %0d discarded whole (%0d symbols)",
+                 SWEEP_FIRST + step, group, discarded_after - discarded_before);
+      else
+        fail($sformatf("symbol clock back %0d core cycles before the write: %0d windows out, %0d symbols discarded",
+                       SWEEP_FIRST + step, u_decoder.bursts - bursts_before, discarded_after - discarded_before));
+      add_event(core_cycle, "symbol clock restart in the release sweep");
+    end
+
+    seen_delivered = 0;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      if (seen_delivered && !delivered[step])
+        fail($sformatf("release sweep: a window discarded at step %0d after one delivered at an earlier write", step));
+      seen_delivered |= delivered[step];
+    end
   endtask
 
   // 5. Registers and the interrupt
@@ -1602,6 +1920,102 @@ module fde_tb;
     check_counters_stopped(1);
     if (u_decoder.bursts < judged_windows())
       fail($sformatf("%0d windows delivered, %0d expected", u_decoder.bursts, judged_windows()));
+
+    // retunes in a stop with two windows buffered, judged by hard decisions from here on
+    u_decoder.compare_stream = 0;
+    for (int place = 0; place < 3; place++) begin
+      longint first_after;
+      retune_in_buffered_stop(place, first_after);
+      while (u_line.group_now() < first_after)
+        @(posedge clk_core);
+    end
+    wait_window(int'(u_line.group_now()), 2 * 2812 + 3000);
+    wait_cycles(100);
+  endtask
+
+  // A retune during a core stop that, without the retune, would leave two windows waiting.
+  // The core is stopped late in group n, after window n - 1, and released early in group
+  // n + 2. The chip clock stops once, in group n, n + 1 or n + 2. Every window complete in one
+  // chip-domain run must come out good, and only the window spanning the restart is dropped.
+  task automatic retune_in_buffered_stop(input int place, output longint first_after);
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    longint unsigned back_cycle;
+    longint group;
+    longint lost;
+    int lead;
+    int off_ticks;
+    int position;
+    int latest;
+    logic [31:0] dropped_before;
+    logic [31:0] skipped_before;
+    logic [31:0] dropped;
+    logic [31:0] skipped;
+    string where;
+
+    u_axi.read(REG_WINDOWS_DROPPED, dropped_before);
+    u_axi.read(REG_WINDOWS_SKIPPED, skipped_before);
+    group = u_line.group_now();
+    lead = place == 2 ? random_range(60, 150) : random_range(150, 400);
+    while (cycles_to_group(group + 1) > lead)
+      @(posedge clk_core);
+    request_stop(ack_cycle);
+    if (u_line.group_now() != group)
+      fail($sformatf("retune case %0d: stop acknowledged after group %0d ended", place, group));
+
+    lost = group + place;
+    case (place)
+      0: begin
+        where = "before";
+        off_ticks = random_range(16, 40);
+        position = int'(u_line.tick % GROUP_CHIPS) + 2;
+        position = random_range(position < GROUP_CHIPS - 1 ? position : GROUP_CHIPS - 1, GROUP_CHIPS - 1);
+      end
+      1: begin
+        where = "inside";
+        off_ticks = random_range(16, 60);
+        latest = int'(real'(3400 - lead) * core_period_ns / 61.035) - off_ticks - 20;
+        if (latest > GROUP_CHIPS - off_ticks - RESUME_LEAD - 20)
+          latest = GROUP_CHIPS - off_ticks - RESUME_LEAD - 20;
+        position = random_range(0, latest);
+      end
+      default: begin
+        where = "after";
+        off_ticks = random_range(16, 30);
+        position = random_range(0, 20);
+      end
+    endcase
+
+    wait_line_tick(lost, position);
+    u_line.clock_stop();
+    #(off_ticks * 61.035);
+    group = resume_group(RESUME_LEAD);
+    write_code_phase(group);
+    u_line.clock_start();
+    back_cycle = core_cycle;
+    finish_resume(group, $sformatf("retune %s the buffered pair", where));
+
+    // released early in group n + 2, never before the clock is back
+    while (core_cycle < back_cycle + 20 || (place < 2 && u_line.group_now() < lost - place + 2))
+      @(posedge clk_core);
+    wait_cycles(random_range(0, 150));
+    release_stop(release_cycle);
+    if (release_cycle - ack_cycle > LOSSLESS_HOLD + 200)
+      fail($sformatf("retune case %0d: the core stop lasted %0d cycles", place, release_cycle - ack_cycle));
+    first_after = group + 1;
+
+    // the window spanning the restart is dropped once it is complete
+    while (u_line.group_now() < group + 1)
+      @(posedge clk_core);
+    wait_cycles(600);
+    u_axi.read(REG_WINDOWS_DROPPED, dropped);
+    u_axi.read(REG_WINDOWS_SKIPPED, skipped);
+    $display("retune %s the buffered pair: core stopped in group %0d for %0d cycles, chip clock stopped at tick %0d of group %0d for %0d ticks, line resumed at group %0d, WINDOWS_DROPPED +%0d, WINDOWS_SKIPPED +%0d",
+             where, lost - place, release_cycle - ack_cycle, position, lost, off_ticks, group, dropped - dropped_before,
+             skipped - skipped_before);
+    if (dropped - dropped_before != 1 || skipped != skipped_before)
+      fail($sformatf("retune %s the buffered pair: %0d windows dropped and %0d skipped, expected one dropped", where,
+                     dropped - dropped_before, skipped - skipped_before));
   endtask
 
   // 7. BIST with the chip clock and chips running, then traffic again
@@ -1695,6 +2109,7 @@ module fde_tb;
   // restart case's first window get a mantissa whose 2**31 / mant lies within 0.001 of an integer,
   // where a divider with one wrong remainder bit lands on the next integer.
   localparam logic [31:0] WEIGHT_NOISE_INIT = 32'd1910360;
+  localparam int BIST_GROUPS = 8;
 
   task automatic run_bist();
     logic [31:0] data;
@@ -1706,6 +2121,10 @@ module fde_tb;
     wait_windows(1, 12000);
     u_axi.read(REG_NOISE, noise);
 
+    // CODE_PHASE must stay static while BIST holds the chip domain, so the group at which
+    // the front end comes back is chosen and written before BIST starts
+    group = u_line.group_now() + BIST_GROUPS;
+    write_code_phase(group);
     start_cycle = core_cycle;
     u_line.new_run();
     u_bist.enter();
@@ -1716,16 +2135,26 @@ module fde_tb;
     u_bist.test_all();
     if (u_bist.words_checked != 2 * (5 * 512 + 256 + 2 * 64))
       fail($sformatf("%0d BIST words checked", u_bist.words_checked));
-    check_test_mode_keeps_memories();
 
-    group = resume_group(RESUME_LEAD + 40);
-    u_line.pause();
+    // The por_n pulses of the test-mode stay clear CODE_PHASE, which may only change while
+    // the held chip domain sees no clk_chip edge, so the front end stops its clock until
+    // CODE_PHASE holds the group again
+    u_line.clock_stop();
+    check_test_mode_keeps_memories();
     write_code_phase(group);
+    u_line.clock_start();
+    $display("BIST took %0d core cycles", core_cycle - start_cycle);
+
+    if (u_line.ticks_to_group(group) < RESUME_LEAD + 40)
+      fail($sformatf("BIST outlasted the start of group %0d", group));
+    while (u_line.ticks_to_group(group) > RESUME_LEAD + 40)
+      @(posedge clk_core);
+    u_line.pause();
     u_bist.leave();
     excuse(back(start_cycle, LOOK_BACK), core_cycle, 1);
     excuse_next(core_cycle);
     finish_resume(group, "end of BIST");
-    while (u_line.group_now() < group + 3)
+    while (u_line.group_now() < group + 4)
       @(posedge clk_core);
     wait_cycles(DEADLINE);
   endtask
@@ -1831,16 +2260,16 @@ module fde_tb;
     // every run but reset_sweep starts from por_n with traffic from the case
     if (case_name == "")
       case (test)
-        "workload", "backpressure": case_name = "workload";
+        "workload", "backpressure", "stop_restart": case_name = "workload";
         "echo": case_name = "echo";
         default: case_name = "restart";
       endcase
     load_case(case_name);
-    case (case_name)
-      "workload", "echo": first_good = 10;
-      "clean": first_good = 6;
-      default: first_good = 3;
-    endcase
+    first_good = read_first_good({cases_folder, case_name, "/README.rst"});
+    if ($value$plusargs("first_good=%d", first_good))
+      ;
+    if (first_good < 1)
+      fail($sformatf("no first good window in the README of case %s", case_name));
     if (test == "reset_sweep") begin
       #(20.0);
       power_on_reset(POR_MIN_NS);
@@ -1863,7 +2292,7 @@ module fde_tb;
       "scan_mode": run_scan_mode();
       default: fail($sformatf("unknown test %s", test));
     endcase
-    if (test != "workload" && test != "backpressure" && test != "echo" && test != "scan_mode")
+    if (test != "workload" && test != "echo" && test != "scan_mode")
       check_windows();
     finish();
   end

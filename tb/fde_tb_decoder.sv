@@ -59,7 +59,9 @@ module fde_tb_decoder #(
   bit burst_open;
   int burst_pos;
   logic [18:0] burst_words [MAX_SYMBOLS / 16];
+  logic [18:0] kept_words [MAX_BURSTS * 96];
   longint unsigned burst_first_cycle [MAX_BURSTS];
+  realtime burst_first_time [MAX_BURSTS];
   longint unsigned burst_last_cycle [MAX_BURSTS];
   int burst_count [MAX_BURSTS];
   bit burst_complete [MAX_BURSTS];
@@ -162,7 +164,7 @@ module fde_tb_decoder #(
         clk_sym = 0;
         #(period_ns - period_ns / 2.0 - SAMPLE_LEAD_NS);
       end else begin
-        #(period_ns);
+        wait (clock_on);
       end
     end
   end
@@ -172,6 +174,7 @@ module fde_tb_decoder #(
     held_valid = 0;
   endtask
 
+  // the first rising edge comes 0.2 ns after this returns
   task automatic clock_start(input real phase_ns);
     #(phase_ns);
     clock_on = 1;
@@ -251,6 +254,8 @@ module fde_tb_decoder #(
       return;
     end
     burst_words[burst_pos] = word;
+    if (burst_pos < 96)
+      kept_words[bursts * 96 + burst_pos] = word;
     burst_pos++;
     burst_last_cycle[bursts] = core_cycle;
     if (burst_pos == window_symbols())
@@ -265,6 +270,7 @@ module fde_tb_decoder #(
     burst_open = 1;
     burst_pos = 0;
     burst_first_cycle[bursts] = core_cycle;
+    burst_first_time[bursts] = $realtime;
     burst_last_cycle[bursts] = core_cycle;
   endtask
 
@@ -346,6 +352,33 @@ module fde_tb_decoder #(
       value_i = burst_words[k][11:6];
       value_q = burst_words[k][5:0];
       bits = data_bits[period];
+      if (code != 0) begin
+        if (value_i == 0 || (value_i < 0) != bits[2 * code])
+          count++;
+        if (value_q == 0 || (value_q < 0) != bits[2 * code + 1])
+          count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // wrong hard decisions of an earlier complete window against line window g
+  function automatic int kept_mismatches(input int burst, input int window);
+    int count;
+    count = 0;
+    if (6 * window + 3 >= data_count)
+      return -1;
+    for (int k = 0; k < window_symbols() && k < 96; k++) begin
+      logic [18:0] word;
+      logic [127:0] bits;
+      int code;
+      logic signed [5:0] value_i;
+      logic signed [5:0] value_q;
+      word = kept_words[burst * 96 + k];
+      code = word[17:12];
+      value_i = word[11:6];
+      value_q = word[5:0];
+      bits = data_bits[6 * window - 2 + k / codes_enabled];
       if (code != 0) begin
         if (value_i == 0 || (value_i < 0) != bits[2 * code])
           count++;

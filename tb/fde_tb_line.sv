@@ -25,6 +25,9 @@ module fde_tb_line #(
   bit presenting;
   bit junk;
   bit clock_on;
+  bit rotate;
+  real phase_cos;
+  real phase_sin;
   int unsigned junk_state;
   int errors;
   bit ran_out;
@@ -35,6 +38,7 @@ module fde_tb_line #(
   int group_first_run [MAX_GROUPS];
   int group_chips [MAX_GROUPS];
   longint unsigned group_last_cycle [MAX_GROUPS];
+  realtime group_last_time [MAX_GROUPS];
   longint driven_index;
   bit driven_valid;
 
@@ -47,6 +51,9 @@ module fde_tb_line #(
     presenting = 0;
     junk = 0;
     clock_on = 1;
+    rotate = 0;
+    phase_cos = 1.0;
+    phase_sin = 0.0;
     junk_state = 32'h0bad_cafe;
     errors = 0;
     ran_out = 0;
@@ -58,6 +65,7 @@ module fde_tb_line #(
       group_first_run[g] = -1;
       group_chips[g] = 0;
       group_last_cycle[g] = 0;
+      group_last_time[g] = 0;
     end
     clk_chip = 0;
     chip_i = 0;
@@ -102,6 +110,7 @@ module fde_tb_line #(
         group_chips[group]++;
         if (driven_index % GROUP == GROUP - 1) begin
           group_last_cycle[group] = core_cycle;
+          group_last_time[group] = $realtime;
           if (group_chips[group] == GROUP && group_first_run[group] == run_id)
             group_run[group] = run_id;
         end
@@ -135,6 +144,8 @@ module fde_tb_line #(
         chip_valid = 1;
         chip_i = chips[next][15:8];
         chip_q = chips[next][7:0];
+        if (rotate)
+          turn(chip_i, chip_q);
         driven_index = next;
         driven_valid = 1;
       end
@@ -143,7 +154,35 @@ module fde_tb_line #(
     end
   endtask
 
+  // The front end relocked with a new carrier phase: the chip turned by that phase,
+  // rounded half up and saturated to 8 bits
+  function automatic logic [7:0] to_chip(input real value);
+    longint whole;
+    whole = longint'($floor(value + 0.5));
+    if (whole > 127)
+      whole = 127;
+    if (whole < -128)
+      whole = -128;
+    return 8'(whole);
+  endfunction
+
+  task automatic turn(inout logic [7:0] part_i, inout logic [7:0] part_q);
+    real value_i;
+    real value_q;
+    value_i = real'($signed(part_i));
+    value_q = real'($signed(part_q));
+    part_i = to_chip(value_i * phase_cos - value_q * phase_sin);
+    part_q = to_chip(value_i * phase_sin + value_q * phase_cos);
+  endtask
+
   // Line control
+
+  // every chip presented from now on is turned by the given phase
+  task automatic set_phase(input real radians);
+    rotate = 1;
+    phase_cos = $cos(radians);
+    phase_sin = $sin(radians);
+  endtask
 
   // The line starts with chip 0 at the second tick from now.
   task automatic start_line();
