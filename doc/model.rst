@@ -10,9 +10,11 @@ equalizer and the despreader with its symbol order. Group 0 has continuity 0,
 so window 0 is dropped, window 1 restarts the estimator and delivers zeros,
 and every later window is processed in turn. A chip restart is modelled by
 giving each group its code index and continuity, so the window that spans it
-is dropped while the estimate, the noise power and the weights carry over. A
-skipped window looks the same to the estimator. The model does not cover
-scheduling, stops, resets after por_n, the FIFO or the registers' bus timing.
+is dropped while the estimate, the noise power and the weights carry over,
+and the next processed window corrects the channel's phase. A skipped window
+is given by its group number and has the same effect. The model does not
+cover scheduling, stops, resets after por_n, the FIFO or the registers' bus
+timing.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +33,8 @@ scheduling, stops, resets after por_n, the FIFO or the registers' bus timing.
      - transmitter, multipath channel, noise and 8-bit front end
    * - gen_cases.py
      - writes every vector under ``tests/cases/``
+   * - restart_study.py
+     - windows lost after a chip restart and after a core reset (below)
    * - check_model.py
      - self-check, exits with 1 on any failure
 
@@ -179,11 +183,11 @@ cases the same line gives 0.45% and 2.4% (2 of 84 in the worst window), as
 window on, and its stated first good window stays at 10, the figure of
 :doc:`specification`. The restart case was also run with a chip restart
 at every even group from 2 to 18 and with three pairs of restarts, each
-losing two or three groups of the line. Every window from the third processed
-one on was good, the first one after each restart included, and the
-estimator restarted only in window 1. With the old rule, which restarted the
-estimator after every dropped window, the same runs had one or two bad
-windows after each restart, the first of them delivering zeros.
+losing two or three groups of the line. The estimator restarted only in
+window 1, the window after each restart corrected the phase, and every other
+window from the third processed one on was good. With the old rule, which
+restarted the estimator after every dropped window, the same runs had one or
+two bad windows after each restart, the first of them delivering zeros.
 
 The errors come from the channel estimate. ``Z = Y * conj(P)`` is taken per
 bin over 512 bins, while the channel occupies 129 lags and the pilot fills 384
@@ -265,3 +269,105 @@ It was seen to fail on a twiddle exponent off by one position, on a changed
 line of ``symbols.hex``, on symbols compared one line period off, on a model
 that restarted the estimator after a dropped window and on a case with one
 correlator disabled.
+
+Chip restarts
+-------------
+
+``python3 model/restart_study.py`` measures what a chip restart and a core
+reset cost at the workload's load (pilot 4x a data code, seven data codes,
+``EST_SHIFT`` 3, 20 dB chip SNR). Its lines have the workload case's transmitter
+and either the workload channel or a random four-path channel within 128
+chips, 31 groups each, with fixed seeds. It runs in about 30 seconds and
+prints every figure below. A retune is modelled by turning the received
+signal by an angle from the first chip of a group on and writing that group
+with continuity 0. No chips are lost, which makes no difference to the
+estimator.
+
+Retune to the same carrier at group 16, after the estimate has settled, on
+two lines of the workload channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Turn
+     - Bad windows without the correction
+     - Bad windows with it
+   * - 45 degrees
+     - 17 to 19, or 17 to 20 and 22
+     - 17
+   * - 90 degrees
+     - 8 or 9 of windows 17 to 25
+     - 17
+   * - 135, 180, -100, 160 degrees
+     - 9 or 10 of windows 17 to 26
+     - 17
+   * - -30, 2 degrees
+     - none
+     - none
+
+Window 16 is dropped and window 17 is the correction window, which is
+equalized with the old weights and may be bad. From window 18, the second
+complete window after the restart, every window was good in every case.
+Without the correction a turn of 90 degrees or more costs eight to ten
+windows, close to the ``2**(s+1)`` windows of the filter. A skipped window 16
+without a retune gave ``phi`` at -0.9 and -2.8 degrees and no bad window.
+
+The phase left after the correction, over 60 random turns on the workload
+channel and random channels, is the error of the measurement itself. The
+rounding of ``Z`` and ``H`` before the products changes it little, so
+``PHASE_DROP`` is 6, which keeps the products at 11 by 11 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase sum
+     - rms, chips at 20 rms
+     - worst, chips at 20 rms
+     - worst, chips at 10 rms
+   * - floating point
+     - 1.59 degrees
+     - 4.28 degrees
+     - 4.23 degrees
+   * - 4 bits rounded off
+     - 1.60 degrees
+     - 4.31 degrees
+     - 4.23 degrees
+   * - 6 bits rounded off (built)
+     - 1.58 degrees
+     - 4.21 degrees
+     - 4.14 degrees
+   * - 8 bits rounded off
+     - 1.60 degrees
+     - 4.32 degrees
+     - 3.64 degrees
+
+``|A|`` was about ``2**16.3`` at 20 rms and ``2**14.3`` at 10 rms, where the
+phasor unit adds 0.02 degrees rms and 0.04 degrees at most. The self-check
+holds the unit within 0.1 degrees of the angle of ``A`` for every ``|A|`` from
+``2**12``. Below about ``2**10`` its error grows (0.2 degrees at ``2**10``,
+0.7 at ``2**8``), because ``x`` and ``y`` run out of bits.
+
+A retune to another carrier changes the multipath, which one phase cannot
+correct. With a random four-path channel and a random turn at group 16, the
+windows were good again from window 18, 18, 20, 23, 23 and 26 in six cases,
+that is 2 to 10 windows after the restart group (median 5). Four of the six
+miss the second window after the restart.
+
+We also studied a faster start of the filter after a core reset, with the
+shift ``min(s, ceil(log2 k))`` in processed window ``k``. On 24 lines (8 of
+the workload channel, 16 random) the first good window moved from 4.1 to 3.3
+on average, from 6 to 5 at worst, earlier on 11 lines and later on none. From
+window 16 on the wrong decisions were 0.34% and 0.31%. The gain is one
+window at most, against the workload case's stated first good window of 10,
+so the block keeps the plain filter. The model keeps the ramp as an option of
+``run_line`` for this study.
+
+The self-check compares the phasor unit with floating point on 4,000 random
+phase sums, the turn of ``H`` with plain integer arithmetic on 512 bins for
+seven phasors, including saturation, and the phasor, rotation and
+correction-window vectors with a fresh run. It checks the restart case with
+chip restarts after each of which the next window corrects and the window
+after it is good, and with turns of 90, 180 and -135 degrees at group 10. It
+was seen to fail with the quadrant step left out (phasor 80 degrees off,
+turns of 180 and -135 degrees corrected to -99.9 degrees and windows 12 to 15
+bad) and on one changed digit of ``rotation/out.hex``.

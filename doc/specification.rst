@@ -207,19 +207,91 @@ saturation. ``N`` is the ``NOISE`` register.
 Estimator restart: in the first window processed after a core reset (por_n,
 the core soft reset or BIST), ``H_new = Z`` and ``N_new = NOISE_INIT``. In the
 second processed window ``N_new = meas`` (coefficient 1) and ``H`` uses ``s``.
-From the third on both use ``s``.
+From the third on both use ``s``. A correction window (below) holds the
+estimate and does not count in this sequence, so after a restart window and a
+correction window the next window is still the second.
+
+Phase correction
+~~~~~~~~~~~~~~~~
 
 A window that is dropped at a chip restart or skipped leaves ``H``, ``N`` and
-the weights as they are, and the next processed window goes on with them as
-if it followed directly. The front end is expected to come back on the same
-carrier, so the old estimate is still the best one available. After a retune
-to another carrier the filter converges in about ``2**(s+1)`` windows.
+the weights as they are, because the front end is expected to come back on
+the same carrier and the old estimate is still the best one available. A
+retune relocks the front end's synthesizer with a new phase, though, so the
+whole channel turns by one common angle, and with the kept weights every
+equalized chip would come out turned by it. The next processed window, the
+correction window, therefore measures that angle and turns ``H`` by it before
+its weights are formed.
+
+A drop or a skip arms the correction once the received pass of the
+estimator's restart window has started. Until then nothing is armed, and the
+restart window takes precedence: after por_n and after BIST the first window
+is always dropped, and it must not make the restart window a correction. A
+core reset clears the correction. While it is armed, the next processed
+window is the correction window, and the correction is cleared when that
+window's received pass starts. A drop or a skip after that point arms it
+again for a later window. A skip without a retune also arms it, which costs
+one window's filter update and turns ``H`` by about 0.
+
+In the received pass of a correction window the equalizer uses the kept
+weights, and the window's symbols are delivered. The estimator forms ``Z`` as
+usual but writes neither ``H`` nor ``N``. It sums over the 512 bins
+
+``A = sum_k Zr[k] * conj(Hr[k])``, with ``Zr = round_shift(Z,
+PHASE_DROP)`` and ``Hr = round_shift(H_old, PHASE_DROP)`` on each part,
+
+that is ``A_i = sum (Zr_i Hr_i + Zr_q Hr_q)`` and ``A_q = sum (Zr_q Hr_i -
+Zr_i Hr_q)``. The parts of ``Zr`` and ``Hr`` lie in -512 to 512, so each part
+of ``A`` stays within ``2**28`` and is kept in ``PHASE_SUM_BITS`` (30) bits.
+
+At the end of the pass the phasor unit turns ``A`` into ``phi = 2**PHI_SHIFT
+* A / |A|`` by a vectoring CORDIC:
+
+#. If ``A = 0``, ``phi = (2048, 0)`` and the steps below are skipped.
+#. Quadrant step. With ``A_i >= 0``, ``(x, y) = (A_i, A_q)`` and
+   ``(u, v) = (CORDIC_START, 0)``. With ``A_i < 0`` and ``A_q >= 0``,
+   ``(x, y) = (A_q, -A_i)`` and ``(u, v) = (0, CORDIC_START)``. Otherwise
+   ``(x, y) = (-A_q, A_i)`` and ``(u, v) = (0, -CORDIC_START)``.
+#. For ``i`` from 0 to ``CORDIC_STEPS - 1``: if ``y > 0``, then ``x + (y >>
+   i)``, ``y - (x >> i)``, ``u - (v >> i)`` and ``v + (u >> i)`` become the new
+   ``x``, ``y``, ``u`` and ``v``. Otherwise ``x - (y >> i)``, ``y + (x >>
+   i)``, ``u + (v >> i)`` and ``v - (u >> i)`` do. Each step reads the values
+   from before the step, and every shift is arithmetic. ``x`` and ``y`` need
+   ``CORDIC_BITS`` (31) bits, ``u`` and ``v`` 16 bits.
+#. ``phi = (round_shift(u, CORDIC_GUARD), round_shift(v, CORDIC_GUARD))``,
+   13 bits signed a part.
+
+The steps turn ``A`` towards the positive real axis and the start vector
+``(u, v)`` the other way by the same angles. ``CORDIC_START`` is
+``round(2**(PHI_SHIFT + CORDIC_GUARD) / K)`` with ``K`` = 1.646760, the gain
+of the 12 steps, so ``|phi|`` ends close to 2048. A part of ``phi`` can
+reach 2049, which is why it has 13 bits. For ``|A|`` of ``2**12`` or more the
+angle of ``phi`` is within 0.06 degrees of that of ``A``, and ``|phi|``
+within 1.2 of 2048. For example ``A = (0, 100000)`` gives ``phi = (0, 2048)``,
+``A = (-70711, -70711)`` gives ``(-1448, -1448)`` and ``A = (-50000, 86603)``
+(120 degrees) gives ``(-1024, 1774)``.
+
+The weight sweep of the correction window waits for ``phi``. It reads each
+``H`` and turns it with the arithmetic of ``Z``:
+
+``H' = (sat_16(round_shift(H_i phi_i - H_q phi_q, PHI_SHIFT)),
+sat_16(round_shift(H_q phi_i + H_i phi_q, PHI_SHIFT)))``.
+
+``H'`` is written back as the channel estimate, and the weight is computed from
+``H'`` and the held ``N``. The weights of the correction window thus equalize
+the next window with the channel's new phase. Every other sweep takes
+``phi = (2048, 0)``, which leaves ``H`` unchanged, and writes nothing back.
+
+The correction covers a retune to the same carrier. A retune to another
+carrier changes the multipath as well, and the filter then needs several
+windows to follow it (see `Symbol quality`_).
 
 Weights
 ~~~~~~~
 
 After the received pass of window ``n`` the weight sweep computes for every
-bin, from ``H_new`` and ``N_new``, the weight
+bin, from ``H_new`` and ``N_new`` (in a correction window from ``H'`` and the
+held ``N``), the weight
 
 ``W = conj(H) * 2**(16 - W_SHIFT_BASE) / (|H|^2 + N / 2**NOISE_SHIFT)``
 
@@ -280,14 +352,29 @@ transmitted bits. The data codes are every served code except code 0, which
 carries the pilot.
 
 Every window from the case's first good window on must be good, including the
-first window processed after a chip restart, a skip or a symbol-domain
-restart. The first good window is given in each case's README and counts
-processed windows from the core reset, window 1 being the estimator restart.
-A restarted estimate starts from a single window's correlation, whose error
-under full load is larger than the channel itself, so the workload case is
-good only from window 10 (see :doc:`model`). The restart case carries three
-data codes and is good from window 3. A clock restart keeps the estimate, so
-it costs no more than the dropped or skipped windows.
+first window processed after a symbol-domain restart, with one exception. A
+correction window is exempt, because it is equalized with the weights of the
+channel's old phase. The window after it must be good. A chip restart
+therefore costs the dropped window and the correction window, and a skip the
+skipped windows and the correction window.
+
+The first good window is given in each case's README and counts processed
+windows from the core reset, window 1 being the estimator restart, without
+the correction windows. A restarted estimate starts from a single window's
+correlation, whose error under full load is larger than the channel itself,
+so the workload case is good only from window 10 (see :doc:`model`). The
+restart case carries three data codes and is good from window 3.
+
+The design point is the workload's load: the pilot on code 0 at four times a
+data code's amplitude, seven data codes, ``EST_SHIFT`` 3 and 20 dB chip SNR
+through a four-path channel. There the reference model finds, after a retune
+to the same carrier with a turn of 45 to 180 degrees, only the correction
+window bad, and the phase left after the correction is 1.6 degrees rms and
+4.2 degrees at most over 60 random cases. A retune to another carrier is not
+corrected by one common phase. In six random cases at the same load the
+windows were good again from 2 to 10 windows after the restart group (median
+5), and in four of them later than the second window after it. Such a retune
+breaks the requirement of good symbols within two blocks of a restart.
 
 Constants in force
 ~~~~~~~~~~~~~~~~~~
@@ -328,6 +415,21 @@ Constants in force
    * - CHIP_OUT_SHIFT
      - 2
      - inverse output to 8-bit chips
+   * - PHASE_DROP
+     - 6
+     - bits rounded off Z and H in the phase sum
+   * - PHASE_SUM_BITS
+     - 30
+     - width of the phase sum A
+   * - PHI_SHIFT
+     - 11
+     - ``|phi|`` = 2048, and the shift of the turn
+   * - CORDIC_STEPS, CORDIC_GUARD, CORDIC_BITS
+     - 12, 3, 31
+     - phasor unit: steps, guard bits of ``u`` and ``v``, width of ``x``, ``y``
+   * - CORDIC_START
+     - 9949
+     - start vector of the phasor unit
 
 In the package, bit ``s - 1`` of ``FWD_SHIFT`` and ``INV_SHIFT`` is the shift
 of stage ``s``. The reference model's calibration sets these values and the
@@ -372,7 +474,8 @@ and must be static while the chip domain is in reset.
 
 Window ``g`` is processed when the descriptor of group ``g`` has continuity
 1. Otherwise it spans a restart and is dropped (``WINDOWS_DROPPED``), and the
-estimator keeps its state for the next processed window (see `Estimator`_).
+estimator keeps its state for the next processed window, which corrects the
+channel's phase (see `Phase correction`_).
 
 Write-address copy
 ~~~~~~~~~~~~~~~~~~
@@ -489,7 +592,7 @@ start of received pass ``n``:
      - writes P, about 1,062 to 1,574
    * - weight sweep ``n``
      - none
-     - about 1,072 to 1,640
+     - about 1,072 to 1,644, in a correction window about 1,083 to 1,655
    * - inverse ``n``
      - 1,072 to 1,583
      - reads E, writes chips about 1,632 to 2,144
@@ -505,6 +608,15 @@ delivered by the line. The FFT's latency came out at 529 cycles, and with
 eight correlators the testbench's workload run measures 1,756 cycles between
 received passes in a backlog and at most 2,350 cycles from a window's last
 chip to its last symbol.
+
+The sweep takes 529 cycles from its start to its last weight, four more than
+a sweep without the turn, because every ``H`` passes the ``Z`` multiplier on
+its way. The sweep of a correction window starts 11 cycles later than usual:
+the phase sum is complete 9 cycles after the last bin, and the phasor unit
+needs 14 more. Both sweeps end well before the next received pass, which
+waits for the despreader, so a chip restart changes neither the interval,
+nor the 2,800-cycle bound from last chip to last symbol, nor the lossless
+core stop of 3,675 cycles (see `Stop and restart`_).
 
 Stop and restart
 ----------------

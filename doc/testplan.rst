@@ -778,10 +778,21 @@ Benches
      - fde_est, fde_weight and fde_eq on the unit vectors with a gated clock
        (20% of cycles stopped) and gaps in the stream: Z, H, the noise sums,
        every weight of 356 sweeps, E and the inverse-pass chips with their
-       half-word masks; the restart window writes zeros; fixed latencies;
-       two scheduling violations must fire an RTL assertion
+       half-word masks; the restart window writes zeros; a correction
+       window of the workload channel turned by 135 degrees (H and N held,
+       the phase sum, phi, the turned H written back and the weights from
+       it); six rotation runs of 512 bins with their own phi; fixed
+       latencies; two scheduling violations must fire an RTL assertion
      - 10 s
-     - DR-08, DR-13, R3-2
+     - DR-08, DR-13, R3-2, R4-2, R4-6
+     - pass
+   * - spectral (``tb_phasor``)
+     - fde_phasor alone on 222 phase sums: the angles 0, 0.5, 90, 120, 150,
+       180, -90 and -135 degrees, A = 0, the corners of the range, small and
+       random sums, against the model bit for bit, with a fixed latency of
+       14 cycles
+     - 1 s
+     - R4-2, R4-3
      - pass
    * - despread (``tb_scramble``)
      - jump length, pilot and despreader code chips of 14 seeds and code
@@ -855,9 +866,12 @@ Benches
    * - sched (``tb_sched``)
      - fde_sched alone: the window taken after a core reset, the old
        address beside the new count, lateness at 60 words and at a gap of 3,
-       the started test, and the estimator restarting only after a core reset
+       the started test, the estimator restarting only after a core reset, a
+       correction after a drop and after a skip, the second window held
+       back by a correction, a drop during a correction arming another, and
+       a drop before the restart window arming nothing
      - 5 s
-     - R3-2, R3-3, R3-4, R3-7
+     - R3-2, R3-3, R3-4, R3-7, R4-1, R4-4, R4-5, R4-8
      - pass
    * - rdc (``tb_rdc``)
      - the chip soft reset and BIST at 244 phases of clk_chip, against two
@@ -895,9 +909,12 @@ and a run that passes on one fails the suite.
      - one expected output with a bit flipped
      - output 3999 reported
    * - spectral
-     - one bit flipped in each of the estimator, sums, weight, equalizer
-       and chip expectations
-     - all five runs fail
+     - one bit flipped in each of the estimator, sums, weight, equalizer,
+       chip, correction-window, correction-sum and rotation expectations
+     - all eight runs fail
+   * - spectral (``tb_phasor``)
+     - one expected phasor with a bit flipped
+     - case 2 reported
    * - spectral
      - inverse chips right behind received bins, a sweep inside a received
        pass
@@ -922,7 +939,7 @@ and a run that passes on one fails the suite.
    * - sched (``--full``)
      - fde_sched as it was before the estimator was kept across chip
        restarts
-     - 7 errors
+     - 9 errors
    * - rdc (``--full``)
      - fde_clkrst as it was before the clk_chip synchronizer
      - kept counts split 4 times, 244 assertions away from a clk_chip edge

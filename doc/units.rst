@@ -172,6 +172,55 @@ reads the descriptors as data that those counts qualify, so they need none.
      - the scheduler has drained for the stop, to ``fde_clkrst`` and
        ``STATUS``
 
+Estimator and weight sweep
+--------------------------
+
+``fde_est`` and ``fde_weight`` run on gated clocks with the same enable, so a
+sweep's stages line up in both. The estimator owns both ports of
+``u_chest_mem``. Port B serves the received pass's reads of ``H_old`` and the
+sweep's reads, and port A writes the filtered ``H`` in the received pass and
+the turned ``H`` in a correction window's sweep. Port A is never read.
+
+The sweep reads bin ``k`` through port B in its stage 0. The estimator takes
+the data in stage 3 into the operand register of its ``Z`` multiplier
+(``u_correlate``), whose other operand is then ``conj(phi)`` instead of
+``P``, and returns the turned value as ``sweep_h`` in stage 7. In a correction
+window the same value goes to port A. ``fde_weight`` forms the denominator
+from ``sweep_h`` and keeps it in a delay line until the reciprocal is ready
+in stage 14. The phasor unit ``fde_phasor`` sits inside the estimator and
+takes 14 cycles from its start to ``phi``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - rx_restart, rx_second
+     - 1, 1
+     - from ``fde_sched``, the received pass is the estimator's restart
+       window or its second window
+   * - rx_correct
+     - 1
+     - from ``fde_sched``, the received pass is a correction window. All
+       three are set at the start of a received pass and held until the next.
+   * - est_done
+     - 1
+     - the noise power is updated, or in a correction window ``phi`` is ready
+   * - sweep_b_req, sweep_b_addr
+     - 1, 9
+     - sweep reads through port B
+   * - sweep_h
+     - 32
+     - ``H`` of the read seven cycles earlier, turned by ``phi`` (by 1
+       outside a correction window)
+   * - sum_re, sum_im (in ``fde_est``)
+     - 30, 30
+     - phase sum ``A``, to the phasor unit
+   * - phi_re, phi_im (in ``fde_est``)
+     - 13, 13
+     - phasor, held until the next correction
+
 Equalized-spectrum memory
 -------------------------
 
@@ -183,6 +232,6 @@ assertion fails on two requests in one cycle.
 
 Owners of the remaining signals are the units themselves: ``fde_sched``
 (pass starts, window flags, ``pipe_en``), ``fde_feed`` (FFT input),
-``fde_est``, ``fde_weight``, ``fde_eq``, ``fde_despread`` with ``fde_corr``,
+``fde_eq``, ``fde_despread`` with ``fde_corr``,
 ``fde_sym_fifo``, ``fde_chip_in``, ``fde_regs``, ``fde_clkrst`` and
 ``fde_bist``.

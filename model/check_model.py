@@ -8,6 +8,7 @@ import sys
 import numpy as np
 
 import fde_code
+import fde_model as fm
 import fde_params as prm
 import gen_cases
 from fde_channel import Link, make_line
@@ -16,6 +17,9 @@ from fde_model import run_line
 
 # chip restarts of the restart case, group of the restart to line group resumed
 RESTARTS = [{group: group + 2} for group in range(2, 20, 2)] + [{2: 4, 4: 7}, {3: 5, 6: 9}, {8: 11, 14: 17}]
+
+# angle error of the phasor unit for |A| of 2^12 or more, in degrees
+PHASOR_ANGLE_BOUND = 0.1
 
 failures = []
 
@@ -54,7 +58,9 @@ def check_package():
         "TW_SHIFT": prm.TW_SHIFT, "Z_SHIFT": prm.Z_SHIFT, "NOISE_SHIFT": prm.NOISE_SHIFT,
         "W_SHIFT_BASE": prm.W_SHIFT_BASE, "E_SHIFT": prm.E_SHIFT, "CHIP_OUT_SHIFT": prm.CHIP_OUT_SHIFT,
         "EST_SHIFT_RESET": prm.EST_SHIFT_RESET, "NOISE_INIT_RESET": prm.NOISE_INIT_RESET,
-        "SYM_SHIFT_RESET": prm.SYM_SHIFT_RESET,
+        "SYM_SHIFT_RESET": prm.SYM_SHIFT_RESET, "PHASE_DROP": prm.PHASE_DROP,
+        "PHASE_SUM_BITS": prm.PHASE_SUM_BITS, "PHI_SHIFT": prm.PHI_SHIFT, "CORDIC_STEPS": prm.CORDIC_STEPS,
+        "CORDIC_GUARD": prm.CORDIC_GUARD, "CORDIC_BITS": prm.CORDIC_BITS, "CORDIC_START": prm.CORDIC_START,
     }
     for name, value in expected.items():
         check(pkg.get(name) == value, "package %s = %s, model %s" % (name, pkg.get(name), value))
@@ -132,9 +138,13 @@ def check_case(case):
     check_quality(case, shares, "%s uninterrupted" % case.name)
 
 
-def check_quality(case, shares, label, line_groups=None):
-    """Every window from the case's first good window on must meet the symbol-quality rule."""
-    windows = sorted(shares)[case.first_good - 1:]
+def check_quality(case, shares, label, line_groups=None, corrections=()):
+    """Every window from the case's first good window on must meet the symbol-quality rule.
+
+    Correction windows are exempt and are not counted towards the first good window.
+    """
+    counted = [w for w in sorted(shares) if w not in corrections]
+    windows = counted[case.first_good - 1:]
     bad = [w for w in windows if not gen_cases.good_window(shares[w])]
     worst = min(windows, key=lambda w: shares[w][0] / shares[w][1]) if windows else None
     right = sum(shares[w][0] for w in windows)
@@ -146,23 +156,106 @@ def check_quality(case, shares, label, line_groups=None):
              [w if line_groups is None else line_groups[w] for w in bad]))
 
 
+def expected_modes(descriptors, skipped=()):
+    """Estimator mode of each processed window under the restart and correction rules."""
+    modes = []
+    owed = False
+    count = 0
+    for group, (_, continuity) in enumerate(descriptors):
+        if not continuity or group in skipped:
+            owed = count > 0
+            continue
+        if owed:
+            modes.append(fm.CORRECT)
+        else:
+            modes.append(min(count, 2))
+            count += 1
+        owed = False
+    return modes
+
+
 def check_restarts(case):
-    """A chip restart drops one window and keeps H, N and W; symbols stay good after it."""
+    """A chip restart drops one window, the next one corrects the phase, and symbols stay good."""
     line = make_line(case.link)
     for resumes in RESTARTS:
         chip_i, chip_q, descriptors, line_groups = gen_cases.restarted_line(line, resumes)
         symbols, traces = run_line(chip_i, chip_q, case.regs, descriptors=descriptors, trace=True)
-        phases = [t.phase for t in traces]
+        modes = [t.phase for t in traces]
         kept = all(np.array_equal(later.h_old_re, earlier.h_re) and np.array_equal(later.h_old_im, earlier.h_im)
                    and later.noise_old == earlier.noise and np.array_equal(later.w_old_re, earlier.w_re)
                    and np.array_equal(later.w_old_im, earlier.w_im)
                    for earlier, later in zip(traces, traces[1:]))
+        held = all(t.noise == t.noise_old
+                   and all(np.array_equal(a, b) for a, b in zip(fm.rotate(t.h_old_re, t.h_old_im, t.phi),
+                                                                 (t.h_re, t.h_im)))
+                   for t in traces if t.phase == fm.CORRECT)
         dropped = [g for g, (_, continuity) in enumerate(descriptors) if not continuity]
-        check(phases[:3] == [0, 1, 2] and set(phases[2:]) == {2} and kept and not {t.window for t in traces} & set(dropped),
-              "%s restarts %s: estimator restarted only after por_n, H, N and W kept over groups %s"
-              % (case.name, resumes, dropped))
+        corrections = {t.window for t in traces if t.phase == fm.CORRECT}
+        check(modes == expected_modes(descriptors) and kept and held and not {t.window for t in traces} & set(dropped),
+              "%s restarts %s: restart after por_n only, a correction after each later drop, estimate carried "
+              "over groups %s" % (case.name, resumes, dropped))
         shares = gen_cases.window_shares(symbols, line.bits, line_groups)
-        check_quality(case, shares, "%s restarts %s" % (case.name, resumes), line_groups)
+        check_quality(case, shares, "%s restarts %s" % (case.name, resumes), line_groups, corrections)
+
+
+def check_turns(case):
+    """A retune that turns the channel: only the correction window may be bad."""
+    for degrees in (90, 180, -135):
+        chip_i, chip_q, bits, descriptors = gen_cases.retuned_line(case.link, 10, np.radians(degrees))
+        symbols, traces = run_line(chip_i, chip_q, case.regs, descriptors=descriptors, trace=True)
+        correction = [t for t in traces if t.phase == fm.CORRECT]
+        shares = gen_cases.window_shares(symbols, bits)
+        turn = np.degrees(np.angle(complex(*correction[0].phi))) if correction else 0.0
+        check(len(correction) == 1 and correction[0].window == 11 and abs((turn - degrees + 180) % 360 - 180) < 10,
+              "%s turned by %d degrees at group 10: window 11 corrects by %.1f degrees" % (case.name, degrees, turn))
+        check_quality(case, shares, "%s turned by %d degrees" % (case.name, degrees), None, {11})
+
+
+# Phase correction
+
+def check_phasor():
+    """The CORDIC against floating point, and the committed phasor and rotation vectors."""
+    rng = np.random.default_rng(51)
+    worst_angle = 0.0
+    worst_magnitude = 0.0
+    widest = 0
+    limit = (1 << (prm.PHASE_SUM_BITS - 2)) - 1
+    for trial in range(4000):
+        magnitude = 2.0 ** rng.uniform(12, prm.PHASE_SUM_BITS - 2.5)
+        angle = rng.uniform(-np.pi, np.pi)
+        a_re = int(np.clip(round(magnitude * np.cos(angle)), -limit, limit))
+        a_im = int(np.clip(round(magnitude * np.sin(angle)), -limit, limit))
+        phi = fm.phasor(a_re, a_im)
+        error = np.degrees(np.angle(complex(*phi) * np.conj(complex(a_re, a_im))))
+        worst_angle = max(worst_angle, abs(error))
+        worst_magnitude = max(worst_magnitude, abs(abs(complex(*phi)) - (1 << prm.PHI_SHIFT)))
+        widest = max(widest, abs(phi[0]), abs(phi[1]))
+    check(worst_angle <= PHASOR_ANGLE_BOUND and worst_magnitude <= 2.0 and widest < 1 << 12,
+          "phasor against floating point, 4000 random A with |A| from 2^12: angle within %.3f degrees "
+          "(bound %.2f), magnitude within %.2f of %d, parts up to %d"
+          % (worst_angle, PHASOR_ANGLE_BOUND, worst_magnitude, 1 << prm.PHI_SHIFT, widest))
+    check(fm.phasor(0, 0) == (1 << prm.PHI_SHIFT, 0), "phasor of A = 0 is the identity")
+
+    # rotation against plain integer arithmetic, bin by bin
+    h_re = np.concatenate([[32767, -32768, 32767, -32768, 0, 1, -1], rng.integers(-32768, 32768, 505)])
+    h_im = np.concatenate([[32767, -32768, -32768, 32767, 0, -1, 1], rng.integers(-32768, 32768, 505)])
+    wrong = 0
+    for phi in [(2048, 0), (2049, 0), (0, 2049), (-2049, 0), (1448, 1448), (-1448, -1448), fm.phasor(123456, -654321)]:
+        new_re, new_im = fm.rotate(h_re, h_im, phi)
+        for k in range(prm.FFT_SIZE):
+            hr, hi = int(h_re[k]), int(h_im[k])
+            re = (hr * phi[0] - hi * phi[1] + 1024) >> 11
+            im = (hi * phi[0] + hr * phi[1] + 1024) >> 11
+            wrong += (max(-32768, min(32767, re)), max(-32768, min(32767, im))) != (new_re[k], new_im[k])
+        if phi == (2048, 0):
+            wrong += not (np.array_equal(new_re, h_re) and np.array_equal(new_im, h_im))
+    check(wrong == 0, "rotation of H against integer arithmetic, 7 phasors of 512 bins: %d wrong" % wrong)
+
+    folder = os.path.join(gen_cases.CASES, "units")
+    for name, text in gen_cases.phasor_files().items():
+        path = os.path.join(folder, name)
+        stored = open(path).read() if os.path.exists(path) else None
+        check(stored == text, "units/%s matches the model" % name)
 
 
 def check_steady_state():
@@ -180,10 +273,12 @@ def main():
     check_fft()
     check_jump()
     check_fft_vectors()
+    check_phasor()
     for case in gen_cases.case_list():
         check_case(case)
         if case.name == "restart":
             check_restarts(case)
+            check_turns(case)
     check_steady_state()
     if failures:
         print("%d checks failed" % len(failures))

@@ -2,8 +2,10 @@
 
 The model takes the chips that the chip domain writes from por_n and processes
 every window in order. A group with continuity 0 drops its window, as group 0
-does after por_n. Only the first processed window restarts the estimator, and a
-dropped window keeps the channel estimate, the noise power and the weights.
+does after por_n. Only the first processed window restarts the estimator. A
+dropped or skipped window after it makes the next processed window a correction
+window, which holds the estimate, measures the common phase turn of the channel
+and turns H by it in its weight sweep.
 """
 
 from dataclasses import dataclass, field
@@ -80,8 +82,16 @@ def received_input(chip_i, chip_q, window):
 
 # Estimator
 
-def estimator(y_re, y_im, p_re, p_im, h_re, h_im, noise, regs, phase, stats=None):
-    """One received pass. phase 0 is the restart window, 1 the second, 2 any later one."""
+RESTART, SECOND, FILTER, CORRECT = range(4)
+
+
+def ramp_shift(count, est_shift):
+    """Studied start-up ramp: shift min(s, ceil(log2 k)) in processed window k = count + 1."""
+    return min(est_shift, min(count, prm.RAMP_COUNT_MAX).bit_length())
+
+
+def estimator(y_re, y_im, p_re, p_im, h_re, h_im, noise, regs, mode, shift, stats=None):
+    """One received pass. A correction window holds H and N and returns the phase sum."""
     prod_re = y_re * p_re + y_im * p_im
     prod_im = y_im * p_re - y_re * p_im
     z_re = saturate(round_shift(prod_re, prm.Z_SHIFT), 16, stats, "z")
@@ -92,18 +102,72 @@ def estimator(y_re, y_im, p_re, p_im, h_re, h_im, noise, regs, phase, stats=None
     acc = int(np.sum(d_re * d_re + d_im * d_im))
     meas = min(acc >> 9, WORD_MASK)
 
-    est_shift = regs.est_shift
-    if phase == 0:
+    phase_sum = (0, 0)
+    if mode == RESTART:
         new_re, new_im = z_re.copy(), z_im.copy()
         new_noise = regs.noise_init
+    elif mode == CORRECT:
+        new_re, new_im = h_re.copy(), h_im.copy()
+        new_noise = noise
+        phase_sum = phase_measure(z_re, z_im, h_re, h_im)
     else:
-        new_re = saturate(h_re + round_shift(d_re, est_shift), 16, stats, "h")
-        new_im = saturate(h_im + round_shift(d_im, est_shift), 16, stats, "h")
-        if phase == 1:
+        new_re = saturate(h_re + round_shift(d_re, shift), 16, stats, "h")
+        new_im = saturate(h_im + round_shift(d_im, shift), 16, stats, "h")
+        if mode == SECOND:
             new_noise = meas
         else:
-            new_noise = noise + int(round_shift(meas - noise, est_shift))
-    return z_re, z_im, new_re, new_im, meas, new_noise
+            new_noise = noise + int(round_shift(meas - noise, shift))
+    return z_re, z_im, new_re, new_im, meas, new_noise, phase_sum
+
+
+# Phase correction
+
+def phase_measure(z_re, z_im, h_re, h_im, drop=prm.PHASE_DROP):
+    """A = sum over the bins of Z * conj(H_old), both rounded by drop bits first."""
+    zr = round_shift(z_re, drop)
+    zi = round_shift(z_im, drop)
+    hr = round_shift(h_re, drop)
+    hi = round_shift(h_im, drop)
+    a_re = int(np.sum(zr * hr + zi * hi))
+    a_im = int(np.sum(zi * hr - zr * hi))
+    return a_re, a_im
+
+
+def phasor(a_re, a_im, steps=prm.CORDIC_STEPS):
+    """phi = 2**PHI_SHIFT * A / |A| by a vectoring CORDIC with a quadrant step.
+
+    A is turned towards the positive real axis while the same micro-rotations,
+    in the opposite sense, turn a start vector of 2**(PHI_SHIFT + GUARD) / K.
+    Every shift is arithmetic (floor). A = 0 gives the identity.
+    """
+    if a_re == 0 and a_im == 0:
+        return 1 << prm.PHI_SHIFT, 0
+    x, y = a_re, a_im
+    u, v = prm.CORDIC_START, 0
+    if x < 0:
+        if y >= 0:
+            x, y, u, v = y, -x, 0, prm.CORDIC_START
+        else:
+            x, y, u, v = -y, x, 0, -prm.CORDIC_START
+    for i in range(steps):
+        if y > 0:
+            x, y = x + (y >> i), y - (x >> i)
+            u, v = u - (v >> i), v + (u >> i)
+        else:
+            x, y = x - (y >> i), y + (x >> i)
+            u, v = u + (v >> i), v - (u >> i)
+    guard = prm.CORDIC_GUARD
+    return int(round_shift(u, guard)), int(round_shift(v, guard))
+
+
+def rotate(h_re, h_im, phi, stats=None):
+    """H * phi with the rounding and saturation of Z."""
+    phi_re, phi_im = phi
+    prod_re = h_re * phi_re - h_im * phi_im
+    prod_im = h_im * phi_re + h_re * phi_im
+    new_re = saturate(round_shift(prod_re, prm.PHI_SHIFT), 16, stats, "h")
+    new_im = saturate(round_shift(prod_im, prm.PHI_SHIFT), 16, stats, "h")
+    return new_re, new_im
 
 
 # Weights
@@ -186,6 +250,7 @@ class WindowTrace:
     window: int
     code_index: int
     phase: int
+    shift: int = 0
     p_re: np.ndarray = None
     p_im: np.ndarray = None
     y_re: np.ndarray = None
@@ -199,6 +264,8 @@ class WindowTrace:
     noise_old: int = 0
     meas: int = 0
     noise: int = 0
+    phase_sum: tuple = (0, 0)
+    phi: tuple = (1 << prm.PHI_SHIFT, 0)
     w_old_re: np.ndarray = None
     w_old_im: np.ndarray = None
     w_re: np.ndarray = None
@@ -210,12 +277,17 @@ class WindowTrace:
     symbols: list = None
 
 
-def run_line(chip_i, chip_q, regs, stats=None, trace=False, descriptors=None):
+def run_line(chip_i, chip_q, regs, stats=None, trace=False, descriptors=None, skipped=(), correction=True,
+             ramp=False):
     """Process every complete window of the chips written from por_n.
 
     descriptors gives (code index, continuity) for each group, by default
-    CODE_PHASE + g and continuity 0 for group 0 alone. Returns the symbols in
-    delivery order and, with trace, one WindowTrace a processed window.
+    CODE_PHASE + g and continuity 0 for group 0 alone. Windows in skipped are
+    treated as late. correction=False leaves out the phase correction and
+    ramp=True shortens the filter in the first windows after the core reset,
+    an alternative that was studied and not built (restart_study.py).
+    Returns the symbols in delivery order and, with trace, one WindowTrace a
+    processed window.
     """
     groups = len(chip_i) // prm.GROUP_CHIPS
     if descriptors is None:
@@ -225,26 +297,43 @@ def run_line(chip_i, chip_q, regs, stats=None, trace=False, descriptors=None):
     w_re = np.zeros(N, dtype=np.int64)
     w_im = np.zeros(N, dtype=np.int64)
     noise = 0
-    processed = 0
+    count = 0
+    owed = False
     symbols = []
     traces = []
     for window in range(groups):
         code_index, continuity = descriptors[window]
-        if not continuity:
+        if not continuity or window in skipped:
+            owed = count > 0
             continue
-        phase = min(processed, 2)
+
+        if owed and correction:
+            mode = CORRECT
+        else:
+            mode = min(count, 2)
+        owed = False
+        if mode == CORRECT:
+            shift = 0
+        elif ramp:
+            shift = ramp_shift(count, regs.est_shift)
+        else:
+            shift = regs.est_shift
 
         p_re, p_im = fft_natural(*pilot_input(regs.seed, code_index), False, None, stats)
         y_re, y_im = fft_natural(*received_input(chip_i, chip_q, window), False, None, stats)
 
-        if phase == 0:
+        if mode == RESTART:
             e_re = np.zeros(N, dtype=np.int64)
             e_im = np.zeros(N, dtype=np.int64)
         else:
             e_re, e_im = equalize(y_re, y_im, w_re, w_im, stats)
 
-        z_re, z_im, new_h_re, new_h_im, meas, new_noise = estimator(
-            y_re, y_im, p_re, p_im, h_re, h_im, noise, regs, phase, stats)
+        z_re, z_im, new_h_re, new_h_im, meas, new_noise, phase_sum = estimator(
+            y_re, y_im, p_re, p_im, h_re, h_im, noise, regs, mode, shift, stats)
+        phi = (1 << prm.PHI_SHIFT, 0)
+        if mode == CORRECT:
+            phi = phasor(*phase_sum)
+            new_h_re, new_h_im = rotate(h_re, h_im, phi, stats)
         new_w_re, new_w_im = weights(new_h_re, new_h_im, new_noise, stats)
 
         x_re, x_im = fft_natural(e_re, e_im, True, None, stats)
@@ -256,10 +345,14 @@ def run_line(chip_i, chip_q, regs, stats=None, trace=False, descriptors=None):
 
         if trace:
             traces.append(WindowTrace(
-                window, code_index, phase, p_re, p_im, y_re, y_im, h_re, h_im, z_re, z_im, new_h_re, new_h_im,
-                noise, meas, new_noise, w_re, w_im, new_w_re, new_w_im, e_re, e_im, c_re, c_im, window_symbols))
+                window=window, code_index=code_index, phase=mode, shift=shift, p_re=p_re, p_im=p_im,
+                y_re=y_re, y_im=y_im, h_old_re=h_re, h_old_im=h_im, z_re=z_re, z_im=z_im,
+                h_re=new_h_re, h_im=new_h_im, noise_old=noise, meas=meas, noise=new_noise,
+                phase_sum=phase_sum, phi=phi, w_old_re=w_re, w_old_im=w_im, w_re=new_w_re, w_im=new_w_im,
+                e_re=e_re, e_im=e_im, chip_re=c_re, chip_im=c_im, symbols=window_symbols))
 
         h_re, h_im, noise = new_h_re, new_h_im, new_noise
         w_re, w_im = new_w_re, new_w_im
-        processed += 1
+        if mode != CORRECT:
+            count += 1
     return symbols, traces

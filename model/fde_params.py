@@ -19,6 +19,18 @@ W_SHIFT_BASE = -8
 E_SHIFT = 13
 CHIP_OUT_SHIFT = 2
 
+# phase correction after a chip restart
+PHASE_DROP = 6
+PHASE_SUM_BITS = 30
+PHI_SHIFT = 11
+CORDIC_STEPS = 12
+CORDIC_GUARD = 3
+CORDIC_BITS = 31
+CORDIC_START = 9949
+
+# estimator start-up after a core reset: the window count stops here
+RAMP_COUNT_MAX = (1 << 15) - 1
+
 # register reset values
 EST_SHIFT_RESET = 3
 NOISE_INIT_RESET = 0x0020_0000

@@ -11,7 +11,7 @@ import numpy as np
 import fde_code
 import fde_model as fm
 import fde_params as prm
-from fde_channel import Link, make_line
+from fde_channel import Link, channel, make_line, quantize, transmit
 from fde_fft import bit_reverse, fft_pass, saturate
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -38,7 +38,7 @@ def case_list():
         "Sustained traffic through a four-path channel",
         Link(groups=31, paths=((0, 1.0), (1, 0.4j), (64, -0.5 + 0.2j), (100, 0.6 * np.exp(0.7j))),
              snr_db=20.0, random_seed=11),
-        first_good=10)
+        first_good=7)
 
     # the pilot sits on correlator 3 and the codes are out of order, so the delivery order shows
     echo_select = [47, 17, 63, 0, 23, 40, 55, 32]
@@ -178,6 +178,27 @@ def restarted_line(line, resumes):
     return np.concatenate(chip_i), np.concatenate(chip_q), descriptors, line_groups
 
 
+def retuned_line(link, group, theta, new_paths=None):
+    """Chips of a line whose front end retunes at the start of group, with the descriptors.
+
+    The channel turns by theta from that group on and, with new_paths, the
+    multipath changes as well. The group is written with continuity 0, and no
+    chips are lost.
+    """
+    rng = np.random.default_rng(link.random_seed)
+    tx, bits = transmit(link, rng)
+    rx = channel(tx, link, rng)
+    if new_paths is not None:
+        other = Link(**{**link.__dict__, "paths": new_paths})
+        rx_new = channel(tx, other, np.random.default_rng(link.random_seed + 1))
+        rx[prm.GROUP_CHIPS * group:] = rx_new[prm.GROUP_CHIPS * group:]
+    rx[prm.GROUP_CHIPS * group:] *= np.exp(1j * theta)
+    chip_i, chip_q, _ = quantize(rx, link.rx_rms)
+    groups = len(chip_i) // prm.GROUP_CHIPS
+    descriptors = [(g % prm.CODE_GROUPS, int(g > 0 and g != group)) for g in range(groups)]
+    return chip_i, chip_q, bits, descriptors
+
+
 def case_files(case):
     line, symbols, traces, stats = run_case(case)
     files = {
@@ -282,9 +303,10 @@ so every correlator is in use while the line carries only three data codes.
 Three data codes leave a single window's estimate good enough for the third
 processed window to be good, which the full load of the other cases does not. The model was run with one chip restart at
 every even group from 2 to 18, each losing two groups, and with three pairs
-of restarts, and every window from processed window {first_good} on was good in each run, including the first window after each restart. The
-symbols of a run with stops differ from ``symbols.hex``, which holds those of
-an uninterrupted run.
+of restarts. In each run the first window after a restart was a correction
+window, and every other window from processed window {first_good} on was good, counted without the
+correction windows. The symbols of a run with stops differ from
+``symbols.hex``, which holds those of an uninterrupted run.
 """
 
 
@@ -412,6 +434,79 @@ def equalizer_edge_cases():
     return cases
 
 
+PHASOR_ANGLES = (0, 0.5, 90, 120, 150, 180, -90, -135)
+
+
+def phasor_cases():
+    """Phase sums A: the listed angles, A = 0, extremes of the range, small values, then random."""
+    limit = 1 << (prm.PHASE_SUM_BITS - 2)
+    cases = [(round(100000 * np.cos(np.radians(a))), round(100000 * np.sin(np.radians(a)))) for a in PHASOR_ANGLES]
+    cases += [(0, 0), (limit, limit), (-limit, -limit), (limit, -limit), (-limit, limit), (-limit, 0), (0, -limit),
+              (1, 0), (-1, 0), (0, 1), (0, -1), (-1, -1), (3, -7), (-1000, 1)]
+    rng = np.random.default_rng(33)
+    for _ in range(200):
+        magnitude = 2.0 ** rng.uniform(0, prm.PHASE_SUM_BITS - 2.5)
+        angle = rng.uniform(-np.pi, np.pi)
+        cases.append((int(round(magnitude * np.cos(angle))), int(round(magnitude * np.sin(angle)))))
+    return cases
+
+
+def rotation_trace():
+    """The correction window of the workload channel after a turn of 135 degrees at group 12."""
+    link = Link(**{**case_list()[0].link.__dict__, "groups": 14})
+    chip_i, chip_q, _, descriptors = retuned_line(link, 12, np.radians(135))
+    _, traces = fm.run_line(chip_i, chip_q, fm.Registers(), descriptors=descriptors, trace=True)
+    return traces[-1]
+
+
+def phasor_files():
+    files = {}
+    mask = (1 << 32) - 1
+    a_lines = []
+    phi_lines = []
+    for a_re, a_im in phasor_cases():
+        phi = fm.phasor(a_re, a_im)
+        a_lines.append(((a_re & mask) << 32) | (a_im & mask))
+        phi_lines.append(int(pack(*phi)))
+    files["phasor/in.hex"] = hex_lines(a_lines, 16)
+    files["phasor/out.hex"] = hex_lines(phi_lines, 8)
+
+    trace = rotation_trace()
+    rotations = [((1 << prm.PHI_SHIFT, 0), trace.h_old_re, trace.h_old_im),
+                 (trace.phi, trace.h_old_re, trace.h_old_im)]
+    edge_re = np.resize(np.array([32767, -32768, 32767, -32768, 0, 1, -1, 23170]), prm.FFT_SIZE)
+    edge_im = np.resize(np.array([32767, -32768, -32768, 32767, 0, -1, 1, -23170]), prm.FFT_SIZE)
+    for a_re, a_im in ((1, 0), (-1, -1), (100000, 100000), (-100000, 1)):
+        rotations.append((fm.phasor(a_re, a_im), edge_re, edge_im))
+    in_lines = []
+    out_lines = []
+    for phi, h_re, h_im in rotations:
+        new_re, new_im = fm.rotate(h_re, h_im, phi)
+        for k in range(prm.FFT_SIZE):
+            in_lines.append((int(pack(*phi)) << 32) | int(pack(h_re[k], h_im[k])))
+            out_lines.append(int(pack(new_re[k], new_im[k])))
+    files["rotation/in.hex"] = hex_lines(in_lines, 16)
+    files["rotation/out.hex"] = hex_lines(out_lines, 8)
+
+    tags = bit_reverse(np.arange(prm.FFT_SIZE))
+    in_lines = []
+    out_lines = []
+    for k in tags:
+        value = (int(fm.CORRECT) << 12) | int(k)
+        for re, im in ((trace.y_re[k], trace.y_im[k]), (trace.p_re[k], trace.p_im[k]),
+                       (trace.h_old_re[k], trace.h_old_im[k])):
+            value = (value << 32) | int(pack(re, im))
+        in_lines.append(value)
+    for k in range(prm.FFT_SIZE):
+        out_lines.append((int(pack(trace.h_re[k], trace.h_im[k])) << 32) | int(pack(trace.w_re[k], trace.w_im[k])))
+    a_re, a_im = trace.phase_sum
+    files["estimator/correct_in.hex"] = hex_lines(in_lines, 4 + 3 + 24)
+    files["estimator/correct_out.hex"] = hex_lines(out_lines, 16)
+    files["estimator/correct_sums.hex"] = hex_lines(
+        [(trace.noise << 96) | ((a_re & mask) << 64) | ((a_im & mask) << 32) | int(pack(*trace.phi))], 32)
+    return files
+
+
 UNITS_README = """The vectors are generated by ``model/gen_cases.py``; regenerate them from the
 repository root with ``{command}``. Every line is one value of fixed fields,
 listed from the most significant end. A complex value is {{re[15:0], im[15:0]}}
@@ -471,6 +566,30 @@ One folder per window of the echo case, ``despreader/wN/``:
      - symbols in delivery order, as in a top-level case
 
 The registers are those of the echo case's ``config.hex``.
+
+A correction window of the workload channel, turned by 135 degrees at group
+12, is in ``estimator/correct_in.hex`` (same format as ``in.hex``, phase 3),
+with ``estimator/correct_out.hex`` giving {{H turned, W}} in bin order for its
+weight sweep and ``estimator/correct_sums.hex`` one line {{N[31:0],
+A_re[31:0], A_im[31:0], phi}} (32 digits). H and N are held in the pass.
+
+Phasor unit
+-----------
+
+``phasor/in.hex`` holds the phase sum A, {{A_re[31:0], A_im[31:0]}} (16
+digits, each part a {sum_bits}-bit value sign-extended), and ``phasor/out.hex``
+the phasor phi (8 digits). The first lines are the angles {angles} degrees at
+\|A\| = 100,000, then A = 0, the corners of the range, small values and random
+ones.
+
+Rotation
+--------
+
+``rotation/in.hex`` holds {{phi, H}} (16 digits) and ``rotation/out.hex`` the
+turned estimate H * phi (8 digits), in runs of 512 bins with one phasor each:
+the identity and the phasor of the workload channel's correction window after a
+turn of 135 degrees at group 12, both on that window's old H, and then four
+phasors on full-scale and small edge values.
 """
 
 
@@ -525,7 +644,10 @@ def write_units():
         write(os.path.join(folder, "symbols.hex"), hex_lines([s.word() for s in trace.symbols], 5))
 
     readme(os.path.join(root, "README.rst"), "Unit vectors",
-           UNITS_README.format(command=COMMAND, noise_init=cases["workload"].regs.noise_init))
+           UNITS_README.format(command=COMMAND, noise_init=cases["workload"].regs.noise_init,
+                               sum_bits=prm.PHASE_SUM_BITS, angles=", ".join("%g" % a for a in PHASOR_ANGLES)))
+    for name, text in phasor_files().items():
+        write(os.path.join(root, name), text)
     print("wrote", root)
 
 

@@ -349,6 +349,7 @@ module fde (
   logic [31:0] fft_out_data;
   logic rx_restart;
   logic rx_second;
+  logic rx_correct;
   logic rx_zero;
   logic est_done;
   logic jump_start;
@@ -384,6 +385,7 @@ module fde (
     .fft_valid      (fft_out_valid),
     .rx_restart     (rx_restart),
     .rx_second      (rx_second),
+    .rx_correct     (rx_correct),
     .rx_zero        (rx_zero),
     .est_done       (est_done),
     .jump_start     (jump_start),
@@ -561,10 +563,9 @@ module fde (
   logic [31:0] chest_a_wdata;
   logic chest_b_req;
   logic [8:0] chest_b_addr;
-  logic sweep_a_req;
-  logic [8:0] sweep_a_addr;
   logic sweep_b_req;
   logic [8:0] sweep_b_addr;
+  logic [31:0] sweep_h;
   logic [31:0] chest_a_rdata;
 
   fde_est u_est (
@@ -576,6 +577,7 @@ module fde (
     .fft_data     (fft_out_data),
     .rx_restart   (rx_restart),
     .rx_second    (rx_second),
+    .rx_correct   (rx_correct),
     .est_shift    (est_shift),
     .noise_init   (noise_init),
     .noise        (noise),
@@ -592,10 +594,9 @@ module fde (
     .chest_b_req  (chest_b_req),
     .chest_b_addr (chest_b_addr),
     .chest_b_rdata(chest_b_rdata),
-    .sweep_a_req  (sweep_a_req),
-    .sweep_a_addr (sweep_a_addr),
     .sweep_b_req  (sweep_b_req),
-    .sweep_b_addr (sweep_b_addr)
+    .sweep_b_addr (sweep_b_addr),
+    .sweep_h      (sweep_h)
   );
 
   fde_sram_1p_512x32 u_pilot_mem (
@@ -656,10 +657,7 @@ module fde (
     .noise         (noise),
     .sweep_b_req   (sweep_b_req),
     .sweep_b_addr  (sweep_b_addr),
-    .chest_b_rdata (chest_b_rdata),
-    .sweep_a_req   (sweep_a_req),
-    .sweep_a_addr  (sweep_a_addr),
-    .chest_a_rdata (chest_a_rdata),
+    .sweep_h       (sweep_h),
     .eq_weight_req (eq_weight_req),
     .eq_weight_addr(eq_weight_addr),
     .weight_req    (weight_req),

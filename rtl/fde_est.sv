@@ -2,8 +2,10 @@
 // Pilot-pass bins go to the pilot memory. For each received-pass bin we read
 // P and the old H, form Z = Y * conj(P), filter H towards Z and write it back,
 // and accumulate |Z - H|^2 for the noise power, which is updated after the
-// last bin. The unit also owns both channel-estimate ports and passes the
-// weight sweep's reads through them.
+// last bin. In a correction window H and N are held instead, the pass sums
+// Z * conj(H) and the phasor unit turns that sum into phi. During the weight
+// sweep the Z multiplier turns each H read for the sweep by phi (by 1 outside
+// a correction), and a correction writes the turned H back through port A.
 module fde_est (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,6 +19,7 @@ module fde_est (
   // scheduler and registers
   input  logic        rx_restart,
   input  logic        rx_second,
+  input  logic        rx_correct,
   input  logic [3:0]  est_shift,
   input  logic [31:0] noise_init,
   output logic [31:0] noise,
@@ -29,7 +32,7 @@ module fde_est (
   output logic [31:0] pilot_wdata,
   input  logic [31:0] pilot_rdata,
 
-  // channel estimates, port A writes H and serves sweep reads
+  // channel estimates, port A writes H
   output logic        chest_a_req,
   output logic        chest_a_we,
   output logic [8:0]  chest_a_addr,
@@ -40,14 +43,17 @@ module fde_est (
   output logic [8:0]  chest_b_addr,
   input  logic [31:0] chest_b_rdata,
 
-  // weight sweep reads
-  input  logic        sweep_a_req,
-  input  logic [8:0]  sweep_a_addr,
+  // weight sweep reads, and H turned by phi for the sweep
   input  logic        sweep_b_req,
-  input  logic [8:0]  sweep_b_addr
+  input  logic [8:0]  sweep_b_addr,
+  output logic [31:0] sweep_h
 );
 
   localparam int Z_SHIFT = fde_pkg::Z_SHIFT;
+  localparam int PHASE_DROP = fde_pkg::PHASE_DROP;
+  localparam int PHASE_BITS = 17 - PHASE_DROP;
+  localparam int SUM_BITS = fde_pkg::PHASE_SUM_BITS;
+  localparam logic [31:0] IDENTITY = {16'(1 << fde_pkg::PHI_SHIFT), 16'd0};
 
   // Flags that travel with each received bin
   typedef struct packed {
@@ -56,6 +62,7 @@ module fde_est (
     logic last;
     logic restart;
     logic second;
+    logic correct;
   } bin_flags_t;
 
   function automatic logic [15:0] saturate16(input logic signed [39:0] value);
@@ -66,6 +73,12 @@ module fde_est (
     end else begin
       return value[15:0];
     end
+  endfunction
+
+  function automatic logic signed [PHASE_BITS-1:0] round_drop(input logic signed [15:0] value);
+    logic signed [16:0] biased;
+    biased = 17'(value) + (17'sd1 <<< (PHASE_DROP - 1));
+    return PHASE_BITS'(biased >>> PHASE_DROP);
   endfunction
 
   function automatic logic signed [17:0] round_shift17(input logic signed [16:0] value,
@@ -103,6 +116,19 @@ module fde_est (
   assign flags_in.last = rx_bin && (bin_count == 9'd511);
   assign flags_in.restart = rx_restart;
   assign flags_in.second = rx_second;
+  assign flags_in.correct = rx_correct;
+
+  // Sweep reads, counted in stages from the request. Bit s - 1 is stage s.
+  logic [6:0] sweep_q;
+  logic [8:0] sweep_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_q <= '0;
+    end else begin
+      sweep_q <= {sweep_q[5:0], sweep_b_req};
+    end
+  end
 
   // bin pipeline
   always_ff @(posedge clk or negedge rst_n) begin
@@ -126,9 +152,8 @@ module fde_est (
         tag_q[stage] <= tag_q[stage-1];
       end
       y_q[1] <= fft_data;
-      for (int stage = 2; stage <= 3; stage++) begin
-        y_q[stage] <= y_q[stage-1];
-      end
+      y_q[2] <= y_q[1];
+      y_q[3] <= sweep_q[2] ? chest_b_rdata : y_q[2];
     end
   end
 
@@ -139,17 +164,22 @@ module fde_est (
   assign chest_b_req = rx_read || sweep_b_req;
   assign chest_b_addr = rx_read ? tag_q[2] : sweep_b_addr;
 
-  // Y * conj(P), with the rounding bias of Z
+  // Y * conj(P), with the rounding bias of Z. In the sweep the same
+  // multiplier forms H * phi, with conj(phi) held in turn.
+  logic [31:0] turn;
+  logic [31:0] factor;
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
+
+  assign factor = sweep_q[3] ? turn : pilot_rdata;
 
   fde_cmul #(.WIDTH(16), .CONJUGATE(1'b1), .ROUND_SHIFT(Z_SHIFT)) u_correlate (
     .clk  (clk),
     .rst_n(rst_n),
     .a_re (y_q[3][31:16]),
     .a_im (y_q[3][15:0]),
-    .b_re (pilot_rdata[31:16]),
-    .b_im (pilot_rdata[15:0]),
+    .b_re (factor[31:16]),
+    .b_im (factor[15:0]),
     .re   (product_re),
     .im   (product_im)
   );
@@ -199,13 +229,94 @@ module fde_est (
     end
   end
 
+  // turned H for the sweep, written back in a correction
+  logic rotate;
+  logic rotate_write;
   logic rx_write;
 
-  assign rx_write = flags_q[7].valid;
-  assign chest_a_req = rx_write || sweep_a_req;
-  assign chest_a_we = rx_write;
-  assign chest_a_addr = rx_write ? tag_q[7] : sweep_a_addr;
-  assign chest_a_wdata = h_new;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_h <= '0;
+      sweep_addr <= '0;
+    end else begin
+      sweep_h <= {z_re, z_im};
+      if (sweep_q[6]) begin
+        sweep_addr <= sweep_addr + 9'd1;
+      end
+    end
+  end
+
+  assign rx_write = flags_q[7].valid && !flags_q[7].correct;
+  assign rotate_write = sweep_q[6] && rotate;
+  assign chest_a_req = rx_write || rotate_write;
+  assign chest_a_we = chest_a_req;
+  assign chest_a_addr = rx_write ? tag_q[7] : sweep_addr;
+  assign chest_a_wdata = rx_write ? h_new : sweep_h;
+
+  // phase sum A = Z * conj(H_old), both rounded to PHASE_BITS
+  logic signed [PHASE_BITS-1:0] zq_re;
+  logic signed [PHASE_BITS-1:0] zq_im;
+  logic signed [PHASE_BITS-1:0] hq_re;
+  logic signed [PHASE_BITS-1:0] hq_im;
+  logic signed [2*PHASE_BITS:0] phase_re;
+  logic signed [2*PHASE_BITS:0] phase_im;
+  logic signed [SUM_BITS-1:0] sum_re;
+  logic signed [SUM_BITS-1:0] sum_im;
+  logic sum_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zq_re <= '0;
+      zq_im <= '0;
+      hq_re <= '0;
+      hq_im <= '0;
+    end else begin
+      zq_re <= round_drop(z_re);
+      zq_im <= round_drop(z_im);
+      hq_re <= round_drop(h_old_re);
+      hq_im <= round_drop(h_old_im);
+    end
+  end
+
+  fde_cmul #(.WIDTH(PHASE_BITS), .CONJUGATE(1'b1), .ROUND_SHIFT(0)) u_phase (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .a_re (zq_re),
+    .a_im (zq_im),
+    .b_re (hq_re),
+    .b_im (hq_im),
+    .re   (phase_re),
+    .im   (phase_im)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_re <= '0;
+      sum_im <= '0;
+      sum_ready <= 1'b0;
+    end else begin
+      if (flags_q[8].valid && flags_q[8].correct) begin
+        sum_re <= (flags_q[8].first ? SUM_BITS'(0) : sum_re) + SUM_BITS'(phase_re);
+        sum_im <= (flags_q[8].first ? SUM_BITS'(0) : sum_im) + SUM_BITS'(phase_im);
+      end
+      sum_ready <= flags_q[8].last && flags_q[8].correct;
+    end
+  end
+
+  logic phasor_done;
+  logic signed [fde_pkg::PHI_SHIFT+1:0] phi_re;
+  logic signed [fde_pkg::PHI_SHIFT+1:0] phi_im;
+
+  fde_phasor u_phasor (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .start (sum_ready),
+    .sum_re(sum_re),
+    .sum_im(sum_im),
+    .done  (phasor_done),
+    .phi_re(phi_re),
+    .phi_im(phi_im)
+  );
 
   // |D|^2, below 2**33
   logic [31:0] square_re;
@@ -258,6 +369,7 @@ module fde_est (
   logic update_noise;
   logic update_restart;
   logic update_second;
+  logic noise_update;
   logic [31:0] meas;
   logic signed [32:0] noise_diff;
   logic [3:0] noise_shift;
@@ -270,6 +382,7 @@ module fde_est (
       update_noise <= 1'b0;
       update_restart <= 1'b0;
       update_second <= 1'b0;
+      rotate <= 1'b0;
     end else begin
       update_meas <= flags_q[9].last;
       update_diff <= update_meas;
@@ -277,6 +390,7 @@ module fde_est (
       if (flags_q[9].last) begin
         update_restart <= flags_q[9].restart;
         update_second <= flags_q[9].second;
+        rotate <= flags_q[9].correct;
       end
     end
   end
@@ -299,14 +413,23 @@ module fde_est (
   end
 
   assign noise_step = 34'(noise_diff) + ((34'sd1 <<< noise_shift) >>> 1);
+  assign noise_update = update_noise && !rotate;
 
+  // A correction holds N and ends with the phasor, which sets conj(phi) as
+  // the sweep's factor. Any other pass sets the identity.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       noise <= '0;
       rx_done <= 1'b0;
+      turn <= IDENTITY;
     end else begin
-      rx_done <= update_noise;
-      if (update_noise) begin
+      rx_done <= noise_update || phasor_done;
+      if (phasor_done) begin
+        turn <= {16'(phi_re), 16'(-phi_im)};
+      end else if (noise_update) begin
+        turn <= IDENTITY;
+      end
+      if (noise_update) begin
         if (update_restart) begin
           noise <= noise_init;
         end else begin
@@ -319,7 +442,7 @@ module fde_est (
   // the sweep never overlaps a received pass
   /* verilator lint_off SYNCASYNCNET */
   no_sweep_read_b: assert property (@(posedge clk) disable iff (!rst_n) !(rx_read && sweep_b_req));
-  no_sweep_read_a: assert property (@(posedge clk) disable iff (!rst_n) !(rx_write && sweep_a_req));
+  no_sweep_write_a: assert property (@(posedge clk) disable iff (!rst_n) !(rx_write && sweep_q[6]));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

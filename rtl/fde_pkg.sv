@@ -24,6 +24,16 @@ package fde_pkg;
   localparam int E_SHIFT = 13;
   localparam int CHIP_OUT_SHIFT = 2;
 
+  // phase correction after a chip restart
+  localparam int PHASE_DROP = 6;
+  localparam int PHASE_SUM_BITS = 30;
+  localparam int PHI_SHIFT = 11;
+  localparam int CORDIC_STEPS = 12;
+  localparam int CORDIC_GUARD = 3;
+  localparam int CORDIC_BITS = 31;
+  // round(2**(PHI_SHIFT + CORDIC_GUARD) / K), K the gain of the CORDIC's steps
+  localparam int CORDIC_START = 9949;
+
   // register reset values of the numeric settings
   localparam logic [3:0] EST_SHIFT_RESET = 4'd3;
   localparam logic [31:0] NOISE_INIT_RESET = 32'h0020_0000;

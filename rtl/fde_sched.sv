@@ -31,6 +31,7 @@ module fde_sched (
   // estimator and equalizer
   output logic        rx_restart,
   output logic        rx_second,
+  output logic        rx_correct,
   output logic        rx_zero,
   input  logic        est_done,
 
@@ -199,6 +200,7 @@ module fde_sched (
   logic jump_ready;
   logic restart_pending;
   logic second_pending;
+  logic correction_owed;
   logic spectrum_pending;
   logic estimate_pending;
   logic sweep_waiting;
@@ -314,20 +316,32 @@ module fde_sched (
     end
   end
 
-  // Estimator restart flags, changed only at the start of a received pass.
-  // Only a core reset restarts the estimator. A dropped or skipped window
-  // leaves H, the noise power and the weights to the next processed window.
+  // Estimator flags, changed only at the start of a received pass. Only a
+  // core reset restarts the estimator. A window dropped or skipped after the
+  // restart window has started makes the next processed window a correction,
+  // which does not count as a window of the restart sequence.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_pending <= 1'b1;
       second_pending <= 1'b0;
+      correction_owed <= 1'b0;
       rx_restart <= 1'b0;
       rx_second <= 1'b0;
+      rx_correct <= 1'b0;
     end else if (receive_go) begin
-      rx_restart <= restart_pending;
-      rx_second <= second_pending;
-      restart_pending <= 1'b0;
-      second_pending <= restart_pending;
+      correction_owed <= 1'b0;
+      rx_correct <= correction_owed;
+      if (correction_owed) begin
+        rx_restart <= 1'b0;
+        rx_second <= 1'b0;
+      end else begin
+        rx_restart <= restart_pending;
+        rx_second <= second_pending;
+        restart_pending <= 1'b0;
+        second_pending <= restart_pending;
+      end
+    end else if ((skip_now || drop_now) && !restart_pending) begin
+      correction_owed <= 1'b1;
     end
   end
 

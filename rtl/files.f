@@ -10,6 +10,7 @@ rtl/fde_sram_2p_256x32.sv
 rtl/fde_sram_2p_512x32.sv
 rtl/fde_cmul.sv
 rtl/fde_recip.sv
+rtl/fde_phasor.sv
 rtl/fde_fft_rom.sv
 rtl/fde_fft_bf.sv
 rtl/fde_fft_twiddle.sv

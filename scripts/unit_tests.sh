@@ -16,7 +16,7 @@ for arg in "$@"; do
 done
 [ ${#BENCHES[@]} -gt 0 ] || BENCHES=(fft spectral despread infra core sched rdc)
 
-OUT=$ROOT/build/unit
+OUT=${UNIT_BUILD:-$ROOT/build/unit}
 THREADS=${UNIT_THREADS:-3}
 RTL=$ROOT/rtl
 TB=$ROOT/tb/unit
@@ -144,7 +144,7 @@ bench_spectral() {
   local dir=$OUT/spectral
   mkdir -p $dir/chips
   python3 $TB/spectral/make_chips.py $dir/chips || return 1
-  build_or_fail spectral tb_spectral $KIT_SRAMS $RTL/fde_pkg.sv $RTL/fde_cmul.sv $RTL/fde_recip.sv \
+  build_or_fail spectral tb_spectral $KIT_SRAMS $RTL/fde_pkg.sv $RTL/fde_cmul.sv $RTL/fde_recip.sv $RTL/fde_phasor.sv \
     $RTL/fde_est.sv $RTL/fde_weight.sv $RTL/fde_eq.sv $WRAPPERS $TB/spectral/tb_spectral.sv || return 1
   local seeds="1 2"
   [ $MODE = full ] && seeds="1 2 3 4 5 6"
@@ -157,6 +157,15 @@ bench_spectral() {
   expect_fail spectral/hazard_inverse_behind_rx "Assertion failed in tb_spectral.u_eq" $dir/obj/sim +hazard=1 +units=$CASES/units +chips=$dir/chips
   expect_fail spectral/hazard_sweep_in_rx "Assertion failed in tb_spectral.u_est" $dir/obj/sim +hazard=2 +units=$CASES/units +chips=$dir/chips
   status spectral/corrupted_vectors $TB/spectral/corrupt.sh $dir/obj/sim $CASES/units $dir/chips $dir/bad
+
+  # phasor unit alone, and once with one expected phasor wrong
+  if build_or_fail phasor tb_phasor $RTL/fde_pkg.sv $RTL/fde_phasor.sv $TB/spectral/tb_phasor.sv; then
+    run phasor/vectors "^PASS tb_phasor" $OUT/phasor/obj/sim +units=$CASES/units
+    mkdir -p $dir/bad_phasor/phasor
+    cp $CASES/units/phasor/in.hex $dir/bad_phasor/phasor/
+    sed '3s/.$/1/' $CASES/units/phasor/out.hex > $dir/bad_phasor/phasor/out.hex
+    expect_fail phasor/bad_vector "FAIL case 2: A" $OUT/phasor/obj/sim +units=$dir/bad_phasor
+  fi
 }
 
 bench_despread() {
@@ -261,7 +270,7 @@ bench_sched() {
   if [ $MODE = full ]; then
     mkdir -p $dir/former
     if git show 2a5ee43^:rtl/fde_sched.sv > $dir/former/fde_sched.sv &&
-        build_or_fail sched_former tb_sched $RTL/fde_pkg.sv $RTL/fde_sync.sv $dir/former/fde_sched.sv \
+        build_or_fail sched_former tb_sched -DFORMER_SCHEDULER $RTL/fde_pkg.sv $RTL/fde_sync.sv $dir/former/fde_sched.sv \
           $TB/sched/tb_sched.sv; then
       expect_fail sched/former_scheduler "^UNIT FAIL" $OUT/sched_former/obj/sim
     else

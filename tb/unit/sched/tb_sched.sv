@@ -18,7 +18,7 @@ module tb_sched;
   assign groups_gray = count ^ (count >> 1);
   assign waddr_gray = address ^ (address >> 1);
 
-  logic core_idle, pass_start, rx_restart, rx_second, rx_zero, jump_start, queue_push;
+  logic core_idle, pass_start, rx_restart, rx_second, rx_correct, rx_zero, jump_start, queue_push;
   logic sweep_start, pipe_en, dsp_start;
   logic [1:0] pass_type;
   logic [2:0] pass_window;
@@ -32,7 +32,11 @@ module tb_sched;
     .feed_busy(feed_busy), .feed_last(1'b0),
     .pass_start(pass_start), .pass_type(pass_type), .pass_window(pass_window),
     .fft_valid(1'b0),
-    .rx_restart(rx_restart), .rx_second(rx_second), .rx_zero(rx_zero), .est_done(est_done),
+    .rx_restart(rx_restart), .rx_second(rx_second),
+`ifndef FORMER_SCHEDULER
+    .rx_correct(rx_correct),
+`endif
+    .rx_zero(rx_zero), .est_done(est_done),
     .jump_start(jump_start), .jump_code(jump_code), .jump_busy(1'b0), .queue_push(queue_push),
     .sweep_start(sweep_start), .sweep_done(sweep_done),
     .eqw_req(1'b0), .eqw_is_rx(1'b0), .spectrum_done(1'b0), .chips_done(1'b0), .pipe_en(pipe_en),
@@ -68,6 +72,13 @@ module tb_sched;
     if (jump_start) jumps++;
     if (pass_start && pass_type == 2'd2) receives++;
   end
+
+  // the estimator and the weight sweep of the received window end
+  task automatic finish_window();
+    est_done = 1; cycles(1); est_done = 0;
+    cycles(3);
+    sweep_done = 1; cycles(1); sweep_done = 0;
+  endtask
 
   initial begin
     // (a) after a core reset the scheduler takes the window being filled
@@ -133,7 +144,8 @@ module tb_sched;
     cycles(10);
     expect_eq("jumps once the group started", jumps, 1);
 
-    // estimator restart: only a core reset restarts it
+    // estimator restart: only a core reset restarts it, and a drop or skip
+    // after the restart window makes the next window a correction
     rst_n = 0;
     cycles(2);
     feed_busy = 0;
@@ -167,7 +179,69 @@ module tb_sched;
     cycles(20);
     expect_eq("receives after the window following the drop", receives, 2);
     expect_eq("no restart after a drop", rx_restart, 0);
+    expect_eq("correction after a drop", rx_correct, 1);
+    expect_eq("second window waits for the correction", rx_second, 0);
+    finish_window();
+
+    // the window after the correction is the second of the restart sequence
+    count = 24;
+    address = word(24, 0);
+    set_descriptor(24, 3, 1);
+    cycles(20);
+    expect_eq("receives after the correction", receives, 3);
+    expect_eq("no correction after a correction", rx_correct, 0);
     expect_eq("second window after the core reset", rx_second, 1);
+    finish_window();
+
+    // a skipped window arms the correction too
+    for (int g = 25; g <= 27; g++) set_descriptor(g, g - 21, 1);
+    count = 27;
+    address = word(27, 0);
+    cycles(20);
+    expect_eq("skips", windows_skipped, 1);
+    expect_eq("receives after the skip", receives, 4);
+    expect_eq("window after the skip", u_dut.window, 26);
+    expect_eq("correction after a skip", rx_correct, 1);
+    expect_eq("no second window after a skip", rx_second, 0);
+
+    // a drop while the correction window is in flight arms another one
+    set_descriptor(26, 0, 0);
+    address = word(27, 5);
+    cycles(5);
+    count = 28;
+    address = word(28, 0);
+    set_descriptor(28, 1, 1);
+    cycles(20);
+    expect_eq("drops while correcting", windows_dropped, 2);
+    finish_window();
+    count = 29;
+    address = word(29, 0);
+    set_descriptor(29, 2, 1);
+    cycles(20);
+    expect_eq("receives after the second drop", receives, 5);
+    expect_eq("correction after a drop during a correction", rx_correct, 1);
+    finish_window();
+
+    // a drop before the restart window arms nothing
+    rst_n = 0;
+    cycles(2);
+    count = 40;
+    address = word(40, 10);
+    set_descriptor(40, 0, 0);
+    rst_n = 1;
+    cycles(12);
+    count = 41;
+    address = word(41, 0);
+    set_descriptor(41, 1, 1);
+    cycles(20);
+    expect_eq("drops before the restart window", windows_dropped, 1);
+    count = 42;
+    address = word(42, 0);
+    set_descriptor(42, 2, 1);
+    cycles(20);
+    expect_eq("receives after the reset", receives, 6);
+    expect_eq("restart window after an early drop", rx_restart, 1);
+    expect_eq("no correction in the restart window", rx_correct, 0);
 
     if (errors == 0) $display("UNIT PASS");
     else $display("UNIT FAIL: %0d errors", errors);

@@ -3,7 +3,8 @@
 sim=$1 units=$2 chips=$3 out=$4
 status=0
 
-for target in estimator/out.hex:100 estimator/sums.hex:3 weights/out.hex:200 equalizer/out.hex:500 chips/out.hex:300; do
+for target in estimator/out.hex:100 estimator/sums.hex:3 weights/out.hex:200 equalizer/out.hex:500 chips/out.hex:300 \
+    estimator/correct_out.hex:77 estimator/correct_sums.hex:1 rotation/out.hex:1900; do
   file=${target%%:*}
   line=${target##*:}
   rm -rf "$out" && mkdir -p "$out/units" "$out/chips"

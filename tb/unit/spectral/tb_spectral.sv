@@ -20,7 +20,7 @@ module tb_spectral;
   logic [1:0] fft_pass = 0;
   logic [8:0] fft_tag = 0;
   logic [31:0] fft_data = 0;
-  logic rx_restart = 0, rx_second = 0, rx_zero = 0, sweep_start = 0;
+  logic rx_restart = 0, rx_second = 0, rx_correct = 0, rx_zero = 0, sweep_start = 0;
   logic [3:0] est_shift = 3;
   logic [31:0] noise_init = 32'h0020_0000, sweep_noise = 0;
 
@@ -29,7 +29,7 @@ module tb_spectral;
   logic pilot_req, pilot_we; logic [8:0] pilot_addr; logic [31:0] pilot_wdata, pilot_rdata;
   logic chest_a_req, chest_a_we; logic [8:0] chest_a_addr; logic [31:0] chest_a_wdata, chest_a_rdata;
   logic chest_b_req; logic [8:0] chest_b_addr; logic [31:0] chest_b_rdata;
-  logic sweep_a_req, sweep_b_req; logic [8:0] sweep_a_addr, sweep_b_addr;
+  logic sweep_b_req; logic [8:0] sweep_b_addr; logic [31:0] sweep_h;
   logic eq_weight_req; logic [8:0] eq_weight_addr;
   logic weight_req, weight_we; logic [8:0] weight_addr; logic [31:0] weight_wdata, weight_rdata;
   logic eqw_req, eqw_is_rx; logic [8:0] eqw_addr; logic [31:0] eqw_wdata, eqw_wmask;
@@ -37,17 +37,16 @@ module tb_spectral;
   fde_est u_est (
     .clk(gclk), .rst_n,
     .fft_valid, .fft_pass, .fft_tag, .fft_data,
-    .rx_restart, .rx_second, .est_shift, .noise_init, .noise, .rx_done,
+    .rx_restart, .rx_second, .rx_correct, .est_shift, .noise_init, .noise, .rx_done,
     .pilot_req, .pilot_we, .pilot_addr, .pilot_wdata, .pilot_rdata,
     .chest_a_req, .chest_a_we, .chest_a_addr, .chest_a_wdata,
     .chest_b_req, .chest_b_addr, .chest_b_rdata,
-    .sweep_a_req, .sweep_a_addr, .sweep_b_req, .sweep_b_addr);
+    .sweep_b_req, .sweep_b_addr, .sweep_h);
 
   fde_weight u_weight (
     .clk(gclk), .rst_n,
     .sweep_start, .sweep_done, .noise(sweep_noise),
-    .sweep_b_req, .sweep_b_addr, .chest_b_rdata,
-    .sweep_a_req, .sweep_a_addr, .chest_a_rdata,
+    .sweep_b_req, .sweep_b_addr, .sweep_h,
     .eq_weight_req, .eq_weight_addr,
     .weight_req, .weight_we, .weight_addr, .weight_wdata);
 
@@ -93,21 +92,27 @@ module tb_spectral;
   logic [31:0] eq_out [744];
   logic [31:0] chip_in [512];
   logic [15:0] chip_out [512];
+  logic [123:0] correct_in [512];
+  logic [63:0] correct_out [512];
+  logic [127:0] correct_sums [1];
+  logic [63:0] rotation_in [3072];
+  logic [31:0] rotation_out [3072];
 
-  string vector_files [9];
+  string vector_files [14];
 
   // expectations by address
   logic [31:0] expect_h [512];
   logic [31:0] expect_z [512];
   logic [31:0] expect_w [512];
   logic [31:0] expect_e [512];
-  int h_writes, w_writes, e_writes, c_writes, z_checks;
-  bit check_est = 0, check_weight = 0, check_eq = 0, check_chips = 0, zero_pass = 0;
+  logic [31:0] expect_turned [512];
+  int h_writes, w_writes, e_writes, c_writes, z_checks, turned_writes;
+  bit check_est = 0, check_weight = 0, check_eq = 0, check_chips = 0, zero_pass = 0, check_turned = 0, check_w = 0;
   longint sample_cycle [$];
   int e_latency = -1, h_latency = -1;
   longint h_sample_cycle [$];
   longint last_rx_cycle, start_cycle;
-  int done_delay = -1, sweep_length = -1;
+  int done_delay = -1, sweep_length = -1, correct_delay = -1;
 
   task automatic fail(input string text);
     errors++;
@@ -125,6 +130,7 @@ module tb_spectral;
       if (done_delay < 0) done_delay = int'(gcycle - last_rx_cycle);
       else if (done_delay != int'(gcycle - last_rx_cycle)) fail("rx_done delay changed");
     end
+    if (rx_done && rx_correct) correct_delay = int'(gcycle - last_rx_cycle);
     if (fft_valid && fft_pass == 2) last_rx_cycle = gcycle;
     if (fft_valid && fft_pass == 2) begin
       sample_cycle.push_back(gcycle);
@@ -136,7 +142,14 @@ module tb_spectral;
       z_checks++;
       if (z !== expect_z[u_est.tag_q[5]]) fail($sformatf("Z bin %0d: %08x, expected %08x", u_est.tag_q[5], z, expect_z[u_est.tag_q[5]]));
     end
-    if (chest_a_req && !chest_a_we && !check_weight) fail("port A read outside a sweep");
+    if (chest_a_req && !chest_a_we) fail("port A read");
+    if (check_weight && chest_a_req) fail("H written in a sweep without a correction");
+    if (check_turned && chest_a_req) begin
+      if (chest_a_addr != 9'(turned_writes)) fail($sformatf("turned H write %0d at address %0d", turned_writes, chest_a_addr));
+      if (chest_a_wdata !== expect_turned[chest_a_addr])
+        fail($sformatf("turned H bin %0d: %08x, expected %08x", chest_a_addr, chest_a_wdata, expect_turned[chest_a_addr]));
+      turned_writes++;
+    end
     if (check_est && chest_a_req) begin
       longint start;
       h_writes++;
@@ -146,7 +159,7 @@ module tb_spectral;
       if ($isunknown(chest_a_wdata)) fail("unknown H write");
       if (chest_a_wdata !== expect_h[chest_a_addr]) fail($sformatf("H bin %0d: %08x, expected %08x", chest_a_addr, chest_a_wdata, expect_h[chest_a_addr]));
     end
-    if (check_weight && weight_req && weight_we) begin
+    if ((check_weight || check_w) && weight_req && weight_we) begin
       if (weight_addr != 9'(w_writes)) fail($sformatf("weight write %0d at address %0d", w_writes, weight_addr));
       if (weight_wdata !== expect_w[weight_addr]) fail($sformatf("W bin %0d: %08x, expected %08x", weight_addr, weight_wdata, expect_w[weight_addr]));
       w_writes++;
@@ -306,6 +319,108 @@ module tb_spectral;
     $display("weights: %0d sweeps", sweeps);
   endtask
 
+  task automatic run_sweep();
+    w_writes = 0;
+    @(posedge gclk);
+    sweep_start <= 1;
+    @(posedge gclk);
+    sweep_start <= 0;
+    wait_pulse(sweep_done, "sweep_done");
+    if (w_writes != 512) fail($sformatf("%0d weight writes", w_writes));
+  endtask
+
+  // Correction window: H and N held, the phase sum and phi, then the sweep
+  // turns H, writes it back and forms the weights from it
+  task automatic test_correction();
+    logic [8:0] tags [512];
+    logic [31:0] ys [512], ps [512];
+    logic [31:0] n_held;
+    logic [29:0] a_re, a_im;
+    logic [31:0] phi;
+    n_held = correct_sums[0][127:96];
+    a_re = correct_sums[0][93:64];
+    a_im = correct_sums[0][61:32];
+    phi = correct_sums[0][31:0];
+    for (int i = 0; i < 512; i++) begin
+      tags[i] = correct_in[i][104:96];
+      ys[i] = correct_in[i][95:64];
+      ps[i] = correct_in[i][63:32];
+      expect_turned[i] = correct_out[i][63:32];
+      expect_w[i] = correct_out[i][31:0];
+    end
+    noise_init <= n_held;
+    rx_restart <= 1;
+    send(1, tags, ps);
+    send(2, tags, ys);
+    wait_pulse(rx_done, "rx_done");
+    rx_restart <= 0;
+    noise_init <= 32'h0020_0000;
+    sample_cycle.delete();
+    h_sample_cycle.delete();
+    for (int i = 0; i < 512; i++) load_chest(int'(tags[i]), correct_in[i][31:0]);
+
+    rx_correct <= 1;
+    send(1, tags, ps);
+    h_writes = 0;
+    fork
+      send(2, tags, ys);
+      begin
+        while (rx_done !== 1'b1) begin
+          @(posedge gclk);
+          if (chest_a_req) h_writes++;
+        end
+      end
+    join
+    wait_pulse(rx_done, "rx_done");
+    rx_correct <= 0;
+    sample_cycle.delete();
+    h_sample_cycle.delete();
+    if (h_writes != 0) fail($sformatf("%0d H writes in a correction window", h_writes));
+    if (noise !== n_held) fail($sformatf("noise %08x changed in a correction window, held %08x", noise, n_held));
+    if (u_est.sum_re !== a_re || u_est.sum_im !== a_im)
+      fail($sformatf("phase sum (%08x, %08x), expected (%08x, %08x)", u_est.sum_re, u_est.sum_im, a_re, a_im));
+    if ({16'(u_est.phi_re), 16'(u_est.phi_im)} !== phi)
+      fail($sformatf("phi %04x %04x, expected %08x", 16'(u_est.phi_re), 16'(u_est.phi_im), phi));
+
+    sweep_noise <= noise;
+    turned_writes = 0;
+    check_turned = 1;
+    check_w = 1;
+    run_sweep();
+    check_turned = 0;
+    check_w = 0;
+    if (turned_writes != 512) fail($sformatf("%0d turned H writes", turned_writes));
+    $display("correction: phase sum (%0d, %0d), phi (%0d, %0d), %0d turned H and %0d weights written, errors %0d",
+             $signed(a_re), $signed(a_im), $signed(phi[31:16]), $signed(phi[15:0]), turned_writes, w_writes, errors);
+  endtask
+
+  // rotation vectors: each run of 512 bins with its own phi, set in the estimator
+  task automatic test_rotation();
+    for (int run = 0; run < 6; run++) begin
+      logic [31:0] phi;
+      phi = rotation_in[run * 512][63:32];
+      for (int bin = 0; bin < 512; bin++) begin
+        load_chest(bin, rotation_in[run * 512 + bin][31:0]);
+        expect_turned[bin] = rotation_out[run * 512 + bin];
+        if (rotation_in[run * 512 + bin][63:32] !== phi) fail("rotation run with two phasors");
+      end
+      u_est.turn = {phi[31:16], 16'(-$signed(phi[15:0]))};
+      u_est.rotate = 1'b1;
+      turned_writes = 0;
+      check_turned = 1;
+      w_writes = 0;
+      @(posedge gclk);
+      sweep_start <= 1;
+      @(posedge gclk);
+      sweep_start <= 0;
+      wait_pulse(sweep_done, "sweep_done");
+      check_turned = 0;
+      if (turned_writes != 512) fail($sformatf("run %0d: %0d turned H writes", run, turned_writes));
+    end
+    u_est.rotate = 1'b0;
+    $display("rotation: 6 runs of 512 bins, errors %0d", errors);
+  endtask
+
   // equalizer: a restart window while the weight memory is still unwritten
   task automatic test_zero_window();
     logic [8:0] tags [512];
@@ -397,7 +512,9 @@ module tb_spectral;
     void'($urandom(seed));
     vector_files = '{{units, "/estimator/in.hex"}, {units, "/estimator/out.hex"}, {units, "/estimator/sums.hex"},
                      {units, "/weights/in.hex"}, {units, "/weights/out.hex"}, {units, "/equalizer/in.hex"},
-                     {units, "/equalizer/out.hex"}, {chips, "/in.hex"}, {chips, "/out.hex"}};
+                     {units, "/equalizer/out.hex"}, {chips, "/in.hex"}, {chips, "/out.hex"},
+                     {units, "/estimator/correct_in.hex"}, {units, "/estimator/correct_out.hex"},
+                     {units, "/estimator/correct_sums.hex"}, {units, "/rotation/in.hex"}, {units, "/rotation/out.hex"}};
     foreach (vector_files[i]) begin
       int fd;
       fd = $fopen(vector_files[i], "r");
@@ -416,10 +533,15 @@ module tb_spectral;
     $readmemh({units, "/equalizer/out.hex"}, eq_out);
     $readmemh({chips, "/in.hex"}, chip_in);
     $readmemh({chips, "/out.hex"}, chip_out);
+    $readmemh({units, "/estimator/correct_in.hex"}, correct_in);
+    $readmemh({units, "/estimator/correct_out.hex"}, correct_out);
+    $readmemh({units, "/estimator/correct_sums.hex"}, correct_sums);
+    $readmemh({units, "/rotation/in.hex"}, rotation_in);
+    $readmemh({units, "/rotation/out.hex"}, rotation_out);
     repeat (3) @(posedge clk);
     #1 rst_n = 1;
     repeat (3) @(posedge gclk);
-    if ($isunknown({rx_done, sweep_done, eqw_req, pilot_req, chest_a_req, chest_b_req, weight_req, sweep_a_req, sweep_b_req, eq_weight_req, noise}))
+    if ($isunknown({rx_done, sweep_done, eqw_req, pilot_req, chest_a_req, chest_b_req, weight_req, sweep_b_req, eq_weight_req, noise}))
       fail("unknown control output after reset");
     if ($value$plusargs("hazard=%d", which)) begin
       hazard(which);
@@ -429,9 +551,12 @@ module tb_spectral;
     test_estimator();
     test_zero_window();
     test_weights();
+    test_correction();
+    test_rotation();
     test_equalizer();
     $display("latency: FFT output to H write %0d, to E write %0d cycles", h_latency, e_latency);
-    $display("latency: last bin to rx_done %0d, sweep_start to sweep_done %0d cycles", done_delay, sweep_length);
+    $display("latency: last bin to rx_done %0d (%0d in a correction), sweep_start to sweep_done %0d cycles",
+             done_delay, correct_delay, sweep_length);
     if (errors == 0) $display("PASS tb_spectral seed %0d", seed);
     else $error("FAIL tb_spectral: %0d errors", errors);
     $finish;
