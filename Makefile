@@ -52,7 +52,7 @@ STAGE_LOG     = $(BUILD)/logs/$@.log
 
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts route finish views picture signoff checks eco ci-flow eqcheck early check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route finish views picture signoff checks eco ci-flow equivalence early check-floorplan clean FORCE
 all: finish views
 
 # Content stamps: a stage reruns when the content of its inputs changes, never
@@ -122,13 +122,19 @@ $(BUILD)/6_final.gds: $(BUILD)/finish.sum
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $@ $(CELL_GDS) $(MACRO_GDS)
 
 # Hand-off views
-# One session for each corner, so that no view takes another corner's delays
+# The abstract gets its L after the writer, and each corner's parasitics and
+# timing model come from a session of their own, so that no view takes
+# another corner's delays
 views: $(BUILD)/6_final.gds
+	rm -rf $(BUILD)/views
+	$(PNR_RUN) flow/abstract.tcl > $(BUILD)/logs/views_abstract.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/views_abstract.log; exit 1; }
+	$(PYTHON_EXE) flow/abstract_outline.py $(BUILD)/abstract/fde_raw.lef $(BUILD)/abstract/outline.json $(BUILD)/views/fde.lef
 	for corner in slow typ fast; do \
 	    VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 \
 	        || { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
-	cp $(BUILD)/6_final.gds $(BUILD)/views/fde.gds
+	$(PYTHON_EXE) flow/view_gds.py $(BUILD)/6_final.gds $(BUILD)/views/fde.gds
 	cp constraints/fde_func.sdc constraints/fde_shift.sdc $(BUILD)/views/
 
 # Layout picture of the latest routed design, else the placed one
@@ -145,10 +151,11 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) checks || status=1; exit $$status
 
 # Own checks on the final layout: clock trees in both modes at both corners,
-# Gray counts at both corners, utilization of the L-shaped core
+# Gray counts at both corners, utilization of the L-shaped core, and the
+# hand-off views read back
 GRAY_COUNTS ?= 4
 CHECK_LOG    = $(BUILD)/checks
-checks: $(BUILD)/6_final.gds xcheck scan-sim
+checks: $(BUILD)/6_final.gds xcheck scan-sim check-views
 	@rm -rf $(CHECK_LOG) && mkdir -p $(CHECK_LOG); status=0; \
 	for corner in slow fast; do \
 	    for mode in func shift; do \
@@ -160,6 +167,38 @@ checks: $(BUILD)/6_final.gds xcheck scan-sim
 	done; \
 	$(PNR_RUN) scripts/check_utilization.tcl > $(CHECK_LOG)/utilization.log 2>&1 || status=1; \
 	grep -h -E '^(check|fail):|^Error' $(CHECK_LOG)/*.log; exit $$status
+
+# Hand-off views read back as a top would: the abstract, GDS and netlist
+# ports, then at each corner the block under a small top and the flat
+# netlist with its parasitics in both modes
+VIEWS_CHECK_LOG = $(BUILD)/views_check
+.PHONY: check-views
+check-views: $(BUILD)/6_final.gds
+	@rm -rf $(VIEWS_CHECK_LOG) && mkdir -p $(VIEWS_CHECK_LOG); status=0; \
+	$(PYTHON_EXE) scripts/check_views.py --lef $(BUILD)/views/fde.lef --gds $(BUILD)/views/fde.gds \
+	    --netlist $(BUILD)/views/fde.v --map $(PLATFORM_DIR)/sg13g2.map --top $(VIEWS_CHECK_LOG)/fde_top.v \
+	    > $(VIEWS_CHECK_LOG)/views.log 2>&1 || status=1; \
+	for corner in slow typ fast; do \
+	    CHECK_VIEW=block CHECK_CORNER=$$corner CHECK_TOP=$(VIEWS_CHECK_LOG)/fde_top.v $(PNR_RUN) scripts/check_views.tcl \
+	        > $(VIEWS_CHECK_LOG)/block_$$corner.log 2>&1 || status=1; \
+	    for mode in func shift; do \
+	        CHECK_VIEW=netlist CHECK_CORNER=$$corner CHECK_MODE=$$mode $(PNR_RUN) scripts/check_views.tcl \
+	            > $(VIEWS_CHECK_LOG)/netlist_$${mode}_$$corner.log 2>&1 || status=1; \
+	    done; \
+	done; \
+	grep -h -E '^(check|fail):|^Error|^Traceback' $(VIEWS_CHECK_LOG)/views.log $(VIEWS_CHECK_LOG)/block_*.log $(VIEWS_CHECK_LOG)/netlist_*.log; \
+	if grep -E '$(LOG_FAILURES)' $(VIEWS_CHECK_LOG)/*.log; then status=1; fi; exit $$status
+
+# DRC with the kit's extra rules on the final layout, which sign-off leaves
+# out on a die of this size. The configuration is the block's own with the
+# extra rules on, written into the build folder when the target runs.
+DRC_EXTRA_OUT ?= $(dir $(BUILD))signoff-drc-extra
+.PHONY: drc-extra
+drc-extra: $(BUILD)/6_final.gds
+	mkdir -p $(BUILD)/drc_extra
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's|"build/flow/|"$(BUILD)/|' $(SIGNOFF_CONFIG) > $(BUILD)/drc_extra/fde.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/fde.toml
+	signoff run $(BUILD)/drc_extra/fde.toml --only drc -j $(FLOW_THREADS) --out $(DRC_EXTRA_OUT)
 
 # Own simulations: the RTL in four states from power-up, and a shift through
 # every scan chain of the final netlist with the lengths that the stitch reported
@@ -176,6 +215,13 @@ xcheck:
 
 scan-sim: $(BUILD)/6_final.gds
 	SIM_RUN="$(SIM_RUN)" SIM_MODELS="$(SIM_MODELS)" scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(SIMCHK)/scan_shift
+
+# Stop/restart test of the hand-off, built as sign-off builds the bench
+SEED             ?= 7
+STOP_RESTART_DIR ?= $(dir $(BUILD))stop_restart
+.PHONY: stop-restart
+stop-restart:
+	SIM_BUILD_THREADS=$(FLOW_THREADS) scripts/stop_restart.sh $(SEED) $(STOP_RESTART_DIR)
 
 # Unit testbenches in Verilator; UNIT_FLAGS=--full adds the long runs and mutants
 UNIT_FLAGS ?=
@@ -202,11 +248,11 @@ function:
 ci-flow:
 	@$(MAKE) --no-print-directory place
 	@! grep -E '$(LOG_FAILURES)' $(BUILD)/logs/synth.log $(BUILD)/logs/floorplan.log $(BUILD)/logs/place.log
-	@$(MAKE) --no-print-directory eqcheck
+	@$(MAKE) --no-print-directory equivalence
 	@$(MAKE) --no-print-directory early
 	@$(MAKE) --no-print-directory check-floorplan
 
-eqcheck: $(BUILD)/3_place.odb
+equivalence: $(BUILD)/3_place.odb
 	$(EQUIV_PREPARE)
 	$(EQUIV_RUN_ALL)
 

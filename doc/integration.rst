@@ -1,15 +1,61 @@
 Integration notes
 =================
 
-These notes are for the chip team that places KANUN-FDE. The block is flat,
-L-shaped and has its supply pins on TopMetal1; TopMetal2 belongs to the chip.
-The figures below come from the layout named in the README's results table.
+KANUN-FDE is one flat, L-shaped block with eight SRAMs and five clocks. Its
+signals use Metal1 to Metal5, its supply grid ends in TopMetal1 straps that
+are its supply pins, and TopMetal2 belongs to the chip. These notes are for
+the chip team that places it. Every figure names the run that made it. The
+layout of the hand-off is that of run real-6, and its views were written
+and read back in run views-1.
+
+Placement
+---------
+
+The block is placed in R0. The die is a 2,661.12 x 1,663.20 um rectangle less
+a north-east notch of 1,064.64 x 582.12 um, which is left free for the front
+end. The chip buffer sits just below the notch and takes the chips from its
+south-facing edge, so the front end's wires to the block stay short. In any
+other orientation the notch and the pin sides move with the block, and no
+other orientation has been analysed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - notch, south-facing edge west of the chip buffer, 10 um apart
+     - Metal2
+     - chip_i, chip_q, chip_valid, clk_chip (18)
+   * - west, north half
+     - Metal3
+     - sym_*, clk_sym
+   * - west, south half
+     - Metal3
+     - scan_in, scan_out, scan_en, test_mode, clk_scan
+   * - south, west of the middle
+     - Metal2
+     - axi_*, stop_req, stop_ack, irq
+   * - south, middle
+     - Metal2
+     - clk_core, clk_axi, por_n
+   * - south, east of the middle
+     - Metal2
+     - bist_*
+   * - TopMetal1 straps over the whole L
+     - TopMetal1
+     - VDD, VSS
+
+The south edge carries 256 signal pins, the west edge 57 and the notch 18.
+The notch pins stand 0.21 um (the Metal2 spacing) inside the notch edge, so a
+top's wire runs that far into the block's outline, inside the pin's own
+window of the abstract.
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the routed database into
-``build/flow/views``:
+``make views`` writes every view from the final database into
+``build/flow/views``, and ``make check-views`` reads them back as a top would.
 
 .. list-table::
    :header-rows: 1
@@ -17,27 +63,123 @@ Hand-off views
    * - File
      - Content
    * - fde.gds
-     - layout, SRAM and standard cells included
+     - layout of fde and the cells below it, SRAMs included, with the L on
+       the boundary layer
    * - fde.lef
-     - abstract with the L-shaped outline, pins and obstructions up to
-       TopMetal1
+     - abstract: the L as an OVERLAP polygon, obstructions inside the L up to
+       TopMetal1, none in the notch and none on TopMetal2
    * - fde_slow.lib, fde_typ.lib, fde_fast.lib
-     - timing views, each written in a session with one corner loaded
+     - timing models of the functional mode, each written in a session with
+       one corner loaded, from the functional constraints without their
+       driving cells
    * - fde.v
      - final netlist with scan
-   * - fde.spef
-     - parasitics of the final layout
+   * - fde_slow.spef, fde_typ.spef, fde_fast.spef
+     - parasitics of the final layout at each corner that sign-off extracts
    * - fde_func.sdc, fde_shift.sdc
      - the block's constraints for both modes
 
-Outline and notch
------------------
+The router's abstract writer cannot draw an L. It blocks each layer over the
+whole bounding box, the notch and TopMetal2 included, and leaves every pin
+under the obstruction of its own layer. The views step therefore keeps the
+writer's pins and list of layers, reads the die polygon and each layer's
+spacing from the database, and writes the obstructions again: cut to the L,
+none above TopMetal1, and with each pin's spacing left free around it. The
+TopMetal1 obstruction thus leaves every supply strap open for the chip's
+TopVia2 arrays.
 
-The die is a 1.6:1 rectangle less a north-east notch of 40% of its width by
-35% of its height. The notch is outside the block: the abstract's outline
-follows the L, and the front end may be placed in it. The chip input pins sit
-on the notch's south-facing edge, beside the chip buffer, so the front end's
-wires to them stay short.
+Sign-off extracts the slow corner with 12% more capacitance than the kit's
+nominal rules and the fast corner with 12% less, and times each corner on
+its own extraction. The SPEF files follow it and carry the factor in their
+unit line (``*C_UNIT 1.12 PF``), so a reader must honour that line. The
+timing models are each written from their own corner's file.
+
+The constraints source sign-off's port-budget helper (``/opt/signoff/sdc.tcl``).
+Their port budgets count from the mean clock arrival at the block's
+registers, and the timing models carry that insertion in their clock-tree
+arcs (``max_clock_tree_path``). The models turn the block's own bound on
+``por_n`` (2.0 ns to the reset synchronizers, 3.8 ns into clk_chip) into a
+check at the pin. That check is no budget for the chip, which times por_n as
+an asynchronous input of its own. clk_scan, test_mode, scan_en and scan_in
+have no arc in the functional models.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Source
+     - Notes
+   * - clk_core
+     - 8.333
+     - chip PLL
+     - stopped only by the block's own gate, on the stop handshake
+   * - clk_axi
+     - 16.666
+     - same PLL
+     - edges aligned with clk_core at the block's pins, timed together with
+       it; runs while the core is stopped
+   * - clk_chip
+     - 61.035
+     - front end
+     - asynchronous; may stop during a retune
+   * - clk_sym
+     - 20.833
+     - decoder
+     - asynchronous; may stop while the decoder sleeps
+   * - clk_scan
+     - 40.0
+     - test pin
+     - shift mode only
+
+The paths between clk_core and clk_axi are timed as single-cycle paths at
+8.333 ns, so the chip must deliver the two with aligned edges at the block's
+pins. The block's tree matches the insertion of clk_axi to that of clk_core.
+
+Insertion from each clock pin to the block's registers, as the project's
+own clock check read it on the final layout of real-6 (without derates).
+The top balances its own registers on the same clocks against these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, mode
+     - Registers
+     - Slow corner (ns)
+     - Fast corner (ns)
+     - Spread, slow (ns)
+   * - clk_core, func
+     - 8,678
+     - 1.996 to 2.402
+     - 0.857 to 1.032
+     - 0.405
+   * - clk_axi, func
+     - 296
+     - 2.368 to 2.402
+     - 1.015 to 1.029
+     - 0.034
+   * - clk_chip, func
+     - 210
+     - 2.126 to 2.455
+     - 0.901 to 1.062
+     - 0.329
+   * - clk_sym, func
+     - 73
+     - 2.262 to 2.290
+     - 0.980 to 0.996
+     - 0.028
+   * - clk_scan, shift
+     - 9,255
+     - 3.410 to 3.940
+     - 1.443 to 1.669
+     - 0.530
+
+The sign-off report of real-6 is not kept with these notes. Its clock skew
+figure (0.444 ns) takes in the SRAM clock pins, which lead their registers
+by 0.206 to 0.268 ns at the slow corner.
 
 Power
 -----
@@ -49,16 +191,17 @@ TopMetal2 straps that cross them, with a TopVia2 array at every crossing of
 the same net.
 
 We plan for TopMetal2 straps 10 um wide, VDD and VSS in turn, with 100 um
-between neighbouring centres, so each net comes back every 200 um. The block
-draws 86.5 mW in the sustained workload at the typical corner, which is
-72 mA on each rail. The west leg, 1,663 um high, is crossed by eight straps
-of each net. In sign-off each strap took 3 to 13 mA from the block, the most
-in the south, where it also crosses the east leg. The kit allows 16 mA per um
-of TopMetal2 width, so a 10 um strap could carry 160 mA. A strap of that
-width needs no slits (the kit asks for them above 30 um), and on a 2.2 um
-TopMetal1 strap it holds one column of five TopVia2 cuts. The kit
-checks TopMetal2 density in 200 um windows. Each such window holds a strap of
-each net, about 10% of its area, and chip fill brings it to the 25% minimum.
+between neighbouring centres, the first VDD strap 50 um above the south edge,
+so each net comes back every 200 um. The block draws 86.5 mW in the sustained
+workload at the typical corner, which is 72 mA on each rail. The west leg,
+1,663 um high, is crossed by eight straps of each net. In sign-off each strap
+took 3 to 13 mA from the block, the most in the south, where it also crosses
+the east leg. The kit allows 16 mA per um of TopMetal2 width, so a 10 um
+strap could carry 160 mA. A strap of that width needs no slits (the kit asks
+for them above 30 um), and on a 2.2 um TopMetal1 strap it holds one column of
+five TopVia2 cuts. The kit checks TopMetal2 density in 200 um windows. Each
+such window holds a strap of each net, about 10% of its area, and chip fill
+brings it to the 25% minimum.
 
 The 3% limit on static IR drop applies to the chip and the block together,
 since their drops add. We give each level a fixed share on every rail:
@@ -82,14 +225,11 @@ it from both sides of the block, and about 25 mV when it is fed from one
 side only, which is more than the chip's whole share. The chip must
 therefore feed these straps from both sides of the block, or widen them.
 
-Sign-off feeds the block's grid at the crossings alone. The points are
-listed under ``[power]`` in the sign-off configuration and are generated by
-``scripts/power_sources.py`` from the routed DEF. The first VDD strap is
-assumed 50 um above the south edge. A point is taken where the whole strap
-width lies on a TopMetal1 pin shape of its net. That leaves out the notch
-and the VDD strap at 1,650 um, which would pass over the north ends of the
-TopMetal1 straps. That gives 252 points on VDD and 241
-on VSS. The results at the typical corner (1.2 V) are:
+Sign-off feeds the block's grid at the crossings alone (252 points on VDD and
+241 on VSS, generated by ``scripts/power_sources.py`` from the routed DEF). A
+point is taken where the whole strap width lies on a TopMetal1 pin shape of
+its net, which leaves out the notch and the VDD strap at 1,650 um. The
+results of real-6 at the typical corner (1.2 V):
 
 .. list-table::
    :header-rows: 1
@@ -110,66 +250,108 @@ on VSS. The results at the typical corner (1.2 V) are:
      - 0.32
      - 1833.0, 643.0
 
-Both rails stay far below the block's share. Fed along the whole length of
-every TopMetal1 strap instead, the same layout dropped 0.83 mV on VDD and
-1.20 mV on VSS. Most of the drop therefore lies in the Metal1 rails between
-neighbouring TopMetal1 straps, and little in the straps themselves.
-The heaviest crossing feeds 0.6 mA, far below what its five TopVia2 cuts
-may carry.
+Both rails stay far below the block's share. Most of the drop lies in the
+Metal1 rails between neighbouring TopMetal1 straps, and little in the straps
+themselves. The heaviest crossing feeds 0.6 mA, far below what its five
+TopVia2 cuts may carry. A chip that crosses the block with fewer or narrower
+straps than planned must run the analysis again.
 
-Clocks
-------
+Handshakes
+----------
+
+The core stops on request. The chip raises ``stop_req`` (clk_axi) and holds
+it. The core finishes the windows in progress and every ready window, closes
+its clock gate at a window boundary and raises ``stop_ack``. The chip may then
+keep the core stopped as long as it likes and ends the stop by lowering
+``stop_req``. The gate opens, ``stop_ack`` falls, and the core goes on after 5
+settling cycles. ``stop_ack`` never falls before ``stop_req``. A stop of up to
+3,675 core cycles from a core without backlog loses no window. A longer one
+skips whole windows, counts them in ``WINDOWS_SKIPPED`` and can raise the
+interrupt. Up to 34 symbols may still wait in the FIFO and the port at
+``stop_ack``, and the decoder can take them during the stop.
+
+``por_n`` asserts asynchronously and must stay low for at least 250 ns with
+every clock running. Each domain then leaves reset through a synchronizer on
+its own clock. Software resets a single domain through ``SOFT_RESET`` (bit 0
+core, 1 chip, 2 symbol, 3 AXI). Each soft reset lasts 16 clk_axi cycles from
+the cycle after the write's B handshake, and software waits for the domain's
+bit of ``STATUS`` (``core_run``, ``chip_run``, ``sym_run``) before it relies on
+the domain again. The register file accepts nothing during its own reset.
+
+When a clock stops
+------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Period (ns)
-     - Source
-     - Notes
+     - While stopped
+     - When it returns
    * - clk_core
-     - 8.333
-     - chip PLL
-     - stopped by the block's own gate on the stop handshake
-   * - clk_axi
-     - 16.666
-     - same PLL
-     - edges aligned with clk_core, timed together with it; the block's tree
-       matches its insertion to clk_core's
+     - Not stopped at the pin. The block stops its core with its own gate
+       after the stop handshake, and a stop of clk_core at the source is
+       neither specified nor tested.
+     -
    * - clk_chip
-     - 61.035
-     - front end
-     - asynchronous; may stop during retune
+     - The clock monitor holds the chip domain in reset from 8 to 11
+       clk_axi cycles after the last edge, and ``STATUS.chip_run`` reads 0.
+     - The domain leaves reset at the 3rd or 4th clk_chip edge and writes
+       again from the first word of the group it was filling, with code index
+       ``CODE_PHASE``. The window that spans the stop is dropped and counted in
+       ``WINDOWS_DROPPED``, and ``IRQ_STATUS`` records a chip restart.
    * - clk_sym
-     - 20.833
-     - decoder
-     - asynchronous; may stop while the decoder sleeps
-   * - clk_scan
-     - 40.0
-     - test pin
-     - shift mode only
+     - The monitor holds the symbol domain in reset. The symbols in the FIFO
+       and the port's registers (at most 34) are lost, ``sym_valid`` is low,
+       and the core discards the symbols it makes, counted in
+       ``SYMBOLS_DISCARDED``.
+     - The domain leaves reset at the 5th or 6th clk_sym edge. The FIFO
+       restarts empty, and the core delivers again from the first symbol of
+       the next window.
+   * - clk_axi
+     - Not stopped in functional mode.
+     -
 
-The chip must deliver clk_core and clk_axi with aligned edges at the block's
-pins, since the paths between them are timed as single-cycle paths at
-8.333 ns. Port budgets count from the mean clock arrival at the block's
-registers, which the timing views include.
+Start-up and retune
+-------------------
 
-Bring-up and software
----------------------
+After por_n every domain starts with its own reset release, and the first
+group of chips takes code index 0. Start-up:
 
-After por_n (at least 250 ns low with every clock running) every domain leaves
-reset on its own clock. The first group after por_n takes code index 0. To
-start elsewhere on the code, software writes ``CODE_PHASE``, gives a chip soft
-reset, waits for ``STATUS.chip_run`` and has the front end start on a group
-boundary of its line. The same sequence follows every retune: stop the front
-end, retune, write ``CODE_PHASE`` for the group at which it will resume, let
-the clock return, wait for ``STATUS.chip_run`` and resume on that group
-boundary. The window that spans the retune is dropped and counted.
+#. Hold por_n low for at least 250 ns with every clock running, then release
+   it.
+#. Read ``STATUS`` until ``core_run``, ``chip_run`` and ``sym_run`` are 1.
+#. Write ``EST_SHIFT``, ``NOISE_INIT``, ``SYM_SHIFT``, ``SEED``,
+   ``CODE_ENABLE``, ``CODE_SEL`` and ``IRQ_ENABLE`` as the link needs.
+#. To start the code at index 0, let the front end deliver from a group
+   boundary of its line. To start elsewhere, write the group's code index to
+   ``CODE_PHASE``, give a chip soft reset (``SOFT_RESET`` bit 1), wait for
+   ``STATUS.chip_run`` and then let the front end start on that group
+   boundary.
+#. Take the symbols as `Windows after a restart`_ says.
 
-The core stops on ``stop_req`` at a window boundary and raises ``stop_ack``
-once its gate is closed. A stop of up to 3,675 core cycles from a core
-without backlog loses no window; a longer one skips whole windows, counts them
-and can raise an interrupt.
+A retune:
+
+#. Write ``CODE_PHASE`` with the code index of the group at which the front
+   end will resume. The register is read at the chip domain's release and
+   must not change while the domain is in reset, so it is written while
+   ``STATUS.chip_run`` is still 1.
+#. Stop the front end and retune. clk_chip may stop meanwhile.
+#. Let clk_chip return (or give a chip soft reset if it never stopped), wait
+   for ``STATUS.chip_run`` and resume on that group boundary.
+#. Take the symbols as `Windows after a restart`_ says.
+
+Windows after a restart
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The window that spans a chip restart is dropped and counted. After a chip
+restart the first complete window is a correction window whose symbols may be
+wrong, and the second is good. The retune behaviour is being revised, and
+this paragraph is the one place that states what the decoder may rely on.
+
+After a core reset (por_n, the core soft reset or BIST) the estimator starts
+again, and the symbols of the first processed window are zeros. The channel
+estimate then needs a few windows to settle (see the specification, section
+Symbol quality).
 
 Test
 ----
@@ -179,3 +361,28 @@ por_n, and the SRAMs are disabled. Sixteen scan chains run from
 ``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` high. The SRAMs are tested
 through the BIST port, one macro at a time, with the core and chip domains
 held in reset.
+
+What is signed off
+------------------
+
+Run real-6 gave SIGNOFF PASS in both modes at the slow, typical and fast
+corners. That covers timing on the sign-off's own extraction, slew,
+capacitance and fanout, clock trees, crossings, DRC without the kit's extra
+rules, LVS, antennas, static IR drop fed at the planned crossings, the
+testbench on the RTL and the netlists (the stop/restart test with seeds 1 and
+2 among its runs), equivalence, mutants and coverage. The project's own
+checks of clock skew, insertion, SRAM clock lead, Gray pointer spread,
+utilization, four-state outputs and scan shift passed on the same layout.
+
+Not signed off:
+
+- DRC with the kit's extra rules, which ``make drc-extra`` runs alone on the
+  final layout.
+- The hand-off views themselves. Sign-off reads the layout, not the LEF or
+  the Liberty files. ``make check-views`` reads them back (run views-1), but
+  the abstract has not been placed and routed in a real top.
+- Shift-mode timing at the chip, since the timing models hold the functional
+  mode only. The netlist with its parasitics times both modes flat.
+- The IR drop of the chip's own share, and any strap plan other than the one
+  above.
+- The revised retune behaviour, whose testbench is still being rewritten.

@@ -136,7 +136,8 @@ Runs
        delivered, one dropped, none skipped or discarded); the two figures
      - DR-01, DR-02, DR-13, DR-14
      - Function; Edges and budgets (block rate and latency)
-   * - ``+test=stop_restart +seed=1``, ``+seed=2``
+   * - ``+test=stop_restart +seed=1``, ``+seed=2`` (and ``make stop-restart
+       SEED=N`` alone)
      - at the workload's full load (its line and registers, every correlator
        on its own code, EST_SHIFT 3), core, chip and symbol clocks each
        stopped and restarted twice at random in one run under 50,000 core
@@ -260,6 +261,14 @@ A few plusargs exist for diagnosis only and are never in ``design.json``:
 replaces the case's first good window, ``+break_code_phase`` writes
 ``CODE_PHASE`` inside a chip soft reset of the resets run, against the rule,
 and ``+verbose`` prints every window at the port.
+
+``make stop-restart SEED=N`` builds the bench in Verilator as sign-off does,
+from the files of the design description and the kit's cell and SRAM models,
+and runs ``+test=stop_restart +seed=N`` with the core period added last. It
+prints the run's verdict and fails unless the last line that the bench
+printed is BENCH PASS. With seed 7 it passed in 42,033 core cycles (9
+windows, 432 symbols). ``scripts/stop_restart.sh`` with ``+watchdog_us=20``
+added failed as it should, on the watchdog after 2,400 core cycles.
 
 Figures
 -------
@@ -607,14 +616,14 @@ bits hold; a despreader queue push and pop in the same cycle, which the
 scheduler's timing never produced; and the symbol FIFO's guard against more
 than 32 entries.
 
-Own simulation checks
----------------------
+Own simulation and view checks
+------------------------------
 
-Two short simulations cover what the testbench in Verilator cannot see. Both
-run in the four-state simulator, take a few seconds, and belong to
-``make checks``, which ``make signoff`` runs after the sign-off command. A
-check passes only when its simulation finishes and prints its pass line, so a
-missing netlist, report, model or simulator fails it.
+Two short simulations cover what the testbench in Verilator cannot see, and
+a read-back covers the hand-off views, which sign-off does not read. All three
+belong to ``make checks``, which ``make signoff`` runs after the sign-off
+command. A check passes only when it finishes and prints its pass line, so a
+missing netlist, view, report, model or tool fails it.
 
 Four-state check
 ~~~~~~~~~~~~~~~~
@@ -686,11 +695,47 @@ then on, up to 64 edges past the longest chain. A chain that is broken,
 shorter or longer than reported, or joined to another chain's input
 therefore fails.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make check-views`` reads the views of ``make views`` as a top would.
+``scripts/check_views.py`` reads the abstract, the GDS and the netlist's
+ports:
+
+* the abstract has an OVERLAP outline whose bounding box is its SIZE and
+  which leaves a notch, no obstruction in the notch or on TopMetal2, every
+  signal pin within 0.5 um of the outline and clear of its layer's
+  obstruction, and the chip input pins and clk_chip on the notch edge;
+* the GDS has fde alone as its top cell, with the SIZE as its bounding box,
+  the L on the boundary layer and no shape of any layer in the notch, and
+  every pin shape of the abstract drawn on its layer's pin purpose and
+  labelled with the pin's name there;
+* the netlist's port bits are the abstract's signal pins, name for name.
+
+It also writes a small top that instantiates fde with every port brought
+out. ``scripts/check_views.tcl`` then reads, at each corner, the technology
+and cell LEFs, the abstract, the cell library and the block's timing view
+with that top. It checks that u_fde links to the corner's model, that the
+top, the instance and the abstract have the same number of ports, and that
+every functional clock has setup and hold arcs. Every port must be reached
+by an arc, except those that the functional model leaves out by design
+(clk_scan, test_mode, scan_en, scan_in, the constant AXI responses and the
+byte offset bits of the AXI addresses). It then reads the functional
+constraints at the top and prints the worst slack at the inputs and outputs.
+A second session at each corner and mode reads the final netlist, the
+corner's SPEF and the mode's constraints flat. It fails on a loaded driver
+without parasitics and prints the worst setup and hold slack. A constraint
+that matches nothing fails the target, as in CI.
+
+The slack printed by either session is a record, not a verdict. Sign-off
+judges timing on its own extraction of the layout.
+
 Results
 ~~~~~~~
 
-Each check was also run once on a faulty copy, made in ``build/simchk/`` only,
-to see it fail.
+Each check was also run once on a faulty copy, made in ``build/simchk/`` or,
+for the views, in a scratch folder of faulty views beside the good ones, to
+see it fail.
 
 .. list-table::
    :header-rows: 1
@@ -721,6 +766,35 @@ to see it fail.
      - the netlist with one flip-flop of chain 13 bypassed
      - fail, scan_out[13] known after 577 edges
      - 1 s
+   * - check-views
+     - views-1 (real-6 layout)
+     - pass: notch 1,064.64 x 582.12 um, 333 pins (256 south, 18 notch, 57
+       west), all drawn and labelled, 331 port bits; at each corner 331
+       ports, arcs of all four functional clocks, 27 ports without arcs by
+       design; flat, every loaded net annotated
+     - 46 s
+   * - check-views
+     - the abstract without the pin chip_valid
+     - fail, 331 port bits against 330 signal pins; at the slow corner 331
+       ports at the top against 330 on u_fde
+     - 5 s
+   * - check-views
+     - the abstract with its outline moved 100 um west
+     - fail, obstructions in the notch on every layer, the GDS boundary
+       unlike the outline, shapes in the new notch on 19 layers
+     - 5 s
+   * - check-views
+     - the GDS with one Metal3 rectangle in the notch
+     - fail, shapes in the notch on 30/0
+     - 5 s
+   * - check-views
+     - the slow timing view with clk_chip's arcs given to clk_scan
+     - fail, clk_chip has no setup or hold arc
+     - 2 s
+   * - check-views
+     - the typical SPEF without its first 200 nets
+     - fail, 200 loaded drivers without parasitics
+     - 8 s
 
 The scan shift runs without delays, so hold on the chains is left to the
 timing of the shift mode, and capture cycles are not simulated. The

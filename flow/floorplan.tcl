@@ -57,6 +57,11 @@ proc snap {value step offset} {
     return [expr {$offset + round(($value - $offset) / $step) * $step}]
 }
 set die_height [snap $die_height $row_h [expr {2.0 * $my}]]
+if {[info exists ::fde(frozen_height)]} {
+    puts [format "floorplan: outline frozen at a die height of %.2f um, %.2f um for 52%% now" \
+        $::fde(frozen_height) $die_height]
+    set die_height $::fde(frozen_height)
+}
 set die_width [snap [expr {$a * $die_height}] $site_w [expr {2.0 * $mx}]]
 set notch_x [snap [expr {(1.0 - $::fde(notch_width)) * $die_width}] $site_w 0.0]
 set notch_y [snap [expr {(1.0 - $::fde(notch_height)) * $die_height}] $row_h 0.0]

@@ -2,6 +2,8 @@
 
 # Floorplan
 set ::fde(utilization)     0.52
+# The outline was sized for 52% at RTL freeze and stays fixed since
+set ::fde(frozen_height)   1663.20
 set ::fde(aspect)          1.6
 set ::fde(notch_width)     0.40
 set ::fde(notch_height)    0.35

@@ -147,9 +147,19 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - 0
      - 0
      - 1,918,665
+   * - views-1
+     - real-6 layout rebuilt in another build folder (same netlist),
+       abstract with the L, a parasitics file a corner, GDS with fde alone
+     - views, view check
+     - as real-6
+     - as real-6
+     - as real-6
+     - as real-6
+     - as real-6
+     - as real-6
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
-(real-3 to real-5), ``sram_leads.rst`` (dev-3), ``ir_crossings.rst`` (ir-1) and ``real_6.rst``
-(real-6). The layout picture ``doc/layout.png`` was made from the final DEF
-of real-6 (``make picture``).
+(real-3 to real-5), ``sram_leads.rst`` (dev-3), ``ir_crossings.rst`` (ir-1),
+``real_6.rst`` (real-6) and ``abstract.rst`` (views-1). The layout picture
+``doc/layout.png`` was made from the final DEF of real-6 (``make picture``).
