@@ -331,11 +331,12 @@ group of chips takes code index 0. Start-up:
 
 A retune:
 
-#. Write ``CODE_PHASE`` with the code index of the group at which the front
-   end will resume. The register is read at the chip domain's release and
-   must not change while the domain is in reset, so it is written while
-   ``STATUS.chip_run`` is still 1.
 #. Stop the front end and retune. clk_chip may stop meanwhile.
+#. Write ``CODE_PHASE`` with the code index of the group at which the front
+   end will resume, either before the stop, while ``STATUS.chip_run`` is
+   still 1, or once clk_chip has stopped. The held domain loads the register
+   at every clk_chip edge, so it must not be written during a chip soft reset
+   while clk_chip runs.
 #. Let clk_chip return (or give a chip soft reset if it never stopped), wait
    for ``STATUS.chip_run`` and resume on that group boundary.
 #. Take the symbols as `Windows after a restart`_ says.
@@ -345,8 +346,7 @@ Windows after a restart
 
 The window that spans a chip restart is dropped and counted. After a chip
 restart the first complete window is a correction window whose symbols may be
-wrong, and the second is good. The retune behaviour is being revised, and
-this paragraph is the one place that states what the decoder may rely on.
+wrong, and the second is good.
 
 After a core reset (por_n, the core soft reset or BIST) the estimator starts
 again, and the symbols of the first processed window are zeros. The channel

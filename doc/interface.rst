@@ -383,6 +383,9 @@ Requests that meet
        during traffic
      - Taken at the next window start of the despreader or the jump unit
        (see the specification, sections Scheduling and Scrambling code).
-   * - Write to ``CODE_PHASE`` while the chip domain is in reset
-     - Not allowed. The register is read at the chip domain's release.
+   * - Write to ``CODE_PHASE`` while the chip domain is held in reset
+     - Allowed only while clk_chip is stopped. The held domain loads the
+       register at every clk_chip edge, and a write between two such edges
+       is not allowed (see the specification, section Chip input). A write
+       while the domain runs takes effect at its next release.
 

@@ -469,8 +469,12 @@ then starts at a group boundary.
 The same rule holds after every chip-domain release. The front end presents
 its first chip on a group boundary of its line once ``STATUS.chip_run``
 reads 1, and software must have written that group's code index to
-``CODE_PHASE`` before the release. ``CODE_PHASE`` is read only at the release
-and must be static while the chip domain is in reset.
+``CODE_PHASE`` before the release. The held domain loads ``CODE_PHASE`` at
+every clk_chip edge, and the last of these edges before the release gives the
+group its code index, so ``CODE_PHASE`` must not change between two clk_chip
+edges at which the domain is held. Software writes it while the domain runs,
+or during a retune once clk_chip has stopped, and never during a chip soft
+reset or BIST while clk_chip runs.
 
 Window ``g`` is processed when the descriptor of group ``g`` has continuity
 1. Otherwise it spans a restart and is dropped (``WINDOWS_DROPPED``), and the
