@@ -277,7 +277,7 @@ Chip restarts
 reset cost at the workload's load (pilot 4x a data code, seven data codes,
 ``EST_SHIFT`` 3, 20 dB chip SNR). Its lines have the workload case's transmitter
 and either the workload channel or a random four-path channel within 128
-chips, 31 groups each, with fixed seeds. It runs in about 30 seconds and
+chips, 31 groups each, with fixed seeds. It runs in about 45 seconds and
 prints every figure below. A retune is modelled by turning the received
 signal by an angle from the first chip of a group on and writing that group
 with continuity 0. No chips are lost, which makes no difference to the
@@ -310,42 +310,53 @@ equalized with the old weights and may be bad. From window 18, the second
 complete window after the restart, every window was good in every case.
 Without the correction a turn of 90 degrees or more costs eight to ten
 windows, close to the ``2**(s+1)`` windows of the filter. A skipped window 16
-without a retune gave ``phi`` at -0.9 and -2.8 degrees and no bad window.
+without a retune gave ``phi`` at -0.5 and -1.8 degrees and no bad window.
 
 The phase left after the correction, over 60 random turns on the workload
-channel and random channels, is the error of the measurement itself. The
-rounding of ``Z`` and ``H`` before the products changes it little, so
-``PHASE_DROP`` is 6, which keeps the products at 11 by 11 bits:
+channel and random channels at 20 rms and 20 each at the other levels, is the
+error of the measurement itself. It hardly depends on how coarse ``Z`` and
+``H`` are in the products, as long as ``H`` keeps some of its magnitude:
 
 .. list-table::
    :header-rows: 1
 
    * - Phase sum
-     - rms, chips at 20 rms
-     - worst, chips at 20 rms
-     - worst, chips at 10 rms
+     - rms at 20 rms
+     - worst at 20 rms
+     - worst at 5, 10 and 58 rms
    * - floating point
      - 1.59 degrees
      - 4.28 degrees
-     - 4.23 degrees
-   * - 4 bits rounded off
-     - 1.60 degrees
-     - 4.31 degrees
-     - 4.23 degrees
-   * - 6 bits rounded off (built)
+     - 4.43, 4.23, 5.11 degrees
+   * - ``Z`` and ``H`` rounded by 6 bits, 11 by 11 bits
      - 1.58 degrees
      - 4.21 degrees
-     - 4.14 degrees
-   * - 8 bits rounded off
-     - 1.60 degrees
-     - 4.32 degrees
+     - 4.43, 4.14, 5.11 degrees
+   * - ``Zr`` 8 bits, ``Hr`` 5 bits (built)
+     - 1.49 degrees
      - 3.64 degrees
+     - 4.43, 4.23, 3.40 degrees
+   * - ``Zr`` 8 bits, ``Hr`` 4 bits
+     - 1.67 degrees
+     - 5.07 degrees
+     - 4.53, 3.12, 4.47 degrees
+   * - ``Zr`` 8 bits, ``H`` by its signs only
+     - 3.02 degrees
+     - 9.52 degrees
+     - 8.11, 9.78, 8.21 degrees
 
-``|A|`` was about ``2**16.3`` at 20 rms and ``2**14.3`` at 10 rms, where the
-phasor unit adds 0.02 degrees rms and 0.04 degrees at most. The self-check
-holds the unit within 0.1 degrees of the angle of ``A`` for every ``|A|`` from
-``2**12``. Below about ``2**10`` its error grows (0.2 degrees at ``2**10``,
-0.7 at ``2**8``), because ``x`` and ``y`` run out of bits.
+The 11 by 11-bit products of the first build cost about 24,000 um2 with their
+registers in synthesis, so the block now takes 8 by 5 bits. ``Hr`` saturates
+on the strongest bins from about 10 rms up, which weights those bins alike
+and costs nothing in these cases. The sign of ``H`` alone, which would need no multiplier,
+weights every bin alike and doubles the error, so we did not take it.
+
+``|A|`` was about ``2**16.2`` at 20 rms, ``2**12.2`` at 5 rms and ``2**18`` at
+58 rms. The phasor unit adds 0.03 degrees rms and 0.05 degrees at most at
+5 rms, and less above. The self-check holds the unit within 0.1 degrees of
+the angle of ``A`` for every ``|A|`` from ``2**12``. Below about ``2**10``
+its error grows (0.2 degrees at ``2**10``, 0.7 at ``2**8``), because ``x``
+and ``y`` run out of bits.
 
 A retune to another carrier changes the multipath, which one phase cannot
 correct. With a random four-path channel and a random turn at group 16, the
@@ -363,11 +374,13 @@ so the block keeps the plain filter. The model keeps the ramp as an option of
 ``run_line`` for this study.
 
 The self-check compares the phasor unit with floating point on 4,000 random
-phase sums, the turn of ``H`` with plain integer arithmetic on 512 bins for
-seven phasors, including saturation, and the phasor, rotation and
-correction-window vectors with a fresh run. It checks the restart case with
+phase sums, holds ``A`` and the CORDIC's ``x`` and ``y`` within their widths
+at the corners of the range, checks the turn of ``H`` with plain integer
+arithmetic on 512 bins for seven phasors, including saturation, and compares
+the phasor, rotation and correction-window vectors with a fresh run. It checks the restart case with
 chip restarts after each of which the next window corrects and the window
 after it is good, and with turns of 90, 180 and -135 degrees at group 10. It
 was seen to fail with the quadrant step left out (phasor 80 degrees off,
 turns of 180 and -135 degrees corrected to -99.9 degrees and windows 12 to 15
-bad) and on one changed digit of ``rotation/out.hex``.
+bad), with ``CORDIC_BITS`` at 23 and on one changed digit of
+``rotation/out.hex``.

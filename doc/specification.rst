@@ -237,12 +237,16 @@ In the received pass of a correction window the equalizer uses the kept
 weights, and the window's symbols are delivered. The estimator forms ``Z`` as
 usual but writes neither ``H`` nor ``N``. It sums over the 512 bins
 
-``A = sum_k Zr[k] * conj(Hr[k])``, with ``Zr = round_shift(Z,
-PHASE_DROP)`` and ``Hr = round_shift(H_old, PHASE_DROP)`` on each part,
+``A = sum_k Zr[k] * conj(Hr[k])``, with ``Zr = sat_8(round_shift(Z,
+PHASE_DROP))`` and ``Hr = sat_5(round_shift(H_old, PHASE_DROP))`` on each
+part (``PHASE_Z_BITS`` and ``PHASE_H_BITS``),
 
 that is ``A_i = sum (Zr_i Hr_i + Zr_q Hr_q)`` and ``A_q = sum (Zr_q Hr_i -
-Zr_i Hr_q)``. The parts of ``Zr`` and ``Hr`` lie in -512 to 512, so each part
-of ``A`` stays within ``2**28`` and is kept in ``PHASE_SUM_BITS`` (30) bits.
+Zr_i Hr_q)``. ``Zr`` lies in -128 to 127 and ``Hr`` in -16 to 15, so each part
+of ``A`` stays within ``2**21`` and is kept in ``PHASE_SUM_BITS`` (23) bits.
+Both operands are cut this short to keep the products at 8 by 5 bits. The
+saturation of ``Hr`` flattens the strongest bins, which the measurement
+tolerates well (see :doc:`model`).
 
 At the end of the pass the phasor unit turns ``A`` into ``phi = 2**PHI_SHIFT
 * A / |A|`` by a vectoring CORDIC:
@@ -257,7 +261,7 @@ At the end of the pass the phasor unit turns ``A`` into ``phi = 2**PHI_SHIFT
    ``x``, ``y``, ``u`` and ``v``. Otherwise ``x - (y >> i)``, ``y + (x >>
    i)``, ``u + (v >> i)`` and ``v - (u >> i)`` do. Each step reads the values
    from before the step, and every shift is arithmetic. ``x`` and ``y`` need
-   ``CORDIC_BITS`` (31) bits, ``u`` and ``v`` 16 bits.
+   ``CORDIC_BITS`` (24) bits, ``u`` and ``v`` 16 bits.
 #. ``phi = (round_shift(u, CORDIC_GUARD), round_shift(v, CORDIC_GUARD))``,
    13 bits signed a part.
 
@@ -271,16 +275,21 @@ within 1.2 of 2048. For example ``A = (0, 100000)`` gives ``phi = (0, 2048)``,
 ``A = (-70711, -70711)`` gives ``(-1448, -1448)`` and ``A = (-50000, 86603)``
 (120 degrees) gives ``(-1024, 1774)``.
 
-The weight sweep of the correction window waits for ``phi``. It reads each
-``H`` and turns it with the arithmetic of ``Z``:
+The phasor unit sums ``A`` in its ``x`` and ``y`` registers, runs ``u`` and
+``v`` on the same adders after ``x`` and ``y``, and gives ``phi`` out as
+``conj(phi)``, which is what the ``Z`` multiplier takes. The results are
+those of the steps above.
+
+Once ``phi`` is known, a rotation pass reads every ``H`` in bin order, turns it
+with the arithmetic of ``Z``
 
 ``H' = (sat_16(round_shift(H_i phi_i - H_q phi_q, PHI_SHIFT)),
-sat_16(round_shift(H_q phi_i + H_i phi_q, PHI_SHIFT)))``.
+sat_16(round_shift(H_q phi_i + H_i phi_q, PHI_SHIFT)))``
 
-``H'`` is written back as the channel estimate, and the weight is computed from
-``H'`` and the held ``N``. The weights of the correction window thus equalize
-the next window with the channel's new phase. Every other sweep takes
-``phi = (2048, 0)``, which leaves ``H`` unchanged, and writes nothing back.
+and writes ``H'`` back as the channel estimate. The window's received pass is
+done only after the last write, and its weight sweep then runs as in any
+other window, from ``H'`` and the held ``N``. The weights of the correction
+window thus equalize the next window with the channel's new phase.
 
 The correction covers a retune to the same carrier. A retune to another
 carrier changes the multipath as well, and the filter then needs several
@@ -369,8 +378,8 @@ The design point is the workload's load: the pilot on code 0 at four times a
 data code's amplitude, seven data codes, ``EST_SHIFT`` 3 and 20 dB chip SNR
 through a four-path channel. There the reference model finds, after a retune
 to the same carrier with a turn of 45 to 180 degrees, only the correction
-window bad, and the phase left after the correction is 1.6 degrees rms and
-4.2 degrees at most over 60 random cases. A retune to another carrier is not
+window bad, and the phase left after the correction is 1.5 degrees rms and
+3.6 degrees at most over 60 random cases. A retune to another carrier is not
 corrected by one common phase. In six random cases at the same load the
 windows were good again from 2 to 10 windows after the restart group (median
 5), and in four of them later than the second window after it. Such a retune
@@ -418,14 +427,17 @@ Constants in force
    * - PHASE_DROP
      - 6
      - bits rounded off Z and H in the phase sum
+   * - PHASE_Z_BITS, PHASE_H_BITS
+     - 8, 5
+     - widths of Zr and Hr in the phase sum
    * - PHASE_SUM_BITS
-     - 30
+     - 23
      - width of the phase sum A
    * - PHI_SHIFT
      - 11
      - ``|phi|`` = 2048, and the shift of the turn
    * - CORDIC_STEPS, CORDIC_GUARD, CORDIC_BITS
-     - 12, 3, 31
+     - 12, 3, 24
      - phasor unit: steps, guard bits of ``u`` and ``v``, width of ``x``, ``y``
    * - CORDIC_START
      - 9949
@@ -596,7 +608,7 @@ start of received pass ``n``:
      - writes P, about 1,062 to 1,574
    * - weight sweep ``n``
      - none
-     - about 1,072 to 1,644, in a correction window about 1,083 to 1,655
+     - about 1,072 to 1,640, in a correction window about 1,611 to 2,179
    * - inverse ``n``
      - 1,072 to 1,583
      - reads E, writes chips about 1,632 to 2,144
@@ -613,14 +625,22 @@ eight correlators the testbench's workload run measures 1,756 cycles between
 received passes in a backlog and at most 2,350 cycles from a window's last
 chip to its last symbol.
 
-The sweep takes 529 cycles from its start to its last weight, four more than
-a sweep without the turn, because every ``H`` passes the ``Z`` multiplier on
-its way. The sweep of a correction window starts 11 cycles later than usual:
-the phase sum is complete 9 cycles after the last bin, and the phasor unit
-needs 14 more. Both sweeps end well before the next received pass, which
-waits for the despreader, so a chip restart changes neither the interval,
-nor the 2,800-cycle bound from last chip to last symbol, nor the lossless
-core stop of 3,675 cycles (see `Stop and restart`_).
+The sweep takes 525 cycles from its start to its last weight. A correction
+window's received pass is done 552 cycles after its last bin instead of 13,
+because the phase sum is complete 7 cycles after the last bin, the phasor
+unit needs 26 more and the rotation pass 518 (one read a cycle, each write six
+cycles after its read). Its sweep therefore starts about 539 cycles later.
+
+In steady state this costs nothing, because the next window is complete only
+about 2,812 cycles after the correction window's received pass started. The
+interval and the 2,800-cycle bound from last chip to last symbol are
+therefore unchanged by a chip restart. When a window is already waiting, as
+after a core stop or a skip, its received pass starts at about 2,180 instead
+of 1,780, about 400 cycles later. The lossless core stop of 3,675 cycles
+still holds (see `Stop and restart`_). If the window resumed after such a
+stop is a correction window, the window after it starts at most about 3,060
+cycles after it is ready, which leaves about 630 cycles to its late point at
+3,691.
 
 Stop and restart
 ----------------
@@ -780,6 +800,6 @@ Size
 The block has eight correlators (``NUM_CODES = 8``), the smallest count that
 the requirements accept, since every count from 8 to 24 synthesized far above
 the estimated 32,000 cells. The planned size is corrected to the measured one:
-about 57,000 cells (0.91 mm2 of standard cells before scan) and eight SRAMs
+about 59,600 cells (0.93 mm2 of standard cells before scan) and eight SRAMs
 of 0.738 mm2 together. Up to eight of the 64 Walsh codes are served at once,
 selected by ``CODE_SEL``.

@@ -854,8 +854,9 @@ Benches
        every weight of 356 sweeps, E and the inverse-pass chips with their
        half-word masks; the restart window writes zeros; a correction
        window of the workload channel turned by 135 degrees (H and N held,
-       the phase sum, phi, the turned H written back and the weights from
-       it); six rotation runs of 512 bins with their own phi; fixed
+       the phase sum, phi, every turned H written back in bin order before
+       est_done, and the weights from it); six rotation passes of 512 bins
+       with their own phi; fixed
        latencies; two scheduling violations must fire an RTL assertion
      - 10 s
      - DR-08, DR-13, R3-2, R4-2, R4-6
@@ -864,7 +865,7 @@ Benches
      - fde_phasor alone on 222 phase sums: the angles 0, 0.5, 90, 120, 150,
        180, -90 and -135 degrees, A = 0, the corners of the range, small and
        random sums, against the model bit for bit, with a fixed latency of
-       14 cycles
+       26 cycles
      - 1 s
      - R4-2, R4-3
      - pass

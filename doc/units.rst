@@ -177,18 +177,28 @@ Estimator and weight sweep
 
 ``fde_est`` and ``fde_weight`` run on gated clocks with the same enable, so a
 sweep's stages line up in both. The estimator owns both ports of
-``u_chest_mem``. Port B serves the received pass's reads of ``H_old`` and the
-sweep's reads, and port A writes the filtered ``H`` in the received pass and
-the turned ``H`` in a correction window's sweep. Port A is never read.
+``u_chest_mem``. Port B serves the received pass's reads of ``H_old``, the
+rotation pass's reads and the sweep's reads. Port A writes the filtered ``H``
+in the received pass and the turned ``H`` in the rotation pass, and serves
+the sweep's second reads.
 
-The sweep reads bin ``k`` through port B in its stage 0. The estimator takes
-the data in stage 3 into the operand register of its ``Z`` multiplier
-(``u_correlate``), whose other operand is then ``conj(phi)`` instead of
-``P``, and returns the turned value as ``sweep_h`` in stage 7. In a correction
-window the same value goes to port A. ``fde_weight`` forms the denominator
-from ``sweep_h`` and keeps it in a delay line until the reciprocal is ready
-in stage 14. The phasor unit ``fde_phasor`` sits inside the estimator and
-takes 14 cycles from its start to ``phi``.
+The sweep reads bin ``k`` through port B in its stage 0 and forms the
+denominator from the data in stage 3. Port A, idle during a sweep, reads the
+same bin again in stage 7, so that ``H`` meets the reciprocal in stage 10
+without a delay line.
+
+In a correction window the estimator hands one term of the phase sum a cycle
+to the phasor unit ``fde_phasor``, which sums them in the registers that its
+CORDIC uses for ``x`` and ``y``. It starts 7 cycles after the last bin and
+takes 26 cycles to ``conj(phi)``: the quadrant step, 12 vectoring steps, 12
+steps of the start vector on the same adders and one rounding step.
+
+The rotation pass then reads bin ``k`` through port B at count ``k``, takes
+the data in stage 3 into the operand register of the ``Z`` multiplier
+(``u_correlate``), whose other operand is ``conj(phi)`` instead of ``P``, and
+writes the turned value through port A in stage 6, at count ``k + 6``.
+``est_done`` follows the last write, 552 cycles after the last bin, and the
+sweep runs after it as in any other window.
 
 .. list-table::
    :header-rows: 1
@@ -206,20 +216,20 @@ takes 14 cycles from its start to ``phi``.
        three are set at the start of a received pass and held until the next.
    * - est_done
      - 1
-     - the noise power is updated, or in a correction window ``phi`` is ready
+     - the noise power is updated, or in a correction window the rotation
+       pass has written its last ``H``
    * - sweep_b_req, sweep_b_addr
      - 1, 9
      - sweep reads through port B
-   * - sweep_h
-     - 32
-     - ``H`` of the read seven cycles earlier, turned by ``phi`` (by 1
-       outside a correction window)
-   * - sum_re, sum_im (in ``fde_est``)
-     - 30, 30
-     - phase sum ``A``, to the phasor unit
-   * - phi_re, phi_im (in ``fde_est``)
+   * - sweep_a_req, sweep_a_addr
+     - 1, 9
+     - sweep reads through port A, seven cycles after port B's
+   * - term_re, term_im (in ``fde_est``)
+     - 23, 23
+     - one term ``Zr * conj(Hr)`` of the phase sum, with ``first`` on bin 0
+   * - conj_re, conj_im (in ``fde_est``)
      - 13, 13
-     - phasor, held until the next correction
+     - ``conj(phi)`` from the phasor unit, held until its next start
 
 Equalized-spectrum memory
 -------------------------

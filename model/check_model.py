@@ -59,8 +59,8 @@ def check_package():
         "W_SHIFT_BASE": prm.W_SHIFT_BASE, "E_SHIFT": prm.E_SHIFT, "CHIP_OUT_SHIFT": prm.CHIP_OUT_SHIFT,
         "EST_SHIFT_RESET": prm.EST_SHIFT_RESET, "NOISE_INIT_RESET": prm.NOISE_INIT_RESET,
         "SYM_SHIFT_RESET": prm.SYM_SHIFT_RESET, "PHASE_DROP": prm.PHASE_DROP,
-        "PHASE_SUM_BITS": prm.PHASE_SUM_BITS, "PHI_SHIFT": prm.PHI_SHIFT, "CORDIC_STEPS": prm.CORDIC_STEPS,
-        "CORDIC_GUARD": prm.CORDIC_GUARD, "CORDIC_BITS": prm.CORDIC_BITS, "CORDIC_START": prm.CORDIC_START,
+        "PHASE_Z_BITS": prm.PHASE_Z_BITS, "PHASE_H_BITS": prm.PHASE_H_BITS, "PHASE_SUM_BITS": prm.PHASE_SUM_BITS,
+        "PHI_SHIFT": prm.PHI_SHIFT, "CORDIC_STEPS": prm.CORDIC_STEPS, "CORDIC_GUARD": prm.CORDIC_GUARD, "CORDIC_BITS": prm.CORDIC_BITS, "CORDIC_START": prm.CORDIC_START,
     }
     for name, value in expected.items():
         check(pkg.get(name) == value, "package %s = %s, model %s" % (name, pkg.get(name), value))
@@ -235,6 +235,19 @@ def check_phasor():
           "(bound %.2f), magnitude within %.2f of %d, parts up to %d"
           % (worst_angle, PHASOR_ANGLE_BOUND, worst_magnitude, 1 << prm.PHI_SHIFT, widest))
     check(fm.phasor(0, 0) == (1 << prm.PHI_SHIFT, 0), "phasor of A = 0 is the identity")
+
+    # the largest phase sum, and the CORDIC's x and y on the corners of its range
+    top_z = 1 << (prm.PHASE_Z_BITS - 1)
+    top_h = 1 << (prm.PHASE_H_BITS - 1)
+    full = fm.phase_measure(np.full(prm.FFT_SIZE, -32768), np.full(prm.FFT_SIZE, -32768),
+                            np.full(prm.FFT_SIZE, -32768), np.full(prm.FFT_SIZE, -32768))
+    bound = 2 * top_z * top_h * prm.FFT_SIZE
+    peaks = []
+    for a_re, a_im in [(bound, bound), (-bound, bound), (-bound, -bound), (bound, -bound), (-bound, 0), (0, -bound)]:
+        fm.phasor(a_re, a_im, peaks=peaks)
+    check(full == (bound, 0) and bound < 1 << (prm.PHASE_SUM_BITS - 1) and max(peaks) < 1 << (prm.CORDIC_BITS - 1),
+          "phase sum within %d (%d bits), CORDIC x and y within %d (%d bits)"
+          % (bound, prm.PHASE_SUM_BITS, max(peaks), prm.CORDIC_BITS))
 
     # rotation against plain integer arithmetic, bin by bin
     h_re = np.concatenate([[32767, -32768, 32767, -32768, 0, 1, -1], rng.integers(-32768, 32768, 505)])

@@ -122,23 +122,24 @@ def estimator(y_re, y_im, p_re, p_im, h_re, h_im, noise, regs, mode, shift, stat
 
 # Phase correction
 
-def phase_measure(z_re, z_im, h_re, h_im, drop=prm.PHASE_DROP):
-    """A = sum over the bins of Z * conj(H_old), both rounded by drop bits first."""
-    zr = round_shift(z_re, drop)
-    zi = round_shift(z_im, drop)
-    hr = round_shift(h_re, drop)
-    hi = round_shift(h_im, drop)
+def phase_measure(z_re, z_im, h_re, h_im, drop=prm.PHASE_DROP, z_bits=prm.PHASE_Z_BITS, h_bits=prm.PHASE_H_BITS):
+    """A = sum over the bins of Zr * conj(Hr), with Z and H_old rounded by drop bits and saturated."""
+    zr = saturate(round_shift(z_re, drop), z_bits)
+    zi = saturate(round_shift(z_im, drop), z_bits)
+    hr = saturate(round_shift(h_re, drop), h_bits)
+    hi = saturate(round_shift(h_im, drop), h_bits)
     a_re = int(np.sum(zr * hr + zi * hi))
     a_im = int(np.sum(zi * hr - zr * hi))
     return a_re, a_im
 
 
-def phasor(a_re, a_im, steps=prm.CORDIC_STEPS):
+def phasor(a_re, a_im, steps=prm.CORDIC_STEPS, peaks=None):
     """phi = 2**PHI_SHIFT * A / |A| by a vectoring CORDIC with a quadrant step.
 
     A is turned towards the positive real axis while the same micro-rotations,
     in the opposite sense, turn a start vector of 2**(PHI_SHIFT + GUARD) / K.
-    Every shift is arithmetic (floor). A = 0 gives the identity.
+    Every shift is arithmetic (floor). A = 0 gives the identity. peaks, a
+    list, receives the largest magnitude of x and y.
     """
     if a_re == 0 and a_im == 0:
         return 1 << prm.PHI_SHIFT, 0
@@ -149,6 +150,7 @@ def phasor(a_re, a_im, steps=prm.CORDIC_STEPS):
             x, y, u, v = y, -x, 0, prm.CORDIC_START
         else:
             x, y, u, v = -y, x, 0, -prm.CORDIC_START
+    largest = max(abs(x), abs(y))
     for i in range(steps):
         if y > 0:
             x, y = x + (y >> i), y - (x >> i)
@@ -156,6 +158,9 @@ def phasor(a_re, a_im, steps=prm.CORDIC_STEPS):
         else:
             x, y = x - (y >> i), y + (x >> i)
             u, v = u + (v >> i), v - (u >> i)
+        largest = max(largest, abs(x), abs(y))
+    if peaks is not None:
+        peaks.append(largest)
     guard = prm.CORDIC_GUARD
     return int(round_shift(u, guard)), int(round_shift(v, guard))
 

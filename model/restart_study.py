@@ -123,11 +123,29 @@ def new_carrier(seeds):
           (min(lost), max(lost), int(np.median(lost))))
 
 
+def sign_reference(z_re, z_im, h_re, h_im):
+    """A multiplier-free variant: Z * conj(csgn(H_old)), with csgn(H) = sgn(H_i) + j sgn(H_q)."""
+    zr = fm.round_shift(z_re, prm.PHASE_DROP)
+    zi = fm.round_shift(z_im, prm.PHASE_DROP)
+    hr = np.where(h_re >= 0, 1, -1)
+    hi = np.where(h_im >= 0, 1, -1)
+    return int(np.sum(zr * hr + zi * hi)), int(np.sum(zi * hr - zr * hi))
+
+
+PHASE_SUMS = (
+    ("Z and H rounded by 6 bits, 11 x 11 bits", lambda z_re, z_im, h_re, h_im:
+     fm.phase_measure(z_re, z_im, h_re, h_im, prm.PHASE_DROP, 11, 11)),
+    ("Z to %d bits, H to %d bits (built)" % (prm.PHASE_Z_BITS, prm.PHASE_H_BITS), fm.phase_measure),
+    ("Z to %d bits, H to 4 bits" % prm.PHASE_Z_BITS, lambda z_re, z_im, h_re, h_im:
+     fm.phase_measure(z_re, z_im, h_re, h_im, prm.PHASE_DROP, prm.PHASE_Z_BITS, 4)),
+    ("Z to %d bits, H to its signs" % prm.PHASE_Z_BITS, sign_reference),
+)
+
+
 def phase_error(count, level):
     print("Phase left after the correction, %d random turns and channels, chips at %d rms a part" % (count, level))
     rng = np.random.default_rng(level)
-    drops = (0, 4, prm.PHASE_DROP, 8)
-    errors = {drop: [] for drop in drops}
+    errors = [[] for _ in PHASE_SUMS]
     exact = []
     cordic = []
     magnitudes = []
@@ -144,18 +162,17 @@ def phase_error(count, level):
         z = last.z_re + 1j * last.z_im
         h = last.h_old_re + 1j * last.h_old_im
         exact.append(wrap(np.angle(np.sum(z * np.conj(h))) - theta))
-        for drop in drops:
-            a_re, a_im = fm.phase_measure(last.z_re, last.z_im, last.h_old_re, last.h_old_im, drop)
-            errors[drop].append(wrap(math.atan2(a_im, a_re) - theta))
+        for index, (_, measure) in enumerate(PHASE_SUMS):
+            a_re, a_im = measure(last.z_re, last.z_im, last.h_old_re, last.h_old_im)
+            errors[index].append(wrap(math.atan2(a_im, a_re) - theta))
         phi = last.phi
         a_re, a_im = last.phase_sum
         magnitudes.append(math.hypot(a_re, a_im))
         cordic.append(wrap(math.atan2(phi[1], phi[0]) - math.atan2(a_im, a_re)))
     print("  %-40s %8s %8s" % ("", "rms", "worst"))
     print("  %-40s %7.2f° %7.2f°" % ("A in floating point", rms(exact), worst(exact)))
-    for drop in drops:
-        print("  %-40s %7.2f° %7.2f°" % ("A with %d low bits of Z and H rounded off" % drop, rms(errors[drop]),
-                                         worst(errors[drop])))
+    for index, (label, _) in enumerate(PHASE_SUMS):
+        print("  %-40s %7.2f° %7.2f°" % (label, rms(errors[index]), worst(errors[index])))
     print("  %-40s %7.3f° %7.3f°" % ("phi against the angle of A (CORDIC)", rms(cordic), worst(cordic)))
     print("  |A| from %.0f to %.0f (2^%.1f to 2^%.1f)" % (min(magnitudes), max(magnitudes),
                                                          math.log2(min(magnitudes)), math.log2(max(magnitudes))))
@@ -196,6 +213,8 @@ def main():
     new_carrier(range(6))
     phase_error(60, 20)
     phase_error(20, 10)
+    phase_error(20, 5)
+    phase_error(20, 58)
     skip_only([0, 1])
     print("%.0f s" % (time.time() - start))
     return 0

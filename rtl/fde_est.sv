@@ -3,9 +3,11 @@
 // P and the old H, form Z = Y * conj(P), filter H towards Z and write it back,
 // and accumulate |Z - H|^2 for the noise power, which is updated after the
 // last bin. In a correction window H and N are held instead, the pass sums
-// Z * conj(H) and the phasor unit turns that sum into phi. During the weight
-// sweep the Z multiplier turns each H read for the sweep by phi (by 1 outside
-// a correction), and a correction writes the turned H back through port A.
+// Z * conj(H) at reduced width and the phasor unit turns that sum into the
+// unit phasor phi. A rotation pass then reads every H, turns it by phi on the
+// Z multiplier and writes it back before the window is done. The unit also
+// owns both channel-estimate ports and passes the weight sweep's reads
+// through them.
 module fde_est (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,7 +34,7 @@ module fde_est (
   output logic [31:0] pilot_wdata,
   input  logic [31:0] pilot_rdata,
 
-  // channel estimates, port A writes H
+  // channel estimates, port A writes H and serves sweep reads
   output logic        chest_a_req,
   output logic        chest_a_we,
   output logic [8:0]  chest_a_addr,
@@ -43,17 +45,18 @@ module fde_est (
   output logic [8:0]  chest_b_addr,
   input  logic [31:0] chest_b_rdata,
 
-  // weight sweep reads, and H turned by phi for the sweep
+  // weight sweep reads
+  input  logic        sweep_a_req,
+  input  logic [8:0]  sweep_a_addr,
   input  logic        sweep_b_req,
-  input  logic [8:0]  sweep_b_addr,
-  output logic [31:0] sweep_h
+  input  logic [8:0]  sweep_b_addr
 );
 
   localparam int Z_SHIFT = fde_pkg::Z_SHIFT;
   localparam int PHASE_DROP = fde_pkg::PHASE_DROP;
-  localparam int PHASE_BITS = 17 - PHASE_DROP;
+  localparam int Z_BITS = fde_pkg::PHASE_Z_BITS;
+  localparam int H_BITS = fde_pkg::PHASE_H_BITS;
   localparam int SUM_BITS = fde_pkg::PHASE_SUM_BITS;
-  localparam logic [31:0] IDENTITY = {16'(1 << fde_pkg::PHI_SHIFT), 16'd0};
 
   // Flags that travel with each received bin
   typedef struct packed {
@@ -75,10 +78,20 @@ module fde_est (
     end
   endfunction
 
-  function automatic logic signed [PHASE_BITS-1:0] round_drop(input logic signed [15:0] value);
+  // round_shift(value, PHASE_DROP), saturated to bits
+  function automatic logic signed [Z_BITS-1:0] round_drop(input logic signed [15:0] value,
+                                                         input int bits);
     logic signed [16:0] biased;
-    biased = 17'(value) + (17'sd1 <<< (PHASE_DROP - 1));
-    return PHASE_BITS'(biased >>> PHASE_DROP);
+    logic signed [16:0] top;
+    biased = (17'(value) + (17'sd1 <<< (PHASE_DROP - 1))) >>> PHASE_DROP;
+    top = (17'sd1 <<< (bits - 1)) - 17'sd1;
+    if (biased > top) begin
+      return Z_BITS'(top);
+    end else if (biased < -top - 17'sd1) begin
+      return Z_BITS'(-top - 17'sd1);
+    end else begin
+      return Z_BITS'(biased);
+    end
   endfunction
 
   function automatic logic signed [17:0] round_shift17(input logic signed [16:0] value,
@@ -118,15 +131,31 @@ module fde_est (
   assign flags_in.second = rx_second;
   assign flags_in.correct = rx_correct;
 
-  // Sweep reads, counted in stages from the request. Bit s - 1 is stage s.
-  logic [6:0] sweep_q;
-  logic [8:0] sweep_addr;
+  // Rotation pass. The count runs on until the last turned H is written, six
+  // cycles after its read. Bit s - 1 of rotate_q is stage s of a read.
+  logic rotating;
+  logic [9:0] rotate_count;
+  logic rotate_read;
+  logic [5:0] rotate_q;
+  logic rotate_end;
+  logic phasor_done;
+
+  assign rotate_read = rotating && !rotate_count[9];
+  assign rotate_end = rotating && (rotate_count == 10'd517);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sweep_q <= '0;
+      rotating <= 1'b0;
+      rotate_count <= '0;
+      rotate_q <= '0;
     end else begin
-      sweep_q <= {sweep_q[5:0], sweep_b_req};
+      if (phasor_done) begin
+        rotating <= 1'b1;
+      end else if (rotate_end) begin
+        rotating <= 1'b0;
+      end
+      rotate_count <= rotating ? rotate_count + 10'd1 : 10'd0;
+      rotate_q <= {rotate_q[4:0], rotate_read};
     end
   end
 
@@ -153,7 +182,7 @@ module fde_est (
       end
       y_q[1] <= fft_data;
       y_q[2] <= y_q[1];
-      y_q[3] <= sweep_q[2] ? chest_b_rdata : y_q[2];
+      y_q[3] <= rotate_q[2] ? chest_b_rdata : y_q[2];
     end
   end
 
@@ -161,17 +190,18 @@ module fde_est (
   logic rx_read;
 
   assign rx_read = flags_q[2].valid;
-  assign chest_b_req = rx_read || sweep_b_req;
-  assign chest_b_addr = rx_read ? tag_q[2] : sweep_b_addr;
+  assign chest_b_req = rx_read || rotate_read || sweep_b_req;
+  assign chest_b_addr = rx_read ? tag_q[2] : rotate_read ? rotate_count[8:0] : sweep_b_addr;
 
-  // Y * conj(P), with the rounding bias of Z. In the sweep the same
-  // multiplier forms H * phi, with conj(phi) held in turn.
-  logic [31:0] turn;
+  // Y * conj(P), with the rounding bias of Z. In the rotation pass the same
+  // multiplier forms H * phi from the phasor unit's conj(phi).
+  logic signed [fde_pkg::PHI_SHIFT+1:0] conj_re;
+  logic signed [fde_pkg::PHI_SHIFT+1:0] conj_im;
   logic [31:0] factor;
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
 
-  assign factor = sweep_q[3] ? turn : pilot_rdata;
+  assign factor = rotate_q[3] ? {16'(conj_re), 16'(conj_im)} : pilot_rdata;
 
   fde_cmul #(.WIDTH(16), .CONJUGATE(1'b1), .ROUND_SHIFT(Z_SHIFT)) u_correlate (
     .clk  (clk),
@@ -229,39 +259,29 @@ module fde_est (
     end
   end
 
-  // turned H for the sweep, written back in a correction
-  logic rotate;
+  // H written back by the filter, or turned by the rotation pass
+  logic correcting;
   logic rotate_write;
   logic rx_write;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sweep_h <= '0;
-      sweep_addr <= '0;
-    end else begin
-      sweep_h <= {z_re, z_im};
-      if (sweep_q[6]) begin
-        sweep_addr <= sweep_addr + 9'd1;
-      end
-    end
-  end
+  logic [8:0] rotate_addr;
 
   assign rx_write = flags_q[7].valid && !flags_q[7].correct;
-  assign rotate_write = sweep_q[6] && rotate;
-  assign chest_a_req = rx_write || rotate_write;
-  assign chest_a_we = chest_a_req;
-  assign chest_a_addr = rx_write ? tag_q[7] : sweep_addr;
-  assign chest_a_wdata = rx_write ? h_new : sweep_h;
+  assign rotate_write = rotate_q[5];
+  assign rotate_addr = rotate_count[8:0] - 9'd6;
+  assign chest_a_req = rx_write || rotate_write || sweep_a_req;
+  assign chest_a_we = rx_write || rotate_write;
+  assign chest_a_addr = rx_write ? tag_q[7] : rotate_write ? rotate_addr : sweep_a_addr;
+  assign chest_a_wdata = rx_write ? h_new : {z_re, z_im};
 
-  // phase sum A = Z * conj(H_old), both rounded to PHASE_BITS
-  logic signed [PHASE_BITS-1:0] zq_re;
-  logic signed [PHASE_BITS-1:0] zq_im;
-  logic signed [PHASE_BITS-1:0] hq_re;
-  logic signed [PHASE_BITS-1:0] hq_im;
-  logic signed [2*PHASE_BITS:0] phase_re;
-  logic signed [2*PHASE_BITS:0] phase_im;
-  logic signed [SUM_BITS-1:0] sum_re;
-  logic signed [SUM_BITS-1:0] sum_im;
+  // phase sum A = Zr * conj(Hr), Zr and Hr rounded and saturated, summed in
+  // the phasor unit
+  logic signed [Z_BITS-1:0] zq_re;
+  logic signed [Z_BITS-1:0] zq_im;
+  logic signed [H_BITS-1:0] hq_re;
+  logic signed [H_BITS-1:0] hq_im;
+  logic signed [Z_BITS+H_BITS:0] phase_re;
+  logic signed [Z_BITS+H_BITS:0] phase_im;
+  logic phase_add;
   logic sum_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -270,52 +290,31 @@ module fde_est (
       zq_im <= '0;
       hq_re <= '0;
       hq_im <= '0;
-    end else begin
-      zq_re <= round_drop(z_re);
-      zq_im <= round_drop(z_im);
-      hq_re <= round_drop(h_old_re);
-      hq_im <= round_drop(h_old_im);
-    end
-  end
-
-  fde_cmul #(.WIDTH(PHASE_BITS), .CONJUGATE(1'b1), .ROUND_SHIFT(0)) u_phase (
-    .clk  (clk),
-    .rst_n(rst_n),
-    .a_re (zq_re),
-    .a_im (zq_im),
-    .b_re (hq_re),
-    .b_im (hq_im),
-    .re   (phase_re),
-    .im   (phase_im)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_re <= '0;
-      sum_im <= '0;
       sum_ready <= 1'b0;
     end else begin
-      if (flags_q[8].valid && flags_q[8].correct) begin
-        sum_re <= (flags_q[8].first ? SUM_BITS'(0) : sum_re) + SUM_BITS'(phase_re);
-        sum_im <= (flags_q[8].first ? SUM_BITS'(0) : sum_im) + SUM_BITS'(phase_im);
-      end
-      sum_ready <= flags_q[8].last && flags_q[8].correct;
+      zq_re <= round_drop(z_re, Z_BITS);
+      zq_im <= round_drop(z_im, Z_BITS);
+      hq_re <= H_BITS'(round_drop(h_old_re, H_BITS));
+      hq_im <= H_BITS'(round_drop(h_old_im, H_BITS));
+      sum_ready <= flags_q[6].last && flags_q[6].correct;
     end
   end
 
-  logic phasor_done;
-  logic signed [fde_pkg::PHI_SHIFT+1:0] phi_re;
-  logic signed [fde_pkg::PHI_SHIFT+1:0] phi_im;
+  assign phase_re = zq_re * hq_re + zq_im * hq_im;
+  assign phase_im = zq_im * hq_re - zq_re * hq_im;
+  assign phase_add = flags_q[6].valid && flags_q[6].correct;
 
   fde_phasor u_phasor (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (sum_ready),
-    .sum_re(sum_re),
-    .sum_im(sum_im),
-    .done  (phasor_done),
-    .phi_re(phi_re),
-    .phi_im(phi_im)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .add    (phase_add),
+    .first  (flags_q[6].first),
+    .term_re(SUM_BITS'(phase_re)),
+    .term_im(SUM_BITS'(phase_im)),
+    .start  (sum_ready),
+    .done   (phasor_done),
+    .conj_re(conj_re),
+    .conj_im(conj_im)
   );
 
   // |D|^2, below 2**33
@@ -382,7 +381,7 @@ module fde_est (
       update_noise <= 1'b0;
       update_restart <= 1'b0;
       update_second <= 1'b0;
-      rotate <= 1'b0;
+      correcting <= 1'b0;
     end else begin
       update_meas <= flags_q[9].last;
       update_diff <= update_meas;
@@ -390,7 +389,7 @@ module fde_est (
       if (flags_q[9].last) begin
         update_restart <= flags_q[9].restart;
         update_second <= flags_q[9].second;
-        rotate <= flags_q[9].correct;
+        correcting <= flags_q[9].correct;
       end
     end
   end
@@ -413,22 +412,15 @@ module fde_est (
   end
 
   assign noise_step = 34'(noise_diff) + ((34'sd1 <<< noise_shift) >>> 1);
-  assign noise_update = update_noise && !rotate;
+  assign noise_update = update_noise && !correcting;
 
-  // A correction holds N and ends with the phasor, which sets conj(phi) as
-  // the sweep's factor. Any other pass sets the identity.
+  // a correction window holds N and is done after its rotation pass
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       noise <= '0;
       rx_done <= 1'b0;
-      turn <= IDENTITY;
     end else begin
-      rx_done <= noise_update || phasor_done;
-      if (phasor_done) begin
-        turn <= {16'(phi_re), 16'(-phi_im)};
-      end else if (noise_update) begin
-        turn <= IDENTITY;
-      end
+      rx_done <= noise_update || rotate_end;
       if (noise_update) begin
         if (update_restart) begin
           noise <= noise_init;
@@ -439,10 +431,11 @@ module fde_est (
     end
   end
 
-  // the sweep never overlaps a received pass
+  // the sweep never overlaps a received pass or a rotation pass
   /* verilator lint_off SYNCASYNCNET */
-  no_sweep_read_b: assert property (@(posedge clk) disable iff (!rst_n) !(rx_read && sweep_b_req));
-  no_sweep_write_a: assert property (@(posedge clk) disable iff (!rst_n) !(rx_write && sweep_q[6]));
+  no_sweep_read_b: assert property (@(posedge clk) disable iff (!rst_n) !((rx_read || rotate_read) && sweep_b_req));
+  no_sweep_read_a: assert property (@(posedge clk) disable iff (!rst_n) !((rx_write || rotate_write) && sweep_a_req));
+  no_rotate_in_rx: assert property (@(posedge clk) disable iff (!rst_n) !(rotating && flags_q[1].valid));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -157,9 +157,20 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - as real-6
      - as real-6
      - as real-6
+   * - area-1
+     - phase correction cut down, outline frozen by
+       ``FLOOR_CELL_AREA=901926``
+     - place, floorplan check (fails, 54.2% expected after repair)
+     - -0.467 before repair
+     - not reported
+     - 0.243 before repair
+     - not routed
+     - not routed
+     - 1,847,550 placed
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
 (real-3 to real-5), ``sram_leads.rst`` (dev-3), ``ir_crossings.rst`` (ir-1),
-``real_6.rst`` (real-6) and ``abstract.rst`` (views-1). The layout picture
-``doc/layout.png`` was made from the final DEF of real-6 (``make picture``).
+``real_6.rst`` (real-6), ``abstract.rst`` (views-1) and ``phase_area.rst``
+(area-1). The layout picture ``doc/layout.png`` was made from the final DEF
+of real-6 (``make picture``).

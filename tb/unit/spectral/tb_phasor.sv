@@ -1,9 +1,10 @@
 `timescale 1ns/1ps
 module tb_phasor;
   logic clk = 0, rst_n = 0;
-  logic start = 0;
-  logic signed [29:0] sum_re = 0, sum_im = 0;
+  logic add = 0, first = 0, start = 0;
+  logic signed [fde_pkg::PHASE_SUM_BITS-1:0] term_re = 0, term_im = 0;
   logic done;
+  logic signed [12:0] conj_re, conj_im;
   logic signed [12:0] phi_re, phi_im;
   int errors = 0;
   int cases = 0;
@@ -15,7 +16,10 @@ module tb_phasor;
 
   always #5 clk = ~clk;
 
-  fde_phasor u_phasor (.clk, .rst_n, .start, .sum_re, .sum_im, .done, .phi_re, .phi_im);
+  fde_phasor u_phasor (.clk, .rst_n, .add, .first, .term_re, .term_im, .start, .done, .conj_re, .conj_im);
+
+  assign phi_re = conj_re;
+  assign phi_im = -conj_im;
 
   initial begin
     void'($value$plusargs("units=%s", units));
@@ -23,21 +27,27 @@ module tb_phasor;
     $readmemh({units, "/phasor/out.hex"}, phis);
     repeat (2) @(posedge clk);
     #1 rst_n = 1;
-    if ($isunknown({done, phi_re, phi_im})) begin
+    if ($isunknown({done, conj_re, conj_im})) begin
       errors++;
       $display("FAIL unknown output after reset");
     end
     for (int i = 0; i < CASES; i++) begin
       int cycles;
       cycles = 0;
+      // A as the first and only term, then the start
       @(posedge clk);
+      add <= 1;
+      first <= 1;
+      term_re <= sums[i][32 +: fde_pkg::PHASE_SUM_BITS];
+      term_im <= sums[i][0 +: fde_pkg::PHASE_SUM_BITS];
+      @(posedge clk);
+      add <= 0;
+      first <= 0;
+      term_re <= 'x;
+      term_im <= 'x;
       start <= 1;
-      sum_re <= sums[i][61:32];
-      sum_im <= sums[i][29:0];
       @(posedge clk);
       start <= 0;
-      sum_re <= 'x;
-      sum_im <= 'x;
       while (done !== 1'b1 && cycles < 100) begin
         @(posedge clk);
         cycles++;

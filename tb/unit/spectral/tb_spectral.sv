@@ -29,7 +29,7 @@ module tb_spectral;
   logic pilot_req, pilot_we; logic [8:0] pilot_addr; logic [31:0] pilot_wdata, pilot_rdata;
   logic chest_a_req, chest_a_we; logic [8:0] chest_a_addr; logic [31:0] chest_a_wdata, chest_a_rdata;
   logic chest_b_req; logic [8:0] chest_b_addr; logic [31:0] chest_b_rdata;
-  logic sweep_b_req; logic [8:0] sweep_b_addr; logic [31:0] sweep_h;
+  logic sweep_a_req, sweep_b_req; logic [8:0] sweep_a_addr, sweep_b_addr;
   logic eq_weight_req; logic [8:0] eq_weight_addr;
   logic weight_req, weight_we; logic [8:0] weight_addr; logic [31:0] weight_wdata, weight_rdata;
   logic eqw_req, eqw_is_rx; logic [8:0] eqw_addr; logic [31:0] eqw_wdata, eqw_wmask;
@@ -41,12 +41,13 @@ module tb_spectral;
     .pilot_req, .pilot_we, .pilot_addr, .pilot_wdata, .pilot_rdata,
     .chest_a_req, .chest_a_we, .chest_a_addr, .chest_a_wdata,
     .chest_b_req, .chest_b_addr, .chest_b_rdata,
-    .sweep_b_req, .sweep_b_addr, .sweep_h);
+    .sweep_a_req, .sweep_a_addr, .sweep_b_req, .sweep_b_addr);
 
   fde_weight u_weight (
     .clk(gclk), .rst_n,
     .sweep_start, .sweep_done, .noise(sweep_noise),
-    .sweep_b_req, .sweep_b_addr, .sweep_h,
+    .sweep_b_req, .sweep_b_addr, .chest_b_rdata,
+    .sweep_a_req, .sweep_a_addr, .chest_a_rdata,
     .eq_weight_req, .eq_weight_addr,
     .weight_req, .weight_we, .weight_addr, .weight_wdata);
 
@@ -113,6 +114,7 @@ module tb_spectral;
   longint h_sample_cycle [$];
   longint last_rx_cycle, start_cycle;
   int done_delay = -1, sweep_length = -1, correct_delay = -1;
+  logic [fde_pkg::PHASE_SUM_BITS-1:0] sum_re, sum_im;
 
   task automatic fail(input string text);
     errors++;
@@ -121,6 +123,11 @@ module tb_spectral;
 
   // monitors
   always @(posedge gclk) if (rst_n) begin
+    // the phase sum as the phasor unit starts on it
+    if (u_est.sum_ready) begin
+      sum_re = fde_pkg::PHASE_SUM_BITS'(u_est.u_phasor.x);
+      sum_im = fde_pkg::PHASE_SUM_BITS'(u_est.u_phasor.y);
+    end
     if (sweep_start) start_cycle = gcycle;
     if (sweep_done) begin
       if (sweep_length < 0) sweep_length = int'(gcycle - start_cycle);
@@ -142,9 +149,9 @@ module tb_spectral;
       z_checks++;
       if (z !== expect_z[u_est.tag_q[5]]) fail($sformatf("Z bin %0d: %08x, expected %08x", u_est.tag_q[5], z, expect_z[u_est.tag_q[5]]));
     end
-    if (chest_a_req && !chest_a_we) fail("port A read");
-    if (check_weight && chest_a_req) fail("H written in a sweep without a correction");
-    if (check_turned && chest_a_req) begin
+    if (chest_a_req && !chest_a_we && !check_weight && !check_w) fail("port A read outside a sweep");
+    if ((check_weight || check_w) && chest_a_req && chest_a_we) fail("H written in a sweep");
+    if (check_turned && chest_a_req && chest_a_we) begin
       if (chest_a_addr != 9'(turned_writes)) fail($sformatf("turned H write %0d at address %0d", turned_writes, chest_a_addr));
       if (chest_a_wdata !== expect_turned[chest_a_addr])
         fail($sformatf("turned H bin %0d: %08x, expected %08x", chest_a_addr, chest_a_wdata, expect_turned[chest_a_addr]));
@@ -329,17 +336,18 @@ module tb_spectral;
     if (w_writes != 512) fail($sformatf("%0d weight writes", w_writes));
   endtask
 
-  // Correction window: H and N held, the phase sum and phi, then the sweep
-  // turns H, writes it back and forms the weights from it
+  // Correction window: H and N held, the phase sum and phi, then the
+  // rotation pass writes the turned H before rx_done, and the sweep forms the
+  // weights from it
   task automatic test_correction();
     logic [8:0] tags [512];
     logic [31:0] ys [512], ps [512];
     logic [31:0] n_held;
-    logic [29:0] a_re, a_im;
+    logic [fde_pkg::PHASE_SUM_BITS-1:0] a_re, a_im;
     logic [31:0] phi;
     n_held = correct_sums[0][127:96];
-    a_re = correct_sums[0][93:64];
-    a_im = correct_sums[0][61:32];
+    a_re = correct_sums[0][64 +: fde_pkg::PHASE_SUM_BITS];
+    a_im = correct_sums[0][32 +: fde_pkg::PHASE_SUM_BITS];
     phi = correct_sums[0][31:0];
     for (int i = 0; i < 512; i++) begin
       tags[i] = correct_in[i][104:96];
@@ -359,42 +367,35 @@ module tb_spectral;
     h_sample_cycle.delete();
     for (int i = 0; i < 512; i++) load_chest(int'(tags[i]), correct_in[i][31:0]);
 
+    // every write of the window must be a turned H, in bin order
     rx_correct <= 1;
     send(1, tags, ps);
-    h_writes = 0;
-    fork
-      send(2, tags, ys);
-      begin
-        while (rx_done !== 1'b1) begin
-          @(posedge gclk);
-          if (chest_a_req) h_writes++;
-        end
-      end
-    join
+    turned_writes = 0;
+    check_turned = 1;
+    send(2, tags, ys);
     wait_pulse(rx_done, "rx_done");
+    check_turned = 0;
     rx_correct <= 0;
     sample_cycle.delete();
     h_sample_cycle.delete();
-    if (h_writes != 0) fail($sformatf("%0d H writes in a correction window", h_writes));
+    if (turned_writes != 512) fail($sformatf("%0d turned H writes before rx_done", turned_writes));
     if (noise !== n_held) fail($sformatf("noise %08x changed in a correction window, held %08x", noise, n_held));
-    if (u_est.sum_re !== a_re || u_est.sum_im !== a_im)
-      fail($sformatf("phase sum (%08x, %08x), expected (%08x, %08x)", u_est.sum_re, u_est.sum_im, a_re, a_im));
-    if ({16'(u_est.phi_re), 16'(u_est.phi_im)} !== phi)
-      fail($sformatf("phi %04x %04x, expected %08x", 16'(u_est.phi_re), 16'(u_est.phi_im), phi));
+    if (sum_re !== a_re || sum_im !== a_im)
+      fail($sformatf("phase sum (%06x, %06x), expected (%06x, %06x)", sum_re, sum_im, a_re, a_im));
+    if ({16'(u_est.conj_re), 16'(-u_est.conj_im)} !== phi)
+      fail($sformatf("phi %04x %04x, expected %08x", 16'(u_est.conj_re), 16'(-u_est.conj_im), phi));
 
     sweep_noise <= noise;
-    turned_writes = 0;
-    check_turned = 1;
     check_w = 1;
     run_sweep();
-    check_turned = 0;
     check_w = 0;
-    if (turned_writes != 512) fail($sformatf("%0d turned H writes", turned_writes));
     $display("correction: phase sum (%0d, %0d), phi (%0d, %0d), %0d turned H and %0d weights written, errors %0d",
              $signed(a_re), $signed(a_im), $signed(phi[31:16]), $signed(phi[15:0]), turned_writes, w_writes, errors);
   endtask
 
-  // rotation vectors: each run of 512 bins with its own phi, set in the estimator
+  // Rotation vectors: each run of 512 bins with its own phi, set in the
+  // phasor unit's registers as conj(phi), and the unit's done raised as if it
+  // had finished
   task automatic test_rotation();
     for (int run = 0; run < 6; run++) begin
       logic [31:0] phi;
@@ -404,20 +405,19 @@ module tb_spectral;
         expect_turned[bin] = rotation_out[run * 512 + bin];
         if (rotation_in[run * 512 + bin][63:32] !== phi) fail("rotation run with two phasors");
       end
-      u_est.turn = {phi[31:16], 16'(-$signed(phi[15:0]))};
-      u_est.rotate = 1'b1;
+      // after the edge, so that the unit's own update of done does not win
+      @(posedge gclk);
+      #1;
+      u_est.u_phasor.zero = 1'b0;
+      u_est.u_phasor.x = fde_pkg::CORDIC_BITS'($signed(phi[31:16])) <<< fde_pkg::CORDIC_GUARD;
+      u_est.u_phasor.y = -(fde_pkg::CORDIC_BITS'($signed(phi[15:0])) <<< fde_pkg::CORDIC_GUARD);
+      u_est.u_phasor.done = 1'b1;
       turned_writes = 0;
       check_turned = 1;
-      w_writes = 0;
-      @(posedge gclk);
-      sweep_start <= 1;
-      @(posedge gclk);
-      sweep_start <= 0;
-      wait_pulse(sweep_done, "sweep_done");
+      wait_pulse(rx_done, "rx_done");
       check_turned = 0;
       if (turned_writes != 512) fail($sformatf("run %0d: %0d turned H writes", run, turned_writes));
     end
-    u_est.rotate = 1'b0;
     $display("rotation: 6 runs of 512 bins, errors %0d", errors);
   endtask
 
@@ -541,7 +541,8 @@ module tb_spectral;
     repeat (3) @(posedge clk);
     #1 rst_n = 1;
     repeat (3) @(posedge gclk);
-    if ($isunknown({rx_done, sweep_done, eqw_req, pilot_req, chest_a_req, chest_b_req, weight_req, sweep_b_req, eq_weight_req, noise}))
+    if ($isunknown({rx_done, sweep_done, eqw_req, pilot_req, chest_a_req, chest_b_req, weight_req, sweep_a_req, sweep_b_req,
+                    eq_weight_req, noise}))
       fail("unknown control output after reset");
     if ($value$plusargs("hazard=%d", which)) begin
       hazard(which);
