@@ -157,7 +157,7 @@ Symbol quality
      - Right decisions
      - Worst window
    * - workload
-     - 10
+     - 7
      - 1,754 of 1,764 (99.4%)
      - 82 of 84
    * - echo
@@ -179,9 +179,9 @@ It was set when the block had 16 correlators and the workload carried data on
 the decisions were wrong then and 3.3% in the worst window, so a window had
 about three times that error to spare. With the seven data codes of the present
 cases the same line gives 0.45% and 2.4% (2 of 84 in the worst window), as
-``--levels`` prints. The workload case is now good from its fourth processed
-window on, and its stated first good window stays at 10, the figure of
-:doc:`specification`. The restart case was also run with a chip restart
+``--levels`` prints. The workload case is good from its fourth processed
+window on, and over 24 lines at the same load (see the start-up study below)
+the first good window was 6 at worst, so the case states window 7. The restart case was also run with a chip restart
 at every even group from 2 to 18 and with three pairs of restarts, each
 losing two or three groups of the line. The estimator restarted only in
 window 1, the window after each restart corrected the phase, and every other
@@ -369,8 +369,8 @@ shift ``min(s, ceil(log2 k))`` in processed window ``k``. On 24 lines (8 of
 the workload channel, 16 random) the first good window moved from 4.1 to 3.3
 on average, from 6 to 5 at worst, earlier on 11 lines and later on none. From
 window 16 on the wrong decisions were 0.34% and 0.31%. The gain is one
-window at most, against the workload case's stated first good window of 10,
-so the block keeps the plain filter. The model keeps the ramp as an option of
+window at most, and the workload case's stated first good window of 7
+already holds without it, so the block keeps the plain filter. The model keeps the ramp as an option of
 ``run_line`` for this study.
 
 The self-check compares the phasor unit with floating point on 4,000 random

@@ -370,9 +370,11 @@ skipped windows and the correction window.
 The first good window is given in each case's README and counts processed
 windows from the core reset, window 1 being the estimator restart, without
 the correction windows. A restarted estimate starts from a single window's
-correlation, whose error under full load is larger than the channel itself,
-so the workload case is good only from window 10 (see :doc:`model`). The
-restart case carries three data codes and is good from window 3.
+correlation, whose error under full load is larger than the channel itself.
+The model finds the workload case good from window 4 (at worst window 6 over
+24 lines at the same load), and its README states window 7 (see
+:doc:`model`). The restart case carries three data codes and is good from
+window 3.
 
 The design point is the workload's load: the pilot on code 0 at four times a
 data code's amplitude, seven data codes, ``EST_SHIFT`` 3 and 20 dB chip SNR

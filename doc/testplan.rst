@@ -72,8 +72,8 @@ values from a case folder under ``tests/cases/``.
      - three data codes, so that windows are good from the third after a core
        reset
 
-Each case's README gives its first good window after a core reset: 10 for
-workload and echo, 3 for restart. Before it a restarted channel estimate is
+Each case's README gives its first good window after a core reset: 7 for
+workload, 10 for echo, 3 for restart. Before it a restarted channel estimate is
 too poor for the quality rule. The testbench reads the figure from the
 README's table when the run starts (``+first_good=N`` overrides it for
 diagnosis), so a change of the estimator's start-up needs no change of the
@@ -334,11 +334,10 @@ times the window's 48 symbols must equal the symbols delivered plus
 from the FIFO and port. The log holds a timeline with every event's cycle
 and a line for each window of the line with its verdict.
 
-With the workload's first good window of 10 the plan cannot fit. Window 10
-comes out at about cycle 33,000, the retunes then cut groups 11 and 15, and
-the run ends at cycle 56,541, so both seeds fail the limit of 50,000 cycles
-whatever the RTL does. The plan fits once the first good window is 7 or
-less.
+With the workload's first good window of 7 the retunes cut groups 8 and 12,
+the last judged window is 15, and the test ends at cycle 48,103 with both
+seeds. With a first good window of 10 the plan could not fit 50,000 cycles
+(the test would end at cycle 56,541).
 
 Directed cases
 --------------
@@ -481,11 +480,12 @@ BIST run, because the testbench wrote ``CODE_PHASE`` while BIST held the chip
 domain in reset with clk_chip running. The BIST run now writes it before BIST
 starts, and no run of ``design.json`` trips an assertion.
 
-Open failures
--------------
+Stop/restart run before the phase correction
+--------------------------------------------
 
-Both stop/restart runs fail on the current RTL, which is expected until the
-estimate follows the carrier phase after a retune:
+On the RTL before the phase correction (commit ce21634) both stop/restart runs
+failed, as they should, since the kept estimate did not follow the carrier
+phase after a retune:
 
 .. list-table::
    :header-rows: 1
@@ -503,16 +503,11 @@ estimate follows the carrier phase after a retune:
      - 13 and 14: 84 and 84 of 84 wrong
      - 17 to 19: 39, 27 and 20 of 84 wrong
 
-Each run also ends at cycle 56,541, over the limit of 50,000 (see
-`Stop/restart run`_). With ``+phase_zero`` and ``+cycle_limit=70000`` both
-seeds pass, every window after each restart good, so the testbench and its
-accounting hold when the channel's phase does not move.
-
-Sign-off's coverage check does not measure while a run fails. With the two
-stop/restart entries given ``+phase_zero +cycle_limit=70000`` in a copy of
-``design.json`` outside the repository, it measured 99.49% of lines (1,563 of
-1,571) and 99.18% of branches (608 of 613), the same as before. Mutants were
-not run.
+With ``+phase_zero`` and ``+cycle_limit=70000`` both seeds passed, every
+window after each restart good, so the testbench and its accounting held
+when the channel's phase did not move. With the correction both seeds pass:
+the correction window after each retune is bad (11 and 69 of 84 wrong with
+seed 1) and every later window good.
 
 Mutants and coverage
 --------------------
