@@ -3,11 +3,13 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by reviewers who had no part in it and worked concrete cases through it. A
-second reading of the plan added the cases R2-1 to R2-3, and a review of the
-signed-off design added R2-4 to R2-6. The changed plan
+second reading of the plan added the cases R2-1 to R2-3. The changed plan
 (the specification, with the pilot delay, group descriptors, the estimator
 kept across chip restarts and the gated pipeline) was reviewed again in the
-same way, which gave R3-1 to R3-14. Every finding below
+same way, which gave R3-1 to R3-14. A review of the signed-off design gave
+P-1 to P-8 and answered the cases R2-4 to R2-6, and its change to the
+channel estimate after a restart was reviewed as a plan before it was built,
+which gave R4-1 to R4-9. Every finding below
 has its failing case, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in the test plan.
 
@@ -190,12 +192,14 @@ test or run that covers it. Bench runs are named as in the test plan.
        channel turns by one angle. The kept H equalizes every later window
        turned by that angle, and at full load the windows after a retune fail
        the 90% rule until the filter has converged, about 2**(s+1) windows.
-     - A correction of the estimate's common phase after a chip restart, made
-       in the RTL separately. The stop/restart run now runs at the workload's
-       full load and turns the line by a random phase at every retune.
-     - Stop/restart run, two seeds: fails on the current RTL (windows after
-       each retune 20 to 84 of 84 wrong), and its plan does not fit 50,000
-       cycles while the first good window after a core reset is 10.
+     - The correction window after a chip restart or a skip measures the
+       common phase against the kept H and turns H before its own weight
+       sweep (see R4-1 to R4-9). A retune to another carrier, which changes
+       the multipath too, is not covered and stays a listed miss.
+     - Stop/restart run at the workload's full load, two seeds, each retune
+       turned by a random phase: every window from the second after each
+       retune good. Before the correction both seeds failed (windows after
+       each retune 20 to 84 of 84 wrong).
    * - R2-5
      - serious
      - Symbols written just after a symbol-domain release, around the read
@@ -288,3 +292,139 @@ test or run that covers it. Bench runs are named as in the test plan.
      - After por_n the first group always takes code index 0.
      - Start-up procedure stated: write CODE_PHASE, chip soft reset, wait for chip_run, start at a group boundary.
      - Stop/restart run uses the same sequence after each retune.
+   * - P-1
+     - serious
+     - See R2-4: a retune turns the channel by a common phase that the kept
+       estimate did not follow, and the stop/restart run was light (three
+       data codes, EST_SHIFT 2) with no phase turn.
+     - Phase correction in the model, the specification and the RTL; the
+       stop/restart run at full load with a random turn at every retune.
+     - Stop/restart run, two seeds; model study of same-carrier turns.
+   * - P-2
+     - serious
+     - Cases 4 to 6 of the second reading had no answer.
+     - Answered as R2-4 to R2-6.
+     - Stop/restart, reset sweep and backpressure runs.
+   * - P-3
+     - minor
+     - signoff/fde.toml listed the weight sweep's valid pipeline as retimed,
+       which it is not; the entry only covered an index base of 1.
+     - The pipeline is a packed vector indexed from 0, and the entry is
+       removed.
+     - Sign-off's rtl check pairs the registers by proof.
+   * - P-4
+     - serious
+     - Seven mutants survived real-6's draw.
+     - Four are caught by new checks (BIST read-back of the weights, of the
+       delay lines after a core reset and after test mode, and stop_ack
+       after a repeated stop); three are shown equivalent in the test plan.
+     - Bench and bist, registers runs; mutants check.
+   * - P-5
+     - minor
+     - Sign-off takes two crossings on trust: the descriptor slots (other)
+       and CODE_PHASE into the chip domain (static).
+     - Assertions of both rules in the RTL, each seen to fire on a forced
+       violation; the CODE_PHASE rule is stated as the hardware needs it.
+     - Every bench run (none fires); forced violations in the test plan.
+   * - P-6
+     - minor
+     - The kit's extra DRC rules had never run, and the configuration said
+       that the release run kept them.
+     - Comment corrected; make drc-extra runs sign-off's drc with them once
+       on the final layout.
+     - drc-extra run (see the runs table).
+   * - P-7
+     - serious
+     - The abstract blocked the whole rectangle, the notch and TopMetal2
+       included.
+     - The views script cuts every obstruction to the L, writes an OVERLAP
+       polygon that follows it, leaves TopMetal2 free and opens a window at
+       each pin.
+     - make check-views; runs/abstract.rst.
+   * - P-8
+     - minor
+     - The die's bounding box at RTL freeze is now a locked goal.
+     - The lock is copied and the floorplan freezes the die at that height
+       whatever the netlist.
+     - Sign-off's lock and goals checks.
+   * - R4-1
+     - serious
+     - After por_n, BIST or a core reset given before a chip restart's
+       dropped window, the drop armed the correction, so the estimator's
+       restart window would also have been a correction window (H held and
+       never written, or negated by a phasor of +2048 read as -2048).
+     - The restart window takes precedence and clears the correction; drops
+       and skips arm it only once the restart window has been processed.
+     - Scheduler unit bench (an early drop arms nothing); resets, BIST and
+       reset-sweep runs.
+   * - R4-2
+     - serious
+     - A phasor of 2**11 does not fit 12-bit signed parts, so a restart
+       without a phase turn could negate H.
+     - The phasor has 13-bit parts and A = 0 gives (2048, 0).
+     - Phasor unit bench (222 cases, 0 and 0.5 degrees, A = 0).
+   * - R4-3
+     - serious
+     - A vectoring CORDIC without a quadrant step converges only up to about
+       99.9 degrees, so 45% of retunes would have kept a large residual.
+     - Quadrant step by 90 degrees ahead of the iterations.
+     - Phasor unit bench (120, 150, 180, -135 degrees); model check fails
+       without the step.
+   * - R4-4
+     - serious
+     - A chip restart inside a long core stop is skipped, not dropped, so the
+       descriptor that marks it is gone and no correction would be made.
+     - A skip arms the correction as a drop does. Without a retune the
+       measured phase is within a few degrees of zero and the correction
+       costs one window without a filter update.
+     - Scheduler unit bench (correction after a skip); model study (skip
+       without retune, no bad window).
+   * - R4-5
+     - serious
+     - Clearing the correction when the rotation started lost a second
+       restart dropped before it.
+     - The correction is cleared when the correction window's received pass
+       starts, so a later drop or skip arms it again.
+     - Scheduler unit bench (a drop during a correction arms another).
+   * - R4-6
+     - serious
+     - A rotation after the correction window's despreading, followed by a
+       second weight sweep, would have put the next window's last symbol
+       2,974 cycles after its last chip (2,800 allowed) and shortened the
+       lossless stop.
+     - The phase is measured during the correction window's received pass
+       (A = sum Z conj(H_old)), and a rotation pass right after it turns and
+       writes back every H (552 cycles), so that window's own weight sweep
+       weights from the turned H. No second sweep. In steady state the next
+       window is complete only about 2,812 cycles after the correction
+       window started, so interval and latency are unchanged; a window that
+       is already waiting starts about 400 cycles later, and the lossless
+       stop of 3,675 cycles still holds with about 630 to spare.
+     - Workload run (FIGURE block_cycles 1,756, block_latency_cycles 2,350);
+       stop/restart run; estimator unit bench (turned H written for all 512
+       bins before done).
+   * - R4-7
+     - minor
+     - The symbol-quality rule required the first window after a chip
+       restart to be good, which the correction window, still equalized with
+       the old phase, cannot be.
+     - The correction window is exempt and is not counted towards a first
+       good window; the second complete window after each chip restart must
+       be good.
+     - Stop/restart run, two seeds.
+   * - R4-8
+     - minor
+     - A correction window as the second window after a core reset would
+       have skipped the N = meas step.
+     - A correction window does not advance the estimator's restart
+       sequence.
+     - Model check (restarts at every even group); scheduler unit bench.
+   * - R4-9
+     - minor
+     - A faster start-up (filter shift growing with the window count) was
+       estimated to bring the first good window at full load to about 5.
+     - Not built: the model measured the first good window at 4.1 on
+       average (worst 6) without it and 3.3 (worst 5) with it. The workload
+       case is stated good from window 7, which lets the stop/restart run fit
+       50,000 cycles.
+     - Model study (restart_study.py); workload and stop/restart runs.
