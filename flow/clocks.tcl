@@ -642,3 +642,39 @@ proc balance_scan_muxes {} {
             $name [llength $sinks] [mean_arrival $sinks] $goal $added]
     }
 }
+
+# Nets from por_n through its buffers to the reset muxes. The functional bound
+# on por_n ends at the muxes, so shift-mode hold repair, which must delay
+# por_n for removal at the synchronizers, is kept off these nets and delays
+# the muxes' outputs instead.
+proc por_tree_nets {} {
+    set nets {}
+    set queue [list [[[ord::get_db_block] findBTerm por_n] getNet]]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_buffer $inst]} {
+                set out [[$inst findITerm X] getNet]
+                if {$out ne "NULL"} {
+                    lappend queue $out
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc repair_shift_hold {} {
+    set held [por_tree_nets]
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+    repair_timing -hold -hold_margin $::fde(hold_margin)
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    puts "shift hold: repaired with [llength $held] nets of the por_n tree held"
+}

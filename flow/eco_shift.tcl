@@ -1,4 +1,4 @@
 # ECO edits in shift mode: the test mux inputs balanced again on the extracted
 # wires, hold of the chains, and removal at the clears that por_n reaches
 balance_scan_muxes
-repair_timing -hold -hold_margin $::fde(hold_margin)
+repair_shift_hold

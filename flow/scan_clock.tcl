@@ -23,7 +23,7 @@ detailed_placement
 
 # Hold of the chains, which the functional constraints do not time
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::fde(hold_margin)
+repair_shift_hold
 detailed_placement
 check_placement -verbose
 
