@@ -9,7 +9,8 @@ kept across chip restarts and the gated pipeline) was reviewed again in the
 same way, which gave R3-1 to R3-14. A review of the signed-off design gave
 P-1 to P-8 and answered the cases R2-4 to R2-6, and its change to the
 channel estimate after a restart was reviewed as a plan before it was built,
-which gave R4-1 to R4-9. Every finding below
+which gave R4-1 to R4-9. The built phase correction was reviewed in the same
+way, which gave R5-1 to R5-3. Every finding below
 has its failing case, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in the test plan.
 
@@ -393,16 +394,12 @@ test or run that covers it. Bench runs are named as in the test plan.
        2,974 cycles after its last chip (2,800 allowed) and shortened the
        lossless stop.
      - The phase is measured during the correction window's received pass
-       (A = sum Z conj(H_old)), and a rotation pass right after it turns and
-       writes back every H (552 cycles), so that window's own weight sweep
-       weights from the turned H. No second sweep. In steady state the next
-       window is complete only about 2,812 cycles after the correction
-       window started, so interval and latency are unchanged; a window that
-       is already waiting starts about 400 cycles later, and the lossless
-       stop of 3,675 cycles still holds with about 630 to spare.
+       (A = sum Z conj(H_old)), and that window's own weight sweep turns
+       every H, writes it back and weights from it (see R5-2). No second
+       sweep, and interval and latency are unchanged.
      - Workload run (FIGURE block_cycles 1,756, block_latency_cycles 2,350);
        stop/restart run; estimator unit bench (turned H written for all 512
-       bins before done).
+       bins by the sweep).
    * - R4-7
      - minor
      - The symbol-quality rule required the first window after a chip
@@ -428,3 +425,41 @@ test or run that covers it. Bench runs are named as in the test plan.
        case is stated good from window 7, which lets the stop/restart run fit
        50,000 cycles.
      - Model study (restart_study.py); workload and stop/restart runs.
+   * - R5-1
+     - minor
+     - On a single path at delay 0 or 128 every bin sits at the same place in
+       its quadrant. With ``Hr`` saturated to 5 bits, most bins clip to a
+       corner from about 30 rms a part at the chip input, and the phase left
+       after the correction was 10 to 12 degrees at 48 rms, also after a skip
+       without a retune.
+     - ``Hr`` widened to 8 bits (products 8 by 8, ``PHASE_SUM_BITS`` 26,
+       ``CORDIC_BITS`` 27). The single path now keeps within 2 degrees from 8
+       to 58 rms. The specification states the channels and levels that the
+       accuracy covers, and a skip turns H by the measurement's error.
+     - Model check (single path at delay 0 and 128, phases 22.5 and 67.5
+       degrees, 48 rms, turns 0 and 90 degrees, 1.40 degrees at worst);
+       restart study.
+   * - R5-2
+     - minor
+     - With a window waiting (after a core stop or a skip) a correction
+       window took about 2,180 cycles, against 2,000 a block, because the
+       rotation pass (518 cycles) held the only read port of the
+       channel-estimate memory before the sweep could reread H.
+     - The turn is back inside the correction window's sweep: port B reads
+       H, the Z multiplier turns it, port A writes H' back, and a seven-stage
+       delay line carries H' to the weight's scaling. The correction costs 21
+       cycles of phase sum and phasor, the sweep ends near 1,625, and the
+       interval stays about 1,780 in every case.
+     - Estimator unit bench (no H written in the pass, H' written for all 512
+       bins by the sweep, weights equal to the model, 34 cycles from the
+       last bin to done); workload and stop/restart runs.
+   * - R5-3
+     - minor
+     - The phasor's stated accuracy of 0.06 degrees fails, for example at
+       ``A = (-4227, -869)`` (0.099 degrees).
+     - The specification states 0.101 degrees with its parts. Every integer
+       ``A`` from ``|A|`` 4,096 to 4,400 gives at most 0.1000 degrees. The
+       sweep's stated length is corrected to 529 cycles, with the table to
+       match.
+     - Model check (every integer A on the ring, 200,000 random A up to the
+       full range, against 0.101 degrees and 1.2 in magnitude).

@@ -310,12 +310,13 @@ equalized with the old weights and may be bad. From window 18, the second
 complete window after the restart, every window was good in every case.
 Without the correction a turn of 90 degrees or more costs eight to ten
 windows, close to the ``2**(s+1)`` windows of the filter. A skipped window 16
-without a retune gave ``phi`` at -0.5 and -1.8 degrees and no bad window.
+without a retune gave ``phi`` at -0.9 and -2.8 degrees and no bad window.
 
 The phase left after the correction, over 60 random turns on the workload
 channel and random channels at 20 rms and 20 each at the other levels, is the
-error of the measurement itself. It hardly depends on how coarse ``Z`` and
-``H`` are in the products, as long as ``H`` keeps some of its magnitude:
+error of the measurement itself. On these channels it hardly depends on how
+coarse ``Z`` and ``H`` are in the products, as long as ``H`` keeps some of its
+magnitude:
 
 .. list-table::
    :header-rows: 1
@@ -332,31 +333,80 @@ error of the measurement itself. It hardly depends on how coarse ``Z`` and
      - 1.58 degrees
      - 4.21 degrees
      - 4.43, 4.14, 5.11 degrees
-   * - ``Zr`` 8 bits, ``Hr`` 5 bits (built)
+   * - ``Zr`` 8 bits, ``Hr`` 8 bits (built)
+     - 1.56 degrees
+     - 3.83 degrees
+     - 4.43, 4.14, 4.61 degrees
+   * - ``Zr`` 8 bits, ``Hr`` 5 bits
      - 1.49 degrees
      - 3.64 degrees
      - 4.43, 4.23, 3.40 degrees
-   * - ``Zr`` 8 bits, ``Hr`` 4 bits
-     - 1.67 degrees
-     - 5.07 degrees
-     - 4.53, 3.12, 4.47 degrees
    * - ``Zr`` 8 bits, ``H`` by its signs only
      - 3.02 degrees
      - 9.52 degrees
      - 8.11, 9.78, 8.21 degrees
 
-The 11 by 11-bit products of the first build cost about 24,000 um2 with their
-registers in synthesis, so the block now takes 8 by 5 bits. ``Hr`` saturates
-on the strongest bins from about 10 rms up, which weights those bins alike
-and costs nothing in these cases. The sign of ``H`` alone, which would need no multiplier,
-weights every bin alike and doubles the error, so we did not take it.
+A single path is the hard case for a coarse ``Hr``. With one path at delay 0
+the estimate turns by exactly 90 degrees from bin to bin, and at delay 128 it
+is flat, so every bin sits at the same place in its quadrant. Once ``Hr``
+saturates, both parts of most bins clip to a corner of the square, and all of
+them pull ``A`` the same way instead of averaging out. The study runs a retune
+at group 16 on a single path at delay 0 and 128, with channel phases of 22.5
+and 67.5 degrees and turns of 0 and 90 degrees, at the workload's load. The
+worst phase left over those eight cases, in degrees:
 
-``|A|`` was about ``2**16.2`` at 20 rms, ``2**12.2`` at 5 rms and ``2**18`` at
-58 rms. The phasor unit adds 0.03 degrees rms and 0.05 degrees at most at
-5 rms, and less above. The self-check holds the unit within 0.1 degrees of
-the angle of ``A`` for every ``|A|`` from ``2**12``. Below about ``2**10``
-its error grows (0.2 degrees at ``2**10``, 0.7 at ``2**8``), because ``x``
-and ``y`` run out of bits.
+.. list-table::
+   :header-rows: 1
+
+   * - Phase sum
+     - 8 rms
+     - 20 rms
+     - 32 rms
+     - 48 rms
+     - 58 rms
+   * - ``Z`` and ``H`` rounded by 6 bits, 11 by 11 bits
+     - 1.46
+     - 1.46
+     - 1.42
+     - 1.44
+     - 1.34
+   * - ``Zr`` 8 bits, ``Hr`` 8 bits (built)
+     - 1.46
+     - 1.46
+     - 1.42
+     - 1.39
+     - 1.96
+   * - ``Zr`` 8 bits, ``Hr`` 5 bits
+     - 1.46
+     - 2.18
+     - 6.42
+     - 11.84
+     - 13.23
+   * - bins with a 5-bit ``Hr`` saturated
+     - 0%
+     - 19%
+     - 65%
+     - 91%
+     - 95%
+
+The 5-bit ``Hr`` of the earlier build was chosen on the four-path channels
+alone, where it cost nothing. Its bias on a single path reached 12 degrees at
+48 rms, about 3 dB of the QPSK decision margin, and made a skip without a
+retune turn ``H`` by as much. The block therefore takes 8 by 8-bit products.
+A larger shift on ``H`` with 5 bits would also remove the bias, but it loses
+accuracy at low levels, so we did not take it. The sign of ``H`` alone, which
+would need no multiplier, weights every bin alike and doubles the error on
+four paths and gives 20 degrees on a single path.
+
+``|A|`` was about ``2**16.2`` at 20 rms, ``2**12.1`` at 5 rms and ``2**19.2``
+at 58 rms. The phasor unit adds 0.03 degrees rms and 0.054 degrees at most at
+5 rms, and less above. The self-check runs the unit on every integer ``A``
+with ``|A|`` from 4,096 to 4,400, where its error is largest (8,114,072
+values, worst 0.1000 degrees at ``A = (-4246, -873)``), and on 200,000
+random ``A`` from ``2**12`` to the full range of the sum (worst 0.082
+degrees). It holds both against 0.101 degrees and ``|phi|`` within 1.2 of
+2048 (1.143 at worst). Below about ``2**10`` the error grows (0.2 degrees at
+``2**10``, 0.7 at ``2**8``), because ``x`` and ``y`` run out of bits.
 
 A retune to another carrier changes the multipath, which one phase cannot
 correct. With a random four-path channel and a random turn at group 16, the
@@ -373,14 +423,17 @@ window at most, and the workload case's stated first good window of 7
 already holds without it, so the block keeps the plain filter. The model keeps the ramp as an option of
 ``run_line`` for this study.
 
-The self-check compares the phasor unit with floating point on 4,000 random
-phase sums, holds ``A`` and the CORDIC's ``x`` and ``y`` within their widths
-at the corners of the range, checks the turn of ``H`` with plain integer
-arithmetic on 512 bins for seven phasors, including saturation, and compares
-the phasor, rotation and correction-window vectors with a fresh run. It checks the restart case with
-chip restarts after each of which the next window corrects and the window
-after it is good, and with turns of 90, 180 and -135 degrees at group 10. It
-was seen to fail with the quadrant step left out (phasor 80 degrees off,
-turns of 180 and -135 degrees corrected to -99.9 degrees and windows 12 to 15
-bad), with ``CORDIC_BITS`` at 23 and on one changed digit of
-``rotation/out.hex``.
+The self-check compares the phasor unit with floating point as above, holds
+``A`` and the CORDIC's ``x`` and ``y`` within their widths at the corners of
+the range, checks the turn of ``H`` with plain integer arithmetic on 512 bins
+for seven phasors, including saturation, and compares the phasor, rotation
+and correction-window vectors with a fresh run. It checks the restart case
+with chip restarts after each of which the next window corrects and the
+window after it is good, and with turns of 90, 180 and -135 degrees at group
+10. It runs the eight single-path cases above at 48 rms and holds the phase
+left after the correction within 2 degrees (1.40 at worst). It was seen to
+fail with the quadrant step left out (phasor 80 degrees off, turns of 180 and
+-135 degrees corrected to -99.9 degrees and windows 12 to 15 bad), with
+``CORDIC_BITS`` at 23, on one changed digit of ``rotation/out.hex``, with a
+5-bit ``Hr`` (10.3 to 11.8 degrees left on the single path) and with the
+phasor held to 0.1 degrees, which the ring misses at ``(-4246, -873)``.

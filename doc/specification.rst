@@ -230,23 +230,27 @@ is always dropped, and it must not make the restart window a correction. A
 core reset clears the correction. While it is armed, the next processed
 window is the correction window, and the correction is cleared when that
 window's received pass starts. A drop or a skip after that point arms it
-again for a later window. A skip without a retune also arms it, which costs
-one window's filter update and turns ``H`` by about 0.
+again for a later window. A skip without a retune also arms it. That costs
+one window's filter update and turns ``H`` by the measurement's own error,
+which stays within the accuracy given under `Symbol quality`_ (0.9 and 2.8
+degrees on two lines of the workload channel in the model).
 
 In the received pass of a correction window the equalizer uses the kept
 weights, and the window's symbols are delivered. The estimator forms ``Z`` as
 usual but writes neither ``H`` nor ``N``. It sums over the 512 bins
 
 ``A = sum_k Zr[k] * conj(Hr[k])``, with ``Zr = sat_8(round_shift(Z,
-PHASE_DROP))`` and ``Hr = sat_5(round_shift(H_old, PHASE_DROP))`` on each
+PHASE_DROP))`` and ``Hr = sat_8(round_shift(H_old, PHASE_DROP))`` on each
 part (``PHASE_Z_BITS`` and ``PHASE_H_BITS``),
 
 that is ``A_i = sum (Zr_i Hr_i + Zr_q Hr_q)`` and ``A_q = sum (Zr_q Hr_i -
-Zr_i Hr_q)``. ``Zr`` lies in -128 to 127 and ``Hr`` in -16 to 15, so each part
-of ``A`` stays within ``2**21`` and is kept in ``PHASE_SUM_BITS`` (23) bits.
-Both operands are cut this short to keep the products at 8 by 5 bits. The
-saturation of ``Hr`` flattens the strongest bins, which the measurement
-tolerates well (see :doc:`model`).
+Zr_i Hr_q)``. ``Zr`` and ``Hr`` lie in -128 to 127, so each part of ``A``
+stays within ``2**24`` and is kept in ``PHASE_SUM_BITS`` (26) bits. Both
+operands are cut to 8 bits to keep the products small. ``Hr`` must not be
+narrower. With 5 bits it saturated on most bins from about 30 rms a part at
+the chip input, and on a single path, where every bin sits at the same place
+in its quadrant, the saturated bins all pulled ``A`` the same way, by up to
+12 degrees at 48 rms (see :doc:`model`).
 
 At the end of the pass the phasor unit turns ``A`` into ``phi = 2**PHI_SHIFT
 * A / |A|`` by a vectoring CORDIC:
@@ -261,7 +265,7 @@ At the end of the pass the phasor unit turns ``A`` into ``phi = 2**PHI_SHIFT
    ``x``, ``y``, ``u`` and ``v``. Otherwise ``x - (y >> i)``, ``y + (x >>
    i)``, ``u + (v >> i)`` and ``v - (u >> i)`` do. Each step reads the values
    from before the step, and every shift is arithmetic. ``x`` and ``y`` need
-   ``CORDIC_BITS`` (24) bits, ``u`` and ``v`` 16 bits.
+   ``CORDIC_BITS`` (27) bits, ``u`` and ``v`` 16 bits.
 #. ``phi = (round_shift(u, CORDIC_GUARD), round_shift(v, CORDIC_GUARD))``,
    13 bits signed a part.
 
@@ -269,9 +273,15 @@ The steps turn ``A`` towards the positive real axis and the start vector
 ``(u, v)`` the other way by the same angles. ``CORDIC_START`` is
 ``round(2**(PHI_SHIFT + CORDIC_GUARD) / K)`` with ``K`` = 1.646760, the gain
 of the 12 steps, so ``|phi|`` ends close to 2048. A part of ``phi`` can
-reach 2049, which is why it has 13 bits. For ``|A|`` of ``2**12`` or more the
-angle of ``phi`` is within 0.06 degrees of that of ``A``, and ``|phi|``
-within 1.2 of 2048. For example ``A = (0, 100000)`` gives ``phi = (0, 2048)``,
+reach 2049, which is why it has 13 bits.
+
+For ``|A|`` of ``2**12`` or more the angle of ``phi`` is within 0.101 degrees
+of that of ``A``, and ``|phi|`` within 1.2 of 2048. The angle error has three
+parts: the angle that the 12 steps leave, up to about ``atan(2**-11)`` (0.028
+degrees), the floor shifts of ``u`` and ``v``, and the rounding of ``phi`` to
+whole numbers, up to about 0.02 degrees. The shifts weigh most at small
+``|A|``, and the worst case found is ``A = (-4246, -873)`` at 0.1000 degrees.
+For example ``A = (0, 100000)`` gives ``phi = (0, 2048)``,
 ``A = (-70711, -70711)`` gives ``(-1448, -1448)`` and ``A = (-50000, 86603)``
 (120 degrees) gives ``(-1024, 1774)``.
 
@@ -280,16 +290,17 @@ The phasor unit sums ``A`` in its ``x`` and ``y`` registers, runs ``u`` and
 ``conj(phi)``, which is what the ``Z`` multiplier takes. The results are
 those of the steps above.
 
-Once ``phi`` is known, a rotation pass reads every ``H`` in bin order, turns it
-with the arithmetic of ``Z``
+Once ``phi`` is known the window's received pass is done. Its weight sweep
+turns each ``H`` as it reads it, with the arithmetic of ``Z``
 
 ``H' = (sat_16(round_shift(H_i phi_i - H_q phi_q, PHI_SHIFT)),
 sat_16(round_shift(H_q phi_i + H_i phi_q, PHI_SHIFT)))``
 
-and writes ``H'`` back as the channel estimate. The window's received pass is
-done only after the last write, and its weight sweep then runs as in any
-other window, from ``H'`` and the held ``N``. The weights of the correction
-window thus equalize the next window with the channel's new phase.
+and writes ``H'`` back as the channel estimate, one bin a cycle. The weights
+are formed from ``H'`` and the held ``N``, so the weights of the correction
+window equalize the next window with the channel's new phase. The sweep of
+any other window turns ``H`` by ``phi = (2048, 0)``, which leaves it as it
+is, and writes nothing back.
 
 The correction covers a retune to the same carrier. A retune to another
 carrier changes the multipath as well, and the filter then needs several
@@ -380,8 +391,13 @@ The design point is the workload's load: the pilot on code 0 at four times a
 data code's amplitude, seven data codes, ``EST_SHIFT`` 3 and 20 dB chip SNR
 through a four-path channel. There the reference model finds, after a retune
 to the same carrier with a turn of 45 to 180 degrees, only the correction
-window bad, and the phase left after the correction is 1.5 degrees rms and
-3.6 degrees at most over 60 random cases. A retune to another carrier is not
+window bad. The phase left after the correction is 1.56 degrees rms and
+3.83 degrees at most over 60 random cases at 20 rms a part at the chip input,
+on the workload channel and on random four-path channels within 128 chips.
+Over chip levels from 5 to 58 rms a part (the calibration's range) it stays
+within 4.7 degrees on these channels (4.61 at worst), and on a single path at
+delay 0 or 128 within 2 degrees from 8 to 58 rms. These are the channels and levels that the
+accuracy covers. A retune to another carrier is not
 corrected by one common phase. In six random cases at the same load the
 windows were good again from 2 to 10 windows after the restart group (median
 5), and in four of them later than the second window after it. Such a retune
@@ -430,16 +446,16 @@ Constants in force
      - 6
      - bits rounded off Z and H in the phase sum
    * - PHASE_Z_BITS, PHASE_H_BITS
-     - 8, 5
+     - 8, 8
      - widths of Zr and Hr in the phase sum
    * - PHASE_SUM_BITS
-     - 23
+     - 26
      - width of the phase sum A
    * - PHI_SHIFT
      - 11
      - ``|phi|`` = 2048, and the shift of the turn
    * - CORDIC_STEPS, CORDIC_GUARD, CORDIC_BITS
-     - 12, 3, 24
+     - 12, 3, 27
      - phasor unit: steps, guard bits of ``u`` and ``v``, width of ``x``, ``y``
    * - CORDIC_START
      - 9949
@@ -610,7 +626,7 @@ start of received pass ``n``:
      - writes P, about 1,062 to 1,574
    * - weight sweep ``n``
      - none
-     - about 1,072 to 1,640, in a correction window about 1,611 to 2,179
+     - about 1,075 to 1,605, in a correction window about 1,095 to 1,625
    * - inverse ``n``
      - 1,072 to 1,583
      - reads E, writes chips about 1,632 to 2,144
@@ -627,22 +643,26 @@ eight correlators the testbench's workload run measures 1,756 cycles between
 received passes in a backlog and at most 2,350 cycles from a window's last
 chip to its last symbol.
 
-The sweep takes 525 cycles from its start to its last weight. A correction
-window's received pass is done 552 cycles after its last bin instead of 13,
-because the phase sum is complete 7 cycles after the last bin, the phasor
-unit needs 26 more and the rotation pass 518 (one read a cycle, each write six
-cycles after its read). Its sweep therefore starts about 539 cycles later.
+A received pass is done 13 cycles after its last bin leaves the FFT, and the
+sweep takes 529 cycles from ``sweep_start`` to ``sweep_done``: one read a
+cycle, with each weight written 16 cycles after its read. Every sweep passes
+``H`` through the ``Z`` multiplier, so the turn of a correction window adds
+no cycle to its sweep. A correction window's received pass is done 34
+cycles after its last bin instead of 13, because the phase sum is complete 7
+cycles after the last bin and the phasor unit needs 26 more. Its sweep
+starts and ends about 21 cycles later than an ordinary window's, near 1,625.
 
-In steady state this costs nothing, because the next window is complete only
-about 2,812 cycles after the correction window's received pass started. The
-interval and the 2,800-cycle bound from last chip to last symbol are
-therefore unchanged by a chip restart. When a window is already waiting, as
-after a core stop or a skip, its received pass starts at about 2,180 instead
-of 1,780, about 400 cycles later. The lossless core stop of 3,675 cycles
-still holds (see `Stop and restart`_). If the window resumed after such a
-stop is a correction window, the window after it starts at most about 3,060
-cycles after it is ready, which leaves about 630 cycles to its late point at
-3,691.
+That is still well before 1,780, where the next received pass can start at
+the earliest because of the equalized-spectrum memory, so a correction window
+costs no cycle in any case. With a window already waiting, as after a core
+stop or a skip, the next received pass starts at about 1,780 as after any
+other window. The interval and the 2,800-cycle bound from last chip to last
+symbol are unchanged by a chip restart or a skip.
+
+The lossless core stop of 3,675 cycles holds whether or not the resumed
+window is a correction window (see `Stop and restart`_). In both cases the
+window after it starts at most about 2,660 cycles after it is ready, which
+leaves about 1,030 cycles to its late point at 3,691.
 
 Stop and restart
 ----------------
@@ -802,6 +822,6 @@ Size
 The block has eight correlators (``NUM_CODES = 8``), the smallest count that
 the requirements accept, since every count from 8 to 24 synthesized far above
 the estimated 32,000 cells. The planned size is corrected to the measured one:
-about 59,600 cells (0.93 mm2 of standard cells before scan) and eight SRAMs
+about 60,200 cells (0.95 mm2 of standard cells before scan) and eight SRAMs
 of 0.738 mm2 together. Up to eight of the 64 Walsh codes are served at once,
 selected by ``CODE_SEL``.

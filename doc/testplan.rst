@@ -848,13 +848,13 @@ Benches
        (20% of cycles stopped) and gaps in the stream: Z, H, the noise sums,
        every weight of 356 sweeps, E and the inverse-pass chips with their
        half-word masks; the restart window writes zeros; a correction
-       window of the workload channel turned by 135 degrees (H and N held,
-       the phase sum, phi, every turned H written back in bin order before
-       est_done, and the weights from it); six rotation passes of 512 bins
-       with their own phi; fixed
+       window of the workload channel turned by 135 degrees (H and N held
+       and nothing written in its pass, the phase sum, phi, then every
+       turned H written back in bin order by its sweep and every weight
+       formed from it); six sweeps of 512 bins with their own phi; fixed
        latencies; two scheduling violations must fire an RTL assertion
      - 10 s
-     - DR-08, DR-13, R3-2, R4-2, R4-6
+     - DR-08, DR-13, R3-2, R4-2, R4-6, R5-2
      - pass
    * - spectral (``tb_phasor``)
      - fde_phasor alone on 222 phase sums: the angles 0, 0.5, 90, 120, 150,

@@ -177,28 +177,30 @@ Estimator and weight sweep
 
 ``fde_est`` and ``fde_weight`` run on gated clocks with the same enable, so a
 sweep's stages line up in both. The estimator owns both ports of
-``u_chest_mem``. Port B serves the received pass's reads of ``H_old``, the
-rotation pass's reads and the sweep's reads. Port A writes the filtered ``H``
-in the received pass and the turned ``H`` in the rotation pass, and serves
-the sweep's second reads.
+``u_chest_mem``. Port B serves the received pass's reads of ``H_old`` and the
+sweep's reads. Port A only writes: the filtered ``H`` in the received pass,
+and the turned ``H`` in the sweep that follows a correction window.
 
-The sweep reads bin ``k`` through port B in its stage 0 and forms the
-denominator from the data in stage 3. Port A, idle during a sweep, reads the
-same bin again in stage 7, so that ``H`` meets the reciprocal in stage 10
-without a delay line.
+The sweep reads bin ``k`` through port B in its stage 0. The estimator takes
+the data in stage 3 into the operand register of the ``Z`` multiplier
+(``u_correlate``), whose other operand is then ``conj(phi)`` after a
+correction window and ``(2048, 0)`` otherwise instead of ``P``, and hands the
+result back to the weight unit in ``sweep_h`` in stage 7. After a correction
+window the same value is written through port A in stage 7. The weight unit
+forms the denominator from ``sweep_h`` and keeps it in a delay line of seven
+32-bit stages until the reciprocal is ready in stage 14. The delay line is
+needed because port A writes in every cycle of such a sweep and can't read
+``H'`` a second time, and it is no longer than the seven stages of the
+denominator and the reciprocal.
 
 In a correction window the estimator hands one term of the phase sum a cycle
 to the phasor unit ``fde_phasor``, which sums them in the registers that its
 CORDIC uses for ``x`` and ``y``. It starts 7 cycles after the last bin and
 takes 26 cycles to ``conj(phi)``: the quadrant step, 12 vectoring steps, 12
 steps of the start vector on the same adders and one rounding step.
-
-The rotation pass then reads bin ``k`` through port B at count ``k``, takes
-the data in stage 3 into the operand register of the ``Z`` multiplier
-(``u_correlate``), whose other operand is ``conj(phi)`` instead of ``P``, and
-writes the turned value through port A in stage 6, at count ``k + 6``.
-``est_done`` follows the last write, 552 cycles after the last bin, and the
-sweep runs after it as in any other window.
+``est_done`` follows 34 cycles after the last bin, and ``conj(phi)`` stays in
+the phasor's registers through the sweep, because the next received pass
+can't start before the sweep is done.
 
 .. list-table::
    :header-rows: 1
@@ -216,16 +218,15 @@ sweep runs after it as in any other window.
        three are set at the start of a received pass and held until the next.
    * - est_done
      - 1
-     - the noise power is updated, or in a correction window the rotation
-       pass has written its last ``H``
+     - the noise power is updated, or in a correction window ``phi`` is known
    * - sweep_b_req, sweep_b_addr
      - 1, 9
      - sweep reads through port B
-   * - sweep_a_req, sweep_a_addr
-     - 1, 9
-     - sweep reads through port A, seven cycles after port B's
+   * - sweep_h
+     - 32
+     - ``H`` turned by ``phi`` (or by 1), seven cycles after its read
    * - term_re, term_im (in ``fde_est``)
-     - 23, 23
+     - 26, 26
      - one term ``Zr * conj(Hr)`` of the phase sum, with ``first`` on bin 0
    * - conj_re, conj_im (in ``fde_est``)
      - 13, 13

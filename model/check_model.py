@@ -18,8 +18,12 @@ from fde_model import run_line
 # chip restarts of the restart case, group of the restart to line group resumed
 RESTARTS = [{group: group + 2} for group in range(2, 20, 2)] + [{2: 4, 4: 7}, {3: 5, 6: 9}, {8: 11, 14: 17}]
 
-# angle error of the phasor unit for |A| of 2^12 or more, in degrees
-PHASOR_ANGLE_BOUND = 0.1
+# phasor unit for |A| of 2^12 or more: angle error in degrees, and |phi| against 2048
+PHASOR_ANGLE_BOUND = 0.101
+PHASOR_MAGNITUDE_BOUND = 1.2
+
+# phase left after the correction on a single path, in degrees
+SINGLE_PATH_BOUND = 2.0
 
 failures = []
 
@@ -213,27 +217,39 @@ def check_turns(case):
 
 # Phase correction
 
+def phasor_errors(a_re, a_im):
+    """Angle error in degrees, magnitude error and largest part of phi for arrays of A."""
+    phi_re, phi_im = fm.phasor_array(a_re, a_im)
+    angle = np.degrees(np.angle((phi_re + 1j * phi_im) * np.conj(a_re + 1j * a_im)))
+    magnitude = np.abs(np.hypot(phi_re, phi_im) - (1 << prm.PHI_SHIFT))
+    return np.max(np.abs(angle)), np.max(magnitude), int(np.max(np.maximum(np.abs(phi_re), np.abs(phi_im))))
+
+
 def check_phasor():
     """The CORDIC against floating point, and the committed phasor and rotation vectors."""
+    # every integer A with |A| from 4,096 to 4,400, where the error is largest
+    inner, outer = 4096, 4400
+    grid_re, grid_im = np.meshgrid(np.arange(-outer, outer + 1), np.arange(-outer, outer + 1))
+    squared = grid_re * grid_re + grid_im * grid_im
+    ring = (squared >= inner * inner) & (squared <= outer * outer)
+    angle, magnitude, widest = phasor_errors(grid_re[ring], grid_im[ring])
+    check(angle <= PHASOR_ANGLE_BOUND and magnitude <= PHASOR_MAGNITUDE_BOUND and widest < 1 << 12,
+          "phasor on all %d integer A with |A| from %d to %d: angle within %.4f degrees (bound %.3f), "
+          "magnitude within %.3f of %d (bound %.1f), parts up to %d"
+          % (np.count_nonzero(ring), inner, outer, angle, PHASOR_ANGLE_BOUND, magnitude, 1 << prm.PHI_SHIFT,
+             PHASOR_MAGNITUDE_BOUND, widest))
+
+    # random A from 2^12 to the full range of the phase sum
     rng = np.random.default_rng(51)
-    worst_angle = 0.0
-    worst_magnitude = 0.0
-    widest = 0
-    limit = (1 << (prm.PHASE_SUM_BITS - 2)) - 1
-    for trial in range(4000):
-        magnitude = 2.0 ** rng.uniform(12, prm.PHASE_SUM_BITS - 2.5)
-        angle = rng.uniform(-np.pi, np.pi)
-        a_re = int(np.clip(round(magnitude * np.cos(angle)), -limit, limit))
-        a_im = int(np.clip(round(magnitude * np.sin(angle)), -limit, limit))
-        phi = fm.phasor(a_re, a_im)
-        error = np.degrees(np.angle(complex(*phi) * np.conj(complex(a_re, a_im))))
-        worst_angle = max(worst_angle, abs(error))
-        worst_magnitude = max(worst_magnitude, abs(abs(complex(*phi)) - (1 << prm.PHI_SHIFT)))
-        widest = max(widest, abs(phi[0]), abs(phi[1]))
-    check(worst_angle <= PHASOR_ANGLE_BOUND and worst_magnitude <= 2.0 and widest < 1 << 12,
-          "phasor against floating point, 4000 random A with |A| from 2^12: angle within %.3f degrees "
-          "(bound %.2f), magnitude within %.2f of %d, parts up to %d"
-          % (worst_angle, PHASOR_ANGLE_BOUND, worst_magnitude, 1 << prm.PHI_SHIFT, widest))
+    limit = 1 << (prm.PHASE_SUM_BITS - 2)
+    magnitude = 2.0 ** rng.uniform(12, prm.PHASE_SUM_BITS - 1.5, 200000)
+    theta = rng.uniform(-np.pi, np.pi, 200000)
+    a_re = np.clip(np.round(magnitude * np.cos(theta)), -limit, limit).astype(np.int64)
+    a_im = np.clip(np.round(magnitude * np.sin(theta)), -limit, limit).astype(np.int64)
+    angle, magnitude, widest = phasor_errors(a_re, a_im)
+    check(angle <= PHASOR_ANGLE_BOUND and magnitude <= PHASOR_MAGNITUDE_BOUND and widest < 1 << 12,
+          "phasor on 200000 random A from 2^12 to parts of 2^%d: angle within %.4f degrees, magnitude within "
+          "%.3f, parts up to %d" % (prm.PHASE_SUM_BITS - 2, angle, magnitude, widest))
     check(fm.phasor(0, 0) == (1 << prm.PHI_SHIFT, 0), "phasor of A = 0 is the identity")
 
     # the largest phase sum, and the CORDIC's x and y on the corners of its range
@@ -271,6 +287,22 @@ def check_phasor():
         check(stored == text, "units/%s matches the model" % name)
 
 
+def check_single_path():
+    """A line-of-sight channel at a high chip level: every bin in the same place of its quadrant."""
+    workload = gen_cases.case_list()[0].link
+    for delay in (0, 128):
+        for degrees in (22.5, 67.5):
+            for turn in (0, 90):
+                link = Link(groups=18, paths=((delay, complex(np.exp(1j * np.radians(degrees)))),),
+                            snr_db=workload.snr_db, rx_rms=48.0, random_seed=300)
+                trace = gen_cases.correction_trace(link, 16, np.radians(turn))
+                left = np.degrees(np.angle(complex(*trace.phi) * np.exp(-1j * np.radians(turn))))
+                check(trace.phase == fm.CORRECT and abs(left) <= SINGLE_PATH_BOUND,
+                      "single path at delay %d, phase %.1f degrees, chips at 48 rms, turned by %d degrees at "
+                      "group 16: %.2f degrees left after the correction (bound %.1f)"
+                      % (delay, degrees, turn, left, SINGLE_PATH_BOUND))
+
+
 def check_steady_state():
     """A long single-path run must give no wrong hard decision once the estimate has settled."""
     case = gen_cases.Case("steady", "", Link(groups=41, random_seed=14))
@@ -292,6 +324,7 @@ def main():
         if case.name == "restart":
             check_restarts(case)
             check_turns(case)
+    check_single_path()
     check_steady_state()
     if failures:
         print("%d checks failed" % len(failures))

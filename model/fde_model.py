@@ -141,28 +141,35 @@ def phasor(a_re, a_im, steps=prm.CORDIC_STEPS, peaks=None):
     Every shift is arithmetic (floor). A = 0 gives the identity. peaks, a
     list, receives the largest magnitude of x and y.
     """
-    if a_re == 0 and a_im == 0:
-        return 1 << prm.PHI_SHIFT, 0
-    x, y = a_re, a_im
-    u, v = prm.CORDIC_START, 0
-    if x < 0:
-        if y >= 0:
-            x, y, u, v = y, -x, 0, prm.CORDIC_START
-        else:
-            x, y, u, v = -y, x, 0, -prm.CORDIC_START
-    largest = max(abs(x), abs(y))
+    phi_re, phi_im = phasor_array(np.array([a_re]), np.array([a_im]), steps, peaks)
+    return int(phi_re[0]), int(phi_im[0])
+
+
+def phasor_array(a_re, a_im, steps=prm.CORDIC_STEPS, peaks=None):
+    """The phasor unit on arrays of A, element by element."""
+    a_re = np.asarray(a_re, dtype=np.int64)
+    a_im = np.asarray(a_im, dtype=np.int64)
+    start = prm.CORDIC_START
+    left = a_re < 0
+    upper = left & (a_im >= 0)
+    lower = left & (a_im < 0)
+    x = np.where(upper, a_im, np.where(lower, -a_im, a_re))
+    y = np.where(upper, -a_re, np.where(lower, a_re, a_im))
+    u = np.where(left, 0, start)
+    v = np.where(upper, start, np.where(lower, -start, 0))
+    largest = np.maximum(np.abs(x), np.abs(y))
     for i in range(steps):
-        if y > 0:
-            x, y = x + (y >> i), y - (x >> i)
-            u, v = u - (v >> i), v + (u >> i)
-        else:
-            x, y = x - (y >> i), y + (x >> i)
-            u, v = u + (v >> i), v - (u >> i)
-        largest = max(largest, abs(x), abs(y))
+        back = y > 0
+        x, y = np.where(back, x + (y >> i), x - (y >> i)), np.where(back, y - (x >> i), y + (x >> i))
+        u, v = np.where(back, u - (v >> i), u + (v >> i)), np.where(back, v + (u >> i), v - (u >> i))
+        largest = np.maximum(largest, np.maximum(np.abs(x), np.abs(y)))
+    zero = (a_re == 0) & (a_im == 0)
     if peaks is not None:
-        peaks.append(largest)
+        peaks.append(int(np.max(np.where(zero, 0, largest))))
     guard = prm.CORDIC_GUARD
-    return int(round_shift(u, guard)), int(round_shift(v, guard))
+    phi_re = np.where(zero, 1 << prm.PHI_SHIFT, round_shift(u, guard))
+    phi_im = np.where(zero, 0, round_shift(v, guard))
+    return phi_re, phi_im
 
 
 def rotate(h_re, h_im, phi, stats=None):

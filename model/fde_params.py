@@ -22,12 +22,12 @@ CHIP_OUT_SHIFT = 2
 # phase correction after a chip restart
 PHASE_DROP = 6
 PHASE_Z_BITS = 8
-PHASE_H_BITS = 5
-PHASE_SUM_BITS = 23
+PHASE_H_BITS = 8
+PHASE_SUM_BITS = 26
 PHI_SHIFT = 11
 CORDIC_STEPS = 12
 CORDIC_GUARD = 3
-CORDIC_BITS = 24
+CORDIC_BITS = 27
 CORDIC_START = 9949
 
 # estimator start-up after a core reset: the window count stops here

@@ -451,12 +451,17 @@ def phasor_cases():
     return cases
 
 
-def rotation_trace():
-    """The correction window of the workload channel after a turn of 135 degrees at group 12."""
-    link = Link(**{**case_list()[0].link.__dict__, "groups": 14})
-    chip_i, chip_q, _, descriptors = retuned_line(link, 12, np.radians(135))
+def correction_trace(link, group, theta):
+    """The correction window after a retune by theta at group, on a line of group + 2 groups."""
+    link = Link(**{**link.__dict__, "groups": group + 2})
+    chip_i, chip_q, _, descriptors = retuned_line(link, group, theta)
     _, traces = fm.run_line(chip_i, chip_q, fm.Registers(), descriptors=descriptors, trace=True)
     return traces[-1]
+
+
+def rotation_trace():
+    """The correction window of the workload channel after a turn of 135 degrees at group 12."""
+    return correction_trace(case_list()[0].link, 12, np.radians(135))
 
 
 def phasor_files():

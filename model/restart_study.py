@@ -136,8 +136,8 @@ PHASE_SUMS = (
     ("Z and H rounded by 6 bits, 11 x 11 bits", lambda z_re, z_im, h_re, h_im:
      fm.phase_measure(z_re, z_im, h_re, h_im, prm.PHASE_DROP, 11, 11)),
     ("Z to %d bits, H to %d bits (built)" % (prm.PHASE_Z_BITS, prm.PHASE_H_BITS), fm.phase_measure),
-    ("Z to %d bits, H to 4 bits" % prm.PHASE_Z_BITS, lambda z_re, z_im, h_re, h_im:
-     fm.phase_measure(z_re, z_im, h_re, h_im, prm.PHASE_DROP, prm.PHASE_Z_BITS, 4)),
+    ("Z to %d bits, H to 5 bits" % prm.PHASE_Z_BITS, lambda z_re, z_im, h_re, h_im:
+     fm.phase_measure(z_re, z_im, h_re, h_im, prm.PHASE_DROP, prm.PHASE_Z_BITS, 5)),
     ("Z to %d bits, H to its signs" % prm.PHASE_Z_BITS, sign_reference),
 )
 
@@ -178,6 +178,41 @@ def phase_error(count, level):
                                                          math.log2(min(magnitudes)), math.log2(max(magnitudes))))
 
 
+def single_path(levels):
+    print("Phase left after the correction on a single path at group %d, worst over delays 0 and 128, "
+          "channel phases 22.5 and 67.5 degrees and turns 0 and 90 degrees" % CONVERGED)
+    print("  %-40s %s" % ("chips rms a part", " ".join("%8d" % level for level in levels)))
+    worst_errors = [[0.0] * len(levels) for _ in PHASE_SUMS]
+    saturated = []
+    for column, level in enumerate(levels):
+        share = []
+        for delay, degrees, turn in single_path_cases():
+            last = single_path_window(delay, degrees, turn, level)
+            for index, (_, measure) in enumerate(PHASE_SUMS):
+                a_re, a_im = measure(last.z_re, last.z_im, last.h_old_re, last.h_old_im)
+                error = abs(wrap(math.atan2(a_im, a_re) - math.radians(turn)))
+                worst_errors[index][column] = max(worst_errors[index][column], error)
+            top = 1 << (prm.PHASE_DROP + 4)
+            share.append(np.mean((np.abs(last.h_old_re) >= top - 32) | (np.abs(last.h_old_im) >= top - 32)))
+        saturated.append(100 * max(share))
+    for index, (label, _) in enumerate(PHASE_SUMS):
+        print("  %-40s %s" % (label, " ".join("%7.2f°" % e for e in worst_errors[index])))
+    print("  %-40s %s" % ("bins with a 5-bit Hr saturated", " ".join("%7.0f%%" % v for v in saturated)))
+
+
+def single_path_cases():
+    return [(delay, degrees, turn) for delay in (0, 128) for degrees in (22.5, 67.5) for turn in (0, 90)]
+
+
+def single_path_window(delay, degrees, turn, level):
+    """The correction window after a retune at group 16, on one path with the workload's load."""
+    paths = ((delay, complex(np.exp(1j * math.radians(degrees)))),)
+    link = Link(groups=GROUPS, paths=paths, snr_db=WORKLOAD.link.snr_db, rx_rms=level, random_seed=300)
+    last = gen_cases.correction_trace(link, CONVERGED, math.radians(turn))
+    assert last.phase == fm.CORRECT
+    return last
+
+
 def skip_only(seeds):
     print("Window %d skipped, no retune" % CONVERGED)
     for seed in seeds:
@@ -215,6 +250,7 @@ def main():
     phase_error(20, 10)
     phase_error(20, 5)
     phase_error(20, 58)
+    single_path([8, 20, 32, 48, 58])
     skip_only([0, 1])
     print("%.0f s" % (time.time() - start))
     return 0

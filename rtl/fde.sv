@@ -563,10 +563,9 @@ module fde (
   logic [31:0] chest_a_wdata;
   logic chest_b_req;
   logic [8:0] chest_b_addr;
-  logic sweep_a_req;
-  logic [8:0] sweep_a_addr;
   logic sweep_b_req;
   logic [8:0] sweep_b_addr;
+  logic [31:0] sweep_h;
   logic [31:0] chest_a_rdata;
 
   fde_est u_est (
@@ -595,10 +594,9 @@ module fde (
     .chest_b_req  (chest_b_req),
     .chest_b_addr (chest_b_addr),
     .chest_b_rdata(chest_b_rdata),
-    .sweep_a_req  (sweep_a_req),
-    .sweep_a_addr (sweep_a_addr),
     .sweep_b_req  (sweep_b_req),
-    .sweep_b_addr (sweep_b_addr)
+    .sweep_b_addr (sweep_b_addr),
+    .sweep_h      (sweep_h)
   );
 
   fde_sram_1p_512x32 u_pilot_mem (
@@ -659,10 +657,7 @@ module fde (
     .noise         (noise),
     .sweep_b_req   (sweep_b_req),
     .sweep_b_addr  (sweep_b_addr),
-    .chest_b_rdata (chest_b_rdata),
-    .sweep_a_req   (sweep_a_req),
-    .sweep_a_addr  (sweep_a_addr),
-    .chest_a_rdata (chest_a_rdata),
+    .sweep_h       (sweep_h),
     .eq_weight_req (eq_weight_req),
     .eq_weight_addr(eq_weight_addr),
     .weight_req    (weight_req),

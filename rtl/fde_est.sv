@@ -4,10 +4,9 @@
 // and accumulate |Z - H|^2 for the noise power, which is updated after the
 // last bin. In a correction window H and N are held instead, the pass sums
 // Z * conj(H) at reduced width and the phasor unit turns that sum into the
-// unit phasor phi. A rotation pass then reads every H, turns it by phi on the
-// Z multiplier and writes it back before the window is done. The unit also
-// owns both channel-estimate ports and passes the weight sweep's reads
-// through them.
+// unit phasor phi. Every H that the weight sweep reads passes the Z multiplier,
+// turned by phi after a correction window and by 1 otherwise, and a correction
+// window's sweep also writes the turned H back through port A.
 module fde_est (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,7 +33,7 @@ module fde_est (
   output logic [31:0] pilot_wdata,
   input  logic [31:0] pilot_rdata,
 
-  // channel estimates, port A writes H and serves sweep reads
+  // channel estimates, port A writes H
   output logic        chest_a_req,
   output logic        chest_a_we,
   output logic [8:0]  chest_a_addr,
@@ -45,11 +44,10 @@ module fde_est (
   output logic [8:0]  chest_b_addr,
   input  logic [31:0] chest_b_rdata,
 
-  // weight sweep reads
-  input  logic        sweep_a_req,
-  input  logic [8:0]  sweep_a_addr,
+  // weight sweep reads, and H turned by phi for the sweep
   input  logic        sweep_b_req,
-  input  logic [8:0]  sweep_b_addr
+  input  logic [8:0]  sweep_b_addr,
+  output logic [31:0] sweep_h
 );
 
   localparam int Z_SHIFT = fde_pkg::Z_SHIFT;
@@ -57,6 +55,7 @@ module fde_est (
   localparam int Z_BITS = fde_pkg::PHASE_Z_BITS;
   localparam int H_BITS = fde_pkg::PHASE_H_BITS;
   localparam int SUM_BITS = fde_pkg::PHASE_SUM_BITS;
+  localparam logic [31:0] IDENTITY = {16'(1 << fde_pkg::PHI_SHIFT), 16'd0};
 
   // Flags that travel with each received bin
   typedef struct packed {
@@ -131,31 +130,15 @@ module fde_est (
   assign flags_in.second = rx_second;
   assign flags_in.correct = rx_correct;
 
-  // Rotation pass. The count runs on until the last turned H is written, six
-  // cycles after its read. Bit s - 1 of rotate_q is stage s of a read.
-  logic rotating;
-  logic [9:0] rotate_count;
-  logic rotate_read;
-  logic [5:0] rotate_q;
-  logic rotate_end;
-  logic phasor_done;
-
-  assign rotate_read = rotating && !rotate_count[9];
-  assign rotate_end = rotating && (rotate_count == 10'd517);
+  // Sweep reads, counted in stages from the request. Bit s - 1 is stage s.
+  logic [6:0] sweep_q;
+  logic [8:0] sweep_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rotating <= 1'b0;
-      rotate_count <= '0;
-      rotate_q <= '0;
+      sweep_q <= '0;
     end else begin
-      if (phasor_done) begin
-        rotating <= 1'b1;
-      end else if (rotate_end) begin
-        rotating <= 1'b0;
-      end
-      rotate_count <= rotating ? rotate_count + 10'd1 : 10'd0;
-      rotate_q <= {rotate_q[4:0], rotate_read};
+      sweep_q <= {sweep_q[5:0], sweep_b_req};
     end
   end
 
@@ -182,7 +165,7 @@ module fde_est (
       end
       y_q[1] <= fft_data;
       y_q[2] <= y_q[1];
-      y_q[3] <= rotate_q[2] ? chest_b_rdata : y_q[2];
+      y_q[3] <= sweep_q[2] ? chest_b_rdata : y_q[2];
     end
   end
 
@@ -190,18 +173,21 @@ module fde_est (
   logic rx_read;
 
   assign rx_read = flags_q[2].valid;
-  assign chest_b_req = rx_read || rotate_read || sweep_b_req;
-  assign chest_b_addr = rx_read ? tag_q[2] : rotate_read ? rotate_count[8:0] : sweep_b_addr;
+  assign chest_b_req = rx_read || sweep_b_req;
+  assign chest_b_addr = rx_read ? tag_q[2] : sweep_b_addr;
 
-  // Y * conj(P), with the rounding bias of Z. In the rotation pass the same
-  // multiplier forms H * phi from the phasor unit's conj(phi).
+  // Y * conj(P), with the rounding bias of Z. In the sweep the same
+  // multiplier forms H * phi from the phasor unit's conj(phi), or H * 1.
+  logic correcting;
   logic signed [fde_pkg::PHI_SHIFT+1:0] conj_re;
   logic signed [fde_pkg::PHI_SHIFT+1:0] conj_im;
+  logic [31:0] turn;
   logic [31:0] factor;
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
 
-  assign factor = rotate_q[3] ? {16'(conj_re), 16'(conj_im)} : pilot_rdata;
+  assign turn = correcting ? {16'(conj_re), 16'(conj_im)} : IDENTITY;
+  assign factor = sweep_q[3] ? turn : pilot_rdata;
 
   fde_cmul #(.WIDTH(16), .CONJUGATE(1'b1), .ROUND_SHIFT(Z_SHIFT)) u_correlate (
     .clk  (clk),
@@ -259,19 +245,28 @@ module fde_est (
     end
   end
 
-  // H written back by the filter, or turned by the rotation pass
-  logic correcting;
+  // H turned for the sweep, and written back after a correction window
   logic rotate_write;
   logic rx_write;
-  logic [8:0] rotate_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_h <= '0;
+      sweep_addr <= '0;
+    end else begin
+      sweep_h <= {z_re, z_im};
+      if (sweep_q[6]) begin
+        sweep_addr <= sweep_addr + 9'd1;
+      end
+    end
+  end
 
   assign rx_write = flags_q[7].valid && !flags_q[7].correct;
-  assign rotate_write = rotate_q[5];
-  assign rotate_addr = rotate_count[8:0] - 9'd6;
-  assign chest_a_req = rx_write || rotate_write || sweep_a_req;
-  assign chest_a_we = rx_write || rotate_write;
-  assign chest_a_addr = rx_write ? tag_q[7] : rotate_write ? rotate_addr : sweep_a_addr;
-  assign chest_a_wdata = rx_write ? h_new : {z_re, z_im};
+  assign rotate_write = sweep_q[6] && correcting;
+  assign chest_a_req = rx_write || rotate_write;
+  assign chest_a_we = chest_a_req;
+  assign chest_a_addr = rx_write ? tag_q[7] : sweep_addr;
+  assign chest_a_wdata = rx_write ? h_new : sweep_h;
 
   // phase sum A = Zr * conj(Hr), Zr and Hr rounded and saturated, summed in
   // the phasor unit
@@ -283,6 +278,7 @@ module fde_est (
   logic signed [Z_BITS+H_BITS:0] phase_im;
   logic phase_add;
   logic sum_ready;
+  logic phasor_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -414,13 +410,13 @@ module fde_est (
   assign noise_step = 34'(noise_diff) + ((34'sd1 <<< noise_shift) >>> 1);
   assign noise_update = update_noise && !correcting;
 
-  // a correction window holds N and is done after its rotation pass
+  // a correction window holds N and is done once phi is known
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       noise <= '0;
       rx_done <= 1'b0;
     end else begin
-      rx_done <= noise_update || rotate_end;
+      rx_done <= noise_update || phasor_done;
       if (noise_update) begin
         if (update_restart) begin
           noise <= noise_init;
@@ -431,11 +427,10 @@ module fde_est (
     end
   end
 
-  // the sweep never overlaps a received pass or a rotation pass
+  // the sweep never overlaps a received pass
   /* verilator lint_off SYNCASYNCNET */
-  no_sweep_read_b: assert property (@(posedge clk) disable iff (!rst_n) !((rx_read || rotate_read) && sweep_b_req));
-  no_sweep_read_a: assert property (@(posedge clk) disable iff (!rst_n) !((rx_write || rotate_write) && sweep_a_req));
-  no_rotate_in_rx: assert property (@(posedge clk) disable iff (!rst_n) !(rotating && flags_q[1].valid));
+  no_sweep_read_b: assert property (@(posedge clk) disable iff (!rst_n) !(rx_read && sweep_b_req));
+  no_sweep_write_a: assert property (@(posedge clk) disable iff (!rst_n) !(rx_write && sweep_q[6]));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

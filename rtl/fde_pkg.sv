@@ -27,12 +27,12 @@ package fde_pkg;
   // phase correction after a chip restart
   localparam int PHASE_DROP = 6;
   localparam int PHASE_Z_BITS = 8;
-  localparam int PHASE_H_BITS = 5;
-  localparam int PHASE_SUM_BITS = 23;
+  localparam int PHASE_H_BITS = 8;
+  localparam int PHASE_SUM_BITS = 26;
   localparam int PHI_SHIFT = 11;
   localparam int CORDIC_STEPS = 12;
   localparam int CORDIC_GUARD = 3;
-  localparam int CORDIC_BITS = 24;
+  localparam int CORDIC_BITS = 27;
   // round(2**(PHI_SHIFT + CORDIC_GUARD) / K), K the gain of the CORDIC's steps
   localparam int CORDIC_START = 9949;
 

@@ -1,9 +1,10 @@
 // MMSE weight sweep, W = conj(H) / (|H|^2 + N) for every bin.
 // On sweep_start we read H[0..511] one bin a cycle through channel-estimate
-// port B, normalize the denominator to a 16-bit mantissa and exponent and take
-// the exact reciprocal of the mantissa. H is read again through port A, idle
-// during a sweep, just in time to be scaled by the reciprocal. The weight
-// memory port is driven from here, with the equalizer's reads passed through.
+// port B. The estimator turns each H by phi (by 1 outside a correction
+// window) and hands it back seven cycles after the read. We normalize the
+// denominator to a 16-bit mantissa and exponent, take the exact reciprocal of
+// the mantissa and scale a delayed copy of H by it. The weight memory port is
+// driven from here, with the equalizer's reads passed through.
 module fde_weight (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,13 +14,10 @@ module fde_weight (
   output logic        sweep_done,
   input  logic [31:0] noise,
 
-  // channel-estimate reads, port B for the denominator, port A for the scaling
+  // channel-estimate reads through port B, returned turned by phi
   output logic        sweep_b_req,
   output logic [8:0]  sweep_b_addr,
-  input  logic [31:0] chest_b_rdata,
-  output logic        sweep_a_req,
-  output logic [8:0]  sweep_a_addr,
-  input  logic [31:0] chest_a_rdata,
+  input  logic [31:0] sweep_h,
 
   // equalizer reads
   input  logic        eq_weight_req,
@@ -38,7 +36,7 @@ module fde_weight (
   localparam int RECIP_LATENCY = 16 / RECIP_STEPS;
 
   // Stage numbers count cycles from the read request (stage 0)
-  localparam int STAGE_DATA = 3;
+  localparam int STAGE_DATA = 7;
   localparam int STAGE_MANT = STAGE_DATA + 3;
   localparam int STAGE_RECIP = STAGE_MANT + RECIP_LATENCY;
   localparam int STAGE_WRITE = STAGE_RECIP + 2;
@@ -84,21 +82,21 @@ module fde_weight (
     end
   end
 
-  // second read of H, timed to meet the reciprocal
-  logic [8:0] reread_addr;
+  // H kept until the reciprocal is ready
+  logic [31:0] h_delay [0:STAGE_RECIP-STAGE_DATA-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reread_addr <= '0;
-    end else if (sweep_start) begin
-      reread_addr <= '0;
-    end else if (valid_q[STAGE_RECIP-STAGE_DATA-1]) begin
-      reread_addr <= reread_addr + 9'd1;
+      for (int stage = 0; stage < STAGE_RECIP - STAGE_DATA; stage++) begin
+        h_delay[stage] <= '0;
+      end
+    end else begin
+      h_delay[0] <= sweep_h;
+      for (int stage = 1; stage < STAGE_RECIP - STAGE_DATA; stage++) begin
+        h_delay[stage] <= h_delay[stage-1];
+      end
     end
   end
-
-  assign sweep_a_req = valid_q[STAGE_RECIP-STAGE_DATA-1];
-  assign sweep_a_addr = reread_addr;
 
   // den = |H|^2 + (N >> NOISE_SHIFT), with 0 taken as 1. With a shift of at
   // least 1 the sum stays below 2**32.
@@ -109,8 +107,8 @@ module fde_weight (
   logic [31:0] den_sum;
   logic [31:0] den;
 
-  assign h_re = chest_b_rdata[31:16];
-  assign h_im = chest_b_rdata[15:0];
+  assign h_re = sweep_h[31:16];
+  assign h_im = sweep_h[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,8 +181,8 @@ module fde_weight (
   logic signed [35:0] scaled_im;
   logic [31:0] weight;
 
-  assign scale_re = chest_a_rdata[31:16];
-  assign scale_im = chest_a_rdata[15:0];
+  assign scale_re = h_delay[STAGE_RECIP-STAGE_DATA-1][31:16];
+  assign scale_im = h_delay[STAGE_RECIP-STAGE_DATA-1][15:0];
   assign recip_signed = {1'b0, recip};
 
   always_ff @(posedge clk or negedge rst_n) begin

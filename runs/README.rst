@@ -167,10 +167,19 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - not routed
      - not routed
      - 1,847,550 placed
+   * - synth-r5
+     - phase turn back in the weight sweep, 8-bit ``Hr``
+     - synthesis
+     - 0.01 by the synthesis estimate
+     - not reported
+     - not run
+     - not run
+     - not run
+     - 1,688,962 synthesized
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
 (real-3 to real-5), ``sram_leads.rst`` (dev-3), ``ir_crossings.rst`` (ir-1),
-``real_6.rst`` (real-6), ``abstract.rst`` (views-1) and ``phase_area.rst``
-(area-1). The layout picture ``doc/layout.png`` was made from the final DEF
+``real_6.rst`` (real-6), ``abstract.rst`` (views-1), ``phase_area.rst``
+(area-1) and ``phase_sweep.rst`` (synth-r5). The layout picture ``doc/layout.png`` was made from the final DEF
 of real-6 (``make picture``).

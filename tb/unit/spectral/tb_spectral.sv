@@ -29,7 +29,7 @@ module tb_spectral;
   logic pilot_req, pilot_we; logic [8:0] pilot_addr; logic [31:0] pilot_wdata, pilot_rdata;
   logic chest_a_req, chest_a_we; logic [8:0] chest_a_addr; logic [31:0] chest_a_wdata, chest_a_rdata;
   logic chest_b_req; logic [8:0] chest_b_addr; logic [31:0] chest_b_rdata;
-  logic sweep_a_req, sweep_b_req; logic [8:0] sweep_a_addr, sweep_b_addr;
+  logic sweep_b_req; logic [8:0] sweep_b_addr; logic [31:0] sweep_h;
   logic eq_weight_req; logic [8:0] eq_weight_addr;
   logic weight_req, weight_we; logic [8:0] weight_addr; logic [31:0] weight_wdata, weight_rdata;
   logic eqw_req, eqw_is_rx; logic [8:0] eqw_addr; logic [31:0] eqw_wdata, eqw_wmask;
@@ -41,13 +41,12 @@ module tb_spectral;
     .pilot_req, .pilot_we, .pilot_addr, .pilot_wdata, .pilot_rdata,
     .chest_a_req, .chest_a_we, .chest_a_addr, .chest_a_wdata,
     .chest_b_req, .chest_b_addr, .chest_b_rdata,
-    .sweep_a_req, .sweep_a_addr, .sweep_b_req, .sweep_b_addr);
+    .sweep_b_req, .sweep_b_addr, .sweep_h);
 
   fde_weight u_weight (
     .clk(gclk), .rst_n,
     .sweep_start, .sweep_done, .noise(sweep_noise),
-    .sweep_b_req, .sweep_b_addr, .chest_b_rdata,
-    .sweep_a_req, .sweep_a_addr, .chest_a_rdata,
+    .sweep_b_req, .sweep_b_addr, .sweep_h,
     .eq_weight_req, .eq_weight_addr,
     .weight_req, .weight_we, .weight_addr, .weight_wdata);
 
@@ -149,8 +148,8 @@ module tb_spectral;
       z_checks++;
       if (z !== expect_z[u_est.tag_q[5]]) fail($sformatf("Z bin %0d: %08x, expected %08x", u_est.tag_q[5], z, expect_z[u_est.tag_q[5]]));
     end
-    if (chest_a_req && !chest_a_we && !check_weight && !check_w) fail("port A read outside a sweep");
-    if ((check_weight || check_w) && chest_a_req && chest_a_we) fail("H written in a sweep");
+    if (chest_a_req && !chest_a_we) fail("port A read");
+    if (check_weight && chest_a_req && chest_a_we) fail("H written in the sweep of an ordinary window");
     if (check_turned && chest_a_req && chest_a_we) begin
       if (chest_a_addr != 9'(turned_writes)) fail($sformatf("turned H write %0d at address %0d", turned_writes, chest_a_addr));
       if (chest_a_wdata !== expect_turned[chest_a_addr])
@@ -166,9 +165,10 @@ module tb_spectral;
       if ($isunknown(chest_a_wdata)) fail("unknown H write");
       if (chest_a_wdata !== expect_h[chest_a_addr]) fail($sformatf("H bin %0d: %08x, expected %08x", chest_a_addr, chest_a_wdata, expect_h[chest_a_addr]));
     end
-    if ((check_weight || check_w) && weight_req && weight_we) begin
+    if (weight_req && weight_we) begin
       if (weight_addr != 9'(w_writes)) fail($sformatf("weight write %0d at address %0d", w_writes, weight_addr));
-      if (weight_wdata !== expect_w[weight_addr]) fail($sformatf("W bin %0d: %08x, expected %08x", weight_addr, weight_wdata, expect_w[weight_addr]));
+      if ((check_weight || check_w) && weight_wdata !== expect_w[weight_addr])
+        fail($sformatf("W bin %0d: %08x, expected %08x", weight_addr, weight_wdata, expect_w[weight_addr]));
       w_writes++;
     end
     if (eqw_req && $isunknown({eqw_is_rx, eqw_addr, eqw_wmask})) fail("unknown equalizer request");
@@ -336,9 +336,9 @@ module tb_spectral;
     if (w_writes != 512) fail($sformatf("%0d weight writes", w_writes));
   endtask
 
-  // Correction window: H and N held, the phase sum and phi, then the
-  // rotation pass writes the turned H before rx_done, and the sweep forms the
-  // weights from it
+  // Correction window: H and N held and no H written in the pass, then the
+  // phase sum and phi. Its sweep writes every turned H and forms the weights
+  // from it.
   task automatic test_correction();
     logic [8:0] tags [512];
     logic [31:0] ys [512], ps [512];
@@ -367,35 +367,36 @@ module tb_spectral;
     h_sample_cycle.delete();
     for (int i = 0; i < 512; i++) load_chest(int'(tags[i]), correct_in[i][31:0]);
 
-    // every write of the window must be a turned H, in bin order
     rx_correct <= 1;
     send(1, tags, ps);
     turned_writes = 0;
     check_turned = 1;
     send(2, tags, ys);
     wait_pulse(rx_done, "rx_done");
-    check_turned = 0;
     rx_correct <= 0;
     sample_cycle.delete();
     h_sample_cycle.delete();
-    if (turned_writes != 512) fail($sformatf("%0d turned H writes before rx_done", turned_writes));
+    if (turned_writes != 0) fail($sformatf("%0d H writes in the correction window's pass", turned_writes));
     if (noise !== n_held) fail($sformatf("noise %08x changed in a correction window, held %08x", noise, n_held));
     if (sum_re !== a_re || sum_im !== a_im)
       fail($sformatf("phase sum (%06x, %06x), expected (%06x, %06x)", sum_re, sum_im, a_re, a_im));
     if ({16'(u_est.conj_re), 16'(-u_est.conj_im)} !== phi)
       fail($sformatf("phi %04x %04x, expected %08x", 16'(u_est.conj_re), 16'(-u_est.conj_im), phi));
 
+    // every write of the sweep must be a turned H, in bin order
     sweep_noise <= noise;
     check_w = 1;
     run_sweep();
     check_w = 0;
+    check_turned = 0;
+    if (turned_writes != 512) fail($sformatf("%0d turned H writes in the sweep", turned_writes));
     $display("correction: phase sum (%0d, %0d), phi (%0d, %0d), %0d turned H and %0d weights written, errors %0d",
              $signed(a_re), $signed(a_im), $signed(phi[31:16]), $signed(phi[15:0]), turned_writes, w_writes, errors);
   endtask
 
   // Rotation vectors: each run of 512 bins with its own phi, set in the
-  // phasor unit's registers as conj(phi), and the unit's done raised as if it
-  // had finished
+  // phasor unit's registers as conj(phi) after a correction window, and one
+  // sweep a run
   task automatic test_rotation();
     for (int run = 0; run < 6; run++) begin
       logic [31:0] phi;
@@ -411,13 +412,16 @@ module tb_spectral;
       u_est.u_phasor.zero = 1'b0;
       u_est.u_phasor.x = fde_pkg::CORDIC_BITS'($signed(phi[31:16])) <<< fde_pkg::CORDIC_GUARD;
       u_est.u_phasor.y = -(fde_pkg::CORDIC_BITS'($signed(phi[15:0])) <<< fde_pkg::CORDIC_GUARD);
-      u_est.u_phasor.done = 1'b1;
+      u_est.correcting = 1'b1;
       turned_writes = 0;
       check_turned = 1;
-      wait_pulse(rx_done, "rx_done");
+      run_sweep();
       check_turned = 0;
       if (turned_writes != 512) fail($sformatf("run %0d: %0d turned H writes", run, turned_writes));
     end
+    @(posedge gclk);
+    #1;
+    u_est.correcting = 1'b0;
     $display("rotation: 6 runs of 512 bins, errors %0d", errors);
   endtask
 
@@ -541,7 +545,7 @@ module tb_spectral;
     repeat (3) @(posedge clk);
     #1 rst_n = 1;
     repeat (3) @(posedge gclk);
-    if ($isunknown({rx_done, sweep_done, eqw_req, pilot_req, chest_a_req, chest_b_req, weight_req, sweep_a_req, sweep_b_req,
+    if ($isunknown({rx_done, sweep_done, eqw_req, pilot_req, chest_a_req, chest_b_req, weight_req, sweep_b_req,
                     eq_weight_req, noise}))
       fail("unknown control output after reset");
     if ($value$plusargs("hazard=%d", which)) begin
