@@ -346,7 +346,11 @@ Windows after a restart
 
 The window that spans a chip restart is dropped and counted. After a chip
 restart the first complete window is a correction window whose symbols may be
-wrong, and the second is good.
+wrong, and the second is good. This holds when the front end comes back on
+the same carrier with any phase. After a retune to another carrier the paths
+change too, and the reference model finds the windows good again only 2 to
+10 windows after the restart (median 5). That case misses the requirement of
+good symbols within two blocks and is listed as open.
 
 After a core reset (por_n, the core soft reset or BIST) the estimator starts
 again, and the symbols of the first processed window are zeros. The channel
