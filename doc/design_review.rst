@@ -208,10 +208,12 @@ test or run that covers it. Bench runs are named as in the test plan.
      - None needed. The core writes nothing into the FIFO from seeing the
        read side's run flag low until it has seen it high for two cycles,
        which is after the load, and then starts at a window's first symbol.
-     - Reset sweep run: 19 symbol-clock releases against the first write of
-       a window, writes from 3 cycles before to 15 after the release. Windows
-       discarded whole up to 10, delivered whole from 14, none skipped or
-       sent twice.
+     - Reset sweep run: 20 symbol-clock releases put the first write of a
+       window at every core-cycle offset from 0 to 19 after the release,
+       taken at the ports, across the pointer load (between 7 and 8) and the
+       return to delivery (between 13 and 14). Windows discarded whole up to
+       13, delivered whole from 14, none skipped or sent twice. A missed
+       offset fails the run.
    * - R2-6
      - serious
      - A retune during a core stop with two windows buffered could drop a
@@ -452,7 +454,8 @@ test or run that covers it. Bench runs are named as in the test plan.
        interval stays about 1,780 in every case.
      - Estimator unit bench (no H written in the pass, H' written for all 512
        bins by the sweep, weights equal to the model, 34 cycles from the
-       last bin to done); workload and stop/restart runs.
+       last bin to done); backpressure run (FIGURE correction_block_cycles
+       1,755 with the next window waiting, 2,125 and failing before the fix).
    * - R5-3
      - minor
      - The phasor's stated accuracy of 0.06 degrees fails, for example at

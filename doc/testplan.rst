@@ -172,8 +172,9 @@ Runs
        read; the AXI soft reset started in each cycle of a read of the
        register it clears (old value before, reset value after, never
        accepted inside); the symbol soft reset started at six successive
-       clk_sym cycles of a window's transfer; the symbol clock's release swept
-       against the core's first write of a window (see `Directed cases`_)
+       clk_sym cycles of a window's transfer; the symbol clock's release
+       placed so that the core's first write of a window falls at every
+       core-cycle offset from 0 to 19 after it (see `Directed cases`_)
      - DR-09, R2-5
      - Resets
    * - ``+test=registers``
@@ -198,8 +199,10 @@ Runs
        cycles in a window (at least 32 symbols back to back after each);
        every symbol equal to the model; counters as in the workload; then a
        retune in a core stop at three places around two buffered windows,
-       judged by hard decisions (see `Directed cases`_)
-     - DR-14, R2-6
+       judged by hard decisions, and the last retune's correction window with
+       the next window waiting behind it, at most 2,000 cycles between their
+       received passes (see `Directed cases`_)
+     - DR-14, R2-6, R5-2
      - Function (symbol FIFO); Clocks and modes
    * - ``+test=bist``
      - BIST entered after the first window, with chips still arriving on a
@@ -252,7 +255,7 @@ because a selected macro leaves its own port at once while the core stops a
 few cycles later.
 
 Each run has a watchdog of 1 ms of simulated time, and every handshake the
-testbench waits on has its own limit. The eleven runs take about 8 s in
+testbench waits on has its own limit. The eleven runs take 9 to 10 s in
 Verilator together.
 
 A few plusargs exist for diagnosis only and are never in ``design.json``:
@@ -346,36 +349,75 @@ Symbol-domain release (R2-5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At the end of the reset sweep run the symbol clock is stopped for 400 ns
-before each of 19 successive windows, and comes back so that the window's
-first symbol write falls 1 core cycle before to 17 after the release, one
-core cycle further each time. The release is taken as the 5th clk_sym edge
-after the clock returns, and the write as the window's last chip plus the
-shortest chip-to-port delay of three earlier windows, less two clk_sym
-cycles. The FIFO is empty at each stop, so each window must be delivered
-whole or discarded whole (``SYMBOLS_DISCARDED`` up by exactly 48), and a
-window may never be discarded after one with an earlier write was delivered.
+before each of 20 successive windows, and comes back so that the core's first
+symbol write of the window falls at a chosen core-cycle offset from the
+symbol domain's release. Offset ``k`` means that the write is the ``k``-th
+rising clk_core edge after the last one before the release. The release
+comes a quarter of a core cycle after that edge, so a write at offset 0 lies
+just before the release and one at offset 1 just after it. Every offset from
+0 to 19 must be reached. The span holds the read side's pointer load (the 3rd
+clk_sym edge after the release, 7.5 core cycles, between offsets 7 and 8) and
+the core's return to delivery (between offsets 13 and 14), with seven cycles
+before the load and six after the return.
 
-A look inside the RTL during development (not part of the testbench) showed
-the read side's pointer load 7 to 8 core cycles after the release (its third
-clk_sym edge) and the core's trust in the read side again at 13. The writes
-landed 1 to 4 cycles before the intended offsets, so the 19 windows met the
-release at offsets from -3 to 15 cycles, which covers the load and the
-return of delivery but not each single cycle.
+Both ends of an offset are taken from the ports:
+
+* The release follows the specification's rule for a returning clock. The
+  monitor sees the clock at the 4th clk_axi edge after its first edge (3 to 4
+  cycles), and the domain leaves reset at the 2nd clk_sym edge after that. We
+  bring the clock back a quarter of a core cycle after a clk_core edge that
+  falls between two clk_axi edges. The release is then always the 5th
+  clk_sym edge, and no edge of the rule lies within 1 ns of another.
+* For this run the front end's clock is set so that a group lasts exactly
+  2,813 core cycles (61.044 ns a chip instead of 61.035 ns). The first write
+  of every window then lies the same number of core cycles after its last
+  chip. Because 2,813 is odd, successive windows fall on alternate phases of
+  clk_axi, so the sweep can reach odd and even offsets with the rule above.
+* That number is read at the symbol port. A symbol shows at the third clk_sym
+  edge after the first edge that follows its write (two synchronizer stages
+  and the output register), so each delivered window bounds its write to one
+  clk_sym cycle. The delivered steps see the symbol clock at five phases
+  against clk_core and leave one core cycle: the 2,163rd core edge after the
+  last chip. The windows delivered before the sweep only plan its first
+  steps.
+
+The sweep runs from the top of the span down. Each window is aimed at the
+highest offset not yet reached that its phase of clk_axi allows, until every
+offset is reached or the case has no window left. Each window must then be
+delivered whole (placed, with ``SYMBOLS_DISCARDED`` unchanged) or discarded
+whole (``SYMBOLS_DISCARDED`` up by exactly 48). No window may be discarded at
+a higher offset than a delivered one. A window written up to two core cycles
+after the earliest run flag of the read side (the 4th clk_sym edge after the
+release) must be discarded, and one written six cycles after the latest (the
+5th edge) must be delivered. The log lists every step and the offsets
+reached.
 
 .. list-table::
    :header-rows: 1
 
-   * - Write after the release
+   * - Offset
      - Windows
      - Outcome
-   * - -3 to 10 core cycles
-     - 3 to 18 (16 windows)
+   * - 0 to 13
+     - 8 to 21 (14 windows)
      - discarded whole, 48 symbols each
-   * - 14 and 15 core cycles
-     - 19 to 21
-     - delivered whole, placed and good
+   * - 14 to 19
+     - 2 to 7 (6 windows)
+     - delivered whole
 
-No symbol was skipped or sent twice.
+No symbol was skipped or sent twice, and the window accounting at the end of
+the run passed. A copy of the testbench outside the repository printed the
+RTL's own release, pointer load, run flag and first write at every step. The
+write came 0.25 core cycles before the offset at every step, the load 7.5 and
+the run flag 10 core cycles after the release, and the core trusted the read
+side from offset 14, so the offsets taken at the ports are exact.
+
+The sweep was seen to fail on two faulty inputs. With the case's line cut to
+22 groups, 18 windows reached offsets 2 to 19 and the run failed with
+offsets 0 and 1 not reached. With a copy of the symbol FIFO whose read side
+raises its run flag together with the pointer load, the windows at offsets 11
+and 12 were delivered and the run failed on both, since they were written
+before the core can trust the read side.
 
 Retune in a stop with two windows buffered (R2-6)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -415,6 +457,43 @@ show exactly one more dropped window and no skipped one.
 
 The core processed every window that came in one chip-domain run, dropped
 only the one spanning the retune and never delivered it.
+
+Correction window with the next window waiting (R5-2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirement of one block per 2,000 core cycles must also hold when the
+window that waits is the one after a correction window. The backpressure run checks it after its last
+retune case, whose correction window is line window 24. The core is asked to
+stop 800 cycles before that window is complete and released 1,500 cycles after its
+last chip. Window 25 is then complete about 1,300 cycles after the correction
+window's received pass started, before that window's weight sweep can end, so
+the start of window 25 is paced by the core.
+
+The start of each received pass is taken at the port as in the workload run's
+``block_cycles``: the window's first symbol less the shortest delay from last
+chip to first symbol at line rate, measured at the start of the same run. The
+two windows must come out in order after the release, window 25's last chip
+must come at least 20 cycles before its pass started, and the two starts must
+be at most 2,000 cycles apart. The run prints the spacing as ``FIGURE
+correction_block_cycles``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Received passes of windows 24 and 25
+     - Spacing
+   * - rotation pass ahead of the sweep (commit 606ce48)
+     - cycles 72,010 and 74,135
+     - 2,125, fails
+   * - turn inside the sweep (commit b90b556)
+     - 1,755 apart
+     - 1,755, passes
+
+The check was seen to fail with the rotation pass ahead of the weight sweep,
+where a copy of the testbench outside the repository also showed the
+scheduler starting the two passes 2,124 cycles apart. With the turn inside the
+sweep the spacing is 1,755 cycles, the same as the workload's ``block_cycles``.
 
 Crossing assertions
 -------------------

@@ -56,6 +56,13 @@ module fde_tb;
   localparam int GROUP_CHIPS = 384;
   localparam int LOSSLESS_HOLD = 3400;
 
+  // first rising edge of clk_core and clk_axi
+  localparam real CORE_START_NS = 3.0;
+
+  // group length of a line locked to clk_core, odd so that groups alternate between the two
+  // phases of clk_axi (61.044 ns a chip)
+  localparam int LOCKED_GROUP_CYCLES = 2813;
+
   // window bookkeeping: symbols of a window are judged this many core cycles after its last chip
   localparam longint unsigned DEADLINE = 6000;
   localparam longint unsigned LOOK_BACK = 4000;
@@ -256,7 +263,7 @@ module fde_tb;
     core_cycle = 0;
     axi_cycle = 0;
     axi_rise = 1;
-    #(3.0);
+    #(CORE_START_NS);
     forever begin
       clk_core = 1;
       clk_axi = axi_rise;
@@ -1510,6 +1517,9 @@ module fde_tb;
       wait_cycles(2 * SOFT_RESET_MIN_AXI + 4);
     end
 
+    // the release sweep at the end needs every group to last the same number of core cycles
+    u_line.lock_groups(real'(LOCKED_GROUP_CYCLES) * core_period_ns);
+
     // symbol soft reset started at each clk_sym cycle of a window's transfer
     start_traffic();
     for (int step = 0; step < 6; step++) begin
@@ -1530,75 +1540,295 @@ module fde_tb;
   endtask
 
   // Symbols written just after a symbol-domain release. The symbol clock returns so that the
-  // core's first symbol write of a window falls in each core cycle from just before the
-  // release, through the read side's pointer load, to past the point where the core
-  // delivers again. Each window must be delivered whole or discarded whole, and a later
-  // write may never fare worse than an earlier one.
-  localparam real SYMBOL_RELEASE_NS = 4 * 20.833 + 0.2;
-  localparam real PORT_LATENCY_NS = 2 * 20.833;
-  localparam int SWEEP_STEPS = 19;
-  localparam int SWEEP_FIRST = -1;
+  // core's first symbol write of a window falls in every core cycle of a span around the read
+  // side's pointer load and the core's return to delivery. Each window must be delivered
+  // whole or discarded whole, and a later write may never fare worse than an earlier one.
+  //
+  // The line is locked to clk_core with an odd number of core cycles a group, so the first
+  // write of every window lies the same number of core cycles after its last chip, and
+  // successive windows fall on alternate phases of clk_axi. That number is read off the
+  // symbol port, where a symbol shows at the third clk_sym edge after the first edge that
+  // follows its write (two synchronizer stages and the output register). Delivered windows
+  // seen at different phases of the symbol clock narrow it to one core cycle.
+  localparam int RELEASE_FIRST = 0;
+  localparam int RELEASE_LAST = 19;
+  localparam int RELEASE_OFFSETS = RELEASE_LAST - RELEASE_FIRST + 1;
+  localparam real SYMBOL_PERIOD_NS = 20.833;
+  localparam real SYMBOL_SAMPLE_LEAD_NS = 0.2;
+  localparam real SYMBOL_OFF_NS = 400.0;
+  localparam real EDGE_GUARD_NS = 0.02;
+  localparam real EDGE_MARGIN_NS = 1.0;
+  localparam int MAX_SWEEP_STEPS = 64;
+
+  // The read side loads its pointer after two clk_sym cycles and raises its run flag two
+  // cycles later, which we take as the 4th or 5th clk_sym edge after the release. The core
+  // sees the flag through a synchronizer and trusts it two cycles later, so a write up to two
+  // core cycles after the earliest flag must be discarded, and one six cycles after the
+  // latest flag delivered.
+  localparam real TRUST_EARLIEST_SYMBOL_CYCLES = 4.0;
+  localparam real TRUST_EARLIEST_CORE_CYCLES = 2.0;
+  localparam real TRUST_LATEST_SYMBOL_CYCLES = 5.0;
+  localparam real TRUST_LATEST_CORE_CYCLES = 6.0;
+
+  // the first core cycle is at CORE_START_NS and cycle k at k - 1 periods after it
+  function automatic real core_edge_time(input longint cycle);
+    return CORE_START_NS + real'(cycle - 1) * core_period_ns;
+  endfunction
+
+  // first core cycle strictly after a time
+  function automatic longint core_edge_after(input real time_ns);
+    return longint'($floor((time_ns - CORE_START_NS) / core_period_ns + 1.0e-9)) + 2;
+  endfunction
+
+  // Release of the symbol domain after its clock returns with its first edge at first_edge:
+  // the monitor sees the clock at the 4th clk_axi edge after that edge (3 to 4 cycles), and
+  // the domain leaves reset at the 2nd clk_sym edge after that. clk_axi rises with the odd
+  // core cycles. Returns 0 when an edge lies too close to another for the rule to be sure.
+  function automatic bit symbol_release(input real first_edge, output real release_time);
+    longint axi_cycle_seen;
+    real seen;
+    int edge_number;
+    axi_cycle_seen = core_edge_after(first_edge);
+    if (axi_cycle_seen % 2 == 0)
+      axi_cycle_seen++;
+    axi_cycle_seen += 6;
+    seen = core_edge_time(axi_cycle_seen);
+    edge_number = int'($floor((seen - first_edge) / SYMBOL_PERIOD_NS)) + 1;
+    release_time = first_edge + real'(edge_number + 1) * SYMBOL_PERIOD_NS;
+    if (first_edge - core_edge_time(axi_cycle_seen - 8) < EDGE_MARGIN_NS ||
+        core_edge_time(axi_cycle_seen - 6) - first_edge < EDGE_MARGIN_NS)
+      return 0;
+    if (first_edge + real'(edge_number) * SYMBOL_PERIOD_NS - seen < EDGE_MARGIN_NS ||
+        seen - (first_edge + real'(edge_number - 1) * SYMBOL_PERIOD_NS) < EDGE_MARGIN_NS)
+      return 0;
+    return 1;
+  endfunction
+
+  // Core cycles after the last chip's next core edge in which the first write of a window
+  // can lie, from the time its first symbol was sampled at the port
+  task automatic write_from_port(input realtime last_chip, input realtime first_symbol, output longint low,
+                                 output longint high);
+    real first_edge_after;
+    longint base;
+    first_edge_after = first_symbol + SYMBOL_SAMPLE_LEAD_NS - 3.0 * SYMBOL_PERIOD_NS;
+    base = core_edge_after(last_chip);
+    low = core_edge_after(first_edge_after - SYMBOL_PERIOD_NS - EDGE_GUARD_NS - 0.001) - base;
+    high = core_edge_after(first_edge_after + EDGE_GUARD_NS) - 1 - base;
+  endtask
+
+  // A return of the symbol clock that puts the release the given number of core cycles before
+  // the write. The first edge comes a quarter of a core cycle after a core edge that falls
+  // between two clk_axi edges, which keeps every edge of the rule clear of the others.
+  function automatic bit plan_restart(input longint write, input int offset, output real first_edge,
+                                      output real release_time);
+    for (longint cycle = write - offset - 14; cycle <= write - offset - 6; cycle++) begin
+      if (cycle % 2 != 0)
+        continue;
+      first_edge = core_edge_time(cycle) + $floor(250.0 * core_period_ns + 0.5) / 1000.0;
+      if (symbol_release(first_edge, release_time) && core_edge_after(release_time) - 1 == write - offset)
+        return 1;
+    end
+    return 0;
+  endfunction
 
   task automatic symbol_release_sweep();
-    realtime write_delay;
-    realtime write_time;
-    longint unsigned stop_cycle;
+    longint plan_low;
+    longint plan_high;
+    longint write_low;
+    longint write_high;
+    longint write;
+    longint base;
+    longint release_cycle;
+    longint low;
+    longint high;
+    real release_time;
+    real first_edge;
+    real off_time;
+    real trust_earliest;
+    real trust_latest;
     logic [31:0] discarded_before;
     logic [31:0] discarded_after;
     int bursts_before;
     int group;
-    int delivered [SWEEP_STEPS];
-    bit seen_delivered;
+    int last_group;
+    int steps;
+    int target;
+    int missed;
+    bit found;
+    string text;
+    int step_group [MAX_SWEEP_STEPS];
+    longint step_base [MAX_SWEEP_STEPS];
+    longint step_release [MAX_SWEEP_STEPS];
+    realtime step_release_time [MAX_SWEEP_STEPS];
+    bit step_delivered [MAX_SWEEP_STEPS];
+    int step_offset [MAX_SWEEP_STEPS];
+    int reached [RELEASE_OFFSETS];
 
-    // The core's first write of a window, from the last chip's clk_chip edge. The port shows
-    // it one to two clk_sym cycles later, so the shortest delay over a few windows is taken.
-    wait_window(u_decoder.last_window + 3, 4 * 2812);
-    write_delay = 1.0e9;
-    for (int b = u_decoder.bursts - 3; b < u_decoder.bursts; b++)
-      if (u_decoder.burst_window[b] > 0 &&
-          u_decoder.burst_first_time[b] - u_line.group_last_time[u_decoder.burst_window[b]] < write_delay)
-        write_delay = u_decoder.burst_first_time[b] - u_line.group_last_time[u_decoder.burst_window[b]];
-    write_delay -= PORT_LATENCY_NS;
+    // Windows that reached the port so far, with the symbol clock running, serve only to plan
+    // the first steps. A window's first symbol comes about 2,200 cycles after its last chip,
+    // well within one group.
+    while (u_decoder.bursts == 0 && !(u_decoder.burst_open && u_decoder.burst_pos > 0))
+      @(posedge clk_core);
+    plan_low = -1000000;
+    plan_high = 1000000;
+    for (int b = 0; b <= u_decoder.bursts; b++) begin
+      int window;
+      if (b == u_decoder.bursts && !u_decoder.burst_open)
+        continue;
+      window = 0;
+      for (int g = 1; g < int'(u_line.group_now()); g++)
+        if (u_line.group_last_cycle[g] + 1500 <= u_decoder.burst_first_cycle[b])
+          window = g;
+      if (window == 0)
+        continue;
+      write_from_port(u_line.group_last_time[window], u_decoder.burst_first_time[b], low, high);
+      if (low > plan_low)
+        plan_low = low;
+      if (high < plan_high)
+        plan_high = high;
+    end
+    if (plan_low > plan_high || plan_high - plan_low > 3)
+      fail($sformatf("release sweep: the windows before it put the first write %0d to %0d cycles after the last chip",
+                     plan_low, plan_high));
+    write_low = -1000000;
+    write_high = 1000000;
 
+    // the last window whose next window still reaches the port before the case ends
+    last_group = u_line.chip_count / GROUP_CHIPS - 3;
     group = int'(u_line.group_now()) - 1;
-    for (int step = 0; step < SWEEP_STEPS; step++) begin
+    steps = 0;
+    for (int k = 0; k < RELEASE_OFFSETS; k++)
+      reached[k] = 0;
+    missed = RELEASE_OFFSETS;
+
+    // from the top of the span down, so that the first delivered windows settle the write
+    while (missed > 0 && group < last_group && steps < MAX_SWEEP_STEPS) begin
       group++;
       while (u_line.group_now() <= group)
         @(posedge clk_core);
-      write_time = u_line.group_last_time[group] + write_delay;
+      // until a delivered step bounds it, the latest candidate of the plan, so that a step
+      // lands at or below its target
+      base = core_edge_after(u_line.group_last_time[group]);
+      write = base + (write_high < plan_high ? write_high : plan_high);
+
+      // the highest offset not reached yet that this window's phase of clk_axi allows
+      found = 0;
+      for (target = RELEASE_LAST; target >= RELEASE_FIRST; target--)
+        if (reached[target - RELEASE_FIRST] == 0 && plan_restart(write, target, first_edge, release_time)) begin
+          found = 1;
+          break;
+        end
+      if (!found) begin
+        fail($sformatf("release sweep: no restart of the symbol clock reaches the span in window %0d", group));
+        break;
+      end
+      release_cycle = core_edge_after(release_time) - 1;
+
+      // a window still open at the port closes when the next one starts
       u_axi.read(REG_SYMBOLS_DISCARDED, discarded_before);
-      bursts_before = u_decoder.bursts;
-
-      // clock off for 400 ns, back so that the release comes the given number of core
-      // cycles before the write
-      #(write_time - $realtime - SYMBOL_RELEASE_NS - real'(SWEEP_FIRST + step) * core_period_ns - 400.0);
+      bursts_before = u_decoder.bursts + (u_decoder.burst_open ? 1 : 0);
+      off_time = first_edge - SYMBOL_SAMPLE_LEAD_NS - SYMBOL_OFF_NS;
+      if ($realtime > off_time) begin
+        fail($sformatf("release sweep: window %0d came too late to stop the symbol clock", group));
+        break;
+      end
+      #(off_time - $realtime);
       u_decoder.clock_stop();
-      stop_cycle = core_cycle;
-      #(400.0);
+      #(first_edge - SYMBOL_SAMPLE_LEAD_NS - $realtime);
       u_decoder.clock_start(0.0);
-      excuse(back(stop_cycle, LOOK_BACK), core_cycle + 300, 0);
+      excuse(back(core_cycle, LOOK_BACK), core_cycle + 300, 0);
+      while (core_cycle < write + 500)
+        @(posedge clk_core);
+      if (u_decoder.restart_edge_time < first_edge - 0.002 || u_decoder.restart_edge_time > first_edge + 0.002)
+        fail($sformatf("release sweep: symbol clock back at %0.3f ns, planned for %0.3f ns", u_decoder.restart_edge_time,
+                       first_edge));
 
-      #(write_time - $realtime + 500.0 * core_period_ns);
+      step_group[steps] = group;
+      step_base[steps] = base;
+      step_release[steps] = release_cycle;
+      step_release_time[steps] = release_time;
       u_axi.read(REG_SYMBOLS_DISCARDED, discarded_after);
-      delivered[step] = u_decoder.bursts > bursts_before;
       if (discarded_after - discarded_before == 0 && u_decoder.bursts == bursts_before + 1 &&
-          u_decoder.burst_complete[bursts_before] && u_decoder.burst_window[bursts_before] == group)
-        $display("release sweep: write %0d core cycles after the release, window %0d delivered whole",
-                 SWEEP_FIRST + step, group);
-      else if (discarded_after - discarded_before == u_decoder.window_symbols() && u_decoder.bursts == bursts_before)
-        $display("release sweep: write %0d core cycles after the release, window %0d discarded whole (%0d symbols)",
-                 SWEEP_FIRST + step, group, discarded_after - discarded_before);
-      else
-        fail($sformatf("symbol clock back %0d core cycles before the write: %0d windows out, %0d symbols discarded",
-                       SWEEP_FIRST + step, u_decoder.bursts - bursts_before, discarded_after - discarded_before));
+          u_decoder.burst_complete[bursts_before] && u_decoder.burst_window[bursts_before] == group) begin
+        step_delivered[steps] = 1;
+        write_from_port(u_line.group_last_time[group], u_decoder.burst_first_time[bursts_before], low, high);
+        if (low > write_low)
+          write_low = low;
+        if (high < write_high)
+          write_high = high;
+        if (write_low > write_high)
+          fail($sformatf("release sweep: the first symbol of window %0d at %0.3f ns does not fit the earlier steps",
+                         group, u_decoder.burst_first_time[bursts_before]));
+      end else if (discarded_after - discarded_before == u_decoder.window_symbols() && u_decoder.bursts == bursts_before) begin
+        step_delivered[steps] = 0;
+      end else begin
+        step_delivered[steps] = 0;
+        fail($sformatf("release sweep: window %0d: %0d windows out, %0d symbols discarded", group,
+                       u_decoder.bursts - bursts_before, discarded_after - discarded_before));
+      end
       add_event(core_cycle, "symbol clock restart in the release sweep");
+      steps++;
+
+      // offsets reached, from the write as now known
+      for (int k = 0; k < RELEASE_OFFSETS; k++)
+        reached[k] = 0;
+      for (int step = 0; step < steps; step++) begin
+        step_offset[step] = int'(step_base[step] + (write_high < plan_high ? write_high : plan_high) -
+                                 step_release[step]);
+        if (step_offset[step] >= RELEASE_FIRST && step_offset[step] <= RELEASE_LAST)
+          reached[step_offset[step] - RELEASE_FIRST]++;
+      end
+      missed = 0;
+      for (int k = 0; k < RELEASE_OFFSETS; k++)
+        if (reached[k] == 0)
+          missed++;
     end
 
-    seen_delivered = 0;
-    for (int step = 0; step < SWEEP_STEPS; step++) begin
-      if (seen_delivered && !delivered[step])
-        fail($sformatf("release sweep: a window discarded at step %0d after one delivered at an earlier write", step));
-      seen_delivered |= delivered[step];
+    // Verdict on the write as the delivered steps place it
+    if (write_low != write_high)
+      fail($sformatf("release sweep: the port leaves the first write %0d to %0d core cycles after the last chip",
+                     write_low, write_high));
+    for (int k = 0; k < RELEASE_OFFSETS; k++)
+      reached[k] = 0;
+    for (int step = 0; step < steps; step++) begin
+      step_offset[step] = int'(step_base[step] + write_low - step_release[step]);
+      if (step_offset[step] >= RELEASE_FIRST && step_offset[step] <= RELEASE_LAST)
+        reached[step_offset[step] - RELEASE_FIRST]++;
+    end
+    missed = 0;
+    for (int k = 0; k < RELEASE_OFFSETS; k++)
+      if (reached[k] == 0)
+        missed++;
+    $display("release sweep: first write of a window at core edge %0d after its last chip; offset k is core edge k after the last one before the release",
+             write_low + 1);
+    trust_earliest = TRUST_EARLIEST_SYMBOL_CYCLES * SYMBOL_PERIOD_NS + TRUST_EARLIEST_CORE_CYCLES * core_period_ns;
+    trust_latest = TRUST_LATEST_SYMBOL_CYCLES * SYMBOL_PERIOD_NS + TRUST_LATEST_CORE_CYCLES * core_period_ns;
+    for (int step = 0; step < steps; step++) begin
+      realtime write_time;
+      write_time = core_edge_time(step_base[step] + write_low);
+      $display("release sweep: window %0d, first write at offset %0d, %s", step_group[step],
+               step_offset[step], step_delivered[step] ? "delivered whole" : "discarded whole");
+      if (step_delivered[step] && write_time < step_release_time[step] + trust_earliest)
+        fail($sformatf("release sweep: window %0d delivered though written before the core can trust the read side",
+                       step_group[step]));
+      if (!step_delivered[step] && write_time >= step_release_time[step] + trust_latest)
+        fail($sformatf("release sweep: window %0d discarded though written %0.1f core cycles after the release",
+                       step_group[step], (write_time - step_release_time[step]) / core_period_ns));
+      for (int other = 0; other < steps; other++)
+        if (step_delivered[other] && !step_delivered[step] && step_offset[other] < step_offset[step])
+          fail($sformatf("release sweep: window %0d discarded at offset %0d, window %0d delivered at %0d",
+                         step_group[step], step_offset[step], step_group[other], step_offset[other]));
+    end
+    text = "";
+    for (int k = 0; k < RELEASE_OFFSETS; k++)
+      text = {text, reached[k] > 0 ? $sformatf(" %0d", RELEASE_FIRST + k) : ""};
+    $display("release sweep: offsets reached in %0d windows:%s", steps, text);
+    if (missed > 0) begin
+      text = "";
+      for (int k = 0; k < RELEASE_OFFSETS; k++)
+        if (reached[k] == 0)
+          text = {text, $sformatf(" %0d", RELEASE_FIRST + k)};
+      fail($sformatf("release sweep: offsets%s not reached", text));
     end
   endtask
 
@@ -1881,6 +2111,8 @@ module fde_tb;
 
   task automatic run_backpressure();
     longint unsigned hold_start;
+    longint unsigned first_delay;
+    longint first_after;
     int run_before;
 
     u_decoder.compare_stream = 1;
@@ -1890,6 +2122,13 @@ module fde_tb;
     if (u_decoder.longest_run < u_decoder.codes_enabled)
       fail($sformatf("with sym_ready high the longest run of consecutive symbols is %0d",
                      u_decoder.longest_run));
+
+    // shortest time from last chip to first symbol at line rate, as in the workload run
+    first_delay = 64'hFFFF_FFFF;
+    for (int b = 0; b < u_decoder.bursts; b++)
+      if (u_decoder.burst_window[b] > 0 &&
+          u_decoder.burst_first_cycle[b] - u_line.group_last_cycle[u_decoder.burst_window[b]] < first_delay)
+        first_delay = u_decoder.burst_first_cycle[b] - u_line.group_last_cycle[u_decoder.burst_window[b]];
 
     // random sym_ready
     u_decoder.ready_mode = u_decoder.READY_RANDOM;
@@ -1924,13 +2163,72 @@ module fde_tb;
     // retunes in a stop with two windows buffered, judged by hard decisions from here on
     u_decoder.compare_stream = 0;
     for (int place = 0; place < 3; place++) begin
-      longint first_after;
       retune_in_buffered_stop(place, first_after);
       while (u_line.group_now() < first_after)
         @(posedge clk_core);
     end
+
+    // the last retune's correction window, with the next window waiting behind it
+    correction_then_waiting_window(first_after, first_delay);
     wait_window(int'(u_line.group_now()), 2 * 2812 + 3000);
     wait_cycles(100);
+  endtask
+
+  // A correction window followed by a window that is already complete. The core is stopped
+  // before the correction window is complete and released long enough after it that the next
+  // window is complete before the correction window's weight sweep can end, with or without
+  // the rotation pass ahead of it. The two received passes must then start at most 2,000 core
+  // cycles apart, measured at the port as the workload run measures block_cycles.
+  localparam int BLOCK_CYCLES_MAX = 2000;
+  localparam int CORRECTION_STOP_LEAD = 800;
+  localparam int CORRECTION_RELEASE_LAG = 1500;
+
+  task automatic correction_then_waiting_window(input longint correction, input longint unsigned first_delay);
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    longint unsigned start_correction;
+    longint unsigned start_next;
+    longint unsigned limit;
+    int first_burst;
+
+    while (cycles_to_group(correction + 1) > CORRECTION_STOP_LEAD)
+      @(posedge clk_core);
+    request_stop(ack_cycle);
+    add_event(ack_cycle, "core stopped before a correction window");
+    if (u_line.group_now() > correction)
+      fail($sformatf("correction window %0d was complete before the stop was acknowledged", correction));
+    while (u_line.group_now() <= correction)
+      @(posedge clk_core);
+    wait_cycles(CORRECTION_RELEASE_LAG);
+    first_burst = u_decoder.bursts + (u_decoder.burst_open ? 1 : 0);
+    release_stop(release_cycle);
+    add_event(release_cycle, $sformatf("core restart after %0d cycles", release_cycle - ack_cycle));
+    if (release_cycle - ack_cycle > LOSSLESS_HOLD)
+      fail($sformatf("the core stop before the correction window lasted %0d cycles", release_cycle - ack_cycle));
+
+    limit = core_cycle + 3 * 2812;
+    while (u_decoder.bursts < first_burst + 2 && core_cycle < limit)
+      @(posedge clk_core);
+    if (u_decoder.bursts < first_burst + 2) begin
+      fail($sformatf("windows %0d and %0d did not follow the stop", correction, correction + 1));
+      return;
+    end
+    for (int k = 0; k < 2; k++)
+      if (u_decoder.burst_window[first_burst + k] >= 0 && u_decoder.burst_window[first_burst + k] != correction + k)
+        fail($sformatf("window %0d came out where window %0d was due", u_decoder.burst_window[first_burst + k],
+                       correction + k));
+
+    start_correction = u_decoder.burst_first_cycle[first_burst] - first_delay;
+    start_next = u_decoder.burst_first_cycle[first_burst + 1] - first_delay;
+    $display("correction window %0d (last chip at cycle %0d) from cycle %0d, window %0d (last chip at cycle %0d) from cycle %0d: %0d cycles apart",
+             correction, u_line.group_last_cycle[correction], start_correction, correction + 1,
+             u_line.group_last_cycle[correction + 1], start_next, start_next - start_correction);
+    $display("FIGURE correction_block_cycles %0d", start_next - start_correction);
+    if (u_line.group_last_cycle[correction + 1] + 20 > start_next)
+      fail($sformatf("window %0d was not waiting when its received pass started", correction + 1));
+    if (start_next - start_correction > BLOCK_CYCLES_MAX)
+      fail($sformatf("a correction window and the window waiting behind it took %0d cycles, %0d allowed",
+                     start_next - start_correction, BLOCK_CYCLES_MAX));
   endtask
 
   // A retune during a core stop that, without the retune, would leave two windows waiting.

@@ -24,6 +24,8 @@ module fde_tb_decoder #(
 
   real period_ns;
   bit clock_on;
+  bit restarting;
+  realtime restart_edge_time;
   longint unsigned edge_count;
   int errors;
 
@@ -77,6 +79,8 @@ module fde_tb_decoder #(
   initial begin
     period_ns = 20.833;
     clock_on = 1;
+    restarting = 0;
+    restart_edge_time = 0;
     edge_count = 0;
     errors = 0;
     ready_mode = READY_HIGH;
@@ -158,6 +162,9 @@ module fde_tb_decoder #(
         #(SAMPLE_LEAD_NS);
         clk_sym = 1;
         edge_count++;
+        if (restarting)
+          restart_edge_time = $realtime;
+        restarting = 0;
         #(DRIVE_NS);
         drive_ready();
         #(period_ns / 2.0 - DRIVE_NS);
@@ -177,6 +184,7 @@ module fde_tb_decoder #(
   // the first rising edge comes 0.2 ns after this returns
   task automatic clock_start(input real phase_ns);
     #(phase_ns);
+    restarting = 1;
     clock_on = 1;
   endtask
 

@@ -25,6 +25,10 @@ module fde_tb_line #(
   bit presenting;
   bit junk;
   bit clock_on;
+  bit lock_requested;
+  bit locked;
+  realtime lock_origin;
+  longint lock_edges;
   bit rotate;
   real phase_cos;
   real phase_sin;
@@ -51,6 +55,10 @@ module fde_tb_line #(
     presenting = 0;
     junk = 0;
     clock_on = 1;
+    lock_requested = 0;
+    locked = 0;
+    lock_origin = 0;
+    lock_edges = 0;
     rotate = 0;
     phase_cos = 1.0;
     phase_sin = 0.0;
@@ -94,6 +102,11 @@ module fde_tb_line #(
   initial begin
     #(13.7);
     forever begin
+      if (lock_requested && !locked) begin
+        locked = 1;
+        lock_origin = $realtime;
+        lock_edges = 0;
+      end
       if (clock_on)
         clk_chip = 1;
       if (started)
@@ -118,9 +131,18 @@ module fde_tb_line #(
 
       #(DRIVE_NS);
       drive_next();
-      #(period_ns / 2.0 - DRIVE_NS);
-      clk_chip = 0;
-      #(period_ns - period_ns / 2.0);
+      if (locked) begin
+        // Edges follow from one origin, so that rounding each delay to the time step never
+        // adds up and every group lasts exactly the same time
+        #(lock_origin + (real'(lock_edges) + 0.5) * period_ns - $realtime);
+        clk_chip = 0;
+        lock_edges++;
+        #(lock_origin + real'(lock_edges) * period_ns - $realtime);
+      end else begin
+        #(period_ns / 2.0 - DRIVE_NS);
+        clk_chip = 0;
+        #(period_ns - period_ns / 2.0);
+      end
     end
   end
 
@@ -224,6 +246,13 @@ module fde_tb_line #(
 
   task automatic clock_start();
     clock_on = 1;
+  endtask
+
+  // From the next rising edge on, a group of chips lasts exactly group_ns, so that every group
+  // ends at the same phase of a clock whose period divides it
+  task automatic lock_groups(input real group_ns);
+    period_ns = group_ns / GROUP;
+    lock_requested = 1;
   endtask
 
   // ticks from now until group g starts
