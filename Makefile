@@ -145,10 +145,12 @@ picture:
 
 # Sign-off, from a clean build: the sign-off command, then our own checks of
 # what it does not measure
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) finish views
-	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) checks || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks || status=1; exit $$status
 
 # Own checks on the final layout: clock trees in both modes at both corners,
 # Gray counts at both corners, utilization of the L-shaped core, and the
