@@ -48,7 +48,11 @@ if {abs($notch_width - $::fde(notch_width)) > 0.01 || abs($notch_height - $::fde
 }
 set core [[block] getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]] - ($width - $notch_x) * ($height - $notch_y)}]
-set expected [expr {$cell_area * (1.0 + $::fde(repair_growth)) + $macro_area}]
+# The flow's repair growth counts from the scan netlist, and the placed cells
+# already hold the placement's buffers. From placed to routed the cells grew
+# by 8.2% in run real-7 (1,132,120 to 1,224,789 um2).
+set place_growth 0.082
+set expected [expr {$cell_area * (1.0 + $place_growth) + $macro_area}]
 set utilization [expr {$expected / $core_area}]
 puts [format "check: die %.1f x %.1f um, L-shaped core %.0f um2, cells %.0f um2, macros %.0f um2" \
     $width $height $core_area $cell_area $macro_area]
