@@ -176,10 +176,56 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - not run
      - not run
      - 1,688,962 synthesized
+   * - dev-4
+     - phase correction, first netlist (63,130 cells), outline frozen
+     - finish, full sign-off (all but record passed)
+     - 0.881
+     - 0
+     - 0.176
+     - not kept
+     - 0
+     - 2,010,864
+   * - dev-5
+     - correction cut down (59,572 cells), rotation pass ahead of the sweep
+     - finish, full sign-off (all but record passed), own checks
+     - 0.818
+     - 0
+     - 0.196
+     - not kept
+     - 0
+     - 1,939,291
+   * - dev-6
+     - dev-5 with shift-mode hold repair kept off the por_n tree
+     - finish, sign-off slack (0.553 at the slow corner)
+     - 0.797
+     - 0
+     - 0.196
+     - not kept
+     - 0
+     - as dev-5
+   * - real-7
+     - 3073803, clean build folder, ``make signoff SIGNOFF_FLAGS=--record``
+     - finish, views, full sign-off (recorded), own checks
+     - 0.824
+     - 0
+     - 0.212
+     - 1 track on 1 edge
+     - 0
+     - 1,962,494
+   * - drc-extra-6
+     - real-6 layout, sign-off's drc with the kit's extra rules
+     - drc (passed, 3 of 3, 39 minutes)
+     - as real-6
+     - as real-6
+     - as real-6
+     - as real-6
+     - 0
+     - as real-6
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
 (real-3 to real-5), ``sram_leads.rst`` (dev-3), ``ir_crossings.rst`` (ir-1),
 ``real_6.rst`` (real-6), ``abstract.rst`` (views-1), ``phase_area.rst``
-(area-1) and ``phase_sweep.rst`` (synth-r5). The layout picture ``doc/layout.png`` was made from the final DEF
-of real-6 (``make picture``).
+(area-1), ``phase_sweep.rst`` (synth-r5) and ``real_7.rst`` (dev-4 to dev-6
+and real-7). The layout picture ``doc/layout.png`` was made from the final DEF
+of real-7 (``make picture``).
