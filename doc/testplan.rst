@@ -269,8 +269,9 @@ and ``+verbose`` prints every window at the port.
 from the files of the design description and the kit's cell and SRAM models,
 and runs ``+test=stop_restart +seed=N`` with the core period added last. It
 prints the run's verdict and fails unless the last line that the bench
-printed is BENCH PASS. With seed 7 it passed in 42,033 core cycles (9
-windows, 432 symbols). ``scripts/stop_restart.sh`` with ``+watchdog_us=20``
+printed is BENCH PASS. With seed 7 it passed at commit b650c70: the test
+ended at cycle 48,103, and the run with its final reading of the counters at
+cycle 50,586 (12 windows, 576 symbols). ``scripts/stop_restart.sh`` with ``+watchdog_us=20``
 added failed as it should, on the watchdog after 2,400 core cycles.
 
 Figures
