@@ -596,31 +596,41 @@ Sign-off runs every run of the testbench against mutants of the RTL and
 measures its coverage (``signoff run signoff/fde.toml --only mutants``, and
 ``--only coverage``). The first column is the sign-off run of real-6. Four
 checks were added since for the seven mutants that survived there, and the
-second column is the same draw with them.
+second column is the same draw with them, on the RTL of real-6. The third is
+run real-7, on the RTL with the phase correction, whose draw differs a little;
+its three survivors are the three shown equivalent below.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - real-6
-     - Now
+     - real-6 RTL, new checks
+     - real-7
      - Bar
    * - mutants caught, all modules
      - 26 of 30 (86.7%)
+     - 29 of 30 (96.7%)
      - 29 of 30 (96.7%)
      - 85%
    * - mutants caught, control logic
      - 17 of 20 (85%)
      - 18 of 20 (90%)
+     - 18 of 20 (90%)
      - 70%
    * - lines covered
      - 99.49% (1,563 of 1,571)
      - 99.49% (1,563 of 1,571)
+     - 99.52% (1,654 of 1,662)
      - 90%
    * - branches covered
      - 99.18% (608 of 613)
      - 99.18% (608 of 613)
+     - 98.97% (673 of 680)
      - 90%
+
+In real-7 the branches not reached by the top-level runs include the phasor
+unit's ``A = 0`` case, which the phasor unit bench runs.
 
 Each of the seven is answered below, by the run that now catches it or by
 the reason why no input can make an output differ.
