@@ -335,7 +335,7 @@ test or run that covers it. Bench runs are named as in the test plan.
        that the release run kept them.
      - Comment corrected; make drc-extra runs sign-off's drc with them once
        on the final layout.
-     - drc-extra run (see the runs table).
+     - Runs drc-extra-6 and drc-extra-7 (the final layout): no marker.
    * - P-7
      - serious
      - The abstract blocked the whole rectangle, the notch and TopMetal2

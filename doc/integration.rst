@@ -385,8 +385,9 @@ Not signed off:
   retune to the same carrier, but a new multipath needs 2 to 10 windows
   (model) before the symbols are good again, against two in the
   requirements. It is listed as open.
-- DRC with the kit's extra rules, which ``make drc-extra`` runs alone on the
-  final layout (see the project's runs table for its result).
+- DRC with the kit's extra rules, which sign-off leaves out at this size.
+  ``make drc-extra`` ran them once on the final layout of real-7 and found
+  no marker. Density was not checked.
 - The hand-off views themselves. Sign-off reads the layout, not the LEF or
   the Liberty files. ``make check-views`` reads them back, but the abstract
   has not been placed and routed in a real top.

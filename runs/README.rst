@@ -221,6 +221,16 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - as real-6
      - 0
      - as real-6
+   * - drc-extra-7
+     - real-7 layout, ``make drc-extra`` (sign-off's drc with the kit's
+       extra rules, 4 cores)
+     - drc (passed, 3 of 3, 46 minutes)
+     - as real-7
+     - as real-7
+     - as real-7
+     - as real-7
+     - 0
+     - as real-7
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``

@@ -166,6 +166,13 @@ placement's buffers, and read 54.9% against the 53.4% routed. The CI
 floorplan check now applies the growth measured here from placed to routed,
 8.2% (1,132,120 to 1,224,789 um2).
 
-Not run in real-7: the kit's extra DRC rules (``make drc-extra`` on the same
-layout, recorded in the runs table), and the release bars (a separate
-``--release`` run, recorded there too).
+Not run in real-7: the kit's extra DRC rules, and the release bars. ``make
+drc-extra`` ran sign-off's drc with the extra rules once on the same layout
+(drc-extra-7)::
+
+    PASS  drc          3 of 3 items passed, 2759 s
+            note: density was not checked
+
+so the layout has no marker of the main or the extra rules. Density was not
+checked in either run. The same check on real-6's layout had also passed
+(drc-extra-6, 2,339 s).
