@@ -231,11 +231,20 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - as real-7
      - 0
      - as real-7
+   * - release-1
+     - clean checkout of 3dee4f8, ``make signoff`` then ``--release``
+     - finish, views, full sign-off, own checks, release bars
+     - as real-7
+     - as real-7
+     - as real-7
+     - as real-7
+     - 0
+     - as real-7
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
 (real-3 to real-5), ``sram_leads.rst`` (dev-3), ``ir_crossings.rst`` (ir-1),
 ``real_6.rst`` (real-6), ``abstract.rst`` (views-1), ``phase_area.rst``
-(area-1), ``phase_sweep.rst`` (synth-r5) and ``real_7.rst`` (dev-4 to dev-6
-and real-7). The layout picture ``doc/layout.png`` was made from the final DEF
+(area-1), ``phase_sweep.rst`` (synth-r5), ``real_7.rst`` (dev-4 to dev-6
+and real-7) and ``release_1.rst`` (release-1). The layout picture ``doc/layout.png`` was made from the final DEF
 of real-7 (``make picture``).
