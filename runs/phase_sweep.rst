@@ -17,11 +17,9 @@ bits, so ``PHASE_SUM_BITS`` is 26 and ``CORDIC_BITS`` 27. The phase sum stays
 on plain 8 by 8-bit products without pipeline registers, and the phasor unit
 keeps its shared adders.
 
-The flow's synthesis summary::
-
-   Note: [FLOW-040] 60230 cells, 9599 of them registers, area 1688962.5; the
-   clock of 8.33 ns is met with 0.01 ns to spare, by an estimate of the layout
-   Note: [FLOW-046] the latest path runs from por_n to u_clkrst.core_run
+Synthesis reported 60,230 cells, 9,599 of them registers, and 1,688,962.5
+um2, with the 8.33 ns clock met by 0.01 ns on its estimate of the layout and
+the latest path from por_n to u_clkrst.core_run.
 
 .. list-table::
    :header-rows: 1

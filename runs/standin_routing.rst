@@ -3,10 +3,11 @@ Stand-in routing: delay-line channel and notch pins
 
 The first route of the stand-in ended with 18 router violations and with
 global routes over the adjusted capacity at both ends of the channel between
-u_fft_dl128 and u_fft_dl64::
-
-    [INFO GRT-9010] 19 gcell edges exceed the adjusted capacity by 100 tracks; all have free tracks.
-    [WARNING DRT-9950] 18 violations lie between ports or fixed metal and a notch of the die, which counts as an obstruction (first: chip_i[0]). No wire mends them.
+u_fft_dl128 and u_fft_dl64. The global router counted 19 gcell edges over
+the adjusted capacity by 100 tracks in all, each with free tracks left, and
+the detailed router put all 18 violations between ports or fixed metal and
+the notch of the die, which it counts as an obstruction (the first at
+chip_i[0]); no wire could mend them.
 
 Both memories turn their 64 data pins into that channel. At 100 um, after the
 two 40 um halos, only 20 um of rows were left for the FFT stage logic, and
