@@ -269,9 +269,8 @@ and ``+verbose`` prints every window at the port.
 from the files of the design description and the kit's cell and SRAM models,
 and runs ``+test=stop_restart +seed=N`` with the core period added last. It
 prints the run's verdict and fails unless the last line that the bench
-printed is BENCH PASS. With seed 7 it passed at commit b650c70: the test
-ended at cycle 48,103, and the run with its final reading of the counters at
-cycle 50,586 (12 windows, 576 symbols). ``scripts/stop_restart.sh`` with ``+watchdog_us=20``
+printed is BENCH PASS. Seeds 3, 4, 5, 7 and 11 passed, each run ending at
+cycle 47,874 (10 or 11 windows at the port). ``scripts/stop_restart.sh`` with ``+watchdog_us=20``
 added failed as it should, on the watchdog after 2,400 core cycles.
 
 Figures
@@ -329,9 +328,12 @@ every group, tick, length and phase is drawn from the seed:
 
 The line turns every chip that it presents after a retune by the retune's
 phase, rounds each part half up and saturates it to 8 bits, which is the
-front end relocking on the same carrier. The run ends 2,900 cycles after the
-last chip of the second complete window after the second retune, then reads
-the counters in a stop. ``WINDOWS_DROPPED`` must read 3 (the first group
+front end relocking on the same carrier. 100 cycles after the last chip of
+the second complete window after the second retune, the run asks for a core
+stop, which lets the core finish that window, reads the counters 300 cycles
+after ``stop_ack`` while its symbols leave, releases the stop and ends. A
+stop asked for later would also wait for the next window, which completes one
+group later. ``WINDOWS_DROPPED`` must read 3 (the first group
 after por_n and one a retune), ``WINDOWS_SKIPPED`` 0, and ``WINDOWS_DONE``
 times the window's 48 symbols must equal the symbols delivered plus
 ``SYMBOLS_DISCARDED``, up to the 34 that each symbol-domain restart may take
@@ -339,8 +341,9 @@ from the FIFO and port. The log holds a timeline with every event's cycle
 and a line for each window of the line with its verdict.
 
 With the workload's first good window of 7 the retunes cut groups 8 and 12,
-the last judged window is 15, and the test ends at cycle 48,103 with both
-seeds. With a first good window of 10 the plan could not fit 50,000 cycles
+the last judged window is 15, and the whole run, counters included, ends at
+cycle 47,874 with both seeds. The run fails if it ends at 50,000 cycles or
+later. With a first good window of 10 the plan could not fit 50,000 cycles
 (the test would end at cycle 56,541).
 
 Directed cases

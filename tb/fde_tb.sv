@@ -1220,23 +1220,25 @@ module fde_tb;
     phase_retune(lost_second, position, off_ticks, "retune alone", group);
     finish_resume(group, "chip clock restart");
 
-    // until the second complete window after the last restart is due at the port
+    // Once the second complete window after the last restart is in, a stop lets the core
+    // finish it, and its symbols leave the FIFO while the counters are read. A stop asked for
+    // later would wait for the window after it as well.
     while (u_line.group_now() < group + 3)
       @(posedge clk_core);
-    wait_cycles(LAST_CHIP_TO_SYMBOL + 100);
-    $display("timeline: end of the stop/restart test at cycle %0d", core_cycle);
-    if (core_cycle >= limit)
-      fail($sformatf("the stop/restart test took %0d core cycles", core_cycle));
+    wait_cycles(100);
 
     // every window the core took in is despread, dropped or skipped, and its symbols are
     // delivered or discarded, up to the FIFO contents lost at each symbol restart
     request_stop(ack_cycle);
-    wait_cycles(200);
+    wait_cycles(300);
     u_axi.read(REG_WINDOWS_DONE, done);
     u_axi.read(REG_WINDOWS_SKIPPED, skipped);
     u_axi.read(REG_WINDOWS_DROPPED, dropped);
     u_axi.read(REG_SYMBOLS_DISCARDED, discarded);
     release_stop(release_cycle);
+    $display("timeline: end of the stop/restart test at cycle %0d", core_cycle);
+    if (core_cycle >= limit)
+      fail($sformatf("the stop/restart test took %0d core cycles", core_cycle));
     $display("timeline: WINDOWS_DONE %0d, WINDOWS_DROPPED %0d, WINDOWS_SKIPPED %0d, SYMBOLS_DISCARDED %0d, %0d symbols delivered",
              done, dropped, skipped, discarded, u_decoder.symbol_count);
     if (skipped != 0)
