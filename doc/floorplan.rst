@@ -61,9 +61,15 @@ um2 the core must hold 3,679,507 um2, and the rounded outline is:
      - 52.2% (71,940 cells, 1,181,777 um2, and the macros)
 
 A first guess of 18% left the routed layout at 49.7%, and 11% at 52.6%. The
-outline is fixed at RTL freeze from the measured area. The floorplan check
-in CI recomputes the utilization from the placed cells and fails outside 52%
-plus or minus 2 points.
+outline is fixed at RTL freeze from the measured area, and the floorplan
+script now keeps that die height (``::fde(frozen_height)``) whatever the
+netlist, since the die's bounding box is a locked goal. The phase correction
+after a chip restart, added after the freeze, raised the routed utilization
+to 53.4% (run real-7: 74,121 cells, 1,224,789 um2, and the macros). The
+floorplan check in CI estimates the routed utilization from the placed cells
+with the growth measured from placed to routed (8.2% in real-7) and fails
+outside 52% plus or minus 2 points, as does our own check on the routed
+layout.
 
 .. list-table::
    :header-rows: 1
