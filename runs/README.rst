@@ -232,7 +232,7 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - 0
      - as real-7
    * - release-1
-     - clean checkout of 3dee4f8, ``make signoff`` then ``--release``
+     - clean checkout of 50b2f6d, ``make signoff`` then ``--release``
      - finish, views, full sign-off, own checks, release bars
      - as real-7
      - as real-7

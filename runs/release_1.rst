@@ -1,12 +1,20 @@
 Release 1.0, run release-1
 ==========================
 
-release-1 is a clean checkout of commit 3dee4f8 with an empty build folder:
+release-1 is a clean checkout of commit 50b2f6d with an empty build folder:
 ``make signoff`` (the flow to GDS and views, the full sign-off, our own
 checks), then ``signoff run signoff/fde.toml --release --out
 build/sig-release`` on the same build. The final DEF came out byte-identical
 to that of real-7; the GDS was streamed again and was not compared byte for
 byte. Every layout input is as at real-7's commit 3073803.
+
+A first clean build at 3dee4f8 gave the same verdicts. Its stop/restart run,
+though, ended at cycle 50,586 with the final reading of the counters, past
+the 50,000 core cycles of the requirements, because the stop for that
+reading also waited for the next window. The testbench now asks for that
+stop right after the last judged window is in, so the run ends at cycle
+47,874 and fails at 50,000 or later, and the release was built again at
+50b2f6d.
 
 The release run::
 
@@ -36,6 +44,8 @@ real-7's figures and within them) and exited 0, so every own check passed:
      - pass
    * - scan shift through all 16 chains
      - pass
+   * - stop/restart run, seeds 1 and 2 (in sign-off's bench)
+     - pass, each run ending at core cycle 47,874
 
 Power at the workload (sign-off's power check, typical corner): 89.9 mW, of
 which the clock trees take 16.3 mW and the SRAMs 17.7 mW.
