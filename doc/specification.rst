@@ -103,7 +103,9 @@ the new seed is free within that range.
 Processing of one window
 ------------------------
 
-One 512-point FFT makes three passes for each processed window ``n``.
+One 512-point FFT makes three passes for each processed window ``n``. A
+restart window makes a lag pass and a taps pass in place of its inverse pass,
+and a blank window makes none (see `Restart estimate`_).
 
 Pilot pass (forward)
   Input position ``i``: 0 for ``i < 128``; for ``i >= 128`` the code chip
@@ -204,114 +206,92 @@ power, 32 bits unsigned, becomes ``N_new = N_old + round_shift(meas - N_old,
 s)``. The result lies between ``N_old`` and ``meas``, so it needs no
 saturation. ``N`` is the ``NOISE`` register.
 
-Estimator restart: in the first window processed after a core reset (por_n,
-the core soft reset or BIST), ``H_new = Z`` and ``N_new = NOISE_INIT``. In the
-second processed window ``N_new = meas`` (coefficient 1) and ``H`` uses ``s``.
-From the third on both use ``s``. A correction window (below) holds the
-estimate and does not count in this sequence, so after a restart window and a
-correction window the next window is still the second.
+A window that forms a new estimate, a restart window, does not filter, and
+the window processed after it, a blank window, leaves ``H`` and ``N`` as
+they are (see `Restart estimate`_). From the window after the blank window on,
+both use ``s``.
 
-Phase correction
+Restart estimate
 ~~~~~~~~~~~~~~~~
 
-A window that is dropped at a chip restart or skipped leaves ``H``, ``N`` and
-the weights as they are, because the front end is expected to come back on
-the same carrier and the old estimate is still the best one available. A
-retune relocks the front end's synthesizer with a new phase, though, so the
-whole channel turns by one common angle, and with the kept weights every
-equalized chip would come out turned by it. The next processed window, the
-correction window, therefore measures that angle and turns ``H`` by it before
-its weights are formed.
+The core forms a new estimate from a single window whenever the old one can
+no longer be trusted: after a core reset, after a skip and at every chip
+restart. A chip restart is usually a retune, and a retune to another carrier
+turns every path of the channel by its own angle, so no correction of the old
+estimate can follow it. One window's ``Z`` is far too noisy to equalize with,
+since at the workload's load its error is larger than the channel itself. The
+channel is no longer than 128 chips, though, so in the delay domain it
+occupies 129 of the 512 lags, where its few paths stand well above the noise.
+The restart window therefore takes ``Z`` into the delay domain, keeps the
+strong lags of the channel's span and takes them back into ``H``. The lags
+outside the span hold noise alone and give ``N``.
 
-A drop or a skip arms the correction once the received pass of the
-estimator's restart window has started. Until then nothing is armed, and the
-restart window takes precedence: after por_n and after BIST the first window
-is always dropped, and it must not make the restart window a correction. A
-core reset clears the correction. While it is armed, the next processed
-window is the correction window, and the correction is cleared when that
-window's received pass starts. A drop or a skip after that point arms it
-again for a later window. A skip without a retune also arms it. That costs
-one window's filter update and turns ``H`` by the measurement's own error,
-which stays within the accuracy given under `Symbol quality`_ (0.9 and 2.8
-degrees on two lines of the workload channel in the model).
+Restart windows
+  A window whose group has continuity 0 spans a chip restart (see
+  `Chip input`_). Its positions 128 to 511 hold the first group of the new
+  run, and positions 0 to 127 hold chips from before the restart. It is a
+  partial restart window. Its received pass takes positions 0 to 127 as 0,
+  and its pilot pass takes positions 128 to 255 as 0, so that the reference
+  holds only the 256 code chips that meet new chips at every delay from 0 to
+  128. The estimate's scale is then two thirds of a full window's, which the
+  filter absorbs over the following windows. Its symbols are not delivered,
+  and it counts in ``WINDOWS_DROPPED``.
 
-In the received pass of a correction window the equalizer uses the kept
-weights, and the window's symbols are delivered. The estimator forms ``Z`` as
-usual but writes neither ``H`` nor ``N``. It sums over the 512 bins
+  The first window processed after a core reset (por_n, the core soft reset
+  or BIST) or after a skip is a full restart window. Its passes take the
+  window as usual, and its symbols are delivered as zeros. A window with
+  continuity 0 is always a partial restart window, also as the first window
+  after a core reset.
 
-``A = sum_k Zr[k] * conj(Hr[k])``, with ``Zr = sat_8(round_shift(Z,
-PHASE_DROP))`` and ``Hr = sat_8(round_shift(H_old, PHASE_DROP))`` on each
-part (``PHASE_Z_BITS`` and ``PHASE_H_BITS``),
+Blank window
+  The window processed after a restart window is a blank window. It has no
+  FFT pass, ``H``, ``N`` and the weights stay as the restart window leaves
+  them, and its symbols are delivered as zeros. The window after the blank
+  window is the first that the new estimate equalizes.
 
-that is ``A_i = sum (Zr_i Hr_i + Zr_q Hr_q)`` and ``A_q = sum (Zr_q Hr_i -
-Zr_i Hr_q)``. ``Zr`` and ``Hr`` lie in -128 to 127, so each part of ``A``
-stays within ``2**24`` and is kept in ``PHASE_SUM_BITS`` (26) bits. Both
-operands are cut to 8 bits to keep the products small. ``Hr`` must not be
-narrower. With 5 bits it saturated on most bins from about 30 rms a part at
-the chip input, and on a single path, where every bin sits at the same place
-in its quadrant, the saturated bins all pulled ``A`` the same way, by up to
-12 degrees at 48 rms (see :doc:`model`).
+Lag pass
+  Once the restart window's received pass has written ``Z`` into the
+  channel-estimate memory as ``H``, the FFT makes an inverse pass over it in
+  natural bin order with the shifts ``LAG_SHIFT``. Output position ``p``
+  holds lag ``l = bit_reverse_9(p)``, ``r[l]``. The pilot reference is
+  advanced by 128 chips, so a path at delay ``d`` (0 to 128) appears at lag
+  ``(d + 384) mod 512``, and the channel's span is the 129 lags 384 to 511
+  and 0. For each lag of the span, ``r[l]`` is written to the memory at
+  address ``l``, and ``mag = r_i**2 + r_q**2`` (33 bits unsigned) takes part
+  in ``peak``, the largest ``mag`` of the span. The 256 lags 128 to 383, which
+  no path reaches, give the sum ``q`` of their ``mag`` (41 bits), and
+  ``N_new = min(q >> NOISE_LAG_SHIFT, 2**32 - 1)``.
 
-At the end of the pass the phasor unit turns ``A`` into ``phi = 2**PHI_SHIFT
-* A / |A|`` by a vectoring CORDIC:
+Taps pass
+  A forward pass with the shifts ``TAPS_SHIFT`` takes at position ``i`` the
+  lag ``r[i]`` if ``i`` is in the span and its ``mag`` is at least
+  ``peak >> KEEP_SHIFT``, and 0 otherwise. Positions 1 to 383 are always 0.
+  Output bin ``k`` is ``H_new[k]``. It is written to the channel-estimate
+  memory at address ``k``, and the restart window's weight sweep takes it
+  straight from the FFT's output, in output order, with ``N_new``.
 
-#. If ``A = 0``, ``phi = (2048, 0)`` and the steps below are skipped.
-#. Quadrant step. With ``A_i >= 0``, ``(x, y) = (A_i, A_q)`` and
-   ``(u, v) = (CORDIC_START, 0)``. With ``A_i < 0`` and ``A_q >= 0``,
-   ``(x, y) = (A_q, -A_i)`` and ``(u, v) = (0, CORDIC_START)``. Otherwise
-   ``(x, y) = (-A_q, A_i)`` and ``(u, v) = (0, -CORDIC_START)``.
-#. For ``i`` from 0 to ``CORDIC_STEPS - 1``: if ``y > 0``, then ``x + (y >>
-   i)``, ``y - (x >> i)``, ``u - (v >> i)`` and ``v + (u >> i)`` become the new
-   ``x``, ``y``, ``u`` and ``v``. Otherwise ``x - (y >> i)``, ``y + (x >>
-   i)``, ``u + (v >> i)`` and ``v - (u >> i)`` do. Each step reads the values
-   from before the step, and every shift is arithmetic. ``x`` and ``y`` need
-   ``CORDIC_BITS`` (27) bits, ``u`` and ``v`` 16 bits.
-#. ``phi = (round_shift(u, CORDIC_GUARD), round_shift(v, CORDIC_GUARD))``,
-   13 bits signed a part.
+The shifts of the two passes add up to 9, so ``H_new`` is on the scale of
+``Z``, and ``NOISE_LAG_SHIFT`` follows from them. By Parseval's theorem the
+mean of ``|Z[k]|**2`` over the bins equals ``2**(2 S) / 512`` times the sum
+of ``|r[l]|**2`` over all lags, with ``S`` = 6 the lag pass's shifts. With
+noise alone on a lag, the 256 lags that ``q`` sums are half of them, so the
+noise power of a bin is ``2 * 2**12 / 512 * q``, that is ``q >> 5``, which is
+what the filter's ``N`` measures in a window of its own.
 
-The steps turn ``A`` towards the positive real axis and the start vector
-``(u, v)`` the other way by the same angles. ``CORDIC_START`` is
-``round(2**(PHI_SHIFT + CORDIC_GUARD) / K)`` with ``K`` = 1.646760, the gain
-of the 12 steps, so ``|phi|`` ends close to 2048. A part of ``phi`` can
-reach 2049, which is why it has 13 bits.
+``KEEP_SHIFT`` keeps the lags within 9 dB of the strongest. A lower threshold
+keeps lags of noise, and a higher one drops weak paths. :doc:`model` compares
+the thresholds on random channels.
 
-For ``|A|`` of ``2**12`` or more the angle of ``phi`` is within 0.101 degrees
-of that of ``A``, and ``|phi|`` within 1.2 of 2048. The angle error has three
-parts: the angle that the 12 steps leave, up to about ``atan(2**-11)`` (0.028
-degrees), the floor shifts of ``u`` and ``v``, and the rounding of ``phi`` to
-whole numbers, up to about 0.02 degrees. The shifts weigh most at small
-``|A|``, and the worst case found is ``A = (-4246, -873)`` at 0.1000 degrees.
-For example ``A = (0, 100000)`` gives ``phi = (0, 2048)``,
-``A = (-70711, -70711)`` gives ``(-1448, -1448)`` and ``A = (-50000, 86603)``
-(120 degrees) gives ``(-1024, 1774)``.
+A restart window whose taps pass has not started when another restart
+window is taken, at a further chip restart or skip, is abandoned, and the
+later window forms the estimate.
 
-The phasor unit sums ``A`` in its ``x`` and ``y`` registers, runs ``u`` and
-``v`` on the same adders after ``x`` and ``y``, and gives ``phi`` out as
-``conj(phi)``, which is what the ``Z`` multiplier takes. The results are
-those of the steps above.
-
-Once ``phi`` is known the window's received pass is done. Its weight sweep
-turns each ``H`` as it reads it, with the arithmetic of ``Z``
-
-``H' = (sat_16(round_shift(H_i phi_i - H_q phi_q, PHI_SHIFT)),
-sat_16(round_shift(H_q phi_i + H_i phi_q, PHI_SHIFT)))``
-
-and writes ``H'`` back as the channel estimate, one bin a cycle. The weights
-are formed from ``H'`` and the held ``N``, so the weights of the correction
-window equalize the next window with the channel's new phase. The sweep of
-any other window turns ``H`` by ``phi = (2048, 0)``, which leaves it as it
-is, and writes nothing back.
-
-The correction covers a retune to the same carrier. A retune to another
-carrier changes the multipath as well, and the filter then needs several
-windows to follow it (see `Symbol quality`_).
 
 Weights
 ~~~~~~~
 
 After the received pass of window ``n`` the weight sweep computes for every
-bin, from ``H_new`` and ``N_new`` (in a correction window from ``H'`` and the
-held ``N``), the weight
+bin, from ``H_new`` and ``N_new``, the weight
 
 ``W = conj(H) * 2**(16 - W_SHIFT_BASE) / (|H|^2 + N / 2**NOISE_SHIFT)``
 
@@ -332,16 +312,16 @@ as follows:
 For example ``H = (1000, -500)`` and ``N = 2,000,000`` give
 ``den = 1,750,000``, ``e = 20``, ``mant = 54,687``, ``r = 39,268``, ``sh = 12``
 and ``W = (9587, 4793)``. The weights of window ``n`` equalize window
-``n + 1``.
+``n + 1``. A restart window's sweep follows its taps pass instead, and its
+weights equalize the window after the blank window.
 
 Equalizer
 ~~~~~~~~~
 
 ``E[k] = Y[k] * W[k]``, that is ``sat_16(round_shift(Y_i W_i - Y_q W_q,
 E_SHIFT))`` and ``sat_16(round_shift(Y_i W_q + Y_q W_i, E_SHIFT))``, where
-``W`` holds the weights of the previous processed window. In an estimator
-restart window the weights are not valid yet and ``E[k] = 0`` for every
-``k``, so that window's symbols are delivered as zeros.
+``W`` holds the weights of the previous processed window. A restart window
+and a blank window write no equalized spectrum and have no inverse pass.
 
 Despreader
 ~~~~~~~~~~
@@ -356,9 +336,12 @@ on each part, with ``h_w(t) = (-1)^popcount(w & t)``. The sums need 15 bits.
 
 Symbols leave in the order: period 0 of every enabled correlator in ascending
 correlator number, then period 1, and so on. ``sym_code`` carries the Walsh
-code number and ``sym_first`` marks the first symbol of each window. Symbol
-period ``p`` of window ``g`` covers line chips ``384g - 128 + 64p`` to
+code number and ``sym_first`` marks the first symbol of each window. Symbol period ``p`` of window ``g`` covers line chips ``384g - 128 + 64p`` to
 ``384g - 65 + 64p``.
+
+A full restart window and a blank window deliver the same symbols with every
+part 0, in the same order and with the same ``sym_code`` and ``sym_first``,
+and read no chip.
 
 Symbol quality
 ~~~~~~~~~~~~~~
@@ -372,36 +355,24 @@ transmitted bits. The data codes are every served code except code 0, which
 carries the pilot.
 
 Every window from the case's first good window on must be good, including the
-first window processed after a symbol-domain restart, with one exception. A
-correction window is exempt, because it is equalized with the weights of the
-channel's old phase. The window after it must be good. A chip restart
-therefore costs the dropped window and the correction window, and a skip the
-skipped windows and the correction window.
+first window processed after a symbol-domain restart, with one exception. The
+blank window after a restart window is exempt, because its symbols are
+zeros. The window after it must be good. A chip restart therefore costs the
+window that spans it and the blank window, and a skip the skipped windows,
+the restart window after them and the blank window.
 
 The first good window is given in each case's README and counts processed
-windows from the core reset, window 1 being the estimator restart, without
-the correction windows. A restarted estimate starts from a single window's
-correlation, whose error under full load is larger than the channel itself.
-The model finds the workload case good from window 4 (at worst window 6 over
-24 lines at the same load), and its README states window 7 (see
-:doc:`model`). The restart case carries three data codes and is good from
-window 3.
+windows from the core reset, window 1 being the first window processed. A
+case that starts from por_n has its first group in a partial restart window,
+window 0, which delivers no symbols, so window 1 is blank and window 2 is the
+first that can be good.
 
 The design point is the workload's load: the pilot on code 0 at four times a
 data code's amplitude, seven data codes, ``EST_SHIFT`` 3 and 20 dB chip SNR
-through a four-path channel. There the reference model finds, after a retune
-to the same carrier with a turn of 45 to 180 degrees, only the correction
-window bad. The phase left after the correction is 1.56 degrees rms and
-3.83 degrees at most over 60 random cases at 20 rms a part at the chip input,
-on the workload channel and on random four-path channels within 128 chips.
-Over chip levels from 5 to 58 rms a part (the calibration's range) it stays
-within 4.7 degrees on these channels (4.61 at worst), and on a single path at
-delay 0 or 128 within 2 degrees from 8 to 58 rms. These are the channels and levels that the
-accuracy covers. A retune to another carrier is not
-corrected by one common phase. In six random cases at the same load the
-windows were good again from 2 to 10 windows after the restart group (median
-5), and in four of them later than the second window after it. Such a retune
-breaks the requirement of good symbols within two blocks of a restart.
+through a four-path channel. :doc:`model` gives the share of wrong decisions
+in the first windows after a restart, to the same carrier and to another one,
+on the workload channel and on random four-path channels within 128 chips,
+and in the steady state.
 
 Constants in force
 ~~~~~~~~~~~~~~~~~~
@@ -442,29 +413,22 @@ Constants in force
    * - CHIP_OUT_SHIFT
      - 2
      - inverse output to 8-bit chips
-   * - PHASE_DROP
-     - 6
-     - bits rounded off Z and H in the phase sum
-   * - PHASE_Z_BITS, PHASE_H_BITS
-     - 8, 8
-     - widths of Zr and Hr in the phase sum
-   * - PHASE_SUM_BITS
-     - 26
-     - width of the phase sum A
-   * - PHI_SHIFT
-     - 11
-     - ``|phi|`` = 2048, and the shift of the turn
-   * - CORDIC_STEPS, CORDIC_GUARD, CORDIC_BITS
-     - 12, 3, 27
-     - phasor unit: steps, guard bits of ``u`` and ``v``, width of ``x``, ``y``
-   * - CORDIC_START
-     - 9949
-     - start vector of the phasor unit
+   * - LAG_SHIFT[1..9]
+     - 1 0 1 0 1 0 1 1 1
+     - butterfly shifts, lag pass (``S`` = 6)
+   * - TAPS_SHIFT[1..9]
+     - 0 1 0 1 0 1 0 0 0
+     - butterfly shifts, taps pass (``S`` = 3)
+   * - KEEP_SHIFT
+     - 3
+     - lags kept from ``peak >> KEEP_SHIFT``
+   * - NOISE_LAG_SHIFT
+     - 5
+     - noise power from the lags outside the span
 
-In the package, bit ``s - 1`` of ``FWD_SHIFT`` and ``INV_SHIFT`` is the shift
-of stage ``s``. The reference model's calibration sets these values and the
-reset values of ``EST_SHIFT`` (3), ``NOISE_INIT`` (0x0020_0000) and
-``SYM_SHIFT`` (5). It is described with its levels and margins in
+In the package, bit ``s - 1`` of ``FWD_SHIFT``, ``INV_SHIFT``, ``LAG_SHIFT``
+and ``TAPS_SHIFT`` is the shift of stage ``s``. The reference model's calibration sets these values and the
+reset values of ``EST_SHIFT`` (3) and ``SYM_SHIFT`` (5). It is described with its levels and margins in
 :doc:`model`.
 
 Chip input
@@ -507,9 +471,9 @@ or during a retune once clk_chip has stopped, and never during a chip soft
 reset or BIST while clk_chip runs.
 
 Window ``g`` is processed when the descriptor of group ``g`` has continuity
-1. Otherwise it spans a restart and is dropped (``WINDOWS_DROPPED``), and the
-estimator keeps its state for the next processed window, which corrects the
-channel's phase (see `Phase correction`_).
+1. Otherwise it spans a restart. It is processed as a partial restart window,
+which forms a new estimate and delivers no symbols, and it counts in
+``WINDOWS_DROPPED`` (see `Restart estimate`_).
 
 Write-address copy
 ~~~~~~~~~~~~~~~~~~
@@ -568,7 +532,7 @@ The status of window ``n`` follows from ``d = (C - n) mod 1024`` and from
 
 A late window is skipped (``WINDOWS_SKIPPED``, interrupt), because the
 writer overwrites its first word when it reaches word 64 of group ``n + 2``.
-A ready window whose group has continuity 0 is dropped. The lateness test is
+A ready window whose group has continuity 0 is a partial restart window. The lateness test is
 applied in every cycle until the received pass of window ``n`` starts. The
 four words between 60 and 64 (58 core cycles) cover the synchronizers, the
 status register and the pass start, which together take less than 10 cycles
@@ -582,14 +546,26 @@ therefore read as 0. That view gives neither a false skip nor a false start.
 The FFT's input takes, in order of preference:
 
 #. the inverse pass of the window whose equalized spectrum is complete;
+#. the lag pass of a restart window whose received pass is done;
+#. the taps pass of a restart window once the last lag of its lag pass has
+   left the FFT and ``peak`` and ``N_new`` are known;
 #. the received pass of window ``n`` once it is ready, its pilot spectrum is
-   in the pilot memory, the previous window's weight sweep is done and no
-   inverse pass is waiting;
+   in the pilot memory, the previous window's weight sweep is done (after a
+   blank window, the restart window's taps pass has taken its last input)
+   and no inverse pass is waiting;
 #. the pilot pass of the next window to process, once its group has started
    and the jump unit has its code state.
 
-The scheduler records which window the pilot memory holds. After a skip or
-a drop the resumed window's pilot pass runs first, which costs 512 cycles.
+A blank window has no pass. It is taken once it is ready and the restart
+window's lag pass has taken its last input, and the next window's pilot pass
+is then the one after the blank window. The scheduler records which window
+the pilot memory holds. After a skip or a chip restart the resumed window's
+pilot pass runs first, which costs 512 cycles.
+
+A received pass after a taps pass can start as soon as the taps pass has
+taken its last input. Its bins leave the FFT in the same order as the taps
+pass's bins, 512 or more cycles later, and the sweep writes each weight 16
+cycles after its bin leaves the FFT.
 
 All processing fed by the FFT, and the FFT itself, advances on one enable
 (``pipe_en``) through clock gates on each pipeline group. The enable is low
@@ -626,7 +602,7 @@ start of received pass ``n``:
      - writes P, about 1,062 to 1,574
    * - weight sweep ``n``
      - none
-     - about 1,075 to 1,605, in a correction window about 1,095 to 1,625
+          - about 1,075 to 1,605
    * - inverse ``n``
      - 1,072 to 1,583
      - reads E, writes chips about 1,632 to 2,144
@@ -645,24 +621,48 @@ chip to its last symbol.
 
 A received pass is done 13 cycles after its last bin leaves the FFT, and the
 sweep takes 529 cycles from ``sweep_start`` to ``sweep_done``: one read a
-cycle, with each weight written 16 cycles after its read. Every sweep passes
-``H`` through the ``Z`` multiplier, so the turn of a correction window adds
-no cycle to its sweep. A correction window's received pass is done 34
-cycles after its last bin instead of 13, because the phase sum is complete 7
-cycles after the last bin and the phasor unit needs 26 more. Its sweep
-starts and ends about 21 cycles later than an ordinary window's, near 1,625.
+cycle, with each weight written 16 cycles after its read.
 
-That is still well before 1,780, where the next received pass can start at
-the earliest because of the equalized-spectrum memory, so a correction window
-costs no cycle in any case. With a window already waiting, as after a core
-stop or a skip, the next received pass starts at about 1,780 as after any
-other window. The interval and the 2,800-cycle bound from last chip to last
-symbol are unchanged by a chip restart or a skip.
+A restart window changes the order for two windows. With the windows after
+it already waiting, as after a core stop, cycles from the start of the
+restart window's received pass are about:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - FFT input
+     - Memory use
+   * - received, restart window
+     - 0 to 511
+     - writes ``Z`` into the channel-estimate memory, about 545 to 1,057
+   * - pilot, window after the blank window
+     - 512 to 1,023
+     - writes P, about 1,062 to 1,574
+   * - lag pass
+     - about 1,060 to 1,571
+     - reads ``Z``, writes lags about 1,590 to 2,100
+   * - blank window taken
+     - none
+     - about 1,572, zero symbols
+   * - taps pass
+     - about 2,110 to 2,621
+     - reads lags, writes ``H`` and W about 2,640 to 3,170
+   * - received, window after the blank window
+     - from about 2,622
+     - as after any window
+
+The restart window is then taken about 1,572 cycles before the blank window,
+the blank window about 1,050 before the next, and that window about 1,756
+before the one after it, as in the steady state. Every interval stays below
+2,000 cycles and a restart costs no time against the line. The zero symbols of
+a restart or blank window leave as soon as the despreader has finished the
+window before, so their latency is far below 2,800 cycles. The testbench
+measures these figures in its backlog run.
 
 The lossless core stop of 3,675 cycles holds whether or not the resumed
-window is a correction window (see `Stop and restart`_). In both cases the
-window after it starts at most about 2,660 cycles after it is ready, which
-leaves about 1,030 cycles to its late point at 3,691.
+window is a restart window (see `Stop and restart`_), because the restart
+and blank windows together take less time than two ordinary windows.
 
 Stop and restart
 ----------------
@@ -813,8 +813,9 @@ low again.
 Leaving BIST counts as a chip restart and a core reset. The chip domain
 writes again from the first word of the group it was filling, and the core
 takes that group's window as its next window ``n`` (see `Scheduling`_).
-That window spans the restart and is dropped. The window after it is the
-estimator's restart window, and its symbols are delivered as zeros.
+That window spans the restart and is a partial restart window. The window
+after it is blank, and the one after that is the first that the new estimate
+equalizes.
 
 Size
 ----
