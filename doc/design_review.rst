@@ -10,7 +10,9 @@ same way, which gave R3-1 to R3-14. A review of the signed-off design gave
 P-1 to P-8 and answered the cases R2-4 to R2-6, and its change to the
 channel estimate after a restart was reviewed as a plan before it was built,
 which gave R4-1 to R4-9. The built phase correction was reviewed in the same
-way, which gave R5-1 to R5-3. Every finding below
+way, which gave R5-1 to R5-3. Release 1.1 replaces the phase correction by
+a restart estimate, whose plan was reviewed before it was built and gave
+R6-1 to R6-9. Every finding below
 has its failing case, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in the test plan.
 
@@ -466,3 +468,86 @@ test or run that covers it. Bench runs are named as in the test plan.
        match.
      - Model check (every integer A on the ring, 200,000 random A up to the
        full range, against 0.101 degrees and 1.2 in magnitude).
+   * - R6-1
+     - serious
+     - After por_n the pilot pass of window 0 runs at about cycles 518 to
+       1,029 with code index 0. A retune at word 100 of group 0 rewinds the
+       group and writes it again with another code index, and window 0 would
+       then be correlated with the wrong code, so its lags hold no peak and
+       the window after the blank window is bad. BIST exit and a retune
+       during the next window's group in the steady state do the same.
+     - The scheduler keeps the code index and continuity that the pilot pass
+       used and runs the pilot pass again when the window's descriptor
+       differs at the start of its received pass (Restart estimate).
+     - Bench run ``restart_pilot`` (retune inside group 0 after por_n and
+       after the next window's pilot pass in the steady state).
+   * - R6-2
+     - serious
+     - Two windows with continuity 0 in a row: the second would have been
+       both blank and a restart window, and its received pass would have
+       waited for the first one's sweep, about 3,170 cycles, past the
+       2,000-cycle interval.
+     - Continuity 0 wins over blank. The earlier restart window is abandoned,
+       its passes not yet started are cancelled, and the later received pass
+       waits for none of them.
+     - Bench run ``restart_pilot`` (two chip restarts one group apart, with
+       the interval measured at the port).
+   * - R6-3
+     - serious
+     - A full restart window after a skip delivers zeros, and a part of 0
+       counts as wrong, so the symbol quality rule failed it although the
+       plan counts it as a cost of the skip.
+     - Every window that delivers zeros (full restart window and blank
+       window) is exempt under Symbol quality.
+     - Bench runs ``stop_restart`` and ``resets`` judge with the rule.
+   * - R6-4
+     - serious
+     - With the decoder holding the FIFO full from about cycle 2,100 to 5,000,
+       the window equalized before a restart still has chips in the
+       equalized-spectrum memory when the window after the blank window
+       writes its first bin. The ``pipe_en`` rule looked at the previous
+       window, the blank window, which reads nothing.
+     - The rule looks at the last window that wrote the equalized-spectrum
+       memory.
+     - Bench run ``backpressure`` (retune with the FIFO held full); the
+       arbiter's assertion.
+   * - R6-5
+     - minor
+     - The Parseval derivation of ``NOISE_LAG_SHIFT`` gave the sum of
+       ``|Z|**2`` for its mean and a factor of 16 for ``q >> 5``, although
+       the constant is right (white ``Z``: mean 1.97e6, ``q >> 5`` 2.03e6).
+     - Derivation rewritten.
+     - Model check of the noise power against floating point.
+   * - R6-6
+     - minor
+     - The first good window was counted from window 1 as the first window
+       processed, while the partial restart window after por_n was called
+       window 0.
+     - Window 1 is the first window that delivers symbols.
+     - Case READMEs, written by the model.
+   * - R6-7
+     - minor
+     - A table cell of the steady-state schedule was indented so that the
+       table no longer built.
+     - Indentation corrected.
+     - The documents build without a warning.
+   * - R6-8
+     - minor
+     - The window after the blank window could start once the taps pass had
+       taken its last input, and its equalizer reads of the single-port
+       weight memory could meet the last sweep writes in one cycle if the
+       read came less than 16 cycles after a bin left the FFT.
+     - That received pass waits until the restart window's sweep is done, as
+       after any window. The blank window's interval becomes about 1,600
+       cycles.
+     - Bench run ``backpressure`` (restart windows' intervals at the port).
+   * - R6-9
+     - minor
+     - The plan did not say how restart and blank windows count, and a stop
+       asked for during a taps pass could have been acknowledged before the
+       estimate was complete.
+     - A restart window is in progress for the stop until its sweep is done.
+       A partial restart window counts in ``WINDOWS_DROPPED``, full restart
+       and blank windows in ``WINDOWS_DONE``.
+     - Bench run ``stop_restart`` (counters at the end); ``restart_pilot``
+       (stop during a taps pass).

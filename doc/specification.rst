@@ -272,19 +272,39 @@ Taps pass
 
 The shifts of the two passes add up to 9, so ``H_new`` is on the scale of
 ``Z``, and ``NOISE_LAG_SHIFT`` follows from them. By Parseval's theorem the
-mean of ``|Z[k]|**2`` over the bins equals ``2**(2 S) / 512`` times the sum
-of ``|r[l]|**2`` over all lags, with ``S`` = 6 the lag pass's shifts. With
-noise alone on a lag, the 256 lags that ``q`` sums are half of them, so the
-noise power of a bin is ``2 * 2**12 / 512 * q``, that is ``q >> 5``, which is
-what the filter's ``N`` measures in a window of its own.
+sum of ``|r[l]|**2`` over all lags is ``512 / 2**(2 S)`` times the sum of
+``|Z[k]|**2`` over the bins, with ``S`` = 6 the lag pass's shifts, so the
+mean of ``|Z[k]|**2`` is ``2**12 / 512**2`` times the lags' sum. With noise
+alone on the lags, the 256 lags that ``q`` sums hold half of it, and the
+noise power of a bin is ``2 q / 64``, that is ``q >> 5``. That is what the
+filter's ``N`` measures in a window of its own.
 
 ``KEEP_SHIFT`` keeps the lags within 9 dB of the strongest. A lower threshold
 keeps lags of noise, and a higher one drops weak paths. :doc:`model` compares
 the thresholds on random channels.
 
-A restart window whose taps pass has not started when another restart
-window is taken, at a further chip restart or skip, is abandoned, and the
-later window forms the estimate.
+A window with continuity 0 is a partial restart window also where it would
+have been the blank window, and a skip can likewise follow a restart window.
+The later restart window then forms the estimate. The earlier one is
+abandoned: its passes that have not started are cancelled, and the later
+window's received pass waits for none of them. Its ``Z`` writes come after
+the earlier window's last lag write, since they start 545 cycles after its
+received pass, which can start only once the lag pass has taken its last
+input.
+
+The pilot spectrum must match the window that uses it. The scheduler keeps,
+with the window number of the pilot memory, the code index and the
+continuity that its pilot pass used, and runs the pilot pass again when the
+window's descriptor differs at the start of its received pass. That happens
+when a retune rewinds a group whose pilot pass had already run, for example
+a retune early in group 0 after por_n, or after BIST, or a retune during the
+group of the next window in the steady state.
+
+A restart window is in progress for the stop handshake until its weight
+sweep is done, as any window is until its last symbol is written. A partial
+restart window counts in ``WINDOWS_DROPPED`` and not in ``WINDOWS_DONE``. A
+full restart window and a blank window count in ``WINDOWS_DONE`` once their
+zero symbols are written.
 
 
 Weights
@@ -355,17 +375,18 @@ transmitted bits. The data codes are every served code except code 0, which
 carries the pilot.
 
 Every window from the case's first good window on must be good, including the
-first window processed after a symbol-domain restart, with one exception. The
-blank window after a restart window is exempt, because its symbols are
-zeros. The window after it must be good. A chip restart therefore costs the
-window that spans it and the blank window, and a skip the skipped windows,
-the restart window after them and the blank window.
+first window processed after a symbol-domain restart, with one exception.
+The windows that deliver zeros, a full restart window and the blank window
+after any restart window, are exempt. The window after the blank window must
+be good. A chip restart therefore costs the window that spans it and the
+blank window, and a skip the skipped windows, the restart window after them
+and the blank window.
 
-The first good window is given in each case's README and counts processed
-windows from the core reset, window 1 being the first window processed. A
-case that starts from por_n has its first group in a partial restart window,
-window 0, which delivers no symbols, so window 1 is blank and window 2 is the
-first that can be good.
+The first good window is given in each case's README and counts windows
+from the core reset, window 1 being the first window that delivers symbols.
+A case that starts from por_n has its first group in a partial restart
+window, which delivers none and is window 0. Window 1 is then blank and
+window 2 is the first that can be good.
 
 The design point is the workload's load: the pilot on code 0 at four times a
 data code's amplitude, seven data codes, ``EST_SHIFT`` 3 and 20 dB chip SNR
@@ -550,9 +571,8 @@ The FFT's input takes, in order of preference:
 #. the taps pass of a restart window once the last lag of its lag pass has
    left the FFT and ``peak`` and ``N_new`` are known;
 #. the received pass of window ``n`` once it is ready, its pilot spectrum is
-   in the pilot memory, the previous window's weight sweep is done (after a
-   blank window, the restart window's taps pass has taken its last input)
-   and no inverse pass is waiting;
+   in the pilot memory, the last weight sweep is done (after a blank window,
+   the restart window's) and no inverse pass is waiting;
 #. the pilot pass of the next window to process, once its group has started
    and the jump unit has its code state.
 
@@ -562,15 +582,14 @@ is then the one after the blank window. The scheduler records which window
 the pilot memory holds. After a skip or a chip restart the resumed window's
 pilot pass runs first, which costs 512 cycles.
 
-A received pass after a taps pass can start as soon as the taps pass has
-taken its last input. Its bins leave the FFT in the same order as the taps
-pass's bins, 512 or more cycles later, and the sweep writes each weight 16
-cycles after its bin leaves the FFT.
+
 
 All processing fed by the FFT, and the FFT itself, advances on one enable
 (``pipe_en``) through clock gates on each pipeline group. The enable is low
 while a received-pass sample is at the equalizer's write stage and the
-despreader has not made its last read of the previous window. The
+despreader has not made its last read of the last window that wrote the
+equalized-spectrum memory. Restart and blank windows write none, so after
+them that is the last window equalized before them. The
 equalized-spectrum memory then never sees two accesses in one cycle, which
 the arbiter asserts.
 
@@ -602,7 +621,7 @@ start of received pass ``n``:
      - writes P, about 1,062 to 1,574
    * - weight sweep ``n``
      - none
-          - about 1,075 to 1,605
+     - about 1,075 to 1,605
    * - inverse ``n``
      - 1,072 to 1,583
      - reads E, writes chips about 1,632 to 2,144
@@ -649,11 +668,11 @@ restart window's received pass are about:
      - about 2,110 to 2,621
      - reads lags, writes ``H`` and W about 2,640 to 3,170
    * - received, window after the blank window
-     - from about 2,622
+          - from about 3,170, when the sweep is done
      - as after any window
 
 The restart window is then taken about 1,572 cycles before the blank window,
-the blank window about 1,050 before the next, and that window about 1,756
+the blank window about 1,600 before the next, and that window about 1,756
 before the one after it, as in the steady state. Every interval stays below
 2,000 cycles and a restart costs no time against the line. The zero symbols of
 a restart or blank window leave as soon as the despreader has finished the
