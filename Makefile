@@ -137,11 +137,20 @@ views: $(BUILD)/6_final.gds
 	$(PYTHON_EXE) flow/view_gds.py $(BUILD)/6_final.gds $(BUILD)/views/fde.gds
 	cp constraints/fde_func.sdc constraints/fde_shift.sdc $(BUILD)/views/
 
-# Layout picture of the latest routed design, else the placed one
-PICTURE_DEF ?= $(firstword $(wildcard $(BUILD)/6_final.def $(BUILD)/3_place.def))
-picture:
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=6.0 QT_QPA_PLATFORM=offscreen \
-	    $(VIEWER) -no_init -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
+# Layout pictures of the final DEF, with macros and pin groups, and its
+# placement density. PICTURE_SOURCE names the run in their captions, for
+# example PICTURE_SOURCE="the final DEF of run real-7".
+PICTURE_DEF    ?= $(BUILD)/6_final.def
+PICTURE_SOURCE ?= $(PICTURE_DEF)
+PICTURE_WIDTH  ?= 2400
+picture: | $(BUILD)/logs
+	@test -f "$(PICTURE_DEF)" || { echo "picture: no DEF at '$(PICTURE_DEF)'"; exit 1; }
+	rm -f $(BUILD)/layout.png $(BUILD)/layout_density.png
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_SOURCE="$(PICTURE_SOURCE)" PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	    PICTURE_PNG=$(BUILD)/layout.png PICTURE_DENSITY_PNG=$(BUILD)/layout_density.png QT_QPA_PLATFORM=offscreen \
+	    timeout 300 $(VIEWER) -no_init -threads 2 -gui -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+	cp $(BUILD)/layout.png $(BUILD)/layout_density.png doc/
 
 # Sign-off, from a clean build: the sign-off command, then our own checks of
 # what it does not measure

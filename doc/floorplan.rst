@@ -16,6 +16,11 @@ and the abstract all follow the L, and the notch edges are real block edges
 that carry pins. A rectangular die with the notch blocked would have left
 the front end's area inside our abstract.
 
+The layout picture of the README names each SRAM by its wrapper and marks the
+pin groups of the table under Pins, and ``doc/layout_density.png`` shows the
+placement density. Both were made from the final DEF of run real-7 with
+``make picture``.
+
 Outline
 -------
 

@@ -246,5 +246,6 @@ Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 (real-3 to real-5), ``sram_leads.rst`` (dev-3), ``ir_crossings.rst`` (ir-1),
 ``real_6.rst`` (real-6), ``abstract.rst`` (views-1), ``phase_area.rst``
 (area-1), ``phase_sweep.rst`` (synth-r5), ``real_7.rst`` (dev-4 to dev-6
-and real-7) and ``release_1.rst`` (release-1). The layout picture ``doc/layout.png`` was made from the final DEF
-of real-7 (``make picture``).
+and real-7) and ``release_1.rst`` (release-1). The layout pictures ``doc/layout.png`` and
+``doc/layout_density.png`` were made from the final DEF of real-7
+(``make picture PICTURE_SOURCE="the final DEF of run real-7"``).
