@@ -142,7 +142,7 @@ views: $(BUILD)/6_final.gds
 # example PICTURE_SOURCE="the final DEF of run real-7".
 PICTURE_DEF    ?= $(BUILD)/6_final.def
 PICTURE_SOURCE ?= $(PICTURE_DEF)
-PICTURE_WIDTH  ?= 2400
+PICTURE_WIDTH  ?= 1800
 picture: | $(BUILD)/logs
 	@test -f "$(PICTURE_DEF)" || { echo "picture: no DEF at '$(PICTURE_DEF)'"; exit 1; }
 	rm -f $(BUILD)/layout.png $(BUILD)/layout_density.png
