@@ -88,7 +88,16 @@ the testbench use the first eight. The cases are:
      - 0, 1, 2, 3, 3, 2, 1 and 0, data on 1 to 3
 
 Each case folder has a README with its formats and the mapping of symbols to
-line periods. ``tests/cases/fft/`` holds single FFT passes and
+line periods. The workload case also holds its line before the channel
+(``transmitted.hex``) and its noise (``noise.hex``), both in 1/256 of a chip
+step at the front end's gain. The transmitted chips are scaled so that paths
+of unit power give the case's signal power, so the testbench can send the
+line through a channel of its own at the case's chip level and SNR. The
+self-check rebuilds ``chips.hex`` from the stored values through the
+workload's own paths, and finds 30 of its 23,808 parts one step off, where the
+1/256 rounding moved a value across a rounding boundary. Through the same
+paths scaled to unit power the line comes out at 20.05 rms a part and 20.04
+dB SNR. ``tests/cases/fft/`` holds single FFT passes and
 ``tests/cases/units/`` vectors for the estimator, weights, equalizer and
 despreader.
 

@@ -18,7 +18,9 @@ Testbench
    * - fde_tb
      - clocks, por_n, the stop handshake, the runs and the window accounting
    * - fde_tb_line
-     - the front end: clk_chip and the line of chips from a case's ``chips.hex``
+     - the front end: clk_chip and the line of chips from a case's ``chips.hex``,
+       or after a retune to another carrier from its transmitted chips through
+       a channel that the run draws
    * - fde_tb_decoder
      - the decoder: clk_sym, sym_ready patterns, symbol checks
    * - fde_tb_axi
@@ -62,7 +64,9 @@ values from a case folder under ``tests/cases/``.
      - Why
    * - workload
      - workload, backpressure, stop_restart
-     - four paths and noise at full load, compared bit for bit
+     - four paths and noise at full load, compared bit for bit; also the line
+       before its channel (``transmitted.hex``, ``noise.hex``) for a retune to
+       another carrier
    * - echo
      - echo
      - echoes at 127 and 128 chips, another seed and code set with the pilot
@@ -144,8 +148,10 @@ Runs
        cycles: a core stop with a symbol-clock stop inside, a symbol-clock
        stop alone, a core stop with a retune inside and a retune alone. Every
        retune turns each chip the line presents after it by a phase drawn
-       from the seed. Both retunes come after the case's first good window
-       has been delivered. The bar: the second complete window after each
+       from the seed, and one of the two also goes to another carrier with a
+       new four-path channel drawn from the seed (see `Stop/restart run`_).
+       Both retunes come after the case's first good window has been
+       delivered. The bar: the second complete window after each
        chip restart and every later one good, nothing lost or repeated (the
        counters must account for every window and symbol), no unknown
        control output, the clock's seen and run bits of ``STATUS`` read 0
@@ -260,6 +266,7 @@ Verilator together.
 
 A few plusargs exist for diagnosis only and are never in ``design.json``:
 ``+phase_zero`` keeps every retune of the stop/restart run at phase 0,
+``+same_carrier`` keeps both of its retunes on the same carrier,
 ``+cycle_limit=N`` moves its limit of 50,000 cycles, ``+first_good=N``
 replaces the case's first good window, ``+break_code_phase`` writes
 ``CODE_PHASE`` inside a chip soft reset of the resets run, against the rule,
@@ -269,8 +276,10 @@ and ``+verbose`` prints every window at the port.
 from the files of the design description and the kit's cell and SRAM models,
 and runs ``+test=stop_restart +seed=N`` with the core period added last. It
 prints the run's verdict and fails unless the last line that the bench
-printed is BENCH PASS. Seeds 3, 4, 5, 7 and 11 passed, each run ending at
-cycle 47,874 (10 or 11 windows at the port). ``scripts/stop_restart.sh`` with ``+watchdog_us=20``
+printed is BENCH PASS. With both retunes on the same carrier, seeds 3, 4, 5, 7
+and 11 passed, each run ending at cycle 47,874 (10 or 11 windows at the port).
+With one retune to another carrier they fail on the release 1.0 RTL (see
+`Stop/restart run`_). ``scripts/stop_restart.sh`` with ``+watchdog_us=20``
 added failed as it should, on the watchdog after 2,400 core cycles.
 
 Figures
@@ -303,7 +312,7 @@ group at least four later, so that the two windows after the first restart
 are complete before the second one. The latest group for the second retune
 is the last one whose second complete window can still reach the port,
 2,800 cycles after its last chip, inside 50,000 cycles. Within these ranges
-every group, tick, length and phase is drawn from the seed:
+every group, tick, length, phase and channel is drawn from the seed:
 
 .. list-table::
    :header-rows: 1
@@ -325,10 +334,40 @@ every group, tick, length and phase is drawn from the seed:
        group
    * - phase of each retune
      - 0 to 359.99 degrees
+   * - retune to another carrier
+     - the first or the second retune, the other one staying on the same
+       carrier
+   * - channel of the other carrier
+     - on an odd seed a dense channel: a path at delay 0 and one each at 32
+       to 63, 64 to 95 and 96 to 128 chips, amplitudes 0.8 to 1 (all four
+       within 2 dB of one another); on an even seed a falling profile: a path
+       at delay 0 and three at distinct delays from 1 to 128 chips,
+       amplitudes 1, 0.7, 0.5 and 0.35 each times 0.5 to 1. Phases 0 to 360
+       degrees. The gains are scaled to a power sum of 1.
 
 The line turns every chip that it presents after a retune by the retune's
 phase, rounds each part half up and saturates it to 8 bits, which is the
-front end relocking on the same carrier. 100 cycles after the last chip of
+front end relocking on the same carrier. After the retune to another carrier
+it builds each chip from the case's ``transmitted.hex`` through the drawn
+paths, adds the chip's value from ``noise.hex``, turns the sum by the phase
+and rounds and saturates it once, as the model quantizes ``chips.hex``. The
+transmitted chips are scaled so that paths of unit power give the workload's
+signal power, so the chip level (20 rms a part) and the 20 dB chip SNR stay
+those of the case. A same-carrier retune after it keeps the drawn channel
+and only changes the phase. The run prints the channel and the rms of the
+chips presented through it (19.7 to 20.3 a part, none clipped, over seeds 3,
+4, 5, 7 and 11).
+
+The carrier and the channel come from a second random stream of the seed, so
+drawing them moves no event: a seed's groups, ticks, lengths and phases are
+those of the run before the other carrier was added. Because the density of
+the channel follows the seed's parity, seeds 3, 5, 7 and 11 draw a dense
+channel and seed 4 a falling one, and of these the first retune goes to
+another carrier with seeds 3, 5 and 7 and the second with seeds 4 and 11.
+Of the runs in ``design.json``, seed 1 draws a dense channel for the first
+retune and seed 2 a falling one for the second.
+
+100 cycles after the last chip of
 the second complete window after the second retune, the run asks for a core
 stop, which lets the core finish that window, reads the counters 300 cycles
 after ``stop_ack`` while its symbols leave, releases the stop and ends. A
@@ -338,7 +377,13 @@ after por_n and one a retune), ``WINDOWS_SKIPPED`` 0, and ``WINDOWS_DONE``
 times the window's 48 symbols must equal the symbols delivered plus
 ``SYMBOLS_DISCARDED``, up to the 34 that each symbol-domain restart may take
 from the FIFO and port. The log holds a timeline with every event's cycle
-and a line for each window of the line with its verdict.
+and a line for each window of the line with its verdict. For each chip
+restart it then prints one line for every complete window after it, up to
+the next restart or the end of the run, numbered from the first complete
+window (``+1``) and giving the wrong hard decisions and their share, for
+example::
+
+   restart 1 (another carrier) window +2 (window 11): 28 of 84 wrong (33.3%), bad
 
 With the workload's first good window of 7 the retunes cut groups 8 and 12,
 the last judged window is 15, and the whole run, counters included, ends at
@@ -591,6 +636,77 @@ window after each restart good, so the testbench and its accounting held
 when the channel's phase did not move. With the correction both seeds pass:
 the correction window after each retune is bad (11 and 69 of 84 wrong with
 seed 1) and every later window good.
+
+Stop/restart run with a retune to another carrier
+-------------------------------------------------
+
+On the release 1.0 RTL, which keeps the estimate through a retune and only
+corrects one common phase, the run fails with every seed tried, as it should.
+These are runs of ``make stop-restart SEED=N``. Each ended at cycle 47,874,
+with the retunes cutting groups 8 and 12, so the line resumed at groups 9 and
+13 and windows +1 and +2 of each restart are windows 10 and 11, then 14 and
+15. These are the only complete windows after each restart in a run under
+50,000 cycles. Window +1 is the correction window and is exempt. Shares are
+of the 84 hard decisions of a window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Other carrier, channel
+     - Restart 1, windows +1 and +2
+     - Restart 2, windows +1 and +2
+     - Failures
+   * - 3
+     - first retune, dense
+     - another carrier: 40.5%, 33.3% (bad)
+     - same carrier: 69.0%, 26.2% (bad)
+     - windows 11 and 15
+   * - 4
+     - second retune, falling
+     - same carrier: 47.6%, 3.6%
+     - another carrier: 70.2%, 16.7% (bad)
+     - window 15
+   * - 5
+     - first retune, dense
+     - another carrier: 27.4%, 25.0% (bad)
+     - same carrier: 40.5%, 25.0% (bad)
+     - windows 11 and 15
+   * - 7
+     - first retune, dense
+     - another carrier: 35.7%, 46.4% (bad)
+     - same carrier: 33.3%, 20.2% (bad)
+     - windows 11 and 15
+   * - 11
+     - second retune, dense
+     - same carrier: 98.8%, 3.6%
+     - another carrier: 56.0%, 34.5% (bad)
+     - window 15
+   * - 1 (sign-off)
+     - first retune, dense
+     - another carrier: 69.0%, 40.5% (bad)
+     - same carrier: 72.6%, 25.0% (bad)
+     - windows 11 and 15
+   * - 2 (sign-off)
+     - second retune, falling
+     - same carrier: 14.3%, 3.6%
+     - another carrier: 61.9%, 10.7% (bad)
+     - window 15
+
+Seeds 1 and 2 are the two stop/restart runs of ``design.json``, from ``signoff
+run signoff/fde.toml --only design,bench``, in which every other run of the
+testbench passed. Window +2 after a retune to another carrier was bad with
+every seed, with 10.7% to 46.4% of its decisions wrong. Where the same-carrier
+retune came first (seeds 2, 4 and 11) its window +2 was good. Where it came
+second (seeds 1, 3, 5 and 7) its window +2 was bad as well. Window 15 is then
+equalized with an estimate that has taken a single filter update since the
+other carrier (window 11, with a weight of 1/8 at ``EST_SHIFT`` 3), because
+windows 10 and 14 are correction windows and windows 12 and 13 are lost to the
+second retune. We therefore take that failure as the tail of the first retune
+rather than a fault of the phase correction. With ``+same_carrier`` the same
+five seeds passed on this RTL, every window +2 good (3.6% wrong after the
+first retune, 0.0% after the second), which matches the runs before the other
+carrier was added.
 
 Mutants and coverage
 --------------------

@@ -11,7 +11,7 @@ import fde_code
 import fde_model as fm
 import fde_params as prm
 import gen_cases
-from fde_channel import Link, make_line
+from fde_channel import Link, make_line, multipath
 from fde_fft import fft_natural, reference_fft
 from fde_model import run_line
 
@@ -24,6 +24,10 @@ PHASOR_MAGNITUDE_BOUND = 1.2
 
 # phase left after the correction on a single path, in degrees
 SINGLE_PATH_BOUND = 2.0
+
+# chips.hex against its line rebuilt from transmitted.hex and noise.hex: parts that may
+# differ by one step, in percent, since the stored values are rounded
+REBUILT_SHARE_BOUND = 0.5
 
 failures = []
 
@@ -134,12 +138,46 @@ def check_case(case):
     restart = [s for s in symbols if s.window == 1]
     check(len(restart) > 0 and all(s.i == 0 and s.q == 0 for s in restart), "%s restart window delivers zeros" % case.name)
 
+    if case.parts:
+        check_parts(case, files, line)
+
     saturated = {key: count for key, count in stats.items() if count and key != "sym_pilot"}
     check(not saturated and line.clipped == 0, "%s no saturation outside the pilot symbol: %s, %d chips clipped"
           % (case.name, saturated, line.clipped))
 
     shares = gen_cases.window_shares(symbols, line.bits)
     check_quality(case, shares, "%s uninterrupted" % case.name)
+
+
+def stored_parts(text):
+    words = np.array([int(word, 16) for word in text.split()], dtype=np.int64)
+    re = ((words >> 16) ^ 0x8000) - 0x8000
+    im = ((words & 0xFFFF) ^ 0x8000) - 0x8000
+    return (re + 1j * im) / (1 << gen_cases.PARTS_FRACTION)
+
+
+def check_parts(case, files, line):
+    """chips.hex again from the stored line before its channel, and the level of that line
+    through the case's own paths scaled to unit power."""
+    sent = stored_parts(files["transmitted.hex"])
+    noise = stored_parts(files["noise.hex"])
+    through = multipath(sent, case.link.paths)
+    level = np.sqrt(np.mean(np.abs(through[256:]) ** 2) / np.mean(np.abs(sent[256:]) ** 2))
+    values = through / level + noise
+    chip_i = np.clip(np.floor(values.real + 0.5), -128, 127).astype(np.int64)
+    chip_q = np.clip(np.floor(values.imag + 0.5), -128, 127).astype(np.int64)
+    differ = np.concatenate([chip_i - line.chip_i, chip_q - line.chip_q])
+    share = 100.0 * np.count_nonzero(differ) / len(differ)
+    check(np.max(np.abs(differ)) <= 1 and share <= REBUILT_SHARE_BOUND,
+          "%s chips.hex rebuilt from transmitted.hex and noise.hex: %d of %d parts differ, by %d at most"
+          % (case.name, np.count_nonzero(differ), len(differ), np.max(np.abs(differ))))
+
+    signal = through / np.sqrt(gen_cases.path_power(case.link.paths))
+    rms = np.sqrt(np.mean(np.abs(signal[256:] + noise[256:]) ** 2) / 2)
+    snr = 10 * np.log10(np.mean(np.abs(signal[256:]) ** 2) / np.mean(np.abs(noise[256:]) ** 2))
+    check(abs(rms - case.link.rx_rms) < 0.5 and abs(snr - case.link.snr_db) < 0.2,
+          "%s line before its channel through its own paths at unit power: %.2f rms a part, %.2f dB SNR"
+          % (case.name, rms, snr))
 
 
 def check_quality(case, shares, label, line_groups=None, corrections=()):

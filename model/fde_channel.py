@@ -56,21 +56,37 @@ def transmit(link, rng):
     return baseband * scramble, bits
 
 
-def channel(tx, link, rng):
+def multipath(tx, paths):
     rx = np.zeros_like(tx)
-    for delay, gain in link.paths:
+    for delay, gain in paths:
         rx[delay:] += gain * tx[:len(tx) - delay]
-    if link.snr_db is not None:
-        signal_power = np.mean(np.abs(rx[256:]) ** 2)
-        noise_power = signal_power / 10 ** (link.snr_db / 10)
-        noise = rng.normal(size=len(rx)) + 1j * rng.normal(size=len(rx))
-        rx = rx + noise * np.sqrt(noise_power / 2)
     return rx
+
+
+def noise_for(rx, link, rng):
+    """White noise at the link's SNR against the power of rx, or zeros without an SNR."""
+    if link.snr_db is None:
+        return np.zeros_like(rx)
+    signal_power = np.mean(np.abs(rx[256:]) ** 2)
+    noise_power = signal_power / 10 ** (link.snr_db / 10)
+    noise = rng.normal(size=len(rx)) + 1j * rng.normal(size=len(rx))
+    return noise * np.sqrt(noise_power / 2)
+
+
+def channel(tx, link, rng):
+    rx = multipath(tx, link.paths)
+    if link.snr_db is not None:
+        rx = rx + noise_for(rx, link, rng)
+    return rx
+
+
+def front_end_gain(rx, rms):
+    return rms / np.sqrt(np.mean(np.abs(rx[256:]) ** 2) / 2)
 
 
 def quantize(rx, rms):
     """Front end with a fixed gain: scale to the given rms a part, round and clip to 8 bits."""
-    scale = rms / np.sqrt(np.mean(np.abs(rx[256:]) ** 2) / 2)
+    scale = front_end_gain(rx, rms)
     values = rx * scale
     chip_i = np.floor(values.real + 0.5).astype(np.int64)
     chip_q = np.floor(values.imag + 0.5).astype(np.int64)
@@ -84,3 +100,18 @@ def make_line(link):
     rx = channel(tx, link, rng)
     chip_i, chip_q, clipped = quantize(rx, link.rx_rms)
     return LineSignal(chip_i, chip_q, bits, clipped, link.rx_rms)
+
+
+def line_parts(link):
+    """The line of make_line before its channel, in chip steps at its front-end gain.
+
+    Returns the transmitted chips, scaled so that a channel of unit power gives the
+    line's signal power, and the noise that the line adds.
+    """
+    rng = np.random.default_rng(link.random_seed)
+    tx, _ = transmit(link, rng)
+    signal = multipath(tx, link.paths)
+    noise = noise_for(signal, link, rng)
+    gain = front_end_gain(signal + noise, link.rx_rms)
+    level = np.sqrt(np.mean(np.abs(signal[256:]) ** 2) / np.mean(np.abs(tx[256:]) ** 2))
+    return tx * gain * level, noise * gain

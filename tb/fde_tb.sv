@@ -309,6 +309,7 @@ module fde_tb;
   string cases_folder;
   int seed;
   int unsigned random_state;
+  int unsigned channel_state;
   int errors;
   logic [31:0] config_words [32];
   int code_select [CONFIG_CODE_LINES];
@@ -330,6 +331,11 @@ module fde_tb;
   int correction_group [16];
   bit timeline;
 
+  // chip restarts of the stop/restart run, by the line group at which the line resumes
+  int restart_count;
+  longint restart_group [4];
+  bit restart_new_carrier [4];
+
   initial begin
     por_n = 0;
     stop_req = 0;
@@ -343,9 +349,15 @@ module fde_tb;
     event_count = 0;
     correction_count = 0;
     timeline = 0;
+    restart_count = 0;
+    for (int k = 0; k < 4; k++) begin
+      restart_group[k] = 0;
+      restart_new_carrier[k] = 0;
+    end
     first_good = 3;
     seed = 1;
     random_state = 1;
+    channel_state = 1;
     for (int k = 0; k < 32; k++)
       config_words[k] = 0;
     for (int j = 0; j < CONFIG_CODE_LINES; j++)
@@ -365,6 +377,18 @@ module fde_tb;
 
   function automatic int random_range(input int low, input int high);
     return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  // string literals of unequal length in a conditional are padded to the longer one
+  function automatic string pick(input bit condition, input string chosen, input string other);
+    return condition ? chosen : other;
+  endfunction
+
+  // Channels of another carrier come from a stream of their own, so that drawing one moves no
+  // event of a run
+  function automatic real channel_uniform();
+    channel_state = channel_state * 1664525 + 1013904223;
+    return real'(channel_state >> 8) / 16777216.0;
   endfunction
 
   task automatic wait_cycles(input longint cycles);
@@ -856,6 +880,34 @@ module fde_tb;
     end
   endtask
 
+  // Windows after each chip restart, numbered from the first complete one, with the share of
+  // their hard decisions that is wrong, up to the next restart or the last judged window
+  task automatic print_restarts();
+    int last_group;
+    last_group = int'(u_line.group_now()) - 1;
+    if (last_group > 1023)
+      last_group = 1023;
+    map_windows(last_group);
+
+    for (int r = 0; r < restart_count; r++)
+      for (int g = int'(restart_group[r]) + 1; g <= last_group && processable(g); g++) begin
+        string state;
+        if (window_burst[g] < 0) begin
+          state = pick(u_line.group_last_cycle[g] + DEADLINE > core_cycle, "not judged", "not delivered");
+        end else begin
+          int wrong;
+          int total;
+          wrong = u_decoder.kept_mismatches(window_burst[g], g);
+          total = u_decoder.burst_decisions[window_burst[g]];
+          state = $sformatf("%0d of %0d wrong (%0.1f%%), %s", wrong, total, 100.0 * real'(wrong) / real'(total),
+                            pick(10 * wrong <= total, "good", "bad"));
+        end
+        $display("restart %0d (%s carrier) window +%0d (window %0d): %s%s", r + 1,
+                 pick(restart_new_carrier[r], "another", "same"), g - int'(restart_group[r]), g, state,
+                 pick(correction(g), ", exempt", ""));
+      end
+  endtask
+
   // windows strictly between two delivered ones were either allowed to go missing or are
   // the unidentified windows delivered in between
   task automatic check_gap(input int from_group, input int to_group, input int pending, input longint unsigned end_cycle,
@@ -1086,7 +1138,8 @@ module fde_tb;
   endtask
 
   // 2. Stop and restart of every clock, twice each, in one run under 50,000 core cycles, at
-  // the workload's full load. Each retune relocks the front end with a new carrier phase.
+  // the workload's full load. Each retune relocks the front end with a new carrier phase, and
+  // one of the two also moves it to another carrier, with a channel of its own.
 
   localparam longint unsigned RUN_LIMIT = 50000;
   localparam int LAST_CHIP_TO_SYMBOL = 2800;
@@ -1106,7 +1159,7 @@ module fde_tb;
   // at the next group it can reach, turned by a new phase, and that group's window spans
   // the restart. The first complete window after it may be bad.
   task automatic phase_retune(input longint lost_group, input int position, input int off_ticks, input string what,
-                              output longint group);
+                              input bit new_carrier, output longint group);
     real degrees;
     wait_line_tick(lost_group, position);
     u_line.clock_stop();
@@ -1123,14 +1176,76 @@ module fde_tb;
     write_code_phase(group);
     degrees = $test$plusargs("phase_zero") ? 0.0 : real'(random_range(0, 35999)) / 100.0;
     u_line.set_phase(degrees * 3.14159265358979 / 180.0);
+    if (new_carrier)
+      draw_channel();
     u_line.clock_start();
     if (correction_count < 16) begin
       correction_group[correction_count] = int'(group) + 1;
       correction_count++;
     end
-    add_event(core_cycle, $sformatf("%s: chip clock back, line resumes at group %0d turned by %0.2f degrees", what,
-                                    group, degrees));
+    if (restart_count < 4) begin
+      restart_group[restart_count] = group;
+      restart_new_carrier[restart_count] = new_carrier;
+      restart_count++;
+    end
+    add_event(core_cycle, $sformatf("%s: chip clock back, line resumes at group %0d turned by %0.2f degrees%s", what,
+                                    group, degrees, pick(new_carrier, " on another carrier", "")));
+    if (new_carrier)
+      $display("timeline: another carrier: %s", describe_channel());
   endtask
+
+  // A new four-path channel within the 128-chip delay spread. Odd seeds draw a dense one:
+  // a path at delay 0 and one each at 32 to 63, 64 to 95 and 96 to 128 chips, amplitudes 0.8
+  // to 1 (all within 2 dB). Even seeds draw a falling profile: a path at delay 0 and three at
+  // distinct delays from 1 to 128, amplitudes 1, 0.7, 0.5 and 0.35, each times 0.5 to 1.
+  // Phases are uniform. The line scales the gains to a power sum of 1.
+  localparam real FALLING_PROFILE [4] = '{1.0, 0.7, 0.5, 0.35};
+
+  task automatic draw_channel();
+    int delays [4];
+    real gains_re [4];
+    real gains_im [4];
+    bit dense;
+    dense = seed % 2 != 0;
+    delays[0] = 0;
+    for (int k = 1; k < 4; k++) begin
+      if (dense) begin
+        delays[k] = 32 * k + int'($floor(channel_uniform() * (k == 3 ? 33.0 : 32.0)));
+      end else begin
+        bit taken;
+        do begin
+          delays[k] = 1 + int'($floor(channel_uniform() * 128.0));
+          taken = 0;
+          for (int j = 1; j < k; j++)
+            if (delays[j] == delays[k])
+              taken = 1;
+        end while (taken);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      real amplitude;
+      real angle;
+      amplitude = dense ? 0.8 + 0.2 * channel_uniform() : FALLING_PROFILE[k] * (0.5 + 0.5 * channel_uniform());
+      angle = 2.0 * 3.14159265358979 * channel_uniform();
+      gains_re[k] = amplitude * $cos(angle);
+      gains_im[k] = amplitude * $sin(angle);
+    end
+    u_line.set_channel(delays, gains_re, gains_im);
+  endtask
+
+  function automatic string describe_channel();
+    string text;
+    text = "";
+    for (int k = 0; k < 4; k++) begin
+      real re;
+      real im;
+      re = u_line.path_re[k];
+      im = u_line.path_im[k];
+      text = {text, $sformatf("%s%0d chips, %0.2f at %0.0f degrees", pick(k > 0, "; ", ""), u_line.path_delay[k],
+                              $sqrt(re * re + im * im), $atan2(im, re) * 180.0 / 3.14159265358979)};
+    end
+    return text;
+  endfunction
 
   task automatic run_stop_restart();
     longint unsigned ack_cycle;
@@ -1150,6 +1265,7 @@ module fde_tb;
     logic [31:0] dropped;
     logic [31:0] discarded;
     longint unsigned accounted;
+    bit carrier_first;
 
     timeline = 1;
     limit = RUN_LIMIT;
@@ -1172,6 +1288,15 @@ module fde_tb;
     end
     $display("timeline: first good window %0d, retunes cut groups %0d and %0d, windows judged up to %0d",
              first_good, lost_first, lost_second, lost_second + 3);
+
+    // which retune goes to another carrier; +same_carrier keeps both on the same one
+    u_line.load_parts({cases_folder, case_name, "/"});
+    carrier_first = channel_uniform() < 0.5;
+    if ($test$plusargs("same_carrier"))
+      $display("timeline: both retunes to the same carrier");
+    else
+      $display("timeline: the %s retune goes to another carrier, with a %s channel",
+               pick(carrier_first, "first", "second"), pick(seed % 2 != 0, "dense", "falling"));
 
     // core stop early in the line, with a symbol-clock stop inside
     wait_cycles(random_range(300, 2500));
@@ -1204,7 +1329,8 @@ module fde_tb;
     if (position > GROUP_CHIPS - off_ticks - RESUME_LEAD - 20)
       position = GROUP_CHIPS - off_ticks - RESUME_LEAD - 20;
     position = random_range(0, position > 0 ? position : 0);
-    phase_retune(lost_first, position, off_ticks, "retune in a core stop", group);
+    phase_retune(lost_first, position, off_ticks, "retune in a core stop",
+                 carrier_first && !$test$plusargs("same_carrier"), group);
     wait_cycles(random_range(0, 200));
     release_stop(release_cycle);
     add_event(release_cycle, $sformatf("core restart after %0d cycles", release_cycle - ack_cycle));
@@ -1217,7 +1343,8 @@ module fde_tb;
       @(posedge clk_core);
     off_ticks = random_range(16, 120);
     position = random_range(0, GROUP_CHIPS - off_ticks - RESUME_LEAD - 20);
-    phase_retune(lost_second, position, off_ticks, "retune alone", group);
+    phase_retune(lost_second, position, off_ticks, "retune alone", !carrier_first && !$test$plusargs("same_carrier"),
+                 group);
     finish_resume(group, "chip clock restart");
 
     // Once the second complete window after the last restart is in, a stop lets the core
@@ -1249,7 +1376,11 @@ module fde_tb;
     if (longint'(done) * u_decoder.window_symbols() < accounted ||
         longint'(done) * u_decoder.window_symbols() > accounted + 2 * 34)
       fail($sformatf("%0d windows despread, but %0d symbols delivered or discarded", done, accounted));
+    if (u_line.redrawn)
+      $display("timeline: %0d chips through the other carrier's channel at %0.1f rms a part, %0d clipped",
+               u_line.redrawn_chips, u_line.redrawn_rms(), u_line.redrawn_clipped);
     print_windows();
+    print_restarts();
   endtask
 
   // 3. Each reset alone in mid-traffic, with an access in the first cycle after it
@@ -2550,6 +2681,7 @@ module fde_tb;
     if ($value$plusargs("seed=%d", seed))
       ;
     random_state = 32'(seed) * 32'h9E37_79B9 + 1;
+    channel_state = 32'(seed) * 32'h85EB_CA6B + 32'h2545_F491;
     case_name = "";
     if ($value$plusargs("case=%s", case_name))
       ;

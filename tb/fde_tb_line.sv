@@ -14,6 +14,8 @@ module fde_tb_line #(
 
   localparam int GROUP = 384;
   localparam real DRIVE_NS = 2.0;
+  localparam int PATHS = 4;
+  localparam real PART_STEP = 1.0 / 256.0;
 
   // chip t of the line is sampled at tick t; ticks go on while the clock is stopped
   real period_ns;
@@ -35,6 +37,18 @@ module fde_tb_line #(
   int unsigned junk_state;
   int errors;
   bit ran_out;
+
+  // the line before its channel, and the channel of another carrier once one is set
+  logic [32:0] sent [MAX_CHIPS];
+  logic [32:0] noise [MAX_CHIPS];
+  int parts_count;
+  bit redrawn;
+  int path_delay [PATHS];
+  real path_re [PATHS];
+  real path_im [PATHS];
+  longint redrawn_chips;
+  longint redrawn_clipped;
+  real redrawn_power;
 
   // per line group: chip run that presented it in full, and the cycle of its last chip
   int run_id;
@@ -65,6 +79,16 @@ module fde_tb_line #(
     junk_state = 32'h0bad_cafe;
     errors = 0;
     ran_out = 0;
+    parts_count = 0;
+    redrawn = 0;
+    for (int k = 0; k < PATHS; k++) begin
+      path_delay[k] = 0;
+      path_re[k] = 0.0;
+      path_im[k] = 0.0;
+    end
+    redrawn_chips = 0;
+    redrawn_clipped = 0;
+    redrawn_power = 0.0;
     run_id = 0;
     driven_index = -1;
     driven_valid = 0;
@@ -96,6 +120,40 @@ module fde_tb_line #(
       chip_count++;
     if (chip_count < 4 * GROUP)
       fail($sformatf("%s holds %0d chips", path, chip_count));
+  endtask
+
+  // The case's line before its channel, for a retune to another carrier. A missing file
+  // is a failure, since $readmemh would only warn.
+  task automatic load_parts(input string folder);
+    int file;
+    int noise_count;
+    string names [2];
+    names = '{"transmitted.hex", "noise.hex"};
+    foreach (sent[t]) begin
+      sent[t] = 33'h1_0000_0000;
+      noise[t] = 33'h1_0000_0000;
+    end
+    parts_count = 0;
+    foreach (names[k]) begin
+      file = $fopen({folder, names[k]}, "r");
+      if (file == 0) begin
+        fail($sformatf("%s%s is missing", folder, names[k]));
+        return;
+      end
+      $fclose(file);
+    end
+    $readmemh({folder, "transmitted.hex"}, sent);
+    $readmemh({folder, "noise.hex"}, noise);
+    while (parts_count < MAX_CHIPS && sent[parts_count][32] == 1'b0)
+      parts_count++;
+    noise_count = 0;
+    while (noise_count < MAX_CHIPS && noise[noise_count][32] == 1'b0)
+      noise_count++;
+    if (parts_count < chip_count || noise_count < chip_count)
+      fail($sformatf("%s holds %0d transmitted chips and %0d noise values for %0d chips", folder, parts_count,
+                     noise_count, chip_count));
+    if (noise_count < parts_count)
+      parts_count = noise_count;
   endtask
 
   // Clock and chips. The clock can stop only while low, so no edge is cut short.
@@ -164,10 +222,14 @@ module fde_tb_line #(
         chip_valid = 0;
       end else begin
         chip_valid = 1;
-        chip_i = chips[next][15:8];
-        chip_q = chips[next][7:0];
-        if (rotate)
-          turn(chip_i, chip_q);
+        if (redrawn) begin
+          through_channel(next, chip_i, chip_q);
+        end else begin
+          chip_i = chips[next][15:8];
+          chip_q = chips[next][7:0];
+          if (rotate)
+            turn(chip_i, chip_q);
+        end
         driven_index = next;
         driven_valid = 1;
       end
@@ -197,7 +259,65 @@ module fde_tb_line #(
     part_q = to_chip(value_i * phase_sin + value_q * phase_cos);
   endtask
 
+  // Retune to another carrier: the chip is the transmitted line through the new paths plus
+  // the case's noise, turned by the retune's phase, then rounded once like chips.hex
+  function automatic real part(input logic [15:0] value);
+    return real'($signed(value)) * PART_STEP;
+  endfunction
+
+  task automatic through_channel(input longint index, output logic [7:0] part_i, output logic [7:0] part_q);
+    real value_i;
+    real value_q;
+    real turned_i;
+    real turned_q;
+    value_i = part(noise[index][31:16]);
+    value_q = part(noise[index][15:0]);
+    for (int k = 0; k < PATHS; k++)
+      if (index >= path_delay[k]) begin
+        real sent_i;
+        real sent_q;
+        sent_i = part(sent[index - path_delay[k]][31:16]);
+        sent_q = part(sent[index - path_delay[k]][15:0]);
+        value_i += path_re[k] * sent_i - path_im[k] * sent_q;
+        value_q += path_re[k] * sent_q + path_im[k] * sent_i;
+      end
+    turned_i = value_i;
+    turned_q = value_q;
+    if (rotate) begin
+      turned_i = value_i * phase_cos - value_q * phase_sin;
+      turned_q = value_i * phase_sin + value_q * phase_cos;
+    end
+    part_i = to_chip(turned_i);
+    part_q = to_chip(turned_q);
+    redrawn_chips++;
+    redrawn_power += real'($signed(part_i)) ** 2 + real'($signed(part_q)) ** 2;
+    if (turned_i >= 127.5 || turned_i < -128.5 || turned_q >= 127.5 || turned_q < -128.5)
+      redrawn_clipped++;
+  endtask
+
   // Line control
+
+  // every chip presented from now on goes through these paths; the gains are scaled to a
+  // power sum of 1, which keeps the case's chip level and SNR
+  task automatic set_channel(input int delays [PATHS], input real gains_re [PATHS], input real gains_im [PATHS]);
+    real power;
+    power = 0.0;
+    for (int k = 0; k < PATHS; k++)
+      power += gains_re[k] ** 2 + gains_im[k] ** 2;
+    for (int k = 0; k < PATHS; k++) begin
+      path_delay[k] = delays[k];
+      path_re[k] = gains_re[k] / $sqrt(power);
+      path_im[k] = gains_im[k] / $sqrt(power);
+    end
+    if (parts_count < chip_count)
+      fail("a new channel needs the case's transmitted.hex and noise.hex");
+    redrawn = 1;
+  endtask
+
+  // rms a part of the chips presented through a new channel
+  function automatic real redrawn_rms();
+    return redrawn_chips > 0 ? $sqrt(redrawn_power / (2.0 * real'(redrawn_chips))) : 0.0;
+  endfunction
 
   // every chip presented from now on is turned by the given phase
   task automatic set_phase(input real radians);
