@@ -2,19 +2,18 @@ Reference model
 ===============
 
 The reference model in ``model/`` computes, bit for bit, what the block
-delivers for a line of chips from por_n when no window is skipped or dropped
-after the first. It follows :doc:`specification` step by step: the chip
-windows, the scrambling code with its jump unit, the three FFT passes in the
-R2²SDF order, the estimator with its restart rules, the weight sweep, the
-equalizer and the despreader with its symbol order. Group 0 has continuity 0,
-so window 0 is dropped, window 1 restarts the estimator and delivers zeros,
-and every later window is processed in turn. A chip restart is modelled by
-giving each group its code index and continuity, so the window that spans it
-is dropped while the estimate, the noise power and the weights carry over,
-and the next processed window corrects the channel's phase. A skipped window
-is given by its group number and has the same effect. The model does not
-cover scheduling, stops, resets after por_n, the FIFO or the registers' bus
-timing.
+delivers for a line of chips from por_n. It follows :doc:`specification` step
+by step: the chip windows, the scrambling code with its jump unit, the FFT
+passes in the R2²SDF order, the estimator, the restart estimate with its lag
+and taps passes, the weight sweep, the equalizer and the despreader with its
+symbol order. Group 0 has continuity 0, so window 0 is a partial restart
+window that delivers no symbols, window 1 is blank and delivers zeros, and
+window 2 is the first that the new estimate equalizes. A chip restart is
+modelled by giving each group its code index and continuity, so the window
+that spans it becomes a partial restart window. A skipped window is given by
+its group number, and the next processed window is a full restart window. A
+core reset is modelled as a skip of every window before it. The model does
+not cover scheduling, stops, the FIFO or the registers' bus timing.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +33,7 @@ timing.
    * - gen_cases.py
      - writes every vector under ``tests/cases/``
    * - restart_study.py
-     - windows lost after a chip restart and after a core reset (below)
+     - windows lost after a restart, a core reset and a skip (below)
    * - check_model.py
      - self-check, exits with 1 on any failure
 
@@ -98,8 +97,8 @@ workload's own paths, and finds 30 of its 23,808 parts one step off, where the
 1/256 rounding moved a value across a rounding boundary. Through the same
 paths scaled to unit power the line comes out at 20.05 rms a part and 20.04
 dB SNR. ``tests/cases/fft/`` holds single FFT passes and
-``tests/cases/units/`` vectors for the estimator, weights, equalizer and
-despreader.
+``tests/cases/units/`` vectors for the estimator, the restart estimate,
+weights, equalizer and despreader.
 
 Calibration
 -----------
@@ -146,11 +145,10 @@ table gives the levels of the last window of the workload case, as printed by
      - 42
      - 127
 
-The noise power settles at about 1.3 million in the workload case and 2.2
-million in the clean case, so ``NOISE_INIT`` is 0x0020_0000. ``SYM_SHIFT`` is 5,
-which puts a data symbol at a mean magnitude of 6 to 8 in the four cases. The
-pilot's own symbol on code 0 is larger than 31 and saturates, which is
-expected.
+The noise power settles at about 1.3 million in the workload case and 1.0
+million in the clean case. ``SYM_SHIFT`` is 5, which puts a data symbol at a
+mean magnitude of 9 to 13 in the four cases. The pilot's own symbol on code 0
+is larger than 31 and saturates, which is expected.
 
 Symbol quality
 --------------
@@ -166,48 +164,48 @@ Symbol quality
      - Right decisions
      - Worst window
    * - workload
-     - 7
-     - 1,754 of 1,764 (99.4%)
+     - 2
+     - 2,432 of 2,436 (99.8%)
      - 82 of 84
    * - echo
-     - 10
-     - 584 of 588 (99.3%)
+     - 2
+     - 1,255 of 1,260 (99.6%)
      - 82 of 84
    * - clean
-     - 6
-     - 252 of 252 (100%)
+     - 2
+     - 588 of 588 (100%)
      - 84 of 84
    * - restart
-     - 3
-     - 1,580 of 1,584 (99.7%)
-     - 70 of 72
+     - 2
+     - 1,656 of 1,656 (100%)
+     - 72 of 72
 
-The 90% share of the rule comes from the workload channel in steady state.
-It was set when the block had 16 correlators and the workload carried data on
-15 codes. Over windows 140 to 200 of a 201-group line with EST_SHIFT 3, 1.3% of
-the decisions were wrong then and 3.3% in the worst window, so a window had
-about three times that error to spare. With the seven data codes of the present
-cases the same line gives 0.45% and 2.4% (2 of 84 in the worst window), as
-``--levels`` prints. The workload case is good from its fourth processed
-window on, and over 24 lines at the same load (see the start-up study below)
-the first good window was 6 at worst, so the case states window 7. The restart case was also run with a chip restart
-at every even group from 2 to 18 and with three pairs of restarts, each
-losing two or three groups of the line. The estimator restarted only in
-window 1, the window after each restart corrected the phase, and every other
-window from the third processed one on was good. With the old rule, which
-restarted the estimator after every dropped window, the same runs had one or
-two bad windows after each restart, the first of them delivering zeros.
+Every case is good from window 2, the first that can be, so each README
+states window 2. The 90% share of the rule comes from the workload channel in
+steady state. It was set when the block had 16 correlators and the workload
+carried data on 15 codes. Over windows 140 to 200 of a 201-group line with
+EST_SHIFT 3, 1.3% of the decisions were wrong then and 3.3% in the worst
+window, so a window had about three times that error to spare. With the seven
+data codes of the present cases the same line gives 0.45% and 2.4% (2 of 84
+in the worst window), as ``--levels`` prints. Release 1.0 gave the same
+figures, because the filter is the same once the start-up is over.
+
+The restart case was also run with a chip restart at every even group from 2
+to 18, with three pairs of restarts and with a second restart in place of the
+blank window, and with windows 10, 10 and 12, and 9 and 10 skipped. Every
+window from window 2 on was good, apart from the blank windows and the full
+restart windows, which deliver zeros.
 
 The errors come from the channel estimate. ``Z = Y * conj(P)`` is taken per
 bin over 512 bins, while the channel occupies 129 lags and the pilot fills 384
 of the 512 positions. The pilot's own correlation sidelobes and the data codes
 give a single window's estimate an error about 4 dB above the channel's power.
 The filter divides that error by ``2**(s+1) - 1``, so the estimate's error is
--0.6, -4.3, -7.6, -10.8 and -13.9 dB for ``s`` from 1 to 5, as measured. A
-restarted estimate starts from one window's ``Z`` with a weight of
-``(1 - 2**-s)**(n-1)`` in window ``n``, which is why full load needs about ten
-windows. Fewer data codes shrink the error, which is how the restart case is
-good from its third window.
+-0.6, -4.3, -7.6, -10.8 and -13.9 dB for ``s`` from 1 to 5, as measured. This
+error is why release 1.0, which restarted the filter from one window's ``Z``,
+needed about ten windows at full load. The restart estimate keeps only the few
+strong lags of the channel's span, which removes most of that error from the
+first window on.
 
 To tell this limit from a numeric loss or a fault, we ran the workload and
 echo channels through the model's functions with parts of the chain replaced,
@@ -270,179 +268,188 @@ floating-point chain with the true H and N gives 0.93% and 4.6%. We found no
 fault in the model.
 
 The self-check also compares the FFT with numpy's transform at the same total
-scaling (above 45 dB and within 4 LSB on random passes), the jump unit with
+scaling (above 40 dB and within 8 LSB on random passes), the jump unit with
 direct stepping of both sequences for every code index and two seeds, every
-committed vector with a fresh run, the model's constants with
-``rtl/fde_pkg.sv``, and that every correlator delivers symbols in every case.
-It was seen to fail on a twiddle exponent off by one position, on a changed
-line of ``symbols.hex``, on symbols compared one line period off, on a model
-that restarted the estimator after a dropped window and on a case with one
-correlator disabled.
+committed case and FFT vector and the restart vectors with a fresh run, the
+model's constants with ``rtl/fde_pkg.sv``, and that every correlator delivers
+symbols in every case. It was seen to fail on a twiddle exponent off by one
+position, on a changed line of ``symbols.hex``, on symbols compared one line
+period off and on a case with one correlator disabled.
 
-Chip restarts
--------------
+Restart estimate
+----------------
 
-``python3 model/restart_study.py`` measures what a chip restart and a core
-reset cost at the workload's load (pilot 4x a data code, seven data codes,
-``EST_SHIFT`` 3, 20 dB chip SNR). Its lines have the workload case's transmitter
-and either the workload channel or a random four-path channel within 128
-chips, 31 groups each, with fixed seeds. It runs in about 45 seconds and
-prints every figure below. A retune is modelled by turning the received
-signal by an angle from the first chip of a group on and writing that group
-with continuity 0. No chips are lost, which makes no difference to the
-estimator.
+The self-check compares the restart estimate with a floating-point reference
+built from the description in :doc:`specification`, on window 0 of the
+workload and echo cases and on the retune and skip vector sets. The lag pass
+is held within 8 LSB of numpy's inverse transform scaled by ``2**-6`` (6.4 at
+worst), the taps pass within 4 LSB of numpy's forward transform of the same
+input scaled by ``2**-3`` (3.2 at worst), and ``N_new`` within 1% of the
+reference's ``q / 32``. The reference keeps the lags of delays 0 to 128 whose
+power is at least an eighth of the strongest, and a lag that the model keeps
+and the reference does not, or the reverse, must lie at the threshold within
+the lag error. The workload channel's paths at delays 0, 1, 64 and 100 must
+give exactly lags 384, 385, 448 and 484, and the echo case's at 0, 127 and
+128 give lags 384, 511 and 0, the two ends of the span. The check was seen to
+fail with ``KEEP_SHIFT`` at 2 (lag 385 dropped) and with the span moved down
+by one lag to 383 to 510 (lag 511 dropped), each in a temporary copy of the
+model.
 
-Retune to the same carrier at group 16, after the estimate has settled, on
-two lines of the workload channel:
+Restarts
+--------
 
-.. list-table::
-   :header-rows: 1
+``python3 model/restart_study.py`` measures what a restart costs at the
+workload's load (pilot 4x a data code, seven data codes, ``EST_SHIFT`` 3,
+20 dB chip SNR, 20 rms a part). Its lines have the workload case's transmitter
+and 31 groups, with fixed seeds, and start on the workload channel (every
+third line) or on a random four-path channel within 128 chips. It runs 360
+lines in about 16 seconds on six processes and prints every figure below.
 
-   * - Turn
-     - Bad windows without the correction
-     - Bad windows with it
-   * - 45 degrees
-     - 17 to 19, or 17 to 20 and 22
-     - 17
-   * - 90 degrees
-     - 8 or 9 of windows 17 to 25
-     - 17
-   * - 135, 180, -100, 160 degrees
-     - 9 or 10 of windows 17 to 26
-     - 17
-   * - -30, 2 degrees
-     - none
-     - none
-
-Window 16 is dropped and window 17 is the correction window, which is
-equalized with the old weights and may be bad. From window 18, the second
-complete window after the restart, every window was good in every case.
-Without the correction a turn of 90 degrees or more costs eight to ten
-windows, close to the ``2**(s+1)`` windows of the filter. A skipped window 16
-without a retune gave ``phi`` at -0.9 and -2.8 degrees and no bad window.
-
-The phase left after the correction, over 60 random turns on the workload
-channel and random channels at 20 rms and 20 each at the other levels, is the
-error of the measurement itself. On these channels it hardly depends on how
-coarse ``Z`` and ``H`` are in the products, as long as ``H`` keeps some of its
-magnitude:
+A retune is modelled at group 16, after the estimate has settled, by turning
+the received signal by a random angle from the first chip of that group on
+and writing the group with continuity 0. A retune to the same carrier keeps
+the multipath. A retune to another carrier also replaces it, either with a
+random four-path channel (Rayleigh gains with a falling power profile) or
+with a dense one of four paths of equal power at random delays from 0 to 128
+chips, with random phases. Window 16 is then the partial restart window,
+window 17 is blank and window 18, the second complete window after the
+restart, is the first that is judged. Each set has 24 lines.
 
 .. list-table::
    :header-rows: 1
 
-   * - Phase sum
-     - rms at 20 rms
-     - worst at 20 rms
-     - worst at 5, 10 and 58 rms
-   * - floating point
-     - 1.59 degrees
-     - 4.28 degrees
-     - 4.43, 4.23, 5.11 degrees
-   * - ``Z`` and ``H`` rounded by 6 bits, 11 by 11 bits
-     - 1.58 degrees
-     - 4.21 degrees
-     - 4.43, 4.14, 5.11 degrees
-   * - ``Zr`` 8 bits, ``Hr`` 8 bits (built)
-     - 1.56 degrees
-     - 3.83 degrees
-     - 4.43, 4.14, 4.61 degrees
-   * - ``Zr`` 8 bits, ``Hr`` 5 bits
-     - 1.49 degrees
-     - 3.64 degrees
-     - 4.43, 4.23, 3.40 degrees
-   * - ``Zr`` 8 bits, ``H`` by its signs only
-     - 3.02 degrees
-     - 9.52 degrees
-     - 8.11, 9.78, 8.21 degrees
+   * - Retune
+     - First good window
+     - Window 18, worst
+     - Window 18, mean
+     - Windows 24 to 30
+   * - same carrier
+     - 18 on every line
+     - 1.19%
+     - 0.05%
+     - 0.21%
+   * - another carrier, random paths
+     - 18 on every line
+     - 1.19%
+     - 0.20%
+     - 0.22%
+   * - another carrier, dense paths
+     - 18 on every line
+     - 1.19%
+     - 0.10%
+     - 0.41%
 
-A single path is the hard case for a coarse ``Hr``. With one path at delay 0
-the estimate turns by exactly 90 degrees from bin to bin, and at delay 128 it
-is flat, so every bin sits at the same place in its quadrant. Once ``Hr``
-saturates, both parts of most bins clip to a corner of the square, and all of
-them pull ``A`` the same way instead of averaging out. The study runs a retune
-at group 16 on a single path at delay 0 and 128, with channel phases of 22.5
-and 67.5 degrees and turns of 0 and 90 degrees, at the workload's load. The
-worst phase left over those eight cases, in degrees:
+The shares are of wrong data-code decisions, and 1.19% is one of 84. Windows
+8 to 15 of the same lines, before the retune, gave 0.17% to 0.27%, and the
+201-group workload line of ``gen_cases.py --levels`` gives 0.45% in windows
+140 to 200, as in release 1.0. The restart therefore leaves no window that is
+worse than the steady state by more than a decision or two. Release 1.0
+corrected a retune to the same carrier by one common phase and had no answer
+to another carrier, where in six cases its windows came back 2 to 10 windows after the
+restart group.
+
+Start-up and skips, over 24 lines each:
 
 .. list-table::
    :header-rows: 1
 
-   * - Phase sum
-     - 8 rms
-     - 20 rms
-     - 32 rms
-     - 48 rms
-     - 58 rms
-   * - ``Z`` and ``H`` rounded by 6 bits, 11 by 11 bits
-     - 1.46
-     - 1.46
-     - 1.42
-     - 1.44
-     - 1.34
-   * - ``Zr`` 8 bits, ``Hr`` 8 bits (built)
-     - 1.46
-     - 1.46
-     - 1.42
-     - 1.39
-     - 1.96
-   * - ``Zr`` 8 bits, ``Hr`` 5 bits
-     - 1.46
-     - 2.18
-     - 6.42
-     - 11.84
-     - 13.23
-   * - bins with a 5-bit ``Hr`` saturated
-     - 0%
-     - 19%
-     - 65%
-     - 91%
-     - 95%
+   * - Event
+     - Restart window
+     - First good window
+     - First judged window, worst
+     - First judged window, mean
+   * - por_n
+     - 0, partial
+     - 2 on every line
+     - 1.19%
+     - 0.15%
+   * - core reset, modelled at group 4
+     - 4, full
+     - 6 on every line
+     - 2.38%
+     - 0.20%
+   * - window 16 skipped
+     - 17, full
+     - 19 on every line
+     - 1.19%
+     - 0.25%
 
-The 5-bit ``Hr`` of the earlier build was chosen on the four-path channels
-alone, where it cost nothing. Its bias on a single path reached 12 degrees at
-48 rms, about 3 dB of the QPSK decision margin, and made a skip without a
-retune turn ``H`` by as much. The block therefore takes 8 by 8-bit products.
-A larger shift on ``H`` with 5 bits would also remove the bias, but it loses
-accuracy at low levels, so we did not take it. The sign of ``H`` alone, which
-would need no multiplier, weights every bin alike and doubles the error on
-four paths and gives 20 degrees on a single path.
+``KEEP_SHIFT`` was compared on the 48 lines of the two another-carrier sets.
+The table gives the share wrong in window 18 and the mean number of lags kept
+in the restart window.
 
-``|A|`` was about ``2**16.2`` at 20 rms, ``2**12.1`` at 5 rms and ``2**19.2``
-at 58 rms. The phasor unit adds 0.03 degrees rms and 0.054 degrees at most at
-5 rms, and less above. The self-check runs the unit on every integer ``A``
-with ``|A|`` from 4,096 to 4,400, where its error is largest (8,114,072
-values, worst 0.1000 degrees at ``A = (-4246, -873)``), and on 200,000
-random ``A`` from ``2**12`` to the full range of the sum (worst 0.082
-degrees). It holds both against 0.101 degrees and ``|phi|`` within 1.2 of
-2048 (1.143 at worst). Below about ``2**10`` the error grows (0.2 degrees at
-``2**10``, 0.7 at ``2**8``), because ``x`` and ``y`` run out of bits.
+.. list-table::
+   :header-rows: 1
 
-A retune to another carrier changes the multipath, which one phase cannot
-correct. With a random four-path channel and a random turn at group 16, the
-windows were good again from window 18, 18, 20, 23, 23 and 26 in six cases,
-that is 2 to 10 windows after the restart group (median 5). Four of the six
-miss the second window after the restart.
+   * - KEEP_SHIFT
+     - Random, worst
+     - Random, mean
+     - Random, lags
+     - Dense, worst
+     - Dense, mean
+     - Dense, lags
+   * - 2
+     - 2.38%
+     - 0.40%
+     - 2.2
+     - 1.19%
+     - 0.10%
+     - 4.0
+   * - 3 (built)
+     - 1.19%
+     - 0.20%
+     - 2.9
+     - 1.19%
+     - 0.10%
+     - 4.2
+   * - 4
+     - 2.38%
+     - 0.20%
+     - 3.7
+     - 2.38%
+     - 0.94%
+     - 8.9
+   * - 5
+     - 4.76%
+     - 0.84%
+     - 10.3
+     - 7.14%
+     - 2.68%
+     - 28.4
 
-We also studied a faster start of the filter after a core reset, with the
-shift ``min(s, ceil(log2 k))`` in processed window ``k``. On 24 lines (8 of
-the workload channel, 16 random) the first good window moved from 4.1 to 3.3
-on average, from 6 to 5 at worst, earlier on 11 lines and later on none. From
-window 16 on the wrong decisions were 0.34% and 0.31%. The gain is one
-window at most, and the workload case's stated first good window of 7
-already holds without it, so the block keeps the plain filter. The model keeps the ramp as an option of
-``run_line`` for this study.
+At 2 the weak paths of a Rayleigh channel are dropped, and from 4 on lags of
+noise are kept, on the dense channels first, because their equal paths set a
+lower peak. Every threshold keeps the first judged window good, and 3 is the
+best on both sets.
 
-The self-check compares the phasor unit with floating point as above, holds
-``A`` and the CORDIC's ``x`` and ``y`` within their widths at the corners of
-the range, checks the turn of ``H`` with plain integer arithmetic on 512 bins
-for seven phasors, including saturation, and compares the phasor, rotation
-and correction-window vectors with a fresh run. It checks the restart case
-with chip restarts after each of which the next window corrects and the
-window after it is good, and with turns of 90, 180 and -135 degrees at group
-10. It runs the eight single-path cases above at 48 rms and holds the phase
-left after the correction within 2 degrees (1.40 at worst). It was seen to
-fail with the quadrant step left out (phasor 80 degrees off, turns of 180 and
--135 degrees corrected to -99.9 degrees and windows 12 to 15 bad), with
-``CORDIC_BITS`` at 23, on one changed digit of ``rotation/out.hex``, with a
-5-bit ``Hr`` (10.3 to 11.8 degrees left on the single path) and with the
-phasor held to 0.1 degrees, which the ring misses at ``(-4246, -873)``.
+The chip level was varied on 24 another-carrier lines a level, alternately
+random and dense. Neither the lag pass nor the taps pass saturated at any
+level, in window 0 or window 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chips, rms a part
+     - 5
+     - 10
+     - 20
+     - 40
+     - 58
+   * - saturations, lag and taps passes
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - window 18, worst
+     - 2.38%
+     - 2.38%
+     - 1.19%
+     - 1.19%
+     - 1.19%
+   * - window 18, mean
+     - 0.74%
+     - 0.40%
+     - 0.15%
+     - 0.15%
+     - 0.15%

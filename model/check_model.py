@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Self-check of the reference model; exits non-zero on any failure."""
 
+import argparse
 import os
 import re
 import sys
@@ -15,15 +16,18 @@ from fde_channel import Link, make_line, multipath
 from fde_fft import fft_natural, reference_fft
 from fde_model import run_line
 
-# chip restarts of the restart case, group of the restart to line group resumed
-RESTARTS = [{group: group + 2} for group in range(2, 20, 2)] + [{2: 4, 4: 7}, {3: 5, 6: 9}, {8: 11, 14: 17}]
+# chip restarts of the restart case, group of the restart to line group resumed; {2: 4, 3: 6} restarts again
+# in place of the blank window
+RESTARTS = [{group: group + 2} for group in range(2, 20, 2)] + [{2: 4, 4: 7}, {3: 5, 6: 9}, {8: 11, 14: 17},
+                                                                  {2: 4, 3: 6}]
+SKIPS = [{10}, {10, 12}, {9, 10}]
 
-# phasor unit for |A| of 2^12 or more: angle error in degrees, and |phi| against 2048
-PHASOR_ANGLE_BOUND = 0.101
-PHASOR_MAGNITUDE_BOUND = 1.2
-
-# phase left after the correction on a single path, in degrees
-SINGLE_PATH_BOUND = 2.0
+# restart estimate as the specification states it, typed in here rather than taken from the model
+SPEC_LAG_STAGES = 6
+SPEC_TAPS_STAGES = 3
+SPEC_KEEP_RATIO = 8
+SPEC_SPAN = sorted((delay + 384) % 512 for delay in range(129))
+SPEC_NOISE_LAGS = list(range(128, 384))
 
 # chips.hex against its line rebuilt from transmitted.hex and noise.hex: parts that may
 # differ by one step, in percent, since the stored values are rounded
@@ -38,8 +42,7 @@ def check(condition, message):
         failures.append(message)
 
 
-def package_constants():
-    path = os.path.join(gen_cases.ROOT, "rtl", "fde_pkg.sv")
+def package_constants(path):
     values = {}
     for line in open(path):
         match = re.match(r"\s*localparam\s+(?:int|logic\s*\[[^\]]*\])\s+(\w+)\s*=\s*([^;]+);", line)
@@ -58,17 +61,16 @@ def shift_bits(shifts):
     return sum(bit << stage for stage, bit in enumerate(shifts))
 
 
-def check_package():
-    pkg = package_constants()
+def check_package(path):
+    pkg = package_constants(path)
     expected = {
         "NUM_CODES": prm.NUM_CODES, "CHIP_IN_SHIFT": prm.CHIP_IN_SHIFT, "PILOT_AMP": prm.PILOT_AMP,
         "FWD_SHIFT": shift_bits(prm.FWD_SHIFT), "INV_SHIFT": shift_bits(prm.INV_SHIFT), "TW_ONE": prm.TW_ONE,
         "TW_SHIFT": prm.TW_SHIFT, "Z_SHIFT": prm.Z_SHIFT, "NOISE_SHIFT": prm.NOISE_SHIFT,
         "W_SHIFT_BASE": prm.W_SHIFT_BASE, "E_SHIFT": prm.E_SHIFT, "CHIP_OUT_SHIFT": prm.CHIP_OUT_SHIFT,
-        "EST_SHIFT_RESET": prm.EST_SHIFT_RESET, "NOISE_INIT_RESET": prm.NOISE_INIT_RESET,
-        "SYM_SHIFT_RESET": prm.SYM_SHIFT_RESET, "PHASE_DROP": prm.PHASE_DROP,
-        "PHASE_Z_BITS": prm.PHASE_Z_BITS, "PHASE_H_BITS": prm.PHASE_H_BITS, "PHASE_SUM_BITS": prm.PHASE_SUM_BITS,
-        "PHI_SHIFT": prm.PHI_SHIFT, "CORDIC_STEPS": prm.CORDIC_STEPS, "CORDIC_GUARD": prm.CORDIC_GUARD, "CORDIC_BITS": prm.CORDIC_BITS, "CORDIC_START": prm.CORDIC_START,
+        "EST_SHIFT_RESET": prm.EST_SHIFT_RESET, "SYM_SHIFT_RESET": prm.SYM_SHIFT_RESET,
+        "LAG_SHIFT": shift_bits(prm.LAG_SHIFT), "TAPS_SHIFT": shift_bits(prm.TAPS_SHIFT),
+        "KEEP_SHIFT": prm.KEEP_SHIFT, "NOISE_LAG_SHIFT": prm.NOISE_LAG_SHIFT,
     }
     for name, value in expected.items():
         check(pkg.get(name) == value, "package %s = %s, model %s" % (name, pkg.get(name), value))
@@ -114,12 +116,23 @@ def check_jump():
 
 def check_fft_vectors():
     folder = os.path.join(gen_cases.CASES, "fft")
-    for name, inverse, in_re, in_im in gen_cases.fft_vectors():
-        tags, out_re, out_im = gen_cases.fft_pass(in_re, in_im, inverse)
-        words = (tags.astype(object) << 32) | gen_cases.pack(out_re, out_im).astype(object)
-        path = os.path.join(folder, name + "_out.hex")
-        stored = open(path).read() if os.path.exists(path) else None
-        check(stored == gen_cases.hex_lines(words, 11), "fft/%s_out.hex matches the model" % name)
+    for name, inverse, shifts, in_re, in_im in gen_cases.fft_vectors():
+        tags, out_re, out_im = gen_cases.fft_pass(in_re, in_im, inverse, shifts)
+        for suffix, text in (("_in.hex", gen_cases.hex_lines(gen_cases.pack(in_re, in_im), 8)),
+                             ("_out.hex", gen_cases.fft_output_text(tags, out_re, out_im))):
+            path = os.path.join(folder, name + suffix)
+            stored = open(path).read() if os.path.exists(path) else None
+            check(stored == text, "fft/%s%s matches the model" % (name, suffix))
+
+
+def check_unit_files(files, label):
+    folder = os.path.join(gen_cases.CASES, "units")
+    wrong = []
+    for name, text in files.items():
+        path = os.path.join(folder, name)
+        if not os.path.exists(path) or open(path).read() != text:
+            wrong.append(name)
+    check(not wrong, "units: %d %s files match the model, differing %s" % (len(files), label, wrong))
 
 
 def check_case(case):
@@ -135,8 +148,10 @@ def check_case(case):
     check(case.regs.code_enable & every == every and used == set(range(prm.NUM_CODES)),
           "%s every correlator of %d delivers symbols" % (case.name, prm.NUM_CODES))
 
-    restart = [s for s in symbols if s.window == 1]
-    check(len(restart) > 0 and all(s.i == 0 and s.q == 0 for s in restart), "%s restart window delivers zeros" % case.name)
+    delivered = sorted({s.window for s in symbols})
+    blank = [s for s in symbols if s.window == 1]
+    check(delivered[0] == 1 and len(blank) > 0 and all(s.i == 0 and s.q == 0 for s in blank),
+          "%s window 0 delivers no symbols and window 1 zeros" % case.name)
 
     if case.parts:
         check_parts(case, files, line)
@@ -147,6 +162,10 @@ def check_case(case):
 
     shares = gen_cases.window_shares(symbols, line.bits)
     check_quality(case, shares, "%s uninterrupted" % case.name)
+    good = {w: gen_cases.good_window(share) for w, share in shares.items()}
+    first = min(w for w in good if all(good[v] for v in good if v >= w))
+    check(first == case.first_good, "%s stated first good window %d, the model's own %d"
+          % (case.name, case.first_good, first))
 
 
 def stored_parts(text):
@@ -180,12 +199,12 @@ def check_parts(case, files, line):
           % (case.name, rms, snr))
 
 
-def check_quality(case, shares, label, line_groups=None, corrections=()):
+def check_quality(case, shares, label, line_groups=None, exempt=()):
     """Every window from the case's first good window on must meet the symbol-quality rule.
 
-    Correction windows are exempt and are not counted towards the first good window.
+    Exempt windows (blank windows, and full restart windows after the first) are not counted.
     """
-    counted = [w for w in sorted(shares) if w not in corrections]
+    counted = [w for w in sorted(shares) if w not in exempt]
     windows = counted[case.first_good - 1:]
     bad = [w for w in windows if not gen_cases.good_window(shares[w])]
     worst = min(windows, key=lambda w: shares[w][0] / shares[w][1]) if windows else None
@@ -198,147 +217,105 @@ def check_quality(case, shares, label, line_groups=None, corrections=()):
              [w if line_groups is None else line_groups[w] for w in bad]))
 
 
-def expected_modes(descriptors, skipped=()):
-    """Estimator mode of each processed window under the restart and correction rules."""
-    modes = []
-    owed = False
-    count = 0
+def expected_kinds(descriptors, skipped=()):
+    """Kind of each processed window, from the gaps between processed groups."""
+    kinds = []
+    last = None
     for group, (_, continuity) in enumerate(descriptors):
-        if not continuity or group in skipped:
-            owed = count > 0
+        if group in skipped:
             continue
-        if owed:
-            modes.append(fm.CORRECT)
+        if not continuity:
+            kind = fm.PARTIAL
+        elif last is None or last[0] != group - 1:
+            kind = fm.FULL
+        elif last[1] in (fm.PARTIAL, fm.FULL):
+            kind = fm.BLANK
         else:
-            modes.append(min(count, 2))
-            count += 1
-        owed = False
-    return modes
+            kind = fm.FILTER
+        kinds.append(kind)
+        last = (group, kind)
+    return kinds
+
+
+def check_line(case, label, chip_i, chip_q, descriptors, bits, line_groups=None, skipped=()):
+    symbols, traces = run_line(chip_i, chip_q, case.regs, descriptors=descriptors, skipped=skipped, trace=True)
+    kinds = [t.kind for t in traces]
+    restarts = [t for t in traces if t.kind in (fm.PARTIAL, fm.FULL)]
+    carried = all(later.kind != fm.BLANK or (np.array_equal(later.h_re, earlier.h_re)
+                                             and np.array_equal(later.w_re, earlier.w_re)
+                                             and later.noise == earlier.noise)
+                  for earlier, later in zip(traces, traces[1:]))
+    partial_silent = all(not t.symbols for t in traces if t.kind == fm.PARTIAL)
+    zeros = all(s.i == 0 and s.q == 0 for t in traces if t.kind in (fm.FULL, fm.BLANK) for s in t.symbols)
+    check(kinds == expected_kinds(descriptors, skipped) and carried and partial_silent and zeros,
+          "%s: restart windows %s, blank windows keep H, N and W, zero symbols" %
+          (label, [t.window for t in restarts]))
+    shares = gen_cases.window_shares(symbols, bits, line_groups)
+    exempt = {t.window for t in traces if t.kind == fm.BLANK or (t.kind == fm.FULL and t.window > 1)}
+    check_quality(case, shares, label, line_groups, exempt)
 
 
 def check_restarts(case):
-    """A chip restart drops one window, the next one corrects the phase, and symbols stay good."""
+    """Chip restarts and skips: each costs its windows and a blank window, and symbols stay good."""
     line = make_line(case.link)
     for resumes in RESTARTS:
         chip_i, chip_q, descriptors, line_groups = gen_cases.restarted_line(line, resumes)
-        symbols, traces = run_line(chip_i, chip_q, case.regs, descriptors=descriptors, trace=True)
-        modes = [t.phase for t in traces]
-        kept = all(np.array_equal(later.h_old_re, earlier.h_re) and np.array_equal(later.h_old_im, earlier.h_im)
-                   and later.noise_old == earlier.noise and np.array_equal(later.w_old_re, earlier.w_re)
-                   and np.array_equal(later.w_old_im, earlier.w_im)
-                   for earlier, later in zip(traces, traces[1:]))
-        held = all(t.noise == t.noise_old
-                   and all(np.array_equal(a, b) for a, b in zip(fm.rotate(t.h_old_re, t.h_old_im, t.phi),
-                                                                 (t.h_re, t.h_im)))
-                   for t in traces if t.phase == fm.CORRECT)
-        dropped = [g for g, (_, continuity) in enumerate(descriptors) if not continuity]
-        corrections = {t.window for t in traces if t.phase == fm.CORRECT}
-        check(modes == expected_modes(descriptors) and kept and held and not {t.window for t in traces} & set(dropped),
-              "%s restarts %s: restart after por_n only, a correction after each later drop, estimate carried "
-              "over groups %s" % (case.name, resumes, dropped))
-        shares = gen_cases.window_shares(symbols, line.bits, line_groups)
-        check_quality(case, shares, "%s restarts %s" % (case.name, resumes), line_groups, corrections)
+        check_line(case, "%s restarts %s" % (case.name, resumes), chip_i, chip_q, descriptors, line.bits,
+                   line_groups)
+    descriptors = [(g % prm.CODE_GROUPS, int(g > 0)) for g in range(case.link.groups)]
+    for skipped in SKIPS:
+        check_line(case, "%s windows %s skipped" % (case.name, sorted(skipped)), line.chip_i, line.chip_q,
+                   descriptors, line.bits, skipped=skipped)
 
 
-def check_turns(case):
-    """A retune that turns the channel: only the correction window may be bad."""
-    for degrees in (90, 180, -135):
-        chip_i, chip_q, bits, descriptors = gen_cases.retuned_line(case.link, 10, np.radians(degrees))
-        symbols, traces = run_line(chip_i, chip_q, case.regs, descriptors=descriptors, trace=True)
-        correction = [t for t in traces if t.phase == fm.CORRECT]
-        shares = gen_cases.window_shares(symbols, bits)
-        turn = np.degrees(np.angle(complex(*correction[0].phi))) if correction else 0.0
-        check(len(correction) == 1 and correction[0].window == 11 and abs((turn - degrees + 180) % 360 - 180) < 10,
-              "%s turned by %d degrees at group 10: window 11 corrects by %.1f degrees" % (case.name, degrees, turn))
-        check_quality(case, shares, "%s turned by %d degrees" % (case.name, degrees), None, {11})
+# Restart estimate
+
+def reference_restart(z_re, z_im):
+    """The restart estimate in floating point from the specification's description."""
+    z = np.asarray(z_re, dtype=float) + 1j * np.asarray(z_im, dtype=float)
+    r = np.fft.ifft(z) * 512 / 2 ** SPEC_LAG_STAGES
+    mag = np.abs(r) ** 2
+    peak = np.max(mag[SPEC_SPAN])
+    q = np.sum(mag[SPEC_NOISE_LAGS])
+    return r, mag, peak, q
 
 
-# Phase correction
+def check_restart_estimate():
+    """Lag and taps passes against numpy, the kept lags and N against the specification's rules."""
+    check(sum(prm.LAG_SHIFT) == SPEC_LAG_STAGES and sum(prm.TAPS_SHIFT) == SPEC_TAPS_STAGES,
+          "lag pass shifts %d, taps pass shifts %d" % (sum(prm.LAG_SHIFT), sum(prm.TAPS_SHIFT)))
+    echo = gen_cases.case_list()[1]
+    cases = [("workload window 0", gen_cases.workload_restart()), ("echo window 0", gen_cases.run_case(echo)[2][0])]
+    cases += [("%s set" % name, trace) for name, trace in gen_cases.restart_traces().items() if name != "workload"]
+    for label, trace in cases:
+        estimate = trace.restart
+        r, mag, peak, q = reference_restart(trace.z_re, trace.z_im)
+        lags = np.zeros(prm.FFT_SIZE, dtype=complex)
+        lags[estimate.lag_tags] = estimate.lag_re + 1j * estimate.lag_im
+        lag_error = np.max(np.abs(lags - r))
 
-def phasor_errors(a_re, a_im):
-    """Angle error in degrees, magnitude error and largest part of phi for arrays of A."""
-    phi_re, phi_im = fm.phasor_array(a_re, a_im)
-    angle = np.degrees(np.angle((phi_re + 1j * phi_im) * np.conj(a_re + 1j * a_im)))
-    magnitude = np.abs(np.hypot(phi_re, phi_im) - (1 << prm.PHI_SHIFT))
-    return np.max(np.abs(angle)), np.max(magnitude), int(np.max(np.maximum(np.abs(phi_re), np.abs(phi_im))))
+        # a lag kept by one side and not the other must lie at the threshold within the lag error
+        threshold = peak / SPEC_KEEP_RATIO
+        reference_kept = {l for l in SPEC_SPAN if mag[l] >= threshold}
+        differ = set(int(l) for l in estimate.kept) ^ reference_kept
+        near = all(abs(np.sqrt(mag[l]) - np.sqrt(threshold)) <= 2 * lag_error for l in differ)
 
+        noise = q / 32
+        taps = estimate.taps_re + 1j * estimate.taps_im
+        h = np.fft.fft(taps) / 2 ** SPEC_TAPS_STAGES
+        taps_error = np.max(np.abs(estimate.h_re + 1j * estimate.h_im - h))
+        check(lag_error < 8 and near and abs(estimate.peak - peak) <= 4 * lag_error * np.sqrt(peak) + 4
+              and abs(estimate.noise - noise) <= 0.01 * noise + 64 and taps_error < 4,
+              "restart estimate, %s: lag pass within %.2f of numpy, kept lags %s (reference %s), peak %d "
+              "(%.0f), N %d (%.0f), taps pass within %.2f of numpy"
+              % (label, lag_error, sorted(int(l) for l in estimate.kept), sorted(reference_kept), estimate.peak,
+                 peak, estimate.noise, noise, taps_error))
 
-def check_phasor():
-    """The CORDIC against floating point, and the committed phasor and rotation vectors."""
-    # every integer A with |A| from 4,096 to 4,400, where the error is largest
-    inner, outer = 4096, 4400
-    grid_re, grid_im = np.meshgrid(np.arange(-outer, outer + 1), np.arange(-outer, outer + 1))
-    squared = grid_re * grid_re + grid_im * grid_im
-    ring = (squared >= inner * inner) & (squared <= outer * outer)
-    angle, magnitude, widest = phasor_errors(grid_re[ring], grid_im[ring])
-    check(angle <= PHASOR_ANGLE_BOUND and magnitude <= PHASOR_MAGNITUDE_BOUND and widest < 1 << 12,
-          "phasor on all %d integer A with |A| from %d to %d: angle within %.4f degrees (bound %.3f), "
-          "magnitude within %.3f of %d (bound %.1f), parts up to %d"
-          % (np.count_nonzero(ring), inner, outer, angle, PHASOR_ANGLE_BOUND, magnitude, 1 << prm.PHI_SHIFT,
-             PHASOR_MAGNITUDE_BOUND, widest))
-
-    # random A from 2^12 to the full range of the phase sum
-    rng = np.random.default_rng(51)
-    limit = 1 << (prm.PHASE_SUM_BITS - 2)
-    magnitude = 2.0 ** rng.uniform(12, prm.PHASE_SUM_BITS - 1.5, 200000)
-    theta = rng.uniform(-np.pi, np.pi, 200000)
-    a_re = np.clip(np.round(magnitude * np.cos(theta)), -limit, limit).astype(np.int64)
-    a_im = np.clip(np.round(magnitude * np.sin(theta)), -limit, limit).astype(np.int64)
-    angle, magnitude, widest = phasor_errors(a_re, a_im)
-    check(angle <= PHASOR_ANGLE_BOUND and magnitude <= PHASOR_MAGNITUDE_BOUND and widest < 1 << 12,
-          "phasor on 200000 random A from 2^12 to parts of 2^%d: angle within %.4f degrees, magnitude within "
-          "%.3f, parts up to %d" % (prm.PHASE_SUM_BITS - 2, angle, magnitude, widest))
-    check(fm.phasor(0, 0) == (1 << prm.PHI_SHIFT, 0), "phasor of A = 0 is the identity")
-
-    # the largest phase sum, and the CORDIC's x and y on the corners of its range
-    top_z = 1 << (prm.PHASE_Z_BITS - 1)
-    top_h = 1 << (prm.PHASE_H_BITS - 1)
-    full = fm.phase_measure(np.full(prm.FFT_SIZE, -32768), np.full(prm.FFT_SIZE, -32768),
-                            np.full(prm.FFT_SIZE, -32768), np.full(prm.FFT_SIZE, -32768))
-    bound = 2 * top_z * top_h * prm.FFT_SIZE
-    peaks = []
-    for a_re, a_im in [(bound, bound), (-bound, bound), (-bound, -bound), (bound, -bound), (-bound, 0), (0, -bound)]:
-        fm.phasor(a_re, a_im, peaks=peaks)
-    check(full == (bound, 0) and bound < 1 << (prm.PHASE_SUM_BITS - 1) and max(peaks) < 1 << (prm.CORDIC_BITS - 1),
-          "phase sum within %d (%d bits), CORDIC x and y within %d (%d bits)"
-          % (bound, prm.PHASE_SUM_BITS, max(peaks), prm.CORDIC_BITS))
-
-    # rotation against plain integer arithmetic, bin by bin
-    h_re = np.concatenate([[32767, -32768, 32767, -32768, 0, 1, -1], rng.integers(-32768, 32768, 505)])
-    h_im = np.concatenate([[32767, -32768, -32768, 32767, 0, -1, 1], rng.integers(-32768, 32768, 505)])
-    wrong = 0
-    for phi in [(2048, 0), (2049, 0), (0, 2049), (-2049, 0), (1448, 1448), (-1448, -1448), fm.phasor(123456, -654321)]:
-        new_re, new_im = fm.rotate(h_re, h_im, phi)
-        for k in range(prm.FFT_SIZE):
-            hr, hi = int(h_re[k]), int(h_im[k])
-            re = (hr * phi[0] - hi * phi[1] + 1024) >> 11
-            im = (hi * phi[0] + hr * phi[1] + 1024) >> 11
-            wrong += (max(-32768, min(32767, re)), max(-32768, min(32767, im))) != (new_re[k], new_im[k])
-        if phi == (2048, 0):
-            wrong += not (np.array_equal(new_re, h_re) and np.array_equal(new_im, h_im))
-    check(wrong == 0, "rotation of H against integer arithmetic, 7 phasors of 512 bins: %d wrong" % wrong)
-
-    folder = os.path.join(gen_cases.CASES, "units")
-    for name, text in gen_cases.phasor_files().items():
-        path = os.path.join(folder, name)
-        stored = open(path).read() if os.path.exists(path) else None
-        check(stored == text, "units/%s matches the model" % name)
-
-
-def check_single_path():
-    """A line-of-sight channel at a high chip level: every bin in the same place of its quadrant."""
-    workload = gen_cases.case_list()[0].link
-    for delay in (0, 128):
-        for degrees in (22.5, 67.5):
-            for turn in (0, 90):
-                link = Link(groups=18, paths=((delay, complex(np.exp(1j * np.radians(degrees)))),),
-                            snr_db=workload.snr_db, rx_rms=48.0, random_seed=300)
-                trace = gen_cases.correction_trace(link, 16, np.radians(turn))
-                left = np.degrees(np.angle(complex(*trace.phi) * np.exp(-1j * np.radians(turn))))
-                check(trace.phase == fm.CORRECT and abs(left) <= SINGLE_PATH_BOUND,
-                      "single path at delay %d, phase %.1f degrees, chips at 48 rms, turned by %d degrees at "
-                      "group 16: %.2f degrees left after the correction (bound %.1f)"
-                      % (delay, degrees, turn, left, SINGLE_PATH_BOUND))
+    # paths at delay d land on lag (d + 384) mod 512, the echo case's at 127 and 128 on the span's ends
+    for label, trace, lags in (("workload", cases[0][1], [384, 385, 448, 484]), ("echo", cases[1][1], [0, 384, 511])):
+        kept = sorted(int(l) for l in trace.restart.kept)
+        check(kept == lags, "%s window 0 keeps the lags of its paths: %s, expected %s" % (label, kept, lags))
+    check_unit_files(gen_cases.restart_files(), "restart")
 
 
 def check_steady_state():
@@ -352,17 +329,19 @@ def check_steady_state():
 
 
 def main():
-    check_package()
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--package", default=os.path.join(gen_cases.ROOT, "rtl", "fde_pkg.sv"),
+                        help="package whose constants must equal the model's")
+    args = parser.parse_args()
+    check_package(args.package)
     check_fft()
     check_jump()
     check_fft_vectors()
-    check_phasor()
+    check_restart_estimate()
     for case in gen_cases.case_list():
         check_case(case)
         if case.name == "restart":
             check_restarts(case)
-            check_turns(case)
-    check_single_path()
     check_steady_state()
     if failures:
         print("%d checks failed" % len(failures))

@@ -55,7 +55,7 @@ def twiddle_exponent(pair, p):
     return (N // size) * residual * (first + 2 * second)
 
 
-def butterfly_stage(re, im, stage, shift, inverse, stats=None):
+def butterfly_stage(re, im, stage, shift, inverse, stats=None, label=None):
     """One radix-2 stage on the whole pass, in place on position order."""
     distance = 1 << (STAGES - stage)
     p = np.arange(N)
@@ -74,7 +74,7 @@ def butterfly_stage(re, im, stage, shift, inverse, stats=None):
         b_re = np.where(rotate, new_re, b_re)
         b_im = np.where(rotate, new_im, b_im)
 
-    key = ("inv" if inverse else "fwd", stage)
+    key = (label or ("inv" if inverse else "fwd"), stage)
     out_re = re.copy()
     out_im = im.copy()
     out_re[upper] = saturate(round_shift(a_re + b_re, shift), 16, stats, key)
@@ -84,23 +84,24 @@ def butterfly_stage(re, im, stage, shift, inverse, stats=None):
     return out_re, out_im
 
 
-def twiddle_stage(re, im, pair, inverse, stats=None):
+def twiddle_stage(re, im, pair, inverse, stats=None, label=None):
     p = np.arange(N)
     exponent = twiddle_exponent(pair, p)
     w_re = TWIDDLE_RE[exponent]
     w_im = -TWIDDLE_IM[exponent] if inverse else TWIDDLE_IM[exponent]
     prod_re = re * w_re - im * w_im
     prod_im = re * w_im + im * w_re
-    key = ("inv" if inverse else "fwd", "tw%d" % pair)
+    key = (label or ("inv" if inverse else "fwd"), "tw%d" % pair)
     out_re = saturate(round_shift(prod_re, prm.TW_SHIFT), 16, stats, key)
     out_im = saturate(round_shift(prod_im, prm.TW_SHIFT), 16, stats, key)
     return out_re, out_im
 
 
-def fft_pass(in_re, in_im, inverse=False, shifts=None, stats=None):
+def fft_pass(in_re, in_im, inverse=False, shifts=None, stats=None, label=None):
     """Run one pass on 512 samples in input order.
 
     Returns (tags, re, im) in output order: position p carries bin bit_reverse(p).
+    label names the pass in stats, by default its direction.
     """
     if shifts is None:
         shifts = prm.INV_SHIFT if inverse else prm.FWD_SHIFT
@@ -108,16 +109,16 @@ def fft_pass(in_re, in_im, inverse=False, shifts=None, stats=None):
     im = np.array(in_im, dtype=np.int64)
     assert re.shape == (N,) and im.shape == (N,)
     for stage in range(1, STAGES + 1):
-        re, im = butterfly_stage(re, im, stage, shifts[stage - 1], inverse, stats)
+        re, im = butterfly_stage(re, im, stage, shifts[stage - 1], inverse, stats, label)
         if stage % 2 == 0:
-            re, im = twiddle_stage(re, im, stage // 2, inverse, stats)
+            re, im = twiddle_stage(re, im, stage // 2, inverse, stats, label)
     tags = bit_reverse(np.arange(N))
     return tags, re, im
 
 
-def fft_natural(in_re, in_im, inverse=False, shifts=None, stats=None):
+def fft_natural(in_re, in_im, inverse=False, shifts=None, stats=None, label=None):
     """Pass result reordered to natural bin order."""
-    tags, re, im = fft_pass(in_re, in_im, inverse, shifts, stats)
+    tags, re, im = fft_pass(in_re, in_im, inverse, shifts, stats, label)
     out_re = np.zeros(N, dtype=np.int64)
     out_im = np.zeros(N, dtype=np.int64)
     out_re[tags] = re

@@ -1,11 +1,10 @@
 """Bit-exact model of the equalizer and despreader from chip input to symbols.
 
 The model takes the chips that the chip domain writes from por_n and processes
-every window in order. A group with continuity 0 drops its window, as group 0
-does after por_n. Only the first processed window restarts the estimator. A
-dropped or skipped window after it makes the next processed window a correction
-window, which holds the estimate, measures the common phase turn of the channel
-and turns H by it in its weight sweep.
+every window in order. A group with continuity 0 makes its window a partial
+restart window, as group 0 does after por_n, and the first window after a skip
+is a full restart window. A restart window forms a new estimate through the lag
+and taps passes, and the window after it is blank.
 """
 
 from dataclasses import dataclass, field
@@ -14,17 +13,20 @@ import numpy as np
 
 import fde_code
 import fde_params as prm
-from fde_fft import fft_natural, round_shift, saturate
+from fde_fft import fft_natural, fft_pass, round_shift, saturate
 
 N = prm.FFT_SIZE
 WORD_MASK = (1 << 32) - 1
+SPAN = np.array(prm.SPAN_LAGS, dtype=np.int64)
+NOISE_LAGS = np.array(prm.NOISE_LAGS, dtype=np.int64)
 
 
 @dataclass
 class Registers:
     seed: int = prm.SEED_RESET
     est_shift: int = prm.EST_SHIFT_RESET
-    noise_init: int = prm.NOISE_INIT_RESET
+    # NOISE_INIT is retired, its config.hex line stays and holds 0
+    noise_init: int = 0
     sym_shift: int = prm.SYM_SHIFT_RESET
     code_enable: int = prm.CODE_ENABLE_RESET
     code_sel: list = field(default_factory=lambda: list(range(prm.NUM_CODES)))
@@ -63,123 +65,104 @@ def walsh(code):
 
 # Passes
 
-def pilot_input(seed, code_index):
+def pilot_input(seed, code_index, partial=False):
     u0 = fde_code.window_code_start(code_index)
     code_re, code_im = fde_code.code_values(seed, u0, prm.GROUP_CHIPS)
     in_re = np.zeros(N, dtype=np.int64)
     in_im = np.zeros(N, dtype=np.int64)
     in_re[prm.OVERLAP_CHIPS:] = code_re * prm.PILOT_AMP
     in_im[prm.OVERLAP_CHIPS:] = code_im * prm.PILOT_AMP
+    if partial:
+        in_re[prm.OVERLAP_CHIPS:2 * prm.OVERLAP_CHIPS] = 0
+        in_im[prm.OVERLAP_CHIPS:2 * prm.OVERLAP_CHIPS] = 0
     return in_re, in_im
 
 
-def received_input(chip_i, chip_q, window):
+def received_input(chip_i, chip_q, window, partial=False):
+    """Window chips scaled for the FFT. A partial restart window has 0 in positions 0 to 127."""
+    in_re = np.zeros(N, dtype=np.int64)
+    in_im = np.zeros(N, dtype=np.int64)
+    first = 0
+    if partial:
+        first = prm.OVERLAP_CHIPS
     start = prm.GROUP_CHIPS * window - prm.OVERLAP_CHIPS
-    seg_i = np.asarray(chip_i[start:start + N], dtype=np.int64)
-    seg_q = np.asarray(chip_q[start:start + N], dtype=np.int64)
-    return seg_i << prm.CHIP_IN_SHIFT, seg_q << prm.CHIP_IN_SHIFT
+    in_re[first:] = np.asarray(chip_i[start + first:start + N], dtype=np.int64) << prm.CHIP_IN_SHIFT
+    in_im[first:] = np.asarray(chip_q[start + first:start + N], dtype=np.int64) << prm.CHIP_IN_SHIFT
+    return in_re, in_im
 
 
 # Estimator
 
-RESTART, SECOND, FILTER, CORRECT = range(4)
+PARTIAL, FULL, BLANK, FILTER = range(4)
+RESTART_KINDS = (PARTIAL, FULL)
 
 
-def ramp_shift(count, est_shift):
-    """Studied start-up ramp: shift min(s, ceil(log2 k)) in processed window k = count + 1."""
-    return min(est_shift, min(count, prm.RAMP_COUNT_MAX).bit_length())
-
-
-def estimator(y_re, y_im, p_re, p_im, h_re, h_im, noise, regs, mode, shift, stats=None):
-    """One received pass. A correction window holds H and N and returns the phase sum."""
+def correlate(y_re, y_im, p_re, p_im, stats=None):
     prod_re = y_re * p_re + y_im * p_im
     prod_im = y_im * p_re - y_re * p_im
     z_re = saturate(round_shift(prod_re, prm.Z_SHIFT), 16, stats, "z")
     z_im = saturate(round_shift(prod_im, prm.Z_SHIFT), 16, stats, "z")
+    return z_re, z_im
 
+
+def estimator(y_re, y_im, p_re, p_im, h_re, h_im, noise, shift, stats=None):
+    """Received pass of a filtering window: Z, the filtered H and N, and meas."""
+    z_re, z_im = correlate(y_re, y_im, p_re, p_im, stats)
     d_re = z_re - h_re
     d_im = z_im - h_im
     acc = int(np.sum(d_re * d_re + d_im * d_im))
     meas = min(acc >> 9, WORD_MASK)
-
-    phase_sum = (0, 0)
-    if mode == RESTART:
-        new_re, new_im = z_re.copy(), z_im.copy()
-        new_noise = regs.noise_init
-    elif mode == CORRECT:
-        new_re, new_im = h_re.copy(), h_im.copy()
-        new_noise = noise
-        phase_sum = phase_measure(z_re, z_im, h_re, h_im)
-    else:
-        new_re = saturate(h_re + round_shift(d_re, shift), 16, stats, "h")
-        new_im = saturate(h_im + round_shift(d_im, shift), 16, stats, "h")
-        if mode == SECOND:
-            new_noise = meas
-        else:
-            new_noise = noise + int(round_shift(meas - noise, shift))
-    return z_re, z_im, new_re, new_im, meas, new_noise, phase_sum
+    new_re = saturate(h_re + round_shift(d_re, shift), 16, stats, "h")
+    new_im = saturate(h_im + round_shift(d_im, shift), 16, stats, "h")
+    new_noise = noise + int(round_shift(meas - noise, shift))
+    return z_re, z_im, new_re, new_im, meas, new_noise
 
 
-# Phase correction
+# Restart estimate
 
-def phase_measure(z_re, z_im, h_re, h_im, drop=prm.PHASE_DROP, z_bits=prm.PHASE_Z_BITS, h_bits=prm.PHASE_H_BITS):
-    """A = sum over the bins of Zr * conj(Hr), with Z and H_old rounded by drop bits and saturated."""
-    zr = saturate(round_shift(z_re, drop), z_bits)
-    zi = saturate(round_shift(z_im, drop), z_bits)
-    hr = saturate(round_shift(h_re, drop), h_bits)
-    hi = saturate(round_shift(h_im, drop), h_bits)
-    a_re = int(np.sum(zr * hr + zi * hi))
-    a_im = int(np.sum(zi * hr - zr * hi))
-    return a_re, a_im
-
-
-def phasor(a_re, a_im, steps=prm.CORDIC_STEPS, peaks=None):
-    """phi = 2**PHI_SHIFT * A / |A| by a vectoring CORDIC with a quadrant step.
-
-    A is turned towards the positive real axis while the same micro-rotations,
-    in the opposite sense, turn a start vector of 2**(PHI_SHIFT + GUARD) / K.
-    Every shift is arithmetic (floor). A = 0 gives the identity. peaks, a
-    list, receives the largest magnitude of x and y.
-    """
-    phi_re, phi_im = phasor_array(np.array([a_re]), np.array([a_im]), steps, peaks)
-    return int(phi_re[0]), int(phi_im[0])
+@dataclass
+class RestartEstimate:
+    lag_tags: np.ndarray
+    lag_re: np.ndarray
+    lag_im: np.ndarray
+    mag: np.ndarray
+    peak: int
+    q: int
+    noise: int
+    kept: np.ndarray
+    taps_re: np.ndarray
+    taps_im: np.ndarray
+    bin_tags: np.ndarray
+    out_re: np.ndarray
+    out_im: np.ndarray
+    h_re: np.ndarray
+    h_im: np.ndarray
 
 
-def phasor_array(a_re, a_im, steps=prm.CORDIC_STEPS, peaks=None):
-    """The phasor unit on arrays of A, element by element."""
-    a_re = np.asarray(a_re, dtype=np.int64)
-    a_im = np.asarray(a_im, dtype=np.int64)
-    start = prm.CORDIC_START
-    left = a_re < 0
-    upper = left & (a_im >= 0)
-    lower = left & (a_im < 0)
-    x = np.where(upper, a_im, np.where(lower, -a_im, a_re))
-    y = np.where(upper, -a_re, np.where(lower, a_re, a_im))
-    u = np.where(left, 0, start)
-    v = np.where(upper, start, np.where(lower, -start, 0))
-    largest = np.maximum(np.abs(x), np.abs(y))
-    for i in range(steps):
-        back = y > 0
-        x, y = np.where(back, x + (y >> i), x - (y >> i)), np.where(back, y - (x >> i), y + (x >> i))
-        u, v = np.where(back, u - (v >> i), u + (v >> i)), np.where(back, v + (u >> i), v - (u >> i))
-        largest = np.maximum(largest, np.maximum(np.abs(x), np.abs(y)))
-    zero = (a_re == 0) & (a_im == 0)
-    if peaks is not None:
-        peaks.append(int(np.max(np.where(zero, 0, largest))))
-    guard = prm.CORDIC_GUARD
-    phi_re = np.where(zero, 1 << prm.PHI_SHIFT, round_shift(u, guard))
-    phi_im = np.where(zero, 0, round_shift(v, guard))
-    return phi_re, phi_im
+def restart_estimate(z_re, z_im, stats=None, keep_shift=prm.KEEP_SHIFT, span=SPAN, noise_lags=NOISE_LAGS):
+    """Lag pass over Z in bin order, the span's lags cut at peak >> keep_shift, taps pass back to H."""
+    lag_tags, lag_re, lag_im = fft_pass(z_re, z_im, True, prm.LAG_SHIFT, stats, "lag")
+    r_re = np.zeros(N, dtype=np.int64)
+    r_im = np.zeros(N, dtype=np.int64)
+    r_re[lag_tags] = lag_re
+    r_im[lag_tags] = lag_im
+    mag = r_re * r_re + r_im * r_im
+    peak = int(np.max(mag[span]))
+    q = int(np.sum(mag[noise_lags]))
+    noise = min(q >> prm.NOISE_LAG_SHIFT, WORD_MASK)
 
-
-def rotate(h_re, h_im, phi, stats=None):
-    """H * phi with the rounding and saturation of Z."""
-    phi_re, phi_im = phi
-    prod_re = h_re * phi_re - h_im * phi_im
-    prod_im = h_im * phi_re + h_re * phi_im
-    new_re = saturate(round_shift(prod_re, prm.PHI_SHIFT), 16, stats, "h")
-    new_im = saturate(round_shift(prod_im, prm.PHI_SHIFT), 16, stats, "h")
-    return new_re, new_im
+    kept = span[mag[span] >= peak >> keep_shift]
+    taps_re = np.zeros(N, dtype=np.int64)
+    taps_im = np.zeros(N, dtype=np.int64)
+    taps_re[kept] = r_re[kept]
+    taps_im[kept] = r_im[kept]
+    bin_tags, out_re, out_im = fft_pass(taps_re, taps_im, False, prm.TAPS_SHIFT, stats, "taps")
+    h_re = np.zeros(N, dtype=np.int64)
+    h_im = np.zeros(N, dtype=np.int64)
+    h_re[bin_tags] = out_re
+    h_im[bin_tags] = out_im
+    return RestartEstimate(lag_tags, lag_re, lag_im, mag, peak, q, noise, kept, taps_re, taps_im,
+                           bin_tags, out_re, out_im, h_re, h_im)
 
 
 # Weights
@@ -187,23 +170,20 @@ def rotate(h_re, h_im, phi, stats=None):
 def weights(h_re, h_im, noise, stats=None):
     h_re = np.asarray(h_re, dtype=np.int64)
     h_im = np.asarray(h_im, dtype=np.int64)
-    w_re = np.zeros(N, dtype=np.int64)
-    w_im = np.zeros(N, dtype=np.int64)
-    for k in range(N):
-        hr = int(h_re[k])
-        hi = int(h_im[k])
-        den = hr * hr + hi * hi + (noise >> prm.NOISE_SHIFT)
-        if den == 0:
-            den = 1
-        lead = den.bit_length() - 1
-        if lead >= 15:
-            mant = den >> (lead - 15)
-        else:
-            mant = den << (15 - lead)
-        recip = (1 << 31) // mant
-        shift = lead + prm.W_SHIFT_BASE
-        w_re[k] = round_shift(hr * recip, shift)
-        w_im[k] = round_shift(-hi * recip, shift)
+    den = h_re * h_re + h_im * h_im + (int(noise) >> prm.NOISE_SHIFT)
+    den = np.where(den == 0, 1, den)
+    lead = np.full(den.shape, -1, dtype=np.int64)
+    for bit in range(40):
+        lead += (den >> bit) != 0
+    mant = np.where(lead >= 15, den >> np.maximum(lead - 15, 0), den << np.maximum(15 - lead, 0))
+    recip = (1 << 31) // mant
+    shift = lead + prm.W_SHIFT_BASE
+    w_re = np.zeros(den.shape, dtype=np.int64)
+    w_im = np.zeros(den.shape, dtype=np.int64)
+    for value in np.unique(shift):
+        where = shift == value
+        w_re[where] = round_shift(h_re[where] * recip[where], int(value))
+        w_im[where] = round_shift(-h_im[where] * recip[where], int(value))
     w_re = saturate(w_re, 16, stats, "w")
     w_im = saturate(w_im, 16, stats, "w")
     return w_re, w_im
@@ -261,7 +241,7 @@ def despread(eq_re, eq_im, seed, code_index, regs, stats=None):
 class WindowTrace:
     window: int
     code_index: int
-    phase: int
+    kind: int
     shift: int = 0
     p_re: np.ndarray = None
     p_im: np.ndarray = None
@@ -276,8 +256,7 @@ class WindowTrace:
     noise_old: int = 0
     meas: int = 0
     noise: int = 0
-    phase_sum: tuple = (0, 0)
-    phi: tuple = (1 << prm.PHI_SHIFT, 0)
+    restart: RestartEstimate = None
     w_old_re: np.ndarray = None
     w_old_im: np.ndarray = None
     w_re: np.ndarray = None
@@ -289,82 +268,103 @@ class WindowTrace:
     symbols: list = None
 
 
-def run_line(chip_i, chip_q, regs, stats=None, trace=False, descriptors=None, skipped=(), correction=True,
-             ramp=False):
+def zero_symbols(seed, code_index, regs):
+    zeros = np.zeros(N, dtype=np.int64)
+    return despread(zeros, zeros, seed, code_index, regs)
+
+
+def window_kinds(descriptors, skipped=()):
+    """Kind of each group's window, None where it is skipped, from por_n on.
+
+    A chip restart or a skip in place of a blank window abandons the restart
+    window before it, so that place is taken by the new restart.
+    """
+    kinds = []
+    full_owed = True
+    previous = None
+    for group, (_, continuity) in enumerate(descriptors):
+        if group in skipped:
+            kind = None
+            full_owed = True
+        elif not continuity:
+            kind = PARTIAL
+        elif full_owed:
+            kind = FULL
+        elif previous in RESTART_KINDS:
+            kind = BLANK
+        else:
+            kind = FILTER
+        if kind is not None:
+            full_owed = False
+            previous = kind
+        kinds.append(kind)
+    return kinds
+
+
+def run_line(chip_i, chip_q, regs, stats=None, trace=False, descriptors=None, skipped=(),
+             keep_shift=prm.KEEP_SHIFT):
     """Process every complete window of the chips written from por_n.
 
     descriptors gives (code index, continuity) for each group, by default
     CODE_PHASE + g and continuity 0 for group 0 alone. Windows in skipped are
-    treated as late. correction=False leaves out the phase correction and
-    ramp=True shortens the filter in the first windows after the core reset,
-    an alternative that was studied and not built (restart_study.py).
-    Returns the symbols in delivery order and, with trace, one WindowTrace a
-    processed window.
+    treated as late. Returns the symbols in delivery order and, with trace,
+    one WindowTrace a processed window.
     """
     groups = len(chip_i) // prm.GROUP_CHIPS
     if descriptors is None:
         descriptors = [((regs.code_phase + g) % prm.CODE_GROUPS, int(g > 0)) for g in range(groups)]
+    kinds = window_kinds(descriptors[:groups], skipped)
     h_re = np.zeros(N, dtype=np.int64)
     h_im = np.zeros(N, dtype=np.int64)
     w_re = np.zeros(N, dtype=np.int64)
     w_im = np.zeros(N, dtype=np.int64)
     noise = 0
-    count = 0
-    owed = False
     symbols = []
     traces = []
     for window in range(groups):
-        code_index, continuity = descriptors[window]
-        if not continuity or window in skipped:
-            owed = count > 0
+        kind = kinds[window]
+        if kind is None:
             continue
+        code_index = descriptors[window][0]
+        record = WindowTrace(window=window, code_index=code_index, kind=kind, h_old_re=h_re, h_old_im=h_im,
+                             noise_old=noise, w_old_re=w_re, w_old_im=w_im)
 
-        if owed and correction:
-            mode = CORRECT
+        if kind == BLANK:
+            window_symbols = zero_symbols(regs.seed, code_index, regs)
+            record.h_re, record.h_im, record.noise = h_re, h_im, noise
+            record.w_re, record.w_im = w_re, w_im
         else:
-            mode = min(count, 2)
-        owed = False
-        if mode == CORRECT:
-            shift = 0
-        elif ramp:
-            shift = ramp_shift(count, regs.est_shift)
-        else:
-            shift = regs.est_shift
+            partial = kind == PARTIAL
+            p_re, p_im = fft_natural(*pilot_input(regs.seed, code_index, partial), False, None, stats)
+            y_re, y_im = fft_natural(*received_input(chip_i, chip_q, window, partial), False, None, stats)
+            record.p_re, record.p_im, record.y_re, record.y_im = p_re, p_im, y_re, y_im
 
-        p_re, p_im = fft_natural(*pilot_input(regs.seed, code_index), False, None, stats)
-        y_re, y_im = fft_natural(*received_input(chip_i, chip_q, window), False, None, stats)
+            if kind == FILTER:
+                e_re, e_im = equalize(y_re, y_im, w_re, w_im, stats)
+                z_re, z_im, h_re, h_im, meas, noise = estimator(
+                    y_re, y_im, p_re, p_im, h_re, h_im, noise, regs.est_shift, stats)
+                record.shift = regs.est_shift
+                x_re, x_im = fft_natural(e_re, e_im, True, None, stats)
+                c_re, c_im = chips_out(x_re, x_im, stats)
+                window_symbols = despread(c_re, c_im, regs.seed, code_index, regs, stats)
+                record.e_re, record.e_im, record.chip_re, record.chip_im = e_re, e_im, c_re, c_im
+            else:
+                z_re, z_im = correlate(y_re, y_im, p_re, p_im, stats)
+                meas = 0
+                estimate = restart_estimate(z_re, z_im, stats, keep_shift)
+                h_re, h_im, noise = estimate.h_re, estimate.h_im, estimate.noise
+                record.restart = estimate
+                window_symbols = [] if partial else zero_symbols(regs.seed, code_index, regs)
 
-        if mode == RESTART:
-            e_re = np.zeros(N, dtype=np.int64)
-            e_im = np.zeros(N, dtype=np.int64)
-        else:
-            e_re, e_im = equalize(y_re, y_im, w_re, w_im, stats)
+            w_re, w_im = weights(h_re, h_im, noise, stats)
+            record.z_re, record.z_im, record.meas = z_re, z_im, meas
+            record.h_re, record.h_im, record.noise = h_re, h_im, noise
+            record.w_re, record.w_im = w_re, w_im
 
-        z_re, z_im, new_h_re, new_h_im, meas, new_noise, phase_sum = estimator(
-            y_re, y_im, p_re, p_im, h_re, h_im, noise, regs, mode, shift, stats)
-        phi = (1 << prm.PHI_SHIFT, 0)
-        if mode == CORRECT:
-            phi = phasor(*phase_sum)
-            new_h_re, new_h_im = rotate(h_re, h_im, phi, stats)
-        new_w_re, new_w_im = weights(new_h_re, new_h_im, new_noise, stats)
-
-        x_re, x_im = fft_natural(e_re, e_im, True, None, stats)
-        c_re, c_im = chips_out(x_re, x_im, stats)
-        window_symbols = despread(c_re, c_im, regs.seed, code_index, regs, stats)
         for s in window_symbols:
             s.window = window
         symbols.extend(window_symbols)
-
+        record.symbols = window_symbols
         if trace:
-            traces.append(WindowTrace(
-                window=window, code_index=code_index, phase=mode, shift=shift, p_re=p_re, p_im=p_im,
-                y_re=y_re, y_im=y_im, h_old_re=h_re, h_old_im=h_im, z_re=z_re, z_im=z_im,
-                h_re=new_h_re, h_im=new_h_im, noise_old=noise, meas=meas, noise=new_noise,
-                phase_sum=phase_sum, phi=phi, w_old_re=w_re, w_old_im=w_im, w_re=new_w_re, w_im=new_w_im,
-                e_re=e_re, e_im=e_im, chip_re=c_re, chip_im=c_im, symbols=window_symbols))
-
-        h_re, h_im, noise = new_h_re, new_h_im, new_noise
-        w_re, w_im = new_w_re, new_w_im
-        if mode != CORRECT:
-            count += 1
+            traces.append(record)
     return symbols, traces

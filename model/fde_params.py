@@ -19,23 +19,16 @@ W_SHIFT_BASE = -8
 E_SHIFT = 13
 CHIP_OUT_SHIFT = 2
 
-# phase correction after a chip restart
-PHASE_DROP = 6
-PHASE_Z_BITS = 8
-PHASE_H_BITS = 8
-PHASE_SUM_BITS = 26
-PHI_SHIFT = 11
-CORDIC_STEPS = 12
-CORDIC_GUARD = 3
-CORDIC_BITS = 27
-CORDIC_START = 9949
-
-# estimator start-up after a core reset: the window count stops here
-RAMP_COUNT_MAX = (1 << 15) - 1
+# restart estimate
+LAG_SHIFT = (1, 0, 1, 0, 1, 0, 1, 1, 1)
+TAPS_SHIFT = (0, 1, 0, 1, 0, 1, 0, 0, 0)
+KEEP_SHIFT = 3
+NOISE_LAG_SHIFT = 5
+SPAN_LAGS = tuple([0] + list(range(384, 512)))
+NOISE_LAGS = tuple(range(128, 384))
 
 # register reset values
 EST_SHIFT_RESET = 3
-NOISE_INIT_RESET = 0x0020_0000
 SYM_SHIFT_RESET = 5
 SEED_RESET = 1
 CODE_PHASE_RESET = 0

@@ -1,20 +1,29 @@
 #!/usr/bin/env python3
-"""Windows lost after a chip restart and after a core reset, at the workload's full load."""
+"""Windows lost after a restart estimate, at the workload's full load."""
 
 import math
+import os
 import sys
 import time
+from multiprocessing import Pool
+
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 
 import numpy as np
 
 import fde_model as fm
 import fde_params as prm
 import gen_cases
-from fde_channel import Link
+from fde_channel import Link, make_line
 
 WORKLOAD = gen_cases.case_list()[0]
 GROUPS = 31
-CONVERGED = 16
+RESTART = 16
+LINES = 24
+WORKERS = 6
+LEVELS = (5, 10, 20, 40, 58)
+KEEP_SHIFTS = (2, 3, 4, 5)
 
 
 def random_paths(rng):
@@ -24,235 +33,185 @@ def random_paths(rng):
     return tuple((int(d), complex(g)) for d, g in zip(delays, gains))
 
 
+def dense_paths(rng):
+    """Four paths of equal power spread over 0 to 128 chips, random phases."""
+    delays = np.sort(np.concatenate([[0], rng.choice(np.arange(1, 129), 3, replace=False)]))
+    gains = np.exp(1j * rng.uniform(-np.pi, np.pi, 4)) / 2
+    return tuple((int(d), complex(g)) for d, g in zip(delays, gains))
+
+
 def make_link(index, paths=None, level=None):
     link = WORKLOAD.link
     return Link(groups=GROUPS, paths=link.paths if paths is None else paths, snr_db=link.snr_db,
                 rx_rms=link.rx_rms if level is None else level, random_seed=100 + index)
 
 
-def good_windows(symbols, bits):
+# Lines
+
+def retune_line(kind, index, level=None):
+    """A line retuned at group RESTART, with its first channel and, for another carrier, a new one."""
+    rng = np.random.default_rng(1000 * (kind != "same") + 500 * (kind == "dense") + index)
+    theta = rng.uniform(-math.pi, math.pi)
+    first = None if index % 3 == 0 else random_paths(rng)
+    new = None
+    if kind == "random":
+        new = random_paths(rng)
+    elif kind == "dense":
+        new = dense_paths(rng)
+    link = make_link(index, first, level)
+    return gen_cases.retuned_line(link, RESTART, theta, new)
+
+
+def plain_line(index):
+    rng = np.random.default_rng(3000 + index)
+    paths = None if index % 3 == 0 else random_paths(rng)
+    line = make_line(make_link(index, paths))
+    descriptors = [(g % prm.CODE_GROUPS, int(g > 0)) for g in range(GROUPS)]
+    return line.chip_i, line.chip_q, line.bits, descriptors
+
+
+def run(job):
+    """Share wrong in percent of every window that delivered symbols, the kinds and the stats."""
+    name, kind, index, level, keep_shift, skipped = job
+    if kind == "plain":
+        chip_i, chip_q, bits, descriptors = plain_line(index)
+    else:
+        chip_i, chip_q, bits, descriptors = retune_line(kind, index, level)
+    stats = {}
+    symbols, traces = fm.run_line(chip_i, chip_q, WORKLOAD.regs, stats, trace=True, descriptors=descriptors,
+                                  skipped=skipped, keep_shift=keep_shift)
     shares = gen_cases.window_shares(symbols, bits)
-    return {w: gen_cases.good_window(share) for w, share in shares.items()}
+    wrong = {w: 100.0 * (t - r) / t for w, (r, t) in shares.items()}
+    kinds = {t.window: t.kind for t in traces}
+    kept = [len(t.restart.kept) for t in traces if t.restart is not None]
+    return name, index, wrong, shares, kinds, stats, kept
 
 
-def first_good(good, start=1):
-    """First window from which every later window is good."""
-    windows = sorted(w for w in good if w >= start)
+def first_good(wrong, kinds, start):
+    """First window from start on after which every window is good, blank and restart windows exempt."""
     first = None
-    for w in windows:
-        if not good[w]:
+    for w in sorted(wrong):
+        if w < start or kinds[w] != fm.FILTER:
+            continue
+        if 100 - wrong[w] < gen_cases.GOOD_SHARE:
             first = None
         elif first is None:
             first = w
     return first
 
 
-def startup(cases):
-    print("Start-up after a core reset, first good processed window (window 1 is the estimator restart)")
-    print("  %-24s %8s %8s %10s %10s" % ("line", "former", "ramp", "wrong 16+", "ramp 16+"))
-    results = []
-    for index, paths in cases:
-        link = make_link(index, paths)
-        chip_i, chip_q, bits, descriptors = gen_cases.retuned_line(link, 0, 0.0)
-        row = []
-        for ramp in (False, True):
-            symbols, _ = fm.run_line(chip_i, chip_q, WORKLOAD.regs, ramp=ramp)
-            shares = gen_cases.window_shares(symbols, bits)
-            good = {w: gen_cases.good_window(s) for w, s in shares.items()}
-            late = [shares[w] for w in shares if w >= 16]
-            wrong = 100.0 * sum(t - r for r, t in late) / sum(t for r, t in late)
-            row += [first_good(good), wrong]
-        results.append(row)
-        name = "workload channel" if paths is None else "random channel"
-        print("  %-24s %8d %8d %9.2f%% %9.2f%%" % ("%s, seed %d" % (name, 100 + index), row[0], row[2], row[1], row[3]))
-    former = [r[0] for r in results]
-    ramp = [r[2] for r in results]
-    print("  first good window, former: mean %.1f, worst %d; ramp: mean %.1f, worst %d; ramp earlier on %d "
-          "lines, later on %d" % (np.mean(former), max(former), np.mean(ramp), max(ramp),
-                                  sum(r < f for f, r in zip(former, ramp)), sum(r > f for f, r in zip(former, ramp))))
-    print("  wrong decisions from window 16: former %.2f%%, ramp %.2f%%" %
-          (np.mean([r[1] for r in results]), np.mean([r[3] for r in results])))
+def pooled(results, windows):
+    right = sum(r[3][w][0] for r in results for w in windows(r) if w in r[3])
+    total = sum(r[3][w][1] for r in results for w in windows(r) if w in r[3])
+    return 100.0 * (total - right) / total
 
 
-def retune(angles, seeds):
-    print("Retune to the same carrier at group %d, window %d dropped, window %d corrects" %
-          (CONVERGED, CONVERGED, CONVERGED + 1))
-    print("  %-10s %-6s %-34s %-34s" % ("turn", "seed", "bad windows, former", "bad windows, corrected"))
-    worst = 0
-    for degrees in angles:
-        for seed in seeds:
-            link = make_link(seed)
-            chip_i, chip_q, bits, descriptors = gen_cases.retuned_line(link, CONVERGED, math.radians(degrees))
-            bad = []
-            for correction in (False, True):
-                symbols, _ = fm.run_line(chip_i, chip_q, WORKLOAD.regs, descriptors=descriptors,
-                                         correction=correction)
-                good = good_windows(symbols, bits)
-                bad.append([w for w in sorted(good) if w > CONVERGED and not good[w]])
-            worst = max([worst] + [w - CONVERGED for w in bad[1]])
-            print("  %-10s %-6d %-34s %-34s" % ("%.1f deg" % degrees, 100 + seed, short(bad[0]), short(bad[1])))
-    print("  with the correction, every window from %d after the restart group on was good" % (worst + 1))
+def saturated(stats, label):
+    return sum(count for key, count in stats.items() if isinstance(key, tuple) and key[0] == label)
 
 
-def short(windows):
-    if not windows:
-        return "none"
-    if len(windows) > 6:
-        return "%d of %d, %d to %d" % (len(windows), GROUPS - CONVERGED - 1, windows[0], windows[-1])
-    return " ".join(str(w) for w in windows)
+# Reports
+
+def report_retunes(groups):
+    print("Retune at group %d: window %d partial restart, %d blank, %d first judged" %
+          (RESTART, RESTART, RESTART + 1, RESTART + 2))
+    print("  %-22s %6s %11s %12s %12s %12s %12s" % ("set", "lines", "first good", "worst R+2", "mean R+2",
+                                                   "windows 8-15", "from R+8"))
+    for label, results in groups:
+        firsts = [first_good(r[2], r[4], RESTART + 1) for r in results]
+        judged = [r[2][RESTART + 2] for r in results]
+        late = [first - RESTART for first in firsts]
+        print("  %-22s %6d %5s to %-3s %11.2f%% %11.2f%% %11.2f%% %11.2f%%" % (
+            label, len(results), "R+%d" % min(late), "R+%d" % max(late), max(judged), np.mean(judged),
+            pooled(results, lambda r: range(8, RESTART)), pooled(results, lambda r: range(RESTART + 8, GROUPS))))
+    print("  windows after the restart group, share wrong, first lines of the another-carrier sets:")
+    for label, results in groups[1:]:
+        for r in results[:3]:
+            after = " ".join("%5.1f" % r[2].get(w, float("nan")) for w in range(RESTART + 1, RESTART + 8))
+            print("    %-8s line %2d, lags kept %s: %s" % (r[0].split()[1], r[1], r[6], after))
 
 
-def new_carrier(seeds):
-    print("Retune to another carrier at group %d: random four-path channel and phase" % CONVERGED)
-    print("  %-6s %-8s %-34s %s" % ("seed", "turn", "bad windows, corrected", "good again from"))
-    lost = []
-    for seed in seeds:
-        rng = np.random.default_rng(500 + seed)
-        paths = random_paths(rng)
-        theta = rng.uniform(-math.pi, math.pi)
-        link = make_link(seed)
-        chip_i, chip_q, bits, descriptors = gen_cases.retuned_line(link, CONVERGED, theta, paths)
-        symbols, _ = fm.run_line(chip_i, chip_q, WORKLOAD.regs, descriptors=descriptors)
-        good = good_windows(symbols, bits)
-        bad = [w for w in sorted(good) if w > CONVERGED and not good[w]]
-        again = first_good(good, CONVERGED + 1)
-        lost.append(again - CONVERGED)
-        print("  %-6d %-8s %-34s window %d (restart + %d)" %
-              (500 + seed, "%.0f deg" % math.degrees(theta), short(bad), again, again - CONVERGED))
-    print("  good again %d to %d windows after the restart group, median %d" %
-          (min(lost), max(lost), int(np.median(lost))))
+def report_startup(label, results, start):
+    firsts = [first_good(r[2], r[4], start) for r in results]
+    judged = [r[2][start + 1] for r in results]
+    print("  %-38s first good %d to %d, worst share wrong in window %d %.2f%%, mean %.2f%%" % (
+        label, min(firsts), max(firsts), start + 1, max(judged), np.mean(judged)))
 
 
-def sign_reference(z_re, z_im, h_re, h_im):
-    """A multiplier-free variant: Z * conj(csgn(H_old)), with csgn(H) = sgn(H_i) + j sgn(H_q)."""
-    zr = fm.round_shift(z_re, prm.PHASE_DROP)
-    zi = fm.round_shift(z_im, prm.PHASE_DROP)
-    hr = np.where(h_re >= 0, 1, -1)
-    hi = np.where(h_im >= 0, 1, -1)
-    return int(np.sum(zr * hr + zi * hi)), int(np.sum(zi * hr - zr * hi))
+def report_keep(groups):
+    print("KEEP_SHIFT on the another-carrier sets, first judged window %d" % (RESTART + 2))
+    print("  %-11s %-8s %11s %11s %11s %9s" % ("KEEP_SHIFT", "set", "worst R+2", "mean R+2", "from R+8",
+                                               "lags kept"))
+    for keep_shift, results in groups:
+        for kind in ("random", "dense"):
+            subset = [r for r in results if r[0].endswith(kind)]
+            judged = [r[2][RESTART + 2] for r in subset]
+            kept = [r[6][-1] for r in subset]
+            print("  %-11d %-8s %10.2f%% %10.2f%% %10.2f%% %9.1f" % (
+                keep_shift, kind, max(judged), np.mean(judged),
+                pooled(subset, lambda r: range(RESTART + 8, GROUPS)), np.mean(kept)))
 
 
-PHASE_SUMS = (
-    ("Z and H rounded by 6 bits, 11 x 11 bits", lambda z_re, z_im, h_re, h_im:
-     fm.phase_measure(z_re, z_im, h_re, h_im, prm.PHASE_DROP, 11, 11)),
-    ("Z to %d bits, H to %d bits (built)" % (prm.PHASE_Z_BITS, prm.PHASE_H_BITS), fm.phase_measure),
-    ("Z to %d bits, H to 5 bits" % prm.PHASE_Z_BITS, lambda z_re, z_im, h_re, h_im:
-     fm.phase_measure(z_re, z_im, h_re, h_im, prm.PHASE_DROP, prm.PHASE_Z_BITS, 5)),
-    ("Z to %d bits, H to its signs" % prm.PHASE_Z_BITS, sign_reference),
-)
-
-
-def phase_error(count, level):
-    print("Phase left after the correction, %d random turns and channels, chips at %d rms a part" % (count, level))
-    rng = np.random.default_rng(level)
-    errors = [[] for _ in PHASE_SUMS]
-    exact = []
-    cordic = []
-    magnitudes = []
-    for case in range(count):
-        theta = rng.uniform(-math.pi, math.pi)
-        paths = random_paths(rng) if case % 2 else None
-        link = make_link(200 + case, paths, level)
-        group = 12
-        chip_i, chip_q, bits, descriptors = gen_cases.retuned_line(link, group, theta)
-        chip_i, chip_q = chip_i[:prm.GROUP_CHIPS * (group + 2)], chip_q[:prm.GROUP_CHIPS * (group + 2)]
-        _, traces = fm.run_line(chip_i, chip_q, WORKLOAD.regs, descriptors=descriptors[:group + 2], trace=True)
-        last = traces[-1]
-        assert last.phase == fm.CORRECT
-        z = last.z_re + 1j * last.z_im
-        h = last.h_old_re + 1j * last.h_old_im
-        exact.append(wrap(np.angle(np.sum(z * np.conj(h))) - theta))
-        for index, (_, measure) in enumerate(PHASE_SUMS):
-            a_re, a_im = measure(last.z_re, last.z_im, last.h_old_re, last.h_old_im)
-            errors[index].append(wrap(math.atan2(a_im, a_re) - theta))
-        phi = last.phi
-        a_re, a_im = last.phase_sum
-        magnitudes.append(math.hypot(a_re, a_im))
-        cordic.append(wrap(math.atan2(phi[1], phi[0]) - math.atan2(a_im, a_re)))
-    print("  %-40s %8s %8s" % ("", "rms", "worst"))
-    print("  %-40s %7.2f° %7.2f°" % ("A in floating point", rms(exact), worst(exact)))
-    for index, (label, _) in enumerate(PHASE_SUMS):
-        print("  %-40s %7.2f° %7.2f°" % (label, rms(errors[index]), worst(errors[index])))
-    print("  %-40s %7.3f° %7.3f°" % ("phi against the angle of A (CORDIC)", rms(cordic), worst(cordic)))
-    print("  |A| from %.0f to %.0f (2^%.1f to 2^%.1f)" % (min(magnitudes), max(magnitudes),
-                                                         math.log2(min(magnitudes)), math.log2(max(magnitudes))))
-
-
-def single_path(levels):
-    print("Phase left after the correction on a single path at group %d, worst over delays 0 and 128, "
-          "channel phases 22.5 and 67.5 degrees and turns 0 and 90 degrees" % CONVERGED)
-    print("  %-40s %s" % ("chips rms a part", " ".join("%8d" % level for level in levels)))
-    worst_errors = [[0.0] * len(levels) for _ in PHASE_SUMS]
-    saturated = []
-    for column, level in enumerate(levels):
-        share = []
-        for delay, degrees, turn in single_path_cases():
-            last = single_path_window(delay, degrees, turn, level)
-            for index, (_, measure) in enumerate(PHASE_SUMS):
-                a_re, a_im = measure(last.z_re, last.z_im, last.h_old_re, last.h_old_im)
-                error = abs(wrap(math.atan2(a_im, a_re) - math.radians(turn)))
-                worst_errors[index][column] = max(worst_errors[index][column], error)
-            top = 1 << (prm.PHASE_DROP + 4)
-            share.append(np.mean((np.abs(last.h_old_re) >= top - 32) | (np.abs(last.h_old_im) >= top - 32)))
-        saturated.append(100 * max(share))
-    for index, (label, _) in enumerate(PHASE_SUMS):
-        print("  %-40s %s" % (label, " ".join("%7.2f°" % e for e in worst_errors[index])))
-    print("  %-40s %s" % ("bins with a 5-bit Hr saturated", " ".join("%7.0f%%" % v for v in saturated)))
-
-
-def single_path_cases():
-    return [(delay, degrees, turn) for delay in (0, 128) for degrees in (22.5, 67.5) for turn in (0, 90)]
-
-
-def single_path_window(delay, degrees, turn, level):
-    """The correction window after a retune at group 16, on one path with the workload's load."""
-    paths = ((delay, complex(np.exp(1j * math.radians(degrees)))),)
-    link = Link(groups=GROUPS, paths=paths, snr_db=WORKLOAD.link.snr_db, rx_rms=level, random_seed=300)
-    last = gen_cases.correction_trace(link, CONVERGED, math.radians(turn))
-    assert last.phase == fm.CORRECT
-    return last
-
-
-def skip_only(seeds):
-    print("Window %d skipped, no retune" % CONVERGED)
-    for seed in seeds:
-        link = make_link(seed)
-        chip_i, chip_q, bits, descriptors = gen_cases.retuned_line(link, 0, 0.0)
-        symbols, traces = fm.run_line(chip_i, chip_q, WORKLOAD.regs, skipped={CONVERGED}, trace=True)
-        corrected = [t for t in traces if t.phase == fm.CORRECT][0]
-        good = good_windows(symbols, bits)
-        bad = [w for w in sorted(good) if w > CONVERGED and not good[w]]
-        print("  seed %d: window %d corrects, phi (%d, %d) at %.2f°, bad windows after the skip: %s" %
-              (100 + seed, corrected.window, corrected.phi[0], corrected.phi[1],
-               math.degrees(math.atan2(corrected.phi[1], corrected.phi[0])), short(bad)))
-
-
-def wrap(angle):
-    return math.degrees((angle + math.pi) % (2 * math.pi) - math.pi)
-
-
-def rms(values):
-    return math.sqrt(np.mean(np.square(values)))
-
-
-def worst(values):
-    return max(abs(v) for v in values)
+def report_levels(groups):
+    print("Chip level on the another-carrier sets: saturations of the restart passes (window 0 and %d together)"
+          % RESTART)
+    print("  %-10s %12s %12s %12s %12s" % ("rms a part", "lag pass", "taps pass", "worst R+2", "mean R+2"))
+    for level, results in groups:
+        judged = [r[2][RESTART + 2] for r in results]
+        print("  %-10d %12d %12d %11.2f%% %11.2f%%" % (
+            level, sum(saturated(r[5], "lag") for r in results), sum(saturated(r[5], "taps") for r in results),
+            max(judged), np.mean(judged)))
 
 
 def main():
     start = time.time()
-    rng = np.random.default_rng(3)
-    cases = [(index, None) for index in range(8)] + [(8 + index, random_paths(rng)) for index in range(16)]
-    startup(cases)
-    retune([45, 90, 135, 180, -30, -100, 160, 2], [0, 1])
-    new_carrier(range(6))
-    phase_error(60, 20)
-    phase_error(20, 10)
-    phase_error(20, 5)
-    phase_error(20, 58)
-    single_path([8, 20, 32, 48, 58])
-    skip_only([0, 1])
-    print("%.0f s" % (time.time() - start))
+    jobs = []
+    for index in range(LINES):
+        for kind in ("same", "random", "dense"):
+            jobs.append(("retune " + kind, kind, index, None, prm.KEEP_SHIFT, ()))
+        jobs.append(("reset", "plain", index, None, prm.KEEP_SHIFT, set(range(4))))
+        jobs.append(("skip", "plain", index, None, prm.KEEP_SHIFT, {RESTART}))
+        for keep_shift in KEEP_SHIFTS:
+            if keep_shift != prm.KEEP_SHIFT:
+                for kind in ("random", "dense"):
+                    jobs.append(("keep %d %s" % (keep_shift, kind), kind, index, None, keep_shift, ()))
+        for level in LEVELS:
+            if level != WORKLOAD.link.rx_rms:
+                kind = ("random", "dense")[index % 2]
+                jobs.append(("level %d" % level, kind, index, level, prm.KEEP_SHIFT, ()))
+    with Pool(WORKERS) as pool:
+        results = pool.map(run, jobs)
+    named = {}
+    for r in results:
+        named.setdefault(r[0], []).append(r)
+
+    report_retunes([("same carrier", named["retune same"]), ("another carrier, random", named["retune random"]),
+                    ("another carrier, dense", named["retune dense"])])
+    print("Start-up")
+    report_startup("after por_n, window 0 partial restart", named["retune same"], 1)
+    report_startup("after a core reset at group 4, full", named["reset"], 5)
+    print("Skip of window %d" % RESTART)
+    report_startup("window %d full restart" % (RESTART + 1), named["skip"], RESTART + 2)
+
+    keep_groups = []
+    for keep_shift in KEEP_SHIFTS:
+        if keep_shift == prm.KEEP_SHIFT:
+            keep_groups.append((keep_shift, [r for kind in ("random", "dense")
+                                             for r in named["retune " + kind]]))
+        else:
+            keep_groups.append((keep_shift, named["keep %d random" % keep_shift] + named["keep %d dense" % keep_shift]))
+    report_keep(keep_groups)
+
+    level_groups = []
+    for level in LEVELS:
+        if level == WORKLOAD.link.rx_rms:
+            subset = [r for i, r in enumerate(named["retune random"]) if i % 2 == 0]
+            subset += [r for i, r in enumerate(named["retune dense"]) if i % 2 == 1]
+            level_groups.append((level, subset))
+        else:
+            level_groups.append((level, named["level %d" % level]))
+    report_levels(level_groups)
+    print("%d lines, %.0f s on %d processes" % (len(jobs), time.time() - start, WORKERS))
     return 0
 
 
