@@ -20,6 +20,10 @@ EQUIV_RUN     = $(EQUIV) --config
 SIM_THREADS  ?= 2
 SIM_RUN       = $(SIM) sim --threads $(SIM_THREADS) -nospecify --top
 
+# Unit testbenches and the stop/restart run: build folder, top module, sources
+export BENCH_SIM := $(CURDIR)/tools/bench_sim.sh
+export BENCH_SIMULATOR = $(SIM)
+
 # signoff's port-budget helper, which the SDC sources
 SDC_HELPER_DIR ?= /opt/signoff
 
