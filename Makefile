@@ -227,14 +227,15 @@ xcheck:
 scan-sim: $(BUILD)/6_final.gds
 	SIM_RUN="$(SIM_RUN)" SIM_MODELS="$(SIM_MODELS)" scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(SIMCHK)/scan_shift
 
-# Stop/restart test of the hand-off, built as sign-off builds the bench
+# Stop/restart test of the hand-off in four states, from the sources and
+# bench of the design description
 SEED             ?= 7
 STOP_RESTART_DIR ?= $(dir $(BUILD))stop_restart
 .PHONY: stop-restart
 stop-restart:
-	SIM_BUILD_THREADS=$(FLOW_THREADS) scripts/stop_restart.sh $(SEED) $(STOP_RESTART_DIR)
+	SIM_THREADS=$(SIM_THREADS) scripts/stop_restart.sh $(SEED) $(STOP_RESTART_DIR)
 
-# Unit testbenches in Verilator; UNIT_FLAGS=--full adds the long runs and mutants
+# Unit testbenches; UNIT_FLAGS=--full adds the long runs and mutants
 UNIT_FLAGS ?=
 .PHONY: unit
 unit:

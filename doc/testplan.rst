@@ -261,8 +261,8 @@ because a selected macro leaves its own port at once while the core stops a
 few cycles later.
 
 Each run has a watchdog of 1 ms of simulated time, and every handshake the
-testbench waits on has its own limit. The eleven runs take 9 to 10 s in
-Verilator together.
+testbench waits on has its own limit. The eleven runs take 9 to 10 s
+together in sign-off's two-state simulator.
 
 A few plusargs exist for diagnosis only and are never in ``design.json``:
 ``+phase_zero`` keeps every retune of the stop/restart run at phase 0,
@@ -272,15 +272,28 @@ replaces the case's first good window, ``+break_code_phase`` writes
 ``CODE_PHASE`` inside a chip soft reset of the resets run, against the rule,
 and ``+verbose`` prints every window at the port.
 
-``make stop-restart SEED=N`` builds the bench in Verilator as sign-off does,
-from the files of the design description and the kit's cell and SRAM models,
-and runs ``+test=stop_restart +seed=N`` with the core period added last. It
-prints the run's verdict and fails unless the last line that the bench
-printed is BENCH PASS. With both retunes on the same carrier, seeds 3, 4, 5, 7
-and 11 passed, each run ending at cycle 47,874 (10 or 11 windows at the port).
-With one retune to another carrier they fail on the release 1.0 RTL (see
-`Stop/restart run`_). ``scripts/stop_restart.sh`` with ``+watchdog_us=20``
-added failed as it should, on the watchdog after 2,400 core cycles.
+``make stop-restart SEED=N`` runs ``+test=stop_restart +seed=N`` in four
+states, from the files of the design description and the kit's cell and SRAM
+models, with the core period added last. Sign-off keeps running the same
+bench in its two-state simulator, so the runs of ``design.json`` are as
+before. The target prints the run's verdict and fails unless the last line
+that the bench printed is BENCH PASS. With both retunes on the same carrier,
+seeds 3, 4, 5, 7 and 11 passed in the two-state build, each run ending at
+cycle 47,874 (10 or 11 windows at the port). With one retune to another
+carrier they fail on the release 1.0 RTL (see `Stop/restart run`_).
+``scripts/stop_restart.sh`` with ``+watchdog_us=20`` added failed as it
+should, on the watchdog after 2,400 core cycles, in both simulators.
+
+On the cases regenerated with the reference model of the restart estimate,
+seed 3 printed the same log line for line in four states and in the
+two-state build that the target used before: BENCH FAIL, with windows 2, 3,
+10, 11 and 15 bad. The four-state run took 2 s, the two-state build and run
+81 s. In four states seeds 1, 2, 3, 4, 5, 7 and 11 all fail, and none of them
+reported an unknown stop_ack, irq, sym_valid or sym_first. Windows 2 and 3
+come before either retune and are bad with every one of these seeds, and
+with ``+same_carrier`` too (seed 3, in both simulators). On these cases the
+release 1.0 RTL therefore misses before any retune as well, which the table
+in `Stop/restart run with a retune to another carrier`_ predates.
 
 Figures
 -------
@@ -823,7 +836,8 @@ than 32 entries.
 Own simulation and view checks
 ------------------------------
 
-Two short simulations cover what the testbench in Verilator cannot see, and
+Two short simulations cover what the testbench in sign-off's two-state
+simulator cannot see, and
 a read-back covers the hand-off views, which sign-off does not read. All three
 belong to ``make checks``, which ``make signoff`` runs after the sign-off
 command. A check passes only when it finishes and prints its pass line, so a
@@ -1010,13 +1024,29 @@ Unit testbenches
 
 Each unit was tested on its own while its RTL was written, and those
 testbenches are kept in ``tb/unit/``, one folder a unit. They are
-self-checking, run in Verilator and end with their own pass line.
+self-checking, run in four states and end with their own pass line.
 ``make unit`` (or ``scripts/unit_tests.sh``) builds and runs them all in
 ``build/unit/``, with at most three threads. A run passes only when the
 simulation exits cleanly, prints its pass line and prints no failure, so a
 missing vector file or a failed build fails it. ``UNIT_FLAGS=--full`` adds
 more seeds and clock ratios, the mutants and the older RTL versions. Names can
-be given to run some benches alone (``scripts/unit_tests.sh fft rdc``).
+be given to run some benches alone (``scripts/unit_tests.sh fft rdc``), and
+``UNIT_WAVES=1`` keeps a waveform of every run beside its log.
+
+Each folder's runs are in its ``bench.sh``. A new bench is a folder with its
+``bench.sh`` and one line with the folder's name in the list at the top of
+``scripts/unit_tests.sh``. The file runs inside the script, so it can declare
+locals and return early, and it finds the folders in ``ROOT``, ``RTL``,
+``TB``, ``CASES`` and ``OUT``, the mode (``short`` or ``full``) in ``MODE``
+and the kit's models in ``KIT_CELLS``, ``KIT_SRAMS`` and ``WRAPPERS``. It
+builds with ``build_or_fail NAME TOP FILES...``, which leaves
+``$OUT/NAME/sim``, and judges with ``run``, ``expect_fail`` and ``status``. A
+build takes ``-DNAME=VALUE`` and ``--random-start=MODULE,...``. A run takes
+``--seed=N`` first and then the bench's plusargs. For example::
+
+   build_or_fail chip_in tb_chip_in $RTL/fde_pkg.sv $RTL/fde_chip_in.sv $TB/core/tb_chip_in.sv || return 1
+   run chip_in/run "^PASS tb_chip_in" $OUT/chip_in/sim
+   expect_fail chip_in/break "^FAIL tb_chip_in" $OUT/chip_in/sim +break=1
 
 The memories are the project's wrappers around the kit's functional SRAM
 models, and the clock gates and muxes are the kit's cell models, both read
@@ -1161,16 +1191,101 @@ Benches
      - R3-12
      - pass
 
-Times are for a build and run from a clean ``build/unit/`` on three
-threads, and most of each is the build. The short run takes about two and a
-half minutes in all, and ``--full`` about seven, most of it in building the
-mutants.
+The times in the table are from the earlier two-state builds, most of each
+in the build. In four states there is no build to wait for. On three
+threads the short run took 45 s (fft 1.5 s, spectral 7 s, despread 33 s,
+infra 1 s, core 6 s, sched 0.1 s, rdc 2 s), and ``--full`` 147 s, of which
+82 s are the 300 FIFO seeds.
 
 In the ``core`` bench the FFT, estimator, equalizer, weight unit, scrambler,
 despreader and symbol FIFO are stand-ins. Each writes the window number into
 its data, so the bench can tell from every word which window the scheduler
 chose, which the real units cannot show. Each of those units has its own
 bench above.
+
+Unknowns in the unit runs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until release 1.0 the unit benches ran in two states. In four states every
+register and SRAM word starts unknown, except in the random-start runs of
+``tb_sys``, where fde_clkrst and fde_regs with the instances below them are
+drawn in two states from the run's seed. To find what the two-state runs
+could not show, every short run was repeated with ``UNIT_WAVES=1``, and every
+signal that was unknown after the bench's resets were released was listed
+and traced. The table gives each one found. None is caused by the RTL on a
+control signal or an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 36 10 14
+
+   * - Bench
+     - Signal
+     - Cause
+     - Issue of
+     - Action
+   * - despread (``tb_fifo``)
+     - the 32 FIFO words (``g_word[k].stored``) until each is first
+       written, so ``sym_i``, ``sym_q``, ``sym_code`` and ``sym_first`` from
+       104 ns to 333 ns
+     - ``rst_core_por_n`` started low and never fell, so the asynchronous
+       clear of the words never acted, and a word's clock gate opens only
+       when it is written
+     - bench
+     - the reset now starts unknown and falls at 1 ps
+   * - core (``tb_sched``)
+     - ``fft_valid`` of the FFT stand-in for one cycle at 467 ns
+     - ``rst_core_n`` started low and never fell, so fde_feed's ``in_valid``
+       stayed unknown until the first edge of ``clk_pipe``, whose gate is
+       closed in reset, and the stand-in carried that sample through its
+       latency
+     - bench
+     - ``rst_core_n`` and ``rst_chip_por_n`` start unknown and fall at 1 ps
+   * - chip_in, despread, scramble, fft, spectral, sched, core
+     - control registers from time 0 to the first edge of their clock (at
+       most 30.5 ns, in ``tb_chip_in``), inside reset
+     - the same reset without a falling edge; the first clock edge in reset
+       clears them
+     - bench
+     - none, the clock runs through these resets
+   * - fft, spectral, despread, core
+     - datapath registers (butterfly sums, estimator and equalizer
+       products, correlator sums, fde_feed's chip) and SRAM read data, until
+       the first valid word reaches them and after the last; the read data
+       of write-only ports throughout
+     - registers without reset, as the design has them, and SRAM read data
+       before a first read
+     - none
+     - none, no valid or control signal was unknown with them
+   * - spectral, both hazard runs
+     - fde_est's ``acc_carry`` from 155 ns to the assertion
+     - the broken schedule reads channel-estimate words that were never
+       written, with their valid high
+     - bench, on purpose
+     - none
+   * - sched, spectral (``tb_phasor``), infra
+     - bench variables only: ``last_restart`` and ``last_second`` (never
+       used), ``term_re`` and ``term_im`` (driven unknown between cases on
+       purpose), ``tb_sys``'s read word before its first read, ``tb_sram``'s
+       port B expectation of one-port memories
+     - bench
+     - bench
+     - none
+
+Three other differences came up. ``tb_sys`` from a random start failed with
+seeds 2 and 4, where the chip domain left reset 6 clk_chip edges after its
+request following the second por_n and the bench allowed 5. The request
+synchronizer is held by ``rst_chip_por_n``, so after por_n the request counts
+from that release, and the bench now counts so (seeds 1 to 12 pass). The
+same check had failed with seeds 5, 7 and 8 in the two-state build, so this
+is a fault of the bench and not an unknown. ``tb_rdc`` waited on
+``$realtime`` alone, which never wakes in four states, and hung until its
+watchdog. It now waits out the time as a delay, and its count of releases
+cancelled at their own edge went from 56 to 52 in both simulators, because
+the clock now returns at exactly the time asked. ``tb_phasor`` reads ``done``
+in the time step of the edge that sets it and prints 27 cycles where the
+two-state build printed 26 (the latency in the unit notes). Its check only
+requires the same count in every case, so it passes in both.
 
 Faulty inputs
 ~~~~~~~~~~~~~
@@ -1214,7 +1329,8 @@ and a run that passes on one fails the suite.
      - one mutant of fde_chip_in (the address copy no longer held), eight of
        fde_sched, among them an estimator restart after a drop and a status
        acted on before the 5 settling cycles after a stop
-     - all caught
+     - the seven that apply caught; the restart flag at reset and the
+       estimator restart after a drop no longer apply (see `Open failures`_)
    * - sched (``--full``)
      - fde_sched as it was before the estimator was kept across chip
        restarts
@@ -1226,11 +1342,21 @@ and a run that passes on one fails the suite.
 Open failures
 ~~~~~~~~~~~~~
 
-No bench fails on the current RTL. ``tb_sys`` and the ``core`` scheduler
-bench now follow the current interface and specification: the reset values of
-NOISE_INIT and SYM_SHIFT, no chip restart event after por_n, the chip domain's
-synchronized reset latencies, and an estimator that restarts only after a core
-reset.
+``tb_sys`` and the ``core`` scheduler bench follow the current interface
+and specification: the reset values of NOISE_INIT and SYM_SHIFT, no chip
+restart event after por_n, the chip domain's synchronized reset latencies,
+and an estimator that restarts only after a core reset. Two misses stand on
+the current RTL, the same in four states and in the two-state build:
+
+* ``spectral/seed_1`` to ``seed_6`` and ``spectral/no_stall`` fail at their
+  first received pass (``pass 0 meas 000c3b69, expected 00000000``). The
+  unit vectors were regenerated with the reference model of the restart
+  estimate, which release 1.0's fde_est does not have. With every good run
+  failing, ``spectral/corrupted_vectors`` passes without telling anything.
+* ``core/mutants`` (``--full``) misses 2 of its 10 mutants, because their
+  patterns (``no_restart_flag``, ``restart_on_drop``) no longer occur once
+  in fde_sched.sv since the phase correction was added. The other eight are
+  caught.
 
 Not covered
 -----------
@@ -1250,7 +1376,9 @@ Not covered
   testbench reads it but does not judge it.
 * Register bits outside a field are expected to read 0, which the interface
   does not state.
-* Unknown values are seen only in a four-state simulator. Verilator holds two
-  states, so there the checks of unknown outputs cannot fail.
+* Unknown values are seen only in four states. Sign-off runs the testbench
+  in a two-state simulator, where its checks of unknown outputs cannot fail.
+  Of its runs only the stop/restart run is also run in four states, by
+  ``make stop-restart``.
 * Scan shift and the scan chains, which have their own simulation, and the
   datapath in test mode, where the interface disables the SRAMs.

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 SEED=$1
 OUT=$2
 shift 2
-THREADS=${SIM_BUILD_THREADS:-4}
+export SIM_THREADS=${SIM_THREADS:-4}
 
 # Sources, bench and the core period as the design description gives them
 read -r -a FILES <<< "$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')"
@@ -18,27 +18,28 @@ MODELS="$CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v $SRAMS/RM_IHPSG13_1P_core_be
   $SRAMS/RM_IHPSG13_1P_512x32_c2_bm_bist.v $SRAMS/RM_IHPSG13_1P_64x64_c2_bm_bist.v
   $SRAMS/RM_IHPSG13_2P_512x32_c2_bm_bist.v $SRAMS/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
 
-# Build as sign-off builds the bench, with the kit's models of the cells and
-# SRAMs that the RTL instantiates
+# Build with the kit's models of the cells and SRAMs that the RTL instantiates
 mkdir -p "$OUT"
-if ! verilator --binary --timing --timescale 1ns/1ps -j "$THREADS" -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL \
-    --x-initial unique --x-assign unique --top-module "$TOP" -Mdir "$OUT/obj" -o bench \
-    $MODELS "${FILES[@]}" > "$OUT/build.log" 2>&1; then
+if ! "${BENCH_SIM:-tools/bench_sim.sh}" "$OUT" "$TOP" $MODELS "${FILES[@]}" > /dev/null; then
   tail -20 "$OUT/build.log"
   echo "stop-restart: the bench does not build, see $OUT/build.log"
   exit 1
 fi
 
-# One run, with the core period last
+# One run in four states, with the core period last. The simulator's own
+# messages go to a file of their own, so that the bench's verdict is the last
+# line of the log.
 LOG=$OUT/stop_restart_seed$SEED.log
-"$OUT/obj/bench" +verilator+seed+1 +test=stop_restart +seed="$SEED" "$@" +period_ns="$PERIOD" > "$LOG" 2>&1
+MESSAGES=$OUT/stop_restart_seed$SEED.messages
+start=$SECONDS
+"$OUT/sim" --seed=1 +test=stop_restart +seed="$SEED" "$@" +period_ns="$PERIOD" > "$LOG" 2> "$MESSAGES"
 status=$?
 grep -E '^run |BENCH|%Error|Assertion' "$LOG" | tail -20
-# The simulator's own closing report starts with "- " and follows the verdict
+# A closing report of the simulator starts with "- " and follows the verdict
 last=$(grep -v '^- ' "$LOG" | tail -n 1)
-if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|^%Error' "$LOG"; then
+if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%Error' "$LOG"; then
+  tail -5 "$MESSAGES"
   echo "stop-restart: seed $SEED fails (exit $status, last line: $last), see $LOG"
   exit 1
 fi
-echo "stop-restart: seed $SEED passes, see $LOG"
+echo "stop-restart: seed $SEED passes in $((SECONDS - start)) s, see $LOG"

@@ -38,14 +38,12 @@ PY
       $copy/fde_chip_in.sv $copy/fde_sched.sv $copy/fde_feed.sv $copy/fde_eqmem_arb.sv
       $copy/fde_sram_1p_512x32.sv $copy/fde_sram_2p_512x32.sv $here/tb_sched.sv"
   fi
-  if ! verilator --binary --timing --assert -j ${UNIT_THREADS:-3} -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-      -Wno-TIMESCALEMOD --timescale 1ns/1ps -DFUNCTIONAL --top-module $bench -Mdir "$copy/obj" -o sim $files \
-      > "$copy/build.log" 2>&1; then
+  if ! SIM_THREADS=${UNIT_THREADS:-3} "${BENCH_SIM:-$root/tools/bench_sim.sh}" "$copy/bench" $bench $files > /dev/null; then
     echo "$name: build failed"
     survivors=$((survivors + 1))
     return
   fi
-  "$copy/obj/sim" "$@" > "$copy/run.log" 2>&1
+  "$copy/bench/sim" "$@" > "$copy/run.log" 2>&1
   local status=$?
   if [ -z "$from" ]; then
     if grep -q "^PASS" "$copy/run.log" && [ $status -eq 0 ]; then
@@ -60,7 +58,7 @@ PY
   else
     echo "$name: caught ($(grep -m1 -E 'ERROR|Assertion|FAIL' "$copy/run.log" | cut -c1-100))"
   fi
-  rm -rf "$copy/obj"
+  rm -rf "$copy/bench"
 }
 
 # the unchanged RTL first

@@ -12,9 +12,13 @@ module tb_sched;
   always #30.5175 clk_chip = ~clk_chip;
   always #10.4165 clk_sym = ~clk_sym;
 
-  logic rst_core_n = 0;
+  // A reset that starts low has no edge, so in four states a flip-flop that
+  // sees no clock edge before the reset ends keeps its unknown start. The
+  // reset starts unknown and falls 1 ps later.
+  logic rst_core_n = 1'bx;
   logic rst_chip_n = 0;
-  logic rst_chip_por_n = 0;
+  logic rst_chip_por_n = 1'bx;
+  initial #1ps {rst_core_n, rst_chip_por_n} = '0;
   logic core_en = 1;
   logic clk_core_g;
   logic clk_pipe;

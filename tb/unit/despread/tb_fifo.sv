@@ -10,7 +10,11 @@ module tb_fifo;
   logic core_clock_on = 1;
   logic sym_clock_on = 1;
   logic rst_core_n = 0;
-  logic rst_core_por_n = 0;
+  // A reset that starts low has no edge, so in four states a flip-flop that
+  // sees no clock edge before the reset ends keeps its unknown start. The
+  // reset starts unknown and falls 1 ps later.
+  logic rst_core_por_n = 1'bx;
+  initial #1ps rst_core_por_n = 1'b0;
   logic test_mode = 0;
   logic rst_sym_n = 0;
   logic sym_wr = 0;

@@ -1,9 +1,10 @@
 #!/bin/bash
-# sim.sh TOP RTL_DIR OBJ_DIR [VERILATOR_OPTION...]; run options come from RUN_ARGS
+# sim.sh TOP RTL_DIR BUILD_DIR [BUILD_OPTION...]; run options come from RUN_ARGS
 set -e
-top=$1 rtl=$2 obj=$3
+top=$1 rtl=$2 build=$3
 shift 3
 here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -15,10 +16,6 @@ files="$rtl/fde_pkg.sv $rtl/fde_clock_gate.sv $rtl/fde_clock_mux.sv $rtl/fde_res
   $rtl/fde_sram_1p_512x32.sv $rtl/fde_sram_1p_64x64.sv $rtl/fde_sram_2p_512x32.sv $rtl/fde_sram_2p_256x32.sv
   $rtl/fde_clkrst.sv $rtl/fde_regs.sv $rtl/fde_bist.sv"
 
-# Large initial blocks are kept in one function, because Verilator 5.046 splits
-# tb_sys's main process and loses a fork's join variable at the split.
-mkdir -p "$obj"
-verilator --binary --timing -j ${UNIT_THREADS:-3} --output-split-cfuncs 0 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-  -DFUNCTIONAL --top-module "$top" -Mdir "$obj" -o sim $kit $files "$here/$top.sv" "$@" > "$obj/build.log" 2>&1 ||
-  { tail -30 "$obj/build.log"; exit 2; }
-"$obj/sim" ${RUN_ARGS:-}
+SIM_THREADS=${UNIT_THREADS:-3} "${BENCH_SIM:-$root/tools/bench_sim.sh}" "$build" "$top" "$@" $kit $files "$here/$top.sv" ||
+  exit 2
+"$build/sim" ${RUN_ARGS:-}

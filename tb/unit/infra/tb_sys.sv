@@ -80,11 +80,13 @@ module tb_sys;
 
   // The chip domain leaves reset two clk_chip edges after its clock flag rises
   // and at the 4th or 5th edge after its soft reset or BIST request ends,
-  // whichever comes later.
+  // whichever comes later. After por_n the request synchronizer is held until
+  // rst_chip_por_n rises, so the request counts from there when that is later.
   int chip_edges = 0, chip_flag_edge = 0, chip_request_edge = 0;
   always @(posedge clk_chip_m) chip_edges++;
   always @(posedge u_clkrst.chip_release) chip_flag_edge = chip_edges;
   always @(posedge u_clkrst.chip_request_n) chip_request_edge = chip_edges;
+  always @(posedge rst_chip_por_n) chip_request_edge = chip_edges;
   always @(posedge rst_chip_n) if (!test_mode) begin
     int after_flag, after_request;
     after_flag = chip_edges - chip_flag_edge;

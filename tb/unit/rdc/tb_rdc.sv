@@ -187,6 +187,14 @@ module tb_rdc;
     return b;
   endfunction
 
+  // A wait on $realtime alone never wakes, since time is no event, so the
+  // remaining time is waited out as a delay.
+  task automatic wait_until(real t);
+    if (t > $realtime) begin
+      #(t - $realtime);
+    end
+  endtask
+
   // request window, from the clk_axi edge that takes it to the one that ends it
   real request_start = -1.0;
   real request_end = -1.0;
@@ -349,7 +357,7 @@ module tb_rdc;
     fork
       request_at(first, use_bist, 20);
     join_none
-    wait ($realtime >= first);
+    wait_until(first);
     edges_at_start = chip_edges;
     wait (!rst_chip_n);
     if (edges_at_start > 0) begin
@@ -358,7 +366,7 @@ module tb_rdc;
       assert_edges_max = (chip_edges - edges_at_start > assert_edges_max)
                          ? chip_edges - edges_at_start : assert_edges_max;
     end
-    wait ($realtime >= request_end);
+    wait_until(request_end);
     edges_at_end = chip_edges;
     wait_running(0);
     release_edges_min = (chip_edges - edges_at_end < release_edges_min)
@@ -395,7 +403,7 @@ module tb_rdc;
       join_none
     end
     restart = first + delay;
-    wait ($realtime >= restart);
+    wait_until(restart);
     edges_at_restart = chip_edges;
     chip_stopped = 1'b0;
     wait_running(0);
@@ -411,7 +419,7 @@ module tb_rdc;
       return_edges_max = (chip_edges - edges_at_restart > return_edges_max)
                          ? chip_edges - edges_at_restart : return_edges_max;
     end
-    wait ($realtime >= request_end);
+    wait_until(request_end);
     repeat (8) @(posedge clk_chip_m);
   endtask
 
@@ -424,7 +432,7 @@ module tb_rdc;
     request_at(first, 1'b0, 0);
     first = first + (16.0 + gap) * AXI_PERIOD;
     request_at(first, 1'b0, 0);
-    wait ($realtime >= request_end);
+    wait_until(request_end);
     wait_running(5);
   endtask
 
