@@ -241,8 +241,6 @@ UNIT_FLAGS ?=
 unit:
 	scripts/unit_tests.sh $(UNIT_FLAGS)
 
-# Continuous integration: synthesis through global placement, then the
-# equivalence proof, the early sign-off and the floorplan check
 # Continuous integration: model self-check, sign-off of the RTL and bench,
 # the flow through global placement with its gates, equivalence and early
 # sign-off, and the floorplan check

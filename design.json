@@ -13,7 +13,6 @@
     "rtl/fde_sram_2p_512x32.sv",
     "rtl/fde_cmul.sv",
     "rtl/fde_recip.sv",
-    "rtl/fde_phasor.sv",
     "rtl/fde_fft_rom.sv",
     "rtl/fde_fft_bf.sv",
     "rtl/fde_fft_twiddle.sv",
@@ -24,6 +23,7 @@
     "rtl/fde_fft_ctrl.sv",
     "rtl/fde_fft.sv",
     "rtl/fde_est.sv",
+    "rtl/fde_lags.sv",
     "rtl/fde_weight.sv",
     "rtl/fde_eq.sv",
     "rtl/fde_scramble_gen.sv",

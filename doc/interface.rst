@@ -184,8 +184,8 @@ selects bytes. Reset values are given after por_n or the AXI soft reset.
    * - 0x000
      - ID
      - RO
-     - 0x4644_0100
-     - block identifier and version
+     - 0x4644_0110
+     - block identifier and version (1.1)
    * - 0x004
      - SOFT_RESET
      - W1
@@ -214,10 +214,10 @@ selects bytes. Reset values are given after por_n or the AXI soft reset.
      - 3
      - bits 3:0, filter shift ``s``
    * - 0x018
-     - NOISE_INIT
-     - RW
-     - 0x0020_0000
-     - noise power used on an estimator restart
+     - (retired)
+     - RO
+     - 0
+     - held ``NOISE_INIT`` up to version 1.0. Reads 0 and ignores writes.
    * - 0x01C
      - SYM_SHIFT
      - RW
@@ -248,7 +248,8 @@ selects bytes. Reset values are given after por_n or the AXI soft reset.
      - WINDOWS_DONE
      - RO
      - 0
-     - windows despread
+     - windows whose symbols are written, the zeros of full restart and
+       blank windows included
    * - 0x104
      - WINDOWS_SKIPPED
      - RO
@@ -258,7 +259,8 @@ selects bytes. Reset values are given after por_n or the AXI soft reset.
      - WINDOWS_DROPPED
      - RO
      - 0
-     - windows dropped at a chip restart
+     - partial restart windows, which span a chip restart and deliver no
+       symbols
    * - 0x10C
      - SYMBOLS_DISCARDED
      - RO
@@ -268,10 +270,14 @@ selects bytes. Reset values are given after por_n or the AXI soft reset.
      - NOISE
      - RO
      - 0
-     - current noise power
+     - current noise power ``N``, set by the lag pass of a restart window and
+       filtered by every later received pass
 
 Counters are 32 bits, count in the core domain, stop at their maximum and are
-cleared by a core reset. Status and counters read from the core domain reflect
+cleared by a core reset. A partial restart window counts in
+``WINDOWS_DROPPED`` when its received pass starts. A full restart window and
+a blank window count in ``WINDOWS_DONE`` once their zero symbols are written,
+as an equalized window does once its last symbol is written. Status and counters read from the core domain reflect
 the value held while the core is stopped.
 Bits outside a field read 0 and ignore writes. The correlator count is
 ``NUM_CODES`` = 8, so ``CODE_ENABLE`` and ``CODE_SEL`` have eight entries.
@@ -295,8 +301,10 @@ Status
      - the scheduler has drained for a stop request and starts nothing
 
 ``core_idle`` rises while ``stop_req`` is high, once every window in
-progress has its last symbol in the FIFO, no ready window waits and, if the
-next window's group has started, that window's pilot pass is done. It stays
+progress has its last symbol in the FIFO, no ready window waits, a restart
+window's weight sweep is done and, if the next window's group has started,
+that window's pilot pass is done. After a chip-domain release, the group being
+filled counts as started only once its first word has been written again. It stays
 high through the stop, because the scheduler's clock is gated, and falls in
 the first core cycle after the controller has seen ``stop_req`` low, or with
 a core reset. It does not rise when the core merely has nothing to do.

@@ -507,6 +507,13 @@ takes the copy as the writer's position in its lateness and start tests
 (see `Scheduling`_). That can only make a window look later than it is, never
 earlier.
 
+The held copy would also let the core take the group being filled as
+started before the rewound writer has rewritten its descriptor. The chip
+domain therefore keeps a flag that its reset clears and the first word of a
+group sets. The flag crosses into the core through a synchronizer and two
+more registers, so that the descriptor written with it has settled, and the
+core takes the group being filled as started only while the flag is set.
+
 For example, a retune 100 words into group ``n + 2`` while the core is
 stopped leaves the copy at word 100 of that group. When the core resumes it
 skips window ``n``, which is right, because the writer had already
@@ -537,7 +544,8 @@ The status of window ``n`` follows from ``d = (C - n) mod 1024`` and from
    * - 0
      - any
      - not complete. Its group has started once the address is past the
-       group's first word, and its descriptor is then valid.
+       group's first word and the chip domain's first-word flag is set (see
+       `Write-address copy`_), and its descriptor is then valid.
    * - 1
      - any
      - ready
@@ -575,6 +583,15 @@ The FFT's input takes, in order of preference:
    the restart window's) and no inverse pass is waiting;
 #. the pilot pass of the next window to process, once its group has started
    and the jump unit has its code state.
+
+While a restart window's estimate is under way, from its received pass
+until its taps pass has taken its last input, the pilot pass of an ordinary
+window starts only directly behind the estimate's own pass, on the cycle
+after that pass's last input. A pilot pass started at any other time in that
+span could hold the lag or the taps pass back by up to 512 cycles and take
+the restart or the blank window past 2,000 cycles, as it did after a core
+stop (2,007 cycles) before this rule. The pilot pass of a partial restart
+window is not held back, since that window abandons the earlier estimate.
 
 A blank window has no pass. It is taken once it is ready and the restart
 window's lag pass has taken its last input, and the next window's pilot pass
@@ -668,7 +685,7 @@ restart window's received pass are about:
      - about 2,110 to 2,621
      - reads lags, writes ``H`` and W about 2,640 to 3,170
    * - received, window after the blank window
-          - from about 3,170, when the sweep is done
+     - from about 3,170, when the sweep is done
      - as after any window
 
 The restart window is then taken about 1,572 cycles before the blank window,

@@ -64,8 +64,8 @@ FFT stream
      - 1
      - a sample of a pass
    * - in_pass
-     - 2
-     - 1 pilot, 2 received, 3 inverse (0 with no sample)
+     - 3
+     - 1 pilot, 2 received, 3 inverse, 4 lag, 5 taps (0 with no sample)
    * - in_index
      - 9
      - position in the pass, 0 to 511, contiguous
@@ -73,11 +73,47 @@ FFT stream
      - 32
      - sample
    * - out_valid, out_pass, out_tag, out_data
-     - 1, 2, 9, 32
-     - result for bin (or chip) ``out_tag``
+     - 1, 3, 9, 32
+     - result for bin (or chip or lag) ``out_tag``
 
 The FFT has a fixed latency and accepts a new pass directly after the last
-sample of the previous one or after any gap.
+sample of the previous one or after any gap. The pass code travels with each
+sample and picks the direction and the shift of every butterfly stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Direction
+     - Shifts
+     - Input from ``fde_feed``
+   * - pilot
+     - forward
+     - ``FWD_SHIFT``
+     - code chips, positions 128 to 255 zero in a partial restart window
+   * - received
+     - forward
+     - ``FWD_SHIFT``
+     - chip buffer, positions 0 to 127 zero in a partial restart window
+   * - inverse
+     - inverse
+     - ``INV_SHIFT``
+     - equalized-spectrum memory
+   * - lag
+     - inverse
+     - ``LAG_SHIFT``
+     - ``Z`` from the channel-estimate memory, port B
+   * - taps
+     - forward
+     - ``TAPS_SHIFT``
+     - kept span lags from the channel-estimate memory, port B, zero
+       elsewhere
+
+``fde_feed`` sends a sample five cycles after it issues the read at the
+position counter, the same for every pass. For the taps pass we need the
+extra cycle: ``fde_lags`` squares the lag read back from the memory and
+gives its keep test one cycle later, and the feed sends 0 for a lag that
+fails it.
 
 Memory wrappers
 ---------------
@@ -147,6 +183,16 @@ Chip input and scheduler
 The scheduler takes the two Gray counts through its own synchronizers and
 reads the descriptors as data that those counts qualify, so they need none.
 
+A chip-domain release rewrites the descriptor of the group being filled with
+that group's first word, while the address copy still shows the words
+written before the reset. The scheduler therefore takes ``descriptor_valid``
+through a two-stage synchronizer and two more registers, and counts that
+group as started only with the flag high. A jump or pilot pass never starts
+from a descriptor that changed in the four cycles before, which the
+assertion ``descriptor_settled_at_use`` in ``fde.sv`` checks. Without the
+flag the stop/restart run failed that assertion one cycle after a retune in
+a core stop had rewritten a descriptor.
+
 .. list-table::
    :header-rows: 1
 
@@ -164,6 +210,10 @@ reads the descriptors as data that those counts qualify, so they need none.
      - 40
      - four slots of 10 bits, slot ``g mod 4`` holding group ``g``'s code
        index (bits 9:1) and continuity (bit 0)
+   * - descriptor_valid
+     - 1
+     - the group being filled has had its first word, and so its descriptor,
+       written since the last chip-domain release
    * - stop_hold
      - 1
      - ``stop_req`` registered on clk_axi, from ``fde_clkrst``
@@ -172,35 +222,34 @@ reads the descriptors as data that those counts qualify, so they need none.
      - the scheduler has drained for the stop, to ``fde_clkrst`` and
        ``STATUS``
 
-Estimator and weight sweep
---------------------------
+Estimator, lag unit and weight sweep
+------------------------------------
 
-``fde_est`` and ``fde_weight`` run on gated clocks with the same enable, so a
-sweep's stages line up in both. The estimator owns both ports of
-``u_chest_mem``. Port B serves the received pass's reads of ``H_old`` and the
-sweep's reads. Port A only writes: the filtered ``H`` in the received pass,
-and the turned ``H`` in the sweep that follows a correction window.
+``fde_est``, ``fde_lags`` and ``fde_weight`` run on gated clocks with the
+same enable, so a sweep's stages line up in all three. The estimator owns
+both ports of ``u_chest_mem``. Port B serves the received pass's reads of
+``H_old``, the sweep's reads and the reads of the lag and taps passes from
+``fde_feed``, never two at once. Port A only writes: ``H`` in the received
+pass (``Z`` itself in a restart window), the span lags from ``fde_lags`` and
+``H_new`` from the taps pass. An assertion in ``fde_est`` fails on two users
+of one port in a cycle.
 
-The sweep reads bin ``k`` through port B in its stage 0. The estimator takes
-the data in stage 3 into the operand register of the ``Z`` multiplier
-(``u_correlate``), whose other operand is then ``conj(phi)`` after a
-correction window and ``(2048, 0)`` otherwise instead of ``P``, and hands the
-result back to the weight unit in ``sweep_h`` in stage 7. After a correction
-window the same value is written through port A in stage 7. The weight unit
-forms the denominator from ``sweep_h`` and keeps it in a delay line of seven
-32-bit stages until the reciprocal is ready in stage 14. The delay line is
-needed because port A writes in every cycle of such a sweep and can't read
-``H'`` a second time, and it is no longer than the seven stages of the
-denominator and the reciprocal.
+An ordinary sweep reads bin ``k`` through port B in its stage 0, and the
+estimator hands the data back in ``sweep_h`` in stage 4. After a restart
+window the sweep reads nothing. It takes ``H_new`` from the taps pass as each
+bin leaves the FFT, in the FFT's output order, and writes each weight at the
+bit-reversed count. A received pass that follows waits for the sweep's done,
+so its equalizer reads never meet the last weight writes.
 
-In a correction window the estimator hands one term of the phase sum a cycle
-to the phasor unit ``fde_phasor``, which sums them in the registers that its
-CORDIC uses for ``x`` and ``y``. It starts 7 cycles after the last bin and
-takes 26 cycles to ``conj(phi)``: the quadrant step, 12 vectoring steps, 12
-steps of the start vector on the same adders and one rounding step.
-``est_done`` follows 34 cycles after the last bin, and ``conj(phi)`` stays in
-the phasor's registers through the sweep, because the next received pass
-can't start before the sweep is done.
+``fde_lags`` watches the FFT output for lag-pass samples. It writes each lag
+of the span (384 to 511 and 0) one cycle after it leaves the FFT, keeps the
+largest ``mag`` of the span as ``peak`` and sums the lags 128 to 383 into
+``q`` in two 20-bit halves, the high half one cycle behind the low one.
+``lag_done`` follows 4 cycles after the last lag, with ``N_new``, which the
+estimator then loads into ``NOISE``. During the taps pass the same squarers
+take the lag that the feed reads back and give the keep test against
+``peak >> KEEP_SHIFT``. The scheduler starts the taps pass only after
+``lag_done``, so the two uses never meet.
 
 .. list-table::
    :header-rows: 1
@@ -208,29 +257,40 @@ can't start before the sweep is done.
    * - Signal
      - Width
      - Meaning
-   * - rx_restart, rx_second
-     - 1, 1
-     - from ``fde_sched``, the received pass is the estimator's restart
-       window or its second window
-   * - rx_correct
+   * - rx_restart
      - 1
-     - from ``fde_sched``, the received pass is a correction window. All
-       three are set at the start of a received pass and held until the next.
+     - from ``fde_sched``, the received pass is a restart window's. It is set
+       at the start of a received pass and held until the next.
    * - est_done
      - 1
-     - the noise power is updated, or in a correction window ``phi`` is known
+     - the received pass is done and, outside a restart window, the noise
+       power is updated
+   * - lag_done, noise_new
+     - 1, 32
+     - from ``fde_lags``, the lag pass's last lag is in and ``N_new`` is known
+   * - lag_write, lag_addr, lag_data
+     - 1, 9, 32
+     - a span lag to port A
+   * - keep_data, keep
+     - 32, 1
+     - a lag read back for the taps pass, and its keep test one cycle later
+   * - sweep_start, sweep_taps
+     - 1, 1
+     - from ``fde_sched``, start of a sweep, and that it takes its ``H`` from
+       the taps pass
    * - sweep_b_req, sweep_b_addr
      - 1, 9
      - sweep reads through port B
-   * - sweep_h
-     - 32
-     - ``H`` turned by ``phi`` (or by 1), seven cycles after its read
-   * - term_re, term_im (in ``fde_est``)
-     - 26, 26
-     - one term ``Zr * conj(Hr)`` of the phase sum, with ``first`` on bin 0
-   * - conj_re, conj_im (in ``fde_est``)
-     - 13, 13
-     - ``conj(phi)`` from the phasor unit, held until its next start
+   * - sweep_h_valid, sweep_h
+     - 1, 32
+     - ``H`` for the weight unit, four cycles after its read or one cycle
+       after a taps-pass bin leaves the FFT
+
+The despreader takes ``dsp_zero`` with ``dsp_start`` for a full restart or
+blank window. It then runs its usual sequence with every word taken as 0,
+reads neither the equalized-spectrum memory nor the code and gives no
+``dsp_done``, so the zero symbols leave in the usual order and the memory
+stays with the last equalized window for the ``pipe_en`` rule.
 
 Equalized-spectrum memory
 -------------------------

@@ -184,7 +184,6 @@ module fde (
   logic [31:0] symbols_discarded;
   logic [31:0] noise;
   logic [3:0] est_shift;
-  logic [31:0] noise_init;
   logic [3:0] sym_shift;
   logic [17:0] seed;
   logic [8:0] code_phase;
@@ -227,7 +226,6 @@ module fde (
     .noise            (noise),
     .soft_req         (soft_req),
     .est_shift        (est_shift),
-    .noise_init       (noise_init),
     .sym_shift        (sym_shift),
     .seed             (seed),
     .code_phase       (code_phase),
@@ -286,6 +284,7 @@ module fde (
   logic [9:0] groups_gray;
   logic [8:0] waddr_gray;
   logic [39:0] descriptors;
+  logic descriptor_valid;
   logic buf_b_req;
   logic [8:0] buf_b_addr;
 
@@ -304,7 +303,8 @@ module fde (
     .buf_wmask  (buf_a_wmask),
     .groups_gray(groups_gray),
     .waddr_gray (waddr_gray),
-    .descriptors(descriptors)
+    .descriptors(descriptors),
+    .descriptor_valid(descriptor_valid)
   );
 
   // Port A read data is never used, since the chip domain only writes
@@ -341,22 +341,22 @@ module fde (
   logic feed_busy;
   logic feed_last;
   logic pass_start;
-  logic [1:0] pass_type;
+  logic [2:0] pass_type;
   logic [2:0] pass_window;
+  logic pass_partial;
   logic fft_out_valid;
-  logic [1:0] fft_out_pass;
+  logic [2:0] fft_out_pass;
   logic [8:0] fft_out_tag;
   logic [31:0] fft_out_data;
   logic rx_restart;
-  logic rx_second;
-  logic rx_correct;
-  logic rx_zero;
   logic est_done;
+  logic lag_done;
   logic jump_start;
   logic [8:0] jump_code;
   logic jump_busy;
   logic queue_push;
   logic sweep_start;
+  logic sweep_taps;
   logic sweep_done;
   logic eqw_req;
   logic eqw_is_rx;
@@ -366,6 +366,7 @@ module fde (
   logic spectrum_done;
   logic chips_done;
   logic dsp_start;
+  logic dsp_zero;
   logic dsp_done;
   logic dsp_busy;
 
@@ -375,6 +376,7 @@ module fde (
     .groups_gray    (groups_gray),
     .waddr_gray     (waddr_gray),
     .descriptors    (descriptors),
+    .descriptor_valid(descriptor_valid),
     .stop_hold      (stop_pending),
     .core_idle      (core_idle),
     .feed_busy      (feed_busy),
@@ -382,17 +384,17 @@ module fde (
     .pass_start     (pass_start),
     .pass_type      (pass_type),
     .pass_window    (pass_window),
+    .pass_partial   (pass_partial),
     .fft_valid      (fft_out_valid),
     .rx_restart     (rx_restart),
-    .rx_second      (rx_second),
-    .rx_correct     (rx_correct),
-    .rx_zero        (rx_zero),
     .est_done       (est_done),
+    .lag_done       (lag_done),
     .jump_start     (jump_start),
     .jump_code      (jump_code),
     .jump_busy      (jump_busy),
     .queue_push     (queue_push),
     .sweep_start    (sweep_start),
+    .sweep_taps     (sweep_taps),
     .sweep_done     (sweep_done),
     .eqw_req        (eqw_req),
     .eqw_is_rx      (eqw_is_rx),
@@ -400,6 +402,7 @@ module fde (
     .chips_done     (chips_done),
     .pipe_en        (pipe_en),
     .dsp_start      (dsp_start),
+    .dsp_zero       (dsp_zero),
     .dsp_done       (dsp_done),
     .dsp_busy       (dsp_busy),
     .windows_done   (windows_done),
@@ -415,8 +418,11 @@ module fde (
   logic pilot_step;
   logic pilot_neg_i;
   logic pilot_neg_q;
+  logic feed_b_req;
+  logic [8:0] feed_b_addr;
+  logic keep;
   logic fft_in_valid;
-  logic [1:0] fft_in_pass;
+  logic [2:0] fft_in_pass;
   logic [8:0] fft_in_index;
   logic [31:0] fft_in_data;
 
@@ -426,6 +432,7 @@ module fde (
     .pass_start (pass_start),
     .pass_type  (pass_type),
     .pass_window(pass_window),
+    .pass_partial(pass_partial),
     .feed_busy  (feed_busy),
     .feed_last  (feed_last),
     .buf_req    (buf_b_req),
@@ -434,6 +441,10 @@ module fde (
     .eq_req     (inverse_req),
     .eq_addr    (inverse_addr),
     .eq_rdata   (eq_rdata),
+    .chest_req  (feed_b_req),
+    .chest_addr (feed_b_addr),
+    .chest_rdata(chest_b_rdata),
+    .keep       (keep),
     .pilot_load (pilot_load),
     .pilot_step (pilot_step),
     .pilot_neg_i(pilot_neg_i),
@@ -565,8 +576,33 @@ module fde (
   logic [8:0] chest_b_addr;
   logic sweep_b_req;
   logic [8:0] sweep_b_addr;
+  logic sweep_h_valid;
   logic [31:0] sweep_h;
+  logic lag_write;
+  logic [8:0] lag_addr;
+  logic [31:0] lag_data;
+  logic [31:0] noise_new;
+
+  // Port A only writes the channel estimates
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] chest_a_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  fde_lags u_lags (
+    .clk      (clk_est),
+    .rst_n    (rst_core_n),
+    .fft_valid(fft_out_valid),
+    .fft_pass (fft_out_pass),
+    .fft_tag  (fft_out_tag),
+    .fft_data (fft_out_data),
+    .lag_write(lag_write),
+    .lag_addr (lag_addr),
+    .lag_data (lag_data),
+    .lag_done (lag_done),
+    .noise_new(noise_new),
+    .keep_data(chest_b_rdata),
+    .keep     (keep)
+  );
 
   fde_est u_est (
     .clk          (clk_est),
@@ -576,12 +612,16 @@ module fde (
     .fft_tag      (fft_out_tag),
     .fft_data     (fft_out_data),
     .rx_restart   (rx_restart),
-    .rx_second    (rx_second),
-    .rx_correct   (rx_correct),
     .est_shift    (est_shift),
-    .noise_init   (noise_init),
     .noise        (noise),
     .rx_done      (est_done),
+    .lag_write    (lag_write),
+    .lag_addr     (lag_addr),
+    .lag_data     (lag_data),
+    .lag_done     (lag_done),
+    .noise_new    (noise_new),
+    .feed_b_req   (feed_b_req),
+    .feed_b_addr  (feed_b_addr),
     .pilot_req    (pilot_req),
     .pilot_we     (pilot_we),
     .pilot_addr   (pilot_addr),
@@ -596,6 +636,7 @@ module fde (
     .chest_b_rdata(chest_b_rdata),
     .sweep_b_req  (sweep_b_req),
     .sweep_b_addr (sweep_b_addr),
+    .sweep_h_valid(sweep_h_valid),
     .sweep_h      (sweep_h)
   );
 
@@ -653,10 +694,12 @@ module fde (
     .clk           (clk_weight),
     .rst_n         (rst_core_n),
     .sweep_start   (sweep_start),
+    .sweep_taps    (sweep_taps),
     .sweep_done    (sweep_done),
     .noise         (noise),
     .sweep_b_req   (sweep_b_req),
     .sweep_b_addr  (sweep_b_addr),
+    .sweep_h_valid (sweep_h_valid),
     .sweep_h       (sweep_h),
     .eq_weight_req (eq_weight_req),
     .eq_weight_addr(eq_weight_addr),
@@ -691,7 +734,7 @@ module fde (
     .fft_pass      (fft_out_pass),
     .fft_tag       (fft_out_tag),
     .fft_data      (fft_out_data),
-    .rx_zero       (rx_zero),
+    .rx_restart    (rx_restart),
     .eq_weight_req (eq_weight_req),
     .eq_weight_addr(eq_weight_addr),
     .weight_rdata  (weight_rdata),
@@ -788,6 +831,7 @@ module fde (
     .clk         (clk_core_g),
     .rst_n       (rst_core_n),
     .dsp_start   (dsp_start),
+    .dsp_zero    (dsp_zero),
     .dsp_busy    (dsp_busy),
     .dsp_done    (dsp_done),
     .code_enable (code_enable),
@@ -833,12 +877,13 @@ module fde (
   // Crossing rule for the descriptor slots, which the scheduler samples on the core clock
   // as data qualified by the synchronized counts. The slot it acts on must have held still
   // for the sampling cycle and the three cycles before it, and until the decision: a jump
-  // start takes the code index, a received-pass start or a drop the continuity bit. A drop
-  // shows one cycle later in WINDOWS_DROPPED.
+  // start takes the code index, a pilot or received-pass start the continuity bit. A
+  // partial restart window shows one cycle later in WINDOWS_DROPPED.
   /* verilator lint_off SYNCASYNCNET */
   for (genvar k = 0; k < 4; k++) begin : g_descriptor_rule
     descriptor_settled_at_use: assert property (@(posedge clk_core_g) disable iff (!rst_core_n)
-      ((jump_start || (pass_start && pass_type == fde_pkg::PASS_RX)) && pass_window[1:0] == 2'(k))
+      ((jump_start || (pass_start && (pass_type == fde_pkg::PASS_RX || pass_type == fde_pkg::PASS_PILOT)))
+       && pass_window[1:0] == 2'(k))
       |-> $stable(descriptors[10*k +: 10]) && $past($stable(descriptors[10*k +: 10]), 1)
        && $past($stable(descriptors[10*k +: 10]), 2) && $past($stable(descriptors[10*k +: 10]), 3));
     descriptor_settled_at_drop: assert property (@(posedge clk_core_g) disable iff (!rst_core_n)

@@ -27,7 +27,8 @@ module fde_chip_in (
   // to the core
   output logic [9:0]  groups_gray,
   output logic [8:0]  waddr_gray,
-  output logic [39:0] descriptors
+  output logic [39:0] descriptors,
+  output logic        descriptor_valid
 );
 
   // pin registers
@@ -103,6 +104,17 @@ module fde_chip_in (
       restart_group <= 1'b1;
     end else if (word_write && last_word) begin
       restart_group <= 1'b0;
+    end
+  end
+
+  // The descriptor of the group being filled is rewritten with the group's
+  // first word after every release, while the address copy below still shows
+  // the old words. The core takes the group as started only with this flag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      descriptor_valid <= 1'b0;
+    end else if (running && word_write && first_word) begin
+      descriptor_valid <= 1'b1;
     end
   end
 

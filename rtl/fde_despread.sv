@@ -5,7 +5,9 @@
 // symbol already promised plus this period's. Each word is descrambled,
 // folded into the sum and difference of its two chips, and added into every
 // correlator. At the period end the sums move into a chain that shifts them
-// out one a cycle through rounding and saturation into the FIFO.
+// out one a cycle through rounding and saturation into the FIFO. A zero
+// window runs the same sequence with every word taken as 0 and reads neither
+// the memory nor the code, so its symbols come out as 0 in the usual order.
 module fde_despread
   import fde_pkg::*;
 (
@@ -13,6 +15,7 @@ module fde_despread
   input  logic                   rst_n,
 
   input  logic                   dsp_start,
+  input  logic                   dsp_zero,
   output logic                   dsp_busy,
   output logic                   dsp_done,
 
@@ -46,6 +49,7 @@ module fde_despread
   logic [NUM_CODES-1:0]   enable_mask;
   logic [6*NUM_CODES-1:0] code_list;
   logic [3:0]             shift;
+  logic                   zero;
   logic [COUNT_BITS-1:0]  enabled_count;
   logic [COUNT_BITS-1:0]  enable_sum;
 
@@ -61,17 +65,20 @@ module fde_despread
       enable_mask <= '0;
       code_list <= '0;
       shift <= '0;
+      zero <= 1'b0;
       enabled_count <= '0;
     end else if (dsp_start) begin
       enable_mask <= code_enable;
       code_list <= code_sel;
       shift <= sym_shift;
+      zero <= dsp_zero;
       enabled_count <= enable_sum;
     end
   end
 
-  // read requests
+  // read requests, not sent to the memory in a zero window
   logic       active;
+  logic       read;
   logic [7:0] read_addr;
   logic [7:0] next_addr;
   logic       more;
@@ -81,8 +88,8 @@ module fde_despread
   logic       commit;
   logic [5:0] pending;
 
-  assign next_addr = dsp_rd_req ? read_addr + 8'd1 : read_addr;
-  assign more = active & ~(dsp_rd_req & (read_addr == LAST_WORD));
+  assign next_addr = read ? read_addr + 8'd1 : read_addr;
+  assign more = active & ~(read & (read_addr == LAST_WORD));
   assign period_start = (next_addr[4:0] == 5'd0);
   assign room_ok = ({1'b0, sym_room} >= ({1'b0, pending} + 7'(enabled_count)));
   assign issue = more & (~period_start | room_ok);
@@ -92,23 +99,24 @@ module fde_despread
     if (!rst_n) begin
       active <= 1'b0;
       read_addr <= '0;
-      dsp_rd_req <= 1'b0;
+      read <= 1'b0;
       dsp_done <= 1'b0;
     end else if (dsp_start) begin
       active <= 1'b1;
       read_addr <= FIRST_WORD;
-      dsp_rd_req <= 1'b0;
+      read <= 1'b0;
       dsp_done <= 1'b0;
     end else begin
       active <= more;
       read_addr <= next_addr;
-      dsp_rd_req <= issue;
-      dsp_done <= issue & (next_addr == LAST_WORD);
+      read <= issue;
+      dsp_done <= issue & (next_addr == LAST_WORD) & ~zero;
     end
   end
 
+  assign dsp_rd_req = read & ~zero;
   assign dsp_rd_addr = {1'b0, read_addr};
-  assign dsp_load = dsp_start;
+  assign dsp_load = dsp_start & ~dsp_zero;
 
   // symbols promised to the FIFO and not yet written
   always_ff @(posedge clk or negedge rst_n) begin
@@ -130,14 +138,14 @@ module fde_despread
       read_first <= '0;
       read_last <= '0;
     end else begin
-      read_valid <= {read_valid[2:1], dsp_rd_req};
+      read_valid <= {read_valid[2:1], read};
       read_first <= {read_first[2:1], (read_addr[4:0] == 5'd0)};
       read_last <= {read_last[2:1], (read_addr[4:0] == 5'd31)};
     end
   end
 
   // the generator holds the code chips of the word now arriving
-  assign dsp_step = read_valid[3];
+  assign dsp_step = read_valid[3] & ~zero;
 
   // word and code register
   logic [31:0] word;
@@ -156,7 +164,7 @@ module fde_despread
       word_first <= 1'b0;
       word_last <= 1'b0;
     end else begin
-      word <= eq_rdata;
+      word <= zero ? 32'd0 : eq_rdata;
       neg_i <= dsp_neg_i;
       neg_q <= dsp_neg_q;
       word_valid <= read_valid[3];

@@ -1,7 +1,7 @@
 // Equalizer and chip writer on the FFT output stream.
 // Each received-pass bin is multiplied by the weight of the previous window,
 // read from the weight memory at its tag, and written to the equalized-spectrum
-// memory. Each inverse-pass output is rounded to an 8-bit chip pair and written
+// memory. A restart window's received pass is left alone. Each inverse-pass output is rounded to an 8-bit chip pair and written
 // as one half-word of the same memory.
 module fde_eq (
   input  logic        clk,
@@ -9,12 +9,12 @@ module fde_eq (
 
   // FFT output
   input  logic        fft_valid,
-  input  logic [1:0]  fft_pass,
+  input  logic [2:0]  fft_pass,
   input  logic [8:0]  fft_tag,
   input  logic [31:0] fft_data,
 
   // scheduler
-  input  logic        rx_zero,
+  input  logic        rx_restart,
 
   // weight reads
   output logic        eq_weight_req,
@@ -58,11 +58,10 @@ module fde_eq (
   logic rx_bin;
   logic inv_chip;
   logic valid_q [1:5];
-  logic zero_q [1:5];
   logic [8:0] tag_q [1:5];
   logic [31:0] y_q [1:3];
 
-  assign rx_bin = fft_valid && (fft_pass == fde_pkg::PASS_RX);
+  assign rx_bin = fft_valid && (fft_pass == fde_pkg::PASS_RX) && !rx_restart;
   assign inv_chip = fft_valid && (fft_pass == fde_pkg::PASS_INV);
 
   // weight read at the bin's tag
@@ -73,7 +72,6 @@ module fde_eq (
     if (!rst_n) begin
       for (int stage = 1; stage <= 5; stage++) begin
         valid_q[stage] <= 1'b0;
-        zero_q[stage] <= 1'b0;
         tag_q[stage] <= '0;
       end
       for (int stage = 1; stage <= 3; stage++) begin
@@ -81,11 +79,9 @@ module fde_eq (
       end
     end else begin
       valid_q[1] <= rx_bin;
-      zero_q[1] <= rx_zero;
       tag_q[1] <= fft_tag;
       for (int stage = 2; stage <= 5; stage++) begin
         valid_q[stage] <= valid_q[stage-1];
-        zero_q[stage] <= zero_q[stage-1];
         tag_q[stage] <= tag_q[stage-1];
       end
       y_q[1] <= fft_data;
@@ -111,16 +107,8 @@ module fde_eq (
     .im   (product_im)
   );
 
-  // The weights are not valid in a restart window, and the memory may
-  // still hold unknown data, so the product is replaced by zero.
-  always_comb begin
-    if (zero_q[5]) begin
-      spectrum = '0;
-    end else begin
-      spectrum[31:16] = saturate16(40'(product_re >>> E_SHIFT));
-      spectrum[15:0] = saturate16(40'(product_im >>> E_SHIFT));
-    end
-  end
+  assign spectrum[31:16] = saturate16(40'(product_re >>> E_SHIFT));
+  assign spectrum[15:0] = saturate16(40'(product_im >>> E_SHIFT));
 
   // write request, spectrum word or chip half-word
   logic mask_low;

@@ -2,29 +2,36 @@
 // Pilot-pass bins go to the pilot memory. For each received-pass bin we read
 // P and the old H, form Z = Y * conj(P), filter H towards Z and write it back,
 // and accumulate |Z - H|^2 for the noise power, which is updated after the
-// last bin. In a correction window H and N are held instead, the pass sums
-// Z * conj(H) at reduced width and the phasor unit turns that sum into the
-// unit phasor phi. Every H that the weight sweep reads passes the Z multiplier,
-// turned by phi after a correction window and by 1 otherwise, and a correction
-// window's sweep also writes the turned H back through port A.
+// last bin. A restart window writes Z itself as H and takes its noise power
+// from the lag unit. We also own both ports of the channel-estimate memory and
+// hand the weight sweep its H, read back through port B or, after a restart,
+// taken from the taps pass as it leaves the FFT.
 module fde_est (
   input  logic        clk,
   input  logic        rst_n,
 
   // FFT output
   input  logic        fft_valid,
-  input  logic [1:0]  fft_pass,
+  input  logic [2:0]  fft_pass,
   input  logic [8:0]  fft_tag,
   input  logic [31:0] fft_data,
 
   // scheduler and registers
   input  logic        rx_restart,
-  input  logic        rx_second,
-  input  logic        rx_correct,
   input  logic [3:0]  est_shift,
-  input  logic [31:0] noise_init,
   output logic [31:0] noise,
   output logic        rx_done,
+
+  // lag unit
+  input  logic        lag_write,
+  input  logic [8:0]  lag_addr,
+  input  logic [31:0] lag_data,
+  input  logic        lag_done,
+  input  logic [31:0] noise_new,
+
+  // lag and taps pass reads from the FFT input
+  input  logic        feed_b_req,
+  input  logic [8:0]  feed_b_addr,
 
   // pilot memory
   output logic        pilot_req,
@@ -33,7 +40,7 @@ module fde_est (
   output logic [31:0] pilot_wdata,
   input  logic [31:0] pilot_rdata,
 
-  // channel estimates, port A writes H
+  // channel estimates, port A writes H and the span lags
   output logic        chest_a_req,
   output logic        chest_a_we,
   output logic [8:0]  chest_a_addr,
@@ -44,18 +51,14 @@ module fde_est (
   output logic [8:0]  chest_b_addr,
   input  logic [31:0] chest_b_rdata,
 
-  // weight sweep reads, and H turned by phi for the sweep
+  // weight sweep reads, and H for the sweep
   input  logic        sweep_b_req,
   input  logic [8:0]  sweep_b_addr,
+  output logic        sweep_h_valid,
   output logic [31:0] sweep_h
 );
 
   localparam int Z_SHIFT = fde_pkg::Z_SHIFT;
-  localparam int PHASE_DROP = fde_pkg::PHASE_DROP;
-  localparam int Z_BITS = fde_pkg::PHASE_Z_BITS;
-  localparam int H_BITS = fde_pkg::PHASE_H_BITS;
-  localparam int SUM_BITS = fde_pkg::PHASE_SUM_BITS;
-  localparam logic [31:0] IDENTITY = {16'(1 << fde_pkg::PHI_SHIFT), 16'd0};
 
   // Flags that travel with each received bin
   typedef struct packed {
@@ -63,8 +66,6 @@ module fde_est (
     logic first;
     logic last;
     logic restart;
-    logic second;
-    logic correct;
   } bin_flags_t;
 
   function automatic logic [15:0] saturate16(input logic signed [39:0] value);
@@ -74,22 +75,6 @@ module fde_est (
       return 16'h8000;
     end else begin
       return value[15:0];
-    end
-  endfunction
-
-  // round_shift(value, PHASE_DROP), saturated to bits
-  function automatic logic signed [Z_BITS-1:0] round_drop(input logic signed [15:0] value,
-                                                         input int bits);
-    logic signed [16:0] biased;
-    logic signed [16:0] top;
-    biased = (17'(value) + (17'sd1 <<< (PHASE_DROP - 1))) >>> PHASE_DROP;
-    top = (17'sd1 <<< (bits - 1)) - 17'sd1;
-    if (biased > top) begin
-      return Z_BITS'(top);
-    end else if (biased < -top - 17'sd1) begin
-      return Z_BITS'(-top - 17'sd1);
-    end else begin
-      return Z_BITS'(biased);
     end
   endfunction
 
@@ -127,18 +112,15 @@ module fde_est (
   assign flags_in.first = rx_bin && (bin_count == 9'd0);
   assign flags_in.last = rx_bin && (bin_count == 9'd511);
   assign flags_in.restart = rx_restart;
-  assign flags_in.second = rx_second;
-  assign flags_in.correct = rx_correct;
 
   // Sweep reads, counted in stages from the request. Bit s - 1 is stage s.
-  logic [6:0] sweep_q;
-  logic [8:0] sweep_addr;
+  logic [2:0] sweep_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_q <= '0;
     end else begin
-      sweep_q <= {sweep_q[5:0], sweep_b_req};
+      sweep_q <= {sweep_q[1:0], sweep_b_req};
     end
   end
 
@@ -165,37 +147,30 @@ module fde_est (
       end
       y_q[1] <= fft_data;
       y_q[2] <= y_q[1];
-      y_q[3] <= sweep_q[2] ? chest_b_rdata : y_q[2];
+      y_q[3] <= y_q[2];
     end
   end
 
-  // old H, read so that it arrives together with Z
+  // old H, read so that it arrives together with Z. Port B otherwise serves
+  // the weight sweep and the lag and taps passes, never two at once.
   logic rx_read;
 
   assign rx_read = flags_q[2].valid;
-  assign chest_b_req = rx_read || sweep_b_req;
-  assign chest_b_addr = rx_read ? tag_q[2] : sweep_b_addr;
+  assign chest_b_req = rx_read || sweep_b_req || feed_b_req;
+  assign chest_b_addr = ({9{rx_read}} & tag_q[2]) | ({9{sweep_b_req}} & sweep_b_addr)
+                      | ({9{feed_b_req}} & feed_b_addr);
 
-  // Y * conj(P), with the rounding bias of Z. In the sweep the same
-  // multiplier forms H * phi from the phasor unit's conj(phi), or H * 1.
-  logic correcting;
-  logic signed [fde_pkg::PHI_SHIFT+1:0] conj_re;
-  logic signed [fde_pkg::PHI_SHIFT+1:0] conj_im;
-  logic [31:0] turn;
-  logic [31:0] factor;
+  // Y * conj(P), with the rounding bias of Z
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
-
-  assign turn = correcting ? {16'(conj_re), 16'(conj_im)} : IDENTITY;
-  assign factor = sweep_q[3] ? turn : pilot_rdata;
 
   fde_cmul #(.WIDTH(16), .CONJUGATE(1'b1), .ROUND_SHIFT(Z_SHIFT)) u_correlate (
     .clk  (clk),
     .rst_n(rst_n),
     .a_re (y_q[3][31:16]),
     .a_im (y_q[3][15:0]),
-    .b_re (factor[31:16]),
-    .b_im (factor[15:0]),
+    .b_re (pilot_rdata[31:16]),
+    .b_im (pilot_rdata[15:0]),
     .re   (product_re),
     .im   (product_im)
   );
@@ -245,73 +220,42 @@ module fde_est (
     end
   end
 
-  // H turned for the sweep, and written back after a correction window
-  logic rotate_write;
-  logic rx_write;
+  // H for the weight sweep, read back or from the taps pass
+  logic taps_bin;
+
+  assign taps_bin = fft_valid && (fft_pass == fde_pkg::PASS_TAPS);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sweep_h_valid <= 1'b0;
       sweep_h <= '0;
-      sweep_addr <= '0;
     end else begin
-      sweep_h <= {z_re, z_im};
-      if (sweep_q[6]) begin
-        sweep_addr <= sweep_addr + 9'd1;
-      end
+      sweep_h_valid <= sweep_q[2] || taps_bin;
+      sweep_h <= taps_bin ? fft_data : chest_b_rdata;
     end
   end
 
-  assign rx_write = flags_q[7].valid && !flags_q[7].correct;
-  assign rotate_write = sweep_q[6] && correcting;
-  assign chest_a_req = rx_write || rotate_write;
-  assign chest_a_we = chest_a_req;
-  assign chest_a_addr = rx_write ? tag_q[7] : sweep_addr;
-  assign chest_a_wdata = rx_write ? h_new : sweep_h;
-
-  // phase sum A = Zr * conj(Hr), Zr and Hr rounded and saturated, summed in
-  // the phasor unit
-  logic signed [Z_BITS-1:0] zq_re;
-  logic signed [Z_BITS-1:0] zq_im;
-  logic signed [H_BITS-1:0] hq_re;
-  logic signed [H_BITS-1:0] hq_im;
-  logic signed [Z_BITS+H_BITS:0] phase_re;
-  logic signed [Z_BITS+H_BITS:0] phase_im;
-  logic phase_add;
-  logic sum_ready;
-  logic phasor_done;
+  // Port A writes the filtered H (Z in a restart window), the span lags and
+  // the taps pass's H_new, which reuses the sweep's register for its data
+  logic rx_write;
+  logic taps_write;
+  logic [8:0] taps_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      zq_re <= '0;
-      zq_im <= '0;
-      hq_re <= '0;
-      hq_im <= '0;
-      sum_ready <= 1'b0;
+      taps_write <= 1'b0;
+      taps_addr <= '0;
     end else begin
-      zq_re <= round_drop(z_re, Z_BITS);
-      zq_im <= round_drop(z_im, Z_BITS);
-      hq_re <= H_BITS'(round_drop(h_old_re, H_BITS));
-      hq_im <= H_BITS'(round_drop(h_old_im, H_BITS));
-      sum_ready <= flags_q[6].last && flags_q[6].correct;
+      taps_write <= taps_bin;
+      taps_addr <= fft_tag;
     end
   end
 
-  assign phase_re = zq_re * hq_re + zq_im * hq_im;
-  assign phase_im = zq_im * hq_re - zq_re * hq_im;
-  assign phase_add = flags_q[6].valid && flags_q[6].correct;
-
-  fde_phasor u_phasor (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .add    (phase_add),
-    .first  (flags_q[6].first),
-    .term_re(SUM_BITS'(phase_re)),
-    .term_im(SUM_BITS'(phase_im)),
-    .start  (sum_ready),
-    .done   (phasor_done),
-    .conj_re(conj_re),
-    .conj_im(conj_im)
-  );
+  assign rx_write = flags_q[7].valid;
+  assign chest_a_req = rx_write || lag_write || taps_write;
+  assign chest_a_we = chest_a_req;
+  assign chest_a_addr = ({9{rx_write}} & tag_q[7]) | ({9{lag_write}} & lag_addr) | ({9{taps_write}} & taps_addr);
+  assign chest_a_wdata = ({32{rx_write}} & h_new) | ({32{lag_write}} & lag_data) | ({32{taps_write}} & sweep_h);
 
   // |D|^2, below 2**33
   logic [31:0] square_re;
@@ -363,7 +307,6 @@ module fde_est (
   logic update_diff;
   logic update_noise;
   logic update_restart;
-  logic update_second;
   logic noise_update;
   logic [31:0] meas;
   logic signed [32:0] noise_diff;
@@ -376,16 +319,12 @@ module fde_est (
       update_diff <= 1'b0;
       update_noise <= 1'b0;
       update_restart <= 1'b0;
-      update_second <= 1'b0;
-      correcting <= 1'b0;
     end else begin
       update_meas <= flags_q[9].last;
       update_diff <= update_meas;
       update_noise <= update_diff;
       if (flags_q[9].last) begin
         update_restart <= flags_q[9].restart;
-        update_second <= flags_q[9].second;
-        correcting <= flags_q[9].correct;
       end
     end
   end
@@ -402,35 +341,34 @@ module fde_est (
       end
       if (update_diff) begin
         noise_diff <= signed'({1'b0, meas}) - signed'({1'b0, noise});
-        noise_shift <= update_second ? 4'd0 : est_shift;
+        noise_shift <= est_shift;
       end
     end
   end
 
   assign noise_step = 34'(noise_diff) + ((34'sd1 <<< noise_shift) >>> 1);
-  assign noise_update = update_noise && !correcting;
+  assign noise_update = update_noise && !update_restart;
 
-  // a correction window holds N and is done once phi is known
+  // A restart window is done at the same point but keeps N, which the lag
+  // pass sets later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       noise <= '0;
       rx_done <= 1'b0;
     end else begin
-      rx_done <= noise_update || phasor_done;
-      if (noise_update) begin
-        if (update_restart) begin
-          noise <= noise_init;
-        end else begin
-          noise <= noise + 32'(noise_step >>> noise_shift);
-        end
+      rx_done <= update_noise;
+      if (lag_done) begin
+        noise <= noise_new;
+      end else if (noise_update) begin
+        noise <= noise + 32'(noise_step >>> noise_shift);
       end
     end
   end
 
-  // the sweep never overlaps a received pass
+  // one user of each port at a time
   /* verilator lint_off SYNCASYNCNET */
-  no_sweep_read_b: assert property (@(posedge clk) disable iff (!rst_n) !(rx_read && sweep_b_req));
-  no_sweep_write_a: assert property (@(posedge clk) disable iff (!rst_n) !(rx_write && sweep_q[6]));
+  one_read_b: assert property (@(posedge clk) disable iff (!rst_n) $onehot0({rx_read, sweep_b_req, feed_b_req}));
+  one_write_a: assert property (@(posedge clk) disable iff (!rst_n) $onehot0({rx_write, lag_write, taps_write}));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

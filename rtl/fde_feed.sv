@@ -1,15 +1,18 @@
 // FFT input. A pass is 512 contiguous samples: received chips from the chip
-// buffer, the pilot reference (128 zeros, then code chips), or the equalized
-// spectrum for the inverse pass. Memory reads go out at the position counter
-// and the sample leaves four cycles later, so every pass has the same latency.
+// buffer, the pilot reference (128 zeros, then code chips), the equalized
+// spectrum for the inverse pass, or a restart window's Z (lag pass) and span
+// lags (taps pass) from the channel-estimate memory. Memory reads go out at
+// the position counter and the sample leaves five cycles later, so every pass
+// has the same latency. The last cycle is the taps pass's keep test.
 module fde_feed (
   input  logic        clk,
   input  logic        rst_n,
 
   // scheduler
   input  logic        pass_start,
-  input  logic [1:0]  pass_type,
+  input  logic [2:0]  pass_type,
   input  logic [2:0]  pass_window,
+  input  logic        pass_partial,
   output logic        feed_busy,
   output logic        feed_last,
 
@@ -23,6 +26,12 @@ module fde_feed (
   output logic [8:0]  eq_addr,
   input  logic [31:0] eq_rdata,
 
+  // channel-estimate reads, with the keep test of the lag unit
+  output logic        chest_req,
+  output logic [8:0]  chest_addr,
+  input  logic [31:0] chest_rdata,
+  input  logic        keep,
+
   // pilot generator
   output logic        pilot_load,
   output logic        pilot_step,
@@ -31,7 +40,7 @@ module fde_feed (
 
   // FFT input
   output logic        in_valid,
-  output logic [1:0]  in_pass,
+  output logic [2:0]  in_pass,
   output logic [8:0]  in_index,
   output logic [31:0] in_data
 );
@@ -41,7 +50,8 @@ module fde_feed (
 
   // position counter
   logic active;
-  logic [1:0] pass;
+  logic [2:0] pass;
+  logic partial;
   logic [8:0] position;
   logic [8:0] window_base;
   logic [2:0] base_high;
@@ -53,11 +63,13 @@ module fde_feed (
     if (!rst_n) begin
       active <= 1'b0;
       pass <= fde_pkg::PASS_NONE;
+      partial <= 1'b0;
       position <= '0;
       window_base <= '0;
     end else if (pass_start) begin
       active <= 1'b1;
       pass <= pass_type;
+      partial <= pass_partial;
       position <= '0;
       window_base <= {base_high, 6'd0};
     end else if (active) begin
@@ -78,23 +90,41 @@ module fde_feed (
   assign eq_req = active && (pass == fde_pkg::PASS_INV);
   assign eq_addr = position;
 
+  // the taps pass reads only the span, lag 0 and lags 384 to 511
+  logic taps_read;
+
+  assign taps_read = (pass == fde_pkg::PASS_TAPS) && ((position == 9'd0) || (position[8:7] == 2'b11));
+  assign chest_req = active && ((pass == fde_pkg::PASS_LAG) || taps_read);
+  assign chest_addr = position;
+
   // read latency
-  logic [1:0] pass_q [1:3];
-  logic [8:0] index_q [1:3];
+  logic [2:0] pass_q [1:4];
+  logic [8:0] index_q [1:4];
+  logic partial_q [1:3];
+  logic [3:1] taps_read_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= 3; stage++) begin
+      for (int stage = 1; stage <= 4; stage++) begin
         pass_q[stage] <= fde_pkg::PASS_NONE;
         index_q[stage] <= '0;
       end
+      for (int stage = 1; stage <= 3; stage++) begin
+        partial_q[stage] <= 1'b0;
+      end
+      taps_read_q <= '0;
     end else begin
       pass_q[1] <= pass;
       index_q[1] <= position;
-      for (int stage = 2; stage <= 3; stage++) begin
+      partial_q[1] <= partial;
+      for (int stage = 2; stage <= 4; stage++) begin
         pass_q[stage] <= pass_q[stage-1];
         index_q[stage] <= index_q[stage-1];
       end
+      for (int stage = 2; stage <= 3; stage++) begin
+        partial_q[stage] <= partial_q[stage-1];
+      end
+      taps_read_q <= {taps_read_q[2:1], taps_read && active};
     end
   end
 
@@ -107,11 +137,20 @@ module fde_feed (
   assign pilot_load = pilot_pass && (index_q[3] == 9'd0);
   assign pilot_step = pilot_pass && code_position;
 
+  // A partial restart window takes its received positions 0 to 127 and its
+  // pilot positions 128 to 255 as 0
+  logic rx_blank;
+  logic pilot_blank;
+
+  assign rx_blank = partial_q[3] && (index_q[3][8:7] == 2'b00);
+  assign pilot_blank = partial_q[3] && (index_q[3][8:7] == 2'b01);
+
   // sample
   logic [15:0] chip;
   logic [15:0] chip_i;
   logic [15:0] chip_q;
   logic [31:0] sample;
+  logic [31:0] sample_q;
 
   assign chip = index_q[3][0] ? buf_rdata[31:16] : buf_rdata[15:0];
   assign chip_i = 16'($signed(chip[15:8])) << fde_pkg::CHIP_IN_SHIFT;
@@ -120,10 +159,10 @@ module fde_feed (
   always_comb begin
     case (pass_q[3])
       fde_pkg::PASS_RX: begin
-        sample = {chip_i, chip_q};
+        sample = rx_blank ? '0 : {chip_i, chip_q};
       end
       fde_pkg::PASS_PILOT: begin
-        if (code_position) begin
+        if (code_position && !pilot_blank) begin
           sample = {pilot_neg_i ? PILOT_MINUS : PILOT_PLUS, pilot_neg_q ? PILOT_MINUS : PILOT_PLUS};
         end else begin
           sample = '0;
@@ -131,6 +170,12 @@ module fde_feed (
       end
       fde_pkg::PASS_INV: begin
         sample = eq_rdata;
+      end
+      fde_pkg::PASS_LAG: begin
+        sample = chest_rdata;
+      end
+      fde_pkg::PASS_TAPS: begin
+        sample = taps_read_q[3] ? chest_rdata : '0;
       end
       default: begin
         sample = '0;
@@ -140,15 +185,29 @@ module fde_feed (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sample_q <= '0;
+    end else begin
+      sample_q <= sample;
+    end
+  end
+
+  // The lag unit squares the taps pass's lag as it arrives and gives its keep
+  // decision one cycle later.
+  logic drop;
+
+  assign drop = (pass_q[4] == fde_pkg::PASS_TAPS) && !keep;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       in_valid <= 1'b0;
       in_pass <= fde_pkg::PASS_NONE;
       in_index <= '0;
       in_data <= '0;
     end else begin
-      in_valid <= (pass_q[3] != fde_pkg::PASS_NONE);
-      in_pass <= pass_q[3];
-      in_index <= index_q[3];
-      in_data <= sample;
+      in_valid <= (pass_q[4] != fde_pkg::PASS_NONE);
+      in_pass <= pass_q[4];
+      in_index <= index_q[4];
+      in_data <= drop ? '0 : sample_q;
     end
   end
 

@@ -1,4 +1,5 @@
 // 512-point FFT, forward or inverse per pass, as a nine-stage R2^2SDF pipeline.
+// The pass code picks the direction and the butterflies' shift schedule.
 // Every stage runs each cycle. Its control (valid, pass, position) is the input
 // control replayed after the stage's fixed delay, so cycles between passes
 // flow through as invalid samples and push the last results out. Stages 1 to 3
@@ -6,18 +7,20 @@
 // flip-flops. Results leave in bit-reversed order, tagged with their bin.
 module fde_fft #(
   parameter logic [8:0] FORWARD_SHIFT = fde_pkg::FWD_SHIFT,
-  parameter logic [8:0] INVERSE_SHIFT = fde_pkg::INV_SHIFT
+  parameter logic [8:0] INVERSE_SHIFT = fde_pkg::INV_SHIFT,
+  parameter logic [8:0] LAG_SHIFT = fde_pkg::LAG_SHIFT,
+  parameter logic [8:0] TAPS_SHIFT = fde_pkg::TAPS_SHIFT
 ) (
   input  logic        clk,
   input  logic        rst_n,
 
   input  logic        in_valid,
-  input  logic [1:0]  in_pass,
+  input  logic [2:0]  in_pass,
   input  logic [8:0]  in_index,
   input  logic [31:0] in_data,
 
   output logic        out_valid,
-  output logic [1:0]  out_pass,
+  output logic [2:0]  out_pass,
   output logic [8:0]  out_tag,
   output logic [31:0] out_data,
 
@@ -43,7 +46,7 @@ module fde_fft #(
 
   // input register
   logic        head_valid;
-  logic [1:0]  head_pass;
+  logic [2:0]  head_pass;
   logic [8:0]  head_pos;
   logic [31:0] head_data;
 
@@ -66,7 +69,7 @@ module fde_fft #(
   // register and, after stages 2, 4, 6 and 8, the two cycles of the twiddle.
   // Those stages take it in two steps through a tap that the twiddle reads.
   logic        valid [1:10];
-  logic [1:0]  pass [1:10];
+  logic [2:0]  pass [1:10];
   logic [8:0]  pos [1:10];
   logic [31:0] data [1:10];
   logic [31:0] line_in [1:9];
@@ -78,27 +81,39 @@ module fde_fft #(
   assign pos[1] = head_pos;
   assign data[1] = head_data;
 
+  // the lag pass runs in the inverse direction
+  function automatic logic inverse_pass(input logic [2:0] code);
+    return (code == fde_pkg::PASS_INV) || (code == fde_pkg::PASS_LAG);
+  endfunction
+
   for (genvar s = 1; s <= 9; s++) begin : g_stage
     localparam int BIT = 9 - s;
 
     logic combine;
     logic rotate;
     logic inverse;
+    logic shift;
 
     assign combine = valid[s] && pos[s][BIT];
     assign rotate = (s % 2 == 0) && pos[s][BIT+1];
-    assign inverse = pass[s] == fde_pkg::PASS_INV;
+    assign inverse = inverse_pass(pass[s]);
 
-    fde_fft_bf #(
-      .STAGE        (s),
-      .FORWARD_SHIFT(FORWARD_SHIFT),
-      .INVERSE_SHIFT(INVERSE_SHIFT)
-    ) u_bf (
+    always_comb begin
+      case (pass[s])
+        fde_pkg::PASS_INV: shift = INVERSE_SHIFT[s-1];
+        fde_pkg::PASS_LAG: shift = LAG_SHIFT[s-1];
+        fde_pkg::PASS_TAPS: shift = TAPS_SHIFT[s-1];
+        default: shift = FORWARD_SHIFT[s-1];
+      endcase
+    end
+
+    fde_fft_bf u_bf (
       .clk     (clk),
       .rst_n   (rst_n),
       .combine (combine),
       .rotate  (rotate),
       .inverse (inverse),
+      .shift   (shift),
       .in_data (data[s]),
       .line_out(line_out[s]),
       .line_in (line_in[s]),
@@ -170,7 +185,7 @@ module fde_fft #(
       localparam int TAP = (s == 8) ? 3 : (1 << BIT) - 1;
 
       logic       tap_valid;
-      logic [1:0] tap_pass;
+      logic [2:0] tap_pass;
       logic [8:0] tap_pos;
 
       fde_fft_ctrl #(.DELAY(TAP)) u_tap (
@@ -205,7 +220,7 @@ module fde_fft #(
           .clk     (clk),
           .rst_n   (rst_n),
           .pos     (tap_pos[2:0]),
-          .inverse (tap_pass == fde_pkg::PASS_INV),
+          .inverse (inverse_pass(tap_pass)),
           .in_data (stage_out[s]),
           .out_data(data[s+1])
         );
@@ -214,7 +229,7 @@ module fde_fft #(
           .clk         (clk),
           .rst_n       (rst_n),
           .lead_pos    (tap_pos),
-          .lead_inverse(tap_pass == fde_pkg::PASS_INV),
+          .lead_inverse(inverse_pass(tap_pass)),
           .in_data     (stage_out[s]),
           .out_data    (data[s+1])
         );

@@ -4,23 +4,19 @@
 // difference back into the line. Otherwise it sends the line's sample on and
 // stores the current one. The trivial factor of a stage pair (-j forward,
 // +j inverse) is folded into the adders as a swap of the lower input's parts.
-module fde_fft_bf #(
-  parameter int         STAGE = 1,
-  parameter logic [8:0] FORWARD_SHIFT = fde_pkg::FWD_SHIFT,
-  parameter logic [8:0] INVERSE_SHIFT = fde_pkg::INV_SHIFT
-) (
+module fde_fft_bf (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        combine,
   input  logic        rotate,
   input  logic        inverse,
+  input  logic        shift,
   input  logic [31:0] in_data,
   input  logic [31:0] line_out,
   output logic [31:0] line_in,
   output logic [31:0] out_data
 );
 
-  logic               shift;
   logic signed [15:0] upper_re;
   logic signed [15:0] upper_im;
   logic signed [15:0] lower_re;
@@ -51,8 +47,6 @@ module fde_fft_bf #(
     end
     return shifted[15:0];
   endfunction
-
-  assign shift = inverse ? INVERSE_SHIFT[STAGE-1] : FORWARD_SHIFT[STAGE-1];
 
   // operands
   assign upper_re = line_out[31:16];

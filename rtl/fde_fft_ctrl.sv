@@ -8,10 +8,10 @@ module fde_fft_ctrl #(
   input  logic       clk,
   input  logic       rst_n,
   input  logic       in_valid,
-  input  logic [1:0] in_pass,
+  input  logic [2:0] in_pass,
   input  logic [8:0] in_pos,
   output logic       out_valid,
-  output logic [1:0] out_pass,
+  output logic [2:0] out_pass,
   output logic [8:0] out_pos
 );
 
@@ -19,7 +19,7 @@ module fde_fft_ctrl #(
 
   logic       start;
   logic       launch;
-  logic [1:0] launch_pass;
+  logic [2:0] launch_pass;
 
   assign start = in_valid && (in_pos == 9'd0);
 
@@ -30,7 +30,7 @@ module fde_fft_ctrl #(
       assign launch_pass = in_pass;
     end else begin : g_timer
       logic                   pending;
-      logic [1:0]             pending_pass;
+      logic [2:0]             pending_pass;
       logic [TIMER_WIDTH-1:0] timer;
 
       always_ff @(posedge clk or negedge rst_n) begin

@@ -11,7 +11,8 @@ module fde_regs
   input  logic                      rst_axi_n,
   input  logic                      rst_regs_n,
 
-  // byte lanes come from wstrb, so address bits 1:0 are not decoded
+  // Byte lanes come from wstrb, so address bits 1:0 are not decoded, and no
+  // writable field reaches past bit 17
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]               axi_awaddr,
   input  logic                      axi_awvalid,
@@ -49,7 +50,6 @@ module fde_regs
 
   output logic [3:0]                soft_req,
   output logic [3:0]                est_shift,
-  output logic [31:0]               noise_init,
   output logic [3:0]                sym_shift,
   output logic [17:0]               seed,
   output logic [8:0]                code_phase,
@@ -65,7 +65,6 @@ module fde_regs
   localparam logic [9:0] WORD_IRQ_STATUS = 10'h003;
   localparam logic [9:0] WORD_IRQ_ENABLE = 10'h004;
   localparam logic [9:0] WORD_EST_SHIFT = 10'h005;
-  localparam logic [9:0] WORD_NOISE_INIT = 10'h006;
   localparam logic [9:0] WORD_SYM_SHIFT = 10'h007;
   localparam logic [9:0] WORD_SEED = 10'h008;
   localparam logic [9:0] WORD_CODE_PHASE = 10'h009;
@@ -77,7 +76,7 @@ module fde_regs
   localparam logic [9:0] WORD_SYMBOLS_DISCARDED = 10'h043;
   localparam logic [9:0] WORD_NOISE = 10'h044;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4644_0100;
+  localparam logic [31:0] BLOCK_ID = 32'h4644_0110;
   localparam int AXI_SOFT_BIT = 3;
 
   assign axi_bresp = 2'b00;
@@ -87,8 +86,8 @@ module fde_regs
   logic       aw_full;
   logic       w_full;
   logic [9:0] write_word;
-  logic [31:0] write_data;
-  logic [3:0] write_strobe;
+  logic [17:0] write_data;
+  logic [2:0] write_strobe;
   logic       aw_fire;
   logic       w_fire;
   logic       b_fire;
@@ -137,10 +136,10 @@ module fde_regs
   end
 
   // write decode
-  logic [31:0] byte_mask;
+  logic [17:0] byte_mask;
   logic        write_soft;
 
-  assign byte_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
+  assign byte_mask = {{2{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
   assign write_soft = write_now & (write_word == WORD_SOFT_RESET) & write_strobe[0];
 
   always_ff @(posedge clk or negedge rst_axi_n) begin
@@ -171,8 +170,8 @@ module fde_regs
         write_word <= axi_awaddr[11:2];
       end
       if (w_fire) begin
-        write_data <= axi_wdata;
-        write_strobe <= axi_wstrb;
+        write_data <= axi_wdata[17:0];
+        write_strobe <= axi_wstrb[2:0];
       end
 
       ar_full <= ar_full_next;
@@ -226,8 +225,8 @@ module fde_regs
   // register file
   logic [3:0] irq_status;
   logic [3:0] irq_enable;
-  logic [31:0] kept;
-  logic [31:0] written;
+  logic [17:0] kept;
+  logic [17:0] written;
 
   assign kept = ~byte_mask;
   assign written = write_data & byte_mask;
@@ -238,7 +237,6 @@ module fde_regs
       irq_enable <= '0;
       irq <= 1'b0;
       est_shift <= fde_pkg::EST_SHIFT_RESET;
-      noise_init <= fde_pkg::NOISE_INIT_RESET;
       sym_shift <= fde_pkg::SYM_SHIFT_RESET;
       seed <= 18'd1;
       code_phase <= '0;
@@ -253,7 +251,6 @@ module fde_regs
         case (write_word)
           WORD_IRQ_ENABLE: irq_enable <= (irq_enable & kept[3:0]) | written[3:0];
           WORD_EST_SHIFT: est_shift <= (est_shift & kept[3:0]) | written[3:0];
-          WORD_NOISE_INIT: noise_init <= (noise_init & kept) | written;
           WORD_SYM_SHIFT: sym_shift <= (sym_shift & kept[3:0]) | written[3:0];
           WORD_SEED: seed <= (seed & kept[17:0]) | written[17:0];
           WORD_CODE_PHASE: code_phase <= (code_phase & kept[8:0]) | written[8:0];
@@ -278,7 +275,6 @@ module fde_regs
       WORD_IRQ_STATUS: read_value = {28'h0, irq_status};
       WORD_IRQ_ENABLE: read_value = {28'h0, irq_enable};
       WORD_EST_SHIFT: read_value = {28'h0, est_shift};
-      WORD_NOISE_INIT: read_value = noise_init;
       WORD_SYM_SHIFT: read_value = {28'h0, sym_shift};
       WORD_SEED: read_value = {14'h0, seed};
       WORD_CODE_PHASE: read_value = {23'h0, code_phase};

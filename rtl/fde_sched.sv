@@ -1,10 +1,11 @@
 // Window scheduler on the core clock. It follows the chip domain through the
-// synchronized Gray counts, decides for the next window n whether it is ready,
-// late (skipped) or broken by a chip restart (dropped), and starts the FFT's
-// passes in the order inverse, received, pilot. It also runs the jump unit,
-// the weight sweep and the despreader, and holds the pipeline enable low while
-// a received-pass write would overwrite equalized chips the despreader still
-// has to read.
+// synchronized Gray counts and decides for the next window n whether it is
+// ready or late (skipped), and whether it is an ordinary window, a restart
+// window that forms a new estimate or the blank window after one. It starts
+// the FFT's passes in the order inverse, lag, taps, received, pilot, runs the
+// jump unit, the weight sweep and the despreader in window order, and holds
+// the pipeline enable low while a received-pass write would overwrite
+// equalized chips the despreader still has to read.
 module fde_sched (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,6 +14,7 @@ module fde_sched (
   input  logic [9:0]  groups_gray,
   input  logic [8:0]  waddr_gray,
   input  logic [39:0] descriptors,
+  input  logic        descriptor_valid,
 
   // stop controller
   input  logic        stop_hold,
@@ -22,18 +24,17 @@ module fde_sched (
   input  logic        feed_busy,
   input  logic        feed_last,
   output logic        pass_start,
-  output logic [1:0]  pass_type,
+  output logic [2:0]  pass_type,
   output logic [2:0]  pass_window,
+  output logic        pass_partial,
 
   // FFT output
   input  logic        fft_valid,
 
-  // estimator and equalizer
+  // estimator, lag unit and equalizer
   output logic        rx_restart,
-  output logic        rx_second,
-  output logic        rx_correct,
-  output logic        rx_zero,
   input  logic        est_done,
+  input  logic        lag_done,
 
   // scrambling code
   output logic        jump_start,
@@ -43,6 +44,7 @@ module fde_sched (
 
   // weight sweep
   output logic        sweep_start,
+  output logic        sweep_taps,
   input  logic        sweep_done,
 
   // equalized-spectrum memory
@@ -54,6 +56,7 @@ module fde_sched (
 
   // despreader
   output logic        dsp_start,
+  output logic        dsp_zero,
   input  logic        dsp_done,
   input  logic        dsp_busy,
 
@@ -80,6 +83,29 @@ module fde_sched (
     .d    (waddr_gray),
     .q    (waddr_sync)
   );
+
+  // Valid flag of the group being filled. Two more stages let a descriptor
+  // that was rewritten with the flag settle before any decision takes it.
+  logic filling_sync;
+  logic [1:0] filling_delay;
+  logic filling_valid;
+
+  fde_sync u_sync_filling (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (descriptor_valid),
+    .q    (filling_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filling_delay <= '0;
+    end else begin
+      filling_delay <= {filling_delay[0], filling_sync};
+    end
+  end
+
+  assign filling_valid = filling_delay[1] && filling_sync;
 
   logic [9:0] groups_binary;
   logic [8:0] waddr_binary;
@@ -116,6 +142,12 @@ module fde_sched (
   logic [2:0] own_base;
   logic [2:0] late_base;
   logic [9:0] descriptor;
+  logic [9:0] next_distance;
+  logic [8:0] next_raw;
+  logic [8:0] next_offset;
+  logic [2:0] next_base;
+  logic [1:0] next_slot;
+  logic [9:0] next_descriptor;
 
   assign distance = groups - window;
   assign own_base = 3'(window[2:0] * 3'd3);
@@ -124,12 +156,21 @@ module fde_sched (
   assign late_raw = waddr - {late_base, 6'd0};
   assign descriptor = descriptors[10*window[1:0] +: 10];
 
+  // Window n + 1, whose pilot pass follows a restart window's. Its offset
+  // means something only once group n is complete.
+  assign next_distance = distance - 10'd1;
+  assign next_base = 3'((window[2:0] + 3'd1) * 3'd3);
+  assign next_raw = waddr - {next_base, 6'd0};
+  assign next_slot = window[1:0] + 2'd1;
+  assign next_descriptor = descriptors[10*next_slot +: 10];
+
   // The count and the address cross in separate synchronizers, so for a cycle
   // the new count can meet the old address, just short of the group's first
   // word. Offsets of 448 to 511 are read as 0, so that view gives neither a
   // false skip nor a false start.
   assign own_offset = (own_raw[8:6] == 3'b111) ? 9'd0 : own_raw;
   assign late_offset = (late_raw[8:6] == 3'b111) ? 9'd0 : late_raw;
+  assign next_offset = (next_raw[8:6] == 3'b111) ? 9'd0 : next_raw;
 
   logic status_complete;
   logic status_ready;
@@ -137,6 +178,9 @@ module fde_sched (
   logic status_started;
   logic status_continuous;
   logic [8:0] status_code;
+  logic next_started;
+  logic next_continuous;
+  logic [8:0] next_code;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -146,13 +190,19 @@ module fde_sched (
       status_started <= 1'b0;
       status_continuous <= 1'b0;
       status_code <= '0;
+      next_started <= 1'b0;
+      next_continuous <= 1'b0;
+      next_code <= '0;
     end else begin
       status_complete <= (distance != 10'd0);
       status_ready <= (distance == 10'd1) || (distance == 10'd2 && late_offset < 9'(fde_pkg::LATE_WORDS));
       status_late <= (distance == 10'd2 && late_offset >= 9'(fde_pkg::LATE_WORDS)) || (distance > 10'd2);
-      status_started <= (distance != 10'd0) || (own_offset != 9'd0);
+      status_started <= (distance != 10'd0) || (own_offset != 9'd0 && filling_valid);
       status_continuous <= descriptor[0];
       status_code <= descriptor[9:1];
+      next_started <= (distance != 10'd0) && ((next_distance != 10'd0) || (next_offset != 9'd0 && filling_valid));
+      next_continuous <= next_descriptor[0];
+      next_code <= next_descriptor[9:1];
     end
   end
 
@@ -189,18 +239,59 @@ module fde_sched (
     end
   end
 
+  // Restart estimate. A window with continuity 0, or the first after a core
+  // reset or a skip, is a restart window, and the one after it is blank.
+  typedef enum logic [2:0] {
+    ESTIMATE_IDLE,
+    ESTIMATE_RX,
+    ESTIMATE_LAG_WAIT,
+    ESTIMATE_LAG_IN,
+    ESTIMATE_LAG_OUT,
+    ESTIMATE_TAPS_WAIT,
+    ESTIMATE_TAPS_IN
+  } estimate_t;
+
+  estimate_t estimate;
+  logic restart_owed;
+  logic blank_owed;
+  logic restart_now;
+  logic estimate_wants;
+  logic lag_input_done;
+  logic rx_allowed;
+
+  assign restart_now = !status_continuous || restart_owed;
+  assign estimate_wants = (estimate == ESTIMATE_LAG_WAIT) || (estimate == ESTIMATE_TAPS_WAIT);
+  assign lag_input_done = (estimate == ESTIMATE_LAG_OUT) || (estimate == ESTIMATE_LAG_IN && feed_last && pipe_en);
+  assign rx_allowed = (estimate == ESTIMATE_IDLE);
+
+  // The pilot pass and the jump serve window n, or window n + 1 while n is
+  // to be the blank window
+  logic [9:0] target;
+  logic target_next;
+  logic target_started;
+  logic target_continuous;
+  logic [8:0] target_code;
+
+  assign target_next = blank_owed && status_continuous;
+  assign target = window + 10'(target_next);
+  assign target_started = target_next ? next_started : status_started;
+  assign target_continuous = target_next ? next_continuous : status_continuous;
+  assign target_code = target_next ? next_code : status_code;
+
   // pass bookkeeping
   logic pilot_held;
   logic [9:0] pilot_window;
+  logic [8:0] pilot_code;
+  logic pilot_partial;
   logic pilot_ok;
+  logic pilot_target_ok;
   logic jump_held;
   logic [9:0] jump_window;
+  logic [8:0] jump_held_code;
+  logic jump_target_ok;
   logic jump_issued;
   logic jump_was_busy;
   logic jump_ready;
-  logic restart_pending;
-  logic second_pending;
-  logic correction_owed;
   logic spectrum_pending;
   logic estimate_pending;
   logic sweep_waiting;
@@ -208,7 +299,7 @@ module fde_sched (
   logic sweep_ok;
   logic inverse_waiting;
   logic inverse_running;
-  logic despread_waiting;
+  logic chips_ready;
   logic despread_running;
   logic despread_started;
   logic despread_finish;
@@ -218,44 +309,91 @@ module fde_sched (
   logic fft_pass_end;
   logic feed_free;
 
-  assign pilot_ok = pilot_held && (pilot_window == window);
-  assign jump_ready = jump_held && (jump_window == window) && !jump_issued && !jump_busy;
+  // A chip restart rewrites the descriptor of the group being filled, so the
+  // pilot spectrum and the code state count only for the descriptor they
+  // were made from
+  assign pilot_ok = pilot_held && (pilot_window == window) && (pilot_code == status_code)
+                 && (pilot_partial == !status_continuous);
+  assign pilot_target_ok = pilot_held && (pilot_window == target) && (pilot_code == target_code)
+                        && (pilot_partial == !target_continuous);
+  assign jump_target_ok = jump_held && (jump_window == target) && (jump_held_code == target_code);
+  assign jump_ready = jump_target_ok && !jump_issued && !jump_busy;
   assign feed_free = !feed_busy || feed_last;
+
+  // While a restart estimate runs, a pilot pass for an ordinary window goes
+  // only directly behind the estimate's own pass, whose input it then
+  // follows. Started later, it would hold the lag or taps pass back by up to
+  // 512 cycles, and the restart window's interval past 2,000.
+  logic [2:0] feed_pass;
+  logic pilot_slot;
+
+  assign pilot_slot = (estimate == ESTIMATE_IDLE) || !target_continuous
+                   || (feed_busy && feed_last && ((feed_pass == fde_pkg::PASS_RX) || (feed_pass == fde_pkg::PASS_LAG)
+                                                  || (feed_pass == fde_pkg::PASS_TAPS)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      feed_pass <= fde_pkg::PASS_NONE;
+    end else if (pass_start) begin
+      feed_pass <= pass_type;
+    end
+  end
+
+  // despreader jobs in window order, 1 for a window of zero symbols
+  logic [3:0] jobs;
+  logic [2:0] jobs_count;
+  logic job_room;
+  logic job_push;
+  logic job_zero;
+
+  assign job_room = (jobs_count != 3'd4);
 
   // decisions for window n
   logic usable;
   logic skip_now;
-  logic drop_now;
+  logic blank_go;
   logic inverse_go;
+  logic lag_go;
+  logic taps_go;
   logic receive_go;
   logic pilot_go;
   logic jump_go;
   logic dsp_go;
 
   assign skip_now = status_fresh && !halted && status_late;
-  assign drop_now = status_fresh && !halted && status_ready && !status_continuous;
-  assign usable = !status_late && !(status_ready && !status_continuous);
+  assign usable = !status_late;
+
+  assign blank_go = status_fresh && !halted && status_ready && status_continuous && blank_owed && job_room
+                 && (estimate != ESTIMATE_RX) && (estimate != ESTIMATE_LAG_WAIT) && (estimate != ESTIMATE_LAG_IN);
 
   assign inverse_go = inverse_waiting && feed_free && pipe_en;
-  assign receive_go = status_fresh && !halted && status_ready && status_continuous
-                   && pilot_ok && sweep_ok && !inverse_waiting && feed_free && pipe_en;
-  assign pilot_go = status_fresh && !halted && status_started && usable
-                 && !pilot_ok && jump_ready && !inverse_waiting && !receive_go && feed_free && pipe_en;
-  assign jump_go = status_fresh && !halted && status_started && usable
-                && !pilot_ok && !(jump_held && jump_window == window) && !jump_issued && !jump_was_busy && pipe_en;
-  assign dsp_go = despread_waiting && !despread_running && !dsp_busy;
+  assign lag_go = (estimate == ESTIMATE_LAG_WAIT) && !inverse_waiting && feed_free && pipe_en;
+  assign taps_go = (estimate == ESTIMATE_TAPS_WAIT) && !inverse_waiting && feed_free && pipe_en;
+  assign receive_go = status_fresh && !halted && status_ready && pilot_ok && sweep_ok && !estimate_pending
+                   && !inverse_waiting && !estimate_wants && feed_free && pipe_en && job_room
+                   && (restart_now ? (rx_allowed || lag_input_done) : (rx_allowed && !blank_owed));
+  assign pilot_go = status_fresh && !halted && target_started && usable && !pilot_target_ok && jump_ready
+                 && !inverse_waiting && !estimate_wants && !receive_go && feed_free && pipe_en && pilot_slot;
+  assign jump_go = status_fresh && !halted && target_started && usable && !pilot_target_ok && !jump_target_ok
+                && !jump_issued && !jump_was_busy && pipe_en;
+  assign dsp_go = (jobs_count != 3'd0) && (jobs[0] || chips_ready) && !despread_running && !dsp_busy;
 
   // The despreader's done marks its last read, which releases the memory.
   // The window is despread once its busy falls.
   assign despread_finish = despread_running && !despread_started && !dsp_busy;
 
   // pass starts
-  assign pass_start = inverse_go || receive_go || pilot_go;
-  assign pass_window = window[2:0];
+  assign pass_start = inverse_go || lag_go || taps_go || receive_go || pilot_go;
+  assign pass_window = (pilot_go || jump_go) ? target[2:0] : window[2:0];
+  assign pass_partial = (receive_go && !status_continuous) || (pilot_go && !target_continuous);
 
   always_comb begin
     if (inverse_go) begin
       pass_type = fde_pkg::PASS_INV;
+    end else if (lag_go) begin
+      pass_type = fde_pkg::PASS_LAG;
+    end else if (taps_go) begin
+      pass_type = fde_pkg::PASS_TAPS;
     end else if (receive_go) begin
       pass_type = fde_pkg::PASS_RX;
     end else if (pilot_go) begin
@@ -265,11 +403,13 @@ module fde_sched (
     end
   end
 
-  assign queue_push = receive_go;
+  assign queue_push = receive_go && !restart_now;
   assign jump_start = jump_go;
-  assign jump_code = status_code;
-  assign sweep_start = sweep_waiting && pipe_en;
+  assign jump_code = target_code;
+  assign sweep_start = (sweep_waiting && pipe_en) || taps_go;
+  assign sweep_taps = taps_go;
   assign dsp_start = dsp_go;
+  assign dsp_zero = jobs[0];
 
   // Hold the pipeline while a received-pass spectrum write waits for the
   // despreader to finish reading the previous window's chips.
@@ -285,7 +425,7 @@ module fde_sched (
       if (start_count == 3'd6) begin
         window <= groups;
         window_moved <= 1'b1;
-      end else if (skip_now || drop_now || receive_go) begin
+      end else if (skip_now || blank_go || receive_go) begin
         window <= window + 10'd1;
         window_moved <= 1'b1;
       end
@@ -298,54 +438,117 @@ module fde_sched (
     if (!rst_n) begin
       pilot_held <= 1'b0;
       pilot_window <= '0;
+      pilot_code <= '0;
+      pilot_partial <= 1'b0;
       jump_held <= 1'b0;
       jump_window <= '0;
+      jump_held_code <= '0;
       jump_issued <= 1'b0;
       jump_was_busy <= 1'b0;
     end else begin
       if (pilot_go) begin
         pilot_held <= 1'b1;
-        pilot_window <= window;
+        pilot_window <= target;
+        pilot_code <= target_code;
+        pilot_partial <= !target_continuous;
       end
       jump_issued <= jump_go;
       jump_was_busy <= jump_busy;
       if (jump_go) begin
         jump_held <= 1'b1;
-        jump_window <= window;
+        jump_window <= target;
+        jump_held_code <= target_code;
       end
     end
   end
 
-  // Estimator flags, changed only at the start of a received pass. Only a
-  // core reset restarts the estimator. A window dropped or skipped after the
-  // restart window has started makes the next processed window a correction,
-  // which does not count as a window of the restart sequence.
+  // Restart windows and the estimate's passes. A new restart window abandons
+  // an estimate whose taps pass has not started, and the lag unit's result
+  // for it arrives while the new window's received pass is still running.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      restart_pending <= 1'b1;
-      second_pending <= 1'b0;
-      correction_owed <= 1'b0;
+      restart_owed <= 1'b1;
+      blank_owed <= 1'b0;
       rx_restart <= 1'b0;
-      rx_second <= 1'b0;
-      rx_correct <= 1'b0;
-    end else if (receive_go) begin
-      correction_owed <= 1'b0;
-      rx_correct <= correction_owed;
-      if (correction_owed) begin
-        rx_restart <= 1'b0;
-        rx_second <= 1'b0;
-      end else begin
-        rx_restart <= restart_pending;
-        rx_second <= second_pending;
-        restart_pending <= 1'b0;
-        second_pending <= restart_pending;
+      estimate <= ESTIMATE_IDLE;
+    end else begin
+      if (receive_go) begin
+        rx_restart <= restart_now;
       end
-    end else if ((skip_now || drop_now) && !restart_pending) begin
-      correction_owed <= 1'b1;
+      if (receive_go && restart_now) begin
+        restart_owed <= 1'b0;
+        blank_owed <= 1'b1;
+      end else if (skip_now) begin
+        restart_owed <= 1'b1;
+        blank_owed <= 1'b0;
+      end else if (blank_go) begin
+        blank_owed <= 1'b0;
+      end
+
+      if (receive_go && restart_now) begin
+        estimate <= ESTIMATE_RX;
+      end else begin
+        case (estimate)
+          ESTIMATE_RX: begin
+            if (est_done && pipe_en) begin
+              estimate <= ESTIMATE_LAG_WAIT;
+            end
+          end
+          ESTIMATE_LAG_WAIT: begin
+            if (lag_go) begin
+              estimate <= ESTIMATE_LAG_IN;
+            end
+          end
+          ESTIMATE_LAG_IN: begin
+            if (feed_last && pipe_en) begin
+              estimate <= ESTIMATE_LAG_OUT;
+            end
+          end
+          ESTIMATE_LAG_OUT: begin
+            if (lag_done && pipe_en) begin
+              estimate <= ESTIMATE_TAPS_WAIT;
+            end
+          end
+          ESTIMATE_TAPS_WAIT: begin
+            if (taps_go) begin
+              estimate <= ESTIMATE_TAPS_IN;
+            end
+          end
+          ESTIMATE_TAPS_IN: begin
+            if (feed_last && pipe_en) begin
+              estimate <= ESTIMATE_IDLE;
+            end
+          end
+          default: begin
+            estimate <= ESTIMATE_IDLE;
+          end
+        endcase
+      end
     end
   end
 
-  assign rx_zero = rx_restart;
+  // Despreader jobs: an ordinary window once its chips are written, a full
+  // restart or blank window at once
+  assign job_push = (receive_go && status_continuous) || blank_go;
+  assign job_zero = blank_go || restart_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      jobs <= '0;
+      jobs_count <= '0;
+    end else begin
+      if (dsp_go && !job_push) begin
+        jobs <= jobs >> 1;
+        jobs_count <= jobs_count - 3'd1;
+      end else if (dsp_go && job_push) begin
+        jobs <= jobs >> 1;
+        jobs[jobs_count[1:0] - 2'd1] <= job_zero;
+      end else if (job_push) begin
+        jobs[jobs_count[1:0]] <= job_zero;
+        jobs_count <= jobs_count + 3'd1;
+      end
+    end
+  end
 
   // received pass, weight sweep, inverse pass and despreader
   always_ff @(posedge clk or negedge rst_n) begin
@@ -357,15 +560,20 @@ module fde_sched (
       sweep_ok <= 1'b1;
       inverse_waiting <= 1'b0;
       inverse_running <= 1'b0;
-      despread_waiting <= 1'b0;
+      chips_ready <= 1'b0;
       despread_running <= 1'b0;
       despread_started <= 1'b0;
       despread_owed <= 1'b0;
     end else begin
       despread_started <= dsp_go;
       if (receive_go) begin
-        spectrum_pending <= 1'b1;
         estimate_pending <= 1'b1;
+      end
+      if (receive_go && !restart_now) begin
+        spectrum_pending <= 1'b1;
+        sweep_ok <= 1'b0;
+      end
+      if (taps_go) begin
         sweep_ok <= 1'b0;
       end
       if (spectrum_done) begin
@@ -374,7 +582,7 @@ module fde_sched (
       end
       if (est_done && pipe_en) begin
         estimate_pending <= 1'b0;
-        sweep_waiting <= 1'b1;
+        sweep_waiting <= !rx_restart;
       end
       if (sweep_start) begin
         sweep_waiting <= 1'b0;
@@ -391,10 +599,9 @@ module fde_sched (
       end
       if (chips_done) begin
         inverse_running <= 1'b0;
-        despread_waiting <= 1'b1;
       end
+      chips_ready <= (chips_ready || chips_done) && !(dsp_go && !jobs[0]);
       if (dsp_go) begin
-        despread_waiting <= 1'b0;
         despread_running <= 1'b1;
       end
       if (dsp_done) begin
@@ -432,8 +639,9 @@ module fde_sched (
 
   assign quiet = !feed_busy && (fft_passes == 2'd0) && !spectrum_pending && !estimate_pending
               && !sweep_waiting && !sweep_running && !inverse_waiting && !inverse_running
-              && !despread_waiting && !despread_running && !jump_issued && !jump_busy;
-  assign waiting_only = status_fresh && !status_complete && (pilot_ok || !status_started);
+              && (jobs_count == 3'd0) && !despread_running && !jump_issued && !jump_busy
+              && (estimate == ESTIMATE_IDLE);
+  assign waiting_only = status_fresh && !status_complete && (pilot_target_ok || !target_started);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -445,7 +653,7 @@ module fde_sched (
 
   assign core_idle = halted;
 
-  // counters, saturating
+  // counters, saturating. A partial restart window counts as dropped.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       windows_done <= '0;
@@ -458,7 +666,7 @@ module fde_sched (
       if (skip_now && windows_skipped != 32'hffff_ffff) begin
         windows_skipped <= windows_skipped + 32'd1;
       end
-      if (drop_now && windows_dropped != 32'hffff_ffff) begin
+      if (receive_go && !status_continuous && windows_dropped != 32'hffff_ffff) begin
         windows_dropped <= windows_dropped + 32'd1;
       end
     end
@@ -471,7 +679,10 @@ module fde_sched (
   one_sweep: assert property (@(posedge clk) disable iff (!rst_n)
     !(sweep_start && sweep_running));
   despreader_started: assert property (@(posedge clk) disable iff (!rst_n)
-    !(chips_done && despread_waiting));
+    !(chips_done && chips_ready));
+  jobs_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+    !(job_push && !dsp_go && !job_room));
   /* verilator lint_on SYNCASYNCNET */
+
 
 endmodule

@@ -1,7 +1,8 @@
 // MMSE weight sweep, W = conj(H) / (|H|^2 + N) for every bin.
 // On sweep_start we read H[0..511] one bin a cycle through channel-estimate
-// port B. The estimator turns each H by phi (by 1 outside a correction
-// window) and hands it back seven cycles after the read. We normalize the
+// port B, and the estimator hands each H back four cycles after the read.
+// After a restart the H come from the taps pass instead, in the FFT's
+// bit-reversed output order, and nothing is read. We normalize the
 // denominator to a 16-bit mantissa and exponent, take the exact reciprocal of
 // the mantissa and scale a delayed copy of H by it. The weight memory port is
 // driven from here, with the equalizer's reads passed through.
@@ -11,12 +12,14 @@ module fde_weight (
 
   // sweep control
   input  logic        sweep_start,
+  input  logic        sweep_taps,
   output logic        sweep_done,
   input  logic [31:0] noise,
 
-  // channel-estimate reads through port B, returned turned by phi
+  // channel-estimate reads through port B, and H in return
   output logic        sweep_b_req,
   output logic [8:0]  sweep_b_addr,
+  input  logic        sweep_h_valid,
   input  logic [31:0] sweep_h,
 
   // equalizer reads
@@ -36,7 +39,7 @@ module fde_weight (
   localparam int RECIP_LATENCY = 16 / RECIP_STEPS;
 
   // Stage numbers count cycles from the read request (stage 0)
-  localparam int STAGE_DATA = 7;
+  localparam int STAGE_DATA = 4;
   localparam int STAGE_MANT = STAGE_DATA + 3;
   localparam int STAGE_RECIP = STAGE_MANT + RECIP_LATENCY;
   localparam int STAGE_WRITE = STAGE_RECIP + 2;
@@ -60,7 +63,7 @@ module fde_weight (
       active <= 1'b0;
       read_addr <= '0;
     end else if (sweep_start) begin
-      active <= 1'b1;
+      active <= !sweep_taps;
       read_addr <= '0;
     end else if (active) begin
       active <= (read_addr != 9'd511);
@@ -71,14 +74,14 @@ module fde_weight (
   assign sweep_b_req = active;
   assign sweep_b_addr = read_addr;
 
-  // bit s - 1 is stage s
-  logic [STAGE_WRITE-1:0] valid_q;
+  // H in hand, bit s - STAGE_DATA - 1 is stage s
+  logic [STAGE_WRITE-STAGE_DATA-1:0] valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
-      valid_q <= {valid_q[STAGE_WRITE-2:0], active};
+      valid_q <= {valid_q[STAGE_WRITE-STAGE_DATA-2:0], sweep_h_valid};
     end
   end
 
@@ -234,24 +237,32 @@ module fde_weight (
     end
   end
 
-  // weight writes, in bin order
+  // weight writes, in bin order or in the taps pass's bit-reversed order
+  logic [8:0] write_count;
   logic [8:0] write_addr;
   logic write_valid;
+  logic reversed;
 
-  assign write_valid = valid_q[STAGE_WRITE-1];
+  assign write_valid = valid_q[STAGE_WRITE-STAGE_DATA-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_addr <= '0;
+      write_count <= '0;
+      reversed <= 1'b0;
       sweep_done <= 1'b0;
     end else begin
       if (sweep_start) begin
-        write_addr <= '0;
+        write_count <= '0;
+        reversed <= sweep_taps;
       end else if (write_valid) begin
-        write_addr <= write_addr + 9'd1;
+        write_count <= write_count + 9'd1;
       end
-      sweep_done <= write_valid && (write_addr == 9'd511);
+      sweep_done <= write_valid && (write_count == 9'd511);
     end
+  end
+
+  for (genvar b = 0; b < 9; b++) begin : g_write_addr
+    assign write_addr[b] = reversed ? write_count[8-b] : write_count[b];
   end
 
   assign weight_req = write_valid || eq_weight_req;

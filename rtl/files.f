@@ -10,7 +10,6 @@ rtl/fde_sram_2p_256x32.sv
 rtl/fde_sram_2p_512x32.sv
 rtl/fde_cmul.sv
 rtl/fde_recip.sv
-rtl/fde_phasor.sv
 rtl/fde_fft_rom.sv
 rtl/fde_fft_bf.sv
 rtl/fde_fft_twiddle.sv
@@ -21,6 +20,7 @@ rtl/fde_fft_delay_2p.sv
 rtl/fde_fft_ctrl.sv
 rtl/fde_fft.sv
 rtl/fde_est.sv
+rtl/fde_lags.sv
 rtl/fde_weight.sv
 rtl/fde_eq.sv
 rtl/fde_scramble_gen.sv

@@ -1,5 +1,5 @@
 Phase correction to sign-off, runs dev-4 to dev-6 and real-7
-===========================================================
+============================================================
 
 A review of real-6 found that a retune, which turns the whole channel by the
 front end's new carrier phase, left the kept channel estimate with the old

@@ -8,6 +8,7 @@ ROOT=$PWD
 # runs inside this script with the helpers and folders below.
 ALL_BENCHES=(
   fft
+  restart
   spectral
   despread
   infra

@@ -12,7 +12,7 @@ module fde_tb;
   localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
   localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
   localparam logic [11:0] REG_EST_SHIFT = 12'h014;
-  localparam logic [11:0] REG_NOISE_INIT = 12'h018;
+  localparam logic [11:0] REG_RETIRED = 12'h018;
   localparam logic [11:0] REG_SYM_SHIFT = 12'h01C;
   localparam logic [11:0] REG_SEED = 12'h020;
   localparam logic [11:0] REG_CODE_PHASE = 12'h024;
@@ -24,8 +24,7 @@ module fde_tb;
   localparam logic [11:0] REG_SYMBOLS_DISCARDED = 12'h10C;
   localparam logic [11:0] REG_NOISE = 12'h110;
 
-  localparam logic [31:0] ID_VALUE = 32'h4644_0100;
-  localparam logic [31:0] NOISE_INIT_RESET = 32'h0020_0000;
+  localparam logic [31:0] ID_VALUE = 32'h4644_0110;
   localparam logic [31:0] SYM_SHIFT_RESET = 32'h5;
   localparam logic [31:0] CODE_ENABLE_MASK = 32'((64'd1 << NUM_CODES) - 1);
 
@@ -321,6 +320,7 @@ module fde_tb;
   bit excuse_bad [128];
   int next_count;
   longint unsigned next_after [128];
+  bit next_full [128];
   int first_good;
   int event_count;
   longint unsigned event_end [128];
@@ -505,7 +505,7 @@ module fde_tb;
 
   function automatic bit config_is_reset();
     bit same;
-    same = config_words[0] == 1 && config_words[1] == 3 && config_words[2] == NOISE_INIT_RESET &&
+    same = config_words[0] == 1 && config_words[1] == 3 &&
            config_words[3] == SYM_SHIFT_RESET && config_words[4] == CODE_ENABLE_MASK && config_words[21] == 0;
     for (int j = 0; j < NUM_CODES; j++)
       if (config_words[5 + j] != j)
@@ -535,7 +535,6 @@ module fde_tb;
   task automatic configure();
     u_axi.write(REG_SEED, config_words[0]);
     u_axi.write(REG_EST_SHIFT, config_words[1]);
-    u_axi.write(REG_NOISE_INIT, config_words[2]);
     u_axi.write(REG_SYM_SHIFT, config_words[3]);
     u_axi.write(REG_CODE_ENABLE, config_words[4]);
     for (int j = 0; j < NUM_CODES; j++)
@@ -582,7 +581,16 @@ module fde_tb;
     if (u_line.ticks_to_group(group) < 2)
       fail($sformatf("%s: chip_run came after group %0d had started", what, group));
     u_line.resume_at_group(group);
+    mark_blank(group + 1);
     add_event(core_cycle, what);
+  endtask
+
+  // The window after a restart window is blank: it is delivered as zeros and not judged
+  task automatic mark_blank(input longint group);
+    if (correction_count < 16) begin
+      correction_group[correction_count] = int'(group);
+      correction_count++;
+    end
   endtask
 
   // Retune: the chip clock stops for some ticks. With align, the stop is placed so that
@@ -634,10 +642,12 @@ module fde_tb;
   endtask
 
   // after a core reset the estimator restarts, and windows are good from the case's
-  // first good window on
-  task automatic excuse_next(input longint unsigned after_cycle);
+  // first good window on. With the chip domain running, the first window is a full
+  // restart window, one more window of zeros than after a chip restart.
+  task automatic excuse_next(input longint unsigned after_cycle, input bit full_restart = 0);
     if (next_count < 128) begin
       next_after[next_count] = after_cycle;
+      next_full[next_count] = full_restart;
       next_count++;
     end
   endtask
@@ -735,7 +745,7 @@ module fde_tb;
     for (int k = 0; k < next_count; k++) begin
       int first;
       first = first_window_after(next_after[k]);
-      if (first >= 0 && group >= first && group < first + first_good - 1)
+      if (first >= 0 && group >= first && group < first + first_good - 1 + int'(next_full[k]))
         return 1;
     end
     return 0;
@@ -1026,7 +1036,7 @@ module fde_tb;
     soft_reset(RESET_CORE);
     wait_cycles(2 * SOFT_RESET_MIN_AXI + 8);
     excuse(back(start_cycle, LOOK_BACK), core_cycle, 1);
-    excuse_next(core_cycle);
+    excuse_next(core_cycle, 1);
     add_event(core_cycle, what);
   endtask
 
@@ -1105,7 +1115,8 @@ module fde_tb;
     for (int b = 0; b < u_decoder.bursts; b++) begin
       longint unsigned last_chip;
       last_chip = u_line.group_last_cycle[b + 1];
-      if (last_chip + 3000 < first_request) begin
+      // the blank window's zeros leave at once and time no pass
+      if (last_chip + 3000 < first_request && !u_decoder.burst_zero[b]) begin
         if (u_decoder.burst_last_cycle[b] - last_chip > latency)
           latency = u_decoder.burst_last_cycle[b] - last_chip;
         if (u_decoder.burst_first_cycle[b] - last_chip < first_delay)
@@ -1516,7 +1527,7 @@ module fde_tb;
       @(posedge clk_axi);
     u_line.set_junk(0);
     finish_resume(group, "chip soft reset");
-    wait_window(int'(group) + 1, 3 * 2812 + 3000);
+    wait_window(int'(group) + 2, 4 * 2812 + 3000);
 
     // por_n alone, with a register read from the first cycle after it
     wait_mid_window(u_decoder.window_symbols() * 30 / 96);
@@ -1556,6 +1567,25 @@ module fde_tb;
     if (u_axi.ar_cycle > b_cycle + SOFT_RESET_MIN_AXI + 8)
       fail($sformatf("%s: read accepted %0d cycles after the write", what, u_axi.ar_cycle - b_cycle));
   endtask
+
+  // a delivered or arriving window that is not all zeros
+  function automatic bit timed_burst(input int burst);
+    if (burst < u_decoder.bursts)
+      return !u_decoder.burst_zero[burst];
+    if (burst > u_decoder.bursts || !u_decoder.burst_open)
+      return 0;
+    for (int k = 0; k < u_decoder.burst_pos; k++)
+      if (u_decoder.burst_words[k][11:0] != 0)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit timed_burst_seen();
+    for (int b = 0; b <= u_decoder.bursts; b++)
+      if (timed_burst(b))
+        return 1;
+    return 0;
+  endfunction
 
   task automatic run_reset_sweep();
     logic [31:0] data;
@@ -1799,14 +1829,14 @@ module fde_tb;
 
     // Windows that reached the port so far, with the symbol clock running, serve only to plan
     // the first steps. A window's first symbol comes about 2,200 cycles after its last chip,
-    // well within one group.
-    while (u_decoder.bursts == 0 && !(u_decoder.burst_open && u_decoder.burst_pos > 0))
+    // well within one group. The blank window's zeros leave at once and time nothing.
+    while (!timed_burst_seen())
       @(posedge clk_core);
     plan_low = -1000000;
     plan_high = 1000000;
     for (int b = 0; b <= u_decoder.bursts; b++) begin
       int window;
-      if (b == u_decoder.bursts && !u_decoder.burst_open)
+      if (!timed_burst(b))
         continue;
       window = 0;
       for (int g = 1; g < int'(u_line.group_now()); g++)
@@ -2007,8 +2037,9 @@ module fde_tb;
   endtask
 
   // Two identical episodes after a core soft reset must leave identical words in the FFT's
-  // 128-sample delay line, as read through BIST. The line holds a few chips of group 0, so after
-  // each reset the core runs the jump to code index 0 (511 cycles) and the pilot pass. BIST is
+  // 128-sample delay line, as read through BIST. The line holds a few chips of group 0, written
+  // again after BIST has rewound the chip domain, so after each reset the core runs the jump to
+  // code index 0 (511 cycles) and the pilot pass. BIST is
   // entered while that pass still fills the line, 1,100 cycles after the reset's B handshake, with
   // no macro selected, since a selected macro loses its own port at once and the core stops later.
   localparam int REPEAT_BIST_CYCLES = 1100;
@@ -2019,13 +2050,12 @@ module fde_tb;
     int changes;
     int differ;
 
-    u_line.start_line();
-    while (u_line.tick < 40)
-      @(posedge clk_core);
-    u_line.pause();
-    wait_cycles(3000);
-
     for (int episode = 0; episode < 2; episode++) begin
+      u_line.start_line();
+      while (u_line.tick < 40)
+        @(posedge clk_core);
+      u_line.pause();
+      wait_cycles(3000);
       soft_reset(RESET_CORE);
       start_cycle = core_cycle;
       while (core_cycle < start_cycle + REPEAT_BIST_CYCLES)
@@ -2094,7 +2124,7 @@ module fde_tb;
       case (field)
         0: {address, mask, reset} = {REG_IRQ_ENABLE, 32'hF, 32'h0};
         1: {address, mask, reset} = {REG_EST_SHIFT, 32'hF, 32'h3};
-        2: {address, mask, reset} = {REG_NOISE_INIT, 32'hFFFF_FFFF, NOISE_INIT_RESET};
+        2: {address, mask, reset} = {REG_RETIRED, 32'h0, 32'h0};
         3: {address, mask, reset} = {REG_SYM_SHIFT, 32'hF, SYM_SHIFT_RESET};
         4: {address, mask, reset} = {REG_SEED, 32'h3_FFFF, 32'h1};
         5: {address, mask, reset} = {REG_CODE_PHASE, 32'h1FF, 32'h0};
@@ -2117,14 +2147,14 @@ module fde_tb;
     u_axi.expect_read(REG_IRQ_STATUS, 0, "IRQ_STATUS after clearing nothing");
 
     // byte strobes
-    u_axi.write(REG_NOISE_INIT, 32'h1122_3344);
-    u_axi.write_full(REG_NOISE_INIT, 32'hAABB_CCDD, 4'b0101, response, ok);
-    u_axi.expect_read(REG_NOISE_INIT, 32'h11BB_33DD, "NOISE_INIT after strobes 0101");
-    u_axi.write_full(REG_NOISE_INIT, 32'hEEFF_0099, 4'b1010, response, ok);
-    u_axi.expect_read(REG_NOISE_INIT, 32'hEEBB_00DD, "NOISE_INIT after strobes 1010");
-    u_axi.write_full(REG_NOISE_INIT, 32'h0, 4'b0000, response, ok);
-    u_axi.expect_read(REG_NOISE_INIT, 32'hEEBB_00DD, "NOISE_INIT after strobes 0000");
-    u_axi.write(REG_NOISE_INIT, 32'h1000);
+    u_axi.write(REG_SEED, 32'h1122_3344);
+    u_axi.write_full(REG_SEED, 32'hAABB_CCDD, 4'b0101, response, ok);
+    u_axi.expect_read(REG_SEED, 32'h0003_33DD, "SEED after strobes 0101");
+    u_axi.write_full(REG_SEED, 32'hEEFF_0099, 4'b1010, response, ok);
+    u_axi.expect_read(REG_SEED, 32'h0003_00DD, "SEED after strobes 1010");
+    u_axi.write_full(REG_SEED, 32'h0, 4'b0000, response, ok);
+    u_axi.expect_read(REG_SEED, 32'h0003_00DD, "SEED after strobes 0000");
+    u_axi.write(REG_SEED, config_words[0]);
 
     // unmapped addresses read 0 and take writes with OKAY, the words past the last CODE_SEL included
     last_code_sel = REG_CODE_SEL + 12'(4 * (NUM_CODES - 1));
@@ -2288,21 +2318,24 @@ module fde_tb;
         u_decoder.longest_run = run_before;
     end
     wait_windows(u_decoder.bursts + 2, 9000);
-    wait_cycles(2812);
     check_counters_stopped(1);
     if (u_decoder.bursts < judged_windows())
       fail($sformatf("%0d windows delivered, %0d expected", u_decoder.bursts, judged_windows()));
 
-    // retunes in a stop with two windows buffered, judged by hard decisions from here on
+    // Retunes in a stop with two windows buffered, judged by hard decisions from here on. The
+    // counter stop above delays the next window by up to 600 cycles, so the first retune waits
+    // a group for the core to catch up. Each later one waits for the window after the blank
+    // window, since the restart window is in progress for a stop until its weight sweep is done.
     u_decoder.compare_stream = 0;
+    wait_cycles(2812);
     for (int place = 0; place < 3; place++) begin
       retune_in_buffered_stop(place, first_after);
-      while (u_line.group_now() < first_after)
+      while (u_line.group_now() < first_after + 1)
         @(posedge clk_core);
     end
 
-    // the last retune's correction window, with the next window waiting behind it
-    correction_then_waiting_window(first_after, first_delay);
+    // the first window that the last retune's estimate equalizes, with the next window waiting behind it
+    correction_then_waiting_window(first_after + 1, first_delay);
     wait_window(int'(u_line.group_now()), 2 * 2812 + 3000);
     wait_cycles(100);
   endtask
@@ -2536,10 +2569,9 @@ module fde_tb;
     configure();
   endtask
 
-  // The first sweep after por_n takes NOISE_INIT as N. With this value, bins 124, 407 and 471 of the
-  // restart case's first window get a mantissa whose 2**31 / mant lies within 0.001 of an integer,
-  // where a divider with one wrong remainder bit lands on the next integer.
-  localparam logic [31:0] WEIGHT_NOISE_INIT = 32'd1910360;
+  // The restart window's weight sweep ends about 600 cycles after the blank window's zeros
+  // leave, and the next window's received pass starts about 2,500 cycles after that.
+  localparam int SWEEP_AFTER_BLANK = 1000;
   localparam int BIST_GROUPS = 8;
 
   task automatic run_bist();
@@ -2548,8 +2580,8 @@ module fde_tb;
     longint unsigned start_cycle;
     longint group;
 
-    u_axi.write(REG_NOISE_INIT, WEIGHT_NOISE_INIT);
     wait_windows(1, 12000);
+    wait_cycles(SWEEP_AFTER_BLANK);
     u_axi.read(REG_NOISE, noise);
 
     // CODE_PHASE must stay static while BIST holds the chip domain, so the group at which
@@ -2658,15 +2690,14 @@ module fde_tb;
       fail($sformatf("ID reads 0x%08x in test mode", data));
     check_field(REG_IRQ_ENABLE, 32'hF, 32'h0, "IRQ_ENABLE in test mode");
     check_field(REG_EST_SHIFT, 32'hF, 32'h3, "EST_SHIFT in test mode");
-    check_field(REG_NOISE_INIT, 32'hFFFF_FFFF, NOISE_INIT_RESET, "NOISE_INIT in test mode");
     check_field(REG_SEED, 32'h3_FFFF, 32'h1, "SEED in test mode");
     for (int j = 0; j < NUM_CODES; j++)
       check_field(REG_CODE_SEL + 12'(4 * j), 32'h3F, 32'(j), $sformatf("CODE_SEL[%0d] in test mode", j));
     u_axi.bready_delay_max = 3;
     u_axi.rready_delay_max = 3;
     for (int k = 0; k < 8; k++) begin
-      u_axi.write(REG_NOISE_INIT, 32'h0101_0101 * k);
-      u_axi.expect_read(REG_NOISE_INIT, 32'h0101_0101 * k, "NOISE_INIT with late ready in test mode");
+      u_axi.write(REG_SEED, 32'h0101_0101 * k);
+      u_axi.expect_read(REG_SEED, (32'h0101_0101 * k) & 32'h3_FFFF, "SEED with late ready in test mode");
     end
     u_axi.bready_delay_max = 0;
     u_axi.rready_delay_max = 0;

@@ -12,6 +12,7 @@ module tb_chip_in;
   logic [9:0] groups_gray;
   logic [8:0] waddr_gray;
   logic [39:0] descriptors;
+  logic descriptor_valid;
 
   fde_chip_in dut (.*);
 
@@ -148,6 +149,10 @@ module tb_chip_in;
     repeat (3) @(negedge clk);
     check_counts(0, 0);
     check_descriptor(0, 0, 0);
+    if (descriptor_valid !== 1'b0) begin
+      $display("ERROR: descriptor valid before the group's first word");
+      errors++;
+    end
 
     // groups 0 to 2 at full rate, group 3 with gaps
     send(2 * 384, 0);
@@ -158,6 +163,10 @@ module tb_chip_in;
     repeat (3) @(negedge clk);
     check_counts(3, 576);
     check_group(2, 768);
+    if (descriptor_valid !== 1'b1) begin
+      $display("ERROR: descriptor not valid after the first words");
+      errors++;
+    end
     check_descriptor(0, 17, 0);
     check_descriptor(1, 18, 1);
     check_descriptor(2, 19, 1);

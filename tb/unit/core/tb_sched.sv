@@ -43,13 +43,14 @@ module tb_sched;
   logic [9:0] groups_gray;
   logic [8:0] waddr_gray;
   logic [39:0] descriptors;
+  logic descriptor_valid;
 
   fde_chip_in u_chip_in (
     .clk(clk_chip), .rst_n(rst_chip_n), .rst_por_n(rst_chip_por_n),
     .chip_i, .chip_q, .chip_valid, .code_phase,
     .buf_req(buf_a_req), .buf_we(buf_a_we), .buf_addr(buf_a_addr),
     .buf_wdata(buf_a_wdata), .buf_wmask(buf_a_wmask),
-    .groups_gray, .waddr_gray, .descriptors
+    .groups_gray, .waddr_gray, .descriptors, .descriptor_valid
   );
 
   // chip buffer
@@ -69,38 +70,41 @@ module tb_sched;
   logic core_idle;
   logic feed_busy, feed_last;
   logic pass_start;
-  logic [1:0] pass_type;
+  logic [2:0] pass_type;
   logic [2:0] pass_window;
+  logic pass_partial;
   logic [9:0] sched_window;
   assign sched_window = u_sched.window;
   logic fft_valid;
-  logic rx_restart, rx_second, rx_zero;
+  logic rx_restart;
   logic est_done = 0;
+  logic lag_done = 0;
   logic jump_start, jump_busy, queue_push;
   logic [8:0] jump_code;
-  logic sweep_start, sweep_done = 0;
+  logic sweep_start, sweep_taps, sweep_done = 0;
   logic eqw_req = 0, eqw_is_rx = 0;
   logic [8:0] eqw_addr = 0;
   logic [31:0] eqw_wdata = 0, eqw_wmask = 0;
   logic spectrum_done, chips_done;
-  logic dsp_start, dsp_done = 0, dsp_busy = 0;
-  logic window_skipped, window_dropped;
+  logic dsp_start, dsp_zero, dsp_done = 0, dsp_busy = 0;
+  logic window_skipped, window_dropped, window_blank;
   assign window_skipped = u_sched.skip_now;
-  assign window_dropped = u_sched.drop_now;
+  assign window_dropped = u_sched.receive_go && !u_sched.status_continuous;
+  assign window_blank = u_sched.blank_go;
   logic [31:0] windows_done, windows_skipped, windows_dropped;
 
   fde_sched u_sched (
     .clk(clk_core_g), .rst_n(rst_core_n),
-    .groups_gray, .waddr_gray, .descriptors,
+    .groups_gray, .waddr_gray, .descriptors, .descriptor_valid,
     .stop_hold, .core_idle,
-    .feed_busy, .feed_last, .pass_start, .pass_type, .pass_window,
+    .feed_busy, .feed_last, .pass_start, .pass_type, .pass_window, .pass_partial,
     .fft_valid,
-    .rx_restart, .rx_second, .rx_zero, .est_done,
+    .rx_restart, .est_done, .lag_done,
     .jump_start, .jump_code, .jump_busy, .queue_push,
-    .sweep_start, .sweep_done,
+    .sweep_start, .sweep_taps, .sweep_done,
     .eqw_req, .eqw_is_rx, .spectrum_done, .chips_done,
     .pipe_en,
-    .dsp_start, .dsp_done, .dsp_busy,
+    .dsp_start, .dsp_zero, .dsp_done, .dsp_busy,
     .windows_done, .windows_skipped, .windows_dropped
   );
 
@@ -111,15 +115,19 @@ module tb_sched;
   logic pilot_load, pilot_step;
   logic pilot_neg_i = 0, pilot_neg_q = 0;
   logic in_valid;
-  logic [1:0] in_pass;
+  logic [2:0] in_pass;
+  logic chest_req;
+  logic [8:0] chest_addr;
+  logic [31:0] chest_rdata;
   logic [8:0] in_index;
   logic [31:0] in_data;
 
   fde_feed u_feed (
     .clk(clk_pipe), .rst_n(rst_core_n),
-    .pass_start, .pass_type, .pass_window(pass_window), .feed_busy, .feed_last,
+    .pass_start, .pass_type, .pass_window(pass_window), .pass_partial, .feed_busy, .feed_last,
     .buf_req(buf_b_req), .buf_addr(buf_b_addr), .buf_rdata(buf_b_rdata),
     .eq_req(eq_rd_req), .eq_addr(eq_rd_addr), .eq_rdata,
+    .chest_req, .chest_addr, .chest_rdata, .keep(1'b1),
     .pilot_load, .pilot_step, .pilot_neg_i, .pilot_neg_q,
     .in_valid, .in_pass, .in_index, .in_data
   );
@@ -147,10 +155,23 @@ module tb_sched;
     .wdata(mem_wdata), .wmask(mem_wmask), .rdata(mem_rdata),
     .bist_en(1'b0), .bist_we(1'b0), .bist_re(1'b0), .bist_addr('0), .bist_wdata('0));
 
+  // channel-estimate memory stand-in: word a holds {a, ~a}, three cycles after the read
+  logic [8:0] chest_addr_q [3];
+  logic chest_req_q [3];
+  always @(posedge clk_pipe) begin
+    chest_req_q[0] <= chest_req;
+    chest_addr_q[0] <= chest_addr;
+    for (int k = 1; k < 3; k++) begin
+      chest_req_q[k] <= chest_req_q[k-1];
+      chest_addr_q[k] <= chest_addr_q[k-1];
+    end
+  end
+  assign chest_rdata = {7'd0, chest_addr_q[2], 7'd0, ~chest_addr_q[2]};
+
   // FFT stand-in: fixed latency, bit-reversed tags, the window travels along
   typedef struct packed {
     logic valid;
-    logic [1:0] pass;
+    logic [2:0] pass;
     logic [8:0] tag;
     logic [15:0] window;
   } sample_t;
@@ -182,6 +203,24 @@ module tb_sched;
   end
   assign fft_valid = fft_out.valid;
 
+  // lag unit stand-in: done 6 cycles after the last lag
+  int lag_out_count = 0;
+  int lag_timer = 0;
+  always @(posedge clk_pipe) begin
+    lag_done <= 0;
+    if (fft_out.valid && fft_out.pass == PASS_LAG) begin
+      lag_out_count = lag_out_count + 1;
+      if (lag_out_count == 512) begin
+        lag_out_count = 0;
+        lag_timer = 6;
+      end
+    end
+    if (lag_timer > 0) begin
+      lag_timer = lag_timer - 1;
+      if (lag_timer == 0) lag_done <= 1;
+    end
+  end
+
   // estimator stand-in: done 16 cycles after the last received bin
   int rx_out_count = 0;
   int est_timer = 0;
@@ -205,7 +244,7 @@ module tb_sched;
   sample_t eq_line [6];
   always @(posedge clk_pipe) begin
     for (int k = 5; k > 0; k--) eq_line[k] <= eq_line[k-1];
-    eq_line[0] <= (fft_out.valid && fft_out.pass == PASS_RX) ? fft_out : '0;
+    eq_line[0] <= (fft_out.valid && fft_out.pass == PASS_RX && !rx_restart) ? fft_out : '0;
     if (eq_line[5].valid) begin
       eqw_req <= 1;
       eqw_is_rx <= 1;
@@ -224,11 +263,11 @@ module tb_sched;
     end
   end
 
-  // weight stand-in: 568 cycles a sweep
+  // weight stand-in: 568 cycles a sweep, and one after a taps pass ends with its bins
   int sweep_timer = 0;
   always @(posedge clk_pipe) begin
     sweep_done <= 0;
-    if (sweep_start) sweep_timer = 568;
+    if (sweep_start) sweep_timer = sweep_taps ? latency + 512 + 12 : 568;
     else if (sweep_timer > 0) begin
       sweep_timer = sweep_timer - 1;
       if (sweep_timer == 0) sweep_done <= 1;
@@ -275,6 +314,7 @@ module tb_sched;
   // cycle and puts NUM_CODES symbols into the FIFO per 32 reads
   typedef enum {DSP_IDLE, DSP_READ, DSP_PUSH} dsp_state_t;
   dsp_state_t dsp_state = DSP_IDLE;
+  bit dsp_zero_window = 0;
   int dsp_word = 0;
   int dsp_window = -1;
   int dsp_period_symbols = 0;
@@ -282,6 +322,8 @@ module tb_sched;
   logic [8:0] read_addr_q [3];
   logic read_q [3];
   int expected_despread [$];
+  bit expected_zero [$];
+  int zero_windows = 0;
   int despread_count [1024];
   int last_symbol_target [$];
 
@@ -294,6 +336,7 @@ module tb_sched;
       read_q[k] <= read_q[k-1];
       read_addr_q[k] <= read_addr_q[k-1];
     end
+    if (dsp_start) dsp_zero_window = dsp_zero;
     if (read_q[2]) begin
       logic [15:0] want;
       want = {8'(dsp_window), 8'(read_addr_q[2])};
@@ -304,7 +347,24 @@ module tb_sched;
     end
     case (dsp_state)
       DSP_IDLE: begin
-        if (dsp_start) begin
+        if (dsp_start && expected_zero.size() > 0 && expected_zero[0] != dsp_zero) begin
+          $display("ERROR: %0t window %0d despread with zero %b", $time, expected_despread[0], dsp_zero);
+          errors++;
+        end
+        if (dsp_start && dsp_zero) begin
+          void'(expected_zero.pop_front());
+          dsp_window = expected_despread.pop_front();
+          zero_windows++;
+          despread_count[dsp_window % 1024]++;
+          if (despread_count[dsp_window % 1024] > 1) begin
+            $display("ERROR: %0t window %0d despread twice", $time, dsp_window);
+            errors++;
+          end
+          dsp_state = DSP_READ;
+          dsp_busy <= 1;
+          dsp_word = 64;
+        end else if (dsp_start) begin
+          void'(expected_zero.pop_front());
           if (code_queue.size() == 0) begin
             $display("ERROR: %0t despreader start with an empty queue", $time);
             errors++;
@@ -328,9 +388,9 @@ module tb_sched;
         end
       end
       DSP_READ: begin
-        dsp_req <= 1;
+        dsp_req <= !dsp_zero_window;
         dsp_addr <= 9'(dsp_word);
-        dsp_done <= (dsp_word == 255);
+        dsp_done <= (dsp_word == 255) && !dsp_zero_window;
         dsp_word = dsp_word + 1;
         if ((dsp_word - 64) % 32 == 0) begin
           dsp_state = DSP_PUSH;
@@ -376,6 +436,8 @@ module tb_sched;
   int group_now = 0;
   int group_first [1024];
   int window_code [1024];
+  bit group_continuous [1024];
+  bit restarted = 1;
 
   function automatic logic [15:0] chip_of(input int t);
     logic [7:0] i, q;
@@ -393,6 +455,8 @@ module tb_sched;
       if (group_fill == 0) begin
         group_first[group_now % 1024] = line;
         window_code[group_now % 1024] = (line / 384) % 512;
+        group_continuous[group_now % 1024] = !restarted;
+        restarted = 0;
       end
       chip_valid <= 1;
       {chip_i, chip_q} <= chip_of(line);
@@ -409,7 +473,7 @@ module tb_sched;
   end
 
   // pass log and checks
-  int pass_count [4];
+  int pass_count [6];
   int rx_windows [$];
   int last_pilot_window = -1;
   int last_pilot_code = -1;
@@ -423,13 +487,23 @@ module tb_sched;
   always @(posedge clk_core_g) begin
     if (trace && pass_start && pipe_en) $display("%0t pass %0d window %0d groups %0d", $time, pass_type, sched_window, group_now);
     if (trace && window_skipped) $display("%0t skip window %0d groups %0d", $time, u_sched.window, group_now);
-    if (trace && window_dropped) $display("%0t drop window %0d groups %0d", $time, u_sched.window, group_now);
+    if (trace && window_dropped) $display("%0t partial restart window %0d groups %0d", $time, u_sched.window, group_now);
+    if (trace && window_blank) $display("%0t blank window %0d groups %0d", $time, u_sched.window, group_now);
+    if (window_blank) begin
+      expected_despread.push_back(int'(sched_window));
+      expected_zero.push_back(1);
+      blank_windows++;
+    end
     if (!pipe_en) stall_cycles++;
     if (pass_start && pipe_en) begin
       pass_count[pass_type]++;
       case (pass_type)
         PASS_PILOT: begin
-          last_pilot_window = int'(sched_window);
+          last_pilot_window = int'(u_sched.target);
+          if (pass_partial != !group_continuous[u_sched.target % 1024]) begin
+            $display("ERROR: %0t pilot of window %0d partial %b", $time, u_sched.target, pass_partial);
+            errors++;
+          end
         end
         PASS_RX: begin
           if (last_pilot_window != int'(sched_window)) begin
@@ -440,9 +514,17 @@ module tb_sched;
             $display("ERROR: %0t pilot of window %0d used code %0d, want %0d", $time, sched_window, pilot_code_at_pilot, window_code[sched_window]);
             errors++;
           end
+          if (pass_partial != !group_continuous[sched_window % 1024]) begin
+            $display("ERROR: %0t received pass of window %0d partial %b", $time, sched_window, pass_partial);
+            errors++;
+          end
           rx_windows.push_back(int'(sched_window));
           rx_window_queue.push_back(int'(sched_window));
-          expected_despread.push_back(int'(sched_window));
+          rx_partial_queue.push_back(pass_partial);
+          if (group_continuous[sched_window % 1024]) begin
+            expected_despread.push_back(int'(sched_window));
+            expected_zero.push_back(u_sched.restart_owed);
+          end
           rx_start_times.push_back($realtime);
         end
         default: begin
@@ -450,6 +532,9 @@ module tb_sched;
       endcase
     end
   end
+
+  int rx_partial_queue [$];
+  int blank_windows = 0;
 
   // the pilot generator's code at the pilot pass of the last pilot window
   int pilot_code_at_pilot = -1;
@@ -459,6 +544,7 @@ module tb_sched;
 
   // FFT input contents
   int rx_check_window;
+  int rx_check_partial;
   int inverse_window;
   always @(posedge clk_pipe) begin
     if (in_valid && in_pass == PASS_RX) begin
@@ -466,19 +552,38 @@ module tb_sched;
       int t;
       logic [15:0] c;
       logic [31:0] want;
-      if (in_index == 0) rx_check_window = rx_feed_windows.pop_front();
+      if (in_index == 0) begin
+        rx_check_window = rx_feed_windows.pop_front();
+        rx_check_partial = rx_partial_queue.pop_front();
+      end
       n = rx_check_window;
       if (in_index < 128) t = group_first[(n + 1023) % 1024] + 256 + int'(in_index);
       else t = group_first[n % 1024] + int'(in_index) - 128;
       c = chip_of(t);
       if (breaker == 1 && n == 3 && in_index == 200) c = ~c;
       want = {16'($signed(c[15:8])) << CHIP_IN_SHIFT, 16'($signed(c[7:0])) << CHIP_IN_SHIFT};
+      // a partial restart window takes its chips from before the restart as 0
+      if (rx_check_partial && in_index < 128) want = '0;
       if (in_data !== want) begin
         $display("ERROR: %0t window %0d sample %0d is %h, want %h (line chip %0d)", $time, n, in_index, in_data, want, t);
         errors++;
       end
     end
     if (in_valid && in_pass == PASS_PILOT && in_index < 128 && in_data != 0) pilot_zero_errors++;
+    if (in_valid && in_pass == PASS_PILOT && in_index == 0) pilot_check_partial = pass_partial_at_pilot;
+    if (in_valid && in_pass == PASS_PILOT && pilot_check_partial && in_index >= 128 && in_index < 256 && in_data != 0)
+      pilot_zero_errors++;
+    if (in_valid && in_pass == PASS_PILOT && in_index >= 256 && in_data == 0) pilot_zero_errors++;
+    // the lag pass takes Z in bin order, the taps pass lag 0 and lags 384 to 511
+    if (in_valid && (in_pass == PASS_LAG || in_pass == PASS_TAPS)) begin
+      logic [31:0] want;
+      want = {7'd0, in_index, 7'd0, ~in_index};
+      if (in_pass == PASS_TAPS && in_index != 0 && in_index < 384) want = '0;
+      if (in_data !== want) begin
+        $display("ERROR: %0t pass %0d input %0d is %h, want %h", $time, in_pass, in_index, in_data, want);
+        errors++;
+      end
+    end
     if (in_valid && in_pass == PASS_INV) begin
       if (in_index == 0) inverse_window = int'(in_data[31:16]);
       if (in_data !== {16'(inverse_window), 7'd0, in_index}) begin
@@ -488,8 +593,11 @@ module tb_sched;
     end
   end
   int rx_feed_windows [$];
+  bit pass_partial_at_pilot;
+  bit pilot_check_partial;
   always @(posedge clk_core_g) begin
     if (pass_start && pipe_en && pass_type == PASS_RX) rx_feed_windows.push_back(int'(sched_window));
+    if (pass_start && pipe_en && pass_type == PASS_PILOT) pass_partial_at_pilot = pass_partial;
   end
 
   // DR-01: a forced despreader read on top of a spectrum write
@@ -507,7 +615,8 @@ module tb_sched;
   always @(posedge clk_core_g) begin
     if (resume_edges < 5) begin
       resume_edges++;
-      if (window_skipped || window_dropped || jump_start || (pass_start && pipe_en && pass_type != PASS_INV)) begin
+      if (window_skipped || window_blank || jump_start
+          || (pass_start && pipe_en && (pass_type == PASS_RX || pass_type == PASS_PILOT))) begin
         $display("ERROR: %0t window %0d acted on %0d cycles after the stop", $time, sched_window, resume_edges);
         errors++;
       end
@@ -537,6 +646,7 @@ module tb_sched;
     line = ((line + 383) / 384) * 384 + 384;
     code_phase = 9'((line / 384) % 512);
     group_fill = 0;
+    restarted = 1;
     repeat (hold) @(negedge clk_chip);
     rst_chip_n = 1;
     repeat (3) @(negedge clk_chip);
@@ -568,32 +678,32 @@ module tb_sched;
 
   int late_stops [4] = '{4300, 4700, 5100, 5500};
 
-  // Estimator restart flags expected at each received pass. Only a core reset
-  // restarts the estimator, and a dropped or skipped window leaves them alone.
+  // Restart flag expected at each received pass: a window with continuity 0,
+  // and the first after a core reset or a skip
   bit expect_restart = 1;
-  bit expect_second = 0;
-  bit dropped_since_pass = 0;
-  int passes_after_drop = 0;
+  int restart_windows = 0;
   logic rx_started_q = 0;
+  int rx_started_window = 0;
   always @(posedge clk_core_g or negedge rst_core_n) begin
     if (!rst_core_n) begin
       expect_restart = 1;
-      expect_second = 0;
-      dropped_since_pass = 0;
       rx_started_q <= 0;
     end else begin
       rx_started_q <= pass_start && pipe_en && pass_type == PASS_RX;
+      if (pass_start && pipe_en && pass_type == PASS_RX) begin
+        rx_started_window = int'(sched_window);
+      end
       if (rx_started_q) begin
-        if (rx_restart !== expect_restart || rx_second !== expect_second || rx_zero !== expect_restart) begin
-          $display("ERROR: %0t window %0d flags restart %b second %b, want %b %b", $time, rx_windows[$], rx_restart, rx_second, expect_restart, expect_second);
+        bit want;
+        want = expect_restart || !group_continuous[rx_started_window % 1024];
+        if (rx_restart !== want) begin
+          $display("ERROR: %0t window %0d restart flag %b, want %b", $time, rx_started_window, rx_restart, want);
           errors++;
         end
-        if (dropped_since_pass && !expect_restart && !expect_second) passes_after_drop++;
-        dropped_since_pass = 0;
-        expect_second = expect_restart;
+        if (want) restart_windows++;
         expect_restart = 0;
       end
-      if (window_dropped) dropped_since_pass = 1;
+      if (window_skipped) expect_restart = 1;
     end
   end
 
@@ -613,7 +723,7 @@ module tb_sched;
     rst_core_n = 1;
     chips_on = 1;
 
-    // line rate: window 0 dropped, then every window processed
+    // line rate: window 0 a partial restart window, window 1 blank, then every window processed
     wait_windows(8);
     measure_latency = 1;
     wait_windows(6);
@@ -621,7 +731,7 @@ module tb_sched;
     $display("line rate: windows %0d done, %0d skipped, %0d dropped, largest latency %0d core cycles",
              windows_done, windows_skipped, windows_dropped, latency_max);
     if (windows_dropped != 1 || windows_skipped != 0) begin
-      $display("ERROR: after por_n expected one drop and no skip");
+      $display("ERROR: after por_n expected one partial restart window and no skip");
       errors++;
     end
 
@@ -686,6 +796,10 @@ module tb_sched;
     rx_window_queue.delete();
     rx_feed_windows.delete();
     expected_despread.delete();
+    expected_zero.delete();
+    rx_partial_queue.delete();
+    lag_out_count = 0;
+    lag_timer = 0;
     code_queue.delete();
     fft_line.delete();
     eq_line = '{default: '0};
@@ -712,16 +826,17 @@ module tb_sched;
       $display("ERROR: only %0d stops seen", resumes_seen);
       errors++;
     end
-    if (passes_after_drop < 2) begin
-      $display("ERROR: only %0d received passes checked right after a dropped window", passes_after_drop);
+    if (restart_windows < 4 || blank_windows < 4 || zero_windows < 4) begin
+      $display("ERROR: only %0d restart, %0d blank and %0d zero-symbol windows", restart_windows, blank_windows, zero_windows);
       errors++;
     end
     if (pilot_zero_errors != 0) begin
       $display("ERROR: pilot pass without its 128 zeros");
       errors++;
     end
-    $display("passes: %0d pilot, %0d received (%0d right after a drop), %0d inverse; %0d stalled cycles",
-             pass_count[PASS_PILOT], pass_count[PASS_RX], passes_after_drop, pass_count[PASS_INV], stall_cycles);
+    $display("passes: %0d pilot, %0d received (%0d restart), %0d inverse, %0d lag, %0d taps; %0d blank windows, %0d zero-symbol windows; %0d stalled cycles",
+             pass_count[PASS_PILOT], pass_count[PASS_RX], restart_windows, pass_count[PASS_INV], pass_count[PASS_LAG],
+             pass_count[PASS_TAPS], blank_windows, zero_windows, stall_cycles);
     if (stall_test && stall_cycles == 0) begin
       $display("ERROR: slow decoder but the pipeline never stalled");
       errors++;

@@ -29,6 +29,7 @@ module tb_despread;
   logic jump_busy;
   logic queue_push = 0;
   logic dsp_start = 0;
+  logic dsp_zero = 0;
   logic dsp_busy, dsp_done, dsp_load, dsp_step;
   logic [1:0] dsp_neg_i, dsp_neg_q;
   logic pilot_neg_i, pilot_neg_q;
@@ -193,6 +194,25 @@ module tb_despread;
       code_enable = NUM_CODES'(win_enable[w]);
       sym_shift = 4'(win_shift[w]);
       for (int j = 0; j < NUM_CODES; j++) code_sel[6*j +: 6] = 6'(win_sel[w][j]);
+      // a zero window before every third window, with that window's settings
+      if (w % 3 == 2) begin
+        foreach (win_symbols[w][s]) expected.push_back(win_symbols[w][s] & 32'h7f000);
+        total_symbols += win_symbols[w].size();
+        reads_in_window = 0;
+        done_pulses = 0;
+        @(negedge clk);
+        dsp_start = 1;
+        dsp_zero = 1;
+        @(negedge clk);
+        dsp_start = 0;
+        dsp_zero = 0;
+        while (dsp_busy) @(negedge clk);
+        @(negedge clk);
+        if (reads_in_window != 0 || done_pulses != 0) begin
+          $display("ERROR zero window before %0d: %0d reads, %0d done pulses", w, reads_in_window, done_pulses);
+          errors++;
+        end
+      end
       foreach (win_symbols[w][s]) expected.push_back(win_symbols[w][s]);
       total_symbols += win_symbols[w].size();
       reads_in_window = 0;

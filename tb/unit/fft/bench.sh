@@ -23,10 +23,10 @@ expect_fail fft/bad_expectation "output 3999: got" $dir/sim +dir=$dir/bad
 
 if [ $MODE = full ]; then
   mkdir -p $dir/zero $dir/one
-  python3 $TB/fft/make_vectors.py --seed 5 --shifts 000000000,010010001 --out $dir/zero > /dev/null
-  python3 $TB/fft/make_vectors.py --seed 3 --shifts 111111111,111111111 --out $dir/one > /dev/null
-  build_or_fail fft_zero tb_fft "-DFWD=9'b000000000" "-DINV=9'b100010010" $files &&
+  python3 $TB/fft/make_vectors.py --seed 5 --shifts 000000000,010010001,001000100,100000001 --out $dir/zero > /dev/null
+  python3 $TB/fft/make_vectors.py --seed 3 --shifts 111111111,111111111,111111111,111111111 --out $dir/one > /dev/null
+  build_or_fail fft_zero tb_fft "-DFWD=9'b000000000" "-DINV=9'b100010010" "-DLAG=9'b001000100" "-DTAPS=9'b100000001" $files &&
     run fft/shifts_zero "^PASS" $OUT/fft_zero/sim +dir=$dir/zero
-  build_or_fail fft_one tb_fft "-DFWD=9'b111111111" "-DINV=9'b111111111" $files &&
+  build_or_fail fft_one tb_fft "-DFWD=9'b111111111" "-DINV=9'b111111111" "-DLAG=9'b111111111" "-DTAPS=9'b111111111" $files &&
     run fft/shifts_one "^PASS" $OUT/fft_one/sim +dir=$dir/one
 fi

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Testbench vectors from the committed FFT cases: back to back, with gaps, forward then inverse."""
+"""Testbench vectors from the committed FFT cases: back to back and with gaps, in every pass type."""
 import sys, random
 from pathlib import Path
 case = Path(__file__).resolve().parents[3] / 'tests' / 'cases' / 'fft'
@@ -12,9 +12,11 @@ def load(name):
     return i, o
 
 passes = {}
-for n in ['fwd_random', 'inv_random', 'fwd_pilot', 'fwd_impulse']:
+for n in ['fwd_random', 'inv_random', 'fwd_pilot', 'fwd_impulse', 'lag_workload', 'lag_random', 'taps_workload',
+          'taps_random']:
     passes[n] = load(n)
-codes = {'fwd_random': 2, 'inv_random': 3, 'fwd_pilot': 1, 'fwd_impulse': 2}
+codes = {'fwd_random': 2, 'inv_random': 3, 'fwd_pilot': 1, 'fwd_impulse': 2, 'lag_workload': 4, 'lag_random': 4,
+         'taps_workload': 5, 'taps_random': 5}
 
 # the back-to-back file, split into its passes
 all_in = [int(l, 16) for l in open(f'{case}/all_in.hex').read().split()]
@@ -24,7 +26,9 @@ seq = []
 for p, d in enumerate(all_dir):
     seq.append((0, 3 if d else 2, all_in[512*p:512*p+512], all_out[512*p:512*p+512]))
 for gap, n in [(37, 'fwd_impulse'), (0, 'inv_random'), (1, 'fwd_pilot'), (600, 'fwd_random'), (255, 'inv_random'),
-               (0, 'inv_random'), (3, 'fwd_impulse'), (0, 'fwd_random'), (0, 'inv_random'), (513, 'fwd_pilot'), (2, 'inv_random')]:
+               (0, 'inv_random'), (3, 'fwd_impulse'), (0, 'fwd_random'), (0, 'inv_random'), (513, 'fwd_pilot'), (2, 'inv_random'),
+               (0, 'lag_workload'), (0, 'fwd_pilot'), (40, 'taps_workload'), (0, 'lag_random'), (0, 'taps_random'),
+               (0, 'inv_random'), (7, 'taps_workload'), (0, 'fwd_random'), (0, 'lag_workload')]:
     seq.append((gap, codes[n], passes[n][0], passes[n][1]))
 
 stim, expect = [], []

@@ -9,21 +9,26 @@ import fde_params as prm
 
 ap = argparse.ArgumentParser()
 ap.add_argument('--seed', type=int, default=1)
-ap.add_argument('--shifts', default='model', help='model, pkg or nine digits per direction as FFFFFFFFF,IIIIIIIII (stage 1 first)')
+ap.add_argument('--shifts', default='model',
+                help='model, pkg or nine digits per pass type as FFFFFFFFF,IIIIIIIII[,LLLLLLLLL,TTTTTTTTT] (stage 1 first)')
 ap.add_argument('--out', default='.')
 a = ap.parse_args()
 rng = np.random.default_rng(a.seed)
 random.seed(a.seed)
 
 if a.shifts == 'pkg':
-    fwd = (1,) * 9
-    inv = (1,) * 9
+    fwd = inv = lag = taps = (1,) * 9
 elif ',' in a.shifts:
-    fwd = tuple(int(c) for c in a.shifts.split(',')[0])
-    inv = tuple(int(c) for c in a.shifts.split(',')[1])
+    fields = [tuple(int(c) for c in f) for f in a.shifts.split(',')]
+    fwd, inv = fields[0], fields[1]
+    lag, taps = (fields[2], fields[3]) if len(fields) == 4 else (fwd, fwd)
 else:
     fwd = tuple(prm.FWD_SHIFT)
     inv = tuple(prm.INV_SHIFT)
+    lag = tuple(prm.LAG_SHIFT)
+    taps = tuple(prm.TAPS_SHIFT)
+# pass code: direction and shifts
+schedule = {1: (False, fwd), 2: (False, fwd), 3: (True, inv), 4: (True, lag), 5: (False, taps)}
 
 def data_for(kind):
     if kind == 'full':
@@ -45,10 +50,11 @@ plan = []
 kinds = ['small', 'full', 'extreme', 'tone', 'dc', 'chips']
 gaps = [0, 0, 1, 0, 2, 3, 0, 7, 0, 100, 0, 255, 256, 0, 511, 512, 600, 0, 1, 0, 1000, 0]
 for i, g in enumerate(gaps):
-    code = [1, 2, 3][i % 3] if i % 4 else 3
+    code = [1, 2, 3, 4, 5][i % 5] if i % 4 else 3
     plan.append((code, kinds[i % len(kinds)], g))
-# forward then inverse directly after, and inverse then forward
-plan += [(2, 'full', 5), (3, 'full', 0), (3, 'extreme', 0), (1, 'extreme', 0)]
+# every change of direction and schedule directly after one another
+plan += [(2, 'full', 5), (3, 'full', 0), (3, 'extreme', 0), (1, 'extreme', 0), (4, 'full', 0), (5, 'full', 0),
+         (4, 'extreme', 0), (2, 'chips', 0), (5, 'extreme', 0), (3, 'tone', 0)]
 
 stim = []
 expect = []
@@ -58,8 +64,8 @@ for code, kind, gap in plan:
     for _ in range(gap):
         stim.append((0, 0, random.randrange(512), random.getrandbits(32)))
     re, im = data_for(kind)
-    inverse = code == 3
-    tags, ore, oim = f.fft_pass(re, im, inverse=inverse, shifts=inv if inverse else fwd, stats=stats)
+    inverse, shifts = schedule[code]
+    tags, ore, oim = f.fft_pass(re, im, inverse=inverse, shifts=shifts, stats=stats)
     starts.append(len(stim))
     for i in range(512):
         stim.append((1, code, i, ((int(re[i]) & 0xffff) << 16) | (int(im[i]) & 0xffff)))
@@ -77,4 +83,4 @@ with open(f'{a.out}/expect.hex', 'w') as fh:
 with open(f'{a.out}/starts.txt', 'w') as fh:
     fh.write(' '.join(map(str, starts)) + '\n')
 print({str(k): v for k, v in stats.items() if v})
-print(len(stim), 'cycles', len(expect), 'outputs', 'fwd', fwd, 'inv', inv)
+print(len(stim), 'cycles', len(expect), 'outputs', 'fwd', fwd, 'inv', inv, 'lag', lag, 'taps', taps)

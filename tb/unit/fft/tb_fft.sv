@@ -4,18 +4,24 @@
 `ifndef INV
 `define INV fde_pkg::INV_SHIFT
 `endif
+`ifndef LAG
+`define LAG fde_pkg::LAG_SHIFT
+`endif
+`ifndef TAPS
+`define TAPS fde_pkg::TAPS_SHIFT
+`endif
 module tb_fft;
   logic clk = 0;
   logic rst_n = 0;
   always #5 clk = ~clk;
 
-  logic in_valid = 0; logic [1:0] in_pass = 0; logic [8:0] in_index = 0; logic [31:0] in_data = 0;
-  logic out_valid; logic [1:0] out_pass; logic [8:0] out_tag; logic [31:0] out_data;
+  logic in_valid = 0; logic [2:0] in_pass = 0; logic [8:0] in_index = 0; logic [31:0] in_data = 0;
+  logic out_valid; logic [2:0] out_pass; logic [8:0] out_tag; logic [31:0] out_data;
   logic dl256_wr_req, dl256_rd_req; logic [7:0] dl256_wr_addr, dl256_rd_addr; logic [31:0] dl256_wr_data, dl256_rd_data;
   logic dl128_req, dl128_we, dl64_req, dl64_we; logic [5:0] dl128_addr, dl64_addr;
   logic [63:0] dl128_wdata, dl128_rdata, dl64_wdata, dl64_rdata;
 
-  fde_fft #(.FORWARD_SHIFT(`FWD), .INVERSE_SHIFT(`INV)) dut (.*);
+  fde_fft #(.FORWARD_SHIFT(`FWD), .INVERSE_SHIFT(`INV), .LAG_SHIFT(`LAG), .TAPS_SHIFT(`TAPS)) dut (.*);
 
   // delay-line memories: the wrappers around the kit's SRAM models
   fde_sram_2p_256x32 u_dl256 (
@@ -78,13 +84,13 @@ module tb_fft;
           errors++;
           $display("ERROR: cycle %0d: unexpected output tag %0d", cycle, out_tag);
         end else begin
-          if (out_tag == 0 && out_pass == e_pass[k][1:0]) begin
+          if (out_tag == 0 && out_pass == e_pass[k][2:0]) begin
             int l;
             l = cycle - starts.pop_front();
             if (latency < 0) latency = l;
             else if (l != latency) begin errors++; $display("ERROR: latency %0d, first pass had %0d", l, latency); end
           end
-          if (out_pass !== e_pass[k][1:0] || out_tag !== e_tag[k][8:0] || out_data !== e_data[k]) begin
+          if (out_pass !== e_pass[k][2:0] || out_tag !== e_tag[k][8:0] || out_data !== e_data[k]) begin
             errors++;
             if (errors < 20) $display("ERROR: cycle %0d output %0d: got pass %0d tag %0d data %08x, expected pass %0d tag %0d data %08x",
               cycle, k, out_pass, out_tag, out_data, e_pass[k], e_tag[k], e_data[k]);
@@ -96,7 +102,7 @@ module tb_fft;
       end
       if (cycle < n_stim) begin
         in_valid <= s_valid[cycle][0];
-        in_pass <= s_pass[cycle][1:0];
+        in_pass <= s_pass[cycle][2:0];
         in_index <= s_index[cycle][8:0];
         in_data <= s_data[cycle];
         if (xgap && !s_valid[cycle][0]) begin

@@ -33,7 +33,6 @@ module tb_sys;
   logic [1:0] axi_bresp, axi_rresp;
   logic [31:0] windows_done = 0, windows_skipped = 0, windows_dropped = 0, symbols_discarded = 0, noise = 0;
   logic [3:0] est_shift, sym_shift;
-  logic [31:0] noise_init;
   logic [17:0] seed;
   logic [8:0] code_phase;
   logic [NUM_CODES-1:0] code_enable;
@@ -42,7 +41,6 @@ module tb_sys;
 
   fde_regs u_regs (.clk(clk_axi_m), .*);
 
-  localparam logic [31:0] NOISE_INIT_VALUE = 32'h0020_0000;
   int errors = 0;
   `define CHECK(cond, msg) if (!(cond)) begin errors++; $display("ERROR %0t: %s", $time, msg); end
 
@@ -226,7 +224,7 @@ module tb_sys;
 
   task automatic check_all(input string what);
     foreach (rw_regs[i]) expect_read(rw_regs[i].addr, model[rw_regs[i].addr], what);
-    `CHECK(est_shift == model[12'h014][3:0] && noise_init == model[12'h018] && sym_shift == model[12'h01C][3:0]
+    `CHECK(est_shift == model[12'h014][3:0] && sym_shift == model[12'h01C][3:0]
            && seed == model[12'h020][17:0] && code_phase == model[12'h024][8:0]
            && code_enable == model[12'h028][NUM_CODES-1:0], {what, ": register outputs differ from the model"})
     for (int j = 0; j < NUM_CODES; j++) `CHECK(code_sel[j] == model[12'h040 + 12'(4 * j)][5:0], {what, ": code_sel output"})
@@ -290,7 +288,7 @@ module tb_sys;
     // register table
     rw_regs.push_back('{12'h010, 32'h0000_000F, 32'h0});
     rw_regs.push_back('{12'h014, 32'h0000_000F, 32'h3});
-    rw_regs.push_back('{12'h018, 32'hFFFF_FFFF, NOISE_INIT_VALUE});
+    rw_regs.push_back('{12'h018, 32'h0, 32'h0});
     rw_regs.push_back('{12'h01C, 32'h0000_000F, 32'h5});
     rw_regs.push_back('{12'h020, 32'h0003_FFFF, 32'h1});
     rw_regs.push_back('{12'h024, 32'h0000_01FF, 32'h0});
@@ -312,12 +310,12 @@ module tb_sys;
     `CHECK(!$isunknown({stop_ack, stop_pending, clk_core_g, rst_core_n, rst_axi_n, rst_chip_n, rst_sym_n, rst_regs_n,
                         rst_chip_por_n, rst_bist_n, core_run, chip_run, sym_run, chip_clock_seen, sym_clock_seen,
                         chip_restart, soft_req, axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready,
-                        axi_rvalid, axi_rdata, axi_rresp, est_shift, noise_init, sym_shift, seed, code_phase,
+                        axi_rvalid, axi_rdata, axi_rresp, est_shift, sym_shift, seed, code_phase,
                         code_enable, code_sel, irq}), "unknown output after reset")
     `CHECK(stop_ack == 0, "core gate closed after reset")
 
     // reset values, ID, unmapped, STATUS
-    expect_read(12'h000, 32'h4644_0100, "ID");
+    expect_read(12'h000, 32'h4644_0110, "ID");
     expect_read(12'h004, 32'h0, "SOFT_RESET reads 0");
     expect_read(12'h00C, 32'h0, "IRQ_STATUS after power-up, the chip domain's start is no restart");
     check_all("reset values");
@@ -335,7 +333,7 @@ module tb_sys;
     axi_write(12'h100, 32'h0); axi_write(12'h110, 32'h0); axi_write(12'h000, 32'h0);
     expect_read(12'h100, 32'h1234_5678, "WINDOWS_DONE");
     expect_read(12'h110, 32'h0BAD_F00D, "NOISE");
-    expect_read(12'h000, 32'h4644_0100, "ID after write");
+    expect_read(12'h000, 32'h4644_0110, "ID after write");
 
     // random writes with strobes in all three orders
     for (int k = 0; k < 300; k++) begin
@@ -364,9 +362,9 @@ module tb_sys;
         end
         begin
           gap(4 + k);
-          axi_awvalid = 1; axi_awaddr = 12'h018;
+          axi_awvalid = 1; axi_awaddr = 12'h020;
           forever begin @(negedge clk_axi); if (axi_awready) break; end
-          @(posedge clk_axi); #1; axi_awaddr = 12'h020;
+          @(posedge clk_axi); #1; axi_awaddr = 12'h024;
           forever begin @(negedge clk_axi); if (axi_awready) break; end
           @(posedge clk_axi); #1; axi_awvalid = 0;
         end
@@ -379,10 +377,10 @@ module tb_sys;
           axi_bready = 0;
         end
       join
-      model[12'h018] = v1;
-      model[12'h020] = v2 & 32'h3FFFF;
-      expect_read(12'h018, model[12'h018], "first of two early W");
-      expect_read(12'h020, model[12'h020], "second of two early W");
+      model[12'h020] = v1 & 32'h3FFFF;
+      model[12'h024] = v2 & 32'h1FF;
+      expect_read(12'h020, model[12'h020], "first of two early W");
+      expect_read(12'h024, model[12'h024], "second of two early W");
     end
 
     // a read and a write in the same cycle: the read returns the new value
@@ -390,15 +388,15 @@ module tb_sys;
       logic [31:0] v;
       v = $urandom;
       fork
-        axi_write(12'h018, v, 4'hF, order);
+        axi_write(12'h020, v, 4'hF, order);
         begin
           if (order == 1) gap(3);   // AR with the last of AW and W
           if (order == 2) gap(3);
-          axi_read(12'h018, d);
+          axi_read(12'h020, d);
         end
       join
-      model[12'h018] = v;
-      `CHECK(d == v, $sformatf("read beside a write returned %h, expected %h (order %0d)", d, v, order))
+      model[12'h020] = v & 32'h3FFFF;
+      `CHECK(d == model[12'h020], $sformatf("read beside a write returned %h, expected %h (order %0d)", d, model[12'h020], order))
     end
 
     // interrupts: counter steps set status, a clear to 0 does not, W1C with strobes, irq registered
@@ -471,7 +469,7 @@ module tb_sys;
     // DR-09: the AXI soft reset during a core stop, then an access in the first cycle after it ends
     stop_req = 1;
     wait (stop_ack);
-    axi_write(12'h018, 32'h5555_AAAA);
+    axi_write(12'h020, 32'h5555_AAAA);
     axi_write(12'h010, 32'hF);
     n = core_edges;
     fork
@@ -481,9 +479,9 @@ module tb_sys;
         #1;   // first cycle after the reset ends: write and read at once
         fork
           axi_write(12'h014, 32'h9);
-          begin axi_read(12'h018, d); end
+          begin axi_read(12'h01C, d); end
         join
-        `CHECK(d == NOISE_INIT_VALUE, $sformatf("NOISE_INIT after the AXI soft reset reads %h", d))
+        `CHECK(d == 32'h5, $sformatf("SYM_SHIFT after the AXI soft reset reads %h", d))
       end
     join
     model_reset();
@@ -492,7 +490,7 @@ module tb_sys;
       axi_write(12'h004, 32'h8);
       begin axi_read(12'h000, d, 30); end
     join
-    `CHECK(d == 32'h4644_0100, "read in flight across the AXI soft reset")
+    `CHECK(d == 32'h4644_0110, "read in flight across the AXI soft reset")
     wait (rst_regs_n);
     wait_axi(1);
     expect_read(12'h014, 32'h3, "EST_SHIFT after the second AXI soft reset");
@@ -597,7 +595,7 @@ module tb_sys;
     expect_read(12'h00C, 32'h4, "chip restart after BIST");
 
     // all four soft resets together
-    axi_write(12'h018, 32'h1234);
+    axi_write(12'h020, 32'h1234);
     fork
       axi_write(12'h004, 32'hF);
       begin
@@ -607,7 +605,7 @@ module tb_sys;
     join
     wait (rst_regs_n && rst_core_n && rst_chip_n && rst_sym_n);
     #1;
-    expect_read(12'h018, NOISE_INIT_VALUE, "NOISE_INIT after all soft resets");
+    expect_read(12'h01C, 32'h5, "SYM_SHIFT after all soft resets");
     axi_write(12'h00C, 32'hF);
 
     // por_n in mid-transfer: a read waits for rready when por_n falls
@@ -623,7 +621,7 @@ module tb_sys;
     por_n = 1;
     @(posedge rst_regs_n);
     #1;
-    expect_read(12'h000, 32'h4644_0100, "ID in the first cycle after por_n");
+    expect_read(12'h000, 32'h4644_0110, "ID in the first cycle after por_n");
     wait (rst_core_n && rst_chip_n && rst_sym_n);
     wait_axi(4);
     expect_read(12'h00C, 32'h0, "IRQ_STATUS after the second por_n");

@@ -10,6 +10,7 @@ module tb_sched;
   logic [9:0] groups_gray;
   logic [8:0] waddr_gray;
   logic [39:0] descriptors = '0;
+  logic descriptor_valid = 0;
   logic feed_busy = 1;
   logic est_done = 0;
   logic sweep_done = 0;
@@ -18,29 +19,28 @@ module tb_sched;
   assign groups_gray = count ^ (count >> 1);
   assign waddr_gray = address ^ (address >> 1);
 
-  logic core_idle, pass_start, rx_restart, rx_second, rx_correct, rx_zero, jump_start, queue_push;
-  logic sweep_start, pipe_en, dsp_start;
-  logic [1:0] pass_type;
+  logic feed_last = 0;
+  logic lag_done = 0;
+  logic chips_done = 0;
+  logic core_idle, pass_start, pass_partial, rx_restart, jump_start, queue_push;
+  logic sweep_start, sweep_taps, pipe_en, dsp_start, dsp_zero;
+  logic [2:0] pass_type;
   logic [2:0] pass_window;
   logic [8:0] jump_code;
   logic [31:0] windows_done, windows_skipped, windows_dropped;
 
   fde_sched u_dut (
     .clk(clk), .rst_n(rst_n),
-    .groups_gray(groups_gray), .waddr_gray(waddr_gray), .descriptors(descriptors),
+    .groups_gray(groups_gray), .waddr_gray(waddr_gray), .descriptors(descriptors), .descriptor_valid(descriptor_valid),
     .stop_hold(1'b0), .core_idle(core_idle),
-    .feed_busy(feed_busy), .feed_last(1'b0),
-    .pass_start(pass_start), .pass_type(pass_type), .pass_window(pass_window),
+    .feed_busy(feed_busy), .feed_last(feed_last),
+    .pass_start(pass_start), .pass_type(pass_type), .pass_window(pass_window), .pass_partial(pass_partial),
     .fft_valid(1'b0),
-    .rx_restart(rx_restart), .rx_second(rx_second),
-`ifndef FORMER_SCHEDULER
-    .rx_correct(rx_correct),
-`endif
-    .rx_zero(rx_zero), .est_done(est_done),
+    .rx_restart(rx_restart), .est_done(est_done), .lag_done(lag_done),
     .jump_start(jump_start), .jump_code(jump_code), .jump_busy(1'b0), .queue_push(queue_push),
-    .sweep_start(sweep_start), .sweep_done(sweep_done),
-    .eqw_req(1'b0), .eqw_is_rx(1'b0), .spectrum_done(1'b0), .chips_done(1'b0), .pipe_en(pipe_en),
-    .dsp_start(dsp_start), .dsp_done(1'b0), .dsp_busy(1'b0),
+    .sweep_start(sweep_start), .sweep_taps(sweep_taps), .sweep_done(sweep_done),
+    .eqw_req(1'b0), .eqw_is_rx(1'b0), .spectrum_done(1'b0), .chips_done(chips_done), .pipe_en(pipe_en),
+    .dsp_start(dsp_start), .dsp_zero(dsp_zero), .dsp_done(1'b0), .dsp_busy(1'b0),
     .windows_done(windows_done), .windows_skipped(windows_skipped), .windows_dropped(windows_dropped)
   );
 
@@ -64,20 +64,54 @@ module tb_sched;
     descriptors[10 * (group % 4) +: 10] = {9'(code), continuous};
   endtask
 
-  // count jumps and writes of the pulses we watch
+  // count the pulses we watch
   int jumps = 0;
   int receives = 0;
-  logic last_restart, last_second;
+  int pilots = 0;
+  int lags = 0;
+  int taps = 0;
+  int taps_sweeps = 0;
+  int zero_jobs = 0;
+  int pushes = 0;
+  int last_pilot_window = -1;
+  bit last_pilot_partial, last_rx_partial;
+  longint cycle = 0, last_feed_cycle = 0, receive_cycle = 0;
   always @(posedge clk) begin
+    cycle++;
+    if (feed_last) last_feed_cycle = cycle;
     if (jump_start) jumps++;
-    if (pass_start && pass_type == 2'd2) receives++;
+    if (queue_push) pushes++;
+    if (dsp_start && dsp_zero) zero_jobs++;
+    if (sweep_start && sweep_taps) taps_sweeps++;
+    if (pass_start) begin
+      case (pass_type)
+        fde_pkg::PASS_RX: begin receives++; last_rx_partial = pass_partial; receive_cycle = cycle; end
+        fde_pkg::PASS_PILOT: begin pilots++; last_pilot_window = pass_window; last_pilot_partial = pass_partial; end
+        fde_pkg::PASS_LAG: lags++;
+        fde_pkg::PASS_TAPS: taps++;
+        default: ;
+      endcase
+    end
   end
 
-  // the estimator and the weight sweep of the received window end
-  task automatic finish_window();
-    est_done = 1; cycles(1); est_done = 0;
+  task automatic pulse(ref logic signal);
+    signal = 1; cycles(1); signal = 0;
     cycles(3);
-    sweep_done = 1; cycles(1); sweep_done = 0;
+  endtask
+
+  // the estimator and the weight sweep of an ordinary window end
+  task automatic finish_window();
+    pulse(est_done);
+    pulse(sweep_done);
+  endtask
+
+  // a restart window's lag pass and taps pass, up to the taps pass's last input
+  task automatic run_estimate();
+    pulse(est_done);
+    pulse(feed_last);
+    pulse(lag_done);
+    pulse(feed_last);
+    pulse(sweep_done);
   endtask
 
   initial begin
@@ -89,6 +123,9 @@ module tb_sched;
     rst_n = 1;
     cycles(12);
     expect_eq("window after reset", u_dut.window, 5);
+    expect_eq("jumps while group 5 waits for its first word", jumps, 0);
+    descriptor_valid = 1;
+    cycles(12);
     expect_eq("jumps while group 5 is being filled", jumps, 1);
     expect_eq("jump code", jump_code, 5);
 
@@ -144,8 +181,7 @@ module tb_sched;
     cycles(10);
     expect_eq("jumps once the group started", jumps, 1);
 
-    // estimator restart: only a core reset restarts it, and a drop or skip
-    // after the restart window makes the next window a correction
+    // A core reset makes the first window a full restart window with zero symbols
     rst_n = 0;
     cycles(2);
     feed_busy = 0;
@@ -160,88 +196,107 @@ module tb_sched;
     cycles(20);
     expect_eq("receives", receives, 1);
     expect_eq("first window restarts", rx_restart, 1);
-    est_done = 1; cycles(1); est_done = 0;
-    cycles(3);
-    sweep_done = 1; cycles(1); sweep_done = 0;
-    // window 21 spans a chip restart and is dropped
-    set_descriptor(21, 0, 0);
-    address = word(21, 5);
-    cycles(5);
+    expect_eq("full restart window not dropped", windows_dropped, 0);
+    expect_eq("zero symbols of the full restart window", zero_jobs, 1);
+    expect_eq("code states queued for the restart window", pushes, 0);
+
+    // lag pass once the received pass is done, the blank window only after its last input
+    pulse(est_done);
+    expect_eq("lag passes", lags, 1);
     count = 22;
     address = word(22, 0);
-    set_descriptor(22, 1, 1);
+    set_descriptor(22, 22, 1);
     cycles(20);
-    expect_eq("drops", windows_dropped, 1);
-    expect_eq("receives after the drop", receives, 1);
+    expect_eq("pilot pass for a group not started", last_pilot_window, 20 % 8);
+    address = word(22, 2);
+    cycles(20);
+    expect_eq("blank window waits for the lag pass's last input", u_dut.window, 21);
+    expect_eq("pilot pass for the window after the blank window", last_pilot_window, 22 % 8);
+    pulse(feed_last);
+    cycles(2);
+    expect_eq("blank window taken", u_dut.window, 22);
+    expect_eq("zero symbols of the blank window", zero_jobs, 2);
+    expect_eq("receives for the blank window", receives, 1);
+
+    // the next window waits for the restart window's sweep
     count = 23;
     address = word(23, 0);
-    set_descriptor(23, 2, 1);
+    set_descriptor(23, 23, 1);
     cycles(20);
-    expect_eq("receives after the window following the drop", receives, 2);
-    expect_eq("no restart after a drop", rx_restart, 0);
-    expect_eq("correction after a drop", rx_correct, 1);
-    expect_eq("second window waits for the correction", rx_second, 0);
+    expect_eq("receive before the taps pass", receives, 1);
+    pulse(lag_done);
+    expect_eq("taps passes", taps, 1);
+    expect_eq("sweeps fed by the taps pass", taps_sweeps, 1);
+    cycles(20);
+    expect_eq("receive during the taps pass", receives, 1);
+    pulse(feed_last);
+    cycles(20);
+    expect_eq("receive before the restart window's sweep is done", receives, 1);
+    pulse(sweep_done);
+    expect_eq("receive after the sweep", receives, 2);
+    expect_eq("window after the blank window equalized", rx_restart, 0);
+    expect_eq("code state queued", pushes, 1);
     finish_window();
 
-    // the window after the correction is the second of the restart sequence
+    // A chip restart rewrites the descriptor of a started group: the pilot
+    // pass is made again for the partial restart window
+    set_descriptor(23, 4, 1);
+    address = word(23, 3);
+    cycles(20);
+    expect_eq("pilot of window 23", last_pilot_window, 23 % 8);
+    expect_eq("pilot of window 23 whole", last_pilot_partial, 0);
+    jumps = 0;
+    pilots = 0;
+    set_descriptor(23, 5, 0);
+    cycles(20);
+    expect_eq("jumps after the descriptor changed", jumps, 1);
+    expect_eq("jump code after the descriptor changed", jump_code, 5);
+    expect_eq("pilots after the descriptor changed", pilots, 1);
+    expect_eq("pilot of window 23 partial", last_pilot_partial, 1);
     count = 24;
     address = word(24, 0);
-    set_descriptor(24, 3, 1);
+    set_descriptor(24, 6, 1);
     cycles(20);
-    expect_eq("receives after the correction", receives, 3);
-    expect_eq("no correction after a correction", rx_correct, 0);
-    expect_eq("second window after the core reset", rx_second, 1);
-    finish_window();
+    expect_eq("receives of the partial restart window", receives, 3);
+    expect_eq("partial received pass", last_rx_partial, 1);
+    expect_eq("partial restart window restarts", rx_restart, 1);
+    expect_eq("partial restart window dropped", windows_dropped, 1);
+    expect_eq("no symbols of the partial restart window", zero_jobs, 2);
 
-    // a skipped window arms the correction too
-    for (int g = 25; g <= 27; g++) set_descriptor(g, g - 21, 1);
+    // a further chip restart after the lag pass's last input abandons the estimate
+    pulse(est_done);
+    pulse(feed_last);
+    expect_eq("lag passes", lags, 2);
+    set_descriptor(24, 7, 0);
+    count = 25;
+    address = word(25, 0);
+    set_descriptor(25, 8, 1);
+    cycles(30);
+    expect_eq("receives of the second partial restart window", receives, 4);
+    expect_eq("dropped", windows_dropped, 2);
+    pulse(lag_done);
+    cycles(10);
+    expect_eq("taps pass of the abandoned estimate", taps, 1);
+    run_estimate();
+    expect_eq("taps passes of the new estimate", taps, 2);
+
+    // the blank window is late: a skip, and the next window is a full restart
     count = 27;
-    address = word(27, 0);
-    cycles(20);
+    address = word(27, 60);
+    set_descriptor(26, 9, 1);
+    set_descriptor(27, 10, 1);
+    cycles(30);
     expect_eq("skips", windows_skipped, 1);
-    expect_eq("receives after the skip", receives, 4);
-    expect_eq("window after the skip", u_dut.window, 26);
-    expect_eq("correction after a skip", rx_correct, 1);
-    expect_eq("no second window after a skip", rx_second, 0);
-
-    // a drop while the correction window is in flight arms another one
-    set_descriptor(26, 0, 0);
-    address = word(27, 5);
+    expect_eq("receives after the skip", receives, 5);
+    expect_eq("full restart after a skip", rx_restart, 1);
+    expect_eq("full restart window not dropped", windows_dropped, 2);
+    // its zero symbols wait in window order behind window 22, whose chips are not written yet
+    expect_eq("zero symbols ahead of an earlier window", zero_jobs, 2);
+    expect_eq("windows despread", windows_done, 2);
+    pulse(chips_done);
     cycles(5);
-    count = 28;
-    address = word(28, 0);
-    set_descriptor(28, 1, 1);
-    cycles(20);
-    expect_eq("drops while correcting", windows_dropped, 2);
-    finish_window();
-    count = 29;
-    address = word(29, 0);
-    set_descriptor(29, 2, 1);
-    cycles(20);
-    expect_eq("receives after the second drop", receives, 5);
-    expect_eq("correction after a drop during a correction", rx_correct, 1);
-    finish_window();
-
-    // a drop before the restart window arms nothing
-    rst_n = 0;
-    cycles(2);
-    count = 40;
-    address = word(40, 10);
-    set_descriptor(40, 0, 0);
-    rst_n = 1;
-    cycles(12);
-    count = 41;
-    address = word(41, 0);
-    set_descriptor(41, 1, 1);
-    cycles(20);
-    expect_eq("drops before the restart window", windows_dropped, 1);
-    count = 42;
-    address = word(42, 0);
-    set_descriptor(42, 2, 1);
-    cycles(20);
-    expect_eq("receives after the reset", receives, 6);
-    expect_eq("restart window after an early drop", rx_restart, 1);
-    expect_eq("no correction in the restart window", rx_correct, 0);
+    expect_eq("zero symbols of the full restart window after the skip", zero_jobs, 3);
+    expect_eq("windows despread", windows_done, 4);
 
     if (errors == 0) $display("UNIT PASS");
     else $display("UNIT FAIL: %0d errors", errors);

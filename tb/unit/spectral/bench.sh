@@ -1,9 +1,9 @@
-# Estimator, weights, equalizer and phasor unit runs, sourced by scripts/unit_tests.sh
+# Estimator, weights and equalizer unit runs, sourced by scripts/unit_tests.sh
 
 local dir=$OUT/spectral
 mkdir -p $dir/chips
 python3 $TB/spectral/make_chips.py $dir/chips || return 1
-build_or_fail spectral tb_spectral $KIT_SRAMS $RTL/fde_pkg.sv $RTL/fde_cmul.sv $RTL/fde_recip.sv $RTL/fde_phasor.sv \
+build_or_fail spectral tb_spectral $KIT_SRAMS $RTL/fde_pkg.sv $RTL/fde_cmul.sv $RTL/fde_recip.sv \
   $RTL/fde_est.sv $RTL/fde_weight.sv $RTL/fde_eq.sv $WRAPPERS $TB/spectral/tb_spectral.sv || return 1
 local seeds="1 2"
 [ $MODE = full ] && seeds="1 2 3 4 5 6"
@@ -17,11 +17,3 @@ expect_fail spectral/hazard_inverse_behind_rx "Assertion failed in tb_spectral.u
 expect_fail spectral/hazard_sweep_in_rx "Assertion failed in tb_spectral.u_est" $dir/sim +hazard=2 +units=$CASES/units +chips=$dir/chips
 status spectral/corrupted_vectors $TB/spectral/corrupt.sh $dir/sim $CASES/units $dir/chips $dir/bad
 
-# phasor unit alone, and once with one expected phasor wrong
-if build_or_fail phasor tb_phasor $RTL/fde_pkg.sv $RTL/fde_phasor.sv $TB/spectral/tb_phasor.sv; then
-  run phasor/vectors "^PASS tb_phasor" $OUT/phasor/sim +units=$CASES/units
-  mkdir -p $dir/bad_phasor/phasor
-  cp $CASES/units/phasor/in.hex $dir/bad_phasor/phasor/
-  sed '3s/.$/1/' $CASES/units/phasor/out.hex > $dir/bad_phasor/phasor/out.hex
-  expect_fail phasor/bad_vector "FAIL case 2: A" $OUT/phasor/sim +units=$dir/bad_phasor
-fi

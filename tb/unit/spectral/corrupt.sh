@@ -3,10 +3,12 @@
 sim=$1 units=$2 chips=$3 out=$4
 status=0
 
-for target in estimator/out.hex:100 estimator/sums.hex:3 weights/out.hex:200 equalizer/out.hex:500 chips/out.hex:300 \
-    estimator/correct_out.hex:77 estimator/correct_sums.hex:1 rotation/out.hex:1900; do
-  file=${target%%:*}
-  line=${target##*:}
+# FILE:LINE[:DIGIT], DIGIT counted from the end of the line (1, the last, by default);
+# digit 9 of a sums line is the last of meas
+for target in estimator/out.hex:100 estimator/sums.hex:3:9 weights/out.hex:200 weights/out.hex:1 \
+    equalizer/out.hex:500 chips/out.hex:300; do
+  IFS=: read -r file line digit <<< "$target"
+  digit=${digit:-1}
   rm -rf "$out" && mkdir -p "$out/units" "$out/chips"
   cp -r "$units/." "$out/units/"
   cp "$chips"/*.hex "$out/chips/"
@@ -15,13 +17,14 @@ for target in estimator/out.hex:100 estimator/sums.hex:3 weights/out.hex:200 equ
     *) path=$out/units/$file ;;
   esac
 
-  # lowest bit of the last digit on that line
-  python3 - "$path" "$line" <<'PY'
+  # lowest bit of that digit
+  python3 - "$path" "$line" "$digit" <<'PY'
 import sys
-path, number = sys.argv[1], int(sys.argv[2])
+path, number, digit = sys.argv[1], int(sys.argv[2]), int(sys.argv[3])
 lines = open(path).read().split('\n')
 text = lines[number - 1]
-lines[number - 1] = text[:-1] + '%x' % (int(text[-1], 16) ^ 1)
+at = len(text) - digit
+lines[number - 1] = text[:at] + '%x' % (int(text[at], 16) ^ 1) + text[at + 1:]
 open(path, 'w').write('\n'.join(lines))
 PY
 

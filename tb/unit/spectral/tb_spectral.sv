@@ -17,19 +17,22 @@ module tb_spectral;
 
   // stream and controls
   logic fft_valid = 0;
-  logic [1:0] fft_pass = 0;
+  logic [2:0] fft_pass = 0;
   logic [8:0] fft_tag = 0;
   logic [31:0] fft_data = 0;
-  logic rx_restart = 0, rx_second = 0, rx_correct = 0, rx_zero = 0, sweep_start = 0;
+  logic rx_restart = 0, sweep_start = 0, sweep_taps = 0;
   logic [3:0] est_shift = 3;
-  logic [31:0] noise_init = 32'h0020_0000, sweep_noise = 0;
+  logic [31:0] sweep_noise = 0;
+  logic lag_write = 0, lag_done = 0, feed_b_req = 0;
+  logic [8:0] lag_addr = 0, feed_b_addr = 0;
+  logic [31:0] lag_data = 0, noise_new = 0;
 
   logic [31:0] noise;
   logic rx_done, sweep_done;
   logic pilot_req, pilot_we; logic [8:0] pilot_addr; logic [31:0] pilot_wdata, pilot_rdata;
   logic chest_a_req, chest_a_we; logic [8:0] chest_a_addr; logic [31:0] chest_a_wdata, chest_a_rdata;
   logic chest_b_req; logic [8:0] chest_b_addr; logic [31:0] chest_b_rdata;
-  logic sweep_b_req; logic [8:0] sweep_b_addr; logic [31:0] sweep_h;
+  logic sweep_b_req; logic [8:0] sweep_b_addr; logic sweep_h_valid; logic [31:0] sweep_h;
   logic eq_weight_req; logic [8:0] eq_weight_addr;
   logic weight_req, weight_we; logic [8:0] weight_addr; logic [31:0] weight_wdata, weight_rdata;
   logic eqw_req, eqw_is_rx; logic [8:0] eqw_addr; logic [31:0] eqw_wdata, eqw_wmask;
@@ -37,22 +40,23 @@ module tb_spectral;
   fde_est u_est (
     .clk(gclk), .rst_n,
     .fft_valid, .fft_pass, .fft_tag, .fft_data,
-    .rx_restart, .rx_second, .rx_correct, .est_shift, .noise_init, .noise, .rx_done,
+    .rx_restart, .est_shift, .noise, .rx_done,
+    .lag_write, .lag_addr, .lag_data, .lag_done, .noise_new, .feed_b_req, .feed_b_addr,
     .pilot_req, .pilot_we, .pilot_addr, .pilot_wdata, .pilot_rdata,
     .chest_a_req, .chest_a_we, .chest_a_addr, .chest_a_wdata,
     .chest_b_req, .chest_b_addr, .chest_b_rdata,
-    .sweep_b_req, .sweep_b_addr, .sweep_h);
+    .sweep_b_req, .sweep_b_addr, .sweep_h_valid, .sweep_h);
 
   fde_weight u_weight (
     .clk(gclk), .rst_n,
-    .sweep_start, .sweep_done, .noise(sweep_noise),
-    .sweep_b_req, .sweep_b_addr, .sweep_h,
+    .sweep_start, .sweep_taps, .sweep_done, .noise(sweep_noise),
+    .sweep_b_req, .sweep_b_addr, .sweep_h_valid, .sweep_h,
     .eq_weight_req, .eq_weight_addr,
     .weight_req, .weight_we, .weight_addr, .weight_wdata);
 
   fde_eq u_eq (
     .clk(gclk), .rst_n,
-    .fft_valid, .fft_pass, .fft_tag, .fft_data, .rx_zero,
+    .fft_valid, .fft_pass, .fft_tag, .fft_data, .rx_restart,
     .eq_weight_req, .eq_weight_addr, .weight_rdata,
     .eqw_req, .eqw_addr, .eqw_wdata, .eqw_wmask, .eqw_is_rx);
 
@@ -92,43 +96,38 @@ module tb_spectral;
   logic [31:0] eq_out [744];
   logic [31:0] chip_in [512];
   logic [15:0] chip_out [512];
-  logic [123:0] correct_in [512];
-  logic [63:0] correct_out [512];
-  logic [127:0] correct_sums [1];
-  logic [63:0] rotation_in [3072];
-  logic [31:0] rotation_out [3072];
 
-  string vector_files [14];
+  string vector_files [9];
 
   // expectations by address
   logic [31:0] expect_h [512];
   logic [31:0] expect_z [512];
   logic [31:0] expect_w [512];
   logic [31:0] expect_e [512];
-  logic [31:0] expect_turned [512];
-  int h_writes, w_writes, e_writes, c_writes, z_checks, turned_writes;
-  bit check_est = 0, check_weight = 0, check_eq = 0, check_chips = 0, zero_pass = 0, check_turned = 0, check_w = 0;
+  int h_writes, w_writes, e_writes, c_writes, z_checks, a_writes;
+  bit check_est = 0, check_weight = 0, check_eq = 0, check_chips = 0, zero_pass = 0, check_a = 0, reversed = 0;
   longint sample_cycle [$];
-  int e_latency = -1, h_latency = -1;
+  int e_latency = -1, h_latency = -1, taps_latency = -1;
   longint h_sample_cycle [$];
+  longint taps_cycle [$];
   longint last_rx_cycle, start_cycle;
-  int done_delay = -1, sweep_length = -1, correct_delay = -1;
-  logic [fde_pkg::PHASE_SUM_BITS-1:0] sum_re, sum_im;
+  int done_delay = -1, sweep_length = -1;
 
   task automatic fail(input string text);
     errors++;
     if (errors <= 20) $display("FAIL %0t: %s", $time, text);
   endtask
 
+  function automatic logic [8:0] bit_reverse(input int k);
+    logic [8:0] r;
+    for (int b = 0; b < 9; b++) r[8-b] = k[b];
+    return r;
+  endfunction
+
   // monitors
   always @(posedge gclk) if (rst_n) begin
-    // the phase sum as the phasor unit starts on it
-    if (u_est.sum_ready) begin
-      sum_re = fde_pkg::PHASE_SUM_BITS'(u_est.u_phasor.x);
-      sum_im = fde_pkg::PHASE_SUM_BITS'(u_est.u_phasor.y);
-    end
-    if (sweep_start) start_cycle = gcycle;
-    if (sweep_done) begin
+    if (sweep_start && !sweep_taps) start_cycle = gcycle;
+    if (sweep_done && !reversed) begin
       if (sweep_length < 0) sweep_length = int'(gcycle - start_cycle);
       else if (sweep_length != int'(gcycle - start_cycle)) fail("sweep length changed");
     end
@@ -136,7 +135,6 @@ module tb_spectral;
       if (done_delay < 0) done_delay = int'(gcycle - last_rx_cycle);
       else if (done_delay != int'(gcycle - last_rx_cycle)) fail("rx_done delay changed");
     end
-    if (rx_done && rx_correct) correct_delay = int'(gcycle - last_rx_cycle);
     if (fft_valid && fft_pass == 2) last_rx_cycle = gcycle;
     if (fft_valid && fft_pass == 2) begin
       sample_cycle.push_back(gcycle);
@@ -150,11 +148,14 @@ module tb_spectral;
     end
     if (chest_a_req && !chest_a_we) fail("port A read");
     if (check_weight && chest_a_req && chest_a_we) fail("H written in the sweep of an ordinary window");
-    if (check_turned && chest_a_req && chest_a_we) begin
-      if (chest_a_addr != 9'(turned_writes)) fail($sformatf("turned H write %0d at address %0d", turned_writes, chest_a_addr));
-      if (chest_a_wdata !== expect_turned[chest_a_addr])
-        fail($sformatf("turned H bin %0d: %08x, expected %08x", chest_a_addr, chest_a_wdata, expect_turned[chest_a_addr]));
-      turned_writes++;
+    if (reversed && sweep_b_req) fail("the sweep after a taps pass reads the memory");
+    if (fft_valid && fft_pass == fde_pkg::PASS_TAPS) taps_cycle.push_back(gcycle);
+    // lag and taps writes, each at its own address
+    if (check_a && chest_a_req && chest_a_we) begin
+      if (chest_a_wdata !== expect_h[chest_a_addr])
+        fail($sformatf("port A write %0d at %0d: %08x, expected %08x", a_writes, chest_a_addr, chest_a_wdata,
+                       expect_h[chest_a_addr]));
+      a_writes++;
     end
     if (check_est && chest_a_req) begin
       longint start;
@@ -166,21 +167,28 @@ module tb_spectral;
       if (chest_a_wdata !== expect_h[chest_a_addr]) fail($sformatf("H bin %0d: %08x, expected %08x", chest_a_addr, chest_a_wdata, expect_h[chest_a_addr]));
     end
     if (weight_req && weight_we) begin
-      if (weight_addr != 9'(w_writes)) fail($sformatf("weight write %0d at address %0d", w_writes, weight_addr));
-      if ((check_weight || check_w) && weight_wdata !== expect_w[weight_addr])
+      if (weight_addr != (reversed ? bit_reverse(w_writes) : 9'(w_writes)))
+        fail($sformatf("weight write %0d at address %0d", w_writes, weight_addr));
+      if (reversed) begin
+        longint start;
+        start = taps_cycle.pop_front();
+        if (taps_latency < 0) taps_latency = int'(gcycle - start);
+        else if (taps_latency != int'(gcycle - start)) fail("taps bin to weight latency changed");
+      end
+      if ((check_weight || reversed) && weight_wdata !== expect_w[weight_addr])
         fail($sformatf("W bin %0d: %08x, expected %08x", weight_addr, weight_wdata, expect_w[weight_addr]));
       w_writes++;
     end
     if (eqw_req && $isunknown({eqw_is_rx, eqw_addr, eqw_wmask})) fail("unknown equalizer request");
-    if ((check_eq || zero_pass) && eqw_req) begin
+    if (zero_pass && (eqw_req || eq_weight_req)) fail("equalizer active in a restart window");
+    if (check_eq && eqw_req) begin
       longint start;
       e_writes++;
       start = sample_cycle.pop_front();
       if (e_latency < 0) e_latency = int'(gcycle - start);
       else if (e_latency != int'(gcycle - start)) fail("E write latency changed");
       if (!eqw_is_rx || eqw_wmask !== '1) fail("E write flags");
-      if (zero_pass && eqw_wdata !== 32'd0) fail($sformatf("E bin %0d not zero in restart window: %08x", eqw_addr, eqw_wdata));
-      if (!zero_pass && eqw_wdata !== expect_e[eqw_addr]) fail($sformatf("E bin %0d: %08x, expected %08x", eqw_addr, eqw_wdata, expect_e[eqw_addr]));
+      if (eqw_wdata !== expect_e[eqw_addr]) fail($sformatf("E bin %0d: %08x, expected %08x", eqw_addr, eqw_wdata, expect_e[eqw_addr]));
     end
     if (check_chips && eqw_req) begin
       int c;
@@ -196,7 +204,7 @@ module tb_spectral;
   end
 
   // one pass on the stream, with random gaps
-  task automatic send(input logic [1:0] pass, input logic [8:0] tags [512], input logic [31:0] data [512]);
+  task automatic send(input logic [2:0] pass, input logic [8:0] tags [512], input logic [31:0] data [512]);
     for (int i = 0; i < 512; i++) begin
       while (($urandom % 100) < gap_percent) begin
         @(posedge gclk);
@@ -215,12 +223,6 @@ module tb_spectral;
     fft_data <= 'x;
     repeat (12) @(posedge gclk);
   endtask
-
-  function automatic logic [8:0] bit_reverse(input int k);
-    logic [8:0] r;
-    for (int b = 0; b < 9; b++) r[8-b] = k[b];
-    return r;
-  endfunction
 
   task automatic wait_pulse(ref logic pulse, input string name);
     int count = 0;
@@ -259,21 +261,16 @@ module tb_spectral;
         expect_z[tags[i]] = est_out[pass_index * 512 + i][63:32];
         expect_h[tags[i]] = est_out[pass_index * 512 + i][31:0];
       end
-      if (phase != 0 && noise !== n_old) begin
-        // set N_old through a restart window
-        noise_init <= n_old;
-        rx_restart <= 1;
-        send(1, tags, ps);
-        send(2, tags, ys);
-        wait_pulse(rx_done, "rx_done");
-        noise_init <= 32'h0020_0000;
-        sample_cycle.delete();
-        h_sample_cycle.delete();
-        for (int i = 0; i < 512; i++) load_chest(int'(tags[i]), est_in[pass_index * 512 + i][31:0]);
-      end
-      if (phase != 0 && noise !== n_old) fail("N_old not reached");
+      // N_old as a lag pass leaves it
+      @(posedge gclk);
+      lag_done <= 1;
+      noise_new <= n_old;
+      @(posedge gclk);
+      lag_done <= 0;
+      noise_new <= 'x;
+      @(posedge gclk);
+      if (noise !== n_old) fail("N_old not reached");
       rx_restart <= (phase == 0);
-      rx_second <= (phase == 1);
       h_writes = 0;
       z_checks = 0;
       send(1, tags, ps);
@@ -284,12 +281,27 @@ module tb_spectral;
       sample_cycle.delete();
       h_sample_cycle.delete();
       if (h_writes != 512 || z_checks != 512) fail($sformatf("%0d H writes, %0d Z checks", h_writes, z_checks));
-      if (u_est.meas !== meas) fail($sformatf("pass %0d meas %08x, expected %08x", pass_index, u_est.meas, meas));
+      // A restart window's meas is unused, and the model gives it as 0
+      if (phase != 0 && u_est.meas !== meas) fail($sformatf("pass %0d meas %08x, expected %08x", pass_index, u_est.meas, meas));
+      // A restart window leaves N to its lag pass, every other window filters with s
+      if (phase == 0) begin
+        if (noise !== n_old) fail($sformatf("pass %0d noise %08x changed by the received pass", pass_index, noise));
+        @(posedge gclk);
+        lag_done <= 1;
+        noise_new <= n_new;
+        @(posedge gclk);
+        lag_done <= 0;
+        noise_new <= 'x;
+        @(posedge gclk);
+      end else begin
+        logic signed [33:0] difference;
+        difference = $signed({2'b0, meas}) - $signed({2'b0, n_old}) + ((34'sd1 <<< est_shift) >>> 1);
+        n_new = n_old + 32'(difference >>> est_shift);
+      end
       if (noise !== n_new) fail($sformatf("pass %0d noise %08x, expected %08x", pass_index, noise, n_new));
       $display("estimator pass %0d phase %0d: noise %08x, expected %08x, meas %08x, expected %08x, errors %0d", pass_index, phase, noise, n_new, u_est.meas, meas, errors);
     end
     rx_restart <= 0;
-    rx_second <= 0;
   endtask
 
   // weights: one sweep for each noise value in the vectors
@@ -336,109 +348,82 @@ module tb_spectral;
     if (w_writes != 512) fail($sformatf("%0d weight writes", w_writes));
   endtask
 
-  // Correction window: H and N held and no H written in the pass, then the
-  // phase sum and phi. Its sweep writes every turned H and forms the weights
-  // from it.
-  task automatic test_correction();
+  // Restart estimate: the span lags and then a taps pass through port A, the
+  // taps bins straight into a sweep that writes W in their bit-reversed order
+  task automatic test_taps();
     logic [8:0] tags [512];
-    logic [31:0] ys [512], ps [512];
-    logic [31:0] n_held;
-    logic [fde_pkg::PHASE_SUM_BITS-1:0] a_re, a_im;
-    logic [31:0] phi;
-    n_held = correct_sums[0][127:96];
-    a_re = correct_sums[0][64 +: fde_pkg::PHASE_SUM_BITS];
-    a_im = correct_sums[0][32 +: fde_pkg::PHASE_SUM_BITS];
-    phi = correct_sums[0][31:0];
-    for (int i = 0; i < 512; i++) begin
-      tags[i] = correct_in[i][104:96];
-      ys[i] = correct_in[i][95:64];
-      ps[i] = correct_in[i][63:32];
-      expect_turned[i] = correct_out[i][63:32];
-      expect_w[i] = correct_out[i][31:0];
-    end
-    noise_init <= n_held;
-    rx_restart <= 1;
-    send(1, tags, ps);
-    send(2, tags, ys);
-    wait_pulse(rx_done, "rx_done");
-    rx_restart <= 0;
-    noise_init <= 32'h0020_0000;
-    sample_cycle.delete();
-    h_sample_cycle.delete();
-    for (int i = 0; i < 512; i++) load_chest(int'(tags[i]), correct_in[i][31:0]);
-
-    rx_correct <= 1;
-    send(1, tags, ps);
-    turned_writes = 0;
-    check_turned = 1;
-    send(2, tags, ys);
-    wait_pulse(rx_done, "rx_done");
-    rx_correct <= 0;
-    sample_cycle.delete();
-    h_sample_cycle.delete();
-    if (turned_writes != 0) fail($sformatf("%0d H writes in the correction window's pass", turned_writes));
-    if (noise !== n_held) fail($sformatf("noise %08x changed in a correction window, held %08x", noise, n_held));
-    if (sum_re !== a_re || sum_im !== a_im)
-      fail($sformatf("phase sum (%06x, %06x), expected (%06x, %06x)", sum_re, sum_im, a_re, a_im));
-    if ({16'(u_est.conj_re), 16'(-u_est.conj_im)} !== phi)
-      fail($sformatf("phi %04x %04x, expected %08x", 16'(u_est.conj_re), 16'(-u_est.conj_im), phi));
-
-    // every write of the sweep must be a turned H, in bin order
-    sweep_noise <= noise;
-    check_w = 1;
-    run_sweep();
-    check_w = 0;
-    check_turned = 0;
-    if (turned_writes != 512) fail($sformatf("%0d turned H writes in the sweep", turned_writes));
-    $display("correction: phase sum (%0d, %0d), phi (%0d, %0d), %0d turned H and %0d weights written, errors %0d",
-             $signed(a_re), $signed(a_im), $signed(phi[31:16]), $signed(phi[15:0]), turned_writes, w_writes, errors);
-  endtask
-
-  // Rotation vectors: each run of 512 bins with its own phi, set in the
-  // phasor unit's registers as conj(phi) after a correction window, and one
-  // sweep a run
-  task automatic test_rotation();
-    for (int run = 0; run < 6; run++) begin
-      logic [31:0] phi;
-      phi = rotation_in[run * 512][63:32];
-      for (int bin = 0; bin < 512; bin++) begin
-        load_chest(bin, rotation_in[run * 512 + bin][31:0]);
-        expect_turned[bin] = rotation_out[run * 512 + bin];
-        if (rotation_in[run * 512 + bin][63:32] !== phi) fail("rotation run with two phasors");
-      end
-      // after the edge, so that the unit's own update of done does not win
+    logic [31:0] hs [512];
+    logic [31:0] n_taps;
+    for (int l = 0; l < 512; l++) expect_h[l] = $urandom;
+    a_writes = 0;
+    check_a = 1;
+    for (int k = 0; k < 129; k++) begin
       @(posedge gclk);
-      #1;
-      u_est.u_phasor.zero = 1'b0;
-      u_est.u_phasor.x = fde_pkg::CORDIC_BITS'($signed(phi[31:16])) <<< fde_pkg::CORDIC_GUARD;
-      u_est.u_phasor.y = -(fde_pkg::CORDIC_BITS'($signed(phi[15:0])) <<< fde_pkg::CORDIC_GUARD);
-      u_est.correcting = 1'b1;
-      turned_writes = 0;
-      check_turned = 1;
-      run_sweep();
-      check_turned = 0;
-      if (turned_writes != 512) fail($sformatf("run %0d: %0d turned H writes", run, turned_writes));
+      lag_write <= 1;
+      lag_addr <= (k == 0) ? 9'd0 : 9'(383 + k);
+      lag_data <= expect_h[(k == 0) ? 0 : 383 + k];
+      if (($urandom % 100) < gap_percent) begin
+        @(posedge gclk);
+        lag_write <= 0;
+      end
     end
     @(posedge gclk);
-    #1;
-    u_est.correcting = 1'b0;
-    $display("rotation: 6 runs of 512 bins, errors %0d", errors);
+    lag_write <= 0;
+    repeat (4) @(posedge gclk);
+    if (a_writes != 129) fail($sformatf("%0d lag writes", a_writes));
+
+    // N_new and the weights of one noise value of the weight vectors
+    n_taps = weight_in[0][63:32];
+    lag_done <= 1;
+    noise_new <= n_taps;
+    @(posedge gclk);
+    lag_done <= 0;
+    @(posedge gclk);
+    if (noise !== n_taps) fail($sformatf("noise %08x after the lag pass, expected %08x", noise, n_taps));
+    for (int i = 0; i < 512; i++) begin
+      int v;
+      v = i % 413;
+      while (weight_in[v][63:32] != n_taps) v = (v + 1) % 413;
+      tags[i] = bit_reverse(i);
+      hs[i] = weight_in[v][31:0];
+      expect_h[tags[i]] = hs[i];
+      expect_w[tags[i]] = weight_out[v];
+    end
+    sweep_noise <= noise;
+    a_writes = 0;
+    w_writes = 0;
+    @(posedge gclk);
+    sweep_start <= 1;
+    sweep_taps <= 1;
+    reversed = 1;
+    @(posedge gclk);
+    sweep_start <= 0;
+    sweep_taps <= 0;
+    fork
+      send(fde_pkg::PASS_TAPS, tags, hs);
+      wait_pulse(sweep_done, "sweep_done");
+    join
+    reversed = 0;
+    check_a = 0;
+    if (a_writes != 512 || w_writes != 512) fail($sformatf("taps pass: %0d H and %0d W writes", a_writes, w_writes));
+    $display("taps: 129 lag writes, %0d H and %0d weights written, errors %0d", a_writes, w_writes, errors);
   endtask
 
-  // equalizer: a restart window while the weight memory is still unwritten
+  // equalizer: a restart window's received pass reads no weight and writes no spectrum
   task automatic test_zero_window();
     logic [8:0] tags [512];
     logic [31:0] ys [512];
     for (int i = 0; i < 512; i++) tags[i] = bit_reverse(i);
     for (int i = 0; i < 512; i++) ys[i] = eq_in[i][63:32];
     e_writes = 0;
-    rx_zero <= 1;
+    rx_restart <= 1;
     zero_pass = 1;
     send(2, tags, ys);
     zero_pass = 0;
-    rx_zero <= 0;
-    if (e_writes != 512) fail($sformatf("%0d zero writes", e_writes));
+    rx_restart <= 0;
+    if (e_writes != 0) fail($sformatf("%0d spectrum writes in a restart window", e_writes));
     h_sample_cycle.delete();
+    sample_cycle.delete();
   endtask
 
   // equalizer: the vectors, then chips
@@ -516,9 +501,7 @@ module tb_spectral;
     void'($urandom(seed));
     vector_files = '{{units, "/estimator/in.hex"}, {units, "/estimator/out.hex"}, {units, "/estimator/sums.hex"},
                      {units, "/weights/in.hex"}, {units, "/weights/out.hex"}, {units, "/equalizer/in.hex"},
-                     {units, "/equalizer/out.hex"}, {chips, "/in.hex"}, {chips, "/out.hex"},
-                     {units, "/estimator/correct_in.hex"}, {units, "/estimator/correct_out.hex"},
-                     {units, "/estimator/correct_sums.hex"}, {units, "/rotation/in.hex"}, {units, "/rotation/out.hex"}};
+                     {units, "/equalizer/out.hex"}, {chips, "/in.hex"}, {chips, "/out.hex"}};
     foreach (vector_files[i]) begin
       int fd;
       fd = $fopen(vector_files[i], "r");
@@ -537,16 +520,11 @@ module tb_spectral;
     $readmemh({units, "/equalizer/out.hex"}, eq_out);
     $readmemh({chips, "/in.hex"}, chip_in);
     $readmemh({chips, "/out.hex"}, chip_out);
-    $readmemh({units, "/estimator/correct_in.hex"}, correct_in);
-    $readmemh({units, "/estimator/correct_out.hex"}, correct_out);
-    $readmemh({units, "/estimator/correct_sums.hex"}, correct_sums);
-    $readmemh({units, "/rotation/in.hex"}, rotation_in);
-    $readmemh({units, "/rotation/out.hex"}, rotation_out);
     repeat (3) @(posedge clk);
     #1 rst_n = 1;
     repeat (3) @(posedge gclk);
     if ($isunknown({rx_done, sweep_done, eqw_req, pilot_req, chest_a_req, chest_b_req, weight_req, sweep_b_req,
-                    eq_weight_req, noise}))
+                    eq_weight_req, noise, sweep_h_valid}))
       fail("unknown control output after reset");
     if ($value$plusargs("hazard=%d", which)) begin
       hazard(which);
@@ -556,12 +534,11 @@ module tb_spectral;
     test_estimator();
     test_zero_window();
     test_weights();
-    test_correction();
-    test_rotation();
+    test_taps();
     test_equalizer();
     $display("latency: FFT output to H write %0d, to E write %0d cycles", h_latency, e_latency);
-    $display("latency: last bin to rx_done %0d (%0d in a correction), sweep_start to sweep_done %0d cycles",
-             done_delay, correct_delay, sweep_length);
+    $display("latency: last bin to rx_done %0d, sweep_start to sweep_done %0d, taps bin to its weight %0d cycles",
+             done_delay, sweep_length, taps_latency);
     if (errors == 0) $display("PASS tb_spectral seed %0d", seed);
     else $error("FAIL tb_spectral: %0d errors", errors);
     $finish;
