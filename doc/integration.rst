@@ -320,7 +320,7 @@ group of chips takes code index 0. Start-up:
 #. Hold por_n low for at least 250 ns with every clock running, then release
    it.
 #. Read ``STATUS`` until ``core_run``, ``chip_run`` and ``sym_run`` are 1.
-#. Write ``EST_SHIFT``, ``NOISE_INIT``, ``SYM_SHIFT``, ``SEED``,
+#. Write ``EST_SHIFT``, ``SYM_SHIFT``, ``SEED``,
    ``CODE_ENABLE``, ``CODE_SEL`` and ``IRQ_ENABLE`` as the link needs.
 #. To start the code at index 0, let the front end deliver from a group
    boundary of its line. To start elsewhere, write the group's code index to
@@ -344,18 +344,47 @@ A retune:
 Windows after a restart
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The window that spans a chip restart is dropped and counted. After a chip
-restart the first complete window is a correction window whose symbols may be
-wrong, and the second is good. This holds when the front end comes back on
-the same carrier with any phase. After a retune to another carrier the paths
-change too, and the reference model finds the windows good again only 2 to
-10 windows after the restart (median 5). That case misses the requirement of
-good symbols within two blocks and is listed as open.
+The block forms a new channel estimate from one window whenever the old one
+can't be trusted: at every chip restart, after a skip and after a core reset.
+A retune to another carrier changes the multipath as well as the phase, so no
+correction of the old estimate would follow it. The window that forms the
+estimate is a restart window, and the window after it is a blank window.
 
-After a core reset (por_n, the core soft reset or BIST) the estimator starts
-again, and the symbols of the first processed window are zeros. The channel
-estimate then needs a few windows to settle (see the specification, section
-Symbol quality).
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Restart window
+     - Blank window
+     - First good window
+   * - a chip restart (retune, clk_chip stop, chip soft reset)
+     - the window that spans the restart, not delivered, counted in
+       ``WINDOWS_DROPPED``
+     - zeros, counted in ``WINDOWS_DONE``
+     - the next one, the second complete window after the restart
+   * - a skip
+     - the first window after the skipped ones, zeros
+     - zeros
+     - the next one
+   * - por_n, the core soft reset or BIST
+     - the first window processed, zeros (not delivered when its group spans
+       the chip domain's own start)
+     - zeros
+     - the next one
+
+Every symbol of a zero window is delivered with its part values 0, so the
+decoder sees the usual number of symbols a window and can treat a zero
+symbol as an erasure. The same holds for a retune to the same carrier and to
+another carrier. The reference model finds every window after the blank
+window good on all 24 random four-path channels of its study, with at worst
+1.19% wrong hard decisions there at the workload's load.
+
+The estimate needs two more FFT passes in the restart window (a lag pass and
+a taps pass), but the restart and blank windows each take less time than an
+ordinary window, so a restart costs no throughput. No register was added.
+``NOISE_INIT`` (0x018), which set the noise power after a core reset up to
+release 1.0, is retired: it reads 0 and ignores writes, since the restart
+window now measures the noise itself. The ID register reads 0x4644_0110.
 
 Test
 ----

@@ -285,23 +285,29 @@ the thresholds on random channels.
 
 A window with continuity 0 is a partial restart window also where it would
 have been the blank window, and a skip can likewise follow a restart window.
-The later restart window then forms the estimate. The earlier one is
-abandoned: its passes that have not started are cancelled, and the later
-window's received pass waits for none of them. Its ``Z`` writes come after
-the earlier window's last lag write, since they start 545 cycles after its
-received pass, which can start only once the lag pass has taken its last
-input.
+The later restart window then forms the estimate and the earlier one is
+abandoned. The later received pass can start once the earlier window's lag
+pass has taken its last input, and its ``Z`` writes then come after the
+earlier window's last lag write, since they start 545 cycles after that
+received pass. The earlier window's taps pass is cancelled if it has not
+started by then. If it has, the later received pass waits for its weight
+sweep, because both write the channel-estimate memory. That wait is at most
+about 1,060 cycles and happens only when the later window became ready
+during the taps pass, that is when the line and not the core sets the pace.
 
 The pilot spectrum must match the window that uses it. The scheduler keeps,
 with the window number of the pilot memory, the code index and the
 continuity that its pilot pass used, and runs the pilot pass again when the
-window's descriptor differs at the start of its received pass. That happens
+window's descriptor differs at the start of its received pass. The jump
+unit's code state is likewise kept with the code index that it was made for,
+and a pilot pass starts only from a state made for the index that the
+window's descriptor holds at that moment. That happens
 when a retune rewinds a group whose pilot pass had already run, for example
 a retune early in group 0 after por_n, or after BIST, or a retune during the
 group of the next window in the steady state.
 
 A restart window is in progress for the stop handshake until its weight
-sweep is done, as any window is until its last symbol is written. A partial
+sweep is done, or until a later restart window abandons it, as any window is until its last symbol is written. A partial
 restart window counts in ``WINDOWS_DROPPED`` and not in ``WINDOWS_DONE``. A
 full restart window and a blank window count in ``WINDOWS_DONE`` once their
 zero symbols are written.
@@ -591,13 +597,19 @@ after that pass's last input. A pilot pass started at any other time in that
 span could hold the lag or the taps pass back by up to 512 cycles and take
 the restart or the blank window past 2,000 cycles, as it did after a core
 stop (2,007 cycles) before this rule. The pilot pass of a partial restart
-window is not held back, since that window abandons the earlier estimate.
+window that follows the restart window at once is not held back, since that
+window abandons the earlier estimate.
 
 A blank window has no pass. It is taken once it is ready and the restart
-window's lag pass has taken its last input, and the next window's pilot pass
-is then the one after the blank window. The scheduler records which window
+window's lag pass has taken its last input. From the restart window's
+received pass on, the jump unit and the pilot pass serve the window after
+the blank window. Its jump starts as soon as its group has started and can
+take up to about 511 cycles, so its pilot pass often misses the slot behind
+the received pass and takes the one behind the lag pass (about 1,572 to
+2,083), well before that window's received pass at about 3,170. The scheduler records which window
 the pilot memory holds. After a skip or a chip restart the resumed window's
-pilot pass runs first, which costs 512 cycles.
+pilot pass runs first, which costs the jump (up to about 511 cycles) and
+512 cycles of FFT input.
 
 
 
@@ -606,7 +618,8 @@ All processing fed by the FFT, and the FFT itself, advances on one enable
 while a received-pass sample is at the equalizer's write stage and the
 despreader has not made its last read of the last window that wrote the
 equalized-spectrum memory. Restart and blank windows write none, so after
-them that is the last window equalized before them. The
+them that is the last window equalized before them, and a restart window's
+received pass is never held by the enable. The
 equalized-spectrum memory then never sees two accesses in one cycle, which
 the arbiter asserts.
 
@@ -773,6 +786,13 @@ after the last edge). The monitor sees a returning clock 3 to 4 clk_axi
 cycles after its first edge, and the domain leaves reset two of its own
 edges later: at the 3rd or 4th clk_chip edge, or the 5th or 6th clk_sym
 edge, after the clock returns.
+
+A gap in clk_chip of about 8 to 11 clk_axi cycles may or may not reset the
+chip domain, and one of 12 or more (200 ns) always does. A front end that
+retunes must therefore stop clk_chip for at least 200 ns, or give a chip soft
+reset, before it resumes on a group boundary. The chip-restart bit of
+``IRQ_STATUS`` stays set until software clears it, so a restart is seen even
+when ``STATUS.chip_run`` was low too briefly to be read.
 
 The chip soft reset and BIST reach the chip domain through a two-stage
 synchronizer on clk_chip, so its reset asserts just after a clk_chip edge and

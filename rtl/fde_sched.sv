@@ -320,14 +320,15 @@ module fde_sched (
   assign jump_ready = jump_target_ok && !jump_issued && !jump_busy;
   assign feed_free = !feed_busy || feed_last;
 
-  // While a restart estimate runs, a pilot pass for an ordinary window goes
-  // only directly behind the estimate's own pass, whose input it then
-  // follows. Started later, it would hold the lag or taps pass back by up to
-  // 512 cycles, and the restart window's interval past 2,000.
+  // While a restart estimate runs, a pilot pass goes only directly behind
+  // the estimate's own pass, whose input it then follows. Started later, it
+  // would hold the lag or taps pass back by up to 512 cycles, and the restart
+  // window's interval past 2,000. A partial restart window that follows the
+  // restart window at once is exempt, since it abandons that estimate.
   logic [2:0] feed_pass;
   logic pilot_slot;
 
-  assign pilot_slot = (estimate == ESTIMATE_IDLE) || !target_continuous
+  assign pilot_slot = (estimate == ESTIMATE_IDLE) || (!target_continuous && !target_next)
                    || (feed_busy && feed_last && ((feed_pass == fde_pkg::PASS_RX) || (feed_pass == fde_pkg::PASS_LAG)
                                                   || (feed_pass == fde_pkg::PASS_TAPS)));
 
