@@ -211,9 +211,14 @@ module tb_sched;
     address = word(22, 2);
     cycles(20);
     expect_eq("blank window waits for the lag pass's last input", u_dut.window, 21);
-    expect_eq("pilot pass for the window after the blank window", last_pilot_window, 22 % 8);
+    expect_eq("no pilot pass while the lag pass runs", last_pilot_window, 20 % 8);
+
+    // the pilot pass goes directly behind the lag pass's last input
+    feed_busy = 1;
     pulse(feed_last);
+    feed_busy = 0;
     cycles(2);
+    expect_eq("pilot pass for the window after the blank window", last_pilot_window, 22 % 8);
     expect_eq("blank window taken", u_dut.window, 22);
     expect_eq("zero symbols of the blank window", zero_jobs, 2);
     expect_eq("receives for the blank window", receives, 1);
