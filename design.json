@@ -103,7 +103,8 @@
       "+test=bist",
       "+test=echo",
       "+test=review +seed=3",
-      "+test=scan_mode"
+      "+test=scan_mode",
+      "+test=restart_pilot +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

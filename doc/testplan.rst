@@ -76,9 +76,9 @@ values from a case folder under ``tests/cases/``.
      - three data codes, so that windows are good from the third after a core
        reset
 
-Each case's README gives its first good window after a core reset: 7 for
-workload, 10 for echo, 3 for restart. Before it a restarted channel estimate is
-too poor for the quality rule. The testbench reads the figure from the
+Each case's README gives its first good window after a core reset, window 2
+for every case. Before it the windows deliver nothing or zeros (see
+`Judging windows`_). The testbench reads the figure from the
 README's table when the run starts (``+first_good=N`` overrides it for
 diagnosis), so a change of the estimator's start-up needs no change of the
 testbench. Every case enables all ``NUM_CODES`` correlators,
@@ -105,12 +105,18 @@ At the end of the run every window of the line is accounted for:
 
 * a window whose 512 chips came in one chip-domain run must be delivered good,
   exactly once and in order;
-* a window spanning a chip restart must not be delivered, and the first window
-  after it must be good, since a chip restart keeps the channel estimate. The
-  stop/restart run holds the requirement instead (good symbols within two
-  windows of each restart): there the first complete window after a chip
-  restart must be delivered exactly once but may be bad, and the second and
-  every later one must be good;
+* a window whose group is the first of a chip-domain run, after por_n or any
+  chip restart, is a partial restart window and must deliver nothing. The
+  window after it is blank and must deliver exactly one window of zeros, and
+  the one after that must be good, which is the requirement of good symbols
+  within two windows of each restart;
+* a window of zeros (every part 0, in a window's order of codes, with
+  ``sym_first``) is exempt from the quality rule, and is allowed only for a
+  blank window, for the full restart window and the blank window after a core
+  reset (the first window processed after it and the next), and after a stop
+  that skips windows for two windows in a row starting at the window whose
+  group completed second to last or last before the release. A window of
+  zeros anywhere else fails, and so does one that the testbench cannot place;
 * a window may be missing or bad only where a disturbance excuses it: a core
   reset, por_n or BIST excuses the windows it cuts and the windows before the
   case's first good window after it, a symbol-clock stop or symbol reset the
@@ -120,8 +126,11 @@ At the end of the run every window of the line is accounted for:
 * a window cut short cannot be placed, so it needs such an excuse like any
   other unplaced window, and every symbol must follow a ``sym_first``;
 * after every disturbance the run lasts until the first window that is not
-  excused has been judged;
+  excused and not allowed zeros has been judged;
 * a window not delivered 6,000 core cycles after its last chip is lost.
+
+The runs with stops and resets also time every window at the ports (see
+`Window timing`_).
 
 Runs
 ----
@@ -137,7 +146,8 @@ Runs
      - line rate from por_n, registers from the case, every symbol equal to
        the model; three core stops of 2,600 to 3,000 cycles from a caught-up
        core; counters read in a stop (WINDOWS_DONE equal to the windows
-       delivered, one dropped, none skipped or discarded); the two figures
+       delivered, the blank window after por_n included, one dropped, none
+       skipped or discarded); the two figures, over windows of data
      - DR-01, DR-02, DR-13, DR-14
      - Function; Edges and budgets (block rate and latency)
    * - ``+test=stop_restart +seed=1``, ``+seed=2`` (and ``make stop-restart
@@ -155,8 +165,10 @@ Runs
        chip restart and every later one good, nothing lost or repeated (the
        counters must account for every window and symbol), no unknown
        control output, the clock's seen and run bits of ``STATUS`` read 0
-       while it is stopped. The run prints its timeline.
-     - DR-05, DR-06, DR-07, DR-08, R2-4
+       while it is stopped. The counters at the end must equal those that the
+       descriptors the front end drove give (see `Counters`_). Window timing.
+       The run prints its timeline.
+     - DR-05, DR-06, DR-07, DR-08, R2-4, R6-3, R6-9
      - Clocks and modes; stop/restart test
    * - ``+test=resets``
      - in mid-traffic: the AXI soft reset during a core stop (B response,
@@ -167,8 +179,9 @@ Runs
        falls, then the held stop_req is taken again); the chip soft reset
        with chips offered in every cycle across its end, then with chips
        offered only inside it; por_n for 300 ns with a read from the first
-       cycle after it; window accounting
-     - DR-06, DR-07, DR-09
+       cycle after it; window accounting with the full restart and blank
+       windows after each core reset; window timing
+     - DR-06, DR-07, DR-09, R6-3
      - Resets
    * - ``+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+7``
      - from a random start, por_n for exactly 250 ns and a read in the first
@@ -205,25 +218,27 @@ Runs
        cycles in a window (at least 32 symbols back to back after each);
        every symbol equal to the model; counters as in the workload; then a
        retune in a core stop at three places around two buffered windows,
-       judged by hard decisions, and the last retune's correction window with
-       the next window waiting behind it, at most 2,000 cycles between their
-       received passes (see `Directed cases`_)
-     - DR-14, R2-6, R5-2
+       judged by hard decisions; window timing
+     - DR-14, R2-6
      - Function (symbol FIFO); Clocks and modes
    * - ``+test=bist``
      - BIST entered after the first window, with chips still arriving on a
        running clk_chip and ``CODE_PHASE`` written before BIST starts, since
        it must stay static while the chip domain is held: STATUS.chip_run
        low; every weight equal to the specification's sweep of the
-       channel-estimate memory and ``NOISE``, with ``NOISE_INIT`` set for
-       that window as described below; every word of every macro written and
+       channel-estimate memory and ``NOISE``; every word of every macro written and
        read back one a cycle, twice with inverted patterns, data exactly four
        edges after the request and held until the next read; 200 clk_scan
        cycles in test mode between two por_n pulses with ``bist_en`` high,
        after which every word reads back unchanged; traffic afterwards, good
        from the case's first good window after the core reset that BIST
-       implies
-     - DR-11
+       implies; then a restart window right behind a window whose symbols
+       the decoder holds back, with the FIFO full from about 2,150 to 6,500
+       cycles after that window's received pass, which leaves its chips in
+       the equalized-spectrum memory while the window after the blank window
+       reaches its first equalizer write, the arbiter's assertions live (see
+       `Restart behind a held window (R6-4)`_)
+     - DR-11, R6-4
      - Function (BIST)
    * - ``+test=echo``
      - echoes at 127 and 128 chips with another seed and a code set out of
@@ -245,6 +260,18 @@ Runs
        only after clk_scan's rising edge
      -
      - Clocks and modes (test mode)
+   * - ``+test=restart_pilot +seed=5``
+     - on the workload case, each retune turning the line by a phase from the
+       seed: a retune at chip 200 of group 0 after por_n; a retune late in
+       the group of the next window, after its pilot pass; a retune at a
+       group boundary with a stop asked for in the restart window's taps pass;
+       two retunes one group apart, both restart windows waiting when a core
+       stop ends; a retune in a core stop with the blank window and the one
+       after it waiting; good symbols from the second window after every
+       restart; counters at the end; window timing (see `Directed cases`_)
+     - R6-1, R6-2, R6-3, R6-8, R6-9
+     - Function (restart estimate); Edges and budgets (block rate and
+       latency)
 
 Three checks look at SRAM words through BIST. In ``bist`` the testbench
 computes each bin's weight from its channel-estimate word and ``NOISE``, as
@@ -261,8 +288,9 @@ because a selected macro leaves its own port at once while the core stops a
 few cycles later.
 
 Each run has a watchdog of 1 ms of simulated time, and every handshake the
-testbench waits on has its own limit. The eleven runs take 9 to 10 s
-together in sign-off's two-state simulator.
+testbench waits on has its own limit. The twelve runs take 10 to 16 s
+together in sign-off's two-state simulator, depending on the machine's load,
+``restart_pilot`` 1 to 1.6 s of it.
 
 A few plusargs exist for diagnosis only and are never in ``design.json``:
 ``+phase_zero`` keeps every retune of the stop/restart run at phase 0,
@@ -308,11 +336,86 @@ run, where windows wait in the chip buffer. From outside, the start of a
 received pass is its window's first symbol less a fixed delay. That delay is
 taken as the shortest time from last chip to first symbol at line rate, when
 a pass starts as soon as its window is complete. A pair of successive windows
-counts when both passes started after the stop's release and before the next
-stop, and the second window's last chip came at least 20 cycles before its
-pass started, so that its start was paced by the core and not by the line.
-The figure is the mean spacing of the counted pairs, and the run fails with
-fewer than two.
+of data counts when both passes started after the stop's release and before
+the next stop, and the second window's last chip came at least 20 cycles
+before its pass started, so that its start was paced by the core and not by
+the line. The figure is the mean spacing of the counted pairs, and the run
+fails with fewer than two. Both figures leave out the blank window after
+por_n, whose zeros leave at another point of the schedule.
+
+Four figures cover the restart windows and the windows after them, each the
+worst over the run and printed by every run that judges windows, or replaced
+by a line saying why it was not measured. They are measured as in `Window
+timing`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Windows
+     - Measure
+   * - ``restart_block_cycles``
+     - full and partial restart windows
+     - interval to the next window taken, counted when that window waited
+   * - ``restart_latency_cycles``
+     - full restart windows (a partial one delivers nothing)
+     - last chip to last zero, once the core has caught up
+   * - ``after_restart_block_cycles``
+     - blank windows
+     - interval to the next window taken, counted when that window waited
+   * - ``after_restart_latency_cycles``
+     - blank windows
+     - last chip to last zero, once the core has caught up
+
+Window timing
+-------------
+
+Every run that judges windows also times them at the ports, against one
+block every 2,000 core cycles and 2,800 cycles from a window's last chip to
+its last symbol. A failing window or span is reported as a ``BENCH FAIL``
+line with its windows and cycles.
+
+The start of a window of data is its first symbol less the shortest delay
+from last chip to first symbol over the run, as for ``block_cycles``. Zeros
+leave as soon as the despreader has finished the window before, so a window
+of zeros is timed by the shortest delay of a blank window, which the blank
+window after por_n gives at line rate (about 70 cycles against about 2,170).
+A window of zeros is timed only where the window before had left the port 20
+cycles earlier. A partial restart window shows nothing at the ports, so the
+span from the last window timed before it to the next one timed after it holds
+one interval for each window taken in it, and each of them is credited with
+the span divided by their number. A span counts when its last window waited
+(complete at least 20 cycles before its start) and no core stop, reset,
+symbol-clock stop or decoder hold lies inside it, and it must not exceed
+2,000 cycles for each window. In ``restart_pilot`` one stop release also
+opens a span: the two restart windows that wait there had their pilot passes
+made before ``stop_ack``, so their received passes follow the release.
+
+Two lower bounds follow from the order of passes, the pass length (512) and
+the FFT's latency (529). A waiting blank window is taken at least 1,553
+cycles after its full restart window's received pass starts, since the lag
+pass follows that pass's last bin. The window after a waiting blank window
+starts at least 1,570 cycles after the blank window was taken, since it waits
+for the sweep of the taps pass, which follows the last lag out of the FFT.
+
+Latency is judged for every delivered window once the core has caught up
+after each disturbance. A window whose group or processing overlaps a
+disturbance starts the catch-up, and the first later window that did not
+wait ends it. Windows buffered behind a stop therefore count for the
+interval and not for the latency.
+
+Counters
+--------
+
+``stop_restart`` and ``restart_pilot`` end with a core stop in which they
+read ``WINDOWS_DONE``, ``WINDOWS_DROPPED`` and ``WINDOWS_SKIPPED``. The stop
+finishes every window ready before ``stop_ack``, that is every window up to
+the last complete group of the line. From the chip-domain runs that the front
+end drove, every window whose two groups came in one run counts in
+``WINDOWS_DONE`` (a blank window included), every window whose group was the
+first of a run in ``WINDOWS_DROPPED``, and nothing is skipped. Where a group
+completed less than 60 cycles before ``stop_ack``, the counts without its
+window are accepted too.
 
 Stop/restart run
 ----------------
@@ -382,14 +485,14 @@ retune and seed 2 a falling one for the second.
 
 100 cycles after the last chip of
 the second complete window after the second retune, the run asks for a core
-stop, which lets the core finish that window, reads the counters 300 cycles
-after ``stop_ack`` while its symbols leave, releases the stop and ends. A
-stop asked for later would also wait for the next window, which completes one
-group later. ``WINDOWS_DROPPED`` must read 3 (the first group
-after por_n and one a retune), ``WINDOWS_SKIPPED`` 0, and ``WINDOWS_DONE``
-times the window's 48 symbols must equal the symbols delivered plus
-``SYMBOLS_DISCARDED``, up to the 34 that each symbol-domain restart may take
-from the FIFO and port. The log holds a timeline with every event's cycle
+stop, which lets the core finish that window, checks the counters against the
+line's windows (see `Counters`_), reads them again 300 cycles after
+``stop_ack`` while its symbols leave, releases the stop and ends. A stop
+asked for later would also wait for the next window, which completes one
+group later. ``WINDOWS_DROPPED`` must read 3 (the first group after por_n and
+one a retune), ``WINDOWS_SKIPPED`` 0, and ``WINDOWS_DONE`` times the window's
+48 symbols must equal the symbols delivered plus ``SYMBOLS_DISCARDED``, up to
+the 34 that each symbol-domain restart may take from the FIFO and port. The log holds a timeline with every event's cycle
 and a line for each window of the line with its verdict. For each chip
 restart it then prints one line for every complete window after it, up to
 the next restart or the end of the run, numbered from the first complete
@@ -398,11 +501,12 @@ example::
 
    restart 1 (another carrier) window +2 (window 11): 28 of 84 wrong (33.3%), bad
 
-With the workload's first good window of 7 the retunes cut groups 8 and 12,
-the last judged window is 15, and the whole run, counters included, ends at
-cycle 47,874 with both seeds. The run fails if it ends at 50,000 cycles or
-later. With a first good window of 10 the plan could not fit 50,000 cycles
-(the test would end at cycle 56,541).
+With the workload's first good window of 2 the retunes cut groups 4 and 9
+with seed 1 and groups 3 and 9 with seed 2, the last judged window is 12, and
+the whole run, counters included, ends at cycle 39,462 with both seeds. The
+run fails if it ends at 50,000 cycles or later. With a first good window of
+7, as in release 1.0, the retunes cut groups 8 and 12 and the run ended at
+cycle 47,874.
 
 Directed cases
 --------------
@@ -520,42 +624,171 @@ show exactly one more dropped window and no skipped one.
 The core processed every window that came in one chip-domain run, dropped
 only the one spanning the retune and never delivered it.
 
-Correction window with the next window waiting (R5-2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Restart estimate (R6-1, R6-2, R6-9)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The requirement of one block per 2,000 core cycles must also hold when the
-window that waits is the one after a correction window. The backpressure run checks it after its last
-retune case, whose correction window is line window 24. The core is asked to
-stop 800 cycles before that window is complete and released 1,500 cycles after its
-last chip. Window 25 is then complete about 1,300 cycles after the correction
-window's received pass started, before that window's weight sweep can end, so
-the start of window 25 is paced by the core.
-
-The start of each received pass is taken at the port as in the workload run's
-``block_cycles``: the window's first symbol less the shortest delay from last
-chip to first symbol at line rate, measured at the start of the same run. The
-two windows must come out in order after the release, window 25's last chip
-must come at least 20 cycles before its pass started, and the two starts must
-be at most 2,000 cycles apart. The run prints the spacing as ``FIGURE
-correction_block_cycles``.
+``restart_pilot`` runs on the workload case and turns the line by a phase
+drawn from the seed at every retune, so each restart needs a new estimate.
+After each retune the front end resumes at the next group it can reach, that
+group's window is a partial restart window and the next one blank, and the
+window after that must be good.
 
 .. list-table::
    :header-rows: 1
 
-   * - RTL
-     - Received passes of windows 24 and 25
-     - Spacing
-   * - rotation pass ahead of the sweep (commit 606ce48)
-     - cycles 72,010 and 74,135
-     - 2,125, fails
-   * - turn inside the sweep (commit b90b556)
-     - 1,755 apart
-     - 1,755, passes
+   * - Case
+     - Drive
+     - Check
+   * - retune in group 0 (R6-1)
+     - chip clock stopped at chip 200 of group 0, after the pilot pass of
+       window 0 was made with code index 0; the line resumes at group 1
+     - window 3 good, so the pilot pass was made again with the code index
+       of group 1
+   * - retune after the next window's pilot pass (R6-1)
+     - chip clock stopped at tick 225 to 290 of group 4, after the pilot pass
+       of window 4 (about 1,574 cycles into the group); resumes at group 5
+     - window 7 good
+   * - stop in a taps pass (R6-9)
+     - the front end presents the last chip of group 7, no chip after it, and
+       stops its clock at tick 4 of group 8, so the restart window 9 has its
+       pilot pass made with its own code index and starts as soon as it is
+       complete; a stop asked for 2,365 cycles after its last chip, in the
+       middle of its taps pass (about 2,110 to 2,621), held 1,000 cycles
+     - ``stop_ack`` not before 2,640 cycles after window 9's last chip, when
+       the taps pass's output starts; the zeros of blank window 10, ready
+       2,812 cycles after window 9 and so before the sweep ends (about
+       3,170), at the port within 40 cycles of ``stop_ack``; window 11 good
+   * - two restarts one group apart (R6-2)
+     - a retune at the boundary of group 12, a stop asked for 200 ticks into
+       group 13 so that restart window 13 has its pilot pass made before
+       ``stop_ack``, a second retune at tick 4 to 20 of group 14, which
+       rewinds that group and resumes at group 15; released 100 to 250
+       cycles after window 15 is complete, both restart windows waiting
+     - from the release to blank window 16 at most 4,000 cycles for the two
+       restart windows; window 17 good
+   * - restart with windows waiting (R6-8)
+     - a core stop about 400 cycles into group 18, a retune at once, the line
+       resumes at group 19 or 20; released 2,400 to 2,700 cycles after that
+       restart window is complete, before the next group is, so that it
+       keeps d = 1 through its pilot pass
+     - the blank window and the one after it waiting, their intervals at most
+       2,000 cycles and the second at least 1,570 (see `Window timing`_);
+       the window after the blank window good
+   * - counters (R6-3, R6-9)
+     - a core stop 100 cycles into the second group after the last blank
+       window
+     - counters as the line's windows give them (see `Counters`_)
 
-The check was seen to fail with the rotation pass ahead of the weight sweep,
-where a copy of the testbench outside the repository also showed the
-scheduler starting the two passes 2,124 cycles apart. With the turn inside the
-sweep the spacing is 1,755 cycles, the same as the workload's ``block_cycles``.
+The boundary retune lets the clock run four ticks without chips after the
+last chip of the complete group, and no retune of the run stops the clock
+less than four ticks after a group boundary. The specification does not say
+when an accepted chip reaches the buffer, and on the release 1.1 RTL as it
+stood while this run was written, a clock stopped right after the last chip
+of a group lost that group's window.
+
+Restart behind a held window (R6-4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of the BIST run, once traffic has resumed after BIST, the core is
+stopped about 1,600 cycles into the group of window P, the next window of
+data, and the chip clock stops at tick 0 to 60 of the next group, so that the
+line resumes two groups after P. The stop is released 300 cycles after that
+restart window R is complete, with P and R both waiting. From P's fourth
+symbol at the port the decoder holds ``sym_ready`` low until 6,500 cycles
+after the release. The FIFO fills, P's despreading stops with its chips in
+the equalized-spectrum memory, and the window after the blank window reaches
+its first equalizer write (at about 5,900 cycles after the release) while P's
+chips are still there. The check fails unless P is still open at the port
+when the hold ends. The arbiter's assertions must stay silent, P and the
+window after the blank window must be good, and the blank window must deliver
+its zeros after P. The line then stops at the next group boundary, and the run ends when the
+window after the blank window is out. This case was first written at the end
+of the backpressure run, but with the retune cases waiting for each restart
+window's sweep that run uses up the workload case's 31 groups, and sign-off
+takes at most 12 runs, so it ends the BIST run on the restart case instead.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new check was seen to fail once. Some fail on the release 1.0 RTL
+(``rtl/`` of commit 88d2dc2), which knows no blank window, and the others on
+one-off copies of the testbench outside the repository, run against the
+release 1.1 RTL as it stood while this run was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Seen
+   * - blank window delivers data
+     - release 1.0 RTL, every run with a chip restart
+     - ``blank window 16 delivered data instead of zeros`` (resets)
+   * - zeros only where allowed
+     - a decoder copy that zeroes the window after two windows of zeros
+     - ``window 11 delivered as zeros`` (registers)
+   * - zeros after a skip two in a row
+     - the same decoder copy
+     - ``after the skip released in group 19, 3 of windows 17 to 19
+       delivered zeros``
+   * - blank window not delivered
+     - a decoder copy that drops the second window of zeros
+     - ``1 blank windows between windows 3 and 7 were not delivered``
+   * - zeros that cannot be placed
+     - a decoder copy that drops one symbol of the second window of zeros
+     - ``a window of zeros from cycle 19960 with 20 symbols that the bench
+       cannot place``
+   * - counters
+     - a testbench copy whose second retune of the two restarts stops the
+       clock right after the last chip of group 13, ``+seed=3``
+     - ``WINDOWS_DROPPED reads 5, the line's windows up to 23 give 6``
+   * - interval at most 2,000 a window
+     - a testbench copy holding ``sym_ready`` low for 2,000 cycles at the
+       first symbol of the window after a waiting blank window
+     - ``windows taken from window 21 to window 22: 2738 cycles``
+   * - latency at most 2,800
+     - the same copy, also holding ``sym_ready`` low for 1,500 cycles in
+       window 3
+     - ``window 3: 3839 cycles from its last chip to its last symbol``
+   * - blank window not before the lag pass's end
+     - a testbench copy with the bound raised to 1,600
+     - ``blank window 15 taken 1575 cycles after restart window 14``
+       (registers)
+   * - window after the blank window not before the sweep
+     - an earlier state of the release 1.1 RTL, in ``restart_pilot``,
+       ``registers`` and ``review``
+     - ``window 21 started 1060 cycles after blank window 20 was taken``
+   * - stop in a taps pass
+     - release 1.0 RTL
+     - ``stop_ack 2372 cycles after the last chip of restart window 9``, and
+       blank window 10 not finished before it
+   * - window held at the port
+     - a testbench copy that never lowers ``sym_ready``
+     - ``window 25 was not held at the port``
+
+Release 1.0 RTL
+~~~~~~~~~~~~~~~
+
+The testbench of release 1.1 fails on the release 1.0 RTL in every run but
+``bist`` and ``scan_mode``, as it should, since that RTL keeps the estimate
+through a restart and knows no blank window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Failures
+   * - workload, backpressure, echo
+     - symbols differ from the model's from symbol 48 (window 2), since the
+       cases now hold the symbols of the restart estimate
+   * - stop_restart, resets, registers, reset_sweep, review
+     - window 2 after por_n bad (16 of 84 or 72 decisions wrong), and later
+       windows after restarts bad
+   * - stop_restart (seed 2), resets, backpressure, review, restart_pilot
+     - blank windows deliver data
+   * - restart_pilot
+     - ``stop_ack`` 2,372 cycles after the last chip of restart window 9,
+       with blank window 10 not yet finished
 
 Crossing assertions
 -------------------

@@ -326,15 +326,29 @@ module fde_tb;
   longint unsigned event_end [128];
   string event_name [128];
 
-  // first complete window after a chip restart: may be bad, but must be delivered
-  int correction_count;
-  int correction_group [16];
   bit timeline;
+
+  // Spans in which the core was stopped, reset or held by the decoder. Windows are timed
+  // only once the core has caught up after each of them.
+  int disturbance_count;
+  longint unsigned disturbance_from [128];
+  longint unsigned disturbance_to [128];
+  longint unsigned stop_ack_cycle;
+  longint release_group;
+
+  // first of the two windows allowed to deliver zeros after each skip
+  int zero_count;
+  int zero_window [16];
+
+  // Stop releases after which the resumed window's pilot pass was already made, so that
+  // the windows taken from the release on are timed from it
+  int anchor_count;
+  longint unsigned anchor_cycle [16];
 
   // chip restarts of the stop/restart run, by the line group at which the line resumes
   int restart_count;
-  longint restart_group [4];
-  bit restart_new_carrier [4];
+  longint restart_group [8];
+  bit restart_new_carrier [8];
 
   initial begin
     por_n = 0;
@@ -347,10 +361,16 @@ module fde_tb;
     excuse_count = 0;
     next_count = 0;
     event_count = 0;
-    correction_count = 0;
     timeline = 0;
+    disturbance_count = 0;
+    stop_ack_cycle = 0;
+    release_group = 0;
+    zero_count = 0;
+    for (int k = 0; k < 16; k++)
+      zero_window[k] = -1;
+    anchor_count = 0;
     restart_count = 0;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 8; k++) begin
       restart_group[k] = 0;
       restart_new_carrier[k] = 0;
     end
@@ -581,16 +601,7 @@ module fde_tb;
     if (u_line.ticks_to_group(group) < 2)
       fail($sformatf("%s: chip_run came after group %0d had started", what, group));
     u_line.resume_at_group(group);
-    mark_blank(group + 1);
     add_event(core_cycle, what);
-  endtask
-
-  // The window after a restart window is blank: it is delivered as zeros and not judged
-  task automatic mark_blank(input longint group);
-    if (correction_count < 16) begin
-      correction_group[correction_count] = int'(group);
-      correction_count++;
-    end
   endtask
 
   // Retune: the chip clock stops for some ticks. With align, the stop is placed so that
@@ -639,6 +650,7 @@ module fde_tb;
       excuse_bad[excuse_count] = bad;
       excuse_count++;
     end
+    disturb(from_cycle, to_cycle);
   endtask
 
   // after a core reset the estimator restarts, and windows are good from the case's
@@ -659,6 +671,51 @@ module fde_tb;
       event_end[event_count] = end_cycle;
       event_name[event_count] = name;
       event_count++;
+    end
+  endtask
+
+  task automatic disturb(input longint unsigned from_cycle, input longint unsigned to_cycle);
+    if (disturbance_count < 128) begin
+      disturbance_from[disturbance_count] = from_cycle;
+      disturbance_to[disturbance_count] = to_cycle;
+      disturbance_count++;
+    end
+  endtask
+
+  // After a stop that skips windows the first window processed is a full restart window and
+  // the next one blank. It is the window with d = 2 if its received pass can start before the
+  // writer reaches word 60 of the group being filled, after the resumed window's pilot pass
+  // (512 cycles), else the window with d = 1. Zeros are allowed from the first on, and
+  // check_skip_zeros holds them to two windows in a row.
+  task automatic allow_zeros_after_skip();
+    if (zero_count < 16) begin
+      zero_window[zero_count] = int'(release_group) - 2;
+      zero_count++;
+    end
+  endtask
+
+  task automatic check_skip_zeros();
+    for (int k = 0; k < zero_count; k++) begin
+      int first;
+      int count;
+      first = -1;
+      count = 0;
+      for (int g = zero_window[k]; g <= zero_window[k] + 2; g++)
+        if (g > 0 && zero_burst(g)) begin
+          if (first < 0)
+            first = g;
+          count++;
+        end
+      if (count > 2 || (count == 2 && !zero_burst(first + 1)))
+        fail($sformatf("after the skip released in group %0d, %0d of windows %0d to %0d delivered zeros, not two in a row",
+                       zero_window[k] + 2, count, zero_window[k], zero_window[k] + 2));
+    end
+  endtask
+
+  task automatic add_anchor(input longint unsigned cycle);
+    if (anchor_count < 16) begin
+      anchor_cycle[anchor_count] = cycle;
+      anchor_count++;
     end
   endtask
 
@@ -683,6 +740,8 @@ module fde_tb;
     axi_drive_point();
     stop_req = 0;
     release_cycle = core_cycle;
+    release_group = u_line.group_now();
+    disturb(ack_cycle, release_cycle);
     waited = 0;
     do begin
       @(posedge axi_sample);
@@ -751,11 +810,38 @@ module fde_tb;
     return 0;
   endfunction
 
-  function automatic bit correction(input int group);
-    for (int k = 0; k < correction_count; k++)
-      if (group == correction_group[k])
+  // A window whose group is the first of a chip-domain run spans the restart: a partial
+  // restart window, which delivers nothing and counts in WINDOWS_DROPPED
+  function automatic bit partial_restart(input int group);
+    if (group < 0 || u_line.group_run[group] < 0)
+      return 0;
+    return group == 0 || u_line.group_run[group - 1] != u_line.group_run[group];
+  endfunction
+
+  // the window processed after a partial restart window is blank and delivers zeros
+  function automatic bit blank_window(input int group);
+    return processable(group) && partial_restart(group - 1);
+  endfunction
+
+  // After a core reset or a skip the first window processed is a full restart window and the
+  // next one blank, and both deliver zeros
+  function automatic bit zero_allowed(input int group);
+    if (blank_window(group))
+      return 1;
+    for (int k = 0; k < zero_count; k++)
+      if (group >= zero_window[k] && group <= zero_window[k] + 2)
         return 1;
+    for (int k = 0; k < next_count; k++) begin
+      int first;
+      first = first_window_after(next_after[k]);
+      if (first >= 0 && (group == first || (group == first + 1 && !blank_window(first))))
+        return 1;
+    end
     return 0;
+  endfunction
+
+  function automatic bit zero_burst(input int group);
+    return window_burst[group] >= 0 && u_decoder.burst_zero[window_burst[group]];
   endfunction
 
   function automatic int first_window_after(input longint unsigned cycle);
@@ -773,35 +859,37 @@ module fde_tb;
     int previous;
     int pending;
     int delivered [1024];
-    int state_good [1024];
 
     end_cycle = core_cycle;
     last_group = int'(u_line.group_now()) - 1;
     if (last_group > 1023)
       last_group = 1023;
-    for (int g = 0; g < 1024; g++) begin
+    for (int g = 0; g < 1024; g++)
       delivered[g] = 0;
-      state_good[g] = 0;
-    end
 
     map_windows(last_group);
     previous = 0;
     pending = 0;
     for (int b = 0; b < u_decoder.bursts; b++) begin
       int g;
+      if (u_decoder.burst_zero[b]) begin
+        check_zero_burst(b);
+        pending++;
+        continue;
+      end
       g = u_decoder.burst_window[b];
       if (g < 0 || g > last_group) begin
         pending++;
         continue;
       end
       delivered[g]++;
-      if (u_decoder.good(b))
-        state_good[g] = 1;
-      else if (!excused(g, 1) && !correction(g))
+      if (!u_decoder.good(b) && !excused(g, 1))
         fail($sformatf("window %0d delivered with %0d of %0d hard decisions wrong", g, u_decoder.burst_mismatches[b],
                        u_decoder.burst_decisions[b]));
       if (!processable(g))
         fail($sformatf("window %0d spans a chip restart but was delivered", g));
+      else if (blank_window(g))
+        fail($sformatf("blank window %0d delivered data instead of zeros", g));
       check_gap(previous, g, pending, end_cycle, 0);
       previous = g;
       pending = 0;
@@ -812,20 +900,50 @@ module fde_tb;
       if (delivered[g] > 1)
         fail($sformatf("window %0d delivered %0d times", g, delivered[g]));
 
-    // after every disturbance the first window that is not excused must be out and good
+    // after every disturbance the first window that is neither excused nor of zeros must be
+    // out and good
     for (int k = 0; k < event_count; k++)
       for (int g = 1; g <= last_group; g++)
-        if (processable(g) && u_line.group_last_cycle[g] > event_end[k] && !excused(g, 0) && !correction(g)) begin
+        if (processable(g) && u_line.group_last_cycle[g] > event_end[k] && !excused(g, 0) && !zero_allowed(g)) begin
           if (window_burst[g] < 0 && u_line.group_last_cycle[g] + DEADLINE > end_cycle)
             fail($sformatf("%s at cycle %0d: run ends before window %0d can be judged", event_name[k],
                            event_end[k], g));
           break;
         end
+
+    check_skip_zeros();
+    check_window_timing(last_group);
+    if (u_decoder.verbose && !timeline)
+      print_windows();
   endtask
 
+  // A window of zeros only where the specification puts one. The decoder has already checked
+  // the codes and their order, and only a complete window is placed.
+  task automatic check_zero_burst(input int burst);
+    int g;
+    g = -1;
+    for (int w = 1; w < 1024; w++)
+      if (window_burst[w] == burst)
+        g = w;
+    if (g < 0 && !excused_cycle(u_decoder.burst_first_cycle[burst]))
+      fail($sformatf("a window of zeros from cycle %0d with %0d symbols that the bench cannot place",
+                     u_decoder.burst_first_cycle[burst], u_decoder.burst_count[burst]));
+    else if (g >= 0 && !zero_allowed(g))
+      fail($sformatf("window %0d delivered as zeros", g));
+  endtask
+
+  // a window cut short by a disturbance has its first symbol inside an excused span
+  function automatic bit excused_cycle(input longint unsigned cycle);
+    for (int k = 0; k < excuse_count; k++)
+      if (cycle >= excuse_from[k] && cycle <= excuse_to[k])
+        return 1;
+    return 0;
+  endfunction
+
   // Which delivered window each line window came out as. A placed window is known by its
-  // hard decisions. An unplaced one is matched, in order, to the next complete window of the
-  // line that no placed window claims.
+  // hard decisions. An unplaced one is matched in order to the next complete window of the
+  // line that no placed window claims, and a window of zeros to the next such window that
+  // may deliver zeros, since windows lost to a core reset come before it.
   int window_burst [1024];
 
   task automatic map_windows(input int last_group);
@@ -842,6 +960,16 @@ module fde_tb;
         continue;
       end
       if (!u_decoder.burst_complete[b])
+        continue;
+      if (u_decoder.burst_zero[b])
+        for (int g = previous + 1; g <= last_group; g++)
+          if (processable(g) && window_burst[g] < 0 && u_line.group_last_cycle[g] < u_decoder.burst_first_cycle[b] &&
+              zero_allowed(g)) begin
+            window_burst[g] = b;
+            previous = g;
+            break;
+          end
+      if (previous >= 0 && window_burst[previous] == b)
         continue;
       for (int g = previous + 1; g <= last_group; g++)
         if (processable(g) && window_burst[g] < 0 && u_line.group_last_cycle[g] < u_decoder.burst_first_cycle[b]) begin
@@ -865,10 +993,14 @@ module fde_tb;
       string note;
       if (u_line.group_run[g] < 0)
         state = "group cut by a chip restart";
+      else if (partial_restart(g))
+        state = "partial restart window";
       else if (!processable(g))
         state = "spans a chip restart";
       else if (window_burst[g] < 0)
         state = "not delivered";
+      else if (zero_burst(g))
+        state = $sformatf("delivered from cycle %0d, zeros", u_decoder.burst_first_cycle[window_burst[g]]);
       else begin
         int wrong;
         int b;
@@ -882,16 +1014,19 @@ module fde_tb;
           state = {state, ", bad"};
       end
       note = "";
-      if (correction(g))
-        note = " (first complete window after a chip restart)";
+      if (blank_window(g))
+        note = " (blank window)";
+      else if (processable(g) && zero_allowed(g))
+        note = " (may be a restart or blank window)";
       else if (processable(g) && excused(g, 1))
         note = " (excused)";
       $display("timeline: window %0d, last chip at cycle %0d: %s%s", g, u_line.group_last_cycle[g], state, note);
     end
   endtask
 
-  // Windows after each chip restart, numbered from the first complete one, with the share of
-  // their hard decisions that is wrong, up to the next restart or the last judged window
+  // Windows after each chip restart, numbered from the partial restart window (+0), with the
+  // share of their hard decisions that is wrong, up to the next restart or the last judged
+  // window
   task automatic print_restarts();
     int last_group;
     last_group = int'(u_line.group_now()) - 1;
@@ -904,6 +1039,8 @@ module fde_tb;
         string state;
         if (window_burst[g] < 0) begin
           state = pick(u_line.group_last_cycle[g] + DEADLINE > core_cycle, "not judged", "not delivered");
+        end else if (zero_burst(g)) begin
+          state = "zeros";
         end else begin
           int wrong;
           int total;
@@ -914,7 +1051,7 @@ module fde_tb;
         end
         $display("restart %0d (%s carrier) window +%0d (window %0d): %s%s", r + 1,
                  pick(restart_new_carrier[r], "another", "same"), g - int'(restart_group[r]), g, state,
-                 pick(correction(g), ", exempt", ""));
+                 pick(blank_window(g), ", blank, exempt", ""));
       end
   endtask
 
@@ -929,9 +1066,11 @@ module fde_tb;
     for (int g = from_group + 1; g < to_group; g++) begin
       if (!processable(g))
         continue;
-      if (excused(g, 0)) begin
+      if (zero_burst(g)) begin
+        owed++;
+      end else if (excused(g, 0)) begin
         slots++;
-      end else if (correction(g)) begin
+      end else if (blank_window(g)) begin
         if (!tail || u_line.group_last_cycle[g] + DEADLINE <= end_cycle)
           owed++;
         else
@@ -939,6 +1078,8 @@ module fde_tb;
       end else if (window_burst[g] >= 0) begin
         fail($sformatf("window %0d delivered with %0d of %0d hard decisions wrong", g,
                        u_decoder.kept_mismatches(window_burst[g], g), u_decoder.burst_decisions[window_burst[g]]));
+        slots++;
+      end else if (zero_allowed(g)) begin
         slots++;
       end else if (!tail || u_line.group_last_cycle[g] + DEADLINE <= end_cycle) begin
         if (pending > 0)
@@ -953,8 +1094,255 @@ module fde_tb;
       fail($sformatf("%0d windows delivered between windows %0d and %0d that the bench cannot place", pending,
                      from_group, to_group));
     if (pending < owed)
-      fail($sformatf("%0d of the first windows after a chip restart between windows %0d and %0d were not delivered",
-                     owed - pending, from_group, to_group));
+      fail($sformatf("%0d blank windows between windows %0d and %0d were not delivered", owed - pending, from_group,
+                     to_group));
+  endtask
+
+  // Timing of every window at the ports. A window's received pass starts its first symbol's
+  // fixed delay before that symbol, as in the workload run's block_cycles. The delay of a window
+  // of data is the shortest from last chip to first symbol over the run, which a window taken
+  // at line rate gives. Zeros leave as soon as the despreader has finished the window before,
+  // so a window of zeros is timed by the shortest delay of a blank window, the one after
+  // por_n being taken at line rate, and only where the window before had left. A partial
+  // restart window shows nothing at the ports, so a span from the last window timed before it
+  // to the next one timed after it holds one interval for each window taken in it. A span
+  // counts when its last window was waiting, that is complete 20 cycles before its pass
+  // started, and no stop, reset or decoder hold lies inside it.
+  localparam longint BLOCK_CYCLES_MAX = 2000;
+  localparam longint LATENCY_MAX = 2800;
+  localparam longint WAITING_MARGIN = 20;
+  localparam longint unsigned GROUP_CORE_CYCLES = 2812;
+
+  // Least cycles between passes of a restart window, from the pass length (512) and the
+  // FFT's latency (529). The lag pass follows the received pass's last bin out of the FFT,
+  // so a waiting blank window is taken at least 512 + 529 + 512 cycles after the restart
+  // window's received pass starts. The window after it waits for the sweep of the taps pass,
+  // which starts once the last lag has left the FFT: at least 529 + 512 + 529 cycles after
+  // the blank window was taken.
+  localparam longint RECEIVED_TO_LAG_END = 1553;
+  localparam longint LAG_END_TO_SWEEP_DONE = 1570;
+
+  function automatic bit disturbed(input longint unsigned from_cycle, input longint unsigned to_cycle);
+    for (int k = 0; k < disturbance_count; k++)
+      if (disturbance_from[k] < to_cycle && disturbance_to[k] > from_cycle)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic check_window_timing(input int last_group);
+    longint data_delay;
+    longint zero_delay;
+    longint start [1024];
+    bit shown [1024];
+    bit restart_kind [1024];
+    bit after_kind [1024];
+    longint interval [1024];
+    longint latency [1024];
+    int members [16];
+    int member_count;
+    longint span_start;
+    longint previous_time;
+    int span_window;
+    bit span_open;
+    bit catching;
+    longint restart_interval;
+    longint after_interval;
+    longint restart_latency;
+    longint after_latency;
+    int restart_seen;
+    int after_seen;
+
+    // delays at line rate
+    data_delay = -1;
+    zero_delay = -1;
+    for (int g = 1; g <= last_group; g++) begin
+      longint delay;
+      if (window_burst[g] < 0)
+        continue;
+      delay = longint'(u_decoder.burst_first_cycle[window_burst[g]]) - longint'(u_line.group_last_cycle[g]);
+      if (!zero_burst(g) && (data_delay < 0 || delay < data_delay))
+        data_delay = delay;
+      if (zero_burst(g) && blank_window(g) && (zero_delay < 0 || delay < zero_delay))
+        zero_delay = delay;
+    end
+    for (int g = 1; g <= last_group; g++)
+      if (window_burst[g] >= 0 && (zero_burst(g) ? zero_delay : data_delay) < 0) begin
+        fail($sformatf("window %0d cannot be timed: no %s at line rate in this run", g,
+                       pick(zero_burst(g), "blank window", "window of data")));
+        return;
+      end
+
+    // kinds and starts
+    for (int g = 0; g <= last_group; g++) begin
+      int b;
+      shown[g] = 0;
+      start[g] = 0;
+      interval[g] = -1;
+      latency[g] = -1;
+      restart_kind[g] = partial_restart(g);
+      after_kind[g] = blank_window(g);
+      b = window_burst[g];
+      if (g == 0 || b < 0 || !processable(g))
+        continue;
+      if (zero_burst(g)) begin
+        if (!after_kind[g]) begin
+          if (processable(g - 1) && zero_burst(g - 1) && restart_kind[g - 1])
+            after_kind[g] = 1;
+          else
+            restart_kind[g] = 1;
+        end
+        start[g] = longint'(u_decoder.burst_first_cycle[b]) - zero_delay;
+        shown[g] = b == 0 || longint'(u_decoder.burst_last_cycle[b - 1]) + WAITING_MARGIN < start[g];
+      end else begin
+        start[g] = longint'(u_decoder.burst_first_cycle[b]) - data_delay;
+        shown[g] = 1;
+      end
+      if (u_decoder.burst_complete[b])
+        latency[g] = longint'(u_decoder.burst_last_cycle[b]) - longint'(u_line.group_last_cycle[g]);
+    end
+
+    // Intervals. Partial restart windows join the span they fall in. A window not delivered,
+    // or a window of zeros that left right behind the window before, ends the span unjudged.
+    span_open = 0;
+    span_start = 0;
+    span_window = -1;
+    member_count = 0;
+    previous_time = 0;
+    for (int g = 1; g <= last_group; g++) begin
+      if (partial_restart(g)) begin
+        if (member_count < 16)
+          members[member_count++] = g;
+        continue;
+      end
+      if (!processable(g))
+        continue;
+      if (!shown[g]) begin
+        span_open = 0;
+        member_count = 0;
+        if (longint'(u_line.group_last_cycle[g]) > previous_time)
+          previous_time = longint'(u_line.group_last_cycle[g]);
+        continue;
+      end
+      for (int k = 0; k < anchor_count; k++)
+        if (longint'(anchor_cycle[k]) < start[g] && longint'(anchor_cycle[k]) > previous_time) begin
+          span_open = 1;
+          span_start = longint'(anchor_cycle[k]);
+          span_window = -1;
+        end
+      if (span_open) begin
+        int count;
+        longint span;
+        count = member_count + (span_window >= 0 ? 1 : 0);
+        span = start[g] - span_start;
+        if (count > 0 && longint'(u_line.group_last_cycle[g]) + WAITING_MARGIN <= start[g] &&
+            !disturbed(longint'(span_start), start[g])) begin
+          bit special;
+          string origin;
+          string through;
+          special = restart_kind[g] || after_kind[g] || member_count > 0 ||
+                    (span_window >= 0 && (restart_kind[span_window] || after_kind[span_window]));
+          if (span_window >= 0)
+            interval[span_window] = (span + count - 1) / count;
+          for (int m = 0; m < member_count; m++)
+            interval[members[m]] = (span + count - 1) / count;
+          if (span_window >= 0)
+            origin = $sformatf("window %0d", span_window);
+          else
+            origin = $sformatf("the stop release at cycle %0d", span_start);
+          through = "";
+          if (member_count > 0)
+            through = $sformatf(" through %0d partial restart window%s", member_count, pick(member_count > 1, "s", ""));
+          if (special || span > count * BLOCK_CYCLES_MAX)
+            $display("timing: from %s%s to window %0d: %0d cycles for %0d windows taken", origin, through, g, span,
+                     count);
+          if (span > count * BLOCK_CYCLES_MAX)
+            fail($sformatf("windows taken from %s to window %0d: %0d cycles for %0d windows, %0d allowed", origin, g,
+                           span, count, count * BLOCK_CYCLES_MAX));
+        end
+
+        // a blank window taken as soon as it could be, and the window after it
+        if (span_window >= 0 && member_count == 0 && after_kind[span_window] &&
+            longint'(u_line.group_last_cycle[span_window]) + WAITING_MARGIN <= span_start &&
+            !disturbed(longint'(span_start), start[g]) && start[g] - span_start < LAG_END_TO_SWEEP_DONE)
+          fail($sformatf("window %0d started %0d cycles after blank window %0d was taken, before the restart window's sweep can be done (%0d)",
+                         g, start[g] - span_start, span_window, LAG_END_TO_SWEEP_DONE));
+        if (span_window >= 0 && member_count == 0 && restart_kind[span_window] && after_kind[g] &&
+            longint'(u_line.group_last_cycle[g]) + WAITING_MARGIN <= start[g] &&
+            !disturbed(longint'(span_start), start[g]) && start[g] - span_start < RECEIVED_TO_LAG_END)
+          fail($sformatf("blank window %0d taken %0d cycles after restart window %0d, before its lag pass can have taken its last input (%0d)",
+                         g, start[g] - span_start, span_window, RECEIVED_TO_LAG_END));
+      end
+      span_open = 1;
+      span_start = start[g];
+      span_window = g;
+      member_count = 0;
+      previous_time = start[g];
+    end
+
+    // Latency, judged once the core has caught up after every disturbance: from the first
+    // window after it that was not waiting. A disturbance during a window's group starts the
+    // catch-up, and one between its last chip and its last symbol also leaves it unjudged.
+    catching = 0;
+    for (int g = 1; g <= last_group; g++) begin
+      bit judged;
+      if (latency[g] < 0)
+        continue;
+      if (disturbed(u_line.group_last_cycle[g], u_decoder.burst_last_cycle[window_burst[g]] + 1)) begin
+        catching = 1;
+        latency[g] = -1;
+        continue;
+      end
+      if (disturbed(back(u_line.group_last_cycle[g], GROUP_CORE_CYCLES), u_line.group_last_cycle[g]))
+        catching = 1;
+      if (catching && start[g] <= longint'(u_line.group_last_cycle[g]) + WAITING_MARGIN && shown[g])
+        catching = 0;
+      if (catching) begin
+        latency[g] = -1;
+        continue;
+      end
+      if (latency[g] > LATENCY_MAX)
+        fail($sformatf("window %0d%s: %0d cycles from its last chip to its last symbol, %0d allowed", g,
+                       pick(restart_kind[g], " (restart window)", pick(after_kind[g], " (blank window)", "")),
+                       latency[g], LATENCY_MAX));
+    end
+
+    // worst over the run
+    restart_interval = -1;
+    after_interval = -1;
+    restart_latency = -1;
+    after_latency = -1;
+    restart_seen = 0;
+    after_seen = 0;
+    for (int g = 0; g <= last_group; g++) begin
+      if (restart_kind[g]) begin
+        restart_seen++;
+        if (interval[g] > restart_interval)
+          restart_interval = interval[g];
+        if (latency[g] > restart_latency)
+          restart_latency = latency[g];
+      end
+      if (after_kind[g]) begin
+        after_seen++;
+        if (interval[g] > after_interval)
+          after_interval = interval[g];
+        if (latency[g] > after_latency)
+          after_latency = latency[g];
+      end
+    end
+    $display("timing: %0d restart windows and %0d windows after them; delays at line rate %0d cycles to the first symbol of data, %0d to the first zero",
+             restart_seen, after_seen, data_delay, zero_delay);
+    print_figure("restart_block_cycles", restart_interval, "no restart window with a window waiting behind it");
+    print_figure("restart_latency_cycles", restart_latency,
+                 "no restart window that delivers symbols, a partial one delivers none");
+    print_figure("after_restart_block_cycles", after_interval, "no blank window with a window waiting behind it");
+    print_figure("after_restart_latency_cycles", after_latency, "no blank window out of a disturbance");
+  endtask
+
+  task automatic print_figure(input string name, input longint value, input string reason);
+    if (value >= 0)
+      $display("FIGURE %s %0d", name, value);
+    else
+      $display("timing: %s not measured in this run: %s", name, reason);
   endtask
 
   // Verdict
@@ -997,6 +1385,7 @@ module fde_tb;
     if (!stop_ack)
       fail("stop_ack did not rise");
     ack_cycle = core_cycle;
+    stop_ack_cycle = ack_cycle;
   endtask
 
   task automatic release_stop(output longint unsigned release_cycle);
@@ -1004,6 +1393,8 @@ module fde_tb;
     axi_drive_point();
     stop_req = 0;
     release_cycle = core_cycle;
+    release_group = u_line.group_now();
+    disturb(stop_ack_cycle, release_cycle);
     waited = 0;
     do begin
       @(posedge axi_sample);
@@ -1025,6 +1416,7 @@ module fde_tb;
       end
     join
     u_decoder.clock_start(real'(random_range(0, 20833)) / 1000.0);
+    disturb(stop_cycle, core_cycle);
     excuse(back(stop_cycle, LOOK_BACK), core_cycle + 300, 0);
     add_event(core_cycle, "symbol clock restart");
   endtask
@@ -1035,6 +1427,7 @@ module fde_tb;
     start_cycle = core_cycle;
     soft_reset(RESET_CORE);
     wait_cycles(2 * SOFT_RESET_MIN_AXI + 8);
+    disturb(start_cycle, core_cycle);
     excuse(back(start_cycle, LOOK_BACK), core_cycle, 1);
     excuse_next(core_cycle, 1);
     add_event(core_cycle, what);
@@ -1049,6 +1442,61 @@ module fde_tb;
         count = g;
     return count;
   endfunction
+
+  // Counters in a stop, from the descriptors the front end drove. The stop finishes every
+  // window ready before stop_ack, which are the windows up to the last complete group. Every
+  // window whose two groups came in one chip-domain run is done, a full restart and a blank
+  // window included, and every window whose group was the first of a run is dropped. Windows
+  // from skip_first to skip_last are skipped. A group completed within a few cycles of
+  // stop_ack may or may not have been taken.
+  localparam int COUNTER_GUARD_CYCLES = 60;
+
+  task automatic check_counters(input int skip_first, input int skip_last, input string when);
+    int last_window;
+    bit edge_near;
+    last_window = int'(u_line.group_now()) - 1;
+    edge_near = u_line.group_last_cycle[last_window] + COUNTER_GUARD_CYCLES > core_cycle;
+    check_counters_to(last_window, edge_near, skip_first, skip_last, when);
+  endtask
+
+  task automatic check_counters_to(input int last_window, input bit edge_near, input int skip_first, input int skip_last,
+                                   input string when);
+    logic [31:0] done;
+    logic [31:0] skipped;
+    logic [31:0] dropped;
+    int expect_done;
+    int expect_dropped;
+    int expect_skipped;
+    expect_done = 0;
+    expect_dropped = 0;
+    expect_skipped = 0;
+    for (int g = 0; g <= last_window; g++) begin
+      if (g >= skip_first && g <= skip_last) begin
+        if (processable(g) || partial_restart(g))
+          expect_skipped++;
+      end else if (partial_restart(g)) begin
+        expect_dropped++;
+      end else if (processable(g)) begin
+        expect_done++;
+      end
+    end
+    u_axi.read(REG_WINDOWS_DONE, done);
+    u_axi.read(REG_WINDOWS_SKIPPED, skipped);
+    u_axi.read(REG_WINDOWS_DROPPED, dropped);
+    $display("timeline: %s, windows up to %0d: WINDOWS_DONE %0d, WINDOWS_DROPPED %0d, WINDOWS_SKIPPED %0d, expected %0d, %0d and %0d",
+             when, last_window, done, dropped, skipped, expect_done, expect_dropped, expect_skipped);
+    if (edge_near && done == expect_done - (processable(last_window) ? 1 : 0) &&
+        dropped == expect_dropped - (partial_restart(last_window) ? 1 : 0))
+      return;
+    if (done != expect_done)
+      fail($sformatf("%s: WINDOWS_DONE reads %0d, the line's windows up to %0d give %0d", when, done, last_window,
+                     expect_done));
+    if (dropped != expect_dropped)
+      fail($sformatf("%s: WINDOWS_DROPPED reads %0d, the line's windows up to %0d give %0d", when, dropped,
+                     last_window, expect_dropped));
+    if (skipped != expect_skipped)
+      fail($sformatf("%s: WINDOWS_SKIPPED reads %0d, expected %0d", when, skipped, expect_skipped));
+  endtask
 
   task automatic check_counters_stopped(input int expect_dropped);
     longint unsigned ack_cycle;
@@ -1109,14 +1557,16 @@ module fde_tb;
     if (u_decoder.stream_pos > u_decoder.stream_count)
       fail("more symbols than the reference holds");
 
-    // latency at line rate: window b + 1 is burst b (window 0 is dropped)
+    // latency at line rate, over the windows of data; window 1, the blank window after
+    // por_n, leaves zeros earlier
     latency = 0;
     first_delay = 64'hFFFF_FFFF;
     for (int b = 0; b < u_decoder.bursts; b++) begin
       longint unsigned last_chip;
-      last_chip = u_line.group_last_cycle[b + 1];
-      // the blank window's zeros leave at once and time no pass
-      if (last_chip + 3000 < first_request && !u_decoder.burst_zero[b]) begin
+      if (u_decoder.burst_zero[b] || u_decoder.burst_window[b] < 0)
+        continue;
+      last_chip = u_line.group_last_cycle[u_decoder.burst_window[b]];
+      if (last_chip + 3000 < first_request) begin
         if (u_decoder.burst_last_cycle[b] - last_chip > latency)
           latency = u_decoder.burst_last_cycle[b] - last_chip;
         if (u_decoder.burst_first_cycle[b] - last_chip < first_delay)
@@ -1124,21 +1574,26 @@ module fde_tb;
       end
     end
 
-    // back-to-back passes: window b + 2 had all its chips before its received pass could start
+    // back-to-back passes: the second window had all its chips before its received pass could start
     interval_sum = 0;
     interval_count = 0;
     for (int stop = 0; stop < stops; stop++)
       for (int b = 0; b + 1 < u_decoder.bursts; b++) begin
         longint unsigned start_this;
         longint unsigned start_next;
+        int window;
+        window = u_decoder.burst_window[b];
+        if (u_decoder.burst_zero[b] || u_decoder.burst_zero[b + 1] || window < 0 ||
+            u_decoder.burst_window[b + 1] != window + 1)
+          continue;
         start_this = u_decoder.burst_first_cycle[b] - first_delay;
         start_next = u_decoder.burst_first_cycle[b + 1] - first_delay;
         if (start_this >= release_cycle[stop] && start_next < request_cycle[stop + 1] &&
-            u_line.group_last_cycle[b + 2] + 20 <= start_next) begin
+            u_line.group_last_cycle[window + 1] + 20 <= start_next) begin
           interval_sum += start_next - start_this;
           interval_count++;
-          $display("back-to-back passes after stop %0d: windows %0d and %0d, %0d cycles apart", stop, b + 1,
-                   b + 2, start_next - start_this);
+          $display("back-to-back passes after stop %0d: windows %0d and %0d, %0d cycles apart", stop, window,
+                   window + 1, start_next - start_this);
         end
       end
     if (interval_count < 2)
@@ -1167,8 +1622,8 @@ module fde_tb;
   endtask
 
   // Retune with the chip clock stopped at a given tick of a group. The front end comes back
-  // at the next group it can reach, turned by a new phase, and that group's window spans
-  // the restart. The first complete window after it may be bad.
+  // at the next group it can reach, turned by a new phase. That group's window is a partial
+  // restart window and the next one blank, and the one after must be good.
   task automatic phase_retune(input longint lost_group, input int position, input int off_ticks, input string what,
                               input bit new_carrier, output longint group);
     real degrees;
@@ -1190,11 +1645,7 @@ module fde_tb;
     if (new_carrier)
       draw_channel();
     u_line.clock_start();
-    if (correction_count < 16) begin
-      correction_group[correction_count] = int'(group) + 1;
-      correction_count++;
-    end
-    if (restart_count < 4) begin
+    if (restart_count < 8) begin
       restart_group[restart_count] = group;
       restart_new_carrier[restart_count] = new_carrier;
       restart_count++;
@@ -1368,6 +1819,7 @@ module fde_tb;
     // every window the core took in is despread, dropped or skipped, and its symbols are
     // delivered or discarded, up to the FIFO contents lost at each symbol restart
     request_stop(ack_cycle);
+    check_counters(-1, -1, "end of the stop/restart test");
     wait_cycles(300);
     u_axi.read(REG_WINDOWS_DONE, done);
     u_axi.read(REG_WINDOWS_SKIPPED, skipped);
@@ -1379,10 +1831,6 @@ module fde_tb;
       fail($sformatf("the stop/restart test took %0d core cycles", core_cycle));
     $display("timeline: WINDOWS_DONE %0d, WINDOWS_DROPPED %0d, WINDOWS_SKIPPED %0d, SYMBOLS_DISCARDED %0d, %0d symbols delivered",
              done, dropped, skipped, discarded, u_decoder.symbol_count);
-    if (skipped != 0)
-      fail($sformatf("WINDOWS_SKIPPED reads %0d after lossless stops", skipped));
-    if (dropped != 3)
-      fail($sformatf("WINDOWS_DROPPED reads %0d, expected 3 (the first group after por_n and one a retune)", dropped));
     accounted = u_decoder.symbol_count + longint'(discarded);
     if (longint'(done) * u_decoder.window_symbols() < accounted ||
         longint'(done) * u_decoder.window_symbols() > accounted + 2 * 34)
@@ -1408,6 +1856,7 @@ module fde_tb;
   endtask
 
   task automatic run_resets();
+    longint unsigned reset_cycle;
     logic [31:0] data;
     logic [1:0] response;
     bit ok;
@@ -1480,6 +1929,7 @@ module fde_tb;
     request_stop(ack_cycle);
     start_cycle = core_cycle;
     soft_reset(RESET_CORE);
+    reset_cycle = core_cycle;
     waited = 0;
     while (stop_ack && waited < 2 * SOFT_RESET_MIN_AXI) begin
       @(posedge axi_sample);
@@ -1496,7 +1946,7 @@ module fde_tb;
       fail("the stop was not taken again after the core soft reset");
     release_stop(release_cycle);
     excuse(back(start_cycle, LOOK_BACK), core_cycle, 1);
-    excuse_next(core_cycle);
+    excuse_next(reset_cycle);
     add_event(core_cycle, "core soft reset in a stop");
     wait_good_window(15000);
 
@@ -1567,25 +2017,6 @@ module fde_tb;
     if (u_axi.ar_cycle > b_cycle + SOFT_RESET_MIN_AXI + 8)
       fail($sformatf("%s: read accepted %0d cycles after the write", what, u_axi.ar_cycle - b_cycle));
   endtask
-
-  // a delivered or arriving window that is not all zeros
-  function automatic bit timed_burst(input int burst);
-    if (burst < u_decoder.bursts)
-      return !u_decoder.burst_zero[burst];
-    if (burst > u_decoder.bursts || !u_decoder.burst_open)
-      return 0;
-    for (int k = 0; k < u_decoder.burst_pos; k++)
-      if (u_decoder.burst_words[k][11:0] != 0)
-        return 1;
-    return 0;
-  endfunction
-
-  function automatic bit timed_burst_seen();
-    for (int b = 0; b <= u_decoder.bursts; b++)
-      if (timed_burst(b))
-        return 1;
-    return 0;
-  endfunction
 
   task automatic run_reset_sweep();
     logic [31:0] data;
@@ -1794,6 +2225,13 @@ module fde_tb;
     return 0;
   endfunction
 
+  function automatic bit data_delivered();
+    for (int b = 0; b < u_decoder.bursts; b++)
+      if (!u_decoder.burst_zero[b])
+        return 1;
+    return 0;
+  endfunction
+
   task automatic symbol_release_sweep();
     longint plan_low;
     longint plan_high;
@@ -1827,16 +2265,17 @@ module fde_tb;
     int step_offset [MAX_SWEEP_STEPS];
     int reached [RELEASE_OFFSETS];
 
-    // Windows that reached the port so far, with the symbol clock running, serve only to plan
-    // the first steps. A window's first symbol comes about 2,200 cycles after its last chip,
-    // well within one group. The blank window's zeros leave at once and time nothing.
-    while (!timed_burst_seen())
+    // Windows of data that reached the port so far, with the symbol clock running, serve only
+    // to plan the first steps. A window's first symbol comes about 2,200 cycles after its last
+    // chip, well within one group. The zeros of a blank window leave at another point of the
+    // schedule and plan nothing.
+    while (!data_delivered())
       @(posedge clk_core);
     plan_low = -1000000;
     plan_high = 1000000;
-    for (int b = 0; b <= u_decoder.bursts; b++) begin
+    for (int b = 0; b < u_decoder.bursts; b++) begin
       int window;
-      if (!timed_burst(b))
+      if (u_decoder.burst_zero[b])
         continue;
       window = 0;
       for (int g = 1; g < int'(u_line.group_now()); g++)
@@ -2230,6 +2669,7 @@ module fde_tb;
     first_burst = u_decoder.bursts;
     core_stop(9000, ack_cycle, release_cycle);
     excuse(ack_cycle, release_cycle, 0);
+    allow_zeros_after_skip();
     add_event(release_cycle, "core restart after a long stop");
     wait_cycles(800);
     @(posedge axi_sample);
@@ -2274,7 +2714,6 @@ module fde_tb;
 
   task automatic run_backpressure();
     longint unsigned hold_start;
-    longint unsigned first_delay;
     longint first_after;
     int run_before;
 
@@ -2286,14 +2725,8 @@ module fde_tb;
       fail($sformatf("with sym_ready high the longest run of consecutive symbols is %0d",
                      u_decoder.longest_run));
 
-    // shortest time from last chip to first symbol at line rate, as in the workload run
-    first_delay = 64'hFFFF_FFFF;
-    for (int b = 0; b < u_decoder.bursts; b++)
-      if (u_decoder.burst_window[b] > 0 &&
-          u_decoder.burst_first_cycle[b] - u_line.group_last_cycle[u_decoder.burst_window[b]] < first_delay)
-        first_delay = u_decoder.burst_first_cycle[b] - u_line.group_last_cycle[u_decoder.burst_window[b]];
-
     // random sym_ready
+    hold_start = core_cycle;
     u_decoder.ready_mode = u_decoder.READY_RANDOM;
     u_decoder.ready_percent = 60;
     wait_windows(u_decoder.bursts + 2, 12000);
@@ -2303,6 +2736,7 @@ module fde_tb;
     // long holds in the middle of a window fill the FIFO
     for (int hold = 0; hold < 2; hold++) begin
       u_decoder.ready_mode = u_decoder.READY_HIGH;
+      disturb(hold_start, core_cycle + 3000);
       wait_mid_window(u_decoder.window_symbols() * 8 / 96);
       u_decoder.ready_mode = u_decoder.READY_LOW;
       hold_start = core_cycle;
@@ -2317,6 +2751,7 @@ module fde_tb;
       if (run_before > u_decoder.longest_run)
         u_decoder.longest_run = run_before;
     end
+    disturb(hold_start, core_cycle + 3000);
     wait_windows(u_decoder.bursts + 2, 9000);
     check_counters_stopped(1);
     if (u_decoder.bursts < judged_windows())
@@ -2333,68 +2768,77 @@ module fde_tb;
       while (u_line.group_now() < first_after + 1)
         @(posedge clk_core);
     end
-
-    // the first window that the last retune's estimate equalizes, with the next window waiting behind it
-    correction_then_waiting_window(first_after + 1, first_delay);
-    wait_window(int'(u_line.group_now()), 2 * 2812 + 3000);
+    wait_window(int'(first_after) + 1, 3 * 2812);
     wait_cycles(100);
   endtask
 
-  // A correction window followed by a window that is already complete. The core is stopped
-  // before the correction window is complete and released long enough after it that the next
-  // window is complete before the correction window's weight sweep can end, with or without
-  // the rotation pass ahead of it. The two received passes must then start at most 2,000 core
-  // cycles apart, measured at the port as the workload run measures block_cycles.
-  localparam int BLOCK_CYCLES_MAX = 2000;
-  localparam int CORRECTION_STOP_LEAD = 800;
-  localparam int CORRECTION_RELEASE_LAG = 1500;
 
-  task automatic correction_then_waiting_window(input longint correction, input longint unsigned first_delay);
+  // The window before a restart window is held at the symbol port. The core is stopped in
+  // that window's group and the chip clock stops in the next one, so that window P and the
+  // restart window R wait together when the stop is released shortly after R is complete.
+  // From P's first symbols the decoder holds sym_ready low, which fills the FIFO and holds
+  // P's chips in the equalized-spectrum memory, until 6,500 cycles after the release. The
+  // window after the blank window must not write its first bin before P's last chip read,
+  // which the arbiter asserts, and P and every window after R must come out good.
+  localparam int HELD_RELEASE_AFTER = 300;
+  localparam int HELD_UNTIL = 6500;
+
+  task automatic restart_behind_held_window();
     longint unsigned ack_cycle;
     longint unsigned release_cycle;
-    longint unsigned start_correction;
-    longint unsigned start_next;
-    longint unsigned limit;
-    int first_burst;
+    longint unsigned hold_start;
+    longint held;
+    longint group;
+    int bursts_before;
 
-    while (cycles_to_group(correction + 1) > CORRECTION_STOP_LEAD)
+    // the window after the current one, so that it is not the blank window of a restart
+    held = u_line.group_now() + 1;
+    while (cycles_to_group(held + 1) > 1200)
       @(posedge clk_core);
     request_stop(ack_cycle);
-    add_event(ack_cycle, "core stopped before a correction window");
-    if (u_line.group_now() > correction)
-      fail($sformatf("correction window %0d was complete before the stop was acknowledged", correction));
-    while (u_line.group_now() <= correction)
+    add_event(ack_cycle, $sformatf("core stopped in the group of window %0d", held));
+    while (u_line.group_now() <= held)
       @(posedge clk_core);
-    wait_cycles(CORRECTION_RELEASE_LAG);
-    first_burst = u_decoder.bursts + (u_decoder.burst_open ? 1 : 0);
-    release_stop(release_cycle);
-    add_event(release_cycle, $sformatf("core restart after %0d cycles", release_cycle - ack_cycle));
-    if (release_cycle - ack_cycle > LOSSLESS_HOLD)
-      fail($sformatf("the core stop before the correction window lasted %0d cycles", release_cycle - ack_cycle));
-
-    limit = core_cycle + 3 * 2812;
-    while (u_decoder.bursts < first_burst + 2 && core_cycle < limit)
-      @(posedge clk_core);
-    if (u_decoder.bursts < first_burst + 2) begin
-      fail($sformatf("windows %0d and %0d did not follow the stop", correction, correction + 1));
-      return;
+    wait_line_tick(held + 1, random_range(0, 60));
+    chip_retune(random_range(16, 40), 0, group);
+    finish_resume(group, "chip clock restart behind a window that waits");
+    if (group != held + 2)
+      fail($sformatf("the line resumed at group %0d, not %0d", group, held + 2));
+    if (restart_count < 8) begin
+      restart_group[restart_count] = group;
+      restart_new_carrier[restart_count] = 0;
+      restart_count++;
     end
-    for (int k = 0; k < 2; k++)
-      if (u_decoder.burst_window[first_burst + k] >= 0 && u_decoder.burst_window[first_burst + k] != correction + k)
-        fail($sformatf("window %0d came out where window %0d was due", u_decoder.burst_window[first_burst + k],
-                       correction + k));
+    while (u_line.group_now() <= group)
+      @(posedge clk_core);
+    wait_cycles(HELD_RELEASE_AFTER);
+    bursts_before = u_decoder.bursts;
+    release_stop(release_cycle);
+    add_event(release_cycle, $sformatf("core restart after %0d cycles, windows %0d and %0d waiting",
+                                       release_cycle - ack_cycle, held, group));
 
-    start_correction = u_decoder.burst_first_cycle[first_burst] - first_delay;
-    start_next = u_decoder.burst_first_cycle[first_burst + 1] - first_delay;
-    $display("correction window %0d (last chip at cycle %0d) from cycle %0d, window %0d (last chip at cycle %0d) from cycle %0d: %0d cycles apart",
-             correction, u_line.group_last_cycle[correction], start_correction, correction + 1,
-             u_line.group_last_cycle[correction + 1], start_next, start_next - start_correction);
-    $display("FIGURE correction_block_cycles %0d", start_next - start_correction);
-    if (u_line.group_last_cycle[correction + 1] + 20 > start_next)
-      fail($sformatf("window %0d was not waiting when its received pass started", correction + 1));
-    if (start_next - start_correction > BLOCK_CYCLES_MAX)
-      fail($sformatf("a correction window and the window waiting behind it took %0d cycles, %0d allowed",
-                     start_next - start_correction, BLOCK_CYCLES_MAX));
+    // hold from the first symbols of window P
+    while (!(u_decoder.burst_open && u_decoder.burst_pos >= 4) && core_cycle < release_cycle + 4000)
+      @(posedge clk_core);
+    u_decoder.ready_mode = u_decoder.READY_LOW;
+    hold_start = core_cycle;
+    while (core_cycle < release_cycle + HELD_UNTIL)
+      @(posedge clk_core);
+    u_decoder.ready_mode = u_decoder.READY_HIGH;
+    disturb(hold_start, core_cycle + 3000);
+    add_event(core_cycle, $sformatf("decoder ready again after a hold of %0d cycles, from %0d cycles after the release",
+                                    core_cycle - hold_start, hold_start - release_cycle));
+    if (u_decoder.bursts > bursts_before + 1 || !u_decoder.burst_open)
+      fail($sformatf("window %0d was not held at the port: %0d windows out since the release", held,
+                     u_decoder.bursts - bursts_before));
+
+    // The case ends soon after, so the line stops once the window after the blank window is
+    // complete, and the run ends when that window is out
+    while (u_line.group_now() < group + 3)
+      @(posedge clk_core);
+    u_line.pause();
+    wait_window(int'(group) + 2, 3 * 2812);
+    wait_cycles(100);
   endtask
 
   // A retune during a core stop that, without the retune, would leave two windows waiting.
@@ -2620,6 +3064,11 @@ module fde_tb;
     while (u_line.group_now() < group + 4)
       @(posedge clk_core);
     wait_cycles(DEADLINE);
+
+    // A restart window right behind a window whose symbols the decoder holds back. It ends
+    // this run, because the backpressure run uses up the workload case's chips.
+    u_decoder.compare_stream = 0;
+    restart_behind_held_window();
   endtask
 
   // 8. Echoes at 1, 64, 100, 127 and 128 chips, bit-exact
@@ -2652,6 +3101,7 @@ module fde_tb;
     first_burst = u_decoder.bursts;
     core_stop(12000, ack_cycle, release_cycle);
     excuse(ack_cycle, release_cycle, 0);
+    allow_zeros_after_skip();
     add_event(release_cycle, "core restart after a long stop");
     wait_good_window(9000);
     u_axi.read(REG_WINDOWS_SKIPPED, skipped);
@@ -2703,6 +3153,168 @@ module fde_tb;
     u_axi.rready_delay_max = 0;
   endtask
 
+  // 11. Restart estimate: pilot passes made again, two restarts one group apart, a stop in a
+  // taps pass
+
+  // the taps pass writes the new estimate from about this many cycles after the restart
+  // window's received pass starts
+  localparam int TAPS_OUTPUT_CYCLES = 2640;
+  localparam int TAPS_MIDDLE_CYCLES = 2365;
+
+  // A retune at a group boundary: the front end presents the last chip of the group before,
+  // then no chip, and stops its clock a few ticks into the group. The edges without chips let
+  // the chip domain write the last word of the complete group, since the specification does
+  // not say when an accepted chip reaches the buffer.
+  localparam int BOUNDARY_STOP_TICK = 4;
+
+  task automatic boundary_retune(input longint lost_group, input string what, output longint group);
+    // the last chip is driven 2 ns after the edge before it, so the line pauses a little later
+    wait_line_tick(lost_group, -1);
+    wait_cycles(2);
+    u_line.pause();
+    phase_retune(lost_group, BOUNDARY_STOP_TICK, random_range(16, 30), what, 0, group);
+  endtask
+
+  task automatic run_restart_pilot();
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    longint group;
+    longint restart_window;
+    longint blank;
+    longint unsigned restart_last;
+    longint unsigned blank_last;
+    bit blank_out;
+
+    timeline = 1;
+
+    // a retune at chip 200 of group 0, after the pilot pass of window 0 was made with the
+    // code index of group 0
+    phase_retune(0, 200, random_range(16, 30), "retune in group 0 after por_n", 0, group);
+    finish_resume(group, "chip clock restart");
+    if (group != 1)
+      fail($sformatf("the line resumed at group %0d after the retune in group 0", group));
+
+    // in the steady state, a retune late in the group of the next window, after its pilot
+    // pass (about 1,574 cycles into the group)
+    while (u_line.group_now() < 4)
+      @(posedge clk_core);
+    phase_retune(4, random_range(225, 290), random_range(16, 30), "retune after the next window's pilot pass", 0,
+                 group);
+    finish_resume(group, "chip clock restart");
+
+    // A retune at a group boundary, so that the restart window's pilot pass is made with its
+    // own code index and its received pass starts as soon as it is complete. A stop asked for
+    // in the middle of its taps pass must wait for the estimate. The blank window is ready
+    // about 360 cycles before the sweep ends, so it is finished before stop_ack too.
+    while (u_line.group_now() < 8)
+      @(posedge clk_core);
+    boundary_retune(8, "retune at the start of a group", restart_window);
+    finish_resume(restart_window, "chip clock restart");
+    blank = restart_window + 1;
+    while (u_line.group_now() <= restart_window)
+      @(posedge clk_core);
+    restart_last = u_line.group_last_cycle[restart_window];
+    while (core_cycle < restart_last + TAPS_MIDDLE_CYCLES)
+      @(posedge clk_core);
+    request_stop(ack_cycle);
+    add_event(ack_cycle, $sformatf("core stopped, asked for %0d cycles after the last chip of restart window %0d",
+                                   TAPS_MIDDLE_CYCLES, restart_window));
+    $display("timeline: stop asked in the taps pass of window %0d acknowledged %0d cycles after its last chip",
+             restart_window, ack_cycle - restart_last);
+    if (ack_cycle < restart_last + TAPS_OUTPUT_CYCLES)
+      fail($sformatf("stop_ack %0d cycles after the last chip of restart window %0d, before its estimate can be complete",
+                     ack_cycle - restart_last, restart_window));
+    wait_cycles(40);
+    blank_last = u_line.group_last_cycle[blank];
+    blank_out = 0;
+    if (u_line.group_now() > blank)
+      for (int b = 0; b <= u_decoder.bursts; b++)
+        if ((b < u_decoder.bursts || u_decoder.burst_open) && u_decoder.burst_first_cycle[b] > blank_last)
+          blank_out = 1;
+    if (!blank_out)
+      fail($sformatf("blank window %0d was not finished before stop_ack, %0d cycles after the last chip of restart window %0d",
+                     blank, ack_cycle - restart_last, restart_window));
+    wait_cycles(1000);
+    release_stop(release_cycle);
+    add_event(release_cycle, $sformatf("core restart after %0d cycles", release_cycle - ack_cycle));
+
+    // Two restarts one group apart, both windows waiting when a core stop ends. The first
+    // retune is at a group boundary, so the first restart window's pilot pass is made before
+    // stop_ack with its own code index, and its received pass follows the release. The
+    // second retune rewinds the group after it, so its window also has continuity 0. The
+    // intervals from the release to the blank window are paced by the core.
+    while (u_line.group_now() < 12)
+      @(posedge clk_core);
+    boundary_retune(12, "first of two retunes one group apart", group);
+    finish_resume(group, "chip clock restart");
+    while (u_line.ticks_to_group(group) > -200)
+      @(posedge clk_core);
+    request_stop(ack_cycle);
+    add_event(ack_cycle, "core stopped");
+    phase_retune(group + 1, random_range(BOUNDARY_STOP_TICK, 20), random_range(16, 30),
+                 "second of two retunes one group apart", 0, restart_window);
+    finish_resume(restart_window, "chip clock restart in a core stop");
+    if (restart_window != group + 2)
+      fail($sformatf("the second retune resumed at group %0d, not %0d", restart_window, group + 2));
+    while (u_line.group_now() <= restart_window)
+      @(posedge clk_core);
+    wait_cycles(random_range(100, 250));
+    release_stop(release_cycle);
+    add_anchor(release_cycle);
+    add_event(release_cycle, $sformatf("core restart after %0d cycles, restart windows %0d and %0d waiting",
+                                       release_cycle - ack_cycle, group, restart_window));
+
+    // a restart window with the windows after it waiting
+    while (u_line.group_now() < restart_window + 3)
+      @(posedge clk_core);
+    restart_with_windows_waiting();
+
+    // counters once the windows up to the second after the last blank window are ready
+    wait_cycles(100);
+    request_stop(ack_cycle);
+    check_counters(-1, -1, "end of the restart run");
+    wait_cycles(300);
+    release_stop(release_cycle);
+    print_windows();
+    print_restarts();
+  endtask
+
+  // A retune in a core stop, released 2,400 to 2,700 cycles after the restart window is
+  // complete, before the next group is. The retune rewinds the group whose pilot pass the
+  // stop had made, so the restart window's pilot pass is made again after the release, and
+  // the blank window and the one after it are complete before they can be taken. The
+  // intervals from the blank window on are then paced by the core. A later release would
+  // leave the restart window with d = 2, and it would turn late during that pilot pass.
+  localparam int RESTART_RELEASE_MIN = 2400;
+  localparam int RESTART_RELEASE_MAX = 2700;
+
+  task automatic restart_with_windows_waiting();
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    longint group;
+
+    group = u_line.group_now();
+    while (cycles_to_group(group + 1) > 2400)
+      @(posedge clk_core);
+    request_stop(ack_cycle);
+    add_event(ack_cycle, "core stopped for a restart with windows waiting");
+    chip_retune(random_range(16, 40), 0, group);
+    finish_resume(group, "chip clock restart in a core stop, windows to wait behind it");
+    if (restart_count < 8) begin
+      restart_group[restart_count] = group;
+      restart_new_carrier[restart_count] = 0;
+      restart_count++;
+    end
+    while (u_line.group_now() <= group)
+      @(posedge clk_core);
+    wait_cycles(random_range(RESTART_RELEASE_MIN, RESTART_RELEASE_MAX) - int'(core_cycle - u_line.group_last_cycle[group]));
+    release_stop(release_cycle);
+    add_event(release_cycle, $sformatf("core restart after %0d cycles, restart window %0d complete %0d cycles before",
+                                       release_cycle - ack_cycle, group, release_cycle - u_line.group_last_cycle[group]));
+    while (u_line.group_now() < group + 4)
+      @(posedge clk_core);
+  endtask
+
   // The run starts after every block's own initial values are set
   initial begin
     #(1.0);
@@ -2723,7 +3335,7 @@ module fde_tb;
     // every run but reset_sweep starts from por_n with traffic from the case
     if (case_name == "")
       case (test)
-        "workload", "backpressure", "stop_restart": case_name = "workload";
+        "workload", "backpressure", "stop_restart", "restart_pilot": case_name = "workload";
         "echo": case_name = "echo";
         default: case_name = "restart";
       endcase
@@ -2753,6 +3365,7 @@ module fde_tb;
       "echo": run_echo();
       "review": run_review();
       "scan_mode": run_scan_mode();
+      "restart_pilot": run_restart_pilot();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (test != "workload" && test != "echo" && test != "scan_mode")
