@@ -12,7 +12,10 @@ channel estimate after a restart was reviewed as a plan before it was built,
 which gave R4-1 to R4-9. The built phase correction was reviewed in the same
 way, which gave R5-1 to R5-3. Release 1.1 replaces the phase correction by
 a restart estimate, whose plan was reviewed before it was built and gave
-R6-1 to R6-9. Every finding below
+R6-1 to R6-9. Building it changed the plan twice more (the pilot pass held
+behind the estimate's own passes, and the chip domain's first-word flag),
+and the changed plan was reviewed again, which gave R7-1 to R7-8. Every
+finding below
 has its failing case, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in the test plan.
 
@@ -551,3 +554,94 @@ test or run that covers it. Bench runs are named as in the test plan.
        and blank windows in ``WINDOWS_DONE``.
      - Bench run ``stop_restart`` (counters at the end); ``restart_pilot``
        (stop during a taps pass).
+   * - R7-1
+     - serious
+     - The plan said that the window after the blank window becomes the
+       next window only once the blank window is taken (about 1,572), so
+       its jump would start then and its pilot pass would miss every slot
+       up to the end of the taps pass. Its received pass would then start
+       at about 3,684, 2,112 cycles after the blank window.
+     - From the restart window's received pass on, the jump unit and the
+       pilot pass serve the window after the blank window, as the RTL does.
+       Its jump starts as soon as its group has started, and its pilot pass
+       takes the slot behind the received pass or the one behind the lag
+       pass (about 1,572 to 2,083).
+     - Window timing at the ports in ``stop_restart`` (retune in a core stop)
+       and ``restart_pilot`` (restart in a stop with the blank window and
+       the next one waiting), every interval at most 2,000 cycles; scheduler
+       unit bench (pilot pass directly behind the lag pass's last input).
+   * - R7-2
+     - serious
+     - A retune early in a group whose jump had already started with the
+       old code index could let a pilot pass run from the old code state
+       while the pilot record took the new index from the descriptor, so
+       the restart estimate would be made against the wrong code.
+     - The jump unit's state is kept with the code index that it was made
+       for, and a pilot pass starts only from a state made for the index
+       that the descriptor holds at that moment (specification, Restart
+       estimate). The RTL compares both before every pilot pass.
+     - Scheduler unit bench (descriptor rewritten after the jump: one more
+       jump with the new index, then the pilot pass); ``restart_pilot``
+       (retune at chip 200 of group 0, retune after the next window's
+       pilot pass).
+   * - R7-3
+     - serious
+     - The plan left open what happens to an abandoned restart window: a
+       stop during it would wait for a sweep that never comes, and a later
+       restart window arriving during the earlier taps pass would write the
+       channel-estimate memory while that pass's sweep still writes it.
+     - A restart window is in progress for a stop until its sweep is done or
+       a later restart window abandons it. A later received pass waits for
+       a sweep that has started, and the earlier taps pass is cancelled
+       only if it has not started (specification, Restart estimate).
+     - ``restart_pilot`` (two restarts one group apart, both waiting at a
+       stop release; a stop asked for in a taps pass). A stop during the
+       earlier window's lag pass with the second restart one group later was
+       not run as such.
+   * - R7-4
+     - minor
+     - The cost of the resumed window's pilot pass after a skip or a chip
+       restart was given as 512 cycles, without the jump.
+     - The text gives the jump (up to about 511 cycles) and 512 cycles of
+       FFT input.
+     - None, a correction of the text. The lossless stop is judged in the
+       ``registers`` and ``review`` runs as before.
+   * - R7-5
+     - minor
+     - The exemption of a partial restart window's pilot pass from the
+       slot rule also covered a partial restart window in the slot after
+       the blank window, which abandons nothing, so its pilot pass could
+       hold the earlier lag or taps pass back by up to 511 cycles.
+     - Only a partial restart window that follows the restart window at once
+       is exempt, in the specification and in the RTL.
+     - Not yet covered by a run: two chip restarts two groups apart with the
+       windows waiting behind a stop is listed as a gap in the test plan.
+   * - R7-6
+     - minor
+     - At an ordinary group start the descriptor gets no settling beyond the
+       address synchronizer.
+     - No change. Every path from clk_chip to clk_core is bounded to
+       3.4 ns, data path only, well under the one core cycle that the
+       synchronizer and the status register leave, and the testbench
+       asserts at every jump and pass start that the slot has not changed
+       for four cycles.
+     - Sign-off ``slack`` (the maximum-delay constraint in both modes at
+       every corner); assertion ``descriptor_settled_at_use`` in every run.
+   * - R7-7
+     - minor
+     - A gap in clk_chip of a few clk_axi cycles may or may not reset the
+       chip domain, and ``STATUS.chip_run`` may be low too briefly to read.
+     - A retune stops clk_chip for at least 200 ns (12 clk_axi cycles) or
+       uses the chip soft reset, and the chip-restart bit of
+       ``IRQ_STATUS`` stays set until cleared (specification, Resets).
+     - Not tested with short gaps. Every retune of the testbench stops the
+       clock for at least 16 chip periods.
+   * - R7-8
+     - minor
+     - The plan did not say whether a restart window's received pass is
+       held by ``pipe_en`` while the decoder holds the FIFO full.
+     - It is not. A restart window's received pass writes no equalized
+       spectrum, so the enable never holds it, as in the RTL.
+     - ``bist`` run, restart behind a held window (the restart window's
+       received pass runs during the hold, and the blank window and the
+       window after it come out in time).

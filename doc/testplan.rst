@@ -1575,25 +1575,28 @@ and a run that passes on one fails the suite.
 Open failures
 ~~~~~~~~~~~~~
 
-``tb_sys`` and the ``core`` scheduler bench follow the current interface
-and specification: the reset values of NOISE_INIT and SYM_SHIFT, no chip
-restart event after por_n, the chip domain's synchronized reset latencies,
-and an estimator that restarts only after a core reset. Two misses stand on
-the current RTL, the same in four states and in the two-state build:
+Every short unit run passes on the release 1.1 RTL. Three ``--full`` checks
+fail there (``scripts/unit_tests.sh --full``: 58 passed, 3 failed):
 
-* ``spectral/seed_1`` to ``seed_6`` and ``spectral/no_stall`` fail at their
-  first received pass (``pass 0 meas 000c3b69, expected 00000000``). The
-  unit vectors were regenerated with the reference model of the restart
-  estimate, which release 1.0's fde_est does not have. With every good run
-  failing, ``spectral/corrupted_vectors`` passes without telling anything.
-* ``core/mutants`` (``--full``) misses 2 of its 10 mutants, because their
-  patterns (``no_restart_flag``, ``restart_on_drop``) no longer occur once
-  in fde_sched.sv since the phase correction was added. The other eight are
-  caught.
+* ``core/mutants`` misses 3 of its 10 mutants, because their patterns
+  (``no_pilot_first``, ``no_restart_flag``, ``restart_on_drop``) no longer
+  occur once in fde_sched.sv, whose restart handling was rewritten for the
+  restart estimate. The other seven are caught.
+* ``sched/former_scheduler`` and its build: the scheduler of release 0 no
+  longer fits the unit bench, whose scheduler has five more ports
+  (``descriptor_valid``, ``pass_partial``, ``lag_done``, ``sweep_taps``,
+  ``dsp_zero``), so the check that the bench catches it cannot run.
 
 Not covered
 -----------
 
+* Two chip restarts two groups apart with every window waiting behind a core
+  stop (restart window, blank window, then a partial restart window in the
+  slot after the blank window), review finding R7-5. The pilot slot rule
+  that governs it is checked in the scheduler unit bench only.
+* A stop asked for during a restart window's lag pass with a second chip
+  restart one group later (R7-3), and gaps in clk_chip of a few clk_axi
+  cycles (R7-7).
 * A core stop long enough for the complete-window count to pass half its
   range (512 groups, about 12 ms). The specification does not say how
   ``(C - n) mod 1024`` from 512 to 1,023 is treated, and the run would take
