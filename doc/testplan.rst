@@ -963,7 +963,8 @@ measures its coverage (``signoff run signoff/fde.toml --only mutants``, and
 checks were added since for the seven mutants that survived there, and the
 second column is the same draw with them, on the RTL of real-6. The third is
 run real-7, on the RTL with the phase correction, whose draw differs a little;
-its three survivors are the three shown equivalent below.
+its three survivors are the three shown equivalent below. The fourth is run
+real-8, on the release 1.1 RTL with the restart estimate.
 
 .. list-table::
    :header-rows: 1
@@ -972,14 +973,17 @@ its three survivors are the three shown equivalent below.
      - real-6
      - real-6 RTL, new checks
      - real-7
+     - real-8
      - Bar
    * - mutants caught, all modules
      - 26 of 30 (86.7%)
      - 29 of 30 (96.7%)
      - 29 of 30 (96.7%)
+     - 27 of 30 (90%)
      - 85%
    * - mutants caught, control logic
      - 17 of 20 (85%)
+     - 18 of 20 (90%)
      - 18 of 20 (90%)
      - 18 of 20 (90%)
      - 70%
@@ -987,15 +991,45 @@ its three survivors are the three shown equivalent below.
      - 99.49% (1,563 of 1,571)
      - 99.49% (1,563 of 1,571)
      - 99.52% (1,654 of 1,662)
+     - 99.37% (1,739 of 1,750)
      - 90%
    * - branches covered
      - 99.18% (608 of 613)
      - 99.18% (608 of 613)
      - 98.97% (673 of 680)
+     - 98.74% (705 of 714)
      - 90%
 
 In real-7 the branches not reached by the top-level runs include the phasor
 unit's ``A = 0`` case, which the phasor unit bench runs.
+
+Release 1.1 stays below release 1.0 in both. Mutants: 27 of 30 against 29,
+with two new survivors that the testbench cannot reach at the ports.
+
+* ``fde_sched.sv:185``, ``next_code[3]`` stuck at 1. The code index of the
+  window after the blank window, which its jump and pilot pass use, then
+  has bit 3 set. The pilot record keeps that wrong index, so at the window's
+  received pass the index differs from the descriptor and the jump and the
+  pilot pass are made again (the check of R6-1). They fit in the slot
+  behind the taps pass, before the restart window's sweep is done, which
+  the received pass waits for anyway, so no symbol and no interval changes.
+  Only a schedule in which that received pass did not wait for the sweep
+  would show it, and the specification has none.
+* ``fde_recip.sv:45``, bit 0 of the remainder inverted in the third step of
+  the third stage of the weight unit's reciprocal. It changes the quotient
+  for 14 of the 32,768 mantissas. Release 1.0 caught it in the BIST run by
+  setting ``NOISE_INIT`` so that three bins fell on such mantissas. With
+  ``NOISE_INIT`` retired the noise power comes from the restart window's
+  lags, and the run's 512 bins hit such a mantissa in about one sweep in
+  five. The spectral unit bench did not catch it either (seeds 1 to 6, run
+  on a copy of the RTL with this change). A unit run of the reciprocal
+  alone over all 32,768 mantissas against ``floor(2**31 / mant)`` was added
+  (``recip/every_mantissa``), which finds the 14 wrong quotients. It counts
+  in ``make unit``, not in sign-off's figure, which runs the top-level
+  testbench only.
+
+Coverage: 99.37% of lines against 99.52% and 98.74% of branches against
+98.97%. The lines and branches not reached are listed below.
 
 Each of the seven is answered below, by the run that now catches it or by
 the reason why no input can make an output differ.
@@ -1062,9 +1096,12 @@ whole block does not finish within its time.
 
 Not covered by any run: the saturation of the estimator's ``meas``, which
 needs a mean squared difference above 2**32 and so larger spectra than 16
-bits hold; a despreader queue push and pop in the same cycle, which the
-scheduler's timing never produced; and the symbol FIFO's guard against more
-than 32 entries.
+bits hold; the saturation of the restart estimate's noise power, which needs
+lags far above the workload's; a despreader queue push and pop in the same
+cycle, which the scheduler's timing never produced; the lag and taps passes
+waiting for the FFT's input after they became due, which the pilot slot rule
+leaves only to a partial restart window's pilot pass; the scrambling code's
+queue of three; and the symbol FIFO's guard against more than 32 entries.
 
 Own simulation and view checks
 ------------------------------

@@ -17,3 +17,9 @@ expect_fail spectral/hazard_inverse_behind_rx "Assertion failed in tb_spectral.u
 expect_fail spectral/hazard_sweep_in_rx "Assertion failed in tb_spectral.u_est" $dir/sim +hazard=2 +units=$CASES/units +chips=$dir/chips
 status spectral/corrupted_vectors $TB/spectral/corrupt.sh $dir/sim $CASES/units $dir/chips $dir/bad
 
+
+# reciprocal alone over every mantissa, and once with one expected value wrong
+if build_or_fail recip tb_recip $RTL/fde_recip.sv $TB/spectral/tb_recip.sv; then
+  run recip/every_mantissa "^PASS tb_recip" $OUT/recip/sim
+  expect_fail recip/bad_expectation "FAIL mantissa 40000" $OUT/recip/sim +wrong=40000
+fi
