@@ -1014,7 +1014,9 @@ with two new survivors that the testbench cannot reach at the ports.
   behind the taps pass, before the restart window's sweep is done, which
   the received pass waits for anyway, so no symbol and no interval changes.
   Only a schedule in which that received pass did not wait for the sweep
-  would show it, and the specification has none.
+  would show it, and the specification has none. The scheduler unit bench
+  now checks that the window after the blank window gets exactly one jump
+  and one pilot pass, which fails on a copy of the RTL with this change.
 * ``fde_recip.sv:45``, bit 0 of the remainder inverted in the third step of
   the third stage of the weight unit's reciprocal. It changes the quotient
   for 14 of the 32,768 mantissas. Release 1.0 caught it in the BIST run by

@@ -74,12 +74,17 @@ module tb_sched;
   int zero_jobs = 0;
   int pushes = 0;
   int last_pilot_window = -1;
+  int last_jump_code = -1;
+  int jumps_before, pilots_before;
   bit last_pilot_partial, last_rx_partial;
   longint cycle = 0, last_feed_cycle = 0, receive_cycle = 0;
   always @(posedge clk) begin
     cycle++;
     if (feed_last) last_feed_cycle = cycle;
-    if (jump_start) jumps++;
+    if (jump_start) begin
+      jumps++;
+      last_jump_code = jump_code;
+    end
     if (queue_push) pushes++;
     if (dsp_start && dsp_zero) zero_jobs++;
     if (sweep_start && sweep_taps) taps_sweeps++;
@@ -214,11 +219,14 @@ module tb_sched;
     expect_eq("no pilot pass while the lag pass runs", last_pilot_window, 20 % 8);
 
     // the pilot pass goes directly behind the lag pass's last input
+    jumps_before = jumps;
+    pilots_before = pilots;
     feed_busy = 1;
     pulse(feed_last);
     feed_busy = 0;
     cycles(2);
     expect_eq("pilot pass for the window after the blank window", last_pilot_window, 22 % 8);
+    expect_eq("code index of the jump for the window after the blank window", last_jump_code, 22);
     expect_eq("blank window taken", u_dut.window, 22);
     expect_eq("zero symbols of the blank window", zero_jobs, 2);
     expect_eq("receives for the blank window", receives, 1);
@@ -239,6 +247,8 @@ module tb_sched;
     expect_eq("receive before the restart window's sweep is done", receives, 1);
     pulse(sweep_done);
     expect_eq("receive after the sweep", receives, 2);
+    expect_eq("no second jump for the window after the blank window", jumps, jumps_before);
+    expect_eq("no second pilot pass for the window after the blank window", pilots, pilots_before + 1);
     expect_eq("window after the blank window equalized", rx_restart, 0);
     expect_eq("code state queued", pushes, 1);
     finish_window();
