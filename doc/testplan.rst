@@ -1615,7 +1615,7 @@ Open failures
 ~~~~~~~~~~~~~
 
 Every short unit run passes on the release 1.1 RTL. Three ``--full`` checks
-fail there (``scripts/unit_tests.sh --full``: 58 passed, 3 failed):
+fail there (``scripts/unit_tests.sh --full``: 60 passed, 3 failed):
 
 * ``core/mutants`` misses 3 of its 10 mutants, because their patterns
   (``no_pilot_first``, ``no_restart_flag``, ``restart_on_drop``) no longer
