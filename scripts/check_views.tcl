@@ -18,6 +18,10 @@ set no_arc {
     axi_bresp*     "constant outputs, every response is OKAY"
     axi_rresp*     "constant outputs, every response is OKAY"
     {axi_a[rw]addr\[[01]\]} "byte offset of a word address, not decoded"
+    {axi_wdata\[1[89]\]} "above the widest writable register, SEED"
+    {axi_wdata\[2[0-9]\]} "above the widest writable register, SEED"
+    {axi_wdata\[3[01]\]} "above the widest writable register, SEED"
+    {axi_wstrb\[3\]}     "strobe of a byte that no writable register has"
 }
 
 proc expected_without_arc {name} {
