@@ -954,6 +954,43 @@ five seeds passed on this RTL, every window +2 good (3.6% wrong after the
 first retune, 0.0% after the second), which matches the runs before the other
 carrier was added.
 
+On the release 1.1 RTL (``make stop-restart SEED=N`` at commit 5848cbf, the
+RTL of run real-8) the run passes with seeds 1 to 9, 11, 12 and 13. The
+window right after each restart window is the blank window, whose zeros are
+exempt, and window +2 is equalized with the restart estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - First retune, windows +2 and +3
+     - Second retune, window +2
+     - Run ends at core cycle
+   * - 3
+     - another carrier (dense): windows 10 and 11, 0.0% and 0.0% wrong
+     - same carrier: window 15, 0.0%
+     - 47,892
+   * - 4
+     - same carrier: window 9, 0.0%
+     - another carrier: window 13, 0.0%
+     - 42,268
+   * - 5
+     - another carrier (dense): windows 7 and 8, 0.0% and 0.0%
+     - same carrier: window 12, 0.0%
+     - 39,454
+   * - 7
+     - another carrier (dense): windows 10 and 11, 0.0% and 0.0%
+     - same carrier: window 15, 0.0%
+     - 47,892
+   * - 11
+     - same carrier: window 9, 0.0%
+     - another carrier: window 13, 0.0%
+     - 42,268
+
+Seeds 3 and 7, and 4 and 11, cut the same groups and gave the same
+windows, with other stop and restart times. Every run judged the windows from
+window 2 to its end, with no bad window.
+
 Mutants and coverage
 --------------------
 
