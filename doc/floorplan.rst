@@ -18,7 +18,7 @@ the front end's area inside our abstract.
 
 The layout picture of the README names each SRAM by its wrapper and marks the
 pin groups of the table under Pins, and ``doc/layout_density.png`` shows the
-placement density. Both were made from the final DEF of run real-7 with
+placement density. Both were made from the final DEF of run real-8 with
 ``make picture``.
 
 Outline
@@ -70,7 +70,10 @@ outline is fixed at RTL freeze from the measured area, and the floorplan
 script now keeps that die height (``::fde(frozen_height)``) whatever the
 netlist, since the die's bounding box is a locked goal. The phase correction
 after a chip restart, added after the freeze, raised the routed utilization
-to 53.4% (run real-7: 74,121 cells, 1,224,789 um2, and the macros). The
+to 53.4% (run real-7: 74,121 cells, 1,224,789 um2, and the macros), and the
+restart estimate of release 1.1, which replaced it, to 53.8% (run real-8:
+74,566 cells, 1,239,816 um2, and the macros), 0.2 points inside the
+tolerance. The
 floorplan check in CI estimates the routed utilization from the placed cells
 with the growth measured from placed to routed (8.2% in real-7) and fails
 outside 52% plus or minus 2 points, as does our own check on the routed

@@ -474,6 +474,13 @@ written to the chip buffer, port A, at word ``(192g + k) mod 512`` for word
   index ``m`` and a continuity bit. It is written together with the group's
   first word and stays until the slot's next group starts.
 
+A chip reaches the buffer a few edges after it is accepted, since it passes
+the pin registers and the word pairing first. The front end must therefore
+give at least four more clk_chip edges after the last chip of a group before
+it stops the clock, or that group stays incomplete and its window is lost.
+The testbench keeps every clock stop at least four ticks away from a group
+boundary, and it saw the window lost with a stop right after the last chip.
+
 These registers are cleared by por_n alone. A reset of the chip domain (the
 chip soft reset, the loss of ``clk_chip`` or BIST) clears everything else. On
 release the domain writes again from the first word of the group it was

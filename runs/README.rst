@@ -240,12 +240,34 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - as real-7
      - 0
      - as real-7
+   * - trial-8
+     - 8a850ad, the release 1.1 RTL before review R7, ``make finish views``
+       and a full sign-off run
+     - finish, views, full sign-off (failed structure, crossings, record)
+     - 0.922
+     - 0
+     - 0.132
+     - not recorded
+     - 0
+     - 1,976,125
+   * - real-8
+     - 9927672, clean build folder, ``make signoff SIGNOFF_FLAGS=--record``
+     - finish, views, full sign-off (recorded), own checks (views failed,
+       passed after 5848cbf)
+     - 0.780
+     - 0
+     - 0.190
+     - 1 track on 1 edge
+     - 0
+     - 1,977,521
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
 (real-3 to real-5), ``sram_leads.rst`` (dev-3), ``ir_crossings.rst`` (ir-1),
 ``real_6.rst`` (real-6), ``abstract.rst`` (views-1), ``phase_area.rst``
 (area-1), ``phase_sweep.rst`` (synth-r5), ``real_7.rst`` (dev-4 to dev-6
-and real-7) and ``release_1.rst`` (release-1). The layout pictures ``doc/layout.png`` and
-``doc/layout_density.png`` were made from the final DEF of real-7
-(``make picture PICTURE_SOURCE="the final DEF of run real-7"``).
+and real-7), ``release_1.rst`` (release-1) and ``real_8.rst`` (trial-8 and
+real-8). The layout pictures ``doc/layout.png`` and
+``doc/layout_density.png`` were made from the final DEF of real-8
+(``make picture PICTURE_WIDTH=2400 PICTURE_SOURCE="the final DEF of run
+real-8"``).
