@@ -193,6 +193,13 @@ assertion ``descriptor_settled_at_use`` in ``fde.sv`` checks. Without the
 flag the stop/restart run failed that assertion one cycle after a retune in
 a core stop had rewritten a descriptor.
 
+The scheduler also remembers the type of the pass that the feed is taking
+(``feed_pass``). While a restart estimate runs, a pilot pass may start only
+on the cycle in which the restart window's received, lag or taps pass gives
+its last input, so that it never holds the next pass of the estimate back
+(``pilot_slot``). The pilot pass of a partial restart window that follows
+the restart window at once is exempt.
+
 .. list-table::
    :header-rows: 1
 
