@@ -1067,6 +1067,15 @@ with two new survivors that the testbench cannot reach at the ports.
   in ``make unit``, not in sign-off's figure, which runs the top-level
   testbench only.
 
+In the control draw, 18 of 20 as in release 1.0, the survivors are the
+delay line's ``b_wen`` (equivalent, below) and ``fde_sched.sv:263``, the
+lag-wait state stuck at 0 in ``estimate_wants``. That term now matters only
+for the pilot pass of a partial restart window that directly follows a
+restart window, in the one cycle in which the earlier window's lag pass
+becomes due. The pilot pass would then be booked although the lag pass took
+the FFT. The ``restart_pilot`` run has two such restart windows, but its
+pilot pass never fell on that cycle, and no run places it there.
+
 Coverage: 99.37% of lines against 99.52% and 98.74% of branches against
 98.97%. The lines and branches not reached are listed below.
 

@@ -260,14 +260,33 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - 1 track on 1 edge
      - 0
      - 1,977,521
+   * - drc-extra-8
+     - real-8 layout, ``make drc-extra`` (sign-off's drc with the kit's
+       extra rules, 8 cores)
+     - drc (passed, 3 of 3, 38 minutes)
+     - as real-8
+     - as real-8
+     - as real-8
+     - as real-8
+     - 0
+     - as real-8
+   * - release-1.1
+     - clean checkout of 6011ece, ``make signoff`` then ``--release``
+     - finish, views, full sign-off, own checks, release bars
+     - as real-8
+     - as real-8
+     - as real-8
+     - as real-8
+     - 0
+     - as real-8
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
 (real-3 to real-5), ``sram_leads.rst`` (dev-3), ``ir_crossings.rst`` (ir-1),
 ``real_6.rst`` (real-6), ``abstract.rst`` (views-1), ``phase_area.rst``
 (area-1), ``phase_sweep.rst`` (synth-r5), ``real_7.rst`` (dev-4 to dev-6
-and real-7), ``release_1.rst`` (release-1) and ``real_8.rst`` (trial-8 and
-real-8). The layout pictures ``doc/layout.png`` and
+and real-7), ``release_1.rst`` (release-1), ``real_8.rst`` (trial-8 and real-8) and
+``release_1_1.rst`` (release-1.1). The layout pictures ``doc/layout.png`` and
 ``doc/layout_density.png`` were made from the final DEF of real-8
 (``make picture PICTURE_WIDTH=2400 PICTURE_SOURCE="the final DEF of run
 real-8"``).
