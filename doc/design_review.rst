@@ -595,9 +595,10 @@ test or run that covers it. Bench runs are named as in the test plan.
        a sweep that has started, and the earlier taps pass is cancelled
        only if it has not started (specification, Restart estimate).
      - ``restart_pilot`` (two restarts one group apart, both waiting at a
-       stop release; a stop asked for in a taps pass). A stop during the
-       earlier window's lag pass with the second restart one group later was
-       not run as such.
+       stop release; a stop asked for in a taps pass; a stop asked for in
+       the earlier window's lag pass with the second restart one group later
+       complete before that pass ends, acknowledged within 5,000 cycles and
+       the window after the second blank window good).
    * - R7-4
      - minor
      - The cost of the resumed window's pilot pass after a skip or a chip

@@ -267,9 +267,11 @@ Runs
        group boundary with a stop asked for in the restart window's taps pass;
        two retunes one group apart, both restart windows waiting when a core
        stop ends; a retune in a core stop with the blank window and the one
-       after it waiting; good symbols from the second window after every
+       after it waiting; a stop asked for in a restart window's lag pass while
+       a second restart one group later abandons that window (``stop_ack``
+       within 5,000 cycles); good symbols from the second window after every
        restart; counters at the end; window timing (see `Directed cases`_)
-     - R6-1, R6-2, R6-3, R6-8, R6-9
+     - R6-1, R6-2, R6-3, R6-8, R6-9, R7-3
      - Function (restart estimate); Edges and budgets (block rate and
        latency)
 
@@ -624,8 +626,8 @@ show exactly one more dropped window and no skipped one.
 The core processed every window that came in one chip-domain run, dropped
 only the one spanning the retune and never delivered it.
 
-Restart estimate (R6-1, R6-2, R6-9)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Restart estimate (R6-1, R6-2, R6-9, R7-3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``restart_pilot`` runs on the workload case and turns the line by a phase
 drawn from the seed at every retune, so each restart needs a new estimate.
@@ -674,9 +676,20 @@ window after that must be good.
      - the blank window and the one after it waiting, their intervals at most
        2,000 cycles and the second at least 1,570 (see `Window timing`_);
        the window after the blank window good
+   * - stop in a lag pass, second restart one group later (R7-3)
+     - a boundary retune that loses group 23, a stop asked for 200 ticks into
+       group 24 so that restart window 24 has its pilot pass made before
+       ``stop_ack``, a second retune at tick 4 to 20 of group 25 that resumes
+       at group 26; released 1,150 to 1,350 cycles before window 26 is
+       complete, and a new stop asked for 1,250 to 1,450 cycles after the
+       release, while window 24's lag pass takes its input (about 1,060 to
+       1,571 cycles after the release)
+     - window 26 complete within 1,571 cycles of the release, so that it
+       abandons window 24 before its taps pass; ``stop_ack`` within 5,000
+       cycles of the request; window 28 good
    * - counters (R6-3, R6-9)
      - a core stop 100 cycles into the second group after the last blank
-       window
+       window (group 29)
      - counters as the line's windows give them (see `Counters`_)
 
 The boundary retune lets the clock run four ticks without chips after the
@@ -765,6 +778,15 @@ release 1.1 RTL as it stood while this run was written.
    * - window held at the port
      - a testbench copy that never lowers ``sym_ready``
      - ``window 25 was not held at the port``
+   * - stop in a lag pass acknowledged
+     - a testbench copy with the limit lowered to 3,000 cycles
+     - ``a stop asked for in the lag pass of restart window 24: stop_ack did
+       not rise within 3000 cycles``
+   * - second restart window in the lag pass
+     - a testbench copy releasing the stop 1,700 cycles before window 26 is
+       complete
+     - ``restart window 26 was not complete within 1571 cycles of the
+       release, so it abandoned nothing``
 
 Release 1.0 RTL
 ~~~~~~~~~~~~~~~
@@ -1150,6 +1172,15 @@ cycle, which the scheduler's timing never produced; the lag and taps passes
 waiting for the FFT's input after they became due, which the pilot slot rule
 leaves only to a partial restart window's pilot pass; the scrambling code's
 queue of three; and the symbol FIFO's guard against more than 32 entries.
+
+The stop in a lag pass (R7-3) was added to ``restart_pilot`` after real-8.
+Sign-off's mutants and coverage on that testbench and the release 1.1 RTL
+(``--only lock,design,bench,mutants,coverage``) gave the figures of real-8
+again: 27 of 30 mutants (90%), 18 of 20 in the control draw (90%), 99.37% of
+lines and 98.74% of branches, with the same survivors and the same points
+not reached. The new case's second restart window had its group started
+before the release, so its pilot pass takes the slot directly behind the
+first window's received pass and never meets the lag pass becoming due.
 
 Own simulation and view checks
 ------------------------------
@@ -1678,10 +1709,11 @@ Not covered
 * Two chip restarts two groups apart with every window waiting behind a core
   stop (restart window, blank window, then a partial restart window in the
   slot after the blank window), review finding R7-5. The pilot slot rule
-  that governs it is checked in the scheduler unit bench only.
-* A stop asked for during a restart window's lag pass with a second chip
-  restart one group later (R7-3), and gaps in clk_chip of a few clk_axi
-  cycles (R7-7).
+  that governs it is checked in the scheduler unit bench only. The case takes
+  seven groups. ``restart_pilot`` uses 30 of the workload case's 31 groups,
+  the stop/restart runs must end within 50,000 cycles, and no other run on
+  the workload or restart case has seven groups to spare.
+* Gaps in clk_chip of a few clk_axi cycles (R7-7).
 * A core stop long enough for the complete-window count to pass half its
   range (512 groups, about 12 ms). The specification does not say how
   ``(C - n) mod 1024`` from 512 to 1,023 is treated, and the run would take

@@ -3175,6 +3175,31 @@ module fde_tb;
     phase_retune(lost_group, BOUNDARY_STOP_TICK, random_range(16, 30), what, 0, group);
   endtask
 
+  // The first restart window's received pass starts at the release and its lag pass takes
+  // input from about 1,060 to 1,571 cycles after it. The second restart window is made complete
+  // 1,150 to 1,350 cycles after the release, and the stop is asked for 1,250 to 1,450 cycles
+  // after it. The stop then waits for the second window's sweep (about 1,580 + 3,170 cycles)
+  // and for the blank window after it, complete 2,812 cycles after the second window.
+  localparam int LAG_RELEASE_LEAD = 1150;
+  localparam int LAG_STOP_CYCLES = 1250;
+  localparam int LAG_LAST_INPUT_CYCLES = 1571;
+  localparam int LAG_STOP_ACK_LIMIT = 5000;
+
+  task automatic request_stop_within(input int limit, output longint unsigned ack_cycle, input string what);
+    longint unsigned request_cycle;
+    axi_drive_point();
+    stop_req = 1;
+    request_cycle = core_cycle;
+    while (!stop_ack && core_cycle < request_cycle + limit)
+      @(posedge axi_sample);
+    if (!stop_ack) begin
+      fail($sformatf("%s: stop_ack did not rise within %0d cycles", what, limit));
+      finish();
+    end
+    ack_cycle = core_cycle;
+    stop_ack_cycle = ack_cycle;
+  endtask
+
   task automatic run_restart_pilot();
     longint unsigned ack_cycle;
     longint unsigned release_cycle;
@@ -3184,6 +3209,7 @@ module fde_tb;
     longint unsigned restart_last;
     longint unsigned blank_last;
     bit blank_out;
+    int lead;
 
     timeline = 1;
 
@@ -3269,6 +3295,43 @@ module fde_tb;
       @(posedge clk_core);
     restart_with_windows_waiting();
 
+    // A stop asked for in a restart window's lag pass, with a second restart one group later.
+    // The first restart window waits at a stop release and the second is complete during its
+    // lag pass, so the second abandons the first. The stop must then be acknowledged once the
+    // second estimate and its blank window are done, and not wait for the abandoned sweep.
+    boundary_retune(u_line.group_now(), "first of two retunes around a stop in a lag pass", group);
+    finish_resume(group, "chip clock restart");
+    while (u_line.ticks_to_group(group) > -200)
+      @(posedge clk_core);
+    request_stop(ack_cycle);
+    add_event(ack_cycle, "core stopped");
+    phase_retune(group + 1, random_range(BOUNDARY_STOP_TICK, 20), random_range(16, 30),
+                 "second of two retunes around a stop in a lag pass", 0, restart_window);
+    finish_resume(restart_window, "chip clock restart in a core stop");
+    if (restart_window != group + 2)
+      fail($sformatf("the second retune resumed at group %0d, not %0d", restart_window, group + 2));
+    lead = LAG_RELEASE_LEAD + random_range(0, 200);
+    while (cycles_to_group(restart_window + 1) > lead)
+      @(posedge clk_core);
+    release_stop(release_cycle);
+    add_event(release_cycle, $sformatf("core restart after %0d cycles, restart window %0d waiting",
+                                       release_cycle - ack_cycle, group));
+    wait_cycles(LAG_STOP_CYCLES + random_range(0, 200));
+    request_stop_within(LAG_STOP_ACK_LIMIT, ack_cycle,
+                        $sformatf("a stop asked for in the lag pass of restart window %0d", group));
+    add_event(ack_cycle, $sformatf("core stopped, asked for in the lag pass of restart window %0d", group));
+    $display("timeline: stop asked in the lag pass of window %0d acknowledged %0d cycles after the release, window %0d complete %0d cycles after it",
+             group, ack_cycle - release_cycle, restart_window, u_line.group_last_cycle[restart_window] - release_cycle);
+    if (u_line.group_last_cycle[restart_window] == 0 ||
+        u_line.group_last_cycle[restart_window] > release_cycle + LAG_LAST_INPUT_CYCLES)
+      fail($sformatf("restart window %0d was not complete within %0d cycles of the release, so it abandoned nothing",
+                     restart_window, LAG_LAST_INPUT_CYCLES));
+    wait_cycles(300);
+    release_stop(release_cycle);
+    add_event(release_cycle, $sformatf("core restart after %0d cycles", release_cycle - ack_cycle));
+    while (u_line.group_now() < restart_window + 3)
+      @(posedge clk_core);
+
     // counters once the windows up to the second after the last blank window are ready
     wait_cycles(100);
     request_stop(ack_cycle);
@@ -3311,7 +3374,7 @@ module fde_tb;
     release_stop(release_cycle);
     add_event(release_cycle, $sformatf("core restart after %0d cycles, restart window %0d complete %0d cycles before",
                                        release_cycle - ack_cycle, group, release_cycle - u_line.group_last_cycle[group]));
-    while (u_line.group_now() < group + 4)
+    while (u_line.group_now() < group + 3)
       @(posedge clk_core);
   endtask
 
