@@ -63,14 +63,15 @@ values from a case folder under ``tests/cases/``.
      - Used by
      - Why
    * - workload
-     - workload, backpressure, stop_restart
+     - workload, backpressure, stop_restart, restart_pilot, bist
      - four paths and noise at full load, compared bit for bit; also the line
        before its channel (``transmitted.hex``, ``noise.hex``) for a retune to
-       another carrier
+       another carrier, and every group's pilot spectrum (``pilots.hex``)
    * - echo
      - echo
      - echoes at 127 and 128 chips, another seed and code set with the pilot
-       on correlator 3, bit for bit
+       on correlator 3, bit for bit; every group's pilot spectrum
+       (``pilots.hex``)
    * - restart
      - every other run
      - three data codes, so that windows are good from the third after a core
@@ -222,11 +223,14 @@ Runs
      - DR-14, R2-6
      - Function (symbol FIFO); Clocks and modes
    * - ``+test=bist``
-     - BIST entered after the first window, with chips still arriving on a
+     - on the workload case, BIST entered after the weight sweep of window 2
+       (the first that the estimate filters) and before window 3's received
+       pass, with chips still arriving on a
        running clk_chip and ``CODE_PHASE`` written before BIST starts, since
        it must stay static while the chip domain is held: STATUS.chip_run
        low; every weight equal to the specification's sweep of the
-       channel-estimate memory and ``NOISE``; every word of every macro written and
+       channel-estimate memory and ``NOISE``; the pilot memory equal to the
+       model's pilot spectrum of window 3; every word of every macro written and
        read back one a cycle, twice with inverted patterns, data exactly four
        edges after the request and held until the next read; 200 clk_scan
        cycles in test mode between two por_n pulses with ``bist_en`` high,
@@ -242,8 +246,12 @@ Runs
      - Function (BIST)
    * - ``+test=echo``
      - echoes at 127 and 128 chips with another seed and a code set out of
-       order, every symbol equal to the model
-     - DR-03
+       order, every symbol equal to the model; then a chip restart in a core
+       stop released once the group two after the restart window has begun,
+       and BIST entered 2,700 cycles after the release: the pilot memory
+       equal to the model's pilot spectrum of the window after the blank
+       window (see `Pilot pass during a catch-up`_)
+     - DR-03, R6-1
      - Function
    * - ``+test=review +seed=3``
      - ``SEED`` written 0 in traffic, which must act as the case's seed of 1
@@ -275,10 +283,15 @@ Runs
      - Function (restart estimate); Edges and budgets (block rate and
        latency)
 
-Three checks look at SRAM words through BIST. In ``bist`` the testbench
+Five checks look at SRAM words through BIST. In ``bist`` the testbench
 computes each bin's weight from its channel-estimate word and ``NOISE``, as
-the specification's weight sweep does, and reads both memories after the
-first window's sweep and before the second window's received pass writes H.
+the specification's weight sweep does, and reads both memories after window
+2's sweep and before window 3's received pass writes H. In that run bin 385
+has ``|H|^2 + N/4 = 272,099``, whose mantissa 34,012 gives the quotient
+``2^31 / 34,012 = 63,138.9994``, so the check meets a reciprocal that needs
+every remainder bit. The same run, and the end of ``echo``, compare the
+pilot memory with the model's pilot spectrum (``pilots.hex`` of the case,
+written by ``model/gen_cases.py``).
 The test-mode stay in the same run keeps ``bist_en`` high with no macro
 selected, so that every macro is on its own port while test mode should keep
 it disabled, and the core stays in reset once ``test_mode`` is low again.
@@ -718,7 +731,31 @@ its zeros after P. The line then stops at the next group boundary, and the run e
 window after the blank window is out. This case was first written at the end
 of the backpressure run, but with the retune cases waiting for each restart
 window's sweep that run uses up the workload case's 31 groups, and sign-off
-takes at most 12 runs, so it ends the BIST run on the restart case instead.
+takes at most 12 runs, so it ends the BIST run instead. The BIST run now
+takes its chips from the workload case as well (for the weight check of
+window 2, see above), and ends in its group 24. In that run P's received
+pass starts at core cycle 59,572 and that of the window after the blank
+window at 64,903, as a monitor of the scheduler's pass starts showed in a
+simulation outside the testbench.
+
+Pilot pass during a catch-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of the echo run, after its bit-exact windows, the core is stopped,
+the chip clock stops 90 ticks before the next group boundary for 30 ticks,
+and the line resumes at that group G, which becomes a partial restart window.
+The core stop is released 40 ticks into group G + 2, with G, the blank window
+G + 1 and the first chips of G + 2 waiting, and the line pauses there. G's
+received pass starts at once, and the pilot pass of window G + 2 goes directly
+behind it while the blank window is still owed, so the scheduler takes that
+window's code index from the descriptor of the next group (R6-1). BIST is
+entered 2,700 cycles after the release, in the echo run 1,656 cycles after
+that pilot pass starts and 56 cycles into G's taps pass (as a monitor of the
+scheduler's pass starts showed in a simulation outside the testbench), and
+the pilot memory must equal the model's pilot spectrum of line group G + 2,
+group 16 of the echo case. No other run reads the pilot memory before the
+window's received pass, which would find a pilot pass made from a wrong code
+index and make it again.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -787,13 +824,28 @@ release 1.1 RTL as it stood while this run was written.
        complete
      - ``restart window 26 was not complete within 1571 cycles of the
        release, so it abandoned nothing``
+   * - pilot memory after a catch-up (echo)
+     - a testbench copy entering BIST 1,500 cycles after the release, before
+       the pilot pass has written its spectrum; and sign-off's mutant 3 of
+       the release 1.1 RTL (``next_code[3]`` stuck at 1), run from its
+       mutated netlist with this testbench
+     - ``pilot word 0 is 04000180, expected 0800fd80 for line group 16``
+       (512 of 512 differ); with the mutant ``pilot word 0 is f980fb80``
+   * - weight of bin 385 after window 2's sweep (bist)
+     - sign-off's mutant 29 of the release 1.1 RTL (bit 0 of a remainder in
+       the reciprocal inverted), run from its mutated netlist with this
+       testbench
+     - ``weight 385 is ee6ba8cf, expected ee6ba8d0 from H ffb7016a and N
+       542904``
 
 Release 1.0 RTL
 ~~~~~~~~~~~~~~~
 
-The testbench of release 1.1 fails on the release 1.0 RTL in every run but
-``bist`` and ``scan_mode``, as it should, since that RTL keeps the estimate
-through a restart and knows no blank window:
+The testbench of release 1.1, as it stood before the BIST run moved to the
+workload case and the echo run gained its catch-up case, fails on the
+release 1.0 RTL in every run but ``bist`` and ``scan_mode``, as it should,
+since that RTL keeps the estimate through a restart and knows no blank
+window (the later testbench was not run on it):
 
 .. list-table::
    :header-rows: 1
@@ -1023,7 +1075,11 @@ checks were added since for the seven mutants that survived there, and the
 second column is the same draw with them, on the RTL of real-6. The third is
 run real-7, on the RTL with the phase correction, whose draw differs a little;
 its three survivors are the three shown equivalent below. The fourth is run
-real-8, on the release 1.1 RTL with the restart estimate.
+real-8, on the release 1.1 RTL with the restart estimate. The fifth is the
+same RTL and draw with the two checks added after real-8 (the weight check
+after window 2's sweep in ``bist`` and the pilot memory after a catch-up in
+``echo``), from ``signoff run signoff/fde.toml --only
+lock,design,bench,coverage,mutants`` on a copy of the repository with them.
 
 .. list-table::
    :header-rows: 1
@@ -1033,15 +1089,18 @@ real-8, on the release 1.1 RTL with the restart estimate.
      - real-6 RTL, new checks
      - real-7
      - real-8
+     - real-8 RTL, new checks
      - Bar
    * - mutants caught, all modules
      - 26 of 30 (86.7%)
      - 29 of 30 (96.7%)
      - 29 of 30 (96.7%)
      - 27 of 30 (90%)
+     - 29 of 30 (96.7%)
      - 85%
    * - mutants caught, control logic
      - 17 of 20 (85%)
+     - 18 of 20 (90%)
      - 18 of 20 (90%)
      - 18 of 20 (90%)
      - 18 of 20 (90%)
@@ -1051,19 +1110,24 @@ real-8, on the release 1.1 RTL with the restart estimate.
      - 99.49% (1,563 of 1,571)
      - 99.52% (1,654 of 1,662)
      - 99.37% (1,739 of 1,750)
+     - 99.37% (1,739 of 1,750)
      - 90%
    * - branches covered
      - 99.18% (608 of 613)
      - 99.18% (608 of 613)
      - 98.97% (673 of 680)
      - 98.74% (705 of 714)
+     - 98.74% (705 of 714)
      - 90%
 
 In real-7 the branches not reached by the top-level runs include the phasor
 unit's ``A = 0`` case, which the phasor unit bench runs.
 
-Release 1.1 stays below release 1.0 in both. Mutants: 27 of 30 against 29,
-with two new survivors that the testbench cannot reach at the ports.
+In real-8 release 1.1 stayed below release 1.0 in both. Mutants: 27 of 30
+against 29, with two new survivors that the testbench then did not reach.
+Both are caught now, by checks of SRAM words through BIST, and the mutants
+are back at release 1.0's 29 of 30 and 18 of 20. Coverage stays at 99.37%
+of lines and 98.74% of branches, below release 1.0's 99.52% and 98.97%.
 
 * ``fde_sched.sv:185``, ``next_code[3]`` stuck at 1. The code index of the
   window after the blank window, which its jump and pilot pass use, then
@@ -1072,10 +1136,12 @@ with two new survivors that the testbench cannot reach at the ports.
   pilot pass are made again (the check of R6-1). They fit in the slot
   behind the taps pass, before the restart window's sweep is done, which
   the received pass waits for anyway, so no symbol and no interval changes.
-  Only a schedule in which that received pass did not wait for the sweep
-  would show it, and the specification has none. The scheduler unit bench
-  now checks that the window after the blank window gets exactly one jump
-  and one pilot pass, which fails on a copy of the RTL with this change.
+  No symbol and no port shows it, only the pilot memory between the first
+  pilot pass and the second. The scheduler unit bench checks that the
+  window after the blank window gets exactly one jump and one pilot pass,
+  which fails on a copy of the RTL with this change, and the echo run now
+  reads the pilot memory through BIST in that interval after a catch-up,
+  which catches it at the top level (`Pilot pass during a catch-up`_).
 * ``fde_recip.sv:45``, bit 0 of the remainder inverted in the third step of
   the third stage of the weight unit's reciprocal. It changes the quotient
   for 14 of the 32,768 mantissas. Release 1.0 caught it in the BIST run by
@@ -1085,9 +1151,14 @@ with two new survivors that the testbench cannot reach at the ports.
   five. The spectral unit bench did not catch it either (seeds 1 to 6, run
   on a copy of the RTL with this change). A unit run of the reciprocal
   alone over all 32,768 mantissas against ``floor(2**31 / mant)`` was added
-  (``recip/every_mantissa``), which finds the 14 wrong quotients. It counts
-  in ``make unit``, not in sign-off's figure, which runs the top-level
-  testbench only.
+  (``recip/every_mantissa``), which finds the 14 wrong quotients, in
+  ``make unit``. For sign-off's figure, which runs the top-level testbench
+  only, the BIST run now reads the weights after window 2's sweep of the
+  workload case, where bin 385 falls on the mantissa 34,012, one of the 14.
+  The reference model was searched for a sweep with such a bin whose weight
+  the wrong quotient changes, over every window of each case's uninterrupted
+  run and over a full and a partial restart at each group: 12 sweeps had
+  one, and window 2 of the workload case is the earliest of them.
 
 In the control draw, 18 of 20 as in release 1.0, the survivors are the
 delay line's ``b_wen`` (equivalent, below) and ``fde_sched.sv:263``, the
@@ -1172,6 +1243,16 @@ cycle, which the scheduler's timing never produced; the lag and taps passes
 waiting for the FFT's input after they became due, which the pilot slot rule
 leaves only to a partial restart window's pilot pass; the scrambling code's
 queue of three; and the symbol FIFO's guard against more than 32 entries.
+
+A push and a pop of the despreader queue in one cycle was sought in the BIST
+run's held-window case, where the blank window's job waits while the decoder
+holds the port. With the hold's end moved cycle by cycle from 5,230 to
+5,280 cycles after the release, the despreader's start fell only on cycles 1
+and 4 modulo 5 (clk_sym is 2.5 clk_core cycles), and the received pass that
+pushes the next job (cycle 64,903) on a cycle 3 modulo 5, so no length gives
+it; holds ending 8,040 to 8,080 cycles after the release meet no later push,
+since the line stops after that window. The search used a testbench copy and
+is not part of the testbench.
 
 The stop in a lag pass (R7-3) was added to ``restart_pilot`` after real-8.
 Sign-off's mutants and coverage on that testbench and the release 1.1 RTL

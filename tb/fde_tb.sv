@@ -2989,6 +2989,42 @@ module fde_tb;
       fail($sformatf("%0d of 512 weights differ from H and N", wrong));
   endtask
 
+  // Pilot memory against the pilot pass output of line group g's code index, from the case's
+  // pilots.hex (512 words a group)
+  localparam int PILOT_GROUPS = 32;
+  logic [31:0] case_pilots [PILOT_GROUPS * 512];
+
+  task automatic load_pilots();
+    for (int k = 0; k < PILOT_GROUPS * 512; k++)
+      case_pilots[k] = 32'hDEAD_BEEF;
+    $readmemh({cases_folder, case_name, "/pilots.hex"}, case_pilots);
+    if (case_pilots[0] === 32'hDEAD_BEEF)
+      fail($sformatf("no pilots.hex in case %s", case_name));
+  endtask
+
+  task automatic check_pilot(input longint group, input string what);
+    logic [63:0] pilot [512];
+    logic [31:0] expected;
+    int wrong;
+    if (group < 0 || group >= PILOT_GROUPS)
+      fail($sformatf("%s: no pilot spectrum for line group %0d", what, group));
+    u_bist.read_macro(4, pilot);
+    wrong = 0;
+    for (int bin = 0; bin < 512; bin++) begin
+      expected = case_pilots[int'(group) * 512 + bin];
+      if (expected === 32'hDEAD_BEEF || pilot[bin] !== {32'h0, expected}) begin
+        wrong++;
+        if (wrong <= 3)
+          fail($sformatf("%s: pilot word %0d is %08x, expected %08x for line group %0d", what, bin,
+                         pilot[bin][31:0], expected, group));
+      end
+    end
+    if (wrong > 3)
+      fail($sformatf("%s: %0d of 512 pilot words differ from line group %0d's", what, wrong, group));
+    else if (wrong == 0)
+      $display("%s: the pilot memory holds line group %0d's pilot spectrum", what, group);
+  endtask
+
   // Test mode disables every SRAM, so a stay in test mode leaves their words as BIST wrote them.
   // bist_en stays high, so the core stays in reset once test_mode is low again.
   localparam int TEST_MODE_SCAN_CYCLES = 200;
@@ -3013,10 +3049,16 @@ module fde_tb;
     configure();
   endtask
 
-  // The restart window's weight sweep ends about 600 cycles after the blank window's zeros
-  // leave, and the next window's received pass starts about 2,500 cycles after that.
-  localparam int SWEEP_AFTER_BLANK = 1000;
   localparam int BIST_GROUPS = 8;
+
+  // BIST is entered after the weight sweep of window 2, the first window that the estimate
+  // filters, and before window 3's received pass, which starts once group 3 is complete. In
+  // run bist that sweep ends about 1,230 cycles before, and BIST starts about 530 cycles after
+  // it. In the workload case bin 385 then has |H|^2 + N/4 = 73^2 + 362^2 + 542904/4 = 272099,
+  // with the mantissa 34012 and the quotient 2^31/34012 = 63138.9994, so the weight check
+  // meets a reciprocal that lies 0.0006 below an integer.
+  localparam int BIST_WINDOW = 2;
+  localparam int BIST_BEFORE_RX = 700;
 
   task automatic run_bist();
     logic [31:0] data;
@@ -3024,8 +3066,10 @@ module fde_tb;
     longint unsigned start_cycle;
     longint group;
 
+    load_pilots();
     wait_windows(1, 12000);
-    wait_cycles(SWEEP_AFTER_BLANK);
+    while (u_line.group_now() < BIST_WINDOW + 1 || cycles_to_group(BIST_WINDOW + 2) > BIST_BEFORE_RX)
+      @(posedge clk_core);
     u_axi.read(REG_NOISE, noise);
 
     // CODE_PHASE must stay static while BIST holds the chip domain, so the group at which
@@ -3039,6 +3083,7 @@ module fde_tb;
     if (data[STATUS_CHIP_RUN])
       fail("STATUS.chip_run reads 1 in BIST");
     check_weights(noise);
+    check_pilot(BIST_WINDOW + 1, "BIST after a sweep");
     u_bist.test_all();
     if (u_bist.words_checked != 2 * (5 * 512 + 256 + 2 * 64))
       fail($sformatf("%0d BIST words checked", u_bist.words_checked));
@@ -3066,7 +3111,7 @@ module fde_tb;
     wait_cycles(DEADLINE);
 
     // A restart window right behind a window whose symbols the decoder holds back. It ends
-    // this run, because the backpressure run uses up the workload case's chips.
+    // this run, which the workload case's chips just last.
     u_decoder.compare_stream = 0;
     restart_behind_held_window();
   endtask
@@ -3079,6 +3124,37 @@ module fde_tb;
     wait_cycles(DEADLINE);
     if (u_decoder.bursts < judged_windows() || u_decoder.bursts >= u_line.group_now())
       fail($sformatf("%0d windows delivered, %0d expected", u_decoder.bursts, judged_windows()));
+    u_decoder.compare_stream = 0;
+    pilot_during_catch_up();
+  endtask
+
+  // A chip restart during a core stop, released once the group two after the restart window
+  // has begun: the restart window, its blank window and the next window's first chips wait.
+  // The pilot pass of that next window then goes directly behind the restart window's
+  // received pass, while the blank window is still owed, so it takes its code index from the
+  // next group's descriptor. BIST is entered CATCH_UP_PEEK cycles after the release, in run
+  // echo about 1,650 cycles after that pilot pass starts and 56 cycles into the restart
+  // window's taps pass, and the pilot memory must hold the pilot spectrum of the next window's
+  // line group.
+  localparam int CATCH_UP_TICKS = 40;
+  localparam int CATCH_UP_PEEK = 2700;
+
+  task automatic pilot_during_catch_up();
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    longint group;
+
+    load_pilots();
+    request_stop(ack_cycle);
+    chip_retune(30, 1, group);
+    finish_resume(group, "chip clock restart during a core stop");
+    wait_line_tick(group + 2, CATCH_UP_TICKS);
+    u_line.pause();
+    release_stop(release_cycle);
+    wait_cycles(CATCH_UP_PEEK);
+    u_bist.enter();
+    check_pilot(group + 2, $sformatf("BIST %0d cycles after a catch-up began", CATCH_UP_PEEK));
+    u_bist.leave();
   endtask
 
   // 9. Review cases: stop past the lossless bound, retune during catch-up, core soft reset
@@ -3398,7 +3474,7 @@ module fde_tb;
     // every run but reset_sweep starts from por_n with traffic from the case
     if (case_name == "")
       case (test)
-        "workload", "backpressure", "stop_restart", "restart_pilot": case_name = "workload";
+        "workload", "backpressure", "stop_restart", "restart_pilot", "bist": case_name = "workload";
         "echo": case_name = "echo";
         default: case_name = "restart";
       endcase
