@@ -215,8 +215,10 @@ Runs
      - Function (registers); Clocks and modes (stop)
    * - ``+test=backpressure``
      - sym_ready high (a run of at least one symbol period's symbols, one for
-       each enabled correlator, on successive clk_sym edges); random sym_ready at 60% and 85%; holds of 1,200 and 2,400
-       cycles in a window (at least 32 symbols back to back after each);
+       each enabled correlator, on successive clk_sym edges); random sym_ready at 60% and 85%; holds of 1,200 and 1,743
+       cycles in a window (at least 32 symbols back to back after each), the
+       second so long that the despreader starts the next window in the
+       cycle in which the received pass of the window after it starts;
        every symbol equal to the model; counters as in the workload; then a
        retune in a core stop at three places around two buffered windows,
        judged by hard decisions; window timing
@@ -1076,9 +1078,10 @@ second column is the same draw with them, on the RTL of real-6. The third is
 run real-7, on the RTL with the phase correction, whose draw differs a little;
 its three survivors are the three shown equivalent below. The fourth is run
 real-8, on the release 1.1 RTL with the restart estimate. The fifth is the
-same RTL and draw with the two checks added after real-8 (the weight check
-after window 2's sweep in ``bist`` and the pilot memory after a catch-up in
-``echo``), from ``signoff run signoff/fde.toml --only
+same RTL and draw with the three cases added after real-8 (the weight check
+after window 2's sweep in ``bist``, the pilot memory after a catch-up in
+``echo``, and the second hold of ``backpressure`` shortened to 1,743 cycles),
+from ``signoff run signoff/fde.toml --only
 lock,design,bench,coverage,mutants`` on a copy of the repository with them.
 
 .. list-table::
@@ -1110,14 +1113,14 @@ lock,design,bench,coverage,mutants`` on a copy of the repository with them.
      - 99.49% (1,563 of 1,571)
      - 99.52% (1,654 of 1,662)
      - 99.37% (1,739 of 1,750)
-     - 99.37% (1,739 of 1,750)
+     - 99.71% (1,745 of 1,750)
      - 90%
    * - branches covered
      - 99.18% (608 of 613)
      - 99.18% (608 of 613)
      - 98.97% (673 of 680)
      - 98.74% (705 of 714)
-     - 98.74% (705 of 714)
+     - 99.16% (708 of 714)
      - 90%
 
 In real-7 the branches not reached by the top-level runs include the phasor
@@ -1126,8 +1129,11 @@ unit's ``A = 0`` case, which the phasor unit bench runs.
 In real-8 release 1.1 stayed below release 1.0 in both. Mutants: 27 of 30
 against 29, with two new survivors that the testbench then did not reach.
 Both are caught now, by checks of SRAM words through BIST, and the mutants
-are back at release 1.0's 29 of 30 and 18 of 20. Coverage stays at 99.37%
-of lines and 98.74% of branches, below release 1.0's 99.52% and 98.97%.
+are back at release 1.0's 29 of 30 and 18 of 20. Coverage, 99.37% of lines
+and 98.74% of branches in real-8, is now 99.71% and 99.16%, above release
+1.0's 99.52% and 98.97%: the backpressure run's second hold makes the
+despreader take a window from both queues at the edge at which both take a
+new entry.
 
 * ``fde_sched.sv:185``, ``next_code[3]`` stuck at 1. The code index of the
   window after the blank window, which its jump and pilot pass use, then
@@ -1169,8 +1175,8 @@ becomes due. The pilot pass would then be booked although the lag pass took
 the FFT. The ``restart_pilot`` run has two such restart windows, but its
 pilot pass never fell on that cycle, and no run places it there.
 
-Coverage: 99.37% of lines against 99.52% and 98.74% of branches against
-98.97%. The lines and branches not reached are listed below.
+Coverage in real-8: 99.37% of lines against 99.52% and 98.74% of branches
+against 98.97%. The lines and branches not reached now are listed below.
 
 Each of the seven is answered below, by the run that now catches it or by
 the reason why no input can make an output differ.
@@ -1238,21 +1244,28 @@ whole block does not finish within its time.
 Not covered by any run: the saturation of the estimator's ``meas``, which
 needs a mean squared difference above 2**32 and so larger spectra than 16
 bits hold; the saturation of the restart estimate's noise power, which needs
-lags far above the workload's; a despreader queue push and pop in the same
-cycle, which the scheduler's timing never produced; the lag and taps passes
+lags far above the workload's; the lag and taps passes
 waiting for the FFT's input after they became due, which the pilot slot rule
-leaves only to a partial restart window's pilot pass; the scrambling code's
-queue of three; and the symbol FIFO's guard against more than 32 entries.
+leaves only to a partial restart window's pilot pass; a push and a pop of
+the scrambling code's queue at one edge with two entries in it; and the
+symbol FIFO's guard against more than 32 entries.
 
-A push and a pop of the despreader queue in one cycle was sought in the BIST
+A push and a pop of the despreader queue at one edge was first sought in the BIST
 run's held-window case, where the blank window's job waits while the decoder
 holds the port. With the hold's end moved cycle by cycle from 5,230 to
 5,280 cycles after the release, the despreader's start fell only on cycles 1
 and 4 modulo 5 (clk_sym is 2.5 clk_core cycles), and the received pass that
 pushes the next job (cycle 64,903) on a cycle 3 modulo 5, so no length gives
 it; holds ending 8,040 to 8,080 cycles after the release meet no later push,
-since the line stops after that window. The search used a testbench copy and
-is not part of the testbench.
+since the line stops after that window. In the backpressure run the second
+hold delays the next window's inverse pass while the received pass of the
+window after it stays on the line's time. Its length was moved cycle by
+cycle from 1,700 to 1,790 cycles: the chips are ready at 33,922 to 34,012,
+in steps of 2 or 3 cycles, and at 1,743 and 1,744 cycles on the received
+pass's cycle, 33,964, and the hold is now 1,743 cycles. These searches used
+a testbench copy with a monitor of the scheduler. The case depends on exact
+cycles: a change of the scheduler's or the testbench's timing can lose it
+without failing any run, and sign-off's coverage then shows it.
 
 The stop in a lag pass (R7-3) was added to ``restart_pilot`` after real-8.
 Sign-off's mutants and coverage on that testbench and the release 1.1 RTL

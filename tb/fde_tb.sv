@@ -2712,6 +2712,9 @@ module fde_tb;
 
   // 6. Back-pressure from the decoder
 
+  localparam int HOLD_SHORT = 1200;
+  localparam int HOLD_ALIGNED = 1743;
+
   task automatic run_backpressure();
     longint unsigned hold_start;
     longint first_after;
@@ -2733,14 +2736,19 @@ module fde_tb;
     u_decoder.ready_percent = 85;
     wait_windows(u_decoder.bursts + 1, 6000);
 
-    // long holds in the middle of a window fill the FIFO
+    // Long holds in the middle of a window fill the FIFO. The second delays that window's last
+    // chip reads, and with them the next window's received and inverse passes, so that the
+    // next window's chips are ready in the very cycle in which the received pass of the window
+    // after it starts on the line's time (core cycle 33,964). The despreader then takes a
+    // window from the job queue and the scrambling code's queue at the edge at which both
+    // take a new entry.
     for (int hold = 0; hold < 2; hold++) begin
       u_decoder.ready_mode = u_decoder.READY_HIGH;
       disturb(hold_start, core_cycle + 3000);
       wait_mid_window(u_decoder.window_symbols() * 8 / 96);
       u_decoder.ready_mode = u_decoder.READY_LOW;
       hold_start = core_cycle;
-      wait_cycles(hold == 0 ? 1200 : 2400);
+      wait_cycles(hold == 0 ? HOLD_SHORT : HOLD_ALIGNED);
       run_before = u_decoder.longest_run;
       u_decoder.longest_run = 0;
       u_decoder.ready_mode = u_decoder.READY_HIGH;
