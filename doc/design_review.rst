@@ -635,8 +635,10 @@ test or run that covers it. Bench runs are named as in the test plan.
      - A retune stops clk_chip for at least 200 ns (12 clk_axi cycles) or
        uses the chip soft reset, and the chip-restart bit of
        ``IRQ_STATUS`` stays set until cleared (specification, Resets).
-     - Not tested with short gaps. Every retune of the testbench stops the
-       clock for at least 16 chip periods.
+     - The review run's catch-up retune stops clk_chip for four chip ticks
+       (244 ns, the shortest gap that must restart the domain) and checks
+       the chip-restart bit of ``IRQ_STATUS``; gaps of 8 to 11 clk_axi
+       cycles, which may or may not restart it, are not run.
    * - R7-8
      - minor
      - The plan did not say whether a restart window's received pass is

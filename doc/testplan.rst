@@ -259,9 +259,12 @@ Runs
      - ``SEED`` written 0 in traffic, which must act as the case's seed of 1
        (every window good); a stop of 12,000 cycles (windows skipped whole,
        the first window processed after it good); a retune 300 cycles into
-       the catch-up after a stop of 3,000 cycles (every window complete
-       before the retune delivered); a core soft reset alone
-     - DR-04, DR-05, DR-06, DR-07, DR-10
+       the catch-up after a stop of 3,000 cycles, with clk_chip stopped for
+       four ticks (244 ns, the specification's shortest gap of 200 ns that
+       restarts the chip domain, too short for ``STATUS`` to be read): the
+       chip-restart bit of ``IRQ_STATUS`` clear before and set after, every
+       window complete before the retune delivered; a core soft reset alone
+     - DR-04, DR-05, DR-06, DR-07, DR-10, R7-7
      - Clocks and modes; Resets
    * - ``+test=scan_mode``
      - test_mode high from por_n on: the ID, reset values and every bit of
@@ -833,6 +836,10 @@ release 1.1 RTL as it stood while this run was written.
        mutated netlist with this testbench
      - ``pilot word 0 is 04000180, expected 0800fd80 for line group 16``
        (512 of 512 differ); with the mutant ``pilot word 0 is f980fb80``
+   * - chip-restart bit after the shortest gap (review)
+     - a testbench copy whose gap is one tick (61 ns, about 4 clk_axi
+       cycles)
+     - ``IRQ_STATUS reads 0x00000003 after a clk_chip gap of 1 ticks``
    * - weight of bin 385 after window 2's sweep (bist)
      - sign-off's mutant 29 of the release 1.1 RTL (bit 0 of a remainder in
        the reciprocal inverted), run from its mutated netlist with this
@@ -1807,7 +1814,10 @@ Not covered
   seven groups. ``restart_pilot`` uses 30 of the workload case's 31 groups,
   the stop/restart runs must end within 50,000 cycles, and no other run on
   the workload or restart case has seven groups to spare.
-* Gaps in clk_chip of a few clk_axi cycles (R7-7).
+* Gaps in clk_chip of 8 to 11 clk_axi cycles, which the specification lets
+  reset the chip domain or not (R7-7). The review run's catch-up retune
+  stops the clock for the shortest gap that must reset it (four chip ticks,
+  244 ns); shorter gaps are not run.
 * A core stop long enough for the complete-window count to pass half its
   range (512 groups, about 12 ms). The specification does not say how
   ``(C - n) mod 1024`` from 512 to 1,023 is treated, and the run would take

@@ -619,6 +619,11 @@ module fde_tb;
       fail($sformatf("STATUS reads 0x%02x with the %s clock stopped", data, what));
   endtask
 
+  // The specification's shortest clk_chip gap that always restarts the chip domain is 200 ns
+  // (12 clk_axi cycles), four chip ticks here
+  localparam int SHORT_GAP_TICKS = 16;
+  localparam int MIN_GAP_TICKS = 4;
+
   task automatic chip_retune(input int off_ticks, input bit align, output longint group);
     if (align) begin
       longint target;
@@ -629,13 +634,17 @@ module fde_tb;
         @(posedge clk_axi);
     end
     u_line.clock_stop();
-    fork
+    // a gap shorter than the status check is judged by IRQ_STATUS instead
+    if (off_ticks >= SHORT_GAP_TICKS)
+      fork
+        #(off_ticks * 61.035);
+        begin
+          wait_cycles(STOP_SEEN_CYCLES);
+          expect_stopped(STATUS_CHIP_SEEN, STATUS_CHIP_RUN, "chip");
+        end
+      join
+    else
       #(off_ticks * 61.035);
-      begin
-        wait_cycles(STOP_SEEN_CYCLES);
-        expect_stopped(STATUS_CHIP_SEEN, STATUS_CHIP_RUN, "chip");
-      end
-    join
     group = resume_group(RESUME_LEAD);
     write_code_phase(group);
     u_line.clock_start();
@@ -3171,6 +3180,7 @@ module fde_tb;
     longint unsigned ack_cycle;
     longint unsigned release_cycle;
     logic [31:0] skipped;
+    logic [31:0] data;
     longint group;
     int first_burst;
 
@@ -3197,11 +3207,20 @@ module fde_tb;
     wait_cycles(3000);
 
     // retune while the core catches up after a stop: every complete window is delivered
+    // The retune stops clk_chip for the specification's shortest gap, 200 ns, too briefly for
+    // STATUS to show it, and the chip-restart bit of IRQ_STATUS must show it (review R7-7)
     core_stop(3000, ack_cycle, release_cycle);
     add_event(release_cycle, "core restart");
+    u_axi.write(REG_IRQ_STATUS, 32'(1 << IRQ_CHIP_RESTART));
+    u_axi.read(REG_IRQ_STATUS, data);
+    if (data[IRQ_CHIP_RESTART])
+      fail("IRQ_STATUS chip-restart bit set before the shortest retune");
     wait_cycles(300);
-    chip_retune(random_range(30, 60), 0, group);
-    finish_resume(group, "chip clock restart during catch-up");
+    chip_retune(MIN_GAP_TICKS, 0, group);
+    finish_resume(group, "chip clock restart during catch-up after a gap of 200 ns");
+    u_axi.read(REG_IRQ_STATUS, data);
+    if (!data[IRQ_CHIP_RESTART])
+      fail($sformatf("IRQ_STATUS reads 0x%x after a clk_chip gap of %0d ticks", data, MIN_GAP_TICKS));
     while (u_line.group_now() < group + 2)
       @(posedge clk_core);
     wait_good_window(6000);
