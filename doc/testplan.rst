@@ -1777,10 +1777,12 @@ and a run that passes on one fails the suite.
      - all caught
    * - core (``--full``)
      - one mutant of fde_chip_in (the address copy no longer held), eight of
-       fde_sched, among them an estimator restart after a drop and a status
-       acted on before the 5 settling cycles after a stop
-     - the seven that apply caught; the restart flag at reset and the
-       estimator restart after a drop no longer apply (see `Open failures`_)
+       fde_sched: no stall of the pipeline, the pilot spectrum taken without
+       checking its window, code and kind, no late rule, a status acted on
+       before the 5 settling cycles after a stop, no restart owed after a
+       core reset, none after a skip, the oldest window started one early,
+       the chip memory released at the despreader's start
+     - all caught
    * - sched (``--full``)
      - fde_sched as it was before the estimator was kept across chip
        restarts
@@ -1792,13 +1794,9 @@ and a run that passes on one fails the suite.
 Open failures
 ~~~~~~~~~~~~~
 
-Every short unit run passes on the release 1.1 RTL. Three ``--full`` checks
-fail there (``scripts/unit_tests.sh --full``: 60 passed, 3 failed):
+Every short unit run passes on the release 1.1 RTL. Two ``--full`` checks
+fail there (``scripts/unit_tests.sh --full``: 61 passed, 2 failed, 144 s):
 
-* ``core/mutants`` misses 3 of its 10 mutants, because their patterns
-  (``no_pilot_first``, ``no_restart_flag``, ``restart_on_drop``) no longer
-  occur once in fde_sched.sv, whose restart handling was rewritten for the
-  restart estimate. The other seven are caught.
 * ``sched/former_scheduler`` and its build: the scheduler of release 0 no
   longer fits the unit bench, whose scheduler has five more ports
   (``descriptor_valid``, ``pass_partial``, ``lag_done``, ``sweep_taps``,

@@ -67,22 +67,18 @@ mutate sched_unchanged tb_sched fde_sched.sv "" ""
 
 mutate chip_in_no_address_hold tb_chip_in fde_chip_in.sv "      if (!address_hold) begin" "      if (1'b1) begin"
 mutate no_stall tb_sched fde_sched.sv "assign pipe_en = !(eqw_req && eqw_is_rx && despread_owed);" "assign pipe_en = 1'b1;"
-mutate no_pilot_first tb_sched fde_sched.sv "assign pilot_ok = pilot_held && (pilot_window == window);" "assign pilot_ok = pilot_held;"
+mutate no_pilot_first tb_sched fde_sched.sv "assign pilot_ok = pilot_held && (pilot_window == window) && (pilot_code == status_code)
+                 && (pilot_partial == !status_continuous);" "assign pilot_ok = pilot_held;"
 mutate no_late_rule tb_sched fde_sched.sv "(distance == 10'd2 && late_offset < 9'(fde_pkg::LATE_WORDS))" "(distance == 10'd2)"
 mutate no_settle tb_sched fde_sched.sv "(settle_count == 3'd0);" "1'b1;" +stall_test
-mutate no_restart_flag tb_sched fde_sched.sv "restart_pending <= 1'b1;
-      second_pending <= 1'b0;
-      rx_restart" "restart_pending <= 1'b0;
-      second_pending <= 1'b0;
-      rx_restart"
-mutate restart_on_drop tb_sched fde_sched.sv "      second_pending <= restart_pending;
-    end
-  end" "      second_pending <= restart_pending;
-    end else if (drop_now) begin
-      restart_pending <= 1'b1;
-      second_pending <= 1'b0;
-    end
-  end"
+mutate no_restart_flag tb_sched fde_sched.sv "      restart_owed <= 1'b1;
+      blank_owed <= 1'b0;
+      rx_restart <= 1'b0;" "      restart_owed <= 1'b0;
+      blank_owed <= 1'b0;
+      rx_restart <= 1'b0;"
+mutate no_restart_after_skip tb_sched fde_sched.sv "      end else if (skip_now) begin
+        restart_owed <= 1'b1;" "      end else if (skip_now) begin
+        restart_owed <= 1'b0;"
 mutate oldest_start tb_sched fde_sched.sv "        window <= groups;" "        window <= groups - 10'd1;"
 mutate early_release tb_sched fde_sched.sv "      if (dsp_done) begin
         despread_owed" "      if (dsp_go) begin
