@@ -1203,9 +1203,11 @@ the reason why no input can make an output differ.
      - Caught by ``bist``. The remainder is then one too high or too low,
        which changes ``floor(2**31 / mant)`` by one for only 14 of the
        32,768 mantissas, those whose quotient lies within 0.001 of an
-       integer. The run sets ``NOISE_INIT`` to 1,910,360 for the first
-       window, which puts bins 124, 407 and 471 of the restart case on such
-       mantissas, and their weights come out one LSB off.
+       integer. In release 1.0 the run set ``NOISE_INIT`` to 1,910,360 for
+       the first window, which put bins 124, 407 and 471 of the restart case
+       on such mantissas, and their weights came out one LSB off. With
+       ``NOISE_INIT`` retired, the run reads the weights after window 2's
+       sweep of the workload case, where bin 385 is on such a mantissa.
    * - ``fde_fft_delay_1p.sv:28``, the pointer ``count`` of the 128-sample
        delay line never reset
      - Caught by ``registers``. The line still delays by its length, but
