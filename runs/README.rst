@@ -279,6 +279,16 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - as real-8
      - 0
      - as real-8
+   * - release-1.1b
+     - clean checkout of 46cdba8 (testbench strengthened, RTL and flow as
+       6011ece), ``make signoff`` then ``--release``
+     - finish, views, full sign-off, own checks, release bars
+     - as real-8
+     - as real-8
+     - as real-8
+     - as real-8
+     - 0
+     - as real-8
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
@@ -286,7 +296,7 @@ Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_6.rst`` (real-6), ``abstract.rst`` (views-1), ``phase_area.rst``
 (area-1), ``phase_sweep.rst`` (synth-r5), ``real_7.rst`` (dev-4 to dev-6
 and real-7), ``release_1.rst`` (release-1), ``real_8.rst`` (trial-8 and real-8) and
-``release_1_1.rst`` (release-1.1). The layout pictures ``doc/layout.png`` and
+``release_1_1.rst`` (release-1.1) and ``release_1_1b.rst`` (release-1.1b). The layout pictures ``doc/layout.png`` and
 ``doc/layout_density.png`` were made from the final DEF of real-8
 (``make picture PICTURE_WIDTH=2400 PICTURE_SOURCE="the final DEF of run
 real-8"``).

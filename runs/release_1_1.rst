@@ -43,7 +43,8 @@ passed:
      - pass; each has one retune to another carrier
 
 Window timing, as the testbench measured it at the ports in the sign-off
-bench (worst over every run)::
+bench (the workload run's figures; the worst over every run is the same
+except bench_restart_block_cycles, 1,573)::
 
     bench_block_cycles              1755   backlog of ordinary windows
     bench_block_latency_cycles      2352
