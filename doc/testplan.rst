@@ -1073,6 +1073,9 @@ exempt, and window +2 is equalized with the restart estimate:
 Seeds 3 and 7, and 4 and 11, cut the same groups and gave the same
 windows, with other stop and restart times. Every run judged the windows from
 window 2 to its end, with no bad window.
+The five seeds of the table were run again at commit d1d0039, whose
+testbench is that of release 1.1 at 46cdba8: each passed and ended at the
+same core cycle.
 
 Mutants and coverage
 --------------------
