@@ -14,7 +14,12 @@ way, which gave R5-1 to R5-3. Release 1.1 replaces the phase correction by
 a restart estimate, whose plan was reviewed before it was built and gave
 R6-1 to R6-9. Building it changed the plan twice more (the pilot pass held
 behind the estimate's own passes, and the chip domain's first-word flag),
-and the changed plan was reviewed again, which gave R7-1 to R7-8. Every
+and the changed plan was reviewed again, which gave R7-1 to R7-8. Release
+1.2 counts the windows of a core stop of any length. Its first plan, a flag
+that the chip domain raised after 1,016 groups of stop and a fixed count of
+1,023, was reviewed before it was built and gave R8-1 to R8-7. The plan was
+then replaced by an exact count in the stop controller, which was reviewed
+again and gave R9-1 to R9-5. Every
 finding below
 has its failing case, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in the test plan.
@@ -243,8 +248,8 @@ test or run that covers it. Bench runs are named as in the test plan.
    * - R3-3
      - serious
      - The window index after a core reset was undefined while the chip domain kept its group count (spurious skips or a long silence).
-     - The core takes the window being filled; any gap of 3 to 1,023 groups is late. A stop of more than 1,024 groups wraps the count and undercounts skips, which stays open.
-     - Scheduler unit test; resets run. Open: wrap after about 24 ms of stop.
+     - The core takes the window being filled; any gap of 3 to 1,023 groups is late. A stop of more than 1,024 groups wrapped the count and undercounted skips up to release 1.1; release 1.2 counts the whole turns in the stop controller (specification, Long stop).
+     - Scheduler unit test; resets run; the long stops of R8 and R9 below.
    * - R3-4
      - serious
      - A stop of 3,200 cycles skipped a window because the next window's pilot pass had not run.
@@ -615,8 +620,10 @@ test or run that covers it. Bench runs are named as in the test plan.
        hold the earlier lag or taps pass back by up to 511 cycles.
      - Only a partial restart window that follows the restart window at once
        is exempt, in the specification and in the RTL.
-     - Not yet covered by a run: two chip restarts two groups apart with the
-       windows waiting behind a stop is listed as a gap in the test plan.
+     - ``long_stop`` run (release 1.2's testbench): two chip restarts two
+       groups apart with the restart and blank windows waiting behind a core
+       stop; it fails on a copy of the RTL with the exemption as it was
+       before the fix.
    * - R7-6
      - minor
      - At an ordinary group start the descriptor gets no settling beyond the
@@ -648,3 +655,104 @@ test or run that covers it. Bench runs are named as in the test plan.
      - ``bist`` run, restart behind a held window (the restart window's
        received pass runs during the hold, and the blank window and the
        window after it come out in time).
+   * - R8-1
+     - serious
+     - A flag counted in the chip domain from a synchronized ``stop_ack``
+       missed a stop whose end fell while clk_chip was stopped, so the count
+       of one stop ran on into the next and a wrap came back.
+     - The count moved to the stop controller on clk_axi, which never stops
+       in functional mode, and restarts whenever the scheduler's idle flag
+       rises.
+     - ``core/sched_standins/long_restart`` (chip restart and clk_chip stop
+       inside a long stop); ``long_stop`` run.
+   * - R8-2
+     - serious
+     - The scheduler's noted copy of the chip domain's toggle was cleared by
+       a core reset while the toggle was not, so the next short stop was
+       taken as a long one and a window was delivered twice.
+     - No toggle is left. The count is read only in the settling cycles
+       after a stop, and a core reset starts the core as before.
+     - ``core/sched_standins/long_restart`` (core reset inside a long stop,
+       then a long stop after it).
+   * - R8-3
+     - minor
+     - The window of the last complete group could turn late before its
+       received pass, so "exactly 1,023" and "the last complete group" did
+       not hold.
+     - The plan no longer chooses a window. After the whole turns the
+       scheduler skips and restarts by the rule of version 1.1.
+     - ``core/sched_standins/long_threshold`` and ``long_wrap`` check the
+       first window taken against that rule.
+   * - R8-4
+     - minor
+     - Stops of 1,016 to 1,022 groups, which version 1.1 counted right, were
+       counted as 1,023, and long stops as 1,023 whatever their length.
+     - The count is exact for any stop (R9 plan).
+     - ``core/sched_standins/long_threshold`` (1,015 to 1,023 groups),
+       ``long_wrap`` and ``long_several`` (5,000 groups).
+   * - R8-5
+     - minor
+     - The plan's example said that version 1.1 processed an overwritten
+       window after a stop of 2,050 groups. It processed an intact window,
+       but without a restart and with an old estimate.
+     - Example and integration notes corrected.
+     - ``long_stop`` run and ``long-stop-base`` (the failure on version 1.1
+       is no restart window and a skip count of 0).
+   * - R8-6
+     - minor
+     - The integration notes still gave the ID of version 1.1.
+     - Both IDs are given.
+     - ``registers`` and ``resets`` runs read the ID.
+   * - R8-7
+     - minor
+     - A step of 1,023 leaves the two low bits of ``WINDOWS_SKIPPED`` that
+       the interrupt compared unchanged only for a multiple of 4, but a step
+       of 1,024 always does; and ``irq`` was described as the OR of
+       ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+     - The register file compares the whole count. The interface now says
+       that ``irq`` is the OR of the enabled status bits, as in both
+       releases.
+     - ``long_stop`` run reads bit 0 of ``IRQ_STATUS`` after a step of
+       1,024.
+   * - R9-1
+     - serious
+     - "The lowest bit of the group count" could be read as bit 0 of the
+       Gray count, which changes only every second group, so the count came
+       out at half the distance.
+     - The specification names bit 0 of the binary count, taken straight
+       from its flip-flop, which changes once a group.
+     - ``long_wrap`` (1,024 to 2,050 groups); sign-off ``crossings`` on
+       ``u_chip_in.groups``.
+   * - R9-2
+     - serious
+     - The plan did not show that ``d`` is fresh when the turns are taken;
+       a stale ``d`` of 0 would add 1,024 false skips after any stop of 512
+       to 1,023 groups.
+     - The specification gives the cycles: the count synchronizer's copy is
+       fresh from the third settling cycle, when ``d`` and the count are
+       registered.
+     - ``long_threshold`` (1,015 to 1,023 groups count no turn) and
+       ``long_race``.
+   * - R9-3
+     - minor
+     - The count restarted on ``STATUS.core_idle``, a register bit that
+       the AXI soft reset clears.
+     - The controller reads the scheduler's idle flag itself, and por_n
+       alone clears the count.
+     - Interface, requests that meet (AXI soft reset during a stop); not
+       run.
+   * - R9-4
+     - minor
+     - With the count stopped at 2\ :sup:`32` - 1, a stop of 28 hours and
+       more was undercounted, and the interrupt at a saturated counter was
+       described two ways.
+     - A saturated count sets ``WINDOWS_SKIPPED`` to its maximum; the
+       interrupt follows a change of the counter.
+     - Not run (28 hours of stop).
+   * - R9-5
+     - minor
+     - The new wording of ``irq`` changed what the interface said.
+     - The integration notes say that the old sentence was a wording error
+       and that the logic did not change.
+     - ``registers`` run (``irq`` with a pending skip, its enable set and
+       cleared).

@@ -267,7 +267,14 @@ keep the core stopped as long as it likes and ends the stop by lowering
 settling cycles. ``stop_ack`` never falls before ``stop_req``. A stop of up to
 3,675 core cycles from a core without backlog loses no window. A longer one
 skips whole windows, counts them in ``WINDOWS_SKIPPED`` and can raise the
-interrupt. Up to 34 symbols may still wait in the FIFO and the port at
+interrupt. A stop may last any time, and the count is exact whatever its
+length. Version 1.1 read a stop of 1,024 groups (24 ms) or more modulo 1,024
+groups, undercounted it and, when it ended up to two groups past a multiple
+of 1,024, went on without a restart window. The skip interrupt now follows
+every change of ``WINDOWS_SKIPPED``. Its logic is otherwise that of 1.1: the
+interface document of 1.1 called ``irq`` the OR of ``IRQ_STATUS`` and
+``IRQ_ENABLE``, where both releases OR the status bits that are enabled.
+Up to 34 symbols may still wait in the FIFO and the port at
 ``stop_ack``, and the decoder can take them during the stop.
 
 ``por_n`` asserts asynchronously and must stay low for at least 250 ns with
@@ -386,7 +393,9 @@ a taps pass), but the restart and blank windows each take less time than an
 ordinary window, so a restart costs no throughput. No register was added.
 ``NOISE_INIT`` (0x018), which set the noise power after a core reset up to
 release 1.0, is retired: it reads 0 and ignores writes, since the restart
-window now measures the noise itself. The ID register reads 0x4644_0110.
+window now measures the noise itself. The ID register of release 1.1 reads
+0x4644_0110, and that of release 1.2, which counts long stops exactly
+(see Handshakes), 0x4644_0120.
 
 Test
 ----

@@ -184,8 +184,8 @@ selects bytes. Reset values are given after por_n or the AXI soft reset.
    * - 0x000
      - ID
      - RO
-     - 0x4644_0110
-     - block identifier and version (1.1)
+     - 0x4644_0120
+     - block identifier and version (1.2)
    * - 0x004
      - SOFT_RESET
      - W1
@@ -254,7 +254,7 @@ selects bytes. Reset values are given after por_n or the AXI soft reset.
      - WINDOWS_SKIPPED
      - RO
      - 0
-     - windows skipped for lateness
+     - windows skipped for lateness, during a stop of any length included
    * - 0x108
      - WINDOWS_DROPPED
      - RO
@@ -313,8 +313,8 @@ Interrupts
 ----------
 
 A bit of ``IRQ_STATUS`` is set by its event and cleared by writing 1 to it.
-``irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, registered, so it
-follows a change of either one clk_axi cycle later.
+``irq`` is the OR of the bits of ``IRQ_STATUS`` whose ``IRQ_ENABLE`` bit is
+set, registered, so it follows a change of either one clk_axi cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +322,8 @@ follows a change of either one clk_axi cycle later.
    * - Bit
      - Event
    * - 0 window skipped
-     - ``WINDOWS_SKIPPED`` counts up
+     - ``WINDOWS_SKIPPED`` counts up, by one or, after a long stop, by whole
+       turns of 1,024 windows (see the specification, section Long stop)
    * - 1 window dropped
      - ``WINDOWS_DROPPED`` counts up
    * - 2 chip restart
@@ -377,6 +378,16 @@ Requests that meet
    * - Core reset during a stop
      - The gate opens and ``stop_ack`` falls. A ``stop_req`` still high when
        the reset ends is taken as a new request.
+       The core takes the window being filled, as after any core reset, and
+       counts none of the windows written during the stop.
+   * - A stop of 1,024 groups or more, with or without a chip restart or a
+       clk_chip stop in it
+     - ``WINDOWS_SKIPPED`` counts every window skipped (see the specification,
+       section Long stop). Groups are counted only while they are written.
+   * - AXI soft reset during a stop
+     - The register file and interrupt state are cleared as always. The
+       stop controller's count of the groups written in the stop is cleared
+       by por_n alone, so the count of skipped windows stays exact.
    * - ``stop_req`` raised again as soon as ``stop_ack`` falls
      - The scheduler waits its 5 settling cycles after the gate opens before
        it can report idle, so ``stop_ack`` rises again at the 4th clk_axi edge

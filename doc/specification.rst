@@ -758,6 +758,59 @@ then a whole group further from late, so its bound is larger.
 A longer stop skips whole windows, each counted in ``WINDOWS_SKIPPED``, and
 the core resumes with the first window that is not late, pilot pass first.
 
+Long stop
+~~~~~~~~~
+
+A stop may last any time. The distance ``d`` that the scheduler reads is
+modulo 1,024, so on its own it would read a stop of 1,024 groups (24.0 ms) or
+more as a much shorter one. The stop controller therefore counts the groups
+written while the scheduler is idle. It takes bit 0 of the chip domain's
+binary group count, straight from its flip-flop, through a two-stage
+synchronizer on clk_axi. That bit changes once a group, at least 23 us
+apart. The controller counts each change while the scheduler's idle flag
+(the ``core_idle`` output, which it reads directly, as it does for the stop
+handshake) is high, restarts the count from 0 when the flag rises and stops
+it at 2\ :sup:`32` - 1. Only por_n clears the count and its synchronizer,
+so no soft reset disturbs it. A chip restart keeps the group count, and
+while clk_chip is stopped no group is written and nothing is counted.
+
+When the core resumes, the scheduler takes the number of whole turns
+``t = (G + 512 - d) / 1024``, rounded down, where ``G`` is the controller's
+count. ``G`` differs from the true distance by at most two groups: at most
+one completes between the scheduler's last sample before it halts and the
+controller seeing idle, and at most one between the controller seeing idle
+fall and the scheduler's sample. ``t`` is therefore exact for any stop. The
+work is spread over the settling cycles. The first edge after the gate opens
+loads the scheduler's count synchronizer, whose copy of the count is fresh
+from the third edge on. In the third settling cycle the scheduler registers
+``d`` and ``G``, in the fourth the turns (the upper 22 bits of ``G``, one up
+or down according to its low 10 bits and ``d``), and in the fifth it acts on
+them. If ``t`` is not 0, the scheduler
+
+#. adds ``1024 t`` to ``WINDOWS_SKIPPED``, stopping at its maximum, which
+   raises the window-skipped interrupt unless the counter was already at its
+   maximum,
+#. owes a restart window, as after a skip, and
+#. goes on with ``d`` as after any stop. It skips each late window, one every
+   two core cycles, counts it and takes the first window that is not late as
+   the restart window. The next window is blank and the one after it is
+   good.
+
+``WINDOWS_SKIPPED`` is therefore exact for a stop of up to 2\ :sup:`32` - 1
+groups (28 hours), and a longer one sets it to its maximum. ``n`` keeps its
+place modulo 1,024, which is all that the buffer position and the descriptor
+slot depend on. A stop during which fewer than 1,022 groups are written has
+``t`` = 0 and behaves exactly as in version 1.1, and the settling cycles, and
+with them the lossless stop of 3,675 cycles, are unchanged.
+
+For example, a stop of 2,050 groups that began with the core waiting for
+group ``n`` ends with ``d`` = 2 and ``G`` between 2,048 and 2,052, so ``t`` is
+2. The core adds 2,048 to ``WINDOWS_SKIPPED``, owes a restart and reads
+window ``n`` (really window ``n`` + 2,048) as ready or late by the usual
+rule. Version 1.1 read the same stop as a stop of two groups. It processed
+the window, which was still intact in the buffer, as an ordinary one with
+the channel estimate of 48 ms before, and counted nothing.
+
 Resets
 ------
 
