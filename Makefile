@@ -5,6 +5,11 @@ include tools/flow.mk
 FLOW_THREADS ?= 8
 SIGNOFF_CONFIG ?= signoff/fde.toml
 BUILD        ?= build/flow
+# The ECO's build folder, and the layout that views, pictures and checks take
+ECO          ?= build/eco
+LAYOUT       ?= $(ECO)
+LAYOUT_RTL_LIST ?= $(ECO)/files.f
+LAYOUT_RUN    = FLOW_BUILD=$(LAYOUT) $(PNR_RUN)
 PDK_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -121,79 +126,210 @@ $(BUILD)/6_final.gds: $(BUILD)/finish.sum
 	$(PNR_RUN) flow/finish.tcl > $(BUILD)/logs/finish.log 2>&1 || (tail -30 $(BUILD)/logs/finish.log; exit 1)
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/6_final.def $@ $(CELL_GDS) $(MACRO_GDS)
 
+# Release 1.2: a functional ECO on release 1.1's routed layout
+#
+# Release 1.1's RTL, testbench and layout scripts stay as they are, so that
+# the stages above rebuild its layout, which must come out byte for byte as
+# released at the base commit. Release 1.2's changes to the RTL and the
+# testbenches are one patch, applied to a copy of the sources. The ECO
+# synthesizes that copy, takes the logic that changed into the finished
+# database with every other cell held, adds spare cells, routes what it
+# touched, repairs timing on the extracted wires and finishes as the flow
+# does. The views, pictures and checks below take the ECO's layout; give
+# LAYOUT=$(BUILD) and LAYOUT_RTL_LIST=$(RTL_LIST) for those of the base.
+ECO_BASE_COMMIT  := 46cdba8
+ECO_BASE_DEF_MD5 := 1daf7ca570a3636c1942c629628a11d7
+ECO_PATCH_FILE   := eco/fde_1_2.patch
+ECO_SOURCES      := rtl tb scripts tools model tests design.json
+ECO_SRC          := $(ECO)/src
+ECO_RUN           = FLOW_BUILD=$(ECO) $(PNR_RUN)
+ECO_ROUND_INPUTS := $(LAYOUT_INPUTS) flow/eco.tcl flow/extract.tcl flow/clocks.tcl \
+                    eco/functional.tcl eco/timing.tcl eco/spares.tcl eco/release.tcl
+ECO_LOG           = $(ECO)/logs/$(1).log
+
+define eco_stamp
+$(ECO)/$(1).sum: FORCE $(3) | $(ECO)/logs
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(ECO)/logs:
+	mkdir -p $@
+
+# Sources of release 1.2: the copy with the patch, and lists that name its files
+.PHONY: eco-source eco eco-equivalence
+eco-source: $(ECO)/design.json
+$(ECO)/source.sum: FORCE | $(ECO)/logs
+	@find $(ECO_SOURCES) $(ECO_PATCH_FILE) -type f -not -path '*/__pycache__/*' | sort | xargs sha256sum | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO)/design.json: $(ECO)/source.sum
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_SOURCES) $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH_FILE)
+	sed 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $(ECO)/files.f
+	python3 eco/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@
+$(ECO)/files.f: $(ECO)/design.json
+
+# Synthesis of the patched RTL: with the flow's constraints, the netlist that
+# sign-off's equivalence compares with, and with margin for cells placed in
+# the holes, the netlist whose changed cones the patch takes
+$(ECO)/synth.sum: FORCE $(ECO)/design.json
+	@sha256sum $(ECO)/files.f $$(cat $(ECO)/files.f) $(FLOW_SDC) eco/synth_margin.sdc $(SYNTH_SCRIPT) tools/flow.mk \
+	    $(SLOW_LIB) $(MACRO_SLOW_LIBS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO)/1_synth.v: $(ECO)/synth.sum
+	rm -rf $(ECO)/synth_stages $(ECO)/patch_stages
+	$(SYNTH_RUN) $@ $(ECO)/synth_stages $(FLOW_SDC) $(ECO)/files.f > $(call ECO_LOG,synth) 2>&1 \
+	    || (tail -20 $(call ECO_LOG,synth); exit 1)
+	cat $(FLOW_SDC) eco/synth_margin.sdc > $(ECO)/synth_margin.sdc
+	$(SYNTH_RUN) $(ECO)/patch_synth.v $(ECO)/patch_stages $(ECO)/synth_margin.sdc $(ECO)/files.f > $(call ECO_LOG,patch_synth) 2>&1 \
+	    || (tail -20 $(call ECO_LOG,patch_synth); exit 1)
+	@grep -hE '^ +[0-9]+ +[0-9.]+ cells' $(call ECO_LOG,synth) $(call ECO_LOG,patch_synth) || true
+
+# The start layout: release 1.1's final database, checked against the released DEF
+$(ECO)/base.odb: $(BUILD)/6_final.gds | $(ECO)/logs
+	@echo "$(ECO_BASE_DEF_MD5)  $(BUILD)/6_final.def" | md5sum --check --quiet \
+	    || { echo "eco: $(BUILD)/6_final.def is not the final DEF of commit $(ECO_BASE_COMMIT)"; exit 1; }
+	cp $(BUILD)/6_final.spef $(ECO)/base.spef
+	cp $(BUILD)/6_final.odb $@
+	@echo "eco: start layout is the final DEF of commit $(ECO_BASE_COMMIT) (MD5 $(ECO_BASE_DEF_MD5))"
+
+# The netlist patch: what the patched RTL's netlist has and the database lacks
+$(eval $(call eco_stamp,patch,$(ECO)/1_synth.v $(ECO)/base.odb eco/eco_patch.py eco/dump_db.tcl,$(ECO)/1_synth.v $(ECO)/base.odb))
+$(ECO)/patch.tcl: $(ECO)/patch.sum
+	DUMP_DB=$(ECO)/base.odb DUMP_OUT=$(ECO)/base_db.tsv $(ECO_RUN) eco/dump_db.tcl > $(call ECO_LOG,dump) 2>&1 \
+	    || (tail -20 $(call ECO_LOG,dump); exit 1)
+	python3 eco/eco_patch.py --database $(ECO)/base_db.tsv --netlist $(ECO)/patch_synth.v \
+	    --liberty $(SLOW_LIB) $(MACRO_SLOW_LIBS) --skip-ports 'scan_out*' \
+	    --tcl $@ --report $(ECO)/patch.rpt > $(call ECO_LOG,patch) 2>&1 || (tail -20 $(call ECO_LOG,patch); exit 1)
+	@cat $(call ECO_LOG,patch)
+
+# ECO rounds: the patch and spare cells with every start cell held, then
+# timing repair in each mode on the extraction of the round before
+$(eval $(call eco_stamp,rounds,$(ECO)/patch.tcl $(ECO)/base.odb $(ECO_ROUND_INPUTS),$(ECO)/patch.tcl))
+$(ECO)/5_eco.odb: $(ECO)/rounds.sum
+	ECO_FROM=base ECO_TO=7_1_patch ECO_SDC=$(FLOW_SDC) FLOW_ECO=eco/functional.tcl ECO_PATCH=$(ECO)/patch.tcl \
+	    ECO_SPARES=eco/spares.tcl $(ECO_RUN) flow/eco.tcl > $(call ECO_LOG,functional) 2>&1 || (tail -30 $(call ECO_LOG,functional); exit 1)
+	ECO_FROM=7_1_patch $(ECO_RUN) flow/extract.tcl > $(call ECO_LOG,extract_patch) 2>&1 || (tail -30 $(call ECO_LOG,extract_patch); exit 1)
+	ECO_FROM=7_1_patch ECO_TO=7_2_func ECO_SDC=$(FLOW_SDC) ECO_MODE=func FLOW_ECO=eco/timing.tcl \
+	    $(ECO_RUN) flow/eco.tcl > $(call ECO_LOG,timing_func) 2>&1 || (tail -30 $(call ECO_LOG,timing_func); exit 1)
+	ECO_FROM=7_2_func $(ECO_RUN) flow/extract.tcl > $(call ECO_LOG,extract_func) 2>&1 || (tail -30 $(call ECO_LOG,extract_func); exit 1)
+	ECO_FROM=7_2_func ECO_TO=7_3_shift ECO_SDC=$(SHIFT_SDC) ECO_MODE=shift FLOW_ECO=eco/timing.tcl \
+	    $(ECO_RUN) flow/eco.tcl > $(call ECO_LOG,timing_shift) 2>&1 || (tail -30 $(call ECO_LOG,timing_shift); exit 1)
+	ECO_FROM=7_3_shift ECO_TO=5_eco $(ECO_RUN) eco/release.tcl > $(call ECO_LOG,release) 2>&1 || (tail -30 $(call ECO_LOG,release); exit 1)
+	@grep -hE '^(eco|spares|eco_start):' $(ECO)/logs/functional.log $(ECO)/logs/timing_func.log $(ECO)/logs/timing_shift.log $(ECO)/logs/release.log
+
+# Finish as the flow does, then the figures of the change
+$(eval $(call eco_stamp,finish,$(ECO)/5_eco.odb $(LAYOUT_INPUTS) $(FINISH_SCRIPTS) eco/eco_report.py,$(ECO)/5_eco.odb))
+$(ECO)/6_final.gds: $(ECO)/finish.sum
+	$(ECO_RUN) flow/finish.tcl > $(call ECO_LOG,finish) 2>&1 || (tail -30 $(call ECO_LOG,finish); exit 1)
+	$(PYTHON_EXE) flow/merge_gds.py $(ECO)/6_final.def $@ $(CELL_GDS) $(MACRO_GDS)
+	python3 eco/eco_report.py $(BUILD)/6_final.def $(ECO)/6_final.def --added $(ECO)/added_cells.txt > $(call ECO_LOG,figures)
+	@grep '^eco figures:' $(call ECO_LOG,figures)
+
+eco: $(ECO)/6_final.gds
+
+# Equivalence of the patched database with the patched RTL, as the proof of
+# the placed netlist does for the full flow
+eco-equivalence: $(ECO)/5_eco.odb
+	EQ_STAGE=5_eco $(MAKE) --no-print-directory equivalence BUILD=$(ECO) RTL_LIST=$(ECO)/files.f -o $(ECO)/3_place.odb
+
+# The long-stop run of release 1.2's testbench against release 1.1's RTL,
+# which it was written to catch: it must fail, on the skip count after the stop
+LONG_STOP_BASE := $(ECO)/long_stop_base
+.PHONY: long-stop-base
+long-stop-base: $(ECO)/design.json
+	rm -rf $(LONG_STOP_BASE) && mkdir -p $(LONG_STOP_BASE)
+	python3 eco/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) --base --runs +test=long_stop > $(LONG_STOP_BASE)/design.json
+	sed 's|^design = .*|design = "$(LONG_STOP_BASE)/design.json"|' $(SIGNOFF_CONFIG) > $(LONG_STOP_BASE)/fde.toml
+	signoff run $(LONG_STOP_BASE)/fde.toml --only bench --out $(LONG_STOP_BASE)/signoff > $(LONG_STOP_BASE)/signoff.log 2>&1; \
+	    grep -h 'BENCH FAIL' $(LONG_STOP_BASE)/signoff/bench/run.*.log | head -8; \
+	    grep -q 'WINDOWS_SKIPPED reads 0 after a stop of 1026 groups' $(LONG_STOP_BASE)/signoff/bench/run.*.log \
+	    || { echo "long-stop-base: the run did not fail on release 1.1's skip count"; exit 1; }
+	@echo "long-stop-base: the long-stop run fails on release 1.1's RTL, as it must"
+
+# Unit testbenches of release 1.2, in the copy
+.PHONY: eco-unit
+eco-unit: $(ECO)/design.json
+	cd $(ECO_SRC) && UNIT_BUILD=$(abspath $(ECO))/unit scripts/unit_tests.sh $(UNIT_FLAGS)
+
 # Hand-off views
 # The abstract gets its L after the writer, and each corner's parasitics and
 # timing model come from a session of their own, so that no view takes
 # another corner's delays
-views: $(BUILD)/6_final.gds
-	rm -rf $(BUILD)/views
-	$(PNR_RUN) flow/abstract.tcl > $(BUILD)/logs/views_abstract.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/views_abstract.log; exit 1; }
-	$(PYTHON_EXE) flow/abstract_outline.py $(BUILD)/abstract/fde_raw.lef $(BUILD)/abstract/outline.json $(BUILD)/views/fde.lef
+views: $(LAYOUT)/6_final.gds
+	rm -rf $(LAYOUT)/views
+	$(LAYOUT_RUN) flow/abstract.tcl > $(LAYOUT)/logs/views_abstract.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/logs/views_abstract.log; exit 1; }
+	$(PYTHON_EXE) flow/abstract_outline.py $(LAYOUT)/abstract/fde_raw.lef $(LAYOUT)/abstract/outline.json $(LAYOUT)/views/fde.lef
 	for corner in slow typ fast; do \
-	    VIEW_CORNER=$$corner $(PNR_RUN) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 \
-	        || { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
+	    VIEW_CORNER=$$corner $(LAYOUT_RUN) flow/views.tcl > $(LAYOUT)/logs/views_$$corner.log 2>&1 \
+	        || { tail -20 $(LAYOUT)/logs/views_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON_EXE) flow/view_gds.py $(BUILD)/6_final.gds $(BUILD)/views/fde.gds
-	cp constraints/fde_func.sdc constraints/fde_shift.sdc $(BUILD)/views/
+	$(PYTHON_EXE) flow/view_gds.py $(LAYOUT)/6_final.gds $(LAYOUT)/views/fde.gds
+	cp constraints/fde_func.sdc constraints/fde_shift.sdc $(LAYOUT)/views/
 
 # Layout pictures of the final DEF, with macros and pin groups, and its
 # placement density. PICTURE_SOURCE names the run in their captions, for
 # example PICTURE_SOURCE="the final DEF of run real-7".
-PICTURE_DEF    ?= $(BUILD)/6_final.def
+PICTURE_DEF    ?= $(LAYOUT)/6_final.def
 PICTURE_SOURCE ?= $(PICTURE_DEF)
 PICTURE_WIDTH  ?= 1800
-picture: | $(BUILD)/logs
+# Cells that the ECO added and the spare cells, marked where the layout has them
+PICTURE_MARKS  ?= $(if $(wildcard $(LAYOUT)/added_cells.txt),{cells added by the ECO} \#ff40ff @$(LAYOUT)/added_cells.txt {spare cells} \#00ffff spare_*)
+picture: | $(LAYOUT)/logs
 	@test -f "$(PICTURE_DEF)" || { echo "picture: no DEF at '$(PICTURE_DEF)'"; exit 1; }
-	rm -f $(BUILD)/layout.png $(BUILD)/layout_density.png
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_SOURCE="$(PICTURE_SOURCE)" PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	    PICTURE_PNG=$(BUILD)/layout.png PICTURE_DENSITY_PNG=$(BUILD)/layout_density.png QT_QPA_PLATFORM=offscreen \
-	    timeout 300 $(VIEWER) -no_init -threads 2 -gui -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
-	cp $(BUILD)/layout.png $(BUILD)/layout_density.png doc/
+	rm -f $(LAYOUT)/layout.png $(LAYOUT)/layout_density.png
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_SOURCE="$(PICTURE_SOURCE)" PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_MARKS='$(PICTURE_MARKS)' \
+	    PICTURE_PNG=$(LAYOUT)/layout.png PICTURE_DENSITY_PNG=$(LAYOUT)/layout_density.png QT_QPA_PLATFORM=offscreen \
+	    timeout 300 $(VIEWER) -no_init -threads 2 -gui -exit scripts/layout_picture.tcl > $(LAYOUT)/logs/picture.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/logs/picture.log; exit 1; }
+	cp $(LAYOUT)/layout.png $(LAYOUT)/layout_density.png doc/
 
-# Sign-off, from a clean build: the sign-off command, then our own checks of
-# what it does not measure
+# Sign-off, from a clean build: release 1.1's layout, the ECO of release 1.2
+# on it, the views, the sign-off command, then our own checks of what it does
+# not measure
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) finish views
+	rm -rf $(BUILD) $(ECO)
+	$(MAKE) eco
+	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks || status=1; exit $$status
 
 # Own checks on the final layout: clock trees in both modes at both corners,
 # Gray counts at both corners, utilization of the L-shaped core, and the
 # hand-off views read back
 GRAY_COUNTS ?= 4
-CHECK_LOG    = $(BUILD)/checks
-checks: $(BUILD)/6_final.gds xcheck scan-sim check-views
+CHECK_LOG    = $(LAYOUT)/checks
+checks: $(LAYOUT)/6_final.gds xcheck scan-sim check-views
 	@rm -rf $(CHECK_LOG) && mkdir -p $(CHECK_LOG); status=0; \
 	for corner in slow fast; do \
 	    for mode in func shift; do \
-	        CHECK_MODE=$$mode CHECK_CORNER=$$corner $(PNR_RUN) scripts/check_clocks.tcl \
+	        CHECK_MODE=$$mode CHECK_CORNER=$$corner $(LAYOUT_RUN) scripts/check_clocks.tcl \
 	            > $(CHECK_LOG)/clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 	    done; \
-	    GRAY_COUNTS=$(GRAY_COUNTS) CHECK_CORNER=$$corner $(PNR_RUN) scripts/check_gray.tcl \
+	    GRAY_COUNTS=$(GRAY_COUNTS) CHECK_CORNER=$$corner $(LAYOUT_RUN) scripts/check_gray.tcl \
 	        > $(CHECK_LOG)/gray_$$corner.log 2>&1 || status=1; \
 	done; \
-	$(PNR_RUN) scripts/check_utilization.tcl > $(CHECK_LOG)/utilization.log 2>&1 || status=1; \
+	$(LAYOUT_RUN) scripts/check_utilization.tcl > $(CHECK_LOG)/utilization.log 2>&1 || status=1; \
 	grep -h -E '^(check|fail):|^Error' $(CHECK_LOG)/*.log; exit $$status
 
 # Hand-off views read back as a top would: the abstract, GDS and netlist
 # ports, then at each corner the block under a small top and the flat
 # netlist with its parasitics in both modes
-VIEWS_CHECK_LOG = $(BUILD)/views_check
+VIEWS_CHECK_LOG = $(LAYOUT)/views_check
 .PHONY: check-views
-check-views: $(BUILD)/6_final.gds
+check-views: $(LAYOUT)/6_final.gds
 	@rm -rf $(VIEWS_CHECK_LOG) && mkdir -p $(VIEWS_CHECK_LOG); status=0; \
-	$(PYTHON_EXE) scripts/check_views.py --lef $(BUILD)/views/fde.lef --gds $(BUILD)/views/fde.gds \
-	    --netlist $(BUILD)/views/fde.v --map $(PLATFORM_DIR)/sg13g2.map --top $(VIEWS_CHECK_LOG)/fde_top.v \
+	$(PYTHON_EXE) scripts/check_views.py --lef $(LAYOUT)/views/fde.lef --gds $(LAYOUT)/views/fde.gds \
+	    --netlist $(LAYOUT)/views/fde.v --map $(PLATFORM_DIR)/sg13g2.map --top $(VIEWS_CHECK_LOG)/fde_top.v \
 	    > $(VIEWS_CHECK_LOG)/views.log 2>&1 || status=1; \
 	for corner in slow typ fast; do \
-	    CHECK_VIEW=block CHECK_CORNER=$$corner CHECK_TOP=$(VIEWS_CHECK_LOG)/fde_top.v $(PNR_RUN) scripts/check_views.tcl \
+	    CHECK_VIEW=block CHECK_CORNER=$$corner CHECK_TOP=$(VIEWS_CHECK_LOG)/fde_top.v $(LAYOUT_RUN) scripts/check_views.tcl \
 	        > $(VIEWS_CHECK_LOG)/block_$$corner.log 2>&1 || status=1; \
 	    for mode in func shift; do \
-	        CHECK_VIEW=netlist CHECK_CORNER=$$corner CHECK_MODE=$$mode $(PNR_RUN) scripts/check_views.tcl \
+	        CHECK_VIEW=netlist CHECK_CORNER=$$corner CHECK_MODE=$$mode $(LAYOUT_RUN) scripts/check_views.tcl \
 	            > $(VIEWS_CHECK_LOG)/netlist_$${mode}_$$corner.log 2>&1 || status=1; \
 	    done; \
 	done; \
@@ -203,28 +339,28 @@ check-views: $(BUILD)/6_final.gds
 # DRC with the kit's extra rules on the final layout, which sign-off leaves
 # out on a die of this size. The configuration is the block's own with the
 # extra rules on, written into the build folder when the target runs.
-DRC_EXTRA_OUT ?= $(dir $(BUILD))signoff-drc-extra
+DRC_EXTRA_OUT ?= $(dir $(LAYOUT))signoff-drc-extra
 .PHONY: drc-extra
-drc-extra: $(BUILD)/6_final.gds
-	mkdir -p $(BUILD)/drc_extra
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's|"build/flow/|"$(BUILD)/|' $(SIGNOFF_CONFIG) > $(BUILD)/drc_extra/fde.toml
-	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/fde.toml
-	signoff run $(BUILD)/drc_extra/fde.toml --only drc -j $(FLOW_THREADS) --out $(DRC_EXTRA_OUT)
+drc-extra: $(LAYOUT)/6_final.gds
+	mkdir -p $(LAYOUT)/drc_extra
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's|"$(ECO)/|"$(LAYOUT)/|' $(SIGNOFF_CONFIG) > $(LAYOUT)/drc_extra/fde.toml
+	grep -q '^extra_rules = true$$' $(LAYOUT)/drc_extra/fde.toml
+	signoff run $(LAYOUT)/drc_extra/fde.toml --only drc -j $(FLOW_THREADS) --out $(DRC_EXTRA_OUT)
 
 # Own simulations: the RTL in four states from power-up, and a shift through
 # every scan chain of the final netlist with the lengths that the stitch reported
 SIMCHK       := build/simchk
-SCAN_NETLIST ?= $(BUILD)/6_final.v
+SCAN_NETLIST ?= $(LAYOUT)/6_final.v
 SCAN_REPORT  ?= $(BUILD)/logs/place.log
 SIM_MODELS    = $(addprefix $(PDK_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
                 $(addprefix $(PDK_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                     RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(addsuffix .v,$(MACROS)))
 
 .PHONY: xcheck scan-sim
-xcheck:
-	SIM_RUN="$(SIM_RUN)" SIM_MODELS="$(SIM_MODELS)" scripts/xcheck.sh $(RTL_LIST) $(SIMCHK)/xcheck
+xcheck: $(LAYOUT_RTL_LIST)
+	SIM_RUN="$(SIM_RUN)" SIM_MODELS="$(SIM_MODELS)" scripts/xcheck.sh $(LAYOUT_RTL_LIST) $(SIMCHK)/xcheck
 
-scan-sim: $(BUILD)/6_final.gds
+scan-sim: $(LAYOUT)/6_final.gds
 	SIM_RUN="$(SIM_RUN)" SIM_MODELS="$(SIM_MODELS)" scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(SIMCHK)/scan_shift
 
 # Stop/restart test of the hand-off in four states, from the sources and
@@ -241,18 +377,19 @@ UNIT_FLAGS ?=
 unit:
 	scripts/unit_tests.sh $(UNIT_FLAGS)
 
-# Continuous integration: model self-check, sign-off of the RTL and bench,
-# the flow through global placement with its gates, equivalence and early
-# sign-off, and the floorplan check
+# Continuous integration: model self-check, sign-off of release 1.2's RTL and
+# bench, its unit benches, the long-stop run failing on release 1.1's RTL,
+# the flow of release 1.1 through global placement with its gates,
+# equivalence and early sign-off, and the floorplan check
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check function
-ci: model-check function ci-flow
+ci: model-check function eco-unit long-stop-base ci-flow
 
 model-check:
 	python3 model/check_model.py
 
-function:
+function: $(ECO)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci/function
 
 ci-flow:

@@ -369,3 +369,400 @@ drive nothing but the second one.
 The scan inputs get their port buffers after the timing-driven placement,
 which had taken out buffers put in before it, and dont_touch keeps them
 through the later repairs.
+
+The ECO of release 1.2 adds 133 flip-flops that are not in a chain: the stop
+controller's group count and its synchronizer, the scheduler's copies of
+the count and distance, and the register file's copy of the skip count.
+They are plain ``sg13g2_dfrbpq_1``, since stitching them would change the
+chains of release 1.1, so stuck-at faults in their logic are not reached
+through scan.
+
+Spare cells
+-----------
+
+Release 1.1 had no spare cells. The ECO of release 1.2 adds 89 groups in
+the holes of the placement, without moving a start cell, so that a later
+fix can be made in metal alone. The groups sit on a grid of about 200 um
+over the L, and a group's cells lie within 31 um of its centre.
+A group holds one each of ``sg13g2_dfrbp_1``, ``sg13g2_mux2_1``,
+``sg13g2_xor2_1``, ``sg13g2_a21o_1``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``,
+``sg13g2_nor2_1`` and ``sg13g2_inv_2``, 712 cells in all (0.95% of the
+design's cells), and two tie-low cells and one tie-high cell that hold
+their inputs: the flip-flop's reset high, every other input low. The
+outputs are open. The cells are named ``spare_<group>_<kind>`` and their tie
+nets ``spare_<group>_net_<level>``. They are dont_touch and fixed, so the
+tree builder and the repairs leave them alone, and the layout picture of the
+README marks them.
+
+Every point of the rows has a group within 180.5 um, at (2110, 800) in the
+crowded strip between the halos of ``u_chip_buf`` and ``u_fft_dl64``, where
+few free runs are wide enough for the flip-flop. The top edge of
+``u_chip_buf`` lies 323 um from the nearest group, with no row within about
+260 um of it. Both are above the aim of about 150 um.
+
+The table below is written by ``eco/spares_table.py`` from the
+``spares.csv`` of the ECO run, with each group's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - x (um)
+     - y (um)
+     - Cells
+   * - ``spare_0_0_0``
+     - 116.4
+     - 115.3
+     - 11
+   * - ``spare_0_1_0``
+     - 318.9
+     - 115.3
+     - 11
+   * - ``spare_0_2_0``
+     - 522.8
+     - 110.8
+     - 11
+   * - ``spare_0_3_0``
+     - 724.2
+     - 112.5
+     - 11
+   * - ``spare_0_4_0``
+     - 937.2
+     - 132.5
+     - 11
+   * - ``spare_0_5_0``
+     - 1131.2
+     - 120.1
+     - 11
+   * - ``spare_0_6_0``
+     - 1330.5
+     - 115.3
+     - 11
+   * - ``spare_0_7_0``
+     - 1534.0
+     - 118.4
+     - 11
+   * - ``spare_0_8_0``
+     - 1731.4
+     - 120.1
+     - 11
+   * - ``spare_0_9_0``
+     - 1925.3
+     - 120.4
+     - 11
+   * - ``spare_0_10_0``
+     - 2131.6
+     - 122.8
+     - 11
+   * - ``spare_0_11_0``
+     - 2340.3
+     - 157.9
+     - 11
+   * - ``spare_0_12_0``
+     - 2544.7
+     - 115.3
+     - 11
+   * - ``spare_0_0_1``
+     - 108.7
+     - 334.2
+     - 11
+   * - ``spare_0_1_1``
+     - 313.2
+     - 349.6
+     - 11
+   * - ``spare_0_2_1``
+     - 524.2
+     - 330.4
+     - 11
+   * - ``spare_0_3_1``
+     - 727.9
+     - 332.8
+     - 11
+   * - ``spare_0_4_1``
+     - 921.2
+     - 332.8
+     - 11
+   * - ``spare_0_5_1``
+     - 1130.8
+     - 339.3
+     - 11
+   * - ``spare_0_6_1``
+     - 1334.1
+     - 331.4
+     - 11
+   * - ``spare_0_7_1``
+     - 1532.2
+     - 320.8
+     - 11
+   * - ``spare_0_8_1``
+     - 1726.9
+     - 344.1
+     - 11
+   * - ``spare_0_9_1``
+     - 1918.9
+     - 262.0
+     - 11
+   * - ``spare_0_10_1``
+     - 2143.5
+     - 251.4
+     - 11
+   * - ``spare_0_11_1``
+     - 2325.3
+     - 258.9
+     - 11
+   * - ``spare_0_12_1``
+     - 2546.6
+     - 263.4
+     - 11
+   * - ``spare_0_0_2``
+     - 116.4
+     - 534.9
+     - 11
+   * - ``spare_0_1_2``
+     - 322.5
+     - 532.8
+     - 11
+   * - ``spare_0_2_2``
+     - 517.6
+     - 535.2
+     - 11
+   * - ``spare_0_3_2``
+     - 731.1
+     - 543.8
+     - 11
+   * - ``spare_0_4_2``
+     - 895.7
+     - 581.3
+     - 11
+   * - ``spare_0_5_2``
+     - 1117.5
+     - 558.2
+     - 11
+   * - ``spare_0_6_2``
+     - 1317.2
+     - 554.1
+     - 11
+   * - ``spare_0_7_2``
+     - 1532.8
+     - 534.9
+     - 11
+   * - ``spare_0_8_2``
+     - 1738.1
+     - 530.8
+     - 11
+   * - ``spare_0_9_2``
+     - 1908.8
+     - 436.6
+     - 11
+   * - ``spare_0_10_2``
+     - 2153.7
+     - 446.6
+     - 11
+   * - ``spare_0_11_2``
+     - 2257.8
+     - 444.8
+     - 11
+   * - ``spare_0_12_2``
+     - 2580.8
+     - 455.5
+     - 11
+   * - ``spare_0_0_3``
+     - 100.4
+     - 732.8
+     - 11
+   * - ``spare_0_1_3``
+     - 314.3
+     - 743.5
+     - 11
+   * - ``spare_0_2_3``
+     - 534.3
+     - 758.6
+     - 11
+   * - ``spare_0_3_3``
+     - 729.2
+     - 750.0
+     - 11
+   * - ``spare_0_4_3``
+     - 925.3
+     - 756.2
+     - 11
+   * - ``spare_0_5_3``
+     - 1124.2
+     - 639.0
+     - 11
+   * - ``spare_0_6_3``
+     - 1331.6
+     - 644.8
+     - 11
+   * - ``spare_0_7_3``
+     - 1530.6
+     - 749.0
+     - 11
+   * - ``spare_0_8_3``
+     - 1739.9
+     - 743.8
+     - 11
+   * - ``spare_0_9_3``
+     - 1928.0
+     - 794.7
+     - 11
+   * - ``spare_0_10_3``
+     - 2289.1
+     - 775.1
+     - 11
+   * - ``spare_0_11_3``
+     - 2589.2
+     - 771.3
+     - 11
+   * - ``spare_0_12_3``
+     - 2609.2
+     - 773.0
+     - 11
+   * - ``spare_0_0_4``
+     - 100.3
+     - 945.2
+     - 11
+   * - ``spare_0_1_4``
+     - 319.9
+     - 958.9
+     - 11
+   * - ``spare_0_2_4``
+     - 511.4
+     - 957.5
+     - 11
+   * - ``spare_0_3_4``
+     - 717.5
+     - 967.2
+     - 11
+   * - ``spare_0_4_4``
+     - 927.7
+     - 942.8
+     - 11
+   * - ``spare_0_5_4``
+     - 1129.4
+     - 961.3
+     - 11
+   * - ``spare_0_6_4``
+     - 1330.8
+     - 962.0
+     - 11
+   * - ``spare_0_7_4``
+     - 1530.0
+     - 958.2
+     - 11
+   * - ``spare_0_8_4``
+     - 1776.3
+     - 963.7
+     - 11
+   * - ``spare_0_9_4``
+     - 1912.5
+     - 958.2
+     - 11
+   * - ``spare_0_10_4``
+     - 1912.0
+     - 835.9
+     - 11
+   * - ``spare_0_11_4``
+     - 2639.1
+     - 760.3
+     - 11
+   * - ``spare_0_12_4``
+     - 2638.3
+     - 634.9
+     - 11
+   * - ``spare_1_0_0``
+     - 150.1
+     - 1007.7
+     - 11
+   * - ``spare_1_1_0``
+     - 322.2
+     - 1006.7
+     - 11
+   * - ``spare_1_2_0``
+     - 494.8
+     - 1167.8
+     - 11
+   * - ``spare_1_3_0``
+     - 701.5
+     - 1165.8
+     - 11
+   * - ``spare_1_4_0``
+     - 894.0
+     - 1133.8
+     - 11
+   * - ``spare_1_5_0``
+     - 1091.7
+     - 1158.6
+     - 11
+   * - ``spare_1_6_0``
+     - 1285.8
+     - 1164.8
+     - 11
+   * - ``spare_1_7_0``
+     - 1487.4
+     - 1160.3
+     - 11
+   * - ``spare_1_0_1``
+     - 113.0
+     - 1347.6
+     - 11
+   * - ``spare_1_1_1``
+     - 305.6
+     - 1355.5
+     - 11
+   * - ``spare_1_2_1``
+     - 504.3
+     - 1342.4
+     - 11
+   * - ``spare_1_3_1``
+     - 700.5
+     - 1351.3
+     - 11
+   * - ``spare_1_4_1``
+     - 872.1
+     - 1345.5
+     - 11
+   * - ``spare_1_5_1``
+     - 1097.3
+     - 1364.8
+     - 11
+   * - ``spare_1_6_1``
+     - 1269.9
+     - 1374.0
+     - 11
+   * - ``spare_1_7_1``
+     - 1475.7
+     - 1362.7
+     - 11
+   * - ``spare_1_0_2``
+     - 126.2
+     - 1343.1
+     - 11
+   * - ``spare_1_1_2``
+     - 291.2
+     - 1355.1
+     - 11
+   * - ``spare_1_2_2``
+     - 525.1
+     - 1346.2
+     - 11
+   * - ``spare_1_3_2``
+     - 748.2
+     - 1394.7
+     - 11
+   * - ``spare_1_4_2``
+     - 877.5
+     - 1390.5
+     - 11
+   * - ``spare_1_5_2``
+     - 1227.3
+     - 1590.5
+     - 11
+   * - ``spare_1_6_2``
+     - 1305.9
+     - 1546.2
+     - 11
+   * - ``spare_1_7_2``
+     - 1483.4
+     - 1547.9
+     - 11

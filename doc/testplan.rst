@@ -63,7 +63,7 @@ values from a case folder under ``tests/cases/``.
      - Used by
      - Why
    * - workload
-     - workload, backpressure, stop_restart, restart_pilot, bist
+     - workload, backpressure, stop_restart, restart_pilot, bist, long_stop
      - four paths and noise at full load, compared bit for bit; also the line
        before its channel (``transmitted.hex``, ``noise.hex``) for a retune to
        another carrier, and every group's pilot spectrum (``pilots.hex``)
@@ -287,6 +287,20 @@ Runs
      - R6-1, R6-2, R6-3, R6-8, R6-9, R7-3
      - Function (restart estimate); Edges and budgets (block rate and
        latency)
+   * - ``+test=long_stop``
+     - on the workload case at its load, with the chip and symbol clocks
+       running: a core stop of 1,026 groups (24 ms), released 40 chips into
+       its last group, then ``WINDOWS_SKIPPED`` equal to the windows from
+       the one waiting at the stop to the restart window (1,024), the
+       window-skipped bit of ``IRQ_STATUS``, no window before the restart
+       window delivered, the restart window and the next one zeros and the
+       one after good; then two chip restarts two groups apart with the
+       restart window and the blank window waiting behind a core stop and a
+       partial restart window in the slot after the blank window (R7-5);
+       counters at the end, window accounting and window timing (see
+       `Long stop and R7-5`_)
+     - R7-5
+     - Clocks and modes (stop); Function (restart estimate)
 
 Five checks look at SRAM words through BIST. In ``bist`` the testbench
 computes each bin's weight from its channel-estimate word and ``NOISE``, as
@@ -307,10 +321,17 @@ the same chip-domain state, and BIST is entered with no macro selected,
 because a selected macro leaves its own port at once while the core stops a
 few cycles later.
 
-Each run has a watchdog of 1 ms of simulated time, and every handshake the
-testbench waits on has its own limit. The twelve runs take 10 to 16 s
-together in sign-off's two-state simulator, depending on the machine's load,
-``restart_pilot`` 1 to 1.6 s of it.
+Each run has a watchdog of 1 ms of simulated time (30 ms in ``long_stop``),
+and every handshake the testbench waits on has its own limit. The twelve runs
+of ``design.json`` take 10 to 16 s together in sign-off's two-state
+simulator, depending on the machine's load, ``restart_pilot`` 1 to 1.6 s of
+it. ``long_stop`` is a thirteenth run, one more than sign-off's bench takes,
+so sign-off runs it as an extra bench of the same top (``[[extra_bench]]`` in
+``signoff/fde.toml``), which counts for coverage and mutants but not for
+gate-level simulation or a release run. It simulates 9 ms and took 19 s on
+its own in sign-off's simulator, since the filler chips of all but the last two filler groups come
+at three times the chip rate. clk_chip is then still slower than clk_axi, so
+the clock monitor sees it run.
 
 A few plusargs exist for diagnosis only and are never in ``design.json``:
 ``+phase_zero`` keeps every retune of the stop/restart run at phase 0,
@@ -761,6 +782,85 @@ the pilot memory must equal the model's pilot spectrum of line group G + 2,
 group 16 of the echo case. No other run reads the pilot memory before the
 window's received pass, which would find a pilot pass made from a wrong code
 index and make it again.
+
+Long stop and R7-5
+~~~~~~~~~~~~~~~~~~
+
+The ``long_stop`` run takes the workload case. Its line stands still for
+1,024 groups of filler chips at the start of line group 5: the line's own
+ticks wait, so the case's groups after the filler keep their numbers. The
+chip domain's group count and code index run on through the filler, and
+since 1,024 groups are two code periods and two turns of the buffer, group 5
+after the filler has the code index and the buffer words that it has without
+it. The last 128 filler chips repeat the last 128 chips of group 4, so window
+5 after the filler holds exactly the chips of window 5 of the case. The rest
+of the filler is pseudo-random, and no window made of it may come out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Drive
+     - Check
+   * - long stop
+     - stop asked for 100 cycles after window 4 is complete; ``stop_ack``
+       2,321 cycles later, in the first filler group, whose window the core
+       then waits for; released 40 chips (20 words) into line group 7, so
+       1,026 groups are written in the stop
+     - the restart window is window 5 (``d`` = 2, writer below word 60) or
+       window 6; ``WINDOWS_SKIPPED`` counts every window from the first
+       filler group to it, 1,024 with window 5; the window-skipped bit of
+       ``IRQ_STATUS`` set (cleared before the stop); no window before the
+       restart window delivered; the restart window and the blank window
+       zeros, the next window good
+   * - R7-5
+     - a boundary retune loses group 12, the line resumes at 13; a stop
+       asked for 200 ticks into group 13, so that its pilot pass is made
+       before ``stop_ack``; group 14 complete in the stop; a second retune
+       4 to 20 ticks into group 15 rewinds it, and the line resumes at 16,
+       the chip domain's slot after the blank window; the stop released 980
+       to 1,040 cycles before group 16 starts
+     - group 16's pilot pass becomes due after restart window 13's received
+       pass and before its lag pass; window accounting (13 and 16 deliver
+       nothing, 14 and 17 zeros, 18 good); window timing from the release
+       (an anchor, as in ``restart_pilot``) to blank window 14 at most 2,000
+       cycles
+   * - counters
+     - a stop 100 cycles into group 19
+     - ``WINDOWS_DONE`` 14, ``WINDOWS_DROPPED`` 3, ``WINDOWS_SKIPPED`` 1,024
+       plus the case's windows skipped before the restart window
+
+On the release 1.2 RTL the run passes. Restart window 5 is taken, its zeros
+and those of blank window 6 come out, window 7 is good (0 of 84 decisions
+wrong), ``WINDOWS_SKIPPED`` reads 1,024 and ``IRQ_STATUS`` 0x1. In the R7-5
+case the release came 981 cycles before group 16 started, and blank window 14
+left 1,565 cycles after the release (``restart_block_cycles``).
+
+The run was seen to fail on two faulty inputs, built outside the repository
+with the same testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Seen
+   * - release 1.1 (the RTL of commit 46cdba8), as ``make long-stop-base``
+       runs it
+     - ``no restart window of zeros at window 5 or 6 after the long stop``
+       (windows 5 to 8 each delivered with 0 of 84 decisions wrong);
+       ``WINDOWS_SKIPPED reads 0 after a stop of 1026 groups, the windows
+       from chip-domain group 5 to 1028 give 1024``; ``IRQ_STATUS reads
+       0x00000000 after the long stop, window-skipped bit clear``; at the
+       end ``WINDOWS_SKIPPED reads 0, expected 1024``. The R7-5 case passes,
+       since release 1.1 has the narrowed pilot slot.
+   * - release 1.2 with the pilot slot of every partial restart window
+       exempt, as before review R7-5
+     - ``windows taken from the stop release at cycle 2924363 to window 14:
+       2037 cycles for 1 windows, 2000 allowed``; the long stop passes
+
+Not seen to fail: the checks that no window before the restart window comes
+out and that the blank window gives zeros and the next window good, since
+release 1.1 gives no restart window at all and the run stops judging there.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -1623,8 +1723,10 @@ Benches
        buffer and equalized-spectrum memory: line rate, lossless and long
        stops, the late rule, a chip restart, a retune in catch-up, a core
        reset alone, the estimator flags of every received pass (a restart
-       only after a core reset), with a slow decoder as a second run
-     - 11 s
+       only after a core reset), with a slow decoder as a second run; stops
+       of 1,015 to 5,000 groups in five more runs (see `Long stops in the
+       unit bench`_)
+     - 11 s, and 8 to 22 s for each long-stop run
      - DR-01, DR-04, DR-05, DR-10, R2-3, R3-2
      - pass
    * - sched (``tb_sched``)
@@ -1657,6 +1759,94 @@ despreader and symbol FIFO are stand-ins. Each writes the window number into
 its data, so the bench can tell from every word which window the scheduler
 chose, which the real units cannot show. Each of those units has its own
 bench above.
+
+Long stops in the unit bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five runs of the ``core`` bench (``+long_stops=PLAN``, each in ``make unit``
+and ``scripts/unit_tests.sh core``) stop the core for whole groups while the
+line runs at full rate. The bench has no stop controller, so it keeps the
+count of the specification's section Long stop itself: the lowest bit of the
+group count through two clk_axi stages (clk_axi is clk_core halved), each
+change counted while ``core_idle`` is high, restarted when it rises. Each stop
+is asked for at chip 100 of a group, so that ``stop_ack`` falls at chip 332
+of it, with that group's window waiting (``d`` = 0), and is released at a
+chosen chip of a later group ``C``. After each stop the bench requires:
+
+* the first window taken is ``C - 1``, or ``C - 2`` when the release came
+  below word 60 of ``C``, or ``C`` when ``C - 1`` turned late first;
+* ``WINDOWS_SKIPPED`` grew by exactly the number of windows from the one
+  waiting at the stop to the first one taken;
+* that window has the restart flag, the next is blank, and the despreader
+  takes them as zeros and the one after as data, with the code index of its
+  descriptor;
+* every received pass reads its own window's chips from the buffer, so no
+  window whose first word was overwritten is processed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan
+     - Stops (groups written, release point)
+     - Release 1.2: first window taken, ``WINDOWS_SKIPPED`` added
+     - Release 1.1
+     - Time
+   * - threshold
+     - 1,015, 1,016, 1,017, 1,021, 1,022, 1,023 (chip 200), then 3,000
+       cycles
+     - ``C`` each time, adding exactly the groups written (1,015 to 1,023);
+       nothing for the lossless stop
+     - passes, the same figures
+     - 22 s
+   * - wrap
+     - 1,024, 1,025, 1,026 (chip 200), 1,026 and 2,050 (chip 40), then
+       3,000 cycles
+     - ``C``, +1,024; ``C - 1``, +1,024; ``C - 1``, +1,025; ``C - 2``,
+       +1,024; ``C - 2``, +2,048
+     - fails, see below
+     - 21 s
+   * - race
+     - 1,024 and 1,023, released as the last group's last chip is presented
+     - ``C - 1``, +1,023 and +1,022 (1,023 and 1,022 groups counted idle)
+     - passes, the same figures
+     - 8 s
+   * - several
+     - 5,000 (chip 200)
+     - ``C``, +5,000
+     - fails: ``WINDOWS_SKIPPED 904 (+904), expected 5000 (+5000)``
+     - 17 s
+   * - restart
+     - 1,100 with a chip soft restart after 500; 1,100 with clk_chip stopped
+       for 50 us after 500; a core reset 1,100 groups into a stop; 3,000
+       cycles; 1,025
+     - ``C - 1``, +1,099; ``C - 1``, +1,099; after the reset ``C``, the
+       group being filled, and 0; nothing; ``C - 1``, +1,024
+     - fails: ``WINDOWS_SKIPPED 75 (+75), expected 1099 (+1099)`` twice, and
+       with 1,025 groups after the reset the window taken as an ordinary one
+     - 18 s
+
+On release 1.1 the ``wrap`` run fails with 25 errors. With 1,024 groups
+(``d`` = 0) it waits for window ``C`` and takes it as an ordinary window:
+``window 6 restart flag 0, want 1``, ``despread window 6 (zeros 0) in place
+0, expected window 6 (zeros 1)``, ``WINDOWS_SKIPPED 0 (+0), expected 1024
+(+1024)``. With 1,025 groups it takes ``C - 1`` the same way (window 11,
+``+0``, expected ``+1024``). With 1,026 groups released at chip 200 it
+restarts correctly and fails only on the count (``+1``, expected ``+1025``).
+Released at word 20, with 1,026 and 2,050 groups, it takes ``C - 2`` as an
+ordinary window (``window 24 restart flag 0``, ``+0``, expected ``+1024`` and
+``+2048``). No received pass read overwritten chips on either release: the
+window that release 1.1 takes is always the true window ``C``, ``C - 1`` or
+``C - 2``, whose words are still in the buffer. Those runs used a copy of
+the bench outside the repository without the ``group_parity`` and
+``idle_groups`` connections, built against the RTL of release 1.1.
+
+The threshold and race plans pass on release 1.1 too, as the specification
+says a stop shorter than 1,022 groups behaves as in version 1.1. They check
+that the count by turns adds nothing there. In the threshold plan the first
+window taken is ``C`` every time: the scheduler passes over about 1,015 late
+windows at two core cycles each, about 2,030 cycles, and adds a jump and a
+pilot pass, so ``C - 1`` turns late before its received pass can start. The specification does not say how fast late windows are passed over.
+
 
 Unknowns in the unit runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1781,12 +1971,13 @@ and a run that passes on one fails the suite.
        unchanged RTL
      - all caught
    * - core (``--full``)
-     - one mutant of fde_chip_in (the address copy no longer held), eight of
+     - one mutant of fde_chip_in (the address copy no longer held), nine of
        fde_sched: no stall of the pipeline, the pilot spectrum taken without
        checking its window, code and kind, no late rule, a status acted on
        before the 5 settling cycles after a stop, no restart owed after a
        core reset, none after a skip, the oldest window started one early,
-       the chip memory released at the despreader's start
+       the chip memory released at the despreader's start, no whole turns
+       taken after a stop (run with ``+long_stops=wrap``)
      - all caught
    * - sched (``--full``)
      - fde_sched as it was before the estimator was kept across chip
@@ -1810,21 +2001,24 @@ fail there (``scripts/unit_tests.sh --full``: 61 passed, 2 failed, 144 s):
 Not covered
 -----------
 
-* Two chip restarts two groups apart with every window waiting behind a core
-  stop (restart window, blank window, then a partial restart window in the
-  slot after the blank window), review finding R7-5. The pilot slot rule
-  that governs it is checked in the scheduler unit bench only. The case takes
-  seven groups. ``restart_pilot`` uses 30 of the workload case's 31 groups,
-  the stop/restart runs must end within 50,000 cycles, and no other run on
-  the workload or restart case has seven groups to spare.
+* ``long_stop`` runs as an extra bench, so sign-off's gate-level
+  simulation and its release run leave it out. It is run on the RTL by the
+  bench's coverage and mutants, and against release 1.1's RTL by ``make
+  long-stop-base``.
+* The top-level long stop uses filler chips for 1,022 of its 1,026 groups,
+  and only one stop length and release point (``d`` = 2, writer at word 20).
+  The other lengths, a chip restart or clk_chip stop inside a long stop and a
+  core reset inside one are run in the unit bench only, with the stop
+  controller's count modelled in the bench.
+* The window-skipped interrupt after a count by turns is seen only at the top
+  level, and ``irq`` itself is not read there.
 * Gaps in clk_chip of 8 to 11 clk_axi cycles, which the specification lets
   reset the chip domain or not (R7-7). The review run's catch-up retune
   stops the clock for the shortest gap that must reset it (four chip ticks,
   244 ns); shorter gaps are not run.
-* A core stop long enough for the complete-window count to pass half its
-  range (512 groups, about 12 ms). The specification does not say how
-  ``(C - n) mod 1024`` from 512 to 1,023 is treated, and the run would take
-  far longer than the testbench's time.
+* A core stop of 512 to 1,021 groups, where ``(C - n) mod 1024`` passes half
+  its range. The unit bench runs 1,015 to 1,023 groups, where every window is
+  late and counted one by one.
 * The exact end of a soft reset. The testbench checks that no transfer is
   accepted during its minimum length and that the port is back within 8
   cycles after it.

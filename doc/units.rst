@@ -193,6 +193,13 @@ assertion ``descriptor_settled_at_use`` in ``fde.sv`` checks. Without the
 flag the stop/restart run failed that assertion one cycle after a retune in
 a core stop had rewritten a descriptor.
 
+From release 1.2 the stop controller counts the groups written while the
+scheduler is idle, and the scheduler takes the whole turns of its modulo
+1,024 distance from that count in its settling cycles after a stop
+(specification, Long stop). The count runs on clk_axi, because the
+scheduler's own clock is gated during the stop and the chip domain may lose
+its clock, and only por_n clears it.
+
 The scheduler also remembers the type of the pass that the feed is taking
 (``feed_pass``). While a restart estimate runs, a pilot pass may start only
 on the cycle in which the restart window's received, lag or taps pass gives
@@ -228,6 +235,16 @@ the restart window at once is exempt.
      - 1
      - the scheduler has drained for the stop, to ``fde_clkrst`` and
        ``STATUS``
+   * - group_parity
+     - 1
+     - bit 0 of the binary group count, from its flip-flop, to the stop
+       controller in ``fde_clkrst`` through a two-stage synchronizer
+       (release 1.2)
+   * - idle_groups
+     - 32
+     - groups written while ``core_idle`` was high, counted by the stop
+       controller on clk_axi and read directly by the scheduler when it
+       resumes (release 1.2)
 
 Estimator, lag unit and weight sweep
 ------------------------------------

@@ -133,6 +133,56 @@ foreach name $captions {
 gui::set_display_controls "Heat Maps/Placement Density" visible false
 gui::set_display_controls "Layers/*" visible true
 
+# Marked instances (PICTURE_MARKS, a list of title, colour and names, where
+# names is a pattern such as spare_* or @FILE with one name a line), with one
+# marker where several lie together
+set marks {}
+if {[info exists ::env(PICTURE_MARKS)]} {
+    set marks $::env(PICTURE_MARKS)
+}
+set mark_keys {}
+foreach {title color names} $marks {
+    if {[string index $names 0] eq "@"} {
+        set file [open [string range $names 1 end]]
+        set wanted [dict create]
+        foreach name [split [string trim [read $file]] \n] {
+            dict set wanted $name 1
+        }
+        close $file
+    }
+    set marked 0
+    set mark_points {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string index $names 0] eq "@"} {
+            if {![dict exists $wanted $name]} continue
+        } elseif {![string match $names $name]} {
+            continue
+        }
+        incr marked
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set near 0
+        foreach point $mark_points {
+            if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) < 30} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            lappend mark_points [list $x $y]
+        }
+    }
+    foreach point $mark_points {
+        outlined_label {*}$point "center" 16 $color "◆"
+    }
+    puts "picture: $marked instances marked as $title at [llength $mark_points] places"
+    if {$marked > 0} {
+        lappend mark_keys $color "◆ $title ($marked cells)"
+    }
+}
+
 # Pin groups. A group in the names style is labelled with its pin names, any
 # other with its title where 8 or more of its pins lie together.
 set pin_groups {
@@ -288,5 +338,8 @@ foreach {group patterns color style title} $pin_groups {
     lappend key 18 $color "▲ $title ([join $patterns ", "])"
 }
 lappend key 18 #8080ff "■ SRAM, named by its wrapper (u_*.u_macro)"
+foreach {color text} $mark_keys {
+    lappend key 18 $color $text
+}
 caption $key
 save_image -area $frame -width $width $::env(PICTURE_PNG)

@@ -1,5 +1,7 @@
 include = "signoff/fde.limits.toml"
-design = "design.json"
+# Release 1.2 is a functional ECO on release 1.1's layout: its design
+# description names the patched copy of the sources that make eco-source writes
+design = "build/eco/design.json"
 # The whole run on this die takes about an hour; tools get twice their own time
 patience = 2
 # clk_axi is divided from the core PLL with aligned edges, and the
@@ -7,9 +9,36 @@ patience = 2
 related_clocks = [["clk_axi", "clk_core"]]
 
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "build/eco/1_synth.v"
+def = "build/eco/6_final.def"
+gds = "build/eco/6_final.gds"
+
+# The ECO keeps release 1.1's placement, pins and outline
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a functional ECO on the final layout of release 1.1; the cells under except are gates of the old next-state logic of WINDOWS_SKIPPED, the restart flags, the skip interrupt and the read data, which nothing reads once the ECO has connected the new logic, so the ECO removes them (build/eco/logs/figures.log lists every change)"
+except = [
+    "_062358_", "_062361_", "_062362_", "_062363_", "_062364_", "_062384_", "_070491_", "_070492_",
+    "_070814_", "_070815_", "_070823_", "_070825_", "_070826_", "_076643_", "_076647_", "_076648_",
+    "_076649_", "_076650_", "_076651_", "_076652_", "_076653_", "_076654_", "_076655_", "_076656_",
+    "_076657_", "_076658_", "_076659_", "_076660_", "_076661_", "_076662_", "_076663_", "_076664_",
+    "_076665_", "_076666_", "_076667_", "_076668_", "_076669_", "_076670_", "_076671_", "_076672_",
+    "_076673_", "_076674_", "_076675_", "_076676_", "_076677_", "_076678_", "_076679_", "_076680_",
+    "_076681_", "_076682_", "_076683_", "_076684_", "_076685_", "_076686_", "_076687_", "_076688_",
+    "_076689_", "_076690_", "_076691_", "_076692_", "_076693_", "_076695_", "_076696_", "_076697_",
+    "_076698_", "_076699_", "_076700_", "_076701_", "_076702_", "_076703_", "_076704_", "_076705_",
+    "_076706_", "_081940_", "_081941_", "_082287_", "_083201_", "_083202_", "_086268_", "_086269_",
+    "_086271_"
+]
+
+# The long core stop takes 1,026 groups, about 19 s of simulation, so it runs
+# beside the bench's twelve runs
+[[extra_bench]]
+top = "fde_tb"
+files = ["build/eco/src/tb/fde_tb_axi.sv", "build/eco/src/tb/fde_tb_line.sv", "build/eco/src/tb/fde_tb_decoder.sv", "build/eco/src/tb/fde_tb_bist.sv", "build/eco/src/tb/fde_tb.sv"]
+plusargs = ["+test=long_stop"]
+timescale = "1ns/1ps"
 
 [[mode]]
 name = "func"
@@ -79,6 +108,12 @@ reason = "Gray counts: complete windows and written words to the core, FIFO poin
 scheme = "synchroniser"
 from = ["u_clkrst.chip_toggle", "u_clkrst.sym_toggle"]
 reason = "clock monitor toggles, sampled on clk_axi to tell a stopped clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_chip_in.groups"]
+to = ["u_clkrst.u_sync_parity.meta"]
+reason = "lowest bit of the complete-group count, which the stop controller counts on clk_axi while the scheduler is idle; it changes once a group, at least 23 us apart"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -620,3 +655,15 @@ sources.VSS = [
     ["TopMetal1", 1465.36, 1550.00],
     ["TopMetal1", 1540.96, 1550.00],
 ]
+
+# Arms of release 1.2's count of whole turns that no top-level run can reach
+[[coverage.exclude]]
+module = "fde_sched"
+text = ["if (turn_up) begin", "end else if (turn_down) begin"]
+reason = "the count of groups written in a long stop differs from the distance across a multiple of 1,024 only when a group completes within the few cycles between the stop controller and the scheduler taking them; the unit bench's long_race plan releases a stop at that chip and reaches the upward case (a count of 1,023 for a distance of 1,024); the downward case is run nowhere, and the top-level long stop cannot afford a second stop of 1,024 groups"
+
+[[coverage.exclude]]
+module = "fde_sched"
+text = ["windows_skipped <= (skipped_sum[32] || turns_full)"]
+reason = "WINDOWS_SKIPPED saturates only after 2^32 skipped windows, or a stop of 28 hours; no run reaches it"
+
