@@ -315,6 +315,13 @@ checks: $(LAYOUT)/6_final.gds xcheck scan-sim check-views
 	$(LAYOUT_RUN) scripts/check_utilization.tcl > $(CHECK_LOG)/utilization.log 2>&1 || status=1; \
 	grep -h -E '^(check|fail):|^Error' $(CHECK_LOG)/*.log; exit $$status
 
+# The three worst register-to-register setup paths of each functional clock
+# at the slow corner, for the run records
+.PHONY: paths
+paths: $(LAYOUT)/6_final.gds
+	$(LAYOUT_RUN) scripts/register_paths.tcl > $(LAYOUT)/logs/paths.log 2>&1 || (tail -20 $(LAYOUT)/logs/paths.log; exit 1)
+	@grep -E '^(paths|fail):' $(LAYOUT)/logs/paths.log; ! grep -q '^fail:' $(LAYOUT)/logs/paths.log
+
 # Hand-off views read back as a top would: the abstract, GDS and netlist
 # ports, then at each corner the block under a small top and the flat
 # netlist with its parasitics in both modes
