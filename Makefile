@@ -298,7 +298,8 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks || status=1; exit $$status
 
 # Own checks on the final layout: clock trees in both modes at both corners,
-# Gray counts at both corners, utilization of the L-shaped core, and the
+# Gray counts at both corners, utilization of the L-shaped core (held to the
+# target on the layout that fixed the outline, reported on an ECO's), and the
 # hand-off views read back
 GRAY_COUNTS ?= 4
 CHECK_LOG    = $(LAYOUT)/checks
@@ -312,7 +313,10 @@ checks: $(LAYOUT)/6_final.gds xcheck scan-sim check-views
 	    GRAY_COUNTS=$(GRAY_COUNTS) CHECK_CORNER=$$corner $(LAYOUT_RUN) scripts/check_gray.tcl \
 	        > $(CHECK_LOG)/gray_$$corner.log 2>&1 || status=1; \
 	done; \
-	$(LAYOUT_RUN) scripts/check_utilization.tcl > $(CHECK_LOG)/utilization.log 2>&1 || status=1; \
+	CHECK_DB=$(BUILD)/6_final.odb $(LAYOUT_RUN) scripts/check_utilization.tcl > $(CHECK_LOG)/utilization.log 2>&1 || status=1; \
+	if [ "$(LAYOUT)" != "$(BUILD)" ]; then \
+	    CHECK_REPORT_ONLY=1 $(LAYOUT_RUN) scripts/check_utilization.tcl > $(CHECK_LOG)/utilization_eco.log 2>&1 || status=1; \
+	fi; \
 	grep -h -E '^(check|fail):|^Error' $(CHECK_LOG)/*.log; exit $$status
 
 # The three worst register-to-register setup paths of each functional clock

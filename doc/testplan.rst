@@ -1574,6 +1574,56 @@ timing of the shift mode, and capture cycles are not simulated. The
 four-state check runs the RTL alone. Sign-off runs the testbench on the
 netlists from random and all-ones starts.
 
+Checks of the ECO
+-----------------
+
+Release 1.2 is built as a functional ECO on release 1.1's layout (``make
+eco``), and four checks of the project's own go with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Seen to fail
+   * - start layout
+     - before the ECO, the final DEF that the flow rebuilt from release 1.1's
+       sources must have the MD5 of release 1.1's (commit 46cdba8)
+     - with a wrong sum given (``ECO_BASE_DEF_MD5`` of zeros): ``eco:
+       build/flow/6_final.def is not the final DEF of commit 46cdba8``
+   * - ``make eco-equivalence``
+     - the equivalence checker proves the ECO's database (``5_eco``, scan
+       outputs left out, ``scan_en`` at 0) equal to the patched RTL; it
+       proved it in 26 s. The patch takes a net of the database wherever
+       its signature in bit-parallel random simulation matches and it reads
+       no register that the new net does not, which is a heuristic, so this
+       proof and sign-off's ``equiv`` and ``rtl`` are what judge the patch
+     - on a patch without the reconnection of ``restart_owed``: ``REJECTED
+       (exit 3): candidate-undriven-net``
+   * - ``make long-stop-base``
+     - builds release 1.2's testbench with the ``long_stop`` run alone
+       against release 1.1's RTL and requires the run to fail on the skip
+       count after the stop (``WINDOWS_SKIPPED reads 0 after a stop of 1026
+       groups``); in CI
+     - against release 1.2's RTL, where the run passes, the check reports
+       that the run did not fail
+   * - ``eco/eco_report.py``
+     - counts cells added, removed, resized and moved and nets rerouted
+       between the start and final DEF, and lists the added cells for the
+       layout picture; sign-off's ``frozen`` check gives its own counts
+     - not seen to fail; it stops on a component line that it cannot read,
+       as it did on the first DEF with ``+ SOURCE DIST``
+
+Coverage of release 1.2 leaves out three arms of the scheduler by
+``[[coverage.exclude]]`` in ``signoff/fde.toml``: the whole-turn count one
+up and one down, which only a stop released within a few cycles of a group's
+completion reaches (the unit bench's ``long_race`` plan reaches the upward
+one; the downward one is run nowhere), and the saturation of
+``WINDOWS_SKIPPED`` after a long stop, which takes 2\ :sup:`32` windows.
+A sign-off run of the function checks before the exclusions gave 99.50% of
+lines and 98.77% of branches, below release 1.1's 99.71% and 99.16%; the
+README gives the figures with them.
+
 Unit testbenches
 ----------------
 

@@ -289,6 +289,18 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - as real-8
      - 0
      - as real-8
+   * - eco-1
+     - clean checkout of 071c57a (release 1.2: the functional ECO on
+       release 1.1's rebuilt layout), ``make signoff
+       SIGNOFF_FLAGS=--record``
+     - ECO to GDS, views, full sign-off with ``frozen``, own checks
+       (utilization then held to the ECO's layout and failed at 54.6%)
+     - 0.365 (sign-off)
+     - 0
+     - 0.091 (sign-off)
+     - incremental, none left
+     - 0
+     - 2,008,421
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
@@ -296,7 +308,9 @@ Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_6.rst`` (real-6), ``abstract.rst`` (views-1), ``phase_area.rst``
 (area-1), ``phase_sweep.rst`` (synth-r5), ``real_7.rst`` (dev-4 to dev-6
 and real-7), ``release_1.rst`` (release-1), ``real_8.rst`` (trial-8 and real-8) and
-``release_1_1.rst`` (release-1.1) and ``release_1_1b.rst`` (release-1.1b). The layout pictures ``doc/layout.png`` and
-``doc/layout_density.png`` were made from the final DEF of real-8
-(``make picture PICTURE_WIDTH=2400 PICTURE_SOURCE="the final DEF of run
-real-8"``).
+``release_1_1.rst`` (release-1.1), ``release_1_1b.rst`` (release-1.1b)
+and ``eco_1.rst`` (eco-1, release 1.2). The layout pictures
+``doc/layout.png`` and ``doc/layout_density.png`` were made from the final
+DEF of eco-1 (``make picture PICTURE_SOURCE="the final DEF of run eco-1
+(release 1.2)"``); they mark the cells that the ECO added and the spare
+cells.

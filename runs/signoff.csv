@@ -5,16 +5,16 @@ fde,bench_block_cycles,1755
 fde,bench_block_latency_cycles,2352
 fde,bench_restart_block_cycles,1572
 fde,bench_restart_latency_cycles,249
-fde,cell_area_um2,1.23982e+06
+fde,cell_area_um2,1.27072e+06
 fde,core_area_um2,4.29534e+06
 fde,die_area_um2,4.42597e+06
-fde,excepted_endpoints,304
+fde,excepted_endpoints,306
 fde,exceptions,26
-fde,hold_slack_ns,0.090659
+fde,hold_slack_ns,0.090728
 fde,max_delays_ns,19.2
 fde,period_ns,8.333
-fde,power_mw,90.509
-fde,setup_slack_ns,0.370648
-fde,synth_cells,60853
-fde,timed_endpoints,59595
-fde,wire_length_um,3.78525e+06
+fde,power_mw,91.3144
+fde,setup_slack_ns,0.364976
+fde,synth_cells,61717
+fde,timed_endpoints,60127
+fde,wire_length_um,3.8992e+06
