@@ -54,8 +54,10 @@ window of the abstract.
 Hand-off views
 --------------
 
-``make views`` writes every view from the final database into
-``build/flow/views``, and ``make check-views`` reads them back as a top would.
+``make views`` writes every view from the final database of release 1.2's
+ECO into ``build/eco/views``, and ``make check-views`` reads them back as a
+top would. The ECO kept release 1.1's outline, pins and their order, so the
+abstract's pins are those of release 1.1.
 
 .. list-table::
    :header-rows: 1

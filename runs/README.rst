@@ -301,6 +301,16 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - incremental, none left
      - 0
      - 2,008,421
+   * - release-1.2
+     - clean checkout of e78138a, ``make signoff`` then ``--release``
+     - release 1.1's layout, ECO to GDS, views, full sign-off, own checks,
+       release bars
+     - as eco-1
+     - as eco-1
+     - as eco-1
+     - as eco-1
+     - 0
+     - as eco-1
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
@@ -309,7 +319,7 @@ Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 (area-1), ``phase_sweep.rst`` (synth-r5), ``real_7.rst`` (dev-4 to dev-6
 and real-7), ``release_1.rst`` (release-1), ``real_8.rst`` (trial-8 and real-8) and
 ``release_1_1.rst`` (release-1.1), ``release_1_1b.rst`` (release-1.1b)
-and ``eco_1.rst`` (eco-1, release 1.2). The layout pictures
+``eco_1.rst`` (eco-1) and ``release_1_2.rst`` (release-1.2). The layout pictures
 ``doc/layout.png`` and ``doc/layout_density.png`` were made from the final
 DEF of eco-1 (``make picture PICTURE_SOURCE="the final DEF of run eco-1
 (release 1.2)"``); they mark the cells that the ECO added and the spare
