@@ -301,6 +301,27 @@ Runs
        `Long stop and R7-5`_)
      - R7-5
      - Clocks and modes (stop); Function (restart estimate)
+   * - ``+test=axi_reset_stop`` (an extra bench of the sign-off
+       configuration, like ``long_stop``)
+     - the long stop of ``long_stop`` (1,026 groups, released 40 chips into
+       its last group) with an AXI soft reset 924 groups into it, after
+       ``IRQ_ENABLE``, ``SEED`` and ``CODE_SEL[0]`` were written away from
+       their reset values with an interrupt pending. During the reset
+       ``stop_ack`` stays high, and after it ``IRQ_STATUS``, ``IRQ_ENABLE``
+       and ``irq`` read 0, ``SEED`` and ``CODE_SEL[0]`` their reset values,
+       and ``STATUS`` shows ``stop_ack`` and ``core_idle``. After the release
+       ``WINDOWS_SKIPPED`` equals the windows from the one waiting at the
+       stop to the restart window (1,024), as in ``long_stop``, since the
+       AXI soft reset clears neither this core-domain counter nor the stop
+       controller's count. A count restarted by the reset would hold about
+       102 groups at the release, which gives no turn, and
+       ``WINDOWS_SKIPPED`` would read 2 at most. The window-skipped bit and
+       ``irq`` are set. The run then checks the restart and blank windows and
+       the next good window, the counters in a short stop, and a second AXI
+       soft reset in that stop that leaves ``WINDOWS_SKIPPED`` at 1,024.
+       It passes on release 1.2 in about 10 s of simulation
+     - R9-3
+     - Clocks and modes (stop); Resets (AXI soft reset)
 
 Five checks look at SRAM words through BIST. In ``bist`` the testbench
 computes each bin's weight from its channel-estimate word and ``NOISE``, as
@@ -946,6 +967,31 @@ release 1.1 RTL as it stood while this run was written.
        testbench
      - ``weight 385 is ee6ba8cf, expected ee6ba8d0 from H ffb7016a and N
        542904``
+   * - ``WINDOWS_SKIPPED`` after a long stop with an AXI soft reset
+       (axi_reset_stop)
+     - a copy of the release 1.2 RTL whose stop controller also clears its
+       count while the register file is in reset
+     - ``WINDOWS_SKIPPED reads 0 after a stop of 1026 groups with an AXI
+       soft reset, the windows from chip-domain group 5 to 1028 give 1024``,
+       after ``no restart window of zeros at window 5 or 6 after the long
+       stop``
+   * - downward correction of the turns (core ``long_down``)
+     - a copy of the release 1.2 scheduler with the corrections up and down
+       swapped
+     - ``2,048 groups, released as the controller counts the last:
+       WINDOWS_SKIPPED 3072 (+3072), expected 2048 (+2048)``. The 1,024-group
+       stop fails as on the release 1.2 RTL, since no turn is counted either
+       way
+   * - saturation of ``WINDOWS_SKIPPED`` (sched ``saturation``)
+     - a copy of the release 1.2 scheduler that adds the turns without
+       saturating
+     - ``a turn past the maximum: WINDOWS_SKIPPED: 1, expected
+       4294967295``, and two turns at the maximum give 2047 with a skip event
+   * - saturated count (sched ``saturation``)
+     - a copy of the release 1.2 scheduler that saturates only on the
+       carry, without the full count
+     - ``a saturated count: WINDOWS_SKIPPED: 4294966875, expected
+       4294967295``, with 599 skip events
 
 Release 1.0 RTL
 ~~~~~~~~~~~~~~~
@@ -1774,11 +1820,12 @@ Benches
        stops, the late rule, a chip restart, a retune in catch-up, a core
        reset alone, the estimator flags of every received pass (a restart
        only after a core reset), with a slow decoder as a second run; stops
-       of 1,015 to 5,000 groups in five more runs (see `Long stops in the
+       of 1,015 to 5,000 groups in six more runs (see `Long stops in the
        unit bench`_)
      - 11 s, and 8 to 22 s for each long-stop run
      - DR-01, DR-04, DR-05, DR-10, R2-3, R3-2
-     - pass
+     - pass, except ``long_down``, which fails on release 1.2 (see `Long
+       stops in the unit bench`_)
    * - sched (``tb_sched``)
      - fde_sched alone: the window taken after a core reset, the old
        address beside the new count, lateness at 60 words and at a gap of 3,
@@ -1788,6 +1835,20 @@ Benches
        a drop before the restart window arming nothing
      - 5 s
      - R3-2, R3-3, R3-4, R3-7, R4-1, R4-4, R4-5, R4-8
+     - pass
+   * - sched (``tb_sched``, ``+saturation``)
+     - fde_sched with fde_regs on clk_axi. In each of six stops
+       ``WINDOWS_SKIPPED`` is preset through a force, the event of the preset
+       is cleared and the stop is released with a chosen count and distance.
+       One turn onto 0xFFFF_F000 gives 0xFFFF_F400, onto 0xFFFF_FBFF exactly
+       the maximum, and onto 0xFFFF_FC01 the maximum, each with one skip
+       event. Two turns onto the maximum leave it there with no event and
+       ``irq`` low. A count of 2\ :sup:`32` - 1 with ``d`` = 600 onto 5 gives
+       the maximum, with one event for the step and none for the 598 late
+       windows after it. Late windows one by one onto 0xFFFF_FFFE stop at the
+       maximum with one event
+     - 0.1 s
+     - R9-4
      - pass
    * - rdc (``tb_rdc``)
      - the chip soft reset and BIST at 244 phases of clk_chip, against two
@@ -1813,7 +1874,7 @@ bench above.
 Long stops in the unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Five runs of the ``core`` bench (``+long_stops=PLAN``, each in ``make unit``
+Six runs of the ``core`` bench (``+long_stops=PLAN``, each in ``make unit``
 and ``scripts/unit_tests.sh core``) stop the core for whole groups while the
 line runs at full rate. The bench has no stop controller, so it keeps the
 count of the specification's section Long stop itself: the lowest bit of the
@@ -1874,6 +1935,18 @@ chosen chip of a later group ``C``. After each stop the bench requires:
      - fails: ``WINDOWS_SKIPPED 75 (+75), expected 1099 (+1099)`` twice, and
        with 1,025 groups after the reset the window taken as an ordinary one
      - 18 s
+   * - down
+     - 1,024 and 2,048, released as the stop controller counts the last
+       group (see below), then 3,000 cycles
+     - fails. The scheduler takes a count of 1,024 with ``d`` = 1,023 and a
+       count of 2,048 with ``d`` = 1,023, so both stops take the downward
+       correction. With 1,024 groups window ``C`` is taken as an ordinary
+       window (``window 6 restart flag 0, want 1``, ``WINDOWS_SKIPPED 0
+       (+0), expected 1024 (+1024)``), and with 2,048 groups ``C`` is the
+       restart window but ``WINDOWS_SKIPPED 1024 (+1024), expected 2048
+       (+2048)``. Nothing for the lossless stop
+     - not run
+     - 10 s
 
 On release 1.1 the ``wrap`` run fails with 25 errors. With 1,024 groups
 (``d`` = 0) it waits for window ``C`` and takes it as an ordinary window:
@@ -1896,6 +1969,30 @@ that the count by turns adds nothing there. In the threshold plan the first
 window taken is ``C`` every time: the scheduler passes over about 1,015 late
 windows at two core cycles each, about 2,030 cycles, and adds a jump and a
 pilot pass, so ``C - 1`` turns late before its received pass can start. The specification does not say how fast late windows are passed over.
+
+The ``down`` plan releases each stop as the stop controller of fde_clkrst
+would end it if ``stop_req`` fell in the first clk_axi cycle after the last
+group is complete. The bench waits for the group's parity bit to change,
+lowers ``stop_hold`` at the second clk_axi edge after it (``stop_pending``)
+and opens the gate after the third (``stop_ack``), at which its count takes
+that group. The chip domain puts the Gray count out one clk_chip cycle after
+the binary count whose bit 0 the controller counts, so the scheduler's first
+sample, one core cycle after ``stop_ack`` falls, misses that group. Its count
+is then one above the distance, and across a multiple of 1,024 that is the
+downward correction of the turns. In both stops the Gray count arrived
+between the first and the third edge after the gate opened, so ``d``
+registered in the third settling cycle is 1,023 while the status that the
+first decision uses already shows a distance of 0. The scheduler has counted
+the turns for 1,023 and loses 1,024 windows. The Gray count lands before the
+third edge unless the group completes less than about 2.7 ns before a clk_axi
+edge, so this happens for most phases of clk_chip, and the correction is
+right only for the others. The same release was run on the whole block with a copy
+of the top-level testbench outside the repository (a stop of 1,024 filler
+groups released at the first clk_axi edge after the last is complete). The
+scheduler took a count of 1,024 with ``d`` = 1,023, ``WINDOWS_SKIPPED`` read
+0 and ``IRQ_STATUS`` 0x2 after the stop, and line window 5 came out as an
+ordinary window, so the specification's exact count (section Long stop) is
+not met there. The run stays in as a miss until the next functional change.
 
 
 Unknowns in the unit runs
