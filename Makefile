@@ -3,12 +3,13 @@
 include tools/flow.mk
 
 FLOW_THREADS ?= 8
-SIGNOFF_CONFIG ?= signoff/fde.toml
+SIGNOFF_CONFIG ?= signoff/fde_1_3.toml
 BUILD        ?= build/flow
-# The ECO's build folder, and the layout that views, pictures and checks take
+# The ECOs' build folders, and the layout that views, pictures and checks take
 ECO          ?= build/eco
-LAYOUT       ?= $(ECO)
-LAYOUT_RTL_LIST ?= $(ECO)/files.f
+SCAN         ?= build/scan
+LAYOUT       ?= $(SCAN)
+LAYOUT_RTL_LIST ?= $(SCAN)/files.f
 LAYOUT_RUN    = FLOW_BUILD=$(LAYOUT) $(PNR_RUN)
 PDK_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -253,6 +254,93 @@ long-stop-base: $(ECO)/design.json
 eco-unit: $(ECO)/design.json
 	cd $(ECO_SRC) && UNIT_BUILD=$(abspath $(ECO))/unit scripts/unit_tests.sh $(UNIT_FLAGS)
 
+# Unit testbenches of release 1.3, in its copy; a listed miss is reported
+# as such and must still fail as recorded
+.PHONY: scan-unit
+scan-unit: $(SCAN)/design.json
+	cd $(SCAN_SRC) && UNIT_BUILD=$(abspath $(SCAN))/unit scripts/unit_tests.sh $(UNIT_FLAGS)
+
+# Release 1.3: full scan again, as a second ECO on release 1.2's layout
+#
+# Release 1.2's patch and ECO stages above stay as they are and rebuild its
+# layout, which must come out as released at its commit. The scan ECO swaps
+# every flip-flop that is in no chain for its scan twin and stitches it into
+# a chain of its own clock, swaps the spare flip-flops with their scan pins
+# tied, adds spare groups where the rows lie far from one, then routes and
+# repairs as release 1.2's ECO does. It applies after any later functional
+# ECO as well. No RTL changes; the test changes are a second patch.
+SCAN_BASE_COMMIT  := e78138a
+SCAN_BASE_DEF_MD5 := 12baf1069948335240393cce3fdceff3
+SCAN_PATCH_FILE   := eco/fde_1_3.patch
+SCAN_SRC          := $(SCAN)/src
+SCAN_RUN           = FLOW_BUILD=$(SCAN) $(PNR_RUN)
+SCAN_ROUND_INPUTS := $(LAYOUT_INPUTS) flow/eco.tcl flow/extract.tcl flow/clocks.tcl flow/scan.tcl scripts/scan_chains.tcl \
+                     eco/scan_edit.tcl eco/scan_spares.tcl eco/timing.tcl eco/release.tcl
+SCAN_LOG           = $(SCAN)/logs/$(1).log
+
+define scan_stamp
+$(SCAN)/$(1).sum: FORCE $(3) | $(SCAN)/logs
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(SCAN)/logs:
+	mkdir -p $@
+
+# Sources of release 1.3: release 1.2's copy with the test patch on top
+.PHONY: scan-source scan-eco scan-equivalence
+scan-source: $(SCAN)/design.json
+$(SCAN)/source.sum: FORCE | $(SCAN)/logs
+	@find $(ECO_SOURCES) $(ECO_PATCH_FILE) $(SCAN_PATCH_FILE) -type f -not -path '*/__pycache__/*' | sort | xargs sha256sum | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(SCAN)/design.json: $(SCAN)/source.sum
+	rm -rf $(SCAN_SRC) && mkdir -p $(SCAN_SRC)
+	cp -r $(ECO_SOURCES) $(SCAN_SRC)/
+	patch -p1 -s -d $(SCAN_SRC) < $(ECO_PATCH_FILE)
+	patch -p1 -s -d $(SCAN_SRC) < $(SCAN_PATCH_FILE)
+	sed 's|^rtl/|$(SCAN_SRC)/rtl/|' $(SCAN_SRC)/rtl/files.f > $(SCAN)/files.f
+	python3 eco/eco_design.py $(SCAN_SRC)/design.json $(SCAN_SRC) > $@
+$(SCAN)/files.f: $(SCAN)/design.json
+
+# The start layout: release 1.2's final database, checked against its DEF
+$(SCAN)/base.odb: $(ECO)/6_final.gds | $(SCAN)/logs
+	@echo "$(SCAN_BASE_DEF_MD5)  $(ECO)/6_final.def" | md5sum --check --quiet \
+	    || { echo "scan eco: $(ECO)/6_final.def is not the final DEF of commit $(SCAN_BASE_COMMIT)"; exit 1; }
+	cp $(ECO)/6_final.spef $(SCAN)/base.spef
+	cp $(ECO)/6_final.odb $@
+	@echo "scan eco: start layout is the final DEF of commit $(SCAN_BASE_COMMIT) (MD5 $(SCAN_BASE_DEF_MD5))"
+
+# ECO rounds: swap, stitch and spares with every start cell held, then timing
+# repair in each mode on the extraction of the round before
+$(eval $(call scan_stamp,rounds,$(SCAN)/base.odb $(SCAN_ROUND_INPUTS),$(SCAN)/base.odb))
+$(SCAN)/5_eco.odb: $(SCAN)/rounds.sum
+	ECO_FROM=base ECO_TO=8_1_scan ECO_SDC=$(FLOW_SDC) FLOW_ECO=eco/scan_edit.tcl ECO_SPARES=eco/scan_spares.tcl \
+	    $(SCAN_RUN) flow/eco.tcl > $(call SCAN_LOG,scan_edit) 2>&1 || (tail -30 $(call SCAN_LOG,scan_edit); exit 1)
+	ECO_FROM=8_1_scan $(SCAN_RUN) flow/extract.tcl > $(call SCAN_LOG,extract_scan) 2>&1 || (tail -30 $(call SCAN_LOG,extract_scan); exit 1)
+	ECO_FROM=8_1_scan ECO_TO=8_2_func ECO_SDC=$(FLOW_SDC) ECO_MODE=func FLOW_ECO=eco/timing.tcl \
+	    $(SCAN_RUN) flow/eco.tcl > $(call SCAN_LOG,timing_func) 2>&1 || (tail -30 $(call SCAN_LOG,timing_func); exit 1)
+	ECO_FROM=8_2_func $(SCAN_RUN) flow/extract.tcl > $(call SCAN_LOG,extract_func) 2>&1 || (tail -30 $(call SCAN_LOG,extract_func); exit 1)
+	ECO_FROM=8_2_func ECO_TO=8_3_shift ECO_SDC=$(SHIFT_SDC) ECO_MODE=shift FLOW_ECO=eco/timing.tcl \
+	    $(SCAN_RUN) flow/eco.tcl > $(call SCAN_LOG,timing_shift) 2>&1 || (tail -30 $(call SCAN_LOG,timing_shift); exit 1)
+	ECO_FROM=8_3_shift ECO_TO=5_eco $(SCAN_RUN) eco/release.tcl > $(call SCAN_LOG,release) 2>&1 || (tail -30 $(call SCAN_LOG,release); exit 1)
+	@grep -hE '^(eco|scan eco|spares|eco_start):' $(SCAN)/logs/scan_edit.log $(SCAN)/logs/timing_func.log $(SCAN)/logs/timing_shift.log $(SCAN)/logs/release.log
+
+# Finish as the flow does, then the figures of the change
+$(eval $(call scan_stamp,finish,$(SCAN)/5_eco.odb $(LAYOUT_INPUTS) $(FINISH_SCRIPTS) eco/eco_report.py,$(SCAN)/5_eco.odb))
+$(SCAN)/6_final.gds: $(SCAN)/finish.sum
+	$(SCAN_RUN) flow/finish.tcl > $(call SCAN_LOG,finish) 2>&1 || (tail -30 $(call SCAN_LOG,finish); exit 1)
+	$(PYTHON_EXE) flow/merge_gds.py $(SCAN)/6_final.def $@ $(CELL_GDS) $(MACRO_GDS)
+	python3 eco/eco_report.py $(ECO)/6_final.def $(SCAN)/6_final.def --added $(SCAN)/added_cells.txt > $(call SCAN_LOG,figures)
+	sed -n 's/^eco resized: \([^ ]*\) .*/\1/p' $(call SCAN_LOG,figures) | grep -v '^spare_' > $(SCAN)/swapped_cells.txt
+	@grep '^eco figures:' $(call SCAN_LOG,figures)
+
+scan-eco: $(SCAN)/6_final.gds $(SCAN)/design.json
+
+# Equivalence of the scan ECO's database with release 1.2's RTL, scan held off
+scan-equivalence: $(SCAN)/5_eco.odb
+	rm -rf $(SCAN)/synth_stages && cp -r $(ECO)/synth_stages $(SCAN)/
+	EQ_STAGE=5_eco $(MAKE) --no-print-directory equivalence BUILD=$(SCAN) RTL_LIST=$(ECO)/files.f -o $(SCAN)/3_place.odb
+
 # Hand-off views
 # The abstract gets its L after the writer, and each corner's parasitics and
 # timing model come from a session of their own, so that no view takes
@@ -275,8 +363,9 @@ views: $(LAYOUT)/6_final.gds
 PICTURE_DEF    ?= $(LAYOUT)/6_final.def
 PICTURE_SOURCE ?= $(PICTURE_DEF)
 PICTURE_WIDTH  ?= 1800
-# Cells that the ECO added and the spare cells, marked where the layout has them
-PICTURE_MARKS  ?= $(if $(wildcard $(LAYOUT)/added_cells.txt),{cells added by the ECO} \#ff40ff @$(LAYOUT)/added_cells.txt {spare cells} \#00ffff spare_*)
+# Flip-flops that the scan ECO swapped, or cells that a functional ECO added,
+# and the spare cells, marked where the layout has them
+PICTURE_MARKS  ?= $(if $(wildcard $(LAYOUT)/swapped_cells.txt),{flip-flops swapped and stitched} \#ff40ff @$(LAYOUT)/swapped_cells.txt {spare cells} \#00ffff spare_*,$(if $(wildcard $(LAYOUT)/added_cells.txt),{cells added by the ECO} \#ff40ff @$(LAYOUT)/added_cells.txt {spare cells} \#00ffff spare_*))
 picture: | $(LAYOUT)/logs
 	@test -f "$(PICTURE_DEF)" || { echo "picture: no DEF at '$(PICTURE_DEF)'"; exit 1; }
 	rm -f $(LAYOUT)/layout.png $(LAYOUT)/layout_density.png
@@ -298,12 +387,13 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks || status=1; exit $$status
 
 # Own checks on the final layout: clock trees in both modes at both corners,
-# Gray counts at both corners, utilization of the L-shaped core (held to the
+# Gray counts at both corners, scan chains (and release 1.2's layout failing
+# them on its flip-flops outside the chains), utilization of the L-shaped core (held to the
 # target on the layout that fixed the outline, reported on an ECO's), and the
 # hand-off views read back
 GRAY_COUNTS ?= 4
 CHECK_LOG    = $(LAYOUT)/checks
-checks: $(LAYOUT)/6_final.gds xcheck scan-sim check-views
+checks: $(LAYOUT)/6_final.gds $(ECO)/6_final.gds xcheck scan-sim check-views
 	@rm -rf $(CHECK_LOG) && mkdir -p $(CHECK_LOG); status=0; \
 	for corner in slow fast; do \
 	    for mode in func shift; do \
@@ -313,18 +403,40 @@ checks: $(LAYOUT)/6_final.gds xcheck scan-sim check-views
 	    GRAY_COUNTS=$(GRAY_COUNTS) CHECK_CORNER=$$corner $(LAYOUT_RUN) scripts/check_gray.tcl \
 	        > $(CHECK_LOG)/gray_$$corner.log 2>&1 || status=1; \
 	done; \
+	$(LAYOUT_RUN) scripts/check_scan_chains.tcl > $(CHECK_LOG)/scan_chains.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory scan-chains-base > $(CHECK_LOG)/scan_chains_base.log 2>&1 || status=1; \
 	CHECK_DB=$(BUILD)/6_final.odb $(LAYOUT_RUN) scripts/check_utilization.tcl > $(CHECK_LOG)/utilization.log 2>&1 || status=1; \
 	if [ "$(LAYOUT)" != "$(BUILD)" ]; then \
 	    CHECK_REPORT_ONLY=1 $(LAYOUT_RUN) scripts/check_utilization.tcl > $(CHECK_LOG)/utilization_eco.log 2>&1 || status=1; \
 	fi; \
 	grep -h -E '^(check|fail):|^Error' $(CHECK_LOG)/*.log; exit $$status
 
+# The scan chain check on release 1.2's layout, which it was written to
+# catch: it must fail, on the 133 flip-flops that release left out of the chains
+SCAN_BASE_MISSING := 133
+.PHONY: scan-chains-base
+scan-chains-base: $(ECO)/6_final.gds
+	@mkdir -p $(CHECK_LOG)
+	CHECK_TABLE=$(CHECK_LOG)/scan_chains_base.csv FLOW_BUILD=$(ECO) $(PNR_RUN) scripts/check_scan_chains.tcl \
+	    > $(CHECK_LOG)/scan_chains_release_1_2.txt 2>&1; \
+	    status=$$?; missing=$$(grep -c '^fail: flip-flop .* is in no scan chain' $(CHECK_LOG)/scan_chains_release_1_2.txt); \
+	    grep -m3 "^fail: flip-flop" $(CHECK_LOG)/scan_chains_release_1_2.txt | sed "s/^fail: /release 1.2: /"; \
+	    if [ $$status -eq 0 ] || [ $$missing -ne $(SCAN_BASE_MISSING) ]; then \
+	        echo "fail: the scan chain check gave exit $$status and $$missing flip-flops in no chain on release 1.2's layout, not a failure on $(SCAN_BASE_MISSING)"; exit 1; fi
+	@echo "check: the scan chain check fails on release 1.2's layout, on its $(SCAN_BASE_MISSING) flip-flops in no chain, as it must"
+
 # The three worst register-to-register setup paths of each functional clock
-# at the slow corner, for the run records
+# at the slow corner, and the worst shift-mode setup and hold paths at the
+# slow and fast corners, for the run records
 .PHONY: paths
 paths: $(LAYOUT)/6_final.gds
 	$(LAYOUT_RUN) scripts/register_paths.tcl > $(LAYOUT)/logs/paths.log 2>&1 || (tail -20 $(LAYOUT)/logs/paths.log; exit 1)
-	@grep -E '^(paths|fail):' $(LAYOUT)/logs/paths.log; ! grep -q '^fail:' $(LAYOUT)/logs/paths.log
+	for corner in slow fast; do \
+	    CHECK_CORNER=$$corner $(LAYOUT_RUN) scripts/shift_paths.tcl > $(LAYOUT)/logs/paths_shift_$$corner.log 2>&1 \
+	        || { tail -20 $(LAYOUT)/logs/paths_shift_$$corner.log; exit 1; }; \
+	done
+	@grep -hE '^(paths|fail):' $(LAYOUT)/logs/paths.log $(LAYOUT)/logs/paths_shift_*.log
+	@! grep -q '^fail:' $(LAYOUT)/logs/paths.log $(LAYOUT)/logs/paths_shift_*.log
 
 # Hand-off views read back as a top would: the abstract, GDS and netlist
 # ports, then at each corner the block under a small top and the flat
@@ -354,7 +466,7 @@ DRC_EXTRA_OUT ?= $(dir $(LAYOUT))signoff-drc-extra
 .PHONY: drc-extra
 drc-extra: $(LAYOUT)/6_final.gds
 	mkdir -p $(LAYOUT)/drc_extra
-	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's|"$(ECO)/|"$(LAYOUT)/|' $(SIGNOFF_CONFIG) > $(LAYOUT)/drc_extra/fde.toml
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e '/^\(def\|gds\) = /s|"build/[a-z]*/|"$(LAYOUT)/|' $(SIGNOFF_CONFIG) > $(LAYOUT)/drc_extra/fde.toml
 	grep -q '^extra_rules = true$$' $(LAYOUT)/drc_extra/fde.toml
 	signoff run $(LAYOUT)/drc_extra/fde.toml --only drc -j $(FLOW_THREADS) --out $(DRC_EXTRA_OUT)
 
@@ -362,7 +474,7 @@ drc-extra: $(LAYOUT)/6_final.gds
 # every scan chain of the final netlist with the lengths that the stitch reported
 SIMCHK       := build/simchk
 SCAN_NETLIST ?= $(LAYOUT)/6_final.v
-SCAN_REPORT  ?= $(BUILD)/logs/place.log
+SCAN_REPORT  ?= $(if $(filter $(SCAN),$(LAYOUT)),$(SCAN)/logs/scan_edit.log,$(BUILD)/logs/place.log)
 SIM_MODELS    = $(addprefix $(PDK_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
                 $(addprefix $(PDK_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                     RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(addsuffix .v,$(MACROS)))
@@ -395,12 +507,12 @@ unit:
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check function
-ci: model-check function eco-unit long-stop-base ci-flow
+ci: model-check function scan-unit long-stop-base ci-flow
 
 model-check:
 	python3 model/check_model.py
 
-function: $(ECO)/design.json
+function: $(SCAN)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci/function
 
 ci-flow:

@@ -370,38 +370,116 @@ The scan inputs get their port buffers after the timing-driven placement,
 which had taken out buffers put in before it, and dont_touch keeps them
 through the later repairs.
 
-The ECO of release 1.2 adds 133 flip-flops that are not in a chain: the stop
-controller's group count and its synchronizer, the scheduler's copies of
-the count and distance, and the register file's copy of the skip count.
-They are plain ``sg13g2_dfrbpq_1``, since stitching them would change the
-chains of release 1.1, so stuck-at faults in their logic are not reached
-through scan.
+The ECO of release 1.2 added 133 flip-flops outside the chains: the stop
+controller's group count and its synchronizer, the scheduler's copies of the
+count and distance, and the register file's copy of the skip count. Release
+1.3 puts them into the chains by a second ECO on release 1.2's routed
+layout (``eco/scan_edit.tcl``), which can be run again after any later
+functional ECO.
+
+#. The chains of the start layout are traced from each ``scan_in`` port
+   through the scan data pins, the repair's buffers, delay cells and
+   inverter pairs, and the lockup latches, to its ``scan_out`` port. Every
+   flip-flop that is in no chain is taken.
+#. Each is rebuilt as its scan twin under its own name. The twin is 3.84 um
+   wider, so it takes its old place where the row has room beside it and
+   otherwise the nearest free run of sites, with every other cell held. In
+   release 1.3 13 of the 133 stay in place, half move less than 27 um and
+   the farthest 107 um, since release 1.2's ECO had filled the holes near
+   the scheduler.
+#. A flip-flop, or a synchronizer's two stages together, goes between two
+   neighbours of its own clock in a chain where it adds the least chain
+   wire, in the chains' location order. A link that leaves a synchronizer's
+   first stage or passes a lockup latch is never split, so no new lockup
+   latch is needed and no chain ends on a first stage. A clock's chains may
+   grow to 1% over the even share of its flip-flops, which lets a flip-flop
+   join a chain that passes near it. The scan ports and the chain count do
+   not change.
+#. The scan enable of each twin joins the nearest net of the scan-enable
+   tree that has fewer than eight loads, and the functional repair round
+   mends slew and capacitance on what changed.
+
+The table gives the chains before and after. clk_core's 67 new flip-flops
+sit in the scheduler and go into chains 2 to 8, which pass there, up to the
+bound of 631, and the longest chain, which sets the shift time, grows from
+620 to 631 flip-flops. clk_axi's 66 go into chain 0, the only chain that
+holds clk_axi.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clocks
+     - Release 1.2
+     - Release 1.3
+   * - 0
+     - clk_sym, clk_chip, clk_axi (two lockup latches)
+     - 529
+     - 595
+   * - 1, 9 to 14
+     - clk_core
+     - 620
+     - 620
+   * - 2
+     - clk_core
+     - 620
+     - 621
+   * - 3 to 8
+     - clk_core
+     - 620
+     - 631
+   * - 15
+     - clk_core
+     - 606
+     - 606
+
+Our own scan check traces every chain of the final layout and fails on a
+flip-flop in no chain, a domain change without a lockup latch, a chain that
+inverts or ends on a synchronizer's first stage. On release 1.2's layout it
+fails on the 133 flip-flops, which is the reason for release 1.3.
 
 Spare cells
 -----------
 
-Release 1.1 had no spare cells. The ECO of release 1.2 adds 89 groups in
+Release 1.1 had no spare cells. The ECO of release 1.2 added 89 groups in
 the holes of the placement, without moving a start cell, so that a later
 fix can be made in metal alone. The groups sit on a grid of about 200 um
-over the L, and a group's cells lie within 31 um of its centre.
-A group holds one each of ``sg13g2_dfrbp_1``, ``sg13g2_mux2_1``,
-``sg13g2_xor2_1``, ``sg13g2_a21o_1``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``,
-``sg13g2_nor2_1`` and ``sg13g2_inv_2``, 712 cells in all (0.95% of the
-design's cells), and two tie-low cells and one tie-high cell that hold
-their inputs: the flip-flop's reset high, every other input low. The
-outputs are open. The cells are named ``spare_<group>_<kind>`` and their tie
-nets ``spare_<group>_net_<level>``. They are dont_touch and fixed, so the
-tree builder and the repairs leave them alone, and the layout picture of the
+over the L. A group holds one each of ``sg13g2_sdfrbp_1``,
+``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21o_1``, ``sg13g2_buf_2``,
+``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_2``, and three
+tie-low cells and one tie-high cell that hold their inputs: the flip-flop's
+reset high, every other input low. The outputs are open. The cells are
+named ``spare_<group>_<kind>`` and their tie nets
+``spare_<group>_net_<level>``. They are dont_touch and fixed, so the tree
+builder and the repairs leave them alone, and the layout picture of the
 README marks them.
 
-Every point of the rows has a group within 180.5 um, at (2110, 800) in the
-crowded strip between the halos of ``u_chip_buf`` and ``u_fft_dl64``, where
-few free runs are wide enough for the flip-flop. The top edge of
-``u_chip_buf`` lies 323 um from the nearest group, with no row within about
-260 um of it. Both are above the aim of about 150 um.
+Release 1.2's spare flip-flops were plain ``sg13g2_dfrbp_1``, so a fix that
+used one would have left a register outside the chains. Release 1.3 swaps
+each for its scan twin with the scan data and enable on a tie-low cell of
+its own (``spare_<group>_tie_scan``), so a metal-only fix can stitch it into
+a chain. The twin takes the room of its group: the group's cells are freed,
+the twin goes nearest the old flip-flop and the other cells nearest their
+old places, and no design cell moves. In 12 groups no run of sites near the
+group was wide enough, so the group follows its twin to the nearest room,
+23 to 71 um away in ten of them. The two groups in the 20 um strip of rows
+east of ``u_fft_dl256`` and ``u_chip_buf`` moved 738 and 805 um west, since
+that strip and the channel beside it hold no run of 38 free sites. A group's
+cells lie within 39 um of its centre.
+
+Release 1.3 also adds a group (``spare_add<n>``, flip-flop already a scan
+twin) wherever a point of the rows lies more than 150 um from every group
+and a free run for the flip-flop lies within 140 um of it, farthest point
+first. Six groups were added, 95 in all, with 760 spare cells (about 1% of the
+design's cells) and 380 tie cells. Every point of the rows now has a group
+within 181.6 um. The point left farthest, (2400, 430), lies between
+``u_fft_dl128`` and ``u_fft_dl64``, where the rows are 98% full and no run
+of 38 free sites lies within 140 um. The top edge of ``u_chip_buf`` lies
+323.5 um from the nearest group, with no row within about 260 um of it.
 
 The table below is written by ``eco/spares_table.py`` from the
-``spares.csv`` of the ECO run, with each group's centre.
+``spares.csv`` of release 1.3's scan ECO (run scan-eco-1), with each
+group's centre.
 
 .. list-table::
    :header-rows: 1
@@ -411,358 +489,382 @@ The table below is written by ``eco/spares_table.py`` from the
      - y (um)
      - Cells
    * - ``spare_0_0_0``
-     - 116.4
+     - 115.9
      - 115.3
-     - 11
+     - 12
    * - ``spare_0_1_0``
-     - 318.9
+     - 318.4
      - 115.3
-     - 11
+     - 12
    * - ``spare_0_2_0``
-     - 522.8
-     - 110.8
-     - 11
+     - 521.2
+     - 110.6
+     - 12
    * - ``spare_0_3_0``
-     - 724.2
-     - 112.5
-     - 11
+     - 722.2
+     - 112.8
+     - 12
    * - ``spare_0_4_0``
-     - 937.2
-     - 132.5
-     - 11
+     - 937.0
+     - 132.0
+     - 12
    * - ``spare_0_5_0``
-     - 1131.2
-     - 120.1
-     - 11
+     - 1131.0
+     - 120.0
+     - 12
    * - ``spare_0_6_0``
-     - 1330.5
+     - 1330.1
      - 115.3
-     - 11
+     - 12
    * - ``spare_0_7_0``
-     - 1534.0
-     - 118.4
-     - 11
+     - 1533.6
+     - 118.8
+     - 12
    * - ``spare_0_8_0``
-     - 1731.4
-     - 120.1
-     - 11
+     - 1730.0
+     - 120.0
+     - 12
    * - ``spare_0_9_0``
-     - 1925.3
-     - 120.4
-     - 11
+     - 1923.9
+     - 120.3
+     - 12
    * - ``spare_0_10_0``
-     - 2131.6
-     - 122.8
-     - 11
+     - 2076.1
+     - 138.0
+     - 12
    * - ``spare_0_11_0``
-     - 2340.3
-     - 157.9
-     - 11
+     - 2339.8
+     - 158.1
+     - 12
    * - ``spare_0_12_0``
-     - 2544.7
+     - 2544.2
      - 115.3
-     - 11
+     - 12
    * - ``spare_0_0_1``
-     - 108.7
+     - 107.6
      - 334.2
-     - 11
+     - 12
    * - ``spare_0_1_1``
-     - 313.2
-     - 349.6
-     - 11
+     - 301.8
+     - 316.3
+     - 12
    * - ``spare_0_2_1``
-     - 524.2
-     - 330.4
-     - 11
+     - 523.6
+     - 330.8
+     - 12
    * - ``spare_0_3_1``
-     - 727.9
-     - 332.8
-     - 11
-   * - ``spare_0_4_1``
-     - 921.2
-     - 332.8
-     - 11
-   * - ``spare_0_5_1``
-     - 1130.8
-     - 339.3
-     - 11
-   * - ``spare_0_6_1``
-     - 1334.1
+     - 726.9
      - 331.4
-     - 11
+     - 12
+   * - ``spare_0_4_1``
+     - 919.6
+     - 331.7
+     - 12
+   * - ``spare_0_5_1``
+     - 1130.4
+     - 338.9
+     - 12
+   * - ``spare_0_6_1``
+     - 1333.6
+     - 331.7
+     - 12
    * - ``spare_0_7_1``
-     - 1532.2
-     - 320.8
-     - 11
+     - 1531.8
+     - 321.3
+     - 12
    * - ``spare_0_8_1``
-     - 1726.9
-     - 344.1
-     - 11
+     - 1726.3
+     - 344.3
+     - 12
    * - ``spare_0_9_1``
-     - 1918.9
-     - 262.0
-     - 11
+     - 1916.7
+     - 261.8
+     - 12
    * - ``spare_0_10_1``
-     - 2143.5
-     - 251.4
-     - 11
+     - 2143.3
+     - 250.1
+     - 12
    * - ``spare_0_11_1``
-     - 2325.3
-     - 258.9
-     - 11
+     - 2325.2
+     - 259.2
+     - 12
    * - ``spare_0_12_1``
-     - 2546.6
-     - 263.4
-     - 11
+     - 2546.3
+     - 263.0
+     - 12
    * - ``spare_0_0_2``
-     - 116.4
+     - 115.9
      - 534.9
-     - 11
+     - 12
    * - ``spare_0_1_2``
-     - 322.5
-     - 532.8
-     - 11
+     - 322.1
+     - 533.3
+     - 12
    * - ``spare_0_2_2``
-     - 517.6
-     - 535.2
-     - 11
+     - 516.7
+     - 570.8
+     - 12
    * - ``spare_0_3_2``
-     - 731.1
-     - 543.8
-     - 11
+     - 729.8
+     - 565.4
+     - 12
    * - ``spare_0_4_2``
-     - 895.7
-     - 581.3
-     - 11
+     - 894.8
+     - 580.2
+     - 12
    * - ``spare_0_5_2``
-     - 1117.5
+     - 1116.1
      - 558.2
-     - 11
+     - 12
    * - ``spare_0_6_2``
-     - 1317.2
-     - 554.1
-     - 11
+     - 1297.2
+     - 569.5
+     - 12
    * - ``spare_0_7_2``
-     - 1532.8
+     - 1532.2
      - 534.9
-     - 11
+     - 12
    * - ``spare_0_8_2``
-     - 1738.1
-     - 530.8
-     - 11
+     - 1736.6
+     - 531.7
+     - 12
    * - ``spare_0_9_2``
-     - 1908.8
+     - 1909.3
      - 436.6
-     - 11
+     - 12
    * - ``spare_0_10_2``
-     - 2153.7
-     - 446.6
-     - 11
+     - 2153.3
+     - 446.7
+     - 12
    * - ``spare_0_11_2``
-     - 2257.8
-     - 444.8
-     - 11
+     - 2216.4
+     - 440.4
+     - 12
    * - ``spare_0_12_2``
-     - 2580.8
+     - 2580.2
      - 455.5
-     - 11
+     - 12
    * - ``spare_0_0_3``
-     - 100.4
-     - 732.8
-     - 11
+     - 97.8
+     - 732.7
+     - 12
    * - ``spare_0_1_3``
-     - 314.3
-     - 743.5
-     - 11
+     - 312.1
+     - 744.0
+     - 12
    * - ``spare_0_2_3``
-     - 534.3
-     - 758.6
-     - 11
+     - 535.0
+     - 755.0
+     - 12
    * - ``spare_0_3_3``
-     - 729.2
+     - 728.9
      - 750.0
-     - 11
+     - 12
    * - ``spare_0_4_3``
-     - 925.3
-     - 756.2
-     - 11
+     - 923.9
+     - 755.7
+     - 12
    * - ``spare_0_5_3``
-     - 1124.2
-     - 639.0
-     - 11
+     - 1121.9
+     - 639.1
+     - 12
    * - ``spare_0_6_3``
-     - 1331.6
-     - 644.8
-     - 11
+     - 1329.6
+     - 645.1
+     - 12
    * - ``spare_0_7_3``
-     - 1530.6
-     - 749.0
-     - 11
+     - 1528.6
+     - 749.1
+     - 12
    * - ``spare_0_8_3``
-     - 1739.9
-     - 743.8
-     - 11
+     - 1739.8
+     - 744.0
+     - 12
    * - ``spare_0_9_3``
-     - 1928.0
-     - 794.7
-     - 11
+     - 1925.1
+     - 794.8
+     - 12
    * - ``spare_0_10_3``
-     - 2289.1
-     - 775.1
-     - 11
+     - 2288.9
+     - 774.3
+     - 12
    * - ``spare_0_11_3``
-     - 2589.2
-     - 771.3
-     - 11
+     - 2593.8
+     - 772.7
+     - 12
    * - ``spare_0_12_3``
-     - 2609.2
-     - 773.0
-     - 11
+     - 1890.1
+     - 792.5
+     - 12
    * - ``spare_0_0_4``
-     - 100.3
-     - 945.2
-     - 11
+     - 97.7
+     - 977.8
+     - 12
    * - ``spare_0_1_4``
-     - 319.9
+     - 319.3
      - 958.9
-     - 11
+     - 12
    * - ``spare_0_2_4``
-     - 511.4
-     - 957.5
-     - 11
+     - 509.7
+     - 957.6
+     - 12
    * - ``spare_0_3_4``
-     - 717.5
-     - 967.2
-     - 11
+     - 715.8
+     - 966.7
+     - 12
    * - ``spare_0_4_4``
-     - 927.7
-     - 942.8
-     - 11
+     - 927.3
+     - 942.2
+     - 12
    * - ``spare_0_5_4``
-     - 1129.4
-     - 961.3
-     - 11
+     - 1129.1
+     - 961.4
+     - 12
    * - ``spare_0_6_4``
-     - 1330.8
+     - 1330.4
      - 962.0
-     - 11
+     - 12
    * - ``spare_0_7_4``
-     - 1530.0
-     - 958.2
-     - 11
+     - 1529.4
+     - 958.5
+     - 12
    * - ``spare_0_8_4``
-     - 1776.3
-     - 963.7
-     - 11
+     - 1775.5
+     - 963.6
+     - 12
    * - ``spare_0_9_4``
-     - 1912.5
+     - 1911.3
      - 958.2
-     - 11
+     - 12
    * - ``spare_0_10_4``
-     - 1912.0
-     - 835.9
-     - 11
+     - 1882.6
+     - 821.8
+     - 12
    * - ``spare_0_11_4``
-     - 2639.1
-     - 760.3
-     - 11
+     - 1836.4
+     - 764.2
+     - 12
    * - ``spare_0_12_4``
-     - 2638.3
-     - 634.9
-     - 11
+     - 2634.0
+     - 599.1
+     - 12
    * - ``spare_1_0_0``
-     - 150.1
-     - 1007.7
-     - 11
-   * - ``spare_1_1_0``
-     - 322.2
+     - 149.3
      - 1006.7
-     - 11
+     - 12
+   * - ``spare_1_1_0``
+     - 322.0
+     - 1005.2
+     - 12
    * - ``spare_1_2_0``
-     - 494.8
-     - 1167.8
-     - 11
+     - 493.2
+     - 1168.0
+     - 12
    * - ``spare_1_3_0``
-     - 701.5
-     - 1165.8
-     - 11
+     - 701.6
+     - 1165.2
+     - 12
    * - ``spare_1_4_0``
-     - 894.0
-     - 1133.8
-     - 11
+     - 892.6
+     - 1133.1
+     - 12
    * - ``spare_1_5_0``
-     - 1091.7
+     - 1091.2
      - 1158.6
-     - 11
+     - 12
    * - ``spare_1_6_0``
-     - 1285.8
-     - 1164.8
-     - 11
+     - 1285.7
+     - 1164.6
+     - 12
    * - ``spare_1_7_0``
-     - 1487.4
-     - 1160.3
-     - 11
+     - 1487.2
+     - 1160.5
+     - 12
    * - ``spare_1_0_1``
-     - 113.0
-     - 1347.6
-     - 11
+     - 112.5
+     - 1345.4
+     - 12
    * - ``spare_1_1_1``
-     - 305.6
-     - 1355.5
-     - 11
+     - 304.2
+     - 1354.8
+     - 12
    * - ``spare_1_2_1``
-     - 504.3
-     - 1342.4
-     - 11
+     - 504.0
+     - 1342.2
+     - 12
    * - ``spare_1_3_1``
-     - 700.5
+     - 700.0
      - 1351.3
-     - 11
+     - 12
    * - ``spare_1_4_1``
-     - 872.1
-     - 1345.5
-     - 11
+     - 869.7
+     - 1345.4
+     - 12
    * - ``spare_1_5_1``
-     - 1097.3
-     - 1364.8
-     - 11
+     - 1096.7
+     - 1365.8
+     - 12
    * - ``spare_1_6_1``
-     - 1269.9
-     - 1374.0
-     - 11
+     - 1267.7
+     - 1373.4
+     - 12
    * - ``spare_1_7_1``
-     - 1475.7
-     - 1362.7
-     - 11
+     - 1473.3
+     - 1363.0
+     - 12
    * - ``spare_1_0_2``
-     - 126.2
-     - 1343.1
-     - 11
+     - 125.8
+     - 1340.3
+     - 12
    * - ``spare_1_1_2``
-     - 291.2
-     - 1355.1
-     - 11
+     - 290.0
+     - 1352.3
+     - 12
    * - ``spare_1_2_2``
      - 525.1
-     - 1346.2
-     - 11
+     - 1345.7
+     - 12
    * - ``spare_1_3_2``
-     - 748.2
-     - 1394.7
-     - 11
+     - 747.8
+     - 1394.2
+     - 12
    * - ``spare_1_4_2``
-     - 877.5
-     - 1390.5
-     - 11
+     - 875.9
+     - 1390.4
+     - 12
    * - ``spare_1_5_2``
-     - 1227.3
-     - 1590.5
-     - 11
+     - 1227.4
+     - 1612.8
+     - 12
    * - ``spare_1_6_2``
-     - 1305.9
-     - 1546.2
-     - 11
+     - 1305.6
+     - 1548.2
+     - 12
    * - ``spare_1_7_2``
-     - 1483.4
+     - 1482.9
      - 1547.9
-     - 11
+     - 12
+   * - ``spare_add1``
+     - 2250.8
+     - 29.0
+     - 12
+   * - ``spare_add2``
+     - 1695.8
+     - 1056.2
+     - 12
+   * - ``spare_add3``
+     - 2420.0
+     - 21.7
+     - 12
+   * - ``spare_add4``
+     - 202.1
+     - 933.0
+     - 12
+   * - ``spare_add5``
+     - 598.4
+     - 446.7
+     - 12
+   * - ``spare_add6``
+     - 1000.4
+     - 463.1
+     - 12

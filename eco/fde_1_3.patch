@@ -1,6 +1,54 @@
+diff -ruN a/scripts/unit_tests.sh b/scripts/unit_tests.sh
+--- a/scripts/unit_tests.sh	2026-12-25 04:37:59.821898919 +0000
++++ b/scripts/unit_tests.sh	2026-12-25 04:38:06.979951294 +0000
+@@ -47,6 +47,7 @@
+ 
+ failed=()
+ passed=()
++missed=()
+ 
+ # build NAME TOP [--random-start=MODULE,...] [-DNAME=VALUE...] FILES... into
+ # build/unit/NAME, run as build/unit/NAME/sim [--seed=N] [+PLUSARG...]
+@@ -91,6 +92,27 @@
+   fi
+ }
+ 
++# miss LABEL PATTERN COMMAND...; a listed miss of the design. The run must
++# still fail on PATTERN, its recorded failure; it is reported as a miss and
++# counts as a failure once it passes or fails in another way.
++miss() {
++  local label=$1 pattern=$2
++  shift 2
++  local log=$OUT/logs/${label//\//_}.log start=$SECONDS
++  mkdir -p "$OUT/logs"
++  BENCH_WAVES=${UNIT_WAVES:+${log%.log}.vcd} "$@" > "$log" 2>&1
++  local status=$?
++  if [ $status -ne 0 ] || grep -qE '(^|[^_])FAIL' "$log"; then
++    if grep -qE "$pattern" "$log"; then
++      missed+=("$label")
++      printf 'MISS  %-40s %4ds  listed: %s\n' "$label" $((SECONDS - start)) "$(grep -m1 -E "$pattern" "$log" | cut -c1-70)"
++      return
++    fi
++  fi
++  failed+=("$label")
++  printf 'FAIL  %-40s %4ds  no longer fails as listed, see %s\n' "$label" $((SECONDS - start)) "$log"
++}
++
+ # status LABEL COMMAND...; for a script that judges its own runs
+ status() {
+   local label=$1
+@@ -135,6 +157,7 @@
+   unit_bench $name || failed+=("$name stopped early")
+ done
+ 
+-echo "== ${#passed[@]} passed, ${#failed[@]} failed in $((SECONDS - start)) s"
++echo "== ${#passed[@]} passed, ${#missed[@]} listed misses, ${#failed[@]} failed in $((SECONDS - start)) s"
++for label in "${missed[@]}"; do echo "listed miss: $label"; done
+ for label in "${failed[@]}"; do echo "failed: $label"; done
+ [ ${#failed[@]} -eq 0 ]
 diff -ruN a/tb/fde_tb.sv b/tb/fde_tb.sv
---- a/tb/fde_tb.sv
-+++ b/tb/fde_tb.sv
+--- a/tb/fde_tb.sv	2026-12-25 04:37:59.830818595 +0000
++++ b/tb/fde_tb.sv	2026-12-25 04:37:59.852775998 +0000
 @@ -1372,7 +1372,7 @@
  
    initial begin
@@ -178,20 +226,23 @@ diff -ruN a/tb/fde_tb.sv b/tb/fde_tb.sv
      endcase
      if (test != "workload" && test != "echo" && test != "scan_mode")
 diff -ruN a/tb/unit/core/bench.sh b/tb/unit/core/bench.sh
---- a/tb/unit/core/bench.sh
-+++ b/tb/unit/core/bench.sh
-@@ -16,7 +16,7 @@
-     $OUT/sched_standins/sim +double=200000
- 
-   # stops of 1,015 to 5,000 groups with the line at full rate
--  for plan in threshold wrap race several restart; do
-+  for plan in threshold wrap race several restart down; do
+--- a/tb/unit/core/bench.sh	2026-12-25 04:37:59.831404473 +0000
++++ b/tb/unit/core/bench.sh	2026-12-25 04:38:06.980538805 +0000
+@@ -19,6 +19,11 @@
+   for plan in threshold wrap race several restart; do
      run sched_standins/long_$plan "^PASS tb_sched long stops" $OUT/sched_standins/sim +long_stops=$plan
    done
++
++  # Listed miss of release 1.2: a stop released as the stop controller counts
++  # its last group takes the downward correction and loses 1,024 windows
++  miss sched_standins/long_down 'WINDOWS_SKIPPED 0 \(\+0\), expected 1024 \(\+1024\)' \
++    $OUT/sched_standins/sim +long_stops=down
  fi
+ [ $MODE = full ] && status core/mutants $TB/core/mutate.sh $dir/mutants
+ return 0
 diff -ruN a/tb/unit/core/tb_sched.sv b/tb/unit/core/tb_sched.sv
---- a/tb/unit/core/tb_sched.sv
-+++ b/tb/unit/core/tb_sched.sv
+--- a/tb/unit/core/tb_sched.sv	2026-12-25 04:37:59.831648421 +0000
++++ b/tb/unit/core/tb_sched.sv	2026-12-25 04:37:59.854449385 +0000
 @@ -737,6 +737,19 @@
        idle_groups <= idle_groups + 1;
    end
@@ -284,8 +335,8 @@ diff -ruN a/tb/unit/core/tb_sched.sv b/tb/unit/core/tb_sched.sv
          long_stop_case("5,000 groups", 5000, 200);
        end
 diff -ruN a/tb/unit/sched/bench.sh b/tb/unit/sched/bench.sh
---- a/tb/unit/sched/bench.sh
-+++ b/tb/unit/sched/bench.sh
+--- a/tb/unit/sched/bench.sh	2026-12-25 04:37:59.821041080 +0000
++++ b/tb/unit/sched/bench.sh	2026-12-25 04:37:59.854891565 +0000
 @@ -1,8 +1,9 @@
  # Scheduler unit runs, sourced by scripts/unit_tests.sh
  
@@ -298,8 +349,8 @@ diff -ruN a/tb/unit/sched/bench.sh b/tb/unit/sched/bench.sh
  
  # the scheduler before the estimator was kept across chip restarts
 diff -ruN a/tb/unit/sched/tb_sched.sv b/tb/unit/sched/tb_sched.sv
---- a/tb/unit/sched/tb_sched.sv
-+++ b/tb/unit/sched/tb_sched.sv
+--- a/tb/unit/sched/tb_sched.sv	2026-12-25 04:37:59.832218991 +0000
++++ b/tb/unit/sched/tb_sched.sv	2026-12-25 04:37:59.855087893 +0000
 @@ -12,6 +12,8 @@
    logic [39:0] descriptors = '0;
    logic descriptor_valid = 0;

@@ -1,0 +1,113 @@
+# Scan chains of the final layout: every chain from its scan input to its
+# scan output, lockup latches where the clock changes, no chain ending on a
+# synchronizer's first stage, and every flip-flop of the design in a chain
+source flow/setup.tcl
+source flow/scan.tcl
+source scripts/scan_chains.tcl
+
+set database $::build/6_final.odb
+if {[info exists ::env(CHECK_DB)]} {
+    set database $::env(CHECK_DB)
+}
+read_db $database
+
+set failures 0
+proc fail {text} {
+    puts "fail: $text"
+    incr ::failures
+}
+
+set chains [trace_scan_chains]
+if {[llength $chains] != $::fde(scan_chains)} {
+    fail "[llength $chains] scan inputs, $::fde(scan_chains) chains planned"
+}
+
+# Chains one by one
+set table $::build/scan_chains.csv
+if {[info exists ::env(CHECK_TABLE)]} {
+    set table $::env(CHECK_TABLE)
+}
+set report [open $table w]
+puts $report "chain,clocks,flip_flops,lockup_latches,scan_in,scan_out"
+set chained [dict create]
+set longest [dict create]
+set total 0
+foreach chain $chains {
+    set index [dict get $chain index]
+    foreach error [dict get $chain errors] {
+        fail $error
+    }
+    if {[dict get $chain out] ne "scan_out\[$index\]"} {
+        fail "chain $index ends at '[dict get $chain out]', not at scan_out\[$index\]"
+    }
+    set previous ""
+    set latch ""
+    foreach element [dict get $chain elements] {
+        lassign $element inst kind domain
+        if {$domain eq ""} {
+            fail "chain $index: no clock port found for [$inst getName]"
+        }
+        if {$kind eq "latch"} {
+            if {$previous eq "" || $domain ne [lindex $previous 2]} {
+                fail "chain $index: lockup latch [$inst getName] is not clocked by the domain before it"
+            }
+            set latch $inst
+            continue
+        }
+        dict set chained [$inst getName] $index
+        if {$previous ne "" && [lindex $previous 2] ne $domain && $latch eq ""} {
+            fail "chain $index: [[lindex $previous 0] getName] ([lindex $previous 2]) to [$inst getName] ($domain) without a lockup latch"
+        }
+        set previous $element
+        set latch ""
+    }
+    if {$previous ne ""} {
+        lassign $previous inst - domain
+        if {[is_first_stage $inst $domain]} {
+            fail "chain $index ends on [$inst getName], a synchronizer's first stage"
+        }
+    }
+    lassign [chain_summary $chain] flops latches domains
+    incr total $flops
+    foreach domain [lsort -unique $domains] {
+        if {![dict exists $longest $domain] || $flops > [lindex [dict get $longest $domain] 0]} {
+            dict set longest $domain [list $flops $index]
+        }
+    }
+    puts "check: scan chain $index, [join $domains { then }], $flops flip-flops, $latches lockup latches"
+    puts $report "$index,[join $domains { }],$flops,$latches,scan_in\[$index\],[dict get $chain out]"
+}
+close $report
+
+# Flip-flops in no chain. Spare flip-flops stay out on purpose: a metal-only
+# fix that uses one stitches it into a chain then.
+set missing 0
+set spares 0
+foreach inst [[block] getInsts] {
+    if {![chain_is_flop $inst] || [dict exists $chained [$inst getName]]} continue
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match spare_* $name]} {
+        incr spares
+        set scan_pins [expr {[$inst findITerm SCD] ne "NULL" ? "scan pins tied" : "no scan pins"}]
+        puts "check: spare flip-flop $name ($master, $scan_pins) in no chain, kept free for a metal-only fix"
+        continue
+    }
+    fail "flip-flop $name ($master, [chain_domain $inst]) is in no scan chain"
+    incr missing
+}
+
+dict for {domain item} $longest {
+    lassign $item flops index
+    puts "check: longest chain holding $domain is chain $index, $flops flip-flops"
+}
+set lengths {}
+foreach chain $chains {
+    lappend lengths [lindex [chain_summary $chain] 0]
+}
+puts "check: scan chains [llength $chains], $total flip-flops chained, longest [tcl::mathfunc::max {*}$lengths], $missing design flip-flops and $spares spare flip-flops in no chain"
+if {$failures > 0} {
+    puts "fail: scan chains, $failures failures"
+    exit 1
+}
+puts "check: scan chains pass, every flip-flop of the design is in a chain"
