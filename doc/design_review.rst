@@ -19,8 +19,10 @@ and the changed plan was reviewed again, which gave R7-1 to R7-8. Release
 that the chip domain raised after 1,016 groups of stop and a fixed count of
 1,023, was reviewed before it was built and gave R8-1 to R8-7. The plan was
 then replaced by an exact count in the stop controller, which was reviewed
-again and gave R9-1 to R9-5. Every
-finding below
+again and gave R9-1 to R9-5. Release 1.3 puts release 1.2's new registers
+into the scan chains by a second ECO, and its plan (the floorplan
+document's sections Scan and Spare cells, and the scan ECO's first result)
+was reviewed in the same way, which gave R10-1 to R10-6. Every finding below
 has its failing case, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in the test plan.
 
@@ -732,15 +734,20 @@ test or run that covers it. Bench runs are named as in the test plan.
        fresh from the third settling cycle, when ``d`` and the count are
        registered.
      - ``long_threshold`` (1,015 to 1,023 groups count no turn) and
-       ``long_race``.
+       ``long_race``. The unit run ``long_down`` found a case the plan
+       missed: a stop released as the controller counts its last group
+       takes the downward correction with ``d`` registered one Gray update
+       early, and 1,024 windows are lost. It is a listed miss of releases
+       1.2 and 1.3, to be fixed in a later functional release.
    * - R9-3
      - minor
      - The count restarted on ``STATUS.core_idle``, a register bit that
        the AXI soft reset clears.
      - The controller reads the scheduler's idle flag itself, and por_n
        alone clears the count.
-     - Interface, requests that meet (AXI soft reset during a stop); not
-       run.
+     - Interface, requests that meet (AXI soft reset during a stop); run
+       ``axi_reset_stop`` (an AXI soft reset 924 groups into a stop of
+       1,026 groups, then ``WINDOWS_SKIPPED`` 1,024), passes.
    * - R9-4
      - minor
      - With the count stopped at 2\ :sup:`32` - 1, a stop of 28 hours and
@@ -748,7 +755,8 @@ test or run that covers it. Bench runs are named as in the test plan.
        described two ways.
      - A saturated count sets ``WINDOWS_SKIPPED`` to its maximum; the
        interrupt follows a change of the counter.
-     - Not run (28 hours of stop).
+     - sched unit run ``saturation`` (the counter preset near its
+       maximum), passes.
    * - R9-5
      - minor
      - The new wording of ``irq`` changed what the interface said.
@@ -756,3 +764,61 @@ test or run that covers it. Bench runs are named as in the test plan.
        and that the logic did not change.
      - ``registers`` run (``irq`` with a pending skip, its enable set and
        cleared).
+   * - R10-1
+     - serious
+     - The stitch knew a synchronizer's first stage by the cell that drives
+       its data input, which a delay cell or a reset tree hides. The first
+       scan ECO inserted new flip-flops after eight first stages, split the
+       new synchronizer's two stages, and its chain check passed.
+     - Synchronizer stages are known by the wrappers' register names. The
+       chain check fails on a first stage that drives anything but its own
+       second stage, and the scan ECO moves such a stage in front of its
+       second stage, which also mends two stages of ``u_clkrst.u_run_sync``
+       that release 1.1's stitch had left leading on to other flip-flops.
+     - Scan chain check on release 1.3's layout (passes) and on release
+       1.2's (fails on those two stages and the 133 flip-flops).
+   * - R10-2
+     - serious
+     - The chain check and the scan ECO took every flip-flop named
+       ``spare_*`` as free, so a metal-only fix that used a spare
+       flip-flop as a register would pass the check outside every chain.
+     - A spare flip-flop counts as free only while its clock and data are
+       on its group's tie nets; otherwise it is a design flip-flop.
+     - Scan chain check on release 1.3's layout with ``spare_0_4_2_flop``
+       clocked by clk_core fails on it.
+   * - R10-3
+     - minor
+     - The scan ECO stopped on a flip-flop that was already a scan cell (the
+       spare twins), so it could not run after a later ECO as planned.
+     - Scan cells in no chain are stitched as they are, and free spares
+       are left alone.
+     - The scan ECO run on release 1.3's final database reports nothing to
+       do and the same chain lengths.
+   * - R10-4
+     - minor
+     - A bound of 1% over the even share let the longest chain grow to 631
+       where 624 would do, 1.1% more shift time on every pattern.
+     - The chains of a clock are held to the even share (624). Chain wire
+       grows to 10.9 mm, which a 40 ns shift period does not feel. The
+       integration notes give the chain lengths and the shift time; the
+       pattern count and the tester's memory are the chip's.
+     - Scan ECO log (longest chain 620 to 624) and the scan shift
+       simulation through every chain.
+   * - R10-5
+     - minor
+     - The plan gave the chip's test engineers no chain order, no levels
+       for test_mode, scan_en and por_n in shift, and did not say whether a
+       pattern shifted through a reset synchronizer clears registers.
+     - The chain check writes each chain's order beside the layout, and the
+       integration notes give the chains, the shift levels and the reset
+       path in test mode, where every reset comes from por_n, so a reset
+       synchronizer in a chain clears nothing.
+     - Scan shift simulation, whose pseudo-random patterns pass through
+       every reset synchronizer stage with por_n high and would fail on a
+       clear in a load.
+   * - R10-6
+     - minor
+     - The plan put the long moves of the swapped flip-flops near the
+       scheduler; most lie in the register file's copy of the skip count.
+     - The floorplan document gives the moves for each unit.
+     - Scan ECO figures (``figures.log``).

@@ -374,36 +374,50 @@ The ECO of release 1.2 added 133 flip-flops outside the chains: the stop
 controller's group count and its synchronizer, the scheduler's copies of the
 count and distance, and the register file's copy of the skip count. Release
 1.3 puts them into the chains by a second ECO on release 1.2's routed
-layout (``eco/scan_edit.tcl``), which can be run again after any later
-functional ECO.
+layout (``eco/scan_edit.tcl``). It takes whatever is out of the chains, so
+it can be run again after any later functional ECO, and on a layout with
+every flip-flop chained it changes nothing.
 
 #. The chains of the start layout are traced from each ``scan_in`` port
    through the scan data pins, the repair's buffers, delay cells and
-   inverter pairs, and the lockup latches, to its ``scan_out`` port. Every
-   flip-flop that is in no chain is taken.
-#. Each is rebuilt as its scan twin under its own name. The twin is 3.84 um
-   wider, so it takes its old place where the row has room beside it and
-   otherwise the nearest free run of sites, with every other cell held. In
-   release 1.3 13 of the 133 stay in place, half move less than 27 um and
-   the farthest 107 um, since release 1.2's ECO had filled the holes near
-   the scheduler.
+   inverter pairs, and the lockup latches, to its ``scan_out`` port.
+   Synchronizer stages are known by the registers of the synchronizer
+   wrappers (``meta`` and ``q``, ``meta_n`` and ``sync_n``). The stitch of
+   release 1.1 had led the two first stages of ``u_clkrst.u_run_sync``,
+   whose inputs come from other domains' resets and not straight from a
+   flip-flop, on to other flip-flops. Each is moved in front of its own
+   second stage.
+#. Every flip-flop that is in no chain, apart from spare flip-flops whose
+   clock and data are still tied, is rebuilt as its scan twin under its
+   own name. The twin is 3.84 um wider, so it takes its old place where
+   the row has room beside it and otherwise the nearest free run of sites,
+   with every other cell held. 13 of the 133 stay in place. Of the others,
+   the stop controller's 29 moved 17 um at the median and 49 um at most,
+   the scheduler's 61 moved 29 um and 77 um, and the register file's 30
+   moved 62 um and 107 um, since release 1.2's ECO had filled the holes
+   near the register file. These registers are on clk_axi, which had 4 ns
+   of setup slack.
 #. A flip-flop, or a synchronizer's two stages together, goes between two
-   neighbours of its own clock in a chain where it adds the least chain
-   wire, in the chains' location order. A link that leaves a synchronizer's
-   first stage or passes a lockup latch is never split, so no new lockup
-   latch is needed and no chain ends on a first stage. A clock's chains may
-   grow to 1% over the even share of its flip-flops, which lets a flip-flop
-   join a chain that passes near it. The scan ports and the chain count do
-   not change.
+   neighbours of its own clock where it adds the least chain wire, in the
+   chains' location order. A link that leaves a synchronizer's first stage
+   or passes a lockup latch is never split, so no lockup latch is added and
+   no chain ends on a first stage. A clock's chains are held to the even
+   share of its flip-flops, so the longest chain, which sets the shift
+   time, is as short as the flip-flop count allows. The scan ports and the
+   chain count do not change.
 #. The scan enable of each twin joins the nearest net of the scan-enable
-   tree that has fewer than eight loads, and the functional repair round
-   mends slew and capacitance on what changed.
+   tree (the nets of the chained flip-flops' scan enables, not the clock
+   gates' test enables, which come from test_mode) that has fewer than
+   eight loads, and the functional repair round mends slew and fanout on
+   what changed.
 
-The table gives the chains before and after. clk_core's 67 new flip-flops
-sit in the scheduler and go into chains 2 to 8, which pass there, up to the
-bound of 631, and the longest chain, which sets the shift time, grows from
-620 to 631 flip-flops. clk_axi's 66 go into chain 0, the only chain that
-holds clk_axi.
+The table gives the chains before and after. clk_axi's 66 new flip-flops go
+into chain 0, the only chain that holds clk_axi. clk_core's 67 sit in the
+scheduler, and the even share of 624 spreads them over 14 chains: the
+cheapest links lie in the scheduler's own chains, and the last ones chosen
+add up to 1.6 mm of chain wire on their way to the chains that pass far
+from it (10.9 mm in all). The longest chain grows from 620 to 624
+flip-flops, 24.96 us a load at 25 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -416,27 +430,26 @@ holds clk_axi.
      - clk_sym, clk_chip, clk_axi (two lockup latches)
      - 529
      - 595
-   * - 1, 9 to 14
+   * - 1 to 13
+     - clk_core
+     - 620
+     - 624
+   * - 14
      - clk_core
      - 620
      - 620
-   * - 2
-     - clk_core
-     - 620
-     - 621
-   * - 3 to 8
-     - clk_core
-     - 620
-     - 631
    * - 15
      - clk_core
      - 606
-     - 606
+     - 621
 
-Our own scan check traces every chain of the final layout and fails on a
-flip-flop in no chain, a domain change without a lockup latch, a chain that
-inverts or ends on a synchronizer's first stage. On release 1.2's layout it
-fails on the 133 flip-flops, which is the reason for release 1.3.
+Our own scan check traces every chain of the final layout. It fails on a
+flip-flop in no chain (a spare flip-flop counts only while its clock and
+data are tied), a domain change without a lockup latch, a chain that
+inverts, a chain that ends on a synchronizer's first stage, and a first
+stage that drives anything but its own second stage. On release 1.2's
+layout it fails on the 133 flip-flops, which is the reason for release
+1.3, and on the two first stages of ``u_clkrst.u_run_sync``.
 
 Spare cells
 -----------

@@ -404,9 +404,132 @@ Test
 
 In ``test_mode`` every root clock mux selects clk_scan, every reset comes from
 por_n, and the SRAMs are disabled. Sixteen scan chains run from
-``scan_in[i]`` to ``scan_out[i]`` with ``scan_en`` high. The SRAMs are tested
-through the BIST port, one macro at a time, with the core and chip domains
-held in reset.
+``scan_in[i]`` to ``scan_out[i]``, and every flip-flop of the design is in one.
+To shift, hold ``test_mode`` and ``scan_en`` high and por_n high, and give
+clk_scan at up to 25 MHz with the functional clocks low. A reset
+synchronizer's flip-flops sit in the chains, but in test mode the domain
+resets come from por_n, so no pattern shifted through them clears a register.
+Change scan inputs on the falling edge of clk_scan. Capture with
+``scan_en`` low is neither timed in a mode of its own nor simulated here. The
+SRAMs are tested through the BIST port,
+one macro at a time, with the core and chip domains held in reset.
+
+The chains of release 1.3 are listed below (chain ``i`` from
+``scan_in[i]`` to ``scan_out[i]``). A lockup latch sits where a chain passes
+from one clock to the next and adds no shift cycle, so a load takes as many
+clk_scan cycles as the longest chain has flip-flops, 624 (24.96 us at
+25 MHz). No chain inverts. The table is written by ``scripts/chain_table.py``
+from the ``scan_chains.csv`` that our scan chain check writes from the final
+layout, and the check also writes each chain's order, flip-flop by
+flip-flop, as ``scan_chains_order.csv`` beside it. The 95 spare flip-flops
+(``spare_*_flop``, scan cells with their scan pins tied low and their clock
+tied low) are in no chain and hold no state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clocks, in shift order
+     - Flip-flops
+     - Lockup latches
+     - Scan input
+     - Scan output
+   * - 0
+     - clk_sym, clk_chip, clk_axi
+     - 595
+     - 2
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+   * - 1
+     - clk_core
+     - 624
+     - 0
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+   * - 2
+     - clk_core
+     - 624
+     - 0
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+   * - 3
+     - clk_core
+     - 624
+     - 0
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+   * - 4
+     - clk_core
+     - 624
+     - 0
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+   * - 5
+     - clk_core
+     - 624
+     - 0
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+   * - 6
+     - clk_core
+     - 624
+     - 0
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+   * - 7
+     - clk_core
+     - 624
+     - 0
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+   * - 8
+     - clk_core
+     - 624
+     - 0
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+   * - 9
+     - clk_core
+     - 624
+     - 0
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+   * - 10
+     - clk_core
+     - 624
+     - 0
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+   * - 11
+     - clk_core
+     - 624
+     - 0
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+   * - 12
+     - clk_core
+     - 624
+     - 0
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+   * - 13
+     - clk_core
+     - 624
+     - 0
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+   * - 14
+     - clk_core
+     - 620
+     - 0
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+   * - 15
+     - clk_core
+     - 621
+     - 0
+     - ``scan_in[15]``
+     - ``scan_out[15]``
 
 What is signed off
 ------------------

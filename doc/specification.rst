@@ -811,6 +811,18 @@ rule. Version 1.1 read the same stop as a stop of two groups. It processed
 the window, which was still intact in the buffer, as an ordinary one with
 the channel estimate of 48 ms before, and counted nothing.
 
+The RTL of releases 1.2 and 1.3 misses this in one case, which the unit run
+``long_down`` shows. When ``stop_req`` falls in the first clk_axi cycle after
+a group completes, the controller counts that group but the scheduler's
+first sample, one core cycle after ``stop_ack`` falls, does not yet see it,
+because the chip domain puts its Gray count out one clk_chip cycle after the
+binary count. ``G`` is then one above the distance. Across a multiple of
+1,024 the turns are corrected down, but the Gray update can arrive between
+the first and third settling edges, so ``d`` registered in the third is
+1,023 while the first decision after settling sees a distance of 0, and
+1,024 windows are lost. The fix, for a later functional release, is to take
+``d`` for the turns from the same sample that the first decision uses.
+
 Resets
 ------
 

@@ -1506,8 +1506,9 @@ pseudo-random pattern of its own on its scan_in, which changes at the falling
 edge.
 
 The expected length of chain ``i`` is the flip-flop count that the stitch
-prints in the placement log (``scan: chain i N flip-flops``), and the log must
-list as many chains as it reports stitched. A lockup latch adds no cycle.
+prints in its log (``scan: chain i N flip-flops``): the placement log for
+release 1.1's and 1.2's layouts, the scan ECO's log for release 1.3's. The
+log must list as many chains as it reports stitched. A lockup latch adds no cycle.
 Since no flip-flop is reset, scan_out[i] sampled after ``k`` rising edges must
 be unknown for ``k < N`` and equal to bit ``k - N`` of the chain's pattern from
 then on, up to 64 edges past the longest chain. A chain that is broken,
@@ -1660,15 +1661,79 @@ eco``), and four checks of the project's own go with it.
      - not seen to fail; it stops on a component line that it cannot read,
        as it did on the first DEF with ``+ SOURCE DIST``
 
-Coverage of release 1.2 leaves out three arms of the scheduler by
-``[[coverage.exclude]]`` in ``signoff/fde.toml``: the whole-turn count one
-up and one down, which only a stop released within a few cycles of a group's
-completion reaches (the unit bench's ``long_race`` plan reaches the upward
-one; the downward one is run nowhere), and the saturation of
-``WINDOWS_SKIPPED`` after a long stop, which takes 2\ :sup:`32` windows.
-A sign-off run of the function checks before the exclusions gave 99.50% of
-lines and 98.77% of branches, below release 1.1's 99.71% and 99.16%; the
-README gives the figures with them.
+Coverage of releases 1.2 and 1.3 leaves out three arms of the scheduler by
+``[[coverage.exclude]]`` in the sign-off configurations: the whole-turn
+count one up and one down, which only a stop released within a few cycles
+of a group's completion reaches, and the saturation of ``WINDOWS_SKIPPED``,
+which takes 2\ :sup:`32` windows. No top-level run reaches them in
+reasonable time. The unit bench reaches all three: ``long_race`` the upward
+arm, ``long_down`` the downward one (a listed miss, below) and the sched
+bench's ``saturation`` run the saturation. A sign-off run of the function
+checks of release 1.2 before the exclusions gave 99.50% of lines and 98.77%
+of branches, below release 1.1's 99.71% and 99.16%; the README gives the
+figures with them.
+
+Checks of the scan ECO
+----------------------
+
+Release 1.3 is built as a scan ECO on release 1.2's layout (``make
+scan-eco``), and these checks of the project's own go with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Seen to fail
+   * - scan chains (``scripts/check_scan_chains.tcl``, in ``make checks``)
+     - traces every chain of the final database from ``scan_in[i]``
+       through scan data pins, buffers, delay cells, inverter pairs and
+       lockup latches to ``scan_out[i]``, and fails on a flip-flop in no
+       chain, a chain that forks, inverts or ends elsewhere, a domain
+       change without a lockup latch, a chain ending on a synchronizer's
+       first stage, and a first stage that drives anything but its own
+       second stage. A spare flip-flop counts as free only while its clock
+       and data are on its group's ties. It writes the chain table of the
+       integration notes (``scripts/chain_table.py``)
+     - on release 1.2's layout (``make scan-chains-base``, also in ``make
+       checks``, which requires exactly this failure): 133 flip-flops in no
+       chain, among them ``u_clkrst.idle_groups[0]``, and the two first
+       stages of ``u_clkrst.u_run_sync`` leading on to other flip-flops;
+       release 1.1's layout fails on the latter alone. On a first release
+       1.3 layout whose stitch knew synchronizers by the cell driving them,
+       eight first stages followed by new flip-flops, the new
+       synchronizer's own among them. On release 1.3's
+       layout with ``spare_0_4_2_flop`` clocked by clk_core:
+       ``flip-flop spare_0_4_2_flop (sg13g2_sdfrbp_1, clk_core) is in no
+       scan chain``
+   * - start layout
+     - before the scan ECO, release 1.2's final DEF, rebuilt by the flow
+       and the functional ECO, must have the MD5 of commit e78138a
+     - with a wrong sum given (``SCAN_BASE_DEF_MD5`` of zeros): ``scan eco:
+       build/eco/6_final.def is not the final DEF of commit e78138a``
+   * - ``make scan-equivalence``
+     - the equivalence checker proves the scan ECO's database (``5_eco``,
+       scan outputs left out, ``scan_en`` at 0) equal to release 1.2's RTL
+     - a first layout whose new scan enables had joined the nets of the
+       clock gates' test enables, which come from test_mode:
+       ``NOT-EQUIVALENT``, first difference at ``axi_rdata[13]``
+   * - scan-sim
+     - the shift through every chain with the lengths of the scan ECO's log
+     - with chain 3 given its release 1.2 length on a release 1.3 netlist
+       whose chain 3 held 631: ``chain 3 after 620 edges shows x,
+       expected 0``
+   * - listed misses (``miss`` in ``scripts/unit_tests.sh``)
+     - a run listed as a miss of the design must still fail, on its
+       recorded line; it is reported as ``MISS`` and does not fail the
+       suite, and it fails the suite once it passes or fails otherwise
+     - with the recorded line of ``long_down`` changed to ``expected
+       1025``: ``FAIL sched_standins/long_down ... no longer fails as
+       listed``
+   * - scan ECO on its own result
+     - ``eco/scan_edit.tcl`` run on release 1.3's final database must find
+       nothing to do
+     - not a failing check; it reported 0 flip-flops in no chain, 0
+       stitched and the same chain lengths
 
 Unit testbenches
 ----------------
@@ -2137,7 +2202,14 @@ and a run that passes on one fails the suite.
 Open failures
 ~~~~~~~~~~~~~
 
-Every short unit run passes on the release 1.1 RTL. Two ``--full`` checks
+One short unit run is a listed miss of the RTL of releases 1.2 and 1.3:
+``sched_standins/long_down`` (core bench, ``+long_stops=down``) fails with
+1,024 windows lost, as `Long stops in the unit bench`_ describes. The suite
+reports it as ``MISS`` with its recorded line (``WINDOWS_SKIPPED 0 (+0),
+expected 1024 (+1024)``) and fails if the run passes or fails otherwise, so
+the listing must go with the fix, which is a later functional release.
+
+Every other short unit run passes on the release 1.1 RTL. Two ``--full`` checks
 fail there (``scripts/unit_tests.sh --full``: 61 passed, 2 failed, 144 s):
 
 * ``sched/former_scheduler`` and its build: the scheduler of release 0 no
@@ -2148,10 +2220,10 @@ fail there (``scripts/unit_tests.sh --full``: 61 passed, 2 failed, 144 s):
 Not covered
 -----------
 
-* ``long_stop`` runs as an extra bench, so sign-off's gate-level
-  simulation and its release run leave it out. It is run on the RTL by the
-  bench's coverage and mutants, and against release 1.1's RTL by ``make
-  long-stop-base``.
+* ``long_stop`` and ``axi_reset_stop`` run as extra benches, so sign-off's
+  gate-level simulation and its release run leave them out. They run on
+  the RTL in the bench's coverage and mutants, and ``long_stop`` also
+  against release 1.1's RTL by ``make long-stop-base``.
 * The top-level long stop uses filler chips for 1,022 of its 1,026 groups,
   and only one stop length and release point (``d`` = 2, writer at word 20).
   The other lengths, a chip restart or clk_chip stop inside a long stop and a

@@ -55,25 +55,109 @@ foreach chain $chains {
     puts "scan eco: chain [dict get $chain index] before, [join $domains { then }], $flops flip-flops, $latches lockup latches"
 }
 
-# Flip-flops in no chain
-set design_flops {}
-set spare_flops {}
-foreach inst [$block getInsts] {
-    if {![chain_is_flop $inst] || [dict exists $chained [$inst getName]]} continue
-    if {[scan_twin [[$inst getMaster] getName]] eq ""} {
-        error "scan eco: [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
+# Synchronizer stages in the chains
+# A first stage must drive its own second stage alone, so a first stage that
+# a chain leads on to another flip-flop moves in front of its second stage.
+# The link that left it then starts where its input came from.
+proc link_head {net target pin} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {$inst eq $target && [[$iterm getMTerm] getName] eq $pin} {
+            return $iterm
+        }
+        set output [chain_repeater_output $inst]
+        if {$output ne "" && [[$iterm getMTerm] getName] eq "A"} {
+            foreach terminal [chain_terminals [[$inst findITerm $output] getNet]] {
+                if {[lindex $terminal 1] eq $target} {
+                    return $iterm
+                }
+            }
+        }
     }
-    if {[string match spare_* [$inst getName]]} {
-        lappend spare_flops [$inst getName]
-    } else {
-        lappend design_flops [$inst getName]
+    error "scan eco: no chain link from [$net getName] to [$target getName]"
+}
+
+proc stitch_before {first second} {
+    set input [$second findITerm SCD]
+    set net [$input getNet]
+    eco_touch $net
+    $input disconnect
+    [$first findITerm SCD] connect $net
+    set output [[$first findITerm Q] getNet]
+    $input connect $output
+    eco_touch $output
+}
+
+set register_insts [dict create]
+foreach inst [$block getInsts] {
+    if {[chain_is_flop $inst]} {
+        dict set register_insts [register_name $inst] $inst
     }
 }
-puts "scan eco: [llength $design_flops] design flip-flops and [llength $spare_flops] spare flip-flops in no chain"
+set moved_stages {}
+foreach chain $chains {
+    set elements [dict get $chain elements]
+    for {set i 0} {$i < [llength $elements]} {incr i} {
+        lassign [lindex $elements $i] first kind
+        if {$kind ne "flop" || ![is_sync_first $first]} continue
+        set second_name [sync_second_name $first]
+        lassign [lindex $elements [expr {$i + 1}]] next next_kind
+        if {$next ne "" && [register_name $next] eq $second_name} continue
+        if {![dict exists $register_insts $second_name] || ![dict exists $chained [[dict get $register_insts $second_name] getName]]} continue
+        set second [dict get $register_insts $second_name]
+        if {$next eq ""} {
+            error "scan eco: chain [dict get $chain index] ends on the first stage [$first getName]"
+        }
+        set input [[$first findITerm SCD] getNet]
+        set head [link_head [[$first findITerm Q] getNet] $next [expr {$next_kind eq "flop" ? "SCD" : "D"}]]
+        eco_touch [$head getNet]
+        eco_touch $input
+        $head disconnect
+        $head connect $input
+        [$first findITerm SCD] disconnect
+        stitch_before $first $second
+        lappend moved_stages [$first getName]
+        puts "scan eco: first stage [$first getName] moved in front of its second stage, away from [$next getName]"
+    }
+}
+if {[llength $moved_stages]} {
+    set chains [trace_scan_chains]
+    foreach chain $chains {
+        foreach error [dict get $chain errors] {
+            error "scan eco: after moving first stages, $error"
+        }
+    }
+}
+
+# Flip-flops in no chain: plain ones are swapped for their scan twins, scan
+# flip-flops are stitched as they are, and spare flip-flops that no fix has
+# used get their scan pins tied
+set design_flops {}
+set spare_flops {}
+set twin_swaps {}
+foreach inst [$block getInsts] {
+    if {![chain_is_flop $inst] || [dict exists $chained [$inst getName]]} continue
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq "" && ![is_scan_cell $inst]} {
+        error "scan eco: [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
+    }
+    if {[spare_is_free $inst]} {
+        if {$twin ne ""} {
+            lappend spare_flops [$inst getName]
+        }
+        continue
+    }
+    lappend design_flops [$inst getName]
+    if {$twin ne ""} {
+        lappend twin_swaps [$inst getName]
+    }
+}
+puts "scan eco: [llength $design_flops] design flip-flops ([llength $twin_swaps] plain) and [llength $spare_flops] plain spare flip-flops in no chain"
 
 # Free room in the rows, as site intervals, with the cells to be swapped
 # taken out
-set swapped [concat $design_flops $spare_flops]
+set swapped [concat $twin_swaps $spare_flops]
 set row_list {}
 set rows_at [dict create]
 foreach row [$block getRows] {
@@ -206,13 +290,15 @@ proc place_in_room {inst x y {reach_um 150.0}} {
 }
 
 set moves {}
-foreach name $design_flops {
+foreach name $twin_swaps {
     lappend moves [list [microns [swap_for_twin $name]] $name]
 }
-set moves [lsort -real -index 0 $moves]
-puts [format "scan eco: %d design flip-flops swapped for scan twins, moved %.2f um at most (%s), %.2f um at the median, %d in place" \
-          [llength $moves] {*}[lindex $moves end] [lindex $moves [expr {[llength $moves] / 2}] 0] \
-          [llength [lsearch -all -index 0 -real $moves 0.0]]]
+if {[llength $moves]} {
+    set moves [lsort -real -index 0 $moves]
+    puts [format "scan eco: %d design flip-flops swapped for scan twins, moved %.2f um at most (%s), %.2f um at the median, %d in place" \
+              [llength $moves] {*}[lindex $moves end] [lindex $moves [expr {[llength $moves] / 2}] 0] \
+              [llength [lsearch -all -index 0 -real $moves 0.0]]]
+}
 
 # Spare groups: the twin first, nearest the old flip-flop, then the group's
 # other cells nearest their old places, and a tie cell of its own for the
@@ -268,9 +354,11 @@ foreach name $spare_flops {
     $net setDoNotTouch 1
     $tie setDoNotTouch 1
 }
-set spare_moves [lsort -real -index 0 $spare_moves]
-puts [format "scan eco: %d spare flip-flops swapped, %d other spare cells moved within their groups, %.2f um at most (%s)" \
-          [llength $spare_flops] [llength $::group_moved] {*}[lindex $spare_moves end]]
+if {[llength $spare_moves]} {
+    set spare_moves [lsort -real -index 0 $spare_moves]
+    puts [format "scan eco: %d spare flip-flops swapped, %d other spare cells moved within their groups, %.2f um at most (%s)" \
+              [llength $spare_flops] [llength $::group_moved] {*}[lindex $spare_moves end]]
+}
 check_placement -verbose
 
 # Stitch
@@ -278,46 +366,50 @@ check_placement -verbose
 # own clock where it lengthens the chain least, in chains that stay within
 # the shortest longest chain that the clock's flip-flops allow. Links that
 # cross a lockup latch or leave a synchronizer's first stage are kept.
+set register_insts [dict create]
+foreach inst [$block getInsts] {
+    if {[chain_is_flop $inst]} {
+        dict set register_insts [register_name $inst] $inst
+    }
+}
 set units {}
-set taken [dict create]
+set seconds [dict create]
+foreach name $design_flops {
+    set inst [$block findInst $name]
+    if {[is_sync_first $inst]} {
+        dict set seconds [sync_second_name $inst] $name
+    }
+}
 foreach name $design_flops {
     set inst [$block findInst $name]
     set domain [clock_source [[$inst findITerm CLK] getNet]]
     if {$domain eq ""} {
         error "scan eco: no clock port found for $name"
     }
-    dict set taken $name 0
-}
-foreach name $design_flops {
-    if {[dict get $taken $name]} continue
-    set inst [$block findInst $name]
-    set domain [clock_source [[$inst findITerm CLK] getNet]]
-    set second [second_stage $inst $domain]
-    if {$second ne "" && [lsearch -exact $design_flops [$second getName]] >= 0} {
-        lappend units [list $domain $inst $second]
-        dict set taken [$second getName] 1
-    } elseif {![is_first_stage $inst $domain] || $second eq ""} {
+    if {[dict exists $seconds [register_name $inst]]} continue
+    if {![is_sync_first $inst]} {
         lappend units [list $domain $inst]
+        continue
+    }
+    set second_name [sync_second_name $inst]
+    if {![dict exists $register_insts $second_name]} {
+        error "scan eco: no second stage $second_name for $name"
+    }
+    set second [dict get $register_insts $second_name]
+    if {[lsearch -exact $design_flops [$second getName]] >= 0} {
+        lappend units [list $domain $inst $second]
     } else {
-        error "scan eco: synchronizer stage $name is new but its second stage [$second getName] is chained"
-    }
-    dict set taken $name 1
-}
-# A second stage met before its first is taken again by the pair
-set pair_seconds {}
-foreach unit $units {
-    if {[llength $unit] == 3} {
-        lappend pair_seconds [[lindex $unit 2] getName]
+        stitch_before $inst $second
+        puts "scan eco: first stage $name stitched in front of its second stage [$second getName]"
+        set chains [trace_scan_chains]
     }
 }
-set single {}
-foreach unit $units {
-    if {[llength $unit] == 2 && [[lindex $unit 1] getName] in $pair_seconds} continue
-    lappend single $unit
-}
-set units $single
 
 # Chains as lists of elements, and each clock's length bound
+set lengths {}
+foreach chain $chains {
+    lappend lengths [lindex [chain_summary $chain] 0]
+}
 set sequence [dict create]
 set domain_chains [dict create]
 foreach chain $chains {
@@ -334,8 +426,7 @@ foreach chain $chains {
         }
     }
 }
-# A clock's chains may grow to 1% over the even share of their flip-flops,
-# so that a new flip-flop can join a chain that passes near it
+# A clock's chains may grow to the even share of their flip-flops
 set new_flops [dict create]
 foreach unit $units {
     dict incr new_flops [lindex $unit 0] [expr {[llength $unit] - 1}]
@@ -346,19 +437,18 @@ dict for {domain indices} $domain_chains {
     set held [expr {[dict exists $new_flops $domain] ? [dict get $new_flops $domain] : 0}]
     foreach index $indices {
         set longest [expr {max($longest, [lindex $lengths_before $index])}]
-        incr held [lindex $lengths_before $index]
+        incr held [lindex $lengths $index]
     }
     set even [expr {int(ceil(double($held) / [llength $indices]))}]
-    dict set bound $domain [expr {max($longest, $even + int(ceil(0.01 * $even)))}]
+    dict set bound $domain [expr {max($longest, $even)}]
     puts "scan eco: $domain in chains [join $indices {, }], $held flip-flops in them after the change, chains held to [dict get $bound $domain]"
 }
-set lengths $lengths_before
 
 # Chain elements as points: centre, clock, and whether a unit may follow it
 proc element_point {element} {
     lassign $element inst kind domain
     lassign [centre $inst] x y
-    set open [expr {$kind eq "flop" && ![is_first_stage $inst $domain]}]
+    set open [expr {$kind eq "flop" && ![is_sync_first $inst]}]
     return [list $x $y $kind $domain $open]
 }
 foreach index [dict keys $sequence] {
@@ -514,9 +604,11 @@ foreach name $design_flops {
     eco_touch $best
     lappend enable_moves [microns $best_distance]
 }
-set enable_moves [lsort -real $enable_moves]
-puts [format "scan eco: %d scan enables joined to the scan-enable tree, %.1f um from a sink of the net at most" \
-          [llength $enable_moves] [lindex $enable_moves end]]
+if {[llength $enable_moves]} {
+    set enable_moves [lsort -real $enable_moves]
+    puts [format "scan eco: %d scan enables joined to the scan-enable tree, %.1f um from a sink of the net at most" \
+              [llength $enable_moves] [lindex $enable_moves end]]
+}
 
 # Chains after the change
 set index 0

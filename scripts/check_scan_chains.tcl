@@ -29,6 +29,8 @@ if {[info exists ::env(CHECK_TABLE)]} {
 }
 set report [open $table w]
 puts $report "chain,clocks,flip_flops,lockup_latches,scan_in,scan_out"
+set order [open [file rootname $table]_order.csv w]
+puts $order "chain,position,instance,kind,clock"
 set chained [dict create]
 set longest [dict create]
 set total 0
@@ -63,8 +65,26 @@ foreach chain $chains {
     }
     if {$previous ne ""} {
         lassign $previous inst - domain
-        if {[is_first_stage $inst $domain]} {
+        if {[is_sync_first $inst]} {
             fail "chain $index ends on [$inst getName], a synchronizer's first stage"
+        }
+    }
+
+    # A synchronizer's first stage drives its own second stage alone, in the
+    # chain as in function
+    set elements [dict get $chain elements]
+    for {set i 0} {$i < [llength $elements]} {incr i} {
+        set inst [lindex $elements $i 0]
+        if {[lindex $elements $i 1] ne "flop" || ![is_sync_first $inst]} continue
+        set second [sync_second_name $inst]
+        set next [lindex $elements [expr {$i + 1}] 0]
+        if {$next ne "" && [register_name $next] ne $second} {
+            fail "chain $index: first stage [$inst getName] is followed by [$next getName], not by its second stage"
+        }
+        foreach load [lsort -unique [stage_loads $inst]] {
+            if {$load eq "port" || [register_name $load] ne $second} {
+                fail "chain $index: first stage [$inst getName] drives [expr {$load eq "port" ? "a port" : [$load getName]}] beside its second stage"
+            }
         }
     }
     lassign [chain_summary $chain] flops latches domains
@@ -76,18 +96,25 @@ foreach chain $chains {
     }
     puts "check: scan chain $index, [join $domains { then }], $flops flip-flops, $latches lockup latches"
     puts $report "$index,[join $domains { }],$flops,$latches,scan_in\[$index\],[dict get $chain out]"
+    set position 0
+    foreach element [dict get $chain elements] {
+        lassign $element inst kind domain
+        puts $order "$index,$position,[$inst getName],$kind,$domain"
+        incr position
+    }
 }
 close $report
+close $order
 
-# Flip-flops in no chain. Spare flip-flops stay out on purpose: a metal-only
-# fix that uses one stitches it into a chain then.
+# Flip-flops in no chain. Spare flip-flops stay out on purpose while their
+# clock and data are tied: a metal-only fix that uses one must stitch it.
 set missing 0
 set spares 0
 foreach inst [[block] getInsts] {
     if {![chain_is_flop $inst] || [dict exists $chained [$inst getName]]} continue
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[string match spare_* $name]} {
+    if {[spare_is_free $inst]} {
         incr spares
         set scan_pins [expr {[$inst findITerm SCD] ne "NULL" ? "scan pins tied" : "no scan pins"}]
         puts "check: spare flip-flop $name ($master, $scan_pins) in no chain, kept free for a metal-only fix"

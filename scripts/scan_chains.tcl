@@ -5,6 +5,66 @@ proc chain_is_flop {inst} {
     return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
 }
 
+# Synchronizer stages, by the names of the synchronizer wrappers' registers:
+# meta and q, or meta_n and sync_n in a reset synchronizer
+proc register_name {inst} {
+    return [regsub {\$[^$]*$} [$inst getName] ""]
+}
+
+proc is_sync_first {inst} {
+    return [regexp {\.meta(_n)?(\\?\[[0-9]+\\?\])?$} [register_name $inst]]
+}
+
+proc sync_second_name {inst} {
+    set name [register_name $inst]
+    if {[regsub {\.meta_n$} $name ".sync_n" second]} {
+        return $second
+    }
+    regsub {\.meta(\\?\[[0-9]+\\?\])?$} $name {.q\1} second
+    return $second
+}
+
+# Loads that a first stage's output reaches through repeaters, as instances
+proc stage_loads {inst} {
+    set loads {}
+    set nets [list [[$inst findITerm Q] getNet]]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set output_pin [chain_repeater_output $load]
+            if {$output_pin ne "" && [[$iterm getMTerm] getName] eq "A"} {
+                lappend nets [[$load findITerm $output_pin] getNet]
+            } else {
+                lappend loads $load
+            }
+        }
+        if {[llength [$net getBTerms]]} {
+            lappend loads port
+        }
+    }
+    return $loads
+}
+
+# A spare flip-flop that no fix has used: clock and data on its group's ties
+proc spare_is_free {inst} {
+    if {![string match spare_* [$inst getName]]} {
+        return 0
+    }
+    foreach pin {CLK D} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![string match spare_*_net_* [[$iterm getNet] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc chain_is_latch {inst} {
     return [regexp {^sg13g2_dl[lh]} [[$inst getMaster] getName]]
 }

@@ -28,7 +28,9 @@ except = [
     "spare_*"
 ]
 
-# Targets of the ECO on the frozen figures
+# Targets of the ECO on the frozen figures: no start cell removed, only the
+# 222 flip-flops resized (swapped for their twins), and at most those and
+# the spare cells of their groups moved
 [[goal]]
 figure = "cells_removed"
 max = 0
@@ -39,7 +41,11 @@ max = 222
 
 [[goal]]
 figure = "cells_moved"
-max = 600
+max = 480
+
+[[goal]]
+figure = "cells_added"
+max = 250
 
 # The long core stop takes 1,026 groups, about 19 s of simulation, so it runs
 # beside the bench's twelve runs
