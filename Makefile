@@ -376,13 +376,13 @@ picture: | $(LAYOUT)/logs
 	cp $(LAYOUT)/layout.png $(LAYOUT)/layout_density.png doc/
 
 # Sign-off, from a clean build: release 1.1's layout, the ECO of release 1.2
-# on it, the views, the sign-off command, then our own checks of what it does
-# not measure
+# on it, the scan ECO of release 1.3 on that, the views, the sign-off
+# command, then our own checks of what it does not measure
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD) $(ECO)
-	$(MAKE) eco
+	rm -rf $(BUILD) $(ECO) $(SCAN)
+	$(MAKE) scan-eco
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks || status=1; exit $$status
 

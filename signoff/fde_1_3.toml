@@ -21,9 +21,9 @@ gds = "build/scan/6_final.gds"
 [frozen]
 start = "build/eco/6_final.def"
 keep = ["placement", "pins", "pin_order", "outline"]
-reason = "release 1.3 is a scan ECO on the final layout of release 1.2; the cells under except are the 133 flip-flops that release 1.2 added outside the chains and the 89 spare flip-flops, each rebuilt as its scan twin at its place or in the nearest free room, and the spare cells moved within their groups, or with their group where the twin had no room in it (build/scan/logs/figures.log lists every change)"
+reason = "release 1.3 is a scan ECO on the final layout of release 1.2; the cells under except are the flip-flops that release 1.2 added outside the chains and the spare flip-flops, each rebuilt as its scan twin in the nearest free room where its own place had none (u_clkrst.parity_last kept its place), and the spare cells moved within their groups, or with their group where the twin had no room in it (build/scan/logs/figures.log lists every change)"
 except = [
-    "u_clkrst.idle_groups*", "u_clkrst.idle_last*", "u_clkrst.parity_last*", "u_clkrst.u_sync_parity.*",
+    "u_clkrst.idle_groups*", "u_clkrst.idle_last*", "u_clkrst.u_sync_parity.*",
     "u_regs.skipped_last*", "u_sched.stop_distance*", "u_sched.stop_groups*", "u_sched.turns*",
     "spare_*"
 ]
