@@ -1579,6 +1579,12 @@ see it fail.
        exactly its length
      - 1 s
    * - scan-sim
+     - final netlist of release 1.3 (scan-eco-1), lengths from the scan
+       ECO's log
+     - pass, 16 chains of 595 to 624 flip-flops, each first known after
+       exactly its length
+     - 2 s
+   * - scan-sim
      - the netlist with the SCD pin of one flip-flop of chain 13 left open
      - fail, scan_out[13] still unknown after 578 edges
      - 1 s

@@ -311,6 +311,27 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - as eco-1
      - 0
      - as eco-1
+   * - scan-eco-1
+     - clean checkout of 68d70e4, ``make signoff SIGNOFF_FLAGS=--record``
+     - release 1.1's layout, release 1.2's ECO, scan ECO to GDS, views,
+       full sign-off (``signoff/fde_1_3.toml``), own checks
+     - 0.301 (sign-off)
+     - 0
+     - 0.091 (sign-off)
+     - incremental, none left
+     - 0
+     - 2,013,585
+   * - drc-extra-13
+     - scan-eco-1's layout (the working build's GDS, equal in content),
+       ``make drc-extra`` (sign-off's drc with the kit's extra rules, 8
+       cores)
+     - drc, 862 rules, 37 minutes
+     -
+     -
+     -
+     -
+     - 0
+     -
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
@@ -319,8 +340,9 @@ Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 (area-1), ``phase_sweep.rst`` (synth-r5), ``real_7.rst`` (dev-4 to dev-6
 and real-7), ``release_1.rst`` (release-1), ``real_8.rst`` (trial-8 and real-8) and
 ``release_1_1.rst`` (release-1.1), ``release_1_1b.rst`` (release-1.1b)
-``eco_1.rst`` (eco-1) and ``release_1_2.rst`` (release-1.2). The layout pictures
+``eco_1.rst`` (eco-1), ``release_1_2.rst`` (release-1.2) and
+``scan_eco_1.rst`` (scan-eco-1 and drc-extra-13). The layout pictures
 ``doc/layout.png`` and ``doc/layout_density.png`` were made from the final
-DEF of eco-1 (``make picture PICTURE_SOURCE="the final DEF of run eco-1
-(release 1.2)"``); they mark the cells that the ECO added and the spare
-cells.
+DEF of scan-eco-1 (``make picture PICTURE_SOURCE="the final DEF of run
+scan-eco-1 (release 1.3)"``); they mark the flip-flops that the scan ECO
+swapped and the spare cells.

@@ -18,3 +18,22 @@ fde,setup_slack_ns,0.364976
 fde,synth_cells,61717
 fde,timed_endpoints,60127
 fde,wire_length_um,3.8992e+06
+fde_1_3,bench_after_restart_block_cycles,1598
+fde_1_3,bench_after_restart_latency_cycles,250
+fde_1_3,bench_block_cycles,1755
+fde_1_3,bench_block_latency_cycles,2352
+fde_1_3,bench_restart_block_cycles,1572
+fde_1_3,bench_restart_latency_cycles,249
+fde_1_3,cell_area_um2,1.27588e+06
+fde_1_3,core_area_um2,4.29534e+06
+fde_1_3,die_area_um2,4.42597e+06
+fde_1_3,excepted_endpoints,306
+fde_1_3,exceptions,26
+fde_1_3,hold_slack_ns,0.090656
+fde_1_3,max_delays_ns,19.2
+fde_1_3,period_ns,8.333
+fde_1_3,power_mw,91.2292
+fde_1_3,setup_slack_ns,0.301219
+fde_1_3,synth_cells,61717
+fde_1_3,timed_endpoints,60393
+fde_1_3,wire_length_um,3.92515e+06
