@@ -538,7 +538,8 @@ What is signed off
 
 Release 1.3 was signed off in run scan-eco-1, a clean checkout with an
 empty build folder, which rebuilt releases 1.1 and 1.2 and applied the scan
-ECO. Sign-off gave SIGNOFF PASS in both modes at the slow, typical and fast
+ECO, and again in run release-1.3 at the release commit, whose layout came
+out the same, with the release bars as well. Sign-off gave SIGNOFF PASS in both modes at the slow, typical and fast
 corners. That covers timing on the sign-off's own extraction, slew,
 capacitance and fanout, clock trees, crossings, DRC without the kit's extra
 rules, LVS, antennas, static IR drop fed at the planned crossings, the

@@ -321,6 +321,16 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - incremental, none left
      - 0
      - 2,013,585
+   * - release-1.3
+     - clean checkout of a86c417, ``make signoff`` then ``--release``
+     - release 1.1's layout, release 1.2's ECO, scan ECO to GDS, views,
+       full sign-off, own checks, release bars
+     - as scan-eco-1
+     - as scan-eco-1
+     - as scan-eco-1
+     - as scan-eco-1
+     - 0
+     - as scan-eco-1
    * - drc-extra-13
      - scan-eco-1's layout (the working build's GDS, equal in content),
        ``make drc-extra`` (sign-off's drc with the kit's extra rules, 8
@@ -341,7 +351,8 @@ Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 and real-7), ``release_1.rst`` (release-1), ``real_8.rst`` (trial-8 and real-8) and
 ``release_1_1.rst`` (release-1.1), ``release_1_1b.rst`` (release-1.1b)
 ``eco_1.rst`` (eco-1), ``release_1_2.rst`` (release-1.2) and
-``scan_eco_1.rst`` (scan-eco-1 and drc-extra-13). The layout pictures
+``scan_eco_1.rst`` (scan-eco-1 and drc-extra-13) and ``release_1_3.rst``
+(release-1.3). The layout pictures
 ``doc/layout.png`` and ``doc/layout_density.png`` were made from the final
 DEF of scan-eco-1 (``make picture PICTURE_SOURCE="the final DEF of run
 scan-eco-1 (release 1.3)"``); they mark the flip-flops that the scan ECO
