@@ -22,7 +22,11 @@ then replaced by an exact count in the stop controller, which was reviewed
 again and gave R9-1 to R9-5. Release 1.3 puts release 1.2's new registers
 into the scan chains by a second ECO, and its plan (the floorplan
 document's sections Scan and Spare cells, and the scan ECO's first result)
-was reviewed in the same way, which gave R10-1 to R10-6. Every finding below
+was reviewed in the same way, which gave R10-1 to R10-6. Release 1.4 fixes
+the long-stop miss of releases 1.2 and 1.3 by metal alone, and the changed
+specification section Long stop (with the scheduler's RTL change) was
+reviewed in the same way before the ECO, which gave R11-1 to R11-12. Every
+finding below
 has its failing case, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in the test plan.
 
@@ -822,3 +826,101 @@ test or run that covers it. Bench runs are named as in the test plan.
        scheduler; most lie in the register file's copy of the skip count.
      - The floorplan document gives the moves for each unit.
      - Scan ECO figures (``figures.log``).
+   * - R11-1
+     - serious
+     - A request withdrawn so that the registered request falls at the
+       clk_axi edge at which the scheduler halts leaves the scheduler idle
+       for one core cycle between two clk_axi edges. The controller never
+       sees the idle flag, does not restart its count, and the scheduler
+       takes the turns of the last long stop (t of 1 after one of 600
+       groups). ``WINDOWS_SKIPPED`` grows by 1,024, the interrupt rises and
+       two windows of symbols are lost without a stop. Present since
+       release 1.2.
+     - The controller also restarts its count at a clk_axi edge at which a
+       request is withdrawn before its acknowledgement (specification, Long
+       stop). Four spare cells in release 1.4's ECO.
+     - Top-level run ``withdraw`` (extra bench), which fails on release
+       1.3's RTL (``make long-phase-base``) and passes on 1.4.
+   * - R11-2
+     - minor
+     - The section Stop and restart still gave a fixed wait of 5 cycles,
+       and "status registers" could be read as the ``STATUS`` register.
+     - Stop and restart gives 9 to 10 cycles after a long stop that settles
+       again; the text says status flip-flops.
+     - Text only.
+   * - R11-3
+     - minor
+     - "Such a stop behaves exactly as in version 1.1" joined stops of up to
+       511 and up to 1,021 groups, and the second can settle again.
+     - The two claims are stated apart, in terms of the registered distance.
+     - Text only.
+   * - R11-4
+     - minor
+     - The condition of the release 1.2 and 1.3 miss was given loosely: only
+       the Gray update seen in the fourth or fifth settling cycle with a
+       registered distance of 1,023 matters.
+     - The section gives the window (the fall of ``stop_req`` in the cycle
+       after the first clk_axi edge past the completion, with the completion
+       up to about 13.5 ns after a clk_axi edge) and how each run aims at it.
+     - Unit run ``long_down`` and top-level run ``long_phase``, each failing
+       on release 1.3's scheduler (fault in the sign-off configuration,
+       ``make long-phase-base``).
+   * - R11-5
+     - minor
+     - The group spacing and the bound on ``G`` had no stated basis, and a
+       clk_chip stop between the binary step and the Gray update moves the
+       update into any settling cycle.
+     - The section gives both and the case of the clk_chip stop.
+     - Not run: a clk_chip stop aimed between the two steps of a group in a
+       stop of 1,023 groups (the argument only needs the 383 edges to the
+       next step).
+   * - R11-6
+     - minor
+     - The scheduler's pilot and jump flags compare the window index modulo
+       1,024, so after a stop of exactly ``1024 t`` groups a pilot pass
+       made before the stop could serve the restart window, if the
+       descriptor's code and continuity match.
+     - None in release 1.4. Listed as open; the fix (clearing both flags
+       when turns are counted) is for a later functional release.
+     - Not run: stops of 1,024 and 2,049 groups after a pre-stop pilot pass,
+       with the same and a different descriptor code.
+   * - R11-7
+     - minor
+     - The section did not say what a reset in a long stop or its settling
+       cycles does.
+     - The section says that a core reset clears the turns and the counter
+       and takes the window being filled, and that an AXI soft reset leaves
+       the count.
+     - ``axi_reset_stop`` for the AXI soft reset. Not run: a core reset in
+       each settling cycle after a long stop.
+   * - R11-8
+     - minor
+     - Software was not told when the bulk count becomes visible.
+     - The section gives 6 core cycles after the gate opens, or 10 to 11
+       after a second pass.
+     - Text only.
+   * - R11-9
+     - minor
+     - The long stop was not stated in the requirements' terms, nor which
+       runs check it.
+     - The section names the first good window and the runs.
+     - ``long_stop``, ``axi_reset_stop``, ``long_phase``.
+   * - R11-10
+     - note
+     - The count saturates a few groups before 2\ :sup:`32` - 1 windows.
+     - The section gives the exact range as about 2\ :sup:`32` - 1,024.
+     - Unit run ``saturation``.
+   * - R11-11
+     - note
+     - The section carried release history.
+     - Kept in one closing paragraph, since software must tell releases
+       apart (ID register 0x4644_0140 from release 1.4).
+     - Top-level ID checks of every run.
+   * - R11-12
+     - note
+     - The ECO had to decode settling cycles 1 and 2 with bit 2 of the
+       count, and needs a net for bit 0 of the distance.
+     - The gate list decodes with bit 2, and takes bit 0 from the
+       subtractor's own output.
+     - Equivalence of the ECO's database with the patched RTL (``make
+       metal-equivalence``).

@@ -184,8 +184,9 @@ selects bytes. Reset values are given after por_n or the AXI soft reset.
    * - 0x000
      - ID
      - RO
-     - 0x4644_0120
-     - block identifier and version (1.2)
+     - 0x4644_0140
+     - block identifier and version: 0x4644_0140 from release 1.4,
+       0x4644_0120 in releases 1.2 and 1.3, 0x4644_0110 in 1.1
    * - 0x004
      - SOFT_RESET
      - W1
@@ -383,7 +384,12 @@ Requests that meet
    * - A stop of 1,024 groups or more, with or without a chip restart or a
        clk_chip stop in it
      - ``WINDOWS_SKIPPED`` counts every window skipped (see the specification,
-       section Long stop). Groups are counted only while they are written.
+       section Long stop), from release 1.4 also where ``stop_req`` falls in
+       the first clk_axi cycle after a group completes. Groups are counted
+       only while they are written. After a stop of 512 groups or more, the
+       core may settle for five more core cycles before it acts. From
+       release 1.4 a request withdrawn before ``stop_ack`` rises restarts
+       the count, so it adds no turns of an earlier stop.
    * - AXI soft reset during a stop
      - The register file and interrupt state are cleared as always. The
        stop controller's count of the groups written in the stop is cleared

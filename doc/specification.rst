@@ -731,7 +731,8 @@ received pass can follow the stop directly. It then starts nothing else and
 reports idle (``STATUS.core_idle``). The controller drops the core gate's
 enable and raises ``stop_ack``. When ``stop_req`` falls the gate opens,
 ``stop_ack`` falls, and the scheduler waits 5 cycles for its synchronizers
-before it acts on the window status again. A core reset opens the gate and
+before it acts on the window status again, or 9 to 10 after a long stop that
+settles a second time (see `Long stop`_). A core reset opens the gate and
 clears ``stop_ack``. If ``stop_req`` is still high when the reset ends, the
 stop proceeds as a new request.
 
@@ -766,26 +767,34 @@ modulo 1,024, so on its own it would read a stop of 1,024 groups (24.0 ms) or
 more as a much shorter one. The stop controller therefore counts the groups
 written while the scheduler is idle. It takes bit 0 of the chip domain's
 binary group count, straight from its flip-flop, through a two-stage
-synchronizer on clk_axi. That bit changes once a group, at least 23 us
-apart. The controller counts each change while the scheduler's idle flag
-(the ``core_idle`` output, which it reads directly, as it does for the stop
-handshake) is high, restarts the count from 0 when the flag rises and stops
-it at 2\ :sup:`32` - 1. Only por_n clears the count and its synchronizer,
-so no soft reset disturbs it. A chip restart keeps the group count, and
-while clk_chip is stopped no group is written and nothing is counted.
+synchronizer on clk_axi. That bit changes once a group, 384 chips or 23.4 us
+(2,812 core cycles) apart, since the writer steps its count only after the
+group's last chip and no reset steps it. The controller counts each change
+while the scheduler's idle flag (the ``core_idle`` output, which it reads
+directly, as it does for the stop handshake) is high, restarts the count
+from 0 when the flag rises and stops it at 2\ :sup:`32` - 1. It also restarts
+the count at a clk_axi edge at which a request is withdrawn, that is where
+``stop_req`` is low while the registered request is still high and
+``stop_ack`` is low. Such a request can make the scheduler idle for a single
+core cycle between two clk_axi edges, which the controller does not see, and
+the scheduler would otherwise take the count of an earlier stop. Only por_n
+clears the count and its synchronizer, so no soft reset disturbs it. A chip
+restart keeps the group count, and while clk_chip is stopped no group is
+written and nothing is counted.
 
 When the core resumes, the scheduler takes the number of whole turns
 ``t = (G + 512 - d) / 1024``, rounded down, where ``G`` is the controller's
-count. ``G`` differs from the true distance by at most two groups: at most
-one completes between the scheduler's last sample before it halts and the
-controller seeing idle, and at most one between the controller seeing idle
-fall and the scheduler's sample. ``t`` is therefore exact for any stop. The
-work is spread over the settling cycles. The first edge after the gate opens
-loads the scheduler's count synchronizer, whose copy of the count is fresh
-from the third edge on. In the third settling cycle the scheduler registers
-``d`` and ``G``, in the fourth the turns (the upper 22 bits of ``G``, one up
-or down according to its low 10 bits and ``d``), and in the fifth it acts on
-them. If ``t`` is not 0, the scheduler
+count. ``G`` lies within two groups of the true distance, because the
+controller's parity bit runs one clk_chip cycle ahead of the Gray count and
+the two pass synchronizers of different length. Only an error below 512
+matters. The work is spread over the settling cycles. The first edge after
+the gate opens loads the scheduler's count synchronizer, whose copy of the
+count is fresh from the third edge on. In the third settling cycle the
+scheduler registers ``d`` and ``G``, in the fourth the turns (the upper 22
+bits of ``G``, one up or down according to its low 10 bits and ``d``), and in
+the fifth it counts them. The first decision after the stop acts on the
+distance of the fifth settling cycle, which the status flip-flops take at its
+end. If ``t`` is not 0, the scheduler
 
 #. adds ``1024 t`` to ``WINDOWS_SKIPPED``, stopping at its maximum, which
    raises the window-skipped interrupt unless the counter was already at its
@@ -796,12 +805,65 @@ them. If ``t`` is not 0, the scheduler
    the restart window. The next window is blank and the one after it is
    good.
 
-``WINDOWS_SKIPPED`` is therefore exact for a stop of up to 2\ :sup:`32` - 1
-groups (28 hours), and a longer one sets it to its maximum. ``n`` keeps its
-place modulo 1,024, which is all that the buffer position and the descriptor
-slot depend on. A stop during which fewer than 1,022 groups are written has
-``t`` = 0 and behaves exactly as in version 1.1, and the settling cycles, and
-with them the lossless stop of 3,675 cycles, are unchanged.
+A group may complete between the third and the fifth settling cycle, so the
+distance that the first decision sees can be one above the ``d`` that the
+turns were taken from. The scheduler therefore settles again when its
+registered ``d`` is 512 or more and bit 0 of the distance in the fourth or
+fifth settling cycle differs from bit 0 of ``d``. It then counts no turns in
+that pass and starts five new settling cycles, whose third takes ``d`` and
+``G`` again. No further group arrives before the new pass's first decision,
+so a stop settles again at most once, and its first decision comes four or
+five cycles later than otherwise.
+
+``t`` is exact for every stop length and every release phase, that is
+wherever the fall of ``stop_req`` lies against the completion of a group,
+the chip domain's Gray update and the controller's count. Let ``D3`` and
+``D5`` be the true distance, not taken modulo 1,024, in the third and the
+fifth settling cycle of the pass that counts, and ``d3`` and ``d5`` the
+distances that the scheduler reads. ``G`` lies within two of ``D3``, and
+``D3`` and ``d3`` differ by a multiple of 1,024, so ``t = (D3 - d3) / 1024``
+exactly. The first decision acts on ``d5``, and the block counts ``1024 t``
+plus the late windows it then skips, which is right when ``D5 - d5 = 1024
+t``. ``D5`` is ``D3`` or ``D3 + 1``.
+
+- With ``D5 = D3``, ``d5 = d3``.
+- With ``D5 = D3 + 1`` and ``d3`` at most 1,022, ``d5 = d3 + 1`` and the
+  multiple of 1,024 is the same. For ``d3`` at most 511 this covers every
+  case with a group in between, and the scheduler does not settle again.
+- With ``D5 = D3 + 1`` and ``d3`` from 512 to 1,023, the group flips bit 0,
+  so the scheduler settles again, also where it would not have had to. In
+  the new pass ``D5 = D3`` by the group spacing, and the first case applies.
+
+The second pass reads the same ``G``, since the controller stopped counting
+when the idle flag fell, and ``D3`` has grown by at most one, so the error
+stays far below 512. A clk_chip stop between the binary step of the group
+count and the Gray update moves the Gray update to the first clk_chip edge
+after the clock returns, which can fall in any settling cycle. That step is
+still 383 clk_chip edges from the next, so the argument holds.
+
+``WINDOWS_SKIPPED`` takes ``1024 t`` at the end of the fifth settling cycle,
+6 core cycles after the gate opens or 10 to 11 after a second pass, so up to
+about 6 clk_axi cycles after ``stop_ack`` falls. A read issued earlier may
+return the old value. The count is exact as long as the total stays below
+about 2\ :sup:`32` - 1,024 windows. A longer stop sets the counter to its
+maximum. ``n`` keeps its place modulo 1,024, which is all that the buffer
+position and the descriptor slot depend on. A core reset during a long stop,
+or in its settling cycles, clears the scheduler's turns and
+``WINDOWS_SKIPPED`` with the rest of the core domain, and the start-up takes
+the window being filled, so the windows of the stop are not counted. An AXI
+soft reset leaves the controller's count alone.
+
+After a long stop the restart window and the blank window give zero
+symbols, and the first good symbols come from the second window after the
+restart window, as after any skip. The top-level runs ``long_stop``,
+``axi_reset_stop`` and ``long_phase`` check this, and the unit runs of the
+scheduler cover the corrections, a chip restart and a clk_chip stop in the
+stop, and the saturation of the counter, which they preset. A stop whose
+registered ``d`` stays below 512 never settles again. A stop with ``t`` = 0
+that does not settle again behaves exactly as in version 1.1. The settling
+cycles, and with them the lossless stop of 3,675 cycles, are unchanged,
+because a second pass needs a ``d`` of 512 or more, where windows are
+skipped anyway.
 
 For example, a stop of 2,050 groups that began with the core waiting for
 group ``n`` ends with ``d`` = 2 and ``G`` between 2,048 and 2,052, so ``t`` is
@@ -809,19 +871,24 @@ group ``n`` ends with ``d`` = 2 and ``G`` between 2,048 and 2,052, so ``t`` is
 window ``n`` (really window ``n`` + 2,048) as ready or late by the usual
 rule. Version 1.1 read the same stop as a stop of two groups. It processed
 the window, which was still intact in the buffer, as an ordinary one with
-the channel estimate of 48 ms before, and counted nothing.
+the channel estimate of 48 ms before, and counted nothing. A stop of 1,024
+groups whose group completes during the settling cycles reads ``d`` = 1,023
+in the third settling cycle and 0 in the fifth. The scheduler settles again,
+reads ``d`` = 0 and ``t`` = 1, and counts 1,024 windows.
 
-The RTL of releases 1.2 and 1.3 misses this in one case, which the unit run
-``long_down`` shows. When ``stop_req`` falls in the first clk_axi cycle after
-a group completes, the controller counts that group but the scheduler's
-first sample, one core cycle after ``stop_ack`` falls, does not yet see it,
-because the chip domain puts its Gray count out one clk_chip cycle after the
-binary count. ``G`` is then one above the distance. Across a multiple of
-1,024 the turns are corrected down, but the Gray update can arrive between
-the first and third settling edges, so ``d`` registered in the third is
-1,023 while the first decision after settling sees a distance of 0, and
-1,024 windows are lost. The fix, for a later functional release, is to take
-``d`` for the turns from the same sample that the first decision uses.
+The scheduler of versions 1.2 and 1.3 did not settle again. With ``d3`` =
+1,023 and the Gray update first seen in the fourth or fifth settling cycle,
+its first decision saw ``d5`` = 0 against turns taken for 1,023, and 1,024
+windows were lost, neither processed nor counted. This happens when
+``stop_req`` falls in the clk_axi cycle that begins at the first clk_axi
+edge after a group completes, with the completion up to about 13.5 ns after
+a clk_axi edge. The unit run ``long_down`` drives the group count directly
+to that point, and the top-level run ``long_phase`` aims the completion and
+the fall of ``stop_req`` at it through the ports. The controller of versions
+1.2 and 1.3 did not restart its count on a withdrawn request, so a request
+withdrawn at the cycle in which the scheduler halts could add the turns of
+an earlier stop of 512 groups or more. The top-level run ``withdraw`` sweeps
+such withdrawals after a stop of 513 groups.
 
 Resets
 ------
