@@ -3,13 +3,14 @@
 include tools/flow.mk
 
 FLOW_THREADS ?= 8
-SIGNOFF_CONFIG ?= signoff/fde_1_3.toml
+SIGNOFF_CONFIG ?= signoff/fde_1_4.toml
 BUILD        ?= build/flow
 # The ECOs' build folders, and the layout that views, pictures and checks take
 ECO          ?= build/eco
 SCAN         ?= build/scan
-LAYOUT       ?= $(SCAN)
-LAYOUT_RTL_LIST ?= $(SCAN)/files.f
+METAL        ?= build/metal
+LAYOUT       ?= $(METAL)
+LAYOUT_RTL_LIST ?= $(METAL)/files.f
 LAYOUT_RUN    = FLOW_BUILD=$(LAYOUT) $(PNR_RUN)
 PDK_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -242,7 +243,8 @@ LONG_STOP_BASE := $(ECO)/long_stop_base
 long-stop-base: $(ECO)/design.json
 	rm -rf $(LONG_STOP_BASE) && mkdir -p $(LONG_STOP_BASE)
 	python3 eco/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) --base --runs +test=long_stop > $(LONG_STOP_BASE)/design.json
-	sed 's|^design = .*|design = "$(LONG_STOP_BASE)/design.json"|' $(SIGNOFF_CONFIG) > $(LONG_STOP_BASE)/fde.toml
+	sed -e 's|^design = .*|design = "$(LONG_STOP_BASE)/design.json"|' -e '/^\[\[extra_bench\]\]/,/^timescale/d' \
+	    $(SIGNOFF_CONFIG) > $(LONG_STOP_BASE)/fde.toml
 	signoff run $(LONG_STOP_BASE)/fde.toml --only bench --out $(LONG_STOP_BASE)/signoff > $(LONG_STOP_BASE)/signoff.log 2>&1; \
 	    grep -h 'BENCH FAIL' $(LONG_STOP_BASE)/signoff/bench/run.*.log | head -8; \
 	    grep -q 'WINDOWS_SKIPPED reads 0 after a stop of 1026 groups' $(LONG_STOP_BASE)/signoff/bench/run.*.log \
@@ -341,6 +343,142 @@ scan-equivalence: $(SCAN)/5_eco.odb
 	rm -rf $(SCAN)/synth_stages && cp -r $(ECO)/synth_stages $(SCAN)/
 	EQ_STAGE=5_eco $(MAKE) --no-print-directory equivalence BUILD=$(SCAN) RTL_LIST=$(ECO)/files.f -o $(SCAN)/3_place.odb
 
+# Release 1.4: the long-stop fix as a metal-only ECO on release 1.3's layout
+#
+# The earlier patches and ECO stages stay as they are and rebuild release
+# 1.3's layout, which must come out as released. The RTL and test changes are
+# a third patch on the copy. The fix's gates go onto free spare cells by
+# metal alone, and only the nets whose pins changed are routed again, on the
+# layers below the ones that the ECO keeps.
+METAL_BASE_COMMIT  := a86c417
+METAL_BASE_DEF_MD5 := a313a0321d24d0b07b1f0e2169bf00a3
+METAL_PATCH_FILE   := eco/fde_1_4.patch
+METAL_GATES        := eco/fde_1_4_gates.txt
+METAL_LAYERS       ?= Metal1-Metal5
+METAL_HOOKS        := tools/metal_hooks.tcl
+METAL_SRC          := $(METAL)/src
+METAL_RUN           = FLOW_BUILD=$(METAL) $(PNR_RUN)
+METAL_ROUND_INPUTS := $(LAYOUT_INPUTS) flow/setup.tcl eco/metal_edit.tcl $(METAL_GATES) $(METAL_HOOKS)
+METAL_LOG           = $(METAL)/logs/$(1).log
+
+define metal_stamp
+$(METAL)/$(1).sum: FORCE $(3) | $(METAL)/logs
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(METAL)/logs:
+	mkdir -p $@
+
+# Sources of release 1.4: release 1.3's copy with the fix on top
+.PHONY: metal-source metal-diff metal-eco metal-equivalence metal-unit
+metal-source: $(METAL)/design.json
+$(METAL)/source.sum: FORCE | $(METAL)/logs
+	@find $(ECO_SOURCES) $(ECO_PATCH_FILE) $(SCAN_PATCH_FILE) $(METAL_PATCH_FILE) -type f -not -path '*/__pycache__/*' \
+	    | sort | xargs sha256sum | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(METAL)/design.json: $(METAL)/source.sum
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	cp -r $(ECO_SOURCES) $(METAL_SRC)/
+	patch -p1 -s -d $(METAL_SRC) < $(ECO_PATCH_FILE)
+	patch -p1 -s -d $(METAL_SRC) < $(SCAN_PATCH_FILE)
+	patch -p1 -s -d $(METAL_SRC) < $(METAL_PATCH_FILE)
+	sed 's|^rtl/|$(METAL_SRC)/rtl/|' $(METAL_SRC)/rtl/files.f > $(METAL)/files.f
+	python3 eco/eco_design.py $(METAL_SRC)/design.json $(METAL_SRC) > $@
+$(METAL)/files.f: $(METAL)/design.json
+
+# Synthesis of the patched RTL with the flow's constraints: the netlist that
+# sign-off's equivalence compares with, and the stages of the proofs
+$(METAL)/synth.sum: FORCE $(METAL)/design.json
+	@sha256sum $(METAL)/files.f $$(cat $(METAL)/files.f) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/flow.mk \
+	    $(SLOW_LIB) $(MACRO_SLOW_LIBS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(METAL)/1_synth.v: $(METAL)/synth.sum
+	rm -rf $(METAL)/synth_stages
+	$(SYNTH_RUN) $@ $(METAL)/synth_stages $(FLOW_SDC) $(METAL)/files.f > $(call METAL_LOG,synth) 2>&1 \
+	    || (tail -20 $(call METAL_LOG,synth); exit 1)
+
+# The start layout: release 1.3's final database, checked against its DEF
+$(METAL)/base.odb: $(SCAN)/6_final.gds | $(METAL)/logs
+	@echo "$(METAL_BASE_DEF_MD5)  $(SCAN)/6_final.def" | md5sum --check --quiet \
+	    || { echo "metal eco: $(SCAN)/6_final.def is not the final DEF of commit $(METAL_BASE_COMMIT)"; exit 1; }
+	cp $(SCAN)/6_final.spef $(METAL)/base.spef
+	cp $(SCAN)/6_final.odb $@
+	@echo "metal eco: start layout is the final DEF of commit $(METAL_BASE_COMMIT) (MD5 $(METAL_BASE_DEF_MD5))"
+
+# The logic that differs, register by register: the inputs of registers and
+# outputs that the patched RTL's netlist computes otherwise than the start
+# database, and the cones that a full copy would take (not applied; the fix
+# goes onto spare cells by the gate list)
+metal-diff: $(METAL)/metal_diff.rpt
+$(METAL)/metal_diff.rpt: $(METAL)/base.odb $(METAL)/1_synth.v eco/eco_patch.py eco/dump_db.tcl
+	DUMP_DB=$(METAL)/base.odb DUMP_OUT=$(METAL)/base_db.tsv $(METAL_RUN) eco/dump_db.tcl > $(call METAL_LOG,dump) 2>&1 \
+	    || (tail -20 $(call METAL_LOG,dump); exit 1)
+	python3 eco/eco_patch.py --database $(METAL)/base_db.tsv --netlist $(METAL)/1_synth.v \
+	    --liberty $(SLOW_LIB) $(MACRO_SLOW_LIBS) --skip-ports 'scan_out*' \
+	    --tcl $(METAL)/diff_patch.tcl --report $@ > $(call METAL_LOG,diff) 2>&1 || (tail -20 $(call METAL_LOG,diff); exit 1)
+	@grep -E '^(registers|pins|gates)' $@
+
+# The metal edit and its routing, on the start database with its extraction
+$(eval $(call metal_stamp,rounds,$(METAL)/base.odb $(METAL_ROUND_INPUTS),$(METAL)/base.odb))
+$(METAL)/5_eco.odb: $(METAL)/rounds.sum $(METAL)/metal_diff.rpt
+	ECO_FROM=base ECO_TO=9_1_metal METAL_GATES=$(METAL_GATES) METAL_LAYERS=$(METAL_LAYERS) PNR_HOOKS=$(METAL_HOOKS) \
+	    $(METAL_RUN) eco/metal_edit.tcl > $(call METAL_LOG,metal_edit) 2>&1 || (tail -30 $(call METAL_LOG,metal_edit); exit 1)
+	cp $(METAL)/9_1_metal.odb $@
+	@grep -hE '^metal eco:' $(call METAL_LOG,metal_edit)
+
+# Finish as the flow does, then the figures of the change and the mask table
+$(eval $(call metal_stamp,finish,$(METAL)/5_eco.odb $(LAYOUT_INPUTS) $(FINISH_SCRIPTS) eco/eco_report.py eco/mask_table.py scripts/spare_stock.tcl,$(METAL)/5_eco.odb))
+$(METAL)/6_final.gds: $(METAL)/finish.sum
+	$(METAL_RUN) flow/finish.tcl > $(call METAL_LOG,finish) 2>&1 || (tail -30 $(call METAL_LOG,finish); exit 1)
+	$(PYTHON_EXE) flow/merge_gds.py $(METAL)/6_final.def $@ $(CELL_GDS) $(MACRO_GDS)
+	python3 eco/eco_report.py $(SCAN)/6_final.def $(METAL)/6_final.def --added $(METAL)/added_cells.txt > $(call METAL_LOG,figures)
+	@grep '^eco figures:' $(call METAL_LOG,figures)
+	$(PYTHON_EXE) eco/mask_table.py $(SCAN)/6_final.gds $@ > $(METAL)/mask_table.rst
+	@tail -1 $(METAL)/mask_table.rst
+	$(METAL_RUN) scripts/spare_stock.tcl > $(call METAL_LOG,spare_stock) 2>&1 || (tail -20 $(call METAL_LOG,spare_stock); exit 1)
+	@grep '^spare stock:' $(call METAL_LOG,spare_stock)
+
+metal-eco: $(METAL)/6_final.gds $(METAL)/design.json
+
+# Equivalence of the metal ECO's database with release 1.4's RTL
+metal-equivalence: $(METAL)/5_eco.odb $(METAL)/1_synth.v
+	EQ_STAGE=5_eco $(MAKE) --no-print-directory equivalence BUILD=$(METAL) RTL_LIST=$(METAL)/files.f -o $(METAL)/3_place.odb
+
+# The top-level runs of release 1.4 against release 1.3's RTL, which they
+# were written to catch: each must fail, on its skip count (long_phase on a
+# stop released as a group completes, withdraw on a withdrawn request)
+METAL_BASE_RUNS := $(METAL)/base_runs
+.PHONY: long-phase-base
+long-phase-base: $(METAL)/design.json $(SCAN)/design.json
+	rm -rf $(METAL_BASE_RUNS) && mkdir -p $(METAL_BASE_RUNS)
+	python3 eco/eco_design.py $(METAL_SRC)/design.json $(METAL_SRC) --rtl $(SCAN_SRC) --runs +test=long_phase +test=withdraw \
+	    > $(METAL_BASE_RUNS)/design.json
+	sed -e 's|^design = .*|design = "$(METAL_BASE_RUNS)/design.json"|' -e '/^\[\[extra_bench\]\]/,/^timescale/d' \
+	    $(SIGNOFF_CONFIG) > $(METAL_BASE_RUNS)/fde.toml
+	signoff run $(METAL_BASE_RUNS)/fde.toml --only bench --out $(METAL_BASE_RUNS)/signoff > $(METAL_BASE_RUNS)/signoff.log 2>&1; \
+	    grep -h 'BENCH FAIL' $(METAL_BASE_RUNS)/signoff/bench/run.*.log | head -8; \
+	    grep -q 'stop 1 (1024 groups): WINDOWS_SKIPPED rose by 0' $(METAL_BASE_RUNS)/signoff/bench/run.*.log \
+	    || { echo "long-phase-base: the long_phase run did not fail on release 1.3's skip count"; exit 1; }; \
+	    grep -q 'withdrawal 11: WINDOWS_SKIPPED reads 1536' $(METAL_BASE_RUNS)/signoff/bench/run.*.log \
+	    || { echo "long-phase-base: the withdraw run did not fail on release 1.3's skip count"; exit 1; }
+	@echo "long-phase-base: the long_phase and withdraw runs fail on release 1.3's RTL, as they must"
+
+# Worst paths through the spare cells that the metal ECO uses, in both modes
+# at both corners, on the flow's extraction or, with PATHS_SPEF, on another
+PATHS_SPEF ?= $(METAL)/6_final.spef
+.PHONY: metal-paths
+metal-paths: $(METAL)/6_final.gds
+	for corner in slow fast; do for mode in func shift; do \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner PATHS_SPEF=$(PATHS_SPEF) $(METAL_RUN) scripts/metal_paths.tcl \
+	        > $(METAL)/logs/metal_paths_$${mode}_$$corner.log 2>&1 || { tail -20 $(METAL)/logs/metal_paths_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@grep -h '^metal paths:' $(METAL)/logs/metal_paths_*.log
+
+# Unit testbenches of release 1.4, in its copy
+metal-unit: $(METAL)/design.json
+	cd $(METAL_SRC) && UNIT_BUILD=$(abspath $(METAL))/unit scripts/unit_tests.sh $(UNIT_FLAGS)
+
 # Hand-off views
 # The abstract gets its L after the writer, and each corner's parasitics and
 # timing model come from a session of their own, so that no view takes
@@ -376,13 +514,14 @@ picture: | $(LAYOUT)/logs
 	cp $(LAYOUT)/layout.png $(LAYOUT)/layout_density.png doc/
 
 # Sign-off, from a clean build: release 1.1's layout, the ECO of release 1.2
-# on it, the scan ECO of release 1.3 on that, the views, the sign-off
-# command, then our own checks of what it does not measure
+# on it, the scan ECO of release 1.3 on that, the metal ECO of release 1.4 on
+# that, the views, the sign-off command, then our own checks of what it does
+# not measure
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD) $(ECO) $(SCAN)
-	$(MAKE) scan-eco
+	rm -rf $(BUILD) $(ECO) $(SCAN) $(METAL)
+	$(MAKE) metal-eco
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks || status=1; exit $$status
 
@@ -393,7 +532,7 @@ signoff:
 # hand-off views read back
 GRAY_COUNTS ?= 4
 CHECK_LOG    = $(LAYOUT)/checks
-checks: $(LAYOUT)/6_final.gds $(ECO)/6_final.gds xcheck scan-sim check-views
+checks: $(LAYOUT)/6_final.gds $(ECO)/6_final.gds xcheck scan-sim check-views metal-equivalence
 	@rm -rf $(CHECK_LOG) && mkdir -p $(CHECK_LOG); status=0; \
 	for corner in slow fast; do \
 	    for mode in func shift; do \
@@ -507,12 +646,12 @@ unit:
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check function
-ci: model-check function scan-unit long-stop-base ci-flow
+ci: model-check function metal-unit long-stop-base long-phase-base ci-flow
 
 model-check:
 	python3 model/check_model.py
 
-function: $(SCAN)/design.json
+function: $(METAL)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci/function
 
 ci-flow:

@@ -4,8 +4,9 @@
 Reads the copy's design.json and prints it with its RTL and testbench files
 named inside the copy. Data folders stay at the root, since the patch leaves
 the test cases as they are. With --base RTL files stay those of the root
-(release 1.1) and --runs keeps only the bench runs given, so that a new test
-can be run against the RTL that it was written to catch.
+(release 1.1), or with --rtl those of another copy, and --runs keeps only the
+bench runs given, so that a new test can be run against the RTL that it was
+written to catch.
 """
 
 import argparse
@@ -17,6 +18,7 @@ def main():
     parser.add_argument('design')
     parser.add_argument('copy')
     parser.add_argument('--base', action='store_true', help='RTL of the root, testbench of the copy')
+    parser.add_argument('--rtl', help='copy whose RTL files are named, with the testbench of this copy')
     parser.add_argument('--runs', nargs='*', help='plusargs of the bench runs to keep')
     args = parser.parse_args()
     design = json.load(open(args.design))
@@ -25,9 +27,13 @@ def main():
     def inside(name, kinds):
         return f'{copy}/{name}' if name.startswith(kinds) else name
 
-    rtl = ('tb/',) if args.base else ('rtl/', 'tb/')
+    rtl = ('tb/',) if args.base or args.rtl else ('rtl/', 'tb/')
     design['files'] = [inside(name, rtl) for name in design['files']]
     design['inc'] = [inside(name, rtl) for name in design['inc']]
+    if args.rtl:
+        other = args.rtl.rstrip('/')
+        design['files'] = [f'{other}/{name}' if name.startswith('rtl/') else name for name in design['files']]
+        design['inc'] = [f'{other}/{name}' if name.startswith('rtl/') else name for name in design['inc']]
     design['bench']['files'] = [inside(name, ('tb/',)) for name in design['bench']['files']]
     design['bench']['inc'] = [inside(name, ('tb/',)) for name in design['bench']['inc']]
     if args.runs is not None:
