@@ -322,6 +322,33 @@ Runs
        It passes on release 1.2 in about 10 s of simulation
      - R9-3
      - Clocks and modes (stop); Resets (AXI soft reset)
+   * - ``+test=long_phase`` (an extra bench, like ``long_stop``)
+     - two core stops on the workload case, of exactly 1,024 and 2,048
+       filler groups, each asked for with the waiting window at ``d`` = 0
+       and released as its last group completes. The run stretches one
+       clk_chip low phase so that the completion falls 6.98 ns after a
+       clk_axi edge, and drops ``stop_req`` 1 ns after the next clk_axi
+       edge, so that the Gray update reaches the scheduler between its first
+       and third settling edges; it prints from the port times whether each
+       stop reached that case. Each stop must raise ``WINDOWS_SKIPPED`` by
+       exactly 1,024 and 2,048, set ``IRQ_STATUS`` bit 0 and ``irq``, and
+       deliver the restart window and the blank window as zeros and the one
+       after good; the counters at the end (3,072 skipped)
+     - R11-4
+     - Clocks and modes (stop)
+   * - ``+test=withdraw`` (an extra bench)
+     - two stops measure from the ports at which completion phase the
+       scheduler halts on a clk_axi edge, the second a long stop of 513
+       groups (512 windows skipped one by one, no turn). Twelve stop
+       requests then rise at the same edge in the work of windows 9 to 20
+       and fall 1 to 12 clk_axi cycles later, the eleventh at the halt
+       edge. After each, ``WINDOWS_SKIPPED`` must not change, ``IRQ_STATUS``
+       bit 0 and ``irq`` must stay low and ``stop_ack`` may be high for one
+       clk_axi cycle at most; ``stop_ack`` must first rise at the twelfth.
+       Every window is judged as in the other runs, so a restart or blank
+       window after a withdrawal fails
+     - R11-1
+     - Clocks and modes (stop)
 
 Five checks look at SRAM words through BIST. In ``bist`` the testbench
 computes each bin's weight from its channel-estimate word and ``NOISE``, as
@@ -1741,6 +1768,69 @@ scan-eco``), and these checks of the project's own go with it.
      - not a failing check; it reported 0 flip-flops in no chain, 0
        stitched and the same chain lengths
 
+Checks of the metal ECO
+-----------------------
+
+Release 1.4 is built as a metal-only ECO on release 1.3's layout (``make
+metal-eco``), and these checks of the project's own go with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Seen to fail
+   * - start layout
+     - before the metal ECO, release 1.3's final DEF, rebuilt by the flow
+       and both earlier ECOs, must have the MD5 of commit a86c417
+     - with a wrong sum given (``METAL_BASE_DEF_MD5`` of zeros): ``metal
+       eco: build/scan/6_final.def is not the final DEF of commit a86c417``
+   * - ``make metal-diff``
+     - the registers whose inputs the patched RTL's netlist computes
+       otherwise than release 1.3's database, by the signatures of release
+       1.2's patch script (``build/metal/metal_diff.rpt``). It lists the
+       32 bits of the stop controller's count, ``axi_rdata[5]`` and
+       ``[6]``, ``blank_owed``, ``restart_owed``, the settle count and the
+       32 bits of ``WINDOWS_SKIPPED``, and the 219 gates that a full copy
+       of their cones would take
+     - not a failing check; on release 1.3's RTL it finds nothing to
+       reconnect
+   * - gate list on spare cells (``eco/metal_edit.tcl``)
+     - maps each gate of ``eco/fde_1_4_gates.txt`` onto a free spare cell
+       of the nearest group, and stops on a kind with no free cell, a pin or
+       instance that the list names and the database lacks, or a line it
+       cannot read
+     - on the first run, the database refused to disconnect the pins of the
+       spare cells and their tie nets, which are dont_touch; the script now
+       lifts that around each connection
+   * - ``make metal-equivalence`` (in ``make checks``)
+     - the equivalence checker proves the metal ECO's database equal to
+       release 1.4's patched RTL
+     - on a first gate list that cleared the count's hold enable after its
+       inverter and missed bit 7, which takes it before: no proof after 11
+       minutes, with bit 7 of the count named as the point that differs and
+       ``eco_cell_180`` as the cell to mend (the tools' notes quote the
+       checker's diagnosis)
+   * - ``make long-phase-base`` (in CI)
+     - builds release 1.4's testbench with the ``long_phase`` and
+       ``withdraw`` runs alone against release 1.3's RTL and requires both
+       to fail on their skip counts
+     - see the release record; against release 1.4's RTL the check reports
+       that the runs did not fail
+   * - fault ``release_1_3_scheduler`` (sign-off's ``faults``)
+     - release 1.3's scheduler planted in a copy of the project; the core
+       unit bench must fail on ``long_down``
+     - this is itself the failing input; sign-off requires the failure
+   * - ``eco/mask_table.py``
+     - compares each GDS layer of the final layout with release 1.3's
+       (XOR of the flattened shapes) and writes the mask table of the run
+       record
+     - not a failing check
+   * - spare stock (``scripts/spare_stock.tcl``) and ``make metal-paths``
+     - the spare cells left after the fix, and the worst setup and hold
+       paths through the used spare cells in both modes at both corners
+     - not failing checks; the figures go into the run record
+
 Unit testbenches
 ----------------
 
@@ -2208,12 +2298,13 @@ and a run that passes on one fails the suite.
 Open failures
 ~~~~~~~~~~~~~
 
-One short unit run is a listed miss of the RTL of releases 1.2 and 1.3:
-``sched_standins/long_down`` (core bench, ``+long_stops=down``) fails with
-1,024 windows lost, as `Long stops in the unit bench`_ describes. The suite
-reports it as ``MISS`` with its recorded line (``WINDOWS_SKIPPED 0 (+0),
-expected 1024 (+1024)``) and fails if the run passes or fails otherwise, so
-the listing must go with the fix, which is a later functional release.
+No short unit run is a listed miss in release 1.4. ``sched_standins/long_down``
+(core bench, ``+long_stops=down``) was one for releases 1.2 and 1.3, where
+it lost 1,024 windows, as `Long stops in the unit bench`_ describes, and
+passes with release 1.4's scheduler. The sign-off configuration's fault
+``release_1_3_scheduler`` plants release 1.3's scheduler in a copy of the
+project and requires this run to fail (``FAIL  sched_standins/long_down``).
+The ``miss`` mechanism of the unit script stays for later use.
 
 Every other short unit run passes on the release 1.1 RTL. Two ``--full`` checks
 fail there (``scripts/unit_tests.sh --full``: 61 passed, 2 failed, 144 s):
