@@ -425,6 +425,7 @@ $(METAL)/5_eco.odb: $(METAL)/rounds.sum $(METAL)/metal_diff.rpt
 	ECO_FROM=base ECO_TO=9_1_metal METAL_GATES=$(METAL_GATES) METAL_LAYERS=$(METAL_LAYERS) PNR_HOOKS=$(METAL_HOOKS) \
 	    $(METAL_RUN) eco/metal_edit.tcl > $(call METAL_LOG,metal_edit) 2>&1 || (tail -30 $(call METAL_LOG,metal_edit); exit 1)
 	cp $(METAL)/9_1_metal.odb $@
+	awk -F, 'NR > 1 && $$2 != "tie_lo" {print $$3}' $(METAL)/metal_cells.csv > $(METAL)/used_spares.txt
 	@grep -hE '^metal eco:' $(call METAL_LOG,metal_edit)
 
 # Finish as the flow does, then the figures of the change and the mask table
@@ -464,16 +465,23 @@ long-phase-base: $(METAL)/design.json $(SCAN)/design.json
 	    || { echo "long-phase-base: the withdraw run did not fail on release 1.3's skip count"; exit 1; }
 	@echo "long-phase-base: the long_phase and withdraw runs fail on release 1.3's RTL, as they must"
 
-# Worst paths through the spare cells that the metal ECO uses, in both modes
-# at both corners, on the flow's extraction or, with PATHS_SPEF, on another
-PATHS_SPEF ?= $(METAL)/6_final.spef
+# Worst paths through the spare cells that the metal ECO uses, and into the
+# registers whose logic it changes, before (release 1.3's layout) and after,
+# in both modes at both corners, on the flow's extraction or, with
+# PATHS_SPEF_BEFORE and PATHS_SPEF, on sign-off's
+PATHS_SPEF_BEFORE ?= $(SCAN)/6_final.spef
+PATHS_SPEF        ?= $(METAL)/6_final.spef
 .PHONY: metal-paths
 metal-paths: $(METAL)/6_final.gds
 	for corner in slow fast; do for mode in func shift; do \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner PATHS_SPEF=$(PATHS_SPEF_BEFORE) FLOW_BUILD=$(SCAN) $(PNR_RUN) \
+	        scripts/metal_paths.tcl > $(METAL)/logs/metal_paths_before_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(METAL)/logs/metal_paths_before_$${mode}_$$corner.log; exit 1; }; \
 	    CHECK_MODE=$$mode CHECK_CORNER=$$corner PATHS_SPEF=$(PATHS_SPEF) $(METAL_RUN) scripts/metal_paths.tcl \
 	        > $(METAL)/logs/metal_paths_$${mode}_$$corner.log 2>&1 || { tail -20 $(METAL)/logs/metal_paths_$${mode}_$$corner.log; exit 1; }; \
 	done; done
-	@grep -h '^metal paths:' $(METAL)/logs/metal_paths_*.log
+	@for file in $(METAL)/logs/metal_paths_before_*.log; do sed 's/^metal paths:/before:/' $$file | grep '^before:'; done
+	@grep -h '^metal paths:' $(METAL)/logs/metal_paths_[fs]*.log
 
 # Unit testbenches of release 1.4, in its copy
 metal-unit: $(METAL)/design.json
@@ -501,9 +509,10 @@ views: $(LAYOUT)/6_final.gds
 PICTURE_DEF    ?= $(LAYOUT)/6_final.def
 PICTURE_SOURCE ?= $(PICTURE_DEF)
 PICTURE_WIDTH  ?= 1800
-# Flip-flops that the scan ECO swapped, or cells that a functional ECO added,
-# and the spare cells, marked where the layout has them
-PICTURE_MARKS  ?= $(if $(wildcard $(LAYOUT)/swapped_cells.txt),{flip-flops swapped and stitched} \#ff40ff @$(LAYOUT)/swapped_cells.txt {spare cells} \#00ffff spare_*,$(if $(wildcard $(LAYOUT)/added_cells.txt),{cells added by the ECO} \#ff40ff @$(LAYOUT)/added_cells.txt {spare cells} \#00ffff spare_*))
+# The spare cells that the metal ECO uses, the flip-flops that the scan ECO
+# swapped, or cells that a functional ECO added, and the spare cells, marked
+# where the layout has them
+PICTURE_MARKS  ?= $(if $(wildcard $(LAYOUT)/used_spares.txt),{spare cells} \#00ffff spare_* {spare cells that release 1.4 uses} \#ff40ff @$(LAYOUT)/used_spares.txt,$(if $(wildcard $(LAYOUT)/swapped_cells.txt),{flip-flops swapped and stitched} \#ff40ff @$(LAYOUT)/swapped_cells.txt {spare cells} \#00ffff spare_*,$(if $(wildcard $(LAYOUT)/added_cells.txt),{cells added by the ECO} \#ff40ff @$(LAYOUT)/added_cells.txt {spare cells} \#00ffff spare_*)))
 picture: | $(LAYOUT)/logs
 	@test -f "$(PICTURE_DEF)" || { echo "picture: no DEF at '$(PICTURE_DEF)'"; exit 1; }
 	rm -f $(LAYOUT)/layout.png $(LAYOUT)/layout_density.png
@@ -613,7 +622,7 @@ drc-extra: $(LAYOUT)/6_final.gds
 # every scan chain of the final netlist with the lengths that the stitch reported
 SIMCHK       := build/simchk
 SCAN_NETLIST ?= $(LAYOUT)/6_final.v
-SCAN_REPORT  ?= $(if $(filter $(SCAN),$(LAYOUT)),$(SCAN)/logs/scan_edit.log,$(BUILD)/logs/place.log)
+SCAN_REPORT  ?= $(if $(filter $(SCAN) $(METAL),$(LAYOUT)),$(SCAN)/logs/scan_edit.log,$(BUILD)/logs/place.log)
 SIM_MODELS    = $(addprefix $(PDK_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
                 $(addprefix $(PDK_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                     RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(addsuffix .v,$(MACROS)))

@@ -37,3 +37,22 @@ fde_1_3,setup_slack_ns,0.301219
 fde_1_3,synth_cells,61717
 fde_1_3,timed_endpoints,60393
 fde_1_3,wire_length_um,3.92515e+06
+fde_1_4,bench_after_restart_block_cycles,1598
+fde_1_4,bench_after_restart_latency_cycles,250
+fde_1_4,bench_block_cycles,1755
+fde_1_4,bench_block_latency_cycles,2352
+fde_1_4,bench_restart_block_cycles,1572
+fde_1_4,bench_restart_latency_cycles,249
+fde_1_4,cell_area_um2,1.27588e+06
+fde_1_4,core_area_um2,4.29534e+06
+fde_1_4,die_area_um2,4.42597e+06
+fde_1_4,excepted_endpoints,306
+fde_1_4,exceptions,26
+fde_1_4,hold_slack_ns,0.090657
+fde_1_4,max_delays_ns,19.2
+fde_1_4,period_ns,8.333
+fde_1_4,power_mw,91.2309
+fde_1_4,setup_slack_ns,0.307371
+fde_1_4,synth_cells,61754
+fde_1_4,timed_endpoints,60393
+fde_1_4,wire_length_um,3.92844e+06

@@ -1,6 +1,7 @@
 # Worst setup and hold paths through the outputs of the spare cells that the
-# metal ECO put to use, in one mode at one corner, on the parasitics named by
-# PATHS_SPEF (the flow's extraction or sign-off's)
+# metal ECO put to use, and into the registers whose logic it changes, in one
+# mode at one corner, on the parasitics named by PATHS_SPEF (the flow's
+# extraction or sign-off's). On a layout without the ECO only the registers.
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 set corner $::env(CHECK_CORNER)
@@ -12,17 +13,42 @@ set_propagated_clock [all_clocks]
 read_spef $::env(PATHS_SPEF)
 
 set cells {}
-set file [open $::build/metal_cells.csv]
-gets $file
-while {[gets $file line] >= 0} {
-    set fields [split $line ,]
-    if {[lindex $fields 1] ne "tie_lo"} {
-        lappend cells [lindex $fields 2]
+if {[file exists $::build/metal_cells.csv]} {
+    set file [open $::build/metal_cells.csv]
+    gets $file
+    while {[gets $file line] >= 0} {
+        set fields [split $line ,]
+        if {[lindex $fields 1] ne "tie_lo"} {
+            lappend cells [lindex $fields 2]
+        }
     }
+    close $file
 }
-close $file
 
 set check [expr {$corner eq "fast" ? "min" : "max"}]
+set kind [expr {$check eq "max" ? "setup" : "hold"}]
+foreach {label pattern} {
+    windows_skipped u_sched.windows_skipped*
+    settle_count u_sched.settle_count*
+    restart_blank_owed {u_sched.restart_owed* u_sched.blank_owed*}
+    idle_groups u_clkrst.idle_groups*
+    axi_rdata_5_6 {u_regs.axi_rdata?5?* u_regs.axi_rdata?6?*}
+} {
+    set pins {}
+    foreach name $pattern {
+        foreach cell [get_cells $name] {
+            lappend pins [get_pins -of_objects $cell -filter "direction == input && name == D"]
+        }
+    }
+    set paths [find_timing_paths -to [concat {*}$pins] -path_delay $check -group_path_count 1]
+    if {[llength $paths] == 0} {
+        puts "metal paths: $::env(CHECK_MODE) $corner $kind into $label no path"
+        continue
+    }
+    set path [lindex $paths 0]
+    puts [format "metal paths: %s %s %s into %s %.3f ns from %s to %s" $::env(CHECK_MODE) $corner $kind $label \
+              [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 foreach cell $cells {
     set inst [[block] findInst $cell]
     foreach iterm [$inst getITerms] {
@@ -36,8 +62,8 @@ foreach cell $cells {
             continue
         }
         set path [lindex $paths 0]
-        puts [format "metal paths: %s %s %s %s %.3f ns from %s to %s" $::env(CHECK_MODE) $corner \
-                  [expr {$check eq "max" ? "setup" : "hold"}] $cell [get_property $path slack] \
+        puts [format "metal paths: %s %s %s through %s %.3f ns from %s to %s" $::env(CHECK_MODE) $corner \
+                  $kind $cell [get_property $path slack] \
                   [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
 }
