@@ -5,8 +5,11 @@ KANUN-FDE is one flat, L-shaped block with eight SRAMs and five clocks. Its
 signals use Metal1 to Metal5, its supply grid ends in TopMetal1 straps that
 are its supply pins, and TopMetal2 belongs to the chip. These notes are for
 the chip team that places it. Every figure names the run that made it. The
-layout of the hand-off is that of release 1.3 (run scan-eco-1), whose
-``make signoff`` also wrote its views, which ``make check-views`` read back.
+layout of the hand-off is that of release 1.4 (run metal-eco-1), a
+metal-only change of release 1.3's layout (run scan-eco-1). ``make views``
+wrote its views and ``make check-views`` read them back. Figures below that
+name scan-eco-1 hold for release 1.4 as well, since the metal change moved
+no clock, cell or supply (the run record compares both).
 
 Placement
 ---------
@@ -54,10 +57,10 @@ window of the abstract.
 Hand-off views
 --------------
 
-``make views`` writes every view from the final database of release 1.3's
-scan ECO into ``build/scan/views``, and ``make check-views`` reads them back
-as a top would. Both ECOs kept release 1.1's outline, pins and their order,
-so the abstract's pins are those of release 1.1.
+``make views`` writes every view from the final database of release 1.4's
+metal ECO into ``build/metal/views``, and ``make check-views`` reads them
+back as a top would. The three ECOs kept release 1.1's outline, pins and
+their order, so the abstract's pins are those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -398,8 +401,12 @@ ordinary window, so a restart costs no throughput. No register was added.
 ``NOISE_INIT`` (0x018), which set the noise power after a core reset up to
 release 1.0, is retired: it reads 0 and ignores writes, since the restart
 window now measures the noise itself. The ID register of release 1.1 reads
-0x4644_0110, and that of release 1.2, which counts long stops exactly
-(see Handshakes), 0x4644_0120.
+0x4644_0110, that of releases 1.2 and 1.3, which count long stops (see
+Handshakes), 0x4644_0120, and that of release 1.4, which also counts a long
+stop whose group completes during the settling cycles and ignores a
+withdrawn request, 0x4644_0140. Software can read it to know whether to
+keep stops below 512 groups and never to withdraw a request on a part of
+release 1.2 or 1.3.
 
 Test
 ----
@@ -536,21 +543,23 @@ tied low) are in no chain and hold no state.
 What is signed off
 ------------------
 
-Release 1.3 was signed off in run scan-eco-1, a clean checkout with an
-empty build folder, which rebuilt releases 1.1 and 1.2 and applied the scan
-ECO, and again in run release-1.3 at the release commit, whose layout came
-out the same, with the release bars as well. Sign-off gave SIGNOFF PASS in both modes at the slow, typical and fast
-corners. That covers timing on the sign-off's own extraction, slew,
-capacitance and fanout, clock trees, crossings, DRC without the kit's extra
-rules, LVS, antennas, static IR drop fed at the planned crossings, the
-testbench on the RTL and the netlists (the stop/restart test with seeds 1 and
-2 among its runs, each with one retune to another carrier), equivalence
-with release 1.2's RTL, mutants, coverage, and the layout frozen against
-release 1.2's except for the swapped flip-flops and the spare cells. The
+Release 1.4 was signed off in run metal-eco-1 on the working build, which
+``make`` had rebuilt from the committed scripts through releases 1.1 to 1.3
+with their final DEFs, and again in run release-1.4, a clean checkout with
+an empty build folder, with the release bars as well. Sign-off gave
+SIGNOFF PASS in both modes at the slow, typical and fast corners. That
+covers timing on the sign-off's own extraction, slew, capacitance and
+fanout, clock trees, crossings, DRC without the kit's extra rules, LVS,
+antennas, static IR drop fed at the planned crossings, the testbench on the
+RTL and the netlists (the stop/restart test with seeds 1 and 2 among its
+runs), equivalence with release 1.4's RTL, mutants, coverage, the fault
+that plants release 1.3's scheduler, and the layout frozen against release
+1.3's: the same cells in the same places, fill included, the same pins,
+pin order and outline, and TopVia1 to TopMetal2 unchanged. The masks to
+remake against release 1.3 are Metal1 to Metal5 and Via1 to Via4. The
 project's own checks of the views, clock skew, insertion, SRAM clock lead,
-Gray pointer spread, utilization, four-state outputs, the scan chains and
-scan shift passed on the same layout. The kit's extra DRC rules ran clean
-on a GDS of the same content (run drc-extra-13).
+Gray pointer spread, utilization, four-state outputs, the scan chains, scan
+shift and the metal ECO's equivalence proof passed on the same layout.
 
 Not signed off:
 

@@ -1815,8 +1815,9 @@ metal-eco``), and these checks of the project's own go with it.
      - builds release 1.4's testbench with the ``long_phase`` and
        ``withdraw`` runs alone against release 1.3's RTL and requires both
        to fail on their skip counts
-     - see the release record; against release 1.4's RTL the check reports
-       that the runs did not fail
+     - with release 1.4's RTL in place of release 1.3's (``make
+       long-phase-base SCAN_SRC=build/metal/src``): ``long-phase-base: the
+       long_phase run did not fail on release 1.3's skip count``
    * - fault ``release_1_3_scheduler`` (sign-off's ``faults``)
      - release 1.3's scheduler planted in a copy of the project; the core
        unit bench must fail on ``long_down``
@@ -2317,10 +2318,15 @@ fail there (``scripts/unit_tests.sh --full``: 61 passed, 2 failed, 144 s):
 Not covered
 -----------
 
-* ``long_stop`` and ``axi_reset_stop`` run as extra benches, so sign-off's
-  gate-level simulation and its release run leave them out. They run on
-  the RTL in the bench's coverage and mutants, and ``long_stop`` also
-  against release 1.1's RTL by ``make long-stop-base``.
+* ``long_stop``, ``axi_reset_stop``, ``long_phase`` and ``withdraw`` run as
+  extra benches, so sign-off's gate-level simulation and its release run
+  leave them out. They run on the RTL in the bench's coverage and mutants,
+  ``long_stop`` also against release 1.1's RTL by ``make long-stop-base``,
+  and ``long_phase`` and ``withdraw`` against release 1.3's by ``make
+  long-phase-base``. ``withdraw`` hits the halt edge only at the RTL's exact
+  timing, and a later change of the scheduler's timing can make it miss the
+  edge and pass without reaching the case; its printout says which
+  withdrawal met the halt.
 * The top-level long stop uses filler chips for 1,022 of its 1,026 groups,
   and only one stop length and release point (``d`` = 2, writer at word 20).
   The other lengths, a chip restart or clk_chip stop inside a long stop and a

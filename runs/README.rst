@@ -342,6 +342,18 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      -
      - 0
      -
+   * - metal-eco-1
+     - working build at 2c60876 and the scan-simulation fix after it,
+       ``make metal-eco`` (every earlier layout rebuilt by ``make`` with its
+       MD5), views, ``signoff run signoff/fde_1_4.toml --record``, ``make
+       checks``
+     - metal ECO to GDS, views, full sign-off, own checks
+     - 0.307 (sign-off)
+     - 0
+     - 0.091 (sign-off)
+     - changed nets only, 38, none left
+     - 0
+     - 2,013,585
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
@@ -351,9 +363,10 @@ Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 and real-7), ``release_1.rst`` (release-1), ``real_8.rst`` (trial-8 and real-8) and
 ``release_1_1.rst`` (release-1.1), ``release_1_1b.rst`` (release-1.1b)
 ``eco_1.rst`` (eco-1), ``release_1_2.rst`` (release-1.2) and
-``scan_eco_1.rst`` (scan-eco-1 and drc-extra-13) and ``release_1_3.rst``
-(release-1.3). The layout pictures
-``doc/layout.png`` and ``doc/layout_density.png`` were made from the final
-DEF of scan-eco-1 (``make picture PICTURE_SOURCE="the final DEF of run
-scan-eco-1 (release 1.3)"``); they mark the flip-flops that the scan ECO
-swapped and the spare cells.
+``scan_eco_1.rst`` (scan-eco-1 and drc-extra-13), ``release_1_3.rst``
+(release-1.3), ``metal_eco_1.rst`` (metal-eco-1, with its mask table
+``metal_eco_1_masks.rst``). The layout pictures ``doc/layout.png`` and
+``doc/layout_density.png`` were made from the final DEF of metal-eco-1
+(``make picture PICTURE_SOURCE="the final DEF of run metal-eco-1"
+PICTURE_WIDTH=2400``); they mark the spare cells and the 11 that release
+1.4 uses.
