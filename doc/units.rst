@@ -198,7 +198,10 @@ scheduler is idle, and the scheduler takes the whole turns of its modulo
 1,024 distance from that count in its settling cycles after a stop
 (specification, Long stop). The count runs on clk_axi, because the
 scheduler's own clock is gated during the stop and the chip domain may lose
-its clock, and only por_n clears it.
+its clock, and only por_n clears it. From release 1.4 the scheduler settles
+a second time when a group arrives during the settling cycles of a stop of
+512 groups or more, and the controller also restarts the count when a
+request is withdrawn before its acknowledgement.
 
 The scheduler also remembers the type of the pass that the feed is taking
 (``feed_pass``). While a restart estimate runs, a pilot pass may start only
