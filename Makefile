@@ -354,7 +354,6 @@ METAL_BASE_COMMIT  := a86c417
 METAL_BASE_DEF_MD5 := a313a0321d24d0b07b1f0e2169bf00a3
 METAL_PATCH_FILE   := eco/fde_1_4.patch
 METAL_GATES        := eco/fde_1_4_gates.txt
-METAL_LAYERS       ?= Metal1-Metal5
 METAL_HOOKS        := tools/metal_hooks.tcl
 METAL_SRC          := $(METAL)/src
 METAL_RUN           = FLOW_BUILD=$(METAL) $(PNR_RUN)
@@ -422,7 +421,7 @@ $(METAL)/metal_diff.rpt: $(METAL)/base.odb $(METAL)/1_synth.v eco/eco_patch.py e
 # The metal edit and its routing, on the start database with its extraction
 $(eval $(call metal_stamp,rounds,$(METAL)/base.odb $(METAL_ROUND_INPUTS),$(METAL)/base.odb))
 $(METAL)/5_eco.odb: $(METAL)/rounds.sum $(METAL)/metal_diff.rpt
-	ECO_FROM=base ECO_TO=9_1_metal METAL_GATES=$(METAL_GATES) METAL_LAYERS=$(METAL_LAYERS) PNR_HOOKS=$(METAL_HOOKS) \
+	ECO_FROM=base ECO_TO=9_1_metal METAL_GATES=$(METAL_GATES) PNR_HOOKS=$(METAL_HOOKS) \
 	    $(METAL_RUN) eco/metal_edit.tcl > $(call METAL_LOG,metal_edit) 2>&1 || (tail -30 $(call METAL_LOG,metal_edit); exit 1)
 	cp $(METAL)/9_1_metal.odb $@
 	awk -F, 'NR > 1 && $$2 != "tie_lo" {print $$3}' $(METAL)/metal_cells.csv > $(METAL)/used_spares.txt
@@ -483,6 +482,20 @@ metal-paths: $(METAL)/6_final.gds
 	@for file in $(METAL)/logs/metal_paths_before_*.log; do sed 's/^metal paths:/before:/' $$file | grep '^before:'; done
 	@grep -h '^metal paths:' $(METAL)/logs/metal_paths_[fs]*.log
 
+# The withdraw run against release 1.4's RTL: a listed miss (review R11-1),
+# which must still fail as recorded, on the turns of the earlier stop
+.PHONY: withdraw-miss
+withdraw-miss: $(METAL)/design.json
+	rm -rf $(METAL)/withdraw_miss && mkdir -p $(METAL)/withdraw_miss
+	python3 eco/eco_design.py $(METAL_SRC)/design.json $(METAL_SRC) --runs +test=withdraw > $(METAL)/withdraw_miss/design.json
+	sed -e 's|^design = .*|design = "$(METAL)/withdraw_miss/design.json"|' -e '/^\[\[extra_bench\]\]/,/^timescale/d' \
+	    $(SIGNOFF_CONFIG) > $(METAL)/withdraw_miss/fde.toml
+	signoff run $(METAL)/withdraw_miss/fde.toml --only bench --out $(METAL)/withdraw_miss/signoff > $(METAL)/withdraw_miss/signoff.log 2>&1; \
+	    grep -h 'BENCH FAIL' $(METAL)/withdraw_miss/signoff/bench/run.*.log | head -4; \
+	    grep -q 'withdrawal 11: WINDOWS_SKIPPED reads 1536' $(METAL)/withdraw_miss/signoff/bench/run.*.log \
+	    || { echo "fail: the withdraw run no longer fails as listed on release 1.4's RTL"; exit 1; }
+	@echo "check: listed miss withdraw fails on release 1.4's RTL as recorded (review R11-1)"
+
 # Unit testbenches of release 1.4, in its copy
 metal-unit: $(METAL)/design.json
 	cd $(METAL_SRC) && UNIT_BUILD=$(abspath $(METAL))/unit scripts/unit_tests.sh $(UNIT_FLAGS)
@@ -541,7 +554,7 @@ signoff:
 # hand-off views read back
 GRAY_COUNTS ?= 4
 CHECK_LOG    = $(LAYOUT)/checks
-checks: $(LAYOUT)/6_final.gds $(ECO)/6_final.gds xcheck scan-sim check-views metal-equivalence
+checks: $(LAYOUT)/6_final.gds $(ECO)/6_final.gds xcheck scan-sim check-views metal-equivalence withdraw-miss
 	@rm -rf $(CHECK_LOG) && mkdir -p $(CHECK_LOG); status=0; \
 	for corner in slow fast; do \
 	    for mode in func shift; do \

@@ -1,26 +1,3 @@
-diff -ruN a/rtl/fde_clkrst.sv b/rtl/fde_clkrst.sv
---- a/rtl/fde_clkrst.sv
-+++ b/rtl/fde_clkrst.sv
-@@ -348,7 +348,9 @@
-   // Groups written while the scheduler is idle. Its own distance to the
-   // writer is modulo 1,024, so it takes the number of whole turns from this
-   // count when it resumes. The count restarts when idle rises and stops at
--  // its maximum.
-+  // its maximum. It also restarts when a request is withdrawn before its
-+  // acknowledgement, because the scheduler can then be idle for a single
-+  // core cycle between two of our edges, and would take an old count.
-   logic parity_sync;
-   logic parity_last;
-   logic idle_last;
-@@ -368,7 +370,7 @@
-     end else begin
-       parity_last <= parity_sync;
-       idle_last <= core_idle;
--      if (core_idle && !idle_last) begin
-+      if ((core_idle && !idle_last) || (stop_pending && !stop_req && !stop_ack)) begin
-         idle_groups <= '0;
-       end else if (core_idle && parity_sync != parity_last && idle_groups != 32'hffff_ffff) begin
-         idle_groups <= idle_groups + 32'd1;
 diff -ruN a/rtl/fde_regs.sv b/rtl/fde_regs.sv
 --- a/rtl/fde_regs.sv
 +++ b/rtl/fde_regs.sv

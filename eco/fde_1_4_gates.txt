@@ -8,9 +8,13 @@
 #                                the new gates' own inputs aside, taken to
 #                                the gate's net
 #
+# layers LOW-HIGH                the routing layers of the nets that change
+#
 # SOURCE is net(INSTANCE/PIN), the net on that pin of the start database,
 # gate(NAME), or tie_hi and tie_lo of the group that the cell sits in (for a
 # move, of the nearest group)
+
+layers Metal1-Metal5
 
 # distance_moved: a group arrived since the sample (bit 0 of the distance
 # changed) after a stop of 512 groups or more
@@ -32,14 +36,3 @@ move _071238_/B1 gate(settle_load_n)
 gate id_bit6     a21o  A1=net(_070906_/X) A2=tie_hi B1=net(_070834_/Y)
 move hold17412/A gate(id_bit6)
 move eco_cell_1116/C1 tie_lo
-
-# The stop controller restarts its count of idle groups when a request is
-# withdrawn before its acknowledgement (stop_pending and neither stop_req nor
-# stop_ack): the hold and step enables of the count's bits are cleared, the
-# hold enable where it is still inverted, since one bit takes it there
-gate withdrawn_n    nor2  A=net(hold17361/X) B=net(u_clkrst.stop_ack$_DFF_PN0_/Q)
-gate count_kept     nand2 A=gate(withdrawn_n) B=net(u_clkrst.stop_pending$_DFF_PN0_/Q)
-gate count_hold_n   a21o  A1=gate(withdrawn_n) A2=net(u_clkrst.stop_pending$_DFF_PN0_/Q) B1=net(eco_cell_180/Y)
-gate count_step     mux2  S=gate(count_kept) A0=tie_lo A1=net(eco_cell_190/X)
-loads eco_cell_180/Y gate(count_hold_n)
-loads eco_cell_190/X gate(count_step)

@@ -78,6 +78,7 @@ puts "metal eco: [dict size $groups] spare groups"
 set gates {}
 set moves {}
 set reroutes {}
+set ::metal_layers $::fde(signal_layers)
 set file [open $::env(METAL_GATES)]
 while {[gets $file line] >= 0} {
     set line [string trim [regsub {#.*} $line {}]]
@@ -105,6 +106,9 @@ while {[gets $file line] >= 0} {
         loads {
             lassign $words - driver source
             lappend reroutes [list $driver $source]
+        }
+        layers {
+            set ::metal_layers [lindex $words 1]
         }
         default {
             error "metal eco: cannot read '$line'"
@@ -391,7 +395,6 @@ foreach net [$block getNets] {
 puts "metal eco: [dict size $held] nets held"
 
 set ::metal_nets $names
-set ::metal_layers $::env(METAL_LAYERS)
 run_hook metal_route
 global_route
 detailed_route -output_drc $::build/eco_drc.rpt -droute_end_iter 64

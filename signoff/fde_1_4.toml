@@ -70,14 +70,6 @@ files = ["build/metal/src/tb/fde_tb_axi.sv", "build/metal/src/tb/fde_tb_line.sv"
 plusargs = ["+test=long_phase"]
 timescale = "1ns/1ps"
 
-# Stop requests withdrawn 1 to 12 clk_axi cycles after they rise, one of them
-# at the edge at which the scheduler halts, after a stop of 513 groups
-[[extra_bench]]
-top = "fde_tb"
-files = ["build/metal/src/tb/fde_tb_axi.sv", "build/metal/src/tb/fde_tb_line.sv", "build/metal/src/tb/fde_tb_decoder.sv", "build/metal/src/tb/fde_tb_bist.sv", "build/metal/src/tb/fde_tb.sv"]
-plusargs = ["+test=withdraw"]
-timescale = "1ns/1ps"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/fde_func.sdc"]
