@@ -25,8 +25,9 @@ document's sections Scan and Spare cells, and the scan ECO's first result)
 was reviewed in the same way, which gave R10-1 to R10-6. Release 1.4 fixes
 the long-stop miss of releases 1.2 and 1.3 by metal alone, and the changed
 specification section Long stop (with the scheduler's RTL change) was
-reviewed in the same way before the ECO, which gave R11-1 to R11-12. Every
-finding below
+reviewed in the same way before the ECO, which gave R11-1 to R11-12. A
+first fix of R11-1 in the stop controller was reviewed again, which gave
+R12-1 to R12-5, and was taken out of the release. Every finding below
 has its failing case, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in the test plan.
 
@@ -836,11 +837,15 @@ test or run that covers it. Bench runs are named as in the test plan.
        groups). ``WINDOWS_SKIPPED`` grows by 1,024, the interrupt rises and
        two windows of symbols are lost without a stop. Present since
        release 1.2.
-     - The controller also restarts its count at a clk_axi edge at which a
-       request is withdrawn before its acknowledgement (specification, Long
-       stop). Four spare cells in release 1.4's ECO.
-     - Top-level run ``withdraw`` (extra bench), which fails on release
-       1.3's RTL (``make long-phase-base``) and passes on 1.4.
+     - None in release 1.4. A first fix, which restarted the controller's
+       count on a withdrawn request, erased the count of a stop that had
+       just ended (R12-1) and was taken out. The fix needs the scheduler to
+       remember whether the controller saw its halt, a register that a
+       later functional release adds. The specification's section Long
+       stop states the case.
+     - Top-level run ``withdraw``, a listed miss: ``make withdraw-miss`` (in
+       ``make checks``) requires it to fail on release 1.4's RTL as
+       recorded, and ``make long-phase-base`` on release 1.3's.
    * - R11-2
      - minor
      - The section Stop and restart still gave a fixed wait of 5 cycles,
@@ -924,3 +929,43 @@ test or run that covers it. Bench runs are named as in the test plan.
        subtractor's own output.
      - Equivalence of the ECO's database with the patched RTL (``make
        metal-equivalence``).
+   * - R12-1
+     - serious
+     - With the controller restarting its count on a withdrawn request, a
+       request raised as soon as ``stop_ack`` falls after a long stop and
+       withdrawn one to three clk_axi cycles later clears the count after
+       the scheduler's first sample and before the sample of a second
+       settling pass. A stop of 1,024 groups then gives t = 0 and loses its
+       1,024 windows, the fault that release 1.4 removes.
+     - The restart on a withdrawn request was taken out of release 1.4
+       before its release runs; R11-1 stays open.
+     - Not run on the RTL, since the change is not in it; a cycle model of
+       the controller and the scheduler's settling showed it.
+   * - R12-2
+     - minor
+     - The same restart erased the count when a request was raised again
+       before ``stop_ack`` fell and then withdrawn.
+     - Taken out with R12-1.
+     - None needed.
+   * - R12-3
+     - note
+     - The first settling pass read the count at the very edge at which the
+       earliest withdrawal would clear it.
+     - Taken out with R12-1.
+     - None needed.
+   * - R12-4
+     - note
+     - ``withdraw``'s stop of 513 groups leaves the count at 511 to 515
+       depending on the phase, so at some phases the run would not fail on
+       release 1.3.
+     - The run sets the completion phase of its groups, so it meets the
+       case at one phase, which it prints. A stop of about 768 groups would
+       fail at every phase; the case's 31 groups and 512-group code period
+       limit the filler.
+     - ``withdraw`` fails on releases 1.3 and 1.4 (``make long-phase-base``,
+       ``make withdraw-miss``).
+   * - R12-5
+     - note
+     - The restart put ``stop_req`` on the enables of the 32-bit count.
+     - Taken out with R12-1.
+     - None needed.

@@ -490,16 +490,16 @@ within 181.6 um. The point left farthest, (2400, 430), lies between
 of 38 free sites lies within 140 um. The top edge of ``u_chip_buf`` lies
 323.5 um from the nearest group, with no row within about 260 um of it.
 
-Release 1.4 fixes the long stop in metal on 11 spare cells of five groups
-near the scheduler and the stop controller (``spare_0_2_0``,
-``spare_0_3_0``, ``spare_0_3_2``, ``spare_0_4_2`` and ``spare_add5``) and one
-tie-low net of ``spare_0_3_1``, and uses no spare flip-flop. Each gate took
-the free cell of its kind in the group nearest to the pins it joins. After
-it, 90 groups have every cell free, eight of them within 150 um of a cell
-of the scheduler, nine of the stop controller and two of the register
-file, and every row point lies within 327 um of such a group (run
-metal-eco-1, ``scripts/spare_stock.tcl``). The partly used groups keep
-their flip-flop, buffer and most other kinds free.
+Release 1.4 fixes the long stop in metal on 7 spare cells of four groups
+near the scheduler and the register file (``spare_0_2_0``, ``spare_0_3_2``,
+``spare_0_4_2`` and ``spare_add5``) and one tie-low net of ``spare_0_3_1``,
+and uses no spare flip-flop. Each gate took the free cell of its kind in
+the group nearest to the pins it joins. After it, 91 groups have every cell
+free, nine of them within 150 um of a cell of the scheduler, ten of the
+stop controller and three of the register file, and every row point lies
+within 223.4 um of such a group (run metal-eco-1,
+``scripts/spare_stock.tcl``). The partly used groups keep their flip-flop,
+buffer and most other kinds free.
 
 The table below is written by ``eco/spares_table.py`` from the
 ``spares.csv`` of release 1.3's scan ECO (run scan-eco-1), with each

@@ -387,9 +387,10 @@ Requests that meet
        section Long stop), from release 1.4 also where ``stop_req`` falls in
        the first clk_axi cycle after a group completes. Groups are counted
        only while they are written. After a stop of 512 groups or more, the
-       core may settle for five more core cycles before it acts. From
-       release 1.4 a request withdrawn before ``stop_ack`` rises restarts
-       the count, so it adds no turns of an earlier stop.
+       core may settle for five more core cycles before it acts. A request
+       withdrawn at the cycle in which the scheduler halts can add the
+       turns of an earlier stop of 512 groups or more (see the
+       specification, section Long stop).
    * - AXI soft reset during a stop
      - The register file and interrupt state are cleared as always. The
        stop controller's count of the groups written in the stop is cleared

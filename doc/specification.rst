@@ -772,12 +772,7 @@ synchronizer on clk_axi. That bit changes once a group, 384 chips or 23.4 us
 group's last chip and no reset steps it. The controller counts each change
 while the scheduler's idle flag (the ``core_idle`` output, which it reads
 directly, as it does for the stop handshake) is high, restarts the count
-from 0 when the flag rises and stops it at 2\ :sup:`32` - 1. It also restarts
-the count at a clk_axi edge at which a request is withdrawn, that is where
-``stop_req`` is low while the registered request is still high and
-``stop_ack`` is low. Such a request can make the scheduler idle for a single
-core cycle between two clk_axi edges, which the controller does not see, and
-the scheduler would otherwise take the count of an earlier stop. Only por_n
+from 0 when the flag rises and stops it at 2\ :sup:`32` - 1. Only por_n
 clears the count and its synchronizer, so no soft reset disturbs it. A chip
 restart keeps the group count, and while clk_chip is stopped no group is
 written and nothing is counted.
@@ -884,11 +879,22 @@ windows were lost, neither processed nor counted. This happens when
 edge after a group completes, with the completion up to about 13.5 ns after
 a clk_axi edge. The unit run ``long_down`` drives the group count directly
 to that point, and the top-level run ``long_phase`` aims the completion and
-the fall of ``stop_req`` at it through the ports. The controller of versions
-1.2 and 1.3 did not restart its count on a withdrawn request, so a request
-withdrawn at the cycle in which the scheduler halts could add the turns of
-an earlier stop of 512 groups or more. The top-level run ``withdraw`` sweeps
-such withdrawals after a stop of 513 groups.
+the fall of ``stop_req`` at it through the ports.
+
+One case is still wrong in version 1.4, as in 1.2 and 1.3. A request
+withdrawn so that the registered request falls at the clk_axi edge at which
+the scheduler halts leaves the scheduler idle for a single core cycle
+between two clk_axi edges. The controller does not see the idle flag and
+does not restart its count, so the scheduler takes the count of the last
+stop in which it did. After a stop of 512 groups or more that gives turns
+that were never skipped, 1,024 windows or more in ``WINDOWS_SKIPPED``, the
+window-skipped interrupt, and a restart and a blank window without any
+stop. The top-level run ``withdraw`` shows it after a stop of 513 groups. A
+host that does not withdraw requests, or keeps stops below 512 groups,
+never meets it. Restarting the count on a withdrawn request would erase the
+count of a stop that has just ended if a request is raised and withdrawn
+while the scheduler settles, so the fix needs the scheduler to remember
+whether the controller saw its halt, a register that a later release adds.
 
 Resets
 ------

@@ -336,7 +336,8 @@ Runs
        after good; the counters at the end (3,072 skipped)
      - R11-4
      - Clocks and modes (stop)
-   * - ``+test=withdraw`` (an extra bench)
+   * - ``+test=withdraw`` (a listed miss, not in the sign-off
+       configuration; ``make withdraw-miss``)
      - two stops measure from the ports at which completion phase the
        scheduler halts on a clk_axi edge, the second a long stop of 513
        groups (512 windows skipped one by one, no turn). Twelve stop
@@ -346,7 +347,9 @@ Runs
        bit 0 and ``irq`` must stay low and ``stop_ack`` may be high for one
        clk_axi cycle at most; ``stop_ack`` must first rise at the twelfth.
        Every window is judged as in the other runs, so a restart or blank
-       window after a withdrawal fails
+       window after a withdrawal fails. It fails on releases 1.3 and 1.4 at
+       the eleventh withdrawal (``WINDOWS_SKIPPED reads 1536, 512 before
+       it``), since neither fixes R11-1
      - R11-1
      - Clocks and modes (stop)
 
@@ -1789,10 +1792,10 @@ metal-eco``), and these checks of the project's own go with it.
      - the registers whose inputs the patched RTL's netlist computes
        otherwise than release 1.3's database, by the signatures of release
        1.2's patch script (``build/metal/metal_diff.rpt``). It lists the
-       32 bits of the stop controller's count, ``axi_rdata[5]`` and
-       ``[6]``, ``blank_owed``, ``restart_owed``, the settle count and the
-       32 bits of ``WINDOWS_SKIPPED``, and the 219 gates that a full copy
-       of their cones would take
+       inputs of ``axi_rdata[5]`` and ``[6]``, ``blank_owed``,
+       ``restart_owed``, the settle count and the 32 bits of
+       ``WINDOWS_SKIPPED``, 39 in all, and the 137 gates that a full copy of
+       their cones would take
      - not a failing check; on release 1.3's RTL it finds nothing to
        reconnect
    * - gate list on spare cells (``eco/metal_edit.tcl``)
@@ -1806,11 +1809,11 @@ metal-eco``), and these checks of the project's own go with it.
    * - ``make metal-equivalence`` (in ``make checks``)
      - the equivalence checker proves the metal ECO's database equal to
        release 1.4's patched RTL
-     - on a first gate list that cleared the count's hold enable after its
-       inverter and missed bit 7, which takes it before: no proof after 11
-       minutes, with bit 7 of the count named as the point that differs and
-       ``eco_cell_180`` as the cell to mend (the tools' notes quote the
-       checker's diagnosis)
+     - on a gate list for the first fix of R11-1 that cleared the stop
+       controller's hold enable after its inverter and missed bit 7, which
+       takes it before: no proof after 11 minutes, with bit 7 of the count
+       named as the point that differs and ``eco_cell_180`` as the cell to
+       mend (the tools' notes quote the checker's diagnosis)
    * - ``make long-phase-base`` (in CI)
      - builds release 1.4's testbench with the ``long_phase`` and
        ``withdraw`` runs alone against release 1.3's RTL and requires both
@@ -1818,6 +1821,14 @@ metal-eco``), and these checks of the project's own go with it.
      - with release 1.4's RTL in place of release 1.3's (``make
        long-phase-base SCAN_SRC=build/metal/src``): ``long-phase-base: the
        long_phase run did not fail on release 1.3's skip count``
+   * - ``make withdraw-miss`` (in ``make checks``)
+     - builds release 1.4's testbench with the ``withdraw`` run alone
+       against release 1.4's RTL and requires it to fail on its recorded
+       line, the listed miss of review R11-1
+     - on a copy of release 1.4's RTL with the first fix of R11-1 (the
+       controller's count restarted on a withdrawn request, taken out for
+       R12-1), given as ``METAL_SRC``: ``fail: the withdraw run no longer
+       fails as listed on release 1.4's RTL``
    * - fault ``release_1_3_scheduler`` (sign-off's ``faults``)
      - release 1.3's scheduler planted in a copy of the project; the core
        unit bench must fail on ``long_down``
@@ -2299,7 +2310,9 @@ and a run that passes on one fails the suite.
 Open failures
 ~~~~~~~~~~~~~
 
-No short unit run is a listed miss in release 1.4. ``sched_standins/long_down``
+One top-level run is a listed miss of release 1.4: ``withdraw`` (review
+R11-1), which ``make withdraw-miss`` requires to fail as recorded. No short
+unit run is a listed miss in release 1.4. ``sched_standins/long_down``
 (core bench, ``+long_stops=down``) was one for releases 1.2 and 1.3, where
 it lost 1,024 windows, as `Long stops in the unit bench`_ describes, and
 passes with release 1.4's scheduler. The sign-off configuration's fault
@@ -2318,15 +2331,15 @@ fail there (``scripts/unit_tests.sh --full``: 61 passed, 2 failed, 144 s):
 Not covered
 -----------
 
-* ``long_stop``, ``axi_reset_stop``, ``long_phase`` and ``withdraw`` run as
-  extra benches, so sign-off's gate-level simulation and its release run
-  leave them out. They run on the RTL in the bench's coverage and mutants,
+* ``long_stop``, ``axi_reset_stop`` and ``long_phase`` run as extra
+  benches, so sign-off's gate-level simulation and its release run leave
+  them out. They run on the RTL in the bench's coverage and mutants,
   ``long_stop`` also against release 1.1's RTL by ``make long-stop-base``,
-  and ``long_phase`` and ``withdraw`` against release 1.3's by ``make
-  long-phase-base``. ``withdraw`` hits the halt edge only at the RTL's exact
-  timing, and a later change of the scheduler's timing can make it miss the
-  edge and pass without reaching the case; its printout says which
-  withdrawal met the halt.
+  and ``long_phase`` against release 1.3's by ``make long-phase-base``.
+  ``withdraw`` runs only in ``make long-phase-base`` and ``make
+  withdraw-miss``. It hits the halt edge only at the RTL's exact timing, and
+  a later change of the scheduler's timing can make it miss the edge; its
+  printout says which withdrawal met the halt.
 * The top-level long stop uses filler chips for 1,022 of its 1,026 groups,
   and only one stop length and release point (``d`` = 2, writer at word 20).
   The other lengths, a chip restart or clk_chip stop inside a long stop and a

@@ -200,8 +200,7 @@ scheduler is idle, and the scheduler takes the whole turns of its modulo
 scheduler's own clock is gated during the stop and the chip domain may lose
 its clock, and only por_n clears it. From release 1.4 the scheduler settles
 a second time when a group arrives during the settling cycles of a stop of
-512 groups or more, and the controller also restarts the count when a
-request is withdrawn before its acknowledgement.
+512 groups or more.
 
 The scheduler also remembers the type of the pass that the feed is taking
 (``feed_pass``). While a restart estimate runs, a pilot pass may start only

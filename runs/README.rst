@@ -343,15 +343,15 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - 0
      -
    * - metal-eco-1
-     - working build at 2c60876 and the scan-simulation fix after it,
+     - working build with the release 1.4 gate list of seven cells,
        ``make metal-eco`` (every earlier layout rebuilt by ``make`` with its
        MD5), views, ``signoff run signoff/fde_1_4.toml --record``, ``make
        checks``
      - metal ECO to GDS, views, full sign-off, own checks
-     - 0.307 (sign-off)
+     - 0.308 (sign-off)
      - 0
      - 0.091 (sign-off)
-     - changed nets only, 38, none left
+     - changed nets only, 28, none left
      - 0
      - 2,013,585
 
@@ -368,5 +368,5 @@ and real-7), ``release_1.rst`` (release-1), ``real_8.rst`` (trial-8 and real-8) 
 ``metal_eco_1_masks.rst``). The layout pictures ``doc/layout.png`` and
 ``doc/layout_density.png`` were made from the final DEF of metal-eco-1
 (``make picture PICTURE_SOURCE="the final DEF of run metal-eco-1"
-PICTURE_WIDTH=2400``); they mark the spare cells and the 11 that release
+PICTURE_WIDTH=2400``); they mark the spare cells and the 7 that release
 1.4 uses.

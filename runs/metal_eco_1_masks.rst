@@ -30,9 +30,9 @@ Mask table: build/metal/6_final.gds against build/scan/6_final.gds (written by e
    * - 8/0
      - Metal1.drawing
      - 8825611
-     - 8825609
+     - 8825604
      - yes
-     - 7.325
+     - 4.836
    * - 8/2
      - Metal1.pin
      - 990620
@@ -54,9 +54,9 @@ Mask table: build/metal/6_final.gds against build/scan/6_final.gds (written by e
    * - 10/0
      - Metal2.drawing
      - 4714243
-     - 4714339
+     - 4714299
      - yes
-     - 176.340
+     - 95.506
    * - 10/2
      - Metal2.pin
      - 4033932
@@ -90,9 +90,9 @@ Mask table: build/metal/6_final.gds against build/scan/6_final.gds (written by e
    * - 19/0
      - Via1.drawing
      - 2959621
-     - 2959636
+     - 2959630
      - yes
-     - 2.453
+     - 1.995
    * - 25/0
      - SRAM.drawing
      - 227808
@@ -102,15 +102,15 @@ Mask table: build/metal/6_final.gds against build/scan/6_final.gds (written by e
    * - 29/0
      - Via2.drawing
      - 1555406
-     - 1555444
+     - 1555433
      - yes
-     - 7.589
+     - 5.671
    * - 30/0
      - Metal3.drawing
      - 1927288
-     - 1927434
+     - 1927394
      - yes
-     - 637.596
+     - 439.320
    * - 30/2
      - Metal3.pin
      - 2106261
@@ -138,15 +138,15 @@ Mask table: build/metal/6_final.gds against build/scan/6_final.gds (written by e
    * - 49/0
      - Via3.drawing
      - 798436
-     - 798446
+     - 798449
      - yes
-     - 4.115
+     - 2.347
    * - 50/0
      - Metal4.drawing
      - 204311
-     - 204287
+     - 204308
      - yes
-     - 724.080
+     - 219.630
    * - 50/2
      - Metal4.pin
      - 1048
@@ -168,15 +168,15 @@ Mask table: build/metal/6_final.gds against build/scan/6_final.gds (written by e
    * - 66/0
      - Via4.drawing
      - 199219
-     - 199197
+     - 199211
      - yes
-     - 1.661
+     - 0.866
    * - 67/0
      - Metal5.drawing
      - 58453
-     - 58418
+     - 58439
      - yes
-     - 273.668
+     - 215.474
    * - 99/31
      - Recog.diode
      - 14

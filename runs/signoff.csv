@@ -51,8 +51,8 @@ fde_1_4,exceptions,26
 fde_1_4,hold_slack_ns,0.090657
 fde_1_4,max_delays_ns,19.2
 fde_1_4,period_ns,8.333
-fde_1_4,power_mw,91.2309
-fde_1_4,setup_slack_ns,0.307371
-fde_1_4,synth_cells,61754
+fde_1_4,power_mw,91.2296
+fde_1_4,setup_slack_ns,0.307753
+fde_1_4,synth_cells,62032
 fde_1_4,timed_endpoints,60393
-fde_1_4,wire_length_um,3.92844e+06
+fde_1_4,wire_length_um,3.92689e+06
