@@ -559,7 +559,8 @@ pin order and outline, and TopVia1 to TopMetal2 unchanged. The masks to
 remake against release 1.3 are Metal1 to Metal5 and Via1 to Via4. The
 project's own checks of the views, clock skew, insertion, SRAM clock lead,
 Gray pointer spread, utilization, four-state outputs, the scan chains, scan
-shift and the metal ECO's equivalence proof passed on the same layout.
+shift and the metal ECO's equivalence proof passed on the same layout. The
+kit's extra DRC rules ran clean on it (run drc-extra-14).
 
 Not signed off:
 

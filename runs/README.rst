@@ -354,6 +354,27 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - changed nets only, 28, none left
      - 0
      - 2,013,585
+   * - release-1.4
+     - clean checkout of e5c208e, ``make signoff`` then ``--release``
+     - release 1.1's layout, release 1.2's ECO, scan ECO, metal ECO to GDS,
+       views, full sign-off, own checks, release bars
+     - as metal-eco-1
+     - as metal-eco-1
+     - as metal-eco-1
+     - as metal-eco-1
+     - 0
+     - as metal-eco-1
+   * - drc-extra-14
+     - metal-eco-1's layout (the working build's GDS, whose DEF equals
+       release-1.4's), ``make drc-extra`` (sign-off's drc with the kit's
+       extra rules, 8 cores)
+     - drc, 862 rules, 40 minutes
+     -
+     -
+     -
+     -
+     - 0
+     -
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
@@ -364,8 +385,9 @@ and real-7), ``release_1.rst`` (release-1), ``real_8.rst`` (trial-8 and real-8) 
 ``release_1_1.rst`` (release-1.1), ``release_1_1b.rst`` (release-1.1b)
 ``eco_1.rst`` (eco-1), ``release_1_2.rst`` (release-1.2) and
 ``scan_eco_1.rst`` (scan-eco-1 and drc-extra-13), ``release_1_3.rst``
-(release-1.3), ``metal_eco_1.rst`` (metal-eco-1, with its mask table
-``metal_eco_1_masks.rst``). The layout pictures ``doc/layout.png`` and
+(release-1.3), ``metal_eco_1.rst`` (metal-eco-1 and drc-extra-14, with its
+mask table ``metal_eco_1_masks.rst``) and ``release_1_4.rst``
+(release-1.4). The layout pictures ``doc/layout.png`` and
 ``doc/layout_density.png`` were made from the final DEF of metal-eco-1
 (``make picture PICTURE_SOURCE="the final DEF of run metal-eco-1"
 PICTURE_WIDTH=2400``); they mark the spare cells and the 7 that release
