@@ -13,4 +13,23 @@ foreach port [[block] getBTerms] {
         odb::dbBTerm_destroy $port
     }
 }
+
+# A metal ECO's spare flip-flop takes the name of the RTL register that it
+# holds, so that the checker pairs the two (lines "REGISTER INSTANCE")
+if {[info exists ::env(EQ_REGISTERS)] && $::env(EQ_REGISTERS) ne ""} {
+    set file [open $::env(EQ_REGISTERS)]
+    while {[gets $file line] >= 0} {
+        if {[llength $line] != 2} {
+            continue
+        }
+        lassign $line register name
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL"} {
+            error "equivalence: no instance $name for register $register"
+        }
+        $inst rename $register
+        puts "equivalence: $name stands as $register"
+    }
+    close $file
+}
 write_verilog $::env(EQ_NETLIST)
