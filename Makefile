@@ -3,14 +3,15 @@
 include tools/flow.mk
 
 FLOW_THREADS ?= 8
-SIGNOFF_CONFIG ?= signoff/fde_1_4.toml
+SIGNOFF_CONFIG ?= signoff/fde_1_5.toml
 BUILD        ?= build/flow
 # The ECOs' build folders, and the layout that views, pictures and checks take
 ECO          ?= build/eco
 SCAN         ?= build/scan
 METAL        ?= build/metal
-LAYOUT       ?= $(METAL)
-LAYOUT_RTL_LIST ?= $(METAL)/files.f
+METAL2       ?= build/metal2
+LAYOUT       ?= $(METAL2)
+LAYOUT_RTL_LIST ?= $(METAL2)/files.f
 LAYOUT_RUN    = FLOW_BUILD=$(LAYOUT) $(PNR_RUN)
 PDK_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -482,23 +483,180 @@ metal-paths: $(METAL)/6_final.gds
 	@for file in $(METAL)/logs/metal_paths_before_*.log; do sed 's/^metal paths:/before:/' $$file | grep '^before:'; done
 	@grep -h '^metal paths:' $(METAL)/logs/metal_paths_[fs]*.log
 
-# The withdraw run against release 1.4's RTL: a listed miss (review R11-1),
-# which must still fail as recorded, on the turns of the earlier stop
-.PHONY: withdraw-miss
-withdraw-miss: $(METAL)/design.json
-	rm -rf $(METAL)/withdraw_miss && mkdir -p $(METAL)/withdraw_miss
-	python3 eco/eco_design.py $(METAL_SRC)/design.json $(METAL_SRC) --runs +test=withdraw > $(METAL)/withdraw_miss/design.json
-	sed -e 's|^design = .*|design = "$(METAL)/withdraw_miss/design.json"|' -e '/^\[\[extra_bench\]\]/,/^timescale/d' \
-	    $(SIGNOFF_CONFIG) > $(METAL)/withdraw_miss/fde.toml
-	signoff run $(METAL)/withdraw_miss/fde.toml --only bench --out $(METAL)/withdraw_miss/signoff > $(METAL)/withdraw_miss/signoff.log 2>&1; \
-	    grep -h 'BENCH FAIL' $(METAL)/withdraw_miss/signoff/bench/run.*.log | head -4; \
-	    grep -q 'withdrawal 11: WINDOWS_SKIPPED reads 1536' $(METAL)/withdraw_miss/signoff/bench/run.*.log \
-	    || { echo "fail: the withdraw run no longer fails as listed on release 1.4's RTL"; exit 1; }
-	@echo "check: listed miss withdraw fails on release 1.4's RTL as recorded (review R11-1)"
-
 # Unit testbenches of release 1.4, in its copy
 metal-unit: $(METAL)/design.json
 	cd $(METAL_SRC) && UNIT_BUILD=$(abspath $(METAL))/unit scripts/unit_tests.sh $(UNIT_FLAGS)
+
+# Release 1.5: the withdrawn-request and pilot-flag fixes as a second
+# metal-only ECO, on release 1.4's layout
+#
+# Release 1.4's stages stay as they are and rebuild its layout, which must
+# come out as released. The fix needs state, so besides gates it takes a
+# spare flip-flop, whose clock, reset and scan chain are joined by metal.
+METAL2_BASE_COMMIT  := e5c208e
+METAL2_BASE_DEF_MD5 := 81164129300256cb366743d60245dda6
+METAL2_PATCH_FILE   := eco/fde_1_5.patch
+METAL2_GATES        := eco/fde_1_5_gates.txt
+METAL2_SRC          := $(METAL2)/src
+METAL2_RUN           = FLOW_BUILD=$(METAL2) $(PNR_RUN)
+METAL2_ROUND_INPUTS := $(LAYOUT_INPUTS) flow/setup.tcl eco/metal_edit_flop.tcl $(METAL2_GATES) $(METAL_HOOKS)
+METAL2_LOG           = $(METAL2)/logs/$(1).log
+
+define metal2_stamp
+$(METAL2)/$(1).sum: FORCE $(3) | $(METAL2)/logs
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(METAL2)/logs:
+	mkdir -p $@
+
+# Sources of release 1.5: release 1.4's copy with the fixes on top
+.PHONY: metal2-source metal2-diff metal2-eco metal2-equivalence metal2-unit metal2-paths
+metal2-source: $(METAL2)/design.json
+$(METAL2)/source.sum: FORCE | $(METAL2)/logs
+	@find $(ECO_SOURCES) $(ECO_PATCH_FILE) $(SCAN_PATCH_FILE) $(METAL_PATCH_FILE) $(METAL2_PATCH_FILE) -type f -not -path '*/__pycache__/*' \
+	    | sort | xargs sha256sum | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(METAL2)/design.json: $(METAL2)/source.sum
+	rm -rf $(METAL2_SRC) && mkdir -p $(METAL2_SRC)
+	cp -r $(ECO_SOURCES) $(METAL2_SRC)/
+	patch -p1 -s -d $(METAL2_SRC) < $(ECO_PATCH_FILE)
+	patch -p1 -s -d $(METAL2_SRC) < $(SCAN_PATCH_FILE)
+	patch -p1 -s -d $(METAL2_SRC) < $(METAL_PATCH_FILE)
+	patch -p1 -s -d $(METAL2_SRC) < $(METAL2_PATCH_FILE)
+	sed 's|^rtl/|$(METAL2_SRC)/rtl/|' $(METAL2_SRC)/rtl/files.f > $(METAL2)/files.f
+	python3 eco/eco_design.py $(METAL2_SRC)/design.json $(METAL2_SRC) > $@
+$(METAL2)/files.f: $(METAL2)/design.json
+
+# Synthesis of the patched RTL, for the register-by-register difference,
+# sign-off's equivalence and the proof of the ECO's database
+$(METAL2)/synth.sum: FORCE $(METAL2)/design.json
+	@sha256sum $(METAL2)/files.f $$(cat $(METAL2)/files.f) $(FLOW_SDC) $(SYNTH_SCRIPT) tools/flow.mk \
+	    $(SLOW_LIB) $(MACRO_SLOW_LIBS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(METAL2)/1_synth.v: $(METAL2)/synth.sum
+	rm -rf $(METAL2)/synth_stages
+	$(SYNTH_RUN) $@ $(METAL2)/synth_stages $(FLOW_SDC) $(METAL2)/files.f > $(call METAL2_LOG,synth) 2>&1 \
+	    || (tail -20 $(call METAL2_LOG,synth); exit 1)
+	@grep -hE '^ +[0-9]+ +[0-9.]+ cells' $(call METAL2_LOG,synth) || true
+
+# The start layout: release 1.4's final database, checked against its DEF
+$(METAL2)/base.odb: $(METAL)/6_final.gds | $(METAL2)/logs
+	@echo "$(METAL2_BASE_DEF_MD5)  $(METAL)/6_final.def" | md5sum --check --quiet \
+	    || { echo "metal eco: $(METAL)/6_final.def is not the final DEF of commit $(METAL2_BASE_COMMIT)"; exit 1; }
+	cp $(METAL)/6_final.spef $(METAL2)/base.spef
+	cp $(METAL)/6_final.odb $@
+	@echo "metal eco: start layout is the final DEF of commit $(METAL2_BASE_COMMIT) (MD5 $(METAL2_BASE_DEF_MD5))"
+
+# The logic that differs, register by register
+metal2-diff: $(METAL2)/metal_diff.rpt
+$(METAL2)/metal_diff.rpt: $(METAL2)/base.odb $(METAL2)/1_synth.v eco/eco_patch.py eco/dump_db.tcl
+	DUMP_DB=$(METAL2)/base.odb DUMP_OUT=$(METAL2)/base_db.tsv $(METAL2_RUN) eco/dump_db.tcl > $(call METAL2_LOG,dump) 2>&1 \
+	    || (tail -20 $(call METAL2_LOG,dump); exit 1)
+	python3 eco/eco_patch.py --database $(METAL2)/base_db.tsv --netlist $(METAL2)/1_synth.v \
+	    --liberty $(SLOW_LIB) $(MACRO_SLOW_LIBS) --skip-ports 'scan_out*' \
+	    --tcl $(METAL2)/diff_patch.tcl --report $@ > $(call METAL2_LOG,diff) 2>&1 || (tail -20 $(call METAL2_LOG,diff); exit 1)
+	@grep -E '^(registers|pins|gates)' $@
+
+# The metal edit and its routing, on the start database with its extraction
+$(eval $(call metal2_stamp,rounds,$(METAL2)/base.odb $(METAL2_ROUND_INPUTS),$(METAL2)/base.odb))
+$(METAL2)/5_eco.odb: $(METAL2)/rounds.sum $(METAL2)/metal_diff.rpt
+	ECO_FROM=base ECO_TO=9_1_metal METAL_GATES=$(METAL2_GATES) PNR_HOOKS=$(METAL_HOOKS) METAL_REROUTE_NEIGHBOURS=1 \
+	    $(METAL2_RUN) eco/metal_edit_flop.tcl > $(call METAL2_LOG,metal_edit) 2>&1 || (tail -30 $(call METAL2_LOG,metal_edit); exit 1)
+	cp $(METAL2)/9_1_metal.odb $@
+	awk -F, 'NR > 1 && $$2 != "tie_lo" && $$3 ~ /^spare_/ {print $$3}' $(METAL2)/metal_cells.csv | sort -u > $(METAL2)/used_spares.txt
+	@grep -hE '^metal eco:' $(call METAL2_LOG,metal_edit)
+
+# Finish as the flow does, the figures of the change and the masks that
+# differ from release 1.4's and from release 1.3's
+$(eval $(call metal2_stamp,finish,$(METAL2)/5_eco.odb $(LAYOUT_INPUTS) $(FINISH_SCRIPTS) eco/eco_report.py eco/mask_table.py scripts/spare_stock.tcl,$(METAL2)/5_eco.odb))
+$(METAL2)/6_final.gds: $(METAL2)/finish.sum
+	$(METAL2_RUN) flow/finish.tcl > $(call METAL2_LOG,finish) 2>&1 || (tail -30 $(call METAL2_LOG,finish); exit 1)
+	$(PYTHON_EXE) flow/merge_gds.py $(METAL2)/6_final.def $@ $(CELL_GDS) $(MACRO_GDS)
+	python3 eco/eco_report.py $(METAL)/6_final.def $(METAL2)/6_final.def --added $(METAL2)/added_cells.txt > $(call METAL2_LOG,figures)
+	@grep '^eco figures:' $(call METAL2_LOG,figures)
+	$(PYTHON_EXE) eco/mask_table.py $(METAL)/6_final.gds $@ > $(METAL2)/mask_table.rst
+	@tail -1 $(METAL2)/mask_table.rst
+	$(PYTHON_EXE) eco/mask_table.py $(SCAN)/6_final.gds $@ > $(METAL2)/mask_table_1_3.rst
+	@tail -1 $(METAL2)/mask_table_1_3.rst
+	$(METAL2_RUN) scripts/spare_stock.tcl > $(call METAL2_LOG,spare_stock) 2>&1 || (tail -20 $(call METAL2_LOG,spare_stock); exit 1)
+	@grep '^spare stock:' $(call METAL2_LOG,spare_stock)
+
+metal2-eco: $(METAL2)/6_final.gds $(METAL2)/design.json $(METAL2)/scan_report.log
+
+# Chain lengths for the scan shift: release 1.3's stitch with the chain that
+# took the spare flip-flop
+$(METAL2)/scan_report.log: $(METAL2)/5_eco.odb eco/chain_report.py
+	python3 eco/chain_report.py $(SCAN)/logs/scan_edit.log $(call METAL2_LOG,metal_edit) > $@
+
+# Equivalence of the ECO's database with release 1.5's RTL; the spare
+# flip-flop stands under the name of the register that it holds
+metal2-equivalence: $(METAL2)/5_eco.odb $(METAL2)/1_synth.v
+	EQ_STAGE=5_eco EQ_REGISTERS=$(METAL2)/metal_registers.txt $(MAKE) --no-print-directory equivalence \
+	    BUILD=$(METAL2) RTL_LIST=$(METAL2)/files.f -o $(METAL2)/3_place.odb
+
+# Worst paths through the spare cells of release 1.5 and into the registers
+# whose logic it changes, before (release 1.4's layout) and after, on the
+# flow's extraction or, with CORNER in the names, on sign-off's of each corner
+# (PATHS2_SPEF=build/signoff/fde_1_5/parasitics/CORNER.spef)
+PATHS2_SPEF_BEFORE ?= $(METAL)/6_final.spef
+PATHS2_SPEF        ?= $(METAL2)/6_final.spef
+PATHS2_REGISTERS   := windows_skipped u_sched.windows_skipped* settle_count u_sched.settle_count* \
+                      restart_blank_owed {u_sched.restart_owed* u_sched.blank_owed*} \
+                      pilot_jump_held {u_sched.pilot_held* u_sched.jump_held*} axi_rdata_4 u_regs.axi_rdata?4?*
+metal2-paths: $(METAL2)/6_final.gds
+	for corner in slow fast; do for mode in func shift; do \
+	    case $$corner in slow) library=slow_1p08V_125C ;; fast) library=fast_1p32V_m40C ;; esac; \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner PATHS_SPEF=$(subst CORNER,$$library,$(PATHS2_SPEF_BEFORE)) PATHS_REGISTERS='$(PATHS2_REGISTERS)' \
+	        FLOW_BUILD=$(METAL) $(PNR_RUN) scripts/metal_paths.tcl > $(METAL2)/logs/metal_paths_before_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(METAL2)/logs/metal_paths_before_$${mode}_$$corner.log; exit 1; }; \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner PATHS_SPEF=$(subst CORNER,$$library,$(PATHS2_SPEF)) PATHS_REGISTERS='$(PATHS2_REGISTERS)' \
+	        $(METAL2_RUN) scripts/metal_paths.tcl > $(METAL2)/logs/metal_paths_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(METAL2)/logs/metal_paths_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@for file in $(METAL2)/logs/metal_paths_before_*.log; do sed 's/^metal paths:/before:/' $$file | grep '^before:'; done
+	@grep -h '^metal paths:' $(METAL2)/logs/metal_paths_[fs]*.log
+
+# The top-level runs of release 1.5 with the scheduler probe bound in, which
+# shows that each reached its case: withdraw meets the halt edge once, and
+# every stop of pilot_stop counts turns and takes a pilot pass of its own for
+# the restart window. Sign-off's bench runs withdraw without the probe.
+STOP_RUNS       := $(METAL2)/stop_runs
+STOP_RUNS_BASE  := $(METAL2)/stop_runs_base
+STOP_RUNS_FLAGS := --runs +test=withdraw +test=pilot_stop --bench-file tb/fde_tb_probe.sv
+define stop_runs
+	rm -rf $(1) && mkdir -p $(1)
+	python3 eco/eco_design.py $(METAL2_SRC)/design.json $(METAL2_SRC) $(2) $(STOP_RUNS_FLAGS) > $(1)/design.json
+	sed -e 's|^design = .*|design = "$(1)/design.json"|' -e '/^\[\[extra_bench\]\]/,/^timescale/d' \
+	    $(SIGNOFF_CONFIG) > $(1)/fde.toml
+	signoff run $(1)/fde.toml --only bench --out $(1)/signoff > $(1)/signoff.log 2>&1; \
+	    grep -h -E '^(withdrawal 11|probe:|BENCH FAIL)' $(1)/signoff/bench/run.*.log | head -12
+endef
+.PHONY: stop-runs stop-runs-base
+stop-runs: $(METAL2)/design.json
+	$(call stop_runs,$(STOP_RUNS),)
+	@test $$(grep -l '^BENCH PASS' $(STOP_RUNS)/signoff/bench/run.*.log | wc -l) -eq 2 \
+	    || { echo "fail: withdraw or pilot_stop did not pass on release 1.5's RTL"; exit 1; }
+	@grep -q '^probe: 1 halt unseen by the stop controller' $(STOP_RUNS)/signoff/bench/run.*.log \
+	    || { echo "fail: withdraw did not meet the halt edge (review R11-1)"; exit 1; }
+	@grep -q "^probe: 5 stops counted turns, 5 with the restart window's pilot pass held from before the stop, 0 restart windows without a pilot pass of their own" \
+	    $(STOP_RUNS)/signoff/bench/run.*.log \
+	    || { echo "fail: pilot_stop did not reach its five cases (review R11-6)"; exit 1; }
+	@echo "check: withdraw and pilot_stop pass on release 1.5's RTL and reached their cases"
+
+# The same runs on release 1.4's RTL, which they were written to catch
+stop-runs-base: $(METAL2)/design.json $(METAL)/design.json
+	$(call stop_runs,$(STOP_RUNS_BASE),--rtl $(METAL_SRC))
+	@grep -q 'withdrawal 11: WINDOWS_SKIPPED reads 1536' $(STOP_RUNS_BASE)/signoff/bench/run.*.log \
+	    || { echo "fail: withdraw did not fail on release 1.4's skip count"; exit 1; }
+	@grep -q 'BENCH FAIL probe: 3 restart windows took a pilot pass made before the stop' $(STOP_RUNS_BASE)/signoff/bench/run.*.log \
+	    || { echo "fail: pilot_stop did not fail on release 1.4's pilot flags"; exit 1; }
+	@echo "check: withdraw and pilot_stop fail on release 1.4's RTL, as they must"
+
+# Unit testbenches of release 1.5, in its copy
+metal2-unit: $(METAL2)/design.json
+	cd $(METAL2_SRC) && UNIT_BUILD=$(abspath $(METAL2))/unit scripts/unit_tests.sh $(UNIT_FLAGS)
 
 # Hand-off views
 # The abstract gets its L after the writer, and each corner's parasitics and
@@ -542,8 +700,8 @@ picture: | $(LAYOUT)/logs
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD) $(ECO) $(SCAN) $(METAL)
-	$(MAKE) metal-eco
+	rm -rf $(BUILD) $(ECO) $(SCAN) $(METAL) $(METAL2)
+	$(MAKE) metal2-eco
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks || status=1; exit $$status
 
@@ -554,7 +712,7 @@ signoff:
 # hand-off views read back
 GRAY_COUNTS ?= 4
 CHECK_LOG    = $(LAYOUT)/checks
-checks: $(LAYOUT)/6_final.gds $(ECO)/6_final.gds xcheck scan-sim check-views metal-equivalence withdraw-miss
+checks: $(LAYOUT)/6_final.gds $(ECO)/6_final.gds xcheck scan-sim check-views metal2-equivalence stop-runs-base
 	@rm -rf $(CHECK_LOG) && mkdir -p $(CHECK_LOG); status=0; \
 	for corner in slow fast; do \
 	    for mode in func shift; do \
@@ -635,7 +793,7 @@ drc-extra: $(LAYOUT)/6_final.gds
 # every scan chain of the final netlist with the lengths that the stitch reported
 SIMCHK       := build/simchk
 SCAN_NETLIST ?= $(LAYOUT)/6_final.v
-SCAN_REPORT  ?= $(if $(filter $(SCAN) $(METAL),$(LAYOUT)),$(SCAN)/logs/scan_edit.log,$(BUILD)/logs/place.log)
+SCAN_REPORT  ?= $(if $(filter $(METAL2),$(LAYOUT)),$(METAL2)/scan_report.log,$(if $(filter $(SCAN) $(METAL),$(LAYOUT)),$(SCAN)/logs/scan_edit.log,$(BUILD)/logs/place.log))
 SIM_MODELS    = $(addprefix $(PDK_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
                 $(addprefix $(PDK_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                     RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(addsuffix .v,$(MACROS)))
@@ -644,7 +802,7 @@ SIM_MODELS    = $(addprefix $(PDK_REF)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13
 xcheck: $(LAYOUT_RTL_LIST)
 	SIM_RUN="$(SIM_RUN)" SIM_MODELS="$(SIM_MODELS)" scripts/xcheck.sh $(LAYOUT_RTL_LIST) $(SIMCHK)/xcheck
 
-scan-sim: $(LAYOUT)/6_final.gds
+scan-sim: $(LAYOUT)/6_final.gds $(if $(filter $(METAL2),$(LAYOUT)),$(METAL2)/scan_report.log)
 	SIM_RUN="$(SIM_RUN)" SIM_MODELS="$(SIM_MODELS)" scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(SIMCHK)/scan_shift
 
 # Stop/restart test of the hand-off in four states, from the sources and
@@ -668,12 +826,14 @@ unit:
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci model-check function
-ci: model-check function metal-unit long-stop-base long-phase-base ci-flow
+CI_TARGETS := model-check function metal2-unit long-stop-base long-phase-base stop-runs ci-flow
+ci:
+	$(MAKE) --no-print-directory -j4 $(CI_TARGETS)
 
 model-check:
 	python3 model/check_model.py
 
-function: $(METAL)/design.json
+function: $(METAL2)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-ci/function
 
 ci-flow:

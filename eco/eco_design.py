@@ -6,7 +6,8 @@ named inside the copy. Data folders stay at the root, since the patch leaves
 the test cases as they are. With --base RTL files stay those of the root
 (release 1.1), or with --rtl those of another copy, and --runs keeps only the
 bench runs given, so that a new test can be run against the RTL that it was
-written to catch.
+written to catch. --bench-file adds a file of the copy's testbench, such as
+a probe that sign-off's own bench does not take.
 """
 
 import argparse
@@ -20,6 +21,7 @@ def main():
     parser.add_argument('--base', action='store_true', help='RTL of the root, testbench of the copy')
     parser.add_argument('--rtl', help='copy whose RTL files are named, with the testbench of this copy')
     parser.add_argument('--runs', nargs='*', help='plusargs of the bench runs to keep')
+    parser.add_argument('--bench-file', action='append', default=[], help='another testbench file of the copy')
     args = parser.parse_args()
     design = json.load(open(args.design))
     copy = args.copy.rstrip('/')
@@ -36,6 +38,7 @@ def main():
         design['inc'] = [f'{other}/{name}' if name.startswith('rtl/') else name for name in design['inc']]
     design['bench']['files'] = [inside(name, ('tb/',)) for name in design['bench']['files']]
     design['bench']['inc'] = [inside(name, ('tb/',)) for name in design['bench']['inc']]
+    design['bench']['files'] += [f'{copy}/{name}' for name in args.bench_file]
     if args.runs is not None:
         design['bench']['plusargs'] = args.runs
     print(json.dumps(design, indent=2))

@@ -6,9 +6,11 @@ read_libraries $corner
 read_db $::build/6_final.odb
 file mkdir $::build/views
 
-# Parasitics as sign-off extracts them: the kit's nominal rules with the vias
-# of the technology LEF, capacitance 12% up at the slow corner and 12% down at
-# the fast one. The scale goes into the unit line, as sign-off writes it.
+# Parasitics from the kit's nominal rules with the vias of the technology LEF,
+# capacitance 12% up at the slow corner and 12% down at the fast one, as
+# sign-off scales its own extraction. The extractor is the router's, whose
+# capacitance runs about 3% above sign-off's. The scale goes into the unit
+# line, as sign-off writes it.
 set capacitance_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -27,13 +27,18 @@ if {[file exists $::build/metal_cells.csv]} {
 
 set check [expr {$corner eq "fast" ? "min" : "max"}]
 set kind [expr {$check eq "max" ? "setup" : "hold"}]
-foreach {label pattern} {
+set registers {
     windows_skipped u_sched.windows_skipped*
     settle_count u_sched.settle_count*
     restart_blank_owed {u_sched.restart_owed* u_sched.blank_owed*}
     idle_groups u_clkrst.idle_groups*
     axi_rdata_5_6 {u_regs.axi_rdata?5?* u_regs.axi_rdata?6?*}
-} {
+}
+if {[info exists ::env(PATHS_REGISTERS)] && $::env(PATHS_REGISTERS) ne ""} {
+    set registers $::env(PATHS_REGISTERS)
+}
+set ::sta_recovery_removal_checks_enabled 1
+foreach {label pattern} $registers {
     set pins {}
     foreach name $pattern {
         foreach cell [get_cells $name] {
@@ -51,6 +56,22 @@ foreach {label pattern} {
 }
 foreach cell $cells {
     set inst [[block] findInst $cell]
+
+    # a spare flip-flop: its data and its clear as endpoints
+    foreach pin_name {D RESET_B} {
+        if {[$inst findITerm $pin_name] eq "NULL"} {
+            continue
+        }
+        set paths [find_timing_paths -to [get_pins $cell/$pin_name] -path_delay $check -group_path_count 1]
+        if {[llength $paths] == 0} {
+            puts "metal paths: $::env(CHECK_MODE) $corner $cell/$pin_name no path"
+            continue
+        }
+        set path [lindex $paths 0]
+        set label [expr {$pin_name eq "D" ? $kind : ($check eq "max" ? "recovery" : "removal")}]
+        puts [format "metal paths: %s %s %s into %s/%s %.3f ns from %s" $::env(CHECK_MODE) $corner $label $cell $pin_name \
+                  [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+    }
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
             continue
