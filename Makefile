@@ -683,7 +683,7 @@ PICTURE_WIDTH  ?= 1800
 # The spare cells that the metal ECO uses, the flip-flops that the scan ECO
 # swapped, or cells that a functional ECO added, and the spare cells, marked
 # where the layout has them
-PICTURE_MARKS  ?= $(if $(wildcard $(LAYOUT)/used_spares.txt),{spare cells} \#00ffff spare_* {spare cells that release 1.4 uses} \#ff40ff @$(LAYOUT)/used_spares.txt,$(if $(wildcard $(LAYOUT)/swapped_cells.txt),{flip-flops swapped and stitched} \#ff40ff @$(LAYOUT)/swapped_cells.txt {spare cells} \#00ffff spare_*,$(if $(wildcard $(LAYOUT)/added_cells.txt),{cells added by the ECO} \#ff40ff @$(LAYOUT)/added_cells.txt {spare cells} \#00ffff spare_*)))
+PICTURE_MARKS  ?= $(if $(filter $(METAL2),$(LAYOUT)),{spare cells} \#00ffff spare_* {spare cells that release 1.4 uses} \#ff40ff @$(METAL)/used_spares.txt {spare cells that release 1.5 uses} \#ffff00 @$(METAL2)/used_spares.txt,$(if $(wildcard $(LAYOUT)/used_spares.txt),{spare cells} \#00ffff spare_* {spare cells that release 1.4 uses} \#ff40ff @$(LAYOUT)/used_spares.txt,$(if $(wildcard $(LAYOUT)/swapped_cells.txt),{flip-flops swapped and stitched} \#ff40ff @$(LAYOUT)/swapped_cells.txt {spare cells} \#00ffff spare_*,$(if $(wildcard $(LAYOUT)/added_cells.txt),{cells added by the ECO} \#ff40ff @$(LAYOUT)/added_cells.txt {spare cells} \#00ffff spare_*))))
 picture: | $(LAYOUT)/logs
 	@test -f "$(PICTURE_DEF)" || { echo "picture: no DEF at '$(PICTURE_DEF)'"; exit 1; }
 	rm -f $(LAYOUT)/layout.png $(LAYOUT)/layout_density.png

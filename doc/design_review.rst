@@ -27,7 +27,13 @@ the long-stop miss of releases 1.2 and 1.3 by metal alone, and the changed
 specification section Long stop (with the scheduler's RTL change) was
 reviewed in the same way before the ECO, which gave R11-1 to R11-12. A
 first fix of R11-1 in the stop controller was reviewed again, which gave
-R12-1 to R12-5, and was taken out of the release. Every finding below
+R12-1 to R12-5, and was taken out of the release. Release 1.5 fixes R11-1
+and R11-6 by a second metal-only ECO, with a spare flip-flop, and its changed
+sections Stop and restart and Long stop, the interface's table of requests
+that meet and the RTL change were reviewed in the same way before the ECO,
+with cycle-by-cycle cases through the controller and the scheduler at every
+withdrawal phase, which gave R13-1 to R13-10. None of them was serious, so
+no second review of a fix was needed. Every finding below
 has its failing case, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in the test plan.
 
@@ -837,15 +843,18 @@ test or run that covers it. Bench runs are named as in the test plan.
        groups). ``WINDOWS_SKIPPED`` grows by 1,024, the interrupt rises and
        two windows of symbols are lost without a stop. Present since
        release 1.2.
-     - None in release 1.4. A first fix, which restarted the controller's
-       count on a withdrawn request, erased the count of a stop that had
-       just ended (R12-1) and was taken out. The fix needs the scheduler to
-       remember whether the controller saw its halt, a register that a
-       later functional release adds. The specification's section Long
-       stop states the case.
-     - Top-level run ``withdraw``, a listed miss: ``make withdraw-miss`` (in
-       ``make checks``) requires it to fail on release 1.4's RTL as
-       recorded, and ``make long-phase-base`` on release 1.3's.
+     - Fixed in release 1.5. As settling begins, the scheduler takes the
+       stop controller's registered idle flag into a new register,
+       ``halt_seen``, which tells whether the controller saw the halt, and
+       counts turns only when it is set. A first fix, tried for release
+       1.4, which restarted the controller's count on a withdrawn request,
+       erased the count of a stop that had just ended (R12-1) and was taken
+       out.
+     - Unit run ``long_withdraw`` (18 phases). Top-level run ``withdraw``,
+       an extra bench of the sign-off configuration, which meets the halt
+       edge as ``make stop-runs`` shows with the scheduler probe. Sign-off's
+       fault ``release_1_4_scheduler`` requires ``long_withdraw`` to fail on
+       release 1.4's count of turns.
    * - R11-2
      - minor
      - The section Stop and restart still gave a fixed wait of 5 cycles,
@@ -876,19 +885,21 @@ test or run that covers it. Bench runs are named as in the test plan.
        clk_chip stop between the binary step and the Gray update moves the
        update into any settling cycle.
      - The section gives both and the case of the clk_chip stop.
-     - Not run: a clk_chip stop aimed between the two steps of a group in a
-       stop of 1,023 groups (the argument only needs the 383 edges to the
-       next step).
+     - Unit run ``long_chip_step``, with the Gray update of the last group
+       of a stop of 1,023 groups in each settling cycle, passes on releases
+       1.4 and 1.5. The argument holds, and the run stays in as a test.
    * - R11-6
      - minor
      - The scheduler's pilot and jump flags compare the window index modulo
        1,024, so after a stop of exactly ``1024 t`` groups a pilot pass
        made before the stop could serve the restart window, if the
        descriptor's code and continuity match.
-     - None in release 1.4. Listed as open; the fix (clearing both flags
-       when turns are counted) is for a later functional release.
-     - Not run: stops of 1,024 and 2,049 groups after a pre-stop pilot pass,
-       with the same and a different descriptor code.
+     - Fixed in release 1.5. The scheduler clears its pilot and jump flags
+       whenever turns are counted, so a ``SEED`` written in a stop of
+       ``1024 t`` to ``1024 t + 2`` groups applies to the restart window.
+       It was a fault only with such a ``SEED`` write (R13-2).
+     - Top-level run ``pilot_stop`` (``make stop-runs``), which fails on
+       release 1.4 on stops 2 and 3 and passes on release 1.5.
    * - R11-7
      - minor
      - The section did not say what a reset in a long stop or its settling
@@ -896,8 +907,11 @@ test or run that covers it. Bench runs are named as in the test plan.
      - The section says that a core reset clears the turns and the counter
        and takes the window being filled, and that an AXI soft reset leaves
        the count.
-     - ``axi_reset_stop`` for the AXI soft reset. Not run: a core reset in
-       each settling cycle after a long stop.
+     - ``axi_reset_stop`` for the AXI soft reset. Unit run
+       ``long_settle_reset`` (a core reset after each settling edge, and
+       ``WINDOWS_SKIPPED`` read in the first clk_axi cycle after it) passes
+       on releases 1.4 and 1.5. It applies the reset to the scheduler
+       directly, and a soft reset through the registers was not run.
    * - R11-8
      - minor
      - Software was not told when the bulk count becomes visible.
@@ -938,9 +952,12 @@ test or run that covers it. Bench runs are named as in the test plan.
        settling pass. A stop of 1,024 groups then gives t = 0 and loses its
        1,024 windows, the fault that release 1.4 removes.
      - The restart on a withdrawn request was taken out of release 1.4
-       before its release runs; R11-1 stays open.
-     - Not run on the RTL, since the change is not in it; a cycle model of
-       the controller and the scheduler's settling showed it.
+       before its release runs. Release 1.5 leaves the controller unchanged,
+       and the scheduler cannot halt while it settles, so the case does not
+       come back.
+     - Unit runs ``long_rerequest_1`` to ``long_rerequest_3``, which pass on
+       releases 1.4 and 1.5 and fail on a copy with the withdrawn first fix
+       (``WINDOWS_SKIPPED 3072 (+0), expected 4096 (+1024)``).
    * - R12-2
      - minor
      - The same restart erased the count when a request was raised again
@@ -963,9 +980,92 @@ test or run that covers it. Bench runs are named as in the test plan.
        fail at every phase; the case's 31 groups and 512-group code period
        limit the filler.
      - ``withdraw`` fails on releases 1.3 and 1.4 (``make long-phase-base``,
-       ``make withdraw-miss``).
+       ``make stop-runs-base``; release 1.4's ``make withdraw-miss``).
    * - R12-5
      - note
      - The restart put ``stop_req`` on the enables of the 32-bit count.
      - Taken out with R12-1.
+     - None needed.
+   * - R13-1
+     - minor
+     - The run ``pilot_stop`` that the specification names did not exist
+       yet, and with both flag clears taken out of the scheduler the unit
+       plan ``wrap`` still passed, so nothing covered the fix of R11-6.
+     - ``pilot_stop`` is in the release's test patch and runs in CI with
+       the scheduler probe (``make stop-runs``), since its 100 s are too long
+       for the sign-off bench, whose runs gate simulation and mutants repeat.
+     - ``pilot_stop`` (see R11-6).
+   * - R13-2
+     - minor
+     - The code period is 512 groups, so a pilot pass and a jump made 1,024
+       groups earlier hold the same code state as fresh ones unless
+       ``SEED`` was written in the stop. The old pass matters only then, and
+       a run without a ``SEED`` write cannot tell the releases apart. The
+       documents did not say so and named exact multiples of 1,024 only.
+     - The specification states the condition (stops of ``1024 t`` to
+       ``1024 t + 2`` groups with a ``SEED`` write), and the interface tells
+       a driver that from release 1.5 a ``SEED`` written in a stop applies
+       to the restart window.
+     - ``pilot_stop`` writes a new ``SEED`` in its stops.
+   * - R13-3
+     - minor
+     - The unit benches first left the scheduler's new input unconnected
+       (``saturation`` failed), the new controller plans were not in the
+       bench script, and one re-request check paired each rise of
+       ``stop_ack`` with the wrong fall.
+     - Every bench connects the input, the plans are listed, and the check
+       pairs each rise with the first fall after it.
+     - ``make metal2-unit``.
+   * - R13-4
+     - minor
+     - The section Long stop gave a wrong reason why a seen halt spans a
+       clk_axi edge, and did not give the reason why a request withdrawn in
+       the settling cycles leaves the count alone.
+     - The text now says that any other halt contains a clk_axi edge with
+       the request registered, where the controller restarts its count and
+       raises ``stop_ack``, and that the scheduler cannot halt while it
+       settles.
+     - Text; the reviewer's cycle model over every request sequence.
+   * - R13-5
+     - minor
+     - The interface did not cover a request lowered for one cycle while
+       ``stop_ack`` is high, did not say when the new ``WINDOWS_SKIPPED``
+       and ``irq`` can be read, nor that a halt at the withdrawal edge still
+       settles and never shows in ``STATUS``, and gave the wrong fall of
+       ``core_idle``.
+     - Rows added and corrected in the table of requests that meet and in
+       Status.
+     - Text.
+   * - R13-6
+     - minor
+     - The integration notes said that release 1.4 ignores a withdrawn
+       request and gave software advice for releases 1.2 and 1.3 only.
+     - They give the IDs up to 0x4644_0150 and the advice for releases 1.2
+       to 1.4 (no withdrawal after a stop of 512 groups or more, no
+       ``SEED`` write in a stop of 1,024 groups or more).
+     - Text.
+   * - R13-7
+     - minor
+     - The test plan and this table still described release 1.4.
+     - Both brought to release 1.5.
+     - Text.
+   * - R13-8
+     - note
+     - A core reset that begins at the clk_axi edge at which ``stop_ack``
+       would rise still raises it for one cycle, with nothing counted.
+       Present since release 1.1.
+     - The interface's row for a core reset during a stop says so.
+     - Not run.
+   * - R13-9
+     - note
+     - With the flags cleared, the restart window after a counted stop
+       needs its jump and pilot pass first, about 1,030 cycles, so a window
+       resumed at ``d`` = 2 can turn late and be skipped: one more window
+       counted, good symbols one window later.
+     - The section Long stop says so.
+     - ``long_stop`` still takes its restart window.
+   * - R13-10
+     - note
+     - The RTL comment on the new register restated the specification.
+     - Cut to two sentences.
      - None needed.

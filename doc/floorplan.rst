@@ -501,6 +501,21 @@ within 223.4 um of such a group (run metal-eco-1,
 ``scripts/spare_stock.tcl``). The partly used groups keep their flip-flop,
 buffer and most other kinds free.
 
+Release 1.5 takes 6 more spare cells by metal, among them the first spare
+flip-flop: the flip-flop, mux2 and nand2 of ``spare_add5`` and the a21o of
+``spare_0_3_2``, ``spare_0_3_1`` and ``spare_0_3_0``. The flip-flop takes
+its clock from the nearest leaf of the gated core clock's tree with room
+(72.5 um away), its clear from the nearest buffer of the core reset's tree
+(8.5 um) and its scan enable from a scan-enable buffer 9.0 um away, and it
+sits in scan chain 4 between two flip-flops of the lag unit, which adds
+2.4 um of chain wire and makes that chain 625 long. After it, 89 groups have
+every cell free, seven of them within 150 um of a cell of the scheduler,
+eight of the stop controller and one of the register file, and every row
+point lies within 327.0 um of such a group (run metal-eco-2). Groups near
+the register file now have few free a21o cells left: ``spare_0_2_0``,
+``spare_0_3_0``, ``spare_0_3_1``, ``spare_0_3_2`` and ``spare_add5`` have
+used theirs.
+
 The table below is written by ``eco/spares_table.py`` from the
 ``spares.csv`` of release 1.3's scan ECO (run scan-eco-1), with each
 group's centre.

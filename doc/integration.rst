@@ -5,11 +5,14 @@ KANUN-FDE is one flat, L-shaped block with eight SRAMs and five clocks. Its
 signals use Metal1 to Metal5, its supply grid ends in TopMetal1 straps that
 are its supply pins, and TopMetal2 belongs to the chip. These notes are for
 the chip team that places it. Every figure names the run that made it. The
-layout of the hand-off is that of release 1.4 (run metal-eco-1), a
-metal-only change of release 1.3's layout (run scan-eco-1). ``make views``
-wrote its views and ``make check-views`` read them back. Figures below that
-name scan-eco-1 hold for release 1.4 as well, since the metal change moved
-no clock, cell or supply (the run record compares both).
+layout of the hand-off is that of release 1.5 (run metal-eco-2), a
+metal-only change of release 1.4's layout (run metal-eco-1), itself a
+metal-only change of release 1.3's (run scan-eco-1). ``make views`` wrote
+its views and ``make check-views`` read them back. Figures below that name
+scan-eco-1 or metal-eco-1 hold for release 1.5 as well, since the metal
+changes moved no cell or supply and added one sink to the gated core
+clock's tree, with the same insertion and skew (the run records compare
+both).
 
 Placement
 ---------
@@ -57,9 +60,9 @@ window of the abstract.
 Hand-off views
 --------------
 
-``make views`` writes every view from the final database of release 1.4's
-metal ECO into ``build/metal/views``, and ``make check-views`` reads them
-back as a top would. The three ECOs kept release 1.1's outline, pins and
+``make views`` writes every view from the final database of release 1.5's
+metal ECO into ``build/metal2/views``, and ``make check-views`` reads them
+back as a top would. The four ECOs kept release 1.1's outline, pins and
 their order, so the abstract's pins are those of release 1.1.
 
 .. list-table::
@@ -80,7 +83,9 @@ their order, so the abstract's pins are those of release 1.1.
    * - fde.v
      - final netlist with scan
    * - fde_slow.spef, fde_typ.spef, fde_fast.spef
-     - parasitics of the final layout at each corner that sign-off extracts
+     - parasitics of the final layout at each corner, from the router's
+       extraction scaled as sign-off scales its own (see `Timing figures of
+       the views`_)
    * - fde_func.sdc, fde_shift.sdc
      - the block's constraints for both modes
 
@@ -186,6 +191,86 @@ The top balances its own registers on the same clocks against these figures.
 Sign-off's clock skew figure for scan-eco-1 (0.474 ns) takes in the SRAM
 clock pins, which lead their registers by 0.208 to 0.297 ns at the slow
 corner.
+
+Timing figures of the views
+---------------------------
+
+Three worst setup slacks are quoted for release 1.4's final layout (run
+metal-eco-1, whose final DEF run release-1.4 rebuilt byte for byte) at the
+slow corner in functional mode. All three time the same netlist with the
+slow libraries (1.08 V, 125 C) and the functional constraints. The clocks are
+propagated through the routed tree with no source latency, and clock
+reconvergence pessimism is removed. Only the parasitics differ, and the
+flow's figure also covers fewer endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup slack
+     - Made by
+     - Parasitics
+     - Derating
+     - Clock model
+     - Worst path
+   * - 0.222 ns
+     - ``make check-views`` in runs metal-eco-1 and release-1.4, flat
+       timing of ``fde.v`` with ``fde_slow.spef``
+     - the router's extraction, capacitance scaled by 1.12
+     - 5% early and late on cells and nets, from the constraints
+     - propagated, pessimism removed, 0.25 ns setup uncertainty
+     - ``u_sched.turns[0]`` to ``u_sched.windows_skipped[17]``
+   * - 0.308 ns
+     - sign-off (``signoff run signoff/fde_1_4.toml``) in runs metal-eco-1
+       and release-1.4
+     - sign-off's own extraction in OpenROAD, capacitance scaled by 1.12
+     - the same
+     - the same
+     - the same
+   * - 0.548 ns
+     - ``make metal-paths`` in run metal-eco-1, paths into
+       ``windows_skipped`` only
+     - the router's extraction at nominal capacitance (``6_final.spef``)
+     - the same
+     - the same
+     - ``u_sched.turns[1]`` to ``u_sched.windows_skipped[17]``
+
+We timed each figure again in OpenROAD's sta from the same files and got
+0.2220, 0.3078 and 0.5488 ns. Scaling the router's extraction from nominal
+to 1.12 takes the path from 0.548 to 0.222 ns. Putting sign-off's
+extraction in its place, also at 1.12, takes it from 0.222 to 0.308 ns. The
+two extractions use the same rules of the kit but different extractors, and
+the router's has 3% more capacitance in total (631.8 against 612.3 pF at
+the slow corner). Sign-off's extraction scaled up to that total gives
+0.213 ns, so the difference in capacitance accounts for it. The hand-off
+SPEF files thus follow sign-off's corner scale but not its extractor.
+
+The chip team's own timing of the views reproduces the first figure. The
+timing model ``fde_slow.lib`` holds no internal paths, but gives clk_core a
+minimum period of 8.111 ns, which leaves the same 0.222 ns, and flat timing
+of ``fde.v`` with ``fde_slow.spef`` finds the same path as long as the
+reader takes the SPEF's unit line with its scale (without it, 0.398 ns).
+Sign-off's extraction is not part of the hand-off, so its 0.308 ns cannot be
+reproduced from the views, which are 0.086 ns more pessimistic on this
+path. For release 1.5 (run metal-eco-2) the same three figures are
+0.219 ns (``make check-views``), 0.305 ns (sign-off) and 0.548 ns (``make
+metal2-paths``, into ``WINDOWS_SKIPPED``).
+
+The 0.548 ns figure only covers the registers that the metal change
+touched. On the same parasitics, the worst path of the whole design has
+0.398 ns of slack, on the 2.0 ns bound from ``por_n`` into
+``u_clkrst.u_sym_toggle_reset``. The router's own report at the end of the
+finish stage gives 0.780 ns for clk_core, because that stage never reads its
+extraction back into the timer and so sees no wires at all.
+
+The chip team's timing of the views will give 0.222 ns. The timing model
+``fde_slow.lib`` holds no internal path, but it gives clk_core a minimum
+period of 8.111 ns, written from the same parasitics as the read-back, so a
+minimum period check at the top shows 0.222 ns of slack. Flat timing of
+``fde.v`` with ``fde_slow.spef`` finds the same path and slack, as long as
+the reader honours the SPEF's unit line. A reader that drops that line
+times nominal capacitance and gets 0.398 ns. The views can't reproduce
+sign-off's 0.308 ns, because sign-off's parasitics are not handed off. On
+this path the views are 0.086 ns more pessimistic than sign-off.
 
 Power
 -----
@@ -402,11 +487,15 @@ ordinary window, so a restart costs no throughput. No register was added.
 release 1.0, is retired: it reads 0 and ignores writes, since the restart
 window now measures the noise itself. The ID register of release 1.1 reads
 0x4644_0110, that of releases 1.2 and 1.3, which count long stops (see
-Handshakes), 0x4644_0120, and that of release 1.4, which also counts a long
-stop whose group completes during the settling cycles and ignores a
-withdrawn request, 0x4644_0140. Software can read it to know whether to
-keep stops below 512 groups and never to withdraw a request on a part of
-release 1.2 or 1.3.
+Handshakes), 0x4644_0120, that of release 1.4, which also counts a long
+stop whose group completes during the settling cycles, 0x4644_0140, and
+that of release 1.5, which also ignores a request withdrawn at the edge at
+which the scheduler halts and takes a fresh jump and pilot pass after a
+stop of ``1024 t`` groups, 0x4644_0150. Software can read it to know
+whether to keep stops below 512 groups and never to withdraw a request
+after a stop of 512 groups or more (releases 1.2 to 1.4), and whether to
+avoid writing ``SEED`` during a stop of 1,024 groups or more (releases 1.2
+to 1.4).
 
 Test
 ----
@@ -423,16 +512,18 @@ Change scan inputs on the falling edge of clk_scan. Capture with
 SRAMs are tested through the BIST port,
 one macro at a time, with the core and chip domains held in reset.
 
-The chains of release 1.3 are listed below (chain ``i`` from
+The chains of release 1.5 are listed below (chain ``i`` from
 ``scan_in[i]`` to ``scan_out[i]``). A lockup latch sits where a chain passes
 from one clock to the next and adds no shift cycle, so a load takes as many
-clk_scan cycles as the longest chain has flip-flops, 624 (24.96 us at
+clk_scan cycles as the longest chain has flip-flops, 625 (25.00 us at
 25 MHz). No chain inverts. The table is written by ``scripts/chain_table.py``
 from the ``scan_chains.csv`` that our scan chain check writes from the final
 layout, and the check also writes each chain's order, flip-flop by
-flip-flop, as ``scan_chains_order.csv`` beside it. The 95 spare flip-flops
-(``spare_*_flop``, scan cells with their scan pins tied low and their clock
-tied low) are in no chain and hold no state.
+flip-flop, as ``scan_chains_order.csv`` beside it. Release 1.5 puts one
+spare flip-flop to use (``spare_add5_flop``, the scheduler's ``halt_seen``)
+and stitches it into chain 4, which grew from 624 to 625. The 94 other
+spare flip-flops (``spare_*_flop``, scan cells with their scan pins tied
+low and their clock tied low) are in no chain and hold no state.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +560,7 @@ tied low) are in no chain and hold no state.
      - ``scan_out[3]``
    * - 4
      - clk_core
-     - 624
+     - 625
      - 0
      - ``scan_in[4]``
      - ``scan_out[4]``

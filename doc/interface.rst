@@ -184,9 +184,10 @@ selects bytes. Reset values are given after por_n or the AXI soft reset.
    * - 0x000
      - ID
      - RO
-     - 0x4644_0140
-     - block identifier and version: 0x4644_0140 from release 1.4,
-       0x4644_0120 in releases 1.2 and 1.3, 0x4644_0110 in 1.1
+     - 0x4644_0150
+     - block identifier and version: 0x4644_0150 from release 1.5,
+       0x4644_0140 in release 1.4, 0x4644_0120 in releases 1.2 and 1.3,
+       0x4644_0110 in 1.1
    * - 0x004
      - SOFT_RESET
      - W1
@@ -306,9 +307,10 @@ progress has its last symbol in the FIFO, no ready window waits, a restart
 window's weight sweep is done and, if the next window's group has started,
 that window's pilot pass is done. After a chip-domain release, the group being
 filled counts as started only once its first word has been written again. It stays
-high through the stop, because the scheduler's clock is gated, and falls in
-the first core cycle after the controller has seen ``stop_req`` low, or with
-a core reset. It does not rise when the core merely has nothing to do.
+high through the stop, because the scheduler's clock is gated, and falls at
+the first core edge after ``stop_ack`` falls, three core edges after the
+controller has registered ``stop_req`` low, or with a core reset. It does not
+rise when the core merely has nothing to do.
 
 Interrupts
 ----------
@@ -378,7 +380,9 @@ Requests that meet
        takes place. ``stop_ack`` never falls before ``stop_req``.
    * - Core reset during a stop
      - The gate opens and ``stop_ack`` falls. A ``stop_req`` still high when
-       the reset ends is taken as a new request.
+       the reset ends is taken as a new request. A reset that begins at the
+       clk_axi edge at which ``stop_ack`` would rise still raises it for one
+       clk_axi cycle, and nothing is counted.
        The core takes the window being filled, as after any core reset, and
        counts none of the windows written during the stop.
    * - A stop of 1,024 groups or more, with or without a chip restart or a
@@ -387,14 +391,40 @@ Requests that meet
        section Long stop), from release 1.4 also where ``stop_req`` falls in
        the first clk_axi cycle after a group completes. Groups are counted
        only while they are written. After a stop of 512 groups or more, the
-       core may settle for five more core cycles before it acts. A request
-       withdrawn at the cycle in which the scheduler halts can add the
-       turns of an earlier stop of 512 groups or more (see the
-       specification, section Long stop).
+       core may settle for five more core cycles before it acts. The new
+       ``WINDOWS_SKIPPED`` is first read at the 4th clk_axi edge after
+       ``stop_ack`` falls (the 6th after a second settling pass), where
+       ``IRQ_STATUS`` takes the window-skipped bit, and ``irq`` rises one
+       edge later. From release 1.5 the restart window after a stop of
+       1,024 groups or more always takes its own jump and pilot pass, so a
+       ``SEED`` written during the stop applies to it. Releases 1.2 to 1.4
+       used the old seed after stops of ``1024 t`` to ``1024 t + 2``
+       groups in which ``SEED`` was written.
+   * - ``stop_req`` withdrawn so that its registered copy falls at the
+       clk_axi edge at which the scheduler halts
+     - The scheduler is idle for one core cycle between two clk_axi edges,
+       so ``STATUS.core_idle`` never reads 1, ``stop_ack`` does not rise and
+       no stop takes place. The scheduler still waits its 5 settling cycles.
+       From release 1.5 nothing is counted.
+       Releases 1.2 to 1.4 added the turns of the last stop of 512 groups
+       or more to ``WINDOWS_SKIPPED``, raised the window-skipped interrupt
+       and restarted the equalizer (see the specification, section Long
+       stop).
+   * - ``stop_req`` raised as ``stop_ack`` falls after a long stop and
+       withdrawn one to three clk_axi cycles later
+     - The long stop's turns are counted once. The scheduler halts for
+       the new request only once it has settled, and a halt that the
+       controller does not see counts nothing.
    * - AXI soft reset during a stop
      - The register file and interrupt state are cleared as always. The
        stop controller's count of the groups written in the stop is cleared
        by por_n alone, so the count of skipped windows stays exact.
+   * - ``stop_req`` lowered for one clk_axi cycle and raised again while
+       ``stop_ack`` is high
+     - ``stop_ack`` falls for exactly one clk_axi cycle and rises again. The
+       scheduler stays halted without settling, and the two requests count
+       as one stop. A host that raises ``stop_req`` only once it has seen
+       ``stop_ack`` low avoids the case.
    * - ``stop_req`` raised again as soon as ``stop_ack`` falls
      - The scheduler waits its 5 settling cycles after the gate opens before
        it can report idle, so ``stop_ack`` rises again at the 4th clk_axi edge

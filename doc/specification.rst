@@ -794,11 +794,15 @@ end. If ``t`` is not 0, the scheduler
 #. adds ``1024 t`` to ``WINDOWS_SKIPPED``, stopping at its maximum, which
    raises the window-skipped interrupt unless the counter was already at its
    maximum,
-#. owes a restart window, as after a skip, and
+#. owes a restart window, as after a skip,
+#. forgets its pilot pass and jump (see below),
 #. goes on with ``d`` as after any stop. It skips each late window, one every
    two core cycles, counts it and takes the first window that is not late as
    the restart window. The next window is blank and the one after it is
    good.
+
+It does so only if the controller saw the halt, which is every stop but a
+request withdrawn at the very edge at which the scheduler halts (see below).
 
 A group may complete between the third and the fifth settling cycle, so the
 distance that the first decision sees can be one above the ``d`` that the
@@ -881,20 +885,50 @@ a clk_axi edge. The unit run ``long_down`` drives the group count directly
 to that point, and the top-level run ``long_phase`` aims the completion and
 the fall of ``stop_req`` at it through the ports.
 
-One case is still wrong in version 1.4, as in 1.2 and 1.3. A request
-withdrawn so that the registered request falls at the clk_axi edge at which
-the scheduler halts leaves the scheduler idle for a single core cycle
-between two clk_axi edges. The controller does not see the idle flag and
-does not restart its count, so the scheduler takes the count of the last
-stop in which it did. After a stop of 512 groups or more that gives turns
-that were never skipped, 1,024 windows or more in ``WINDOWS_SKIPPED``, the
-window-skipped interrupt, and a restart and a blank window without any
-stop. The top-level run ``withdraw`` shows it after a stop of 513 groups. A
-host that does not withdraw requests, or keeps stops below 512 groups,
-never meets it. Restarting the count on a withdrawn request would erase the
-count of a stop that has just ended if a request is raised and withdrawn
-while the scheduler settles, so the fix needs the scheduler to remember
-whether the controller saw its halt, a register that a later release adds.
+A stop request can be withdrawn at any time, also so that the registered
+request falls at the clk_axi edge at which the scheduler halts. The
+scheduler is then idle for a single core cycle between two clk_axi edges,
+the controller never sees the idle flag and does not restart its count,
+and no group passes. The count is still that of the last stop that the
+controller saw, so the scheduler must not take turns from it. The
+registered request falls only at clk_axi edges, and a halt ends at the
+first scheduler edge after that, which lies between two clk_axi edges. A
+halt that begins at any other edge therefore contains a clk_axi edge with
+the request still registered. There the controller restarts its count and
+raises ``stop_ack``, and the gate holds the scheduler until ``stop_ack`` has
+fallen. Only a halt that begins at the clk_axi edge at which the registered
+request falls contains no clk_axi edge. The scheduler tells the two apart by
+the controller's registered copy of the idle flag, which it reads directly
+in the core cycle in which settling begins: the copy is high exactly when
+the controller saw the halt. The scheduler keeps that bit until the next
+halt ends and counts turns only when it is set. A second settling pass
+keeps it. The scheduler cannot halt while it settles, so a request raised
+and withdrawn in the settling cycles cannot restart the count before the
+scheduler has read it.
+
+After every stop whose turns are counted the scheduler also forgets its
+pilot pass and its jump. Both are marked with the window index, which is
+modulo 1,024, and with the descriptor's code and continuity, but not with
+the seed. The code period is 512 groups, so after a stop of ``1024 t`` to
+``1024 t + 2`` groups a pass made before the stop matches the window that
+the core resumes with and holds the same code state, unless ``SEED`` was
+written during the stop. The old pass would then serve the restart window
+with the old seed. With the flags cleared, the restart window's jump and
+pilot pass always follow such a stop and take the current ``SEED``. They add
+up to about 1,030 cycles before the restart window's received pass, so a
+restart window found at ``d`` = 2 can turn late meanwhile and be skipped, one
+more window counted in ``WINDOWS_SKIPPED``.
+
+Versions 1.2 to 1.4 had neither the bit nor the reset of the two flags. A
+request withdrawn at the halt edge after a stop of 512 groups or more then
+gave turns that were never skipped, 1,024 windows or more in
+``WINDOWS_SKIPPED``, the window-skipped interrupt, and a restart and a blank
+window without any stop. The top-level run ``withdraw`` aims at that edge
+after a stop of 513 groups, the unit runs of the scheduler with the
+controller withdraw requests at every phase, and the top-level run
+``pilot_stop`` resumes after stops of 1,024 and 2,049 groups with a pilot
+pass made before the stop and a new ``SEED`` written in the stop. The ID register reads 0x4644_0150 from version
+1.5 on.
 
 Resets
 ------

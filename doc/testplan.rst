@@ -27,6 +27,13 @@ Testbench
      - AXI4-Lite manager and monitor of the register port
    * - fde_tb_bist
      - BIST port driver
+   * - fde_tb_probe
+     - scheduler probe, bound into fde_sched by ``make stop-runs`` only
+
+The probe is the one part that looks inside the block. It judges no port,
+and only shows that ``withdraw`` and ``pilot_stop`` reached their cases (see
+`Withdrawal at the halt and pilot pass after a stop (R11-1, R11-6)`_).
+Sign-off's bench never takes it.
 
 clk_core (8.333 ns, or ``+period_ns``) and clk_axi (twice that, rising edges
 aligned) come from one generator. clk_chip runs at 61.035 ns and clk_sym at
@@ -336,8 +343,7 @@ Runs
        after good; the counters at the end (3,072 skipped)
      - R11-4
      - Clocks and modes (stop)
-   * - ``+test=withdraw`` (a listed miss, not in the sign-off
-       configuration; ``make withdraw-miss``)
+   * - ``+test=withdraw`` (an extra bench, like ``long_stop``)
      - two stops measure from the ports at which completion phase the
        scheduler halts on a clk_axi edge, the second a long stop of 513
        groups (512 windows skipped one by one, no turn). Twelve stop
@@ -345,13 +351,35 @@ Runs
        and fall 1 to 12 clk_axi cycles later, the eleventh at the halt
        edge. After each, ``WINDOWS_SKIPPED`` must not change, ``IRQ_STATUS``
        bit 0 and ``irq`` must stay low and ``stop_ack`` may be high for one
-       clk_axi cycle at most; ``stop_ack`` must first rise at the twelfth.
+       clk_axi cycle at most. ``stop_ack`` must first rise at the twelfth.
        Every window is judged as in the other runs, so a restart or blank
-       window after a withdrawal fails. It fails on releases 1.3 and 1.4 at
-       the eleventh withdrawal (``WINDOWS_SKIPPED reads 1536, 512 before
-       it``), since neither fixes R11-1
+       window after a withdrawal fails. Each withdrawal prints the clk_core
+       cycles at which ``stop_req`` rose and ``stop_pending`` fell. The run
+       passes on release 1.5 and fails on releases 1.3 and 1.4 at the
+       eleventh withdrawal (``WINDOWS_SKIPPED reads 1536, 512 before it``)
      - R11-1
      - Clocks and modes (stop)
+   * - ``+test=pilot_stop`` (not in the sign-off configuration; ``make
+       stop-runs``)
+     - on the workload case, five core stops of filler chips as in
+       ``long_stop``, each asked for once the waiting window's group has
+       started, so that its jump and pilot pass are made before
+       ``stop_ack``, and released 40 chips into the group after the last
+       filler group. The stops are 1,024 groups on the same code, 1,024 and
+       2,049 groups on the same code with another ``SEED``, and 1,024 and
+       2,049 groups on another code. For another ``SEED`` a different value
+       is written before the waiting window's jump and the case's own is
+       written back in the stop. For another code the line retunes in the
+       waiting group after its pilot pass and before ``stop_ack``. After
+       each stop the restart window must be the window with the index of
+       the one waiting at the stop, ``WINDOWS_SKIPPED`` must rise by exactly
+       1,024 or 2,048, and the restart and blank windows must give zeros and
+       the next window good symbols. The run prints the windows and codes
+       that each stop aims at. It passes on release 1.5 and fails on release
+       1.4 on stops 2 and 3 (see `Withdrawal at the halt and pilot pass
+       after a stop (R11-1, R11-6)`_)
+     - R11-6, R13-1, R13-2
+     - Clocks and modes (stop); Function (restart estimate)
 
 Five checks look at SRAM words through BIST. In ``bist`` the testbench
 computes each bin's weight from its channel-estimate word and ``NOISE``, as
@@ -372,17 +400,22 @@ the same chip-domain state, and BIST is entered with no macro selected,
 because a selected macro leaves its own port at once while the core stops a
 few cycles later.
 
-Each run has a watchdog of 1 ms of simulated time (30 ms in ``long_stop``),
-and every handshake the testbench waits on has its own limit. The twelve runs
-of ``design.json`` take 10 to 16 s together in sign-off's two-state
-simulator, depending on the machine's load, ``restart_pilot`` 1 to 1.6 s of
-it. ``long_stop`` is a thirteenth run, one more than sign-off's bench takes,
-so sign-off runs it as an extra bench of the same top (``[[extra_bench]]`` in
-``signoff/fde.toml``), which counts for coverage and mutants but not for
-gate-level simulation or a release run. It simulates 9 ms and took 19 s on
-its own in sign-off's simulator, since the filler chips of all but the last two filler groups come
-at three times the chip rate. clk_chip is then still slower than clk_axi, so
-the clock monitor sees it run.
+Each run has a watchdog of 1 ms of simulated time (30 ms in ``long_stop`` and
+120 ms in ``pilot_stop``), and every handshake the testbench waits on has its
+own limit. The twelve runs of ``design.json`` take 10 to 16 s together in
+sign-off's two-state simulator, depending on the machine's load,
+``restart_pilot`` 1 to 1.6 s of it. ``long_stop`` is a thirteenth run, one
+more than sign-off's bench takes, so sign-off runs it as an extra bench of the
+same top (``[[extra_bench]]`` in ``signoff/fde.toml``), which counts for
+coverage and mutants but not for gate-level simulation or a release run. It
+simulates 9 ms and took 19 s on its own in sign-off's simulator, since the
+filler chips of all but the last two filler groups come at three times the
+chip rate. clk_chip is then still slower than clk_axi, so the clock monitor
+sees it run. ``axi_reset_stop``, ``long_phase`` and ``withdraw`` are extra
+benches in the same way. ``pilot_stop`` simulates 56.9 ms and takes 93 to 105
+s on its own, too long for sign-off's bench budget, which gate-level
+simulation and the mutants repeat, so it runs only in ``make stop-runs``, in
+CI.
 
 A few plusargs exist for diagnosis only and are never in ``design.json``:
 ``+phase_zero`` keeps every retune of the stop/restart run at phase 0,
@@ -912,6 +945,67 @@ with the same testbench:
 Not seen to fail: the checks that no window before the restart window comes
 out and that the blank window gives zeros and the next window good, since
 release 1.1 gives no restart window at all and the run stops judging there.
+
+Withdrawal at the halt and pilot pass after a stop (R11-1, R11-6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make stop-runs`` runs ``withdraw`` and ``pilot_stop`` on release 1.5's RTL
+with the scheduler probe bound in, and ``make stop-runs-base`` runs them on
+release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.5
+     - Release 1.4
+     - Length
+   * - withdraw
+     - BENCH PASS with and without the probe, ``probe: 1 halt unseen by the
+       stop controller``
+     - ``withdrawal 11: WINDOWS_SKIPPED reads 1536, 512 before it``,
+       ``BENCH FAIL: 6 errors``
+     - 552,892 core cycles (4.6 ms), 31 to 36 s
+   * - pilot_stop
+     - BENCH PASS, ``probe: 5 stops counted turns, 5 with the restart
+       window's pilot pass held from before the stop, 0 restart windows
+       without a pilot pass of their own``
+     - ``BENCH FAIL: 9 errors`` on stops 2 and 3, ``BENCH FAIL probe: 3
+       restart windows took a pilot pass made before the stop``
+     - 6,825,308 core cycles (56.9 ms), 93 to 105 s
+
+``withdraw`` aims its eleventh withdrawal at the halt edge, which its first
+two stops measure at the ports. On release 1.5 a halt on that edge and one a
+core cycle later both end without a count, so the ports cannot show that the
+aim was met. The probe prints every halt and whether
+the stop controller saw it. On release 1.5 it printed ``halt at cycle
+544121, on a clk_axi edge, window 532, core_idle high 8.333 ns, stop_pending
+fell at that edge``, and the testbench's line for withdrawal 11 agrees
+(``stop_pending fell at cycle 544121, on the halt edge``). On release 1.4 the
+run fails with ``BENCH FAIL @4534589000 cycle 544173: withdrawal 11:
+WINDOWS_SKIPPED reads 1536, 512 before it``, and the probe shows the turns
+counted after that halt. In a testbench copy aimed at the other completion
+phase the port checks still ended in BENCH PASS, and only the probe failed
+(``BENCH FAIL probe: the withdrawals met the halt edge 0 times, expected
+once``).
+
+In ``pilot_stop`` the probe prints the pilot and jump flags at each count of
+turns and whether a pilot pass for the restart window ran after the stop.
+Release 1.4 fails on the two stops with another ``SEED``::
+
+   BENCH FAIL @16428129000 cycle 1971455: window 12 after the blank window of stop 2 (1024 groups, the same code, another seed) was not delivered good
+
+with the same for window 17 after stop 3, and ``window 12 delivered with 41
+of 84 hard decisions wrong`` and similar lines for windows 13, 14, 17 and
+18. Stop 1 passes on release 1.4, although the probe shows the received pass
+of its restart window with no pilot pass since the stop. The pilot spectrum
+and the code state depend only on the code index and ``SEED``, not on the
+channel, and the index repeats every 512 groups, so after 1,024 groups with
+the same ``SEED`` the old pass equals a fresh one. Stops 4 and 5 make the
+pass again on release 1.4 as well, since the flags compare the code. After
+a retune the run counts the lost group as part of the new chip-domain run,
+because the filler's last 128 chips repeat the end of the group before it.
+The aims of both runs rest on the RTL's exact timing.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -1703,8 +1797,8 @@ count one up and one down, which only a stop released within a few cycles
 of a group's completion reaches, and the saturation of ``WINDOWS_SKIPPED``,
 which takes 2\ :sup:`32` windows. No top-level run reaches them in
 reasonable time. The unit bench reaches all three: ``long_race`` the upward
-arm, ``long_down`` the downward one (a listed miss, below) and the sched
-bench's ``saturation`` run the saturation. A sign-off run of the function
+arm, ``long_down`` the downward one (a listed miss of releases 1.2 and 1.3)
+and the sched bench's ``saturation`` run the saturation. A sign-off run of the function
 checks of release 1.2 before the exclusions gave 99.50% of lines and 98.77%
 of branches, below release 1.1's 99.71% and 99.16%; the README gives the
 figures with them.
@@ -1821,10 +1915,12 @@ metal-eco``), and these checks of the project's own go with it.
      - with release 1.4's RTL in place of release 1.3's (``make
        long-phase-base SCAN_SRC=build/metal/src``): ``long-phase-base: the
        long_phase run did not fail on release 1.3's skip count``
-   * - ``make withdraw-miss`` (in ``make checks``)
+   * - ``make withdraw-miss`` (release 1.4's ``make checks``)
      - builds release 1.4's testbench with the ``withdraw`` run alone
        against release 1.4's RTL and requires it to fail on its recorded
-       line, the listed miss of review R11-1
+       line, the listed miss of review R11-1. Release 1.5 fixes R11-1, and
+       ``make stop-runs-base`` and the fault ``release_1_4_scheduler``
+       replace this check (see `Checks of the second metal ECO`_)
      - on a copy of release 1.4's RTL with the first fix of R11-1 (the
        controller's count restarted on a withdrawn request, taken out for
        R12-1), given as ``METAL_SRC``: ``fail: the withdraw run no longer
@@ -1842,6 +1938,118 @@ metal-eco``), and these checks of the project's own go with it.
      - the spare cells left after the fix, and the worst setup and hold
        paths through the used spare cells in both modes at both corners
      - not failing checks; the figures go into the run record
+
+Checks of the second metal ECO
+------------------------------
+
+Release 1.5 is built as a second metal-only ECO on release 1.4's layout
+(``make metal2-eco``). Besides five spare gates it takes a spare flip-flop
+(``sg13g2_sdfrbp_1``) for the scheduler's new register ``halt_seen``, whose
+clock, reset and scan chain are joined by metal. These checks of the
+project's own go with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Seen to fail
+   * - start layout
+     - before the ECO, release 1.4's final DEF, rebuilt by the flow and the
+       three earlier ECOs, must have the MD5 of commit e5c208e
+       (81164129300256cb366743d60245dda6)
+     - with a wrong sum given (``METAL2_BASE_DEF_MD5`` of zeros): ``metal
+       eco: build/metal/6_final.def is not the final DEF of commit e5c208e``
+   * - ``make metal2-diff``
+     - the registers whose inputs release 1.5's netlist computes otherwise
+       than release 1.4's database, by the signatures of release 1.2's
+       patch script, as for release 1.4 (``build/metal2/metal_diff.rpt``)
+     - not a failing check
+   * - gate list on spare cells (``eco/metal_edit_flop.tcl``)
+     - maps the six cells of ``eco/fde_1_5_gates.txt`` onto free spare
+       cells. The flip-flop takes its clock from the nearest leaf of the
+       clock tree of the scheduler's ``halted`` register, its reset from the
+       nearest driver of that register's reset tree, and a place in a scan
+       chain of that clock. The five gates are the flip-flop's load
+       multiplexer, the ``turned`` term with ``halt_seen``, the clears of
+       the pilot and jump flags and bit 4 of the ID. The script stops on a
+       kind with no free cell, a flip-flop without its data, clock or reset,
+       a pin or instance that the database lacks, a chain that the stitch
+       breaks, routing violations left, or a line it cannot read
+     - with every other net's wiring held, the route stopped on eight
+       violations at the pins of the used spare cells: ``metal eco: 8
+       routing violations left (eco_drc.rpt)``. Its room check refused a
+       clock leaf given 0.58 pF more (0.619 pF against its 0.6 pF limit),
+       and a flip-flop line without its clear or with the kind
+       ``sdfrbpq`` stopped the script
+   * - ``make metal2-equivalence`` (in ``make checks``)
+     - the equivalence checker proves the ECO's database (``5_eco``, scan
+       outputs left out, ``scan_en`` at 0) equal to release 1.5's patched
+       RTL, with the spare flip-flop under the name of the register that it
+       holds. It gave EQUIVALENT
+     - against release 1.4's RTL, the same database: ``NOT-EQUIVALENT``,
+       with the checker's diagnosis naming ``spare_0_3_0_and_or``
+       (``metal_eco_id_bit4``) as the cell to mend
+   * - scan chains (``scripts/check_scan_chains.tcl``, in ``make checks``)
+     - the spare flip-flop that holds ``halt_seen`` no longer has its clock
+       and data on its group's ties, so it counts as a design flip-flop and
+       must sit in a chain of clk_core
+     - not run again for release 1.5. On release 1.3's layout with
+       ``spare_0_4_2_flop`` clocked by clk_core it reported the flip-flop
+       in no chain (see `Checks of the scan ECO`_)
+   * - scan-sim
+     - the shift through every chain, with release 1.3's chain lengths and
+       the length that the ECO's log gives the chain that took the spare
+       flip-flop (``eco/chain_report.py``)
+     - with release 1.3's length of chain 4 (624) on release 1.5's
+       netlist: ``SCAN SHIFT FAIL: 31 mismatches``
+   * - ``make metal2-unit`` (in CI)
+     - the unit benches in release 1.5's copy, among them the six runs of
+       the core bench with the stop controller (see `Long stops with the
+       stop controller`_)
+     - on release 1.4's RTL (core, sched and infra benches): ``== 21
+       passed, 0 listed misses, 3 failed in 615 s``, with ``FAIL
+       sched_standins/long_withdraw`` and the two ``tb_sys`` runs failing on
+       the ID, as expected
+   * - ``make stop-runs`` (in CI)
+     - builds release 1.5's testbench with ``withdraw`` and ``pilot_stop``
+       alone and the scheduler probe bound in, against release 1.5's RTL.
+       Both runs must end in BENCH PASS, and the probe must print ``probe: 1
+       halt unseen by the stop controller`` and ``probe: 5 stops counted
+       turns, 5 with the restart window's pilot pass held from before the
+       stop, 0 restart windows without a pilot pass of their own``
+     - the probe of ``withdraw`` in a testbench copy aimed at the other
+       completion phase, where the port checks passed: ``BENCH FAIL probe:
+       the withdrawals met the halt edge 0 times, expected once``. With
+       both runs on release 1.4's RTL (``STOP_RUNS_FLAGS`` with ``--rtl``
+       release 1.4's copy): ``fail: withdraw or pilot_stop did not pass on
+       release 1.5's RTL``
+   * - ``make stop-runs-base`` (in ``make checks``)
+     - the same two runs against release 1.4's RTL, which must fail.
+       ``withdraw`` must print ``withdrawal 11: WINDOWS_SKIPPED reads
+       1536``, and ``pilot_stop`` ``BENCH FAIL probe: 3 restart windows took
+       a pilot pass made before the stop``
+     - with release 1.5's RTL given in place of release 1.4's
+       (``METAL_SRC`` a copy of release 1.5's sources): ``fail: withdraw
+       did not fail on release 1.4's skip count``
+   * - fault ``release_1_4_scheduler`` (sign-off's ``faults``)
+     - ``tests/faults/sched_release_1_4.patch`` plants release 1.4's count
+       of turns, without ``halt_seen``, in a copy of the project, and ``make
+       metal2-unit UNIT_FLAGS=core`` must say ``FAIL
+       sched_standins/long_withdraw``
+     - this is itself the failing input. It gave ``== 17 passed, 0 listed
+       misses, 1 failed in 570 s``
+   * - fault ``release_1_3_scheduler`` (sign-off's ``faults``)
+     - ``tests/faults/sched_release_1_3_in_1_5.patch`` plants release 1.3's
+       scheduler in a copy of release 1.5, and the core unit bench must
+       fail on ``long_down``
+     - this is itself the failing input, whose failure sign-off requires
+   * - ``eco/mask_table.py``, spare stock and ``make metal2-paths``
+     - the mask tables against release 1.4's and release 1.3's GDS, the
+       spare cells left, and the worst setup and hold paths through the used
+       spare cells and into the registers whose logic changes, before and
+       after, in both modes at both corners
+     - not failing checks. The figures go into the run record
 
 Unit testbenches
 ----------------
@@ -1993,12 +2201,12 @@ Benches
        stops, the late rule, a chip restart, a retune in catch-up, a core
        reset alone, the estimator flags of every received pass (a restart
        only after a core reset), with a slow decoder as a second run; stops
-       of 1,015 to 5,000 groups in six more runs (see `Long stops in the
-       unit bench`_)
-     - 11 s, and 8 to 22 s for each long-stop run
-     - DR-01, DR-04, DR-05, DR-10, R2-3, R3-2
-     - pass, except ``long_down``, which fails on release 1.2 (see `Long
-       stops in the unit bench`_)
+       of 1,015 to 5,000 groups in six more runs, and six runs with the real
+       stop controller (see `Long stops in the unit bench`_)
+     - 11 s, 8 to 22 s for each long-stop run, 6 to 83 s for each run with
+       the controller
+     - DR-01, DR-04, DR-05, DR-10, R2-3, R3-2, R11-1, R11-5, R11-7, R12-1
+     - pass on release 1.5. ``long_withdraw`` fails on release 1.4
    * - sched (``tb_sched``)
      - fde_sched alone: the window taken after a core reset, the old
        address beside the new count, lateness at 60 words and at a gap of 3,
@@ -2036,7 +2244,9 @@ The times in the table are from the earlier two-state builds, most of each
 in the build. In four states there is no build to wait for. On three
 threads the short run took 45 s (fft 1.5 s, spectral 7 s, despread 33 s,
 infra 1 s, core 6 s, sched 0.1 s, rdc 2 s), and ``--full`` 147 s, of which
-82 s are the 300 FIFO seeds.
+82 s are the 300 FIFO seeds. With the runs of release 1.5 the core bench
+takes about 10 minutes, and the whole short run of release 1.5 gave ``== 55
+passed, 0 listed misses, 0 failed in 646 s``.
 
 In the ``core`` bench the FFT, estimator, equalizer, weight unit, scrambler,
 despreader and symbol FIFO are stand-ins. Each writes the window number into
@@ -2047,12 +2257,14 @@ bench above.
 Long stops in the unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Six runs of the ``core`` bench (``+long_stops=PLAN``, each in ``make unit``
-and ``scripts/unit_tests.sh core``) stop the core for whole groups while the
-line runs at full rate. The bench has no stop controller, so it keeps the
-count of the specification's section Long stop itself: the lowest bit of the
-group count through two clk_axi stages (clk_axi is clk_core halved), each
-change counted while ``core_idle`` is high, restarted when it rises. Each stop
+Twelve runs of the ``core`` bench (``+long_stops=PLAN``, each in ``make
+unit`` and ``scripts/unit_tests.sh core``) stop the core for whole groups
+while the line runs at full rate. In the six below the bench stands in for
+the stop controller and keeps the count of the specification's section Long
+stop itself: the lowest bit of the group count through two clk_axi stages
+(clk_axi is clk_core halved), each change counted while ``core_idle`` is
+high, restarted when it rises. The other six run the real stop controller
+(see `Long stops with the stop controller`_). Each stop of the six below
 is asked for at chip 100 of a group, so that ``stop_ack`` falls at chip 332
 of it, with that group's window waiting (``d`` = 0), and is released at a
 chosen chip of a later group ``C``. After each stop the bench requires:
@@ -2165,7 +2377,127 @@ groups released at the first clk_axi edge after the last is complete). The
 scheduler took a count of 1,024 with ``d`` = 1,023, ``WINDOWS_SKIPPED`` read
 0 and ``IRQ_STATUS`` 0x2 after the stop, and line window 5 came out as an
 ordinary window, so the specification's exact count (section Long stop) is
-not met there. The run stays in as a miss until the next functional change.
+not met there. The run was a listed miss of releases 1.2 and 1.3 and passes
+from release 1.4 on, whose scheduler settles again.
+
+Long stops with the stop controller
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``+controller`` the core bench instantiates the stop controller of
+fde_clkrst with fde_regs, which then drive the stop gate, the held request,
+the count of groups and the registered idle flag that the scheduler reads.
+They run on a clk_axi of their own, toggled in the time step of the clk_core
+edge, so that both domains sample the values from before a shared edge as
+they do in the block. A hold on the stand-in despreader lets a case set the
+exact core edge of the halt. Every case prints where its aim landed and
+fails with ``aim missed`` when it lands elsewhere, and the pass line gives
+the simulated time. E0 is the clk_axi edge at which ``stop_ack`` falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 24 12 12
+
+   * - Plan
+     - Stops and aims
+     - Release 1.4
+     - Release 1.5
+     - Length
+   * - withdraw (R11-1)
+     - the halt measured (two edges after the despreader's last symbol) at
+       both clk_axi phases, a stop of 600 groups, then 18 cases: requests
+       held 1 to 4 clk_axi cycles, the halt on a clk_axi edge and between
+       two, the registered request falling 2 or 1 edges before the halt, on
+       it, or 1 or 2 after. A request of one cycle cannot halt 2 edges
+       before its fall, so that case is left out. Each case prints where the
+       halt, the fall and ``stop_ack`` landed, the count, the distance and
+       the turns
+     - fails on the four on-edge cases (``turns counted 1 times;
+       WINDOWS_SKIPPED 1623 (+1024)``, ``window 617 restart flag 1, want
+       0``), 12 errors
+     - passes
+     - 14.9 ms, 6 s
+   * - rerequest_1, rerequest_2, rerequest_3 (R12-1)
+     - ten stops of 1,024 groups in each run. ``stop_req`` rises 1 ns after
+       E0 and is withdrawn 1, 2 or 3 clk_axi cycles later. The last group's
+       Gray update is aimed at every edge from E0 - 1 to E0 + 8, and updates
+       at E0 + 2 and E0 + 3 give a second settling pass (9 to 10 settling
+       cycles). Any new ``stop_ack`` must last exactly one clk_axi cycle,
+       and turns are counted at most once
+     - passes
+     - passes
+     - 241.4 ms, 66 to 77 s each
+   * - chip_step (R11-5)
+     - a stop of 1,023 groups with clk_chip stopped right after the binary
+       step of the last group and restarted so that the Gray update lands
+       before each edge from E0 + 1 to E0 + 10, 92 to 122 ns after the
+       binary step instead of 61 ns
+     - passes
+     - passes
+     - 241.1 ms, 83 s
+   * - settle_reset (R11-7)
+     - stops of 1,024 groups with a core reset after settling edge 0 to 5,
+       and six more that settle twice, with the reset after edges 5 to 10.
+       ``WINDOWS_SKIPPED`` is read through fde_regs at the first clk_axi
+       edge after the reset and must be 0, the first window taken must be
+       the one being filled, and nothing may be counted
+     - passes
+     - passes
+     - 289.6 ms, 81 s
+
+The re-request runs also check the exact ``WINDOWS_SKIPPED``, the restart,
+blank and good windows, and that every received pass reads its own window's
+chips. On release 1.5 the on-edge case of ``withdraw`` printed::
+
+   halt at 0 on a clk_axi edge for 1 core cycle, stop_ack low; the count 600, registered count 600 and distance 0, turns counted 0 times; WINDOWS_SKIPPED 599 (+0)
+
+and the run ended with ``PASS tb_sched long stops withdraw, 14.9 ms
+simulated``. On release 1.4 it ended with ``FAIL tb_sched long stops
+withdraw: 12 errors, 15.1 ms simulated``, with ``WINDOWS_SKIPPED`` rising by
+1,024 at each on-edge case up to 4695. ``chip_step`` prints its aims as in
+``Gray update 2.01 ns before E0 + 4 (planned E0 + 4), Gray update 122.1 ns
+after the binary step; settling cycles 5``, and ``settle_reset`` as in
+``core reset asserted after edge E0 + 10 and released before edge E0 + 31;
+WINDOWS_SKIPPED read 0, its address taken at edge E0 + 32``. The mutant
+``turns_unseen_halt`` of ``--full`` (``turned`` without ``halt_seen``) is
+caught by ``long_withdraw``.
+
+The checks were seen to fail on these inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan
+     - Bad input
+     - Seen
+   * - withdraw
+     - release 1.4's RTL, and the fault ``release_1_4_scheduler``
+     - as above
+   * - rerequest_1 to rerequest_3
+     - a copy with R12-1's withdrawn first fix (the count restarted on a
+       withdrawn request)
+     - in the cases with a second settling pass, ``WINDOWS_SKIPPED 3072
+       (+0), expected 4096 (+1024)``
+   * - chip_step
+     - the bench's clock stop left out
+     - ``aim missed, the clk_chip stop did not fall between the binary step
+       and the Gray update``
+   * - settle_reset
+     - a copy whose ``WINDOWS_SKIPPED`` has no reset
+     - ``WINDOWS_SKIPPED reads x in the first cycle after the core reset``
+
+Four limits remain. The re-request runs never gave a halt that the
+controller did not see, because with 3-cycle requests the scheduler halts
+again at E0 + 7 between clk_axi edges and gets a normal one-cycle stop, and
+shorter requests never halt it, so they cannot fail on release 1.4.
+``settle_reset`` applies the core reset to the scheduler directly, so the
+controller never sees it. That is harmless, since ``stop_ack`` is already
+low while the scheduler settles, but a soft reset through the registers was
+not run. The aims rest on the RTL's measured timing (the halt two edges
+after the despreader's last symbol, the binary step 91.56 ns and the
+Gray update 152.6 ns after the last chip). The bench also keeps two clk_axi
+generators. The stand-in's is toggled by a non-blocking assignment, so its
+logic samples just after the core edge. It stays so that the earlier runs,
+``long_down`` among them, keep their timing.
 
 
 Unknowns in the unit runs
@@ -2291,13 +2623,15 @@ and a run that passes on one fails the suite.
        unchanged RTL
      - all caught
    * - core (``--full``)
-     - one mutant of fde_chip_in (the address copy no longer held), nine of
+     - one mutant of fde_chip_in (the address copy no longer held), ten of
        fde_sched: no stall of the pipeline, the pilot spectrum taken without
        checking its window, code and kind, no late rule, a status acted on
        before the 5 settling cycles after a stop, no restart owed after a
        core reset, none after a skip, the oldest window started one early,
        the chip memory released at the despreader's start, no whole turns
-       taken after a stop (run with ``+long_stops=wrap``)
+       taken after a stop (run with ``+long_stops=wrap``), turns taken
+       after a halt that the controller did not see (run with
+       ``+long_stops=withdraw +controller``)
      - all caught
    * - sched (``--full``)
      - fde_sched as it was before the estimator was kept across chip
@@ -2310,18 +2644,22 @@ and a run that passes on one fails the suite.
 Open failures
 ~~~~~~~~~~~~~
 
-One top-level run is a listed miss of release 1.4: ``withdraw`` (review
-R11-1), which ``make withdraw-miss`` requires to fail as recorded. No short
-unit run is a listed miss in release 1.4. ``sched_standins/long_down``
-(core bench, ``+long_stops=down``) was one for releases 1.2 and 1.3, where
-it lost 1,024 windows, as `Long stops in the unit bench`_ describes, and
-passes with release 1.4's scheduler. The sign-off configuration's fault
-``release_1_3_scheduler`` plants release 1.3's scheduler in a copy of the
-project and requires this run to fail (``FAIL  sched_standins/long_down``).
-The ``miss`` mechanism of the unit script stays for later use.
+Release 1.5 has no listed miss. The top-level run ``withdraw`` (review
+R11-1) was the listed miss of release 1.4, which its ``make withdraw-miss``
+required to fail as recorded. It passes on release 1.5, and ``make
+stop-runs-base`` requires it to fail on release 1.4's RTL.
+``sched_standins/long_down`` (core bench, ``+long_stops=down``) was a listed
+miss of releases 1.2 and 1.3, where it lost 1,024 windows, as `Long stops in
+the unit bench`_ describes, and passes from release 1.4 on. The sign-off
+configuration's faults plant release 1.3's scheduler and release 1.4's count
+of turns in copies of release 1.5 and require these runs to fail:
+``release_1_3_scheduler`` with ``FAIL sched_standins/long_down`` and
+``release_1_4_scheduler`` with ``FAIL sched_standins/long_withdraw``. The ``miss`` mechanism of the unit script
+stays for later use.
 
-Every other short unit run passes on the release 1.1 RTL. Two ``--full`` checks
-fail there (``scripts/unit_tests.sh --full``: 61 passed, 2 failed, 144 s):
+Apart from the long-stop runs, the short unit runs pass on the release 1.1
+RTL. Two ``--full`` checks fail there (``scripts/unit_tests.sh --full``: 61
+passed, 2 failed, 144 s):
 
 * ``sched/former_scheduler`` and its build: the scheduler of release 0 no
   longer fits the unit bench, whose scheduler has five more ports
@@ -2331,20 +2669,32 @@ fail there (``scripts/unit_tests.sh --full``: 61 passed, 2 failed, 144 s):
 Not covered
 -----------
 
-* ``long_stop``, ``axi_reset_stop`` and ``long_phase`` run as extra
-  benches, so sign-off's gate-level simulation and its release run leave
-  them out. They run on the RTL in the bench's coverage and mutants,
+* ``long_stop``, ``axi_reset_stop``, ``long_phase`` and ``withdraw`` run
+  as extra benches, so sign-off's gate-level simulation and its release run
+  leave them out. They run on the RTL in the bench's coverage and mutants,
   ``long_stop`` also against release 1.1's RTL by ``make long-stop-base``,
-  and ``long_phase`` against release 1.3's by ``make long-phase-base``.
-  ``withdraw`` runs only in ``make long-phase-base`` and ``make
-  withdraw-miss``. It hits the halt edge only at the RTL's exact timing, and
-  a later change of the scheduler's timing can make it miss the edge; its
-  printout says which withdrawal met the halt.
+  ``long_phase`` and ``withdraw`` against release 1.3's by ``make
+  long-phase-base``, and ``withdraw`` against release 1.4's by ``make
+  stop-runs-base``. ``pilot_stop`` is not in the sign-off configuration, so
+  it has no gate-level simulation, coverage or mutants either, and runs on
+  the RTL only in ``make stop-runs`` and ``make stop-runs-base``.
+* The port checks of ``withdraw`` cannot tell a halt on the clk_axi edge
+  from one a core cycle later. Only the probe can, and only ``make
+  stop-runs`` binds it, so sign-off's run of ``withdraw`` would pass with a
+  missed aim. The aims of ``withdraw`` and ``pilot_stop`` rest on the RTL's
+  exact timing, and a later change of the scheduler's timing can make them
+  miss their cases.
 * The top-level long stop uses filler chips for 1,022 of its 1,026 groups,
   and only one stop length and release point (``d`` = 2, writer at word 20).
   The other lengths, a chip restart or clk_chip stop inside a long stop and a
-  core reset inside one are run in the unit bench only, with the stop
-  controller's count modelled in the bench.
+  core reset inside one are run in the unit bench only. There the stop
+  controller's count is modelled in the bench, except in the six runs with
+  the real controller.
+* A core soft reset through the registers in the settling cycles after a
+  long stop. ``long_settle_reset`` applies the core reset to the scheduler
+  directly.
+* A core reset that begins at the clk_axi edge at which ``stop_ack`` would
+  rise (R13-8).
 * The window-skipped interrupt after a count by turns is seen only at the top
   level, and ``irq`` itself is not read there.
 * Gaps in clk_chip of 8 to 11 clk_axi cycles, which the specification lets

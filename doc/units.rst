@@ -200,7 +200,9 @@ scheduler is idle, and the scheduler takes the whole turns of its modulo
 scheduler's own clock is gated during the stop and the chip domain may lose
 its clock, and only por_n clears it. From release 1.4 the scheduler settles
 a second time when a group arrives during the settling cycles of a stop of
-512 groups or more.
+512 groups or more. From release 1.5 it takes the controller's registered
+idle flag as settling begins and counts turns only if the controller saw
+the halt, and it clears its pilot and jump flags when it counts turns.
 
 The scheduler also remembers the type of the pass that the feed is taking
 (``feed_pass``). While a restart estimate runs, a pilot pass may start only
@@ -247,6 +249,11 @@ the restart window at once is exempt.
      - groups written while ``core_idle`` was high, counted by the stop
        controller on clk_axi and read directly by the scheduler when it
        resumes (release 1.2)
+   * - idle_seen
+     - 1
+     - ``core_idle`` registered on clk_axi by the stop controller, high
+       from the clk_axi edge at which it restarts its count; read directly
+       by the scheduler as settling begins (release 1.5)
 
 Estimator, lag unit and weight sweep
 ------------------------------------
