@@ -375,6 +375,28 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      -
      - 0
      -
+   * - metal-eco-2
+     - working build with the release 1.5 gate list of a spare flip-flop and
+       five gates, ``make metal2-eco`` (release 1.4's layout rebuilt by
+       ``make`` with its MD5), views, ``signoff run signoff/fde_1_5.toml
+       --record``, ``make checks``
+     - second metal ECO to GDS, views, full sign-off, own checks
+     - 0.305 (sign-off)
+     - 0
+     - 0.091 (sign-off)
+     - changed nets and their neighbours only, 43, none left
+     - 0
+     - 2,013,585
+   * - drc-extra-15
+     - metal-eco-2's layout, ``make drc-extra`` (sign-off's drc with the
+       kit's extra rules, 4 cores)
+     - drc, 862 rules, 35 minutes
+     -
+     -
+     -
+     -
+     - 0
+     -
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
@@ -386,9 +408,11 @@ and real-7), ``release_1.rst`` (release-1), ``real_8.rst`` (trial-8 and real-8) 
 ``eco_1.rst`` (eco-1), ``release_1_2.rst`` (release-1.2) and
 ``scan_eco_1.rst`` (scan-eco-1 and drc-extra-13), ``release_1_3.rst``
 (release-1.3), ``metal_eco_1.rst`` (metal-eco-1 and drc-extra-14, with its
-mask table ``metal_eco_1_masks.rst``) and ``release_1_4.rst``
-(release-1.4). The layout pictures ``doc/layout.png`` and
-``doc/layout_density.png`` were made from the final DEF of metal-eco-1
-(``make picture PICTURE_SOURCE="the final DEF of run metal-eco-1"
-PICTURE_WIDTH=2400``); they mark the spare cells and the 7 that release
-1.4 uses.
+mask table ``metal_eco_1_masks.rst``), ``release_1_4.rst``
+(release-1.4), ``metal_eco_2.rst`` (metal-eco-2 and drc-extra-15, with its
+mask tables ``metal_eco_2_masks.rst`` and ``metal_eco_2_masks_1_3.rst``)
+and ``release_1_5.rst`` (release-1.5). The layout pictures
+``doc/layout.png`` and ``doc/layout_density.png`` were made from the final
+DEF of metal-eco-2 (``make picture PICTURE_SOURCE="the final DEF of run
+metal-eco-2" PICTURE_WIDTH=2400``); they mark the spare cells, the 7 that
+release 1.4 uses and the 6 that release 1.5 uses.

@@ -56,3 +56,22 @@ fde_1_4,setup_slack_ns,0.307753
 fde_1_4,synth_cells,62032
 fde_1_4,timed_endpoints,60393
 fde_1_4,wire_length_um,3.92689e+06
+fde_1_5,bench_after_restart_block_cycles,1598
+fde_1_5,bench_after_restart_latency_cycles,250
+fde_1_5,bench_block_cycles,1755
+fde_1_5,bench_block_latency_cycles,2352
+fde_1_5,bench_restart_block_cycles,1572
+fde_1_5,bench_restart_latency_cycles,249
+fde_1_5,cell_area_um2,1.27588e+06
+fde_1_5,core_area_um2,4.29534e+06
+fde_1_5,die_area_um2,4.42597e+06
+fde_1_5,excepted_endpoints,306
+fde_1_5,exceptions,26
+fde_1_5,hold_slack_ns,0.090656
+fde_1_5,max_delays_ns,19.2
+fde_1_5,period_ns,8.333
+fde_1_5,power_mw,91.236
+fde_1_5,setup_slack_ns,0.305445
+fde_1_5,synth_cells,61690
+fde_1_5,timed_endpoints,60399
+fde_1_5,wire_length_um,3.92847e+06
