@@ -634,24 +634,26 @@ low and their clock tied low) are in no chain and hold no state.
 What is signed off
 ------------------
 
-Release 1.4 was signed off in run metal-eco-1 on the working build, which
-``make`` had rebuilt from the committed scripts through releases 1.1 to 1.3
-with their final DEFs, and again in run release-1.4, a clean checkout with
-an empty build folder, with the release bars as well. Sign-off gave
+Release 1.5 was built in run metal-eco-2 on the working build, which
+``make`` had rebuilt from the committed scripts through releases 1.1 to 1.4
+with their final DEFs, and signed off in run release-1.5, a clean checkout
+with an empty build folder, with the release bars as well. Sign-off gave
 SIGNOFF PASS in both modes at the slow, typical and fast corners. That
 covers timing on the sign-off's own extraction, slew, capacitance and
 fanout, clock trees, crossings, DRC without the kit's extra rules, LVS,
 antennas, static IR drop fed at the planned crossings, the testbench on the
 RTL and the netlists (the stop/restart test with seeds 1 and 2 among its
-runs), equivalence with release 1.4's RTL, mutants, coverage, the fault
-that plants release 1.3's scheduler, and the layout frozen against release
-1.3's: the same cells in the same places, fill included, the same pins,
-pin order and outline, and TopVia1 to TopMetal2 unchanged. The masks to
-remake against release 1.3 are Metal1 to Metal5 and Via1 to Via4. The
-project's own checks of the views, clock skew, insertion, SRAM clock lead,
-Gray pointer spread, utilization, four-state outputs, the scan chains, scan
-shift and the metal ECO's equivalence proof passed on the same layout. The
-kit's extra DRC rules ran clean on it (run drc-extra-14).
+runs), equivalence with release 1.5's RTL, mutants, coverage, the faults
+that plant release 1.3's scheduler and release 1.4's count of turns, and the
+layout frozen against release 1.4's: the same cells in the same places,
+fill included, the same pins, pin order and outline, and TopVia1 to
+TopMetal2 unchanged. The masks to remake against release 1.4, and against
+release 1.3, are Metal1 to Metal5 and Via1 to Via4. The project's own
+checks of the views, clock skew, insertion, SRAM clock lead, Gray pointer
+spread, utilization, four-state outputs, the scan chains, scan shift, the
+second metal ECO's equivalence proof and the stop runs on release 1.4's RTL
+passed on the same layout. The kit's extra DRC rules ran clean on it (run
+drc-extra-15).
 
 Not signed off:
 

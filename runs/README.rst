@@ -387,6 +387,16 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - changed nets and their neighbours only, 43, none left
      - 0
      - 2,013,585
+   * - release-1.5
+     - clean checkout of 9cb5ca7, ``make signoff`` then ``--release``
+     - release 1.1's layout, release 1.2's ECO, scan ECO, both metal ECOs to
+       GDS, views, full sign-off, own checks, release bars
+     - as metal-eco-2
+     - as metal-eco-2
+     - as metal-eco-2
+     - as metal-eco-2
+     - 0
+     - as metal-eco-2
    * - drc-extra-15
      - metal-eco-2's layout, ``make drc-extra`` (sign-off's drc with the
        kit's extra rules, 4 cores)

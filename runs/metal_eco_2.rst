@@ -204,6 +204,29 @@ Sign-off's figures by mode and corner, before (release 1.4) and after:
      - 0.195 / 0.152 / 0.118
      - 0.195 / 0.152 / 0.098
 
+The same figures on the router's extraction scaled to each corner, as the
+hand-off views carry it (flat timing of the views read back by ``make
+check-views``, slow / typical / fast):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ns)
+     - release 1.4
+     - metal-eco-2
+   * - setup, func
+     - 0.222 / 0.990 / 1.338
+     - 0.219 / 0.990 / 1.338
+   * - hold, func
+     - 0.224 / 0.157 / 0.083
+     - 0.224 / 0.157 / 0.083
+   * - setup, shift
+     - 15.883 / 17.105 / 17.801
+     - 15.884 / 17.105 / 17.801
+   * - hold, shift
+     - 0.224 / 0.178 / 0.119
+     - 0.224 / 0.170 / 0.092
+
 The worst setup path is still the turn count into ``WINDOWS_SKIPPED``
 (``u_sched.turns[0]`` to ``windows_skipped[17]``), 3 ps worse. The worst
 hold in shift mode is now the new scan link from ``u_lags.noise_new[22]``
