@@ -1025,7 +1025,8 @@ test or run that covers it. Bench runs are named as in the test plan.
        the request registered, where the controller restarts its count and
        raises ``stop_ack``, and that the scheduler cannot halt while it
        settles.
-     - Text; the reviewer's cycle model over every request sequence.
+     - Text; checked in the review with a cycle model of the controller and
+       the scheduler over every request sequence (not kept).
    * - R13-5
      - minor
      - The interface did not cover a request lowered for one cycle while
