@@ -83,6 +83,9 @@ module fde (
   logic rst_bist_n;
   logic stop_pending;
   logic core_idle;
+  logic group_parity;
+  logic [31:0] idle_groups;
+  logic idle_seen;
   logic [3:0] soft_req;
   logic bist_active;
   logic core_run;
@@ -104,6 +107,9 @@ module fde (
     .stop_ack       (stop_ack),
     .stop_pending   (stop_pending),
     .core_idle      (core_idle),
+    .group_parity   (group_parity),
+    .idle_groups    (idle_groups),
+    .idle_seen      (idle_seen),
     .soft_req       (soft_req),
     .bist_en        (bist_active),
     .clk_core_m     (clk_core_m),
@@ -304,7 +310,8 @@ module fde (
     .groups_gray(groups_gray),
     .waddr_gray (waddr_gray),
     .descriptors(descriptors),
-    .descriptor_valid(descriptor_valid)
+    .descriptor_valid(descriptor_valid),
+    .group_parity(group_parity)
   );
 
   // Port A read data is never used, since the chip domain only writes
@@ -379,6 +386,8 @@ module fde (
     .descriptor_valid(descriptor_valid),
     .stop_hold      (stop_pending),
     .core_idle      (core_idle),
+    .idle_groups    (idle_groups),
+    .idle_seen      (idle_seen),
     .feed_busy      (feed_busy),
     .feed_last      (feed_last),
     .pass_start     (pass_start),

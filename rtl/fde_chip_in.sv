@@ -28,7 +28,10 @@ module fde_chip_in (
   output logic [9:0]  groups_gray,
   output logic [8:0]  waddr_gray,
   output logic [39:0] descriptors,
-  output logic        descriptor_valid
+  output logic        descriptor_valid,
+
+  // to the stop controller
+  output logic        group_parity
 );
 
   // pin registers
@@ -146,6 +149,7 @@ module fde_chip_in (
   end
 
   assign descriptors = {slot[3], slot[2], slot[1], slot[0]};
+  assign group_parity = groups[0];
 
   // Gray counts for the core. After a rewind the address copy holds its old
   // value until the writer passes it again, so the core never sees a jump of

@@ -18,6 +18,9 @@ module fde_clkrst (
   output logic       stop_ack,
   output logic       stop_pending,
   input  logic       core_idle,
+  input  logic       group_parity,
+  output logic [31:0] idle_groups,
+  output logic       idle_seen,
 
   input  logic [3:0] soft_req,
   input  logic       bist_en,
@@ -342,5 +345,39 @@ module fde_clkrst (
       stop_ack <= stop_next;
     end
   end
+
+  // Groups written while the scheduler is idle. Its own distance to the
+  // writer is modulo 1,024, so it takes the number of whole turns from this
+  // count when it resumes. The count restarts when idle rises and stops at
+  // its maximum.
+  logic parity_sync;
+  logic parity_last;
+  logic idle_last;
+
+  fde_sync u_sync_parity (
+    .clk  (clk_axi_m),
+    .rst_n(rst_axi_n),
+    .d    (group_parity),
+    .q    (parity_sync)
+  );
+
+  always_ff @(posedge clk_axi_m or negedge rst_axi_n) begin
+    if (!rst_axi_n) begin
+      parity_last <= 1'b0;
+      idle_last <= 1'b0;
+      idle_groups <= '0;
+    end else begin
+      parity_last <= parity_sync;
+      idle_last <= core_idle;
+      if (core_idle && !idle_last) begin
+        idle_groups <= '0;
+      end else if (core_idle && parity_sync != parity_last && idle_groups != 32'hffff_ffff) begin
+        idle_groups <= idle_groups + 32'd1;
+      end
+    end
+  end
+
+  // the scheduler counts turns only after a halt that restarted the count
+  assign idle_seen = idle_last;
 
 endmodule

@@ -76,7 +76,7 @@ module fde_regs
   localparam logic [9:0] WORD_SYMBOLS_DISCARDED = 10'h043;
   localparam logic [9:0] WORD_NOISE = 10'h044;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4644_0110;
+  localparam logic [31:0] BLOCK_ID = 32'h4644_0150;
   localparam int AXI_SOFT_BIT = 3;
 
   assign axi_bresp = 2'b00;
@@ -196,7 +196,7 @@ module fde_regs
   end
 
   // counter changes, kept through the AXI soft reset so that it raises no event
-  logic [1:0] skipped_last;
+  logic [31:0] skipped_last;
   logic [1:0] dropped_last;
   logic [1:0] discarded_last;
   logic [3:0] irq_set;
@@ -208,15 +208,17 @@ module fde_regs
       dropped_last <= '0;
       discarded_last <= '0;
     end else begin
-      skipped_last <= windows_skipped[1:0];
+      skipped_last <= windows_skipped;
       dropped_last <= windows_dropped[1:0];
       discarded_last <= symbols_discarded[1:0];
     end
   end
 
   // A counter moves by at most 2 between clk_axi edges, so its two low bits
-  // show every step. A clear by a core reset brings it to 0 and is not an event.
-  assign irq_set[0] = (windows_skipped[1:0] != skipped_last) & (windows_skipped != '0);
+  // show every step. The skip count also moves by whole turns of 1,024 after a
+  // long stop, so all of it is compared. A clear by a core reset brings a
+  // counter to 0 and is not an event.
+  assign irq_set[0] = (windows_skipped != skipped_last) & (windows_skipped != '0);
   assign irq_set[1] = (windows_dropped[1:0] != dropped_last) & (windows_dropped != '0);
   assign irq_set[2] = chip_restart;
   assign irq_set[3] = (symbols_discarded[1:0] != discarded_last) & (symbols_discarded != '0);

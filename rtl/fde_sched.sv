@@ -19,6 +19,8 @@ module fde_sched (
   // stop controller
   input  logic        stop_hold,
   output logic        core_idle,
+  input  logic [31:0] idle_groups,
+  input  logic        idle_seen,
 
   // FFT input
   input  logic        feed_busy,
@@ -211,15 +213,96 @@ module fde_sched (
   logic halted;
   logic [2:0] settle_count;
 
+  // Settle again when a group arrived between the sample that the turns take
+  // and the one that the first decision takes, after a stop of 512 groups or
+  // more (see the turns below)
+  logic settle_again;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= '0;
-    end else if (halted && !stop_hold) begin
+    end else if ((halted && !stop_hold) || settle_again) begin
       settle_count <= 3'd5;
     end else if (settle_count != 3'd0) begin
       settle_count <= settle_count - 3'd1;
     end
   end
+
+  // Whole turns of the group count while we were halted. The stop controller
+  // counts the groups written meanwhile, within two of the true distance, so
+  // that count and the distance modulo 1,024 give the turns: the count's upper
+  // bits, corrected by one up or down according to its low ten bits and the
+  // distance. The distance is fresh from the third settling cycle on. It is
+  // registered there with the count, the turns in the next cycle, and they
+  // are counted as skipped windows in the last. The first decision acts on
+  // the distance of the last settling cycle, which one group may have moved
+  // on since the third (groups are 23 us apart). From a sample of 1,023 that
+  // step wraps the distance to 0, and the turns would be one short for the
+  // distance that the decision sees. So after a stop whose sampled distance
+  // is 512 or more, a group that arrived meanwhile (bit 0 of the distance
+  // changed) cancels the turns and the scheduler settles again: its next
+  // sample is then the one that the first decision uses. A shorter stop
+  // settles as before, since from 511 or less one step cannot wrap.
+  logic [9:0] stop_distance;
+  logic [31:0] stop_groups;
+  logic [11:0] turn_low;
+  logic turn_up;
+  logic turn_down;
+  logic [22:0] turns;
+  logic turns_full;
+  logic turns_any;
+  logic turned;
+
+  assign turn_low = {2'b00, stop_groups[9:0]} + 12'd512 - {2'b00, stop_distance};
+  assign turn_up = (turn_low[11:10] == 2'b01);
+  assign turn_down = turn_low[11];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_distance <= '0;
+      stop_groups <= '0;
+      turns <= '0;
+      turns_full <= 1'b0;
+      turns_any <= 1'b0;
+    end else begin
+      if (settle_count == 3'd3) begin
+        stop_distance <= distance;
+        stop_groups <= idle_groups;
+      end
+      if (settle_count == 3'd2) begin
+        if (turn_up) begin
+          turns <= {1'b0, stop_groups[31:10]} + 23'd1;
+        end else if (turn_down) begin
+          turns <= {1'b0, stop_groups[31:10]} - 23'd1;
+        end else begin
+          turns <= {1'b0, stop_groups[31:10]};
+        end
+        turns_full <= (stop_groups == 32'hffff_ffff);
+        turns_any <= (stop_groups[31:11] != '0) || (stop_groups[10] && !turn_down) || turn_up;
+      end
+    end
+  end
+
+  logic distance_moved;
+
+  assign distance_moved = stop_distance[9] && (stop_distance[0] != distance[0]);
+  assign settle_again = (settle_count == 3'd1 || settle_count == 3'd2) && distance_moved;
+
+  // A halt that begins at the clk_axi edge at which the request falls ends
+  // before the controller can see it, and its count is then still that of
+  // an earlier stop. The controller's registered idle flag tells the two
+  // apart as settling begins, and only a seen halt counts turns.
+  logic halt_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halt_seen <= 1'b0;
+    end else if (halted && !stop_hold) begin
+      halt_seen <= idle_seen;
+    end
+  end
+
+  assign turned = (settle_count == 3'd1) && turns_any && !distance_moved && halt_seen;
 
   // Start-up after a core reset. We wait for the synchronizers and then take
   // the window being filled. An older complete window may already have been
@@ -447,11 +530,15 @@ module fde_sched (
       jump_issued <= 1'b0;
       jump_was_busy <= 1'b0;
     end else begin
+      // Both compare the window index modulo 1,024, so a stop whose turns
+      // are counted leaves neither (no pass starts while settling)
       if (pilot_go) begin
         pilot_held <= 1'b1;
         pilot_window <= target;
         pilot_code <= target_code;
         pilot_partial <= !target_continuous;
+      end else if (turned) begin
+        pilot_held <= 1'b0;
       end
       jump_issued <= jump_go;
       jump_was_busy <= jump_busy;
@@ -459,6 +546,8 @@ module fde_sched (
         jump_held <= 1'b1;
         jump_window <= target;
         jump_held_code <= target_code;
+      end else if (turned) begin
+        jump_held <= 1'b0;
       end
     end
   end
@@ -479,7 +568,7 @@ module fde_sched (
       if (receive_go && restart_now) begin
         restart_owed <= 1'b0;
         blank_owed <= 1'b1;
-      end else if (skip_now) begin
+      end else if (skip_now || turned) begin
         restart_owed <= 1'b1;
         blank_owed <= 1'b0;
       end else if (blank_go) begin
@@ -655,6 +744,10 @@ module fde_sched (
   assign core_idle = halted;
 
   // counters, saturating. A partial restart window counts as dropped.
+  logic [32:0] skipped_sum;
+
+  assign skipped_sum = {1'b0, windows_skipped} + {turns, 10'd0};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       windows_done <= '0;
@@ -664,7 +757,9 @@ module fde_sched (
       if (despread_finish && windows_done != 32'hffff_ffff) begin
         windows_done <= windows_done + 32'd1;
       end
-      if (skip_now && windows_skipped != 32'hffff_ffff) begin
+      if (turned) begin
+        windows_skipped <= (skipped_sum[32] || turns_full) ? 32'hffff_ffff : skipped_sum[31:0];
+      end else if (skip_now && windows_skipped != 32'hffff_ffff) begin
         windows_skipped <= windows_skipped + 32'd1;
       end
       if (receive_go && !status_continuous && windows_dropped != 32'hffff_ffff) begin

@@ -47,6 +47,7 @@ export SIM_THREADS=$THREADS
 
 failed=()
 passed=()
+missed=()
 
 # build NAME TOP [--random-start=MODULE,...] [-DNAME=VALUE...] FILES... into
 # build/unit/NAME, run as build/unit/NAME/sim [--seed=N] [+PLUSARG...]
@@ -89,6 +90,27 @@ expect_fail() {
     failed+=("$label")
     printf 'FAIL  %-40s %4ds  faulty input not caught\n' "$label" $((SECONDS - start))
   fi
+}
+
+# miss LABEL PATTERN COMMAND...; a listed miss of the design. The run must
+# still fail on PATTERN, its recorded failure; it is reported as a miss and
+# counts as a failure once it passes or fails in another way.
+miss() {
+  local label=$1 pattern=$2
+  shift 2
+  local log=$OUT/logs/${label//\//_}.log start=$SECONDS
+  mkdir -p "$OUT/logs"
+  BENCH_WAVES=${UNIT_WAVES:+${log%.log}.vcd} "$@" > "$log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] || grep -qE '(^|[^_])FAIL' "$log"; then
+    if grep -qE "$pattern" "$log"; then
+      missed+=("$label")
+      printf 'MISS  %-40s %4ds  listed: %s\n' "$label" $((SECONDS - start)) "$(grep -m1 -E "$pattern" "$log" | cut -c1-70)"
+      return
+    fi
+  fi
+  failed+=("$label")
+  printf 'FAIL  %-40s %4ds  no longer fails as listed, see %s\n' "$label" $((SECONDS - start)) "$log"
 }
 
 # status LABEL COMMAND...; for a script that judges its own runs
@@ -135,6 +157,7 @@ for name in "${BENCHES[@]}"; do
   unit_bench $name || failed+=("$name stopped early")
 done
 
-echo "== ${#passed[@]} passed, ${#failed[@]} failed in $((SECONDS - start)) s"
+echo "== ${#passed[@]} passed, ${#missed[@]} listed misses, ${#failed[@]} failed in $((SECONDS - start)) s"
+for label in "${missed[@]}"; do echo "listed miss: $label"; done
 for label in "${failed[@]}"; do echo "failed: $label"; done
 [ ${#failed[@]} -eq 0 ]

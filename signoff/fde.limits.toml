@@ -37,10 +37,10 @@ modes = ["func"]
 period_ns = 20.833
 uncertainty_ns = [0.05, 0.625]
 
-# clock, scan shift mode
+# clock, scan shift and capture modes
 [[timing.clock]]
 name = "clk_scan"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 

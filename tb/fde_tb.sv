@@ -24,7 +24,7 @@ module fde_tb;
   localparam logic [11:0] REG_SYMBOLS_DISCARDED = 12'h10C;
   localparam logic [11:0] REG_NOISE = 12'h110;
 
-  localparam logic [31:0] ID_VALUE = 32'h4644_0110;
+  localparam logic [31:0] ID_VALUE = 32'h4644_0150;
   localparam logic [31:0] SYM_SHIFT_RESET = 32'h5;
   localparam logic [31:0] CODE_ENABLE_MASK = 32'((64'd1 << NUM_CODES) - 1);
 
@@ -428,9 +428,11 @@ module fde_tb;
   // Watch the control outputs just before each clk_axi edge
   int por_low_samples;
   bit stop_req_seen;
+  bit stop_req_last;
   initial begin
     por_low_samples = 0;
     stop_req_seen = 0;
+    stop_req_last = 0;
   end
 
   logic [1:0] control_mid;
@@ -465,7 +467,11 @@ module fde_tb;
       fail("stop_ack, irq or sym_valid high while por_n is low");
     if (por_n && stop_ack && !stop_req && !stop_req_seen)
       fail("stop_ack rose without stop_req");
-    stop_req_seen = stop_req || (stop_req_seen && stop_ack);
+
+    // A request withdrawn in the cycle in which stop_ack would rise still raises it for one
+    // cycle, so a fall of stop_req counts for one more sample
+    stop_req_seen = stop_req || stop_req_last || (stop_req_seen && stop_ack);
+    stop_req_last = stop_req;
   end
 
   // Case files: chips.hex, symbols.hex, data.hex, config.hex
@@ -695,10 +701,11 @@ module fde_tb;
   // the next one blank. It is the window with d = 2 if its received pass can start before the
   // writer reaches word 60 of the group being filled, after the resumed window's pilot pass
   // (512 cycles), else the window with d = 1. Zeros are allowed from the first on, and
-  // check_skip_zeros holds them to two windows in a row.
-  task automatic allow_zeros_after_skip();
+  // check_skip_zeros holds them to two windows in a row. A stop released with the waiting
+  // window at d = 0 gives its first window instead.
+  task automatic allow_zeros_after_skip(input int first_window = -1);
     if (zero_count < 16) begin
-      zero_window[zero_count] = int'(release_group) - 2;
+      zero_window[zero_count] = first_window >= 0 ? first_window : int'(release_group) - 2;
       zero_count++;
     end
   endtask
@@ -1372,7 +1379,13 @@ module fde_tb;
 
   initial begin
     real limit_us;
-    limit_us = 1000.0;
+    limit_us = ($test$plusargs("test=long_stop") || $test$plusargs("test=axi_reset_stop")) ? 30000.0 : 1000.0;
+    if ($test$plusargs("test=long_phase"))
+      limit_us = 40000.0;
+    if ($test$plusargs("test=withdraw"))
+      limit_us = 10000.0;
+    if ($test$plusargs("test=pilot_stop"))
+      limit_us = 120000.0;
     if ($value$plusargs("watchdog_us=%f", limit_us))
       ;
     #(limit_us * 1000.0);
@@ -1469,7 +1482,7 @@ module fde_tb;
   endtask
 
   task automatic check_counters_to(input int last_window, input bit edge_near, input int skip_first, input int skip_last,
-                                   input string when);
+                                   input string when, input int extra_skipped = 0);
     logic [31:0] done;
     logic [31:0] skipped;
     logic [31:0] dropped;
@@ -1489,6 +1502,7 @@ module fde_tb;
         expect_done++;
       end
     end
+    expect_skipped += extra_skipped;
     u_axi.read(REG_WINDOWS_DONE, done);
     u_axi.read(REG_WINDOWS_SKIPPED, skipped);
     u_axi.read(REG_WINDOWS_DROPPED, dropped);
@@ -3481,6 +3495,902 @@ module fde_tb;
       @(posedge clk_core);
   endtask
 
+  // 12. Long stop: a core stop of 1,026 groups at the workload's load, then two chip restarts
+  // two groups apart with the windows waiting behind a core stop (review R7-5)
+
+  // The line stands still for 1,024 groups of filler at the start of group LONG_GROUP, so the
+  // chip domain's code index and buffer address repeat (1,024 is a multiple of the code
+  // period of 512 groups) and the case goes on at LONG_GROUP with its own code phase. The
+  // core is stopped in the first filler group, after window LONG_GROUP - 1, and released 40
+  // chips into line group LONG_GROUP + 2, so that 1,026 groups are written in the stop.
+  localparam int LONG_GROUP = 5;
+  localparam int FILLER_GROUPS = 1024;
+  localparam int LONG_RELEASE_CHIP = 40;
+
+  // R7-5: the second restart's group starts about this many cycles after the release, once
+  // the first restart window's received pass has ended and before its lag pass takes input
+  localparam int R75_START_MIN = 980;
+  localparam int R75_START_MAX = 1040;
+
+  task automatic run_long_stop();
+    longint unsigned request_cycle;
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    logic [31:0] data;
+    logic [31:0] skipped;
+    int restart_window;
+    int taken_chip_group;
+    int expect_skipped;
+    int first_burst;
+    longint group;
+    longint second;
+    int lead;
+    real started_us;
+
+    timeline = 1;
+    u_line.set_filler(longint'(LONG_GROUP) * GROUP_CHIPS, longint'(FILLER_GROUPS) * GROUP_CHIPS);
+
+    // Ask for the stop once window LONG_GROUP - 1 is complete. The core finishes it, makes the
+    // pilot pass of the first filler group, whose window it then waits for (d = 0), and stops.
+    while (u_line.group_now() < LONG_GROUP)
+      @(posedge clk_core);
+    wait_cycles(100);
+    u_axi.write(REG_IRQ_STATUS, 32'hF);
+    u_axi.read(REG_WINDOWS_SKIPPED, skipped);
+    if (skipped != 0)
+      fail($sformatf("WINDOWS_SKIPPED reads %0d before the long stop", skipped));
+    first_burst = u_decoder.bursts;
+    request_cycle = core_cycle;
+    request_stop(ack_cycle);
+    add_event(ack_cycle, $sformatf("core stopped %0d cycles after window %0d was complete", ack_cycle - request_cycle + 100,
+                                   LONG_GROUP - 1));
+    if (u_line.filler_left <= longint'(FILLER_GROUPS - 1) * GROUP_CHIPS)
+      fail("stop_ack came after the first filler group");
+
+    // 1,024 groups of filler, the first 1,022 of them fast, then the case's groups
+    // LONG_GROUP and LONG_GROUP + 1
+    u_line.speed_filler();
+    started_us = $realtime / 1000.0;
+    while (u_line.filler_left > 0)
+      @(posedge clk_axi);
+    add_event(core_cycle, $sformatf("line back at group %0d after %0d filler groups (%0.1f us)", LONG_GROUP, FILLER_GROUPS,
+                                    $realtime / 1000.0 - started_us));
+    while (u_line.ticks_to_group(LONG_GROUP + 2) > -LONG_RELEASE_CHIP)
+      @(posedge clk_core);
+    release_stop(release_cycle);
+    excuse(ack_cycle, release_cycle, 0);
+    allow_zeros_after_skip();
+    add_event(release_cycle, $sformatf("core restart after a stop of %0d groups (%0d cycles)", FILLER_GROUPS + 2,
+                                       release_cycle - ack_cycle));
+
+    // The restart window is window LONG_GROUP (d = 2, the writer below word 60) or, if it
+    // turned late meanwhile, LONG_GROUP + 1. Every window from the one waiting at the stop
+    // (the first filler group) up to it is skipped and counted.
+    while (u_line.group_now() < LONG_GROUP + 5)
+      @(posedge clk_core);
+    wait_cycles(3000);
+    map_windows(int'(u_line.group_now()) - 1);
+    restart_window = -1;
+    for (int g = LONG_GROUP; g <= LONG_GROUP + 1; g++)
+      if (window_burst_of(g, first_burst) >= 0 && u_decoder.burst_zero[window_burst_of(g, first_burst)])
+        if (restart_window < 0)
+          restart_window = g;
+    long_stop_windows(first_burst, restart_window);
+    taken_chip_group = (restart_window < 0 ? LONG_GROUP : restart_window) + FILLER_GROUPS;
+    expect_skipped = taken_chip_group - LONG_GROUP;
+    u_axi.read(REG_WINDOWS_SKIPPED, skipped);
+    u_axi.read(REG_IRQ_STATUS, data);
+    $display("timeline: after the long stop, restart window %0d (chip-domain group %0d), WINDOWS_SKIPPED %0d, expected %0d, IRQ_STATUS 0x%x",
+             restart_window, taken_chip_group, skipped, expect_skipped, data);
+    if (skipped != expect_skipped)
+      fail($sformatf("WINDOWS_SKIPPED reads %0d after a stop of %0d groups, the windows from chip-domain group %0d to %0d give %0d",
+                     skipped, FILLER_GROUPS + 2, LONG_GROUP, taken_chip_group - 1, expect_skipped));
+    if (!data[IRQ_SKIPPED])
+      fail($sformatf("IRQ_STATUS reads 0x%x after the long stop, window-skipped bit clear", data));
+
+    // R7-5: a boundary retune loses the next group and the line resumes at the one after, a
+    // restart window R; a stop 200 ticks into R, so that its pilot pass is made before
+    // stop_ack; R + 1 complete in the stop, the blank window; a second retune 4 to 20 ticks
+    // into R + 2, which rewinds that group, and the line resumes at R + 3, a partial restart
+    // window in the slot after the blank window. The stop ends about 1,000 cycles before
+    // R + 3 starts, with R and R + 1 waiting. R + 3 then starts after R's received pass and
+    // before its lag pass, and its pilot pass must not hold the lag or the taps pass back.
+    boundary_retune(u_line.group_now() + 1, "first of two retunes two groups apart", group);
+    finish_resume(group, "chip clock restart");
+    while (u_line.ticks_to_group(group) > -200)
+      @(posedge clk_core);
+    request_stop(ack_cycle);
+    add_event(ack_cycle, "core stopped");
+    while (u_line.group_now() < group + 2)
+      @(posedge clk_core);
+    phase_retune(group + 2, random_range(BOUNDARY_STOP_TICK, 20), random_range(16, 30),
+                 "second of two retunes two groups apart", 0, second);
+    finish_resume(second, "chip clock restart in a core stop");
+    if (second != group + 3)
+      fail($sformatf("the second retune resumed at group %0d, not %0d", second, group + 3));
+    lead = random_range(R75_START_MIN, R75_START_MAX);
+    while (cycles_to_group(second) > lead)
+      @(posedge clk_core);
+    release_stop(release_cycle);
+    add_anchor(release_cycle);
+    add_event(release_cycle, $sformatf("core restart %0d cycles before group %0d starts, windows %0d and %0d waiting",
+                                       cycles_to_group(second), second, group, group + 1));
+    while (u_line.group_now() < second + 3)
+      @(posedge clk_core);
+
+    // counters once the window after the last blank window is ready
+    wait_cycles(100);
+    request_stop(ack_cycle);
+    check_counters_to(int'(u_line.group_now()) - 1, 0, LONG_GROUP, (restart_window < 0 ? LONG_GROUP : restart_window) - 1,
+                      "end of the long-stop run", FILLER_GROUPS);
+    wait_cycles(300);
+    release_stop(release_cycle);
+    print_windows();
+    print_restarts();
+  endtask
+
+  // the burst that delivered line window g, from first_burst on, or -1, once map_windows has run
+  function automatic int window_burst_of(input int g, input int first_burst);
+    return window_burst[g] >= first_burst ? window_burst[g] : -1;
+  endfunction
+
+  // After the long stop: no window of the line before the restart window is delivered, the
+  // restart window and the next one deliver zeros, and the one after them is good.
+  task automatic long_stop_windows(input int first_burst, input int restart_window, input int stop_window = LONG_GROUP,
+                                   input string stop_name = "the long stop");
+    int burst;
+    if (restart_window < 0) begin
+      fail($sformatf("no restart window of zeros at window %0d or %0d after %s", stop_window, stop_window + 1, stop_name));
+      for (int g = stop_window; g <= stop_window + 3; g++) begin
+        burst = window_burst_of(g, first_burst);
+        if (burst >= 0)
+          $display("timeline: window %0d after %s delivered with %0d of %0d wrong%s", g, stop_name,
+                   u_decoder.burst_zero[burst] ? -1 : u_decoder.kept_mismatches(burst, g), u_decoder.burst_decisions[burst],
+                   u_decoder.burst_zero[burst] ? ", zeros" : "");
+      end
+      return;
+    end
+    for (int g = stop_window; g < restart_window; g++)
+      if (window_burst_of(g, first_burst) >= 0)
+        fail($sformatf("window %0d delivered after %s, before restart window %0d", g, stop_name, restart_window));
+    burst = window_burst_of(restart_window + 1, first_burst);
+    if (burst < 0 || !u_decoder.burst_zero[burst])
+      fail($sformatf("blank window %0d after %s did not deliver zeros", restart_window + 1, stop_name));
+    burst = window_burst_of(restart_window + 2, first_burst);
+    if (burst < 0 || u_decoder.burst_zero[burst] || !u_decoder.good(burst))
+      fail($sformatf("window %0d after the blank window of %s was not delivered good", restart_window + 2, stop_name));
+  endtask
+
+  // 13. AXI soft reset in a long stop (review R9-3): the long stop of run 12 with an AXI soft
+  // reset in its last tenth, then counters and a second AXI soft reset in a short stop
+
+  // Filler groups left at the AXI soft reset. A count of the stop restarted by that reset would
+  // hold about 102 groups at the release, which gives no whole turn.
+  localparam int AXI_RESET_GROUPS_LEFT = 100;
+
+  // An AXI soft reset in a core stop: the core stays stopped and idle, and the register file
+  // and interrupt state come back cleared
+  task automatic axi_reset_in_stop(input string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit ok;
+    longint unsigned b_cycle;
+
+    soft_reset(RESET_AXI);
+    b_cycle = u_axi.b_cycle;
+    fork
+      u_axi.read_full(REG_IRQ_STATUS, data, response, ok);
+      while (u_axi.ar_cycle <= b_cycle) begin
+        @(posedge axi_sample);
+        if (!stop_ack)
+          fail($sformatf("%s: stop_ack fell during the AXI soft reset", what));
+      end
+    join
+    if (!ok || response != 0)
+      fail($sformatf("%s: read after the AXI soft reset failed", what));
+    if (data != 0)
+      fail($sformatf("%s: IRQ_STATUS reads 0x%x after the AXI soft reset", what, data));
+    if (irq)
+      fail($sformatf("%s: irq high after the AXI soft reset", what));
+    u_axi.expect_read(REG_IRQ_ENABLE, 32'h0, {what, ": IRQ_ENABLE"});
+    u_axi.read(REG_STATUS, data);
+    if (!data[STATUS_STOP_ACK] || !data[STATUS_IDLE])
+      fail($sformatf("%s: STATUS reads 0x%02x, stop_ack or core_idle clear", what, data));
+    add_event(core_cycle, what);
+  endtask
+
+  task automatic run_axi_reset_stop();
+    longint unsigned request_cycle;
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    logic [31:0] data;
+    logic [31:0] skipped;
+    int restart_window;
+    int taken_chip_group;
+    int expect_skipped;
+    int first_burst;
+    int last_window;
+    bit edge_near;
+
+    // the stop of run 12, asked for once window LONG_GROUP - 1 is complete
+    timeline = 1;
+    u_line.set_filler(longint'(LONG_GROUP) * GROUP_CHIPS, longint'(FILLER_GROUPS) * GROUP_CHIPS);
+    while (u_line.group_now() < LONG_GROUP)
+      @(posedge clk_core);
+    wait_cycles(100);
+    u_axi.read(REG_WINDOWS_SKIPPED, skipped);
+    if (skipped != 0)
+      fail($sformatf("WINDOWS_SKIPPED reads %0d before the long stop", skipped));
+    first_burst = u_decoder.bursts;
+    request_cycle = core_cycle;
+    request_stop(ack_cycle);
+    add_event(ack_cycle, $sformatf("core stopped %0d cycles after window %0d was complete", ack_cycle - request_cycle + 100,
+                                   LONG_GROUP - 1));
+    if (u_line.filler_left <= longint'(FILLER_GROUPS - 1) * GROUP_CHIPS)
+      fail("stop_ack came after the first filler group");
+    u_line.speed_filler();
+
+    // registers away from their reset values and an interrupt pending, then the reset
+    while (u_line.filler_left > longint'(AXI_RESET_GROUPS_LEFT) * GROUP_CHIPS)
+      @(posedge clk_axi);
+    u_axi.write(REG_IRQ_ENABLE, 32'hF);
+    u_axi.write(REG_SEED, 32'h2_5A5A);
+    u_axi.write(REG_CODE_SEL, 32'h3F);
+    u_axi.expect_read(REG_SEED, 32'h2_5A5A, "SEED before the AXI soft reset");
+    u_axi.read(REG_IRQ_STATUS, data);
+    if (data == 0)
+      fail("IRQ_STATUS reads 0 before the AXI soft reset in the long stop");
+    wait_cycles(4);
+    if (!irq)
+      fail($sformatf("irq low before the AXI soft reset with IRQ_STATUS 0x%x enabled", data));
+    axi_reset_in_stop($sformatf("AXI soft reset %0d groups into the long stop", FILLER_GROUPS - AXI_RESET_GROUPS_LEFT));
+    u_axi.expect_read(REG_SEED, 32'h1, "SEED after the AXI soft reset");
+    u_axi.expect_read(REG_CODE_SEL, 32'h0, "CODE_SEL[0] after the AXI soft reset");
+    if (!config_is_reset())
+      configure();
+    u_axi.write(REG_IRQ_ENABLE, 32'(1 << IRQ_SKIPPED));
+
+    // released as in run 12, 1,026 groups after the stop
+    while (u_line.filler_left > 0)
+      @(posedge clk_axi);
+    while (u_line.ticks_to_group(LONG_GROUP + 2) > -LONG_RELEASE_CHIP)
+      @(posedge clk_core);
+    release_stop(release_cycle);
+    excuse(ack_cycle, release_cycle, 0);
+    allow_zeros_after_skip();
+    add_event(release_cycle, $sformatf("core restart after a stop of %0d groups (%0d cycles)", FILLER_GROUPS + 2,
+                                       release_cycle - ack_cycle));
+
+    // Every window from the one waiting at the stop to the restart window is counted, as in
+    // run 12. The AXI soft reset clears neither WINDOWS_SKIPPED, a core-domain counter, nor
+    // the stop controller's count of the groups written in the stop.
+    while (u_line.group_now() < LONG_GROUP + 5)
+      @(posedge clk_core);
+    wait_cycles(3000);
+    map_windows(int'(u_line.group_now()) - 1);
+    restart_window = -1;
+    for (int g = LONG_GROUP; g <= LONG_GROUP + 1; g++)
+      if (window_burst_of(g, first_burst) >= 0 && u_decoder.burst_zero[window_burst_of(g, first_burst)])
+        if (restart_window < 0)
+          restart_window = g;
+    long_stop_windows(first_burst, restart_window);
+    taken_chip_group = (restart_window < 0 ? LONG_GROUP : restart_window) + FILLER_GROUPS;
+    expect_skipped = taken_chip_group - LONG_GROUP;
+    u_axi.read(REG_WINDOWS_SKIPPED, skipped);
+    u_axi.read(REG_IRQ_STATUS, data);
+    $display("timeline: after the long stop with an AXI soft reset, restart window %0d (chip-domain group %0d), WINDOWS_SKIPPED %0d, expected %0d, IRQ_STATUS 0x%x, irq %b",
+             restart_window, taken_chip_group, skipped, expect_skipped, data, irq);
+    if (skipped != expect_skipped)
+      fail($sformatf("WINDOWS_SKIPPED reads %0d after a stop of %0d groups with an AXI soft reset, the windows from chip-domain group %0d to %0d give %0d",
+                     skipped, FILLER_GROUPS + 2, LONG_GROUP, taken_chip_group - 1, expect_skipped));
+    if (!data[IRQ_SKIPPED] || !irq)
+      fail($sformatf("IRQ_STATUS reads 0x%x and irq %b after the long stop, window-skipped bit enabled", data, irq));
+
+    // counters in a short stop, then a second AXI soft reset with WINDOWS_SKIPPED not 0
+    request_stop(ack_cycle);
+    last_window = int'(u_line.group_now()) - 1;
+    edge_near = u_line.group_last_cycle[last_window] + COUNTER_GUARD_CYCLES > core_cycle;
+    check_counters_to(last_window, edge_near, LONG_GROUP, (restart_window < 0 ? LONG_GROUP : restart_window) - 1,
+                      "end of the axi_reset_stop run", FILLER_GROUPS);
+    u_axi.read(REG_WINDOWS_SKIPPED, skipped);
+    axi_reset_in_stop("AXI soft reset in the stop after the long one");
+    u_axi.expect_read(REG_WINDOWS_SKIPPED, skipped, "WINDOWS_SKIPPED after the second AXI soft reset");
+    if (!config_is_reset())
+      configure();
+    wait_cycles(300);
+    release_stop(release_cycle);
+    print_windows();
+    print_restarts();
+  endtask
+
+  // 14. Long stops released as a group completes: core stops of 1,024 and 2,048 groups, each
+  // with stop_req falling in the first clk_axi cycle after its last group is complete
+
+  // Each stop is spent in filler groups, as in run 12. It is asked for in the first filler
+  // group, with that group's window waiting (d = 0), and released as the last filler group
+  // completes, so that the count wraps exactly and the waiting window comes back with d = 0.
+  localparam int PHASE_FIRST_GROUP = 5;
+  localparam int PHASE_SECOND_GROUP = 12;
+
+  realtime axi_edge_time;
+  realtime stop_req_fall_time;
+  realtime stop_ack_fall_time;
+
+  always @(posedge clk_axi)
+    axi_edge_time = $realtime;
+
+  always @(negedge stop_req)
+    stop_req_fall_time = $realtime;
+
+  always @(negedge stop_ack)
+    stop_ack_fall_time = $realtime;
+
+  // Aim of the release. The chip domain counts a group at the clk_chip edge after the one at
+  // which its last chip enters, and puts its Gray count out one edge later. The stop
+  // controller counts the group at the third clk_axi edge after that, through its two-stage
+  // synchronizer. With stop_req falling just after the first of those edges, stop_ack falls
+  // at the third, so the group is counted. The scheduler samples the Gray count one core
+  // cycle after stop_ack falls and decides on the sample taken two core cycles later, and the
+  // case needs the Gray update between the two. At 120 MHz that puts the group's completion
+  // 0 to 14 ns after a clk_axi edge, so we stretch the clk_chip low phase before it to reach
+  // the middle of that span.
+  task automatic phase_stop(input int number, input int stop_window, input int groups, output bit reached);
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    logic [31:0] skipped_before;
+    logic [31:0] skipped_after;
+    logic [31:0] data;
+    string name;
+    int first_burst;
+    int restart_window;
+    real axi_period;
+    real first_sample;
+    real decision_sample;
+    real earliest;
+    real latest;
+    real phase;
+    real stretch;
+    realtime complete_time;
+    realtime complete_edge;
+    realtime gray_time;
+    real complete_after;
+    real request_after;
+    real ack_after;
+    real gray_after;
+    bit counted;
+
+    name = $sformatf("stop %0d (%0d groups)", number, groups);
+    u_line.set_filler(longint'(stop_window) * GROUP_CHIPS, longint'(groups) * GROUP_CHIPS);
+
+    // stop in the first filler group
+    while (u_line.group_now() < stop_window)
+      @(posedge clk_core);
+    wait_cycles(100);
+    u_axi.write(REG_IRQ_STATUS, 32'hF);
+    u_axi.read(REG_IRQ_STATUS, data);
+    if (data[IRQ_SKIPPED] || irq)
+      fail($sformatf("%s: IRQ_STATUS reads 0x%x and irq %b before the stop", name, data, irq));
+    u_axi.read(REG_WINDOWS_SKIPPED, skipped_before);
+    first_burst = u_decoder.bursts;
+    request_stop(ack_cycle);
+    add_event(ack_cycle, $sformatf("%s: core stopped with window %0d waiting", name, stop_window));
+    if (u_line.filler_left <= longint'(groups - 1) * GROUP_CHIPS)
+      fail($sformatf("%s: stop_ack came after the first filler group", name));
+    u_line.speed_filler();
+
+    // last filler chip in, group complete at the next clk_chip edge
+    wait (u_line.filler_left == 0);
+    axi_period = 2.0 * core_period_ns;
+    first_sample = 3.0 * axi_period + core_period_ns;
+    decision_sample = first_sample + 2.0 * core_period_ns;
+    earliest = first_sample - u_line.period_ns;
+    if (earliest < 0.0)
+      earliest = 0.0;
+    latest = decision_sample - u_line.period_ns;
+    if (latest > axi_period)
+      latest = axi_period;
+    phase = $realtime + u_line.period_ns - axi_edge_time;
+    phase = phase - axi_period * $floor(phase / axi_period);
+    stretch = (earliest + latest) / 2.0 - phase;
+    if (stretch < 0.0)
+      stretch = stretch + axi_period;
+    u_line.stretch_low(stretch);
+    @(posedge clk_chip);
+    complete_time = $realtime;
+    complete_edge = axi_edge_time;
+
+    // release in the next clk_axi cycle, and the Gray update one clk_chip cycle on
+    fork
+      begin
+        @(posedge clk_chip);
+        gray_time = $realtime;
+      end
+      release_stop(release_cycle);
+    join
+    excuse(ack_cycle, release_cycle, 0);
+    allow_zeros_after_skip(stop_window);
+    add_event(release_cycle, $sformatf("%s: core restart as the last group completes (%0d cycles)", name,
+                                       release_cycle - ack_cycle));
+
+    // the case, from the times at the ports
+    complete_after = complete_time - complete_edge;
+    request_after = stop_req_fall_time - complete_edge;
+    ack_after = stop_ack_fall_time - complete_edge;
+    gray_after = gray_time - stop_ack_fall_time;
+    counted = complete_after > 0.001 && ack_after > 3.0 * axi_period - 0.001;
+    reached = counted && request_after > axi_period && request_after < 2.0 * axi_period &&
+              gray_after > core_period_ns + 0.001 && gray_after < 3.0 * core_period_ns - 0.001;
+    $display("timeline: %s: last group complete %0.3f ns after a clk_axi edge (clk_chip low phase %0.3f ns longer), stop_req fell %0.3f ns and stop_ack %0.3f ns after that edge, Gray count out %0.3f ns after stop_ack fell (samples at %0.3f and %0.3f ns): %s",
+             name, complete_after, stretch, request_after, ack_after, gray_after, core_period_ns, 3.0 * core_period_ns,
+             pick(reached, "case reached", "case missed"));
+    if (!reached)
+      fail($sformatf("%s missed the case: group complete %0.3f ns after a clk_axi edge, stop_req fell %0.3f ns after it, Gray count out %0.3f ns after stop_ack fell, not between %0.3f and %0.3f ns",
+                     name, complete_after, request_after, gray_after, core_period_ns, 3.0 * core_period_ns));
+
+    // Restart window stop_window (really the window 1,024 or 2,048 groups on), the blank
+    // window after it, then data. Every window of the stop is counted.
+    while (u_line.group_now() < stop_window + 3)
+      @(posedge clk_core);
+    wait_cycles(3000);
+    map_windows(int'(u_line.group_now()) - 1);
+    restart_window = -1;
+    for (int g = stop_window; g <= stop_window + 1; g++)
+      if (window_burst_of(g, first_burst) >= 0 && u_decoder.burst_zero[window_burst_of(g, first_burst)])
+        if (restart_window < 0)
+          restart_window = g;
+    long_stop_windows(first_burst, restart_window, stop_window, name);
+    if (restart_window > stop_window)
+      fail($sformatf("%s: restart window %0d, expected %0d, the window waiting at the stop", name, restart_window,
+                     stop_window));
+    u_axi.read(REG_WINDOWS_SKIPPED, skipped_after);
+    u_axi.read(REG_IRQ_STATUS, data);
+    $display("timeline: after %s, restart window %0d, WINDOWS_SKIPPED %0d (+%0d), expected +%0d, IRQ_STATUS 0x%x, irq %b",
+             name, restart_window, skipped_after, skipped_after - skipped_before, groups, data, irq);
+    if (skipped_after - skipped_before != groups)
+      fail($sformatf("%s: WINDOWS_SKIPPED rose by %0d (from %0d to %0d), expected %0d, one for each window of the groups written in the stop",
+                     name, skipped_after - skipped_before, skipped_before, skipped_after, groups));
+    if (!data[IRQ_SKIPPED] || !irq)
+      fail($sformatf("%s: IRQ_STATUS reads 0x%x and irq %b after the stop, window-skipped bit enabled", name, data, irq));
+  endtask
+
+  task automatic run_long_phase();
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    bit first_reached;
+    bit second_reached;
+    int last_window;
+    bit edge_near;
+
+    timeline = 1;
+    u_axi.write(REG_IRQ_ENABLE, 32'(1 << IRQ_SKIPPED));
+    phase_stop(1, PHASE_FIRST_GROUP, 1024, first_reached);
+    phase_stop(2, PHASE_SECOND_GROUP, 2048, second_reached);
+    $display("timeline: the case was reached by %s", pick(first_reached && second_reached, "both stops",
+             pick(first_reached, "stop 1 alone", pick(second_reached, "stop 2 alone", "neither stop"))));
+
+    // counters over the run
+    request_stop(ack_cycle);
+    last_window = int'(u_line.group_now()) - 1;
+    edge_near = u_line.group_last_cycle[last_window] + COUNTER_GUARD_CYCLES > core_cycle;
+    check_counters_to(last_window, edge_near, 1, 0, "end of the long_phase run", 1024 + 2048);
+    wait_cycles(300);
+    release_stop(release_cycle);
+    print_windows();
+  endtask
+
+  // 15. Withdrawn stop requests: a long stop of 513 groups, then stop requests withdrawn 1 to
+  // 12 clk_axi cycles after they rise, one of them on the clk_axi edge at which the core halts
+
+  // The filler is one code period, so the case goes on at WITHDRAW_GROUP with its own code
+  // phase. The stop is released 40 chips into line group WITHDRAW_GROUP + 1, so 513 groups are
+  // written in it and window WITHDRAW_GROUP, with d = 1 once the windows before it are
+  // skipped, is the restart window.
+  localparam int WITHDRAW_GROUP = 5;
+  localparam int WITHDRAW_FILLER = 512;
+  localparam int WITHDRAW_OFFSETS = 12;
+  localparam int WITHDRAW_ON_HALT = 11;
+  localparam int WITHDRAW_WATCH_CYCLES = 20;
+  localparam int MEASURE_REQUEST_CYCLES = 200;
+
+  realtime stop_ack_rise_time;
+
+  always @(posedge stop_ack)
+    stop_ack_rise_time = $realtime;
+
+  // Lengthen the clk_chip low phase once, after the last chip of line group g is in, so that
+  // the group completes the given time after a clk_axi edge. Returns that edge.
+  task automatic complete_at_phase(input int group, input real target, output realtime complete_edge);
+    real axi_period;
+    real phase;
+    real stretch;
+    if (u_line.group_now() > group)
+      fail($sformatf("group %0d was complete before its phase could be set", group));
+    while (u_line.group_now() <= group)
+      @(posedge clk_chip);
+    axi_period = 2.0 * core_period_ns;
+    phase = $realtime + u_line.period_ns - axi_edge_time;
+    phase = phase - axi_period * $floor(phase / axi_period);
+    stretch = target - phase;
+    if (stretch < 0.0)
+      stretch = stretch + axi_period;
+    u_line.stretch_low(stretch);
+    @(posedge clk_chip);
+    complete_edge = axi_edge_time;
+  endtask
+
+  // clk_axi edges from the edge before a group completes to the rise of stop_ack
+  function automatic int ack_edges(input realtime complete_edge);
+    return int'($floor((stop_ack_rise_time - complete_edge) / (2.0 * core_period_ns) + 0.5));
+  endfunction
+
+  function automatic string halt_relation(input int cycles);
+    if (cycles == 0)
+      return "on the halt edge";
+    if (cycles < 0)
+      return $sformatf("%0d clk_axi cycle%s before the halt edge", -cycles, pick(cycles < -1, "s", ""));
+    return $sformatf("%0d clk_axi cycle%s after the halt edge", cycles, pick(cycles > 1, "s", ""));
+  endfunction
+
+  task automatic run_withdraw();
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    longint unsigned rise_cycle;
+    longint unsigned fall_cycle;
+    logic [31:0] skipped_before;
+    logic [31:0] skipped_after;
+    logic [31:0] skipped;
+    logic [31:0] data;
+    realtime complete_edge;
+    real axi_period;
+    real early_phase;
+    real late_phase;
+    real halt_phase;
+    int early_ack;
+    int late_ack;
+    int halt_edge;
+    int rise_edge;
+    int first_burst;
+    int restart_window;
+    int taken_chip_group;
+    int expect_skipped;
+    int first_window;
+    int window;
+    int high;
+    int acked_offset;
+    int last_window;
+    bit edge_near;
+    string name;
+
+    timeline = 1;
+    name = $sformatf("the long stop (%0d groups)", WITHDRAW_FILLER + 1);
+    u_axi.write(REG_IRQ_ENABLE, 32'(1 << IRQ_SKIPPED));
+
+    // Two completion phases one core cycle apart. The chip domain puts a group's Gray count
+    // out one clk_chip cycle after the group completes, and these phases put it a quarter of a
+    // clk_axi cycle before either of the two core edges in a clk_axi cycle. Everything the
+    // core does for the window then happens one core cycle later at the late phase.
+    axi_period = 2.0 * core_period_ns;
+    early_phase = 0.75 * axi_period - (u_line.period_ns - axi_period * $floor(u_line.period_ns / axi_period));
+    if (early_phase < 0.0)
+      early_phase = early_phase + axi_period;
+    late_phase = early_phase + core_period_ns;
+    if (late_phase >= axi_period)
+      late_phase = late_phase - axi_period;
+
+    // first measuring stop, early phase
+    complete_at_phase(WITHDRAW_GROUP - 2, early_phase, complete_edge);
+    wait_cycles(MEASURE_REQUEST_CYCLES);
+    request_stop(ack_cycle);
+    early_ack = ack_edges(complete_edge);
+    add_event(ack_cycle, $sformatf("core stopped in the work of window %0d", WITHDRAW_GROUP - 2));
+    wait_cycles(20);
+    release_stop(release_cycle);
+    add_event(release_cycle, "core restart");
+
+    // long stop, late phase
+    u_line.set_filler(longint'(WITHDRAW_GROUP) * GROUP_CHIPS, longint'(WITHDRAW_FILLER) * GROUP_CHIPS);
+    u_axi.write(REG_IRQ_STATUS, 32'hF);
+    u_axi.read(REG_WINDOWS_SKIPPED, skipped_before);
+    if (skipped_before != 0)
+      fail($sformatf("WINDOWS_SKIPPED reads %0d before %s", skipped_before, name));
+    complete_at_phase(WITHDRAW_GROUP - 1, late_phase, complete_edge);
+    first_burst = u_decoder.bursts;
+    wait_cycles(MEASURE_REQUEST_CYCLES);
+    request_stop(ack_cycle);
+    late_ack = ack_edges(complete_edge);
+    add_event(ack_cycle, $sformatf("core stopped in the work of window %0d", WITHDRAW_GROUP - 1));
+    if (u_line.filler_left <= longint'(WITHDRAW_FILLER - 1) * GROUP_CHIPS)
+      fail("stop_ack came after the first filler group");
+    u_line.speed_filler();
+
+    // The core halts at a fixed core edge after the completion. stop_ack rises at the first
+    // clk_axi edge after it at either phase, so equal counts put the halt on a clk_axi edge at
+    // the early phase, and a count one higher at the late phase puts it there at the late one.
+    if (late_ack == early_ack) begin
+      halt_phase = early_phase;
+      halt_edge = early_ack - 1;
+    end else begin
+      halt_phase = late_phase;
+      halt_edge = late_ack - 1;
+    end
+    $display("timeline: groups complete %0.3f and %0.3f ns after a clk_axi edge: stop_ack rose at clk_axi edge %0d and %0d after it, so the core halts on clk_axi edge %0d after a group complete %0.3f ns after one",
+             early_phase, late_phase, early_ack, late_ack, halt_edge, halt_phase);
+    if (late_ack != early_ack && late_ack != early_ack + 1)
+      fail($sformatf("stop_ack rose %0d and %0d clk_axi cycles after completions one core cycle apart", early_ack,
+                     late_ack));
+
+    // release
+    while (u_line.filler_left > 0)
+      @(posedge clk_axi);
+    while (u_line.ticks_to_group(WITHDRAW_GROUP + 1) > -LONG_RELEASE_CHIP)
+      @(posedge clk_core);
+    release_stop(release_cycle);
+    excuse(ack_cycle, release_cycle, 0);
+    allow_zeros_after_skip(WITHDRAW_GROUP);
+    add_event(release_cycle, $sformatf("core restart after %s (%0d cycles)", name, release_cycle - ack_cycle));
+
+    // The count of the stop and the distance are both 513, which gives no whole turn, so the
+    // scheduler skips and counts the windows of the stop one by one
+    while (u_line.group_now() < WITHDRAW_GROUP + 4)
+      @(posedge clk_core);
+    map_windows(int'(u_line.group_now()) - 1);
+    restart_window = -1;
+    for (int g = WITHDRAW_GROUP; g <= WITHDRAW_GROUP + 1; g++)
+      if (window_burst_of(g, first_burst) >= 0 && u_decoder.burst_zero[window_burst_of(g, first_burst)])
+        if (restart_window < 0)
+          restart_window = g;
+    long_stop_windows(first_burst, restart_window, WITHDRAW_GROUP, name);
+    taken_chip_group = (restart_window < 0 ? WITHDRAW_GROUP : restart_window) + WITHDRAW_FILLER;
+    expect_skipped = taken_chip_group - WITHDRAW_GROUP;
+    u_axi.read(REG_WINDOWS_SKIPPED, skipped_after);
+    u_axi.read(REG_IRQ_STATUS, data);
+    $display("timeline: after %s, restart window %0d (chip-domain group %0d), WINDOWS_SKIPPED %0d (+%0d), expected +%0d, IRQ_STATUS 0x%x, irq %b",
+             name, restart_window, taken_chip_group, skipped_after, skipped_after - skipped_before, expect_skipped,
+             data, irq);
+    if (skipped_after - skipped_before != expect_skipped)
+      fail($sformatf("WINDOWS_SKIPPED rose by %0d after %s, the windows from chip-domain group %0d to %0d give %0d",
+                     skipped_after - skipped_before, name, WITHDRAW_GROUP, taken_chip_group - 1, expect_skipped));
+    if (!data[IRQ_SKIPPED] || !irq)
+      fail($sformatf("IRQ_STATUS reads 0x%x and irq %b after %s, window-skipped bit enabled", data, irq, name));
+
+    // interrupt cleared before the withdrawals
+    u_axi.write(REG_IRQ_STATUS, 32'hF);
+    u_axi.read(REG_IRQ_STATUS, data);
+    wait_cycles(4);
+    if (data[IRQ_SKIPPED] || irq)
+      fail($sformatf("IRQ_STATUS reads 0x%x and irq %b after clearing it", data, irq));
+    skipped_before = skipped_after;
+
+    // Withdrawals, one in the work of each window. stop_req rises at the same clk_axi edge
+    // after each completion and falls 1 to 12 cycles later, so that stop_pending falls on the
+    // halt edge at the 11th and stop_ack rises for one cycle at the 12th. We do not ask while
+    // the core waits for a group, because it then halts on the core edge between two clk_axi
+    // edges, which no withdrawal can meet.
+    rise_edge = halt_edge - WITHDRAW_ON_HALT - 1;
+    first_window = int'(u_line.group_now());
+    acked_offset = 0;
+    for (int offset = 1; offset <= WITHDRAW_OFFSETS; offset++) begin
+      window = first_window + offset - 1;
+      complete_at_phase(window, halt_phase, complete_edge);
+      repeat (rise_edge)
+        @(posedge clk_axi);
+      #(1.0);
+      stop_req = 1;
+      rise_cycle = core_cycle;
+      high = 0;
+      repeat (offset) begin
+        @(posedge axi_sample);
+        high += int'(stop_ack);
+      end
+      @(posedge clk_axi);
+      #(1.0);
+      stop_req = 0;
+      fall_cycle = core_cycle;
+      repeat (WITHDRAW_WATCH_CYCLES) begin
+        @(posedge axi_sample);
+        high += int'(stop_ack);
+      end
+      if (high > 0) begin
+        disturb(rise_cycle, core_cycle);
+        if (acked_offset == 0)
+          acked_offset = offset;
+      end
+
+      u_axi.read(REG_WINDOWS_SKIPPED, skipped);
+      u_axi.read(REG_IRQ_STATUS, data);
+      $display("timeline: withdrawal %0d, window %0d: stop_req high for %0d clk_axi cycles from cycle %0d, stop_pending fell at cycle %0d, %s, stop_ack %s, WINDOWS_SKIPPED %0d, IRQ_STATUS 0x%x, irq %b",
+               offset, window, offset, rise_cycle, fall_cycle + 2, halt_relation(offset - WITHDRAW_ON_HALT),
+               pick(high > 0, $sformatf("rose for %0d cycle%s", high, pick(high > 1, "s", "")), "stayed low"), skipped,
+               data, irq);
+      if (high > 1)
+        fail($sformatf("withdrawal %0d: stop_ack high for %0d clk_axi cycles, at most one allowed", offset, high));
+      if (skipped != skipped_before)
+        fail($sformatf("withdrawal %0d: WINDOWS_SKIPPED reads %0d, %0d before it", offset, skipped, skipped_before));
+      if (data[IRQ_SKIPPED] || irq) begin
+        fail($sformatf("withdrawal %0d: IRQ_STATUS reads 0x%x and irq %b", offset, data, irq));
+        u_axi.write(REG_IRQ_STATUS, 32'hF);
+      end
+      skipped_before = skipped;
+    end
+    add_event(core_cycle, "withdrawals");
+
+    // the aim, from the ports
+    if (acked_offset != WITHDRAW_ON_HALT + 1)
+      fail($sformatf("stop_ack rose first at %s, expected at withdrawal %0d, one clk_axi cycle after the halt edge",
+                     pick(acked_offset > 0, $sformatf("withdrawal %0d", acked_offset), "no withdrawal"),
+                     WITHDRAW_ON_HALT + 1));
+
+    // the two windows after the last withdrawal out, then the counters in a stop
+    while (u_line.group_now() < window + 3)
+      @(posedge clk_core);
+    wait_cycles(100);
+    request_stop(ack_cycle);
+    last_window = int'(u_line.group_now()) - 1;
+    edge_near = u_line.group_last_cycle[last_window] + COUNTER_GUARD_CYCLES > core_cycle;
+    check_counters_to(last_window, edge_near, WITHDRAW_GROUP, (restart_window < 0 ? WITHDRAW_GROUP : restart_window) - 1,
+                      "end of the withdraw run", WITHDRAW_FILLER);
+    wait_cycles(300);
+    release_stop(release_cycle);
+    print_windows();
+  endtask
+
+  // 16. Pilot pass after a long stop (review R11-6): stops of 1,024 and 2,049 groups asked for
+  // once the waiting window's pilot pass is made, so that the window taken after the stop has
+  // the same index modulo 1,024. Its descriptor has the same code, or another one after a
+  // retune before the stop is acknowledged. Two of the same-code stops are made with another
+  // seed written before the waiting window's jump and the case's seed written back in the
+  // stop, so that a pilot pass and code state from before the stop would differ from the
+  // restart window's own and the window after the blank window would come out bad.
+
+  // stop case: first case group, 2,049 groups or 1,024, another code, another seed before it
+  localparam int PILOT_STOPS = 5;
+  localparam int PILOT_STOP_GROUP [PILOT_STOPS] = '{5, 10, 15, 19, 24};
+  localparam bit PILOT_STOP_LONGER [PILOT_STOPS] = '{0, 0, 1, 0, 1};
+  localparam bit PILOT_STOP_RETUNE [PILOT_STOPS] = '{0, 0, 0, 1, 1};
+  localparam bit PILOT_STOP_SEED [PILOT_STOPS] = '{0, 1, 1, 0, 0};
+  localparam logic [31:0] OTHER_SEED = 32'h2_5A5A;
+  localparam int PILOT_RETUNE_TICK = 200;
+  localparam int PILOT_RETUNE_TICKS = 20;
+
+  // line groups lost in retunes, by which the chip domain's group numbers fall behind the line's
+  int pilot_lost_groups;
+
+  task automatic pilot_stop(input int number);
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    logic [31:0] skipped_before;
+    logic [31:0] skipped_after;
+    int stop_window;
+    int filler_window;
+    int filler_groups;
+    int groups;
+    int restart_window;
+    int expect_restart;
+    int first_burst;
+    int burst;
+    int held_code;
+    int restart_code;
+    int held_index;
+    longint ack_ticks;
+    bit retune;
+    bit other_seed;
+    string name;
+
+    stop_window = PILOT_STOP_GROUP[number];
+    retune = PILOT_STOP_RETUNE[number];
+    other_seed = PILOT_STOP_SEED[number];
+    filler_groups = PILOT_STOP_LONGER[number] ? 2048 : 1024;
+    groups = filler_groups + (PILOT_STOP_LONGER[number] ? 1 : 0);
+    filler_window = retune ? stop_window + 1 : stop_window;
+    expect_restart = filler_window;
+    held_code = (int'(case_phase()) + stop_window) % 512;
+    held_index = (stop_window - pilot_lost_groups) % 1024;
+    pilot_lost_groups += int'(retune);
+    restart_code = (int'(case_phase()) + expect_restart) % 512;
+    name = $sformatf("stop %0d (%0d groups, %s code, %s seed)", number + 1, groups, pick(retune, "another", "the same"),
+                     pick(other_seed, "another", "the case's"));
+    u_line.set_filler(longint'(filler_window) * GROUP_CHIPS, longint'(filler_groups) * GROUP_CHIPS);
+
+    // another seed for the waiting window's jump, written once the window before it has its state
+    if (other_seed) begin
+      wait_line_tick(stop_window - 1, 300);
+      u_axi.write(REG_SEED, OTHER_SEED);
+    end
+
+    // The stop is asked for once the waiting window's group has started, so the core makes its
+    // jump and pilot pass before stop_ack. A retune in that group, after the pilot pass and
+    // before the group's first word is written again, moves the line one group on.
+    while (u_line.group_now() < stop_window)
+      @(posedge clk_core);
+    wait_cycles(100);
+    u_axi.write(REG_IRQ_STATUS, 32'hF);
+    u_axi.read(REG_WINDOWS_SKIPPED, skipped_before);
+    first_burst = u_decoder.bursts;
+    fork
+      begin
+        request_stop(ack_cycle);
+        ack_ticks = u_line.ticks_to_group(stop_window + 1);
+      end
+      if (retune) begin
+        wait_line_tick(stop_window, PILOT_RETUNE_TICK);
+        u_line.clock_stop();
+        #(PILOT_RETUNE_TICKS * 61.035);
+        write_code_phase(stop_window + 1);
+        u_line.clock_start();
+        finish_resume(stop_window + 1, $sformatf("%s: retune in group %0d, line back at group %0d", name, stop_window,
+                                                 stop_window + 1));
+      end
+    join
+    add_event(ack_cycle, $sformatf("%s: core stopped with window %0d waiting", name, stop_window));
+    if (retune && ack_ticks <= 0)
+      fail($sformatf("%s: stop_ack came after the line was back, so the pilot pass before the stop was not the one held",
+                     name));
+    if (!retune && u_line.filler_left <= longint'(filler_groups - 1) * GROUP_CHIPS)
+      fail($sformatf("%s: stop_ack came after the first filler group", name));
+    if (other_seed)
+      u_axi.write(REG_SEED, config_words[0]);
+    u_line.speed_filler();
+
+    // release 40 chips into the group after the stop's last
+    while (u_line.filler_left > 0)
+      @(posedge clk_axi);
+    while (u_line.ticks_to_group(expect_restart + (PILOT_STOP_LONGER[number] ? 1 : 0)) > -LONG_RELEASE_CHIP)
+      @(posedge clk_core);
+    release_stop(release_cycle);
+    excuse(ack_cycle, release_cycle, 0);
+    allow_zeros_after_skip(expect_restart);
+    add_event(release_cycle, $sformatf("%s: core restart (%0d cycles)", name, release_cycle - ack_cycle));
+
+    // The filler's last 128 chips repeat the end of the group before it, so after a retune the
+    // restart window's 512 chips all came in the new chip-domain run
+    if (retune) begin
+      while (u_line.group_now() <= expect_restart)
+        @(posedge clk_core);
+      u_line.group_run[stop_window] = u_line.group_run[expect_restart];
+    end
+
+    // the restart window, the blank window after it and a good one
+    while (u_line.group_now() < expect_restart + 3)
+      @(posedge clk_core);
+    wait_window(expect_restart + 2, 4000);
+    map_windows(int'(u_line.group_now()) - 1);
+    restart_window = -1;
+    for (int g = expect_restart; g <= expect_restart + 1; g++)
+      if (window_burst_of(g, first_burst) >= 0 && u_decoder.burst_zero[window_burst_of(g, first_burst)])
+        if (restart_window < 0)
+          restart_window = g;
+    long_stop_windows(first_burst, restart_window, expect_restart, name);
+    burst = window_burst_of(expect_restart + 2, first_burst);
+    u_axi.read(REG_WINDOWS_SKIPPED, skipped_after);
+    $display("timeline: %s: pilot pass before the stop for window %0d (index %0d in the scheduler) with code %0d; restart window %0d (index %0d) with code %0d, %s; window %0d after the blank window %s; WINDOWS_SKIPPED +%0d, expected +%0d",
+             name, stop_window, held_index, held_code, restart_window, (expect_restart - pilot_lost_groups) % 1024,
+             restart_code, pick(restart_code == held_code, "the same code",
+             "another code"), expect_restart + 2, pick(burst >= 0 && !u_decoder.burst_zero[burst] && u_decoder.good(burst),
+             "good", "not good"), skipped_after - skipped_before, filler_groups);
+    if (restart_window != expect_restart)
+      fail($sformatf("%s: restart window %0d, expected %0d, the window with the index of the one waiting at the stop",
+                     name, restart_window, expect_restart));
+    if (retune == (restart_code == held_code))
+      fail($sformatf("%s: the restart window's code %0d was meant to %s the held pilot pass's %0d", name, restart_code,
+                     pick(retune, "differ from", "equal"), held_code));
+    if (skipped_after - skipped_before != filler_groups)
+      fail($sformatf("%s: WINDOWS_SKIPPED rose by %0d, expected %0d", name, skipped_after - skipped_before,
+                     filler_groups));
+  endtask
+
+  task automatic run_pilot_stop();
+    longint unsigned ack_cycle;
+    longint unsigned release_cycle;
+    timeline = 1;
+    pilot_lost_groups = 0;
+    for (int k = 0; k < PILOT_STOPS; k++)
+      pilot_stop(k);
+    request_stop(ack_cycle);
+    wait_cycles(300);
+    release_stop(release_cycle);
+    print_windows();
+  endtask
+
   // The run starts after every block's own initial values are set
   initial begin
     #(1.0);
@@ -3501,7 +4411,9 @@ module fde_tb;
     // every run but reset_sweep starts from por_n with traffic from the case
     if (case_name == "")
       case (test)
-        "workload", "backpressure", "stop_restart", "restart_pilot", "bist": case_name = "workload";
+        "workload", "backpressure", "stop_restart", "restart_pilot", "bist", "long_stop", "axi_reset_stop", "long_phase",
+        "withdraw", "pilot_stop":
+          case_name = "workload";
         "echo": case_name = "echo";
         default: case_name = "restart";
       endcase
@@ -3532,6 +4444,11 @@ module fde_tb;
       "review": run_review();
       "scan_mode": run_scan_mode();
       "restart_pilot": run_restart_pilot();
+      "long_stop": run_long_stop();
+      "axi_reset_stop": run_axi_reset_stop();
+      "long_phase": run_long_phase();
+      "withdraw": run_withdraw();
+      "pilot_stop": run_pilot_stop();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (test != "workload" && test != "echo" && test != "scan_mode")

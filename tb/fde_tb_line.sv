@@ -38,6 +38,26 @@ module fde_tb_line #(
   int errors;
   bit ran_out;
 
+  // Filler: chips that stand in for a long stretch of the line, presented at line chip
+  // filler_at before it. The line's own ticks wait meanwhile, so the case's groups after it
+  // keep their numbers. The last 128 filler chips repeat the 128 line chips before
+  // filler_at, so the window after the filler holds the same chips as without it.
+  longint filler_at;
+  longint filler_left;
+  bit filler_driven;
+
+  // Once the test asks for it, filler chips but those of the last two groups
+  // come this many times faster than the line's own, to keep the run short.
+  // The chip domain counts groups, not time. At three times the rate clk_chip
+  // is still slower than clk_axi, whose monitor must see it toggle, and the
+  // crossings see a group every 7.8 us.
+  localparam real FILLER_SPEEDUP = 3.0;
+  bit filler_fast;
+  bit fast_edge;
+
+  // extra low time before the next rising edge of the free-running clock, taken once
+  real stretch_ns;
+
   // the line before its channel, and the channel of another carrier once one is set
   logic [32:0] sent [MAX_CHIPS];
   logic [32:0] noise [MAX_CHIPS];
@@ -79,6 +99,11 @@ module fde_tb_line #(
     junk_state = 32'h0bad_cafe;
     errors = 0;
     ran_out = 0;
+    filler_at = -1;
+    filler_left = 0;
+    filler_driven = 0;
+    filler_fast = 0;
+    stretch_ns = 0.0;
     parts_count = 0;
     redrawn = 0;
     for (int k = 0; k < PATHS; k++) begin
@@ -167,8 +192,12 @@ module fde_tb_line #(
       end
       if (clock_on)
         clk_chip = 1;
-      if (started)
-        tick++;
+      if (started) begin
+        if (clock_on && filler_driven)
+          filler_left--;
+        else
+          tick++;
+      end
 
       // bookkeeping of the chip sampled at this edge
       if (clock_on && driven_valid && driven_index >= 0 && driven_index < longint'(GROUP) * MAX_GROUPS) begin
@@ -189,7 +218,15 @@ module fde_tb_line #(
 
       #(DRIVE_NS);
       drive_next();
-      if (locked) begin
+      fast_edge = filler_driven && filler_fast && filler_left > 2 * GROUP;
+      if (fast_edge) begin
+        // a fast filler edge takes its own short period, and a locked grid moves on by it
+        #(period_ns / FILLER_SPEEDUP / 2.0 - DRIVE_NS);
+        clk_chip = 0;
+        #(period_ns / FILLER_SPEEDUP / 2.0);
+        if (locked)
+          lock_origin = lock_origin + period_ns / FILLER_SPEEDUP;
+      end else if (locked) begin
         // Edges follow from one origin, so that rounding each delay to the time step never
         // adds up and every group lasts exactly the same time
         #(lock_origin + (real'(lock_edges) + 0.5) * period_ns - $realtime);
@@ -199,7 +236,8 @@ module fde_tb_line #(
       end else begin
         #(period_ns / 2.0 - DRIVE_NS);
         clk_chip = 0;
-        #(period_ns - period_ns / 2.0);
+        #(period_ns - period_ns / 2.0 + stretch_ns);
+        stretch_ns = 0.0;
       end
     end
   end
@@ -209,7 +247,19 @@ module fde_tb_line #(
     next = tick + 1;
     driven_index = -1;
     driven_valid = 0;
-    if (junk) begin
+    filler_driven = 0;
+    if (started && presenting && clock_on && filler_left > 0 && next == filler_at) begin
+      chip_valid = 1;
+      filler_driven = 1;
+      if (filler_left <= 128) begin
+        chip_i = chips[filler_at - filler_left][15:8];
+        chip_q = chips[filler_at - filler_left][7:0];
+      end else begin
+        junk_state = junk_state * 1664525 + 1013904223;
+        chip_i = junk_state[31:24];
+        chip_q = junk_state[23:16];
+      end
+    end else if (junk) begin
       junk_state = junk_state * 1664525 + 1013904223;
       chip_valid = 1;
       chip_i = junk_state[31:24];
@@ -296,6 +346,21 @@ module fde_tb_line #(
   endtask
 
   // Line control
+
+  task automatic set_filler(input longint at_chip, input longint chips_long);
+    filler_at = at_chip;
+    filler_left = chips_long;
+    filler_fast = 0;
+  endtask
+
+  task automatic speed_filler();
+    filler_fast = 1;
+  endtask
+
+  // The next rising edge comes this much later. Call it before the clock falls.
+  task automatic stretch_low(input real extra_ns);
+    stretch_ns = extra_ns;
+  endtask
 
   // every chip presented from now on goes through these paths; the gains are scaled to a
   // power sum of 1, which keeps the case's chip level and SNR

@@ -30,11 +30,12 @@ PY
 
   local files
   if [ "$bench" = tb_chip_in ]; then
-    files="$copy/fde_pkg.sv $copy/fde_chip_in.sv $here/tb_chip_in.sv"
+    files="$copy/fde_pkg.sv $copy/fde_sync.sv $copy/fde_chip_in.sv $here/tb_chip_in.sv"
   else
     files="$cells/sg13g2_udp.v $cells/sg13g2_stdcell.v $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v
       $srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $srams/RM_IHPSG13_1P_512x32_c2_bm_bist.v
       $srams/RM_IHPSG13_2P_512x32_c2_bm_bist.v $copy/fde_pkg.sv $copy/fde_sync.sv $copy/fde_clock_gate.sv
+      $copy/fde_clock_mux.sv $copy/fde_reset_sync.sv $copy/fde_clkrst.sv $copy/fde_regs.sv
       $copy/fde_chip_in.sv $copy/fde_sched.sv $copy/fde_feed.sv $copy/fde_eqmem_arb.sv
       $copy/fde_sram_1p_512x32.sv $copy/fde_sram_2p_512x32.sv $here/tb_sched.sv"
   fi
@@ -76,9 +77,13 @@ mutate no_restart_flag tb_sched fde_sched.sv "      restart_owed <= 1'b1;
       rx_restart <= 1'b0;" "      restart_owed <= 1'b0;
       blank_owed <= 1'b0;
       rx_restart <= 1'b0;"
-mutate no_restart_after_skip tb_sched fde_sched.sv "      end else if (skip_now) begin
-        restart_owed <= 1'b1;" "      end else if (skip_now) begin
+mutate no_restart_after_skip tb_sched fde_sched.sv "      end else if (skip_now || turned) begin
+        restart_owed <= 1'b1;" "      end else if (skip_now || turned) begin
         restart_owed <= 1'b0;"
+mutate no_turns tb_sched fde_sched.sv "assign turned = (settle_count == 3'd1) && turns_any && !distance_moved && halt_seen;" \
+  "assign turned = 1'b0;" +long_stops=wrap
+mutate turns_unseen_halt tb_sched fde_sched.sv "assign turned = (settle_count == 3'd1) && turns_any && !distance_moved && halt_seen;" \
+  "assign turned = (settle_count == 3'd1) && turns_any && !distance_moved;" +long_stops=withdraw +controller
 mutate oldest_start tb_sched fde_sched.sv "        window <= groups;" "        window <= groups - 10'd1;"
 mutate early_release tb_sched fde_sched.sv "      if (dsp_done) begin
         despread_owed" "      if (dsp_go) begin

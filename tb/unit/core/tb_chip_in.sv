@@ -13,6 +13,7 @@ module tb_chip_in;
   logic [8:0] waddr_gray;
   logic [39:0] descriptors;
   logic descriptor_valid;
+  logic group_parity;
 
   fde_chip_in dut (.*);
 

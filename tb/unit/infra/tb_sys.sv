@@ -21,6 +21,9 @@ module tb_sys;
   logic clk_core_m, clk_core_g, clk_axi_m, clk_chip_m, clk_sym_m;
   logic rst_core_n, rst_axi_n, rst_chip_n, rst_sym_n, rst_regs_n, rst_chip_por_n, rst_bist_n;
   logic core_run, chip_run, sym_run, chip_clock_seen, sym_clock_seen, chip_restart;
+  logic group_parity = 0;
+  logic [31:0] idle_groups;
+  logic idle_seen;
 
   fde_clkrst u_clkrst (.*);
 
@@ -315,7 +318,7 @@ module tb_sys;
     `CHECK(stop_ack == 0, "core gate closed after reset")
 
     // reset values, ID, unmapped, STATUS
-    expect_read(12'h000, 32'h4644_0110, "ID");
+    expect_read(12'h000, 32'h4644_0150, "ID");
     expect_read(12'h004, 32'h0, "SOFT_RESET reads 0");
     expect_read(12'h00C, 32'h0, "IRQ_STATUS after power-up, the chip domain's start is no restart");
     check_all("reset values");
@@ -333,7 +336,7 @@ module tb_sys;
     axi_write(12'h100, 32'h0); axi_write(12'h110, 32'h0); axi_write(12'h000, 32'h0);
     expect_read(12'h100, 32'h1234_5678, "WINDOWS_DONE");
     expect_read(12'h110, 32'h0BAD_F00D, "NOISE");
-    expect_read(12'h000, 32'h4644_0110, "ID after write");
+    expect_read(12'h000, 32'h4644_0150, "ID after write");
 
     // random writes with strobes in all three orders
     for (int k = 0; k < 300; k++) begin
@@ -490,7 +493,7 @@ module tb_sys;
       axi_write(12'h004, 32'h8);
       begin axi_read(12'h000, d, 30); end
     join
-    `CHECK(d == 32'h4644_0110, "read in flight across the AXI soft reset")
+    `CHECK(d == 32'h4644_0150, "read in flight across the AXI soft reset")
     wait (rst_regs_n);
     wait_axi(1);
     expect_read(12'h014, 32'h3, "EST_SHIFT after the second AXI soft reset");
@@ -621,7 +624,7 @@ module tb_sys;
     por_n = 1;
     @(posedge rst_regs_n);
     #1;
-    expect_read(12'h000, 32'h4644_0110, "ID in the first cycle after por_n");
+    expect_read(12'h000, 32'h4644_0150, "ID in the first cycle after por_n");
     wait (rst_core_n && rst_chip_n && rst_sym_n);
     wait_axi(4);
     expect_read(12'h00C, 32'h0, "IRQ_STATUS after the second por_n");

@@ -1,7 +1,7 @@
 # Chip-domain reset unit runs, sourced by scripts/unit_tests.sh
 
 local dir=$OUT/rdc
-local others="$KIT_CELLS $RTL/fde_sync.sv $RTL/fde_reset_sync.sv $RTL/fde_clock_mux.sv $RTL/fde_clock_gate.sv
+local others="$KIT_CELLS $RTL/fde_pkg.sv $RTL/fde_sync.sv $RTL/fde_reset_sync.sv $RTL/fde_clock_mux.sv $RTL/fde_clock_gate.sv
   $RTL/fde_chip_in.sv $TB/rdc/tb_rdc.sv"
 if build_or_fail rdc tb_rdc $others $RTL/fde_clkrst.sv; then
   run rdc/run "^BENCH PASS" $OUT/rdc/sim +repeat

@@ -119,7 +119,9 @@ module tb_rdc;
     .buf_wmask(),
     .groups_gray(early_groups_gray),
     .waddr_gray(early_waddr_gray),
-    .descriptors(early_descriptors)
+    .descriptors(early_descriptors),
+    .descriptor_valid(),
+    .group_parity()
   );
 
   fde_chip_in u_chip_late (
@@ -137,7 +139,9 @@ module tb_rdc;
     .buf_wmask(),
     .groups_gray(late_groups_gray),
     .waddr_gray(late_waddr_gray),
-    .descriptors(late_descriptors)
+    .descriptors(late_descriptors),
+    .descriptor_valid(),
+    .group_parity()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -12,6 +12,9 @@ module tb_sched;
   logic [39:0] descriptors = '0;
   logic descriptor_valid = 0;
   logic feed_busy = 1;
+  logic stop_hold = 0;
+  logic [31:0] idle_groups = 0;
+  logic idle_seen = 0;
   logic est_done = 0;
   logic sweep_done = 0;
   int errors = 0;
@@ -32,7 +35,7 @@ module tb_sched;
   fde_sched u_dut (
     .clk(clk), .rst_n(rst_n),
     .groups_gray(groups_gray), .waddr_gray(waddr_gray), .descriptors(descriptors), .descriptor_valid(descriptor_valid),
-    .stop_hold(1'b0), .core_idle(core_idle),
+    .stop_hold(stop_hold), .core_idle(core_idle),
     .feed_busy(feed_busy), .feed_last(feed_last),
     .pass_start(pass_start), .pass_type(pass_type), .pass_window(pass_window), .pass_partial(pass_partial),
     .fft_valid(1'b0),
@@ -42,6 +45,9 @@ module tb_sched;
     .eqw_req(1'b0), .eqw_is_rx(1'b0), .spectrum_done(1'b0), .chips_done(chips_done), .pipe_en(pipe_en),
     .dsp_start(dsp_start), .dsp_zero(dsp_zero), .dsp_done(1'b0), .dsp_busy(1'b0),
     .windows_done(windows_done), .windows_skipped(windows_skipped), .windows_dropped(windows_dropped)
+`ifndef FORMER_SCHEDULER
+    , .idle_groups(idle_groups), .idle_seen(idle_seen)
+`endif
   );
 
   function automatic logic [8:0] word(input int group, input int offset);
@@ -119,7 +125,131 @@ module tb_sched;
     pulse(sweep_done);
   endtask
 
+`ifndef FORMER_SCHEDULER
+  // Register file on clk_axi, clk halved with rising edges aligned, for the skip interrupt
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
+
+  logic clk_axi = 0;
+  always @(posedge clk) clk_axi <= ~clk_axi;
+
+  // the stop controller's registered idle flag
+  always @(posedge clk_axi) idle_seen <= core_idle;
+
+  logic [11:0] axi_awaddr = 0;
+  logic axi_awvalid = 0;
+  logic [31:0] axi_wdata = 0;
+  logic axi_wvalid = 0;
+  logic axi_awready, axi_wready, axi_bvalid, irq;
+
+  fde_regs u_regs (
+    .clk(clk_axi), .rst_axi_n(rst_n), .rst_regs_n(rst_n),
+    .axi_awaddr(axi_awaddr), .axi_awvalid(axi_awvalid), .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata), .axi_wstrb(4'hF), .axi_wvalid(axi_wvalid), .axi_wready(axi_wready),
+    .axi_bresp(), .axi_bvalid(axi_bvalid), .axi_bready(1'b1),
+    .axi_araddr(12'h0), .axi_arvalid(1'b0), .axi_arready(), .axi_rdata(), .axi_rresp(), .axi_rvalid(),
+    .axi_rready(1'b1),
+    .stop_ack(1'b0), .core_run(1'b1), .chip_run(1'b1), .sym_run(1'b1), .chip_clock_seen(1'b1),
+    .sym_clock_seen(1'b1), .core_idle(core_idle), .chip_restart(1'b0),
+    .windows_done(windows_done), .windows_skipped(windows_skipped), .windows_dropped(windows_dropped),
+    .symbols_discarded(32'h0), .noise(32'h0),
+    .soft_req(), .est_shift(), .sym_shift(), .seed(), .code_phase(), .code_enable(), .code_sel(), .irq(irq)
+  );
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
+    bit address_taken;
+    bit data_taken;
+    @(posedge clk_axi);
+    #1;
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_awvalid = 1;
+    axi_wvalid = 1;
+    address_taken = 0;
+    data_taken = 0;
+    while (!address_taken || !data_taken) begin
+      @(posedge clk_axi);
+      address_taken |= axi_awvalid && axi_awready;
+      data_taken |= axi_wvalid && axi_wready;
+      #1;
+      axi_awvalid = !address_taken;
+      axi_wvalid = !data_taken;
+    end
+    do @(posedge clk_axi); while (!axi_bvalid);
+    #1;
+  endtask
+
+  // skip events that the register file takes
+  int skip_events = 0;
+  always @(posedge clk_axi)
+    if (rst_n && u_regs.irq_set[0])
+      skip_events++;
+
+  logic [31:0] preset_value = 0;
+
+  // A stop with window 100 waiting and WINDOWS_SKIPPED preset, released with the stop
+  // controller's count and the distance given. The event of the preset is cleared first.
+  task automatic saturation_case(input string label, input logic [31:0] preset, input logic [31:0] count_idle,
+                                 input int distance, input logic [31:0] want, input int want_events);
+    rst_n = 0;
+    stop_hold = 0;
+    idle_groups = 0;
+    feed_busy = 0;
+    descriptor_valid = 0;
+    count = 100;
+    address = word(100, 10);
+    for (int g = 100; g <= 103; g++) set_descriptor(g, g, 1);
+    cycles(3);
+    rst_n = 1;
+    cycles(12);
+    expect_eq({label, ": window before the stop"}, u_dut.window, 100);
+    stop_hold = 1;
+    cycles(10);
+    expect_eq({label, ": idle in the stop"}, core_idle, 1);
+
+    preset_value = preset;
+    force u_dut.windows_skipped = preset_value;
+    cycles(1);
+    release u_dut.windows_skipped;
+    axi_write(REG_IRQ_ENABLE, 32'h1);
+    axi_write(REG_IRQ_STATUS, 32'h1);
+    cycles(4);
+    expect_eq({label, ": irq before the release"}, irq, 0);
+    skip_events = 0;
+
+    count = 10'((100 + distance) % 1024);
+    address = word(100 + distance, 20);
+    idle_groups = count_idle;
+    cycles(10);
+    stop_hold = 0;
+    cycles(2 * distance + 100);
+    expect_eq({label, ": WINDOWS_SKIPPED"}, windows_skipped, want);
+    expect_eq({label, ": skip events"}, skip_events, want_events);
+    expect_eq({label, ": irq"}, irq, want_events != 0);
+    $display("%s: WINDOWS_SKIPPED 0x%08x from 0x%08x, count %0d, distance %0d, %0d skip events", label,
+             windows_skipped, preset, count_idle, distance, skip_events);
+  endtask
+
+  task automatic run_saturation();
+    saturation_case("a turn below the maximum", 32'hFFFF_F000, 1026, 2, 32'hFFFF_F400, 1);
+    saturation_case("a turn up to the maximum", 32'hFFFF_FBFF, 1026, 2, 32'hFFFF_FFFF, 1);
+    saturation_case("a turn past the maximum", 32'hFFFF_FC01, 1026, 2, 32'hFFFF_FFFF, 1);
+    saturation_case("two turns at the maximum", 32'hFFFF_FFFF, 2050, 2, 32'hFFFF_FFFF, 0);
+    saturation_case("a saturated count", 32'h5, 32'hFFFF_FFFF, 600, 32'hFFFF_FFFF, 1);
+    saturation_case("late windows one by one at the maximum", 32'hFFFF_FFFE, 5, 5, 32'hFFFF_FFFF, 1);
+  endtask
+`endif
+
   initial begin
+`ifndef FORMER_SCHEDULER
+    if ($test$plusargs("saturation")) begin
+      run_saturation();
+      if (errors == 0) $display("UNIT PASS");
+      else $display("UNIT FAIL: %0d errors", errors);
+      $finish;
+    end
+`endif
+
     // (a) after a core reset the scheduler takes the window being filled
     count = 5;
     address = word(5, 40);
