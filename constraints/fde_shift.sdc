@@ -23,6 +23,9 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Clock slew on every net of the trees, test muxes and their balancing delays included
+set_max_transition -clock_path 0.5 [all_clocks]
+
 source /opt/signoff/sdc.tcl
 
 # Tester ports, on clk_scan

@@ -1,9 +1,27 @@
 # Gates of the placed design: every endpoint constrained, every macro legal,
 # every supply pin on the grid
 
+# The spare flip-flops' clocks are tied low until a metal fix takes one, so
+# their clock pins alone may stand in the list of unclocked registers
 proc check_constrained {} {
     with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
-    set text [string trim $text]
+    set spares 0
+    set kept {}
+    foreach line [split [string trim $text] \n] {
+        if {[regexp {^\s*spare_\S+_flop/CLK$} $line]} {
+            incr spares
+        } elseif {![regexp {^Warning: There are [0-9]+ unclocked register/latch pins\.$} $line]} {
+            lappend kept $line
+        }
+    }
+    if {$spares} {
+        puts "check: $spares spare flip-flops with their clocks tied"
+    }
+    set unclocked [regexp -inline {There are ([0-9]+) unclocked register/latch pins} $text]
+    if {[llength $unclocked] && [lindex $unclocked 1] != $spares} {
+        lappend kept "[expr {[lindex $unclocked 1] - $spares}] unclocked register or latch pins besides the spares"
+    }
+    set text [string trim [join $kept \n]]
     if {$text ne ""} {
         puts $text
         return 1

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] macros.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] pdn.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_libraries
 read_verilog $::env(NETLIST)
@@ -97,6 +98,7 @@ place_fde_macros
 cut_rows -halo_width_x $::fde(macro_halo) -halo_width_y $::fde(macro_halo)
 place_fde_pins
 swap_scan_cells
+place_spares
 build_power_grid
 
 save_stage 2_floorplan

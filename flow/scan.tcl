@@ -172,12 +172,13 @@ proc lockup_latch {from_net name} {
 }
 
 # Stitch
-# Chains are shared out among the domains by their flip-flop counts. A domain
-# too small for a chain of its own joins the next one behind a lockup latch.
+# Every domain's flip-flops in placement order, smallest domain first, cut
+# into chains of equal length. A chain that passes from one domain to the
+# next takes a lockup latch there. Spare flip-flops stay out.
 proc stitch_scan_chains {} {
     set domains {}
     foreach inst [[block] getInsts] {
-        if {![is_scan_cell $inst]} continue
+        if {![is_scan_cell $inst] || [string match spare_* [$inst getName]]} continue
         set domain [clock_source [[$inst findITerm CLK] getNet]]
         if {$domain eq ""} {
             error "scan: no clock port found for [$inst getName]"
@@ -190,99 +191,58 @@ proc stitch_scan_chains {} {
         puts "scan: $domain [llength $cells] flip-flops"
     }
     set chains $::fde(scan_chains)
-    set mean [expr {double($total) / $chains}]
-
-    # Groups of domains, smallest first, each large enough for one chain
-    set groups {}
-    set group {}
-    set size 0
-    foreach domain [lsort -command {apply {{a b} {
+    set order [lsort -command {apply {{a b} {
             upvar domains domains
-            expr {[llength [dict get $domains $a]] - [llength [dict get $domains $b]]}}}} [dict keys $domains]] {
-        lappend group $domain
-        incr size [llength [dict get $domains $domain]]
-        if {$size >= $mean / 2.0} {
-            lappend groups [list $group $size]
-            set group {}
-            set size 0
+            expr {[llength [dict get $domains $a]] - [llength [dict get $domains $b]]}}}} [dict keys $domains]]
+    set sequence {}
+    foreach domain $order {
+        foreach inst [strip_order [lsort -integer -index 1 [location_order [dict get $domains $domain]]]] {
+            lappend sequence [list $domain $inst]
         }
     }
-    if {[llength $group]} {
-        lassign [lindex $groups end] last_group last_size
-        set groups [lreplace $groups end end [list [concat $last_group $group] [expr {$last_size + $size}]]]
-    }
 
-    # Chains per group, by share of the flip-flops
-    set shares {}
-    set left $chains
-    foreach item $groups {
-        lassign $item group size
-        set share [expr {max(1, round($size / $mean))}]
-        lappend shares $share
-        incr left -$share
+    # Each synchronizer's first stage is followed in its chain by its own
+    # second stage, so that the first stage drives that flip-flop alone
+    set names {}
+    foreach item $sequence {
+        dict set names [[lindex $item 1] getName] 1
     }
-    set largest [lsearch -exact $shares [tcl::mathfunc::max {*}$shares]]
-    lset shares $largest [expr {[lindex $shares $largest] + $left}]
+    set seconds {}
+    set taken {}
+    foreach item $sequence {
+        lassign $item domain inst
+        set second [second_stage $inst $domain]
+        if {$second ne "" && [dict exists $names [$second getName]]} {
+            dict set seconds [$inst getName] [list $domain $second]
+            dict set taken [$second getName] 1
+        }
+    }
+    puts "scan: [dict size $seconds] synchronizers kept in one piece"
+    set units {}
+    foreach item $sequence {
+        set name [[lindex $item 1] getName]
+        if {[dict exists $taken $name]} continue
+        if {[dict exists $seconds $name]} {
+            lappend units [list $item [dict get $seconds $name]]
+        } else {
+            lappend units [list $item]
+        }
+    }
 
     set chain 0
-    set scan_enable [port_net scan_en]
-    foreach item $groups share $shares {
-        lassign $item group size
-        # Each domain of the group gets its own strips; domains follow one another
-        set segments {}
-        foreach domain $group {
-            lappend segments $domain [location_order [dict get $domains $domain]]
+    set count 0
+    set members {}
+    foreach unit $units {
+        lappend members {*}$unit
+        incr count [llength $unit]
+        if {$chain < $chains - 1 && $count >= round(($chain + 1) * double($total) / $chains)} {
+            stitch_chain $chain $members
+            incr chain
+            set members {}
         }
-        set per_chain [expr {int(ceil(double($size) / $share))}]
-        set sequence {}
-        foreach {domain keyed} $segments {
-            foreach inst [strip_order [lsort -integer -index 1 $keyed]] {
-                lappend sequence [list $domain $inst]
-            }
-        }
-
-        # Each synchronizer's first stage is followed in its chain by its own
-        # second stage, so that the first stage drives that flip-flop alone
-        set names {}
-        foreach item $sequence {
-            dict set names [[lindex $item 1] getName] 1
-        }
-        set seconds {}
-        set taken {}
-        foreach item $sequence {
-            lassign $item domain inst
-            set second [second_stage $inst $domain]
-            if {$second ne "" && [dict exists $names [$second getName]]} {
-                dict set seconds [$inst getName] [list $domain $second]
-                dict set taken [$second getName] 1
-            }
-        }
-        puts "scan: [dict size $seconds] synchronizers kept in one piece in the chains of [join $group {, }]"
-        set units {}
-        foreach item $sequence {
-            set name [[lindex $item 1] getName]
-            if {[dict exists $taken $name]} continue
-            if {[dict exists $seconds $name]} {
-                lappend units [list $item [dict get $seconds $name]]
-            } else {
-                lappend units [list $item]
-            }
-        }
-
-        set members {}
-        set part 0
-        foreach unit $units {
-            lappend members {*}$unit
-            if {[llength $members] >= $per_chain && $part < $share - 1} {
-                stitch_chain $chain $members
-                incr chain
-                incr part
-                set members {}
-            }
-        }
-        stitch_chain $chain $members
-        incr chain
     }
+    stitch_chain $chain $members
+    incr chain
     puts "scan: $chain chains stitched"
 }
 

@@ -33,6 +33,10 @@ set ::fde(sram_pitch)      20.0
 set ::fde(tm1_width)       2.2
 set ::fde(tm1_pitch)       75.6
 
+# Spare cells: a group within 150 um of every row point
+set ::fde(spare_pitch)     200.0
+set ::fde(spare_aim)       140.0
+
 # Scan
 set ::fde(scan_chains)     16
 set ::fde(scan_cell)       sg13g2_sdfrbpq_1

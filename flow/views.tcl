@@ -6,31 +6,10 @@ read_libraries $corner
 read_db $::build/6_final.odb
 file mkdir $::build/views
 
-# Parasitics from the kit's nominal rules with the vias of the technology LEF,
-# capacitance 12% up at the slow corner and 12% down at the fast one, as
-# sign-off scales its own extraction. The extractor is the router's, whose
-# capacitance runs about 3% above sign-off's. The scale goes into the unit
-# line, as sign-off writes it.
-set capacitance_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set raw $::build/views/fde_$corner.spef.raw
+# Parasitics: sign-off's own extraction of the final layout at this corner,
+# so that flat timing of the views at the top reproduces sign-off's
 set spef $::build/views/fde_$corner.spef
-write_spef $raw
-
-set in [open $raw]
-set out [open $spef w]
-while {[gets $in line] >= 0} {
-    if {[string match {\*C_UNIT 1 PF} $line]} {
-        puts $out "*C_UNIT $capacitance_scale PF"
-        break
-    }
-    puts $out $line
-}
-fcopy $in $out
-close $in
-close $out
-file delete $raw
+file copy -force $::env(VIEW_SPEF) $spef
 
 # The timing model counts the clock ports' driving cell into every arc, so the
 # model is written from the constraints without their drivers.

@@ -213,7 +213,7 @@ proc loads_of {net {inverted 0}} {
 set chained {}
 set cells 0
 foreach inst [[block] getInsts] {
-    if {[is_scan_cell $inst]} {
+    if {[is_scan_cell $inst] && ![string match spare_* [$inst getName]]} {
         incr cells
     }
 }

@@ -3,6 +3,7 @@ source flow/setup.tcl
 
 set corner $::env(CHECK_CORNER)
 set views $::build/views
+set ::views_tolerance 0.010
 set failures 0
 proc fail {text} {
     puts "fail: $text"
@@ -179,8 +180,28 @@ if {$::env(CHECK_VIEW) eq "block"} {
     if {[llength $loaded]} {
         fail "views $corner $mode: [llength $loaded] loaded drivers without parasitics, [lrange $loaded 0 4]"
     }
-    puts [format "check: views %s %s flat: worst setup slack %.3f ns, hold %.3f ns" $corner $mode \
-        [worst_slack -max] [worst_slack -min]]
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    puts [format "check: views %s %s flat: worst setup slack %.3f ns, hold %.3f ns" $corner $mode $setup $hold]
+
+    # The same figures from sign-off's run on this layout, whose extraction
+    # the views carry: they must agree within a few picoseconds
+    set report [read [open $::env(CHECK_SIGNOFF_REPORT)]]
+    set library [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+    foreach {kind ours} [list setup $setup hold $hold] {
+        set key ${kind}_slack_${mode}_${library}_ns
+        if {![regexp "\"$key\":\\s*(\[-+0-9.eE\]+)" $report -> theirs]} {
+            fail "views $corner $mode: sign-off's report has no figure $key"
+            continue
+        }
+        set gap [expr {$ours - $theirs}]
+        puts [format "check: views %s %s %s slack %.3f ns flat, %.3f ns in sign-off, %+.1f ps" \
+            $corner $mode $kind $ours $theirs [expr {1000.0 * $gap}]]
+        if {abs($gap) > $::views_tolerance} {
+            fail [format "views %s %s: %s slack %.3f ns flat differs from sign-off's %.3f ns by more than %.0f ps" \
+                $corner $mode $kind $ours $theirs [expr {1000.0 * $::views_tolerance}]]
+        }
+    }
 }
 
 if {$failures} {
