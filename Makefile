@@ -46,7 +46,7 @@ export PNR_HOOKS ?= $(PNR_HOOKS_FILE)
 
 # Inputs of every layout stage, and each stage's own scripts
 LAYOUT_INPUTS := $(FLOW_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) flow/setup.tcl flow/settings.tcl tools/flow.mk tools/hooks.tcl
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl flow/spares.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_release_1_5.tsv flow/scan.tcl flow/pdn.tcl flow/spares.tcl
 PLACE_SCRIPTS     := flow/place.tcl flow/scan.tcl flow/checks.tcl
 CTS_SCRIPTS       := flow/cts.tcl flow/scan_clock.tcl flow/clocks.tcl
 ROUTE_SCRIPTS     := flow/route.tcl
@@ -217,7 +217,7 @@ signoff:
 # releases' RTL
 GRAY_COUNTS ?= 4
 CHECK_LOG    = $(LAYOUT)/checks
-checks: $(LAYOUT)/6_final.gds xcheck scan-sim check-views stop-runs-base long-stop-base long-phase-base
+checks: $(LAYOUT)/6_final.gds xcheck scan-sim scan-capture check-views stop-runs-base long-stop-base long-phase-base trace-compare
 	@rm -rf $(CHECK_LOG) && mkdir -p $(CHECK_LOG); status=0; \
 	for corner in slow fast; do \
 	    for mode in func shift capture; do \
@@ -230,7 +230,8 @@ checks: $(LAYOUT)/6_final.gds xcheck scan-sim check-views stop-runs-base long-st
 	$(LAYOUT_RUN) scripts/check_scan_chains.tcl > $(CHECK_LOG)/scan_chains.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory scan-chains-base > $(CHECK_LOG)/scan_chains_base.log 2>&1 || status=1; \
 	$(LAYOUT_RUN) scripts/check_utilization.tcl > $(CHECK_LOG)/utilization.log 2>&1 || status=1; \
-	grep -h -E '^(check|fail):|^Error' $(CHECK_LOG)/*.log; exit $$status
+	$(LAYOUT_RUN) scripts/spare_stock.tcl > $(CHECK_LOG)/spare_stock.log 2>&1 || status=1; \
+	grep -h -E '^(check|fail|spare stock):|^Error' $(CHECK_LOG)/*.log; exit $$status
 
 # The scan chain check on release 1.2's layout, which it was written to
 # catch: it must fail, on the 133 flip-flops that release left out of the chains
@@ -347,6 +348,25 @@ drc-extra: $(LAYOUT)/6_final.gds
 	grep -q '^extra_rules = true$$' $(LAYOUT)/drc_extra/fde.toml
 	signoff run $(LAYOUT)/drc_extra/fde.toml --only drc -j $(FLOW_THREADS) --out $(DRC_EXTRA_OUT)
 
+# Power of the layout by unit and kind, and of its clock tree by gate, from
+# sign-off's power check of the same layout
+.PHONY: power-table
+power-table:
+	python3 scripts/power_table.py $(SIGNOFF_OUT)/power $(LAYOUT)/6_final.v \
+	    --title "Power of $(LAYOUT) at the workload" > $(LAYOUT)/power_table.rst
+	@sed -n '1,/^Power by unit/p' $(LAYOUT)/power_table.rst | tail -4
+
+# Port values at every clock edge of every bench run, the extra benches and
+# pilot_stop, release 1.5's RTL against this tree's
+TRACE_REFERENCE ?= $(RELEASE_1_5_SRC)/rtl
+TRACE_THREADS   ?= 4
+
+.PHONY: trace-compare
+trace-compare:
+	@test -f $(TRACE_REFERENCE)/fde.sv || { echo "fail: no RTL at $(TRACE_REFERENCE); make release-1.5 writes it"; exit 1; }
+	python3 scripts/trace_compare.py --reference $(TRACE_REFERENCE) --build build/trace \
+	    --threads $(TRACE_THREADS) --add-run +test=pilot_stop
+
 # Own simulations: the RTL in four states from power-up, and a shift through
 # every scan chain of the final netlist with the lengths that the stitch reported
 SIMCHK       := build/simchk
@@ -362,6 +382,18 @@ xcheck: $(LAYOUT_RTL_LIST)
 
 scan-sim: $(LAYOUT)/6_final.gds
 	SIM_RUN="$(SIM_RUN)" SIM_MODELS="$(SIM_MODELS)" scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(SIMCHK)/scan_shift
+
+# Scan capture of the final netlist against one clk_scan edge of the RTL,
+# through the chain order that the chain check writes; that check's verdict
+# belongs to checks, and a missing order fails the capture
+.PHONY: scan-capture
+scan-capture: $(LAYOUT)/6_final.gds
+	rm -rf $(SIMCHK)/scan_order && mkdir -p $(SIMCHK)/scan_order
+	CHECK_TABLE=$(SIMCHK)/scan_order/chains.csv $(LAYOUT_RUN) scripts/check_scan_chains.tcl \
+	    > $(SIMCHK)/scan_order/check.log 2>&1 || true
+	SIM_RUN="$(SIM_RUN)" SIM_MODELS="$(SIM_MODELS)" REF_RUN="$(REF_RUN)" \
+	    scripts/scan_capture.sh $(SCAN_NETLIST) $(SIMCHK)/scan_order/chains_order.csv \
+	    $(LAYOUT_RTL_LIST) $(SIMCHK)/scan_capture
 
 # Stop/restart test of the hand-off in four states, from the sources and
 # bench of the design description

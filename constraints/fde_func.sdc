@@ -119,3 +119,13 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 set_max_delay 10.0 -to [get_ports {scan_out[*]}]
 # Scan outputs have no hold relation in functional mode.
 set_false_path -hold -to [get_ports {scan_out[*]}]
+# Lockup latches, which exist once the chains are stitched
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+    # A lockup latch passes one domain's scan data into the next domain's chain, which scan_en
+    # never selects in this mode. The link is bounded here as the crossings are, and shift mode
+    # times it in full.
+    set_max_delay 3.4 -ignore_clock_latency -through $lockup_outputs
+    # The two clocks of a lockup link are unrelated in this mode, so there is no hold relation.
+    set_false_path -hold -through $lockup_outputs
+}

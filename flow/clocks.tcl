@@ -678,3 +678,84 @@ proc repair_shift_hold {} {
     }
     puts "shift hold: repaired with [llength $held] nets of the por_n tree held"
 }
+
+# Clock-path slew
+# Balancing delays, port buffers and the gates drive their nets with small
+# cells. Each driver whose loads see a slew over the aim takes the next
+# stronger cell of its kind, and a gate or mux, which comes in one size, gets
+# a buffer beside it.
+set ::clock_stronger {
+    sg13g2_buf_1 sg13g2_buf_2   sg13g2_buf_2 sg13g2_buf_4   sg13g2_buf_4 sg13g2_buf_8
+    sg13g2_buf_8 sg13g2_buf_16
+    sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1   sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd1_1 sg13g2_buf_2
+}
+
+proc clock_tree_nets {} {
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend nets [[[block] findBTerm [get_full_name $source]] getNet]
+        }
+    }
+    set seen {}
+    set found {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [is_register $inst]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc net_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} continue
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+
+set ::clock_slew_buffers 0
+proc repair_clock_slews {aim} {
+    set stronger 0
+    set buffered 0
+    for {set round 0} {$round < 4} {incr round} {
+        set changed 0
+        foreach net [clock_tree_nets] {
+            if {[net_load_slew $net] <= $aim} continue
+            set driver [driver_of $net]
+            if {$driver eq ""} continue
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $::clock_stronger $master]} {
+                $inst swapMaster [[ord::get_db] findMaster [dict get $::clock_stronger $master]]
+                incr stronger
+                incr changed
+            } elseif {![is_buffer $inst]} {
+                set base [regsub -all {[^A-Za-z0-9]} [$inst getName] _]_clock_slew[incr ::clock_slew_buffers]
+                insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -buffer_name $base -net_name ${base}_net
+                incr buffered
+                incr changed
+            }
+        }
+        if {!$changed} break
+        refresh_parasitics
+    }
+    puts "clock slew: $stronger drivers made stronger, $buffered buffers after gates and muxes, aim $aim ns"
+}

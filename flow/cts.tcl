@@ -32,6 +32,7 @@ attach_macro_clocks $macro_ports
 foreach clock {clk_axi clk_chip clk_sym} {
     balance_clock $clock clk_core
 }
+repair_clock_slews $::fde(clock_slew_aim)
 detailed_placement
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again

@@ -4,6 +4,7 @@
 unset_timing_derate
 trim_macro_clocks
 delay_port_registers
+repair_clock_slews $::fde(clock_slew_aim)
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 

@@ -16,6 +16,9 @@ global_placement -density $::fde(place_density)
 stitch_scan_chains
 global_connect
 
+# The constraints again, for their exception on the new lockup latches
+read_sdc $::env(FLOW_SDC)
+
 # Port buffers, then placement with timing
 buffer_ports -inputs -outputs
 global_placement -density $::fde(place_density) -timing_driven -routability_driven -incremental

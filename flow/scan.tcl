@@ -135,30 +135,24 @@ proc second_stage {inst domain} {
     return [$load getInst]
 }
 
-proc location_order {cells} {
-    set keyed {}
-    foreach inst $cells {
-        lassign [$inst getLocation] x y
-        lappend keyed [list $x $y $inst]
-    }
-    return $keyed
+# Synchronizer stages by the wrappers' register names, meta and q, or meta_n
+# and sync_n in a reset synchronizer, as the chain check reads them. Resets
+# that pass a test mux reach a first stage through no flip-flop.
+proc register_name {inst} {
+    return [regsub {\$[^$]*$} [$inst getName] ""]
 }
 
-# Serpentine order over one strip: columns of 50 um, up and down in turn
-proc strip_order {keyed} {
-    set column [dbu 50.0]
-    set ordered {}
-    foreach item [lsort -integer -index 0 $keyed] {
-        lassign $item x y inst
-        set index [expr {$x / $column}]
-        set direction [expr {$index % 2 ? -1 : 1}]
-        lappend ordered [list $index [expr {$direction * $y}] $inst]
+proc is_named_first_stage {inst} {
+    return [regexp {\.meta(_n)?(\\?\[[0-9]+\\?\])?$} [register_name $inst]]
+}
+
+proc named_second_name {inst} {
+    set name [register_name $inst]
+    if {[regsub {\.meta_n$} $name ".sync_n" second]} {
+        return $second
     }
-    set result {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
-        lappend result [lindex $item 2]
-    }
-    return $result
+    regsub {\.meta(\\?\[[0-9]+\\?\])?$} $name {.q\1} second
+    return $second
 }
 
 proc lockup_latch {from_net name} {
@@ -172,11 +166,15 @@ proc lockup_latch {from_net name} {
 }
 
 # Stitch
-# Every domain's flip-flops in placement order, smallest domain first, cut
-# into chains of equal length. A chain that passes from one domain to the
-# next takes a lockup latch there. Spare flip-flops stay out.
+# Each chain takes a band of rows with an even share of the flip-flops. It
+# runs east through the band's lower half and back west through its upper
+# half, so that both of its ends lie at the west edge with the scan ports.
+# In each half the clk_core flip-flops come first going east and last coming
+# back, so a band crosses into another domain, behind a lockup latch, only
+# where it passes that domain's flip-flops. Spare flip-flops stay out.
 proc stitch_scan_chains {} {
     set domains {}
+    set cells {}
     foreach inst [[block] getInsts] {
         if {![is_scan_cell $inst] || [string match spare_* [$inst getName]]} continue
         set domain [clock_source [[$inst findITerm CLK] getNet]]
@@ -184,66 +182,111 @@ proc stitch_scan_chains {} {
             error "scan: no clock port found for [$inst getName]"
         }
         dict lappend domains $domain $inst
+        lappend cells [list $domain $inst]
     }
-    set total 0
-    dict for {domain cells} $domains {
-        incr total [llength $cells]
-        puts "scan: $domain [llength $cells] flip-flops"
+    set total [llength $cells]
+    dict for {domain members} $domains {
+        puts "scan: $domain [llength $members] flip-flops"
     }
     set chains $::fde(scan_chains)
-    set order [lsort -command {apply {{a b} {
-            upvar domains domains
-            expr {[llength [dict get $domains $a]] - [llength [dict get $domains $b]]}}}} [dict keys $domains]]
-    set sequence {}
-    foreach domain $order {
-        foreach inst [strip_order [lsort -integer -index 1 [location_order [dict get $domains $domain]]]] {
-            lappend sequence [list $domain $inst]
+    set rank [dict create clk_core 0]
+    foreach domain [lsort [dict keys $domains]] {
+        if {![dict exists $rank $domain]} {
+            dict set rank $domain [dict size $rank]
         }
     }
 
     # Each synchronizer's first stage is followed in its chain by its own
     # second stage, so that the first stage drives that flip-flop alone
-    set names {}
-    foreach item $sequence {
-        dict set names [[lindex $item 1] getName] 1
+    set registers {}
+    foreach item $cells {
+        dict set registers [register_name [lindex $item 1]] $item
     }
     set seconds {}
     set taken {}
-    foreach item $sequence {
+    foreach item $cells {
         lassign $item domain inst
         set second [second_stage $inst $domain]
-        if {$second ne "" && [dict exists $names [$second getName]]} {
+        if {$second eq "" && [is_named_first_stage $inst] && [dict exists $registers [named_second_name $inst]]} {
+            set second [lindex [dict get $registers [named_second_name $inst]] 1]
+        }
+        if {$second ne "" && [dict exists $registers [register_name $second]]} {
             dict set seconds [$inst getName] [list $domain $second]
             dict set taken [$second getName] 1
         }
     }
     puts "scan: [dict size $seconds] synchronizers kept in one piece"
+
+    # Units to stitch, each at its first flip-flop's place
     set units {}
-    foreach item $sequence {
-        set name [[lindex $item 1] getName]
+    foreach item $cells {
+        lassign $item domain inst
+        set name [$inst getName]
         if {[dict exists $taken $name]} continue
+        set members [list $item]
         if {[dict exists $seconds $name]} {
-            lappend units [list $item [dict get $seconds $name]]
-        } else {
-            lappend units [list $item]
+            lappend members [dict get $seconds $name]
         }
+        lassign [$inst getLocation] x y
+        lappend units [list $x $y [dict get $rank $domain] $members]
     }
 
-    set chain 0
+    # Bands by height, cut at an even share of the flip-flops
+    set units [lsort -integer -index 1 $units]
+    set bands {}
+    set band {}
     set count 0
-    set members {}
     foreach unit $units {
-        lappend members {*}$unit
-        incr count [llength $unit]
-        if {$chain < $chains - 1 && $count >= round(($chain + 1) * double($total) / $chains)} {
-            stitch_chain $chain $members
-            incr chain
-            set members {}
+        lappend band $unit
+        incr count [llength [lindex $unit 3]]
+        if {[llength $bands] < $chains - 1 && $count >= round(([llength $bands] + 1) * double($total) / $chains)} {
+            lappend bands $band
+            set band {}
         }
     }
-    stitch_chain $chain $members
-    incr chain
+    lappend bands $band
+
+    set chain 0
+    foreach band $bands {
+        set half [expr {[llength $band] / 2}]
+        set east [west_to_east [lrange $band 0 [expr {$half - 1}]]]
+        set west [lreverse [west_to_east [lrange $band $half end]]]
+        set members {}
+        foreach unit [concat $east $west] {
+            lappend members {*}[lindex $unit 3]
+        }
+        stitch_chain $chain $members
+        incr chain
+    }
     puts "scan: $chain chains stitched"
+}
+
+# Units of a half band from west to east. The flip-flops of a domain other
+# than clk_core go as one block, at their mean place, so that the half band
+# enters each such domain once.
+proc west_to_east {units} {
+    set blocks {}
+    set others {}
+    foreach unit $units {
+        lassign $unit x y rank
+        if {$rank == 0} {
+            lappend blocks [list $x [list $unit]]
+        } else {
+            dict lappend others $rank $unit
+        }
+    }
+    dict for {rank members} $others {
+        set sum 0
+        foreach unit $members {
+            incr sum [lindex $unit 0]
+        }
+        lappend blocks [list [expr {$sum / [llength $members]}] [lsort -integer -index 0 $members]]
+    }
+    set ordered {}
+    foreach block [lsort -integer -index 0 $blocks] {
+        lappend ordered {*}[lindex $block 1]
+    }
+    return $ordered
 }
 
 proc stitch_chain {chain members} {
@@ -251,7 +294,7 @@ proc stitch_chain {chain members} {
     set last [expr {[llength $members] - 1}]
     for {set index $last} {$index > 0} {incr index -1} {
         lassign [lindex $members $index] domain inst
-        if {![is_first_stage $inst $domain]} break
+        if {![is_first_stage $inst $domain] && ![is_named_first_stage $inst]} break
     }
     if {$index != $last} {
         set tail [lindex $members $index]

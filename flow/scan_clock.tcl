@@ -19,6 +19,7 @@ detailed_placement
 estimate_parasitics -placement
 
 balance_scan_muxes
+repair_clock_slews $::fde(clock_slew_aim)
 detailed_placement
 
 # Hold of the chains, which the functional constraints do not time

@@ -20,11 +20,8 @@ set ::fde(south_band)      200.0
 # Vertical wires past the delay lines have no other way than the east edge
 set ::fde(east_channel)    60.0
 
-# Pins
-set ::fde(pin_layer_h)     Metal3
-set ::fde(pin_layer_v)     Metal2
-set ::fde(pin_corner_gap)  40.0
-set ::fde(notch_pin_inset) 0.21
+# Pins, written from release 1.5's final DEF by scripts/pin_table.py
+set ::fde(pin_table)       flow/pins_release_1_5.tsv
 
 # Power grid
 set ::fde(rail_width)      0.44
@@ -76,6 +73,9 @@ set ::fde(register_delay_cells) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
 set ::fde(sram_register_delay)  0.15
 set ::fde(balance_cells)        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set ::fde(balance_tolerance)    0.1
+# Clock-path slew that the flow aims at, under the constraints' 0.5 ns so that
+# the routed wires still meet it
+set ::fde(clock_slew_aim)       0.42
 # The SRAM inputs need about 1 ns of hold at the slow corner, and 0.1 ns of
 # margin covers the difference between the flow's parasitics and sign-off's
 set ::fde(hold_margin)          0.1

@@ -34,6 +34,12 @@ puts $order "chain,position,instance,kind,clock"
 set chained [dict create]
 set longest [dict create]
 set total 0
+set chain_wire 0.0
+set longest_link 0.0
+proc port_place {name} {
+    set box [[[block] findBTerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 foreach chain $chains {
     set index [dict get $chain index]
     foreach error [dict get $chain errors] {
@@ -95,6 +101,28 @@ foreach chain $chains {
         }
     }
     puts "check: scan chain $index, [join $domains { then }], $flops flip-flops, $latches lockup latches"
+
+    # Chain wire, port to port, as the Manhattan length of its links
+    set places [list [port_place scan_in\[$index\]]]
+    foreach element [dict get $chain elements] {
+        set box [[lindex $element 0] getBBox]
+        lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {[string match scan_out* [dict get $chain out]]} {
+        lappend places [port_place [dict get $chain out]]
+    }
+    set wire 0.0
+    set link_max 0.0
+    for {set i 1} {$i < [llength $places]} {incr i} {
+        lassign [lindex $places [expr {$i - 1}]] x0 y0
+        lassign [lindex $places $i] x1 y1
+        set link [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+        set wire [expr {$wire + $link}]
+        set link_max [expr {max($link_max, $link)}]
+    }
+    set chain_wire [expr {$chain_wire + $wire}]
+    set longest_link [expr {max($longest_link, $link_max)}]
+    puts [format "check: scan chain %d wire %.0f um, longest link %.0f um" $index $wire $link_max]
     puts $report "$index,[join $domains { }],$flops,$latches,scan_in\[$index\],[dict get $chain out]"
     set position 0
     foreach element [dict get $chain elements] {
@@ -133,6 +161,7 @@ foreach chain $chains {
     lappend lengths [lindex [chain_summary $chain] 0]
 }
 puts "check: scan chains [llength $chains], $total flip-flops chained, longest [tcl::mathfunc::max {*}$lengths], $missing design flip-flops and $spares spare flip-flops in no chain"
+puts [format "check: scan chain wire %.0f um in all, longest link %.0f um" $chain_wire $longest_link]
 if {$failures > 0} {
     puts "fail: scan chains, $failures failures"
     exit 1

@@ -126,3 +126,8 @@ foreach box $rows {
 }
 puts [format "spare stock: farthest row point from a group with every cell free %.1f um at (%.0f, %.0f)" \
           [microns $worst] [microns [lindex $where 0]] [microns [lindex $where 1]]]
+if {$worst > $reach} {
+    puts [format "fail: a row point lies %.1f um from every group with its cells free, over 150 um" [microns $worst]]
+    exit 1
+}
+puts "check: every row point within 150 um of a spare group with its cells free"
