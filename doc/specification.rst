@@ -621,7 +621,9 @@ pilot pass runs first, which costs the jump (up to about 511 cycles) and
 
 
 All processing fed by the FFT, and the FFT itself, advances on one enable
-(``pipe_en``) through clock gates on each pipeline group. The enable is low
+(``pipe_en``) through clock gates on each pipeline group. From release 2.0 each
+of those gates also closes while its group holds no work (see
+`Clock gating`_). The enable is low
 while a received-pass sample is at the equalizer's write stage and the
 despreader has not made its last read of the last window that wrote the
 equalized-spectrum memory. Restart and blank windows write none, so after
@@ -1051,6 +1053,913 @@ takes that group's window as its next window ``n`` (see `Scheduling`_).
 That window spans the restart and is a partial restart window. The window
 after it is blank, and the one after that is the first that the new estimate
 equalizes.
+
+Clock gating
+------------
+
+Release 2.0 keeps the function of release 1.5 at every port and in every
+cycle and gates the clock by activity. In release 1.5 the six pipeline gates
+in ``fde`` follow ``pipe_en`` alone, which falls only while a received-pass
+write waits for the despreader, and every other core unit runs on
+``clk_core_g``. Every core flip-flop therefore takes every edge of the running
+core clock, although a window comes every 2,812 cycles, the core needs about
+1,755 for it, the estimator, the weight unit and the despreader each work in
+one pass of three, and the FFT's delay-line memories are accessed in every
+cycle. Release 2.0 closes each gate while its registers hold no work,
+accesses the delay-line memories only while their stage's gate is open, and
+drops the wrapper registers that only ever hold a constant.
+
+The starting point is sign-off's power check of release 1.5 on the testbench's
+workload run (71,152 core cycles, 23 windows, three core stops, the core clock
+stopped for 12.7% of the run), 91.2 mW in all. Its per-instance power, summed
+by unit and kind, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - mW
+     - Note
+   * - flip-flop clock pins
+     - 39.2
+     - about 21.5 fJ a clock edge, 4.2 to 4.4 uW a core flip-flop whether its
+       data moves or not
+   * - flip-flop data
+     - 7.1
+     -
+   * - clock tree
+     - 17.1
+     - 1.6 to 2.1 uW a core flip-flop, 6.4 mW of it below ``u_gate_fft``
+   * - SRAMs
+     - 17.5
+     - 14.2 mW in the three FFT delay lines, which are accessed in every cycle
+   * - other logic
+     - 10.3
+     - 4.9 mW of it in the FFT
+
+The kit's memory models charge power only for a clock edge with ``MEN``
+high (about 33 pJ for a write and 26 pJ for a read of the 256x32 delay line)
+and none for an edge with ``MEN`` low, so a memory saves power by fewer
+accesses, not by a stopped clock.
+
+Rules
+~~~~~
+
+Every gate is an ``fde_clock_gate`` (the kit's latch-based
+``sg13g2_slgcp_1``) with ``test_en`` on ``test_mode``, instantiated in the
+module whose registers it drives, so that placement puts it beside them. Its
+parent is ``clk_core_g`` for the core units and the memory wrappers,
+``clk_core_m`` for the BIST unit and ``clk_axi_m`` for the register file.
+Every new gate on the core clock therefore sits directly below the stop gate
+``u_clkrst.u_core_gate``. Release 1.5's six pipeline gates leave ``fde``.
+
+A gate's enable is high in a cycle when its registers must take the edge
+that ends that cycle. It opens in the first cycle in which work stands at
+the group's inputs, with no cycle of lead, and it closes after the edge that
+returns the group's last valid flag, request or pulse register to idle. Every
+enable is therefore formed in the group's own module, from the group's own
+flags and the inputs that start its work, never from a scheduler flag alone.
+Gates that were on ``pipe_en`` in release 1.5 AND their enable with
+``pipe_en``, so a stall freezes them exactly as before. Every enable is also
+high while the group's own reset is asserted (see `Resets of gated groups`_).
+
+A closed group holds every register. Each register is then either a
+register with a load condition of its own, which it keeps (``NOISE``,
+``peak``, the jump unit's state, the configuration registers and
+``axi_rdata``), or a pipeline register loaded in every cycle whose value is
+read only together with a valid flag that is low while the gate is closed.
+For the second kind release 1.5 loads idle values that nobody reads, and
+release 2.0 keeps stale values that nobody reads. No register gives up its
+load condition to its gate. In test mode ``test_en`` holds every gate open,
+and a register whose hold had moved into its gate would then load at every
+edge: ``axi_rdata`` would move under a read that waits for ``axi_rready``,
+and a configuration register would take the data of an earlier write as soon
+as a new address arrived.
+
+Every enable comes from flip-flops of the gate's parent clock or of the group
+itself through a few cells. The enables that pass through the
+scheduler's decisions are the deepest: those of the despreader and its
+generator through ``dsp_start``, the jump unit's through ``jump_start`` and
+the queue's through ``queue_push`` (see `Enable timing`_). The weight unit
+takes the scheduler's registered ``sweep_open`` instead of ``sweep_start``
+for the same reason. No enable of a
+gate on the core clock reads a signal of clk_axi, clk_chip or clk_sym, and
+the only pin that an enable reads is ``bist_en``, which is timed on
+clk_core.
+
+The following clocks get no gate:
+
+* the scheduler ``u_sched``, which holds the synchronizers of the chip
+  domain's counts, the stop and turn logic and the sources of several
+  enables,
+* the stop controller, the clock monitors and every reset synchronizer in
+  ``u_clkrst``,
+* the symbol FIFO, whose write side holds the read-pointer and run-flag
+  synchronizers, the discard state and ``SYMBOLS_DISCARDED`` and already
+  gates each word, and whose read side runs on clk_sym,
+* the chip domain with the chip buffer's port A,
+* the register file's handshake flip-flops and ``irq_status``,
+* ``fde_bist.bist_active``, which samples the ``bist_en`` pin,
+* ``u_eqmem_arb``.
+
+Gates
+~~~~~
+
+``valid[s]`` is the FFT's control at the input of stage ``s`` (``valid[1]``
+is ``head_valid``, ``valid[10]`` is ``out_valid``). Flip-flop counts are
+those of release 2.0's synthesized netlist. "Levels" counts cells between
+the last flip-flop and the gate's ``GATE`` pin, not counting ``pipe_en``'s own
+two and the reset term.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Parent
+     - Registers
+     - FFs
+     - Enable
+     - Levels
+   * - ``u_fft.g_stage[1].u_gate``
+     - clk_core_g
+     - FFT input register, stage 1 butterfly, control and line logic
+     - 143
+     - ``pipe_en & (in_valid | valid[1] | valid[2])``
+     - 2
+   * - ``u_fft.g_stage[s].u_gate``, ``s`` = 2 to 9
+     - clk_core_g
+     - stage ``s``: butterfly, twiddle or eighth-root unit, ``u_tap`` and
+       ``u_ctrl``, delay line
+     - 298, 126, 1,244, 565, 470, 179, 201, 82
+     - ``pipe_en & (valid[s] | valid[s+1])``
+     - 2
+   * - ``u_feed.u_gate``
+     - clk_core_g
+     - ``active``, ``pass``, ``partial``, ``position``, ``window_base``
+     - 23
+     - ``pipe_en``, as in release 1.5
+     - 0
+   * - ``u_feed.u_gate_data``
+     - clk_core_g
+     - ``pass_q``, ``index_q``, ``partial_q``, ``taps_read_q``,
+       ``sample_q``, ``in_valid``, ``in_pass``, ``in_index``, ``in_data``
+     - 131
+     - ``pipe_en & (active | pass_q[1..4] != PASS_NONE | in_valid)``
+     - 3
+   * - ``u_est.u_gate_rx``
+     - clk_core_g
+     - received-bin pipeline: ``bin_count``, ``flags_q``, ``tag_q``,
+       ``y_q``, ``u_correlate``, ``d``, ``h``, ``h_shift``, ``h_new``,
+       squares, ``power``, the noise accumulator, ``update_*``, ``meas``,
+       ``noise_diff``, ``noise_shift``, ``rx_done``, ``rx_active``
+     - 676
+     - ``pipe_en & (rx_bin | rx_active)``, with
+       ``rx_active <= rx_bin | (rx_active & !rx_done)``
+     - 2
+   * - ``u_est.u_gate_sweep``
+     - clk_core_g
+     - ``sweep_q``, ``sweep_h_valid``, ``sweep_h``, ``taps_write``,
+       ``taps_addr``
+     - 46
+     - ``pipe_en & (sweep_b_req | sweep_q != 0 | taps_bin | sweep_h_valid | taps_write)``
+     - 3
+   * - ``u_est.u_gate_noise``
+     - clk_core_g
+     - ``noise`` (the ``NOISE`` register)
+     - 32
+     - ``pipe_en & (lag_done | noise_update)``
+     - 2
+   * - ``u_lags.u_gate``
+     - clk_core_g
+     - the whole lag unit
+     - 277
+     - ``pipe_en & (lag_bin | flags_q[1..3].valid | finish | lag_done | keep_window)``
+     - 3
+   * - ``u_weight.u_gate``
+     - clk_core_g
+     - the whole weight unit
+     - 638
+     - ``pipe_en & (sweep_open | active | sweep_h_valid | valid_q != 0 | sweep_done)``
+     - 3
+   * - ``u_eq.u_gate``
+     - clk_core_g
+     - ``valid_q``, ``tag_q``, ``u_equalize``, ``eqw_*``, ``mask_*``
+     - 234
+     - ``pipe_en & (rx_bin | inv_chip | valid_q[1..5] | eqw_req)``
+     - 3
+   * - ``u_eq.u_gate_operand``
+     - clk_core_g
+     - ``y_q[1..3]``
+     - 96
+     - ``pipe_en & (rx_bin | valid_q[1] | valid_q[2])``
+     - 2
+   * - ``u_scramble.u_pilot.u_gate``
+     - clk_core_g
+     - pilot generator
+     - 62
+     - ``pipe_en & (pilot_load | pilot_step)``
+     - 3
+   * - ``u_scramble.u_jump.u_gate``
+     - clk_core_g
+     - jump unit
+     - 64
+     - ``jump_start | jump_busy``
+     - 7
+   * - ``u_scramble.u_gate_queue``
+     - clk_core_g
+     - despreader's queue
+     - 112
+     - ``queue_push | dsp_load``
+     - 8
+   * - ``u_scramble.u_despread.u_gate``
+     - clk_core_g
+     - the despreader's generator
+     - 61
+     - ``dsp_load | dsp_step``
+     - 7
+   * - ``u_despread.u_gate``
+     - clk_core_g
+     - the despreader and its correlators
+     - 770
+     - ``dsp_start | dsp_busy``
+     - 6
+   * - ``u_bist.u_gate``
+     - clk_core_m
+     - ``sel_q``, ``mem_bist_*``, ``read_pending``, ``read_sel``,
+       ``bist_rdata``
+     - 158
+     - ``bist_en | bist_active | read_pending != 0``
+     - 2
+   * - ``u_regs.u_gate_config``
+     - clk_axi_m
+     - ``irq_enable``, ``est_shift``, ``sym_shift``, ``seed``,
+       ``code_phase``, ``code_enable``, ``code_sel``
+     - 95
+     - ``write_now`` (``aw_full & w_full``)
+     - 1
+   * - ``u_regs.u_gate_read``
+     - clk_axi_m
+     - ``axi_rdata``
+     - 32
+     - ``read_now`` (``ar_full & ~write_now``)
+     - 2
+
+``rx_bin`` is each unit's own decode of the FFT output: a received bin for
+the estimator, and a received bin of a window that is equalized (not a
+restart window) for the equalizer. ``rx_done`` is the estimator's
+``est_done``, one cycle after ``update_noise`` and the last register of the
+received-bin pipeline to change, so ``rx_active`` covers the end of the
+correlation, the last H write, ``meas``, ``noise_diff`` and ``update_noise``.
+``sweep_open`` from ``u_sched`` is ``sweep_waiting | (estimate ==
+ESTIMATE_TAPS_WAIT)``, the two states in which ``sweep_start`` can come,
+and the weight unit's own flags keep the gate open from the start to
+``sweep_done``. ``dsp_busy`` is the OR of every flag, request and pulse of
+the despreader (``active``, ``pending``, ``read_valid``, ``word_valid``,
+``pair_valid``, ``capture``, ``slot_on``, ``scaled_valid``, ``sym_wr``), so
+the symbol write strobe, the read request and ``dsp_done`` all return to 0
+with the gate open. ``keep_window`` is the feed's ``taps_read_q[3]``, the
+cycle in which the lag read back for the taps pass stands on ``keep_data``.
+
+A stage of the FFT holds a pass from its first sample at the stage's input
+until its last result has left the stage. A pass is 512 contiguous samples
+and no stage delays by more than 257 cycles, so ``valid[s] | valid[s+1]``
+is high over exactly that time, with the stage's replay timers (``pending``
+of each ``fde_fft_ctrl``) inside it. An assertion checks this for every
+stage.
+
+Memory ports
+~~~~~~~~~~~~
+
+Every memory wrapper has one gate for each functional port and one for its
+BIST pin registers, all on clk_core_g. The chip buffer's port A stays on
+clk_chip_m without a gate. The port gate drives the port's pin registers,
+its read data register and the macro's clock pins (``*_CLK`` and
+``*_BIST_CLK``). New flip-flops ``men_last`` and, on the port that carries
+BIST, ``bist_sel_last`` hold ``men`` and ``bist_sel`` of the edge before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - FFs
+     - Enable
+   * - port gate
+     - ``men``, ``wen``, ``ren``, ``addr_q``, ``din``, ``mask``, ``rdata``,
+       ``men_last``, ``bist_sel_last``
+     - 43 to 139
+     - ``port_en & (req | men | men_last) | bist_sel | bist_sel_last``, the
+       BIST terms only on the port that carries BIST
+   * - BIST gate
+     - ``bist_sel``, ``bist_men``, ``bist_wen``, ``bist_ren``,
+       ``bist_addr_q``, ``bist_din``
+     - 44 or 45, 74 for a 64-bit macro
+     - ``bist_en | bist_sel``, ``bist_en`` being the wrapper's input
+       ``mem_bist_en[k]``
+
+``port_en`` is ``pipe_en`` for every wrapper that ran on a pipeline gate in
+release 1.5 (the delay lines, the chip buffer's port B, pilot, weights and
+channel estimates) and 1 for ``u_eq_mem``, whose users qualify their
+requests with ``pipe_en`` in the arbiter. A request in cycle ``t`` is taken
+by ``men`` at the end of ``t``, reaches the macro's clock edge at the end of
+``t + 1`` and is taken by ``rdata`` at the end of ``t + 2``, so ``req``,
+``men`` and ``men_last`` cover the three edges. A BIST request reaches the
+wrapper's ``bist_sel`` one edge later, the macro at the edge after, and
+``rdata`` at the edge after that, so ``bist_sel`` and ``bist_sel_last`` cover
+the last two. This holds when ``mem_bist_en[k]`` falls in the cycle after
+the request, on a change of ``bist_sel`` or at the end of BIST, because
+``bist_sel`` of the old wrapper is still high for its macro's edge and
+``bist_sel_last`` for the read data's. The macro's read data change only on
+a read (the model loads ``DOUT`` only with ``MEN`` and ``REN`` high), so
+``rdata`` keeps between accesses the value that release 1.5 reloaded at
+every edge. ``rdata`` also takes the macro's output after a write, as in
+release 1.5.
+
+Pins that an instance ties to a constant get no register: the byte masks of
+every memory but ``u_eq_mem`` and the chip buffer's port A, and the write
+enable and write data of the read-only ports (port B of the chip buffer,
+the 256 delay line and the channel estimates). The macro sees the constant
+instead of a register that took it one edge after reset, which matters only
+at a write. The write-only ports A of the 256 delay line and of the channel
+estimates keep no read data and no ``men_last``. Parameters of the wrappers
+select this. It takes 451 flip-flops out of the netlist, and synthesis already
+dropped the 96 read data registers of the write-only ports, which nothing
+reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - ``MEN`` in release 1.5
+     - ``MEN`` in release 2.0
+   * - ``u_fft_dl256`` A, B
+     - every cycle after reset (61,115 edges in the workload run)
+     - every cycle in which stage 1's gate is open (42,585 edges)
+   * - ``u_fft_dl128``
+     - every cycle (write even, read odd)
+     - every cycle in which stage 2's gate is open (39,971 edges)
+   * - ``u_fft_dl64``
+     - every cycle (write even, read odd)
+     - every cycle in which stage 3's gate is open (38,547 edges)
+   * - ``u_chip_buf`` A
+     - chip words only
+     - unchanged
+   * - ``u_chip_buf`` B
+     - received-pass reads only
+     - unchanged
+   * - ``u_pilot_mem``
+     - pilot writes and received-pass reads only
+     - unchanged
+   * - ``u_weight_mem``
+     - sweep writes and equalizer reads only
+     - unchanged
+   * - ``u_eq_mem``
+     - arbiter's accepted requests only
+     - unchanged
+   * - ``u_chest_mem`` A, B
+     - writes of H, lags and taps, and reads of H, sweep, lag and taps
+       passes only
+     - unchanged
+
+Delay lines
+~~~~~~~~~~~
+
+The delay-line stages keep their counters, addresses and the order of their
+reads and writes, counted in the stage's own edges. Each line module
+requests its memory in exactly the cycles in which its stage's gate is open,
+so the memory and the wrapper see the same edges as the stage, two more at
+the end for ``men`` and ``men_last``. While a stage holds a pass its gate is
+open in every cycle with ``pipe_en`` high, so within a pass every write and
+read lies the same number of stage edges apart as in release 1.5. A closed
+gap only removes cycles in which the stage holds no valid sample. The
+extra access at a gate's close reads or writes a word that holds no valid
+sample, and the first edges after a gate opens read such words too. The
+stage emits a line word as a valid result only for a position whose sample
+entered the line ``D`` stage edges before, so the FFT's output for every
+valid position is that of release 1.5. The parity of the 1P lines' counters
+after a gap is arbitrary, as it was in release 1.5, whose gaps had any length.
+
+The words of a delay line between passes differ from release 1.5's, which
+wrote idle data in every cycle. The function never reads them, but BIST
+does, if it reads a delay-line word that it has not written since the core
+last ran: such a read returns the stage's scratch data of the last pass
+through it, which is not the value that release 1.5 returned.
+
+Writing only valid samples into the lines and reading only words written
+valid, with replays of the line's write times, would cut the delay-line
+accesses by about 41% instead of 30% to 37%. It is left out of release 2.0,
+since it changes each line's addressing and the gates alone take most of
+the saving.
+
+Operand isolation
+~~~~~~~~~~~~~~~~~
+
+A multiplier whose inputs come from registers of its own gated group is held
+by that gate. Four see an input from elsewhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Multiplier
+     - Input that would toggle unused
+     - Held by
+   * - ``u_eq.u_equalize``
+     - ``y_q[3]`` during the inverse pass and restart windows
+     - ``u_eq.u_gate_operand``, which loads ``y_q`` only for bins that are
+       equalized
+   * - ``u_eq.u_equalize``, ``u_est.u_correlate``
+     - ``weight_rdata``, ``pilot_rdata``
+     - nothing needed: the wrapper's ``rdata`` changes only after a read, and
+       those memories are read only for the bins that the multiplier takes
+   * - ``u_lags`` squarers
+     - ``fft_data`` and ``keep_data`` in every pass
+     - operand ``lag_bin ? fft_data : (keep_data & {32{keep_window}})``
+   * - ``u_weight`` squarers
+     - ``sweep_h``, reloaded from port B in every received pass in
+       release 1.5
+     - ``u_est.u_gate_sweep``
+
+The inverse pass's chips do not pass through ``y_q``: the equalizer rounds
+``fft_data`` straight into ``eqw_wdata`` with ``inv_chip``, which opens
+``u_eq.u_gate``.
+
+Inputs that start or clear work
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input that a gated group takes from outside the group is listed below
+with the cycle in which it arrives relative to the first cycle in which the
+gate is open (cycle 0). A level is held by its source until the group has
+taken it. No group is cleared by a pulse from outside: each accumulator
+restarts on a flag that travels with its first sample (``first`` of the
+estimator's and the lag unit's bins, ``word_first`` of the despreader).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Input
+     - Kind
+     - Arrives
+     - Taken through
+   * - FFT stage 1
+     - ``in_valid`` with the sample (feed)
+     - valid flag
+     - cycle 0
+     - enable term
+   * - FFT stage ``s``
+     - ``valid[s]`` with the sample (stage ``s - 1``)
+     - valid flag
+     - cycle 0
+     - enable term
+   * - feed read stages
+     - ``active``, ``pass``, ``position`` (feed counter, after
+       ``pass_start``)
+     - level
+     - cycle 0
+     - enable term ``active``
+   * - feed read stages
+     - ``buf_rdata``, ``eq_rdata``, ``chest_rdata``, ``pilot_neg_*``, ``keep``
+     - data
+     - cycles 3 and 4 of each sample
+     - open while ``pass_q`` holds the sample
+   * - estimator, bins
+     - ``fft_valid`` of a received bin (``rx_bin``)
+     - valid flag
+     - cycle 0
+     - enable term
+   * - estimator, bins
+     - ``rx_restart`` (scheduler, set at ``receive_go``)
+     - level for the whole pass
+     - before cycle 0
+     - sampled with every bin
+   * - estimator, bins
+     - ``est_shift``, ``noise``, ``pilot_rdata``, ``chest_b_rdata``
+     - levels and data
+     - with ``flags_q[3]``, ``flags_q[5]``, ``update_diff``
+     - ``rx_active``
+   * - estimator, sweep
+     - ``sweep_b_req`` (weight unit), ``taps_bin``
+     - request, valid flag
+     - cycle 0
+     - enable terms
+   * - ``NOISE``
+     - ``lag_done`` with ``noise_new`` (lag unit), ``noise_update``
+     - pulse with a held level, pulse
+     - cycle 0
+     - enable terms
+   * - lag unit
+     - ``fft_valid`` of a lag bin (``lag_bin``)
+     - valid flag
+     - cycle 0
+     - enable term
+   * - lag unit
+     - ``keep_window`` with ``keep_data`` (feed, channel estimates)
+     - valid flag with data
+     - cycle 0
+     - enable term
+   * - weight unit
+     - ``sweep_start``, ``sweep_taps`` (scheduler)
+     - pulse
+     - cycle 0 or later, with ``sweep_waiting`` or
+       ``ESTIMATE_TAPS_WAIT`` already high
+     - ``sweep_open``
+   * - weight unit
+     - ``sweep_h_valid`` with ``sweep_h`` (estimator), ``noise``
+     - valid flag with data, level
+     - cycle 0
+     - enable term
+   * - equalizer
+     - ``fft_valid`` of a received bin that is equalized, or of an inverse
+       chip
+     - valid flag
+     - cycle 0
+     - enable terms ``rx_bin``, ``inv_chip``
+   * - equalizer
+     - ``weight_rdata``
+     - data
+     - with ``valid_q[3]``
+     - enable term
+   * - pilot generator
+     - ``pilot_load``, ``pilot_step`` (feed, decoded from ``pass_q[3]``
+       and ``index_q[3]``), ``jump_x``, ``jump_y``, ``jump_wrap``,
+       ``jump_seed``
+     - pulses, held levels
+     - cycle 0
+     - enable terms
+   * - jump unit
+     - ``jump_start`` with ``jump_code`` (scheduler), ``seed``
+     - pulse, level
+     - cycle 0
+     - enable term
+   * - queue
+     - ``queue_push`` (scheduler), ``dsp_load`` (despreader), the jump
+       unit's result
+     - pulses, held level
+     - cycle 0
+     - enable terms
+   * - despreader's generator
+     - ``dsp_load``, ``dsp_step`` (despreader), ``queue_head``
+     - pulses, held level
+     - cycle 0
+     - enable terms
+   * - despreader
+     - ``dsp_start``, ``dsp_zero`` (scheduler), ``CODE_ENABLE``,
+       ``CODE_SEL``, ``SYM_SHIFT``
+     - pulse, levels sampled with it
+     - cycle 0
+     - enable term
+   * - despreader
+     - ``sym_room`` (symbol FIFO), ``eq_rdata``, ``dsp_neg_*``
+     - level, data
+     - every cycle of ``active``, with ``read_valid[3]``
+     - ``dsp_busy``
+   * - BIST unit
+     - the ``bist_en`` pin with the other BIST pins
+     - level
+     - cycle 0
+     - enable term
+   * - memory ports
+     - ``req`` with its address and data
+     - request
+     - cycle 0
+     - enable term
+   * - BIST pins of a wrapper
+     - ``mem_bist_en[k]`` with ``mem_bist_*``
+     - level
+     - cycle 0
+     - enable term
+
+Core stop and restart
+~~~~~~~~~~~~~~~~~~~~~
+
+The stop protocol is unchanged, because the scheduler and the stop controller
+keep their clocks. The stop gate closes only when the scheduler is idle,
+which requires no pass in the FFT or the feed, no estimate, sweep, inverse
+pass or despreader job and no jump. The FFT and the feed may then still be
+closing, and a memory port may still hold ``men`` or ``men_last`` of an
+access made up to two edges before the halt, for example the pilot memory's
+last write or a delay line's last access when the next window's pilot pass
+was the last work. While ``clk_core_g`` is stopped every enable is constant,
+since its flip-flops do not move, and the held enables pass the remaining
+edges after the restart, exactly as release 1.5's stopped clock did. The
+five settling cycles start no pass. A long stop adds only the scheduler's
+settling work, which is not gated, so the turn count and
+``WINDOWS_SKIPPED`` behave exactly as in release 1.5.
+
+Resets of gated groups
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every gated flip-flop keeps its asynchronous clear: ``rst_core_n`` for the
+core units, ``rst_bist_n`` for the memory wrappers and the BIST unit,
+``rst_regs_n`` for the configuration registers and ``rst_axi_n`` for
+``axi_rdata``. Every enable ORs in the inverse of that reset, so each gate is
+open while its group is held in reset. The clear acts with the gate closed
+as well, and the reset term is there because a simulator starts an
+asynchronous reset only on its edge: a reset that is already low at time
+zero would otherwise reach a gated register only at its first edge. The
+reset term follows the synchronized release on the gate's own parent clock,
+so it is timed like every other enable. An assertion of a reset may change
+an enable at any point of the cycle and cut the next clock pulse short, and
+so could release 1.5's resets for its six gates. That pulse reaches only
+flip-flops under clear, and macros whose ``men`` is cleared at the same
+moment (por_n alone reaches the wrappers).
+
+No gated register has a synchronous clear or a soft reset of its own, and
+every soft reset reaches its domain as an asynchronous reset from
+``fde_clkrst``. A core reset clears every valid flag and busy flag that an
+enable reads. A memory port whose access is in flight keeps ``men`` and
+``men_last``, since they clear with por_n alone, and takes its last two edges
+with ``req`` low, as release 1.5 clocked it. Release of a reset is taken by
+the ungated reset synchronizers, and the first cycle after it finds every
+group in its reset state with its gate closed.
+
+Symbol FIFO stall
+~~~~~~~~~~~~~~~~~
+
+While the despreader waits for room, its ``active`` keeps ``dsp_busy`` high
+and its gate open, and ``sym_room`` is read directly as before. The stalled
+received pass holds ``pipe_en`` low, which closes every pipeline gate and
+every pipeline memory port at once, so the stall freezes the same registers
+in the same cycle as in release 1.5. ``u_eq_mem`` keeps serving the
+despreader's reads, since its port enable does not include ``pipe_en``. The
+discard state of the symbol domain (the synchronized run flag, its two-cycle
+count, the wait for the next window's first symbol and ``SYMBOLS_DISCARDED``)
+sits in the FIFO's write side, which has no gate, so a symbol reset or a
+clk_sym stop while the despreader is idle is seen as in release 1.5.
+
+BIST
+~~~~
+
+``bist_en`` high holds the core in reset, so every pipeline gate is open for
+the reset and ``pipe_en`` is high. The BIST unit's gate opens in the cycle
+in which the pin rises, so its registers take the first request with the same
+edge as in release 1.5. ``mem_bist_*`` are sampled at the same edge as
+``bist_active``, so the edge at which ``bist_active`` falls also returns them
+to the pins' values, as in release 1.5. ``mem_bist_en[k]`` opens the
+selected wrapper's BIST gate, and the wrapper's ``bist_sel`` and
+``bist_sel_last`` open its BIST port gate for the macro's edge and the read
+data's edge. The old wrapper's other BIST registers may keep a request,
+which its macro ignores with ``*_BIST_EN`` low, as release 1.5's macro
+ignored the requests that it still loaded. ``bist_rdata`` loads four edges
+after the request, since ``read_pending`` keeps the unit's gate open.
+
+Scan
+~~~~
+
+In shift and capture ``test_mode`` is high, every clock comes from clk_scan
+through its test mux, and ``test_en`` holds every gate open, so every
+flip-flop takes every scan clock edge. The new flip-flops (``rx_active``,
+``men_last``, ``bist_sel_last``) are ordinary scan flip-flops, and the 451
+constant wrapper flip-flops leave the chains. The gates' latches are not
+scanned, as in release 1.5. With ``test_en`` high in capture, a fault on an
+enable between its last shared cell and the ``GATE`` pin is not observed. A
+stuck-at-0 there would stop its group in the mission and still pass scan.
+The 46 new gates, with one to eight cells of private enable logic each, make
+a few hundred such faults, which the scan coverage report shows as untested.
+Release 2.0 does not add observe flip-flops for them.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The latch closes at the rising edge of the gate's ``CLK``, so the enable must
+settle before that edge. The gate's ``CLK`` is ahead of its registers by the
+gate's own delay and the tree below it: about 0.3 ns for a gate of a few
+dozen registers, and 1.0 to 1.3 ns at the slow corner for the largest (FFT
+stage 4 with 1,244 registers, the despreader with 770, the estimator's bins
+with 676, the weight unit with 638, stage 5 with 565). From a flip-flop on
+the same clock the budget is then 8.333 ns less 1.3 ns, 0.3 ns of skew
+between launch and gate, 0.6 ns from clock to output, 0.3 ns of the latch's
+setup, 0.25 ns of uncertainty and 0.2 ns of OCV, about 5.4 ns. ``pipe_en``
+comes from ``u_eq``'s gated flip-flops and the scheduler, crosses the L to
+about 30 gates (the units and nine memory port gates at the macros) and
+gets a buffer tree, about 1.4 ns. With two cells for ``pipe_en``, the AND,
+the reset term and up to three enable levels the stage-4 path takes about
+2.8 ns, which leaves about 2.5 ns.
+
+The deepest enables are those through the scheduler's decisions:
+``jump_start`` (seven cells with compares of 10 and 9 bits), ``queue_push``
+(``receive_go``, eight cells), ``dsp_start`` (``dsp_go``, which also reads
+``dsp_busy``) and the FFT's output decodes that reach three units and three
+memory ports. They take about 4 ns and keep about 1.5 to 2.5 ns. The jump and
+queue gates are small, so a registered superset of their decisions could
+replace them at the cost of a few open edges if placement shows less. The AXI
+gates have a 16.667 ns period and enables of one or two cells. Hold on an
+enable is met by clock to output, since the latch is closed while the clock
+is high. Sign-off's clock-gating checks cover every gate at both corners.
+
+The 46 new gate subtrees, from 32 registers (``u_est.u_gate_noise``,
+``u_regs.u_gate_read``) to 1,244, must be balanced to the 2.7 ns insertion
+delay and 0.6 ns skew of clk_core and clk_axi. The BIST unit and the wrappers
+each gain one gate delay. The first placement with the gates must report the
+setup slack at every ``GATE`` pin and the skew and insertion delay of both
+clocks at the slow corner.
+
+Open shares
+~~~~~~~~~~~
+
+Each enable was evaluated before the RTL on release 1.5's workload run, from
+release 1.5's own signals, at every edge of ``clk_core_g`` (or the gate's own
+parent clock) with ``pipe_en`` high. The workload run has 62,096 edges of
+``clk_core_g``, 61,164 of them with ``pipe_en`` high. Counted again at every
+gate of release 2.0's RTL in the same run, each share comes out higher by
+the 41 to 47 edges of the reset at the start of the run, in which every gate
+is open, and by nothing else. The shares of the gates without ``pipe_en``
+(despreader, its generator, jump unit, queue and ``u_eq_mem``) are taken
+over all 62,096 edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Open share
+   * - FFT stage 1 to 9
+     - 69.6%, 65.4%, 63.0%, 61.9%, 60.8%, 60.3%, 59.8%, 59.8%, 59.6%
+   * - delay-line ports (256, 128, 64)
+     - 69.7%, 65.4%, 63.1%
+   * - feed read stages
+     - 59.8%
+   * - estimator bins, sweep, ``NOISE``
+     - 19.7%, 19.4%, 0.04%
+   * - lag unit
+     - 1.1%
+   * - weight unit
+     - 19.8%
+   * - equalizer, operand
+     - 37.1%, 18.5%
+   * - pilot generator, jump unit, queue, despreader's generator
+     - 15.1%, 1.3%, 0.1%, 6.8%
+   * - despreader
+     - 7.8%
+   * - BIST unit
+     - 0 (the 41 edges of the reset)
+   * - configuration registers, read data
+     - 0.03%, 0.03% of clk_axi edges
+   * - chip buffer B, channel estimates A and B
+     - 19.3%, 20.8%, 38.9%
+   * - pilot, weight and equalized-spectrum memories
+     - 39.4%, 37.8%, 61.5%
+
+The FFT's stage shares are about 3 points of closed time below the 41% to
+43% estimated from the FFT's busy share. The delay lines' accesses fall by
+30% to 37% instead of the 41% of an access per valid word. The weight unit
+opens 19.8% of edges, since ``sweep_waiting`` lasts a single cycle from
+``est_done`` to ``sweep_start``.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+A closed gate saves the clock-pin power of its flip-flops and most of the
+clock tree below it, about 4.4 uW and 1.6 to 2.1 uW a core flip-flop at the
+running core clock. The data and combinational power of a group barely
+change, since an idle group of release 1.5 moves little data. The estimate
+takes each group's clock-pin power and 70% of its clock tree (the leaf
+buffers and part of the level above them) from the per-unit table of release
+1.5's power check, and multiplies them by the closed shares above. The
+memories save the accesses that they no longer make, at the kit's energy per
+access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.5 (mW)
+     - Closed share
+     - Saving (mW)
+   * - FFT stage 1 with input register
+     - 0.85
+     - 30%
+     - 0.3
+   * - FFT stages 2 and 3
+     - 2.53
+     - 35%, 37%
+     - 0.8
+   * - FFT stage 4
+     - 7.40
+     - 38%
+     - 2.6
+   * - FFT stages 5 to 9
+     - 8.92
+     - 39% to 40%
+     - 3.3
+   * - FFT delay-line memories (accesses)
+     - 14.24
+     - 30% to 37% fewer accesses
+     - 4.7
+   * - FFT delay-line wrappers
+     - 4.73
+     - 30% to 37%, BIST 100%, constant registers removed
+     - 2.3
+   * - other memory wrappers
+     - 5.53
+     - 38% to 81%, BIST 100%, constant registers removed
+     - 3.6
+   * - estimator, with its idle data
+     - 4.69
+     - 80%
+     - 3.9
+   * - lag unit, with its isolation
+     - 1.76
+     - 99%
+     - 1.8
+   * - weight unit
+     - 3.99
+     - 80%
+     - 3.2
+   * - equalizer
+     - 2.12
+     - 63%, operand 82%
+     - 1.5
+   * - despreader
+     - 4.72
+     - 92%
+     - 4.0
+   * - scrambling generators, jump unit, queue
+     - 1.78
+     - 85% to 99%
+     - 1.5
+   * - feed read stages
+     - 0.86
+     - 40%
+     - 0.3
+   * - BIST unit
+     - 1.43
+     - 100%
+     - 1.2
+   * - register file (configuration, read data)
+     - 0.54
+     - almost 100%
+     - 0.5
+   * - new gates, flip-flops and enable logic
+     -
+     -
+     - -0.9
+   * - total
+     -
+     -
+     - 34.6
+
+The estimate is about 57 mW against the limit of 68 mW. It rests on release
+1.5's per-unit power and on the 70% of each group's clock tree, which assumes
+that the tree's power follows the gated sinks. The new gates split the leaf
+clusters, and the tree builder may add buffers below them. A third less
+closed time everywhere would give about 68 mW, the limit itself. The memory saving follows the
+kit's typical-corner model, which charges nothing for an idle edge. The power
+check must read the activity of the clock nets below every gate, the tree's
+buffers included, from the simulation of the netlist, and fail on a gated
+clock net left at the clock's default activity. The release's own power check
+replaces every figure here.
+
+Verification
+~~~~~~~~~~~~
+
+The trace comparison runs every run of the testbench (the bench's twelve and
+the four long-stop benches) on release 1.5's RTL and on release 2.0's and
+compares every output port at every edge of every clock. The only difference
+is the BIST read of delay-line words that BIST has not written (see `Delay
+lines`_), in the ``registers`` run. Each gated group has assertions that hold
+only if the gate's enable covers the group's work, qualified by the gate's
+``pipe_en`` or ``port_en`` so that a stall does not trip them, and written on
+registers that are not themselves terms of the enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Assertion
+   * - ``fde_fft``
+     - every stage's replay timers and tap lie inside ``valid[s] | valid[s+1]``
+   * - ``fde_feed``
+     - ``taps_read_q``, ``pilot_load`` and ``pilot_step`` only with the read
+       stages open
+   * - ``fde_est``
+     - every ``flags_q[k].valid``, ``update_*`` and ``rx_done`` only with
+       ``rx_bin | rx_active``
+   * - ``fde_lags``
+     - ``lag_write`` only with the unit's gate open
+   * - ``fde_weight``
+     - ``sweep_start`` only with ``sweep_open`` or the unit's own flags high
+   * - ``fde_eq``
+     - ``eqw_is_rx`` only with the gate open
+   * - ``fde_despread``
+     - ``read``, ``dsp_rd_req`` and ``dsp_done`` only with ``dsp_start | dsp_busy``
+   * - memory wrappers
+     - the edge after a functional read at the macro, with ``port_en`` high,
+       and the edge after a BIST read at the macro are passed
+
+The unit runs of the FFT, the lag unit, the estimator with the weight unit
+and the equalizer, the scrambler and the despreader run their units with the
+gates in place, and those of the estimator and the scrambler hold
+``pipe_en`` low at random. The gating unit runs add two more. One takes BIST
+reads in the last cycle before ``bist_sel`` moves to another macro and in the
+last cycle of ``bist_en``, and must fail with ``bist_sel_last`` left out of
+the port gates. The other holds the FFT, the estimator, the lag unit, the
+weight unit and the equalizer idle and checks that no gate passes an edge,
+then runs a received and an inverse pass and checks the edges that each gate
+passes, and that the delay lines request their memories only while their
+stage is open. It must fail with the equalizer's gate held open and with the
+256 line's read request held on, which change no output and which the
+testbench therefore cannot see. The stop/restart, long-stop,
+reset, BIST and scan-mode runs of release 1.5 run unchanged.
 
 Size
 ----

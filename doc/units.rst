@@ -1,18 +1,30 @@
 KANUN-FDE units
 ===============
 
-The RTL is one module per file under ``rtl/``. Units in the FFT's pipeline
-run on gated copies of the core clock: the top instantiates one
-``fde_clock_gate`` for each pipeline group, all with the enable ``pipe_en``
-from the scheduler and ``test_mode`` on the test enable, and hands the gated
-clock to the unit as its ``clk``. Those units hold no enable logic of their
-own, since a closed gate freezes them.
+The RTL is one module per file under ``rtl/``. In release 1.5 the units in
+the FFT's pipeline run on gated copies of the core clock: the top instantiates
+one ``fde_clock_gate`` for each pipeline group, all with the enable
+``pipe_en`` from the scheduler and ``test_mode`` on the test enable, and hands
+the gated clock to the unit as its ``clk``. Those units hold no enable logic
+of their own, since a closed gate freezes them.
+
+From release 2.0 each unit takes ``clk_core_g`` (or its own parent clock) and
+instantiates its own gates beside its registers, with enables that also close
+them while the unit holds no work (specification, Clock gating). The units of
+the pipeline also take ``pipe_en`` and AND it into every enable, so a stall
+still freezes them all in the same cycle. `Clock gates`_ lists the gates of
+each unit and the signals that their enables take from other units.
 
 Two rules keep the gated and free parts apart. A pulse from a free-running
-unit into a gated one is issued only in a cycle with ``pipe_en`` high. A
-request or pulse from a gated unit into a free-running one is taken only in a
-cycle with ``pipe_en`` high, since the gated register holds its value while
-the gate is closed.
+unit into a gated one is issued only in a cycle with ``pipe_en`` high, and
+from release 2.0 the receiving unit's enable contains that pulse or a
+flip-flop that covers it. A request or pulse from a gated unit into a
+free-running one is taken only in a cycle with ``pipe_en`` high, since the
+gated register holds its value while the gate is closed. A gated register
+that is itself a pulse, a request or a valid flag is a term of its own gate's
+enable or lies inside a term (``lag_write`` inside ``flags_q[1].valid``, a
+stage's replay timers inside ``valid[s] | valid[s+1]``), so the gate never
+closes before the register has returned to its idle value.
 
 Clocks and resets
 -----------------
@@ -46,7 +58,12 @@ Clocks and resets
      - por_n alone, released on clk_core: the BIST port
    * - pipe_en
      - fde_sched
-     - pipeline enable for every gated group
+     - pipeline enable, ANDed into every enable of the pipeline's gates
+   * - sweep_open
+     - fde_sched
+     - ``sweep_waiting | (estimate == ESTIMATE_TAPS_WAIT)``, the states in
+       which ``sweep_start`` can come, a term of the weight unit's enable
+       (release 2.0)
 
 In ``test_mode`` every reset comes straight from por_n through the bypass mux
 in ``fde_reset_sync``.
@@ -109,6 +126,13 @@ sample and picks the direction and the shift of every butterfly stage.
      - kept span lags from the channel-estimate memory, port B, zero
        elsewhere
 
+From release 2.0 ``fde_fft`` takes ``clk_core_g`` and ``pipe_en`` and gates
+each stage on its own (``g_stage[s].u_gate``, stage 1 with the input
+register), open with ``valid[s] | valid[s+1]``. Each ``fde_fft_ctrl`` gives a
+``busy`` output (``pending`` or ``out_valid``) for the stage's assertion, and
+the delay-line modules take the stage's enable as ``open`` and request their
+memory only while it is high.
+
 ``fde_feed`` sends a sample five cycles after it issues the read at the
 position counter, the same for every pass. For the taps pass we need the
 extra cycle: ``fde_lags`` squares the lag read back from the memory and
@@ -123,6 +147,35 @@ Each wrapper registers every input at the macro's pins and registers ``DOUT``
 ``t + 3`` and holds it until the next read. ``A_DLY`` and ``B_DLY`` are tied
 high and ``MEN`` is low in ``test_mode``.
 
+From release 2.0 a wrapper takes ``clk_core_g`` (the chip buffer's port A
+keeps ``clk_chip_m``) and gates each functional port and its BIST registers
+itself. A new input ``port_en`` (``a_port_en``, ``b_port_en`` on a two-port
+wrapper) carries ``pipe_en``, or 1 for ``u_eq_mem``. The port gate's enable
+is ``port_en & (req | men | men_last) | bist_sel | bist_sel_last``, where
+``men_last`` and ``bist_sel_last`` are new flip-flops holding ``men`` and
+``bist_sel`` of the edge before and the BIST terms appear only on the port
+that carries BIST. It drives the port's pin registers, ``rdata`` and the
+macro's clock pins. The BIST gate's enable is ``bist_en | bist_sel``.
+Parameters leave the chip buffer's port A without a gate (``A_GATE``), drop
+the read data of a write-only port A (``A_READS``), and pass a constant mask
+or the constant write pins of a read-only port B to the macro without a
+register (``FIXED_MASK``, ``A_FIXED_MASK``, ``B_FIXED_MASK``,
+``B_READ_ONLY``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Parameters
+   * - ``u_chip_buf``
+     - ``A_GATE`` 0, ``A_READS`` 0, ``B_READ_ONLY`` 1, ``B_FIXED_MASK`` 1
+   * - ``u_fft_dl256``, ``u_chest_mem``
+     - ``A_READS`` 0, ``A_FIXED_MASK`` 1, ``B_READ_ONLY`` 1, ``B_FIXED_MASK`` 1
+   * - ``u_fft_dl128``, ``u_fft_dl64``, ``u_pilot_mem``, ``u_weight_mem``
+     - ``FIXED_MASK`` 1
+   * - ``u_eq_mem``
+     - none
+
 .. list-table::
    :header-rows: 1
 
@@ -134,6 +187,8 @@ high and ``MEN`` is low in ``test_mode``.
    * - BIST (port B of a two-port macro)
      - ``bist_en``, ``bist_we``, ``bist_re``, ``bist_addr``, ``bist_wdata``,
        ``bist_rdata``
+   * - gating (release 2.0)
+     - ``port_en`` or ``a_port_en`` and ``b_port_en``
 
 Modules: ``fde_sram_1p_512x32``, ``fde_sram_1p_64x64``, ``fde_sram_2p_512x32``,
 ``fde_sram_2p_256x32``, all instantiated in ``fde`` as ``u_chip_buf``,
@@ -145,7 +200,12 @@ Scrambling generators
 ---------------------
 
 ``fde_scramble`` holds the jump unit, the pilot generator (gated clock) and
-the despreader's generator with its two-entry queue (free clock).
+the despreader's generator with its two-entry queue (free clock). From
+release 2.0 it takes ``clk_core_g`` and ``pipe_en`` and gates four groups:
+the pilot generator with ``pipe_en & (pilot_load | pilot_step)`` and the
+despreader's generator with ``dsp_load | dsp_step``, each in its
+``fde_scramble_gen``, the jump unit with ``jump_start | jump_busy`` in
+``fde_scramble_jump``, and the queue with ``queue_push | dsp_load``.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +218,9 @@ the despreader's generator with its two-entry queue (free clock).
      - compute the state for code index ``jump_code`` from ``SEED``
    * - pilot_load
      - in (gated)
-     - load the computed state into the pilot generator
+     - load the computed state into the pilot generator, decoded by
+       ``fde_feed`` from its third read stage (``pass_q[3] == PASS_PILOT``
+       and ``index_q[3] == 0``)
    * - pilot_step
      - in (gated)
      - advance one code chip
@@ -274,6 +336,17 @@ bin leaves the FFT, in the FFT's output order, and writes each weight at the
 bit-reversed count. A received pass that follows waits for the sweep's done,
 so its equalizer reads never meet the last weight writes.
 
+From release 2.0 the estimator has three gates: the received-bin pipeline
+(``pipe_en & (rx_bin | rx_active)``, with a new flag ``rx_active`` that the
+first received bin sets and ``rx_done``, the estimator's ``est_done`` and
+the last register of that pipeline, clears), the sweep registers
+(``sweep_q``, ``sweep_h_valid``, ``sweep_h``, ``taps_write``,
+``taps_addr``) and ``NOISE``. The lag unit has one, opened by a lag bin, its
+own flags and pulses and the feed's ``keep_window``, and zeroes its
+squarers' operand outside those cycles. The weight unit's gate is open with
+``sweep_open`` and its own ``active``, ``sweep_h_valid``, ``valid_q`` and
+``sweep_done``.
+
 ``fde_lags`` watches the FFT output for lag-pass samples. It writes each lag
 of the span (384 to 511 and 0) one cycle after it leaves the FFT, keeps the
 largest ``mag`` of the span as ``peak`` and sums the lags 128 to 383 into
@@ -317,7 +390,15 @@ take the lag that the feed reads back and give the keep test against
    * - sweep_h_valid, sweep_h
      - 1, 32
      - ``H`` for the weight unit, four cycles after its read or one cycle
-       after a taps-pass bin leaves the FFT
+       after a taps-pass bin leaves the FFT. From release 2.0 ``sweep_h``
+       holds between sweeps.
+   * - keep_window
+     - 1
+     - from ``fde_feed`` (``taps_read_q[3]``), the lag read back for the
+       taps pass is on ``keep_data`` (release 2.0)
+   * - sweep_open
+     - 1
+     - from ``fde_sched``, a term of the weight unit's enable (release 2.0)
 
 The despreader takes ``dsp_zero`` with ``dsp_start`` for a full restart or
 blank window. It then runs its usual sequence with every word taken as 0,
@@ -333,6 +414,86 @@ equalizer's spectrum writes and the inverse pass's chip writes (from
 ``fde_eq``), the inverse pass's reads (from ``fde_feed``) and the
 despreader's reads. Gated requesters are taken only with ``pipe_en`` high. An
 assertion fails on two requests in one cycle.
+
+Clock gates
+-----------
+
+From release 2.0 every gate is an ``fde_clock_gate`` with ``test_en`` on
+``test_mode``, instantiated in the module named below. Every enable is also
+high while the module's own reset is asserted. The specification's section
+Clock gating gives each enable's exact terms, the registers behind each gate,
+the inputs that start each group's work and the reasons that they hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Parent clock
+     - Gates
+     - Enable terms from other units
+   * - ``fde_fft``
+     - clk_core_g
+     - ``g_stage[s].u_gate`` (``s`` = 1 to 9, stage 1 with the input
+       register)
+     - ``pipe_en``, ``in_valid`` (``fde_feed``)
+   * - ``fde_feed``
+     - clk_core_g
+     - ``u_gate`` (counter, ``pipe_en`` alone), ``u_gate_data``
+     - ``pipe_en``
+   * - ``fde_est``
+     - clk_core_g
+     - ``u_gate_rx``, ``u_gate_sweep``, ``u_gate_noise``
+     - ``pipe_en``, FFT output, ``sweep_b_req`` (``fde_weight``),
+       ``lag_done`` (``fde_lags``)
+   * - ``fde_lags``
+     - clk_core_g
+     - ``u_gate``
+     - ``pipe_en``, FFT output, ``keep_window`` (``fde_feed``)
+   * - ``fde_weight``
+     - clk_core_g
+     - ``u_gate``
+     - ``pipe_en``, ``sweep_open`` (``fde_sched``), ``sweep_h_valid``
+       (``fde_est``)
+   * - ``fde_eq``
+     - clk_core_g
+     - ``u_gate``, ``u_gate_operand``
+     - ``pipe_en``, FFT output, ``rx_restart`` (``fde_sched``)
+   * - ``fde_scramble``
+     - clk_core_g
+     - ``u_gate_queue``
+     - ``queue_push`` (``fde_sched``), ``dsp_load`` (``fde_despread``)
+   * - ``fde_scramble_gen``
+     - clk_core_g
+     - ``u_gate`` in ``u_pilot`` and ``u_despread``
+     - ``pipe_en``, ``pilot_load`` and ``pilot_step`` (``fde_feed``), or
+       ``dsp_load`` and ``dsp_step`` (``fde_despread``)
+   * - ``fde_scramble_jump``
+     - clk_core_g
+     - ``u_gate``
+     - ``jump_start`` (``fde_sched``)
+   * - ``fde_despread``
+     - clk_core_g
+     - ``u_gate``
+     - ``dsp_start`` (``fde_sched``)
+   * - memory wrappers
+     - clk_core_g
+     - a port gate for each functional port (but the chip buffer's port A),
+       a BIST gate
+     - ``port_en``, the port's ``req``, ``mem_bist_en[k]`` (``fde_bist``)
+   * - ``fde_bist``
+     - clk_core_m
+     - ``u_gate`` (all but ``bist_active``)
+     - the ``bist_en`` pin
+   * - ``fde_regs``
+     - clk_axi_m
+     - ``u_gate_config``, ``u_gate_read``
+     - none
+
+``fde_sched``, ``fde_clkrst``, ``fde_sym_fifo``, ``fde_chip_in`` and
+``fde_eqmem_arb`` get no new gate. The six gates ``u_gate_feed``,
+``u_gate_fft``, ``u_gate_est``, ``u_gate_eq``, ``u_gate_weight`` and
+``u_gate_scramble`` leave ``fde``. ``fde_lags`` ANDs ``keep_data`` with
+``keep_window`` at its squarers' input.
 
 Owners of the remaining signals are the units themselves: ``fde_sched``
 (pass starts, window flags, ``pipe_en``), ``fde_feed`` (FFT input),

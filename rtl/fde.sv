@@ -132,56 +132,9 @@ module fde (
     .chip_restart   (chip_restart)
   );
 
-  // pipeline clock gates
+  // Pipeline enable. Each unit gates its own clock, and the units of the
+  // FFT's pipeline AND this enable into every gate.
   logic pipe_en;
-  logic clk_feed;
-  logic clk_fft;
-  logic clk_est;
-  logic clk_eq;
-  logic clk_weight;
-  logic clk_scramble;
-
-  fde_clock_gate u_gate_feed (
-    .clk    (clk_core_g),
-    .en     (pipe_en),
-    .test_en(test_mode),
-    .gclk   (clk_feed)
-  );
-
-  fde_clock_gate u_gate_fft (
-    .clk    (clk_core_g),
-    .en     (pipe_en),
-    .test_en(test_mode),
-    .gclk   (clk_fft)
-  );
-
-  fde_clock_gate u_gate_est (
-    .clk    (clk_core_g),
-    .en     (pipe_en),
-    .test_en(test_mode),
-    .gclk   (clk_est)
-  );
-
-  fde_clock_gate u_gate_eq (
-    .clk    (clk_core_g),
-    .en     (pipe_en),
-    .test_en(test_mode),
-    .gclk   (clk_eq)
-  );
-
-  fde_clock_gate u_gate_weight (
-    .clk    (clk_core_g),
-    .en     (pipe_en),
-    .test_en(test_mode),
-    .gclk   (clk_weight)
-  );
-
-  fde_clock_gate u_gate_scramble (
-    .clk    (clk_core_g),
-    .en     (pipe_en),
-    .test_en(test_mode),
-    .gclk   (clk_scramble)
-  );
 
   // registers
   logic [31:0] windows_done;
@@ -200,6 +153,7 @@ module fde (
     .clk              (clk_axi_m),
     .rst_axi_n        (rst_axi_n),
     .rst_regs_n       (rst_regs_n),
+    .test_mode        (test_mode),
     .axi_awaddr       (axi_awaddr),
     .axi_awvalid      (axi_awvalid),
     .axi_awready      (axi_awready),
@@ -258,6 +212,7 @@ module fde (
   fde_bist u_bist (
     .clk            (clk_core_m),
     .rst_n          (rst_bist_n),
+    .test_mode      (test_mode),
     .bist_en        (bist_en),
     .bist_sel       (bist_sel),
     .bist_addr      (bist_addr),
@@ -319,17 +274,24 @@ module fde (
   logic [31:0] buf_a_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  fde_sram_2p_512x32 u_chip_buf (
+  fde_sram_2p_512x32 #(
+    .A_GATE      (1'b0),
+    .A_READS     (1'b0),
+    .B_READ_ONLY (1'b1),
+    .B_FIXED_MASK(1'b1)
+  ) u_chip_buf (
     .a_clk     (clk_chip_m),
     .a_rst_n   (rst_chip_n),
+    .a_port_en (1'b1),
     .a_req     (buf_a_req),
     .a_we      (buf_a_we),
     .a_addr    (buf_a_addr),
     .a_wdata   (buf_a_wdata),
     .a_wmask   (buf_a_wmask),
     .a_rdata   (buf_a_rdata),
-    .b_clk     (clk_feed),
+    .b_clk     (clk_core_g),
     .b_rst_n   (rst_bist_n),
+    .b_port_en (pipe_en),
     .b_req     (buf_b_req),
     .b_we      (1'b0),
     .b_addr    (buf_b_addr),
@@ -364,6 +326,7 @@ module fde (
   logic queue_push;
   logic sweep_start;
   logic sweep_taps;
+  logic sweep_open;
   logic sweep_done;
   logic eqw_req;
   logic eqw_is_rx;
@@ -404,6 +367,7 @@ module fde (
     .queue_push     (queue_push),
     .sweep_start    (sweep_start),
     .sweep_taps     (sweep_taps),
+    .sweep_open     (sweep_open),
     .sweep_done     (sweep_done),
     .eqw_req        (eqw_req),
     .eqw_is_rx      (eqw_is_rx),
@@ -430,14 +394,17 @@ module fde (
   logic feed_b_req;
   logic [8:0] feed_b_addr;
   logic keep;
+  logic keep_window;
   logic fft_in_valid;
   logic [2:0] fft_in_pass;
   logic [8:0] fft_in_index;
   logic [31:0] fft_in_data;
 
   fde_feed u_feed (
-    .clk        (clk_feed),
+    .clk        (clk_core_g),
     .rst_n      (rst_core_n),
+    .pipe_en    (pipe_en),
+    .test_mode  (test_mode),
     .pass_start (pass_start),
     .pass_type  (pass_type),
     .pass_window(pass_window),
@@ -454,6 +421,7 @@ module fde (
     .chest_addr (feed_b_addr),
     .chest_rdata(chest_b_rdata),
     .keep       (keep),
+    .keep_window(keep_window),
     .pilot_load (pilot_load),
     .pilot_step (pilot_step),
     .pilot_neg_i(pilot_neg_i),
@@ -480,8 +448,10 @@ module fde (
   logic [63:0] dl64_wdata;
 
   fde_fft u_fft (
-    .clk          (clk_fft),
+    .clk          (clk_core_g),
     .rst_n        (rst_core_n),
+    .pipe_en      (pipe_en),
+    .test_mode    (test_mode),
     .in_valid     (fft_in_valid),
     .in_pass      (fft_in_pass),
     .in_index     (fft_in_index),
@@ -513,17 +483,24 @@ module fde (
   logic [31:0] dl256_a_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  fde_sram_2p_256x32 u_fft_dl256 (
-    .a_clk     (clk_fft),
+  fde_sram_2p_256x32 #(
+    .A_READS     (1'b0),
+    .A_FIXED_MASK(1'b1),
+    .B_READ_ONLY (1'b1),
+    .B_FIXED_MASK(1'b1)
+  ) u_fft_dl256 (
+    .a_clk     (clk_core_g),
     .a_rst_n   (rst_bist_n),
+    .a_port_en (pipe_en),
     .a_req     (dl256_wr_req),
     .a_we      (1'b1),
     .a_addr    (dl256_wr_addr),
     .a_wdata   (dl256_wr_data),
     .a_wmask   ('1),
     .a_rdata   (dl256_a_rdata),
-    .b_clk     (clk_fft),
+    .b_clk     (clk_core_g),
     .b_rst_n   (rst_bist_n),
+    .b_port_en (pipe_en),
     .b_req     (dl256_rd_req),
     .b_we      (1'b0),
     .b_addr    (dl256_rd_addr),
@@ -538,10 +515,11 @@ module fde (
     .bist_wdata(mem_bist_wdata[31:0])
   );
 
-  fde_sram_1p_64x64 u_fft_dl128 (
-    .clk       (clk_fft),
+  fde_sram_1p_64x64 #(.FIXED_MASK(1'b1)) u_fft_dl128 (
+    .clk       (clk_core_g),
     .rst_n     (rst_bist_n),
     .test_mode (test_mode),
+    .port_en   (pipe_en),
     .req       (dl128_req),
     .we        (dl128_we),
     .addr      (dl128_addr),
@@ -555,10 +533,11 @@ module fde (
     .bist_wdata(mem_bist_wdata)
   );
 
-  fde_sram_1p_64x64 u_fft_dl64 (
-    .clk       (clk_fft),
+  fde_sram_1p_64x64 #(.FIXED_MASK(1'b1)) u_fft_dl64 (
+    .clk       (clk_core_g),
     .rst_n     (rst_bist_n),
     .test_mode (test_mode),
+    .port_en   (pipe_en),
     .req       (dl64_req),
     .we        (dl64_we),
     .addr      (dl64_addr),
@@ -598,8 +577,10 @@ module fde (
   /* verilator lint_on UNUSEDSIGNAL */
 
   fde_lags u_lags (
-    .clk      (clk_est),
+    .clk      (clk_core_g),
     .rst_n    (rst_core_n),
+    .pipe_en  (pipe_en),
+    .test_mode(test_mode),
     .fft_valid(fft_out_valid),
     .fft_pass (fft_out_pass),
     .fft_tag  (fft_out_tag),
@@ -610,12 +591,15 @@ module fde (
     .lag_done (lag_done),
     .noise_new(noise_new),
     .keep_data(chest_b_rdata),
+    .keep_window(keep_window),
     .keep     (keep)
   );
 
   fde_est u_est (
-    .clk          (clk_est),
+    .clk          (clk_core_g),
     .rst_n        (rst_core_n),
+    .pipe_en      (pipe_en),
+    .test_mode    (test_mode),
     .fft_valid    (fft_out_valid),
     .fft_pass     (fft_out_pass),
     .fft_tag      (fft_out_tag),
@@ -649,10 +633,11 @@ module fde (
     .sweep_h      (sweep_h)
   );
 
-  fde_sram_1p_512x32 u_pilot_mem (
-    .clk       (clk_est),
+  fde_sram_1p_512x32 #(.FIXED_MASK(1'b1)) u_pilot_mem (
+    .clk       (clk_core_g),
     .rst_n     (rst_bist_n),
     .test_mode (test_mode),
+    .port_en   (pipe_en),
     .req       (pilot_req),
     .we        (pilot_we),
     .addr      (pilot_addr),
@@ -666,17 +651,24 @@ module fde (
     .bist_wdata(mem_bist_wdata[31:0])
   );
 
-  fde_sram_2p_512x32 u_chest_mem (
-    .a_clk     (clk_est),
+  fde_sram_2p_512x32 #(
+    .A_READS     (1'b0),
+    .A_FIXED_MASK(1'b1),
+    .B_READ_ONLY (1'b1),
+    .B_FIXED_MASK(1'b1)
+  ) u_chest_mem (
+    .a_clk     (clk_core_g),
     .a_rst_n   (rst_bist_n),
+    .a_port_en (pipe_en),
     .a_req     (chest_a_req),
     .a_we      (chest_a_we),
     .a_addr    (chest_a_addr),
     .a_wdata   (chest_a_wdata),
     .a_wmask   ('1),
     .a_rdata   (chest_a_rdata),
-    .b_clk     (clk_est),
+    .b_clk     (clk_core_g),
     .b_rst_n   (rst_bist_n),
+    .b_port_en (pipe_en),
     .b_req     (chest_b_req),
     .b_we      (1'b0),
     .b_addr    (chest_b_addr),
@@ -700,8 +692,11 @@ module fde (
   logic [31:0] weight_wdata;
 
   fde_weight u_weight (
-    .clk           (clk_weight),
+    .clk           (clk_core_g),
     .rst_n         (rst_core_n),
+    .pipe_en       (pipe_en),
+    .test_mode     (test_mode),
+    .sweep_open    (sweep_open),
     .sweep_start   (sweep_start),
     .sweep_taps    (sweep_taps),
     .sweep_done    (sweep_done),
@@ -718,10 +713,11 @@ module fde (
     .weight_wdata  (weight_wdata)
   );
 
-  fde_sram_1p_512x32 u_weight_mem (
-    .clk       (clk_weight),
+  fde_sram_1p_512x32 #(.FIXED_MASK(1'b1)) u_weight_mem (
+    .clk       (clk_core_g),
     .rst_n     (rst_bist_n),
     .test_mode (test_mode),
+    .port_en   (pipe_en),
     .req       (weight_req),
     .we        (weight_we),
     .addr      (weight_addr),
@@ -737,8 +733,10 @@ module fde (
 
   // equalizer and equalized-spectrum memory
   fde_eq u_eq (
-    .clk           (clk_eq),
+    .clk           (clk_core_g),
     .rst_n         (rst_core_n),
+    .pipe_en       (pipe_en),
+    .test_mode     (test_mode),
     .fft_valid     (fft_out_valid),
     .fft_pass      (fft_out_pass),
     .fft_tag       (fft_out_tag),
@@ -790,6 +788,7 @@ module fde (
     .clk       (clk_core_g),
     .rst_n     (rst_bist_n),
     .test_mode (test_mode),
+    .port_en   (1'b1),
     .req       (eq_mem_req),
     .we        (eq_mem_we),
     .addr      (eq_mem_addr),
@@ -811,8 +810,9 @@ module fde (
 
   fde_scramble u_scramble (
     .clk        (clk_core_g),
-    .clk_pipe   (clk_scramble),
     .rst_n      (rst_core_n),
+    .pipe_en    (pipe_en),
+    .test_mode  (test_mode),
     .seed       (seed),
     .jump_start (jump_start),
     .jump_code  (jump_code),
@@ -839,6 +839,7 @@ module fde (
   fde_despread u_despread (
     .clk         (clk_core_g),
     .rst_n       (rst_core_n),
+    .test_mode   (test_mode),
     .dsp_start   (dsp_start),
     .dsp_zero    (dsp_zero),
     .dsp_busy    (dsp_busy),

@@ -2,9 +2,13 @@
 // selected wrapper's BIST pins. The select and a read flag follow the request
 // through the wrapper's three register stages, so bist_rdata loads the
 // wrapper's read data at the fourth edge and holds it until the next read.
+// Only bist_active runs on the free clock. The rest is gated, open while the
+// pin or bist_active is high and while a read is in flight, so the edge at
+// which bist_active falls still samples the other pins.
 module fde_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        bist_en,
   input  logic [3:0]  bist_sel,
@@ -31,19 +35,36 @@ module fde_bist (
   input  logic [31:0] chest_mem_rdata
 );
 
+  // clock gates
+  logic [2:0] read_pending;
+  logic clk_bist;
+
+  fde_clock_gate u_gate (
+    .clk    (clk),
+    .en     (bist_en | bist_active | (read_pending != '0) | !rst_n),
+    .test_en(test_mode),
+    .gclk   (clk_bist)
+  );
+
   // pin registers
   logic [3:0] sel_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_active <= 1'b0;
+    end else begin
+      bist_active <= bist_en;
+    end
+  end
+
+  always_ff @(posedge clk_bist or negedge rst_n) begin
+    if (!rst_n) begin
       sel_q <= '0;
       mem_bist_we <= 1'b0;
       mem_bist_re <= 1'b0;
       mem_bist_addr <= '0;
       mem_bist_wdata <= '0;
     end else begin
-      bist_active <= bist_en;
       sel_q <= bist_sel;
       mem_bist_we <= bist_we;
       mem_bist_re <= bist_re;
@@ -59,10 +80,9 @@ module fde_bist (
   end
 
   // read tracking through the wrapper stages
-  logic [2:0] read_pending;
   logic [3:0] read_sel [3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_bist or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= '0;
       read_sel[0] <= '0;
@@ -93,7 +113,7 @@ module fde_bist (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_bist or negedge rst_n) begin
     if (!rst_n) begin
       bist_rdata <= '0;
     end else if (read_pending[2]) begin

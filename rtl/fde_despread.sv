@@ -8,11 +8,14 @@
 // out one a cycle through rounding and saturation into the FIFO. A zero
 // window runs the same sequence with every word taken as 0 and reads neither
 // the memory nor the code, so its symbols come out as 0 in the usual order.
+// The gate is open from dsp_start while the despreader is busy, which covers
+// every flag, request and symbol write up to its return to idle.
 module fde_despread
   import fde_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
 
   input  logic                   dsp_start,
   input  logic                   dsp_zero,
@@ -45,6 +48,16 @@ module fde_despread
   localparam int COUNT_BITS = $clog2(NUM_CODES + 1);
   localparam int SLOT_BITS = $clog2(NUM_CODES);
 
+  // clock gate
+  logic clk_despread;
+
+  fde_clock_gate u_gate (
+    .clk    (clk),
+    .en     (dsp_start | dsp_busy | !rst_n),
+    .test_en(test_mode),
+    .gclk   (clk_despread)
+  );
+
   // window settings, sampled at dsp_start
   logic [NUM_CODES-1:0]   enable_mask;
   logic [6*NUM_CODES-1:0] code_list;
@@ -60,7 +73,7 @@ module fde_despread
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_despread or negedge rst_n) begin
     if (!rst_n) begin
       enable_mask <= '0;
       code_list <= '0;
@@ -95,7 +108,7 @@ module fde_despread
   assign issue = more & (~period_start | room_ok);
   assign commit = more & period_start & room_ok;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_despread or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       read_addr <= '0;
@@ -119,7 +132,7 @@ module fde_despread
   assign dsp_load = dsp_start & ~dsp_zero;
 
   // symbols promised to the FIFO and not yet written
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_despread or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
     end else begin
@@ -132,7 +145,7 @@ module fde_despread
   logic [3:1] read_first;
   logic [3:1] read_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_despread or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= '0;
       read_first <= '0;
@@ -155,7 +168,7 @@ module fde_despread
   logic        word_first;
   logic        word_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_despread or negedge rst_n) begin
     if (!rst_n) begin
       word <= '0;
       neg_i <= '0;
@@ -198,7 +211,7 @@ module fde_despread
   logic               pair_first;
   logic               pair_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_despread or negedge rst_n) begin
     if (!rst_n) begin
       sum_i <= '0;
       sum_q <= '0;
@@ -225,7 +238,7 @@ module fde_despread
   logic signed [15:0] chain_i [NUM_CODES+1];
   logic signed [15:0] chain_q [NUM_CODES+1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_despread or negedge rst_n) begin
     if (!rst_n) begin
       capture <= 1'b0;
     end else begin
@@ -238,7 +251,7 @@ module fde_despread
 
   for (genvar j = 0; j < NUM_CODES; j++) begin : g_corr
     fde_corr u_corr (
-      .clk       (clk),
+      .clk       (clk_despread),
       .rst_n     (rst_n),
       .code      (code_list[6*j +: 6]),
       .pair      (pair),
@@ -262,7 +275,7 @@ module fde_despread
   logic                 emit;
   logic                 window_first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_despread or negedge rst_n) begin
     if (!rst_n) begin
       slot_on <= 1'b0;
       slot <= '0;
@@ -280,7 +293,7 @@ module fde_despread
 
   assign emit = slot_on & slot_mask[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_despread or negedge rst_n) begin
     if (!rst_n) begin
       window_first <= 1'b0;
     end else if (dsp_start) begin
@@ -297,7 +310,7 @@ module fde_despread
   logic               scaled_first;
   logic [5:0]         scaled_code;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_despread or negedge rst_n) begin
     if (!rst_n) begin
       scaled_i <= '0;
       scaled_q <= '0;
@@ -329,7 +342,7 @@ module fde_despread
     end
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_despread or negedge rst_n) begin
     if (!rst_n) begin
       sym_wr <= 1'b0;
       sym_wr_i <= '0;
@@ -350,6 +363,8 @@ module fde_despread
 
   /* verilator lint_off SYNCASYNCNET */
   start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) dsp_start |-> !dsp_busy);
+  read_at_closed_gate: assert property (@(posedge clk) disable iff (!rst_n)
+    (read || dsp_done || dsp_rd_req) |-> (dsp_start || dsp_busy));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

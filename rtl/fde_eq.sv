@@ -1,11 +1,16 @@
 // Equalizer and chip writer on the FFT output stream.
 // Each received-pass bin is multiplied by the weight of the previous window,
 // read from the weight memory at its tag, and written to the equalized-spectrum
-// memory. A restart window's received pass is left alone. Each inverse-pass output is rounded to an 8-bit chip pair and written
-// as one half-word of the same memory.
+// memory. A restart window's received pass is left alone. Each inverse-pass
+// output is rounded to an 8-bit chip pair and written as one half-word of
+// the same memory. The bin's data registers (y_q) have
+// a gate of their own, open only for bins that are equalized, so the
+// multiplier's first operand holds during inverse passes and restart windows.
 module fde_eq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pipe_en,
+  input  logic        test_mode,
 
   // FFT output
   input  logic        fft_valid,
@@ -68,14 +73,34 @@ module fde_eq (
   assign eq_weight_req = rx_bin;
   assign eq_weight_addr = fft_tag;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clock gates
+  logic eq_open;
+  logic operand_open;
+  logic clk_eq;
+  logic clk_operand;
+
+  assign eq_open = rx_bin | inv_chip | valid_q[1] | valid_q[2] | valid_q[3] | valid_q[4] | valid_q[5] | eqw_req;
+  assign operand_open = rx_bin | valid_q[1] | valid_q[2];
+
+  fde_clock_gate u_gate (
+    .clk    (clk),
+    .en     (pipe_en & eq_open | !rst_n),
+    .test_en(test_mode),
+    .gclk   (clk_eq)
+  );
+
+  fde_clock_gate u_gate_operand (
+    .clk    (clk),
+    .en     (pipe_en & operand_open | !rst_n),
+    .test_en(test_mode),
+    .gclk   (clk_operand)
+  );
+
+  always_ff @(posedge clk_eq or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 1; stage <= 5; stage++) begin
         valid_q[stage] <= 1'b0;
         tag_q[stage] <= '0;
-      end
-      for (int stage = 1; stage <= 3; stage++) begin
-        y_q[stage] <= '0;
       end
     end else begin
       valid_q[1] <= rx_bin;
@@ -84,6 +109,15 @@ module fde_eq (
         valid_q[stage] <= valid_q[stage-1];
         tag_q[stage] <= tag_q[stage-1];
       end
+    end
+  end
+
+  always_ff @(posedge clk_operand or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage <= 3; stage++) begin
+        y_q[stage] <= '0;
+      end
+    end else begin
       y_q[1] <= fft_data;
       for (int stage = 2; stage <= 3; stage++) begin
         y_q[stage] <= y_q[stage-1];
@@ -97,7 +131,7 @@ module fde_eq (
   logic [31:0] spectrum;
 
   fde_cmul #(.WIDTH(16), .CONJUGATE(1'b0), .ROUND_SHIFT(E_SHIFT)) u_equalize (
-    .clk  (clk),
+    .clk  (clk_eq),
     .rst_n(rst_n),
     .a_re (y_q[3][31:16]),
     .a_im (y_q[3][15:0]),
@@ -114,7 +148,7 @@ module fde_eq (
   logic mask_low;
   logic mask_high;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_eq or negedge rst_n) begin
     if (!rst_n) begin
       eqw_req <= 1'b0;
       eqw_is_rx <= 1'b0;
@@ -148,6 +182,8 @@ module fde_eq (
   // because the inverse pass starts only after the last spectrum write.
   /* verilator lint_off SYNCASYNCNET */
   one_write: assert property (@(posedge clk) disable iff (!rst_n) !(valid_q[5] && inv_chip));
+  write_at_closed_gate: assert property (@(posedge clk) disable iff (!rst_n)
+    pipe_en && eqw_is_rx |-> eq_open);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -5,10 +5,13 @@
 // last bin. A restart window writes Z itself as H and takes its noise power
 // from the lag unit. We also own both ports of the channel-estimate memory and
 // hand the weight sweep its H, read back through port B or, after a restart,
-// taken from the taps pass as it leaves the FFT.
+// taken from the taps pass as it leaves the FFT. The received-bin pipeline,
+// the sweep registers and NOISE each have a clock gate.
 module fde_est (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pipe_en,
+  input  logic        test_mode,
 
   // FFT output
   input  logic        fft_valid,
@@ -92,6 +95,54 @@ module fde_est (
   logic [8:0] tag_q [1:7];
   logic [31:0] y_q [1:3];
 
+  // Clock gates. The received-bin pipeline stays open from the first bin
+  // until rx_done, the last of its registers to return to idle.
+  logic rx_active;
+  logic rx_open;
+  logic sweep_busy;
+  logic taps_bin;
+  logic taps_write;
+  logic [2:0] sweep_q;
+  logic update_meas;
+  logic update_diff;
+  logic update_noise;
+  logic noise_update;
+  logic clk_rx;
+  logic clk_sweep;
+  logic clk_noise;
+
+  assign rx_open = rx_bin | rx_active;
+  assign sweep_busy = sweep_b_req | (sweep_q != '0) | taps_bin | sweep_h_valid | taps_write;
+
+  fde_clock_gate u_gate_rx (
+    .clk    (clk),
+    .en     (pipe_en & rx_open | !rst_n),
+    .test_en(test_mode),
+    .gclk   (clk_rx)
+  );
+
+  fde_clock_gate u_gate_sweep (
+    .clk    (clk),
+    .en     (pipe_en & sweep_busy | !rst_n),
+    .test_en(test_mode),
+    .gclk   (clk_sweep)
+  );
+
+  fde_clock_gate u_gate_noise (
+    .clk    (clk),
+    .en     (pipe_en & (lag_done | noise_update) | !rst_n),
+    .test_en(test_mode),
+    .gclk   (clk_noise)
+  );
+
+  always_ff @(posedge clk_rx or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_active <= 1'b0;
+    end else begin
+      rx_active <= rx_bin | (rx_active & !rx_done);
+    end
+  end
+
   // pilot memory, written in the pilot pass and read in the received pass
   assign rx_bin = fft_valid && (fft_pass == fde_pkg::PASS_RX);
   assign pilot_req = fft_valid && (fft_pass == fde_pkg::PASS_PILOT || fft_pass == fde_pkg::PASS_RX);
@@ -100,7 +151,7 @@ module fde_est (
   assign pilot_wdata = fft_data;
 
   // bin position in the pass
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_rx or negedge rst_n) begin
     if (!rst_n) begin
       bin_count <= '0;
     end else if (rx_bin) begin
@@ -114,9 +165,7 @@ module fde_est (
   assign flags_in.restart = rx_restart;
 
   // Sweep reads, counted in stages from the request. Bit s - 1 is stage s.
-  logic [2:0] sweep_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_sweep or negedge rst_n) begin
     if (!rst_n) begin
       sweep_q <= '0;
     end else begin
@@ -125,7 +174,7 @@ module fde_est (
   end
 
   // bin pipeline
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_rx or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 1; stage <= 9; stage++) begin
         flags_q[stage] <= '0;
@@ -165,7 +214,7 @@ module fde_est (
   logic signed [32:0] product_im;
 
   fde_cmul #(.WIDTH(16), .CONJUGATE(1'b1), .ROUND_SHIFT(Z_SHIFT)) u_correlate (
-    .clk  (clk),
+    .clk  (clk_rx),
     .rst_n(rst_n),
     .a_re (y_q[3][31:16]),
     .a_im (y_q[3][15:0]),
@@ -192,7 +241,7 @@ module fde_est (
   assign h_old_re = flags_q[5].restart ? 16'sd0 : chest_b_rdata[31:16];
   assign h_old_im = flags_q[5].restart ? 16'sd0 : chest_b_rdata[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_rx or negedge rst_n) begin
     if (!rst_n) begin
       d_re <= '0;
       d_im <= '0;
@@ -211,7 +260,7 @@ module fde_est (
   // H_new = H_old + round_shift(D, s)
   logic [31:0] h_new;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_rx or negedge rst_n) begin
     if (!rst_n) begin
       h_new <= '0;
     end else begin
@@ -221,11 +270,9 @@ module fde_est (
   end
 
   // H for the weight sweep, read back or from the taps pass
-  logic taps_bin;
-
   assign taps_bin = fft_valid && (fft_pass == fde_pkg::PASS_TAPS);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_sweep or negedge rst_n) begin
     if (!rst_n) begin
       sweep_h_valid <= 1'b0;
       sweep_h <= '0;
@@ -238,10 +285,9 @@ module fde_est (
   // Port A writes the filtered H (Z in a restart window), the span lags and
   // the taps pass's H_new, which reuses the sweep's register for its data
   logic rx_write;
-  logic taps_write;
   logic [8:0] taps_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_sweep or negedge rst_n) begin
     if (!rst_n) begin
       taps_write <= 1'b0;
       taps_addr <= '0;
@@ -262,7 +308,7 @@ module fde_est (
   logic [31:0] square_im;
   logic [32:0] power;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_rx or negedge rst_n) begin
     if (!rst_n) begin
       square_re <= '0;
       square_im <= '0;
@@ -284,7 +330,7 @@ module fde_est (
 
   assign acc_low_sum = {1'b0, flags_q[8].first ? 21'd0 : acc_low} + {1'b0, power[20:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_rx or negedge rst_n) begin
     if (!rst_n) begin
       acc_low <= '0;
       acc_carry <= 1'b0;
@@ -303,17 +349,13 @@ module fde_est (
   end
 
   // noise update after the last bin
-  logic update_meas;
-  logic update_diff;
-  logic update_noise;
   logic update_restart;
-  logic noise_update;
   logic [31:0] meas;
   logic signed [32:0] noise_diff;
   logic [3:0] noise_shift;
   logic signed [33:0] noise_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_rx or negedge rst_n) begin
     if (!rst_n) begin
       update_meas <= 1'b0;
       update_diff <= 1'b0;
@@ -330,7 +372,7 @@ module fde_est (
   end
 
   // meas = acc >> 9, saturated to 32 bits
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_rx or negedge rst_n) begin
     if (!rst_n) begin
       meas <= '0;
       noise_diff <= '0;
@@ -351,17 +393,21 @@ module fde_est (
 
   // A restart window is done at the same point but keeps N, which the lag
   // pass sets later
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_rx or negedge rst_n) begin
     if (!rst_n) begin
-      noise <= '0;
       rx_done <= 1'b0;
     end else begin
       rx_done <= update_noise;
-      if (lag_done) begin
-        noise <= noise_new;
-      end else if (noise_update) begin
-        noise <= noise + 32'(noise_step >>> noise_shift);
-      end
+    end
+  end
+
+  always_ff @(posedge clk_noise or negedge rst_n) begin
+    if (!rst_n) begin
+      noise <= '0;
+    end else if (lag_done) begin
+      noise <= noise_new;
+    end else if (noise_update) begin
+      noise <= noise + 32'(noise_step >>> noise_shift);
     end
   end
 
@@ -369,6 +415,12 @@ module fde_est (
   /* verilator lint_off SYNCASYNCNET */
   one_read_b: assert property (@(posedge clk) disable iff (!rst_n) $onehot0({rx_read, sweep_b_req, feed_b_req}));
   one_write_a: assert property (@(posedge clk) disable iff (!rst_n) $onehot0({rx_write, lag_write, taps_write}));
+
+  // no bin or update register holds work at a closed gate
+  rx_work_at_closed_gate: assert property (@(posedge clk) disable iff (!rst_n)
+    pipe_en && (flags_q[1].valid || flags_q[2].valid || flags_q[3].valid || flags_q[4].valid || flags_q[5].valid
+                || flags_q[6].valid || flags_q[7].valid || flags_q[8].valid || flags_q[9].valid
+                || update_meas || update_diff || update_noise || rx_done) |-> rx_open);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

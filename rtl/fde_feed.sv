@@ -3,10 +3,14 @@
 // spectrum for the inverse pass, or a restart window's Z (lag pass) and span
 // lags (taps pass) from the channel-estimate memory. Memory reads go out at
 // the position counter and the sample leaves five cycles later, so every pass
-// has the same latency. The last cycle is the taps pass's keep test.
+// has the same latency. The last cycle is the taps pass's keep test. The
+// position counter runs on pipe_en alone, and the read stages have a gate of
+// their own, open while the counter runs and until the last sample has left.
 module fde_feed (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pipe_en,
+  input  logic        test_mode,
 
   // scheduler
   input  logic        pass_start,
@@ -31,6 +35,7 @@ module fde_feed (
   output logic [8:0]  chest_addr,
   input  logic [31:0] chest_rdata,
   input  logic        keep,
+  output logic        keep_window,
 
   // pilot generator
   output logic        pilot_load,
@@ -48,6 +53,25 @@ module fde_feed (
   localparam logic [15:0] PILOT_PLUS = 16'(fde_pkg::PILOT_AMP);
   localparam logic [15:0] PILOT_MINUS = 16'(-fde_pkg::PILOT_AMP);
 
+  // clock gates
+  logic clk_count;
+  logic clk_data;
+  logic data_open;
+
+  fde_clock_gate u_gate (
+    .clk    (clk),
+    .en     (pipe_en | !rst_n),
+    .test_en(test_mode),
+    .gclk   (clk_count)
+  );
+
+  fde_clock_gate u_gate_data (
+    .clk    (clk),
+    .en     (pipe_en & data_open | !rst_n),
+    .test_en(test_mode),
+    .gclk   (clk_data)
+  );
+
   // position counter
   logic active;
   logic [2:0] pass;
@@ -59,7 +83,7 @@ module fde_feed (
   // Window n starts at word 192n - 64 modulo 512, which is a multiple of 64
   assign base_high = 3'(pass_window * 3'd3 - 3'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       pass <= fde_pkg::PASS_NONE;
@@ -103,7 +127,10 @@ module fde_feed (
   logic partial_q [1:3];
   logic [3:1] taps_read_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign data_open = active | (pass_q[1] != fde_pkg::PASS_NONE) | (pass_q[2] != fde_pkg::PASS_NONE)
+                   | (pass_q[3] != fde_pkg::PASS_NONE) | (pass_q[4] != fde_pkg::PASS_NONE) | in_valid;
+
+  always_ff @(posedge clk_data or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 1; stage <= 4; stage++) begin
         pass_q[stage] <= fde_pkg::PASS_NONE;
@@ -183,7 +210,7 @@ module fde_feed (
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_data or negedge rst_n) begin
     if (!rst_n) begin
       sample_q <= '0;
     end else begin
@@ -196,8 +223,9 @@ module fde_feed (
   logic drop;
 
   assign drop = (pass_q[4] == fde_pkg::PASS_TAPS) && !keep;
+  assign keep_window = taps_read_q[3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_data or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_pass <= fde_pkg::PASS_NONE;
@@ -210,5 +238,11 @@ module fde_feed (
       in_data <= drop ? '0 : sample_q;
     end
   end
+
+  // the read stages hold no work outside their open time
+  /* verilator lint_off SYNCASYNCNET */
+  work_at_closed_gate: assert property (@(posedge clk) disable iff (!rst_n)
+    pipe_en && (taps_read_q != '0 || pilot_load || pilot_step) |-> data_open);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -1,10 +1,13 @@
 // 512-point FFT, forward or inverse per pass, as a nine-stage R2^2SDF pipeline.
 // The pass code picks the direction and the butterflies' shift schedule.
-// Every stage runs each cycle. Its control (valid, pass, position) is the input
-// control replayed after the stage's fixed delay, so cycles between passes
-// flow through as invalid samples and push the last results out. Stages 1 to 3
-// keep their delay lines in memories outside the unit, stages 4 to 9 in
-// flip-flops. Results leave in bit-reversed order, tagged with their bin.
+// Each stage has its own clock gate, open from the first sample of a pass at
+// its input until the last result has left it. Its control (valid, pass,
+// position) is the input control replayed after the stage's fixed delay,
+// counted in the stage's own edges. A pass is 512 contiguous samples and no
+// stage delays by more than 257 cycles, so valid[s] | valid[s+1] covers the
+// whole time that a pass spends in stage s. Stages 1 to 3 keep their delay
+// lines in memories outside the unit, stages 4 to 9 in flip-flops. Results
+// leave in bit-reversed order, tagged with their bin.
 module fde_fft #(
   parameter logic [8:0] FORWARD_SHIFT = fde_pkg::FWD_SHIFT,
   parameter logic [8:0] INVERSE_SHIFT = fde_pkg::INV_SHIFT,
@@ -13,6 +16,8 @@ module fde_fft #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pipe_en,
+  input  logic        test_mode,
 
   input  logic        in_valid,
   input  logic [2:0]  in_pass,
@@ -44,13 +49,18 @@ module fde_fft #(
   input  logic [63:0] dl64_rdata
 );
 
+  // stage clocks, stage 1 with the input register
+  logic        valid [1:10];
+  logic        stage_open [1:9];
+  logic        stage_clk [1:9];
+
   // input register
   logic        head_valid;
   logic [2:0]  head_pass;
   logic [8:0]  head_pos;
   logic [31:0] head_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       head_pass <= fde_pkg::PASS_NONE;
@@ -68,7 +78,6 @@ module fde_fft #(
   // control of the next stage follows after the stage's line, its output
   // register and, after stages 2, 4, 6 and 8, the two cycles of the twiddle.
   // Those stages take it in two steps through a tap that the twiddle reads.
-  logic        valid [1:10];
   logic [2:0]  pass [1:10];
   logic [8:0]  pos [1:10];
   logic [31:0] data [1:10];
@@ -89,6 +98,20 @@ module fde_fft #(
   for (genvar s = 1; s <= 9; s++) begin : g_stage
     localparam int BIT = 9 - s;
 
+    if (s == 1) begin : g_open
+      assign stage_open[s] = in_valid | valid[1] | valid[2];
+    end else begin : g_open
+      assign stage_open[s] = valid[s] | valid[s+1];
+    end
+
+    fde_clock_gate u_gate (
+      .clk    (clk),
+      .en     (pipe_en & stage_open[s] | !rst_n),
+      .test_en(test_mode),
+      .gclk   (stage_clk[s])
+    );
+
+    logic stage_busy;
     logic combine;
     logic rotate;
     logic inverse;
@@ -108,7 +131,7 @@ module fde_fft #(
     end
 
     fde_fft_bf u_bf (
-      .clk     (clk),
+      .clk     (stage_clk[s]),
       .rst_n   (rst_n),
       .combine (combine),
       .rotate  (rotate),
@@ -122,22 +145,24 @@ module fde_fft #(
 
     if (s % 2 == 1) begin : g_ctrl
       fde_fft_ctrl #(.DELAY((1 << BIT) + 1)) u_ctrl (
-        .clk      (clk),
+        .clk      (stage_clk[s]),
         .rst_n    (rst_n),
         .in_valid (valid[s]),
         .in_pass  (pass[s]),
         .in_pos   (pos[s]),
         .out_valid(valid[s+1]),
         .out_pass (pass[s+1]),
-        .out_pos  (pos[s+1])
+        .out_pos  (pos[s+1]),
+        .busy     (stage_busy)
       );
     end
 
     // delay lines
     if (s == 1) begin : g_line
       fde_fft_delay_2p u_line (
-        .clk     (clk),
+        .clk     (stage_clk[s]),
         .rst_n   (rst_n),
+        .open    (pipe_en & stage_open[s]),
         .in_data (line_in[s]),
         .out_data(line_out[s]),
         .wr_req  (dl256_wr_req),
@@ -149,8 +174,9 @@ module fde_fft #(
       );
     end else if (s == 2) begin : g_line
       fde_fft_delay_1p #(.WORDS(64)) u_line (
-        .clk      (clk),
+        .clk      (stage_clk[s]),
         .rst_n    (rst_n),
+        .open     (pipe_en & stage_open[s]),
         .in_data  (line_in[s]),
         .out_data (line_out[s]),
         .mem_req  (dl128_req),
@@ -161,8 +187,9 @@ module fde_fft #(
       );
     end else if (s == 3) begin : g_line
       fde_fft_delay_1p #(.WORDS(32)) u_line (
-        .clk      (clk),
+        .clk      (stage_clk[s]),
         .rst_n    (rst_n),
+        .open     (pipe_en & stage_open[s]),
         .in_data  (line_in[s]),
         .out_data (line_out[s]),
         .mem_req  (dl64_req),
@@ -173,7 +200,7 @@ module fde_fft #(
       );
     end else begin : g_line
       fde_fft_delay #(.DEPTH(1 << BIT)) u_line (
-        .clk     (clk),
+        .clk     (stage_clk[s]),
         .rst_n   (rst_n),
         .in_data (line_in[s]),
         .out_data(line_out[s])
@@ -187,28 +214,34 @@ module fde_fft #(
       logic       tap_valid;
       logic [2:0] tap_pass;
       logic [8:0] tap_pos;
+      logic       tap_busy;
+      logic       ctrl_busy;
 
       fde_fft_ctrl #(.DELAY(TAP)) u_tap (
-        .clk      (clk),
+        .clk      (stage_clk[s]),
         .rst_n    (rst_n),
         .in_valid (valid[s]),
         .in_pass  (pass[s]),
         .in_pos   (pos[s]),
         .out_valid(tap_valid),
         .out_pass (tap_pass),
-        .out_pos  (tap_pos)
+        .out_pos  (tap_pos),
+        .busy     (tap_busy)
       );
 
       fde_fft_ctrl #(.DELAY((1 << BIT) + 3 - TAP)) u_ctrl (
-        .clk      (clk),
+        .clk      (stage_clk[s]),
         .rst_n    (rst_n),
         .in_valid (tap_valid),
         .in_pass  (tap_pass),
         .in_pos   (tap_pos),
         .out_valid(valid[s+1]),
         .out_pass (pass[s+1]),
-        .out_pos  (pos[s+1])
+        .out_pos  (pos[s+1]),
+        .busy     (ctrl_busy)
       );
+
+      assign stage_busy = tap_busy | ctrl_busy;
 
       // the eighth roots take the tap with the stage output, the table two cycles ahead of it
       if (s == 8) begin : g_eighth
@@ -217,7 +250,7 @@ module fde_fft #(
         assign unused_pos = tap_pos[8:3];
 
         fde_fft_eighth u_eighth (
-          .clk     (clk),
+          .clk     (stage_clk[s]),
           .rst_n   (rst_n),
           .pos     (tap_pos[2:0]),
           .inverse (inverse_pass(tap_pass)),
@@ -226,7 +259,7 @@ module fde_fft #(
         );
       end else begin : g_table
         fde_fft_twiddle #(.PAIR(s / 2)) u_twiddle (
-          .clk         (clk),
+          .clk         (stage_clk[s]),
           .rst_n       (rst_n),
           .lead_pos    (tap_pos),
           .lead_inverse(inverse_pass(tap_pass)),
@@ -237,6 +270,12 @@ module fde_fft #(
     end else begin : g_twiddle
       assign data[s+1] = stage_out[s];
     end
+
+    // every replay of the stage's control lies inside its open time
+    /* verilator lint_off SYNCASYNCNET */
+    work_at_closed_gate: assert property (@(posedge clk) disable iff (!rst_n)
+      pipe_en && stage_busy |-> stage_open[s]);
+    /* verilator lint_on SYNCASYNCNET */
   end
 
   // results, bit-reversed

@@ -12,7 +12,8 @@ module fde_fft_ctrl #(
   input  logic [8:0] in_pos,
   output logic       out_valid,
   output logic [2:0] out_pass,
-  output logic [8:0] out_pos
+  output logic [8:0] out_pos,
+  output logic       busy
 );
 
   localparam int TIMER_WIDTH = (DELAY > 2) ? $clog2(DELAY - 1) : 1;
@@ -28,6 +29,7 @@ module fde_fft_ctrl #(
     if (DELAY == 1) begin : g_direct
       assign launch = start;
       assign launch_pass = in_pass;
+      assign busy = out_valid;
     end else begin : g_timer
       logic                   pending;
       logic [2:0]             pending_pass;
@@ -51,6 +53,7 @@ module fde_fft_ctrl #(
 
       assign launch = pending && (timer == '0);
       assign launch_pass = pending_pass;
+      assign busy = pending | out_valid;
     end
   endgenerate
 

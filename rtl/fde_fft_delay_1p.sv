@@ -1,12 +1,14 @@
 // FFT delay line of 2*WORDS samples in a single-port 64x64 memory.
 // Samples are paired into one word, so the memory writes a pair on even
-// cycles and reads one on odd cycles. The read word stays on rdata for two
+// cycles and reads one on odd cycles. Cycles are the stage's own edges, and
+// the memory is accessed only while the stage's gate is open. The read word stays on rdata for two
 // cycles and gives its low sample first.
 module fde_fft_delay_1p #(
   parameter int WORDS = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        open,
   input  logic [31:0] in_data,
   output logic [31:0] out_data,
   output logic        mem_req,
@@ -44,7 +46,7 @@ module fde_fft_delay_1p #(
   assign word = count[WORD_BITS:1];
   assign word_addr = count[0] ? word + WORD_BITS'(2) : word - 1'b1;
 
-  assign mem_req = active;
+  assign mem_req = active & open;
   assign mem_we = !count[0];
   assign mem_addr = 6'(word_addr);
   assign mem_wdata = {second, first};

@@ -4,10 +4,14 @@
 // every lag, keep the largest of the span as the peak and sum the lags 128 to
 // 383 into q, which gives the new noise power once the last lag is in. The
 // taps pass never runs beside a lag pass, so its keep test borrows the
-// squarers for the lags it reads back from the memory.
+// squarers for the lags it reads back from the memory. The unit's gate is
+// open for lag bins, its own flags and for the keep test's window, and the
+// squarers see 0 outside those cycles.
 module fde_lags (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pipe_en,
+  input  logic        test_mode,
 
   // FFT output
   input  logic        fft_valid,
@@ -26,6 +30,7 @@ module fde_lags (
 
   // keep test of a lag read back for the taps pass, one cycle after its data
   input  logic [31:0] keep_data,
+  input  logic        keep_window,
   output logic        keep
 );
 
@@ -48,7 +53,21 @@ module fde_lags (
 
   assign lag_bin = fft_valid && (fft_pass == fde_pkg::PASS_LAG);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // clock gates
+  logic finish;
+  logic lags_open;
+  logic clk_lags;
+
+  assign lags_open = lag_bin | flags_q[1].valid | flags_q[2].valid | flags_q[3].valid | finish | lag_done | keep_window;
+
+  fde_clock_gate u_gate (
+    .clk    (clk),
+    .en     (pipe_en & lags_open | !rst_n),
+    .test_en(test_mode),
+    .gclk   (clk_lags)
+  );
+
+  always_ff @(posedge clk_lags or negedge rst_n) begin
     if (!rst_n) begin
       lag_count <= '0;
     end else if (lag_bin) begin
@@ -63,7 +82,7 @@ module fde_lags (
   assign flags_in.span = (fft_tag[8:7] == 2'b11) || (fft_tag == 9'd0);
   assign flags_in.outside = (fft_tag[8:7] == 2'b01) || (fft_tag[8:7] == 2'b10);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_lags or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 1; stage <= 3; stage++) begin
         flags_q[stage] <= '0;
@@ -76,7 +95,7 @@ module fde_lags (
   end
 
   // span writes
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_lags or negedge rst_n) begin
     if (!rst_n) begin
       lag_write <= 1'b0;
       lag_addr <= '0;
@@ -95,11 +114,11 @@ module fde_lags (
   logic [30:0] square_re;
   logic [30:0] square_im;
 
-  assign operand = lag_bin ? fft_data : keep_data;
+  assign operand = lag_bin ? fft_data : (keep_data & {32{keep_window}});
   assign operand_re = operand[31:16];
   assign operand_im = operand[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_lags or negedge rst_n) begin
     if (!rst_n) begin
       square_re <= '0;
       square_im <= '0;
@@ -115,7 +134,7 @@ module fde_lags (
 
   assign mag_sum = 32'(square_re) + 32'(square_im);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_lags or negedge rst_n) begin
     if (!rst_n) begin
       mag <= '0;
     end else begin
@@ -127,7 +146,7 @@ module fde_lags (
   assign keep = (mag_sum >= (peak >> KEEP_SHIFT));
 
   // peak of the span
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_lags or negedge rst_n) begin
     if (!rst_n) begin
       peak <= '0;
     end else if (flags_q[2].valid && flags_q[2].span) begin
@@ -149,7 +168,7 @@ module fde_lags (
   assign mag_outside = flags_q[2].outside ? mag : 32'd0;
   assign q_low_sum = {1'b0, flags_q[2].first ? 20'd0 : q_low} + {1'b0, mag_outside[19:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_lags or negedge rst_n) begin
     if (!rst_n) begin
       q_low <= '0;
       q_carry <= 1'b0;
@@ -169,11 +188,10 @@ module fde_lags (
 
   // N_new = min(q >> NOISE_LAG_SHIFT, 2**32 - 1), once the high half holds the last lag
   logic [39-NOISE_LAG_SHIFT:0] q_shifted;
-  logic finish;
 
   assign q_shifted = {q_high, q_low[19:NOISE_LAG_SHIFT]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_lags or negedge rst_n) begin
     if (!rst_n) begin
       finish <= 1'b0;
       noise_new <= '0;
@@ -186,5 +204,11 @@ module fde_lags (
       end
     end
   end
+
+  // the span writes hold no work at a closed gate
+  /* verilator lint_off SYNCASYNCNET */
+  work_at_closed_gate: assert property (@(posedge clk) disable iff (!rst_n)
+    pipe_en && lag_write |-> lags_open);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

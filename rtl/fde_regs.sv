@@ -10,6 +10,7 @@ module fde_regs
   input  logic                      clk,
   input  logic                      rst_axi_n,
   input  logic                      rst_regs_n,
+  input  logic                      test_mode,
 
   // Byte lanes come from wstrb, so address bits 1:0 are not decoded, and no
   // writable field reaches past bit 17
@@ -154,7 +155,6 @@ module fde_regs
       write_strobe <= '0;
       axi_arready <= 1'b0;
       axi_rvalid <= 1'b0;
-      axi_rdata <= '0;
       ar_full <= 1'b0;
       read_word <= '0;
       soft_pending <= '0;
@@ -180,9 +180,6 @@ module fde_regs
       if (ar_fire) begin
         read_word <= axi_araddr[11:2];
       end
-      if (read_now) begin
-        axi_rdata <= read_value;
-      end
 
       // soft resets start after the B handshake of their write
       if (write_soft) begin
@@ -192,6 +189,34 @@ module fde_regs
       end
       soft_req <= b_fire ? soft_pending : 4'b0000;
       reset_wait <= (reset_wait | (b_fire & soft_pending[AXI_SOFT_BIT])) & regs_up;
+    end
+  end
+
+  // Clock gates of the read data and the configuration registers. Both keep
+  // their own load enables, since test_mode holds the gates open and the
+  // register port must work there too.
+  logic clk_read;
+  logic clk_config;
+
+  fde_clock_gate u_gate_read (
+    .clk    (clk),
+    .en     (read_now | !rst_axi_n),
+    .test_en(test_mode),
+    .gclk   (clk_read)
+  );
+
+  fde_clock_gate u_gate_config (
+    .clk    (clk),
+    .en     (write_now | !rst_regs_n),
+    .test_en(test_mode),
+    .gclk   (clk_config)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_axi_n) begin
+    if (!rst_axi_n) begin
+      axi_rdata <= '0;
+    end else if (read_now) begin
+      axi_rdata <= read_value;
     end
   end
 
@@ -236,8 +261,16 @@ module fde_regs
   always_ff @(posedge clk or negedge rst_regs_n) begin
     if (!rst_regs_n) begin
       irq_status <= '0;
-      irq_enable <= '0;
       irq <= 1'b0;
+    end else begin
+      irq_status <= (irq_status & ~irq_clear) | irq_set;
+      irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  always_ff @(posedge clk_config or negedge rst_regs_n) begin
+    if (!rst_regs_n) begin
+      irq_enable <= '0;
       est_shift <= fde_pkg::EST_SHIFT_RESET;
       sym_shift <= fde_pkg::SYM_SHIFT_RESET;
       seed <= 18'd1;
@@ -246,23 +279,19 @@ module fde_regs
       for (int j = 0; j < NUM_CODES; j++) begin
         code_sel[j] <= 6'(j);
       end
-    end else begin
-      irq_status <= (irq_status & ~irq_clear) | irq_set;
-      irq <= |(irq_status & irq_enable);
-      if (write_now) begin
-        case (write_word)
-          WORD_IRQ_ENABLE: irq_enable <= (irq_enable & kept[3:0]) | written[3:0];
-          WORD_EST_SHIFT: est_shift <= (est_shift & kept[3:0]) | written[3:0];
-          WORD_SYM_SHIFT: sym_shift <= (sym_shift & kept[3:0]) | written[3:0];
-          WORD_SEED: seed <= (seed & kept[17:0]) | written[17:0];
-          WORD_CODE_PHASE: code_phase <= (code_phase & kept[8:0]) | written[8:0];
-          WORD_CODE_ENABLE: code_enable <= (code_enable & kept[NUM_CODES-1:0]) | written[NUM_CODES-1:0];
-          default: ;
-        endcase
-        for (int j = 0; j < NUM_CODES; j++) begin
-          if (write_word == WORD_CODE_SEL + 10'(j)) begin
-            code_sel[j] <= (code_sel[j] & kept[5:0]) | written[5:0];
-          end
+    end else if (write_now) begin
+      case (write_word)
+        WORD_IRQ_ENABLE: irq_enable <= (irq_enable & kept[3:0]) | written[3:0];
+        WORD_EST_SHIFT: est_shift <= (est_shift & kept[3:0]) | written[3:0];
+        WORD_SYM_SHIFT: sym_shift <= (sym_shift & kept[3:0]) | written[3:0];
+        WORD_SEED: seed <= (seed & kept[17:0]) | written[17:0];
+        WORD_CODE_PHASE: code_phase <= (code_phase & kept[8:0]) | written[8:0];
+        WORD_CODE_ENABLE: code_enable <= (code_enable & kept[NUM_CODES-1:0]) | written[NUM_CODES-1:0];
+        default: ;
+      endcase
+      for (int j = 0; j < NUM_CODES; j++) begin
+        if (write_word == WORD_CODE_SEL + 10'(j)) begin
+          code_sel[j] <= (code_sel[j] & kept[5:0]) | written[5:0];
         end
       end
     end

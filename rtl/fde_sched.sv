@@ -47,6 +47,7 @@ module fde_sched (
   // weight sweep
   output logic        sweep_start,
   output logic        sweep_taps,
+  output logic        sweep_open,
   input  logic        sweep_done,
 
   // equalized-spectrum memory
@@ -492,6 +493,7 @@ module fde_sched (
   assign jump_code = target_code;
   assign sweep_start = (sweep_waiting && pipe_en) || taps_go;
   assign sweep_taps = taps_go;
+  assign sweep_open = sweep_waiting || (estimate == ESTIMATE_TAPS_WAIT);
   assign dsp_start = dsp_go;
   assign dsp_zero = jobs[0];
 

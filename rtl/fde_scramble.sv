@@ -1,16 +1,17 @@
 // Scrambling code: jump unit, pilot generator, despreader generator and its queue
 //
 // The jump unit computes the code state of a window's first kept chip from its
-// code index and SEED. The pilot generator takes that state directly on the
-// gated clock. A copy waits in a two-entry queue from the start of the
+// code index and SEED. The pilot generator takes that state directly, in a
+// cycle with pipe_en high. A copy waits in a two-entry queue from the start of the
 // window's received pass until the despreader pops it, because the next
 // window's pilot pass needs the jump unit in between.
 module fde_scramble
   import fde_scramble_pkg::*;
 (
   input  logic                  clk,
-  input  logic                  clk_pipe,
   input  logic                  rst_n,
+  input  logic                  pipe_en,
+  input  logic                  test_mode,
   input  logic [STATE_BITS-1:0] seed,
 
   input  logic                  jump_start,
@@ -43,6 +44,7 @@ module fde_scramble
   fde_scramble_jump u_jump (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .start     (jump_start),
     .code_index(jump_code),
     .seed      (seed),
@@ -54,8 +56,10 @@ module fde_scramble
   );
 
   fde_scramble_gen #(.CHIPS(1)) u_pilot (
-    .clk      (clk_pipe),
+    .clk      (clk),
     .rst_n    (rst_n),
+    .run      (pipe_en),
+    .test_mode(test_mode),
     .load     (pilot_load),
     .load_x   (jump_x),
     .load_y   (jump_y),
@@ -67,9 +71,18 @@ module fde_scramble
   );
 
   // despreader queue
+  logic clk_queue;
+
   assign jump_entry = {jump_seed, jump_wrap, jump_y, jump_x};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  fde_clock_gate u_gate_queue (
+    .clk    (clk),
+    .en     (queue_push | dsp_load | !rst_n),
+    .test_en(test_mode),
+    .gclk   (clk_queue)
+  );
+
+  always_ff @(posedge clk_queue or negedge rst_n) begin
     if (!rst_n) begin
       queue_head <= '0;
       queue_tail <= '0;
@@ -105,6 +118,8 @@ module fde_scramble
   fde_scramble_gen #(.CHIPS(2)) u_despread (
     .clk      (clk),
     .rst_n    (rst_n),
+    .run      (1'b1),
+    .test_mode(test_mode),
     .load     (dsp_load),
     .load_x   (queue_head[STATE_BITS-1:0]),
     .load_y   (queue_head[2*STATE_BITS-1:STATE_BITS]),

@@ -6,6 +6,8 @@ module fde_scramble_gen
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  run,
+  input  logic                  test_mode,
   input  logic                  load,
   input  logic [STATE_BITS-1:0] load_x,
   input  logic [STATE_BITS-1:0] load_y,
@@ -40,7 +42,16 @@ module fde_scramble_gen
 
   assign restart = wrap & (count == COUNT_BITS'(WRAP_STEPS - 1));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_gen;
+
+  fde_clock_gate u_gate (
+    .clk    (clk),
+    .en     (run & (load | step) | !rst_n),
+    .test_en(test_mode),
+    .gclk   (clk_gen)
+  );
+
+  always_ff @(posedge clk_gen or negedge rst_n) begin
     if (!rst_n) begin
       state_x <= '0;
       state_y <= '0;

@@ -4,6 +4,7 @@ module fde_scramble_jump
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  start,
   input  logic [8:0]            code_index,
   input  logic [STATE_BITS-1:0] seed,
@@ -34,7 +35,16 @@ module fde_scramble_jump
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_jump;
+
+  fde_clock_gate u_gate (
+    .clk    (clk),
+    .en     (start | busy | !rst_n),
+    .test_en(test_mode),
+    .gclk   (clk_jump)
+  );
+
+  always_ff @(posedge clk_jump or negedge rst_n) begin
     if (!rst_n) begin
       state_x <= '0;
       state_y <= '0;

@@ -5,12 +5,17 @@
 // bit-reversed output order, and nothing is read. We normalize the
 // denominator to a 16-bit mantissa and exponent, take the exact reciprocal of
 // the mantissa and scale a delayed copy of H by it. The weight memory port is
-// driven from here, with the equalizer's reads passed through.
+// driven from here, with the equalizer's reads passed through. The unit's
+// gate opens while the scheduler has a sweep to start (sweep_open) and while
+// any read, H or weight of a sweep is in flight.
 module fde_weight (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pipe_en,
+  input  logic        test_mode,
 
   // sweep control
+  input  logic        sweep_open,
   input  logic        sweep_start,
   input  logic        sweep_taps,
   output logic        sweep_done,
@@ -54,11 +59,25 @@ module fde_weight (
     end
   endfunction
 
-  // read sequencer
+  // clock gate
   logic active;
+  logic [STAGE_WRITE-STAGE_DATA-1:0] valid_q;
+  logic weight_open;
+  logic clk_weight;
+
+  assign weight_open = sweep_open | active | sweep_h_valid | (valid_q != '0) | sweep_done;
+
+  fde_clock_gate u_gate (
+    .clk    (clk),
+    .en     (pipe_en & weight_open | !rst_n),
+    .test_en(test_mode),
+    .gclk   (clk_weight)
+  );
+
+  // read sequencer
   logic [8:0] read_addr;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_weight or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       read_addr <= '0;
@@ -75,9 +94,7 @@ module fde_weight (
   assign sweep_b_addr = read_addr;
 
   // H in hand, bit s - STAGE_DATA - 1 is stage s
-  logic [STAGE_WRITE-STAGE_DATA-1:0] valid_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_weight or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
@@ -88,7 +105,7 @@ module fde_weight (
   // H kept until the reciprocal is ready
   logic [31:0] h_delay [0:STAGE_RECIP-STAGE_DATA-1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_weight or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 0; stage < STAGE_RECIP - STAGE_DATA; stage++) begin
         h_delay[stage] <= '0;
@@ -113,7 +130,7 @@ module fde_weight (
   assign h_re = sweep_h[31:16];
   assign h_im = sweep_h[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_weight or negedge rst_n) begin
     if (!rst_n) begin
       square_re <= '0;
       square_im <= '0;
@@ -125,7 +142,7 @@ module fde_weight (
 
   assign den_sum = 32'(square_re) + 32'(square_im) + (noise >> NOISE_SHIFT);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_weight or negedge rst_n) begin
     if (!rst_n) begin
       den <= 32'd1;
     end else begin
@@ -150,7 +167,7 @@ module fde_weight (
 
   assign mant_next = 16'({den, 15'd0} >> lead);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_weight or negedge rst_n) begin
     if (!rst_n) begin
       mant <= 16'h8000;
       for (int stage = STAGE_MANT; stage <= STAGE_RECIP + 1; stage++) begin
@@ -169,7 +186,7 @@ module fde_weight (
   logic [16:0] recip;
 
   fde_recip #(.STEPS(RECIP_STEPS)) u_recip (
-    .clk  (clk),
+    .clk  (clk_weight),
     .rst_n(rst_n),
     .mant (mant),
     .recip(recip)
@@ -188,7 +205,7 @@ module fde_weight (
   assign scale_im = h_delay[STAGE_RECIP-STAGE_DATA-1][15:0];
   assign recip_signed = {1'b0, recip};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_weight or negedge rst_n) begin
     if (!rst_n) begin
       scaled_re <= '0;
       scaled_im <= '0;
@@ -207,7 +224,7 @@ module fde_weight (
     assign shift_next = 7'(exponent_q[STAGE_RECIP+1]) + 7'(W_SHIFT_BASE);
     assign bias = (36'sd1 <<< shift) >>> 1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_weight or negedge rst_n) begin
       if (!rst_n) begin
         weight <= '0;
       end else begin
@@ -224,7 +241,7 @@ module fde_weight (
     assign shift_next = 8'(exponent_q[STAGE_RECIP+1]) + 8'(W_SHIFT_BASE);
     assign bias = (shift > 8'sd0) ? ((36'sd1 <<< shift) >>> 1) : 36'sd0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_weight or negedge rst_n) begin
       if (!rst_n) begin
         weight <= '0;
       end else if (shift_next < 8'sd0) begin
@@ -245,7 +262,7 @@ module fde_weight (
 
   assign write_valid = valid_q[STAGE_WRITE-STAGE_DATA-1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_weight or negedge rst_n) begin
     if (!rst_n) begin
       write_count <= '0;
       reversed <= 1'b0;
@@ -272,6 +289,8 @@ module fde_weight (
 
   /* verilator lint_off SYNCASYNCNET */
   no_read_in_sweep: assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && eq_weight_req));
+  sweep_start_at_closed_gate: assert property (@(posedge clk) disable iff (!rst_n)
+    pipe_en && sweep_start |-> weight_open);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -15,6 +15,7 @@ ALL_BENCHES=(
   core
   sched
   rdc
+  gating
 )
 
 MODE=short

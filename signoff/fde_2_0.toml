@@ -40,6 +40,13 @@ patch = "tests/faults/sched_turns_1_4.patch"
 command = "make unit UNIT_FLAGS=core"
 says = "FAIL  sched_standins/long_withdraw"
 
+# The single-port 512x32 wrappers' port gate closed one edge early: the
+# locked bench must see the read data that are never taken
+[[fault]]
+name = "port_gate_early"
+patch = "tests/faults/gate_late.patch"
+fails = "bench"
+
 # The long core stop takes 1,026 groups, about 10 s of simulation, so it runs
 # beside the bench's twelve runs
 [[extra_bench]]

@@ -72,10 +72,10 @@ module tb_sched;
   logic [8:0] buf_b_addr;
   logic [31:0] buf_b_rdata;
 
-  fde_sram_2p_512x32 u_chip_buf (
-    .a_clk(clk_chip), .a_rst_n(rst_chip_n), .a_req(buf_a_req), .a_we(buf_a_we), .a_addr(buf_a_addr),
+  fde_sram_2p_512x32 #(.A_GATE(1'b0), .A_READS(1'b0), .B_READ_ONLY(1'b1), .B_FIXED_MASK(1'b1)) u_chip_buf (
+    .a_clk(clk_chip), .a_rst_n(rst_chip_n), .a_port_en(1'b1), .a_req(buf_a_req), .a_we(buf_a_we), .a_addr(buf_a_addr),
     .a_wdata(buf_a_wdata), .a_wmask(buf_a_wmask), .a_rdata(),
-    .b_clk(clk_pipe), .b_rst_n(rst_core_n), .b_req(buf_b_req), .b_we(1'b0), .b_addr(buf_b_addr),
+    .b_clk(clk_core_g), .b_rst_n(rst_core_n), .b_port_en(pipe_en), .b_req(buf_b_req), .b_we(1'b0), .b_addr(buf_b_addr),
     .b_wdata('0), .b_wmask('0), .b_rdata(buf_b_rdata),
     .test_mode(1'b0), .bist_en(1'b0), .bist_we(1'b0), .bist_re(1'b0), .bist_addr('0), .bist_wdata('0));
 
@@ -142,11 +142,11 @@ module tb_sched;
   logic [31:0] in_data;
 
   fde_feed u_feed (
-    .clk(clk_pipe), .rst_n(rst_core_n),
+    .clk(clk_core_g), .rst_n(rst_core_n), .pipe_en, .test_mode(1'b0),
     .pass_start, .pass_type, .pass_window(pass_window), .pass_partial, .feed_busy, .feed_last,
     .buf_req(buf_b_req), .buf_addr(buf_b_addr), .buf_rdata(buf_b_rdata),
     .eq_req(eq_rd_req), .eq_addr(eq_rd_addr), .eq_rdata,
-    .chest_req, .chest_addr, .chest_rdata, .keep(1'b1),
+    .chest_req, .chest_addr, .chest_rdata, .keep(1'b1), .keep_window(),
     .pilot_load, .pilot_step, .pilot_neg_i, .pilot_neg_q,
     .in_valid, .in_pass, .in_index, .in_data
   );
@@ -170,7 +170,7 @@ module tb_sched;
   );
 
   fde_sram_1p_512x32 u_eq_mem (
-    .clk(clk_core_g), .rst_n(rst_core_n), .test_mode(1'b0), .req(mem_req), .we(mem_we), .addr(mem_addr),
+    .clk(clk_core_g), .rst_n(rst_core_n), .test_mode(1'b0), .port_en(1'b1), .req(mem_req), .we(mem_we), .addr(mem_addr),
     .wdata(mem_wdata), .wmask(mem_wmask), .rdata(mem_rdata),
     .bist_en(1'b0), .bist_we(1'b0), .bist_re(1'b0), .bist_addr('0), .bist_wdata('0));
 
@@ -804,7 +804,7 @@ module tb_sched;
   logic [31:0] axi_rdata;
 
   fde_regs u_regs (
-    .clk(ctrl_clk_axi), .rst_axi_n(ctrl_rst_axi_n), .rst_regs_n(ctrl_rst_regs_n),
+    .clk(ctrl_clk_axi), .rst_axi_n(ctrl_rst_axi_n), .rst_regs_n(ctrl_rst_regs_n), .test_mode(1'b0),
     .axi_awaddr(12'h0), .axi_awvalid(1'b0), .axi_awready(), .axi_wdata(32'h0), .axi_wstrb(4'h0), .axi_wvalid(1'b0),
     .axi_wready(), .axi_bresp(), .axi_bvalid(), .axi_bready(1'b1),
     .axi_araddr, .axi_arvalid, .axi_arready, .axi_rdata, .axi_rresp(), .axi_rvalid, .axi_rready(1'b1),

@@ -19,7 +19,7 @@ python3 $TB/despread/make_vectors.py $dir > /dev/null && python3 $TB/despread/ma
   return 1
 
 # scrambler
-if build_or_fail scramble tb_scramble $scrambler $TB/despread/tb_scramble.sv; then
+if build_or_fail scramble tb_scramble $KIT_CELLS $RTL/fde_clock_gate.sv $scrambler $TB/despread/tb_scramble.sv; then
   run scramble/vectors "^TEST PASS" $OUT/scramble/sim +vectors=$dir/vectors.hex
   expect_fail scramble/bad_vector "ERROR case 3 pilot chip" $OUT/scramble/sim +vectors=$dir/vectors_bad.hex
 fi

@@ -45,13 +45,13 @@ module tb_despread;
   logic sym_ready = 0;
 
   fde_scramble u_scramble (
-    .clk(clk), .clk_pipe(clk), .rst_n(rst_n), .seed(seed),
+    .clk(clk), .rst_n(rst_n), .pipe_en(1'b1), .test_mode(1'b0), .seed(seed),
     .jump_start(jump_start), .jump_code(jump_code), .jump_busy(jump_busy),
     .pilot_load(1'b0), .pilot_step(1'b0), .pilot_neg_i(pilot_neg_i), .pilot_neg_q(pilot_neg_q),
     .queue_push(queue_push), .dsp_load(dsp_load), .dsp_step(dsp_step),
     .dsp_neg_i(dsp_neg_i), .dsp_neg_q(dsp_neg_q));
 
-  fde_despread u_despread (.*, .clk(clk), .rst_n(rst_n));
+  fde_despread u_despread (.*, .clk(clk), .rst_n(rst_n), .test_mode(1'b0));
 
   fde_sym_fifo u_fifo (
     .clk_core(clk), .rst_core_n(rst_n), .rst_core_por_n(rst_n), .test_mode(1'b0),
@@ -74,7 +74,7 @@ module tb_despread;
     .mem_rdata(mem_rdata), .spectrum_done(), .chips_done());
 
   fde_sram_1p_512x32 u_eq_mem (
-    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .req(mem_req), .we(mem_we), .addr(mem_addr),
+    .clk(clk), .rst_n(rst_n), .test_mode(1'b0), .port_en(1'b1), .req(mem_req), .we(mem_we), .addr(mem_addr),
     .wdata(mem_wdata), .wmask(mem_wmask), .rdata(mem_rdata),
     .bist_en(1'b0), .bist_we(1'b0), .bist_re(1'b0), .bist_addr('0), .bist_wdata('0));
 

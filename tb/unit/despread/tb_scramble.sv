@@ -20,7 +20,11 @@ module tb_scramble;
   int checked = 0;
 
   always #4.166ns clk = ~clk;
+  logic pipe_en;
+  logic test_mode = 1'b0;
+
   assign clk_pipe = clk & gate_open;
+  assign pipe_en = gate_open;
   always @(negedge clk) gate_open <= ($urandom % 4) != 0;
 
   fde_scramble dut (.*);

@@ -1,7 +1,7 @@
 # FFT unit runs, sourced by scripts/unit_tests.sh
 
 local dir=$OUT/fft
-local files="$KIT_SRAMS $RTL/fde_pkg.sv $RTL/fde_fft_*.sv $RTL/fde_fft.sv $WRAPPERS $TB/fft/tb_fft.sv"
+local files="$KIT_CELLS $KIT_SRAMS $RTL/fde_pkg.sv $RTL/fde_clock_gate.sv $RTL/fde_fft_*.sv $RTL/fde_fft.sv $WRAPPERS $TB/fft/tb_fft.sv"
 mkdir -p $dir/model $dir/cases $dir/bad
 python3 $TB/fft/make_vectors.py --seed 9 --out $dir/model > $dir/model.log || return 1
 python3 $TB/fft/case_vectors.py $dir/cases > $dir/cases.log || return 1

@@ -21,19 +21,22 @@ module tb_fft;
   logic dl128_req, dl128_we, dl64_req, dl64_we; logic [5:0] dl128_addr, dl64_addr;
   logic [63:0] dl128_wdata, dl128_rdata, dl64_wdata, dl64_rdata;
 
+  logic pipe_en = 1'b1;
+  logic test_mode = 1'b0;
+
   fde_fft #(.FORWARD_SHIFT(`FWD), .INVERSE_SHIFT(`INV), .LAG_SHIFT(`LAG), .TAPS_SHIFT(`TAPS)) dut (.*);
 
   // delay-line memories: the wrappers around the kit's SRAM models
   fde_sram_2p_256x32 u_dl256 (
-    .a_clk(clk), .a_rst_n(rst_n), .a_req(dl256_wr_req), .a_we(1'b1), .a_addr(dl256_wr_addr), .a_wdata(dl256_wr_data),
+    .a_clk(clk), .a_rst_n(rst_n), .a_port_en(pipe_en), .a_req(dl256_wr_req), .a_we(1'b1), .a_addr(dl256_wr_addr), .a_wdata(dl256_wr_data),
     .a_wmask('1), .a_rdata(),
-    .b_clk(clk), .b_rst_n(rst_n), .b_req(dl256_rd_req), .b_we(1'b0), .b_addr(dl256_rd_addr), .b_wdata('0),
+    .b_clk(clk), .b_rst_n(rst_n), .b_port_en(pipe_en), .b_req(dl256_rd_req), .b_we(1'b0), .b_addr(dl256_rd_addr), .b_wdata('0),
     .b_wmask('0), .b_rdata(dl256_rd_data),
     .test_mode(1'b0), .bist_en(1'b0), .bist_we(1'b0), .bist_re(1'b0), .bist_addr('0), .bist_wdata('0));
-  fde_sram_1p_64x64 u_dl128 (.clk, .rst_n, .test_mode(1'b0), .req(dl128_req), .we(dl128_we), .addr(dl128_addr),
+  fde_sram_1p_64x64 u_dl128 (.clk, .rst_n, .test_mode(1'b0), .port_en(pipe_en), .req(dl128_req), .we(dl128_we), .addr(dl128_addr),
     .wdata(dl128_wdata), .wmask('1), .rdata(dl128_rdata), .bist_en(1'b0), .bist_we(1'b0), .bist_re(1'b0),
     .bist_addr('0), .bist_wdata('0));
-  fde_sram_1p_64x64 u_dl64 (.clk, .rst_n, .test_mode(1'b0), .req(dl64_req), .we(dl64_we), .addr(dl64_addr),
+  fde_sram_1p_64x64 u_dl64 (.clk, .rst_n, .test_mode(1'b0), .port_en(pipe_en), .req(dl64_req), .we(dl64_we), .addr(dl64_addr),
     .wdata(dl64_wdata), .wmask('1), .rdata(dl64_rdata), .bist_en(1'b0), .bist_we(1'b0), .bist_re(1'b0),
     .bist_addr('0), .bist_wdata('0));
 

@@ -20,7 +20,7 @@ module tb_bist;
   int errors = 0;
 
   fde_bist dut (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(rst_n), .test_mode(1'b0),
     .bist_en(bist_en), .bist_sel(bist_sel), .bist_addr(bist_addr), .bist_wdata(bist_wdata),
     .bist_we(bist_we), .bist_re(bist_re), .bist_rdata(bist_rdata),
     .bist_active(bist_active), .mem_bist_en(mem_en), .mem_bist_we(mem_we), .mem_bist_re(mem_re),
@@ -30,32 +30,32 @@ module tb_bist;
 
   // wrappers reset by the BIST port's reset, functional ports idle
   logic [31:0] unused_a0, unused_a7;
-  fde_sram_2p_512x32 u_chip_buf (.a_clk(clk), .a_rst_n(rst_n), .a_req(1'b0), .a_we(1'b0), .a_addr('0), .a_wdata('0),
-    .a_wmask('0), .a_rdata(unused_a0), .b_clk(clk), .b_rst_n(rst_n), .b_req(1'b0), .b_we(1'b0), .b_addr('0),
+  fde_sram_2p_512x32 u_chip_buf (.a_clk(clk), .a_rst_n(rst_n), .a_port_en(1'b1), .a_req(1'b0), .a_we(1'b0), .a_addr('0), .a_wdata('0),
+    .a_wmask('0), .a_rdata(unused_a0), .b_clk(clk), .b_rst_n(rst_n), .b_port_en(1'b1), .b_req(1'b0), .b_we(1'b0), .b_addr('0),
     .b_wdata('0), .b_wmask('0), .b_rdata(rd0), .test_mode(1'b0), .bist_en(mem_en[0]), .bist_we(mem_we),
     .bist_re(mem_re), .bist_addr(mem_addr), .bist_wdata(mem_wdata[31:0]));
   logic [31:0] unused_a1;
-  fde_sram_2p_256x32 u_fft_dl256 (.a_clk(clk), .a_rst_n(rst_n), .a_req(1'b0), .a_we(1'b0), .a_addr('0), .a_wdata('0),
-    .a_wmask('0), .a_rdata(unused_a1), .b_clk(clk), .b_rst_n(rst_n), .b_req(1'b0), .b_we(1'b0), .b_addr('0),
+  fde_sram_2p_256x32 u_fft_dl256 (.a_clk(clk), .a_rst_n(rst_n), .a_port_en(1'b1), .a_req(1'b0), .a_we(1'b0), .a_addr('0), .a_wdata('0),
+    .a_wmask('0), .a_rdata(unused_a1), .b_clk(clk), .b_rst_n(rst_n), .b_port_en(1'b1), .b_req(1'b0), .b_we(1'b0), .b_addr('0),
     .b_wdata('0), .b_wmask('0), .b_rdata(rd1), .test_mode(1'b0), .bist_en(mem_en[1]), .bist_we(mem_we),
     .bist_re(mem_re), .bist_addr(mem_addr[7:0]), .bist_wdata(mem_wdata[31:0]));
-  fde_sram_1p_64x64 u_fft_dl128 (.clk(clk), .rst_n(rst_n), .test_mode(1'b0), .req(1'b0), .we(1'b0), .addr('0),
+  fde_sram_1p_64x64 u_fft_dl128 (.clk(clk), .rst_n(rst_n), .test_mode(1'b0), .port_en(1'b1), .req(1'b0), .we(1'b0), .addr('0),
     .wdata('0), .wmask('0), .rdata(rd2), .bist_en(mem_en[2]), .bist_we(mem_we), .bist_re(mem_re),
     .bist_addr(mem_addr[5:0]), .bist_wdata(mem_wdata));
-  fde_sram_1p_64x64 u_fft_dl64 (.clk(clk), .rst_n(rst_n), .test_mode(1'b0), .req(1'b0), .we(1'b0), .addr('0),
+  fde_sram_1p_64x64 u_fft_dl64 (.clk(clk), .rst_n(rst_n), .test_mode(1'b0), .port_en(1'b1), .req(1'b0), .we(1'b0), .addr('0),
     .wdata('0), .wmask('0), .rdata(rd3), .bist_en(mem_en[3]), .bist_we(mem_we), .bist_re(mem_re),
     .bist_addr(mem_addr[5:0]), .bist_wdata(mem_wdata));
-  fde_sram_1p_512x32 u_pilot_mem (.clk(clk), .rst_n(rst_n), .test_mode(1'b0), .req(1'b0), .we(1'b0), .addr('0),
+  fde_sram_1p_512x32 u_pilot_mem (.clk(clk), .rst_n(rst_n), .test_mode(1'b0), .port_en(1'b1), .req(1'b0), .we(1'b0), .addr('0),
     .wdata('0), .wmask('0), .rdata(rd4), .bist_en(mem_en[4]), .bist_we(mem_we), .bist_re(mem_re),
     .bist_addr(mem_addr), .bist_wdata(mem_wdata[31:0]));
-  fde_sram_1p_512x32 u_weight_mem (.clk(clk), .rst_n(rst_n), .test_mode(1'b0), .req(1'b0), .we(1'b0), .addr('0),
+  fde_sram_1p_512x32 u_weight_mem (.clk(clk), .rst_n(rst_n), .test_mode(1'b0), .port_en(1'b1), .req(1'b0), .we(1'b0), .addr('0),
     .wdata('0), .wmask('0), .rdata(rd5), .bist_en(mem_en[5]), .bist_we(mem_we), .bist_re(mem_re),
     .bist_addr(mem_addr), .bist_wdata(mem_wdata[31:0]));
-  fde_sram_1p_512x32 u_eq_mem (.clk(clk), .rst_n(rst_n), .test_mode(1'b0), .req(1'b0), .we(1'b0), .addr('0),
+  fde_sram_1p_512x32 u_eq_mem (.clk(clk), .rst_n(rst_n), .test_mode(1'b0), .port_en(1'b1), .req(1'b0), .we(1'b0), .addr('0),
     .wdata('0), .wmask('0), .rdata(rd6), .bist_en(mem_en[6]), .bist_we(mem_we), .bist_re(mem_re),
     .bist_addr(mem_addr), .bist_wdata(mem_wdata[31:0]));
-  fde_sram_2p_512x32 u_chest_mem (.a_clk(clk), .a_rst_n(rst_n), .a_req(1'b0), .a_we(1'b0), .a_addr('0), .a_wdata('0),
-    .a_wmask('0), .a_rdata(unused_a7), .b_clk(clk), .b_rst_n(rst_n), .b_req(1'b0), .b_we(1'b0), .b_addr('0),
+  fde_sram_2p_512x32 u_chest_mem (.a_clk(clk), .a_rst_n(rst_n), .a_port_en(1'b1), .a_req(1'b0), .a_we(1'b0), .a_addr('0), .a_wdata('0),
+    .a_wmask('0), .a_rdata(unused_a7), .b_clk(clk), .b_rst_n(rst_n), .b_port_en(1'b1), .b_req(1'b0), .b_we(1'b0), .b_addr('0),
     .b_wdata('0), .b_wmask('0), .b_rdata(rd7), .test_mode(1'b0), .bist_en(mem_en[7]), .bist_we(mem_we),
     .bist_re(mem_re), .bist_addr(mem_addr), .bist_wdata(mem_wdata[31:0]));
 

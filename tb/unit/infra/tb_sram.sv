@@ -213,7 +213,7 @@ module tb_sram;
   logic [8:0] s0_aa, s0_ba, s0_bia; logic [31:0] s0_ad, s0_am, s0_ard, s0_bd, s0_bm, s0_brd, s0_bid;
   sram_check #(9, 32, 0, "1p_512x32") c0 (clk, s0_rst_n, s0_tm, s0_ar, s0_aw, s0_aa, s0_ad, s0_am, s0_ard,
     s0_br, s0_bw, s0_ba, s0_bd, s0_bm, s0_brd, s0_be, s0_bwe, s0_bre, s0_bia, s0_bid, s0_done, s0_err);
-  fde_sram_1p_512x32 u0 (.clk(clk), .rst_n(s0_rst_n), .test_mode(s0_tm), .req(s0_ar), .we(s0_aw), .addr(s0_aa),
+  fde_sram_1p_512x32 u0 (.clk(clk), .rst_n(s0_rst_n), .test_mode(s0_tm), .port_en(1'b1), .req(s0_ar), .we(s0_aw), .addr(s0_aa),
     .wdata(s0_ad), .wmask(s0_am), .rdata(s0_ard), .bist_en(s0_be), .bist_we(s0_bwe), .bist_re(s0_bre),
     .bist_addr(s0_bia), .bist_wdata(s0_bid));
   assign s0_brd = '0;
@@ -223,7 +223,7 @@ module tb_sram;
   logic [5:0] s1_aa, s1_ba, s1_bia; logic [63:0] s1_ad, s1_am, s1_ard, s1_bd, s1_bm, s1_brd, s1_bid;
   sram_check #(6, 64, 0, "1p_64x64") c1 (clk, s1_rst_n, s1_tm, s1_ar, s1_aw, s1_aa, s1_ad, s1_am, s1_ard,
     s1_br, s1_bw, s1_ba, s1_bd, s1_bm, s1_brd, s1_be, s1_bwe, s1_bre, s1_bia, s1_bid, s1_done, s1_err);
-  fde_sram_1p_64x64 u1 (.clk(clk), .rst_n(s1_rst_n), .test_mode(s1_tm), .req(s1_ar), .we(s1_aw), .addr(s1_aa),
+  fde_sram_1p_64x64 u1 (.clk(clk), .rst_n(s1_rst_n), .test_mode(s1_tm), .port_en(1'b1), .req(s1_ar), .we(s1_aw), .addr(s1_aa),
     .wdata(s1_ad), .wmask(s1_am), .rdata(s1_ard), .bist_en(s1_be), .bist_we(s1_bwe), .bist_re(s1_bre),
     .bist_addr(s1_bia), .bist_wdata(s1_bid));
   assign s1_brd = '0;
@@ -233,8 +233,8 @@ module tb_sram;
   logic [8:0] s2_aa, s2_ba, s2_bia; logic [31:0] s2_ad, s2_am, s2_ard, s2_bd, s2_bm, s2_brd, s2_bid;
   sram_check #(9, 32, 1, "2p_512x32") c2 (clk, s2_rst_n, s2_tm, s2_ar, s2_aw, s2_aa, s2_ad, s2_am, s2_ard,
     s2_br, s2_bw, s2_ba, s2_bd, s2_bm, s2_brd, s2_be, s2_bwe, s2_bre, s2_bia, s2_bid, s2_done, s2_err);
-  fde_sram_2p_512x32 u2 (.a_clk(clk), .a_rst_n(s2_rst_n), .a_req(s2_ar), .a_we(s2_aw), .a_addr(s2_aa),
-    .a_wdata(s2_ad), .a_wmask(s2_am), .a_rdata(s2_ard), .b_clk(clk), .b_rst_n(s2_rst_n), .b_req(s2_br),
+  fde_sram_2p_512x32 u2 (.a_clk(clk), .a_rst_n(s2_rst_n), .a_port_en(1'b1), .a_req(s2_ar), .a_we(s2_aw), .a_addr(s2_aa),
+    .a_wdata(s2_ad), .a_wmask(s2_am), .a_rdata(s2_ard), .b_clk(clk), .b_rst_n(s2_rst_n), .b_port_en(1'b1), .b_req(s2_br),
     .b_we(s2_bw), .b_addr(s2_ba), .b_wdata(s2_bd), .b_wmask(s2_bm), .b_rdata(s2_brd), .test_mode(s2_tm),
     .bist_en(s2_be), .bist_we(s2_bwe), .bist_re(s2_bre), .bist_addr(s2_bia), .bist_wdata(s2_bid));
 
@@ -243,8 +243,8 @@ module tb_sram;
   logic [7:0] s3_aa, s3_ba, s3_bia; logic [31:0] s3_ad, s3_am, s3_ard, s3_bd, s3_bm, s3_brd, s3_bid;
   sram_check #(8, 32, 1, "2p_256x32") c3 (clk, s3_rst_n, s3_tm, s3_ar, s3_aw, s3_aa, s3_ad, s3_am, s3_ard,
     s3_br, s3_bw, s3_ba, s3_bd, s3_bm, s3_brd, s3_be, s3_bwe, s3_bre, s3_bia, s3_bid, s3_done, s3_err);
-  fde_sram_2p_256x32 u3 (.a_clk(clk), .a_rst_n(s3_rst_n), .a_req(s3_ar), .a_we(s3_aw), .a_addr(s3_aa),
-    .a_wdata(s3_ad), .a_wmask(s3_am), .a_rdata(s3_ard), .b_clk(clk), .b_rst_n(s3_rst_n), .b_req(s3_br),
+  fde_sram_2p_256x32 u3 (.a_clk(clk), .a_rst_n(s3_rst_n), .a_port_en(1'b1), .a_req(s3_ar), .a_we(s3_aw), .a_addr(s3_aa),
+    .a_wdata(s3_ad), .a_wmask(s3_am), .a_rdata(s3_ard), .b_clk(clk), .b_rst_n(s3_rst_n), .b_port_en(1'b1), .b_req(s3_br),
     .b_we(s3_bw), .b_addr(s3_ba), .b_wdata(s3_bd), .b_wmask(s3_bm), .b_rdata(s3_brd), .test_mode(s3_tm),
     .bist_en(s3_be), .bist_we(s3_bwe), .bist_re(s3_bre), .bist_addr(s3_bia), .bist_wdata(s3_bid));
 

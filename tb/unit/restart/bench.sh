@@ -3,7 +3,7 @@
 local dir=$OUT/restart
 mkdir -p $dir/bad/hand
 python3 $TB/restart/make_hand.py $dir || return 1
-build_or_fail lags tb_lags $KIT_SRAMS $RTL/fde_pkg.sv $RTL/fde_lags.sv $RTL/fde_feed.sv $RTL/fde_sram_2p_512x32.sv \
+build_or_fail lags tb_lags $KIT_CELLS $KIT_SRAMS $RTL/fde_pkg.sv $RTL/fde_clock_gate.sv $RTL/fde_lags.sv $RTL/fde_feed.sv $RTL/fde_sram_2p_512x32.sv \
   $TB/restart/tb_lags.sv || return 1
 for case in hand saturate empty; do
   run lags/$case "^PASS tb_lags" $OUT/lags/sim +dir=$dir/$case

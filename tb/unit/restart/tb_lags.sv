@@ -18,10 +18,11 @@ module tb_lags;
   logic [31:0] noise_new;
   logic [31:0] chest_rdata;
   logic keep;
+  logic keep_window;
 
   fde_lags u_lags (
-    .clk, .rst_n, .fft_valid, .fft_pass, .fft_tag, .fft_data, .lag_write, .lag_addr, .lag_data, .lag_done,
-    .noise_new, .keep_data(chest_rdata), .keep);
+    .clk, .rst_n, .pipe_en(1'b1), .test_mode(1'b0), .fft_valid, .fft_pass, .fft_tag, .fft_data, .lag_write, .lag_addr, .lag_data, .lag_done,
+    .noise_new, .keep_data(chest_rdata), .keep_window, .keep);
 
   // FFT input
   logic pass_start = 0;
@@ -32,17 +33,17 @@ module tb_lags;
   logic [31:0] in_data;
 
   fde_feed u_feed (
-    .clk, .rst_n, .pass_start, .pass_type, .pass_window(3'd0), .pass_partial(1'b0), .feed_busy, .feed_last,
+    .clk, .rst_n, .pipe_en(1'b1), .test_mode(1'b0), .pass_start, .pass_type, .pass_window(3'd0), .pass_partial(1'b0), .feed_busy, .feed_last,
     .buf_req(), .buf_addr(), .buf_rdata('0), .eq_req(), .eq_addr(), .eq_rdata('0),
-    .chest_req, .chest_addr, .chest_rdata, .keep,
+    .chest_req, .chest_addr, .chest_rdata, .keep, .keep_window,
     .pilot_load(), .pilot_step(), .pilot_neg_i(1'b0), .pilot_neg_q(1'b0),
     .in_valid, .in_pass, .in_index, .in_data);
 
   // channel-estimate memory: the lag unit writes port A, the taps pass reads port B
   fde_sram_2p_512x32 u_mem (
-    .a_clk(clk), .a_rst_n(rst_n), .a_req(lag_write), .a_we(1'b1), .a_addr(lag_addr), .a_wdata(lag_data),
+    .a_clk(clk), .a_rst_n(rst_n), .a_port_en(1'b1), .a_req(lag_write), .a_we(1'b1), .a_addr(lag_addr), .a_wdata(lag_data),
     .a_wmask('1), .a_rdata(),
-    .b_clk(clk), .b_rst_n(rst_n), .b_req(chest_req), .b_we(1'b0), .b_addr(chest_addr), .b_wdata('0),
+    .b_clk(clk), .b_rst_n(rst_n), .b_port_en(1'b1), .b_req(chest_req), .b_we(1'b0), .b_addr(chest_addr), .b_wdata('0),
     .b_wmask('0), .b_rdata(chest_rdata),
     .test_mode(1'b0), .bist_en(1'b0), .bist_we(1'b0), .bist_re(1'b0), .bist_addr('0), .bist_wdata('0));
 

@@ -1,7 +1,7 @@
 # Scheduler unit runs, sourced by scripts/unit_tests.sh
 
 local dir=$OUT/sched
-if build_or_fail sched tb_sched $RTL/fde_pkg.sv $RTL/fde_sync.sv $RTL/fde_sched.sv $RTL/fde_regs.sv $TB/sched/tb_sched.sv; then
+if build_or_fail sched tb_sched $KIT_CELLS $RTL/fde_pkg.sv $RTL/fde_sync.sv $RTL/fde_clock_gate.sv $RTL/fde_sched.sv $RTL/fde_regs.sv $TB/sched/tb_sched.sv; then
   run sched/run "^UNIT PASS" $OUT/sched/sim
   run sched/saturation "^UNIT PASS" $OUT/sched/sim +saturation
 fi

@@ -143,7 +143,7 @@ module tb_sched;
   logic axi_awready, axi_wready, axi_bvalid, irq;
 
   fde_regs u_regs (
-    .clk(clk_axi), .rst_axi_n(rst_n), .rst_regs_n(rst_n),
+    .clk(clk_axi), .rst_axi_n(rst_n), .rst_regs_n(rst_n), .test_mode(1'b0),
     .axi_awaddr(axi_awaddr), .axi_awvalid(axi_awvalid), .axi_awready(axi_awready),
     .axi_wdata(axi_wdata), .axi_wstrb(4'hF), .axi_wvalid(axi_wvalid), .axi_wready(axi_wready),
     .axi_bresp(), .axi_bvalid(axi_bvalid), .axi_bready(1'b1),

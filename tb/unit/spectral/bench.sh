@@ -3,7 +3,7 @@
 local dir=$OUT/spectral
 mkdir -p $dir/chips
 python3 $TB/spectral/make_chips.py $dir/chips || return 1
-build_or_fail spectral tb_spectral $KIT_SRAMS $RTL/fde_pkg.sv $RTL/fde_cmul.sv $RTL/fde_recip.sv \
+build_or_fail spectral tb_spectral $KIT_CELLS $KIT_SRAMS $RTL/fde_pkg.sv $RTL/fde_clock_gate.sv $RTL/fde_cmul.sv $RTL/fde_recip.sv \
   $RTL/fde_est.sv $RTL/fde_weight.sv $RTL/fde_eq.sv $WRAPPERS $TB/spectral/tb_spectral.sv || return 1
 local seeds="1 2"
 [ $MODE = full ] && seeds="1 2 3 4 5 6"

@@ -38,7 +38,7 @@ module tb_spectral;
   logic eqw_req, eqw_is_rx; logic [8:0] eqw_addr; logic [31:0] eqw_wdata, eqw_wmask;
 
   fde_est u_est (
-    .clk(gclk), .rst_n,
+    .clk, .rst_n, .pipe_en(en), .test_mode(1'b0),
     .fft_valid, .fft_pass, .fft_tag, .fft_data,
     .rx_restart, .est_shift, .noise, .rx_done,
     .lag_write, .lag_addr, .lag_data, .lag_done, .noise_new, .feed_b_req, .feed_b_addr,
@@ -48,30 +48,30 @@ module tb_spectral;
     .sweep_b_req, .sweep_b_addr, .sweep_h_valid, .sweep_h);
 
   fde_weight u_weight (
-    .clk(gclk), .rst_n,
-    .sweep_start, .sweep_taps, .sweep_done, .noise(sweep_noise),
+    .clk, .rst_n, .pipe_en(en), .test_mode(1'b0),
+    .sweep_open(sweep_start), .sweep_start, .sweep_taps, .sweep_done, .noise(sweep_noise),
     .sweep_b_req, .sweep_b_addr, .sweep_h_valid, .sweep_h,
     .eq_weight_req, .eq_weight_addr,
     .weight_req, .weight_we, .weight_addr, .weight_wdata);
 
   fde_eq u_eq (
-    .clk(gclk), .rst_n,
+    .clk, .rst_n, .pipe_en(en), .test_mode(1'b0),
     .fft_valid, .fft_pass, .fft_tag, .fft_data, .rx_restart,
     .eq_weight_req, .eq_weight_addr, .weight_rdata,
     .eqw_req, .eqw_addr, .eqw_wdata, .eqw_wmask, .eqw_is_rx);
 
   // memories: the wrappers around the kit's SRAM models, both ports of the
-  // channel-estimate memory on the gated clock
-  fde_sram_1p_512x32 u_pilot_mem (.clk(gclk), .rst_n, .test_mode(1'b0), .req(pilot_req), .we(pilot_we),
+  // channel-estimate memory with the pipeline enable
+  fde_sram_1p_512x32 u_pilot_mem (.clk, .rst_n, .test_mode(1'b0), .port_en(en), .req(pilot_req), .we(pilot_we),
     .addr(pilot_addr), .wdata(pilot_wdata), .wmask('1), .rdata(pilot_rdata),
     .bist_en(1'b0), .bist_we(1'b0), .bist_re(1'b0), .bist_addr('0), .bist_wdata('0));
-  fde_sram_1p_512x32 u_weight_mem (.clk(gclk), .rst_n, .test_mode(1'b0), .req(weight_req), .we(weight_we),
+  fde_sram_1p_512x32 u_weight_mem (.clk, .rst_n, .test_mode(1'b0), .port_en(en), .req(weight_req), .we(weight_we),
     .addr(weight_addr), .wdata(weight_wdata), .wmask('1), .rdata(weight_rdata),
     .bist_en(1'b0), .bist_we(1'b0), .bist_re(1'b0), .bist_addr('0), .bist_wdata('0));
   fde_sram_2p_512x32 u_chest_mem (
-    .a_clk(gclk), .a_rst_n(rst_n), .a_req(chest_a_req), .a_we(chest_a_we), .a_addr(chest_a_addr),
+    .a_clk(clk), .a_rst_n(rst_n), .a_port_en(en), .a_req(chest_a_req), .a_we(chest_a_we), .a_addr(chest_a_addr),
     .a_wdata(chest_a_wdata), .a_wmask('1), .a_rdata(chest_a_rdata),
-    .b_clk(gclk), .b_rst_n(rst_n), .b_req(chest_b_req), .b_we(1'b0), .b_addr(chest_b_addr),
+    .b_clk(clk), .b_rst_n(rst_n), .b_port_en(en), .b_req(chest_b_req), .b_we(1'b0), .b_addr(chest_b_addr),
     .b_wdata('0), .b_wmask('0), .b_rdata(chest_b_rdata),
     .test_mode(1'b0), .bist_en(1'b0), .bist_we(1'b0), .bist_re(1'b0), .bist_addr('0), .bist_wdata('0));
 
