@@ -231,7 +231,7 @@ checks: $(LAYOUT)/6_final.gds xcheck scan-sim scan-capture check-views stop-runs
 	$(MAKE) --no-print-directory scan-chains-base > $(CHECK_LOG)/scan_chains_base.log 2>&1 || status=1; \
 	$(LAYOUT_RUN) scripts/check_utilization.tcl > $(CHECK_LOG)/utilization.log 2>&1 || status=1; \
 	$(LAYOUT_RUN) scripts/spare_stock.tcl > $(CHECK_LOG)/spare_stock.log 2>&1 || status=1; \
-	grep -h -E '^(check|fail|spare stock):|^Error' $(CHECK_LOG)/*.log; exit $$status
+	grep -h -E '^(check|fail|miss|spare stock):|^Error' $(CHECK_LOG)/*.log; exit $$status
 
 # The scan chain check on release 1.2's layout, which it was written to
 # catch: it must fail, on the 133 flip-flops that release left out of the chains
@@ -444,7 +444,7 @@ $(BUILD)/3_place.def: $(BUILD)/3_place.odb
 
 check-floorplan: $(BUILD)/3_place.odb
 	$(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
-	    grep -E '^(check|fail)' $(BUILD)/logs/check_floorplan.log; exit $$status
+	    grep -E '^(check|fail|miss)' $(BUILD)/logs/check_floorplan.log; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -96,11 +96,6 @@ set_false_path -hold -from [get_clocks clk_chip] -to [get_clocks clk_axi]
 set_max_delay 3.4 -ignore_clock_latency -from [get_clocks clk_sym] -to [get_clocks clk_axi]
 # Synchronized crossing, no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_sym] -to [get_clocks clk_axi]
-# The scan chain that joins the small domains passes from clk_sym to clk_chip through a lockup
-# latch. It carries nothing in this mode and is bounded like the crossings.
-set_max_delay 3.4 -ignore_clock_latency -from [get_clocks clk_sym] -to [get_clocks clk_chip]
-# Lockup path between asynchronous clocks, no hold relation.
-set_false_path -hold -from [get_clocks clk_sym] -to [get_clocks clk_chip]
 # Soft resets into the chip domain's reset synchronizer, bounded as above.
 set_max_delay 3.4 -ignore_clock_latency -from [get_clocks clk_axi] -to [get_clocks clk_chip]
 # Reset assertion is asynchronous to clk_chip and has no hold relation.

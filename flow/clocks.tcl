@@ -113,10 +113,14 @@ proc detach_macro_clocks {} {
             if {![llength $registers]} {
                 error "clocks: no registers found at [$inst getName] port $port"
             }
+            set source [source_behind [$clock getNet]]
+            if {$source eq ""} {
+                error "clocks: no gate or mux found behind [$inst getName] port $port"
+            }
             foreach name $pins {
                 [$inst findITerm $name] disconnect
             }
-            lappend ports [list $inst $port $pins $registers]
+            lappend ports [list $inst $port $pins $registers [$source getName]]
         }
     }
     return $ports
@@ -137,25 +141,50 @@ proc clock_pin {inst pin} {
 
 # Hangs each SRAM port, through a cell of its own, on a net above the leaf that
 # clocks most of its registers, and picks the level and cell that set the pin
-# nearest the planned lead on those registers.
+# nearest the planned lead on those registers. The net must lie behind the
+# same gate or mux as the port's clock did, so where the registers have a
+# gate of their own the search climbs past it into the port's own tree.
 proc attach_macro_clocks {ports} {
     set target $::fde(sram_lead_aim)
     foreach item $ports {
-        lassign $item inst port pins registers
+        lassign $item inst port pins registers source
         set leaves {}
+        set other_leaves {}
         set register_pins {}
         foreach register $registers {
-            dict incr leaves [[[$register findITerm CLK] getNet] getName]
+            set leaf_net [[$register findITerm CLK] getNet]
+            set behind [source_behind $leaf_net]
+            if {$behind ne "" && [$behind getName] eq $source} {
+                dict incr leaves [$leaf_net getName]
+            } else {
+                dict incr other_leaves [$leaf_net getName]
+            }
             lappend register_pins [clock_pin $register CLK]
+        }
+        if {![dict size $leaves]} {
+            set leaves $other_leaves
         }
         set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
         set net [[block] findNet $leaf]
-        set ancestors [list $net]
+        set ancestors {}
         while {1} {
+            set behind [source_behind $net]
+            if {$behind ne "" && [$behind getName] eq $source} {
+                lappend ancestors $net
+            }
             set driver [driver_of $net]
-            if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} break
-            set net [[[$driver getInst] findITerm A] getNet]
-            lappend ancestors $net
+            if {$driver eq ""} break
+            set cell [$driver getInst]
+            if {[string match sg13g2_buf* [[$cell getMaster] getName]]} {
+                set net [[$cell findITerm A] getNet]
+            } elseif {[is_clock_gate $cell] && [$cell getName] ne $source} {
+                set net [[$cell findITerm CLK] getNet]
+            } else {
+                break
+            }
+        }
+        if {![llength $ancestors]} {
+            error "clocks: no net above $leaf lies behind $source, the clock of [$inst getName] port $port"
         }
         set name [regsub -all {[^A-Za-z0-9]} "[$inst getName]_${port}" _]
         set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $::fde(sram_clock_cells) 0]] ${name}_clock_buffer]
@@ -482,6 +511,45 @@ proc trim_macro_clocks {} {
             }
             $buffer swapMaster [[ord::get_db] findMaster $best]
             set lead [expr {[mean_arrival $register_pins] - [mean_arrival [list $macro_pin]]}]
+
+            # The cells step by about 0.1 ns, so a lead still within the guard
+            # of an end gets a second cell at the pin, of the size that brings
+            # it nearest the middle, where that beats the first cell alone
+            if {$lead < $low + $::fde(lead_guard) || $lead > $high - $::fde(lead_guard)} {
+                set base [regsub -all {[^A-Za-z0-9]} "[$inst getName]_${port}" _]_clock_trim
+                set macro_pins {}
+                foreach iterm [[$clock getNet] getITerms] {
+                    if {[$iterm getInst] eq $inst} {
+                        lappend macro_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+                    }
+                }
+                set second [insert_buffer -load_pins $macro_pins \
+                    -buffer_cell [lindex $::fde(sram_clock_cells) 0] -buffer_name $base -net_name ${base}_net]
+                set second [[block] findInst [get_full_name $second]]
+                set second_best ""
+                set second_error [expr {abs($lead - $target)}]
+                foreach first_cell $::fde(sram_clock_cells) {
+                    $buffer swapMaster [[ord::get_db] findMaster $first_cell]
+                    foreach cell $::fde(sram_clock_cells) {
+                        $second swapMaster [[ord::get_db] findMaster $cell]
+                        set trial [expr {[mean_arrival $register_pins] - [mean_arrival [list $macro_pin]]}]
+                        if {abs($trial - $target) < $second_error} {
+                            set second_best [list $first_cell $cell]
+                            set second_error [expr {abs($trial - $target)}]
+                        }
+                    }
+                }
+                if {$second_best eq ""} {
+                    $buffer swapMaster [[ord::get_db] findMaster $best]
+                    remove_buffers [$second getName]
+                } else {
+                    lassign $second_best best cell
+                    $buffer swapMaster [[ord::get_db] findMaster $best]
+                    $second swapMaster [[ord::get_db] findMaster $cell]
+                    set best "$best and $cell"
+                }
+                set lead [expr {[mean_arrival $register_pins] - [mean_arrival [list $macro_pin]]}]
+            }
             puts [format "eco: %s port %s lead %.3f to %.3f ns on %s" [$inst getName] $port $start $lead $best]
         }
     }
@@ -709,7 +777,8 @@ proc clock_tree_nets {} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$inst getMaster] isBlock] || [is_register $inst]} continue
+            set master [$inst getMaster]
+            if {[$master isBlock] || ([$master isSequential] && ![is_clock_gate $inst])} continue
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend nets [$output getNet]
@@ -758,4 +827,43 @@ proc repair_clock_slews {aim} {
         refresh_parasitics
     }
     puts "clock slew: $stronger drivers made stronger, $buffered buffers after gates and muxes, aim $aim ns"
+}
+
+# Gate outputs
+# A gate comes in one small size, and one that drives its tree's first level
+# over a long wire took 0.4 ns where its neighbours took 0.2. Each gate slower
+# than the limit gets a strong buffer beside it, kept where its registers then
+# arrive earlier.
+proc buffer_slow_gates {limit} {
+    set buffered 0
+    set gates 0
+    foreach inst [[block] getInsts] {
+        if {![is_clock_gate $inst]} continue
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output eq "NULL"} continue
+        incr gates
+        set delay [expr {[get_property [clock_pin $inst GCLK] arrival_max_rise] \
+                         - [get_property [clock_pin $inst CLK] arrival_max_rise]}]
+        if {$delay <= $limit} continue
+        set sinks [tree_sinks $output]
+        if {![llength $sinks]} continue
+        set before [mean_arrival $sinks]
+        set base [regsub -all {[^A-Za-z0-9]} [$inst getName] _]_drive
+        set buffer [insert_buffer -net [$output getName] -buffer_cell sg13g2_buf_16 \
+            -buffer_name $base -net_name ${base}_net]
+        set cell [[block] findInst [get_full_name $buffer]]
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
+        refresh_parasitics
+        set after [mean_arrival $sinks]
+        if {$after >= $before} {
+            remove_buffers [$cell getName]
+            refresh_parasitics
+            continue
+        }
+        incr buffered
+        puts [format "cts: %s %.3f ns through the gate, its %d registers %.3f to %.3f ns behind sg13g2_buf_16" \
+            [$inst getName] $delay [llength $sinks] $before $after]
+    }
+    puts "cts: $buffered of $gates gates slower than $limit ns buffered at their outputs"
 }

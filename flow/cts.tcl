@@ -23,6 +23,7 @@ clock_tree_synthesis -root_buf $::fde(cts_root_buffer) -buf_list $::fde(cts_buff
     -max_skew $::fde(cts_max_skew)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+buffer_slow_gates $::fde(gate_delay_estimate)
 balance_gates clk_core
 attach_macro_clocks $macro_ports
 

@@ -2,6 +2,7 @@
 # The leads are read as our checks read them, without the derates, and the
 # constraints are read again for the repairs
 unset_timing_derate
+buffer_slow_gates $::fde(gate_delay_limit)
 trim_macro_clocks
 delay_port_registers
 repair_clock_slews $::fde(clock_slew_aim)

@@ -2,6 +2,11 @@
 
 # Floorplan
 set ::fde(utilization)     0.52
+# A listed miss of the target: release 2.0 holds release 1.5's function, more
+# logic than the RTL for which release 1.1 fixed the outline, on that outline.
+# The checks report a utilization up to this figure as the listed miss, and
+# fail above it or once the target is met and the row must go.
+set ::fde(utilization_miss) 0.548
 # The outline was sized for 52% at RTL freeze and stays fixed since
 set ::fde(frozen_height)   1663.20
 set ::fde(aspect)          1.6
@@ -73,6 +78,11 @@ set ::fde(register_delay_cells) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
 set ::fde(sram_register_delay)  0.15
 set ::fde(balance_cells)        {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set ::fde(balance_tolerance)    0.1
+# Delay through a clock gate beyond which its output gets a buffer, on the
+# extracted wires and on the tree stage's estimates, which ran 0.15 to 0.2 ns
+# under the routed delay of the gates that drive their trees over long wires
+set ::fde(gate_delay_limit)     0.25
+set ::fde(gate_delay_estimate)  0.15
 # Clock-path slew that the flow aims at, under the constraints' 0.5 ns so that
 # the routed wires still meet it
 set ::fde(clock_slew_aim)       0.42

@@ -146,7 +146,8 @@ while {[llength $nets]} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-        if {[[$inst getMaster] isBlock] || [is_register $inst]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || ([$master isSequential] && ![is_clock_gate $inst])} continue
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                 lappend pins "[$inst getName]/[[$output getMTerm] getName]"

@@ -58,7 +58,14 @@ puts [format "check: die %.1f x %.1f um, L-shaped core %.0f um2, cells %.0f um2,
     $width $height $core_area $cell_area $macro_area]
 puts [format "check: utilization %.1f%% expected after repair (%.1f%% placed)" \
     [expr {100.0 * $utilization}] [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-if {abs($utilization - $::fde(utilization)) > 0.02} {
+if {abs($utilization - $::fde(utilization)) <= 0.02} {
+    if {[info exists ::fde(utilization_miss)]} {
+        fail "utilization [format %.1f [expr {100.0 * $utilization}]]% meets the target: take the listed miss out of the settings"
+    }
+} elseif {[info exists ::fde(utilization_miss)] && $utilization > $::fde(utilization) && $utilization <= $::fde(utilization_miss)} {
+    puts [format "miss: utilization %.1f%% is not %.0f%% within 2 points, a listed miss up to %.1f%%" \
+        [expr {100.0 * $utilization}] [expr {100.0 * $::fde(utilization)}] [expr {100.0 * $::fde(utilization_miss)}]]
+} else {
     fail "utilization [format %.1f [expr {100.0 * $utilization}]]% is not [expr {100.0 * $::fde(utilization)}]% within 2 points"
 }
 

@@ -40,13 +40,19 @@ if {$core_area <= 0.0 || $cells == 0} {
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "check: %d cells %.0f um2, macros %.0f um2, L-shaped core %.0f um2, utilization %.1f%%" \
     $cells $cell_area $macro_area $core_area [expr {100.0 * $utilization}]]
-# The target sizes the outline, which the layout of release 1.1 fixed. An
-# ECO on that layout keeps the outline, so its figure is only reported.
-if {[info exists ::env(CHECK_REPORT_ONLY)] && $::env(CHECK_REPORT_ONLY) ne ""} {
-    puts [format "check: utilization %.1f%% reported for an ECO on the frozen outline" [expr {100.0 * $utilization}]]
-} elseif {abs($utilization - $target) > $tolerance} {
+# The target sized the outline of release 1.1. Release 2.0 keeps that
+# outline with more logic, and a utilization up to the listed miss is
+# reported as that miss.
+if {abs($utilization - $target) <= $tolerance} {
+    if {[info exists ::fde(utilization_miss)]} {
+        error [format "check: utilization %.1f%% meets the target: take the listed miss out of the settings" \
+            [expr {100.0 * $utilization}]]
+    }
+    puts "check: utilization pass"
+} elseif {[info exists ::fde(utilization_miss)] && $utilization > $target && $utilization <= $::fde(utilization_miss)} {
+    puts [format "miss: utilization %.1f%% is not %.0f%% within %.0f points, a listed miss up to %.1f%%" \
+        [expr {100.0 * $utilization}] [expr {100.0 * $target}] [expr {100.0 * $tolerance}] [expr {100.0 * $::fde(utilization_miss)}]]
+} else {
     error [format "check: utilization %.1f%% is not %.0f%% within %.0f points" \
         [expr {100.0 * $utilization}] [expr {100.0 * $target}] [expr {100.0 * $tolerance}]]
-} else {
-    puts "check: utilization pass"
 }
