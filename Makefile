@@ -357,7 +357,8 @@ power-table:
 	@sed -n '1,/^Power by unit/p' $(LAYOUT)/power_table.rst | tail -4
 
 # Port values at every clock edge of every bench run, the extra benches and
-# pilot_stop, release 1.5's RTL against this tree's
+# pilot_stop, release 1.5's RTL against this tree's; a difference that the
+# specification explains stands in tests/trace_differences.txt
 TRACE_REFERENCE ?= $(RELEASE_1_5_SRC)/rtl
 TRACE_THREADS   ?= 4
 
@@ -365,7 +366,7 @@ TRACE_THREADS   ?= 4
 trace-compare:
 	@test -f $(TRACE_REFERENCE)/fde.sv || { echo "fail: no RTL at $(TRACE_REFERENCE); make release-1.5 writes it"; exit 1; }
 	python3 scripts/trace_compare.py --reference $(TRACE_REFERENCE) --build build/trace \
-	    --threads $(TRACE_THREADS) --add-run +test=pilot_stop
+	    --threads $(TRACE_THREADS) --add-run +test=pilot_stop --listed tests/trace_differences.txt
 
 # Own simulations: the RTL in four states from power-up, and a shift through
 # every scan chain of the final netlist with the lengths that the stitch reported

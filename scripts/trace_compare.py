@@ -263,6 +263,7 @@ def compare_group(ports, reference_records, candidate_records, last_edge, show):
     """Differences of one group, as (edge, time, port, reference, candidate, edges held)."""
     found = []
     differing_edges = 0
+    port_edges = {}
     unknown_edges = {}
     records = (reference_records, candidate_records)
     position = [0, 0]
@@ -286,18 +287,20 @@ def compare_group(ports, reference_records, candidate_records, last_edge, show):
             found.append((edge, times[0], '(first record)', ' '.join(values[0] or ['none']),
                           ' '.join(values[1] or ['none']), held))
             differing_edges += held
+            port_edges['(first record)'] = port_edges.get('(first record)', 0) + held
             continue
         differ = False
         for port, reference, candidate in zip(ports, values[0], values[1]):
             if reference != candidate:
                 differ = True
+                port_edges[port] = port_edges.get(port, 0) + held
                 if len(found) < show:
                     found.append((edge, times[0], port, reference, candidate, held))
             elif unknown(reference):
                 first, count = unknown_edges.get(port, (times[0], 0))
                 unknown_edges[port] = (first, count + held)
         differing_edges += held if differ else 0
-    return found, differing_edges, unknown_edges
+    return found, differing_edges, port_edges, unknown_edges
 
 
 def compare_run(result, show):
@@ -310,6 +313,7 @@ def compare_run(result, show):
     differences = []
     unknowns = {}
     differing_edges = 0
+    ports_differing = {}
     cut_groups = {}
     for group, (clock, ports) in header.items():
         cut = [side for side, ends in zip(SIDES, (reference_ends, candidate_ends)) if group not in ends]
@@ -328,15 +332,17 @@ def compare_run(result, show):
         if len(reference_records[group]) != len(candidate_records[group]):
             problems.append(f'{group} records differ in number: reference {len(reference_records[group])}, '
                             f'candidate {len(candidate_records[group])}')
-        found, count, unknown_here = compare_group(ports, reference_records[group], candidate_records[group],
-                                                   last_edge, show)
+        found, count, port_edges, unknown_here = compare_group(ports, reference_records[group],
+                                                               candidate_records[group], last_edge, show)
         differences += [(group, clock, *item) for item in found]
         differing_edges += count
+        ports_differing.update({f'{group}.{port}': edges for port, edges in port_edges.items()})
         unknowns.update({f'{group}.{port}': item for port, item in unknown_here.items()})
     problems = [f'{side} trace has no end record of {" ".join(groups)}, so the run was cut off'
                 for side, groups in cut_groups.items()] + problems
     differences = sorted(differences, key=lambda item: float(item[3]))[:show]
     return {'header': header, 'edges': edges, 'differences': differences, 'differing_edges': differing_edges,
+            'ports_differing': ports_differing,
             'problems': problems, 'unknown': unknowns,
             'records': sum(len(records) for records in reference_records.values())}
 
@@ -354,12 +360,22 @@ def main():
     parser.add_argument('--show', type=int, default=8, help='differences listed per run')
     parser.add_argument('--timeout', type=int, default=1800, help='seconds a run may take')
     parser.add_argument('--compare-only', action='store_true', help='compare the traces of the last runs again')
+    parser.add_argument('--listed', type=Path, help='differences explained from the specification: run, port, reason')
     args = parser.parse_args()
     start = time.time()
     folder = args.build.resolve()
     rtl = {'reference': args.reference.resolve(), 'candidate': args.candidate.resolve()}
 
     try:
+        listed = {}
+        if args.listed:
+            for number, line in enumerate(args.listed.read_text().splitlines(), 1):
+                if not line.strip() or line.startswith('#'):
+                    continue
+                fields = line.split('\t')
+                if len(fields) != 3 or not all(field.strip() for field in fields):
+                    raise Failure(f'{args.listed}:{number}: not a run, a port and a reason between tabs')
+                listed[(fields[0].strip(), fields[1].strip())] = fields[2].strip()
         design = json.loads((ROOT / 'design.json').read_text())
         config = tomllib.loads(args.config.read_text())
         benches, runs = load_runs(design, config, args.add_run)
@@ -431,15 +447,26 @@ def main():
             for group, clock, edge, moment, port, reference, candidate, held in compared['differences']:
                 print(f'difference: {run["name"]} at {moment} ns, {edge_text(clock, edge)}, {port}: '
                       f'reference {reference}, candidate {candidate}, for {held} edge{"s" if held > 1 else ""}')
-            if compared['differing_edges']:
-                problems.append(f'{compared["differing_edges"]} edges with differing values')
+            listed_here = {port: reason for (name, port), reason in listed.items() if name == run['name']}
+            unlisted = {port: edges for port, edges in compared['ports_differing'].items() if port not in listed_here}
+            for port, reason in sorted(listed_here.items()):
+                edges = compared['ports_differing'].get(port, 0)
+                if edges:
+                    print(f'listed: {run["name"]} {port} differs on {edges} edges, {reason}')
+                else:
+                    problems.append(f'listed difference of {port} did not occur: take it out of {args.listed}')
+            if unlisted:
+                problems.append(f'{sum(unlisted.values())} edges with differing values at '
+                                f'{", ".join(sorted(unlisted))}')
             spans = {}
             for port, (first, held) in sorted(compared['unknown'].items()):
                 spans.setdefault((first, held), []).append(port)
             for (first, held), ports in sorted(spans.items(), key=lambda item: float(item[0][0])):
                 print(f'unknown: {run["name"]} on both sides from {first} ns for {held} edge{"s" if held > 1 else ""}, '
                       f'not compared there: {" ".join(ports)}')
-        state = 'equal' if not problems else 'DIFFERS'
+        state = 'DIFFERS' if problems else 'equal'
+        if not problems and compared and compared['ports_differing']:
+            state = 'equal but for listed differences'
         figures = 'no traces'
         if compared:
             figures = f'edges {" ".join(compared["edges"]) or "not counted"}, {compared["records"]} records'
