@@ -33,7 +33,14 @@ sections Stop and restart and Long stop, the interface's table of requests
 that meet and the RTL change were reviewed in the same way before the ECO,
 with cycle-by-cycle cases through the controller and the scheduler at every
 withdrawal phase, which gave R13-1 to R13-10. None of them was serious, so
-no second review of a fix was needed. Every finding below
+no second review of a fix was needed. Release 2.0's plan for activity clock
+gating (the specification's section Clock gating and the units document's
+section Clock gates) was reviewed against the requirements by a reviewer who
+had no part in it, before the RTL changed, with cases worked through each
+gate, which gave R14-1 to R14-14. One was serious (R14-1, a BIST read lost
+at a change of macro), and five (R14-2 to R14-6) would have been serious
+had the RTL taken a path that the plan left open. The RTL took none of those
+paths. Every finding below
 has its failing case, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in the test plan.
 
@@ -1070,3 +1077,176 @@ test or run that covers it. Bench runs are named as in the test plan.
      - The RTL comment on the new register restated the specification.
      - Cut to two sentences.
      - None needed.
+   * - R14-1
+     - serious
+     - A BIST read in the last cycle before ``bist_sel`` moves to another
+       macro, or in the last cycle of ``bist_en``: the old wrapper's port
+       gate was closed at the edge that loads ``rdata``, so ``bist_rdata``
+       gave the macro's previous read. The BIST unit's enable also left out
+       its own ``mem_bist_*`` registers.
+     - The port that carries BIST takes ``bist_sel_last`` (``bist_sel`` of
+       the edge before) into its port gate's enable. The BIST pins are
+       sampled at the same edge as ``bist_active``, as the specification
+       now says, so the BIST unit's gate needs no ``mem_bist_en`` term.
+     - Unit run ``gating/bist_switch`` (15 reads, each before a change of
+       macro or in the last cycle of ``bist_en``), which fails without
+       ``bist_sel_last`` (``gating/bist_switch_late``: 15 errors in 15
+       reads); the wrappers' assertion that the edge after a BIST read at
+       the macro is passed.
+   * - R14-2
+     - serious if such a register exists
+     - The enables of the despreader, its generator and the weight unit
+       were formed from scheduler flags alone. A symbol write strobe, read
+       request or weight write request registered at the edge that clears
+       the flag would stay high behind a closed gate: repeated symbols, a
+       hang or wrong weights.
+     - The sequences cannot happen in release 1.5's RTL, since
+       ``despread_running`` clears only after ``dsp_busy`` falls and
+       ``sweep_running`` at ``sweep_done``, after the last write. The
+       units' own busy terms were added anyway (``dsp_start | dsp_busy``,
+       the weight unit's flags), and the open shares did not change.
+     - Assertions of ``fde_despread`` and ``fde_weight``; trace comparison
+       with release 1.5 of the backpressure and stop/restart runs.
+   * - R14-3
+     - serious for an input not covered
+     - Inputs that start or clear a group's work (``pilot_load``, the
+       noise accumulator's clear, ``peak`` and ``q``, ``rx_restart``,
+       ``dsp_start`` and ``dsp_zero``, ``sweep_start``) were not listed. One
+       that came before the group's first valid flag would be lost behind a
+       closed gate: a wrong pilot, ``N`` or ``peak``, or a lost despreader
+       start and a hang.
+     - The specification lists every such input with the enable term that
+       passes it (section Clock gating, Inputs that start or clear work).
+       None of the six paths exists: ``pilot_load`` is decoded from
+       ``pass_q[3]``, the accumulator, ``peak`` and ``q`` restart on a first
+       flag that travels with the data, ``rx_restart`` is a held register,
+       ``dsp_start`` is a term of the despreader's enable and
+       ``sweep_start`` is covered by ``sweep_open``.
+     - Assertions of ``fde_feed`` (``pilot_load``, ``pilot_step``) and
+       ``fde_weight`` (``sweep_start``); trace comparison of every run.
+   * - R14-4
+     - serious if ``rx_done`` comes early
+     - ``rx_active`` is cleared by ``rx_done``, whose place was not given.
+       Before the end of the noise chain it would close the estimator's gate
+       with ``update_noise`` and ``est_done`` still to come: ``NOISE`` not
+       filtered, no sweep, a hang.
+     - None needed. ``rx_done`` is ``est_done``, the last register of the
+       received-bin pipeline, so the planned enable covers the noise chain.
+     - Assertion ``u_est.rx_work_at_closed_gate``, which fires with
+       ``rx_active`` left out of the enable; trace comparison.
+   * - R14-5
+     - serious
+     - The symbol domain's discard state (seen-low flag, two-cycle count,
+       wait for the next window, ``SYMBOLS_DISCARDED``) was not placed. Held
+       in the gated despreader, it would miss a symbol reset or clk_sym stop
+       while the despreader is idle and deliver or discard a window unlike
+       release 1.5.
+     - None needed. The state sits in the symbol FIFO's write side, which
+       has no new gate (specification, Clock gating, Symbol FIFO stall).
+     - Trace comparison of ``resets`` and ``reset_sweep`` (symbol soft
+       reset, 20 symbol-clock releases around a window's first write). The
+       review's run with a release 0 to 3 cycles before a despreader start
+       from idle was not added.
+   * - R14-6
+     - serious if the chips pass ``y_q``
+     - The inverse pass's chip path through the equalizer was not given. Had
+       it run through ``y_q``, which ``u_gate_operand`` does not load on
+       ``inv_chip``, every chip written would be the last received bin.
+     - None needed. Chips go from the FFT's output straight to
+       ``eqw_wdata``, and the equalizer's ``rx_bin`` already leaves out
+       restart windows. The sentence "only for equalized bins" was
+       corrected.
+     - Every top-level run compared bit for bit with the model; trace
+       comparison.
+   * - R14-7
+     - not serious
+     - The planned assertions fail on every ``pipe_en`` stall, and once
+       qualified by it the ``men`` assertion cannot fail, since ``men`` is a
+       term of its own gate's enable.
+     - Assertions qualified by ``pipe_en`` or ``port_en`` and written on
+       registers that are not terms of the enable; the ``men`` assertion
+       replaced by one on the read data's edge. The proposed lockstep
+       comparison of internal signals was not built, and the trace
+       comparison sees the ports only.
+     - Fault ``port_gate_early`` (sign-off's ``faults``): ``Assertion failed
+       in fde_tb.dut.u_pilot_mem.read_data_taken``, and without the assertion
+       a BENCH FAIL of the decoder's checks; ``rx_work_at_closed_gate`` with
+       ``rx_active`` left out; ``backpressure`` passes with the assertions.
+   * - R14-8
+     - not serious
+     - The enable budget took a gate's clock one leaf buffer ahead of its
+       registers. For 600 to 1,244 registers it is 1.0 to 1.3 ns ahead,
+       which leaves about 2.5 ns on the stage-4 enable, and 46 new subtrees
+       must still meet 2.7 ns of insertion and 0.6 ns of skew.
+     - The specification's Enable timing takes the larger offset. The flow
+       balances each gate's registers against the free ones and buffers a
+       gate slower than 0.25 ns (floorplan, Clock structure).
+     - No run of its own. Sign-off's clock-gating checks at both corners and
+       the project's skew and insertion check on release 2.0's layout.
+   * - R14-9
+     - not serious
+     - The power estimate took its closed shares from release 1.5's busy
+       counts, not from the enables as written, and over edges with
+       ``pipe_en`` low as well. A third less closed time leaves about 1 mW
+       below 68 mW, and the power check might leave gated clock nets at the
+       clock's default activity.
+     - Every enable was evaluated on release 1.5's workload run before the
+       RTL, over edges with ``pipe_en`` high. Open shares as built: FFT
+       stages 59.6% to 69.6%, estimator 19.7%, weight unit 19.8%, equalizer
+       37.1%, despreader 7.8%, lag unit 1.1% (specification, Clock gating,
+       Open shares).
+     - Sign-off's power check of release 2.0 against its goal of 68 mW. The
+       annotation of the gated clock nets was not checked by a run of its
+       own.
+   * - R14-10
+     - not serious
+     - With ``test_en`` on ``test_mode`` every gate is open in capture, so a
+       stuck-at on an enable between its last shared cell and ``GATE`` is
+       never observed. A stuck-at-0 stops its group in the mission and still
+       passes scan, a few hundred such faults.
+     - Stated in the specification as a coverage loss (Clock gating, Scan).
+       No observe flip-flops were added.
+     - Not run. The project measures no scan fault coverage.
+   * - R14-11
+     - not serious
+     - The ``ID`` value of release 2.0 was undecided. A new value differs from
+       release 1.5 on every read of 0x000, and the old one leaves software
+       unable to tell the releases apart.
+     - ``ID`` stays 0x4644_0150, since software sees no difference. The
+       layouts are told apart by their checksums and scan chain lengths
+       (integration notes, section Test).
+     - The ID checks of every top-level run; trace comparison.
+   * - R14-12
+     - not serious
+     - An asynchronous assertion of ``rst_core_n`` changes the enables of
+       every core gate at any point of the cycle and can cut a gated clock
+       pulse short, at about 40 gates against release 1.5's six, and no
+       timing check sees it.
+     - The specification's Resets of gated groups gives the argument: the
+       short pulse reaches only flip-flops under clear and macros whose
+       ``men`` clears at the same moment. The assertion paths into the gates
+       are not timed.
+     - Not run.
+   * - R14-13
+     - not serious
+     - The plan folded rare load enables into gates without saying which
+       hold multiplexers go. ``write_now`` opens the configuration gate on
+       a write to any address, so ``SEED`` without its own hold would take
+       the data of an ``IRQ_ENABLE`` write.
+     - No hold multiplexer was folded into a gate. In test mode ``test_en``
+       holds every gate open, so such a register would load at every edge
+       (``axi_rdata`` moving during a read, configuration registers taking
+       stale write data), which the trace comparison showed in the
+       ``scan_mode`` and ``bist`` runs. Every register keeps its own load
+       condition.
+     - Trace comparison of ``scan_mode``, ``bist`` and ``registers`` (every
+       address, byte strobes, read-back).
+   * - R14-14
+     - not serious
+     - Wording: ``men_last`` was said to clear ten cycles before a stop,
+       which fails when the next window's pilot pass is the last work;
+       ``bist_en`` and ``bist_sel`` named both pins and wrapper signals; the
+       operand isolation table disagreed with the equalizer's gate.
+     - Corrected in the specification (Clock gating, Core stop and restart,
+       Memory ports, Operand isolation).
+     - Text.

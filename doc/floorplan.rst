@@ -10,6 +10,13 @@ sends symbols out at the west edge. The south band along the whole width holds
 the register file, the clock and reset controller and the BIST port, beside
 their pins.
 
+Release 2.0 is a new layout of release 1.5's function with activity clock
+gating. It keeps release 1.5's outline, notch, macros and every signal pin,
+so the chip's top takes it unchanged. The macros did not move, because the
+data flow is unchanged and the 46 new clock gates sit inside the units
+(specification, Clock gating). The spare cells, the scan chains and the
+clock tree below the stop gate are new.
+
 The die is a rectilinear polygon in the database and in the DEF, so the notch
 is outside the block for every tool that reads it: rows, placement, routing
 and the abstract all follow the L, and the notch edges are real block edges
@@ -79,6 +86,14 @@ with the growth measured from placed to routed (8.2% in real-7) and fails
 outside 52% plus or minus 2 points, as does our own check on the routed
 layout.
 
+Release 2.0 misses the target on this outline. Its netlist holds release
+1.5's function, more logic than the RTL for which release 1.1 fixed the
+outline: 960,444 um2 of cells with 9,515 flip-flops, 1,098,556 um2 after the
+scan swap. The floorplan check gives 54.2% and the routed layout 54.3%. The
+settings list this miss up to 54.8% (``::fde(utilization_miss)``), and both
+checks report a figure up to that as the listed miss and fail above it, or
+once the target is met again and the setting must go.
+
 .. list-table::
    :header-rows: 1
 
@@ -146,6 +161,10 @@ instance name and placed from the core edges and the other macros.
      - MX
      - FFT stage 3, north
 
+Release 2.0's macros stand exactly where release 1.5's do, since the same
+rules run on the same outline. The final DEFs of both give the same place
+and orientation to every macro.
+
 Each macro has a 40 um halo with no rows and a placement blockage. Stacked
 SRAMs with narrower channels failed global routing on this kit, and the halo
 leaves room for the input registers and hold cells at the pins. The floorplan
@@ -155,6 +174,15 @@ pins, which must lie on the side its pins face.
 
 Pins
 ----
+
+From release 2.0 every signal pin is placed from a table written from
+release 1.5's final DEF (``flow/pins_release_1_5.tsv``, by
+``scripts/pin_table.py``, which records the DEF's MD5), so each keeps its
+layer, rectangle and order. The floorplan stops on a pin of the table that is
+no port and on a port that the table lacks. Sign-off's ``frozen`` check holds
+the pins, their order and the outline to release 1.5's final DEF. The table
+below is the plan that release 1.1's pin script followed and that every
+release since keeps.
 
 .. list-table::
    :header-rows: 1
@@ -232,32 +260,51 @@ Clock structure
 
 Each clock port feeds a test mux (``fde_clock_mux``) that selects clk_scan
 when test_mode is high. clk_core then passes the stop gate
-(``fde_clock_gate``, test enable on test_mode), and the FFT's pipeline gates
-sit below it. The muxes and the stop gate are the root gates and stand near
-the clock pins. The tree builder works below them with leaves of at most 8
-sinks and a skew bound of 0.3 ns. That leaves the other half of the 0.6 ns
-allowed per domain to the SRAM clock pins, which run ahead of their registers.
+(``fde_clock_gate``, test enable on test_mode). The muxes and the stop gate
+are the root gates and stand near the clock pins. The tree builder works
+below them with leaves of at most 8 sinks and a skew bound of 0.3 ns. That
+leaves the other half of the 0.6 ns allowed per domain to the SRAM clock
+pins, which run ahead of their registers.
+
+Up to release 1.5 six pipeline gates in ``fde`` (FFT, estimator, weight unit,
+equalizer, feed and scrambler) hung below the stop gate. Release 2.0 replaces
+them by 46 gates inside the units, listed in the units document (section
+Clock gates). Each is an ordinary cell on the nets of its own registers, so
+the placer puts it beside them. The gates of the core units and the memory
+wrappers hang directly below the stop gate, the BIST unit's on clk_core_m
+and the register file's on clk_axi_m.
+
+The tree builder treats each gate as one sink and balances the registers
+behind it only coarsely. On an early placement, before release 1.0, it hung
+the FFT gate on the root net 550 um away, with 0.62 ns of slew at its clock pin,
+and its 4,061 registers came 0.5 ns after the free ones. After the build the
+script therefore compares the mean arrival behind each gate below the stop
+gate with that of the free registers. A late gate gets a driver of its own,
+on the net, at the place and in the size that bring it nearest, and an early
+gate gets delay cells at its clock pin. A gate also comes in one small size,
+and one that drives the first level of its tree over a long wire took
+0.4 ns where its neighbours took 0.2 ns. Each gate slower than 0.25 ns on the
+extracted wires therefore gets an ``sg13g2_buf_16`` beside it in the ECO
+stage, kept only where its registers then arrive earlier. The tree stage
+does the same at 0.15 ns on its own estimates, which ran 0.15 to 0.2 ns
+under the routed delay of such gates. On release 2.0's layout this took four
+port gates, 0.36 to 0.43 ns through the gate: both ports of the 256-word
+delay line, the 128-word line's and the pilot memory's.
 
 The SRAM clock pins are taken off their nets before the trees are built, so
 that the builder balances the registers alone. Each macro port is then hung
-back on the tree through a buffer of its own, placed at its clock pin. The
-script finds the leaf that clocks most of the port's registers (those at its
-inputs, through one gate at most, and those that take its outputs), climbs the
-tree from there, and takes the first level and buffer size that set the pin
-0.2 to 0.3 ns ahead of the mean of those registers at the slow corner. A net
-that already drives 8 loads is passed over. For example, a 512x32 memory whose
-registers sit on a leaf two levels below a ``sg13g2_buf_8`` is hung on the
-net above that buffer through a ``sg13g2_buf_4``.
-
-The pipeline gates of the FFT, estimator, weight unit, equalizer, feed,
-scrambler and symbol FIFO hang below the stop gate. The tree builder treats
-each gate as one sink and balances the registers behind it only coarsely. On
-one placement it hung the FFT gate on the root net 550 um away, with 0.62 ns
-of slew at its clock pin, and its 4,061 registers came 0.5 ns after the free
-ones. After the build the script therefore compares the mean arrival behind
-each gate with that of the free registers. A late gate gets a driver of its
-own, on the net, at the place and in the size that bring it nearest, and an
-early gate gets delay cells at its clock pin.
+back on the tree through a buffer of its own, placed at its clock pin, on a
+net behind the same gate as in the RTL, so that a port's clock still stops
+with its port gate. The script finds the leaf behind that gate that clocks
+most of the port's registers (those at its inputs, through one gate at
+most, and those that take its outputs), climbs the tree from there, and
+takes the first level and buffer size that set the pin 0.2 to 0.3 ns ahead
+of the mean of those registers at the slow corner. Where the registers sit
+behind a gate of their own, the climb passes that gate into the port's
+tree. A net that already drives 8 loads is passed over. For example, a
+512x32 memory whose registers sit on a leaf two levels below a
+``sg13g2_buf_8`` is hung on the net above that buffer through a
+``sg13g2_buf_4``.
 
 clk_axi is timed together with clk_core, so it is delayed by delay cells at
 the functional input (A0) of its test mux until its mean insertion is within
@@ -270,11 +317,21 @@ session with the shift constraints, each mux input (A1) is delayed to the
 latest tree, and hold is repaired on the chains there. The functional
 constraints hold scan_en low, so the chains get no hold repair otherwise.
 
+From release 2.0 the constraints limit the slew on every clock path to 0.5 ns
+in every mode, the tree's nets, gates, test muxes and balancing delays
+included. Balancing delays, port buffers and the gates drive their nets with
+small cells, so after each balancing step (in the tree stage, the scan clock
+stage and the functional and shift ECO rounds) the flow repairs the slew to
+0.42 ns, which leaves room for the routed wires. A driver whose loads see more
+takes the next stronger cell of its kind, and a gate or mux, which comes in
+one size, gets an ``sg13g2_buf_8`` beside it.
+
 The constraints are read again once the trees stand, since the port budgets
 count from the mean clock arrival at the registers. Hold is then repaired at
 the slow and the fast corner with a margin of 0.1 ns, which the SRAM inputs
-need after extraction. Our own checks read the skew, the insertion and each
-SRAM port's lead from the final layout at both corners.
+need after extraction. Our own checks read the skew, the insertion, each
+SRAM port's lead and the clock-path slew from the final layout at both
+corners.
 
 The tree stage aims each SRAM lead at 0.28 ns, above the middle of its range,
 since the routed leads came out 0.03 to 0.05 ns under the placement estimates
@@ -286,11 +343,15 @@ ECO stage
 
 The routed design is extracted in a session of its own (extraction drops the
 router's patches from the database it reads) and then gets one ECO round in
-each mode, each on the extraction of the round before. The functional round
-gives every SRAM clock buffer whose lead lies within 0.025 ns of either end of
-its range the size that brings the lead nearest the middle, and repairs slew,
-setup and hold. The leads are read without the derates, as our own checks read
-them, and the constraints are read again before the repairs.
+each mode, functional, shift and, from release 2.0, capture, each on the
+extraction of the round before. The functional round first buffers the slow
+gates (see `Clock structure`_). It then gives every SRAM clock buffer whose
+lead lies within 0.025 ns of either end of its range the size that brings
+the lead nearest 0.28 ns. The sizes step by about 0.1 ns, so a lead still
+that near an end gets a second cell at the pin where the pair comes nearer.
+The round then repairs clock slew, slew, setup and hold. The
+leads are read without the derates, as our own checks read them, and the
+constraints are read again before the repairs.
 
 Sizing alone left two ports short, u_pilot_mem port A (0.174 ns) and
 u_chest_mem port B (0.187 ns). Their buffers were already ``sg13g2_buf_16``,
@@ -313,12 +374,17 @@ ahead of each delays them by 0.125 ns and raises the lead of the final layout
 from 0.174 to 0.235 ns. For u_chest_mem port B the nets that clock its
 registers alone hold only 15 of its 150, so the round takes two level-5 nets
 that clock 18 port A registers as well. Port B then leads by 0.229 ns and
-port A by 0.268 ns in place of 0.260 ns.
+port A by 0.268 ns in place of 0.260 ns. These figures come from a layout
+before release 1.0.
 
-The shift round delays the test mux inputs (A1) again on the extracted wires and
-repairs hold, which covers the scan chains, the functional paths between the
-domains that shift mode times on one clock, and removal at the reset
-synchronizers that por_n clears directly. Each round ends with incremental
+The shift round delays the test mux inputs (A1) again on the extracted wires,
+repairs the clock slew and repairs hold, which covers the scan chains, the
+functional paths between the domains that shift mode times on one clock, and
+removal at the reset synchronizers that por_n clears directly. The capture
+round repairs hold with the capture constraints (test_mode high, scan_en
+low, clk_scan at 40 ns through every domain's clock mux), in which the
+functional paths between domains run on one clock, with the por_n tree held
+as in the shift round. Each round ends with incremental
 global and detailed routing and new fill. The final stage extracts the result
 and writes the database, DEF, netlist and GDS.
 
@@ -357,26 +423,57 @@ Scan
 
 After the floorplan every flip-flop is swapped for its scan twin
 (``sg13g2_sdfrbpq_1`` for ``sg13g2_dfrbpq_1``), with its scan enable on
-scan_en. After a first global placement the flip-flops are stitched by
-location into 16 chains. Chains are shared out among the clock domains by
-their flip-flop counts, so a chain stays in one domain. A domain with fewer
-flip-flops than half a chain joins the next smallest, and a lockup latch
+scan_en. After a first global placement, by wire length alone, the
+flip-flops are stitched by their places into 16 chains.
+
+Changed in release 2.0: each chain takes a band of rows that holds an even
+share of the flip-flops, runs east through the lower half of its band and
+back west through the upper half, so that both of its ends lie at the west
+edge with the scan ports. Within a half band the clk_core flip-flops go in
+order of their x, and those of each other domain go as one block at their
+mean place, so a half band enters such a domain once. A lockup latch
 (``sg13g2_dllrq_1``, clocked by the earlier domain's clock, reset tied high)
-sits at the change. Within a domain the chain runs up and down columns of
-50 um. No chain ends on a synchronizer's first stage, since that stage may
-drive nothing but the second one.
+sits wherever a chain passes into another domain. Each synchronizer's first
+stage is followed by its own second stage, found by the wrappers' register
+names (``meta`` and ``q``, ``meta_n`` and ``sync_n``) or as the one
+flip-flop that the first stage drives, and no chain ends on a first stage.
+Spare flip-flops stay out of the chains. The functional constraints bound
+each lockup link like a crossing (3.4 ns, no hold relation), since it carries
+nothing in that mode, so they are read again after the stitch.
+
+Release 2.0's 9,515 flip-flops (8,920 on clk_core, 315 on clk_axi, 208 on
+clk_chip and 72 on clk_sym, with 47 synchronizers kept in one piece) make 16
+chains of 594 or 595 flip-flops with 59 lockup latches, 0 to 10 a chain.
+Release 1.5's chains held 595 to 625. Up to release 1.5 the chains were shared
+out among the clock domains by their flip-flop counts, with the small domains
+joined in one chain, and ran up and down columns of 50 um. With release 1.5's
+RTL placed by release 2.0's flow, the bands gave 339 mm of chain wire and a
+longest link of 1.46 mm, against 384 mm and 2.8 mm on release 1.5's own layout
+by the chain check's measure.
 
 The scan inputs get their port buffers after the timing-driven placement,
 which had taken out buffers put in before it, and dont_touch keeps them
 through the later repairs.
 
+Our own scan check traces every chain of the final layout. It fails on a
+flip-flop in no chain (a spare flip-flop counts only while its clock and
+data are tied), a domain change without a lockup latch, a chain that
+inverts, a chain that ends on a synchronizer's first stage, and a first
+stage that drives anything but its own second stage. On release 1.2's
+layout it fails on the 133 flip-flops, which is the reason for release
+1.3, and on the two first stages of ``u_clkrst.u_run_sync``. It also
+reports each chain's wire, port to port, and its longest link.
+
+Scan ECO of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
 The ECO of release 1.2 added 133 flip-flops outside the chains: the stop
 controller's group count and its synchronizer, the scheduler's copies of the
 count and distance, and the register file's copy of the skip count. Release
 1.3 puts them into the chains by a second ECO on release 1.2's routed
-layout (``eco/scan_edit.tcl``). It takes whatever is out of the chains, so
-it can be run again after any later functional ECO, and on a layout with
-every flip-flop chained it changes nothing.
+layout (``eco/scan_edit.tcl`` of release 1.5's commit). It takes whatever
+is out of the chains, so it can be run again after any later functional ECO,
+and on a layout with every flip-flop chained it changes nothing.
 
 #. The chains of the start layout are traced from each ``scan_in`` port
    through the scan data pins, the repair's buffers, delay cells and
@@ -443,467 +540,43 @@ flip-flops, 24.96 us a load at 25 MHz.
      - 606
      - 621
 
-Our own scan check traces every chain of the final layout. It fails on a
-flip-flop in no chain (a spare flip-flop counts only while its clock and
-data are tied), a domain change without a lockup latch, a chain that
-inverts, a chain that ends on a synchronizer's first stage, and a first
-stage that drives anything but its own second stage. On release 1.2's
-layout it fails on the 133 flip-flops, which is the reason for release
-1.3, and on the two first stages of ``u_clkrst.u_run_sync``.
-
 Spare cells
 -----------
 
-Release 1.1 had no spare cells. The ECO of release 1.2 added 89 groups in
-the holes of the placement, without moving a start cell, so that a later
-fix can be made in metal alone. The groups sit on a grid of about 200 um
-over the L. A group holds one each of ``sg13g2_sdfrbp_1``,
-``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21o_1``, ``sg13g2_buf_2``,
-``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_2``, and three
-tie-low cells and one tie-high cell that hold their inputs: the flip-flop's
-reset high, every other input low. The outputs are open. The cells are
-named ``spare_<group>_<kind>`` and their tie nets
-``spare_<group>_net_<level>``. They are dont_touch and fixed, so the tree
-builder and the repairs leave them alone, and the layout picture of the
-README marks them.
+Release 2.0 places its spare cells in the floorplan stage, after the macros
+and pins and before any logic, so that the dense rows get their groups too.
+Groups go first on a grid of about 200 um over each of the L's two
+rectangles (the south part across the whole width and the west leg above
+it), 89 groups. A group is then added at the point of every third row, on a
+10 um step, that lies farthest from every group, until no such point lies
+more than 140 um from one. That added 31 groups, 120 in all, and left the
+farthest point 139.8 um from a group. The aim of 140 um on every third row
+keeps every point of every row within 150 um.
 
-Release 1.2's spare flip-flops were plain ``sg13g2_dfrbp_1``, so a fix that
-used one would have left a register outside the chains. Release 1.3 swaps
-each for its scan twin with the scan data and enable on a tie-low cell of
-its own (``spare_<group>_tie_scan``), so a metal-only fix can stitch it into
-a chain. The twin takes the room of its group: the group's cells are freed,
-the twin goes nearest the old flip-flop and the other cells nearest their
-old places, and no design cell moves. In 12 groups no run of sites near the
-group was wide enough, so the group follows its twin to the nearest room,
-23 to 71 um away in ten of them. The two groups in the 20 um strip of rows
-east of ``u_fft_dl256`` and ``u_chip_buf`` moved 738 and 805 um west, since
-that strip and the channel beside it hold no run of 38 free sites. A group's
-cells lie within 39 um of its centre.
+A group holds one each of ``sg13g2_sdfrbp_1``, ``sg13g2_mux2_1``,
+``sg13g2_xor2_1``, ``sg13g2_a21o_1``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``,
+``sg13g2_nor2_1`` and ``sg13g2_inv_2``, and three tie-low cells and one
+tie-high cell that hold their inputs: the flip-flop's reset high and every
+other input low, its clock and scan pins included, so the flip-flop is a
+scan cell ready to be stitched into a chain by a metal fix. The flip-flop
+goes nearest the group's point and the other cells nearest the flip-flop.
+The outputs are open. The cells are named ``spare_<group>_<kind>`` and their
+tie nets ``spare_<group>_net_<level>``. They are placed FIRM and are
+dont_touch with their nets, so the placer, the tree builder and the repairs
+leave them alone, and the layout picture of the README marks them. The
+spare stock check of the final layout requires every row point within
+150 um of a group with every cell free (test plan, section Checks of release
+2.0) and writes each group's centre and free cells beside the layout
+(``spare_stock.csv``).
 
-Release 1.3 also adds a group (``spare_add<n>``, flip-flop already a scan
-twin) wherever a point of the rows lies more than 150 um from every group
-and a free run for the flip-flop lies within 140 um of it, farthest point
-first. Six groups were added, 95 in all, with 760 spare cells (about 1% of the
-design's cells) and 380 tie cells. Every point of the rows now has a group
-within 181.6 um. The point left farthest, (2400, 430), lies between
-``u_fft_dl128`` and ``u_fft_dl64``, where the rows are 98% full and no run
-of 38 free sites lies within 140 um. The top edge of ``u_chip_buf`` lies
-323.5 um from the nearest group, with no row within about 260 um of it.
-
-Release 1.4 fixes the long stop in metal on 7 spare cells of four groups
-near the scheduler and the register file (``spare_0_2_0``, ``spare_0_3_2``,
-``spare_0_4_2`` and ``spare_add5``) and one tie-low net of ``spare_0_3_1``,
-and uses no spare flip-flop. Each gate took the free cell of its kind in
-the group nearest to the pins it joins. After it, 91 groups have every cell
-free, nine of them within 150 um of a cell of the scheduler, ten of the
-stop controller and three of the register file, and every row point lies
-within 223.4 um of such a group (run metal-eco-1,
-``scripts/spare_stock.tcl``). The partly used groups keep their flip-flop,
-buffer and most other kinds free.
-
-Release 1.5 takes 6 more spare cells by metal, among them the first spare
-flip-flop: the flip-flop, mux2 and nand2 of ``spare_add5`` and the a21o of
-``spare_0_3_2``, ``spare_0_3_1`` and ``spare_0_3_0``. The flip-flop takes
-its clock from the nearest leaf of the gated core clock's tree with room
-(72.5 um away), its clear from the nearest buffer of the core reset's tree
-(8.5 um) and its scan enable from a scan-enable buffer 9.0 um away, and it
-sits in scan chain 4 between two flip-flops of the lag unit, which adds
-2.4 um of chain wire and makes that chain 625 long. After it, 89 groups have
-every cell free, seven of them within 150 um of a cell of the scheduler,
-eight of the stop controller and one of the register file, and every row
-point lies within 327.0 um of such a group (run metal-eco-2). Groups near
-the register file now have few free a21o cells left: ``spare_0_2_0``,
-``spare_0_3_0``, ``spare_0_3_1``, ``spare_0_3_2`` and ``spare_add5`` have
-used theirs.
-
-The table below is written by ``eco/spares_table.py`` from the
-``spares.csv`` of release 1.3's scan ECO (run scan-eco-1), with each
-group's centre.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - x (um)
-     - y (um)
-     - Cells
-   * - ``spare_0_0_0``
-     - 115.9
-     - 115.3
-     - 12
-   * - ``spare_0_1_0``
-     - 318.4
-     - 115.3
-     - 12
-   * - ``spare_0_2_0``
-     - 521.2
-     - 110.6
-     - 12
-   * - ``spare_0_3_0``
-     - 722.2
-     - 112.8
-     - 12
-   * - ``spare_0_4_0``
-     - 937.0
-     - 132.0
-     - 12
-   * - ``spare_0_5_0``
-     - 1131.0
-     - 120.0
-     - 12
-   * - ``spare_0_6_0``
-     - 1330.1
-     - 115.3
-     - 12
-   * - ``spare_0_7_0``
-     - 1533.6
-     - 118.8
-     - 12
-   * - ``spare_0_8_0``
-     - 1730.0
-     - 120.0
-     - 12
-   * - ``spare_0_9_0``
-     - 1923.9
-     - 120.3
-     - 12
-   * - ``spare_0_10_0``
-     - 2076.1
-     - 138.0
-     - 12
-   * - ``spare_0_11_0``
-     - 2339.8
-     - 158.1
-     - 12
-   * - ``spare_0_12_0``
-     - 2544.2
-     - 115.3
-     - 12
-   * - ``spare_0_0_1``
-     - 107.6
-     - 334.2
-     - 12
-   * - ``spare_0_1_1``
-     - 301.8
-     - 316.3
-     - 12
-   * - ``spare_0_2_1``
-     - 523.6
-     - 330.8
-     - 12
-   * - ``spare_0_3_1``
-     - 726.9
-     - 331.4
-     - 12
-   * - ``spare_0_4_1``
-     - 919.6
-     - 331.7
-     - 12
-   * - ``spare_0_5_1``
-     - 1130.4
-     - 338.9
-     - 12
-   * - ``spare_0_6_1``
-     - 1333.6
-     - 331.7
-     - 12
-   * - ``spare_0_7_1``
-     - 1531.8
-     - 321.3
-     - 12
-   * - ``spare_0_8_1``
-     - 1726.3
-     - 344.3
-     - 12
-   * - ``spare_0_9_1``
-     - 1916.7
-     - 261.8
-     - 12
-   * - ``spare_0_10_1``
-     - 2143.3
-     - 250.1
-     - 12
-   * - ``spare_0_11_1``
-     - 2325.2
-     - 259.2
-     - 12
-   * - ``spare_0_12_1``
-     - 2546.3
-     - 263.0
-     - 12
-   * - ``spare_0_0_2``
-     - 115.9
-     - 534.9
-     - 12
-   * - ``spare_0_1_2``
-     - 322.1
-     - 533.3
-     - 12
-   * - ``spare_0_2_2``
-     - 516.7
-     - 570.8
-     - 12
-   * - ``spare_0_3_2``
-     - 729.8
-     - 565.4
-     - 12
-   * - ``spare_0_4_2``
-     - 894.8
-     - 580.2
-     - 12
-   * - ``spare_0_5_2``
-     - 1116.1
-     - 558.2
-     - 12
-   * - ``spare_0_6_2``
-     - 1297.2
-     - 569.5
-     - 12
-   * - ``spare_0_7_2``
-     - 1532.2
-     - 534.9
-     - 12
-   * - ``spare_0_8_2``
-     - 1736.6
-     - 531.7
-     - 12
-   * - ``spare_0_9_2``
-     - 1909.3
-     - 436.6
-     - 12
-   * - ``spare_0_10_2``
-     - 2153.3
-     - 446.7
-     - 12
-   * - ``spare_0_11_2``
-     - 2216.4
-     - 440.4
-     - 12
-   * - ``spare_0_12_2``
-     - 2580.2
-     - 455.5
-     - 12
-   * - ``spare_0_0_3``
-     - 97.8
-     - 732.7
-     - 12
-   * - ``spare_0_1_3``
-     - 312.1
-     - 744.0
-     - 12
-   * - ``spare_0_2_3``
-     - 535.0
-     - 755.0
-     - 12
-   * - ``spare_0_3_3``
-     - 728.9
-     - 750.0
-     - 12
-   * - ``spare_0_4_3``
-     - 923.9
-     - 755.7
-     - 12
-   * - ``spare_0_5_3``
-     - 1121.9
-     - 639.1
-     - 12
-   * - ``spare_0_6_3``
-     - 1329.6
-     - 645.1
-     - 12
-   * - ``spare_0_7_3``
-     - 1528.6
-     - 749.1
-     - 12
-   * - ``spare_0_8_3``
-     - 1739.8
-     - 744.0
-     - 12
-   * - ``spare_0_9_3``
-     - 1925.1
-     - 794.8
-     - 12
-   * - ``spare_0_10_3``
-     - 2288.9
-     - 774.3
-     - 12
-   * - ``spare_0_11_3``
-     - 2593.8
-     - 772.7
-     - 12
-   * - ``spare_0_12_3``
-     - 1890.1
-     - 792.5
-     - 12
-   * - ``spare_0_0_4``
-     - 97.7
-     - 977.8
-     - 12
-   * - ``spare_0_1_4``
-     - 319.3
-     - 958.9
-     - 12
-   * - ``spare_0_2_4``
-     - 509.7
-     - 957.6
-     - 12
-   * - ``spare_0_3_4``
-     - 715.8
-     - 966.7
-     - 12
-   * - ``spare_0_4_4``
-     - 927.3
-     - 942.2
-     - 12
-   * - ``spare_0_5_4``
-     - 1129.1
-     - 961.4
-     - 12
-   * - ``spare_0_6_4``
-     - 1330.4
-     - 962.0
-     - 12
-   * - ``spare_0_7_4``
-     - 1529.4
-     - 958.5
-     - 12
-   * - ``spare_0_8_4``
-     - 1775.5
-     - 963.6
-     - 12
-   * - ``spare_0_9_4``
-     - 1911.3
-     - 958.2
-     - 12
-   * - ``spare_0_10_4``
-     - 1882.6
-     - 821.8
-     - 12
-   * - ``spare_0_11_4``
-     - 1836.4
-     - 764.2
-     - 12
-   * - ``spare_0_12_4``
-     - 2634.0
-     - 599.1
-     - 12
-   * - ``spare_1_0_0``
-     - 149.3
-     - 1006.7
-     - 12
-   * - ``spare_1_1_0``
-     - 322.0
-     - 1005.2
-     - 12
-   * - ``spare_1_2_0``
-     - 493.2
-     - 1168.0
-     - 12
-   * - ``spare_1_3_0``
-     - 701.6
-     - 1165.2
-     - 12
-   * - ``spare_1_4_0``
-     - 892.6
-     - 1133.1
-     - 12
-   * - ``spare_1_5_0``
-     - 1091.2
-     - 1158.6
-     - 12
-   * - ``spare_1_6_0``
-     - 1285.7
-     - 1164.6
-     - 12
-   * - ``spare_1_7_0``
-     - 1487.2
-     - 1160.5
-     - 12
-   * - ``spare_1_0_1``
-     - 112.5
-     - 1345.4
-     - 12
-   * - ``spare_1_1_1``
-     - 304.2
-     - 1354.8
-     - 12
-   * - ``spare_1_2_1``
-     - 504.0
-     - 1342.2
-     - 12
-   * - ``spare_1_3_1``
-     - 700.0
-     - 1351.3
-     - 12
-   * - ``spare_1_4_1``
-     - 869.7
-     - 1345.4
-     - 12
-   * - ``spare_1_5_1``
-     - 1096.7
-     - 1365.8
-     - 12
-   * - ``spare_1_6_1``
-     - 1267.7
-     - 1373.4
-     - 12
-   * - ``spare_1_7_1``
-     - 1473.3
-     - 1363.0
-     - 12
-   * - ``spare_1_0_2``
-     - 125.8
-     - 1340.3
-     - 12
-   * - ``spare_1_1_2``
-     - 290.0
-     - 1352.3
-     - 12
-   * - ``spare_1_2_2``
-     - 525.1
-     - 1345.7
-     - 12
-   * - ``spare_1_3_2``
-     - 747.8
-     - 1394.2
-     - 12
-   * - ``spare_1_4_2``
-     - 875.9
-     - 1390.4
-     - 12
-   * - ``spare_1_5_2``
-     - 1227.4
-     - 1612.8
-     - 12
-   * - ``spare_1_6_2``
-     - 1305.6
-     - 1548.2
-     - 12
-   * - ``spare_1_7_2``
-     - 1482.9
-     - 1547.9
-     - 12
-   * - ``spare_add1``
-     - 2250.8
-     - 29.0
-     - 12
-   * - ``spare_add2``
-     - 1695.8
-     - 1056.2
-     - 12
-   * - ``spare_add3``
-     - 2420.0
-     - 21.7
-     - 12
-   * - ``spare_add4``
-     - 202.1
-     - 933.0
-     - 12
-   * - ``spare_add5``
-     - 598.4
-     - 446.7
-     - 12
-   * - ``spare_add6``
-     - 1000.4
-     - 463.1
-     - 12
+Releases 1.2 to 1.5 had fewer and farther groups. Release 1.2's ECO added 89
+groups in the holes of release 1.1's placement, without moving a start cell.
+Release 1.3 swapped their flip-flops for scan twins with the scan pins tied
+and added six groups, 95 in all, which left every row point within
+181.6 um of a group. Release 1.4's metal fix took 7 cells of four groups
+near the scheduler and the register file, and release 1.5's took 6 more,
+among them the first spare flip-flop (``spare_add5_flop`` for the
+scheduler's ``halt_seen``, stitched into chain 4). After release 1.5, 89
+groups had every cell free and the farthest row point lay 327.0 um from
+one of them (run metal-eco-2). The floorplan document of release 1.5
+(section Spare cells) lists those groups.

@@ -4,15 +4,16 @@ Integration notes
 KANUN-FDE is one flat, L-shaped block with eight SRAMs and five clocks. Its
 signals use Metal1 to Metal5, its supply grid ends in TopMetal1 straps that
 are its supply pins, and TopMetal2 belongs to the chip. These notes are for
-the chip team that places it. Every figure names the run that made it. The
-layout of the hand-off is that of release 1.5 (run metal-eco-2), a
-metal-only change of release 1.4's layout (run metal-eco-1), itself a
-metal-only change of release 1.3's (run scan-eco-1). ``make views`` wrote
-its views and ``make check-views`` read them back. Figures below that name
-scan-eco-1 or metal-eco-1 hold for release 1.5 as well, since the metal
-changes moved no cell or supply and added one sink to the gated core
-clock's tree, with the same insertion and skew (the run records compare
-both).
+the chip team that places it. Every figure names the run that made it.
+
+Release 2.0 is a new layout of release 1.5's function, with activity clock
+gating that lowers its power (specification, Clock gating). It keeps release
+1.5's outline, notch, macros and every signal pin with its layer, rectangle
+and order, so a top routed to release 1.5's abstract takes release 2.0
+unchanged, and software sees no difference. Figures below that name
+release 1.5's runs (scan-eco-1, metal-eco-1, metal-eco-2, release-1.5)
+describe release 1.5's layout, whose metal changes since scan-eco-1 moved no
+cell or supply. Release 2.0's own figures follow from run signoff-2.0.
 
 Placement
 ---------
@@ -60,10 +61,11 @@ window of the abstract.
 Hand-off views
 --------------
 
-``make views`` writes every view from the final database of release 1.5's
-metal ECO into ``build/metal2/views``, and ``make check-views`` reads them
-back as a top would. The four ECOs kept release 1.1's outline, pins and
-their order, so the abstract's pins are those of release 1.1.
+``make views`` writes every view from release 2.0's final database into
+``build/flow/views`` once sign-off has run on that layout, and ``make
+check-views`` reads them back as a top would. Release 2.0 keeps release
+1.5's outline, pins and their order, which release 1.5 kept from release 1.1,
+so the abstract's pins are those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -83,11 +85,11 @@ their order, so the abstract's pins are those of release 1.1.
    * - fde.v
      - final netlist with scan
    * - fde_slow.spef, fde_typ.spef, fde_fast.spef
-     - parasitics of the final layout at each corner, from the router's
-       extraction scaled as sign-off scales its own (see `Timing figures of
-       the views`_)
-   * - fde_func.sdc, fde_shift.sdc
-     - the block's constraints for both modes
+     - parasitics of the final layout at each corner, sign-off's own
+       extraction (see `Timing figures of the views`_)
+   * - fde_func.sdc, fde_shift.sdc, fde_capture.sdc
+     - the block's constraints for the functional, scan shift and scan
+       capture modes
 
 The router's abstract writer cannot draw an L. It blocks each layer over the
 whole bounding box, the notch and TopMetal2 included, and leaves every pin
@@ -100,9 +102,13 @@ TopVia2 arrays.
 
 Sign-off extracts the slow corner with 12% more capacitance than the kit's
 nominal rules and the fast corner with 12% less, and times each corner on
-its own extraction. The SPEF files follow it and carry the factor in their
-unit line (``*C_UNIT 1.12 PF``), so a reader must honour that line. The
-timing models are each written from their own corner's file.
+its own extraction. The SPEF files are that extraction and carry the factor
+in their unit line (``*C_UNIT 1.12 PF``), so a reader must honour that line.
+The timing models are each written from their own corner's file.
+
+The capture constraints (``fde_capture.sdc``) hold test_mode high and
+scan_en low, so clk_scan at 40 ns reaches every domain through its clock mux
+and every flip-flop takes its functional input at the capture edge.
 
 The constraints source sign-off's port-budget helper (``/opt/signoff/sdc.tcl``).
 Their port budgets count from the mean clock arrival at the block's
@@ -143,16 +149,23 @@ Clocks
    * - clk_scan
      - 40.0
      - test pin
-     - shift mode only
+     - scan shift and capture only
 
 The paths between clk_core and clk_axi are timed as single-cycle paths at
 8.333 ns, so the chip must deliver the two with aligned edges at the block's
 pins. The block's tree matches the insertion of clk_axi to that of clk_core.
 
+From release 2.0 the constraints of every mode limit the slew on every clock
+path to 0.5 ns, the block's trees, gates, test muxes and balancing delays
+included. The project's clock check reads the slew at every pin of the trees
+on the final layout in each mode at both corners.
+
 Insertion from each clock pin to the block's registers, as the project's
 own clock check read it on the final layout of scan-eco-1 (without
-derates).
-The top balances its own registers on the same clocks against these figures.
+derates), which release 1.5 kept. The top balances its own registers on the
+same clocks against these figures. Release 2.0 has a new tree below the stop
+gate, with 46 clock gates inside the units, and its own figures follow from
+run signoff-2.0 and the clock check of its final layout.
 
 .. list-table::
    :header-rows: 1
@@ -195,82 +208,26 @@ corner.
 Timing figures of the views
 ---------------------------
 
-Three worst setup slacks are quoted for release 1.4's final layout (run
-metal-eco-1, whose final DEF run release-1.4 rebuilt byte for byte) at the
-slow corner in functional mode. All three time the same netlist with the
-slow libraries (1.08 V, 125 C) and the functional constraints. The clocks are
-propagated through the routed tree with no source latency, and clock
-reconvergence pessimism is removed. Only the parasitics differ, and the
-flow's figure also covers fewer endpoints.
+From release 2.0 the hand-off SPEF files are sign-off's own extraction of
+the final layout at each corner, which sign-off's report ties to the final
+DEF by its checksum, and ``make views`` stops if that report is of another
+layout. The timing models are written from the same parasitics. Flat timing
+of ``fde.v`` with the corner's SPEF and a mode's constraints therefore
+reproduces sign-off's figures within a few picoseconds. ``make check-views``
+times the views so in func, shift and capture at the slow, typical and fast
+corners and fails where the worst setup or hold slack lies more than 10 ps
+from sign-off's. The router's extraction serves the flow's ECO rounds alone
+and is no longer used for the views. A reader must still honour the SPEF's
+unit line, or it times nominal capacitance and finds more slack than
+sign-off.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Setup slack
-     - Made by
-     - Parasitics
-     - Derating
-     - Clock model
-     - Worst path
-   * - 0.222 ns
-     - ``make check-views`` in runs metal-eco-1 and release-1.4, flat
-       timing of ``fde.v`` with ``fde_slow.spef``
-     - the router's extraction, capacitance scaled by 1.12
-     - 5% early and late on cells and nets, from the constraints
-     - propagated, pessimism removed, 0.25 ns setup uncertainty
-     - ``u_sched.turns[0]`` to ``u_sched.windows_skipped[17]``
-   * - 0.308 ns
-     - sign-off (``signoff run signoff/fde_1_4.toml``) in runs metal-eco-1
-       and release-1.4
-     - sign-off's own extraction in OpenROAD, capacitance scaled by 1.12
-     - the same
-     - the same
-     - the same
-   * - 0.548 ns
-     - ``make metal-paths`` in run metal-eco-1, paths into
-       ``windows_skipped`` only
-     - the router's extraction at nominal capacitance (``6_final.spef``)
-     - the same
-     - the same
-     - ``u_sched.turns[1]`` to ``u_sched.windows_skipped[17]``
-
-We timed each figure again in OpenROAD's sta from the same files and got
-0.2220, 0.3078 and 0.5488 ns. Scaling the router's extraction from nominal
-to 1.12 takes the path from 0.548 to 0.222 ns. Putting sign-off's
-extraction in its place, also at 1.12, takes it from 0.222 to 0.308 ns. The
-two extractions use the same rules of the kit but different extractors, and
-the router's has 3% more capacitance in total (631.8 against 612.3 pF at
-the slow corner). Sign-off's extraction scaled up to that total gives
-0.213 ns, so the difference in capacitance accounts for it. The hand-off
-SPEF files thus follow sign-off's corner scale but not its extractor.
-
-The chip team's own timing of the views reproduces the first figure. The
-timing model ``fde_slow.lib`` holds no internal paths, but gives clk_core a
-minimum period of 8.111 ns, which leaves the same 0.222 ns, and flat timing
-of ``fde.v`` with ``fde_slow.spef`` finds the same path as long as the
-reader takes the SPEF's unit line with its scale (without it, 0.398 ns).
-Sign-off's extraction is not part of the hand-off, so its 0.308 ns cannot be
-reproduced from the views, which are 0.086 ns more pessimistic on this
-path. For release 1.5 (run metal-eco-2) the same three figures are
-0.219 ns (``make check-views``), 0.305 ns (sign-off) and 0.548 ns (``make
-metal2-paths``, into ``WINDOWS_SKIPPED``).
-
-The 0.548 ns figure only covers the registers that the metal change
-touched. On the same parasitics, the worst path of the whole design has
-0.398 ns of slack, on the 2.0 ns bound from ``por_n`` into
-``u_clkrst.u_sym_toggle_reset``. The router's own report at the end of the
-finish stage gives 0.780 ns for clk_core, because that stage never reads its
-extraction back into the timer and so sees no wires at all.
-
-The chip team's timing of the views will give 0.222 ns. The timing model
-``fde_slow.lib`` holds no internal path, but it gives clk_core a minimum
-period of 8.111 ns, written from the same parasitics as the read-back, so a
-minimum period check at the top shows 0.222 ns of slack. Flat timing of
-``fde.v`` with ``fde_slow.spef`` finds the same path and slack, as long as
-the reader honours the SPEF's unit line. A reader that drops that line
-times nominal capacitance and gets 0.398 ns. The views can't reproduce
-sign-off's 0.308 ns, because sign-off's parasitics are not handed off. On
-this path the views are 0.086 ns more pessimistic than sign-off.
+On release 1.5's layout with the parasitics of its own sign-off, the flat
+figures of func and shift lay within 0.0 to 5.7 ps of sign-off's at every
+corner, for example a setup slack of 0.304 ns against 0.305 ns in func at
+the slow corner. Up to release 1.5 the views carried the router's
+extraction, scaled as sign-off scales its own, whose 3% more capacitance
+left the views about 0.086 ns more pessimistic than sign-off on the worst
+path (release 1.5: 0.219 ns flat against sign-off's 0.305 ns).
 
 Power
 -----
@@ -283,9 +240,11 @@ the same net.
 
 We plan for TopMetal2 straps 10 um wide, VDD and VSS in turn, with 100 um
 between neighbouring centres, the first VDD strap 50 um above the south edge,
-so each net comes back every 200 um. The block draws 91.2 mW in the sustained
-workload at the typical corner (scan-eco-1), which is 76 mA on each rail. The
-strap currents below were read on real-6, which drew 86.6 mW. The west leg,
+so each net comes back every 200 um. Release 1.5 draws 91.2 mW in the
+sustained workload at the typical corner (run release-1.5), which is 76 mA on
+each rail, and release 2.0 must draw at most 68 mW, the goal of its sign-off
+configuration, so the plan holds for both. The strap currents below were
+read on real-6, which drew 86.6 mW. The west leg,
 1,663 um high, is crossed by eight straps of each net. In sign-off each strap
 took 3 to 13 mA from the block, the most in the south, where it also crosses
 the east leg. The kit allows 16 mA per um of TopMetal2 width, so a 10 um
@@ -321,7 +280,8 @@ Sign-off feeds the block's grid at the crossings alone (252 points on VDD and
 241 on VSS, generated by ``scripts/power_sources.py`` from the routed DEF). A
 point is taken where the whole strap width lies on a TopMetal1 pin shape of
 its net, which leaves out the notch and the VDD strap at 1,650 um. The
-results of scan-eco-1 at the typical corner (1.2 V):
+results of scan-eco-1 at the typical corner (1.2 V), on release 1.5's grid,
+which release 2.0 keeps:
 
 .. list-table::
    :header-rows: 1
@@ -347,6 +307,117 @@ Metal1 rails between neighbouring TopMetal1 straps, and little in the straps
 themselves. The heaviest crossing feeds 0.6 mA, far below what its five
 TopVia2 cuts may carry. A chip that crosses the block with fewer or narrower
 straps than planned must run the analysis again.
+
+Power of release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check of release 1.5 (run release-1.5) on the testbench's
+workload run (71,152 core cycles, 23 windows, three core stops) gives
+91.2 mW at the typical corner (1.20 V, 25 C). Its power by instance, summed
+by unit and kind with ``scripts/power_table.py`` (``make power-table``),
+gives in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flop clock pins
+     - Flip-flop data
+     - Logic
+     - Clock tree
+     - SRAM
+     - Total
+   * - FFT
+     - 14.56
+     - 4.40
+     - 4.92
+     - 5.14
+     -
+     - 29.02
+   * - FFT delay lines (three macros and wrappers)
+     - 3.43
+     - 0.36
+     - 0.52
+     - 1.30
+     - 14.24
+     - 19.85
+   * - estimator and lag unit
+     - 4.44
+     - 0.73
+     - 1.74
+     - 2.01
+     -
+     - 8.91
+   * - weight unit
+     - 2.81
+     - 0.31
+     - 1.34
+     - 1.18
+     -
+     - 5.64
+   * - equalizer
+     - 1.44
+     - 0.46
+     - 1.05
+     - 0.68
+     -
+     - 3.63
+   * - despreader and correlators
+     - 3.32
+     - 0.12
+     - 0.25
+     - 1.40
+     -
+     - 5.09
+   * - other memories (five macros and wrappers)
+     - 3.69
+     - 0.28
+     - 0.27
+     - 1.84
+     - 3.24
+     - 9.32
+   * - scheduler, feed and scrambler
+     - 3.29
+     - 0.09
+     - 0.10
+     - 1.65
+     -
+     - 5.12
+   * - BIST, registers, symbol FIFO, clocks and the rest
+     - 2.25
+     - 0.31
+     - 0.16
+     - 1.92
+     -
+     - 4.65
+   * - total
+     - 39.23
+     - 7.06
+     - 10.34
+     - 17.12
+     - 17.48
+     - 91.24
+
+Clocking takes 56.3 mW, 62% of the total. A flip-flop draws about 21.5 fJ
+at its clock pin on every edge, whether its data move or not, and release
+1.5 clocks almost every core flip-flop at every edge of the running core
+clock. Leakage is 0.02 mW.
+
+Note that sign-off's SRAM power model treats each memory's enable, write
+and read pins as independent, so it misses that ``MEN`` rises together with
+``WEN`` or ``REN``. Its SRAM figure of release 1.5, 17.5 mW, is therefore
+lower than a count of the workload's reads and writes at the kit's energy
+per access gives, about 24 mW, which would put the block near 98 mW. The
+count was made from an RTL run of the same test and seed and was not checked
+against a cycle-exact power run. Release 2.0's sign-off uses the same model,
+so the two releases compare like for like. Every figure here is at the
+typical corner, and the SRAM figures rest on the kit's typical SRAM model,
+so they are estimates.
+
+Release 2.0 against release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's figures follow from run signoff-2.0.
 
 Handshakes
 ----------
@@ -491,7 +562,8 @@ Handshakes), 0x4644_0120, that of release 1.4, which also counts a long
 stop whose group completes during the settling cycles, 0x4644_0140, and
 that of release 1.5, which also ignores a request withdrawn at the edge at
 which the scheduler halts and takes a fresh jump and pilot pass after a
-stop of ``1024 t`` groups, 0x4644_0150. Software can read it to know
+stop of ``1024 t`` groups, 0x4644_0150. Release 2.0 keeps 0x4644_0150 (see
+`Test`_). Software can read it to know
 whether to keep stops below 512 groups and never to withdraw a request
 after a stop of 512 groups or more (releases 1.2 to 1.4), and whether to
 avoid writing ``SEED`` during a stop of 1,024 groups or more (releases 1.2
@@ -501,138 +573,143 @@ Test
 ----
 
 In ``test_mode`` every root clock mux selects clk_scan, every reset comes from
-por_n, and the SRAMs are disabled. Sixteen scan chains run from
-``scan_in[i]`` to ``scan_out[i]``, and every flip-flop of the design is in one.
-To shift, hold ``test_mode`` and ``scan_en`` high and por_n high, and give
-clk_scan at up to 25 MHz with the functional clocks low. A reset
-synchronizer's flip-flops sit in the chains, but in test mode the domain
-resets come from por_n, so no pattern shifted through them clears a register.
-Change scan inputs on the falling edge of clk_scan. Capture with
-``scan_en`` low is neither timed in a mode of its own nor simulated here. The
-SRAMs are tested through the BIST port,
-one macro at a time, with the core and chip domains held in reset.
+por_n, every clock gate is held open by its test enable, and the SRAMs are
+disabled. Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, and
+every flip-flop of the design is in one. To shift, hold ``test_mode``,
+``scan_en`` and por_n high, and give clk_scan at up to 25 MHz with the
+functional clocks low. A reset synchronizer's flip-flops sit in the chains,
+but in test mode the domain resets come from por_n, so no pattern shifted
+through them clears a register. Change scan inputs on the falling edge of
+clk_scan. To capture, hold ``test_mode`` high and ``scan_en`` low and give
+clk_scan edges. From release 2.0 capture is timed in a mode of its own
+(``fde_capture.sdc``), and one capture cycle of the final netlist is
+simulated against the RTL (test plan, section Scan capture). The SRAMs are
+tested through the BIST port, one macro at a time, with the core and chip
+domains held in reset. Note that a fault on a clock gate's enable is not
+observed by scan, since every gate is open in test mode (specification,
+Clock gating, Scan).
 
-The chains of release 1.5 are listed below (chain ``i`` from
-``scan_in[i]`` to ``scan_out[i]``). A lockup latch sits where a chain passes
-from one clock to the next and adds no shift cycle, so a load takes as many
-clk_scan cycles as the longest chain has flip-flops, 625 (25.00 us at
-25 MHz). No chain inverts. The table is written by ``scripts/chain_table.py``
-from the ``scan_chains.csv`` that our scan chain check writes from the final
-layout, and the check also writes each chain's order, flip-flop by
-flip-flop, as ``scan_chains_order.csv`` beside it. Release 1.5 puts one
-spare flip-flop to use (``spare_add5_flop``, the scheduler's ``halt_seen``)
-and stitches it into chain 4, which grew from 624 to 625. The 94 other
-spare flip-flops (``spare_*_flop``, scan cells with their scan pins tied
-low and their clock tied low) are in no chain and hold no state.
+Release 2.0 stitches its chains anew, each through a band of rows with both
+ends at the west edge (floorplan, Scan): 16 chains of 594 or 595
+flip-flops, with a lockup latch wherever a chain passes into another clock
+domain, 59 in all. A load takes 595 clk_scan cycles (23.80 us at 25 MHz).
+The chain check, which fails on a chain that inverts, writes each chain's clocks, flip-flops and
+lockup latches (``scan_chains.csv``) and its order, flip-flop by flip-flop
+(``scan_chains_order.csv``), beside the final layout. The 120 spare
+flip-flops (``spare_*_flop``, scan cells with their scan pins and clock tied
+low) are in no chain and hold no state.
+
+Release 2.0 keeps ``ID`` at 0x4644_0150, so software cannot tell it from
+release 1.5. The chip team tells the two layouts apart by the checksums of
+the final DEF and GDS, which the README lists in its section Status, and on
+the tester by the chain lengths. A pattern bit shifted in at ``scan_in[i]``
+first shows at ``scan_out[i]`` after as many clk_scan edges as the chain
+holds flip-flops. Chain 0 holds 595 in both releases, so another chain must
+be measured.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
-     - Clocks, in shift order
-     - Flip-flops
-     - Lockup latches
-     - Scan input
-     - Scan output
+     - Release 1.5 flip-flops
+     - Release 1.5 lockup latches
+     - Release 2.0 flip-flops
+     - Release 2.0 lockup latches
    * - 0
-     - clk_sym, clk_chip, clk_axi
      - 595
      - 2
-     - ``scan_in[0]``
-     - ``scan_out[0]``
+     - 595
+     - 1
    * - 1
-     - clk_core
      - 624
      - 0
-     - ``scan_in[1]``
-     - ``scan_out[1]``
+     - 594
+     - 0
    * - 2
-     - clk_core
      - 624
      - 0
-     - ``scan_in[2]``
-     - ``scan_out[2]``
+     - 595
+     - 0
    * - 3
-     - clk_core
      - 624
      - 0
-     - ``scan_in[3]``
-     - ``scan_out[3]``
+     - 595
+     - 0
    * - 4
-     - clk_core
      - 625
      - 0
-     - ``scan_in[4]``
-     - ``scan_out[4]``
+     - 594
+     - 2
    * - 5
-     - clk_core
      - 624
      - 0
-     - ``scan_in[5]``
-     - ``scan_out[5]``
+     - 595
+     - 4
    * - 6
-     - clk_core
      - 624
      - 0
-     - ``scan_in[6]``
-     - ``scan_out[6]``
+     - 595
+     - 4
    * - 7
-     - clk_core
      - 624
      - 0
-     - ``scan_in[7]``
-     - ``scan_out[7]``
+     - 595
+     - 6
    * - 8
-     - clk_core
      - 624
      - 0
-     - ``scan_in[8]``
-     - ``scan_out[8]``
+     - 594
+     - 8
    * - 9
-     - clk_core
      - 624
      - 0
-     - ``scan_in[9]``
-     - ``scan_out[9]``
+     - 595
+     - 10
    * - 10
-     - clk_core
      - 624
      - 0
-     - ``scan_in[10]``
-     - ``scan_out[10]``
+     - 595
+     - 10
    * - 11
-     - clk_core
      - 624
      - 0
-     - ``scan_in[11]``
-     - ``scan_out[11]``
+     - 594
+     - 10
    * - 12
-     - clk_core
      - 624
      - 0
-     - ``scan_in[12]``
-     - ``scan_out[12]``
+     - 595
+     - 4
    * - 13
-     - clk_core
      - 624
      - 0
-     - ``scan_in[13]``
-     - ``scan_out[13]``
+     - 595
+     - 0
    * - 14
-     - clk_core
      - 620
      - 0
-     - ``scan_in[14]``
-     - ``scan_out[14]``
+     - 594
+     - 0
    * - 15
-     - clk_core
      - 621
      - 0
-     - ``scan_in[15]``
-     - ``scan_out[15]``
+     - 595
+     - 0
+
+Release 1.5's figures are those of its chain check (run metal-eco-2), with
+chain 0 on clk_sym, clk_chip and clk_axi and every other chain on clk_core.
+Release 2.0's are those of its stitch (``scan: chain`` lines of the
+placement log).
 
 What is signed off
 ------------------
+
+Release 2.0 is signed off with ``signoff/fde_2_0.toml``: the functional,
+scan shift and scan capture modes at the slow, typical and fast corners, the
+pins, pin order and outline frozen against release 1.5's final DEF, a goal
+of at most 68 mW at the workload, and faults that plant a port gate that
+closes one edge early, release 1.3's settling and release 1.4's count of
+turns. Its result follows from run signoff-2.0. The rest of this section describes release 1.5.
 
 Release 1.5 was built in run metal-eco-2 on the working build, which
 ``make`` had rebuilt from the committed scripts through releases 1.1 to 1.4
@@ -660,12 +737,14 @@ Not signed off:
 - DRC with the kit's extra rules, which sign-off leaves out at this size.
   ``make drc-extra`` runs them on the final layout (see the run table of
   the repository). Density was not checked.
-- Capture cycles in test mode, which are neither timed in a mode of their
-  own nor simulated. The scan shift simulation runs without cell delays.
+- Capture cycles in test mode, up to release 1.5, which were neither timed
+  in a mode of their own nor simulated. Release 2.0 times them in its
+  capture mode and simulates one capture cycle without cell delays, as the
+  scan shift runs.
 - The hand-off views themselves. Sign-off reads the layout, not the LEF or
   the Liberty files. ``make check-views`` reads them back, but the abstract
   has not been placed and routed in a real top.
-- Shift-mode timing at the chip, since the timing models hold the functional
-  mode only. The netlist with its parasitics times both modes flat.
+- Scan-mode timing at the chip, since the timing models hold the functional
+  mode only. The netlist with its parasitics times every mode flat.
 - The IR drop of the chip's own share, and any strap plan other than the one
   above.

@@ -29,11 +29,15 @@ Testbench
      - BIST port driver
    * - fde_tb_probe
      - scheduler probe, bound into fde_sched by ``make stop-runs`` only
+   * - fde_tb_trace
+     - port trace of every output at both edges of its clock, bound into
+       fde by ``make trace-compare`` only (release 2.0)
 
 The probe is the one part that looks inside the block. It judges no port,
 and only shows that ``withdraw`` and ``pilot_stop`` reached their cases (see
 `Withdrawal at the halt and pilot pass after a stop (R11-1, R11-6)`_).
-Sign-off's bench never takes it.
+The trace monitor reads the ports alone and judges nothing itself (see
+`Trace comparison with release 1.5`_). Sign-off's bench takes neither.
 
 clk_core (8.333 ns, or ``+period_ns``) and clk_axi (twice that, rising edges
 aligned) come from one generator. clk_chip runs at 61.035 ns and clk_sym at
@@ -1561,12 +1565,13 @@ first window's received pass and never meets the lag pass becoming due.
 Own simulation and view checks
 ------------------------------
 
-Two short simulations cover what the testbench in sign-off's two-state
-simulator cannot see, and
-a read-back covers the hand-off views, which sign-off does not read. All three
-belong to ``make checks``, which ``make signoff`` runs after the sign-off
-command. A check passes only when it finishes and prints its pass line, so a
-missing netlist, view, report, model or tool fails it.
+Short simulations cover what the testbench in sign-off's two-state simulator
+cannot see, and a read-back covers the hand-off views, which sign-off does not
+read. The four-state check, the scan shift, the scan capture of release 2.0
+(see `Scan capture`_) and the read-back belong to ``make checks``, which
+``make signoff`` runs after the sign-off command. A check passes only when it
+finishes and prints its pass line, so a missing netlist, view, report, model
+or tool fails it.
 
 Four-state check
 ~~~~~~~~~~~~~~~~
@@ -1631,13 +1636,14 @@ edge.
 
 The expected length of chain ``i`` is the flip-flop count that the stitch
 prints in its log (``scan: chain i N flip-flops``): the placement log for
-release 1.1's and 1.2's layouts, the scan ECO's log for release 1.3's. The
-log must list as many chains as it reports stitched. A lockup latch adds no cycle.
-Since no flip-flop is reset, scan_out[i] sampled after ``k`` rising edges must
-be unknown for ``k < N`` and equal to bit ``k - N`` of the chain's pattern from
-then on, up to 64 edges past the longest chain. A chain that is broken,
-shorter or longer than reported, or joined to another chain's input
-therefore fails.
+release 1.1's and 1.2's layouts and again for release 2.0's, whose flow
+stitches every chain anew (594 or 595 flip-flops), and the scan ECO's log for
+release 1.3's. The log must list as many chains as it reports stitched. A
+lockup latch adds no cycle. Since no flip-flop is reset, scan_out[i] sampled
+after ``k`` rising edges must be unknown for ``k < N`` and equal to bit ``k -
+N`` of the chain's pattern from then on, up to 64 edges past the longest
+chain. A chain that is broken, shorter or longer than reported, or joined to
+another chain's input therefore fails.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -1671,8 +1677,13 @@ corner's SPEF and the mode's constraints flat. It fails on a loaded driver
 without parasitics and prints the worst setup and hold slack. A constraint
 that matches nothing fails the target, as in CI.
 
-The slack printed by either session is a record, not a verdict. Sign-off
-judges timing on its own extraction of the layout.
+Changed in release 2.0: the views carry sign-off's own extraction as their
+SPEF, and the flat session runs in all three modes (func, shift and
+capture). Its worst setup and hold slack at each corner and mode must lie
+within 10 ps of the figures in sign-off's report of the same layout, and a
+figure missing from the report fails (see `Checks of the final layout`_).
+Up to release 1.5 the SPEF was the router's extraction and the flat slack
+was a record only. The slack of the block-level session remains a record.
 
 Results
 ~~~~~~~
@@ -1747,12 +1758,250 @@ see it fail.
      - 8 s
 
 The scan shift runs without delays, so hold on the chains is left to the
-timing of the shift mode, and capture cycles are not simulated. The
-four-state check runs the RTL alone. Sign-off runs the testbench on the
-netlists from random and all-ones starts.
+timing of the shift mode. Capture cycles were not simulated up to release 1.5.
+From release 2.0 the scan capture simulates one (see `Scan capture`_), also
+without delays. The four-state check runs the RTL alone. Sign-off runs the
+testbench on the netlists from random and all-ones starts.
+
+Checks of release 2.0
+---------------------
+
+Release 2.0 keeps release 1.5's function at every port and in every cycle
+and gates the core clock by activity (specification, Clock gating). The
+testbench, its cases and its runs are release 1.5's and run unchanged.
+Release 2.0 adds a comparison of every run with release 1.5's RTL, a
+simulation of one capture cycle, a unit bench of the gates, three faults and
+some checks of the new layout.
+
+Trace comparison with release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make trace-compare`` (``scripts/trace_compare.py``) runs every run of the
+locked bench, the four extra benches and ``pilot_stop``, 17 runs in all, on
+release 1.5's RTL and on this tree's, in the simulator, with the monitor
+``tb/fde_tb_trace.sv`` bound into ``fde``. Release 1.5's RTL is taken from
+the copy that ``make release-1.5`` leaves. The monitor records every output
+of each clock domain at both edges of its clock, one line whenever a value
+changes, records every output on clk_scan while test_mode is high, and
+closes the trace with each clock's edge counts. The comparison fails on
+any difference in a value or in the time of an edge, on a run that does not
+end in BENCH PASS on either side, on a missing trace, on a trace without its
+closing counts (a run cut off), and on an output of either RTL or of the
+interface's port table that the monitor does not trace on its clock. Values
+unknown on both sides are listed and not compared. The 17 runs take 45 s on
+4 threads.
+
+On release 2.0's RTL 16 of the 17 runs are equal at every port and edge.
+The ``registers`` run differs on ``bist_rdata`` in 124 of its 128 BIST
+reads, all of macro 2 (the 128-word delay line), in words that BIST had not
+written. Release 1.5 wrote idle data into the delay lines in every cycle,
+and release 2.0 writes them only while their stage works, so the unwritten
+words hold other values. The specification never defined them (section
+Clock gating, Delay lines). This is the one listed difference of release
+2.0, and ``make trace-compare`` fails on that run.
+
+The comparison was seen to fail on two faults planted in copies of release
+1.5's RTL, on which every run of the testbench still ends in BENCH PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Seen
+   * - the chip-restart bit of the interrupt set one clk_axi cycle late
+     - ``reset_sweep`` differs (``irq: reference 1, candidate 0, for 2
+       edges`` at 1,911.257 ns, and the clk_axi records differ in number);
+       16 passed, 1 failed
+   * - the core stop gate reopened one cycle late
+     - 12 of the 17 runs differ, ``workload`` first at the symbol port at
+       298,421 ns with 416 differing edges; 5 passed, 12 failed
+
+Scan capture
+~~~~~~~~~~~~
+
+``make scan-capture`` (``scripts/scan_capture.sh``) checks one capture
+cycle of the final netlist against the RTL. Eight random patterns are loaded
+through all 16 chains of the final netlist (``6_final.v`` with the kit's
+cell and SRAM models, no delays), in the order that the chain check writes.
+One clk_scan edge follows with test_mode high and scan_en low, and the
+chains are unloaded. The RTL's registers are deposited with the same state,
+matched to the flip-flops by name through synthesis's word-level reference
+of the RTL, and the RTL takes one clk_scan edge. Every chained flip-flop
+must then hold the RTL's next state of its register bit, and the outputs
+after the edge must agree. The primary inputs are held at the pattern's
+values, and the SRAM read data are forced to the same values on both sides,
+since the macros are disabled in test mode. RTL register bits without a
+flip-flop (80 with release 1.5's netlist) are deposited at their reset value
+and not compared, and the check fails when less than 98% of the chained
+bits are compared.
+
+The check runs on release 2.0's final netlist in ``make checks``. The results
+below are from release 1.5's final netlist against release 1.5's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - release 1.5's final netlist
+     - pass, 79,592 of 79,592 chained bits over 8 patterns and 1,016 output
+       bits, all equal to the RTL, in 18 s
+   * - one gate changed in the D cone of a flip-flop
+     - fail, 1 bit differs (``u_est.noise[5]``, pattern 2)
+   * - a flip-flop's D pin tied
+     - fail, 5 bits differ
+   * - a scan input tied
+     - fail in the load (``chain 5 after 622 edges shows 0, expected 1``)
+   * - flip-flops renamed
+     - fail, 93.89% of the chained bits compared, below 98%
+   * - the RTL changed
+     - fail, 5 bits differ (``u_eq.u_equalize.common[0]`` among them)
+   * - release 2.0's RTL against release 1.5's netlist
+     - fail, 84 bits differ and 95.47% compared, with 451 flip-flops on no
+       register of the new RTL (the wrapper registers that release 2.0
+       drops)
+
+Gating unit bench
+~~~~~~~~~~~~~~~~~
+
+``tb/unit/gating`` holds the two unit runs of the specification's section
+Clock gating, Verification (``bist_switch`` and ``idle``, see `Benches`_).
+Each has copies that must fail, built by its ``bench.sh``, since the changes
+they make alter no port value and the testbench cannot see them (see
+`Faulty inputs`_).
+
+Faults of the sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``faults`` check applies each patch to a copy of the project and
+requires the failure. From release 2.0 the scheduler faults are planted in
+``rtl/`` itself, which now holds release 1.5's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Planted
+     - Required failure
+   * - ``port_gate_early``
+     - ``tests/faults/gate_late.patch``: the port gate of every single-port
+       512x32 wrapper without ``men_last``, so it closes one edge early and
+       the read data of a read that no request follows are never taken
+     - the locked bench: ``Assertion failed in
+       fde_tb.dut.u_pilot_mem.read_data_taken``, and without the assertion
+       a BENCH FAIL of the decoder's checks
+   * - ``release_1_3_scheduler``
+     - ``tests/faults/sched_settling_1_3.patch``: release 1.3's settling
+     - ``make unit UNIT_FLAGS=core``: ``FAIL sched_standins/long_down``
+   * - ``release_1_4_scheduler``
+     - ``tests/faults/sched_turns_1_4.patch``: release 1.4's count of
+       turns, without ``halt_seen``
+     - ``make unit UNIT_FLAGS=core``: ``FAIL sched_standins/long_withdraw``
+
+Runs that must fail on earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each target builds this tree's testbench with the named runs alone, runs it
+under sign-off's bench on an earlier release's RTL and requires the failure
+line. Changed in release 2.0: the RTL comes from the copies that ``make
+release-1.5`` leaves under ``build/release-1.5`` (the commit's own ``rtl/``
+for release 1.1, the scan ECO's sources for release 1.3 and the metal ECO's
+for release 1.4), not from patches of this repository. All four targets are
+in ``make checks``. ``make stop-runs`` runs ``withdraw`` and ``pilot_stop``
+with the probe on this tree's RTL, in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+     - RTL
+     - Required failure
+   * - ``make long-stop-base``
+     - ``long_stop``
+     - release 1.1
+     - ``WINDOWS_SKIPPED reads 0 after a stop of 1026 groups``
+   * - ``make long-phase-base``
+     - ``long_phase``, ``withdraw``
+     - release 1.3
+     - ``stop 1 (1024 groups): WINDOWS_SKIPPED rose by 0`` and
+       ``withdrawal 11: WINDOWS_SKIPPED reads 1536``
+   * - ``make stop-runs-base``
+     - ``withdraw``, ``pilot_stop``, with the probe
+     - release 1.4
+     - ``withdrawal 11: WINDOWS_SKIPPED reads 1536`` and ``BENCH FAIL
+       probe: 3 restart windows took a pilot pass made before the stop``
+   * - ``make scan-chains-base``
+     - the chain check on release 1.2's layout
+     - release 1.2
+     - 133 flip-flops in no chain
+
+Checks of the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Seen to fail
+   * - views against sign-off (``make check-views``)
+     - flat timing of the views (netlist, sign-off's SPEF, the mode's
+       constraints) in func, shift and capture at the slow, typical and
+       fast corners must give sign-off's worst setup and hold slack within
+       10 ps
+     - on release 1.5's layout with its own sign-off's extraction the 12
+       figures of func and shift agreed within 0.0 to 5.7 ps, and a first
+       bound of 5 ps failed on shift setup at the slow corner (15.917 ns
+       flat against 15.911 ns). Capture failed there, since release 1.5's
+       report has no capture figures
+   * - spare stock (``scripts/spare_stock.tcl``)
+     - every point of every row, 10 um apart, must lie within 150 um of a
+       spare group with every cell free; writes ``spare_stock.csv``
+     - no failing run recorded. By the same measure release 1.5's layout
+       has a point 327.0 um from such a group (run metal-eco-2)
+   * - scan chains (``scripts/check_scan_chains.tcl``)
+     - as before, and also each chain's wire (the Manhattan length of its
+       links, port to port) and the longest link, as a record
+     - the figures are no verdict. Release 1.5's RTL placed by release
+       2.0's flow gave 339 mm of chain wire and a longest link of 1.46 mm,
+       against 384 mm and 2.8 mm on release 1.5's layout
+   * - clock-path slew (``scripts/check_clocks.tcl``)
+     - the slew at every pin of the clock trees in each of the three modes
+       at both corners, against the constraints' 0.5 ns
+     - no failing run recorded
+
+Mutants and coverage of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutants on release 2.0's RTL caught 27 of 30 over all modules
+(release 1.5: 29) and 18 of 20 in control logic. The survivors of the first
+draw are mutant 14 (``~test_mode`` stuck at 1 on ``MEN`` of the 128-word
+delay line, which no longer requests in test mode, so the locked bench
+cannot reach it; the unit run ``infra/tb_sram`` catches it with 73 errors,
+but sign-off counts only the benches of the top), mutant 19 (the feed's
+pilot step, equivalent as in release 1.5) and mutant 29 (stage 1's delay
+line read request stuck at 1). The survivors of the control draw are mutant
+97 (the equalizer's gate enable partly stuck open) and mutant 104 (the
+scheduler's lag-wait term, a survivor of release 1.5 too). Mutants 29 and
+97 change only power, and sign-off's proof did not decide them, so they stay
+survivors. The unit run ``gating/idle`` catches both. Coverage is 99.723% of
+lines (release 1.5: 99.721%) and 99.191% of branches (99.181%), with the
+same two arms excluded.
 
 Checks of the ECO
 -----------------
+
+The four sections below belong to releases 1.2 to 1.5, built as ECOs on the
+layout before them. From release 2.0 their scripts and targets are those of
+release 1.5's commit (9cb5ca7). ``make release-1.5`` unpacks that commit
+under ``build/release-1.5`` and runs its ``make metal2-eco``, which rebuilds
+the five layouts in turn, each ECO from the final DEF of the release before
+it, checked against its MD5. It then checks all five final DEFs against
+their MD5s. Of the other targets named below, ``make long-stop-base``,
+``make long-phase-base``, ``make stop-runs``, ``make stop-runs-base`` and the
+scan chain checks are also this repository's (see `Runs that must fail on
+earlier releases`_), and the rest run only in that copy's own make.
 
 Release 1.2 is built as a functional ECO on release 1.1's layout (``make
 eco``), and four checks of the project's own go with it.
@@ -2239,6 +2488,21 @@ Benches
      - 8 s
      - R3-12
      - pass
+   * - gating (``tb_bist_switch``, release 2.0)
+     - fde_bist with the 64x64 and 256x32 wrappers: 15 BIST reads, each in
+       the last cycle before ``bist_sel`` moves to another macro or in the
+       last cycle of ``bist_en``, every word against what was written
+     -
+     - R14-1
+     - pass
+   * - gating (``tb_idle``, release 2.0)
+     - the FFT, estimator, lag unit, weight unit and equalizer held idle: no
+       gate passes an edge; then a received and an inverse pass, the edges
+       that each gate passes, and the delay lines' memory requests only
+       while their stage's gate is open
+     -
+     - R14-9
+     - pass
 
 The times in the table are from the earlier two-state builds, most of each
 in the build. In four states there is no build to wait for. On three
@@ -2587,8 +2851,8 @@ requires the same count in every case, so it passes in both.
 Faulty inputs
 ~~~~~~~~~~~~~
 
-The suite runs each faulty input below, the last four only with ``--full``,
-and a run that passes on one fails the suite.
+The suite runs each faulty input below, those marked ``--full`` only with
+``--full``, and a run that passes on one fails the suite.
 
 .. list-table::
    :header-rows: 1
@@ -2640,22 +2904,37 @@ and a run that passes on one fails the suite.
    * - rdc (``--full``)
      - fde_clkrst as it was before the clk_chip synchronizer
      - kept counts split 4 times, 244 assertions away from a clk_chip edge
+   * - gating (``bist_switch_late``)
+     - the port gates of the 64x64 and 256x32 wrappers without
+       ``bist_sel_last``
+     - ``FAIL tb_bist_switch: 15 errors in 15 reads``, and the wrappers'
+       assertion ``bist_read_data_taken``
+   * - gating (``idle_open``, ``idle_line_read``)
+     - the equalizer's gate held open, and the 256-word line's read request
+       held on
+     - ``equalizer gate passed 300 edges`` after the inverse pass, and ``256
+       line requested with stage 1 closed``; ``FAIL tb_idle: 2495 errors``
 
 Open failures
 ~~~~~~~~~~~~~
 
-Release 1.5 has no listed miss. The top-level run ``withdraw`` (review
-R11-1) was the listed miss of release 1.4, which its ``make withdraw-miss``
-required to fail as recorded. It passes on release 1.5, and ``make
-stop-runs-base`` requires it to fail on release 1.4's RTL.
-``sched_standins/long_down`` (core bench, ``+long_stops=down``) was a listed
-miss of releases 1.2 and 1.3, where it lost 1,024 windows, as `Long stops in
-the unit bench`_ describes, and passes from release 1.4 on. The sign-off
-configuration's faults plant release 1.3's scheduler and release 1.4's count
-of turns in copies of release 1.5 and require these runs to fail:
+Release 1.5 has no listed miss, and the unit runs of release 2.0 have none.
+Release 2.0 lists the utilization of its layout (54.3% routed against the 52%
+target), which the floorplan and utilization checks report as a miss up to
+54.8% (floorplan, Outline), and the one difference of the trace comparison, in
+the ``registers`` run (see `Trace comparison with release 1.5`_), on which
+``make trace-compare`` fails. The top-level run ``withdraw`` (review R11-1)
+was the listed miss of release 1.4, which its ``make withdraw-miss`` required
+to fail as recorded. It passes on release 1.5, and ``make stop-runs-base``
+requires it to fail on release 1.4's RTL. ``sched_standins/long_down`` (core
+bench, ``+long_stops=down``) was a listed miss of releases 1.2 and 1.3, where
+it lost 1,024 windows, as `Long stops in the unit bench`_ describes, and
+passes from release 1.4 on. The sign-off configuration's faults plant release
+1.3's settling and release 1.4's count of turns in a copy of the project (from
+release 2.0 in ``rtl/`` itself) and require these runs to fail:
 ``release_1_3_scheduler`` with ``FAIL sched_standins/long_down`` and
-``release_1_4_scheduler`` with ``FAIL sched_standins/long_withdraw``. The ``miss`` mechanism of the unit script
-stays for later use.
+``release_1_4_scheduler`` with ``FAIL sched_standins/long_withdraw``. The
+``miss`` mechanism of the unit script stays for later use.
 
 Apart from the long-stop runs, the short unit runs pass on the release 1.1
 RTL. Two ``--full`` checks fail there (``scripts/unit_tests.sh --full``: 61
@@ -2677,7 +2956,26 @@ Not covered
   long-phase-base``, and ``withdraw`` against release 1.4's by ``make
   stop-runs-base``. ``pilot_stop`` is not in the sign-off configuration, so
   it has no gate-level simulation, coverage or mutants either, and runs on
-  the RTL only in ``make stop-runs`` and ``make stop-runs-base``.
+  the RTL only in ``make stop-runs``, ``make stop-runs-base`` and ``make
+  trace-compare``.
+* The trace comparison sees the ports alone, so a divergence inside the
+  block that reaches no port in any run is not seen. The lockstep
+  comparison of internal flags and requests that review R14-7 proposed was
+  not built. Gate enables that change only power are left to the unit run
+  ``gating/idle``.
+* The trace comparison runs in the simulator and sign-off's bench in
+  Verilator, so an ordering of events that only Verilator gives is not
+  compared.
+* Delay-line words that BIST has not written, whose contents differ from
+  release 1.5's (the listed difference).
+* Faults on the gate enables between their last shared cell and the
+  ``GATE`` pin, which scan cannot observe (R14-10), and scan fault coverage
+  in general.
+* The short clock pulse that an asynchronous assertion of ``rst_core_n``
+  can give a gate, whose paths no timing check covers (R14-12).
+* The scan capture runs without cell delays, with the primary inputs held
+  and the SRAM read data forced, so the capture cycle's timing is left to
+  sign-off's capture mode.
 * The port checks of ``withdraw`` cannot tell a halt on the clk_axi edge
   from one a core cycle later. Only the probe can, and only ``make
   stop-runs`` binds it, so sign-off's run of ``withdraw`` would pass with a
