@@ -187,9 +187,12 @@ views: $(LAYOUT)/6_final.gds
 PICTURE_DEF    ?= $(LAYOUT)/6_final.def
 PICTURE_SOURCE ?= $(PICTURE_DEF)
 PICTURE_WIDTH  ?= 1800
-# The spare cells, marked where the layout has them
-PICTURE_MARKS  ?= {spare cells} \#00ffff spare_*
-picture: | $(LAYOUT)/logs
+# The spare cells and the clock gates that release 2.0 adds (every gate but
+# the stop gate and the symbol FIFO's word gates), marked where they stand
+PICTURE_MARKS  ?= {spare cells} \#00ffff spare_* {clock gates that release 2.0 adds} \#ffff00 @$(LAYOUT)/new_gates.txt
+$(LAYOUT)/new_gates.txt: $(LAYOUT)/6_final.gds
+	grep -o '^ *- [^ ]* sg13g2_slgcp_1' $(LAYOUT)/6_final.def | awk '{print $$2}' | grep -v -E '^(u_clkrst|u_sym_fifo)\.' > $@
+picture: $(LAYOUT)/new_gates.txt | $(LAYOUT)/logs
 	@test -f "$(PICTURE_DEF)" || { echo "picture: no DEF at '$(PICTURE_DEF)'"; exit 1; }
 	rm -f $(LAYOUT)/layout.png $(LAYOUT)/layout_density.png
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_SOURCE="$(PICTURE_SOURCE)" PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_MARKS='$(PICTURE_MARKS)' \

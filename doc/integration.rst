@@ -417,7 +417,76 @@ so they are estimates.
 Release 2.0 against release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0's figures follow from run signoff-2.0.
+Sign-off's power check of release 2.0 (run signoff-2.0) gives 45.9 mW at the
+same workload, half of release 1.5's 91.2 mW and under the 68 mW that
+release 2.0 aims at. The tables come from ``make power-table`` on each run's
+power folder (``scripts/power_table.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind, mW
+     - Release 1.5 (release-1.5)
+     - Release 2.0 (signoff-2.0)
+   * - flip-flop clock pins
+     - 39.2
+     - 15.9
+   * - flip-flop data
+     - 7.1
+     - 7.7
+   * - other logic
+     - 10.3
+     - 7.8
+   * - clock tree
+     - 17.1
+     - 7.7
+   * - SRAMs
+     - 17.5
+     - 6.8
+   * - leakage
+     - 0.02
+     - 0.02
+   * - total
+     - 91.2
+     - 45.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit, mW
+     - Release 1.5
+     - Release 2.0
+   * - FFT (``u_fft``)
+     - 29.0
+     - 22.7
+   * - FFT delay lines with their wrappers
+     - 19.8
+     - 7.7
+   * - estimator, lag unit, weight unit
+     - 14.6
+     - 4.0
+   * - equalizer and its memory
+     - 5.9
+     - 2.6
+   * - despreader and correlators
+     - 5.1
+     - 0.6
+   * - scheduler
+     - 2.2
+     - 2.0
+   * - scrambler
+     - 1.8
+     - 0.2
+   * - BIST
+     - 1.5
+     - 0.2
+
+The FFT stages' gates stay open about 60% of the core's edges, because the
+FFT makes three passes of every window, so the FFT is now half of the
+block's power. The scheduler, the stop controller and the symbol FIFO have
+no new gate (specification, Clock gating), and their figures stay. The
+SRAM figures follow sign-off's model, which takes the memories' enable,
+write and read pins as independent, as noted above.
 
 Handshakes
 ----------
