@@ -75,3 +75,22 @@ fde_1_5,setup_slack_ns,0.305445
 fde_1_5,synth_cells,61690
 fde_1_5,timed_endpoints,60399
 fde_1_5,wire_length_um,3.92847e+06
+fde_2_0,bench_after_restart_block_cycles,1598
+fde_2_0,bench_after_restart_latency_cycles,250
+fde_2_0,bench_block_cycles,1755
+fde_2_0,bench_block_latency_cycles,2352
+fde_2_0,bench_restart_block_cycles,1572
+fde_2_0,bench_restart_latency_cycles,249
+fde_2_0,cell_area_um2,1.25758e+06
+fde_2_0,core_area_um2,4.29534e+06
+fde_2_0,die_area_um2,4.42597e+06
+fde_2_0,excepted_endpoints,462
+fde_2_0,exceptions,28
+fde_2_0,hold_slack_ns,0.11606
+fde_2_0,max_delays_ns,19.2
+fde_2_0,period_ns,8.333
+fde_2_0,power_mw,45.8535
+fde_2_0,setup_slack_ns,0.32306
+fde_2_0,synth_cells,61543
+fde_2_0,timed_endpoints,87197
+fde_2_0,wire_length_um,3.80089e+06

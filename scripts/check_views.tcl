@@ -34,6 +34,20 @@ proc expected_without_arc {name} {
     return 0
 }
 
+# Worst slack of the checks that sign-off counts as setup or hold: paths
+# that end at a register's or a macro's data pin, not at an output port and
+# not at a clear (recovery and removal)
+proc register_slack {delay} {
+    foreach path [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 200 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        if {[llength [get_ports -quiet $name]]} continue
+        if {[regexp {/(RESET_B|SET_B)$} $name]} continue
+        return [get_property $path slack]
+    }
+    error "views: no path to a register or macro data pin among the worst 200"
+}
+
 # The block under a small top, or the flat netlist in one mode
 if {$::env(CHECK_VIEW) eq "block"} {
     read_lef $::env(TECH_LEF)
@@ -180,8 +194,8 @@ if {$::env(CHECK_VIEW) eq "block"} {
     if {[llength $loaded]} {
         fail "views $corner $mode: [llength $loaded] loaded drivers without parasitics, [lrange $loaded 0 4]"
     }
-    set setup [worst_slack -max]
-    set hold [worst_slack -min]
+    set setup [register_slack max]
+    set hold [register_slack min]
     puts [format "check: views %s %s flat: worst setup slack %.3f ns, hold %.3f ns" $corner $mode $setup $hold]
 
     # The same figures from sign-off's run on this layout, whose extraction
