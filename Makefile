@@ -149,7 +149,7 @@ release-1.5:
 	@if [ "$$(cat $(RELEASE_1_5)/commit 2>/dev/null)" != "$(RELEASE_1_5_COMMIT)" ]; then \
 	    rm -rf $(RELEASE_1_5) && mkdir -p $(RELEASE_1_5) && git archive $(RELEASE_1_5_COMMIT) | tar -x -C $(RELEASE_1_5) \
 	        && echo $(RELEASE_1_5_COMMIT) > $(RELEASE_1_5)/commit; fi
-	$(MAKE) -C $(RELEASE_1_5) metal2-eco FLOW_THREADS=8 > $(RELEASE_1_5)/make.log 2>&1 || { tail -30 $(RELEASE_1_5)/make.log; exit 1; }
+	$(MAKE) -C $(RELEASE_1_5) metal2-eco eco-source scan-source metal-source metal2-source FLOW_THREADS=8 > $(RELEASE_1_5)/make.log 2>&1 || { tail -30 $(RELEASE_1_5)/make.log; exit 1; }
 	@for entry in $(RELEASE_1_5_DEFS); do \
 	    folder=$${entry%%:*}; rest=$${entry#*:}; md5=$${rest%%:*}; release=$${rest#*:}; \
 	    echo "$$md5  $(RELEASE_1_5)/build/$$folder/6_final.def" | md5sum --check --quiet \
