@@ -407,6 +407,53 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      -
      - 0
      -
+   * - respin-3
+     - 8d447e8 and the flow of f93ea97, release 1.5's RTL folded in
+     - finish, own clock check, sign-off (88.8 mW)
+     - 0.532
+     - 0
+     - 0.083
+     -
+     - 0
+     -
+   * - respin-4
+     - ab5d771, the gated RTL, SRAM clocks behind their own gates
+     - finish, sign-off equiv, gatesim and power (45.7 mW)
+     - 0.871 (flow, without wires)
+     -
+     - 0.143 (flow)
+     -
+     - 0
+     -
+   * - respin-10
+     - 5c131fa, gate output buffers, two-cell SRAM lead trim
+     - finish, own clock check
+     - 0.861 (flow, without wires)
+     -
+     - 0.147 (flow)
+     - 6 tracks on 6 edges
+     - 0
+     - 1,995,284
+   * - signoff-2.0
+     - clean checkout of 5c131fa, ``make signoff SIGNOFF_FLAGS=--record``,
+       then ``make release-1.5 checks`` at f88a27d
+     - releases 1.1 to 1.5 rebuilt, release 2.0 to GDS, full sign-off, views,
+       own checks
+     - 0.323
+     - 0
+     - 0.116
+     - 6 tracks on 6 edges
+     - 0
+     - 1,995,284
+   * - drc-extra-20
+     - signoff-2.0's layout, ``make drc-extra`` (4 cores)
+     - drc, 862 rules, 31 minutes
+     -
+     -
+     -
+     -
+     - 0
+     -
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
@@ -421,8 +468,10 @@ and real-7), ``release_1.rst`` (release-1), ``real_8.rst`` (trial-8 and real-8) 
 mask table ``metal_eco_1_masks.rst``), ``release_1_4.rst``
 (release-1.4), ``metal_eco_2.rst`` (metal-eco-2 and drc-extra-15, with its
 mask tables ``metal_eco_2_masks.rst`` and ``metal_eco_2_masks_1_3.rst``)
-and ``release_1_5.rst`` (release-1.5). The layout pictures
-``doc/layout.png`` and ``doc/layout_density.png`` were made from the final
-DEF of metal-eco-2 (``make picture PICTURE_SOURCE="the final DEF of run
-metal-eco-2" PICTURE_WIDTH=2400``); they mark the spare cells, the 7 that
-release 1.4 uses and the 6 that release 1.5 uses.
+``release_1_5.rst`` (release-1.5), ``respin_2_0.rst`` (respin-1 to
+respin-10, exp-1 and exp-2) and ``release_2_0.rst`` (signoff-2.0,
+drc-extra-20 and release-2.0). The layout pictures ``doc/layout.png`` and
+``doc/layout_density.png`` were made from the final DEF of respin-10, which
+equals signoff-2.0's (``make picture PICTURE_SOURCE="the final DEF of run
+respin-10"``); they mark the spare cells and the clock gates that release
+2.0 adds.
