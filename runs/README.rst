@@ -445,6 +445,16 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - 6 tracks on 6 edges
      - 0
      - 1,995,284
+   * - release-2.0
+     - clean checkout of 341f631, ``make signoff`` then ``--release``
+     - releases 1.1 to 1.5 rebuilt, release 2.0 to GDS, full sign-off with
+       record, views, own checks, release bars
+     - as signoff-2.0
+     - as signoff-2.0
+     - as signoff-2.0
+     - as signoff-2.0
+     - 0
+     - as signoff-2.0
    * - drc-extra-20
      - signoff-2.0's layout, ``make drc-extra`` (4 cores)
      - drc, 862 rules, 31 minutes

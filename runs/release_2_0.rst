@@ -81,5 +81,19 @@ drc-extra-20 ran sign-off's drc with the kit's extra rules on the same GDS
 (862 rules, 31 minutes on four cores) and found nothing. Density was not
 checked.
 
-release-2.0 ran ``signoff run signoff/fde_2_0.toml --release`` on the same
-build with ``tb/pending`` empty.
+release-2.0 was ``make signoff`` on a clean clone of 341f631 with an empty
+build folder and no ``--record``, then ``signoff run signoff/fde_2_0.toml
+--release`` on its build. Every release's final DEF came out with its MD5
+again, and release 2.0's final DEF equals signoff-2.0's (MD5
+38068e8599c15378608aaeb40e14c554, GDS 5db16b823a27743ce1acceec5810fa3c).
+Sign-off passed with the recorded figures::
+
+    PASS  faults       3 of 3 items passed, 1425 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS fde_2_0: 32 passed; not applicable: rebuilt, levels
+
+Every own check passed (scan capture 76,120 of 76,120 bits, trace
+comparison 17 runs, clocks in every mode at both corners, chains, spare
+stock; utilization reported as its listed miss). ``make signoff`` took 65
+minutes. ``signoff run signoff/fde_2_0.toml --release`` then gave SIGNOFF PASS
+fde_2_0 with 32 checks passed, ``tb/pending`` empty, in 43 minutes.
