@@ -533,7 +533,8 @@ When a clock stops
      -
    * - clk_chip
      - The clock monitor holds the chip domain in reset from 8 to 11
-       clk_axi cycles after the last edge, and ``STATUS.chip_run`` reads 0.
+       clk_axi cycles after the last rising edge, and ``STATUS.chip_run``
+       reads 0.
      - The domain leaves reset at the 3rd or 4th clk_chip edge and writes
        again from the first word of the group it was filling, with code index
        ``CODE_PHASE``. The window that spans the stop is dropped and counted in
@@ -572,7 +573,8 @@ A retune:
 
 #. Stop the front end and retune. clk_chip may stop meanwhile, but only
    after at least four edges past the last chip that the front end delivered,
-   and for at least 200 ns.
+   and for at least 200 ns. Those four edges also come before the
+   ``SOFT_RESET`` write of a chip soft reset.
 #. Write ``CODE_PHASE`` with the code index of the group at which the front
    end will resume, either before the stop, while ``STATUS.chip_run`` is
    still 1, or once clk_chip has stopped. The held domain loads the register
@@ -648,8 +650,8 @@ every flip-flop of the design is in one. To shift, hold ``test_mode``,
 ``scan_en`` and por_n high, and give clk_scan at up to 25 MHz with the
 functional clocks low. A reset synchronizer's flip-flops sit in the chains,
 but in test mode the domain resets come from por_n, so no pattern shifted
-through them clears a register. Change scan inputs on the falling edge of
-clk_scan. To capture, hold ``test_mode`` high and ``scan_en`` low and give
+through them clears a register. Change scan inputs within 10 ns after the
+rising edge of clk_scan. To capture, hold ``test_mode`` high and ``scan_en`` low and give
 clk_scan edges. From release 2.0 capture is timed in a mode of its own
 (``fde_capture.sdc``), and one capture cycle of the final netlist is
 simulated against the RTL (test plan, section Scan capture). The SRAMs are

@@ -171,7 +171,9 @@ Registers
 
 32-bit registers at word-aligned byte addresses. Reads of unlisted addresses
 return 0 with OKAY; writes to them are ignored with OKAY. ``axi_wstrb``
-selects bytes. Reset values are given after por_n or the AXI soft reset.
+selects bytes. Reset values are given after por_n. The AXI soft reset restores
+those of ``IRQ_STATUS`` to ``CODE_SEL``, and a core reset clears the counters
+and ``NOISE``.
 
 .. list-table::
    :header-rows: 1
@@ -250,8 +252,9 @@ selects bytes. Reset values are given after por_n or the AXI soft reset.
      - WINDOWS_DONE
      - RO
      - 0
-     - windows whose symbols are written, the zeros of full restart and
-       blank windows included
+     - windows that the despreader has finished, whether their symbols were
+       written, discarded or none (``CODE_ENABLE`` 0), the zeros of full
+       restart and blank windows included
    * - 0x104
      - WINDOWS_SKIPPED
      - RO
@@ -277,9 +280,10 @@ selects bytes. Reset values are given after por_n or the AXI soft reset.
 
 Counters are 32 bits, count in the core domain, stop at their maximum and are
 cleared by a core reset. A partial restart window counts in
-``WINDOWS_DROPPED`` when its received pass starts. A full restart window and
-a blank window count in ``WINDOWS_DONE`` once their zero symbols are written,
-as an equalized window does once its last symbol is written. Status and counters read from the core domain reflect
+``WINDOWS_DROPPED`` when its received pass starts. A window counts in
+``WINDOWS_DONE`` once the despreader has finished it, whether its symbols were
+written, discarded or none (``CODE_ENABLE`` 0), the zeros of full restart and
+blank windows included. Status and counters read from the core domain reflect
 the value held while the core is stopped.
 Bits outside a field read 0 and ignore writes. The correlator count is
 ``NUM_CODES`` = 8, so ``CODE_ENABLE`` and ``CODE_SEL`` have eight entries.
@@ -298,7 +302,7 @@ Status
      - the domain is out of reset. ``core_run`` is the core reset registered
        on clk_axi, the other two pass a two-stage synchronizer.
    * - chip clock seen, symbol clock seen
-     - the clock has toggled within the last 8 clk_axi cycles
+     - the clock has had a rising edge within the last 8 clk_axi cycles
    * - core_idle
      - the scheduler has drained for a stop request and starts nothing
 
@@ -357,12 +361,14 @@ Requests that meet
    * - Case
      - Outcome
    * - Access during the AXI soft reset
-     - The write that requests it gets its B response. From the cycle after
-       that write is performed, ``axi_awready``, ``axi_wready`` and
-       ``axi_arready`` stay low until the register file is out of reset, and
-       transfers offered meanwhile wait. The first one is accepted at the
-       22nd clk_axi edge after the B handshake. A read accepted before the
-       write was performed completes normally.
+     - The write that requests it gets its B response. ``axi_arready`` is
+       still high in the cycle after that write takes effect, so a read can
+       be accepted at the next edge, and it completes normally with the
+       value from before the reset. From that edge on, ``axi_awready``,
+       ``axi_wready`` and ``axi_arready`` stay low until the register file
+       is out of reset, and transfers offered meanwhile wait. The first one
+       is accepted at the 22nd clk_axi edge after the B handshake. A read
+       accepted before the write took effect completes normally.
    * - Interrupt event and a W1C write of its bit in one cycle
      - The event wins and the bit stays set.
    * - Event during the AXI soft reset
@@ -430,15 +436,20 @@ Requests that meet
        it can report idle, so ``stop_ack`` rises again at the 4th clk_axi edge
        after its fall at the earliest.
    * - Read and write in flight together
-     - A write is performed in the cycle after both its address and data
-       are held, a read in the cycle after its address is held. A read that
+     - A write takes effect at the clk_axi edge after the one that accepts
+       the later of its address and data, and ``irq`` follows at the next
+       edge. A read is performed in the cycle after its address is held. A
+       read that
        falls in the same cycle as a write waits one cycle and returns the
        written value. Otherwise each returns the value at the cycle it is
        performed.
-   * - Write to ``CODE_ENABLE``, ``CODE_SEL``, ``SYM_SHIFT`` or ``SEED``
-       during traffic
-     - Taken at the next window start of the despreader or the jump unit
-       (see the specification, sections Scheduling and Scrambling code).
+   * - Write to ``CODE_ENABLE``, ``CODE_SEL``, ``SYM_SHIFT``, ``SEED`` or
+       ``EST_SHIFT`` during traffic
+     - The first four are taken at the next window start of the despreader or
+       the jump unit (see the specification, sections Scheduling and
+       Scrambling code). A write to ``EST_SHIFT`` takes effect at once. Which
+       bins of a received pass under way use the new value is free, and
+       ``NOISE`` takes the value in force at the end of the pass.
    * - Write to ``CODE_PHASE`` while the chip domain is held in reset
      - Allowed only while clk_chip is stopped. The held domain loads the
        register at every clk_chip edge, and a write between two such edges

@@ -477,7 +477,8 @@ written to the chip buffer, port A, at word ``(192g + k) mod 512`` for word
 A chip reaches the buffer a few edges after it is accepted, since it passes
 the pin registers and the word pairing first. The front end must therefore
 give at least four more clk_chip edges after the last chip of a group before
-it stops the clock, or that group stays incomplete and its window is lost.
+it stops the clock, and before the ``SOFT_RESET`` write of a chip soft reset,
+or that group stays incomplete and its window is lost.
 The testbench keeps every clock stop at least four ticks away from a group
 boundary, and it saw the window lost with a stop right after the last chip.
 
@@ -759,7 +760,9 @@ jump and pilot pass afterwards (up to about 1,030 cycles), but the window is
 then a whole group further from late, so its bound is larger.
 
 A longer stop skips whole windows, each counted in ``WINDOWS_SKIPPED``, and
-the core resumes with the first window that is not late, pilot pass first.
+the core resumes with the first window that is not late, from window
+``n + 1024 t`` on after a stop of 1,024 groups or more (see `Long stop`_),
+pilot pass first.
 
 Long stop
 ~~~~~~~~~
@@ -963,7 +966,7 @@ on its own clock. The minimum lengths:
 A soft reset starts in the cycle after the B handshake of the write that
 requests it. The chip and symbol domains are also held in reset while their
 clock is seen stopped (no toggle for 8 clk_axi cycles, so 8 to 11 cycles
-after the last edge). The monitor sees a returning clock 3 to 4 clk_axi
+after the last rising edge). The monitor sees a returning clock 3 to 4 clk_axi
 cycles after its first edge, and the domain leaves reset two of its own
 edges later: at the 3rd or 4th clk_chip edge, or the 5th or 6th clk_sym
 edge, after the clock returns.
@@ -1018,8 +1021,8 @@ next window. After a core reset the write side offers no room for its first
 4 cycles, while its synchronizers refill, and it too delivers from the first
 symbol of the next window.
 
-The symbols that the FIFO and the port's two registers hold when the symbol
-domain's reset starts, at most 34, are lost with the read side's state. They
+The symbols that the FIFO and the port's two registers hold when the core
+sees the read side's run flag fall, at most 34, are lost with the read side's state. They
 are not counted in ``SYMBOLS_DISCARDED``, which counts only symbols that the
 core did not write.
 
@@ -1036,9 +1039,12 @@ BIST
 ----
 
 While ``bist_en`` is high the core and chip domains are held in reset and
-``bist_sel`` selects one macro: 0 chip buffer (port B), 1 FFT delay line 256,
-2 delay line 128, 3 delay line 64, 4 pilot, 5 weights, 6 equalized spectrum,
-7 channel estimates (port B). A request (``bist_we`` or ``bist_re`` with
+``bist_sel`` selects one macro: 0 chip buffer (port B, 512x32), 1 FFT delay
+line 256 (256x32), 2 delay line 128 (64x64), 3 delay line 64 (64x64), 4 pilot
+(512x32), 5 weights (512x32), 6 equalized spectrum (512x32), 7 channel
+estimates (port B, 512x32). ``bist_sel`` 8 to 15, an address beyond a macro's
+depth and a request with both ``bist_we`` and ``bist_re`` are not allowed. A
+request (``bist_we`` or ``bist_re`` with
 ``bist_addr`` and ``bist_wdata``) sampled at a rising edge of clk_core is
 applied through the macro's own BIST pins; read data appear on
 ``bist_rdata`` four rising edges after the request was sampled and stay until
