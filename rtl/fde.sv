@@ -91,6 +91,7 @@ module fde (
   logic core_run;
   logic chip_run;
   logic sym_run;
+  logic sym_released;
   logic chip_clock_seen;
   logic sym_clock_seen;
   logic chip_restart;
@@ -127,6 +128,7 @@ module fde (
     .core_run       (core_run),
     .chip_run       (chip_run),
     .sym_run        (sym_run),
+    .sym_released   (sym_released),
     .chip_clock_seen(chip_clock_seen),
     .sym_clock_seen (sym_clock_seen),
     .chip_restart   (chip_restart)
@@ -872,6 +874,7 @@ module fde (
     .sym_wr_q         (sym_wr_q),
     .sym_wr_code      (sym_wr_code),
     .sym_wr_first     (sym_wr_first),
+    .read_released    (sym_released),
     .sym_room         (sym_room),
     .symbols_discarded(symbols_discarded),
     .clk_sym          (clk_sym_m),

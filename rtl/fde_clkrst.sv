@@ -4,7 +4,8 @@
 // request flags on clk_axi let go: the soft-reset counters, BIST and, for the
 // chip and symbol domains, a clock monitor that holds the domain in reset while
 // its clock is seen stopped. Resets assert asynchronously, except that the chip
-// soft reset and BIST reach the chip domain through a clk_chip synchronizer.
+// soft reset and BIST reach the chip domain through a clk_chip synchronizer,
+// and every request to the symbol domain through a clk_sym synchronizer.
 module fde_clkrst (
   input  logic       clk_core,
   input  logic       clk_axi,
@@ -42,6 +43,7 @@ module fde_clkrst (
   output logic       core_run,
   output logic       chip_run,
   output logic       sym_run,
+  output logic       sym_released,
   output logic       chip_clock_seen,
   output logic       sym_clock_seen,
   output logic       chip_restart
@@ -166,13 +168,33 @@ module fde_clkrst (
     .rst_n(rst_chip_n)
   );
 
-  fde_reset_sync u_sym_reset (
+  // The symbol domain's request, soft reset or clock monitor, passes a clk_sym
+  // synchronizer whose output is the domain's reset, so that the reset asserts
+  // as well as releases just after a clk_sym edge and the port never changes
+  // off clk_sym. With the clock stopped the domain therefore stays as it was
+  // until the second edge back, and the FIFO's write side and STATUS take the
+  // request flag itself meanwhile. After the clock's first edge back the flag
+  // stays low for over three clk_axi cycles, longer than two clk_sym cycles,
+  // so the synchronizer always takes it.
+  logic sym_request_n;
+
+  fde_sync #(
+    .WIDTH(1)
+  ) u_sym_reset (
     .clk(clk_sym_m),
-    .arst_n(sym_release),
-    .test_mode(test_mode),
-    .por_n(por_n),
-    .rst_n(rst_sym_n)
+    .rst_n(sym_toggle_rst_n),
+    .d(sym_release),
+    .q(sym_request_n)
   );
+
+  sg13g2_mux2_1 u_sym_reset_bypass (
+    .A0(sym_request_n),
+    .A1(por_n),
+    .S(test_mode),
+    .X(rst_sym_n)
+  );
+
+  assign sym_released = sym_release;
 
   fde_reset_sync u_regs_reset (
     .clk(clk_axi_m),
@@ -225,7 +247,7 @@ module fde_clkrst (
   );
 
   assign chip_run = run_sync[0];
-  assign sym_run = run_sync[1];
+  assign sym_run = run_sync[1] & sym_release;
 
   // clock monitors, index 0 chip and 1 symbol
   logic [1:0] toggle_last;

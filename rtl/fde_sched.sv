@@ -445,6 +445,28 @@ module fde_sched (
   logic jump_go;
   logic dsp_go;
 
+  // An equalized spectrum is complete 1,052 pipeline cycles after its received
+  // pass starts, and its inverse pass is due in the next. A pilot pass that
+  // started later than 541 cycles after the received pass would still hold the
+  // FFT input then, and hold the inverse pass back by up to 511 cycles, so it
+  // waits until the inverse pass has started.
+  localparam int PILOT_LATEST = 541;
+
+  logic [9:0] received_age;
+  logic pilot_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      received_age <= '0;
+    end else if (receive_go) begin
+      received_age <= '0;
+    end else if (pipe_en && received_age != 10'd1023) begin
+      received_age <= received_age + 10'd1;
+    end
+  end
+
+  assign pilot_late = spectrum_pending && (received_age > 10'(PILOT_LATEST));
+
   assign skip_now = status_fresh && !halted && status_late;
   assign usable = !status_late;
 
@@ -458,7 +480,8 @@ module fde_sched (
                    && !inverse_waiting && !estimate_wants && feed_free && pipe_en && job_room
                    && (restart_now ? (rx_allowed || lag_input_done) : (rx_allowed && !blank_owed));
   assign pilot_go = status_fresh && !halted && target_started && usable && !pilot_target_ok && jump_ready
-                 && !inverse_waiting && !estimate_wants && !receive_go && feed_free && pipe_en && pilot_slot;
+                 && !inverse_waiting && !estimate_wants && !receive_go && feed_free && pipe_en && pilot_slot
+                 && !pilot_late;
   assign jump_go = status_fresh && !halted && target_started && usable && !pilot_target_ok && !jump_target_ok
                 && !jump_issued && !jump_was_busy && pipe_en;
   assign dsp_go = (jobs_count != 3'd0) && (jobs[0] || chips_ready) && !despread_running && !dsp_busy;
@@ -780,6 +803,8 @@ module fde_sched (
     !(chips_done && chips_ready));
   jobs_bounded: assert property (@(posedge clk) disable iff (!rst_n)
     !(job_push && !dsp_go && !job_room));
+  inverse_on_time: assert property (@(posedge clk) disable iff (!rst_n)
+    !(inverse_waiting && !feed_free));
   /* verilator lint_on SYNCASYNCNET */
 
 

@@ -5,8 +5,9 @@
 // pointer jump. The read side leaving its reset loads its pointer from the
 // synchronized write pointer and restarts empty. The core ignores the read
 // pointer and discards symbols, counting them, from the moment it sees the
-// read side's run flag fall until it has seen it rise again for two cycles,
-// and then delivers from the next window's first symbol.
+// read side's run flag fall, or the symbol domain's reset requested, until it
+// has seen the flag rise again for two cycles, and then delivers from the next
+// window's first symbol.
 module fde_sym_fifo (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -17,6 +18,7 @@ module fde_sym_fifo (
   input  logic [5:0]  sym_wr_q,
   input  logic [5:0]  sym_wr_code,
   input  logic        sym_wr_first,
+  input  logic        read_released,
   output logic [5:0]  sym_room,
   output logic [31:0] symbols_discarded,
 
@@ -100,7 +102,9 @@ module fde_sym_fifo (
     end
   end
 
-  // the read pointer is trusted one cycle after the run flag, which it precedes
+  // The read pointer is trusted one cycle after the run flag, which it
+  // precedes. The request flag on clk_axi covers a stopped clk_sym, whose
+  // domain resets only once the clock is back.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_run_seen <= 1'b0;
@@ -109,7 +113,7 @@ module fde_sym_fifo (
     end
   end
 
-  assign read_trusted = read_run_core & read_run_seen;
+  assign read_trusted = read_run_core & read_run_seen & read_released;
 
   // delivery restarts on a window's first symbol
   always_ff @(posedge clk_core or negedge rst_core_n) begin

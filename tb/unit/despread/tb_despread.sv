@@ -56,7 +56,7 @@ module tb_despread;
   fde_sym_fifo u_fifo (
     .clk_core(clk), .rst_core_n(rst_n), .rst_core_por_n(rst_n), .test_mode(1'b0),
     .sym_wr(sym_wr), .sym_wr_i(sym_wr_i), .sym_wr_q(sym_wr_q), .sym_wr_code(sym_wr_code),
-    .sym_wr_first(sym_wr_first), .sym_room(sym_room), .symbols_discarded(symbols_discarded),
+    .sym_wr_first(sym_wr_first), .read_released(1'b1), .sym_room(sym_room), .symbols_discarded(symbols_discarded),
     .clk_sym(clk_sym), .rst_sym_n(rst_sym_n), .sym_i(sym_i), .sym_q(sym_q), .sym_code(sym_code),
     .sym_first(sym_first), .sym_valid(sym_valid), .sym_ready(sym_ready));
 

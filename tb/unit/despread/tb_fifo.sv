@@ -17,6 +17,8 @@ module tb_fifo;
   initial #1ps rst_core_por_n = 1'b0;
   logic test_mode = 0;
   logic rst_sym_n = 0;
+  // the bench drives the read side's reset itself, so the request flag stays high
+  logic read_released = 1;
   logic sym_wr = 0;
   logic [5:0] sym_wr_i = 0, sym_wr_q = 0, sym_wr_code = 0;
   logic sym_wr_first = 0;

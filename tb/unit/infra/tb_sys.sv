@@ -20,7 +20,7 @@ module tb_sys;
   logic bist_en = 0;
   logic clk_core_m, clk_core_g, clk_axi_m, clk_chip_m, clk_sym_m;
   logic rst_core_n, rst_axi_n, rst_chip_n, rst_sym_n, rst_regs_n, rst_chip_por_n, rst_bist_n;
-  logic core_run, chip_run, sym_run, chip_clock_seen, sym_clock_seen, chip_restart;
+  logic core_run, chip_run, sym_run, sym_released, chip_clock_seen, sym_clock_seen, chip_restart;
   logic group_parity = 0;
   logic [31:0] idle_groups;
   logic idle_seen;
@@ -66,6 +66,13 @@ module tb_sys;
   always @(posedge rst_chip_n) if (!test_mode) begin releases["chip"]++; `CHECK($realtime == edge_chip, "rst_chip_n released off clk_chip") end
   always @(posedge rst_chip_por_n) if (!test_mode) begin releases["chip_por"]++; `CHECK($realtime == edge_chip, "rst_chip_por_n released off clk_chip") end
   always @(posedge rst_sym_n) if (!test_mode) begin releases["sym"]++; `CHECK($realtime == edge_sym, "rst_sym_n released off clk_sym") end
+
+  // the symbol port may change only at a clk_sym edge, so the domain's reset asserts there too, por_n aside
+  int sym_asserts = 0;
+  always @(negedge rst_sym_n) if (!test_mode && por_n && checks_on) begin
+    sym_asserts++;
+    `CHECK($realtime == edge_sym, "rst_sym_n asserted off clk_sym")
+  end
 
   // the core leaves reset on the second clk_core edge after its release flag rises
   always @(posedge u_clkrst.core_release) if (!test_mode) begin
@@ -569,18 +576,26 @@ module tb_sys;
       `CHECK($realtime - t_stop < 12 * 16.666, "symbol clock loss seen late")
       `CHECK($realtime - t_stop > 8 * 16.666, "symbol clock loss seen early")
       wait_axi(2);
-      `CHECK(!rst_sym_n, "symbol domain not in reset with its clock stopped")
+      `CHECK(rst_sym_n && !sym_released, "symbol domain reset or not requested with its clock stopped")
       expect_read(12'h008, 32'h16, "STATUS with the symbol clock stopped");
       wait_axi(30 + $urandom % 50);
       run_sym = 1;
       n = 0;
       fork
         forever begin @(posedge clk_sym); n++; end
+        wait (!rst_sym_n);
+      join_any
+      disable fork;
+      $display("symbol domain reset on the clk_sym edge %0d after the clock returned", n);
+      `CHECK(n == 2, "symbol reset edge count")
+      n = 0;
+      fork
+        forever begin @(posedge clk_sym); n++; end
         wait (rst_sym_n);
       join_any
       disable fork;
-      $display("symbol domain left reset on the clk_sym edge %0d after the clock returned", n);
-      `CHECK(n == 5 || n == 6, "symbol release edge count")
+      $display("symbol domain left reset %0d clk_sym edges later", n);
+      `CHECK(n == 3 || n == 4, "symbol release edge count")
       wait_axi(4);
       expect_read(12'h008, 32'h3E, "STATUS after the symbol clock returned");
       expect_read(12'h00C, 32'h0, "no chip restart from the symbol clock");
@@ -646,6 +661,7 @@ module tb_sys;
     `CHECK(rst_core_n && rst_axi_n && rst_chip_n && rst_sym_n && rst_regs_n && rst_chip_por_n && rst_bist_n, "test-mode resets follow por_n high")
 
     `CHECK(releases["core"] >= 5 && releases["chip"] >= 4 && releases["sym"] >= 3 && releases["regs"] >= 2, "too few reset releases seen")
+    `CHECK(sym_asserts >= 3, $sformatf("only %0d symbol reset assertions timed", sym_asserts))
     `CHECK(chip_requests_timed >= 3, $sformatf("only %0d chip requests timed", chip_requests_timed))
     $display("releases: core %0d chip %0d sym %0d regs %0d axi %0d bist %0d chip_por %0d; chip requests timed %0d",
              releases["core"], releases["chip"], releases["sym"], releases["regs"], releases["axi"], releases["bist"],
