@@ -172,10 +172,10 @@ module fde_clkrst (
   // synchronizer whose output is the domain's reset, so that the reset asserts
   // as well as releases just after a clk_sym edge and the port never changes
   // off clk_sym. With the clock stopped the domain therefore stays as it was
-  // until the second edge back, and the FIFO's write side and STATUS take the
-  // request flag itself meanwhile. After the clock's first edge back the flag
-  // stays low for over three clk_axi cycles, longer than two clk_sym cycles,
-  // so the synchronizer always takes it.
+  // until its clock is back, and the FIFO's write side and STATUS take the
+  // request flag itself meanwhile. The flag stays low for at least three
+  // clk_axi cycles, longer than two clk_sym cycles, so the synchronizer takes
+  // every request while clk_sym runs.
   logic sym_request_n;
 
   fde_sync #(
@@ -194,7 +194,6 @@ module fde_clkrst (
     .X(rst_sym_n)
   );
 
-  assign sym_released = sym_release;
 
   fde_reset_sync u_regs_reset (
     .clk(clk_axi_m),
@@ -247,7 +246,30 @@ module fde_clkrst (
   );
 
   assign chip_run = run_sync[0];
-  assign sym_run = run_sync[1] & sym_release;
+
+  // A clock that returns for a single edge ends the monitor's request before
+  // the domain has been reset. The write side and STATUS therefore take the
+  // domain as released only once its reset has been seen on clk_axi since the
+  // request began.
+  logic sym_release_last;
+  logic sym_reset_seen;
+
+  always_ff @(posedge clk_axi_m or negedge rst_axi_n) begin
+    if (!rst_axi_n) begin
+      sym_release_last <= 1'b0;
+      sym_reset_seen <= 1'b0;
+    end else begin
+      sym_release_last <= sym_release;
+      if (!run_sync[1]) begin
+        sym_reset_seen <= 1'b1;
+      end else if (sym_release_last && !sym_release) begin
+        sym_reset_seen <= 1'b0;
+      end
+    end
+  end
+
+  assign sym_released = sym_release & sym_reset_seen;
+  assign sym_run = run_sync[1] & sym_released;
 
   // clock monitors, index 0 chip and 1 symbol
   logic [1:0] toggle_last;
@@ -321,6 +343,19 @@ module fde_clkrst (
     end
   end
 
+  // cycles that the symbol domain's request has stood, up to 2
+  logic [1:0] sym_request_age;
+
+  always_ff @(posedge clk_axi_m or negedge rst_axi_n) begin
+    if (!rst_axi_n) begin
+      sym_request_age <= '0;
+    end else if (sym_release) begin
+      sym_request_age <= '0;
+    end else if (sym_request_age != 2'd2) begin
+      sym_request_age <= sym_request_age + 2'd1;
+    end
+  end
+
   // release flags
   always_ff @(posedge clk_axi_m or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
@@ -333,7 +368,7 @@ module fde_clkrst (
       core_release <= soft_done[0] & ~bist_en;
       chip_release <= clock_seen[0];
       chip_request_n <= soft_done[1] & ~bist_en;
-      sym_release <= soft_done[2] & clock_seen[1];
+      sym_release <= soft_done[2] & clock_seen[1] & (sym_release | (sym_request_age == 2'd2));
       regs_release <= soft_done[3];
     end
   end

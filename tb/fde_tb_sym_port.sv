@@ -49,7 +49,29 @@ module fde_tb_sym_port;
   // is watched this long after the gap.
   localparam int GAP_SETTLE_AXI = 10;
 
-  localparam int MAX_EVENTS = 64;
+  // The symbols of an interrupted window that the decoder may still take after the request,
+  // at the two clk_sym edges before the domain's reset asserts. The monitor's request comes
+  // at most 12 clk_axi cycles after the last edge, so symbols are counted from there.
+  localparam int RETURN_SYMBOLS_MAX = 2;
+
+  // After the monitor's request no STATUS read that ends before the domain can have left
+  // reset may show sym_run. That is the 5th clk_sym edge after the clock returns, or the
+  // 3rd after a single-edge return, whose edge may have passed the request on, so that the
+  // reset asserts at the 1st edge when the clock is back and releases two edges later.
+  localparam int RELEASE_EDGE_FIRST = 5;
+  localparam int RELEASE_EDGE_AFTER_SINGLE = 3;
+
+  // Single-edge returns: clk_sym stopped long enough for a certain request, back for one
+  // edge, then stopped again for 5 cycles (no new request) or for 12 and more (a new one)
+  localparam int SINGLE_STOP_AXI = 12;
+  localparam int SINGLE_SHORT_PAUSE_AXI = 5;
+
+  // Events between windows, with the next window still this far away
+  localparam int IDLE_EVENTS_MAX = 6;
+  localparam int IDLE_MARGIN_CYCLES = 700;
+
+  localparam int MAX_EVENTS = 256;
+  localparam real NEVER_NS = 1.0e15;
   localparam int MAX_GROUPS = 1024;
 
   // Clocks and board signals
@@ -443,9 +465,64 @@ module fde_tb_sym_port;
   bit event_reset [MAX_EVENTS];
   logic event_return_valid [MAX_EVENTS];
   int event_violations [MAX_EVENTS];
+  bit event_counted [MAX_EVENTS];
+  int event_after_stop [MAX_EVENTS];
+  bit event_request_seen [MAX_EVENTS];
 
   initial
     event_count = 0;
+
+  // STATUS reads of the running event
+  realtime status_start [$];
+  realtime status_end [$];
+  logic [31:0] status_data [$];
+  bit status_first_on_low;
+
+  initial
+    status_first_on_low = 1;
+
+  // Symbols taken after a clk_sym stop until the next window's first symbol
+  int counting_event;
+  realtime counting_from;
+
+  initial
+    counting_event = -1;
+
+  always @(u_decoder.sample_point) begin
+    if (counting_event >= 0 && $realtime >= counting_from && check_x && sym_valid === 1'b1 && sym_ready === 1'b1) begin
+      if (sym_first)
+        counting_event = -1;
+      else
+        event_after_stop[counting_event]++;
+    end
+  end
+
+  task automatic count_after_stop();
+    event_counted[event_count] = 1;
+    counting_from = $realtime + GAP_ALWAYS_RESETS * AXI_PERIOD_NS;
+    counting_event = event_count;
+  endtask
+
+  // STATUS reads of a clk_sym event against the monitor's request. The request is certain
+  // from request_from on, and known from the first read after the stop that shows the clock
+  // lost or sym_run low. From then on no read that ends before the domain can have left reset
+  // may show sym_run.
+  task automatic judge_status(input realtime stop_edge, input realtime request_from, input realtime return_edge,
+                              input int release_edge);
+    bit requested;
+    realtime release_from;
+    requested = 0;
+    release_from = return_edge + real'(release_edge - 1) * SYMBOL_PERIOD_NS;
+    for (int k = 0; k < status_data.size(); k++) begin
+      if (status_data[k][STATUS_SYM_RUN] && status_end[k] < release_from && (requested || status_start[k] >= request_from))
+        fail($sformatf("%s: STATUS.sym_run read 1 at %0.3f ns after the request, with clk_sym back only at %0.3f ns",
+                       event_label, status_end[k], return_edge));
+      if (status_start[k] > stop_edge && (!status_data[k][STATUS_SYM_RUN] || !status_data[k][STATUS_SYM_SEEN]))
+        requested = 1;
+    end
+    if (requested)
+      event_request_seen[event_count] = 1;
+  endtask
 
   // Waits until a window that opened at or after the given burst has moved at least the
   // given number of symbols. Returns the window's burst index, or -1.
@@ -468,14 +545,19 @@ module fde_tb_sym_port;
   task automatic poll_symbol_status(input longint unsigned until_cycle, inout bit run_low, inout bit seen_low);
     logic [31:0] data;
     int reads;
+    realtime start;
     reads = 0;
     while (reads < 400) begin
+      start = $realtime;
       u_axi.read(REG_STATUS, data);
+      status_start.push_back(start);
+      status_end.push_back($realtime);
+      status_data.push_back(data);
       reads++;
       if (!data[STATUS_SYM_SEEN])
         seen_low = 1;
       if (!data[STATUS_SYM_RUN]) begin
-        if (!run_low) begin
+        if (!run_low && status_first_on_low) begin
           expect_first = 1;
           expect_first_reason = "STATUS.sym_run read 0";
         end
@@ -495,6 +577,13 @@ module fde_tb_sym_port;
     event_reset[event_count] = 0;
     event_return_valid[event_count] = 1'bx;
     event_violations[event_count] = violations;
+    event_counted[event_count] = 0;
+    event_after_stop[event_count] = 0;
+    event_request_seen[event_count] = 0;
+    status_start.delete();
+    status_end.delete();
+    status_data.delete();
+    counting_event = -1;
     event_label = $sformatf("event %0d, %s", event_count, kind);
   endtask
 
@@ -563,6 +652,7 @@ module fde_tb_sym_port;
     stop_edge = $realtime;
     event_phase[event_count] = axi_phase(stop_edge);
     u_decoder.clock_stop();
+    count_after_stop();
 
     run_low = 0;
     seen_low = 0;
@@ -580,6 +670,70 @@ module fde_tb_sym_port;
       fail($sformatf("STATUS.sym_run never read 0 after a clk_sym gap of %0.1f ns", gap));
     if (seen_low && !run_low)
       fail("STATUS showed clk_sym stopped, but sym_run never read 0");
+    judge_status(stop_edge, periods >= GAP_ALWAYS_RESETS ? stop_edge + GAP_ALWAYS_RESETS * AXI_PERIOD_NS : NEVER_NS,
+                 u_decoder.restart_edge_time, RELEASE_EDGE_FIRST);
+    event_reset[event_count] = run_low;
+    close_event();
+  endtask
+
+  // clk_sym stopped for stop_ns from a rising edge, optionally back for a single edge and
+  // stopped again for pause_ns, then running for good. With first_burst below 0 the event
+  // comes between windows. The edge of a single-edge return cannot reset the domain, so the
+  // next symbol need not start a window and the counts of the final checks judge it.
+  task automatic symbol_clock_event(input int first_burst, input int position, input string kind, input real stop_ns,
+                                    input bit single, input real pause_ns);
+    int burst;
+    realtime stop_edge;
+    realtime single_edge;
+    realtime return_edge;
+    bit run_low;
+    bit seen_low;
+
+    burst = -1;
+    if (first_burst >= 0) begin
+      wait_window_position(first_burst, position, burst);
+      if (burst < 0)
+        return;
+    end
+    open_event(kind, burst < 0 ? -1 : u_decoder.burst_pos, single ? stop_ns + pause_ns : stop_ns, burst);
+    @(posedge clk_sym);
+    stop_edge = $realtime;
+    event_phase[event_count] = axi_phase(stop_edge);
+    u_decoder.clock_stop();
+    count_after_stop();
+    single_edge = 0;
+
+    run_low = 0;
+    seen_low = 0;
+    status_first_on_low = !single;
+    fork
+      poll_symbol_status(u_axi.cycle + longint'((stop_ns + pause_ns) / AXI_PERIOD_NS) + GAP_SETTLE_AXI, run_low,
+                         seen_low);
+      begin
+        #(stop_edge + stop_ns - 0.2 - $realtime);
+        event_return_valid[event_count] = sym_valid;
+        u_decoder.clock_start(0.0);
+        if (single) begin
+          @(posedge clk_sym);
+          single_edge = $realtime;
+          u_decoder.clock_stop();
+          #(single_edge + pause_ns - 0.2 - $realtime);
+          u_decoder.clock_start(0.0);
+        end
+        @(posedge clk_sym);
+      end
+    join
+    status_first_on_low = 1;
+    return_edge = u_decoder.restart_edge_time;
+    if (return_edge < stop_edge + stop_ns + pause_ns - 0.01 || return_edge > stop_edge + stop_ns + pause_ns + 0.01)
+      fail($sformatf("clk_sym back at %0.3f ns, planned for %0.3f ns", return_edge, stop_edge + stop_ns + pause_ns));
+    if (stop_ns >= GAP_ALWAYS_RESETS * AXI_PERIOD_NS && !run_low)
+      fail($sformatf("STATUS.sym_run never read 0 after clk_sym stopped for %0.1f ns", stop_ns));
+    if (seen_low && !run_low)
+      fail("STATUS showed clk_sym stopped, but sym_run never read 0");
+    judge_status(stop_edge, stop_ns >= GAP_ALWAYS_RESETS * AXI_PERIOD_NS ? stop_edge + GAP_ALWAYS_RESETS * AXI_PERIOD_NS
+                                                                         : NEVER_NS, return_edge,
+                 single ? RELEASE_EDGE_AFTER_SINGLE : RELEASE_EDGE_FIRST);
     event_reset[event_count] = run_low;
     close_event();
   endtask
@@ -642,6 +796,16 @@ module fde_tb_sym_port;
                  u_decoder.burst_first_cycle[b], count, u_decoder.burst_complete[b] ? "" : " (cut)", wrong);
     end
 
+    // After a clk_sym stop the window goes on whole, or the domain was reset and the decoder
+    // took no more than the two symbols after the request. Between windows nothing is taken.
+    for (int e = 0; e < event_count; e++) begin
+      bit whole;
+      whole = event_cut_burst[e] >= 0 && event_cut_burst[e] < u_decoder.bursts && u_decoder.burst_complete[event_cut_burst[e]];
+      if (event_counted[e] && (!whole || event_request_seen[e]) && event_after_stop[e] > RETURN_SYMBOLS_MAX)
+        fail($sformatf("event %0d (%s): %0d symbols of the %s window taken after the request, at most %0d",
+                       e, event_kind[e], event_after_stop[e], whole ? "whole" : "cut", RETURN_SYMBOLS_MAX));
+    end
+
     // after every event a window starts again
     for (int e = 0; e < event_count; e++) begin
       int next;
@@ -666,12 +830,14 @@ module fde_tb_sym_port;
              changes_total, stop_changes, violations);
     $display("symbol: symbols of the window taken before the write or the stop");
     $display("phase: from the last clk_sym edge to the clk_axi edge of the B handshake (soft reset), or from the last");
-    $display("clk_axi edge to the clk_sym edge before the gap; sym_valid: its value as the clock returns");
-    $display("event  kind                               symbol  gap (ns)  phase (ns)  reset  sym_valid  off clk_sym");
+    $display("clk_axi edge to the clk_sym edge before the gap; sym_valid: its value as the clock returns; late: symbols");
+    $display("taken from 12 clk_axi cycles after the stop until the next window's first");
+    $display("event  kind                               symbol  gap (ns)  phase (ns)  reset  sym_valid  late  off clk_sym");
     for (int e = 0; e < event_count; e++)
-      $display("%5d  %s  %6d  %8.3f  %10.3f  %s  %9s  %11d", e, pad(event_kind[e], 33), event_position[e], event_gap[e],
-               event_phase[e], pad(event_reset[e] ? "yes" : "no", 5),
-               event_return_valid[e] === 1'bx ? "-" : $sformatf("%0d", event_return_valid[e]), event_violations[e]);
+      $display("%5d  %s  %6d  %8.3f  %10.3f  %s  %9s  %4s  %11d", e, pad(event_kind[e], 33), event_position[e],
+               event_gap[e], event_phase[e], pad(event_reset[e] ? "yes" : "no", 5),
+               event_return_valid[e] === 1'bx ? "-" : $sformatf("%0d", event_return_valid[e]),
+               event_counted[e] ? $sformatf("%0d", event_after_stop[e]) : "-", event_violations[e]);
   endtask
 
   task automatic finish();
@@ -706,6 +872,9 @@ module fde_tb_sym_port;
     int soft_count;
     int gap_count;
     int last_window;
+    int window_count;
+    int idle_count;
+    int window_burst;
 
     #(1.0);
     if ($value$plusargs("seed=%d", seed))
@@ -728,25 +897,71 @@ module fde_tb_sym_port;
     configure();
     u_line.start_line();
 
-    // The blank window comes first. Events start with the first equalized window and
-    // alternate between soft resets, at points spread over the window, and clk_sym gaps,
-    // whose lengths go round from 8 to 12 clk_axi cycles.
+    // The blank window comes first. Events start with the first equalized window and go
+    // round soft resets, at points spread over the window, clk_sym gaps, whose lengths go
+    // round from 8 to 12 clk_axi cycles, and single-edge returns. Between windows come
+    // gaps of 8 to 11 cycles in steps of 1/16 of a clk_axi cycle, and single-edge returns.
     last_window = u_line.chip_count / GROUP_CHIPS - 1;
     wait_window_position(0, 0, first_burst);
     first_burst++;
     soft_count = 0;
     gap_count = 0;
-    while (u_line.group_now() < last_window - 1 && event_count < MAX_EVENTS && errors < 200) begin
+    window_count = 0;
+    idle_count = 0;
+    while (u_line.group_now() < last_window - 1 && event_count < MAX_EVENTS - IDLE_EVENTS_MAX && errors < 200) begin
       symbol_phase_step(random_ns(0.0, SYMBOL_PERIOD_NS));
-      if (event_count % 7 == 1 || event_count % 7 == 3 || event_count % 7 == 5) begin
-        symbol_clock_gap(first_burst, random_range(2, WINDOW_SYMBOLS - 8),
-                         GAP_SHORTEST + gap_count % (GAP_LONGEST - GAP_SHORTEST + 1));
-        gap_count++;
-      end else begin
-        symbol_soft_reset(first_burst, (soft_count * 7) % (WINDOW_SYMBOLS - 4));
-        soft_count++;
-      end
+      case (window_count % 8)
+        1, 3, 5, 7: begin
+          symbol_clock_gap(first_burst, random_range(2, WINDOW_SYMBOLS - 8),
+                           GAP_SHORTEST + gap_count % (GAP_LONGEST - GAP_SHORTEST + 1));
+          gap_count++;
+        end
+        2, 6: begin
+          real stop_ns;
+          real pause_ns;
+          stop_ns = real'(SINGLE_STOP_AXI + random_range(0, 8)) * AXI_PERIOD_NS + random_ns(0.0, AXI_PERIOD_NS);
+          if (window_count % 8 == 2)
+            pause_ns = real'(SINGLE_SHORT_PAUSE_AXI) * AXI_PERIOD_NS + random_ns(0.0, AXI_PERIOD_NS / 2.0);
+          else
+            pause_ns = real'(GAP_ALWAYS_RESETS + random_range(0, 8)) * AXI_PERIOD_NS + random_ns(0.0, AXI_PERIOD_NS);
+          symbol_clock_event(first_burst, random_range(2, WINDOW_SYMBOLS - 8),
+                             $sformatf("single clk_sym edge, %0d cycles off", int'(pause_ns / AXI_PERIOD_NS)),
+                             stop_ns, 1, pause_ns);
+        end
+        default: begin
+          symbol_soft_reset(first_burst, (soft_count * 7) % (WINDOW_SYMBOLS - 4));
+          soft_count++;
+        end
+      endcase
+      window_count++;
       first_burst = event_next_burst[event_count - 1];
+
+      window_burst = event_cut_burst[event_count - 1];
+      if (window_burst >= 0) begin
+        while (core_cycle < u_decoder.burst_first_cycle[window_burst] + GROUP_CORE_CYCLES / 4)
+          @(posedge clk_axi);
+        for (int k = 0; k < IDLE_EVENTS_MAX; k++) begin
+          if (core_cycle + IDLE_MARGIN_CYCLES > u_decoder.burst_first_cycle[window_burst] + GROUP_CORE_CYCLES)
+            break;
+          symbol_phase_step(random_ns(0.0, SYMBOL_PERIOD_NS));
+          if (idle_count % 3 == 2) begin
+            real stop_ns;
+            real pause_ns;
+            stop_ns = real'(SINGLE_STOP_AXI + idle_count % 5) * AXI_PERIOD_NS + random_ns(0.0, AXI_PERIOD_NS);
+            pause_ns = (idle_count % 2 ? real'(SINGLE_SHORT_PAUSE_AXI) : real'(GAP_ALWAYS_RESETS + idle_count % 7)) *
+                       AXI_PERIOD_NS + random_ns(0.0, AXI_PERIOD_NS / 2.0);
+            symbol_clock_event(-1, 0, $sformatf("idle, single edge, %0d cycles off", int'(pause_ns / AXI_PERIOD_NS)),
+                               stop_ns, 1, pause_ns);
+          end else begin
+            int step;
+            step = idle_count - idle_count / 3;
+            symbol_clock_event(-1, 0, $sformatf("idle, gap of %0d and %0d/16 cycles", GAP_SHORTEST + step % 4, (step / 4) % 16),
+                               (real'(GAP_SHORTEST + step % 4) + (real'((step / 4) % 16) + 0.5) / 16.0) * AXI_PERIOD_NS,
+                               0, 0.0);
+          end
+          idle_count++;
+        end
+      end
     end
 
     // The line stops after the case's last chip, and the last window arrives whole.

@@ -10,8 +10,21 @@ module tb_sys;
   always #4.1665 clk_core = ~clk_core;
   always #8.333 clk_axi = ~clk_axi;
   initial begin #7.3; forever begin #30.5175; if (run_chip) clk_chip = ~clk_chip; else clk_chip = 0; end end
-  initial begin #3.1; forever begin #10.4165; if (run_sym) clk_sym = ~clk_sym; else clk_sym = 0; end end
+  bit sym_free = 0, sym_direct = 0, sym_direct_run = 0, sym_direct_busy = 0;
+  initial begin #3.1; forever begin #10.4165; sym_free = run_sym ? ~sym_free : 0; if (!sym_direct) clk_sym = sym_free; end end
   always #20 clk_scan = ~clk_scan;
+
+  // clk_sym under direct control: a cycle starts with its rising edge as soon as
+  // sym_direct_run is set, and a stop takes effect once the cycle has ended low
+  initial forever begin
+    wait (sym_direct && sym_direct_run);
+    sym_direct_busy = 1;
+    clk_sym = 1;
+    #10.4165;
+    clk_sym = 0;
+    #10.4165;
+    sym_direct_busy = 0;
+  end
 
   logic por_n = 1, test_mode = 0;
   initial #1 por_n = 0;   // asserted from a random start state
@@ -127,6 +140,59 @@ module tb_sys;
     join_any
     disable fork;
     `CHECK(e <= 3, $sformatf("chip_run low %0d clk_axi edges after the chip reset", e))
+  end
+
+  // A request of the symbol domain's reset, by its soft reset or the clock
+  // monitor, must reach the domain: rst_sym_n falls by the 3rd clk_sym edge
+  // after the request flag falls. From the request on, the write side
+  // (sym_released) may take the domain as released only once rst_sym_n has
+  // fallen, and STATUS (sym_run) only once it has fallen and risen again.
+  string sym_case = "";
+  bit sym_pending = 0, sym_reset_seen = 0;
+  int sym_request_edges = -1;
+  int sym_requests = 0, sym_requests_running = 0;
+  realtime sym_request_time;
+
+  always @(negedge u_clkrst.sym_release) if (!test_mode && por_n && checks_on) begin
+    sym_requests++;
+    sym_request_time = $realtime;
+    if (!sym_pending) sym_reset_seen = !rst_sym_n;
+    sym_pending = 1;
+    if (rst_sym_n && sym_request_edges < 0) sym_request_edges = 0;
+    if (sym_direct && sym_direct_run) sym_requests_running++;
+    #0.5;
+    `CHECK(!sym_run && !sym_released, $sformatf("%s: sym_run %0d sym_released %0d at the symbol reset request",
+                                                sym_case, sym_run, sym_released))
+  end
+
+  always @(negedge rst_sym_n) begin
+    sym_reset_seen = sym_pending;
+    sym_request_edges = -1;
+  end
+
+  always @(posedge rst_sym_n) if (sym_pending && sym_reset_seen) sym_pending = 0;
+
+  always @(posedge clk_sym_m) if (!test_mode && sym_request_edges >= 0) begin
+    sym_request_edges++;
+    #0.5;
+    if (sym_request_edges >= 3 && rst_sym_n) begin
+      errors++;
+      $display("ERROR %0.3f ns: %s: rst_sym_n still high %0d clk_sym edges after the request at %0.3f ns", $realtime, sym_case,
+               sym_request_edges, sym_request_time);
+      sym_request_edges = -1;
+    end
+  end
+
+  always @(posedge sym_run) if (!test_mode && checks_on && sym_pending) begin
+    errors++;
+    $display("ERROR %0.3f ns: %s: sym_run rose after the request at %0.3f ns with rst_sym_n not yet %s", $realtime,
+             sym_case, sym_request_time, sym_reset_seen ? "released" : "asserted");
+  end
+
+  always @(posedge sym_released) if (!test_mode && checks_on && sym_pending && !sym_reset_seen) begin
+    errors++;
+    $display("ERROR %0.3f ns: %s: sym_released rose after the request at %0.3f ns with rst_sym_n not yet asserted",
+             $realtime, sym_case, sym_request_time);
   end
 
   // ---------------------------------------------------------------- core model on the gated clock
@@ -289,6 +355,82 @@ module tb_sys;
     `CHECK(releases["chip"] == other_chip + (bit_index == 1), {name, " soft reset: chip reset count"})
     `CHECK(releases["sym"] == other_sym + (bit_index == 2), {name, " soft reset: symbol reset count"})
     `CHECK(releases["regs"] == other_regs + (bit_index == 3), {name, " soft reset: register reset count"})
+  endtask
+
+  // clk_sym under direct control, entered and left on the free clock's own edges
+  task automatic sym_direct_on();
+    @(negedge clk_sym);
+    sym_direct = 1;
+    #10.4165;
+    sym_direct_run = 1;
+  endtask
+
+  task automatic sym_direct_off();
+    sym_direct_run = 0;
+    wait (!sym_direct_busy);
+    @(posedge sym_free);
+    sym_direct = 0;
+    clk_sym = sym_free;
+  endtask
+
+  task automatic sym_stop_idle();
+    sym_direct_run = 0;
+    wait (!sym_direct_busy);
+  endtask
+
+  // one rising edge at the given time, the clock stopped after its cycle
+  task automatic sym_edge_at(input realtime at);
+    #(at - $realtime);
+    sym_direct_run = 1;
+    @(posedge clk_sym);
+    sym_direct_run = 0;
+  endtask
+
+  // clk_sym running again: the domain must be back within 100 clk_axi cycles
+  task automatic sym_settle();
+    int k;
+    wait_axi(6);
+    for (k = 0; k < 100; k++) begin
+      if (!sym_pending && rst_sym_n && sym_run && sym_released && sym_clock_seen) break;
+      wait_axi(1);
+    end
+    `CHECK(k < 100, $sformatf("%s: the symbol domain did not run again", sym_case))
+    wait_axi(4);
+  endtask
+
+  // A gap from the last rising edge, placed the given time after a clk_axi
+  // edge, to the first edge after it
+  task automatic sym_gap(input int cycles, input real phase, input real extra);
+    realtime last;
+    sym_stop_idle();
+    @(posedge clk_axi);
+    last = $realtime + phase;
+    sym_edge_at(last);
+    #(last + cycles * 16.666 + extra - $realtime);
+    sym_direct_run = 1;
+    sym_settle();
+  endtask
+
+  // The monitor requests the reset, then clk_sym returns for a single rising
+  // edge, which cannot reset the domain, and stops again for the given number
+  // of clk_axi cycles before it runs for good.
+  task automatic sym_single_edge(input int stop_cycles, input real phase, input int pause_cycles);
+    realtime last, single;
+    int asserts;
+    sym_stop_idle();
+    @(posedge clk_axi);
+    last = $realtime + 2.0;
+    sym_edge_at(last);
+    #(last + stop_cycles * 16.666 - $realtime);
+    `CHECK(!u_clkrst.sym_release && !sym_run && rst_sym_n, $sformatf("%s: no reset request with clk_sym stopped", sym_case))
+    asserts = sym_asserts;
+    @(posedge clk_axi);
+    single = $realtime + phase;
+    sym_edge_at(single);
+    #(single + pause_cycles * 16.666 - $realtime);
+    sym_direct_run = 1;
+    sym_settle();
+    `CHECK(sym_asserts > asserts, $sformatf("%s: rst_sym_n never asserted", sym_case))
   endtask
 
   logic [31:0] d;
@@ -600,6 +742,38 @@ module tb_sys;
       expect_read(12'h008, 32'h3E, "STATUS after the symbol clock returned");
       expect_read(12'h00C, 32'h0, "no chip restart from the symbol clock");
     end
+
+    // clk_sym back for one edge after the monitor's request, then stopped for
+    // 5 cycles (no new request) or for 12 and more (a new one)
+    sym_direct_on();
+    wait_axi(20);
+    n = 0;
+    for (int pause = 0; pause < 3; pause++)
+      for (int phase = 0; phase < 4; phase++) begin
+        int pause_cycles;
+        pause_cycles = (pause == 0) ? 5 : (pause == 1) ? 12 : 20;
+        sym_case = $sformatf("single clk_sym edge %0.1f ns after clk_axi, then %0d cycles stopped", 0.5 + 4.1 * phase,
+                             pause_cycles);
+        sym_single_edge(12 + n % 9, 0.5 + 4.1 * phase, pause_cycles);
+        n++;
+      end
+
+    // clk_sym gaps of 8 to 11 cycles in 1 ns steps, the last edge at four
+    // phases of clk_axi, so that the clock returns as the monitor trips
+    n = sym_requests_running;
+    for (int cycles = 8; cycles <= 11; cycles++)
+      for (int phase = 0; phase < 4; phase++)
+        for (int extra = 0; extra < 17; extra++) begin
+          sym_case = $sformatf("clk_sym gap of %0d cycles and %0d ns, last edge %0.1f ns after clk_axi", cycles, extra,
+                               0.3 + 4.2 * phase);
+          sym_gap(cycles, 0.3 + 4.2 * phase, real'(extra));
+        end
+    sym_case = "";
+    $display("symbol reset requests with clk_sym running again: %0d", sym_requests_running - n);
+    `CHECK(sym_requests_running - n >= 4, "too few monitor requests with clk_sym already back")
+    sym_direct_off();
+    wait_axi(20);
+    `CHECK(rst_sym_n && sym_run && sym_released, "symbol domain after the direct clk_sym cases")
 
     // BIST holds the core and chip domains in reset; leaving it is a chip restart
     @(posedge clk_core); #0.5; bist_en = 1;
