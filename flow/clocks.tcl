@@ -475,12 +475,49 @@ proc balance_gates {clock} {
     }
 }
 
+# Lead of each SRAM port, keyed by instance and port
+proc macro_leads {} {
+    set leads {}
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach port {A B} {
+            set clock [$inst findITerm ${port}_CLK]
+            if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+            set register_pins [lmap register [macro_port_registers $inst $port] {clock_pin $register CLK}]
+            dict set leads "[$inst getName] $port" [port_lead $inst $port $register_pins]
+        }
+    }
+    return $leads
+}
+
+# Each port's routed lead less its lead on placement estimates. The cells
+# that an ECO adds have no extracted wires, so its lead edits are timed on
+# estimates, which give every new net its wire, plus this difference.
+proc lead_offsets {routed estimated} {
+    set offsets {}
+    dict for {key lead} $routed {
+        dict set offsets $key [expr {$lead - [dict get $estimated $key]}]
+    }
+    return $offsets
+}
+
+proc lead_offset {inst port} {
+    if {![info exists ::fde_lead_offsets]} {
+        return 0.0
+    }
+    set key "[$inst getName] $port"
+    if {![dict exists $::fde_lead_offsets $key]} {
+        return 0.0
+    }
+    return [dict get $::fde_lead_offsets $key]
+}
+
 # SRAM clock leads on the routed design
 # The leads are set on placement estimates, and legalization, the repairs and
 # the routed wires move them by a few tens of ps. Each port within the guard
 # of either end of its range gets the cell of the list that brings it nearest
-# the middle, timed on the extracted wires. Hanging a port on another net was
-# tried too, and moved the branch that feeds other ports' registers.
+# the middle. Hanging a port on another net was tried too, and moved the
+# branch that feeds other ports' registers.
 proc trim_macro_clocks {} {
     lassign $::fde(sram_clock_lead) low high
     set target [expr {($low + $high) / 2.0}]
@@ -496,21 +533,21 @@ proc trim_macro_clocks {} {
             foreach register [macro_port_registers $inst $port] {
                 lappend register_pins [clock_pin $register CLK]
             }
-            set macro_pin [clock_pin $inst ${port}_CLK]
-            set start [expr {[mean_arrival $register_pins] - [mean_arrival [list $macro_pin]]}]
+            set offset [lead_offset $inst $port]
+            set start [expr {[port_lead $inst $port $register_pins] + $offset}]
             if {$start >= $low + $::fde(lead_guard) && $start <= $high - $::fde(lead_guard)} continue
             set best [[$buffer getMaster] getName]
             set best_error [expr {abs($start - $target)}]
             foreach cell $::fde(sram_clock_cells) {
                 $buffer swapMaster [[ord::get_db] findMaster $cell]
-                set lead [expr {[mean_arrival $register_pins] - [mean_arrival [list $macro_pin]]}]
+                set lead [expr {[port_lead $inst $port $register_pins] + $offset}]
                 if {abs($lead - $target) < $best_error} {
                     set best $cell
                     set best_error [expr {abs($lead - $target)}]
                 }
             }
             $buffer swapMaster [[ord::get_db] findMaster $best]
-            set lead [expr {[mean_arrival $register_pins] - [mean_arrival [list $macro_pin]]}]
+            set lead [expr {[port_lead $inst $port $register_pins] + $offset}]
 
             # The cells step by about 0.1 ns, so a lead still within the guard
             # of an end gets a second cell at the pin, of the size that brings
@@ -526,13 +563,15 @@ proc trim_macro_clocks {} {
                 set second [insert_buffer -load_pins $macro_pins \
                     -buffer_cell [lindex $::fde(sram_clock_cells) 0] -buffer_name $base -net_name ${base}_net]
                 set second [[block] findInst [get_full_name $second]]
+                detailed_placement
+                refresh_parasitics
                 set second_best ""
                 set second_error [expr {abs($lead - $target)}]
                 foreach first_cell $::fde(sram_clock_cells) {
                     $buffer swapMaster [[ord::get_db] findMaster $first_cell]
                     foreach cell $::fde(sram_clock_cells) {
                         $second swapMaster [[ord::get_db] findMaster $cell]
-                        set trial [expr {[mean_arrival $register_pins] - [mean_arrival [list $macro_pin]]}]
+                        set trial [expr {[port_lead $inst $port $register_pins] + $offset}]
                         if {abs($trial - $target) < $second_error} {
                             set second_best [list $first_cell $cell]
                             set second_error [expr {abs($trial - $target)}]
@@ -542,13 +581,14 @@ proc trim_macro_clocks {} {
                 if {$second_best eq ""} {
                     $buffer swapMaster [[ord::get_db] findMaster $best]
                     remove_buffers [$second getName]
+                    refresh_parasitics
                 } else {
                     lassign $second_best best cell
                     $buffer swapMaster [[ord::get_db] findMaster $best]
                     $second swapMaster [[ord::get_db] findMaster $cell]
                     set best "$best and $cell"
                 }
-                set lead [expr {[mean_arrival $register_pins] - [mean_arrival [list $macro_pin]]}]
+                set lead [expr {[port_lead $inst $port $register_pins] + $offset}]
             }
             puts [format "eco: %s port %s lead %.3f to %.3f ns on %s" [$inst getName] $port $start $lead $best]
         }
@@ -588,7 +628,7 @@ proc delay_port_registers {} {
 
     dict for {key item} $ports {
         lassign $item inst port registers register_pins
-        set start [port_lead $inst $port $register_pins]
+        set start [expr {[port_lead $inst $port $register_pins] + [lead_offset $inst $port]}]
         if {$start >= $low} continue
 
         # Nets below the branch of the macro pin, with the ports whose
@@ -651,6 +691,7 @@ proc delay_port_registers {} {
             set buffer [insert_buffer -load_pins [list "[$driver getName]/A"] -buffer_cell [lindex $::fde(register_delay_cells) 0] \
                 -buffer_name ${base}_lead_delay -net_name ${base}_lead_delayed]
             set cell [[block] findInst [get_full_name $buffer]]
+            detailed_placement
             refresh_parasitics
             set best ""
             set best_error [expr {abs($lead - $target)}]
@@ -660,12 +701,12 @@ proc delay_port_registers {} {
                 set fits 1
                 foreach other $others {
                     lassign [dict get $ports $other] other_inst other_port - other_pins
-                    set other_lead [port_lead $other_inst $other_port $other_pins]
+                    set other_lead [expr {[port_lead $other_inst $other_port $other_pins] + [lead_offset $other_inst $other_port]}]
                     if {$other_lead < $low + $::fde(lead_guard) || $other_lead > $high - $::fde(lead_guard)} {
                         set fits 0
                     }
                 }
-                set trial [port_lead $inst $port $register_pins]
+                set trial [expr {[port_lead $inst $port $register_pins] + [lead_offset $inst $port]}]
                 if {$fits && abs($trial - $target) < $best_error} {
                     set best $master
                     set best_error [expr {abs($trial - $target)}]
@@ -676,7 +717,7 @@ proc delay_port_registers {} {
                 continue
             }
             $cell swapMaster [[ord::get_db] findMaster $best]
-            set lead [port_lead $inst $port $register_pins]
+            set lead [expr {[port_lead $inst $port $register_pins] + [lead_offset $inst $port]}]
             foreach name $names {
                 dict set delayed $name 1
             }
