@@ -3,7 +3,7 @@
 include tools/flow.mk
 
 FLOW_THREADS ?= 8
-SIGNOFF_CONFIG ?= signoff/fde_2_0.toml
+SIGNOFF_CONFIG ?= signoff/fde_2_1.toml
 BUILD        ?= build/flow
 # The layout that views, pictures and checks take
 LAYOUT       ?= $(BUILD)
@@ -134,9 +134,9 @@ $(BUILD)/6_final.gds: $(BUILD)/finish.sum
 # Release 1.5's commit holds release 1.1's RTL, testbench and layout scripts
 # with the patches and ECO scripts of releases 1.2 to 1.5, and its own make
 # rebuilds the five layouts in turn, each ECO starting from the final DEF of
-# the release before it, checked against its MD5. Release 2.0's pins are held
-# to release 1.5's final DEF, and the runs that must fail on earlier releases
-# take their RTL from the copies that this build leaves.
+# the release before it, checked against its MD5. The pins of releases 2.0
+# and 2.1 are held to release 1.5's final DEF, and the runs that must fail on
+# earlier releases take their RTL from the copies that this build leaves.
 RELEASE_1_5_COMMIT := 9cb5ca7
 RELEASE_1_5        := build/release-1.5
 RELEASE_1_5_DEFS   := flow:1daf7ca570a3636c1942c629628a11d7:1.1 eco:12baf1069948335240393cce3fdceff3:1.2 \
@@ -156,6 +156,17 @@ release-1.5:
 	        || { echo "fail: release $$release's final DEF is not the released one (MD5 $$md5)"; exit 1; }; \
 	    echo "release-1.5: release $$release's final DEF rebuilt, MD5 $$md5"; \
 	done
+
+# Release 2.0's RTL, which the latency, symbol-port and trace runs take as the
+# release before this one
+RELEASE_2_0_COMMIT := 341f631
+RELEASE_2_0        := build/release-2.0
+
+.PHONY: release-2.0
+release-2.0:
+	@if [ "$$(cat $(RELEASE_2_0)/commit 2>/dev/null)" != "$(RELEASE_2_0_COMMIT)" ]; then \
+	    rm -rf $(RELEASE_2_0) && mkdir -p $(RELEASE_2_0) && git archive $(RELEASE_2_0_COMMIT) rtl design.json | tar -x -C $(RELEASE_2_0) \
+	        && echo $(RELEASE_2_0_COMMIT) > $(RELEASE_2_0)/commit; fi
 
 # Hand-off views
 # The abstract gets its L after the writer, and each corner's timing model
@@ -201,14 +212,15 @@ picture: $(LAYOUT)/new_gates.txt | $(LAYOUT)/logs
 	    || { tail -20 $(LAYOUT)/logs/picture.log; exit 1; }
 	cp $(LAYOUT)/layout.png $(LAYOUT)/layout_density.png doc/
 
-# Sign-off, from a clean build: releases 1.1 to 1.5 at release 1.5's commit,
-# then release 2.0's layout from its RTL, the views, the sign-off command and
-# our own checks of what it does not measure
+# Sign-off, from a clean build: releases 1.1 to 1.5 at release 1.5's commit
+# and release 2.0's RTL at its commit, then this release's layout from its
+# RTL, the views, the sign-off command and our own checks of what it does not
+# measure
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD) $(RELEASE_1_5)
-	$(MAKE) release-1.5
+	rm -rf $(BUILD) $(RELEASE_1_5) $(RELEASE_2_0)
+	$(MAKE) release-1.5 release-2.0
 	$(MAKE) finish
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	    $(MAKE) views && $(MAKE) checks || status=1; exit $$status
@@ -220,7 +232,7 @@ signoff:
 # releases' RTL
 GRAY_COUNTS ?= 4
 CHECK_LOG    = $(LAYOUT)/checks
-checks: $(LAYOUT)/6_final.gds xcheck scan-sim scan-capture check-views stop-runs-base long-stop-base long-phase-base trace-compare
+checks: $(LAYOUT)/6_final.gds xcheck scan-sim scan-capture check-views stop-runs-base long-stop-base long-phase-base repair-base sym-reset-timing trace-compare
 	@rm -rf $(CHECK_LOG) && mkdir -p $(CHECK_LOG); status=0; \
 	for corner in slow fast; do \
 	    for mode in func shift capture; do \
@@ -257,7 +269,7 @@ scan-chains-base:
 # long_stop on release 1.1's skip count, long_phase and withdraw on release
 # 1.3's, and withdraw and pilot_stop, with the scheduler probe bound in, on
 # release 1.4's. make stop-runs shows with the probe that the last two reach
-# their cases on release 2.0's RTL.
+# their cases on this tree's RTL.
 define bench_runs
 	rm -rf $(1) && mkdir -p $(1)
 	$(if $(2),@test -d $(2)/rtl || { echo "fail: no RTL at $(2); make release-1.5 writes it"; exit 1; })
@@ -304,6 +316,40 @@ stop-runs-base:
 	@grep -q 'BENCH FAIL probe: 3 restart windows took a pilot pass made before the stop' $(BASE_RUNS)/stop_runs/signoff/bench/run.*.log \
 	    || { echo "fail: pilot_stop did not fail on release 1.4's pilot flags"; exit 1; }
 	@echo "check: withdraw and pilot_stop fail on release 1.4's RTL, as they must"
+
+# The symbol domain's reset assertion through the clear of each port
+# flip-flop to the symbol port, against the port's output delay at both
+# corners; CHECK_OUTPUT_DELAY replaces the constraints' 10.4 ns for a trial
+.PHONY: sym-reset-timing
+sym-reset-timing: $(LAYOUT)/6_final.gds
+	@mkdir -p $(CHECK_LOG); status=0; \
+	for corner in slow fast; do \
+	    CHECK_CORNER=$$corner $(LAYOUT_RUN) scripts/check_sym_reset.tcl > $(LAYOUT)/logs/sym_reset_$$corner.log 2>&1 || status=1; \
+	    grep -h -E '^(check|fail)|^Error' $(LAYOUT)/logs/sym_reset_$$corner.log || { echo "fail: no result in $(LAYOUT)/logs/sym_reset_$$corner.log"; status=1; }; \
+	done; exit $$status
+
+# The latency and symbol-port runs on release 2.0's RTL, which they must fail:
+# windows over 2,800 cycles behind a late pilot pass, a backlog interval over
+# 2,000, and the symbol port changing off clk_sym
+REPAIR_BASE    := build/repair-base
+LATENCY_BENCH  := tb/fde_tb_axi.sv tb/fde_tb_line.sv tb/fde_tb_decoder.sv tb/fde_tb_bist.sv tb/fde_tb_latency.sv
+SYM_PORT_BENCH := tb/fde_tb_axi.sv tb/fde_tb_line.sv tb/fde_tb_decoder.sv tb/fde_tb_sym_port.sv
+
+.PHONY: repair-base
+repair-base: release-2.0
+	@rm -rf $(REPAIR_BASE) && mkdir -p $(REPAIR_BASE)
+	@$(BENCH_SIM) $(REPAIR_BASE)/latency fde_tb_latency $(SIM_MODELS) $(addprefix $(RELEASE_2_0)/,$(RTL_FILES)) $(LATENCY_BENCH) > /dev/null
+	@$(BENCH_SIM) $(REPAIR_BASE)/sym_port fde_tb_sym_port $(SIM_MODELS) $(addprefix $(RELEASE_2_0)/,$(RTL_FILES)) $(SYM_PORT_BENCH) > /dev/null
+	@for run in retune gap backlog; do $(REPAIR_BASE)/latency/sim +test=$$run > $(REPAIR_BASE)/$$run.log 2>&1 || exit 1; done
+	@$(REPAIR_BASE)/sym_port/sim +seed=1 > $(REPAIR_BASE)/sym_port.log 2>&1
+	@grep -h -m2 -E 'allowed|off clk_sym' $(REPAIR_BASE)/retune.log $(REPAIR_BASE)/gap.log $(REPAIR_BASE)/backlog.log $(REPAIR_BASE)/sym_port.log
+	@for run in retune gap; do grep -q 'cycles from its last chip to its last symbol, 2800 allowed' $(REPAIR_BASE)/$$run.log \
+	    || { echo "fail: the $$run run did not fail on release 2.0's RTL"; exit 1; }; done
+	@grep -q 'cycles after window [0-9]*, 2000 allowed' $(REPAIR_BASE)/backlog.log \
+	    || { echo "fail: the backlog run did not fail on release 2.0's RTL"; exit 1; }
+	@grep -q 'symbol port changes off clk_sym' $(REPAIR_BASE)/sym_port.log \
+	    || { echo "fail: the symbol port run did not fail on release 2.0's RTL"; exit 1; }
+	@echo "check: the latency and symbol port runs fail on release 2.0's RTL, as they must"
 
 # The three worst register-to-register setup paths of each functional clock
 # at the slow corner, and the worst shift-mode setup and hold paths at the
@@ -360,16 +406,17 @@ power-table:
 	@sed -n '1,/^Power by unit/p' $(LAYOUT)/power_table.rst | tail -4
 
 # Port values at every clock edge of every bench run, the extra benches and
-# pilot_stop, release 1.5's RTL against this tree's; a difference that the
+# pilot_stop, release 2.0's RTL against this tree's; a difference that the
 # specification explains stands in tests/trace_differences.txt
-TRACE_REFERENCE ?= $(RELEASE_1_5_SRC)/rtl
+TRACE_REFERENCE ?= $(RELEASE_2_0)/rtl
 TRACE_THREADS   ?= 4
 
 .PHONY: trace-compare
-trace-compare:
-	@test -f $(TRACE_REFERENCE)/fde.sv || { echo "fail: no RTL at $(TRACE_REFERENCE); make release-1.5 writes it"; exit 1; }
-	python3 scripts/trace_compare.py --reference $(TRACE_REFERENCE) --build build/trace \
-	    --threads $(TRACE_THREADS) --add-run +test=pilot_stop --listed tests/trace_differences.txt
+trace-compare: release-2.0
+	@test -f $(TRACE_REFERENCE)/fde.sv || { echo "fail: no RTL at $(TRACE_REFERENCE); make release-2.0 writes it"; exit 1; }
+	python3 scripts/trace_compare.py --reference $(TRACE_REFERENCE) --build build/trace --config $(SIGNOFF_CONFIG) \
+	    --threads $(TRACE_THREADS) --add-run +test=pilot_stop --listed tests/trace_differences.txt \
+	    --leave-out 'fde_tb_sym_port=its clock events and register reads follow what it reads from the design, so the two RTLs get different inputs'
 
 # Own simulations: the RTL in four states from power-up, and a shift through
 # every scan chain of the final netlist with the lengths that the stitch reported

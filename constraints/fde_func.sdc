@@ -84,7 +84,7 @@ set_false_path -hold -from [get_clocks clk_chip] -to [get_clocks clk_core]
 set_max_delay 3.4 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sym]
 # Synchronized crossing, no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sym]
-# Gray FIFO read pointer and the symbol domain's reset release, bounded as above.
+# Gray FIFO read pointer and the read side's run flag, bounded as above.
 set_max_delay 3.4 -ignore_clock_latency -from [get_clocks clk_sym] -to [get_clocks clk_core]
 # Synchronized crossing, no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_sym] -to [get_clocks clk_core]
@@ -100,9 +100,10 @@ set_false_path -hold -from [get_clocks clk_sym] -to [get_clocks clk_axi]
 set_max_delay 3.4 -ignore_clock_latency -from [get_clocks clk_axi] -to [get_clocks clk_chip]
 # Reset assertion is asynchronous to clk_chip and has no hold relation.
 set_false_path -hold -from [get_clocks clk_axi] -to [get_clocks clk_chip]
-# Soft resets into the symbol domain's reset synchronizer, bounded as above.
+# The symbol domain's reset request into its clk_sym synchronizer, whose output is the domain's reset,
+# bounded as above.
 set_max_delay 3.4 -ignore_clock_latency -from [get_clocks clk_axi] -to [get_clocks clk_sym]
-# Reset assertion is asynchronous to clk_sym and has no hold relation.
+# Synchronized crossing, no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_axi] -to [get_clocks clk_sym]
 
 # Scan ports and chains

@@ -40,7 +40,15 @@ had no part in it, before the RTL changed, with cases worked through each
 gate, which gave R14-1 to R14-14. One was serious (R14-1, a BIST read lost
 at a change of macro), and five (R14-2 to R14-6) would have been serious
 had the RTL taken a path that the plan left open. The RTL took none of those
-paths. Every finding below
+paths. Release 2.1 repairs two faults of release 2.0, a late pilot pass that
+held back the inverse pass and a symbol domain reset that reached the symbol
+port off clk_sym. Its changed sections (specification, Scheduling, Resets and
+Symbol FIFO; interface, Status and Soft resets; integration notes, When a
+clock stops) were reviewed against the requirements by a reviewer who had no
+part in them and read no RTL, once the repair was written and before the
+layout run, with cycle-by-cycle cases, which gave R15-1 to R15-6. None was
+serious. R15-4 changed the RTL once more, and its runs fail without that
+change. Every finding below
 has its failing case, the fix that the specification now carries, and the
 test or run that covers it. Bench runs are named as in the test plan.
 
@@ -1250,3 +1258,72 @@ test or run that covers it. Bench runs are named as in the test plan.
      - Corrected in the specification (Clock gating, Core stop and restart,
        Memory ports, Operand isolation).
      - Text.
+   * - R15-1
+     - not serious
+     - The scheduling order said a pilot pass starts "no later than 541
+       cycles" after a received pass whose spectrum is pending, and the units
+       document said it waits "while the spectrum is pending". Read so, a
+       pilot pass could start in the cycle in which the spectrum completes,
+       before the inverse pass is due, and hold it back by 511 cycles. The
+       boundary under a ``pipe_en`` stall was not stated either.
+     - The RTL holds the pilot pass through that cycle, since its pending
+       flag clears at the same edge that sets the inverse pass waiting, and
+       it counts only cycles with ``pipe_en`` high, in which every start and
+       every input falls. The specification now states the span (from the
+       542nd cycle until the inverse pass has started) and the count.
+     - Assertion ``inverse_on_time`` in every run; the latency runs. No run
+       aims a pilot start at exactly 541 or 542 cycles.
+   * - R15-2
+     - not serious
+     - The margin of the 541-cycle limit against the next window's jump was
+       not derived, and a jump for code index 0 may take 512 cycles rather
+       than 511.
+     - Missing the slot costs nothing at line pace, since the window is
+       ready only after its deferred pilot pass has written the pilot
+       memory. The specification gives the measured starts (511 to 513
+       cycles after the received pass in the steady state and a backlog).
+       The jump's exact length for code index 0 was not rederived.
+     - Latency runs (every window 2,342 to 2,352 cycles, backlog 1,755).
+   * - R15-3
+     - not serious
+     - The backlog interval and the latency stood twice with different
+       figures (1,756 and 2,350 against 1,755 and 2,352).
+     - The specification gives the workload run's 1,755 and 2,352 once.
+     - Workload run (``FIGURE block_cycles 1755``, ``block_latency_cycles
+       2352``).
+   * - R15-4
+     - not serious
+     - The request flag could end before the symbol domain took it: a
+       clk_sym that returns for one edge and stops again ends the monitor's
+       request with no reset, so the core left its discarding and
+       ``STATUS.sym_run`` read 1 for a few cycles, and symbols written then
+       were lost uncounted; after a gap of 8 to 11 clk_axi cycles the
+       request could stand for one clk_axi cycle, shorter than a clk_sym
+       cycle, and the synchronizer could miss it.
+     - The request now stands for at least three clk_axi cycles, and the
+       write side and ``STATUS.sym_run`` take the domain as released only
+       once its reset has been seen on clk_axi since the request began
+       (``sym_reset_seen``, ``sym_released``). The release after a stop is
+       unchanged (5th or 6th clk_sym edge).
+     - The unit bench ``tb_sys`` and the symbol port run, with single-edge
+       returns and gaps of 8 to 11 cycles, both failing on the RTL before
+       this change (test plan, Checks of release 2.1).
+   * - R15-5
+     - not serious
+     - With clk_sym running the reset asserts at the 2nd or 3rd clk_sym edge
+       after the request, not the 2nd, so a decoder can take up to three
+       symbols, not two.
+     - Corrected in the specification (Resets, Symbol FIFO) and the
+       interface (Soft resets).
+     - Text; the symbol port run counts the symbols taken after each event.
+   * - R15-6
+     - not serious
+     - The new path from the synchronizer through the reset tree and the
+       clear of the port flip-flops to ``sym_*`` is timed against nothing,
+       since the timer leaves clear-to-output arcs out, and two comments of
+       the constraints still described the old asynchronous assertion.
+     - ``make sym-reset-timing`` times that path at both corners with clear
+       arcs enabled against the 10.4 ns output delay. The comments were
+       corrected.
+     - ``make sym-reset-timing`` (seen to fail with an output delay of
+       17.5 ns); its figures are in the run record.

@@ -540,13 +540,20 @@ When a clock stops
        ``CODE_PHASE``. The window that spans the stop is dropped and counted in
        ``WINDOWS_DROPPED``, and ``IRQ_STATUS`` records a chip restart.
    * - clk_sym
-     - The monitor holds the symbol domain in reset. The symbols in the FIFO
-       and the port's registers (at most 34) are lost, ``sym_valid`` is low,
-       and the core discards the symbols it makes, counted in
-       ``SYMBOLS_DISCARDED``.
-     - The domain leaves reset at the 5th or 6th clk_sym edge. The FIFO
-       restarts empty, and the core delivers again from the first symbol of
-       the next window.
+     - From 8 to 11 clk_axi cycles after the last rising edge the monitor
+       requests the symbol domain's reset, ``STATUS.sym_run`` reads 0, and
+       the core discards the symbols it makes, counted in
+       ``SYMBOLS_DISCARDED``. The domain itself, port included, holds still
+       without its clock, so ``sym_valid`` keeps its value.
+     - The domain's reset asserts at the 2nd clk_sym edge, so a decoder that
+       wakes with ``sym_ready`` high can take the symbol still on the port at
+       the 1st edge and one more at the 2nd. The other symbols in the FIFO
+       and the port's registers (at most 34 in all) are lost. The domain
+       leaves reset at the 5th or 6th clk_sym edge, the FIFO restarts empty,
+       and the core delivers again from the first symbol of the next
+       window. A clock that returns for a single edge and stops again
+       leaves the request standing, and the domain resets at the 1st edge
+       of its real return.
    * - clk_axi
      - Not stopped in functional mode.
      -

@@ -300,7 +300,10 @@ Status
      - the ``stop_ack`` output
    * - core_run, chip_run, sym_run
      - the domain is out of reset. ``core_run`` is the core reset registered
-       on clk_axi, the other two pass a two-stage synchronizer.
+       on clk_axi, the other two pass a two-stage synchronizer. ``sym_run``
+       also reads 0 from the clk_axi edge at which the symbol domain's reset
+       is requested, by its soft reset or by the clock monitor, until the
+       domain has been reset and released.
    * - chip clock seen, symbol clock seen
      - the clock has had a rising edge within the last 8 clk_axi cycles
    * - core_idle
@@ -348,9 +351,12 @@ A write to ``SOFT_RESET`` with byte 0 enabled requests the resets whose bits
 are 1. Each starts in the cycle after the write's B handshake and is held by
 its own counter for 16 clk_axi cycles. Bits requested in one write start
 together, except that the chip domain takes its request through a clk_chip
-synchronizer and enters reset up to three clk_chip cycles later. The chip and
-symbol domains also wait for their clocks, and every domain leaves reset
-through its own synchronizer (see the specification, section Resets).
+synchronizer and enters reset up to three clk_chip cycles later, and the
+symbol domain through a clk_sym synchronizer, at the 2nd or 3rd clk_sym edge
+after the request, so that the symbol port changes only just after a clk_sym
+edge. The chip and symbol domains also wait for their clocks, and every
+domain leaves reset through its own synchronizer (see the specification,
+section Resets).
 
 Requests that meet
 ------------------

@@ -596,7 +596,28 @@ The FFT's input takes, in order of preference:
    in the pilot memory, the last weight sweep is done (after a blank window,
    the restart window's) and no inverse pass is waiting;
 #. the pilot pass of the next window to process, once its group has started
-   and the jump unit has its code state.
+   and the jump unit has its code state, but not from the 542nd cycle of
+   ``pipe_en`` after the start of a received pass whose equalized spectrum
+   is pending until that window's inverse pass has started.
+
+The spectrum of a received pass is complete 1,052 cycles of ``pipe_en``
+after the pass starts, and its inverse pass is due in the next cycle. A
+pilot pass started later than 541 cycles after the received pass would
+still hold the FFT input then and hold the inverse pass back by up to 511
+cycles, so it waits until the inverse pass has started and follows it. The
+count is of the cycles in which the scheduler can start a pass, which all
+have ``pipe_en`` high, and every input of a pass takes one of them, so a
+stall delays the spectrum and a pilot pass alike. In the steady state and
+in a backlog the pilot pass starts 511 to 513 cycles after the received
+pass, directly behind it. It waits whenever the next window's group starts
+late or is rewound: a chip restart, a gap in ``chip_valid`` or a jump that
+ends late. That costs nothing, since the window is then ready only well
+after its pilot pass has followed the inverse pass. No other pass can take
+the inverse pass's slot. The next received pass waits for the inverse
+pass, and an ordinary received pass starts only while no restart estimate
+is under way, so no lag or taps pass runs while its spectrum is pending.
+The scheduler asserts that a waiting inverse pass always finds the FFT
+input free.
 
 While a restart window's estimate is under way, from its received pass
 until its taps pass has taken its last input, the pilot pass of an ordinary
@@ -674,9 +695,10 @@ start of received pass ``n``:
 
 That is a window every 1,780 cycles or so against 2,000 required and 2,812
 delivered by the line. The FFT's latency came out at 529 cycles, and with
-eight correlators the testbench's workload run measures 1,756 cycles between
-received passes in a backlog and at most 2,350 cycles from a window's last
-chip to its last symbol.
+eight correlators the testbench's workload run measures 1,755 cycles between
+received passes in a backlog and at most 2,352 cycles from a window's last
+chip to its last symbol. The latency runs measure the same bounds around
+chip restarts, gaps in ``chip_valid`` and a backlog behind a restart.
 
 A received pass is done 13 cycles after its last bin leaves the FFT, and the
 sweep takes 529 cycles from ``sweep_start`` to ``sweep_done``: one read a
@@ -712,7 +734,7 @@ restart window's received pass are about:
      - as after any window
 
 The restart window is then taken about 1,572 cycles before the blank window,
-the blank window about 1,600 before the next, and that window about 1,756
+the blank window about 1,600 before the next, and that window about 1,755
 before the one after it, as in the steady state. Every interval stays below
 2,000 cycles and a restart costs no time against the line. The zero symbols of
 a restart or blank window leave as soon as the despreader has finished the
@@ -938,8 +960,10 @@ pass made before the stop and a new ``SEED`` written in the stop. The ID registe
 Resets
 ------
 
-Every domain has an asynchronous reset released by a two-stage synchronizer
-on its own clock. The minimum lengths:
+Every domain has a reset released by a two-stage synchronizer on its own
+clock. It asserts asynchronously, except for the chip soft reset and BIST in
+the chip domain and every request of the symbol domain, which pass a
+synchronizer on the domain's clock (see below). The minimum lengths:
 
 .. list-table::
    :header-rows: 1
@@ -964,7 +988,7 @@ on its own clock. The minimum lengths:
      - the register file and interrupt state
 
 A soft reset starts in the cycle after the B handshake of the write that
-requests it. The chip and symbol domains are also held in reset while their
+requests it. The chip and symbol domains are also reset while their
 clock is seen stopped (no toggle for 8 clk_axi cycles, so 8 to 11 cycles
 after the last rising edge). The monitor sees a returning clock 3 to 4 clk_axi
 cycles after its first edge, and the domain leaves reset two of its own
@@ -1001,6 +1025,26 @@ it from an earlier one cancels that release. ``rst_chip_n`` can then rise and
 fall within a few gate delays with no clk_chip edge in between, so no
 flip-flop leaves reset.
 
+The symbol domain's reset is the output of a two-stage synchronizer on
+clk_sym whose input is the domain's request flag on clk_axi, from the symbol
+soft reset or from the clock monitor. The reset therefore asserts as well as
+releases just after a clk_sym edge, and the symbol port changes only there
+(por_n aside, which clears it at once). With clk_sym running it asserts at
+the 2nd or 3rd clk_sym edge after the request. The request stands for at
+least three clk_axi cycles, longer than two clk_sym cycles, so the
+synchronizer takes every request while the clock runs. While clk_sym is
+stopped the domain stays as it was, port included, and its reset asserts at
+the 2nd edge after the clock returns, since the monitor's request holds for
+over three clk_axi cycles after that first edge.
+
+From the clk_axi edge that takes the request, ``STATUS.sym_run`` reads 0 and
+the core treats the read side as stopped (see `Symbol FIFO`_). Both take the
+domain as released only once its reset has been seen on clk_axi since the
+request began. A clock that returns for a single edge and stops again ends
+the monitor's request without a reset, and the core then goes on
+discarding until the domain has been reset and released at the clock's
+real return, where the reset asserts at its 1st edge.
+
 Symbol FIFO
 -----------
 
@@ -1013,21 +1057,25 @@ its own reset waits two clk_sym cycles for its synchronizer, loads its
 pointer from the synchronized write pointer and so restarts empty. Two
 cycles later it raises its run flag.
 
-The core sees the run flag through a synchronizer. From the moment it sees
-the flag low until it has seen it high for two cycles, it gives the
-despreader room for every symbol, discards the symbols and counts them in
-``SYMBOLS_DISCARDED``. It then delivers again from the first symbol of the
-next window. After a core reset the write side offers no room for its first
+The core sees the run flag through a synchronizer, and the symbol domain's
+reset request on clk_axi directly. From the moment it sees the flag low or
+the request until it has seen the flag high for two cycles with no request,
+it gives the despreader room for every symbol, discards the symbols and
+counts them in ``SYMBOLS_DISCARDED``. It then delivers again from the first
+symbol of the next window. After a core reset the write side offers no room for its first
 4 cycles, while its synchronizers refill, and it too delivers from the first
 symbol of the next window.
 
 The symbols that the FIFO and the port's two registers hold when the core
-sees the read side's run flag fall, at most 34, are lost with the read side's state. They
-are not counted in ``SYMBOLS_DISCARDED``, which counts only symbols that the
-core did not write.
+sees the read side's run flag fall or the request, at most 34, are lost with
+the read side's state, except up to three that the decoder can still take
+at the clk_sym edges before the domain's reset asserts. They are not
+counted in ``SYMBOLS_DISCARDED``, which counts only symbols that the core did
+not write.
 
 The port drives ``sym_valid``, ``sym_i``, ``sym_q``, ``sym_code`` and
-``sym_first`` straight from flip-flops. ``sym_ready`` is not registered. It
+``sym_first`` straight from flip-flops, which change only just after a
+rising edge of clk_sym. ``sym_ready`` is not registered. It
 steers the output register and the spare register of a two-entry skid
 buffer through one multiplexer level, and the FIFO sees only the spare
 register. A flip-flop alone on ``sym_ready`` would tell the port about a

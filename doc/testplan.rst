@@ -1763,6 +1763,131 @@ From release 2.0 the scan capture simulates one (see `Scan capture`_), also
 without delays. The four-state check runs the RTL alone. Sign-off runs the
 testbench on the netlists from random and all-ones starts.
 
+Checks of release 2.1
+---------------------
+
+Release 2.1 repairs two faults of release 2.0: a late pilot pass that held
+back the inverse pass (specification, Scheduling), and a symbol domain
+reset that reached the symbol port off clk_sym (specification, Resets).
+Two benches of the project's own and the unit bench of the clock and reset
+controller check them. Each was seen to fail on release 2.0's RTL, which
+``make repair-base`` repeats, and sign-off's faults ``pilot_any_time`` and
+``symbol_reset_on_clk_axi`` put each cause back into this tree's RTL. Both
+benches run in sign-off's bench and coverage as extra benches.
+
+Latency runs
+~~~~~~~~~~~~
+
+``tb/fde_tb_latency.sv`` drives the workload case through the locked line,
+decoder and AXI models and gives every complete window's cycles from its
+last chip to its last symbol (at most 2,800), and after a core stop the
+interval between the last symbols of the waiting windows (at most 2,000).
+Symbols before the first restart must equal the case, later ones must pass
+the decoder's hard decisions, partial restart windows must deliver nothing
+and blank windows zeros, and the counters must match the line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Release 2.0
+     - Release 2.1
+   * - ``retune``
+     - nine retunes, a chip soft reset or a clk_chip stop in turn, 56 to 91
+       chips into the next group; the line resumes as soon as
+       ``STATUS.chip_run`` reads 1
+     - 2,824 to 2,826 cycles at 63 to 91 chips, 2,343 to 2,505 at 56 to 58
+     - 2,342 to 2,352
+   * - ``retune_next``
+     - seven retunes as above, resuming on the old grid's next group
+     - 2,349 to 2,352
+     - 2,349 to 2,352
+   * - ``gap``
+     - ``chip_valid`` low for 120 to 150 chip periods after a group's last
+       chip
+     - up to 2,858 cycles, over 2,800 at gaps of 133 to 138
+     - 2,349 to 2,352
+   * - ``backlog``
+     - two core stops of 3,101 cycles, each followed by a chip restart in
+       the group after the two waiting windows
+     - intervals of 2,248 and 2,255 cycles
+     - intervals of 1,755, every window at most 2,352
+
+Symbol port run
+~~~~~~~~~~~~~~~
+
+``tb/fde_tb_sym_port.sv`` runs clk_sym about 100 ppm slow against clk_axi
+and stretches one of its cycles by a random 0 to 20.8 ns before each event.
+In every eight windows it gives two symbol soft resets during the window's
+transfer, four clk_sym gaps of 8 to 12 clk_axi cycles and two returns of
+clk_sym for a single edge after a stop, paused for 5 and for 12 to 20
+cycles. Up to six more events fall between windows: gaps of 8 to 11 cycles
+in steps of 1/16 cycle and single-edge returns (182 events in all on seed
+1). A change of ``sym_valid``, ``sym_first``, ``sym_code``, ``sym_i`` or
+``sym_q`` more than 1 ns (``+change_ns``) after the last clk_sym rising edge
+fails, a change while the clock is stopped included. The run also checks
+that ``STATUS.sym_run`` reads 0 in each soft reset and from a certain
+request until the domain can have left reset, that at most two symbols of a
+cut window follow a clock stop, that delivery resumes on a window's first
+symbol, that windows arrive in order with only those cut that an event cut,
+and every symbol against the case. Sign-off runs seeds 1 to 3. On release
+2.0's RTL the first form of the run (soft resets and gaps only) gave 77
+changes off clk_sym on seed 1, 4.3 to 12.0 ns after the clk_sym edge, from
+the soft resets and from the monitor after gaps of 8 to 11 cycles. On the
+RTL before the change for review R15-4 the run gives 84, 79 and 81 errors on
+seeds 1 to 3 (``STATUS.sym_run`` read 1 after a single-edge return, up to 8
+symbols of a cut window after a gap). Release 2.1 passes seeds 1 to 11.
+
+The unit bench ``tb_sys`` times every assertion of ``rst_sym_n`` against a
+clk_sym edge, expects the domain untouched while clk_sym is stopped, reset
+at the 2nd edge after it returns and released 3 or 4 edges later, and
+drives clk_sym by hand for 12 single-edge returns and 272 gaps of 8 to 11
+cycles: every request must reach ``rst_sym_n`` within three clk_sym edges,
+and ``sym_run`` and ``sym_released`` may not rise before the reset. On
+release 2.0's RTL it fails with ``rst_sym_n asserted off clk_sym``, and on
+the RTL before the change for R15-4 with 335 errors.
+
+The scheduler's assertion ``inverse_on_time`` (a waiting inverse pass finds
+the FFT input free) fires 273 times in the locked ``backpressure`` run on
+release 2.0's RTL, whose bench still passes, and never in any run of
+release 2.1.
+
+Trace comparison with release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make trace-compare`` compares release 2.0's RTL (the copy that ``make
+release-2.0`` takes from its commit) with this tree's over the locked
+bench, the extra benches and ``pilot_stop``, 21 runs, as described for
+release 2.0 below. The symbol port run is left out, since its clock events
+and register reads follow what it reads from the design, so the two RTLs
+get different inputs. Besides ports, ``tests/trace_differences.txt`` may
+list a group whose records differ in number (``sym records``) and a run
+that fails on the reference (``reference verdict``), and the comparison
+fails on a listed run that it does not run. Fifteen runs are equal at every
+port and edge. The listed differences, each also failing the comparison
+when it no longer occurs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Differences
+     - Reason
+   * - ``resets``, ``reset_sweep``
+     - symbol port for a few clk_sym edges at each symbol reset, up to two
+       more symbols taken, ``axi_rdata`` of ``STATUS`` in ``reset_sweep``
+     - the symbol domain's reset asserts at the 2nd clk_sym edge after the
+       request, and ``sym_run`` and the core's discarding follow the request
+       at once (specification, Resets and Symbol FIFO)
+   * - ``backpressure``, ``retune``, ``gap``, ``backlog``
+     - symbol port, the symbols leaving earlier
+     - a late pilot pass waits behind the inverse pass (specification,
+       Scheduling)
+   * - ``retune``, ``gap``, ``backlog``
+     - the reference run fails
+     - the bounds that these runs check
+
 Checks of release 2.0
 ---------------------
 
@@ -1776,9 +1901,10 @@ some checks of the new layout.
 Trace comparison with release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make trace-compare`` (``scripts/trace_compare.py``) runs every run of the
-locked bench, the four extra benches and ``pilot_stop``, 17 runs in all, on
-release 1.5's RTL and on this tree's, in the simulator, with the monitor
+At release 2.0, ``make trace-compare`` (``scripts/trace_compare.py``) ran
+every run of the locked bench, the four extra benches and ``pilot_stop``,
+17 runs in all, on release 1.5's RTL and on the release's, in the
+simulator, with the monitor
 ``tb/fde_tb_trace.sv`` bound into ``fde``. Release 1.5's RTL is taken from
 the copy that ``make release-1.5`` leaves. The monitor records every output
 of each clock domain at both edges of its clock, one line whenever a value

@@ -45,7 +45,14 @@ Clocks and resets
      - fde_clkrst
      - domain resets, released on the domain clock; asserted asynchronously,
        except a chip soft reset or BIST while clk_chip runs, which asserts
-       after a clk_chip synchronizer
+       after a clk_chip synchronizer, and ``rst_sym_n``, which is the output
+       of a clk_sym synchronizer of the symbol domain's request flag and so
+       asserts just after a clk_sym edge too
+   * - sym_released
+     - fde_clkrst
+     - clk_axi: no request of the symbol domain's reset stands, and the
+       domain has been seen in reset since the last one began; the symbol
+       FIFO's write side discards while it is low
    * - rst_regs_n
      - fde_clkrst
      - the register file's reset (por_n and the AXI soft reset)
@@ -66,7 +73,8 @@ Clocks and resets
        (release 2.0)
 
 In ``test_mode`` every reset comes straight from por_n through the bypass mux
-in ``fde_reset_sync``.
+in ``fde_reset_sync``, or for the symbol domain through
+``u_sym_reset_bypass`` in ``fde_clkrst``.
 
 FFT stream
 ----------
@@ -272,6 +280,13 @@ on the cycle in which the restart window's received, lag or taps pass gives
 its last input, so that it never holds the next pass of the estimate back
 (``pilot_slot``). The pilot pass of a partial restart window that follows
 the restart window at once is exempt.
+
+A pilot pass also waits while a received pass's equalized spectrum is
+pending and more than 541 cycles of ``pipe_en`` have passed since that pass
+started (``received_age``, ``pilot_late``), so that it never holds back the
+inverse pass that is due when the spectrum completes. The assertion
+``inverse_on_time`` checks that a waiting inverse pass always finds the FFT
+input free.
 
 .. list-table::
    :header-rows: 1

@@ -36,10 +36,14 @@ class Failure(Exception):
 
 # Runs of the bench and of the extra benches
 
-def load_runs(design, config, added):
+def load_runs(design, config, added, left_out):
     bench = design['bench']
     groups = [dict(bench, plusargs=list(bench['plusargs']) + added)]
-    groups += config.get('extra_bench', [])
+    for group in config.get('extra_bench', []):
+        if group['top'] in left_out:
+            print(f'trace-compare: runs of {group["top"]} left out, {left_out[group["top"]]}')
+        else:
+            groups.append(group)
     benches = {}
     runs = []
     for group in groups:
@@ -314,6 +318,7 @@ def compare_run(result, show):
     unknowns = {}
     differing_edges = 0
     ports_differing = {}
+    counts = {}
     cut_groups = {}
     for group, (clock, ports) in header.items():
         cut = [side for side, ends in zip(SIDES, (reference_ends, candidate_ends)) if group not in ends]
@@ -330,8 +335,7 @@ def compare_run(result, show):
             last_edge = 2 * max(ours[0], theirs[0]) + 1
             edges.append(f'{group} {ours[0]}')
         if len(reference_records[group]) != len(candidate_records[group]):
-            problems.append(f'{group} records differ in number: reference {len(reference_records[group])}, '
-                            f'candidate {len(candidate_records[group])}')
+            counts[f'{group} records'] = (len(reference_records[group]), len(candidate_records[group]))
         found, count, port_edges, unknown_here = compare_group(ports, reference_records[group],
                                                                candidate_records[group], last_edge, show)
         differences += [(group, clock, *item) for item in found]
@@ -342,7 +346,7 @@ def compare_run(result, show):
                 for side, groups in cut_groups.items()] + problems
     differences = sorted(differences, key=lambda item: float(item[3]))[:show]
     return {'header': header, 'edges': edges, 'differences': differences, 'differing_edges': differing_edges,
-            'ports_differing': ports_differing,
+            'ports_differing': ports_differing, 'counts': counts,
             'problems': problems, 'unknown': unknowns,
             'records': sum(len(records) for records in reference_records.values())}
 
@@ -352,15 +356,19 @@ def main():
     parser.add_argument('--reference', required=True, type=Path, help='RTL folder of the reference')
     parser.add_argument('--candidate', default=ROOT / 'rtl', type=Path, help='RTL folder of the candidate')
     parser.add_argument('--build', default=ROOT / 'build/trace', type=Path)
-    parser.add_argument('--config', default=ROOT / 'signoff/fde_2_0.toml', type=Path,
+    parser.add_argument('--config', default=ROOT / 'signoff/fde_2_1.toml', type=Path,
                         help='sign-off configuration whose extra benches also run')
     parser.add_argument('--add-run', action='append', default=[], help='plusargs of another run of the bench')
     parser.add_argument('--only', nargs='*', help='names of the runs to keep')
+    parser.add_argument('--leave-out', action='append', default=[], metavar='TOP=REASON',
+                        help='an extra bench whose runs are not compared, with the reason')
     parser.add_argument('--threads', type=int, default=4, help='runs at once, one CPU each')
     parser.add_argument('--show', type=int, default=8, help='differences listed per run')
     parser.add_argument('--timeout', type=int, default=1800, help='seconds a run may take')
     parser.add_argument('--compare-only', action='store_true', help='compare the traces of the last runs again')
-    parser.add_argument('--listed', type=Path, help='differences explained from the specification: run, port, reason')
+    parser.add_argument('--listed', type=Path, help='differences explained from the specification: run, port, reason; '
+                        'the port may also be "GROUP records" for a different number of records of a group, or '
+                        '"reference verdict" for a reference run that fails')
     args = parser.parse_args()
     start = time.time()
     folder = args.build.resolve()
@@ -376,9 +384,23 @@ def main():
                 if len(fields) != 3 or not all(field.strip() for field in fields):
                     raise Failure(f'{args.listed}:{number}: not a run, a port and a reason between tabs')
                 listed[(fields[0].strip(), fields[1].strip())] = fields[2].strip()
+        left_out = {}
+        for item in args.leave_out:
+            top, _, reason = item.partition('=')
+            if not top or not reason.strip():
+                raise Failure(f'--leave-out {item}: not a bench and a reason')
+            left_out[top] = reason.strip()
         design = json.loads((ROOT / 'design.json').read_text())
         config = tomllib.loads(args.config.read_text())
-        benches, runs = load_runs(design, config, args.add_run)
+        tops = {design['bench']['top']} | {group['top'] for group in config.get('extra_bench', [])}
+        unknown = sorted(set(left_out) - tops)
+        if unknown:
+            raise Failure(f'--leave-out names no bench of the configuration: {" ".join(unknown)}')
+        benches, runs = load_runs(design, config, args.add_run, left_out)
+        names = {run['name'] for run in runs}
+        strays = sorted({name for name, _ in listed} - names)
+        if strays:
+            raise Failure(f'{args.listed} lists runs that are not run: {" ".join(strays)}')
         if args.only:
             missing = sorted(set(args.only) - {run['name'] for run in runs})
             if missing:
@@ -432,8 +454,16 @@ def main():
     for run in runs:
         result = results[run['name']]
         sides = ', '.join(f'{side} {result[side]["verdict"]} in {result[side]["seconds"]:.0f} s' for side in SIDES)
+        listed_here = {port: reason for (name, port), reason in listed.items() if name == run['name']}
         problems = [f'{side} run: {result[side]["verdict"]}, see {result[side]["log"]}'
-                    for side in SIDES if result[side]['verdict'] != 'BENCH PASS']
+                    for side in SIDES if result[side]['verdict'] != 'BENCH PASS'
+                    and not (side == 'reference' and result[side]['verdict'] == 'BENCH FAIL'
+                             and 'reference verdict' in listed_here)]
+        if 'reference verdict' in listed_here:
+            if result['reference']['verdict'] == 'BENCH FAIL':
+                print(f'listed: {run["name"]} reference run fails, {listed_here["reference verdict"]}')
+            else:
+                problems.append(f'listed reference failure did not occur: take it out of {args.listed}')
         try:
             compared = compare_run(result, args.show)
         except (Failure, OSError, ValueError) as error:
@@ -447,9 +477,20 @@ def main():
             for group, clock, edge, moment, port, reference, candidate, held in compared['differences']:
                 print(f'difference: {run["name"]} at {moment} ns, {edge_text(clock, edge)}, {port}: '
                       f'reference {reference}, candidate {candidate}, for {held} edge{"s" if held > 1 else ""}')
-            listed_here = {port: reason for (name, port), reason in listed.items() if name == run['name']}
             unlisted = {port: edges for port, edges in compared['ports_differing'].items() if port not in listed_here}
+            for key, (ours, theirs) in sorted(compared['counts'].items()):
+                if key in listed_here:
+                    print(f'listed: {run["name"]} {key} differ in number, reference {ours}, candidate {theirs}, '
+                          f'{listed_here[key]}')
+                else:
+                    problems.append(f'{key} differ in number: reference {ours}, candidate {theirs}')
             for port, reason in sorted(listed_here.items()):
+                if port == 'reference verdict':
+                    continue
+                if port.endswith(' records'):
+                    if port not in compared['counts']:
+                        problems.append(f'listed difference of {port} did not occur: take it out of {args.listed}')
+                    continue
                 edges = compared['ports_differing'].get(port, 0)
                 if edges:
                     print(f'listed: {run["name"]} {port} differs on {edges} edges, {reason}')
@@ -465,7 +506,7 @@ def main():
                 print(f'unknown: {run["name"]} on both sides from {first} ns for {held} edge{"s" if held > 1 else ""}, '
                       f'not compared there: {" ".join(ports)}')
         state = 'DIFFERS' if problems else 'equal'
-        if not problems and compared and compared['ports_differing']:
+        if not problems and compared and (compared['ports_differing'] or compared['counts']):
             state = 'equal but for listed differences'
         figures = 'no traces'
         if compared:
