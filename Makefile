@@ -317,6 +317,30 @@ stop-runs-base:
 	    || { echo "fail: pilot_stop did not fail on release 1.4's pilot flags"; exit 1; }
 	@echo "check: withdraw and pilot_stop fail on release 1.4's RTL, as they must"
 
+# The latency and symbol-port runs on this tree's RTL alone, as sign-off's
+# faults run them; sign-off's own bench check runs only the locked bench
+RUN_VERDICT = grep -v -e '^- ' -e '^poppy' $(1) | tail -1 | grep -qx 'BENCH PASS' && ! grep -q -e 'BENCH FAIL' -e '%Error' $(1)
+.PHONY: latency-runs sym-port-runs
+latency-runs:
+	@rm -rf build/latency-runs && mkdir -p build/latency-runs
+	@$(BENCH_SIM) build/latency-runs fde_tb_latency $(SIM_MODELS) $(RTL_FILES) $(LATENCY_BENCH) > /dev/null
+	@status=0; for run in retune retune_next gap backlog; do \
+	    build/latency-runs/sim +test=$$run > build/latency-runs/$$run.log 2>&1; \
+	    grep -h -m3 'BENCH FAIL' build/latency-runs/$$run.log; \
+	    if $(call RUN_VERDICT,build/latency-runs/$$run.log); then echo "pass: latency run $$run"; \
+	    else echo "fail: latency run $$run, see build/latency-runs/$$run.log"; status=1; fi; \
+	done; exit $$status
+
+sym-port-runs:
+	@rm -rf build/sym-port-runs && mkdir -p build/sym-port-runs
+	@$(BENCH_SIM) build/sym-port-runs fde_tb_sym_port $(SIM_MODELS) $(RTL_FILES) $(SYM_PORT_BENCH) > /dev/null
+	@status=0; for seed in 1 2 3; do \
+	    build/sym-port-runs/sim +seed=$$seed > build/sym-port-runs/seed$$seed.log 2>&1; \
+	    grep -h -m3 'BENCH FAIL' build/sym-port-runs/seed$$seed.log; \
+	    if $(call RUN_VERDICT,build/sym-port-runs/seed$$seed.log); then echo "pass: symbol port run, seed $$seed"; \
+	    else echo "fail: symbol port run, seed $$seed, see build/sym-port-runs/seed$$seed.log"; status=1; fi; \
+	done; exit $$status
+
 # The symbol domain's reset assertion through the clear of each port
 # flip-flop to the symbol port, against the port's output delay at both
 # corners; CHECK_OUTPUT_DELAY replaces the constraints' 10.4 ns for a trial

@@ -345,13 +345,23 @@ The routed design is extracted in a session of its own (extraction drops the
 router's patches from the database it reads) and then gets one ECO round in
 each mode, functional, shift and, from release 2.0, capture, each on the
 extraction of the round before. The functional round first buffers the slow
-gates (see `Clock structure`_). It then gives every SRAM clock buffer whose
-lead lies within 0.025 ns of either end of its range the size that brings
-the lead nearest 0.28 ns. The sizes step by about 0.1 ns, so a lead still
-that near an end gets a second cell at the pin where the pair comes nearer.
-The round then repairs clock slew, slew, setup and hold. The
-leads are read without the derates, as our own checks read them, and the
-constraints are read again before the repairs.
+gates (see `Clock structure`_) and legalizes the new buffers. It then gives
+every SRAM clock buffer whose lead lies within 0.025 ns of either end of its
+range the size that brings the lead nearest 0.28 ns. The sizes step by about
+0.1 ns, so a lead still that near an end gets a second cell at the pin where
+the pair comes nearer. The round then repairs clock slew, slew, setup and
+hold. The leads are read without the derates, as our own checks read them,
+and the constraints are read again before the repairs.
+
+A cell that the round adds has no extracted wire, and in the crowded rows
+legalization can put it far from where it was inserted. On release 2.1's
+RTL a gate buffer that stood on its gate at insertion was legalized 183 um
+away, and two ports that the round had read at 0.232 and 0.240 ns came out
+at 0.120 and 0.180 ns. The lead edits are therefore timed on placement
+estimates, which give every net a wire, after each new cell has been
+legalized, and each port's lead on estimates is corrected by its routed lead
+less its estimated one, read at the start of the round. The repairs then run
+on the extracted wires again.
 
 Sizing alone left two ports short, u_pilot_mem port A (0.174 ns) and
 u_chest_mem port B (0.187 ns). Their buffers were already ``sg13g2_buf_16``,

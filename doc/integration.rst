@@ -161,11 +161,9 @@ included. The project's clock check reads the slew at every pin of the trees
 on the final layout in each mode at both corners.
 
 Insertion from each clock pin to the block's registers, as the project's
-own clock check read it on the final layout of scan-eco-1 (without
-derates), which release 1.5 kept. The top balances its own registers on the
-same clocks against these figures. Release 2.0 has a new tree below the stop
-gate, with 46 clock gates inside the units, and its own figures follow from
-run signoff-2.0 and the clock check of its final layout.
+own clock check read it on release 2.1's final layout (run signoff-2.1,
+without derates). The top balances its own registers on the
+same clocks against these figures.
 
 .. list-table::
    :header-rows: 1
@@ -176,34 +174,34 @@ run signoff-2.0 and the clock check of its final layout.
      - Fast corner (ns)
      - Spread, slow (ns)
    * - clk_core, func
-     - 9,364
-     - 1.804 to 2.251
-     - 0.784 to 0.968
-     - 0.447
+     - 8,970
+     - 2.050 to 2.476
+     - 0.891 to 1.071
+     - 0.426
    * - clk_axi, func
-     - 315
-     - 2.110 to 2.214
-     - 0.909 to 0.960
-     - 0.104
+     - 327
+     - 2.365 to 2.434
+     - 1.011 to 1.051
+     - 0.069
    * - clk_chip, func
-     - 211
-     - 1.905 to 2.221
-     - 0.830 to 0.969
-     - 0.315
+     - 225
+     - 2.050 to 2.468
+     - 0.891 to 1.086
+     - 0.418
    * - clk_sym, func
-     - 73
-     - 2.140 to 2.183
-     - 0.926 to 0.948
-     - 0.043
-   * - clk_scan, shift
-     - 9,961
-     - 3.529 to 3.992
-     - 1.468 to 1.689
-     - 0.463
+     - 79
+     - 2.371 to 2.399
+     - 1.030 to 1.048
+     - 0.028
+   * - clk_scan, shift and capture
+     - 9,599
+     - 3.182 to 3.608
+     - 1.379 to 1.558
+     - 0.426
 
-Sign-off's clock skew figure for scan-eco-1 (0.474 ns) takes in the SRAM
-clock pins, which lead their registers by 0.208 to 0.297 ns at the slow
-corner.
+The SRAM clock pins lead their registers by 0.214 to 0.292 ns at the slow
+corner and 0.084 to 0.120 ns at the fast corner, and sign-off's clock skew
+figure takes them in.
 
 Timing figures of the views
 ---------------------------

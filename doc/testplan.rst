@@ -1771,9 +1771,14 @@ back the inverse pass (specification, Scheduling), and a symbol domain
 reset that reached the symbol port off clk_sym (specification, Resets).
 Two benches of the project's own and the unit bench of the clock and reset
 controller check them. Each was seen to fail on release 2.0's RTL, which
-``make repair-base`` repeats, and sign-off's faults ``pilot_any_time`` and
-``symbol_reset_on_clk_axi`` put each cause back into this tree's RTL. Both
-benches run in sign-off's bench and coverage as extra benches.
+``make repair-base`` repeats. Sign-off's faults put each cause back into
+this tree's RTL: ``pilot_any_time`` must fail the locked bench (the
+scheduler's assertion in ``backpressure``) and ``pilot_any_time_latency``
+the latency runs, and ``symbol_reset_on_clk_axi`` the symbol port run. Both
+benches are extra benches of sign-off's configuration, which its mutants
+and coverage checks run; its bench check runs the locked bench alone, so
+``make latency-runs`` and ``make sym-port-runs`` run them on this tree's RTL
+for the faults.
 
 Latency runs
 ~~~~~~~~~~~~

@@ -48,18 +48,27 @@ patch = "tests/faults/gate_late.patch"
 fails = "bench"
 
 # A pilot pass allowed at any time before the inverse pass waits, as in
-# release 2.0: the latency runs must see a window over 2,800 cycles
+# release 2.0: the scheduler's assertion fails the locked backpressure run,
+# and the latency runs see windows over 2,800 cycles. Sign-off's bench check
+# runs the locked bench alone, so the extra benches run through make.
 [[fault]]
 name = "pilot_any_time"
 patch = "tests/faults/pilot_any_time.patch"
 fails = "bench"
+
+[[fault]]
+name = "pilot_any_time_latency"
+patch = "tests/faults/pilot_any_time.patch"
+command = "make latency-runs"
+says = "cycles from its last chip to its last symbol, 2800 allowed"
 
 # The symbol domain's reset asserted straight from its clk_axi request flag,
 # as in release 2.0: the symbol port run must see the port change off clk_sym
 [[fault]]
 name = "symbol_reset_on_clk_axi"
 patch = "tests/faults/symbol_reset_on_clk_axi.patch"
-fails = "bench"
+command = "make sym-port-runs"
+says = "symbol port off clk_sym"
 
 # The long core stop takes 1,026 groups, about 10 s of simulation, so it runs
 # beside the bench's twelve runs
@@ -94,6 +103,8 @@ files = ["tb/fde_tb_axi.sv", "tb/fde_tb_line.sv", "tb/fde_tb_decoder.sv", "tb/fd
 plusargs = ["+test=withdraw"]
 timescale = "1ns/1ps"
 
+# Extra benches, run by sign-off's mutants and coverage (and make
+# latency-runs, make sym-port-runs).
 # Retunes at 56 to 91 chips into the next group that resume as soon as the
 # chip domain runs, and the same at the next group of the old grid
 [[extra_bench]]
