@@ -194,7 +194,6 @@ module fde_clkrst (
     .X(rst_sym_n)
   );
 
-
   fde_reset_sync u_regs_reset (
     .clk(clk_axi_m),
     .arst_n(regs_release),
