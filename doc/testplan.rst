@@ -1880,11 +1880,12 @@ when it no longer occurs:
      - Differences
      - Reason
    * - ``resets``, ``reset_sweep``
-     - symbol port for a few clk_sym edges at each symbol reset, up to two
-       more symbols taken, ``axi_rdata`` of ``STATUS`` in ``reset_sweep``
-     - the symbol domain's reset asserts at the 2nd clk_sym edge after the
-       request, and ``sym_run`` and the core's discarding follow the request
-       at once (specification, Resets and Symbol FIFO)
+     - symbol port for a few clk_sym edges at each symbol reset, up to
+       three more symbols taken, ``axi_rdata`` of ``STATUS`` in
+       ``reset_sweep``
+     - the symbol domain's reset asserts at the 2nd or 3rd clk_sym edge
+       after the request, and ``sym_run`` and the core's discarding follow
+       the request at once (specification, Resets and Symbol FIFO)
    * - ``backpressure``, ``retune``, ``gap``, ``backlog``
      - symbol port, the symbols leaving earlier
      - a late pilot pass waits behind the inverse pass (specification,
