@@ -94,3 +94,22 @@ fde_2_0,setup_slack_ns,0.32306
 fde_2_0,synth_cells,61543
 fde_2_0,timed_endpoints,87197
 fde_2_0,wire_length_um,3.80089e+06
+fde_2_1,bench_after_restart_block_cycles,1598
+fde_2_1,bench_after_restart_latency_cycles,250
+fde_2_1,bench_block_cycles,1755
+fde_2_1,bench_block_latency_cycles,2352
+fde_2_1,bench_restart_block_cycles,1572
+fde_2_1,bench_restart_latency_cycles,249
+fde_2_1,cell_area_um2,1.26082e+06
+fde_2_1,core_area_um2,4.29534e+06
+fde_2_1,die_area_um2,4.42597e+06
+fde_2_1,excepted_endpoints,474
+fde_2_1,exceptions,28
+fde_2_1,hold_slack_ns,0.09093
+fde_2_1,max_delays_ns,19.2
+fde_2_1,period_ns,8.333
+fde_2_1,power_mw,45.9779
+fde_2_1,setup_slack_ns,0.590012
+fde_2_1,synth_cells,61672
+fde_2_1,timed_endpoints,87325
+fde_2_1,wire_length_um,3.7726e+06
