@@ -321,14 +321,18 @@ stop-runs-base:
 # faults run them; sign-off's own bench check runs only the locked bench
 RUN_VERDICT = grep -v -e '^- ' -e '^poppy' $(1) | tail -1 | grep -qx 'BENCH PASS' && ! grep -q -e 'BENCH FAIL' -e '%Error' $(1)
 .PHONY: latency-runs sym-port-runs
+# gap_edge:N gives gaps of N chip periods
+LATENCY_RUNS := retune retune_next gap gap_edge:69 gap_edge:70 backlog
 latency-runs:
 	@rm -rf build/latency-runs && mkdir -p build/latency-runs
 	@$(BENCH_SIM) build/latency-runs fde_tb_latency $(SIM_MODELS) $(RTL_FILES) $(LATENCY_BENCH) > /dev/null
-	@status=0; for run in retune retune_next gap backlog; do \
-	    build/latency-runs/sim +test=$$run > build/latency-runs/$$run.log 2>&1; \
-	    grep -h -m3 'BENCH FAIL' build/latency-runs/$$run.log; \
-	    if $(call RUN_VERDICT,build/latency-runs/$$run.log); then echo "pass: latency run $$run"; \
-	    else echo "fail: latency run $$run, see build/latency-runs/$$run.log"; status=1; fi; \
+	@status=0; for run in $(LATENCY_RUNS); do \
+	    args="+test=$${run%%:*}"; case $$run in *:*) args="$$args +gap=$${run#*:}";; esac; \
+	    log=build/latency-runs/$$(echo $$run | tr : _).log; \
+	    build/latency-runs/sim $$args > $$log 2>&1; \
+	    grep -h -m3 'BENCH FAIL' $$log; \
+	    if $(call RUN_VERDICT,$$log); then echo "pass: latency run $$run"; \
+	    else echo "fail: latency run $$run, see $$log"; status=1; fi; \
 	done; exit $$status
 
 sym-port-runs:

@@ -1271,8 +1271,10 @@ test or run that covers it. Bench runs are named as in the test plan.
        it counts only cycles with ``pipe_en`` high, in which every start and
        every input falls. The specification now states the span (from the
        542nd cycle until the inverse pass has started) and the count.
-     - Assertion ``inverse_on_time`` in every run; the latency runs. No run
-       aims a pilot start at exactly 541 or 542 cycles.
+     - Assertion ``inverse_on_time`` in every run; the latency runs
+       ``gap_edge``, which start a pilot pass exactly 541 cycles after the
+       received pass and make one due at 542, and fail with the limit at
+       542 (fault ``pilot_latest_542``).
    * - R15-2
      - not serious
      - The margin of the 541-cycle limit against the next window's jump was

@@ -1774,7 +1774,9 @@ controller check them. Each was seen to fail on release 2.0's RTL, which
 ``make repair-base`` repeats. Sign-off's faults put each cause back into
 this tree's RTL: ``pilot_any_time`` must fail the locked bench (the
 scheduler's assertion in ``backpressure``) and ``pilot_any_time_latency``
-the latency runs, and ``symbol_reset_on_clk_axi`` the symbol port run. Both
+the latency runs, ``pilot_latest_542`` (the pilot pass allowed one cycle
+later) the ``gap_edge`` run with gaps of 70, and ``symbol_reset_on_clk_axi``
+the symbol port run. Both
 benches are extra benches of sign-off's configuration, which its mutants
 and coverage checks run; its bench check runs the locked bench alone, so
 ``make latency-runs`` and ``make sym-port-runs`` run them on this tree's RTL
@@ -1812,6 +1814,14 @@ and blank windows zeros, and the counters must match the line.
      - ``chip_valid`` low for 120 to 150 chip periods after a group's last
        chip
      - up to 2,858 cycles, over 2,800 at gaps of 133 to 138
+     - 2,349 to 2,352
+   * - ``gap_edge``
+     - ``chip_valid`` low for 69 chip periods (``+gap=69``) or 70 after
+       every other group, which brings the next window's pilot pass to 524
+       to 541 cycles after a received pass whose spectrum is pending (69),
+       or makes it due 531 to 542 cycles after (70), so that one pilot pass
+       starts at the last cycle allowed and one must wait
+     - 2,349 to 2,356 (69) and 2,363 (70), within the bound
      - 2,349 to 2,352
    * - ``backlog``
      - two core stops of 3,101 cycles, each followed by a chip restart in
@@ -1856,14 +1866,20 @@ the RTL before the change for R15-4 with 335 errors.
 The scheduler's assertion ``inverse_on_time`` (a waiting inverse pass finds
 the FFT input free) fires 273 times in the locked ``backpressure`` run on
 release 2.0's RTL, whose bench still passes, and never in any run of
-release 2.1.
+release 2.1. The ``gap_edge`` runs aim at the scheduler's limit. With gaps
+of 69 one pilot pass starts exactly 541 cycles after the received pass, the
+last cycle allowed, and the inverse pass still finds the input free. With
+gaps of 70 one becomes due at 542 cycles and waits. With the limit moved to
+542 (fault ``pilot_latest_542``) that pilot pass starts and the assertion
+fires, since the inverse pass then waits one cycle. The ages were read with
+a probe in the scheduler during the runs, which the tree does not keep.
 
 Trace comparison with release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make trace-compare`` compares release 2.0's RTL (the copy that ``make
 release-2.0`` takes from its commit) with this tree's over the locked
-bench, the extra benches and ``pilot_stop``, 21 runs, as described for
+bench, the extra benches and ``pilot_stop``, 23 runs, as described for
 release 2.0 below. The symbol port run is left out, since its clock events
 and register reads follow what it reads from the design, so the two RTLs
 get different inputs. Besides ports, ``tests/trace_differences.txt`` may

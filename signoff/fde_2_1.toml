@@ -62,6 +62,15 @@ patch = "tests/faults/pilot_any_time.patch"
 command = "make latency-runs"
 says = "cycles from its last chip to its last symbol, 2800 allowed"
 
+# A pilot pass allowed one cycle later than the scheduling order permits: the
+# gap_edge run whose pilot pass becomes due 542 cycles after the received pass
+# must see the inverse pass held back
+[[fault]]
+name = "pilot_latest_542"
+patch = "tests/faults/pilot_latest_542.patch"
+command = "make latency-runs"
+says = "fail: latency run gap_edge:70"
+
 # The symbol domain's reset asserted straight from its clk_axi request flag,
 # as in release 2.0: the symbol port run must see the port change off clk_sym
 [[fault]]
@@ -119,6 +128,14 @@ timescale = "1ns/1ps"
 top = "fde_tb_latency"
 files = ["tb/fde_tb_axi.sv", "tb/fde_tb_line.sv", "tb/fde_tb_decoder.sv", "tb/fde_tb_bist.sv", "tb/fde_tb_latency.sv"]
 plusargs = ["+test=gap", "+test=backlog"]
+timescale = "1ns/1ps"
+
+# Gaps of 69 and 70 chip periods, which bring the next window's pilot pass to
+# 541 and 542 cycles after a received pass with its spectrum pending
+[[extra_bench]]
+top = "fde_tb_latency"
+files = ["tb/fde_tb_axi.sv", "tb/fde_tb_line.sv", "tb/fde_tb_decoder.sv", "tb/fde_tb_bist.sv", "tb/fde_tb_latency.sv"]
+plusargs = ["+test=gap_edge +gap=69", "+test=gap_edge +gap=70"]
 timescale = "1ns/1ps"
 
 # Symbol soft resets and clk_sym gaps of 8 to 12 clk_axi cycles across

@@ -565,6 +565,19 @@ module fde_tb_latency;
     end_line(30);
   endtask
 
+  // (b) Gaps that bring the next window's pilot pass up to the last cycle
+  // in which it may start ahead of a pending inverse pass. With gaps of 69
+  // chip periods (+gap=69) it starts 524 to 541 cycles after the received
+  // pass, and with gaps of 70 it is due 531 to 542 cycles after, where it
+  // must wait.
+  task automatic run_gap_edge();
+    int gap = 70;
+    void'($value$plusargs("gap=%d", gap));
+    for (int k = 0; k < 13; k++)
+      line_gap(3 + 2 * k, gap);
+    end_line(30);
+  endtask
+
   // (c) Backlog. A core stop acknowledged just before group k is complete leaves windows k and
   // k + 1 waiting at its release. A chip restart in group k + 2 makes the line resume at
   // k + 3, whose first word rewrites the descriptor of window k + 2 late in the received pass
@@ -848,6 +861,10 @@ module fde_tb_latency;
       "gap": begin
         u_decoder.compare_stream = 1;
         run_gap();
+      end
+      "gap_edge": begin
+        u_decoder.compare_stream = 1;
+        run_gap_edge();
       end
       "backlog": run_backlog();
       default: fail($sformatf("unknown test %s", test));
