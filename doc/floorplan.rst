@@ -15,7 +15,10 @@ gating. It keeps release 1.5's outline, notch, macros and every signal pin,
 so the chip's top takes it unchanged. The macros did not move, because the
 data flow is unchanged and the 46 new clock gates sit inside the units
 (specification, Clock gating). The spare cells, the scan chains and the
-clock tree below the stop gate are new.
+clock tree below the stop gate are new. Release 2.1 is a new run of the same
+flow on release 2.1's RTL, whose repairs add a few registers to the
+scheduler and the clock and reset controller, with the same outline, pins,
+macros and spare groups.
 
 The die is a rectilinear polygon in the database and in the DEF, so the notch
 is outside the block for every tool that reads it: rows, placement, routing
@@ -89,7 +92,8 @@ layout.
 Release 2.0 misses the target on this outline. Its netlist holds release
 1.5's function, more logic than the RTL for which release 1.1 fixed the
 outline: 960,444 um2 of cells with 9,515 flip-flops, 1,098,556 um2 after the
-scan swap. The floorplan check gives 54.2% and the routed layout 54.3%. The
+scan swap. The floorplan check gives 54.2% and the routed layout 54.3%, and
+on release 2.1's RTL 54.3% and 54.4% (run signoff-2.1). The
 settings list this miss up to 54.8% (``::fde(utilization_miss)``), and both
 checks report a figure up to that as the listed miss and fail above it, or
 once the target is met again and the setting must go.
@@ -459,7 +463,9 @@ out among the clock domains by their flip-flop counts, with the small domains
 joined in one chain, and ran up and down columns of 50 um. With release 1.5's
 RTL placed by release 2.0's flow, the bands gave 339 mm of chain wire and a
 longest link of 1.46 mm, against 384 mm and 2.8 mm on release 1.5's own layout
-by the chain check's measure.
+by the chain check's measure. Release 2.1's 9,529 flip-flops make 16 chains
+of 595 or 596 with 59 lockup latches, 328.6 mm of chain wire and a longest
+link of 1.60 mm (run signoff-2.1).
 
 The scan inputs get their port buffers after the timing-driven placement,
 which had taken out buffers put in before it, and dont_touch keeps them

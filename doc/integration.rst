@@ -15,6 +15,13 @@ release 1.5's runs (scan-eco-1, metal-eco-1, metal-eco-2, release-1.5)
 describe release 1.5's layout, whose metal changes since scan-eco-1 moved no
 cell or supply. Release 2.0's own figures follow from run signoff-2.0.
 
+Release 2.1 repairs two faults of release 2.0's RTL (specification,
+Scheduling and Resets) on a new layout run with the same outline, notch,
+macros and pins, so the same top takes it unchanged too. Figures that name
+run signoff-2.1 describe release 2.1's layout. Its clock insertion, scan
+chains and power are given below beside release 2.0's, and the README gives
+its sign-off figures.
+
 Placement
 ---------
 
@@ -61,11 +68,11 @@ window of the abstract.
 Hand-off views
 --------------
 
-``make views`` writes every view from release 2.0's final database into
+``make views`` writes every view from the release's final database into
 ``build/flow/views`` once sign-off has run on that layout, and ``make
-check-views`` reads them back as a top would. Release 2.0 keeps release
-1.5's outline, pins and their order, which release 1.5 kept from release 1.1,
-so the abstract's pins are those of release 1.1.
+check-views`` reads them back as a top would. Releases 2.0 and 2.1 keep
+release 1.5's outline, pins and their order, which release 1.5 kept from
+release 1.1, so the abstract's pins are those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -110,14 +117,14 @@ The capture constraints (``fde_capture.sdc``) hold test_mode high and
 scan_en low, so clk_scan at 40 ns reaches every domain through its clock mux
 and every flip-flop takes its functional input at the capture edge.
 
-The constraints source sign-off's port-budget helper (``/opt/signoff/sdc.tcl``).
-Their port budgets count from the mean clock arrival at the block's
-registers, and the timing models carry that insertion in their clock-tree
-arcs (``max_clock_tree_path``). The models turn the block's own bound on
-``por_n`` (2.0 ns to the reset synchronizers, 3.8 ns into clk_chip) into a
-check at the pin. That check is no budget for the chip, which times por_n as
-an asynchronous input of its own. clk_scan, test_mode, scan_en and scan_in
-have no arc in the functional models.
+The constraints source sign-off's port-budget helper
+(``/opt/signoff/sdc.tcl``). Their port budgets count from the mean clock
+arrival at the block's registers, and the timing models carry that insertion
+in their clock-tree arcs (``max_clock_tree_path``). The models turn the
+block's own bound on ``por_n`` (2.0 ns to the reset synchronizers, 3.8 ns
+into clk_chip) into a check at the pin. That check is no budget for the
+chip, which times por_n as an asynchronous input of its own. clk_scan,
+test_mode, scan_en and scan_in have no arc in the functional models.
 
 Clocks
 ------
@@ -417,8 +424,9 @@ Release 2.0 against release 1.5
 
 Sign-off's power check of release 2.0 (run signoff-2.0) gives 45.9 mW at the
 same workload, half of release 1.5's 91.2 mW and under the 68 mW that
-release 2.0 aims at. The tables come from ``make power-table`` on each run's
-power folder (``scripts/power_table.py``).
+release 2.0 aims at. Release 2.1 (run signoff-2.1) gives 46.0 mW. The
+tables come from ``make power-table`` on each run's power folder
+(``scripts/power_table.py``).
 
 .. list-table::
    :header-rows: 1
@@ -426,27 +434,35 @@ power folder (``scripts/power_table.py``).
    * - Kind, mW
      - Release 1.5 (release-1.5)
      - Release 2.0 (signoff-2.0)
+     - Release 2.1 (signoff-2.1)
    * - flip-flop clock pins
      - 39.2
      - 15.9
+     - 16.0
    * - flip-flop data
      - 7.1
+     - 7.7
      - 7.7
    * - other logic
      - 10.3
      - 7.8
+     - 7.8
    * - clock tree
      - 17.1
+     - 7.7
      - 7.7
    * - SRAMs
      - 17.5
      - 6.8
+     - 6.8
    * - leakage
+     - 0.02
      - 0.02
      - 0.02
    * - total
      - 91.2
      - 45.9
+     - 46.0
 
 .. list-table::
    :header-rows: 1
@@ -648,40 +664,42 @@ to 1.4).
 Test
 ----
 
-In ``test_mode`` every root clock mux selects clk_scan, every reset comes from
-por_n, every clock gate is held open by its test enable, and the SRAMs are
-disabled. Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``, and
-every flip-flop of the design is in one. To shift, hold ``test_mode``,
-``scan_en`` and por_n high, and give clk_scan at up to 25 MHz with the
-functional clocks low. A reset synchronizer's flip-flops sit in the chains,
-but in test mode the domain resets come from por_n, so no pattern shifted
-through them clears a register. Change scan inputs within 10 ns after the
-rising edge of clk_scan. To capture, hold ``test_mode`` high and ``scan_en`` low and give
-clk_scan edges. From release 2.0 capture is timed in a mode of its own
-(``fde_capture.sdc``), and one capture cycle of the final netlist is
-simulated against the RTL (test plan, section Scan capture). The SRAMs are
-tested through the BIST port, one macro at a time, with the core and chip
-domains held in reset. Note that a fault on a clock gate's enable is not
-observed by scan, since every gate is open in test mode (specification,
-Clock gating, Scan).
+In ``test_mode`` every root clock mux selects clk_scan, every reset comes
+from por_n, every clock gate is held open by its test enable, and the SRAMs
+are disabled. Sixteen scan chains run from ``scan_in[i]`` to
+``scan_out[i]``, and every flip-flop of the design is in one. To shift, hold
+``test_mode``, ``scan_en`` and por_n high, and give clk_scan at up to 25 MHz
+with the functional clocks low. A reset synchronizer's flip-flops sit in the
+chains, but in test mode the domain resets come from por_n, so no pattern
+shifted through them clears a register. Change scan inputs within 10 ns
+after the rising edge of clk_scan. To capture, hold ``test_mode`` high and
+``scan_en`` low and give clk_scan edges. From release 2.0 capture is timed
+in a mode of its own (``fde_capture.sdc``), and one capture cycle of the
+final netlist is simulated against the RTL (test plan, section Scan
+capture). The SRAMs are tested through the BIST port, one macro at a time,
+with the core and chip domains held in reset. Note that a fault on a clock
+gate's enable is not observed by scan, since every gate is open in test mode
+(specification, Clock gating, Scan).
 
-Release 2.0 stitches its chains anew, each through a band of rows with both
-ends at the west edge (floorplan, Scan): 16 chains of 594 or 595
-flip-flops, with a lockup latch wherever a chain passes into another clock
-domain, 59 in all. A load takes 595 clk_scan cycles (23.80 us at 25 MHz).
-The chain check, which fails on a chain that inverts, writes each chain's clocks, flip-flops and
-lockup latches (``scan_chains.csv``) and its order, flip-flop by flip-flop
+From release 2.0 the chains are stitched anew in each layout, each through a
+band of rows with both ends at the west edge (floorplan, Scan), with a
+lockup latch wherever a chain passes into another clock domain. Release 2.1
+has 16 chains of 595 or 596 flip-flops and 59 lockup latches. A load takes
+596 clk_scan cycles (23.84 us at 25 MHz). The chain check, which fails on a
+chain that inverts, writes each chain's clocks, flip-flops and lockup
+latches (``scan_chains.csv``) and its order, flip-flop by flip-flop
 (``scan_chains_order.csv``), beside the final layout. The 120 spare
 flip-flops (``spare_*_flop``, scan cells with their scan pins and clock tied
 low) are in no chain and hold no state.
 
-Release 2.0 keeps ``ID`` at 0x4644_0150, so software cannot tell it from
-release 1.5. The chip team tells the two layouts apart by the checksums of
-the final DEF and GDS, which the README lists in its section Status, and on
-the tester by the chain lengths. A pattern bit shifted in at ``scan_in[i]``
-first shows at ``scan_out[i]`` after as many clk_scan edges as the chain
-holds flip-flops. Chain 0 holds 595 in both releases, so another chain must
-be measured.
+Releases 2.0 and 2.1 keep ``ID`` at 0x4644_0150, so software cannot tell
+them from release 1.5. The chip team tells the layouts apart by the
+checksums of the final DEF and GDS, which the README lists in its section
+Status, and on the tester by the chain lengths. A pattern bit shifted in at
+``scan_in[i]`` first shows at ``scan_out[i]`` after as many clk_scan edges
+as the chain holds flip-flops. Chain 0 holds 595 in releases 1.5 and 2.0
+and 596 in release 2.1, and chain 1 holds 624 in release 1.5 and 594 in
+release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -691,101 +709,141 @@ be measured.
      - Release 1.5 lockup latches
      - Release 2.0 flip-flops
      - Release 2.0 lockup latches
+     - Release 2.1 flip-flops
+     - Release 2.1 lockup latches
    * - 0
      - 595
      - 2
      - 595
      - 1
+     - 596
+     - 4
    * - 1
      - 624
      - 0
      - 594
      - 0
+     - 595
+     - 4
    * - 2
      - 624
      - 0
      - 595
      - 0
+     - 596
+     - 6
    * - 3
      - 624
      - 0
      - 595
      - 0
+     - 595
+     - 11
    * - 4
      - 625
      - 0
      - 594
      - 2
+     - 596
+     - 4
    * - 5
      - 624
      - 0
      - 595
      - 4
+     - 595
+     - 6
    * - 6
      - 624
      - 0
      - 595
+     - 4
+     - 596
      - 4
    * - 7
      - 624
      - 0
      - 595
      - 6
+     - 596
+     - 6
    * - 8
      - 624
      - 0
      - 594
      - 8
+     - 595
+     - 2
    * - 9
      - 624
      - 0
      - 595
      - 10
+     - 596
+     - 4
    * - 10
      - 624
      - 0
      - 595
      - 10
+     - 595
+     - 4
    * - 11
      - 624
      - 0
      - 594
      - 10
+     - 596
+     - 4
    * - 12
      - 624
      - 0
      - 595
      - 4
+     - 595
+     - 0
    * - 13
      - 624
      - 0
      - 595
+     - 0
+     - 596
      - 0
    * - 14
      - 620
      - 0
      - 594
      - 0
+     - 595
+     - 0
    * - 15
      - 621
      - 0
      - 595
      - 0
+     - 596
+     - 0
 
 Release 1.5's figures are those of its chain check (run metal-eco-2), with
 chain 0 on clk_sym, clk_chip and clk_axi and every other chain on clk_core.
 Release 2.0's are those of its stitch (``scan: chain`` lines of the
-placement log).
+placement log), and release 2.1's those of its stitch, which its chain
+check repeats (run signoff-2.1).
 
 What is signed off
 ------------------
 
-Release 2.0 is signed off with ``signoff/fde_2_0.toml``: the functional,
+Release 2.1 is signed off with ``signoff/fde_2_1.toml``: the functional,
 scan shift and scan capture modes at the slow, typical and fast corners, the
 pins, pin order and outline frozen against release 1.5's final DEF, a goal
 of at most 68 mW at the workload, and faults that plant a port gate that
-closes one edge early, release 1.3's settling and release 1.4's count of
-turns. Its result follows from run signoff-2.0. The rest of this section describes release 1.5.
+closes one edge early, release 1.3's settling, release 1.4's count of turns,
+and the two faults that release 2.1 repairs (a pilot pass at any time or
+one cycle late, and the symbol domain's reset straight from clk_axi). Its
+result follows from runs signoff-2.1 and release-2.1. Release 2.0 was
+signed off in the same modes with ``signoff/fde_2_0.toml`` (runs
+signoff-2.0 and release-2.0). The rest of this section describes release
+1.5.
 
 Release 1.5 was built in run metal-eco-2 on the working build, which
 ``make`` had rebuilt from the committed scripts through releases 1.1 to 1.4
@@ -814,9 +872,9 @@ Not signed off:
   ``make drc-extra`` runs them on the final layout (see the run table of
   the repository). Density was not checked.
 - Capture cycles in test mode, up to release 1.5, which were neither timed
-  in a mode of their own nor simulated. Release 2.0 times them in its
-  capture mode and simulates one capture cycle without cell delays, as the
-  scan shift runs.
+  in a mode of their own nor simulated. From release 2.0 they are timed in
+  the capture mode, and one capture cycle is simulated without cell delays,
+  as the scan shift runs.
 - The hand-off views themselves. Sign-off reads the layout, not the LEF or
   the Liberty files. ``make check-views`` reads them back, but the abstract
   has not been placed and routed in a real top.
@@ -824,3 +882,6 @@ Not signed off:
   mode only. The netlist with its parasitics times every mode flat.
 - The IR drop of the chip's own share, and any strap plan other than the one
   above.
+- The symbol port's timing from the symbol domain's reset. Sign-off's timer
+  leaves the clear-to-output arcs out, so ``make sym-reset-timing`` times
+  that path against the port's output delay (release 2.1).

@@ -464,6 +464,44 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      -
      - 0
      -
+   * - repair-1
+     - 81e4adf, both repairs in their first form
+     - finish
+     - 0.922 (flow)
+     -
+     -
+     -
+     -
+     -
+   * - repair-2
+     - fc1e05b, the controller changed for review R15-4, ``make signoff``
+     - full sign-off and own checks; sign-off failed faults and record, the
+       clock check two SRAM leads (0.120 and 0.180 ns)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - repair-3
+     - aedec91, SRAM leads trimmed on legalized estimates
+     - finish, own clock check
+     - 0.880 (flow)
+     - 0
+     - 0.210 (flow)
+     - 1 track on 1 edge
+     - 0
+     -
+   * - signoff-2.1
+     - clean checkout of d012643, ``make signoff SIGNOFF_FLAGS=--record``
+     - releases 1.1 to 1.5 rebuilt, release 2.1 to GDS, full sign-off, views,
+       own checks
+     - 0.590
+     - 0
+     - 0.091
+     - 1 track on 1 edge
+     - 0
+     - 1,998,528
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
@@ -479,9 +517,10 @@ mask table ``metal_eco_1_masks.rst``), ``release_1_4.rst``
 (release-1.4), ``metal_eco_2.rst`` (metal-eco-2 and drc-extra-15, with its
 mask tables ``metal_eco_2_masks.rst`` and ``metal_eco_2_masks_1_3.rst``)
 ``release_1_5.rst`` (release-1.5), ``respin_2_0.rst`` (respin-1 to
-respin-10, exp-1 and exp-2) and ``release_2_0.rst`` (signoff-2.0,
-drc-extra-20 and release-2.0). The layout pictures ``doc/layout.png`` and
-``doc/layout_density.png`` were made from the final DEF of respin-10, which
-equals signoff-2.0's (``make picture PICTURE_SOURCE="the final DEF of run
-respin-10"``); they mark the spare cells and the clock gates that release
-2.0 adds.
+respin-10, exp-1 and exp-2), ``release_2_0.rst`` (signoff-2.0,
+drc-extra-20 and release-2.0) and ``release_2_1.rst`` (repair-1 to
+repair-3 and signoff-2.1). The layout pictures
+``doc/layout.png`` and ``doc/layout_density.png`` were made from the final
+DEF of signoff-2.1 (``make picture PICTURE_SOURCE="the final DEF of run
+signoff-2.1"``); they mark the spare cells and the clock gates that release
+2.0 added.
