@@ -502,6 +502,25 @@ is the router's count at the end of detailed routing. Area is cells and macros.
      - 1 track on 1 edge
      - 0
      - 1,998,528
+   * - drc-extra-21
+     - signoff-2.1's layout, ``make drc-extra`` (8 threads)
+     - drc, 862 rules, 39 minutes
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - release-2.1
+     - clean checkout of 0195b95, ``make signoff`` then ``--release``
+     - releases 1.1 to 1.5 rebuilt, release 2.1 to GDS, full sign-off with
+       record and seven faults, views, own checks, release bars
+     - as signoff-2.1
+     - as signoff-2.1
+     - as signoff-2.1
+     - as signoff-2.1
+     - 0
+     - as signoff-2.1
 
 Records: ``standin_routing.rst`` (standin-route-1 and 2), ``standin_final.rst``,
 ``real_1.rst``, ``real_2.rst`` (real-2, dev-1 and dev-2), ``real_4.rst``
@@ -519,8 +538,8 @@ mask tables ``metal_eco_2_masks.rst`` and ``metal_eco_2_masks_1_3.rst``)
 ``release_1_5.rst`` (release-1.5), ``respin_2_0.rst`` (respin-1 to
 respin-10, exp-1 and exp-2), ``release_2_0.rst`` (signoff-2.0,
 drc-extra-20 and release-2.0) and ``release_2_1.rst`` (repair-1 to
-repair-3 and signoff-2.1). The layout pictures
+repair-3, signoff-2.1, drc-extra-21 and release-2.1). The layout pictures
 ``doc/layout.png`` and ``doc/layout_density.png`` were made from the final
-DEF of signoff-2.1 (``make picture PICTURE_SOURCE="the final DEF of run
-signoff-2.1"``); they mark the spare cells and the clock gates that release
-2.0 added.
+DEF of signoff-2.1, which equals release-2.1's (``make picture
+PICTURE_SOURCE="the final DEF of run signoff-2.1"``); they mark the spare
+cells and the clock gates that release 2.0 added.

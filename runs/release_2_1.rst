@@ -1,5 +1,5 @@
-Runs repair-1 to repair-3 and signoff-2.1
-=========================================
+Runs repair-1 to repair-3, signoff-2.1, drc-extra-21 and release-2.1
+====================================================================
 
 Release 2.1 repairs two faults of release 2.0's RTL. Both repairs add
 registers (a 10-bit age counter in the scheduler, a clk_sym synchronizer
@@ -156,6 +156,48 @@ RTL, and ``make latency-runs`` then fails on ``gap_edge`` with gaps of 70.
 from release 2.0 only in the listed symbol timing. The RTL and the layout
 did not change.
 
+drc-extra-21
+------------
+
+drc-extra-21 ran sign-off's drc with the kit's extra rules on signoff-2.1's
+GDS (``make drc-extra``, 862 rules, 39 minutes on eight threads beside other
+runs) and found nothing::
+
+    PASS  drc          3 of 3 items passed, 2351 s
+
+Density was not checked.
+
+release-2.1
+-----------
+
+release-2.1 was ``make signoff`` on a clean clone of 0195b95 with an empty
+build folder and no ``--record``, beside a CI run for its first half, then
+``signoff run signoff/fde_2_1.toml --release`` on its build. Every earlier
+release's final DEF came out with its MD5 again, and release 2.1's final DEF
+equals signoff-2.1's (MD5 ae07ea8787c68be7cbf469bffa1e5815). The GDS
+differs from signoff-2.1's only in the dates of its library and structure
+records (533 records), which the merge writes. Sign-off passed with the
+recorded figures and the seventh fault::
+
+    PASS  faults       7 of 7 items passed, 2090 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS fde_2_1: 32 passed; not applicable: rebuilt, levels
+
+Every own check passed as in signoff-2.1, the trace comparison now over 23
+runs::
+
+    trace-compare: 23 passed, 0 failed in 72 s on 4 threads
+
+``make signoff`` took 90 minutes. ``signoff run signoff/fde_2_1.toml
+--release`` then passed on the same build with ``tb/pending`` empty in 56
+minutes::
+
+    PASS  faults       7 of 7 items passed, 1725 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS fde_2_1: 32 passed; not applicable: rebuilt, levels
+
+CI on a clean clone of 0195b95 with an empty HOME passed beside it.
+
 What failed or went unchecked
 -----------------------------
 
@@ -166,4 +208,6 @@ What failed or went unchecked
   length for code index 0 was not derived again (review R15-1 and R15-2).
 - The symbol port run has no cell delays. The delay from the synchronizer
   to the ports is checked only by ``make sym-reset-timing``.
-- Density was not checked.
+- Density was not checked. The GDS is not byte for byte reproducible
+  because of its record dates, so the release is identified by its DEF's
+  MD5 and the GDS by its content.
