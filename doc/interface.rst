@@ -270,7 +270,8 @@ and ``NOISE``.
      - SYMBOLS_DISCARDED
      - RO
      - 0
-     - symbols discarded while the symbol domain was in reset
+     - symbols discarded from a reset request of the symbol domain until its
+       read side runs again (see the specification, section Symbol FIFO)
    * - 0x110
      - NOISE
      - RO

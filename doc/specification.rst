@@ -988,12 +988,12 @@ synchronizer on the domain's clock (see below). The minimum lengths:
      - the register file and interrupt state
 
 A soft reset starts in the cycle after the B handshake of the write that
-requests it. The chip and symbol domains are also reset while their
-clock is seen stopped (no toggle for 8 clk_axi cycles, so 8 to 11 cycles
-after the last rising edge). The monitor sees a returning clock 3 to 4 clk_axi
-cycles after its first edge, and the domain leaves reset two of its own
-edges later: at the 3rd or 4th clk_chip edge, or the 5th or 6th clk_sym
-edge, after the clock returns.
+requests it. The chip domain is also reset, and the symbol domain's reset
+requested, while its clock is seen stopped (no toggle for 8 clk_axi cycles,
+so 8 to 11 cycles after the last rising edge). The monitor sees a returning
+clock 3 to 4 clk_axi cycles after its first edge, and the domain leaves reset
+two of its own edges later: at the 3rd or 4th clk_chip edge, or the 5th or
+6th clk_sym edge, after the clock returns.
 
 A gap in clk_chip of about 8 to 11 clk_axi cycles may or may not reset the
 chip domain, and one of 12 or more (200 ns) always does. A front end that
